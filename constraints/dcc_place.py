@@ -1,5 +1,6 @@
 # Place each global buffer on the DCC with the shortest route from its clock's
 # driver, as nextpnr's automatic promotion would, and lock it there.
+import os
 from collections import deque
 
 
@@ -49,4 +50,7 @@ for name, cell in ctx.cells:
     cell.setAttr("BEL", best[1])
     print(f"dcc_place: {name} -> {best[1]} ({best[0]} pips)")
 
-exec(open("constraints/floorplan.py").read())
+# The store regions slowed the static placer's refinement past an hour, so they
+# are applied only on request.
+if os.environ.get("VPKT_FLOORPLAN") == "1":
+    exec(open("constraints/floorplan.py").read())

@@ -25,7 +25,7 @@ Phase  Work
 2      second crossed bucket joined, previous skip filed, blocked quarters of each flow's mask, commit decision for the next slot
 3      due, late, muted and ready sampled for the search, blocked flows
 4-8    send and skip searches, one tree level a cycle; engine filing at 4 and 5
-9      send picked: rotating index, state read, mask read for the charge
+9      send picked: rotating index, state read, mask read for the charge (taken at phases 11 and 0)
 10     skip picked, SEND record, link free
 11     SKIP record, bank swap when the next slot takes a commit
 =====  ==============================================================================
@@ -52,7 +52,7 @@ Each search is a binary tree of 31 nodes over keys made of the low bits of the n
 Tables, scan and commits
 ------------------------
 
-The flow table (both banks) is two block RAMs. A commit request starts a scan of the shadow bank, 11 cycles a flow: it reads the enable, format, sizes, lines, period, spacing and masks, computes the columns of a full and of a last fragment (using one multiplier for (K-1)F), writes the advance parameters into a parameter RAM, loads the flow masks into the limiter's next mask set, and collects the union of the enabled flows' masks. It then reads the shadow tolerances and refuses the commit (``commit_refused``) if any receiver in the union is below tau_min. Otherwise the commit is armed and taken at the first slot whose time is at or after ``commit_time``. The scan of 32 flows takes about 30 slots (3.8 us). After a reset the active bank is scanned the same way.
+The flow table (both banks) is two block RAMs. A commit request starts a scan of the shadow bank, 12 cycles a flow: it reads the enable, format, sizes, lines, period, spacing and masks, computes the columns of a full and of a last fragment (using one multiplier for (K-1)F), writes the advance parameters into a parameter RAM (flows 0 to 15 and 16 to 31 in separate block RAMs, so the send's word is read for both halves' search winners at phase 8 and the final pick only selects), loads the flow masks into the limiter's next mask set, and collects the union of the enabled flows' masks. It then reads the shadow tolerances and refuses the commit (``commit_refused``) if any receiver in the union is below tau_min. Otherwise the commit is armed and taken at the first slot whose time is at or after ``commit_time``. The scan of 32 flows and the check take about 35 slots (4.5 us). After a reset the active bank is scanned the same way.
 
 At the commit slot the bank flips, the masks and card numbers of the new bank take effect, stopped flows go idle at once, and restarted flows go to the engine. The engine restarts one flow per slot: it reads the first start and first frame, writes the flow's state and files it at phase 5.
 
@@ -67,11 +67,12 @@ Event                          Slot in which it takes effect
 time load, increment           a load seen before phase 0 of slot k is the time of slot k+1; an increment seen then is used from the first slot at or after k+1 whose count is a multiple of 256
 commit                         first slot whose time is at or after the commit time, once the scan has armed it
 mute (core_mute), pause        the level sampled at the end of slot k-1 (after the synchronizers), egress_up likewise
+core reset                     every card counts as muted while the ready FIFO is down, sampled the same way
 ready record                   taken from the FIFO in phases 3 to 9 and applied two cycles later, so a record taken in slot k-1 counts from slot k
-link sync                      sent at phase 0 of a slot while the egress is not in step, then again every 256 slots until it is
+link sync                      sent at phase 0 of a slot while the egress is not in step and sync_ready was high a cycle before, so never in the first slot after a reset, then again every 256 slots until it is
 =============================  ========================================================
 
-The slot count starts at the release of the scheduler's reset, which the crossings delay by their reset synchronizers.
+The slot count starts at the release of the scheduler's reset.
 
 Serial windows
 --------------
@@ -87,7 +88,7 @@ Limits
 ------
 
 - A restarted flow is searched from the slot after the engine has filed it, up to 32 slots after the commit when all 32 flows restart. Its first start should be at least 5 us after the commit time, and a ready record for it is kept only once it has been restarted.
-- A commit should be requested at least 4 us before its time, to leave room for the scan.
+- A commit should be requested at least 5 us before its time, to leave room for the scan.
 - Skip candidates more than 2^31 ns apart (a flow restarted with a first start seconds in the past) are not ordered exactly.
 - The increment must be below 256 ns, so the cursor crosses at most two buckets a slot.
 - A slot decides nothing while the decision queue holds more than ten records (the core has stopped reading).

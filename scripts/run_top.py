@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import importlib
+import os
 import shutil
 import subprocess
 import sys
@@ -14,7 +15,7 @@ import loopback  # noqa: E402
 import selftest  # noqa: E402
 import vpkt_check  # noqa: E402
 
-BUILD = ROOT / "build" / "verif"
+BUILD = Path(os.environ.get("VPKT_VERIF_BUILD", ROOT / "build" / "verif"))
 CI_SET = ["basic", "all32", "burst", "pause", "drift", "wrap", "commit", "cardloss", "resets",
           "spi_cs", "lateline", "errors"]
 OUTSIDE_CI = ["full"]
@@ -47,12 +48,12 @@ def build_top(jobs, top_file=None):
                "-Wno-TIMESCALEMOD", "-Wno-MULTIDRIVEN", "--top-module", "tb_vpkt", "-j", str(jobs),
                "-Mdir", str(obj), "-I" + str(ROOT / "tb" / "top"), "-I" + str(ROOT / "rtl" / "gen"),
                "-I" + str(ROOT / "sim" / "prims")] + [str(p) for p in prims + rtl + bench]
-    print("building", binary.relative_to(ROOT), flush=True)
+    print("building", binary, flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
     (BUILD / "build_top.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
         sys.stderr.write(result.stderr[-6000:])
-        raise SystemExit("run_top: verilator build failed, see build/verif/build_top.log")
+        raise SystemExit(f"run_top: verilator build failed, see {BUILD / 'build_top.log'}")
     return binary
 
 

@@ -70,7 +70,7 @@ module vpkt_unpacker #(
     localparam [3:0] S_FIND  = 4'd1;
     localparam [3:0] S_PICK  = 4'd11;
     localparam [3:0] S_LOOK  = 4'd12;
-    localparam [3:0] S_LOWEST = 4'd13;
+    localparam [3:0] S_RANK  = 4'd13;
     localparam [3:0] S_CHECK = 4'd2;
     localparam [3:0] S_TABLE = 4'd3;
     localparam [3:0] S_SETUP = 4'd4;
@@ -129,13 +129,11 @@ module vpkt_unpacker #(
     reg [31:0] match;
     reg [31:0] match_q;
     reg [1:0]  look_wait;
+    reg [31:0] match_lowest;   // the lowest flow on this card and slot wins
     reg [4:0]  search_flow;
     integer    f;
     integer    j;
     integer    k;
-
-    // The lowest enabled flow on this card and slot wins
-    reg  [31:0] match_lowest;
 
     // Local copies of the active bank's entries, a cycle behind. The search
     // waits out the cycle of a commit flush, when the copies still show the
@@ -188,6 +186,7 @@ module vpkt_unpacker #(
     reg [3:0]  full_tail;
     reg [3:0]  end_tail;
     reg [8:0]  end_words;
+    reg        entry_good;
 
     wire [8:0]  words_per_slot = {1'b0, frag_bytes[10:3]} + {8'd0, |frag_bytes[2:0]};
     wire [3:0]  lead_count     = frag_count - 4'd1;
@@ -212,8 +211,6 @@ module vpkt_unpacker #(
         .count   (view_wr_ptr),
         .product (slot_offset)
     );
-
-    reg  entry_good;
 
     // FRAGMENT CUTTING
     reg [3:0]  frag_index;
@@ -248,6 +245,7 @@ module vpkt_unpacker #(
     wire        w0_enough  = last_word ? last_fits : offset == 3'd0 && w0_full;
     wire        w1_enough  = w0_full && in_is_data && {1'b0, need[2:0]} <= in_count;
     wire        bytes_ok   = w0_valid && (w0_enough || w1_enough);
+
     // Each step is decided in one cycle and carried out in the next, from the
     // registers below, so the decision drives three flip-flops and not the
     // whole data path. That halves the cutting rate to a store word every two
@@ -439,10 +437,10 @@ module vpkt_unpacker #(
                     match_q   <= match;
                     line_bank <= bank;
                     if (!flush_valid)
-                        state <= S_LOWEST;
+                        state <= S_RANK;
                 end
 
-                S_LOWEST: begin
+                S_RANK: begin
                     match_lowest <= match_q & (~match_q + 32'd1);
                     state        <= flush_valid ? S_FIND : S_PICK;
                 end

@@ -135,6 +135,7 @@ module vpkt_sched_core #(
     reg  [95:0] t_next;
     reg  [48:0] t_next_low;
     reg  [47:0] t_next_high, t_next_carried;    // high half without and with the low carry
+    reg  [63:0] t_loaded;                       // ns of a load taken at phase 0
     reg         t_next_load;
     reg         load_pending;
     reg  [95:0] load_value;
@@ -165,6 +166,7 @@ module vpkt_sched_core #(
             t_next_low   <= 49'd0;
             t_next_high  <= 48'd0;
             t_next_carried <= 48'd0;
+            t_loaded     <= 64'd0;
             t_next_load  <= 1'b0;
             load_pending <= 1'b0;
             load_value   <= 96'd0;
@@ -188,37 +190,36 @@ module vpkt_sched_core #(
             if (time_load_valid) begin
                 load_pending <= 1'b1;
                 load_value   <= time_load_data;
-            end else if (phase == 4'd0) begin
+            end else if (at_phase[0]) begin
                 load_pending <= 1'b0;
             end
 
             if (inc_valid)
                 inc_pending <= inc_data;
 
-            case (phase)
-                4'd0: begin
+            if (at_phase[0]) begin
                     inc_chosen  <= inc_for_next;
                     t_next_load <= load_pending;
                     t_next_low  <= {1'b0, t_sum[47:0]} + {1'b0, inc_for_next[47:0]};
                     t_next_high <= t_sum[95:48] + {32'd0, inc_for_next[63:48]};
                     t_next_carried <= t_sum[95:48] + {32'd0, inc_for_next[63:48]} + 48'd1;
                     t_next      <= load_value;
-                end
-                4'd1:
+                    t_loaded    <= load_value[95:32];
+            end
+            if (at_phase[1])
                     if (!t_next_load)
                         t_next <= time_valid ? {t_next_low[48] ? t_next_carried : t_next_high, t_next_low[47:0]}
                                              : t_sum;
-                4'd2: bucket_step <= t_next[95:39] - sched_t[95:39];
-                4'd3: begin
-                    delta_next <= bucket_step[2:0];
-                    jump_next  <= !step_small || (t_next_load && !time_valid);
-                end
-                4'd4: begin
-                    bucket_far_next <= t_next[95:39] + 57'd1023;
-                    bucket_sat_next <= t_next[95:39] - 57'd512;
-                end
-                default: ;
-            endcase
+            if (at_phase[2])
+                bucket_step <= t_next[95:39] - sched_t[95:39];
+            if (at_phase[3]) begin
+                delta_next <= bucket_step[2:0];
+                jump_next  <= !step_small || (t_next_load && !time_valid);
+            end
+            if (at_phase[4]) begin
+                bucket_far_next <= t_next[95:39] + 57'd1023;
+                bucket_sat_next <= t_next[95:39] - 57'd512;
+            end
 
             if (slot_end) begin
                 inc_switch  <= slot[7:0] == 8'hfe;
@@ -272,7 +273,7 @@ module vpkt_sched_core #(
             x_col       <= 32'd64;
             send_room   <= 1'b0;
         end else begin
-            if (phase == 4'd5)
+            if (at_phase[5])
                 pause_gap <= rawcol_next - pause_col;
             if (slot_end) begin
                 if (pause_now && !paused)
@@ -286,34 +287,37 @@ module vpkt_sched_core #(
 
             // x is formed from both candidates at once, so the conformance of every
             // receiver can be taken in phase 1
-            if (phase == 4'd0) begin
+            if (at_phase[0]) begin
                 link_time <= paused ? pause_col - pause_total : rawcol - pause_total;
                 start_col <= after(link_free, col_lead) ? link_free : col_lead;
                 x_col     <= after(link_free, col_lead) ? link_free - pause_total : col_lead - pause_total;
                 send_room <= !after(link_free, col_limit);
             end
 
-            if (phase == 4'd10 && s2_valid)
+            if (at_phase[10] && s2_valid)
                 link_free <= start_col + {19'd0, s2_cols};
         end
 
     // Link sync record, repeated every 256 slots until the egress reports it is in step
     reg [7:0] sync_wait;
+    reg       sync_open;                        // sync_ready, registered for the decision
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             sync_valid <= 1'b0;
             sync_col   <= 32'd0;
             sync_wait  <= 8'd0;
+            sync_open  <= 1'b0;
         end else begin
+            sync_open <= sync_ready;
             if (sync_valid && sync_ready)
                 sync_valid <= 1'b0;
             if (egress_up) begin
                 sync_wait <= 8'd0;
-            end else if (phase == 4'd0) begin
+            end else if (at_phase[0]) begin
                 if (sync_wait != 8'd0) begin
                     sync_wait <= sync_wait - 8'd1;
-                end else if (sync_ready && !sync_valid) begin
+                end else if (sync_open && !sync_valid) begin
                     sync_valid <= 1'b1;
                     sync_col   <= rawcol + 32'd32;
                     sync_wait  <= 8'd255;
@@ -341,35 +345,54 @@ module vpkt_sched_core #(
         for (table_index = 0; table_index < 1024; table_index = table_index + 1)
             table_mem[table_index] = 32'd0;
 
+    // Both outputs are registered once more next to the RAM, because its read is slow.
+    reg  [31:0] ta_hold, tb_hold;
+
     always @(posedge clk) begin
         if (ta_we)
             table_mem[ta_addr] <= tbl_wdata;
         ta_rdata <= table_mem[ta_addr];
+        ta_hold  <= ta_rdata;
     end
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         tb_rdata <= table_mem[tb_addr];
+        tb_hold  <= tb_rdata;
+    end
 
     assign bank = bank_reg;
 
-    // Advance parameters per bank and flow, computed by the scan
-    reg  [P_BITS-1:0] param_mem [0:63];
-    reg  [5:0]        param_waddr;
+    // Advance parameters per bank and flow, computed by the scan. Flows 0-15 and
+    // 16-31 are in separate memories, so the send's word is read from both halves'
+    // candidates at phase 8 and the final pick only selects.
+    (* ram_style = "block" *) reg [P_BITS-1:0] param_low_mem  [0:31];   // small, but kept out of LUTs
+    (* ram_style = "block" *) reg [P_BITS-1:0] param_high_mem [0:31];
+    reg  [5:0]        param_waddr;              // {bank, flow}
     reg               param_we;
     reg  [P_BITS-1:0] param_wdata;
-    reg  [5:0]        param_raddr;
-    reg  [P_BITS-1:0] param_rdata;
-    reg  [P_BITS-1:0] param_hold;
+    reg  [4:0]        param_low_addr, param_high_addr;
+    reg  [P_BITS-1:0] param_low_rdata, param_high_rdata;
+    reg  [P_BITS-1:0] param_low_hold, param_high_hold;
+    wire [P_BITS-1:0] param_hold;               // the half of the flow in stage 2 or the engine
 
     initial
-        for (param_index = 0; param_index < 64; param_index = param_index + 1)
-            param_mem[param_index] = {P_BITS{1'b0}};
+        for (param_index = 0; param_index < 32; param_index = param_index + 1) begin
+            param_low_mem[param_index]  = {P_BITS{1'b0}};
+            param_high_mem[param_index] = {P_BITS{1'b0}};
+        end
 
     always @(posedge clk) begin
-        if (param_we)
-            param_mem[param_waddr] <= param_wdata;
-        param_rdata <= param_mem[param_raddr];
-        param_hold  <= param_rdata;
+        if (param_we && !param_waddr[4])
+            param_low_mem[{param_waddr[5], param_waddr[3:0]}] <= param_wdata;
+        param_low_rdata <= param_low_mem[param_low_addr];
+        param_low_hold  <= param_low_rdata;
+    end
+
+    always @(posedge clk) begin
+        if (param_we && param_waddr[4])
+            param_high_mem[{param_waddr[5], param_waddr[3:0]}] <= param_wdata;
+        param_high_rdata <= param_high_mem[param_high_addr];
+        param_high_hold  <= param_high_rdata;
     end
 
     // Flow state, read at the advance and by the engine
@@ -419,9 +442,9 @@ module vpkt_sched_core #(
     always @(posedge clk) begin
         wb_rdata   <= wheel_mem[wb_addr];
         wheel_hold <= wb_rdata;
-        if (phase == 4'd11)
+        if (at_phase[11])
             join_hold_first <= wb_rdata;
-        if (phase == 4'd0)
+        if (at_phase[0])
             join_hold_second <= wb_rdata;
     end
 
@@ -438,45 +461,40 @@ module vpkt_sched_core #(
     reg  [4:0] fs_flow, fk_flow, fe_flow;
 
     always @(*) begin
-        case (phase)
-            4'd2:    wb_addr = fs_bucket;
-            4'd5:    wb_addr = fk_bucket;
-            4'd10:   wb_addr = ahead_first;
-            4'd11:   wb_addr = ahead_second;
-            default: wb_addr = fe_bucket;
-        endcase
+        wb_addr = fe_bucket;
+        if (at_phase[2])
+            wb_addr = fs_bucket;
+        else if (at_phase[5])
+            wb_addr = fk_bucket;
+        else if (at_phase[10])
+            wb_addr = ahead_first;
+        else if (at_phase[11])
+            wb_addr = ahead_second;
 
         wa_we    = 1'b0;
         wa_addr  = fe_bucket;
         wa_wdata = wheel_hold | (32'd1 << fe_flow);
-        case (phase)
-            4'd3: begin
-                wa_we    = join_one;
-                wa_addr  = join_first;
-                wa_wdata = 32'd0;
-            end
-            4'd4: begin
-                wa_we    = fs_valid;
-                wa_addr  = fs_bucket;
-                wa_wdata = wheel_hold | (32'd1 << fs_flow);
-            end
-            4'd6: begin
-                wa_we    = join_two;
-                wa_addr  = join_second;
-                wa_wdata = 32'd0;
-            end
-            4'd7: begin
-                wa_we    = fk_valid;
-                wa_addr  = fk_bucket;
-                wa_wdata = wheel_hold | (32'd1 << fk_flow);
-            end
-            4'd8: begin
-                wa_we = fe_valid;
-                if (fk_valid && fk_bucket == fe_bucket)
-                    wa_wdata = wheel_hold | (32'd1 << fe_flow) | (32'd1 << fk_flow);
-            end
-            default: ;
-        endcase
+        if (at_phase[3]) begin
+            wa_we    = join_one;
+            wa_addr  = join_first;
+            wa_wdata = 32'd0;
+        end else if (at_phase[4]) begin
+            wa_we    = fs_valid;
+            wa_addr  = fs_bucket;
+            wa_wdata = wheel_hold | (32'd1 << fs_flow);
+        end else if (at_phase[6]) begin
+            wa_we    = join_two;
+            wa_addr  = join_second;
+            wa_wdata = 32'd0;
+        end else if (at_phase[7]) begin
+            wa_we    = fk_valid;
+            wa_addr  = fk_bucket;
+            wa_wdata = wheel_hold | (32'd1 << fk_flow);
+        end else if (at_phase[8]) begin
+            wa_we = fe_valid;
+            if (fk_valid && fk_bucket == fe_bucket)
+                wa_wdata = wheel_hold | (32'd1 << fe_flow) | (32'd1 << fk_flow);
+        end
     end
 
     // ---------------------------------------------------------------------------------
@@ -530,7 +548,7 @@ module vpkt_sched_core #(
             send_cand <= 32'd0;
             skip_cand <= 32'd0;
             late_snap <= 32'd0;
-        end else if (phase == 4'd3) begin
+        end else if (at_phase[3]) begin
             send_cand <= due_now & ~late_now & ~muted_now & flow_ready & {32{send_ok}};
             skip_cand <= due_now & (late_now | muted_now) & {32{dec_room}};
             late_snap <= late_now;
@@ -548,7 +566,7 @@ module vpkt_sched_core #(
 
     wire       send_found;
     wire [4:0] send_pick;
-    wire [4:0] send_early;
+    wire [3:0] send_low_half, send_high_half;
     wire       skip_found;
     wire [4:0] skip_pick;
 
@@ -561,12 +579,14 @@ module vpkt_sched_core #(
 
     vpkt_sched_pick #(.KEY_BITS(17)) send_search (
         .clk(clk), .valid(send_cand & ~blocked), .key(send_keys), .wrapped(wrapped),
-        .found(send_found), .flow(send_pick), .flow_early(send_early));
+        .found(send_found), .flow(send_pick),
+        .flow_low_half(send_low_half), .flow_high_half(send_high_half));
 
     // verilator lint_off PINCONNECTEMPTY
     vpkt_sched_pick #(.KEY_BITS(32)) skip_search (
         .clk(clk), .valid(skip_cand), .key(skip_keys), .wrapped(wrapped),
-        .found(skip_found), .flow(skip_pick), .flow_early());   // skip parameters read a cycle later
+        .found(skip_found), .flow(skip_pick),
+        .flow_low_half(), .flow_high_half());                   // skip parameters read a cycle later
     // verilator lint_on PINCONNECTEMPTY
 
     // ---------------------------------------------------------------------------------
@@ -574,8 +594,8 @@ module vpkt_sched_core #(
     // ---------------------------------------------------------------------------------
     // Send: stage 1 at phase 9 through stage 5 at phase 1 of the next slot. Skip one
     // cycle behind. Both are classified against the slot in which they are filed.
-    assign      adv_send_start = phase == 4'd9 && send_found;
-    wire        adv_skip_start = phase == 4'd10 && skip_found;
+    assign      adv_send_start = at_phase[9] && send_found;
+    wire        adv_skip_start = at_phase[10] && skip_found;
     wire [4:0]  adv_flow       = at_phase[9] ? send_pick : skip_pick;
     wire        apply_commit;
     reg  [31:0] next_enable;
@@ -736,7 +756,7 @@ module vpkt_sched_core #(
     always @(*) begin
         out_we    = 1'b0;
         out_wdata = {DEC_BITS{1'b0}};
-        if (phase == 4'd0 && commit_record) begin
+        if (at_phase[0] && commit_record) begin
             out_we    = 1'b1;
             out_wdata = {KIND_COMMIT, 2'd0, 5'd0, bank_reg, 16'd0, 32'd0, 32'd0, 64'd0};
         end else if (s2_valid) begin
@@ -763,14 +783,14 @@ module vpkt_sched_core #(
             if (out_take)
                 out_rd_ptr <= out_rd_ptr + 4'd1;
             out_count <= out_count + {4'd0, out_we} - {4'd0, out_take};
-            if (phase == 4'd2) begin
+            if (at_phase[2]) begin
                 dec_room <= out_count <= 5'd10;
                 send_ok  <= time_valid && !paused && send_room && out_count <= 5'd10;
             end
             stat_send      <= s2_valid && s2_send;
             stat_skip_late <= s2_valid && !s2_send && s2_late;
             stat_skip_mute <= s2_valid && !s2_send && !s2_late;
-            stat_stall     <= phase == 4'd2 && out_count > 5'd10;
+            stat_stall     <= at_phase[2] && out_count > 5'd10;
         end
 
     // ---------------------------------------------------------------------------------
@@ -786,12 +806,12 @@ module vpkt_sched_core #(
             charged     <= 64'd0;
             send_taken  <= 1'b0;
         end else begin
-            if (phase == 4'd10)
-                charge_low <= tb_rdata;
-            if (phase == 4'd9)
+            if (at_phase[11])
+                charge_low <= tb_hold;
+            if (at_phase[9])
                 send_taken <= adv_send_start;
-            if (slot_end)
-                charged <= send_taken ? {tb_rdata, charge_low} : 64'd0;
+            if (at_phase[0])
+                charged <= send_taken ? {tb_hold, charge_low} : 64'd0;
         end
 
     // ---------------------------------------------------------------------------------
@@ -807,9 +827,9 @@ module vpkt_sched_core #(
     reg         scan_bank;
     reg  [4:0]  scan_flow;
     reg  [3:0]  scan_issue;
-    reg         scan_back_valid;
-    reg         scan_back_second;
-    reg  [3:0]  scan_back;
+    reg         scan_back_valid, scan_held_valid;
+    reg         scan_back_second, scan_held_second;
+    reg  [3:0]  scan_back, scan_held;
     reg  [31:0] scan_word [0:10];
     reg  [63:0] scan_union;
     reg  [3:0]  scan_group;
@@ -836,7 +856,7 @@ module vpkt_sched_core #(
     reg  [7:0]   tol_union;
     reg          tol_held;
     wire [2:0]   tol_group = scan_group[2:0];
-    wire         tol_phase = phase == 4'd11 || phase <= 4'd2;
+    wire         tol_phase = at_phase[11] || (|at_phase[2:0]);
     wire         restarts_left;
 
     // Word order: control, format, sizes, lines, period, spacing, masks, old control
@@ -882,7 +902,7 @@ module vpkt_sched_core #(
     // Port A reads one word a cycle unless the host writes, port B a second one
     // outside the charge reads of phases 9 and 10.
     wire scan_first  = scan_state == SC_READ && scan_issue <= 4'd10 && !tbl_we;
-    wire scan_second = scan_first && scan_issue <= 4'd9 && phase != 4'd9 && phase != 4'd10;
+    wire scan_second = scan_first && scan_issue <= 4'd9 && !at_phase[9] && !at_phase[10];
 
     wire [9:0] engine_table_addr;
 
@@ -892,7 +912,7 @@ module vpkt_sched_core #(
         if (!tbl_we)
             ta_addr = scan_first ? scan_address(scan_issue) : engine_table_addr;
 
-        tb_addr = {bank_reg, (phase == 4'd9 ? send_pick : s2_flow), (phase == 4'd9 ? 4'd13 : 4'd14)};
+        tb_addr = {bank_reg, (at_phase[9] ? send_pick : s2_flow), (at_phase[9] ? 4'd13 : 4'd14)};
         if (scan_second)
             tb_addr = scan_address(scan_issue + 4'd1);
     end
@@ -907,6 +927,9 @@ module vpkt_sched_core #(
             scan_back_valid  <= 1'b0;
             scan_back_second <= 1'b0;
             scan_back        <= 4'd0;
+            scan_held_valid  <= 1'b0;
+            scan_held_second <= 1'b0;
+            scan_held        <= 4'd0;
             scan_union       <= 64'd0;
             scan_group       <= 4'd0;
             scan_bad         <= 1'b0;
@@ -944,10 +967,13 @@ module vpkt_sched_core #(
             scan_back_valid  <= scan_first;
             scan_back_second <= scan_second;
             scan_back        <= scan_issue;
-            if (scan_back_valid)
-                scan_word[scan_back] <= ta_rdata;
-            if (scan_back_second)
-                scan_word[scan_back + 4'd1] <= tb_rdata;
+            scan_held_valid  <= scan_back_valid;
+            scan_held_second <= scan_back_second;
+            scan_held        <= scan_back;
+            if (scan_held_valid)
+                scan_word[scan_held] <= ta_hold;
+            if (scan_held_second)
+                scan_word[scan_held + 4'd1] <= tb_hold;
 
             if (commit_req) begin
                 req_pending <= 1'b1;
@@ -971,7 +997,7 @@ module vpkt_sched_core #(
                 SC_READ: begin
                     if (scan_first)
                         scan_issue <= scan_issue + (scan_second ? 4'd2 : 4'd1);
-                    if ((scan_back_valid && scan_back == 4'd10) || (scan_back_second && scan_back == 4'd9))
+                    if ((scan_held_valid && scan_held == 4'd10) || (scan_held_second && scan_held == 4'd9))
                         scan_state <= SC_CALC;
                 end
                 SC_CALC: begin
@@ -1049,21 +1075,33 @@ module vpkt_sched_core #(
     endfunction
 
     // Commit decision for the next slot at phase 2, so the limiter can take the new
-    // tolerances for the next slot's conformance.
+    // tolerances for the next slot's conformance. The commit time is compared in
+    // phase 1 with both candidate sums of the adder and with a load, and phase 2
+    // picks by the carry.
+    reg reach_load, reach_high, reach_carried;
     always @(posedge clk or posedge rst)
         if (rst) begin
             commit_next   <= 1'b0;
             commit_record <= 1'b0;
             commit_taken  <= 1'b0;
+            reach_load    <= 1'b0;
+            reach_high    <= 1'b0;
+            reach_carried <= 1'b0;
         end else begin
             commit_taken <= 1'b0;
-            if (phase == 4'd2)
-                commit_next <= armed && (time_valid || t_next_load) && !after64(armed_time, t_next[95:32]);
+            if (at_phase[1]) begin
+                reach_load    <= !after64(armed_time, t_loaded);
+                reach_high    <= !after64(armed_time, {t_next_high, t_next_low[47:32]});
+                reach_carried <= !after64(armed_time, {t_next_carried, t_next_low[47:32]});
+            end
+            if (at_phase[2])
+                commit_next <= armed && (t_next_load ? reach_load :
+                                         time_valid && (t_next_low[48] ? reach_carried : reach_high));
             if (slot_end) begin
                 commit_record <= commit_next;
                 commit_next   <= 1'b0;
             end
-            if (phase == 4'd0 && commit_record) begin
+            if (at_phase[0] && commit_record) begin
                 commit_record <= 1'b0;
                 commit_taken  <= 1'b1;
             end
@@ -1093,13 +1131,15 @@ module vpkt_sched_core #(
     reg  [4:0]  e_flow;
     reg         e_reset_mode;
     reg  [2:0]  e_issue;
-    reg         e_back_valid;
-    reg  [2:0]  e_back;
+    reg         e_back_valid, e_held_valid;
+    reg  [2:0]  e_back, e_held_index;
     reg  [95:0] e_next;
     reg  [95:0] e_held;                         // next send read from the state memory
     reg  [15:0] e_frame;
     reg  [63:0] e_period;
     reg  [12:0] e_cols;
+    reg         e_param_ok;                     // parameters fetched during the table reads
+    reg  [1:0]  e_age;                          // cycles in the table reads, up to 2
     reg  [48:0] e_sum_low;
     reg  [95:0] e_sum;
     reg         e_behind;
@@ -1168,8 +1208,8 @@ module vpkt_sched_core #(
     wire engine_table_read = e_state == E_READ && e_issue <= 3'd3 && !tbl_we && scan_state == SC_IDLE;
     assign engine_table_addr = {bank_reg, e_flow, engine_field(e_issue)};
 
-    wire        e_state_read  = phase != 4'd9 && phase != 4'd10;
-    wire        e_state_write = phase != 4'd1 && phase != 4'd2;
+    wire        e_state_read  = !at_phase[9] && !at_phase[10];
+    wire        e_state_write = !at_phase[1] && !at_phase[2];
     wire        e_write_now   = e_state == E_WRITE && e_state_write;
     wire        e_file_now    = e_state == E_FILE;
 
@@ -1181,11 +1221,15 @@ module vpkt_sched_core #(
             e_issue      <= 3'd0;
             e_back_valid <= 1'b0;
             e_back       <= 3'd0;
+            e_held_valid <= 1'b0;
+            e_held_index <= 3'd0;
             e_next       <= 96'd0;
             e_held       <= 96'd0;
             e_frame      <= 16'd0;
             e_period     <= 64'd0;
             e_cols       <= 13'd0;
+            e_param_ok   <= 1'b0;
+            e_age        <= 2'd0;
             e_sum_low    <= 49'd0;
             e_sum        <= 96'd0;
             e_behind     <= 1'b0;
@@ -1198,7 +1242,9 @@ module vpkt_sched_core #(
         end else begin
             e_back_valid <= engine_table_read;
             e_back       <= e_issue;
-            param_engine      <= phase != 4'd8 && phase != 4'd9;
+            e_held_valid <= e_back_valid;
+            e_held_index <= e_back;
+            param_engine      <= !at_phase[8] && !at_phase[9];
             param_engine_held <= param_engine;
 
             if (reset_apply)
@@ -1207,7 +1253,7 @@ module vpkt_sched_core #(
                 e_reset_mode <= 1'b0;
 
 
-            if (phase == 4'd0) begin
+            if (at_phase[0]) begin
                 far_pointer <= far_pointer + 5'd1;
                 far_check   <= flow_state[far_pointer] == ST_FAR;
             end
@@ -1217,13 +1263,15 @@ module vpkt_sched_core #(
                     if (settle != 2'd0) begin
                         e_state <= E_IDLE;
                     end else if (time_valid && restart_any) begin
-                        e_flow  <= restart_pick;
-                        e_issue <= 3'd0;
-                        e_state <= E_READ;
+                        e_flow     <= restart_pick;
+                        e_issue    <= 3'd0;
+                        e_param_ok <= 1'b0;
+                        e_age      <= 2'd0;
+                        e_state    <= E_READ;
                     end else if (refile_any) begin
                         e_flow  <= refile_pick;
                         e_state <= E_LOAD;
-                    end else if (far_check && phase != 4'd0) begin
+                    end else if (far_check && !at_phase[0]) begin
                         e_flow    <= far_pointer - 5'd1;
                         far_check <= 1'b0;
                         e_state   <= E_LOAD;
@@ -1231,14 +1279,24 @@ module vpkt_sched_core #(
                 E_READ: begin
                     if (engine_table_read)
                         e_issue <= e_issue + 3'd1;
-                    if (e_back_valid)
-                        case (e_back)
-                            3'd0: e_next[95:64] <= ta_rdata;
-                            3'd1: e_next[63:32] <= ta_rdata;
-                            3'd2: e_next[31:0]  <= ta_rdata;
+                    // the parameter word of this flow is in param_hold two cycles after
+                    // the first read, when the engine owned the address
+                    if (e_age != 2'd2)
+                        e_age <= e_age + 2'd1;
+                    if (param_engine_held && e_age == 2'd2) begin
+                        e_period   <= param_hold[P_PERIOD +: 64];
+                        e_cols     <= param_hold[P_KM1 +: 4] == 4'd0 ? param_hold[P_COLSL +: 13]
+                                                                     : param_hold[P_COLSF +: 13];
+                        e_param_ok <= 1'b1;
+                    end
+                    if (e_held_valid)
+                        case (e_held_index)
+                            3'd0: e_next[95:64] <= ta_hold;
+                            3'd1: e_next[63:32] <= ta_hold;
+                            3'd2: e_next[31:0]  <= ta_hold;
                             default: begin
-                                e_frame <= ta_rdata[31:16];
-                                e_state <= E_PARAM;
+                                e_frame <= ta_hold[31:16];
+                                e_state <= e_param_ok ? (e_reset_mode ? E_ITER_A : E_WRITE) : E_PARAM;
                             end
                         endcase
                 end
@@ -1280,7 +1338,7 @@ module vpkt_sched_core #(
                     e_state <= E_CALC;
                 end
                 E_CALC:
-                    if (phase == 4'd4) begin
+                    if (at_phase[4]) begin
                         e_class <= class_state(e_next[95:39]);
                         e_count <= class_count(e_next[95:39]);
                         e_state <= E_FILE;
@@ -1300,12 +1358,27 @@ module vpkt_sched_core #(
         end
 
     always @(*) begin
-        param_raddr = {bank_reg, e_flow};
-        if (at_phase[8])
-            param_raddr = {bank_reg, send_early};
-        else if (at_phase[9])
-            param_raddr = {bank_reg, skip_pick};
+        param_low_addr  = {bank_reg, e_flow[3:0]};
+        param_high_addr = {bank_reg, e_flow[3:0]};
+        if (at_phase[8]) begin
+            param_low_addr  = {bank_reg, send_low_half};
+            param_high_addr = {bank_reg, send_high_half};
+        end else if (at_phase[9]) begin
+            param_low_addr  = {bank_reg, skip_pick[3:0]};
+            param_high_addr = {bank_reg, skip_pick[3:0]};
+        end
     end
+
+    // the half of the held word: stage 2 of the advance in phases 10 and 11, the
+    // engine otherwise, chosen a cycle ahead
+    reg param_high_half;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            param_high_half <= 1'b0;
+        else
+            param_high_half <= (at_phase[9] || at_phase[10]) ? adv_flow[4] : e_flow[4];
+
+    assign param_hold = param_high_half ? param_high_hold : param_low_hold;
 
     // ---------------------------------------------------------------------------------
     // FILING PORT AND STATE MEMORY
@@ -1325,7 +1398,7 @@ module vpkt_sched_core #(
             file_hit <= 32'd0;
         else if (s4_valid)
             file_hit <= 32'd1 << s4_flow;
-        else if (e_state == E_CALC && phase == 4'd4)
+        else if (e_state == E_CALC && at_phase[4])
             file_hit <= 32'd1 << e_flow;
         else
             file_hit <= 32'd0;
@@ -1345,17 +1418,17 @@ module vpkt_sched_core #(
             fk_flow   <= 5'd0;
             fe_flow   <= 5'd0;
         end else begin
-            if (phase == 4'd1) begin
+            if (at_phase[1]) begin
                 fs_valid  <= file_wheel;
                 fs_bucket <= file_ns[16:7];
                 fs_flow   <= file_flow;
             end
-            if (phase == 4'd2) begin
+            if (at_phase[2]) begin
                 fk_valid  <= file_wheel;
                 fk_bucket <= file_ns[16:7];
                 fk_flow   <= file_flow;
             end
-            if (phase == 4'd5) begin
+            if (at_phase[5]) begin
                 fe_valid  <= file_wheel;
                 fe_bucket <= file_ns[16:7];
                 fe_flow   <= file_flow;
@@ -1402,10 +1475,14 @@ module vpkt_sched_core #(
     wire [31:0] s4_tag    = {s4_word[S_FRAME +: 16], s4_word[S_LINE +: 12], s4_word[S_FRAG +: 4]};
     wire [31:0] s5_tag    = {s5_word[S_FRAME +: 16], s5_word[S_LINE +: 12], s5_word[S_FRAG +: 4]};
 
-    always @(posedge clk)
-        s5_ready <= flow_has_tag[s4_flow] && !after(s4_tag, newest_mem[s4_flow]);
+    reg  [31:0] s4_newest;                      // read at stage 3, after every record of the slot
 
-    assign ready_pop = ready_valid && !rst && phase >= 4'd3 && phase <= 4'd9;
+    always @(posedge clk) begin
+        s4_newest <= newest_mem[s3_flow];
+        s5_ready  <= flow_has_tag[s4_flow] && !after(s4_tag, s4_newest);
+    end
+
+    assign ready_pop = ready_valid && !rst && (|at_phase[9:3]);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -1437,12 +1514,21 @@ module vpkt_sched_core #(
     // PER-FLOW UPDATES
     // ---------------------------------------------------------------------------------
     wire [9:0] delta_wide = {{7{delta[2]}}, delta};
-    reg  [9:0] cnt_stepped [0:31];              // counts moved by this slot's bucket step
+    // The counts moved by the next slot's bucket step are formed at phase 6 and their
+    // flags at phase 7, after the last filing of the slot, so phase 0 only copies.
+    reg  [9:0] cnt_stepped [0:31];
+    reg  [3:0] flags_stepped [0:31];
+    wire [9:0] delta_ahead = {{7{delta_next[2]}}, delta_next};
     integer c;
 
-    always @(*)
-        for (c = 0; c < 32; c = c + 1)
-            cnt_stepped[c] = count_step(flow_cnt[c], delta_wide);
+    always @(posedge clk) begin
+        if (at_phase[6])
+            for (c = 0; c < 32; c = c + 1)
+                cnt_stepped[c] <= count_step(flow_cnt[c], delta_ahead);
+        if (at_phase[7])
+            for (c = 0; c < 32; c = c + 1)
+                flags_stepped[c] <= count_flags(cnt_stepped[c]);
+    end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -1473,35 +1559,35 @@ module vpkt_sched_core #(
 
             for (u = 0; u < 32; u = u + 1) begin
                 // time jump, and the slot's bucket step
-                if (phase == 4'd0 && jump && (flow_state[u] == ST_WAIT || flow_state[u] == ST_CSET)) begin
+                if (at_phase[0] && jump && (flow_state[u] == ST_WAIT || flow_state[u] == ST_CSET)) begin
                     flow_state[u] <= ST_REFILE;
-                end else if (phase == 4'd0 && flow_state[u] == ST_CSET) begin
+                end else if (at_phase[0] && flow_state[u] == ST_CSET) begin
                     flow_cnt[u] <= cnt_stepped[u];
-                    {cnt_negative[u], cnt_zero[u], cnt_below[u], cnt_at[u]} <= count_flags(cnt_stepped[u]);
+                    {cnt_negative[u], cnt_zero[u], cnt_below[u], cnt_at[u]} <= flags_stepped[u];
                 end
-                if (phase == 4'd0) begin
+                if (at_phase[0]) begin
                     low_reached[u] <= t_low >= flow_low[u];
                     low_passed[u]  <= t_low > flow_low[u];
                 end
 
                 // joins of the crossed buckets, matched a cycle ahead of the wheel data
-                if (phase == 4'd0) begin
+                if (at_phase[0]) begin
                     join_match_first[u]  <= join_one && flow_state[u] == ST_WAIT && flow_index[u] == join_first;
                     join_match_second[u] <= join_two && flow_state[u] == ST_WAIT && flow_index[u] == join_second;
                 end
-                if (phase == 4'd1 && join_match_first[u] && join_hold_first[u]) begin
+                if (at_phase[1] && join_match_first[u] && join_hold_first[u]) begin
                     flow_state[u] <= ST_CSET;
                     flow_cnt[u]   <= 10'd1 - delta_wide;
                     {cnt_negative[u], cnt_zero[u], cnt_below[u], cnt_at[u]} <= {delta == 3'd2, delta != 3'd2, 2'b00};
                 end
-                if (phase == 4'd2 && join_match_second[u] && join_hold_second[u]) begin
+                if (at_phase[2] && join_match_second[u] && join_hold_second[u]) begin
                     flow_state[u] <= ST_CSET;
                     flow_cnt[u]   <= 10'd0;
                     {cnt_negative[u], cnt_zero[u], cnt_below[u], cnt_at[u]} <= 4'b0100;
                 end
 
                 // waiting for a frame start after the card returns
-                if (phase == 4'd3)
+                if (at_phase[3])
                     flow_wait[u] <= mute_slot[flow_card[u]] || (flow_wait[u] && !flow_start[u]);
 
                 // ready record
@@ -1604,7 +1690,7 @@ module vpkt_sched_core #(
     vpkt_sched_limiter limiter (
         .clk        (clk),
         .rst        (rst),
-        .phase      (phase),
+        .at_phase   (at_phase[9:1]),
         .init       (!time_valid),
         .x          (x_col),
         .link_time  (link_time),
@@ -1628,6 +1714,6 @@ module vpkt_sched_core #(
         if (rst)
             stat_resync <= 1'b0;
         else
-            stat_resync <= phase == 4'd0 && jump;
+            stat_resync <= at_phase[0] && jump;
 
 endmodule

@@ -4,7 +4,7 @@ module vpkt_sched_limiter #(
 ) (
     input  wire             clk,
     input  wire             rst,
-    input  wire [3:0]       phase,
+    input  wire [9:1]       at_phase,       // slot phases 1 to 9, one-hot
     input  wire             init,           // load every TAT with link time this slot
     input  wire [31:0]      x,              // start - pause total, from phase 1
     input  wire [31:0]      link_time,
@@ -128,8 +128,9 @@ module vpkt_sched_limiter #(
             pass_phase <= 1'b0;
             pass_group <= 3'd0;
         end else begin
-            pass_phase <= phase >= 4'd2 && phase <= 4'd9;
-            pass_group <= phase[2:0] - 3'd2;
+            pass_phase <= |at_phase[9:2];
+            pass_group <= {|at_phase[9:6], |{at_phase[9:8], at_phase[5:4]},
+                           |{at_phase[9], at_phase[7], at_phase[5], at_phase[3]}};
         end
 
     always @(posedge clk or posedge rst)
@@ -149,7 +150,7 @@ module vpkt_sched_limiter #(
     reg [63:0] conform;
     integer r, quarter, flow_reset, flow_blocked;
     always @(posedge clk)
-        if (phase == 4'd1)
+        if (at_phase[1])
             for (r = 0; r < 64; r = r + 1)
                 conform[r] <= ~diff_sign(x[WINDOW-1:0], charged[r] ? y_charged[r] : y_plain[r]);
 
@@ -175,12 +176,12 @@ module vpkt_sched_limiter #(
     // BLOCKED FLOWS: quarters of the receivers at phase 2, the flow at phase 3
     reg [127:0] blocked_part;
     always @(posedge clk) begin
-        if (phase == 4'd2)
+        if (at_phase[2])
             for (flow_blocked = 0; flow_blocked < 32; flow_blocked = flow_blocked + 1)
                 for (quarter = 0; quarter < 4; quarter = quarter + 1)
                     blocked_part[4*flow_blocked + quarter] <=
                         |(mask_active[flow_blocked][16*quarter +: 16] & ~conform[16*quarter +: 16]);
-        if (phase == 4'd3)
+        if (at_phase[3])
             for (flow_blocked = 0; flow_blocked < 32; flow_blocked = flow_blocked + 1)
                 blocked[flow_blocked] <= |blocked_part[4*flow_blocked +: 4];
     end

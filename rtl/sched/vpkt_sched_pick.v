@@ -9,7 +9,8 @@ module vpkt_sched_pick #(
     input  wire [31:0]             wrapped,        // flow below the rotating index
     output wire                    found,
     output wire [4:0]              flow,
-    output wire [4:0]              flow_early      // last level before its register
+    output wire [3:0]              flow_low_half,  // registered winner of flows 0-15, a cycle ahead
+    output wire [3:0]              flow_high_half  // and of flows 16-31
 );
 
     // Each candidate carries {valid, key, wrapped, index}. A flow below the rotating
@@ -31,9 +32,6 @@ module vpkt_sched_pick #(
             wire [2*COUNT*ENTRY-1:0] in_entries;
             wire [COUNT*ENTRY-1:0]   out_entries;
             reg  [COUNT*ENTRY-1:0]   held;
-            // verilator lint_off UNUSEDSIGNAL
-            wire [COUNT*ENTRY-1:0]   winners;       // read at the last level only
-            // verilator lint_on UNUSEDSIGNAL
 
             if (level == 1) begin : g_first
                 assign in_entries = leaf;
@@ -47,8 +45,6 @@ module vpkt_sched_pick #(
                 wire [KEY_BITS:0]   diff  = right[ENTRY-2:5] - left[ENTRY-2:5];
                 wire                take_right = right[ENTRY-1] & (~left[ENTRY-1] | diff[KEY_BITS]);
                 wire [ENTRY-1:0]    winner = take_right ? right : left;
-
-                assign winners[i*ENTRY +: ENTRY] = winner;
 
                 if (REG_LEVELS[level-1]) begin : g_reg
                     always @(posedge clk)
@@ -65,6 +61,7 @@ module vpkt_sched_pick #(
 
     assign found      = g_level[5].out_entries[ENTRY-1];
     assign flow       = g_level[5].out_entries[4:0];
-    assign flow_early = g_level[5].winners[4:0];
+    assign flow_low_half  = g_level[4].out_entries[3:0];
+    assign flow_high_half = g_level[4].out_entries[ENTRY +: 4];
 
 endmodule

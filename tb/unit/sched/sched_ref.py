@@ -219,11 +219,12 @@ class Reference:
             now = t >> 32
 
             # link sync, pause and link time
+            # sync_ready is registered, so the first slot after a reset cannot send
             if egress:
                 sync_wait = 0
             elif sync_wait:
                 sync_wait -= 1
-            else:
+            elif k > 0:
                 self.out.append(("sync", slot, (rawcol(k) + 32) & M32))
                 sync_wait = 255
             # the first slot after a reset runs with the reset values of the sampled levels
