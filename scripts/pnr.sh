@@ -3,7 +3,7 @@
 set -e
 seed=${1:-1}
 json=${JSON:-build/synth/vpkt_top.json}
-out=build/pnr/seed$seed
+out=${PNR_DIR:-build/pnr}/seed$seed
 mkdir -p $out
 
 PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 --85k --package CABGA381 --speed 8 \

@@ -15,6 +15,7 @@ module vpkt_card_io #(
     input         clk_in,
     input  [2:0]  lane_in,
     output        sclk,
+    input         sclk_global,     // sclk after its global buffer
     output        locked,
     output [11:0] rx_bits,
     input  [2:0]  delay_move,
@@ -91,13 +92,13 @@ module vpkt_card_io #(
             reg       gear_rst_q;
             reg       eclk_stop_q;
 
-            always @(posedge pll_sclk or posedge hold)
+            always @(posedge sclk_global or posedge hold)
                 if (hold)
                     release_sync <= 2'b00;
                 else
                     release_sync <= {release_sync[0], 1'b1};
 
-            always @(posedge pll_sclk or posedge hold)
+            always @(posedge sclk_global or posedge hold)
                 if (hold) begin
                     start_count <= 4'd0;
                     gear_rst_q  <= 1'b1;
@@ -187,7 +188,7 @@ module vpkt_card_io #(
 
             IDDRX2F gear (
                 .D       (delayed),
-                .SCLK    (sclk),
+                .SCLK    (sclk_global),
                 .ECLK    (eclk),
                 .RST     (gear_rst),
                 .ALIGNWD (1'b0),

@@ -7,6 +7,7 @@ module vpkt_clocks (
     output clk_core,         // 125 MHz
     output clk_sched,        // 93.75 MHz
     output clk_time,         // 100 MHz
+    input  clk_time_global,  // clk_time after its global buffer
     output clk_egress,       // 150 MHz egress SCLK
     output eclk_egress,      // 300 MHz egress edge clock
     output egress_gear_rst,  // reset for the egress ODDRX2F, released with the divider
@@ -118,13 +119,13 @@ module vpkt_clocks (
     reg       gear_rst_q;
     reg       eclk_stop_q;
 
-    always @(posedge clk_time or posedge hold)
+    always @(posedge clk_time_global or posedge hold)
         if (hold)
             release_sync <= 2'b00;
         else
             release_sync <= {release_sync[0], 1'b1};
 
-    always @(posedge clk_time or posedge hold)
+    always @(posedge clk_time_global or posedge hold)
         if (hold) begin
             start_count <= 4'd0;
             gear_rst_q  <= 1'b1;

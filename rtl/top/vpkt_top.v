@@ -30,7 +30,17 @@ module vpkt_top #(
     localparam DEC_BITS = 154;
 
     // CLOCKS
-    // The LPF constrains these nets by name.
+    // The LPF constrains these nets by name. Each domain clock leaves its source
+    // raw and comes back through its global buffer below.
+    wire clk_core;
+    wire clk_sched;
+    wire clk_time;
+    wire clk_egress;
+    wire card0_sclk;
+    wire card1_sclk;
+    wire card2_sclk;
+    wire card3_sclk;
+    wire [3:0] card_sclk = {card3_sclk, card2_sclk, card1_sclk, card0_sclk};
     wire clk_core_pll;
     wire clk_sched_pll;
     wire clk_time_pll;
@@ -45,6 +55,7 @@ module vpkt_top #(
         .clk_core        (clk_core_pll),
         .clk_sched       (clk_sched_pll),
         .clk_time        (clk_time_pll),
+        .clk_time_global (clk_time),
         .clk_egress      (clk_egress_div),
         .eclk_egress     (eclk_egress),
         .egress_gear_rst (egress_gear_rst),
@@ -69,6 +80,7 @@ module vpkt_top #(
         .clk_in          (card0_clk),
         .lane_in         (card0_lane),
         .sclk            (card_sclk_raw[0]),
+        .sclk_global     (card0_sclk),
         .locked          (card_locked[0]),
         .rx_bits         (card_rx_bits[11:0]),
         .delay_move      (card_delay_move[2:0]),
@@ -84,6 +96,7 @@ module vpkt_top #(
         .clk_in          (card1_clk),
         .lane_in         (card1_lane),
         .sclk            (card_sclk_raw[1]),
+        .sclk_global     (card1_sclk),
         .locked          (card_locked[1]),
         .rx_bits         (card_rx_bits[23:12]),
         .delay_move      (card_delay_move[5:3]),
@@ -99,6 +112,7 @@ module vpkt_top #(
         .clk_in          (card2_clk),
         .lane_in         (card2_lane),
         .sclk            (card_sclk_raw[2]),
+        .sclk_global     (card2_sclk),
         .locked          (card_locked[2]),
         .rx_bits         (card_rx_bits[35:24]),
         .delay_move      (card_delay_move[8:6]),
@@ -114,6 +128,7 @@ module vpkt_top #(
         .clk_in          (card3_clk),
         .lane_in         (card3_lane),
         .sclk            (card_sclk_raw[3]),
+        .sclk_global     (card3_sclk),
         .locked          (card_locked[3]),
         .rx_bits         (card_rx_bits[47:36]),
         .delay_move      (card_delay_move[11:9]),
@@ -127,16 +142,6 @@ module vpkt_top #(
     // silently drops a ninth such clock, so the eight domain clocks get explicit
     // buffers and automatic promotion is off. The oscillator and the SPI clock
     // use general routing.
-    wire clk_core;
-    wire clk_sched;
-    wire clk_time;
-    wire clk_egress;
-    wire card0_sclk;
-    wire card1_sclk;
-    wire card2_sclk;
-    wire card3_sclk;
-    wire [3:0] card_sclk = {card3_sclk, card2_sclk, card1_sclk, card0_sclk};
-
     DCCA core_gbuf   (.CLKI(clk_core_pll),     .CE(1'b1), .CLKO(clk_core));
     DCCA sched_gbuf  (.CLKI(clk_sched_pll),    .CE(1'b1), .CLKO(clk_sched));
     DCCA time_gbuf   (.CLKI(clk_time_pll),     .CE(1'b1), .CLKO(clk_time));

@@ -44,6 +44,7 @@ module io_shell_tb;
         .clk_core        (clk_core),
         .clk_sched       (clk_sched),
         .clk_time        (clk_time),
+        .clk_time_global (clk_time),
         .clk_egress      (clk_egress),
         .eclk_egress     (eclk_egress),
         .egress_gear_rst (egress_gear_rst),
@@ -68,19 +69,19 @@ module io_shell_tb;
     reg  [2:0]  delay_move = 3'd0;
 
     vpkt_card_io #(.CLOCK_STYLE("CLKDIVF")) card_direct (
-        .clk_in (card_clk), .lane_in (card_lane), .sclk (card_sclk[0]), .locked (card_locked[0]),
+        .clk_in (card_clk), .lane_in (card_lane), .sclk (card_sclk[0]), .sclk_global (card_sclk[0]), .locked (card_locked[0]),
         .rx_bits (card_rx_bits[11:0]), .delay_move (delay_move), .delay_direction (3'b000),
         .delay_loadn (1'b1), .align_rst (card_align_rst[0])
     );
 
     vpkt_card_io #(.CLOCK_STYLE("CLKDIVF"), .EDGE_BRIDGE(1)) card_bridged (
-        .clk_in (card_clk), .lane_in (card_lane), .sclk (card_sclk[1]), .locked (card_locked[1]),
+        .clk_in (card_clk), .lane_in (card_lane), .sclk (card_sclk[1]), .sclk_global (card_sclk[1]), .locked (card_locked[1]),
         .rx_bits (card_rx_bits[23:12]), .delay_move (3'd0), .delay_direction (3'b000),
         .delay_loadn (1'b1), .align_rst (card_align_rst[1])
     );
 
     vpkt_card_io #(.CLOCK_STYLE("PLL"), .PLL_BEL("X1/Y4/EHXPLL_UL")) card_pll (
-        .clk_in (card_clk), .lane_in (card_lane), .sclk (card_sclk[2]), .locked (card_locked[2]),
+        .clk_in (card_clk), .lane_in (card_lane), .sclk (card_sclk[2]), .sclk_global (card_sclk[2]), .locked (card_locked[2]),
         .rx_bits (card_rx_bits[35:24]), .delay_move (3'd0), .delay_direction (3'b000),
         .delay_loadn (1'b1), .align_rst (card_align_rst[2])
     );
