@@ -9,7 +9,7 @@ mkdir -p $out
 PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json $json --lpf constraints/vpkt.lpf \
     --pre-place ${PREPLACE:-constraints/dcc_place.py} \
-    --no-promote-globals --placer ${PLACER:-static} --router router2 --seed $seed \
+    --no-promote-globals --placer ${PLACER:-static} --router ${ROUTER:-router2} --seed $seed \
     --post-route scripts/placement_dump.py \
     --report $out/report.json --textcfg $out/vpkt.config $PNR_EXTRA \
     -l $out/nextpnr.log > $out/stdout.txt

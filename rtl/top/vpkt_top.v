@@ -31,15 +31,17 @@ module vpkt_top #(
 
     // CLOCKS
     // The LPF constrains these nets by name. Each domain clock leaves its source
-    // raw and comes back through its global buffer below.
-    wire clk_core;
-    wire clk_sched;
-    wire clk_time;
-    wire clk_egress;
-    wire card0_sclk;
-    wire card1_sclk;
-    wire card2_sclk;
-    wire card3_sclk;
+    // raw and comes back through its global buffer below. nextpnr routes a global
+    // onto the clock tree but then checks it as ordinary routing, which fails at the
+    // tile tap, unless the net carries ECP5_IS_GLOBAL as a net it promoted itself does.
+    (* ECP5_IS_GLOBAL = 1 *) wire clk_core;
+    (* ECP5_IS_GLOBAL = 1 *) wire clk_sched;
+    (* ECP5_IS_GLOBAL = 1 *) wire clk_time;
+    (* ECP5_IS_GLOBAL = 1 *) wire clk_egress;
+    (* ECP5_IS_GLOBAL = 1 *) wire card0_sclk;
+    (* ECP5_IS_GLOBAL = 1 *) wire card1_sclk;
+    (* ECP5_IS_GLOBAL = 1 *) wire card2_sclk;
+    (* ECP5_IS_GLOBAL = 1 *) wire card3_sclk;
     wire [3:0] card_sclk = {card3_sclk, card2_sclk, card1_sclk, card0_sclk};
     wire clk_core_pll;
     wire clk_sched_pll;
