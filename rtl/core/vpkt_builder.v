@@ -32,9 +32,12 @@ module vpkt_builder #(
     output reg            retire,
     output reg [4:0]      retire_flow,
 
-    // COMMIT
+    // COMMIT AND RESTART
     output reg            apply,
     output reg            apply_bank,
+    output reg            restart_valid,
+    output reg [4:0]      restart_flow,
+    output reg [15:0]     restart_frame,
 
     // STORE READ PORTS
     output reg [3:0]      st_rd_en,
@@ -56,6 +59,7 @@ module vpkt_builder #(
     localparam [1:0] KIND_SEND   = 2'd0;
     localparam [1:0] KIND_SKIP   = 2'd1;
     localparam [1:0] KIND_COMMIT = 2'd2;
+    localparam [1:0] KIND_RESTART = 2'd3;
 
     localparam [3:0] EV_SENT    = 4'd0;
     localparam [3:0] EV_LATE    = 4'd1;
@@ -136,16 +140,26 @@ module vpkt_builder #(
             take_free    <= 1'b0;
             apply        <= 1'b0;
             apply_bank   <= 1'b0;
+            restart_valid <= 1'b0;
+            restart_flow  <= 5'd0;
+            restart_frame <= 16'd0;
             head_event      <= 1'b0;
             head_event_code <= 4'd0;
         end else begin
-            take       <= 1'b0;
-            apply      <= 1'b0;
-            head_event <= 1'b0;
+            take          <= 1'b0;
+            apply         <= 1'b0;
+            restart_valid <= 1'b0;
+            head_event    <= 1'b0;
 
             case (head_state)
+                // A RESTART record goes straight to the rings, which let the
+                // flow's lines in again from the frame in its tag
                 H_IDLE: begin
-                    if (dec_valid && !flush_all) begin
+                    if (dec_valid && !flush_all && dec_data[153:152] == KIND_RESTART) begin
+                        restart_valid <= 1'b1;
+                        restart_flow  <= dec_data[149:145];
+                        restart_frame <= dec_data[127:112];
+                    end else if (dec_valid && !flush_all) begin
                         dec_next_ns <= dec_data[63:0];
                         dec_start   <= dec_data[95:64];
                         dec_tag     <= dec_data[127:96];

@@ -45,6 +45,7 @@ module vpkt_core #(
 );
 
     // TABLE
+    wire        bank_loaded;
     wire        apply;
     wire        apply_bank;
     wire        flush_valid;
@@ -71,6 +72,7 @@ module vpkt_core #(
         .commit_cancel (commit_cancel || sched_down),
         .busy          (busy),
         .bank_init     (bank_init),
+        .bank_loaded   (bank_loaded),
         .apply         (apply),
         .apply_bank    (apply_bank),
         .bank          (bank),
@@ -103,6 +105,10 @@ module vpkt_core #(
     wire [23:0]  view_used;
     wire [19:0]  view_wr_ptr;
     wire [3:0]   view_wait;
+    wire [3:0]   view_record;
+    wire [3:0]   view_entry;
+    wire [3:0]   view_restart;
+    wire [63:0]  view_frame;
     wire [3:0]   clear_wait;
     wire [4:0]   head_flow;
     wire [5:0]   head_avail;
@@ -113,16 +119,26 @@ module vpkt_core #(
     wire         take_free;
     wire         retire;
     wire [4:0]   retire_flow;
+    wire         restart_valid;
+    wire [4:0]   restart_flow;
+    wire [15:0]  restart_frame;
+
+    // Cards count as down until the bank is loaded, so no line is looked up
+    // in the wrong bank after a core reset.
+    wire [3:0]   card_live = card_up & {4{bank_loaded}};
 
     vpkt_rings rings (
         .clk           (clk),
         .rst           (rst),
         .flush_all     (sched_down),
         .flow_card     (flow_card),
-        .card_up       (card_up),
+        .card_up       (card_live),
         .flush_valid   (flush_valid),
         .flush_mask    (flush_mask),
         .restart_mask  (restart_mask),
+        .restart_valid (restart_valid),
+        .restart_flow  (restart_flow),
+        .restart_frame (restart_frame),
         .commit_valid  (commit_valid),
         .commit_accept (commit_accept),
         .commit_flow   (commit_flow),
@@ -136,6 +152,10 @@ module vpkt_core #(
         .view_used     (view_used),
         .view_wr_ptr   (view_wr_ptr),
         .view_wait     (view_wait),
+        .view_record   (view_record),
+        .view_entry    (view_entry),
+        .view_restart  (view_restart),
+        .view_frame    (view_frame),
         .clear_wait    (clear_wait),
         .head_flow     (head_flow),
         .head_avail    (head_avail),
@@ -181,7 +201,7 @@ module vpkt_core #(
                 .rd_en         (card_rd_en[c]),
                 .rd_data       (card_rd_data[72*c +: 72]),
                 .rd_empty      (card_rd_empty[c]),
-                .card_up       (card_up[c]),
+                .card_up       (card_live[c]),
                 .bank          (bank),
                 .flow_enable   (flow_enable),
                 .flow_card     (flow_card),
@@ -197,6 +217,10 @@ module vpkt_core #(
                 .view_used     (view_used[6*c +: 6]),
                 .view_wr_ptr   (view_wr_ptr[5*c +: 5]),
                 .view_wait     (view_wait[c]),
+                .view_record   (view_record[c]),
+                .view_entry    (view_entry[c]),
+                .view_restart  (view_restart[c]),
+                .view_frame    (view_frame[16*c +: 16]),
                 .clear_wait    (clear_wait[c]),
                 .commit_valid  (commit_valid[c]),
                 .commit_accept (commit_accept[c]),
@@ -222,37 +246,40 @@ module vpkt_core #(
     vpkt_builder #(
         .DEC_BITS (DEC_BITS)
     ) builder (
-        .clk         (clk),
-        .rst         (rst),
-        .flush_all   (sched_down),
-        .dec_valid   (dec_valid),
-        .dec_data    (dec_data),
-        .dec_ready   (dec_ready),
-        .table_req   (builder_req),
-        .table_addr  (builder_addr),
-        .table_grant (builder_grant),
-        .table_data  (table_data),
-        .head_flow   (head_flow),
-        .head_avail  (head_avail),
-        .head_desc   (head_desc),
-        .take        (take),
-        .take_flow   (take_flow),
-        .take_next   (take_next),
-        .take_free   (take_free),
-        .retire      (retire),
-        .retire_flow (retire_flow),
-        .apply       (apply),
-        .apply_bank  (apply_bank),
-        .st_rd_en    (st_rd_en),
-        .st_rd_addr  (st_rd_addr),
-        .st_rd_data  (st_rd_data),
-        .eg_valid    (eg_valid),
-        .eg_data     (eg_data),
-        .eg_ready    (eg_ready),
-        .mon_valid   (mon_valid[4]),
-        .mon_flow    (mon_flow[24:20]),
-        .mon_code    (mon_code[19:16]),
-        .mon_amount  (mon_amount[79:64])
+        .clk           (clk),
+        .rst           (rst),
+        .flush_all     (sched_down),
+        .dec_valid     (dec_valid),
+        .dec_data      (dec_data),
+        .dec_ready     (dec_ready),
+        .table_req     (builder_req),
+        .table_addr    (builder_addr),
+        .table_grant   (builder_grant),
+        .table_data    (table_data),
+        .head_flow     (head_flow),
+        .head_avail    (head_avail),
+        .head_desc     (head_desc),
+        .take          (take),
+        .take_flow     (take_flow),
+        .take_next     (take_next),
+        .take_free     (take_free),
+        .retire        (retire),
+        .retire_flow   (retire_flow),
+        .apply         (apply),
+        .apply_bank    (apply_bank),
+        .restart_valid (restart_valid),
+        .restart_flow  (restart_flow),
+        .restart_frame (restart_frame),
+        .st_rd_en      (st_rd_en),
+        .st_rd_addr    (st_rd_addr),
+        .st_rd_data    (st_rd_data),
+        .eg_valid      (eg_valid),
+        .eg_data       (eg_data),
+        .eg_ready      (eg_ready),
+        .mon_valid     (mon_valid[4]),
+        .mon_flow      (mon_flow[24:20]),
+        .mon_code      (mon_code[19:16]),
+        .mon_amount    (mon_amount[79:64])
     );
 
 endmodule

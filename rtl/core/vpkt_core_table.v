@@ -13,6 +13,7 @@ module vpkt_core_table (
     input             commit_cancel, // commit refused, or the scheduler was reset
     output reg        busy,
     input             bank_init,     // scheduler's bank, taken after reset
+    output reg        bank_loaded,
     input             apply,         // builder has reached the COMMIT record
     input             apply_bank,
     output            bank,          // active bank
@@ -38,22 +39,27 @@ module vpkt_core_table (
 );
 
     // BANK AND BUSY
-    reg active_bank;
-    reg loaded;
+    // The scheduler's bank comes through a two-stage synchronizer that the core
+    // reset clears too, so it reads 0 for two cycles after the release. The
+    // bank is taken on the fourth cycle, and the unpackers wait for it.
+    reg       active_bank;
+    reg [1:0] settle;
 
-    assign bank = loaded ? active_bank : bank_init;
-
-    wire shadow = ~bank;
+    assign bank = bank_loaded ? active_bank : bank_init;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             active_bank <= 1'b0;
-            loaded      <= 1'b0;
+            bank_loaded <= 1'b0;
+            settle      <= 2'd0;
             busy        <= 1'b0;
         end else begin
-            if (!loaded) begin
-                active_bank <= bank_init;
-                loaded      <= 1'b1;
+            if (!bank_loaded) begin
+                settle <= settle + 1'b1;
+                if (settle == 2'd3) begin
+                    active_bank <= bank_init;
+                    bank_loaded <= 1'b1;
+                end
             end else if (apply) begin
                 active_bank <= apply_bank;
             end
@@ -66,7 +72,51 @@ module vpkt_core_table (
         end
     end
 
-    wire write = we && !busy;
+    // SHADOW WRITES
+    // Writes queue here until the bank is loaded after a reset, so a write in
+    // the first cycle after the release still reaches the right shadow bank.
+    // A write queued once the bank is known keeps the shadow bank it met, in
+    // case a commit switches the banks while it waits.
+    wire        queue_empty;
+    wire [42:0] queue_word;    // {bank known, shadow bank, addr, data}
+    wire        queue_pop = bank_loaded && !queue_empty;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    vpkt_lut_fifo #(
+        .WIDTH      (43),
+        .DEPTH_BITS (3)
+    ) write_queue (
+        .clk     (clk),
+        .rst     (rst),
+        .clear   (1'b0),
+        .wr_en   (we && !busy),
+        .wr_data ({bank_loaded, ~active_bank, addr, wdata}),
+        .full    (),
+        .rd_en   (queue_pop),
+        .rd_data (queue_word),
+        .empty   (queue_empty)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // The write itself is registered, because its enables reach every copy below
+    reg        write;
+    reg        shadow;
+    reg [8:0]  write_addr;
+    reg [31:0] write_data;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            write      <= 1'b0;
+            shadow     <= 1'b0;
+            write_addr <= 9'd0;
+            write_data <= 32'd0;
+        end else begin
+            write      <= queue_pop;
+            shadow     <= queue_word[42] ? queue_word[41] : ~active_bank;
+            write_addr <= queue_word[40:32];
+            write_data <= queue_word[31:0];
+        end
+    end
 
     // CONTROL WORD COPIES
     // Enable, card, slot and epoch of both banks are kept in registers for the
@@ -98,17 +148,17 @@ module vpkt_core_table (
     end
 
     always @(posedge clk) begin
-        if (write && addr[3:0] == 4'd0) begin
+        if (write && write_addr[3:0] == 4'd0) begin
             if (shadow) begin
-                enable_1[addr[8:4]] <= wdata[0];
-                card_1[addr[8:4]]  <= wdata[2:1];
-                slot_1[addr[8:4]]  <= wdata[5:3];
-                epoch_1[addr[8:4]] <= wdata[15:8];
+                enable_1[write_addr[8:4]] <= write_data[0];
+                card_1[write_addr[8:4]]   <= write_data[2:1];
+                slot_1[write_addr[8:4]]   <= write_data[5:3];
+                epoch_1[write_addr[8:4]]  <= write_data[15:8];
             end else begin
-                enable_0[addr[8:4]] <= wdata[0];
-                card_0[addr[8:4]]  <= wdata[2:1];
-                slot_0[addr[8:4]]  <= wdata[5:3];
-                epoch_0[addr[8:4]] <= wdata[15:8];
+                enable_0[write_addr[8:4]] <= write_data[0];
+                card_0[write_addr[8:4]]   <= write_data[2:1];
+                slot_0[write_addr[8:4]]   <= write_data[5:3];
+                epoch_0[write_addr[8:4]]  <= write_data[15:8];
             end
         end
     end
@@ -121,8 +171,6 @@ module vpkt_core_table (
         end
     endgenerate
 
-    // These follow the bank register, which takes bank_init a cycle after reset.
-    // No card word can reach an unpacker that early.
     assign flow_enable = active_bank ? enable_1 : enable_0;
 
     // COMMIT FLUSH MASKS
@@ -171,7 +219,7 @@ module vpkt_core_table (
     reg [31:0] even_word;
     reg [31:0] odd_word;
 
-    wire [8:0] write_index = {shadow, addr[8:4], addr[3:1]};
+    wire [8:0] write_index = {shadow, write_addr[8:4], write_addr[3:1]};
     integer    i;
 
     initial begin
@@ -182,13 +230,13 @@ module vpkt_core_table (
     end
 
     always @(posedge clk) begin
-        if (write && !addr[0])
-            even_mem[write_index] <= wdata;
+        if (write && !write_addr[0])
+            even_mem[write_index] <= write_data;
     end
 
     always @(posedge clk) begin
-        if (write && addr[0])
-            odd_mem[write_index] <= wdata;
+        if (write && write_addr[0])
+            odd_mem[write_index] <= write_data;
     end
 
     // READ ARBITER

@@ -10,6 +10,9 @@ module vpkt_rings (
     input             flush_valid,     // commit reached
     input      [31:0] flush_mask,
     input      [31:0] restart_mask,
+    input             restart_valid,   // RESTART record passed
+    input      [4:0]  restart_flow,
+    input      [15:0] restart_frame,
 
     // FRAGMENT COMMITS FROM THE UNPACKERS
     input      [3:0]   commit_valid,
@@ -26,8 +29,12 @@ module vpkt_rings (
     input      [19:0] view_flow,
     output     [23:0] view_used,
     output     [19:0] view_wr_ptr,
-    output     [3:0]  view_wait,
-    input      [3:0]  clear_wait,      // first line taken for view_flow
+    output     [3:0]  view_wait,       // first line needed
+    output     [3:0]  view_record,     // RESTART record needed
+    output     [3:0]  view_entry,      // frame at or after the entry's first frame
+    output     [3:0]  view_restart,    // frame at or after view_frame
+    output     [63:0] view_frame,      // frame of the last RESTART record
+    input      [3:0]  clear_wait,      // line taken for view_flow
 
     // BUILDER
     input      [4:0]  head_flow,
@@ -55,7 +62,15 @@ module vpkt_rings (
     reg [4:0]  rd_ptr     [0:31];
     reg [5:0]  avail      [0:31];
     reg [1:0]  reading    [0:31];
+
+    // Line waits: a first line after a flush, a RESTART record after a
+    // scheduler reset, and a frame at or after the entry's first frame or the
+    // RESTART record's frame after a restart
     reg [31:0] wait_first;
+    reg [31:0] wait_record;
+    reg [31:0] wait_entry;
+    reg [31:0] wait_restart;
+    reg [15:0] restart_frames [0:31];
 
     // COMMIT ARBITER
     // A commit is granted in one cycle and applied in the next, from registers.
@@ -153,7 +168,7 @@ module vpkt_rings (
 
     // PER-FLOW STATE
     reg [31:0] flushed;
-    reg [31:0] restarted;
+    reg [31:0] restarted;      // by a commit
     reg [31:0] taken;
     reg [31:0] retired;
     integer    e;
@@ -176,7 +191,7 @@ module vpkt_rings (
     always @(*) begin
         for (e = 0; e < 32; e = e + 1) begin
             flushed[e]   = flush_all || card_gone[e] || (flush_valid && flush_mask[e]);
-            restarted[e] = flush_all || card_gone[e] || (flush_valid && restart_mask[e]);
+            restarted[e] = flush_valid && restart_mask[e];
             taken[e]     = take && take_flow == e[4:0] && avail[e] != 6'd0;
             retired[e]   = retire && retire_flow == e[4:0] && reading[e] != 2'd0;
         end
@@ -184,7 +199,10 @@ module vpkt_rings (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            wait_first <= 32'hFFFFFFFF;
+            wait_first   <= 32'hFFFFFFFF;
+            wait_record  <= 32'd0;
+            wait_entry   <= 32'd0;
+            wait_restart <= 32'd0;
             for (n = 0; n < 32; n = n + 1) begin
                 wr_ptr[n] <= 5'd0;
                 rd_ptr[n] <= 5'd0;
@@ -192,12 +210,37 @@ module vpkt_rings (
                 reading[n] <= 2'd0;
             end
         end else begin
-            for (w = 0; w < 4; w = w + 1)
-                if (clear_wait[w])
-                    wait_first[view_flow[5*w +: 5]] <= 1'b0;
+            for (w = 0; w < 4; w = w + 1) begin
+                if (clear_wait[w]) begin
+                    wait_first[view_flow[5*w +: 5]]   <= 1'b0;
+                    wait_record[view_flow[5*w +: 5]]  <= 1'b0;
+                    wait_entry[view_flow[5*w +: 5]]   <= 1'b0;
+                    wait_restart[view_flow[5*w +: 5]] <= 1'b0;
+                end
+            end
+
+            // Later rules win: a scheduler reset waits for the record alone,
+            // and a card loss adds the first line to any wait
+            if (restart_valid) begin
+                wait_record[restart_flow]  <= 1'b0;
+                wait_entry[restart_flow]   <= 1'b0;
+                wait_restart[restart_flow] <= 1'b1;
+            end
 
             for (n = 0; n < 32; n = n + 1) begin
-                if (restarted[n])
+                if (restarted[n]) begin
+                    wait_first[n]   <= 1'b1;
+                    wait_record[n]  <= 1'b0;
+                    wait_entry[n]   <= 1'b1;
+                    wait_restart[n] <= 1'b0;
+                end
+                if (flush_all) begin
+                    wait_first[n]   <= 1'b0;
+                    wait_record[n]  <= 1'b1;
+                    wait_entry[n]   <= 1'b0;
+                    wait_restart[n] <= 1'b0;
+                end
+                if (card_gone[n])
                     wait_first[n] <= 1'b1;
 
                 if (flushed[n]) begin
@@ -232,16 +275,23 @@ module vpkt_rings (
     reg [23:0] view_used_q;
     reg [19:0] view_wr_ptr_q;
     reg [3:0]  view_wait_q;
+    reg [3:0]  view_record_q;
+    reg [3:0]  view_entry_q;
+    reg [3:0]  view_restart_q;
+    reg [63:0] view_frame_q;
     integer    x;
     integer    y;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            view_flow_q   <= 20'd0;
-            view_group    <= 96'd0;
-            view_used_q   <= 24'd0;
-            view_wr_ptr_q <= 20'd0;
-            view_wait_q   <= 4'd0;
+            view_flow_q    <= 20'd0;
+            view_group     <= 96'd0;
+            view_used_q    <= 24'd0;
+            view_wr_ptr_q  <= 20'd0;
+            view_wait_q    <= 4'd0;
+            view_record_q  <= 4'd0;
+            view_entry_q   <= 4'd0;
+            view_restart_q <= 4'd0;
         end else begin
             view_flow_q <= view_flow;
             for (x = 0; x < 4; x = x + 1) begin
@@ -256,13 +306,31 @@ module vpkt_rings (
                 endcase
                 view_wr_ptr_q[5*x +: 5] <= wr_ptr[view_flow_q[5*x +: 5]];
                 view_wait_q[x]          <= wait_first[view_flow_q[5*x +: 5]];
+                view_record_q[x]        <= wait_record[view_flow_q[5*x +: 5]];
+                view_entry_q[x]         <= wait_entry[view_flow_q[5*x +: 5]];
+                view_restart_q[x]       <= wait_restart[view_flow_q[5*x +: 5]];
             end
         end
     end
 
-    assign view_used   = view_used_q;
-    assign view_wr_ptr = view_wr_ptr_q;
-    assign view_wait   = view_wait_q;
+    // RESTART FRAMES
+    // Distributed RAM, one copy per view
+    integer r;
+
+    always @(posedge clk) begin
+        if (restart_valid)
+            restart_frames[restart_flow] <= restart_frame;
+        for (r = 0; r < 4; r = r + 1)
+            view_frame_q[16*r +: 16] <= restart_frames[view_flow_q[5*r +: 5]];
+    end
+
+    assign view_used    = view_used_q;
+    assign view_wr_ptr  = view_wr_ptr_q;
+    assign view_wait    = view_wait_q;
+    assign view_record  = view_record_q;
+    assign view_entry   = view_entry_q;
+    assign view_restart = view_restart_q;
+    assign view_frame   = view_frame_q;
 
 
     // DESCRIPTORS

@@ -30,33 +30,27 @@ module vpkt_store_partition (
     end
 
     // BANKS
-    // Each bank is 2,048 x 72 and maps to eight blocks in 2048x9 mode, so the
-    // output needs only a 3:1 mux. The block output is registered in the fabric
-    // next to it because the unregistered block clock-to-out leaves too little
-    // of the cycle for the mux. A word is never read in the cycle it is
-    // written, because the builder reads a fragment only after its commit and
-    // frees a slot only after its last read, so no bypass is built for that.
+    // Each bank is 2,048 x 72 in eight blocks of 2048x9, so the output needs
+    // only a 3:1 mux. The block output is registered inside the block. A word
+    // is never read in the cycle it is written, because the builder reads a
+    // fragment only after its commit and frees a slot only after its last
+    // read, so no bypass is built for that.
     wire [71:0] bank_data [0:2];
 
     genvar b;
+    genvar k;
     generate
         for (b = 0; b < 3; b = b + 1) begin : bank
-            (* no_rw_check *)
-            reg [71:0] mem [0:2047];
-            reg [71:0] read_word;
-            reg [71:0] read_word_q;
-
-            always @(posedge clk) begin
-                if (wr_en_q && wr_addr_q[12:11] == b)
-                    mem[wr_addr_q[10:0]] <= wr_data_q;
+            for (k = 0; k < 8; k = k + 1) begin : slice
+                vpkt_store_block block (
+                    .clk     (clk),
+                    .wr_en   (wr_en_q && wr_addr_q[12:11] == b),
+                    .wr_addr (wr_addr_q[10:0]),
+                    .wr_data (wr_data_q[9*k +: 9]),
+                    .rd_addr (rd_addr_q[10:0]),
+                    .rd_data (bank_data[b][9*k +: 9])
+                );
             end
-
-            always @(posedge clk) begin
-                read_word   <= mem[rd_addr_q[10:0]];
-                read_word_q <= read_word;
-            end
-
-            assign bank_data[b] = read_word_q;
         end
     endgenerate
 

@@ -32,7 +32,11 @@ module vpkt_unpacker #(
     output     [4:0]  view_flow,
     input      [5:0]  view_used,      // two cycles behind the ring
     input      [4:0]  view_wr_ptr,    // views are three cycles behind view_flow
-    input             view_wait,
+    input             view_wait,      // first line needed
+    input             view_record,    // RESTART record needed
+    input             view_entry,     // frame at or after the entry's first frame
+    input             view_restart,   // frame at or after view_frame
+    input      [15:0] view_frame,
     output            clear_wait,
     output reg        commit_valid,
     input             commit_accept,
@@ -156,8 +160,7 @@ module vpkt_unpacker #(
                 search_flow = search_flow | j[4:0];
     end
 
-    assign view_flow  = flow;
-    assign clear_wait = state == S_CHECK && found && view_wait && line_first;
+    assign view_flow = flow;
 
     // TABLE FIELDS
     reg [1:0]  pairs_asked;
@@ -168,6 +171,7 @@ module vpkt_unpacker #(
     reg [3:0]  frag_count;     // K
     reg [10:0] frag_bytes;     // F
     reg [15:0] table_length;   // L
+    reg [15:0] first_frame;
     reg [12:0] ring_base;
     reg [5:0]  ring_slots;     // N
 
@@ -187,6 +191,14 @@ module vpkt_unpacker #(
     reg [3:0]  end_tail;
     reg [8:0]  end_words;
     reg        entry_good;
+    reg        waiting;
+
+    // A restarted flow takes no line of a frame before its entry's first frame
+    // or before the frame of its RESTART record, compared as serial numbers.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] entry_lead   = line_frame - first_frame;   // only the sign is used
+    wire [15:0] restart_lead = line_frame - view_frame;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [8:0]  words_per_slot = {1'b0, frag_bytes[10:3]} + {8'd0, |frag_bytes[2:0]};
     wire [3:0]  lead_count     = frag_count - 4'd1;
@@ -274,13 +286,29 @@ module vpkt_unpacker #(
                                     || state == S_DATA || state == S_TAIL);
 
     // LINE OUTCOME
-    reg       report;
-    reg [3:0] report_code;
+    // Every line of a found flow counts as received, and its errors and drop
+    // reason count as well. The events wait in the note flags and leave one a
+    // cycle, and the next line header is held until they have all gone.
+    reg        report;         // the line counts
+    reg        table_error;    // header length or entry does not fit
+    reg        drop_event;
+    reg [3:0]  drop_code;
+    reg        note_received;
+    reg        note_crc;
+    reg        note_length;
+    reg        note_drop;
+    reg [3:0]  note_drop_code;
+    reg [4:0]  note_flow;
+    wire       notes_left = note_received || note_crc || note_length || note_drop;
+    wire       end_crc    = in_is_end && !in_data[0] && !in_data[2];
+    wire       end_length = !in_is_end || in_data[1] || in_data[2];
+
+    assign clear_wait = state == S_START && entry_good && !waiting;
 
     always @(*) begin
         in_take = 1'b0;
         case (state)
-            S_IDLE:  in_take = in_valid;
+            S_IDLE:  in_take = in_valid && !(in_is_head && notes_left);
             S_DATA:  in_take = (emit && need[3] && in_is_data) || load_w0
                                || (cut_short && in_is_end);
             S_TAIL,
@@ -312,6 +340,7 @@ module vpkt_unpacker #(
             frag_count     <= 4'd0;
             frag_bytes     <= 11'd0;
             table_length   <= 16'd0;
+            first_frame    <= 16'd0;
             ring_base      <= 13'd0;
             ring_slots     <= 6'd0;
             slot_words     <= 9'd0;
@@ -321,6 +350,7 @@ module vpkt_unpacker #(
             multiply_wait  <= 3'd0;
             full_tail      <= 4'd0;
             entry_good     <= 1'b0;
+            waiting        <= 1'b0;
             end_tail       <= 4'd0;
             end_words      <= 9'd0;
             frag_index     <= 4'd0;
@@ -349,7 +379,15 @@ module vpkt_unpacker #(
             cut_short      <= 1'b0;
             accept_settle  <= 2'd0;
             report         <= 1'b0;
-            report_code    <= 4'd0;
+            table_error    <= 1'b0;
+            drop_event     <= 1'b0;
+            drop_code      <= 4'd0;
+            note_received  <= 1'b0;
+            note_crc       <= 1'b0;
+            note_length    <= 1'b0;
+            note_drop      <= 1'b0;
+            note_drop_code <= 4'd0;
+            note_flow      <= 5'd0;
             commit_valid   <= 1'b0;
             commit_flow    <= 5'd0;
             commit_slot    <= 5'd0;
@@ -372,7 +410,25 @@ module vpkt_unpacker #(
             cut_short      <= short_now;
             st_wr_addr     <= word_addr;
             st_wr_data     <= {4'd0, chunk, aligned};
-            mon_valid      <= 1'b0;
+
+            // Line events, received first
+            mon_valid  <= notes_left;
+            mon_flow   <= note_flow;
+            mon_amount <= 16'd1;
+            if (note_received) begin
+                mon_code      <= EV_RECEIVED;
+                note_received <= 1'b0;
+            end else if (note_crc) begin
+                mon_code <= EV_CRC;
+                note_crc <= 1'b0;
+            end else if (note_length) begin
+                mon_code    <= EV_LENGTH;
+                note_length <= 1'b0;
+            end else begin
+                mon_code  <= note_drop_code;
+                note_drop <= 1'b0;
+            end
+
             just_committed <= 1'b0;
             accept_settle  <= {accept_settle[0], commit_accept};
             space_ok       <= {1'b0, view_used} + {6'd0, commit_valid || accept_settle != 2'd0}
@@ -412,6 +468,7 @@ module vpkt_unpacker #(
                     2'd1: begin
                         frag_bytes   <= table_data[10:0];
                         table_length <= table_data[31:16];
+                        first_frame  <= table_data[63:48];
                     end
                     default: begin
                         ring_base  <= table_data[12:0];
@@ -422,13 +479,15 @@ module vpkt_unpacker #(
 
             case (state)
                 S_IDLE: begin
-                    if (in_is_head) begin
+                    if (in_is_head && !notes_left) begin
                         line_slot   <= in_data[2:0];
                         line_first  <= in_data[7];
                         line_frame  <= in_data[31:16];
                         line_number <= in_data[43:32];
                         line_length <= in_data[63:48];
                         report      <= 1'b0;
+                        table_error <= 1'b0;
+                        drop_event  <= 1'b0;
                         state       <= S_FIND;
                     end
                 end
@@ -464,15 +523,8 @@ module vpkt_unpacker #(
                 S_CHECK: begin
                     pairs_asked <= 2'd0;
                     pairs_back  <= 2'd0;
-                    if (!found) begin
-                        state <= S_DROP;
-                    end else if (view_wait && !line_first) begin
-                        report      <= 1'b1;
-                        report_code <= EV_WAITING;
-                        state       <= S_DROP;
-                    end else begin
-                        state <= S_TABLE;
-                    end
+                    report      <= found;
+                    state       <= found ? S_TABLE : S_DROP;
                 end
 
                 // The last fragment of the line before must be in the ring, so
@@ -499,6 +551,9 @@ module vpkt_unpacker #(
                 end
 
                 S_PLAN: begin
+                    waiting    <= view_record || (view_wait && !line_first)
+                                  || (view_entry && entry_lead[15])
+                                  || (view_restart && restart_lead[15]);
                     entry_good <= line_length == table_length && frag_count != 4'd0
                                   && !last_bytes[16] && last_bytes != 17'd0
                                   && last_bytes[15:0] <= {5'd0, frag_bytes}
@@ -509,13 +564,17 @@ module vpkt_unpacker #(
                     state     <= S_START;
                 end
 
+                // A line whose length disagrees with the entry is not taken, so
+                // it leaves any wait as it was
                 S_START: begin
-                    report <= 1'b1;
                     if (!entry_good) begin
-                        report_code <= EV_LENGTH;
+                        table_error <= 1'b1;
                         state       <= S_DROP;
+                    end else if (waiting) begin
+                        drop_event <= 1'b1;
+                        drop_code  <= EV_WAITING;
+                        state      <= S_DROP;
                     end else begin
-                        report_code <= EV_RECEIVED;
                         frag_index  <= 4'd0;
                         frag_is_end <= frag_count == 4'd1;
                         next_is_end <= frag_count == 4'd2;
@@ -574,39 +633,38 @@ module vpkt_unpacker #(
                         w0_full  <= in_count[3];
                         w0_valid <= 1'b1;
                     end else if (ring_full) begin
-                        report_code <= EV_RING_FULL;
-                        state       <= S_DROP;
+                        drop_event <= 1'b1;
+                        drop_code  <= EV_RING_FULL;
+                        state      <= S_DROP;
                     end else if (cut_short) begin
-                        mon_valid  <= 1'b1;
-                        mon_flow   <= flow;
-                        mon_code   <= EV_LENGTH;
-                        mon_amount <= 16'd1;
-                        state      <= S_IDLE;
+                        note_received <= 1'b1;
+                        note_crc      <= end_crc;
+                        note_length   <= 1'b1;
+                        note_flow     <= flow;
+                        state         <= S_IDLE;
                     end
                 end
 
+                // A header in place of the END means the line was cut off
                 S_TAIL: begin
                     if (in_is_end || in_is_head) begin
-                        mon_valid  <= 1'b1;
-                        mon_flow   <= flow;
-                        mon_amount <= 16'd1;
-                        if (in_is_head || in_data[1] || in_data[2])
-                            mon_code <= EV_LENGTH;
-                        else if (!in_data[0])
-                            mon_code <= EV_CRC;
-                        else
-                            mon_code <= EV_RECEIVED;
-                        state <= S_IDLE;
+                        note_received <= 1'b1;
+                        note_crc      <= end_crc;
+                        note_length   <= end_length;
+                        note_flow     <= flow;
+                        state         <= S_IDLE;
                     end
                 end
 
                 S_DROP: begin
                     if (in_is_end || in_is_head) begin
-                        mon_valid  <= report;
-                        mon_flow   <= flow;
-                        mon_code   <= report_code;
-                        mon_amount <= 16'd1;
-                        state      <= S_IDLE;
+                        note_received  <= report;
+                        note_crc       <= report && end_crc;
+                        note_length    <= report && (end_length || table_error);
+                        note_drop      <= report && drop_event;
+                        note_drop_code <= drop_code;
+                        note_flow      <= flow;
+                        state          <= S_IDLE;
                     end
                 end
 
@@ -614,10 +672,11 @@ module vpkt_unpacker #(
             endcase
 
             // A commit that empties this flow's ring ends the line here, and the
-            // rest of it is dropped as for a flow waiting for its frame start.
+            // rest of it is dropped but still counted. Lines met by a scheduler
+            // reset are not counted at all.
             if (in_line && flushed) begin
-                report      <= 1'b1;
-                report_code <= EV_WAITING;
+                report      <= !flush_all;
+                drop_event  <= 1'b0;
                 state       <= S_DROP;
                 emit        <= 1'b0;
                 ring_full   <= 1'b0;
@@ -625,6 +684,8 @@ module vpkt_unpacker #(
                 if (!commit_valid)
                     commit_valid <= 1'b0;
             end
+            if (state == S_DROP && flush_all)
+                report <= 1'b0;
 
             if (commit_valid && (flush_all || (flush_valid && flush_mask[commit_flow])))
                 commit_valid <= 1'b0;
@@ -638,10 +699,12 @@ module vpkt_unpacker #(
                 ring_full    <= 1'b0;
                 cut_short    <= 1'b0;
                 if (in_line || (state == S_DROP && report)) begin
-                    mon_valid  <= 1'b1;
-                    mon_flow   <= flow;
-                    mon_code   <= state == S_DROP ? report_code : EV_LENGTH;
-                    mon_amount <= 16'd1;
+                    note_received  <= 1'b1;
+                    note_crc       <= 1'b0;
+                    note_length    <= 1'b1;
+                    note_drop      <= state == S_DROP && drop_event;
+                    note_drop_code <= drop_code;
+                    note_flow      <= flow;
                 end
             end
         end

@@ -735,10 +735,14 @@ def check_register_port(logs, errors, summary):
     refused = 0
     reset_pending = False
     flags = {0: "busy", 2: "bad address", 3: "read timeout"}
+    planned = {}
+    for item in stimulus.get("checks", {}).get("spi_expect", []):
+        if item["field"] == "status":
+            planned[item["index"]] = planned.get(item["index"], 0) | item["mask"]
     for index, (row, transfer) in enumerate(zip(stimulus["spi"], transfers)):
         status = transfer["status"]
         for bit, name in flags.items():
-            if status >> bit & 1:
+            if status >> bit & 1 and not planned.get(index, 0) >> bit & 1:
                 errors.append(f"SPI transfer {index} ({row[6]}) sees the {name} flag set")
         if status >> 1 & 1 and not reset_pending:
             errors.append(f"SPI transfer {index} ({row[6]}) sees the in-reset flag with no reset written")
@@ -746,8 +750,6 @@ def check_register_port(logs, errors, summary):
             reset_pending = False
         if row[6] == "RESET_CTRL":
             reset_pending = True
-            if transfer["wdata"] >> 4 & 1:
-                scratch = 0
         if row[6] == "SCRATCH":
             if transfer["command"] == 0x02:
                 scratch = transfer["wdata"]
@@ -762,6 +764,49 @@ def check_register_port(logs, errors, summary):
             elif row[6].startswith(("FLOW", "CARD", "EGRESS", "ID")):
                 errors.append(f"{row[6]} read refused")
     summary["refused_reads"] = refused
+
+
+def check_spi_expectations(logs, errors, summary):
+    """Register reads and status bytes that the scenario states from the specification."""
+    transfers = spi_transfers(logs)
+    stimulus = logs["stimulus"]
+    checked = 0
+    for item in stimulus.get("checks", {}).get("spi_expect", []):
+        index = item["index"]
+        if index >= len(transfers):
+            errors.append(f"SPI transfer {index} ({item['what']}) was not made")
+            continue
+        got = transfers[index][item["field"]] & item["mask"]
+        checked += 1
+        if got != item["value"]:
+            errors.append(f"SPI transfer {index} ({stimulus['spi'][index][6]}): {item['what']} reads "
+                          f"{got:#x} under mask {item['mask']:#x}, expected {item['value']:#x}")
+    summary["spi_expectations"] = checked
+
+
+def check_design_records(probe, grid, checks, expected, errors):
+    """What the design wrote into its decision stream, counted against the scenario's purpose."""
+    made = [(grid.run_of(float(r[1])), decode_decision(r[4])) for r in probe if r[0] == "dec"]
+    if checks.get("refused"):
+        want = sum(1 for d in expected["decisions"] if d["kind"] == "COMMIT" and d["reason"] == 1)
+        bank = {}
+        refused = 0
+        for run, d in made:
+            if d["kind"] != "COMMIT":
+                continue
+            if d["reason"] == 1:
+                refused += 1
+                if run in bank and d["bank"] != bank[run]:
+                    errors.append(f"run {run}: refused COMMIT record carries bank {d['bank']}, "
+                                  f"the active bank is {bank[run]}")
+            bank[run] = d["bank"]
+        if refused != want:
+            errors.append(f"{refused} refused COMMIT records in the decision stream, the model has {want}")
+    if checks.get("design_no_late"):
+        late = [d for _, d in made if d["kind"] == "SKIP" and d["reason"] == 0]
+        if late:
+            errors.append(f"the design skipped {len(late)} turns as late, first flow {late[0]['flow']} "
+                          f"due at {late[0]['next_ns']} ns")
 
 
 def check_intent(checks, expected, errors):
@@ -787,6 +832,8 @@ def check_intent(checks, expected, errors):
             errors.append(f"no {name.replace('_', ' ')} counted although the scenario makes them")
     if checks.get("commits") and sum(1 for c in expected["commits"] if c.get("taken")) < checks["commits"]:
         errors.append("fewer commits taken than the scenario makes")
+    if checks.get("refused") and sum(1 for c in expected["commits"] if not c["taken"]) < checks["refused"]:
+        errors.append("fewer commits refused than the scenario makes")
     if checks.get("runs") and len({d["run"] for d in decisions}) < checks["runs"]:
         errors.append("fewer scheduler runs than the scenario makes")
 
@@ -832,6 +879,8 @@ def check_run(run_dir, keep_scenario=True):
     checks = logs["stimulus"].get("checks", {})
     if checks.get("burst"):
         check_bursts(logs["probe"], grid, scenario, logs["stimulus"], expected, errors, summary)
+    check_spi_expectations(logs, errors, summary)
+    check_design_records(logs["probe"], grid, checks, expected, errors)
     check_intent(checks, expected, errors)
     summary["notes"] = notes
     return errors, summary

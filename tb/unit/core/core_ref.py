@@ -4,7 +4,7 @@ import zlib
 from collections import Counter, defaultdict
 
 KIND_DATA, KIND_HEAD, KIND_END = 0, 1, 2
-SEND, SKIP, COMMIT = 0, 1, 2
+SEND, SKIP, COMMIT, RESTART = 0, 1, 2, 3
 
 EV_SENT, EV_LATE, EV_MUTED, EV_MISSING, EV_STALE = 0, 1, 2, 3, 4
 EV_RECEIVED, EV_RING_FULL, EV_CRC, EV_LENGTH, EV_WAITING = 5, 6, 7, 8, 9
@@ -18,6 +18,10 @@ def tag_of(frame, line, index):
 
 def tag_before(a, b):
     return ((a - b) & 0xFFFFFFFF) >= 0x80000000
+
+
+def frame_at_or_after(a, b):
+    return ((a - b) & 0xFFFF) < 0x8000
 
 
 def ones_sum(data):
@@ -48,12 +52,28 @@ class Entry:
     frag_bytes = property(lambda self: self.field(2, 0, 11))
     line_bytes = property(lambda self: self.field(2, 16, 16))
     lines = property(lambda self: self.field(3, 0, 12))
+    first_frame = property(lambda self: self.field(3, 16, 16))
     base = property(lambda self: self.field(4, 0, 13))
     slots = property(lambda self: self.field(4, 16, 6))
     dest = property(lambda self: self.words[5])
 
     def last_bytes(self):
         return self.line_bytes - (self.frags - 1) * self.frag_bytes
+
+
+class Wait:
+    """What a flow's next line must satisfy before the unpacker takes it."""
+
+    def __init__(self, first=True, record=False, entry=False, frame=None):
+        self.first = first            # the first-line flag
+        self.record = record          # a RESTART record first
+        self.entry = entry            # a frame at or after the entry's first frame
+        self.frame = frame            # a frame at or after the RESTART record's
+
+    def accepts(self, entry, first, frame):
+        return not self.record and (first or not self.first) \
+            and (not self.entry or frame_at_or_after(frame, entry.first_frame)) \
+            and (self.frame is None or frame_at_or_after(frame, self.frame))
 
 
 class Model:
@@ -72,8 +92,9 @@ class Model:
         self.active = bank_init
         self.busy = False
         self.rings = [[] for _ in range(32)]
-        self.wait_first = [True] * 32
-        self.partial = [None] * 4      # (flow, code) of a line cut off by the card
+        self.waits = [Wait() for _ in range(32)]
+        self.partial = [None] * 4      # (flow, codes) of a line cut off by the card
+        self.scheduler_down = False
 
     def entry(self, flow, bank=None):
         return self.tables[self.active if bank is None else bank][flow]
@@ -101,68 +122,75 @@ class Model:
         return None
 
     # UNPACKER
+    # Every line of a flow counts as received, and adds its drop reason and
+    # errors. A line cut off by the card counts as received and aborted.
     def line(self, card, slot, frame, line, payload, first, header_length, end):
         """end is None for a line cut off by the card, else (crc_ok, length_error, aborted)."""
         flow = self.lookup(card, slot)
         self.partial[card] = None
-        if flow is None:
+        if flow is None or self.scheduler_down:
             return
-        if self.wait_first[flow] and not first:
-            self.finish(card, flow, EV_WAITING, end)
-            return
-        self.wait_first[flow] = False
         e = self.entry(flow)
         last = e.last_bytes()
         if not (header_length == e.line_bytes and e.frags != 0 and 1 <= last <= e.frag_bytes
                 and e.slots != 0):
-            self.finish(card, flow, EV_LENGTH, end)
+            self.finish(card, flow, [EV_LENGTH], end)
             return
+        if not self.waits[flow].accepts(e, first, frame):
+            self.finish(card, flow, [EV_WAITING], end)
+            return
+        self.waits[flow] = Wait(first=False)
         ring = self.rings[flow]
         for index in range(e.frags):
             start = index * e.frag_bytes
             size = e.frag_bytes if index < e.frags - 1 else last
             if len(payload) < start + size:
                 # The line ends inside this fragment
-                self.finish(card, flow, EV_LENGTH, end)
+                self.finish(card, flow, [EV_LENGTH], end)
                 return
             if len(ring) >= e.slots:
-                self.finish(card, flow, EV_RING_FULL, end)
+                self.finish(card, flow, [EV_RING_FULL], end)
                 return
             tag = tag_of(frame, line, index)
             ring.append((tag, bytes(payload[start:start + size])))
             self.ready[flow].append(tag)
+        self.finish(card, flow, [], end)
+
+    def finish(self, card, flow, codes, end):
         if end is None:
-            self.partial[card] = (flow, EV_LENGTH)
+            self.partial[card] = (flow, codes)
             return
         crc_ok, length_error, aborted = end
+        codes = set(codes) | {EV_RECEIVED}
+        if not crc_ok and not aborted:
+            codes.add(EV_CRC)
         if length_error or aborted:
-            self.event(card, flow, EV_LENGTH)
-        elif not crc_ok:
-            self.event(card, flow, EV_CRC)
-        else:
-            self.event(card, flow, EV_RECEIVED)
-
-    def finish(self, card, flow, code, end):
-        if end is None:
-            self.partial[card] = (flow, code)
-        else:
+            codes.add(EV_LENGTH)
+        for code in codes:
             self.event(card, flow, code)
 
     def card_down(self, card):
         if self.partial[card] is not None:
-            flow, code = self.partial[card]
-            self.event(card, flow, code)
+            flow, codes = self.partial[card]
+            for code in set(codes) | {EV_RECEIVED, EV_LENGTH}:
+                self.event(card, flow, code)
             self.partial[card] = None
         for flow in range(32):
             if self.entry(flow).card == card:
                 self.rings[flow] = []
-                self.wait_first[flow] = True
+                self.waits[flow].first = True
 
-    def sched_down(self):
-        self.busy = False
-        for flow in range(32):
-            self.rings[flow] = []
-            self.wait_first[flow] = True
+    def sched_down(self, down=True):
+        """A scheduler reset drops lines uncounted, then every line until the flow's RESTART record."""
+        self.scheduler_down = down
+        if down:
+            self.busy = False
+            for flow in range(32):
+                self.rings[flow] = []
+                self.waits[flow] = Wait(first=False, record=True)
+
+    def restart(self, flow, frame):
+        self.waits[flow] = Wait(first=self.waits[flow].first, frame=frame)
 
     # BUILDER
     def header(self, flow, seq, bank, tag, next_ns, payload):
@@ -180,6 +208,9 @@ class Model:
     def decision(self, kind, flow, bank, seq, tag, start, next_ns, reason=0):
         if kind == COMMIT:
             self.commit(bank)
+            return
+        if kind == RESTART:
+            self.restart(flow, tag >> 16)
             return
         ring = self.rings[flow]
         while ring and tag_before(ring[0][0], tag):
@@ -215,7 +246,7 @@ class Model:
                 if removed or restarted:
                     self.rings[flow] = []
                 if restarted:
-                    self.wait_first[flow] = True
+                    self.waits[flow] = Wait(entry=True)
         self.active = bank
         self.busy = False
 
@@ -251,7 +282,7 @@ class Scenario:
         self.model.write(flow * 16 + field, value & 0xFFFFFFFF)
 
     def flow(self, flow, card, slot, epoch=1, enable=1, group=5, packing=2, frags=2,
-             frag_bytes=185, line_bytes=None, lines=4, base=0, slots=8, dest=None):
+             frag_bytes=185, line_bytes=None, lines=4, base=0, slots=8, dest=None, first_frame=0):
         if line_bytes is None:
             line_bytes = frags * frag_bytes
         if dest is None:
@@ -259,7 +290,7 @@ class Scenario:
         words = [enable | (card << 1) | (slot << 3) | (epoch << 8),
                  group | (packing << 8) | (frags << 16),
                  frag_bytes | (line_bytes << 16),
-                 lines,
+                 lines | (first_frame << 16),
                  base | (slots << 16),
                  dest]
         for field, value in enumerate(words):
@@ -293,6 +324,9 @@ class Scenario:
             words.append((KIND_DATA << 70) | (len(chunk) << 66) | value)
         if end:
             status = int(crc_ok) | (int(length_error) << 1) | (int(aborted) << 2)
+            if self.inject == "crc" and status == 1:
+                status = 0
+                self.inject = "done"
             words.append((KIND_END << 70) | status)
         for w in words:
             self.command(f"K {card} {w:018x}")
@@ -328,6 +362,13 @@ class Scenario:
 
     def commit(self, bank):
         self.decision(COMMIT, 0, bank)
+
+    def restart(self, flow, frame):
+        self.decision(RESTART, flow, tag=(frame & 0xFFFF) << 16)
+
+    def bank_init(self, bank):
+        """The bank the scheduler offers after a core reset. A planted fault offers the other."""
+        self.command(f"I {bank ^ (self.inject == 'bank')}")
 
     def quiet(self, cycles=60):
         self.command(f"Q {cycles}")

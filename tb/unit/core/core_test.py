@@ -128,9 +128,17 @@ def line_errors(seed=3):
     s.line(3, 4, 1, 3, size=110)                                    # L disagrees, code 8
     s.line(3, 5, 1, 4, size=120)                                    # no such flow
     s.line(3, 4, 1, 5, size=120)                                    # good
+    s.line(3, 4, 1, 6, size=125, header_length=120, length_error=True, crc_ok=False)  # 7 and 8
+    s.line(3, 4, 1, 7, size=110, crc_ok=False)                      # L disagrees, 7 and 8
     s.quiet()
-    for line in range(6):
+    for line in range(8):
         send_line(s, 6, 1, line, 3)
+    s.quiet()
+
+    # Short lines back to back, each with its own mix of errors
+    for line in range(8, 14):
+        s.line(3, 4, 1, line, size=120, cut=1, crc_ok=line % 2 == 0, aborted=line % 3 == 0,
+               length_error=line % 3 != 0)
     s.quiet()
     return s
 
@@ -281,7 +289,7 @@ def resets(seed=7):
         s.command(f"K 0 {2 << 70 | 1:018x}")
     s.command(f"D {(1 << 145) | (1 << 144) | (tag_of(1, 0, 0) << 96):039x}")
     s.command("N 150")
-    s.command("I 1")
+    s.bank_init(1)
     s.command("Z 3")
     # First cycle after the reset: a shadow write must land
     s.model.core_reset(bank_init=1)
@@ -308,7 +316,7 @@ def resets(seed=7):
     send_line(s, 1, 3, 1, 2)
     s.quiet()
 
-    # Scheduler reset flushes rings and builder
+    # Scheduler reset flushes rings and builder, and lines wait for the RESTART record
     lines_of(s, 3, 1, 4, 1, 250)
     s.quiet()
     s.marker("chaos2_begin")
@@ -318,14 +326,88 @@ def resets(seed=7):
     s.command("N 30")
     s.command("S 1")
     s.command("N 5")
-    s.command("S 0")
-    s.quiet()
     s.marker("chaos2_end")
     s.model.sched_down()
-    s.line(3, 1, 5, 0, size=250, first=True)
+    s.line(3, 1, 4, 1, size=250)    # in the reset, not counted
+    s.quiet()
+    s.command("S 0")
+    s.model.sched_down(False)
+    s.line(3, 1, 5, 0, size=250, first=True)    # no RESTART record yet
+    s.quiet()
+    s.restart(2, 6)
+    s.restart(1, 6)
+    s.quiet()
+    s.line(3, 1, 5, 1, size=250)    # before the record's frame
+    s.line(3, 1, 6, 1, size=250)    # taken without the first-line flag
+    s.line(3, 1, 6, 2, size=250)
     s.quiet()
     send_line(s, 2, 4, 0, 1)        # gone with the flush
     send_line(s, 2, 5, 0, 3)
+    send_line(s, 2, 6, 1, 3)
+    send_line(s, 2, 6, 2, 3)
+    s.quiet()
+    return s
+
+
+def restarts(seed=10):
+    """Lines of a restarted flow wait for its first frame, or for the frame of its RESTART record."""
+    s = Scenario("restarts", seed)
+    s.command("F 70")
+    first = dict(flow=3, card=1, slot=5, frags=2, frag_bytes=96, line_bytes=180, slots=8,
+                 first_frame=0xFFFE)
+    other = dict(flow=7, card=2, slot=0, frags=1, frag_bytes=64, line_bytes=60, slots=8,
+                 first_frame=40)
+    s.setup([first, other])
+
+    # Commit restart: a first line of the frame before is dropped, frame numbers wrap
+    s.line(1, 5, 0xFFFD, 0, size=180, first=True)
+    s.line(1, 5, 0xFFFE, 1, size=180)
+    s.line(1, 5, 0xFFFF, 0, size=180, first=True)
+    s.line(1, 5, 0xFFFF, 1, size=180)
+    s.line(2, 0, 39, 0, size=60, first=True)
+    s.line(2, 0, 0x8028, 0, size=60, first=True)                     # half the frame space away
+    s.line(2, 0, 40, 1, size=60)
+    s.line(2, 0, 41, 0, size=60, first=True)
+    s.quiet()
+    send_line(s, 3, 0xFFFF, 0, 2)
+    send_line(s, 3, 0xFFFF, 1, 2)
+    send_line(s, 7, 41, 0, 1)
+    s.quiet()
+
+    # Scheduler reset: each flow waits for its record, then for the record's frame. A card
+    # loss after the record adds the first-line flag.
+    s.command("S 1")
+    s.model.sched_down()
+    s.command("N 20")
+    s.command("S 0")
+    s.model.sched_down(False)
+    s.line(1, 5, 3, 0, size=180, first=True)
+    s.quiet()
+    s.restart(3, 3)
+    s.restart(7, 50)
+    s.quiet()
+    s.card_up(2, False)
+    s.quiet()
+    s.card_up(2, True)
+    s.line(1, 5, 2, 1, size=180)
+    s.line(1, 5, 3, 1, size=180)
+    s.line(2, 0, 50, 1, size=60)
+    s.line(2, 0, 51, 0, size=60, first=True)
+    s.quiet()
+    send_line(s, 3, 3, 1, 2)
+    send_line(s, 7, 51, 0, 1)
+    s.quiet()
+
+    # A new epoch after the reset replaces the record's frame with the entry's first frame
+    s.flow(**dict(first, epoch=2, first_frame=9))
+    s.flow(**other)
+    s.commit_request()
+    s.commit(1 - s.model.active)
+    s.quiet()
+    s.line(1, 5, 8, 0, size=180, first=True)
+    s.line(1, 5, 9, 0, size=180, first=True)
+    s.quiet()
+    send_line(s, 3, 9, 0, 2)
     s.quiet()
     return s
 
@@ -417,14 +499,14 @@ SCENARIOS = {
     "commit_epoch": commit_epoch,
     "throughput": throughput,
     "resets": resets,
+    "restarts": restarts,
     "soak": soak,
     "ready_stall": ready_stall,
 }
 
 
-def build(sim, out):
-    rtl = sorted(os.path.join(ROOT, "rtl", "core", f) for f in os.listdir(os.path.join(ROOT, "rtl", "core"))
-                 if f.endswith(".v"))
+def build(sim, out, folder):
+    rtl = sorted(os.path.join(folder, f) for f in os.listdir(folder) if f.endswith(".v"))
     tb = os.path.join(HERE, "tb_core.sv")
     if sim == "iverilog":
         binary = os.path.join(out, "tb_core.vvp")
@@ -454,11 +536,14 @@ def main():
     parser.add_argument("scenarios", nargs="*", default=sorted(SCENARIOS))
     parser.add_argument("--sim", choices=["iverilog", "verilator"], default="iverilog")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "core", "unit"))
-    parser.add_argument("--inject", choices=["payload"],
-                        help="plant a fault in the card words only, and expect the check to fail")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl", "core"),
+                        help="folder of core sources, for checking another version")
+    parser.add_argument("--inject", choices=["payload", "crc", "bank"],
+                        help="plant a fault in the card words (payload, crc) or in the bank offered "
+                             "after a core reset (bank), and expect the check to fail")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    runner = build(args.sim, args.out)
+    runner = build(args.sim, args.out, args.rtl)
 
     failed = 0
     for name in args.scenarios:

@@ -30,6 +30,7 @@ module tb_core;
     reg                 commit_req = 1'b0;
     reg                 commit_cancel = 1'b0;
     reg                 bank_init = 1'b0;
+    reg  [1:0]          bank_sync;
     wire                busy;
     wire                bank;
     wire [4:0]          mon_valid;
@@ -61,7 +62,7 @@ module tb_core;
         .tbl_wdata     (tbl_wdata),
         .commit_req    (commit_req),
         .commit_cancel (commit_cancel),
-        .bank_init     (bank_init),
+        .bank_init     (bank_sync[1]),
         .busy          (busy),
         .bank          (bank),
         .mon_valid     (mon_valid),
@@ -69,6 +70,14 @@ module tb_core;
         .mon_code      (mon_code),
         .mon_amount    (mon_amount)
     );
+
+    // The scheduler's bank reaches the core through a two-stage synchronizer
+    // that the core reset clears as well
+    always @(posedge clk or posedge rst)
+        if (rst)
+            bank_sync <= 2'b00;
+        else
+            bank_sync <= {bank_sync[0], bank_init};
 
     // QUEUES
     reg [71:0]         card_q0 [$];
