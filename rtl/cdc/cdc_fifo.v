@@ -44,17 +44,26 @@ module cdc_fifo #(
     reg  [ADDR_BITS:0] wr_gray;
     wire [ADDR_BITS:0] rd_gray_sync;
     wire [ADDR_BITS:0] wr_bin_next = wr_bin + 1'b1;
+    reg                full_q;
     wire               write = wr_en && !wr_full;
+    wire [ADDR_BITS:0] wr_gray_next = write ? wr_bin_next ^ (wr_bin_next >> 1) : wr_gray;
 
-    assign wr_full = !wr_up || (wr_gray == (rd_gray_sync ^ FULL_MASK));
+    // Full is registered from the pointer after this cycle's write, so the RAM write
+    // enable is one gate from registers. The read pointer it sees is a cycle older,
+    // which can only make the FIFO look fuller.
+    assign wr_full = !wr_up || full_q;
 
     always @(posedge wr_clk or posedge wr_reset) begin
         if (wr_reset) begin
             wr_bin  <= {(ADDR_BITS+1){1'b0}};
             wr_gray <= {(ADDR_BITS+1){1'b0}};
-        end else if (write) begin
-            wr_bin  <= wr_bin_next;
-            wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+            full_q  <= 1'b0;
+        end else begin
+            if (write) begin
+                wr_bin  <= wr_bin_next;
+                wr_gray <= wr_gray_next;
+            end
+            full_q <= wr_gray_next == (rd_gray_sync ^ FULL_MASK);
         end
     end
 

@@ -233,77 +233,102 @@ module vpkt_monitors #(
 
     assign stat_grant = grant_all[5];
 
+    // Each source's row is formed before the grant, so the grant only picks one.
+    reg  [9:0]  source_row [0:4];
+    reg  [4:0]  source_bytes;
+    reg  [15:0] source_add [0:4];
     reg  [24:0] entry;
+    reg  [9:0]  host_row;
+    reg  [9:0]  stat_row;
     reg  [9:0]  select_row;
     reg  [15:0] select_add;
     reg         select_bytes;
     reg  [15:0] select_bytes_add;
-    reg         select_voided;
+    integer     k;
 
     always @(*) begin
-        entry = source_entry[25*4 +: 25];
-        if (grant_all[1]) entry = source_entry[25*0 +: 25];
-        if (grant_all[2]) entry = source_entry[25*1 +: 25];
-        if (grant_all[3]) entry = source_entry[25*2 +: 25];
-        if (grant_all[4]) entry = source_entry[25*3 +: 25];
-
-        select_add       = 16'd1;
-        select_bytes     = 1'b0;
-        select_bytes_add = 16'd0;
-        if (host_pending) begin
-            if (!host_addr[9])
-                select_row = {4'b1000, host_addr[5:0]};
-            else if (host_addr[8])
-                select_row = {1'b0, host_addr[7:3], 1'b1, host_addr[2:0]};
+        for (k = 0; k < 5; k = k + 1) begin
+            entry = source_entry[25*k +: 25];
+            source_bytes[k] = entry[19:16] == 4'd0;
+            source_add[k]   = entry[15:0];
+            if (source_bytes[k])
+                source_row[k] = {1'b0, entry[24:20], 4'd0};
             else
-                select_row = {1'b0, host_addr[7:3], 1'b0, host_addr[2:0]};
-        end else if (stat_grant) begin
-            select_add = {4'd0, scan_amount};
-            if (scan_stat < 5'd16)
-                select_row = {5'b10000, scan_stat[3:2], {1'b0, scan_stat[1:0]} + 3'd1};
-            else if (scan_stat < 5'd20)
-                select_row = {5'b10000, scan_stat[1:0], 3'd5};
-            else
-                select_row = {7'b1000100, 1'b0, scan_stat[1:0]};
-        end else if (entry[19:16] == 4'd0) begin
-            select_row       = {1'b0, entry[24:20], 4'd0};
-            select_bytes     = 1'b1;
-            select_bytes_add = entry[15:0];
-        end else begin
-            select_row = {1'b0, entry[24:20], entry[19:16] + 4'd2};
+                source_row[k] = {1'b0, entry[24:20], entry[19:16] + 4'd2};
         end
 
-        // An access granted in the cycle of its clear came before the clear, so it is dropped.
-        if (select_row[9])
-            select_voided = clear_cards;
+        if (!host_addr[9])
+            host_row = {4'b1000, host_addr[5:0]};
+        else if (host_addr[8])
+            host_row = {1'b0, host_addr[7:3], 1'b1, host_addr[2:0]};
         else
-            select_voided = clear_all || (clear_flow && select_row[8:4] == clear_flow_index);
+            host_row = {1'b0, host_addr[7:3], 1'b0, host_addr[2:0]};
+
+        if (scan_stat < 5'd16)
+            stat_row = {5'b10000, scan_stat[3:2], {1'b0, scan_stat[1:0]} + 3'd1};
+        else if (scan_stat < 5'd20)
+            stat_row = {5'b10000, scan_stat[1:0], 3'd5};
+        else
+            stat_row = {7'b1000100, 1'b0, scan_stat[1:0]};
+
+        // grant_all is one-hot or empty, and empty while the host has the cycle
+        select_row = (host_pending ? host_row : 10'd0) |
+                     (stat_grant ? stat_row : 10'd0) |
+                     (grant_all[0] ? source_row[4] : 10'd0) |
+                     (grant_all[1] ? source_row[0] : 10'd0) |
+                     (grant_all[2] ? source_row[1] : 10'd0) |
+                     (grant_all[3] ? source_row[2] : 10'd0) |
+                     (grant_all[4] ? source_row[3] : 10'd0);
+        select_bytes = |(grant_all[4:0] & {source_bytes[3:0], source_bytes[4]});
+        select_bytes_add = 16'd0;
+        for (k = 0; k < 5; k = k + 1)
+            if (grant_all[k] && source_bytes[k == 0 ? 4 : k - 1])
+                select_bytes_add = source_add[k == 0 ? 4 : k - 1];
+        select_add = stat_grant ? {4'd0, scan_amount} : 16'd1;
     end
 
-    reg         op_update;
+    reg         op_granted;
     reg         op_read;
     reg  [9:0]  op_row;
     reg  [15:0] op_add;
     reg         op_bytes;
     reg  [15:0] op_bytes_add;
+    reg         clear_all_q;
+    reg         clear_flow_q;
+    reg  [4:0]  clear_flow_index_q;
+    reg         clear_cards_q;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            op_update    <= 1'b0;
-            op_read      <= 1'b0;
-            op_row       <= 10'd0;
-            op_add       <= 16'd0;
-            op_bytes     <= 1'b0;
-            op_bytes_add <= 16'd0;
+            op_granted         <= 1'b0;
+            op_read            <= 1'b0;
+            op_row             <= 10'd0;
+            op_add             <= 16'd0;
+            op_bytes           <= 1'b0;
+            op_bytes_add       <= 16'd0;
+            clear_all_q        <= 1'b0;
+            clear_flow_q       <= 1'b0;
+            clear_flow_index_q <= 5'd0;
+            clear_cards_q      <= 1'b0;
         end else begin
-            op_update    <= (|grant_all) && !select_voided;
-            op_read      <= host_pending;
-            op_row       <= select_row;
-            op_add       <= select_add;
-            op_bytes     <= select_bytes;
-            op_bytes_add <= select_bytes_add;
+            op_granted         <= |grant_all;
+            op_read            <= host_pending;
+            op_row             <= select_row;
+            op_add             <= select_add;
+            op_bytes           <= select_bytes;
+            op_bytes_add       <= select_bytes_add;
+            clear_all_q        <= clear_all;
+            clear_flow_q       <= clear_flow;
+            clear_flow_index_q <= clear_flow_index;
+            clear_cards_q      <= clear_cards;
         end
     end
+
+    // An access granted in the cycle of its clear came before the clear, so it is
+    // dropped. The clear is compared a cycle later, against registers on both sides.
+    wire op_voided = op_row[9] ? clear_cards_q :
+                     clear_all_q || (clear_flow_q && op_row[8:4] == clear_flow_index_q);
+    wire op_update = op_granted && !op_voided;
 
     // STAGE 0: COUNTER AND MASK READ
     reg [31:0] counters [0:1023];
