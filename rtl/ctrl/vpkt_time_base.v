@@ -35,20 +35,44 @@ module vpkt_time_base #(
     // One cycle is 10/128 of a slot, so the step is 5 increments in units of 2^-38 ns.
     // The accumulator keeps those 6 extra fraction bits, so the time of day and the
     // scheduler's slot sums agree exactly.
-    reg  [101:0] accumulator;
-    reg  [66:0]  step;
-    wire [66:0]  increment = {3'd0, inc_ns, inc_frac};
+    // The 102-bit add is split at bit 51, and the lower carry picks one of two upper
+    // sums, so the longest carry chain is halved without adding latency. The increment
+    // and the scaled step are registered on the way in, so no chain runs into another.
+    localparam LOW_BITS  = 51;
+    localparam HIGH_BITS = 102 - LOW_BITS;
+
+    reg  [101:0]         accumulator;
+    reg  [63:0]          increment;
+    reg  [66:0]          scaled;
+    reg  [66:0]          step;
+    reg  [67-LOW_BITS:0] step_high_carry;            // upper step plus one
+
+    wire [LOW_BITS:0]    low_sum = {1'b0, accumulator[LOW_BITS-1:0]} + {1'b0, step[LOW_BITS-1:0]};
+    // Both upper sums are kept, or synthesis shares one adder behind a mux on its
+    // input and the chain is serial again.
+    (* keep *)
+    wire [HIGH_BITS-1:0] high_sum = accumulator[101:LOW_BITS] +
+                                    {{(HIGH_BITS-67+LOW_BITS){1'b0}}, step[66:LOW_BITS]};
+    (* keep *)
+    wire [HIGH_BITS-1:0] high_sum_carry = accumulator[101:LOW_BITS] +
+                                          {{(HIGH_BITS-68+LOW_BITS){1'b0}}, step_high_carry};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            step        <= 67'd0;
-            accumulator <= 102'd0;
+            increment       <= 64'd0;
+            scaled          <= 67'd0;
+            step            <= 67'd0;
+            step_high_carry <= {{(67-LOW_BITS){1'b0}}, 1'b1};
+            accumulator     <= 102'd0;
         end else begin
-            step <= (increment << 2) + increment;
+            increment       <= {inc_ns, inc_frac};
+            scaled          <= {1'b0, increment, 2'd0} + {3'd0, increment};
+            step            <= scaled;
+            step_high_carry <= {1'b0, scaled[66:LOW_BITS]} + 1'b1;
             if (set_strobe)
                 accumulator <= {set_hi, set_lo, 38'd0};
             else
-                accumulator <= accumulator + {35'd0, step};
+                accumulator <= {low_sum[LOW_BITS] ? high_sum_carry : high_sum, low_sum[LOW_BITS-1:0]};
         end
     end
 

@@ -83,15 +83,19 @@ module vpkt_egress_tx (
     assign egress_up = sync_sent && sync_ready;
 
     // COLUMN TIMING
-    // Two columns every five cycles, assembled in phases 0 and 2.
+    // Two columns every five cycles, assembled in phases 0 and 2. tick is kept in its
+    // own register, because it heads every column decision.
     reg  [2:0] phase;
-    wire       tick = (phase == 3'd0) || (phase == 3'd2);
+    reg        tick;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             phase <= 3'd0;
-        else
+            tick  <= 1'b1;
+        end else begin
             phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+            tick  <= (phase == 3'd4) || (phase == 3'd1);
+        end
     end
 
     // COLUMN COUNTER
@@ -190,12 +194,14 @@ module vpkt_egress_tx (
 
     // Registered from the column of the next tick, so both are correct at every
     // tick. After a tick start_late lags by a cycle, which only delays a drop.
+    // The equality is written on the XOR so that synthesis does not fold it into
+    // the subtractor's carry chain.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] start_offset = armed_start - column;    // only the sign is used
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
-        start_due     <= armed_start == column;
+        start_due     <= (armed_start ^ column) == 32'd0;
         start_late    <= start_offset[31];
         start_settled <= !arm_pending;
     end
@@ -211,10 +217,15 @@ module vpkt_egress_tx (
     reg  [15:0] lane_data;
     reg  [15:0] lane_term;
 
+    // The span tests are written on its bits, because synthesis builds the ordered
+    // compares from carry chains. Whether 16 or more positions are left is kept in
+    // its own register, because synthesis turned the 13-bit test into a LUT chain.
+    reg         span_high;
+
     always @(posedge clk) begin
-        need_first  <= span >= 17'd2;
-        need_second <= span >= 17'd10;
-        last_column <= span <= 17'd15;
+        need_first  <= span_high || span[3:1] != 3'd0;
+        need_second <= span_high || (span[3] && span[2:1] != 2'd0);
+        last_column <= !span_high;
     end
 
     wire have = (!need_first  || (head_valid && !head_desc)) &&
@@ -304,9 +315,12 @@ module vpkt_egress_tx (
         if (arm_pending) begin
             armed_start <= queue0[31:0];
             span        <= {1'b0, queue0[47:32]} + 17'd1;
+            span_high   <= queue0[47:36] != 12'd0 || queue0[35:32] == 4'hF;
         end
-        if (send)
-            span <= span - 17'd16;
+        if (send) begin
+            span      <= span - 17'd16;
+            span_high <= span[16:5] != 12'd0;
+        end
     end
 
     // COLUMN BYTES
@@ -330,9 +344,13 @@ module vpkt_egress_tx (
     genvar l;
     generate
         for (l = 0; l < 16; l = l + 1) begin : assembly
+            localparam [3:0] LANE = l;
+
+            wire below = (l == 15) ? 1'b0 : span[3:0] > LANE;
+
             always @(posedge clk) begin
-                lane_data[l] <= span > l;
-                lane_term[l] <= span == l;
+                lane_data[l] <= span_high || below;
+                lane_term[l] <= !span_high && span[3:0] == LANE;
             end
 
             // Reset to /I/ so the first symbols after reset are real characters.

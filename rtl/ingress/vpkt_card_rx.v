@@ -123,6 +123,9 @@ module vpkt_card_rx #(
     wire [23:0] col_data;
     wire [2:0]  col_k;
     wire [2:0]  col_err;
+    wire [2:0]  col_align;
+    wire [2:0]  col_start;
+    wire [2:0]  col_term;
 
     vpkt_rx_deskew deskew (
         .clk        (sclk),
@@ -137,7 +140,10 @@ module vpkt_card_rx #(
         .col_valid  (col_valid),
         .col_data   (col_data),
         .col_k      (col_k),
-        .col_err    (col_err)
+        .col_err    (col_err),
+        .col_align  (col_align),
+        .col_start  (col_start),
+        .col_term   (col_term)
     );
 
     // LINK MONITOR
@@ -147,19 +153,11 @@ module vpkt_card_rx #(
     localparam integer         LOSS_LIMIT  = LOSS_WINDOW - 1;
     localparam [LOSS_BITS-1:0] LAST_COLUMN = LOSS_LIMIT[LOSS_BITS-1:0];
 
-    reg [2:0]           col_align;
-    reg                 col_misaligned;
-    reg                 col_bad;
     reg [LOSS_BITS-1:0] loss_columns;
     reg [2:0]           loss_errors;
-    integer l;
 
-    always @(*) begin
-        for (l = 0; l < 3; l = l + 1)
-            col_align[l] = col_k[l] && col_data[8*l +: 8] == 8'h7C && !col_err[l];
-        col_misaligned = col_align != 3'b000 && (col_align | col_err) != 3'b111;
-        col_bad        = col_err != 3'b000;
-    end
+    wire col_misaligned = col_align != 3'b000 && (col_align | col_err) != 3'b111;
+    wire col_bad        = col_err != 3'b000;
 
     always @(posedge sclk or posedge card_rst) begin
         if (card_rst) begin
@@ -212,6 +210,8 @@ module vpkt_card_rx #(
         .col_bytes         (col_data),
         .col_k             (col_k),
         .col_err           (col_err),
+        .col_start         (col_start),
+        .col_term          (col_term),
         .wr_en             (fifo_wr_en),
         .wr_data           (fifo_wr_data),
         .wr_full           (fifo_wr_full),

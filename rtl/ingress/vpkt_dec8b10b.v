@@ -86,12 +86,14 @@ module vpkt_dec8b10b (
     reg [1:0] disp6_q;
     reg       k28_pos;
     reg       k28_neg;
-    reg       alt7_neg;                  // neutral codes after which D.x.7 takes A7
-    reg       alt7_pos;
     reg       kx7_pos;                   // K23, K27, K29 and K30 share their 6b codes with data
     reg       kx7_neg;
     reg       d7_pos;                    // 000111 and 111000 carry their own disparity rule
     reg       d7_neg;
+    reg       alt_allowed_pos;           // 6b codes after which A7 may follow
+    reg       alt_allowed_neg;
+    reg       pri_banned_pos;            // 6b codes after which P7 may not follow
+    reg       pri_banned_neg;
     reg [3:0] fghj;
 
     always @(posedge clk) begin
@@ -100,8 +102,6 @@ module vpkt_dec8b10b (
         disp6_q  <= disp6;
         k28_pos  <= abcdei == 6'b001111;
         k28_neg  <= abcdei == 6'b110000;
-        alt7_neg <= (abcdei == 6'b100011) | (abcdei == 6'b010011) | (abcdei == 6'b001011);
-        alt7_pos <= (abcdei == 6'b110100) | (abcdei == 6'b101100) | (abcdei == 6'b011100);
         kx7_pos  <= (abcdei == 6'b111010) | (abcdei == 6'b110110) |
                     (abcdei == 6'b101110) | (abcdei == 6'b011110);
         kx7_neg  <= (abcdei == 6'b000101) | (abcdei == 6'b001001) |
@@ -109,6 +109,17 @@ module vpkt_dec8b10b (
         d7_pos   <= abcdei == 6'b000111;
         d7_neg   <= abcdei == 6'b111000;
         fghj     <= fghj_in;
+
+        alt_allowed_neg <= (abcdei == 6'b100011) | (abcdei == 6'b010011) | (abcdei == 6'b001011) |
+                           (abcdei == 6'b000101) | (abcdei == 6'b001001) | (abcdei == 6'b010001) |
+                           (abcdei == 6'b100001) | (abcdei == 6'b110000);
+        alt_allowed_pos <= (abcdei == 6'b110100) | (abcdei == 6'b101100) | (abcdei == 6'b011100) |
+                           (abcdei == 6'b111010) | (abcdei == 6'b110110) | (abcdei == 6'b101110) |
+                           (abcdei == 6'b011110) | (abcdei == 6'b001111);
+        pri_banned_neg  <= (abcdei == 6'b100011) | (abcdei == 6'b010011) | (abcdei == 6'b001011) |
+                           (abcdei == 6'b110000);
+        pri_banned_pos  <= (abcdei == 6'b110100) | (abcdei == 6'b101100) | (abcdei == 6'b011100) |
+                           (abcdei == 6'b001111);
     end
 
     wire k28 = k28_pos | k28_neg;
@@ -147,10 +158,10 @@ module vpkt_dec8b10b (
     // COMBINATION RULES
     // A7 is legal only after the six neutral codes that need it and after the K
     // codes, and P7 never follows those, so K28.7 and Kx.7 stay unique.
-    wire alt_ok = (fghj == 4'b0111) ? (alt7_neg | kx7_neg | k28_neg) :
-                                      (alt7_pos | kx7_pos | k28_pos);
-    wire pri_ok = (fghj == 4'b1110) ? !(alt7_neg | k28_neg) :
-                                      !(alt7_pos | k28_pos);
+    // The allowed sets are registered with the 6b classes, so each test is a
+    // single LUT on fghj.
+    wire alt_ok = (fghj == 4'b0111) ? alt_allowed_neg : alt_allowed_pos;
+    wire pri_ok = (fghj == 4'b1110) ? !pri_banned_neg : !pri_banned_pos;
 
     assign code_err = !valid6_q || !valid4 ||
                       (alternate7 && !alt_ok) || (primary7 && !pri_ok);

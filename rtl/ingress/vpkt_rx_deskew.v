@@ -14,47 +14,70 @@ module vpkt_rx_deskew #(
     output reg         col_valid,
     output reg  [23:0] col_data,
     output reg  [2:0]  col_k,
-    output reg  [2:0]  col_err
+    output reg  [2:0]  col_err,
+    output reg  [2:0]  col_align,        // per lane: /A/, /S/ or /T/ without error
+    output reg  [2:0]  col_start,
+    output reg  [2:0]  col_term
 );
 
     localparam [7:0] CHAR_A = 8'h7C;     // K28.3
+    localparam [7:0] CHAR_S = 8'hFB;     // K27.7
+    localparam [7:0] CHAR_T = 8'hFD;     // K29.7
 
     // LANE FIFOS
-    // Eight entries of {align, err, k, data} in distributed RAM with an asynchronous
-    // read. The /A/ test is made on the way in, to keep it off the pop path.
-    reg  [10:0] fifo0 [0:7];
-    reg  [10:0] fifo1 [0:7];
-    reg  [10:0] fifo2 [0:7];
+    // Eight entries of {term, start, align, err, k, data} in distributed RAM with an
+    // asynchronous read. The control characters are recognised on the way in, so
+    // that neither the pop path nor the parser compares bytes.
+    reg  [12:0] fifo0 [0:7];
+    reg  [12:0] fifo1 [0:7];
+    reg  [12:0] fifo2 [0:7];
     reg  [3:0]  wr_ptr0, wr_ptr1, wr_ptr2;           // one wrap bit above the address
     reg  [3:0]  rd_ptr0, rd_ptr1, rd_ptr2;
+    reg  [3:0]  rd_next0, rd_next1, rd_next2;        // each read pointer plus one
     reg  [2:0]  too_far;                             // a held /A/ is SKEW_LIMIT deep
     reg         popped;                              // columns leave at most every other cycle
     reg         locked;
     reg         confirmed;                           // an /A/ column seen after the lock
 
     wire [2:0] is_align;
+    wire [2:0] is_start;
+    wire [2:0] is_term;
 
     genvar l;
     generate
-        for (l = 0; l < 3; l = l + 1) begin : align_test
-            assign is_align[l] = lane_k[l] && !lane_err[l] && lane_data[8*l +: 8] == CHAR_A;
+        for (l = 0; l < 3; l = l + 1) begin : class_test
+            wire control = lane_k[l] && !lane_err[l];
+
+            assign is_align[l] = control && lane_data[8*l +: 8] == CHAR_A;
+            assign is_start[l] = control && lane_data[8*l +: 8] == CHAR_S;
+            assign is_term[l]  = control && lane_data[8*l +: 8] == CHAR_T;
         end
     endgenerate
 
     always @(posedge clk) begin
-        if (lane_valid[0]) fifo0[wr_ptr0[2:0]] <= {is_align[0], lane_err[0], lane_k[0], lane_data[7:0]};
-        if (lane_valid[1]) fifo1[wr_ptr1[2:0]] <= {is_align[1], lane_err[1], lane_k[1], lane_data[15:8]};
-        if (lane_valid[2]) fifo2[wr_ptr2[2:0]] <= {is_align[2], lane_err[2], lane_k[2], lane_data[23:16]};
+        if (lane_valid[0])
+            fifo0[wr_ptr0[2:0]] <= {is_term[0], is_start[0], is_align[0], lane_err[0], lane_k[0], lane_data[7:0]};
+        if (lane_valid[1])
+            fifo1[wr_ptr1[2:0]] <= {is_term[1], is_start[1], is_align[1], lane_err[1], lane_k[1], lane_data[15:8]};
+        if (lane_valid[2])
+            fifo2[wr_ptr2[2:0]] <= {is_term[2], is_start[2], is_align[2], lane_err[2], lane_k[2], lane_data[23:16]};
     end
 
-    wire [10:0] head0 = fifo0[rd_ptr0[2:0]];
-    wire [10:0] head1 = fifo1[rd_ptr1[2:0]];
-    wire [10:0] head2 = fifo2[rd_ptr2[2:0]];
+    wire [12:0] head0 = fifo0[rd_ptr0[2:0]];
+    wire [12:0] head1 = fifo1[rd_ptr1[2:0]];
+    wire [12:0] head2 = fifo2[rd_ptr2[2:0]];
 
     // POP
     // While searching, each decision is registered and then applied, so searching
     // pops at most every other cycle, which still outruns the lanes.
-    wire [2:0] present    = {wr_ptr2 != rd_ptr2, wr_ptr1 != rd_ptr1, wr_ptr0 != rd_ptr0};
+    // A lane's head is present when it held two entries last cycle, or held one that
+    // was not popped, or has just been written. The flags are registered, so the pop
+    // decision does not wait for a pointer compare.
+    reg  [2:0] held_one;
+    reg  [2:0] held_two;
+    reg  [2:0] pushed;
+    reg  [2:0] pop_last;
+    wire [2:0] present    = held_two | (held_one & ~pop_last) | pushed;
     wire [2:0] head_align = present & {head2[10], head1[10], head0[10]};
     wire       all_align  = head_align == 3'b111;
     wire [2:0] decision   = all_align ? 3'b111 : present & (~head_align | too_far);
@@ -84,6 +107,9 @@ module vpkt_rx_deskew #(
             rd_ptr0     <= 4'd0;
             rd_ptr1     <= 4'd0;
             rd_ptr2     <= 4'd0;
+            rd_next0    <= 4'd1;
+            rd_next1    <= 4'd1;
+            rd_next2    <= 4'd1;
             too_far     <= 3'd0;
             locked      <= 1'b0;
             confirmed   <= 1'b0;
@@ -92,6 +118,10 @@ module vpkt_rx_deskew #(
             overflow    <= 1'b0;
             search_pop  <= 3'd0;
             search_lock <= 1'b0;
+            held_one    <= 3'd0;
+            held_two    <= 3'd0;
+            pushed      <= 3'd0;
+            pop_last    <= 3'd0;
         end else if (!enable) begin
             wr_ptr0     <= 4'd0;
             wr_ptr1     <= 4'd0;
@@ -99,6 +129,9 @@ module vpkt_rx_deskew #(
             rd_ptr0     <= 4'd0;
             rd_ptr1     <= 4'd0;
             rd_ptr2     <= 4'd0;
+            rd_next0    <= 4'd1;
+            rd_next1    <= 4'd1;
+            rd_next2    <= 4'd1;
             too_far     <= 3'd0;
             locked      <= 1'b0;
             confirmed   <= 1'b0;
@@ -107,26 +140,46 @@ module vpkt_rx_deskew #(
             overflow    <= 1'b0;
             search_pop  <= 3'd0;
             search_lock <= 1'b0;
+            held_one    <= 3'd0;
+            held_two    <= 3'd0;
+            pushed      <= 3'd0;
+            pop_last    <= 3'd0;
         end else begin
             wr_ptr0     <= wr_ptr0 + {3'd0, lane_valid[0]};
             wr_ptr1     <= wr_ptr1 + {3'd0, lane_valid[1]};
             wr_ptr2     <= wr_ptr2 + {3'd0, lane_valid[2]};
-            rd_ptr0     <= rd_ptr0 + {3'd0, pop[0]};
-            rd_ptr1     <= rd_ptr1 + {3'd0, pop[1]};
-            rd_ptr2     <= rd_ptr2 + {3'd0, pop[2]};
+            // The incremented pointers are ready before the pop is known.
+            if (pop[0]) begin
+                rd_ptr0  <= rd_next0;
+                rd_next0 <= rd_next0 + 4'd1;
+            end
+            if (pop[1]) begin
+                rd_ptr1  <= rd_next1;
+                rd_next1 <= rd_next1 + 4'd1;
+            end
+            if (pop[2]) begin
+                rd_ptr2  <= rd_next2;
+                rd_next2 <= rd_next2 + 4'd1;
+            end
             // Judged on the fill before this cycle's pop, so a held /A/ goes one
             // cycle late, which only widens the skew accepted.
             too_far     <= {fill2 >= SKEW_LIMIT, fill1 >= SKEW_LIMIT, fill0 >= SKEW_LIMIT};
+            held_one    <= {fill2 != 4'd0, fill1 != 4'd0, fill0 != 4'd0};
+            held_two    <= {fill2 > 4'd1, fill1 > 4'd1, fill0 > 4'd1};
+            pushed      <= lane_valid;
+            pop_last    <= pop;
             overflow    <= fill0[3] || fill1[3] || fill2[3];
             popped      <= pop[0];
             search_pop  <= (locked || search_pop != 3'd0) ? 3'd0 : decision;
             search_lock <= !locked && search_pop == 3'd0 && all_align;
-            done        <= locked && !confirmed && pop[0] && all_align;
             // A lock made on /A/ columns from different places in the stream shows
-            // up at the next /A/, and the search starts again from there.
-            if (locked && !confirmed && pop[0] && head_align != 3'b000) begin
-                confirmed <= all_align;
-                locked    <= all_align;
+            // up at the next /A/, and the search starts again from there. The check
+            // is made on the registered column a cycle after its pop, which is safe
+            // because a locked pop is never followed by another in the next cycle.
+            done        <= locked && !confirmed && col_valid && col_align == 3'b111;
+            if (locked && !confirmed && col_valid && col_align != 3'b000) begin
+                confirmed <= col_align == 3'b111;
+                locked    <= col_align == 3'b111;
             end else begin
                 locked <= locked || search_lock;
             end
@@ -140,12 +193,18 @@ module vpkt_rx_deskew #(
             col_data  <= 24'd0;
             col_k     <= 3'd0;
             col_err   <= 3'd0;
+            col_align <= 3'd0;
+            col_start <= 3'd0;
+            col_term  <= 3'd0;
         end else begin
             col_valid <= locked && pop[0];
             if (pop[0]) begin
-                col_data <= {head2[7:0], head1[7:0], head0[7:0]};
-                col_k    <= {head2[8], head1[8], head0[8]};
-                col_err  <= {head2[9], head1[9], head0[9]};
+                col_data  <= {head2[7:0], head1[7:0], head0[7:0]};
+                col_k     <= {head2[8], head1[8], head0[8]};
+                col_err   <= {head2[9], head1[9], head0[9]};
+                col_align <= {head2[10], head1[10], head0[10]};
+                col_start <= {head2[11], head1[11], head0[11]};
+                col_term  <= {head2[12], head1[12], head0[12]};
             end
         end
     end

@@ -18,31 +18,41 @@ module vpkt_rx_lane (
     // BIT WINDOW
     // The newest four bits enter at the top. The fill count gives the unused bits,
     // so the oldest of them sits at 14 - fill.
+    reg  [3:0]  bits_in;         // registered beside the lane, away from the gearing
     reg  [13:0] window;
     reg  [3:0]  fill;
-    reg  [3:0]  comma_at;        // comma starting at window bit 1 + i
-    wire [13:0] window_next = {bits, window[13:4]};
+    reg         comma_any;       // a comma starts at window bit 1 + comma_index
+    reg  [1:0]  comma_index;     // the lowest such position
+    wire [13:0] window_next = {bits_in, window[13:4]};
+    reg  [3:0]  comma_next;
 
     integer i;
 
+    always @(*)
+        for (i = 0; i < 4; i = i + 1)
+            comma_next[i] = (window_next[i+1 +: 10] == COMMA_NEG) || (window_next[i+1 +: 10] == COMMA_POS);
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            window   <= 14'd0;
-            comma_at <= 4'd0;
+            bits_in     <= 4'd0;
+            window      <= 14'd0;
+            comma_any   <= 1'b0;
+            comma_index <= 2'd0;
         end else begin
-            window <= window_next;
-            for (i = 0; i < 4; i = i + 1)
-                comma_at[i] <= (window_next[i+1 +: 10] == COMMA_NEG) ||
-                               (window_next[i+1 +: 10] == COMMA_POS);
+            bits_in     <= bits;
+            window      <= window_next;
+            comma_any   <= comma_next != 4'd0;
+            comma_index <= comma_next[0] ? 2'd0 : comma_next[1] ? 2'd1 :
+                           comma_next[2] ? 2'd2 : 2'd3;
         end
     end
 
     // SYMBOL FRAMING
-    wire       comma_hit = realign_en && (comma_at != 4'd0);
-    wire [1:0] comma_index = comma_at[0] ? 2'd0 : comma_at[1] ? 2'd1 :
-                             comma_at[2] ? 2'd2 : 2'd3;
-    wire       full_symbol = (fill >= 4'd10);
-    wire [1:0] fill_index = 2'd1 - fill[1:0];      // 13 - fill, for fill 10 to 13
+    // The fill test and index are kept in registers beside fill, so that the window
+    // select is one LUT from flops.
+    reg        full_symbol;      // fill is 10 or more
+    reg  [1:0] fill_index;       // 13 - fill, for fill 10 to 13
+    wire       comma_hit = realign_en && comma_any;
 
     // A comma at window bit 1 + index leaves 3 - index bits after it, so fill
     // becomes 7 - index once the next four bits are in.
@@ -58,11 +68,15 @@ module vpkt_rx_lane (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             fill           <= 4'd0;
+            full_symbol    <= 1'b0;
+            fill_index     <= 2'd1;
             symbol         <= 10'd0;
             symbol_valid   <= 1'b0;
             symbol_realign <= 1'b0;
         end else begin
             fill         <= fill_next;
+            full_symbol  <= fill_next >= 4'd10;
+            fill_index   <= 2'd1 - fill_next[1:0];
             symbol_valid <= emit;
             if (emit)
                 symbol <= window[start_index + 1 +: 10];

@@ -7,6 +7,8 @@ module vpkt_rx_parser (
     input  wire [23:0] col_bytes,
     input  wire [2:0]  col_k,
     input  wire [2:0]  col_err,
+    input  wire [2:0]  col_start,        // per lane /S/ without error
+    input  wire [2:0]  col_term,
 
     output wire        wr_en,
     output wire [71:0] wr_data,
@@ -38,6 +40,42 @@ module vpkt_rx_parser (
         end
     endfunction
 
+    // Input bits that reach result bit 'index' of crc_spread
+    function [23:0] spread_mask;
+        input [4:0] index;
+        integer b;
+        reg [31:0] column;
+        begin
+            for (b = 0; b < 24; b = b + 1) begin
+                column         = crc_spread(24'd1 << b);
+                spread_mask[b] = column[index];
+            end
+        end
+    endfunction
+
+    // SPREAD TERMS
+    // Each result bit is the parity of the masked input, which synthesis maps to a
+    // balanced tree. The shift-and-add form of the function came out five LUTs deep.
+    wire [31:0] col_spread0;
+    wire [31:0] col_spread1;
+    wire [31:0] col_spread2;
+    wire [31:0] crc_spread_low;
+    wire [31:0] crc_spread_high;
+    reg  [31:0] crc;
+
+    genvar t;
+    generate
+        for (t = 0; t < 32; t = t + 1) begin : spread_terms
+            localparam [23:0] MASK = spread_mask(t);
+
+            assign col_spread0[t]     = ^({16'd0, col_bytes[7:0]} & MASK);
+            assign col_spread1[t]     = ^({8'd0, col_bytes[15:8], 8'd0} & MASK);
+            assign col_spread2[t]     = ^({col_bytes[23:16], 16'd0} & MASK);
+            assign crc_spread_low[t]  = ^({12'd0, crc[11:0]} & MASK);
+            assign crc_spread_high[t] = ^({crc[23:12], 12'd0} & MASK);
+        end
+    endgenerate
+
     // COLUMN CLASS
     // One flag for each kind of column, already qualified by enable
     reg        seen_data;
@@ -52,8 +90,8 @@ module vpkt_rx_parser (
 
     // A column with a code error stays data, and the CRC rejects it.
     wire is_data  = col_k == 3'b000 || col_err != 3'b000;
-    wire is_start = col_k == 3'b111 && col_err == 3'b000 && col_bytes == 24'hFBFBFB;
-    wire is_term  = col_k == 3'b111 && col_err == 3'b000 && col_bytes == 24'hFDFDFD;
+    wire is_start = col_start == 3'b111;
+    wire is_term  = col_term == 3'b111;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -74,9 +112,9 @@ module vpkt_rx_parser (
             seen_other <= col_valid && enable && !is_data && !is_start && !is_term;
             if (col_valid) begin
                 bytes        <= col_bytes;
-                spread0      <= crc_spread({16'd0, col_bytes[7:0]});
-                spread1      <= crc_spread({8'd0, col_bytes[15:8], 8'd0});
-                spread2      <= crc_spread({col_bytes[23:16], 16'd0});
+                spread0      <= col_spread0;
+                spread1      <= col_spread1;
+                spread2      <= col_spread2;
             end
         end
     end
@@ -90,10 +128,9 @@ module vpkt_rx_parser (
     reg        complete;                 // every payload and CRC byte is in
     reg        overrun;                  // data columns after completion
     reg [1:0]  pad;
-    reg [31:0] crc;
     reg [31:0] crc_low;                  // effect of crc[11:0], a cycle behind crc
     reg [31:0] crc_high;                 // effect of crc[23:12]
-    reg        crc_match;                // crc is the residue for pad, a cycle behind
+    reg [2:0]  crc_match;                // crc is the residue for 0, 1 or 2 pad bytes, a cycle behind
     reg [2:0]  end_status;               // aborted, length error, CRC good
 
     // PAYLOAD SPLIT OF ONE COLUMN
@@ -104,6 +141,7 @@ module vpkt_rx_parser (
     wire [1:0]  after_payload     = 2'd3 - payload_take;
     wire [2:0]  crc_take          = ({1'b0, after_payload} < crc_left) ? {1'b0, after_payload} : crc_left;
     wire [2:0]  crc_left_next     = crc_left - crc_take;
+    wire        crc_finish        = crc_left <= {1'b0, after_payload};   // crc_left_next is 0
     wire [15:0] payload_left_next = payload_left - {14'd0, payload_take};
     wire        payload_end       = payload_short && !payload_none;
     wire [15:0] length_field      = {bytes[7:0], bytes[15:8]};
@@ -115,10 +153,10 @@ module vpkt_rx_parser (
     wire        length_short = length_field[15:2] == 14'd0;
     wire [1:0]  length_take  = (length_short && length_field[1:0] != 2'd3) ? length_field[1:0] : 2'd3;
 
-    wire [31:0] residue = (pad == 2'd0) ? RESIDUE_PAD0 :
-                          (pad == 2'd1) ? RESIDUE_PAD1 : RESIDUE_PAD2;
+    wire        residue_match = (pad == 2'd0) ? crc_match[0] :
+                                (pad == 2'd1) ? crc_match[1] : crc_match[2];
     wire        length_ok = complete && !overrun;
-    wire        crc_ok    = length_ok && crc_match;
+    wire        crc_ok    = length_ok && residue_match;
 
     wire data_col   = seen_data && in_frame;
     wire term_col   = seen_term && in_frame;
@@ -166,19 +204,24 @@ module vpkt_rx_parser (
             localparam [3:0] POSITION  = g;
             localparam [7:0] HEAD_MASK = (g == 0) ? 8'hC7 : 8'hFF;
 
-            wire [3:0] offset    = POSITION - pack_count;
-            wire       take_head = head_col && header_col == HEAD_COL;
-            wire       take      = take_head || (pack_col && offset < {2'd0, payload_take});
-            wire [1:0] lane      = take_head ? HEAD_LANE : offset[1:0];
-            wire [7:0] mask      = take_head ? HEAD_MASK : 8'hFF;
+            // A header byte comes from a fixed lane, so only payload bytes need the
+            // offset select, and that select depends on flops alone.
+            wire [3:0] offset       = POSITION - pack_count;
+            wire       take_head    = head_col && header_col == HEAD_COL;
+            wire       take_payload = pack_col && offset < {2'd0, payload_take};
+            wire [7:0] head_byte    = HEAD_MASK & ((HEAD_LANE == 2'd0) ? bytes[7:0] :
+                                                   (HEAD_LANE == 2'd1) ? bytes[15:8] : bytes[23:16]);
+            wire [7:0] payload_byte = (offset[1:0] == 2'd0) ? bytes[7:0] :
+                                      (offset[1:0] == 2'd1) ? bytes[15:8] : bytes[23:16];
 
             always @(posedge clk) begin
                 if (pack_written || !in_frame)
                     pack[g*8 +: 8] <= (g < 2 && pack_written && pack_count == 4'd8 &&
                                        {2'd0, carry_count} > POSITION) ? carry[(g % 2)*8 +: 8] : 8'd0;
-                else if (take)
-                    pack[g*8 +: 8] <= mask & ((lane == 2'd0) ? bytes[7:0] :
-                                              (lane == 2'd1) ? bytes[15:8] : bytes[23:16]);
+                else if (take_head)
+                    pack[g*8 +: 8] <= head_byte;
+                else if (take_payload)
+                    pack[g*8 +: 8] <= payload_byte;
             end
         end
     endgenerate
@@ -290,7 +333,7 @@ module vpkt_rx_parser (
                     crc_left      <= crc_left_next;
                     if (complete)
                         overrun <= 1'b1;
-                    else if (payload_short && crc_left_next == 3'd0) begin
+                    else if (payload_short && crc_finish) begin
                         complete <= 1'b1;
                         pad      <= after_payload - crc_take[1:0];
                     end
@@ -302,10 +345,12 @@ module vpkt_rx_parser (
     // CRC TERMS
     // Data columns come at least two cycles apart, and crc changes only on them, so
     // terms taken from it a cycle late are still current when the next one comes.
+    // All three residues are compared, and pad picks one at /T/, because pad is
+    // set by the same column as the last crc update.
     always @(posedge clk) begin
-        crc_low   <= crc_spread({12'd0, crc[11:0]});
-        crc_high  <= crc_spread({crc[23:12], 12'd0});
-        crc_match <= crc == residue;
+        crc_low   <= crc_spread_low;
+        crc_high  <= crc_spread_high;
+        crc_match <= {crc == RESIDUE_PAD2, crc == RESIDUE_PAD1, crc == RESIDUE_PAD0};
     end
 
     // FIFO WRITE

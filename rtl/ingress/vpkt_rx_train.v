@@ -30,20 +30,22 @@ module vpkt_rx_train #(
     output reg        retrain             // pulse when a trained link is given up
 );
 
-    localparam [3:0] ST_GEAR        = 4'd0;
-    localparam [3:0] ST_CLEAR       = 4'd1;
-    localparam [3:0] ST_SETTLE      = 4'd2;
-    localparam [3:0] ST_COMMA       = 4'd3;
-    localparam [3:0] ST_COUNT       = 4'd4;
-    localparam [3:0] ST_RECORD      = 4'd5;
-    localparam [3:0] ST_STEP        = 4'd6;
-    localparam [3:0] ST_PICK        = 4'd7;
-    localparam [3:0] ST_LOAD        = 4'd8;
-    localparam [3:0] ST_CENTRE      = 4'd9;
-    localparam [3:0] ST_SETTLE_LOCK = 4'd10;
-    localparam [3:0] ST_LOCK        = 4'd11;
-    localparam [3:0] ST_DESKEW      = 4'd12;
-    localparam [3:0] ST_RUN         = 4'd13;
+    // One-hot state bits
+    localparam ST_GEAR        = 0;
+    localparam ST_CLEAR       = 1;
+    localparam ST_SETTLE      = 2;
+    localparam ST_COMMA       = 3;
+    localparam ST_COUNT       = 4;
+    localparam ST_RECORD      = 5;
+    localparam ST_STEP        = 6;
+    localparam ST_PICK        = 7;
+    localparam ST_LOAD        = 8;
+    localparam ST_CENTRE      = 9;
+    localparam ST_SETTLE_LOCK = 10;
+    localparam ST_LOCK        = 11;
+    localparam ST_DESKEW      = 12;
+    localparam ST_RUN         = 13;
+    localparam STATES         = 14;
 
     localparam WAIT_BITS = 17;           // waits up to 2^17 cycles
     localparam TAP_BITS  = 7;
@@ -69,9 +71,10 @@ module vpkt_rx_train #(
 
     assign delay_direction = {3{DIRECTION_UP}};
 
-    reg [3:0]           state;
+    reg [STATES-1:0]    state;
     reg [WAIT_BITS:0]   wait_count;
     reg [TAP_BITS-1:0]  tap;
+    reg                 tap_last;        // tap is LAST_TAP, a cycle behind
     reg                 gear_reset;      // reset the gearing on the next attempt
     reg [2:0]           comma_seen;
     reg [2:0]           fault;
@@ -106,8 +109,8 @@ module vpkt_rx_train #(
     // tap for every second tap it grows by, so it is known when the sweep ends.
     wire [2:0] at_centre;
     wire [2:0] eye_ok;
-    wire       record = state == ST_RECORD;
-    wire       forget = state == ST_GEAR;
+    wire       record = state[ST_RECORD];
+    wire       forget = state[ST_GEAR];
 
     genvar g;
     generate
@@ -117,11 +120,32 @@ module vpkt_rx_train #(
             reg  [TAP_BITS:0]   best_length;
             reg  [TAP_BITS-1:0] best_centre;
             reg                 wide;            // a run of MIN_EYE taps was seen
-            wire [TAP_BITS-1:0] centre_next = (run_length == 0) ? tap :
+            reg                 run_empty;       // run_length is 0, a cycle behind
+            reg                 run_at_best;     // run_length equals best_length, a cycle behind
+            reg                 run_at_eye;      // run_length is MIN_EYE - 1, a cycle behind
+            wire [TAP_BITS-1:0] centre_next = run_empty ? tap :
                                               run_centre + {{(TAP_BITS-1){1'b0}}, run_length[0]};
 
-            assign at_centre[g] = tap == best_centre;
+            // The compares are registered, because tap and the run change at most once
+            // for each tap and then hold for several cycles before they are used.
+            reg centre_hit;
+
+            assign at_centre[g] = centre_hit;
             assign eye_ok[g]    = wide;
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    centre_hit  <= 1'b0;
+                    run_empty   <= 1'b1;
+                    run_at_best <= 1'b1;
+                    run_at_eye  <= 1'b0;
+                end else begin
+                    centre_hit  <= tap == best_centre;
+                    run_empty   <= run_length == 0;
+                    run_at_best <= run_length == best_length;
+                    run_at_eye  <= run_length == EYE_RUN;
+                end
+            end
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -138,11 +162,11 @@ module vpkt_rx_train #(
                     if (tap_good[g]) begin
                         run_length <= run_length + 1'b1;
                         run_centre <= centre_next;
-                        if (run_length == best_length) begin
+                        if (run_at_best) begin
                             best_length <= run_length + 1'b1;
                             best_centre <= centre_next;
                         end
-                        if (run_length == EYE_RUN)
+                        if (run_at_eye)
                             wide <= 1'b1;
                     end else begin
                         run_length <= {(TAP_BITS+1){1'b0}};
@@ -154,66 +178,67 @@ module vpkt_rx_train #(
 
     // NEXT STATE
     // A wait is loaded in the first cycle of its state from the state register and
-    // counts down past zero, so neither the load nor the end needs a compare.
-    reg [3:0] state_next;
-    reg       enter;
-    reg       entered;                   // first cycle in a state, its wait not yet loaded
-    wire      expired = waited && !entered;
+    // counts down past zero, so neither the load nor the end needs a compare. The
+    // state is one-hot, and the comma test uses comma_seen, a cycle behind the lanes,
+    // to keep each next-state bit a small function of flops.
+    reg                 entered;         // first cycle in a state, its wait not yet loaded
+    wire                expired     = waited && !entered;
+    wire                comma_all   = comma_seen == 3'b111;
+    wire                eye_all     = eye_ok == 3'b111;
+    wire                all_centred = (centred | at_centre) == 3'b111;
+    reg  [STATES-1:0]   state_next;
+    wire                stay;
 
     always @(*) begin
-        state_next = state;
-        enter      = 1'b1;
-        case (state)
-            ST_GEAR:        if (expired) state_next = ST_CLEAR; else enter = 1'b0;
-            ST_CLEAR:       if (expired) state_next = ST_SETTLE; else enter = 1'b0;
-            ST_SETTLE:      if (expired) state_next = ST_COMMA; else enter = 1'b0;
-            ST_COMMA:       if (comma_now == 3'b111 || expired) state_next = ST_COUNT;
-                            else enter = 1'b0;
-            ST_COUNT:       if (expired) state_next = ST_RECORD; else enter = 1'b0;
-            ST_RECORD:      state_next = (tap == LAST_TAP) ? ST_PICK : ST_STEP;
-            ST_STEP:        if (expired) state_next = ST_SETTLE; else enter = 1'b0;
-            ST_PICK:        state_next = (eye_ok == 3'b111) ? ST_LOAD : ST_GEAR;
-            ST_LOAD:        if (expired) state_next = ST_CENTRE; else enter = 1'b0;
-            ST_CENTRE:      if (expired)
-                                state_next = ((centred | at_centre) == 3'b111) ? ST_SETTLE_LOCK : ST_CENTRE;
-                            else
-                                enter = 1'b0;
-            ST_SETTLE_LOCK: if (expired) state_next = ST_LOCK; else enter = 1'b0;
-            ST_LOCK:        if (comma_now == 3'b111) state_next = ST_DESKEW;
-                            else if (expired) state_next = ST_GEAR;
-                            else enter = 1'b0;
-            ST_DESKEW:      if (deskew_done) state_next = ST_RUN;
-                            else if (expired) state_next = ST_GEAR;
-                            else enter = 1'b0;
-            ST_RUN:         if (link_loss) state_next = ST_GEAR; else enter = 1'b0;
-            default:        state_next = ST_GEAR;
-        endcase
+        state_next[ST_GEAR]        = (state[ST_GEAR] && !expired) || (state[ST_PICK] && !eye_all) ||
+                                     (state[ST_LOCK] && !comma_all && expired) ||
+                                     (state[ST_DESKEW] && !deskew_done && expired) ||
+                                     (state[ST_RUN] && link_loss);
+        state_next[ST_CLEAR]       = (state[ST_GEAR] && expired) || (state[ST_CLEAR] && !expired);
+        state_next[ST_SETTLE]      = (state[ST_CLEAR] && expired) || (state[ST_SETTLE] && !expired) ||
+                                     (state[ST_STEP] && expired);
+        state_next[ST_COMMA]       = (state[ST_SETTLE] && expired) || (state[ST_COMMA] && !comma_all && !expired);
+        state_next[ST_COUNT]       = (state[ST_COMMA] && (comma_all || expired)) || (state[ST_COUNT] && !expired);
+        state_next[ST_RECORD]      = state[ST_COUNT] && expired;
+        state_next[ST_STEP]        = (state[ST_RECORD] && !tap_last) || (state[ST_STEP] && !expired);
+        state_next[ST_PICK]        = state[ST_RECORD] && tap_last;
+        state_next[ST_LOAD]        = (state[ST_PICK] && eye_all) || (state[ST_LOAD] && !expired);
+        state_next[ST_CENTRE]      = (state[ST_LOAD] && expired) || (state[ST_CENTRE] && !(expired && all_centred));
+        state_next[ST_SETTLE_LOCK] = (state[ST_CENTRE] && expired && all_centred) ||
+                                     (state[ST_SETTLE_LOCK] && !expired);
+        state_next[ST_LOCK]        = (state[ST_SETTLE_LOCK] && expired) || (state[ST_LOCK] && !comma_all && !expired);
+        state_next[ST_DESKEW]      = (state[ST_LOCK] && comma_all) || (state[ST_DESKEW] && !deskew_done && !expired);
+        state_next[ST_RUN]         = (state[ST_DESKEW] && deskew_done) || (state[ST_RUN] && !link_loss);
     end
 
-    reg [WAIT_BITS:0] wait_value;
+    // A state with a wait stays until it expires, and the centring state enters
+    // itself again for every tap step.
+    assign stay = (!expired && (state[ST_GEAR] || state[ST_CLEAR] || state[ST_SETTLE] || state[ST_COUNT] ||
+                                state[ST_STEP] || state[ST_LOAD] || state[ST_CENTRE] || state[ST_SETTLE_LOCK])) ||
+                  (!expired && !comma_all && (state[ST_COMMA] || state[ST_LOCK])) ||
+                  (!expired && !deskew_done && state[ST_DESKEW]) ||
+                  (!link_loss && state[ST_RUN]);
 
-    always @(*) begin
-        case (state)
-            ST_GEAR:        wait_value = WAIT_GEAR;
-            ST_COMMA,
-            ST_LOCK:        wait_value = WAIT_COMMA;
-            ST_COUNT:       wait_value = WAIT_WINDOW;
-            ST_STEP,
-            ST_CENTRE:      wait_value = WAIT_STEP;
-            ST_LOAD:        wait_value = WAIT_LOAD;
-            ST_DESKEW:      wait_value = WAIT_DESKEW;
-            default:        wait_value = WAIT_SETTLE;
-        endcase
-    end
+    wire [WAIT_BITS:0] wait_value = ({(WAIT_BITS+1){state[ST_GEAR]}} & WAIT_GEAR) |
+                                    ({(WAIT_BITS+1){state[ST_COMMA] | state[ST_LOCK]}} & WAIT_COMMA) |
+                                    ({(WAIT_BITS+1){state[ST_COUNT]}} & WAIT_WINDOW) |
+                                    ({(WAIT_BITS+1){state[ST_STEP] | state[ST_CENTRE]}} & WAIT_STEP) |
+                                    ({(WAIT_BITS+1){state[ST_LOAD]}} & WAIT_LOAD) |
+                                    ({(WAIT_BITS+1){state[ST_DESKEW]}} & WAIT_DESKEW) |
+                                    ({(WAIT_BITS+1){state[ST_CLEAR] | state[ST_SETTLE] | state[ST_RECORD] |
+                                                    state[ST_PICK] | state[ST_SETTLE_LOCK] | state[ST_RUN]}} &
+                                     WAIT_SETTLE);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            state      <= ST_GEAR;
+            state      <= {{(STATES-1){1'b0}}, 1'b1};
             entered    <= 1'b1;
             wait_count <= WAIT_GEAR;
+            tap_last   <= 1'b0;
         end else begin
-            state   <= state_next;
-            entered <= enter;
+            state    <= state_next;
+            entered  <= !stay;
+            tap_last <= tap == LAST_TAP;
             if (entered)
                 wait_count <= wait_value;
             else if (!waited)
@@ -239,83 +264,77 @@ module vpkt_rx_train #(
         end else begin
             retrain <= 1'b0;
 
-            case (state)
-                // Taps go to zero, and the gearing is reset after a failed attempt.
-                ST_GEAR: begin
-                    delay_loadn <= 1'b0;
-                    align_rst   <= gear_reset && !entered && !waited;
-                    realign_en  <= 1'b1;
-                    deskew_en   <= 1'b0;
-                    run         <= 1'b0;
-                    tap         <= {TAP_BITS{1'b0}};
-                    centred     <= 3'd0;
-                    if (expired)
-                        gear_reset <= 1'b0;
+            // Taps go to zero, and the gearing is reset after a failed attempt.
+            if (state[ST_GEAR]) begin
+                delay_loadn <= 1'b0;
+                align_rst   <= gear_reset && !entered && !waited;
+                realign_en  <= 1'b1;
+                deskew_en   <= 1'b0;
+                run         <= 1'b0;
+                tap         <= {TAP_BITS{1'b0}};
+                centred     <= 3'd0;
+                if (expired)
+                    gear_reset <= 1'b0;
+            end
+
+            if (state[ST_CLEAR]) begin
+                align_rst <= 1'b0;
+                if (expired)
+                    delay_loadn <= 1'b1;
+            end
+
+            if (state[ST_SETTLE]) begin
+                comma_seen <= 3'd0;
+                fault      <= 3'd0;
+            end
+
+            // Every lane must show a comma before its window starts, so that a
+            // bit slip from the last step is healed before errors are counted.
+            if (state[ST_COMMA])
+                comma_seen <= comma_now;
+
+            if (state[ST_COUNT])
+                fault <= fault | error_in | realign_in;
+
+            if (state[ST_STEP]) begin
+                delay_move <= {3{wait_count[1] && !waited && !entered}};
+                if (expired)
+                    tap <= tap + 1'b1;
+            end
+
+            if (state[ST_PICK]) begin
+                tap        <= {TAP_BITS{1'b0}};
+                gear_reset <= !eye_all;
+            end
+
+            if (state[ST_LOAD])
+                delay_loadn <= entered || !wait_count[2] || waited;
+
+            // Each lane steps up from zero until the tap count meets its centre.
+            if (state[ST_CENTRE]) begin
+                delay_move <= {3{wait_count[1] && !waited && !entered}} & ~(centred | at_centre);
+                if (expired) begin
+                    centred <= centred | at_centre;
+                    tap     <= tap + 1'b1;
                 end
+            end
 
-                ST_CLEAR: begin
-                    align_rst <= 1'b0;
-                    if (expired)
-                        delay_loadn <= 1'b1;
-                end
+            if (state[ST_SETTLE_LOCK])
+                comma_seen <= 3'd0;
 
-                ST_SETTLE: begin
-                    comma_seen <= 3'd0;
-                    fault      <= 3'd0;
-                end
+            if (state[ST_LOCK]) begin
+                comma_seen <= comma_now;
+                if (comma_all)
+                    deskew_en <= 1'b1;
+            end
 
-                // Every lane must show a comma before its window starts, so that a
-                // bit slip from the last step is healed before errors are counted.
-                ST_COMMA:
-                    comma_seen <= comma_now;
+            if (state[ST_DESKEW] && deskew_done) begin
+                realign_en <= 1'b0;
+                run        <= 1'b1;
+            end
 
-                ST_COUNT:
-                    fault <= fault | error_in | realign_in;
-
-                ST_STEP: begin
-                    delay_move <= {3{wait_count[1] && !waited && !entered}};
-                    if (expired)
-                        tap <= tap + 1'b1;
-                end
-
-                ST_PICK: begin
-                    tap        <= {TAP_BITS{1'b0}};
-                    gear_reset <= eye_ok != 3'b111;
-                end
-
-                ST_LOAD:
-                    delay_loadn <= entered || !wait_count[2] || waited;
-
-                // Each lane steps up from zero until the tap count meets its centre.
-                ST_CENTRE: begin
-                    delay_move <= {3{wait_count[1] && !waited && !entered}} & ~(centred | at_centre);
-                    if (expired) begin
-                        centred <= centred | at_centre;
-                        tap     <= tap + 1'b1;
-                    end
-                end
-
-                ST_SETTLE_LOCK:
-                    comma_seen <= 3'd0;
-
-                ST_LOCK: begin
-                    comma_seen <= comma_now;
-                    if (comma_now == 3'b111)
-                        deskew_en <= 1'b1;
-                end
-
-                ST_DESKEW:
-                    if (deskew_done) begin
-                        realign_en <= 1'b0;
-                        run        <= 1'b1;
-                    end
-
-                ST_RUN:
-                    if (link_loss)
-                        retrain <= 1'b1;
-
-                default: ;
-            endcase
+            if (state[ST_RUN] && link_loss)
+                retrain <= 1'b1;
         end
     end
 

@@ -75,6 +75,32 @@ else
     fail "Icarus testbench"
 fi
 
+# TIME BASE
+iverilog -g2012 -s tb_time_base -o $out/time_base.vvp tb/unit/ctrl/tb_time_base.sv rtl/ctrl/vpkt_time_base.v rtl/cdc/*.v
+vvp -n $out/time_base.vvp > $out/time_base.log 2>&1 || true
+if grep -q '^PASS' $out/time_base.log; then
+    pass "$(grep '^PASS' $out/time_base.log | sed 's/^PASS //')"
+else
+    grep -E '^(ERROR|FAIL)' $out/time_base.log | head -5
+    fail "time base testbench"
+fi
+
+mkdir -p $out/time_base_swapped_carry
+sed 's/low_sum\[LOW_BITS\] ? high_sum_carry : high_sum/low_sum[LOW_BITS] ? high_sum : high_sum_carry/' \
+    rtl/ctrl/vpkt_time_base.v > $out/time_base_swapped_carry/vpkt_time_base.v
+if cmp -s rtl/ctrl/vpkt_time_base.v $out/time_base_swapped_carry/vpkt_time_base.v; then
+    fail "time_base_swapped_carry: edit did not apply"
+else
+    iverilog -g2012 -s tb_time_base -o $out/time_base_swapped_carry/sim tb/unit/ctrl/tb_time_base.sv \
+        $out/time_base_swapped_carry/vpkt_time_base.v rtl/cdc/*.v
+    vvp -n $out/time_base_swapped_carry/sim > $out/time_base_swapped_carry/sim.log 2>&1 || true
+    if grep -q '^PASS' $out/time_base_swapped_carry/sim.log; then
+        fail "time_base_swapped_carry: broken copy passed"
+    else
+        echo "CAUGHT time_base_swapped_carry: $(grep -m1 '^ERROR' $out/time_base_swapped_carry/sim.log)"
+    fi
+fi
+
 # BROKEN COPIES
 mutant() {
     name=$1; file=$2; script=$3

@@ -56,7 +56,7 @@ if build $out/obj "$rtl"; then
     run overflow     +seed=11 +frames=400 +overflow=1
     run lane_slips   +seed=14 +frames=500 +slips=4 +ppm=-150
     run closed_eye   +seed=15 +frames=200 +closed=1
-    run relock       +seed=209 +frames=60 +skew=30 +card_resets=2 +expect_relock=1
+    run relock       +seed=212 +frames=60 +skew=30 +card_resets=2 +expect_relock=1
     expect_fail bad_line $out/obj/Vtb_card_rx +seed=12 +frames=200 +bad=1
 else
     tail -20 $out/obj.log; echo "FAIL build"; status=1
