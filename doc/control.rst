@@ -149,6 +149,8 @@ vpkt_ctrl (all)    4164   4417   2    462
 vpkt_resets        129    152    0    35
 =================  =====  =====  ===  ========
 
+The figures above predate the carry-select split of the time base, which brought it to 243 LUT4 and 849 FF (``runs/ooc_io_timing.rst``).
+
 The monitors also use 59 TRELLIS_DPR16X4 (queues, byte counts and row masks).
 
 ===========  ========  ===========
