@@ -90,6 +90,7 @@ dec_valid, dec_data        out   core   154-bit decision records (read side)
 dec_ready                  in    core
 core_mute[3:0]             in    core   card not usable (level), crosses by bit synchronizer
 core_bank                  out   core   bank the core must use after a core reset
+core_active_bank           in    core   the core's active bank, taken after a scheduler reset
 tbl_we, tbl_addr[8:0]      in    sched  flow table write: addr = flow*16 + field, into the shadow bank
 tbl_wdata[31:0]            in    sched
 rx_we, rx_addr[5:0]        in    sched  receiver table write, [15:0] increment, [31:16] tolerance

@@ -79,6 +79,47 @@ MULT18X18D         1            (K-1) F in the scan
 
 The requirements' estimate for the wheel, scheduler and limiter together is 11,500 LUTs and 14 EBR. We use twice the LUTs. The largest parts are the conformance of all 64 receivers against both thresholds in one cycle (about 2,600), the limiter's eight pass lanes (about 1,900), the two search trees (about 3,400), the 32 x 64 AND-OR of masks against conformance (about 1,400) and the per-flow due-set logic. Each of them is what the 12-cycle loop needs at this width. The skip tree on 24-bit keys and a ping-pong TAT memory would save about 1,000.
 
+Rules of the specification
+--------------------------
+
+The next round brought the scheduler to the specification: the late rule at the start column, the skip reason, refused commits in the decision stream, the bank and RESTART records after a reset, the link free clamp, the sweep stop in a pause, and a link sync that is never offered stale. The unit and top-level testbenches passed on every round below before it was placed. The first netlist lost 2 to 23 MHz, and three further rounds took it back.
+
+=====  ========================================================================  ==================
+Round  Worst path and the change that followed                                   Fmax, seeds 1-3
+=====  ========================================================================  ==================
+16     lead of the late rule formed at phase 11 from rawcol_next through three    114.0, 117.0, 93.2
+       carry chains (seed 1), state write address through the engine's write
+       decode, 9.5 ns of route (seed 3): lead formed at phase 10 from the lead
+       less the column step, 17 lead at phase 11, engine write slot registered
+17     64-bit commit compare, 5 ns of route from the time adder (seeds 1, 2):     114.2, 115.6, 123.1
+       compare split into 32-bit halves, borrow resolved at phase 2; the state
+       read from the final pick (round 16, seed 2): state memory split by flow
+       halves and read with the half winners at phases 8 and 9
+18     clock enable of the 128-bit tolerance group register (seeds 1, 3):         111.0, 113.3, 121.4
+       group taken every cycle, valid bits mark it
+19     final netlist, below                                                     125.3, 119.7, 113.9
+=====  ========================================================================  ==================
+
+The final round places and routes at 125.3, 119.7 and 113.9 MHz, against 119.8, 119.4 and 116.0 before the rules changed. The best seed meets the 125 MHz target, and seed 3 is 2 MHz below its earlier figure. All three keep more than 21% over 93.75 MHz. The worst paths are again mostly routing:
+
+::
+
+    seed 1  inc_data port into the next-time adder           logic 3.22 ns  routing 4.83 ns
+    seed 2  time (sched_t) into the class count of stage 4   logic 3.11 ns  routing 5.35 ns
+    seed 3  scan word into the next card and class logic     logic 1.48 ns  routing 7.30 ns
+
+Seed 1's path starts at a port, which has no pin out of context. Seed 3's path belongs to the commit scan, which runs for 35 slots after a request and touches the masks and cards of every flow, so it spreads over the die. It is timed as a one-cycle path like the rest. Registering the scan's per-flow enables a cycle ahead is the next step.
+
+=================  ===========  ============================================
+Cell               Used         Change from the round before the rules
+=================  ===========  ============================================
+LUT4               13,566       +148 (late flags, least tolerance)
+CCU2C              3,789        +349 (32 late compares of 17 bits)
+Flip-flops         18,259       +436 (state halves read registers)
+LUTRAM (DPR16X4)   450          none, the state halves fill 16-word cells exactly
+DP16KD             14           none
+=================  ===========  ============================================
+
 Not checked
 -----------
 

@@ -15,6 +15,8 @@ module vpkt_sched_core #(
 
     input  wire [3:0]          mute,           // synchronized card levels
     input  wire                core_up,        // ready FIFO out of reset on both sides
+    input  wire                rec_link_up,    // decision FIFO out of reset on both sides
+    input  wire                reset_bank,     // the core's bank, taken while in reset
 
     input  wire                tbl_we,
     input  wire [8:0]          tbl_addr,
@@ -61,6 +63,7 @@ module vpkt_sched_core #(
     localparam [1:0] KIND_SEND   = 2'd0;
     localparam [1:0] KIND_SKIP   = 2'd1;
     localparam [1:0] KIND_COMMIT = 2'd2;
+    localparam [1:0] KIND_RESTART = 2'd3;
 
     // State word: next send, frame start, frame, line, fragment, sequence, columns
     localparam S_FSTART = 96;
@@ -296,9 +299,55 @@ module vpkt_sched_core #(
 
             if (at_phase[10] && s2_valid)
                 link_free <= start_col + {19'd0, s2_cols};
+            else if (at_phase[0] && after(rawcol, link_free))
+                link_free <= rawcol;
         end
 
-    // Link sync record, repeated every 256 slots until the egress reports it is in step
+    // Late boundary. The lead of the start column over rawcol(k) follows link free:
+    // it grows by the columns of a send, falls by the next slot's column step and
+    // never drops below 64, so it is known at phase 10 for the next slot. A due flow
+    // is late when its next send is before ns(T) - 50,000 + 17 lead. Within 383
+    // buckets of the time the 17-bit serial compare is exact. A lead of 2,942 columns
+    // or more (only with fragments beyond 1,440 bytes) makes every due flow late.
+    reg  [12:0] lead;                           // start - rawcol(k), the next slot's from phase 10
+    reg  [12:0] lead_less;                      // lead less the next slot's column step
+    reg  [16:0] lead_late;                      // 17 lead
+    reg         lead_long;
+    reg  [16:0] late_time;                      // ns(T) - 50,000 of the next slot
+    reg  [16:0] late_base;
+    reg         late_all;
+    wire [3:0]  col_step = rawcol_next[3:0] - rawcol[3:0];
+    wire [12:0] lead_sum = lead_less + (s2_valid ? s2_cols : 13'd0);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            lead      <= 13'd64;
+            lead_less <= 13'd56;
+            lead_late <= 17'd1088;
+            lead_long <= 1'b0;
+            late_time <= 17'd0;
+            late_base <= 17'd0;
+            late_all  <= 1'b0;
+        end else begin
+            if (at_phase[5])
+                lead_less <= lead - {9'd0, col_step};
+            if (at_phase[10])
+                lead <= lead_sum[12:6] == 7'd0 ? 13'd64 : lead_sum;
+            if (at_phase[11]) begin
+                lead_late <= {lead, 4'd0} + {4'd0, lead};
+                lead_long <= lead >= 13'd2942;
+            end
+            if (at_phase[3])
+                late_time <= t_next[48:32] - 17'd50000;
+            if (at_phase[0]) begin
+                late_base <= late_time + lead_late;
+                late_all  <= lead_long;
+            end
+        end
+
+    // Link sync record, repeated every 256 slots until the egress reports it is in step.
+    // It is offered for one cycle after phase 0 and offered again in the next slot if
+    // the crossing did not take it, because a record that waits names a stale column.
     reg [7:0] sync_wait;
     reg       sync_open;                        // sync_ready, registered for the decision
 
@@ -310,17 +359,18 @@ module vpkt_sched_core #(
             sync_open  <= 1'b0;
         end else begin
             sync_open <= sync_ready;
-            if (sync_valid && sync_ready)
+            if (sync_valid)
                 sync_valid <= 1'b0;
             if (egress_up) begin
                 sync_wait <= 8'd0;
+            end else if (sync_valid && sync_ready) begin
+                sync_wait <= 8'd255;
             end else if (at_phase[0]) begin
                 if (sync_wait != 8'd0) begin
                     sync_wait <= sync_wait - 8'd1;
-                end else if (sync_open && !sync_valid) begin
+                end else if (sync_open) begin
                     sync_valid <= 1'b1;
                     sync_col   <= rawcol + 32'd32;
-                    sync_wait  <= 8'd255;
                 end
             end
         end
@@ -331,9 +381,7 @@ module vpkt_sched_core #(
     // Flow table, both banks, one word per address {bank, flow, field}. Port A takes
     // host writes into the shadow bank and the scan and engine reads, port B reads
     // the send pick's receiver mask at phases 9 and 10 and scan words otherwise.
-    // verilator lint_off PROCASSINIT
-    reg         bank_reg = 1'b0;                // no reset: a scheduler reset keeps the bank
-    // verilator lint_on PROCASSINIT
+    reg         bank_reg;                       // loaded from the core while in reset
     reg  [31:0] table_mem [0:1023];
     reg  [9:0]  ta_addr;
     reg         ta_we;
@@ -395,22 +443,33 @@ module vpkt_sched_core #(
         param_high_hold  <= param_high_rdata;
     end
 
-    // Flow state, read at the advance and by the engine
-    reg  [S_BITS-1:0] state_mem [0:31];
-    reg  [4:0]        state_raddr;
-    wire [S_BITS-1:0] state_rdata = state_mem[state_raddr];
+    // Flow state, read at the advance and by the engine. Flows 0-15 and 16-31 are in
+    // separate memories, read into registers with the half winners of the searches
+    // (the send's at phase 8, the skip's at 9), so the final pick only selects.
+    (* ram_style = "distributed" *) reg [S_BITS-1:0] state_low_mem  [0:15];
+    (* ram_style = "distributed" *) reg [S_BITS-1:0] state_high_mem [0:15];
+    reg  [3:0]        state_low_addr, state_high_addr;
+    reg  [S_BITS-1:0] state_low_hold, state_high_hold;
     reg               state_we;
     reg  [4:0]        state_waddr;
     reg  [S_BITS-1:0] state_wdata;
-
+    wire [S_BITS-1:0] state_low_rdata  = state_low_mem[state_low_addr];
+    wire [S_BITS-1:0] state_high_rdata = state_high_mem[state_high_addr];
 
     initial
-        for (state_index = 0; state_index < 32; state_index = state_index + 1)
-            state_mem[state_index] = {S_BITS{1'b0}};
+        for (state_index = 0; state_index < 16; state_index = state_index + 1) begin
+            state_low_mem[state_index]  = {S_BITS{1'b0}};
+            state_high_mem[state_index] = {S_BITS{1'b0}};
+        end
 
-    always @(posedge clk)
-        if (state_we)
-            state_mem[state_waddr] <= state_wdata;
+    always @(posedge clk) begin
+        if (state_we && !state_waddr[4])
+            state_low_mem[state_waddr[3:0]] <= state_wdata;
+        if (state_we && state_waddr[4])
+            state_high_mem[state_waddr[3:0]] <= state_wdata;
+        state_low_hold  <= state_low_rdata;
+        state_high_hold <= state_high_rdata;
+    end
 
     // ---------------------------------------------------------------------------------
     // WHEEL
@@ -518,16 +577,15 @@ module vpkt_sched_core #(
     // in flags written with every count and low-bits write, so phase 3 only combines.
     reg  [31:0] cnt_negative;                   // count below 0
     reg  [31:0] cnt_zero;                       // count 0
-    reg  [31:0] cnt_below;                      // count below -352
-    reg  [31:0] cnt_at;                         // count -352
+    reg  [31:0] cnt_far;                        // count -384 or below, late whatever the lead
     reg  [31:0] low_reached;                    // time's low bits at or after the flow's
-    reg  [31:0] low_passed;                     // time's low bits after the flow's
+    reg  [31:0] late_cmp;                       // next send before the slot's late boundary
     reg  [31:0] due_now, late_now, muted_now;
     integer f, flow_mask, u, w;
     always @(*)
         for (f = 0; f < 32; f = f + 1) begin
             due_now[f]   = flow_state[f] == ST_CSET && (cnt_negative[f] || (cnt_zero[f] && low_reached[f]));
-            late_now[f]  = flow_state[f] == ST_CSET && (cnt_below[f] || (cnt_at[f] && low_passed[f]));
+            late_now[f]  = flow_state[f] == ST_CSET && (cnt_far[f] || late_cmp[f] || late_all);
             muted_now[f] = mute_slot[flow_card[f]] || (flow_wait[f] && !flow_start[f]);
         end
 
@@ -536,7 +594,7 @@ module vpkt_sched_core #(
     // ---------------------------------------------------------------------------------
     reg  [31:0] send_cand;
     reg  [31:0] skip_cand;
-    reg  [31:0] late_snap;
+    reg  [31:0] muted_snap;                     // skip reason, muted where both hold
     reg  [4:0]  rotate;
     reg  [31:0] wrapped;                        // flows below the rotating index
     reg         dec_room;
@@ -547,11 +605,11 @@ module vpkt_sched_core #(
         if (rst) begin
             send_cand <= 32'd0;
             skip_cand <= 32'd0;
-            late_snap <= 32'd0;
+            muted_snap <= 32'd0;
         end else if (at_phase[3]) begin
             send_cand <= due_now & ~late_now & ~muted_now & flow_ready & {32{send_ok}};
             skip_cand <= due_now & (late_now | muted_now) & {32{dec_room}};
-            late_snap <= late_now;
+            muted_snap <= muted_now;
         end
 
     wire [32*17-1:0] send_keys;
@@ -569,6 +627,14 @@ module vpkt_sched_core #(
     wire [3:0] send_low_half, send_high_half;
     wire       skip_found;
     wire [4:0] skip_pick;
+    wire [3:0] skip_low_half, skip_high_half;
+    reg  [3:0] skip_low_held, skip_high_held;  // half winners at phase 8, for the state read
+
+    always @(posedge clk)
+        if (at_phase[8]) begin
+            skip_low_held  <= skip_low_half;
+            skip_high_held <= skip_high_half;
+        end
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -586,7 +652,7 @@ module vpkt_sched_core #(
     vpkt_sched_pick #(.KEY_BITS(32)) skip_search (
         .clk(clk), .valid(skip_cand), .key(skip_keys), .wrapped(wrapped),
         .found(skip_found), .flow(skip_pick),
-        .flow_low_half(), .flow_high_half());                   // skip parameters read a cycle later
+        .flow_low_half(skip_low_half), .flow_high_half(skip_high_half));
     // verilator lint_on PINCONNECTEMPTY
 
     // ---------------------------------------------------------------------------------
@@ -603,7 +669,7 @@ module vpkt_sched_core #(
 
     reg              s3_valid, s4_valid, s5_valid;
     reg              s2_send,  s3_send;
-    reg              s2_late;
+    reg              s2_muted;
     reg  [4:0]       s2_flow,  s3_flow,  s4_flow,  s5_flow;
     reg  [S_COLS-1:0] s2_state;
     reg  [31:0]      s2_start;
@@ -623,6 +689,7 @@ module vpkt_sched_core #(
     reg  [2:0]        s5_class;
     reg  [9:0]        s5_count;
     reg               s5_ready;
+    reg               s5_late;                  // the skip's filing against the late boundary
 
     // stage 2
     wire [15:0] s2_seq       = s2_state[S_SEQ +: 16];
@@ -670,10 +737,10 @@ module vpkt_sched_core #(
         // stage 1: state read, parameters registered
         s2_send  <= adv_send_start;
         s2_flow  <= adv_flow;
-        s2_state <= state_rdata[S_COLS-1:0];
-        s2_cols  <= state_rdata[S_COLS +: 13];
+        s2_state <= adv_flow[4] ? state_high_hold[S_COLS-1:0] : state_low_hold[S_COLS-1:0];
+        s2_cols  <= adv_flow[4] ? state_high_hold[S_COLS +: 13] : state_low_hold[S_COLS +: 13];
         s2_start <= start_col;
-        s2_late  <= late_snap[adv_flow];
+        s2_muted <= muted_snap[adv_flow];
 
         // stage 2: low words of both sums
         s3_send         <= s2_send;
@@ -706,6 +773,7 @@ module vpkt_sched_core #(
         s5_at_start <= s4_at_start;
         s5_class    <= class_state(s4_word[95:39]);
         s5_count    <= class_count(s4_word[95:39]);
+        s5_late     <= after17(late_base, s4_word[48:32]);
     end
 
     // Classification of a flow by the bucket of its next send, from three parallel
@@ -745,6 +813,10 @@ module vpkt_sched_core #(
     reg  [4:0]          out_count;
     wire                out_take = rec_valid && rec_ready;
     reg                 commit_record;
+    reg                 refused_record;         // the commit of this record was refused
+    wire                restart_record;         // engine restarts a flow after a reset
+    wire [4:0]          restart_flow;
+    wire [15:0]         restart_frame;
 
     always @(posedge clk)
         if (out_we)
@@ -758,11 +830,15 @@ module vpkt_sched_core #(
         out_wdata = {DEC_BITS{1'b0}};
         if (at_phase[0] && commit_record) begin
             out_we    = 1'b1;
-            out_wdata = {KIND_COMMIT, 2'd0, 5'd0, bank_reg, 16'd0, 32'd0, 32'd0, 64'd0};
+            out_wdata = {KIND_COMMIT, 1'b0, refused_record, 5'd0, bank_reg, 16'd0, 32'd0, 32'd0, 64'd0};
         end else if (s2_valid) begin
             out_we    = 1'b1;
-            out_wdata = {s2_send ? KIND_SEND : KIND_SKIP, 1'b0, !s2_send && !s2_late, s2_flow, bank_reg,
+            out_wdata = {s2_send ? KIND_SEND : KIND_SKIP, 1'b0, !s2_send && s2_muted, s2_flow, bank_reg,
                          s2_seq, s2_tag, s2_send ? s2_start : 32'd0, s2_state[95:32]};
+        end else if (restart_record) begin
+            out_we    = 1'b1;
+            out_wdata = {KIND_RESTART, 2'd0, restart_flow, bank_reg, 16'd0, restart_frame, 16'd0,
+                         32'd0, 64'd0};
         end
     end
 
@@ -778,18 +854,26 @@ module vpkt_sched_core #(
             stat_skip_mute <= 1'b0;
             stat_stall     <= 1'b0;
         end else begin
-            if (out_we)
-                out_wr_ptr <= out_wr_ptr + 4'd1;
-            if (out_take)
-                out_rd_ptr <= out_rd_ptr + 4'd1;
-            out_count <= out_count + {4'd0, out_we} - {4'd0, out_take};
+            // Records made while the core is in reset are dropped, and so are those
+            // still queued when it went, because the core has lost their context.
+            if (!rec_link_up) begin
+                out_wr_ptr <= 4'd0;
+                out_rd_ptr <= 4'd0;
+                out_count  <= 5'd0;
+            end else begin
+                if (out_we)
+                    out_wr_ptr <= out_wr_ptr + 4'd1;
+                if (out_take)
+                    out_rd_ptr <= out_rd_ptr + 4'd1;
+                out_count <= out_count + {4'd0, out_we} - {4'd0, out_take};
+            end
             if (at_phase[2]) begin
                 dec_room <= out_count <= 5'd10;
                 send_ok  <= time_valid && !paused && send_room && out_count <= 5'd10;
             end
             stat_send      <= s2_valid && s2_send;
-            stat_skip_late <= s2_valid && !s2_send && s2_late;
-            stat_skip_mute <= s2_valid && !s2_send && !s2_late;
+            stat_skip_late <= s2_valid && !s2_send && !s2_muted;
+            stat_skip_mute <= s2_valid && !s2_send && s2_muted;
             stat_stall     <= at_phase[2] && out_count > 5'd10;
         end
 
@@ -833,11 +917,9 @@ module vpkt_sched_core #(
     reg  [31:0] scan_word [0:10];
     reg  [63:0] scan_union;
     reg  [3:0]  scan_group;
-    reg         scan_bad;
     reg  [1:0]  next_card [0:31];
     reg         req_pending;
     reg  [63:0] req_time;
-    reg  [15:0] req_tau;
     reg         armed;
     reg  [63:0] armed_time;
     reg         commit_next;
@@ -852,9 +934,13 @@ module vpkt_sched_core #(
 
     wire         scan_target = scan_reset ? bank_reg : scan_bank;
     wire [127:0] tol_data;
-    reg  [127:0] tol_hold;                      // tolerances of one group, compared a cycle later
+    reg  [127:0] tol_hold;                      // tolerances of one group, reduced over three cycles
     reg  [7:0]   tol_union;
-    reg          tol_held;
+    reg  [63:0]  tol_pairs;
+    reg  [31:0]  tol_quads;
+    reg  [2:0]   tol_stage;                     // a group in each reduction stage
+    reg  [15:0]  tol_least;                     // least tolerance of an enabled flow's receiver
+    reg  [15:0]  armed_least;
     wire [2:0]   tol_group = scan_group[2:0];
     wire         tol_phase = at_phase[11] || (|at_phase[2:0]);
     wire         restarts_left;
@@ -932,15 +1018,13 @@ module vpkt_sched_core #(
             scan_held        <= 4'd0;
             scan_union       <= 64'd0;
             scan_group       <= 4'd0;
-            scan_bad         <= 1'b0;
             next_enable      <= 32'd0;
             next_restart     <= 32'd0;
             req_pending      <= 1'b0;
             req_time         <= 64'd0;
-            req_tau          <= 16'd0;
             armed            <= 1'b0;
             armed_time       <= 64'd0;
-            commit_refused   <= 1'b0;
+            armed_least      <= 16'hffff;
             reset_apply      <= 1'b0;
             param_we         <= 1'b0;
             param_waddr      <= 6'd0;
@@ -952,15 +1036,13 @@ module vpkt_sched_core #(
             scan_last        <= 16'd0;
             scan_cols_full   <= 13'd0;
             scan_cols_last   <= 13'd0;
-            tol_hold         <= 128'd0;
-            tol_union        <= 8'd0;
-            tol_held         <= 1'b0;
+            tol_stage        <= 3'd0;
+            tol_least        <= 16'hffff;
             for (scan_index = 0; scan_index < 32; scan_index = scan_index + 1)
                 next_card[scan_index] <= 2'd0;
             for (scan_index = 0; scan_index < 11; scan_index = scan_index + 1)
                 scan_word[scan_index] <= 32'd0;
         end else begin
-            commit_refused   <= 1'b0;
             reset_apply      <= 1'b0;
             param_we         <= 1'b0;
             mask_we          <= 1'b0;
@@ -978,7 +1060,6 @@ module vpkt_sched_core #(
             if (commit_req) begin
                 req_pending <= 1'b1;
                 req_time    <= commit_time;
-                req_tau     <= tau_min;
             end
 
             case (scan_state)
@@ -992,7 +1073,7 @@ module vpkt_sched_core #(
                         scan_flow   <= 5'd0;
                         scan_issue  <= 4'd0;
                         scan_union  <= 64'd0;
-                        scan_bad    <= 1'b0;
+                        tol_least   <= 16'hffff;
                     end
                 SC_READ: begin
                     if (scan_first)
@@ -1035,28 +1116,26 @@ module vpkt_sched_core #(
                         scan_state <= SC_READ;
                     end
                 end
+                // The least tolerance is kept rather than a verdict, so that tau_min
+                // is compared when the commit is due. A group is read in each
+                // cycle that the pass leaves the memories free.
                 SC_TOL: begin
-                    tol_held <= 1'b0;
-                    if (tol_phase && scan_group <= 4'd7) begin
-                        tol_hold   <= tol_data;
-                        tol_union  <= scan_union[{scan_group[2:0], 3'd0} +: 8];
-                        tol_held   <= 1'b1;
+                    tol_stage <= {tol_stage[1:0], tol_phase && scan_group <= 4'd7};
+                    if (tol_phase && scan_group <= 4'd7)
                         scan_group <= scan_group + 4'd1;
-                    end
-                    if (tol_held && |(tol_union & tol_short(tol_hold, req_tau)))
-                        scan_bad <= 1'b1;
-                    if (scan_group == 4'd8 && !tol_held)
+                    if (tol_stage[2])
+                        tol_least <= least(tol_least, least(tol_quads[15:0], tol_quads[31:16]));
+                    if (scan_group == 4'd8 && tol_stage == 3'd0)
                         scan_state <= SC_DONE;
                 end
                 SC_DONE: begin
                     scan_state <= SC_IDLE;
                     if (scan_reset) begin
                         reset_apply <= 1'b1;
-                    end else if (scan_bad) begin
-                        commit_refused <= 1'b1;
                     end else begin
-                        armed      <= 1'b1;
-                        armed_time <= req_time;
+                        armed       <= 1'b1;
+                        armed_time  <= req_time;
+                        armed_least <= tol_least;
                     end
                 end
                 default: scan_state <= SC_IDLE;
@@ -1066,51 +1145,107 @@ module vpkt_sched_core #(
                 armed <= 1'b0;
         end
 
-    function [7:0] tol_short;
-        input [127:0] tol;
-        input [15:0]  limit;
-        integer b;
-        for (b = 0; b < 8; b = b + 1)
-            tol_short[b] = tol[16*b +: 16] < limit;
+    // Least tolerance of a group, unused receivers counting as the largest. The group
+    // is taken every cycle, without an enable, and tol_stage marks the valid ones.
+    integer pair;
+    always @(posedge clk) begin
+        tol_hold  <= tol_data;
+        tol_union <= scan_union[{scan_group[2:0], 3'd0} +: 8];
+        for (pair = 0; pair < 4; pair = pair + 1)
+            tol_pairs[16*pair +: 16] <= least(tol_union[2*pair]     ? tol_hold[32*pair +: 16]      : 16'hffff,
+                                              tol_union[2*pair + 1] ? tol_hold[32*pair + 16 +: 16] : 16'hffff);
+        tol_quads <= {least(tol_pairs[63:48], tol_pairs[47:32]), least(tol_pairs[31:16], tol_pairs[15:0])};
+    end
+
+    function [15:0] least;
+        input [15:0] a;
+        input [15:0] b;
+        least = a < b ? a : b;
     endfunction
 
     // Commit decision for the next slot at phase 2, so the limiter can take the new
     // tolerances for the next slot's conformance. The commit time is compared in
-    // phase 1 with both candidate sums of the adder and with a load, and phase 2
-    // picks by the carry.
-    reg reach_load, reach_high, reach_carried;
+    // phase 1 with both candidate sums of the adder and with a load, each in 32-bit
+    // halves (the high half with and without the low half's borrow), and phase 2
+    // picks by the borrows and the carry. A refused commit reaches its slot like a
+    // taken one, but swaps nothing.
+    reg [2:0] reach_load, reach_high, reach_carried;    // {borrow, high reached, high reached with borrow}
+    wire      load_reached    = reach_load[2] ? reach_load[0] : reach_load[1];
+    wire      high_reached    = reach_high[2] ? reach_high[0] : reach_high[1];
+    wire      carried_reached = reach_carried[2] ? reach_carried[0] : reach_carried[1];
+    reg commit_short;                           // an enabled flow's receiver is below tau_min
+    reg commit_swap;
     always @(posedge clk or posedge rst)
         if (rst) begin
-            commit_next   <= 1'b0;
-            commit_record <= 1'b0;
-            commit_taken  <= 1'b0;
-            reach_load    <= 1'b0;
-            reach_high    <= 1'b0;
-            reach_carried <= 1'b0;
+            commit_next    <= 1'b0;
+            commit_swap    <= 1'b0;
+            commit_record  <= 1'b0;
+            refused_record <= 1'b0;
+            commit_taken   <= 1'b0;
+            commit_refused <= 1'b0;
+            commit_short   <= 1'b0;
+            reach_load     <= 3'd0;
+            reach_high     <= 3'd0;
+            reach_carried  <= 3'd0;
         end else begin
-            commit_taken <= 1'b0;
+            commit_taken   <= 1'b0;
+            commit_refused <= 1'b0;
             if (at_phase[1]) begin
-                reach_load    <= !after64(armed_time, t_loaded);
-                reach_high    <= !after64(armed_time, {t_next_high, t_next_low[47:32]});
-                reach_carried <= !after64(armed_time, {t_next_carried, t_next_low[47:32]});
+                reach_load    <= reached(t_loaded);
+                reach_high    <= reached({t_next_high, t_next_low[47:32]});
+                reach_carried <= reached({t_next_carried, t_next_low[47:32]});
+                commit_short  <= armed_least < tau_min;
             end
-            if (at_phase[2])
-                commit_next <= armed && (t_next_load ? reach_load :
-                                         time_valid && (t_next_low[48] ? reach_carried : reach_high));
+            if (at_phase[2]) begin
+                commit_next <= armed && (t_next_load ? load_reached :
+                                         time_valid && (t_next_low[48] ? carried_reached : high_reached));
+                commit_swap <= armed && !commit_short &&
+                               (t_next_load ? load_reached :
+                                time_valid && (t_next_low[48] ? carried_reached : high_reached));
+            end
             if (slot_end) begin
-                commit_record <= commit_next;
-                commit_next   <= 1'b0;
+                commit_record  <= commit_next;
+                refused_record <= commit_next && !commit_swap;
+                commit_next    <= 1'b0;
+                commit_swap    <= 1'b0;
             end
             if (at_phase[0] && commit_record) begin
-                commit_record <= 1'b0;
-                commit_taken  <= 1'b1;
+                commit_record  <= 1'b0;
+                commit_taken   <= !refused_record;
+                commit_refused <= refused_record;
             end
         end
 
-    assign apply_commit = slot_end && commit_next;
+    assign apply_commit = slot_end && commit_swap;
+
+    // time at or after the commit time, in halves: {low borrow, high at or after, high
+    // at or after with the borrow}
+    // verilator lint_off UNUSEDSIGNAL
+    function [2:0] reached;
+        input [63:0] time_ns;
+        reg   [32:0] low;
+        reg   [31:0] high, high_borrowed;
+        begin
+            low           = {1'b0, time_ns[31:0]} - {1'b0, armed_time[31:0]};
+            high          = time_ns[63:32] - armed_time[63:32];
+            high_borrowed = time_ns[63:32] - armed_time[63:32] - 32'd1;
+            reached       = {low[32], !high[31], !high_borrowed[31]};
+        end
+    endfunction
+    // verilator lint_on UNUSEDSIGNAL
+
+    // The bank follows the core's through the reset and the first cycle after it
+    reg bank_take;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            bank_take <= 1'b1;
+        else
+            bank_take <= 1'b0;
 
     always @(posedge clk)
-        if (apply_commit)
+        if (bank_take)
+            bank_reg <= reset_bank;
+        else if (apply_commit)
             bank_reg <= ~bank_reg;
 
     // ---------------------------------------------------------------------------------
@@ -1134,7 +1269,6 @@ module vpkt_sched_core #(
     reg         e_back_valid, e_held_valid;
     reg  [2:0]  e_back, e_held_index;
     reg  [95:0] e_next;
-    reg  [95:0] e_held;                         // next send read from the state memory
     reg  [15:0] e_frame;
     reg  [63:0] e_period;
     reg  [12:0] e_cols;
@@ -1208,9 +1342,21 @@ module vpkt_sched_core #(
     wire engine_table_read = e_state == E_READ && e_issue <= 3'd3 && !tbl_we && scan_state == SC_IDLE;
     assign engine_table_addr = {bank_reg, e_flow, engine_field(e_issue)};
 
-    wire        e_state_read  = !at_phase[9] && !at_phase[10];
-    wire        e_state_write = !at_phase[1] && !at_phase[2];
+    wire        e_state_read  = !at_phase[8] && !at_phase[9];
+    // A restart after a reset also writes a RESTART record, so it keeps to phases
+    // 3 to 9, clear of the other records, and waits for room in the queue.
+    reg         e_state_write;                  // this cycle may write the state, decided a cycle ahead
     wire        e_write_now   = e_state == E_WRITE && e_state_write;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            e_state_write <= 1'b0;
+        else
+            e_state_write <= e_reset_mode ? |at_phase[8:2] && dec_room : !at_phase[0] && !at_phase[1];
+
+    assign restart_record = e_write_now && e_reset_mode;
+    assign restart_flow   = e_flow;
+    assign restart_frame  = e_frame;
     wire        e_file_now    = e_state == E_FILE;
 
     always @(posedge clk or posedge rst)
@@ -1224,7 +1370,6 @@ module vpkt_sched_core #(
             e_held_valid <= 1'b0;
             e_held_index <= 3'd0;
             e_next       <= 96'd0;
-            e_held       <= 96'd0;
             e_frame      <= 16'd0;
             e_period     <= 64'd0;
             e_cols       <= 13'd0;
@@ -1329,12 +1474,10 @@ module vpkt_sched_core #(
                     if (e_state_write)
                         e_state <= E_CALC;
                 E_LOAD:
-                    if (e_state_read) begin
-                        e_held  <= state_rdata[95:0];
+                    if (e_state_read)
                         e_state <= E_TAKE;
-                    end
                 E_TAKE: begin
-                    e_next  <= e_held;
+                    e_next  <= e_flow[4] ? state_high_hold[95:0] : state_low_hold[95:0];
                     e_state <= E_CALC;
                 end
                 E_CALC:
@@ -1402,9 +1545,8 @@ module vpkt_sched_core #(
             file_hit <= 32'd1 << e_flow;
         else
             file_hit <= 32'd0;
-    wire [3:0]  file_flags = count_flags(file_count);
+    wire [2:0]  file_flags = count_flags(file_count);
     wire        file_reached = t_low >= file_ns[6:0];
-    wire        file_passed  = t_low > file_ns[6:0];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -1436,7 +1578,15 @@ module vpkt_sched_core #(
         end
 
     always @(*) begin
-        state_raddr = (at_phase[9] || at_phase[10]) ? adv_flow : e_flow;
+        state_low_addr  = e_flow[3:0];
+        state_high_addr = e_flow[3:0];
+        if (at_phase[8]) begin
+            state_low_addr  = send_low_half;
+            state_high_addr = send_high_half;
+        end else if (at_phase[9]) begin
+            state_low_addr  = skip_low_held;
+            state_high_addr = skip_high_held;
+        end
 
         state_we    = 1'b0;
         state_waddr = s5_flow;
@@ -1517,7 +1667,7 @@ module vpkt_sched_core #(
     // The counts moved by the next slot's bucket step are formed at phase 6 and their
     // flags at phase 7, after the last filing of the slot, so phase 0 only copies.
     reg  [9:0] cnt_stepped [0:31];
-    reg  [3:0] flags_stepped [0:31];
+    reg  [2:0] flags_stepped [0:31];
     wire [9:0] delta_ahead = {{7{delta_next[2]}}, delta_next};
     integer c;
 
@@ -1544,10 +1694,9 @@ module vpkt_sched_core #(
             flow_start        <= 32'd0;
             cnt_negative      <= 32'd0;
             cnt_zero          <= 32'hffffffff;
-            cnt_below         <= 32'd0;
-            cnt_at            <= 32'd0;
+            cnt_far           <= 32'd0;
             low_reached       <= 32'hffffffff;
-            low_passed        <= 32'd0;
+            late_cmp          <= 32'd0;
             flow_ready        <= 32'd0;
             flow_has_tag      <= 32'd0;
             join_match_first  <= 32'd0;
@@ -1563,11 +1712,10 @@ module vpkt_sched_core #(
                     flow_state[u] <= ST_REFILE;
                 end else if (at_phase[0] && flow_state[u] == ST_CSET) begin
                     flow_cnt[u] <= cnt_stepped[u];
-                    {cnt_negative[u], cnt_zero[u], cnt_below[u], cnt_at[u]} <= flags_stepped[u];
+                    {cnt_negative[u], cnt_zero[u], cnt_far[u]} <= flags_stepped[u];
                 end
                 if (at_phase[0]) begin
                     low_reached[u] <= t_low >= flow_low[u];
-                    low_passed[u]  <= t_low > flow_low[u];
                 end
 
                 // joins of the crossed buckets, matched a cycle ahead of the wheel data
@@ -1578,13 +1726,17 @@ module vpkt_sched_core #(
                 if (at_phase[1] && join_match_first[u] && join_hold_first[u]) begin
                     flow_state[u] <= ST_CSET;
                     flow_cnt[u]   <= 10'd1 - delta_wide;
-                    {cnt_negative[u], cnt_zero[u], cnt_below[u], cnt_at[u]} <= {delta == 3'd2, delta != 3'd2, 2'b00};
+                    {cnt_negative[u], cnt_zero[u], cnt_far[u]} <= {delta == 3'd2, delta != 3'd2, 1'b0};
                 end
                 if (at_phase[2] && join_match_second[u] && join_hold_second[u]) begin
                     flow_state[u] <= ST_CSET;
                     flow_cnt[u]   <= 10'd0;
-                    {cnt_negative[u], cnt_zero[u], cnt_below[u], cnt_at[u]} <= 4'b0100;
+                    {cnt_negative[u], cnt_zero[u], cnt_far[u]} <= 3'b010;
                 end
+
+                // late flags against the slot's boundary, the flow filed at phase 2 from its own word
+                if (at_phase[2])
+                    late_cmp[u] <= file_hit[u] ? s5_late : after17(late_base, key_low[u][16:0]);
 
                 // waiting for a frame start after the card returns
                 if (at_phase[3])
@@ -1600,9 +1752,8 @@ module vpkt_sched_core #(
                 if (file_hit[u]) begin
                     flow_state[u] <= file_class;
                     flow_cnt[u]   <= file_count;
-                    {cnt_negative[u], cnt_zero[u], cnt_below[u], cnt_at[u]} <= file_flags;
+                    {cnt_negative[u], cnt_zero[u], cnt_far[u]} <= file_flags;
                     low_reached[u] <= file_reached;
-                    low_passed[u]  <= file_passed;
                     flow_low[u]   <= file_ns[6:0];
                     flow_index[u] <= file_ns[16:7];
                     key_low[u]    <= file_ns;
@@ -1631,9 +1782,9 @@ module vpkt_sched_core #(
             end
         end
 
-    function [3:0] count_flags;                 // negative, zero, below -352, at -352
+    function [2:0] count_flags;                 // negative, zero, -384 or below
         input [9:0] count;
-        count_flags = {count[9], count == 10'd0, count[9] && count < 10'd672, count == 10'd672};
+        count_flags = {count[9], count == 10'd0, count[9] && count <= 10'd640};
     endfunction
 
     function [9:0] count_step;
@@ -1660,6 +1811,16 @@ module vpkt_sched_core #(
         begin
             d = b - a;
             after = d[31];
+        end
+    endfunction
+
+    function after17;
+        input [16:0] a;
+        input [16:0] b;
+        reg   [16:0] d;
+        begin
+            d = b - a;
+            after17 = d[16];
         end
     endfunction
 
@@ -1695,8 +1856,9 @@ module vpkt_sched_core #(
         .x          (x_col),
         .link_time  (link_time),
         .scrub      (slot[5:0]),
+        .sweep      (!paused),
         .bank       (bank_reg),
-        .tau_bank   (commit_next ? ~bank_reg : bank_reg),
+        .tau_bank   (commit_swap ? ~bank_reg : bank_reg),
         .charged    (charged),
         .rx_we      (rx_we),
         .rx_addr    (rx_addr),

@@ -9,6 +9,7 @@ module vpkt_sched_limiter #(
     input  wire [31:0]      x,              // start - pause total, from phase 1
     input  wire [31:0]      link_time,
     input  wire [5:0]       scrub,          // receiver raised to link time this slot
+    input  wire             sweep,          // link time runs, so the scrub is made
     input  wire             bank,           // increments of this slot
     input  wire             tau_bank,       // tolerances of the next slot
     input  wire [63:0]      charged,        // receivers charged by the previous slot
@@ -93,7 +94,7 @@ module vpkt_sched_limiter #(
                 a_tat[l]   <= tat_res;
                 a_inc[l]   <= inc_mem[inc_addr];
                 a_tau[l]   <= tau_mem[tau_addr];
-                a_scrub[l] <= receiver == scrub;
+                a_scrub[l] <= sweep && receiver == scrub;
             end
 
             // STAGE B: scrub, and the charge candidate max(TAT, x)

@@ -15,6 +15,7 @@ module vpkt_scheduler #(
     input  wire                dec_ready,
     input  wire [3:0]          core_mute,
     output wire                core_bank,
+    input  wire                core_active_bank,
 
     input  wire                tbl_we,
     input  wire [8:0]          tbl_addr,
@@ -71,11 +72,12 @@ module vpkt_scheduler #(
     wire                rec_valid;
     wire [DEC_BITS-1:0] rec_data;
     wire                rec_full;
+    wire                rec_link_up;
     wire                dec_empty;
 
     cdc_fifo #(.WIDTH(DEC_BITS), .ADDR_BITS(4)) decision_fifo (
         .wr_clk(clk), .wr_rst(rst), .wr_en(rec_valid), .wr_data(rec_data),
-        .wr_full(rec_full), .wr_link_up(),
+        .wr_full(rec_full), .wr_link_up(rec_link_up),
         .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(dec_valid && dec_ready), .rd_data(dec_data),
         .rd_empty(dec_empty), .rd_link_up());
 
@@ -95,6 +97,13 @@ module vpkt_scheduler #(
     cdc_bit_sync #(.WIDTH(1)) bank_crossing (
         .clk(core_clk), .rst(core_rst), .d(bank), .q(core_bank));
 
+    // The core's bank is synchronized through the scheduler's own reset, so it has
+    // settled when the scheduler loads it at release.
+    wire core_bank_sync;
+
+    cdc_bit_sync #(.WIDTH(1)) core_bank_crossing (
+        .clk(clk), .rst(1'b0), .d(core_active_bank), .q(core_bank_sync));
+
     vpkt_sched_core #(.DEC_BITS(DEC_BITS)) core (
         .clk            (clk),
         .rst            (rst),
@@ -106,6 +115,8 @@ module vpkt_scheduler #(
         .rec_ready      (!rec_full),
         .mute           (mute_sync),
         .core_up        (ready_link_up),
+        .rec_link_up    (rec_link_up),
+        .reset_bank     (core_bank_sync),
         .tbl_we         (tbl_we),
         .tbl_addr       (tbl_addr),
         .tbl_wdata      (tbl_wdata),

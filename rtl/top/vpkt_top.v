@@ -241,9 +241,7 @@ module vpkt_top #(
     wire                commit_req;
     wire                commit_cancel;
     wire                commit_busy;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire                core_bank;              // the scheduler's bank is the one reported
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire                core_bank;              // taken by the scheduler after its own reset
     wire                sched_core_bank;
     wire [4:0]          mon_valid;
     wire [24:0]         mon_flow;
@@ -333,6 +331,7 @@ module vpkt_top #(
         .dec_ready       (dec_ready),
         .core_mute       (~card_up),
         .core_bank       (sched_core_bank),
+        .core_active_bank(core_bank),
         .tbl_we          (sched_tbl_we),
         .tbl_addr        (sched_tbl_addr),
         .tbl_wdata       (sched_tbl_wdata),

@@ -9,7 +9,9 @@ scheduler the whole vpkt_scheduler is, with its crossings and a 125 MHz core clo
 --plant changes one input given to the scheduler but not to the reference, which
 every case that sends to receiver 0 must catch: strict gives receiver 0 an
 increment of 16,384 columns and no tolerance, loose gives it a tolerance of 65,535
-columns, which the burst replay must also report.
+columns, which the burst replay must also report. nohold lets the core take every
+record, so the reset_bank case must see the scheduler keep the bank of a COMMIT
+record that the reference has lost with the reset.
 """
 
 import os
@@ -19,7 +21,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
 CASES = os.path.join(ROOT, "tests", "cases", "sched")
-BUILD = os.path.join(ROOT, "build", "sched", "unit")
+BUILD = os.environ.get("SCHED_UNIT_BUILD", os.path.join(ROOT, "build", "sched", "unit"))
 
 sys.path.insert(0, HERE)
 import sched_ref  # noqa: E402
@@ -56,10 +58,14 @@ def read_events(path):
 
 
 def plant(path, out_path, kind):
-    """Copy of the event file with receiver 0 made stricter or looser."""
+    """Copy of the event file with receiver 0 made stricter or looser, or with no hold."""
     with open(path) as src, open(out_path, "w") as out:
         for line in src:
             parts = line.split()
+            if kind == "nohold":
+                if parts[1] != "hold":
+                    out.write(line)
+                continue
             if parts[1] == "rx" and int(parts[2], 16) == 0:
                 word = int(parts[3], 16)
                 parts[3] = "4000" if kind == "strict" else "%x" % (0xFFFF0000 | word & 0xFFFF)
@@ -91,8 +97,10 @@ def simulate(vvp, stim, log):
 
 
 def normalize(records):
-    """Refusals are compared by count, because the check finishes slots after the request."""
-    kept = [r for r in records if r[0] != "refused"]
+    """Refusals are compared by count. RESTART records are compared in order but not by
+    slot, because the engine restarts one flow at a time after the time is loaded."""
+    kept = [r[:1] + (-1,) + r[2:] if r[0] == "dec" and r[2] == sched_ref.KIND_RESTART else r
+            for r in records if r[0] != "refused"]
     return kept, sum(1 for r in records if r[0] == "refused")
 
 
@@ -158,7 +166,8 @@ def gcra_check(records, events):
         if rec[0] != "dec":
             continue
         if rec[2] == sched_ref.KIND_COMMIT:
-            bank = 1 - bank
+            if rec[3] == 0:
+                bank = 1 - bank
             continue
         if rec[2] != sched_ref.KIND_SEND:
             continue

@@ -22,4 +22,8 @@ if python3 tb/unit/sched/run.py --plant loose gcra > build/sched/planted.txt ||
     echo "planted loose receiver was not caught by the burst replay"
     exit 1
 fi
-echo "planted receiver faults caught"
+if python3 tb/unit/sched/run.py --plant nohold reset_bank > build/sched/planted.txt; then
+    echo "planted loss of the held COMMIT record was not caught"
+    exit 1
+fi
+echo "planted receiver and bank faults caught"

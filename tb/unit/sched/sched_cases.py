@@ -115,8 +115,8 @@ def case_basic():
 
 def case_all32(name="all32", payload=1408):
     """All 32 flows due in one slot. With 1,408-byte packets (92 columns) every flow
-    is sent in time. With 1,440 bytes the 32nd is decided 2,726 columns after its
-    time, past the late limit, and the rule skips it."""
+    is sent in time. With 1,440 bytes the 32nd starts 2,978 columns after its slot,
+    which the late rule still allows."""
     c = Case(name, 900)
     t0 = 5_000_000
     s = startup(c, t0)
@@ -299,10 +299,69 @@ def case_reset():
     return c
 
 
+def case_mute_pause():
+    """A pause long enough for late skips, with the card muted in the middle of it, so
+    turns that are both late and muted are skipped as muted."""
+    c = Case("mute_pause", 1700)
+    t0 = 14_000_000
+    s = startup(c, t0)
+    for f in range(3):
+        s = c.flow(s, f, k=2, full=700, line=1400, lines=200, first=ns(t0 + 8000 + 9000 + 200 * f),
+                   period=ns(600000), spacing=ns(1200 + 40 * f), mask=1 << f)
+    live = go_live(c, s + 1, t0)
+    for f in range(3):
+        c.ready(live, f, 20)
+    p = live + 100
+    c.at(p, "pause", 1)
+    c.at(p + 450, "mute", 1)
+    c.at(p + 560, "mute", 0)
+    c.at(p + 640, "pause", 0)
+    return c
+
+
+def case_reset_bank():
+    """A commit taken while the core has stopped reading, then a scheduler reset that
+    loses its COMMIT record: the scheduler comes back in the core's bank."""
+    c = Case("reset_bank", 2100)
+    t0 = 15_000_000
+    s = startup(c, t0)
+    for f in range(3):
+        s = c.flow(s, f, k=2, full=900, line=1800, lines=4, first=ns(t0 + 8000 + 9000 + 300 * f),
+                   period=ns(60000), spacing=ns(3000 + 20 * f), mask=1 << f, epoch=1)
+    live = go_live(c, s + 1, t0)
+    for f in range(3):
+        c.ready(live, f, 100)
+    first_slot = live - 40 - 47 + (8000 + 9000) // 128
+    # the other table: flow 1 removed, flow 3 added
+    s2 = s + 100
+    s2 = c.flow(s2, 0, k=2, full=900, line=1800, lines=4, first=ns(t0 + 8000 + 9000), period=ns(60000),
+                spacing=ns(3000), mask=1, epoch=1)
+    s2 = c.flow(s2, 1, enable=0)
+    s2 = c.flow(s2, 2, k=2, full=900, line=1800, lines=4, first=ns(t0 + 8000 + 9000 + 600), period=ns(60000),
+                spacing=ns(3040), mask=1 << 2, epoch=1)
+    s2 = c.flow(s2, 3, card=1, k=1, full=600, line=600, lines=10, first=ns(t0 + 700000), period=ns(90000),
+                spacing=ns(2500), mask=1 << 3, epoch=1)
+    # commit in the blanking of frame 1, with the output held across it and the reset
+    tc = t0 + 8000 + 9000 + 60000 + 35000
+    commit_slot = first_slot + (60000 + 35000) // 128
+    c.commit(s2 + 1, tc)
+    c.at(commit_slot - 20, "hold", 1)
+    r = commit_slot + 40
+    c.at(r - 1, "egress", 0)
+    c.at(r, "reset", 0)
+    c.at(r + 10, "hold", 0)
+    c.at(r + 45, "mute", 0)
+    c.at(r + 45, "egress", 1)
+    c.load(r + 45, t0 + 128 * (r + 47 - (live - 40 - 47)) + 3000)
+    for f in range(3):
+        c.ready(r + 100, f, 200)
+    return c
+
+
 CASES = [case_reset, case_basic, case_all32, lambda: case_all32("all32max", 1440), case_ties, case_gcra, case_pause, case_late_mute, case_commit,
          case_wheel2, case_far,
          lambda: case_wrap("wrap17", (1 << 17) - 128 * 30),
-         lambda: case_wrap("wrap32", (1 << 32) - 128 * 30)]
+         lambda: case_wrap("wrap32", (1 << 32) - 128 * 30), case_mute_pause, case_reset_bank]
 
 
 def main():

@@ -11,14 +11,15 @@ M32 = (1 << 32) - 1
 M64 = (1 << 64) - 1
 M96 = (1 << 96) - 1
 
-LATE_NS = 45056
+LATE_NS = 50000         # lateness at the start column, rounded up
+LATE_COLUMN_NS = 17     # one column, 16.67 ns, rounded up
 LEAD = 64
 LEAD_LIMIT = 64 + 188
 
 # Slots from the one in which the testbench applies an event to the one it affects
 LATENCY = {"load": 2, "mute": 1, "pause": 1, "egress": 1, "ready": 1, "reset": 1}
 
-KIND_SEND, KIND_SKIP, KIND_COMMIT = 0, 1, 2
+KIND_SEND, KIND_SKIP, KIND_COMMIT, KIND_RESTART = 0, 1, 2, 3
 
 
 def serial_ge(a, b, bits):
@@ -87,6 +88,7 @@ class Reference:
         self.table = [[0] * 512 for _ in range(2)]
         self.receivers = [[0] * 64 for _ in range(2)]
         self.bank = 0
+        self.core_bank = 0           # bank of the last COMMIT record the core has taken
         self.flows = [Flow() for _ in range(32)]
         self.tat = [0] * 64
         self.out = []
@@ -128,17 +130,15 @@ class Reference:
         if send:
             state.seq = (state.seq + 1) & 0xFFFF
 
-    def refused(self, tau_min):
+    def least_tolerance(self):
+        """Least tolerance of a receiver of an enabled flow in the shadow bank."""
         shadow = 1 - self.bank
         union = 0
         for flow in range(32):
             entry = self.entry(shadow, flow)
             if entry.enable:
                 union |= entry.mask
-        for r in range(64):
-            if union >> r & 1 and (self.receivers[shadow][r] >> 16) < tau_min:
-                return True
-        return False
+        return min([self.receivers[shadow][r] >> 16 for r in range(64) if union >> r & 1] + [0xFFFF])
 
     # ------------------------------------------------------------------
     def run(self):
@@ -151,13 +151,17 @@ class Reference:
         mute = 0xF
         pause = 0
         egress = 0
+        held = False                 # the core has stopped taking records
+        queued = []                  # COMMIT banks written while it holds
         base = 0                     # first slot after the last scheduler reset
 
         for slot in range(self.slots + 1):
             items = pending.get(slot, [])
             if slot == base or any(name == "reset" for name, args in items):
-                # scheduler reset: tables and bank are kept, the rest starts again
+                # scheduler reset: tables are kept, the bank is the core's, the rest starts again
                 base = slot
+                queued = []
+                self.bank = self.core_bank
                 t = 0
                 time_valid = False
                 inc_active = 128 << 32
@@ -184,11 +188,8 @@ class Reference:
                 elif name == "rx":
                     self.receivers[1 - self.bank][args[0]] = args[1]
                 elif name == "commit":
-                    if self.refused(args[1]):
-                        self.out.append(("refused", slot))
-                        armed = None
-                    else:
-                        armed = args[0]
+                    # the tolerances are those of the request, tau_min is compared when due
+                    armed = (args[0], self.least_tolerance() < args[1])
                 elif name == "load":
                     load = args[0]
                 elif name == "inc":
@@ -201,6 +202,11 @@ class Reference:
                     egress = args[0]
                 elif name == "ready":
                     self.flows[args[0]].newest = args[1]
+                elif name == "hold":
+                    held = bool(args[0])
+                    if not held and queued:
+                        self.core_bank = queued[-1]
+                        queued = []
 
             # scheduling time
             if k % 256 == 0:
@@ -241,10 +247,26 @@ class Reference:
                 self.tat = [link_time] * 64
                 continue
 
-            # commit at the first slot at or after its time
-            if armed is not None and serial_ge(now, armed, 64):
-                self.take_commit(slot)
+            # commit at the first slot at or after its time, taken or refused
+            if armed is not None and serial_ge(now, armed[0], 64):
+                if armed[1]:
+                    self.out.append(("dec", slot, KIND_COMMIT, 1, 0, self.bank, 0, 0, 0, 0))
+                    self.out.append(("refused", slot))
+                else:
+                    self.take_commit(slot)
+                    if held:
+                        queued.append(self.bank)
+                    else:
+                        self.core_bank = self.bank
                 armed = None
+
+            # link free is raised to rawcol(k), and the start column follows it
+            if not serial_ge(link_free, rawcol(k), 32):
+                link_free = rawcol(k) & M32
+            lead = (rawcol(k) + LEAD) & M32
+            start = link_free if serial_ge(link_free, lead, 32) else lead
+            allowed = not paused and serial_ge((rawcol(k) + LEAD_LIMIT) & M32, link_free, 32)
+            late_offset = LATE_COLUMN_NS * ((start - rawcol(k)) & M32)
 
             # due, late, muted, ready
             due, late, muted, ready = [], [], [], []
@@ -252,16 +274,13 @@ class Reference:
                 age = (now - (state.next >> 32)) & M64
                 is_due = state.enabled and age < (1 << 63)
                 due.append(is_due)
-                late.append(is_due and age > LATE_NS)
+                late.append(is_due and age + late_offset > LATE_NS)
                 card = self.entry(self.bank, flow).card
                 gone = bool(mute_now >> card & 1)
                 muted.append(gone or (state.wait and not state.at_start()))
                 state.wait = gone or (state.wait and not state.at_start())
                 ready.append(state.newest is not None and serial_ge(state.newest, state.tag(), 32))
 
-            lead = (rawcol(k) + LEAD) & M32
-            start = link_free if serial_ge(link_free, lead, 32) else lead
-            allowed = not paused and serial_ge((rawcol(k) + LEAD_LIMIT) & M32, link_free, 32)
             x = (start - pause_total) & M32
             conform = 0
             for r in range(64):
@@ -297,13 +316,14 @@ class Reference:
                 rotate = (send_pick + 1) % 32
             if skip_pick is not None:
                 state = self.flows[skip_pick]
-                reason = 0 if late[skip_pick] else 1
+                reason = 1 if muted[skip_pick] else 0
                 self.out.append(("dec", slot, KIND_SKIP, reason, skip_pick, self.bank, state.seq, state.tag(),
                                  0, state.next >> 32))
                 self.advance(skip_pick, False)
 
+            # the sweep stops while link time is held
             r = k % 64
-            if not serial_ge(self.tat[r], link_time, 32):
+            if not paused and not serial_ge(self.tat[r], link_time, 32):
                 self.tat[r] = link_time
         return self.out
 
@@ -333,3 +353,5 @@ class Reference:
                 start = (start + entry.period) & M96
                 frame += 1
             self.start_flow(flow, entry, start, frame)
+            self.out.append(("dec", self.now_slot, KIND_RESTART, 0, flow, self.bank, 0,
+                             (frame & 0xFFFF) << 16, 0, 0))

@@ -43,6 +43,7 @@ module tb_sched_core;
     wire [95:0] sched_time;
     wire [31:0] slot_count;
     wire [3:0]  slot_phase;
+    reg         core_bank = 1'b0;           // bank of the last taken COMMIT record to leave
 
     // Slots are counted across scheduler resets, the first slot after a release
     // following the slot in which the reset was applied.
@@ -53,7 +54,7 @@ module tb_sched_core;
         .clk(clk), .rst(rst),
         .ready_valid(ready_valid), .ready_data(ready_data), .ready_pop(ready_pop),
         .rec_valid(rec_valid), .rec_data(rec_data), .rec_ready(rec_ready),
-        .mute(mute), .core_up(1'b1),
+        .mute(mute), .core_up(1'b1), .rec_link_up(1'b1), .reset_bank(core_bank),
         .tbl_we(tbl_we), .tbl_addr(tbl_addr), .tbl_wdata(tbl_wdata),
         .rx_we(rx_we), .rx_addr(rx_addr), .rx_wdata(rx_wdata),
         .commit_req(commit_req), .commit_time(commit_time), .tau_min(tau_min),
@@ -105,6 +106,8 @@ module tb_sched_core;
                 written_count = written_count + 1;
             end
             if (rec_valid && rec_ready) begin
+                if (rec_data[153:150] == 4'b1000)
+                    core_bank <= rec_data[144];
                 if (taken_count >= written_count || rec_data !== written[taken_count % 1024]) begin
                     $display("ERROR record %0d differs at the output port", taken_count);
                     errors = errors + 1;
@@ -117,6 +120,15 @@ module tb_sched_core;
                 $fdisplay(log_file, "refused %0d", slot_now);
             if (sync_valid)
                 $fdisplay(log_file, "sync %0d %0d", slot_now, sync_col);
+        end
+
+    // The late rule's lead is kept by its own recurrence and must equal the start
+    // column less rawcol(k) in every slot.
+    always @(posedge clk)
+        if (!rst && slot_phase == 4'd1 && dut.start_col - dut.rawcol != {19'd0, dut.lead}) begin
+            $display("ERROR slot %0d: lead %0d, start column less rawcol %0d", slot_now, dut.lead,
+                     dut.start_col - dut.rawcol);
+            errors = errors + 1;
         end
 
     // STIMULUS
@@ -179,6 +191,8 @@ module tb_sched_core;
                         repeat (3) @(posedge clk);
                         rst <= 1'b0;
                         ready_head = ready_tail;
+                        // records still queued are lost with the reset
+                        written_count = taken_count;
                     end
                     default:  begin $display("ERROR unknown event %s", ev_name); errors = errors + 1; end
                 endcase

@@ -47,13 +47,15 @@ module tb_scheduler;
     wire        dec_valid;
     wire [153:0] dec_data;
     reg  [3:0]  core_mute = 4'hf;
+    reg         dec_hold = 1'b0;            // the core stops taking decisions
     wire        core_bank;
+    reg         core_active_bank = 1'b0;    // bank of the last taken COMMIT record to reach the core
 
     vpkt_scheduler dut (
         .clk(clk), .rst(rst), .core_clk(core_clk), .core_rst(core_rst),
         .ready_valid(ready_valid), .ready_data(ready_data), .ready_ready(ready_ready),
-        .dec_valid(dec_valid), .dec_data(dec_data), .dec_ready(1'b1),
-        .core_mute(core_mute), .core_bank(core_bank),
+        .dec_valid(dec_valid), .dec_data(dec_data), .dec_ready(!dec_hold),
+        .core_mute(core_mute), .core_bank(core_bank), .core_active_bank(core_active_bank),
         .tbl_we(tbl_we), .tbl_addr(tbl_addr), .tbl_wdata(tbl_wdata),
         .rx_we(rx_we), .rx_addr(rx_addr), .rx_wdata(rx_wdata),
         .commit_req(commit_req), .commit_time(commit_time), .tau_min(tau_min),
@@ -106,7 +108,9 @@ module tb_scheduler;
         end
 
     always @(posedge core_clk)
-        if (!core_rst && dec_valid && taken_count < written_count) begin
+        if (!core_rst && dec_valid && !dec_hold && taken_count < written_count) begin
+            if (dec_data[153:150] == 4'b1000)
+                core_active_bank <= dec_data[144];
             if (taken_count >= written_count || dec_data !== written[taken_count % 1024]) begin
                 $display("ERROR decision %0d differs on the core side", taken_count);
                 errors = errors + 1;
@@ -165,6 +169,7 @@ module tb_scheduler;
                     64'h6d757465:     core_mute <= ev_a[3:0];
                     64'h7061757365:   pause_in <= ev_a[0];
                     64'h656772657373: egress_up <= ev_a[0];
+                    64'h686f6c64:     dec_hold <= ev_a[0];
                     64'h7265616479:   begin
                         ready_queue[ready_tail[7:0]] = {ev_a[4:0], ev_b};
                         ready_tail = ready_tail + 1;
@@ -176,6 +181,8 @@ module tb_scheduler;
                         repeat (3) @(posedge clk);
                         rst <= 1'b0;
                         ready_head = ready_tail;
+                        // records still queued or in the crossing are lost with the reset
+                        written_count = taken_count;
                         wait (dut.core.rst == 1'b0);
                     end
                     default: begin $display("ERROR unknown event"); errors = errors + 1; end
