@@ -17,8 +17,9 @@ import vpkt_check  # noqa: E402
 
 BUILD = Path(os.environ.get("VPKT_VERIF_BUILD", ROOT / "build" / "verif"))
 CI_SET = ["basic", "all32", "burst", "pause", "drift", "wrap", "commit", "cardloss", "resets",
-          "spi_cs", "lateline", "errors"]
-OUTSIDE_CI = ["full"]
+          "spi_cs", "lateline", "errors", "refuse"]
+# These would take the CI set past about 6 minutes on two jobs.
+OUTSIDE_CI = ["full", "phases", "phases:1", "phases:2", "phases:3", "idle"]
 RTL_FOLDERS = ["cdc", "ingress", "core", "sched", "egress", "ctrl", "gen", "top"]
 MODELS = ["tb_8b10b.sv", "card_tx.sv", "bridge_rx.sv", "spi_host.sv", "timing_source.sv"]
 
@@ -38,6 +39,7 @@ def build_top(jobs, top_file=None):
     rtl, prims, bench = sources(top_file)
     if not (ROOT / "rtl" / "top" / "vpkt_top.v").exists():
         raise SystemExit("run_top: rtl/top/vpkt_top.v does not exist yet")
+    BUILD.mkdir(parents=True, exist_ok=True)
     obj = BUILD / ("obj_top" if not top_file else "obj_top_alt")
     binary = obj / "Vtb_vpkt"
     inputs = rtl + prims + bench + [ROOT / "tb" / "top" / "probes.svh"]
@@ -58,16 +60,28 @@ def build_top(jobs, top_file=None):
 
 
 def scenario(name):
-    return importlib.import_module(name).build()
+    """A scenario by name. NAME:N builds variant N of a scenario that has variants."""
+    module, _, variant = name.partition(":")
+    build = importlib.import_module(module).build
+    return build(int(variant)) if variant else build()
+
+
+def run_folder(name):
+    return BUILD / "runs" / name.replace(":", "_")
 
 
 def start_scenario(binary, name):
-    run_dir = BUILD / "runs" / name
+    run_dir = run_folder(name)
     if run_dir.exists():
         shutil.rmtree(run_dir)
-    scenario(name).save(run_dir)
+    plan = scenario(name)
+    plan.save(run_dir)
+    # extra simulator arguments, such as the PLL phase seed, are kept with the run
+    plusargs = list(getattr(plan, "plusargs", ()))
+    (run_dir / "plusargs").write_text("".join(arg + "\n" for arg in plusargs))
     log = open(run_dir / "sim.log", "w")
-    process = subprocess.Popen([str(binary), f"+run_dir={run_dir}"], stdout=log, stderr=subprocess.STDOUT)
+    process = subprocess.Popen([str(binary), f"+run_dir={run_dir}"] + plusargs, stdout=log,
+                               stderr=subprocess.STDOUT)
     return {"name": name, "dir": run_dir, "process": process, "log": log, "started": time.time()}
 
 
@@ -168,7 +182,7 @@ def main():
     if names and args.check_only:
         for name in names:
             started = time.time()
-            errors, summary = vpkt_check.check_run(BUILD / "runs" / name)
+            errors, summary = vpkt_check.check_run(run_folder(name))
             report(name, errors, summary, time.time() - started)
             tally(name, errors)
     elif names:

@@ -21,6 +21,7 @@ module card_tx #(
   string run_dir;
   real ppm;
   real ui;
+  real phase;                  // first bit edge, ns after time zero
   int skew[3];
   int log_fd;
 
@@ -173,6 +174,8 @@ module card_tx #(
     if (fd == 0) $fatal(1, "card_tx: cannot open %s", name);
     count = $fscanf(fd, "%f %d %d %d", ppm, skew[0], skew[1], skew[2]);
     if (count != 4) $fatal(1, "card_tx: bad config in %s", name);
+    // the start phase is optional, so older plans still read
+    if ($fscanf(fd, "%f", phase) != 1) phase = 0.0;
     $fclose(fd);
 
     name = $sformatf("%s/card%0d.plan", run_dir, CARD);
@@ -213,14 +216,14 @@ module card_tx #(
     slow_lane = 0;
     for (int l = 1; l < 3; l++) if (skew[l] > skew[slow_lane]) slow_lane = l;
     log_fd = $fopen($sformatf("%s/card%0d.log", run_dir, CARD), "w");
-    $fdisplay(log_fd, "cfg %.6f %0d %0d %0d %.9f", ppm, skew[0], skew[1], skew[2], ui);
+    $fdisplay(log_fd, "cfg %.6f %0d %0d %0d %.9f %.3f", ppm, skew[0], skew[1], skew[2], ui, phase);
 
     next_row = 0;
     since_align = 15;
     for (int l = 0; l < 3; l++) lane_rd[l] = 1'b0;
     clear_lanes();
 
-    t_bit = 0.0;
+    t_bit = phase;
     forever begin
       if (next_row < plan_time.size() && plan_err[next_row] >= ERR_CLOCK_STOP &&
           $realtime >= plan_time[next_row])

@@ -12,6 +12,7 @@ module timing_source (
   real osc_ppm;
   real pps_period;
   real pps_width;
+  real osc_phase;              // shift of every oscillator edge, ns
 
   // outage plan: time ns, source (0 reference, 1 1PPS), 1 present or 0 absent
   real plan_time[$];
@@ -33,6 +34,8 @@ module timing_source (
     if (fd == 0) $fatal(1, "timing_source: cannot open %s", name);
     count = $fscanf(fd, "%f %f %f", osc_ppm, pps_period, pps_width);
     if (count != 3) $fatal(1, "timing_source: bad config in %s", name);
+    // the start phase is optional, so older plans still read
+    if ($fscanf(fd, "%f", osc_phase) != 1) osc_phase = 0.0;
     $fclose(fd);
     name = $sformatf("%s/timing.plan", run_dir);
     fd = $fopen(name, "r");
@@ -56,7 +59,7 @@ module timing_source (
     osc_25m = 1'b0;
     wait (configured);
     half = 20.0 / (1.0 + osc_ppm * 1.0e-6);
-    t = 0.0;
+    t = osc_phase;
     forever begin
       t += half;
       wait_until(t);

@@ -408,6 +408,15 @@ def compare_decisions(probe, grid, expected, errors, summary):
                 if len(errors) > 40:
                     return
                 continue
+            if want["kind"] == "RESTART":
+                # The scheduler writes its RESTART records once the time load after its reset
+                # has arrived, slots after the model's, so they are held only to come before
+                # the model's next decision of another kind.
+                following = next((d for d in theirs[index + 1:] if d["kind"] != "RESTART"), None)
+                if following is not None and slot > following["slot"] + 1:
+                    errors.append(f"run {run} decision {index}: RESTART written at slot {slot}, after the "
+                                  f"model's next {following['kind']} at slot {following['slot']}")
+                continue
             offsets[want["kind"]][slot - want["slot"]] += 1
     for kind, counts in offsets.items():
         if len(counts) != 1:

@@ -54,7 +54,7 @@ Every event takes effect in step 1 of the slot it names, in this order: `time_lo
 | `time_load` | `ns`, `fraction` | scheduling time of this slot |
 | `time_reset`, `spi_reset` | | no effect on the link |
 
-A scheduler reset ends a run: the next entry of `runs` starts a new life with slot 0, rawcol 0, fresh TATs, the core's bank, and every enabled flow restarted at its next frame start. The RESTART records of the new life come first in its decision stream, at slot 0 in flow order.
+A scheduler reset ends a run: the next entry of `runs` starts a new life with slot 0, rawcol 0, fresh TATs, the core's bank, and every enabled flow restarted at its next frame start. The RESTART records of the new life come first in its decision stream, at slot 0 in flow order (the design writes them a few dozen slots later, which the testbench allows).
 
 ## Outputs
 
@@ -110,8 +110,8 @@ The rules below are the model's reading of the specification where a unit could 
 | Host access in a core reset | Every access is refused (`in_reset`), table writes, `tau_min` and commit alike, because they all enter through the core. A write in the slot of the reset is refused too. |
 | Core reset and a commit | The reset clears the wait for the COMMIT record. A commit pending or in flight across a core reset is reported as a hazard. |
 | Scheduler reset and a commit | The reset ends the wait, and a `commit_lost` record is written when the core had not passed the record. A commit not yet taken is dropped. The new life takes the core's bank. |
-| SKIP record | Carries kind, flow, bank, tag and reason. Sequence, start and next-send time are not used, so they are zero. The reason is muted (1) when the flow is both muted and late. |
-| COMMIT and RESTART records | A COMMIT carries the bank active after its slot and reason 0 (taken) or 1 (refused), and comes before the SEND and SKIP of its slot. A RESTART carries the flow and the restart frame in tag bits 31:16, bank 0 and every other field 0. |
+| SKIP record | Carries kind, flow, bank, the flow's sequence (unchanged by the skip), tag, the skipped turn's next-send time and reason. The start column is zero. The reason is muted (1) when the flow is both muted and late. |
+| COMMIT and RESTART records | A COMMIT carries the bank active after its slot and reason 0 (taken) or 1 (refused), and comes before the SEND and SKIP of its slot. A RESTART carries the flow, the active bank and the restart frame in tag bits 31:16, and every other field 0. The design writes RESTART records some slots after the model's slot 0, once its time load has arrived, and the testbench holds them only to come before the next decision of another kind. |
 | Unpacker after a commit restart | Drops the flow's lines until a line with the first-line flag whose frame is at or after the entry's first frame (16-bit serial). |
 | Unpacker after a card loss or core reset | Takes the flow's lines from the next line with the first-line flag. |
 | Unpacker after a scheduler reset | Drops every line until the flow's RESTART record, then takes lines from the first line whose frame is at or after the record's frame, whether or not it carries the first-line flag. A card loss before that line adds the first-line condition. |

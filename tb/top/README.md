@@ -26,6 +26,9 @@ scripts/run_top.py --check-only basic
 | spi_cs | every write with CS_n raised 20 ns after the last SCLK edge, tables included |
 | lateline | a line after its turns (empty slots, then stale), a missing line, a line that comes after its turns were skipped as late |
 | errors | CRC errors, aborted lines, a line whose length disagrees with the table |
+| refuse | a commit refused because receiver 1 of an enabled flow is one column below `TAU_MIN`, a shadow write refused while it is pending, the flags read as a host would, then the corrected commit taken (V4) |
+| phases | the basic traffic with card rates, card clock phases, the oscillator phase and the phase of every PLL drawn from a fixed seed; `phases:1` to `phases:3` are further draws (R4) |
+| idle | every flow disabled for 9 ms with a 400 us pause inside, then enabled again with one flow past the wheel's horizon (V1) |
 | full | outside CI: 32 flows at 97.5% of every card link for a whole 576-line frame |
 
 ## Plans and logs
@@ -34,11 +37,12 @@ Every plan is a text file with one row a line.
 
 | File | Row |
 |---|---|
-| `cardN.cfg` | ppm, lane skews in symbols |
+| `cardN.cfg` | ppm, lane skews in symbols, and optionally the start phase of the card clock in ns |
 | `cardN.plan` | earliest send ns, slot, flags (1 first, 2 last line), frame, line, length, error (1 CRC bit, 2 abort, 3 clock stop, 4 lanes low; for 3 and 4 the length is the outage in ns) |
 | `spi.plan` | start ns, command, word address, data, SCLK half period ns, CS_n hold after the last rising edge ns |
 | `pause.plan`, `reset.plan` | ns, level |
-| `timing.cfg`, `timing.plan` | oscillator ppm, 1PPS period ns, 1PPS width ns; outages as ns, source (0 reference, 1 1PPS), level |
+| `timing.cfg`, `timing.plan` | oscillator ppm, 1PPS period ns, 1PPS width ns, and optionally the oscillator start phase in ns; outages as ns, source (0 reference, 1 1PPS), level |
+| `plusargs` | extra simulator arguments, one a line, such as `+pll_phase_seed=N`, which shifts each PLL model's outputs by its own fraction of a reference period |
 
 An aborted line stops after half its payload and the next line follows at once, so an abort is never the last row of a card. Loss rows act at their time even inside a line, which is then cut. The 1PPS period is a run parameter, so a run can shorten the second, and the time base must be built to match. The CI runs keep the real second.
 
@@ -52,4 +56,6 @@ The probes (`probes.svh`) log the scheduler's release, its slot grid, every deci
 - No packet is decided before its next-send time or starts less than 64 columns after its slot, and none leaves more than 32 packet times late.
 - Receivers conform to their increment and tolerance, in link time (burst scenario), and at most 6,016 link bytes start after `bridge_pause` rises.
 - Counters read over SPI equal the model's, status bytes show no busy, bad-address or timeout flag, and a refused read is flagged in-reset.
+- Register reads and status bytes that a scenario states from the specification (the bank, `commit_busy`, the commit flags and the busy flag) read as stated.
+- A scenario that refuses a commit finds as many refused COMMIT records in the design's decision stream as in the model's, each with the bank that was active. A scenario that marks it finds no turn skipped as late by the design.
 - A bytes hazard from the model (an event inside a latency window) fails the run, and so does a missing log, an unfinished plan or a crash.
