@@ -23,7 +23,7 @@ Register description
 
 The map is written once in regs/vpkt_regs.yaml, and ``python3 scripts/regmap.py`` writes the three decoders in rtl/gen, sw/vpkt_regs.h, model/vpkt_regs.py and doc/registers.rst from it. ``scripts/regs_check.sh`` regenerates into a scratch folder and fails on any difference from the committed files (or from another tree named as its argument). A malformed description (overlapping addresses, a field outside the word, a reset value that does not fit, an unknown latch target) stops the generator with a message that names the register and nothing is written.
 
-Each decoder takes ``req, we, addr, wdata``, registers the request with its decoded address, and answers its own registers with ``ack, rdata, err`` two cycles after the request. Every field has a named port. A w1c flag has a ``_set`` input, and a set in the cycle of a clearing write wins. A wo-pulse field is a one-cycle output, and a register marked ``strobe`` also gives a ``_wr`` pulse in the cycle after the write, when its new value is on the outputs. Reading a register with a ``latch`` list copies the listed registers' inputs in the same cycle, so TIME_HI, SCHED_TIME_HI and PPS_TIME_HI give a whole 96-bit value over three reads.
+Each decoder takes ``req, we, addr, wdata``, registers the request with its decoded address, and answers a write two cycles and a read three cycles after the request, with ``ack, rdata, err``, because the read word is selected into a register from the registered address hits. Every field has a named port. A w1c flag has a ``_set`` input, and a set in the cycle of a clearing write wins. A wo-pulse field is a one-cycle output, and a register marked ``strobe`` also gives a ``_wr`` pulse in the cycle after the write, when its new value is on the outputs. Reading a register with a ``latch`` list copies the listed registers' inputs in the same cycle, so TIME_HI, SCHED_TIME_HI and PPS_TIME_HI give a whole 96-bit value over three reads.
 
 A flow table write is sent to the scheduler first. The core table is written only when the scheduler's decoder has acknowledged, so both copies take the write or neither does. A shadow write (flow or receiver table) while ``commit_busy`` is high is refused with the busy flag. The table words cannot be read back and read as zero.
 
@@ -41,10 +41,10 @@ A read is launched on rising edge 24. The echo must reach the first synchronizer
 ===============  ============
 Target           Latency (ns)
 ===============  ============
-core register    16
+core register    24
 counter RAM      64
-scheduler        144
-time base        136
+scheduler        152
+time base        144
 ===============  ============
 
 A read that misses the budget returns 0xFFFFFFFF and sets the read-timeout flag. The flag crosses back as a second toggle.

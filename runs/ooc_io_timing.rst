@@ -113,3 +113,76 @@ Missed and unchecked
 - The time base needs a run in the whole device to show whether the time clock now closes there.
 - nextpnr 0.11.1 reports no hold timing out of context, so hold was not checked.
 - Out of context the ports have no pins, so paths from ``rx_bits`` and the other inputs are not timed.
+
+Egress RAM, egress reset, register read path and lane decoder
+=============================================================
+
+The first routed run of the whole device lost about a third of each unit's out-of-context speed to routing. We took four causes from it and from the runs above: the packet FIFO's block RAM clock-to-output, the egress reset net, the time decoder's read selection and the 6b decode of the card lanes. Every figure here comes from ``scripts/ooc.sh`` on seeds 1 to 3 side by side, with the aims of the runs above (egress and card clocks at 200 MHz, time clock at 133 MHz in ``vpkt_ctrl``). The "before" figures were run again on the committed tree in the same session.
+
+Out of context the reset input has no driver, so a path from it is not timed. The egress was therefore placed inside ``tb/unit/egress/ooc_egress_tx.v``, which puts a ``cdc_reset_sync`` in front of ``rst`` as the top level does.
+
+Results
+-------
+
+=====================  ====  ======================  ======================
+Unit and clock         Aim   Before, seeds 1-3       After, seeds 1-3
+=====================  ====  ======================  ======================
+egress, clk            200   175.7, 173.9, 180.5     201.3, 199.0, 199.6
+card rx, sclk          200   195.6, 202.6, 205.2     210.3, 211.7, 195.9
+vpkt_ctrl, time_clk    133   144.4, 143.5, 154.0     178.0, 177.7, 179.1
+=====================  ====  ======================  ======================
+
+The other clocks stayed above their aims (egress core clock 191 to 210 MHz, card core clock 226 to 259 MHz). In ``vpkt_ctrl`` the scheduler clock went from 150-159 to 197-204 MHz with the same decoder change, and the core clock moved from 131-137 to 127-136 MHz, still above 125 MHz. Without the reset harness the egress with only the new RAM gave 187.8, 199.4 and 193.8 MHz.
+
+=================  ============  ============  ============  ============
+Unit               LUT4 before   LUT4 after    FF before     FF after
+=================  ============  ============  ============  ============
+egress (harness)   2,752         3,020         2,077         2,032
+card rx            1,716         1,760         989           1,139
+vpkt_ctrl          4,161         4,218         4,573         4,649
+=================  ============  ============  ============  ============
+
+Packet FIFO RAM
+---------------
+
+Before, every seed ended at the first flop behind the DP16KD (4.26 ns clock-to-output). ``cdc_fifo`` now instantiates four 1024x18 DP16KD under ``SYNTHESIS``, write port on ``wr_clk`` and read port on ``rd_clk`` with ``REGMODE_B`` OUTREG, and keeps the inferred RAM for simulation. The read latency stays two cycles. The block now reads every cycle and the output queue counts only fetched words, so ``fetch`` no longer drives the clock enable of four blocks. The queue entries are now chosen from a one-hot count held in flops, so the reader's pop decides only the last mux. That mux is most of the 268 LUT4 that the egress grew.
+
+``tb/unit/cdc/fifo_block_check.sh`` synthesizes the 72-bit, 1,024-word FIFO, simulates the netlist with the DP16KD model in ``tb/unit/cdc/sim_dp16kd.v`` beside the RTL, and compares every output on every edge through fill, drain, random traffic and eight resets of one side. Both clock ratios pass (9,696 and 8,179 words compared). Copies with ``REGMODE_B`` NOREG and with the upper byte enable tied low fail it at the first word.
+
+Egress reset
+------------
+
+In the routed run the reset register drove the LSR of several hundred flops across the transmitter. The 64 ``tx_bits`` flops now have no reset, because ``phase`` is held at 0 in reset and the first edge in reset loads the zero symbol. The column bytes, disparities and symbols take their reset from one copy per lane, set with ``rst`` and released a cycle after it. No lane register changes in the first cycle after release, so the late release is not visible. The copies carry ``keep``, or Yosys merges them into one. In the synthesized harness ``rst`` drives the LSR of 79 flops (63 control flops and the 16 copies) against 607 before, and no worst path of any seed starts at a reset.
+
+``tb_egress_tx`` takes ``+trace=FILE`` to log the outputs of every egress cycle. With seeds 1 to 3 the new egress and FIFO give the same trace as the committed ones over about 24,600 cycles each, except in two cycles per run. One is the edge before the first clock in reset at power-up, and the other is the first edge of an egress reset in mid-traffic, where ``tx_bits`` keeps its last bits for one cycle instead of going to zero at once.
+
+Register read path
+------------------
+
+The time decoder compared the registered 16-bit address and steered 13 registers in one cycle (8 LUTs, 6.7 ns)::
+
+    before  seed 1  time_regs addr_q -> rdata   Info: 1.84 ns logic, 5.09 ns routing
+
+``scripts/regmap.py`` now selects the read word by AND-OR from the registered one-hot hits into a register, and the answer leaves a cycle later. Writes are answered as before. The decoders keep only the address bits that they forward or pass to a table, so the time decoder no longer registers the address. A local read is now answered three cycles after the request instead of two. The control testbench measured the longest accesses from request to answer in the core as 24 ns (core register), 152 ns (scheduler) and 144 ns (time base), against 16, 144 and 136 ns before. All stay inside the 280 ns that the SPI read leaves between rising edges 24 and 31. The worst time path is now the write enable of the time registers (5 LUTs).
+
+Lane decoder
+------------
+
+The 6b classes were five LUTs from the lane's symbol register. A class is a six-input function, and Yosys relaxes paths off the design's critical depth, so rewriting the logic alone did not shorten it. The decoder now registers each class as four cofactors on c, d, e and i, and a and b select one a cycle later. That adds one card-clock cycle of lane latency, and ``vpkt_rx_lane`` delays its valid and realign flags by the same cycle. No decoder path is among the worst after the change. The relock test no longer paired two /A/ columns with seed 212, and seeds 215, 240, 241 and 253 of 200 to 260 do, so it now uses 215.
+
+Tests
+-----
+
+- ``tb/unit/cdc/run.sh``: the FIFO and handshake runs, the block check and all seven broken copies caught.
+- ``tb/unit/egress/run.sh``: 129 packets pass and all six broken copies are caught.
+- ``tb/unit/ingress/run.sh``: the decoder check, the 14 receiver runs and the Icarus run pass, and the three broken copies are caught.
+- ``tb/unit/ctrl/run.sh``: 19 generator tests, the regs check and its hand-edited decoder, lint and the control testbench (119 checks in Verilator and Icarus), with every broken copy caught.
+- ``make lint`` is clean, and the top-level scenarios basic, all32, drift, errors and spi_cs pass against the model, on the committed tree with these changes.
+
+Missed and unchecked
+--------------------
+
+- The egress misses 200 MHz on seeds 2 and 3 by less than 1 MHz. The worst paths are its own send decision into the stat and state flops (5 and 6 LUTs), which none of these changes touched.
+- The card receiver misses 200 MHz on seed 3 (195.9 MHz) with a parser path, the pack column into the pack register clock enable.
+- None of this has been placed in the whole device yet, so the routed figures of the first run are not yet updated.
+- Hold timing is not reported out of context, and the ports are not timed.

@@ -606,9 +606,15 @@ def emit_verilog(rm, domain):
     emit("    // REQUEST AND ADDRESS DECODE")
     emit("    // The request and its decoded address are registered, and the access is")
     emit("    // answered from the registered copy one cycle later.")
+    # Only the address bits that are forwarded or passed to a table are kept
+    if buses:
+        kept_bits = 16
+    else:
+        kept_bits = max([t.addr_bits for t in tables if not (host and len(t.domains) > 1)], default=0)
     emit("    reg req_q;")
     emit("    reg we_q;")
-    emit("    reg [15:0] addr_q;")
+    if kept_bits:
+        emit(f"    reg {_width(kept_bits)}addr_q;")
     emit("    reg [31:0] wdata_q;")
     for name, _ in matches:
         emit(f"    reg {name};")
@@ -617,14 +623,16 @@ def emit_verilog(rm, domain):
     emit("        if (rst) begin")
     emit("            req_q <= 1'b0;")
     emit("            we_q <= 1'b0;")
-    emit("            addr_q <= 16'd0;")
+    if kept_bits:
+        emit(f"            addr_q <= {kept_bits}'d0;")
     emit("            wdata_q <= 32'd0;")
     for name, _ in matches:
         emit(f"            {name} <= 1'b0;")
     emit("        end else begin")
     emit("            req_q <= req;")
     emit("            we_q <= we;")
-    emit("            addr_q <= addr;")
+    if kept_bits:
+        emit("            addr_q <= addr;" if kept_bits == 16 else f"            addr_q <= addr[{kept_bits - 1}:0];")
     emit("            wdata_q <= wdata;")
     for name, expr in matches:
         emit(f"            {name} <= {expr};")
@@ -671,21 +679,20 @@ def emit_verilog(rm, domain):
         emit(f"    reg [{len(launches) - 1}:0] launch_on;")
     emit("    wire take = req && !waiting;" if buses else "    wire take = req;")
     emit("    wire local_write = take && !refuse && hit_local && we;")
-    if any(r.latch for r in regs):
-        emit("    wire local_read = take && !refuse && hit_local && !we;")
+    emit("    wire local_read = take && !refuse && hit_local && !we;")
     emit("")
 
-    # Read mux
+    # Read selection, registered
     emit("    // READ DATA")
+    emit("    // The registered one-hot hits select the word, which is registered before")
+    emit("    // the answer, so a local read is answered a cycle after a write.")
     for r in regs:
         for target in r.latch:
             t = next(x for x in regs if x.name == target)
             for f in t.fields:
                 emit(f"    reg {_width(f.width)}latched_{port_name(t, f)};")
     latched = {t for r in regs for t in r.latch}
-    emit("    reg [31:0] read_value;")
-    emit("    always @(*) begin")
-    emit("        case (addr)")
+    terms = []
     for r in regs:
         parts = []
         for f in r.fields:
@@ -698,11 +705,24 @@ def emit_verilog(rm, domain):
             else:
                 expr = port_name(r, f)
             parts.append((f.msb, f.lsb, expr))
-        value = _concat(parts) if parts else "32'd0"
-        emit(f"            {_hex16(r.address)}: read_value = {value};")
-    emit("            default: read_value = 32'd0;")
-    emit("        endcase")
-    emit("    end")
+        if parts:
+            terms.append(f"({{32{{hit_{r.name.lower()}}}}} & {_concat(parts)})")
+    emit("    reg [31:0] read_word;")
+    emit("    reg read_pending;")
+    emit("")
+    emit("    always @(posedge clk)")
+    if terms:
+        emit(f"        read_word <= {terms[0]}" + (";" if len(terms) == 1 else ""))
+        for i, term in enumerate(terms[1:]):
+            emit(f"                   | {term}" + (";" if i == len(terms) - 2 else ""))
+    else:
+        emit("        read_word <= 32'd0;")
+    emit("")
+    emit("    always @(posedge clk or posedge rst)")
+    emit("        if (rst)")
+    emit("            read_pending <= 1'b0;")
+    emit("        else")
+    emit("            read_pending <= local_read;")
     emit("")
 
     # Registers
@@ -821,9 +841,9 @@ def emit_verilog(rm, domain):
     emit("                    flag_in_reset <= known && refuse_guard;")
     if host and rm.busy_input:
         emit("                    flag_busy <= known && !refuse_guard && refuse_busy;")
-    emit("                end else if (hit_local) begin")
+    emit("                end else if (hit_local && we) begin")
     emit("                    ack <= 1'b1;")
-    emit("                    rdata <= we ? 32'd0 : read_value;")
+    emit("                    rdata <= 32'd0;")
     for t in local_tables:
         emit(f"                end else if (hit_{t.name.lower()}) begin")
         emit("                    ack <= 1'b1;")
@@ -859,6 +879,11 @@ def emit_verilog(rm, domain):
             for j, r in mine:
                 emit(f"                    {r.name.lower()}_launch <= hit_{r.name.lower()} && we;")
     emit("                end")
+    emit("            end")
+    emit("")
+    emit("            if (read_pending) begin")
+    emit("                ack <= 1'b1;")
+    emit("                rdata <= read_word;")
     emit("            end")
     if buses:
         emit("")

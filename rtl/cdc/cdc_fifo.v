@@ -105,65 +105,207 @@ module cdc_fifo #(
             assign rd_data  = mem[rd_bin[ADDR_BITS-1:0]];
             assign rd_empty = !rd_up || ram_empty;
         end else begin : block
-            (* ram_style = "block" *) reg [WIDTH-1:0] mem [0:DEPTH-1];
-            reg [WIDTH-1:0] ram_q;
-            reg [WIDTH-1:0] ram_data;
-            reg [1:0]       in_flight;      // fetched one and two cycles ago
-            reg [WIDTH-1:0] out0, out1, out2, out3;
-            reg [2:0]       out_count;
+            wire [WIDTH-1:0] ram_data;      // word fetched two cycles ago
+            reg  [1:0]       in_flight;     // fetched one and two cycles ago
+            reg  [WIDTH-1:0] out0, out1, out2, out3;
+            reg  [2:0]       out_count;
+            reg  [4:0]       out_free;      // one-hot out_count, so the entry selects are flops
 
-            // The block RAM output is copied into ram_data every cycle with no logic
-            // in between, because its clock-to-output (about 4.3 ns) leaves no room
-            // for any. A word arrives two cycles after its fetch. The output queue
-            // holds four, so a fetch never waits for this cycle's read and one word
-            // a cycle keeps moving.
-            wire       pop      = rd_en && out_count != 3'd0;
+            // A word arrives two cycles after its fetch, through the block's own output
+            // register, because the 4.3 ns clock-to-output without it leaves no room
+            // for a route at the egress clock. The output queue holds four, so a fetch
+            // never waits for this cycle's read and one word a cycle keeps moving.
+            // The RAM reads every cycle, and only the fetched word is counted, so fetch
+            // stays off the block's clock enable.
+            wire       pop      = rd_en && !out_free[0];
             wire [2:0] kept     = out_count - {2'b00, pop};
             wire       arrive   = in_flight[1];
             wire [2:0] promised = out_count + {2'b00, in_flight[0]} + {2'b00, in_flight[1]};
 
             assign fetch = rd_up && !ram_empty && promised != 3'd4;
 
+`ifdef SYNTHESIS
+            // Yosys does not infer the output register, so the RAM is instantiated as
+            // 1024x18 blocks. In that mode the word address sits in bits 13:4 and bits
+            // 1:0 are the byte write enables. Depths up to 1,024 words fit.
+            localparam BLOCKS = (WIDTH + 17) / 18;
+
+            wire [18*BLOCKS-1:0] write_word;
+            wire [18*BLOCKS-1:0] read_word;
+            wire [9:0]           write_address = wr_bin[ADDR_BITS-1:0];
+            wire [9:0]           read_address  = rd_bin[ADDR_BITS-1:0];
+
+            assign write_word[WIDTH-1:0] = wr_data;
+            if (18 * BLOCKS > WIDTH) begin : pad
+                assign write_word[18*BLOCKS-1:WIDTH] = {(18*BLOCKS-WIDTH){1'b0}};
+            end
+
+            genvar b;
+            for (b = 0; b < BLOCKS; b = b + 1) begin : ram
+                wire [17:0] din  = write_word[18*b +: 18];
+                wire [17:0] dout;
+
+                assign read_word[18*b +: 18] = dout;
+
+                /* verilator lint_off PINCONNECTEMPTY */
+                DP16KD #(
+                    .DATA_WIDTH_A (18),
+                    .DATA_WIDTH_B (18),
+                    .REGMODE_A    ("NOREG"),
+                    .REGMODE_B    ("OUTREG"),
+                    .WRITEMODE_A  ("NORMAL"),
+                    .WRITEMODE_B  ("NORMAL"),
+                    .GSR          ("DISABLED")
+                ) block_ram (
+                    .CLKA  (wr_clk),
+                    .CEA   (1'b1),
+                    .OCEA  (1'b1),
+                    .WEA   (write),
+                    .RSTA  (1'b0),
+                    .CSA0  (1'b0),
+                    .CSA1  (1'b0),
+                    .CSA2  (1'b0),
+                    .ADA13 (write_address[9]),
+                    .ADA12 (write_address[8]),
+                    .ADA11 (write_address[7]),
+                    .ADA10 (write_address[6]),
+                    .ADA9  (write_address[5]),
+                    .ADA8  (write_address[4]),
+                    .ADA7  (write_address[3]),
+                    .ADA6  (write_address[2]),
+                    .ADA5  (write_address[1]),
+                    .ADA4  (write_address[0]),
+                    .ADA3  (1'b0),
+                    .ADA2  (1'b0),
+                    .ADA1  (1'b1),
+                    .ADA0  (1'b1),
+                    .DIA0  (din[0]),
+                    .DIA1  (din[1]),
+                    .DIA2  (din[2]),
+                    .DIA3  (din[3]),
+                    .DIA4  (din[4]),
+                    .DIA5  (din[5]),
+                    .DIA6  (din[6]),
+                    .DIA7  (din[7]),
+                    .DIA8  (din[8]),
+                    .DIA9  (din[9]),
+                    .DIA10 (din[10]),
+                    .DIA11 (din[11]),
+                    .DIA12 (din[12]),
+                    .DIA13 (din[13]),
+                    .DIA14 (din[14]),
+                    .DIA15 (din[15]),
+                    .DIA16 (din[16]),
+                    .DIA17 (din[17]),
+                    .CLKB  (rd_clk),
+                    .CEB   (1'b1),
+                    .OCEB  (1'b1),
+                    .WEB   (1'b0),
+                    .RSTB  (1'b0),
+                    .CSB0  (1'b0),
+                    .CSB1  (1'b0),
+                    .CSB2  (1'b0),
+                    .ADB13 (read_address[9]),
+                    .ADB12 (read_address[8]),
+                    .ADB11 (read_address[7]),
+                    .ADB10 (read_address[6]),
+                    .ADB9  (read_address[5]),
+                    .ADB8  (read_address[4]),
+                    .ADB7  (read_address[3]),
+                    .ADB6  (read_address[2]),
+                    .ADB5  (read_address[1]),
+                    .ADB4  (read_address[0]),
+                    .ADB3  (1'b0),
+                    .ADB2  (1'b0),
+                    .ADB1  (1'b0),
+                    .ADB0  (1'b0),
+                    .DIB0  (1'b0),
+                    .DIB1  (1'b0),
+                    .DIB2  (1'b0),
+                    .DIB3  (1'b0),
+                    .DIB4  (1'b0),
+                    .DIB5  (1'b0),
+                    .DIB6  (1'b0),
+                    .DIB7  (1'b0),
+                    .DIB8  (1'b0),
+                    .DIB9  (1'b0),
+                    .DIB10 (1'b0),
+                    .DIB11 (1'b0),
+                    .DIB12 (1'b0),
+                    .DIB13 (1'b0),
+                    .DIB14 (1'b0),
+                    .DIB15 (1'b0),
+                    .DIB16 (1'b0),
+                    .DIB17 (1'b0),
+                    .DOB0  (dout[0]),
+                    .DOB1  (dout[1]),
+                    .DOB2  (dout[2]),
+                    .DOB3  (dout[3]),
+                    .DOB4  (dout[4]),
+                    .DOB5  (dout[5]),
+                    .DOB6  (dout[6]),
+                    .DOB7  (dout[7]),
+                    .DOB8  (dout[8]),
+                    .DOB9  (dout[9]),
+                    .DOB10 (dout[10]),
+                    .DOB11 (dout[11]),
+                    .DOB12 (dout[12]),
+                    .DOB13 (dout[13]),
+                    .DOB14 (dout[14]),
+                    .DOB15 (dout[15]),
+                    .DOB16 (dout[16]),
+                    .DOB17 (dout[17])
+                );
+                /* verilator lint_on PINCONNECTEMPTY */
+            end
+
+            assign ram_data = read_word[WIDTH-1:0];
+`else
+            (* ram_style = "block" *) reg [WIDTH-1:0] mem [0:DEPTH-1];
+            reg [WIDTH-1:0] ram_q;
+            reg [WIDTH-1:0] ram_out;
+
             always @(posedge wr_clk)
                 if (write)
                     mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
 
             always @(posedge rd_clk)
-                if (fetch)
-                    ram_q <= mem[rd_bin[ADDR_BITS-1:0]];
+                ram_q <= mem[rd_bin[ADDR_BITS-1:0]];
 
             always @(posedge rd_clk)
-                ram_data <= ram_q;
+                ram_out <= ram_q;
+
+            assign ram_data = ram_out;
+`endif
 
             always @(posedge rd_clk or posedge rd_reset) begin
                 if (rd_reset) begin
                     in_flight <= 2'b00;
                     out_count <= 3'd0;
+                    out_free  <= 5'b00001;
                 end else begin
                     in_flight <= {in_flight[0], fetch};
                     out_count <= kept + {2'b00, arrive};
+                    case ({pop, arrive})
+                        2'b10:   out_free <= {1'b0, out_free[4:1]};
+                        2'b01:   out_free <= {out_free[3:0], 1'b0};
+                        default: ;
+                    endcase
                 end
             end
 
             // ram_data goes into the first free entry every cycle and counts only
-            // when a word has arrived.
+            // when a word has arrived. Both outcomes of each entry are formed from
+            // flops, and pop picks one, because pop comes late from the reader.
             always @(posedge rd_clk) begin
-                if (pop) begin
-                    out0 <= out1;
-                    out1 <= out2;
-                    out2 <= out3;
-                end
-                case (kept)
-                    3'd0:    out0 <= ram_data;
-                    3'd1:    out1 <= ram_data;
-                    3'd2:    out2 <= ram_data;
-                    3'd3:    out3 <= ram_data;
-                    default: ;
-                endcase
+                out0 <= pop ? (out_free[1] ? ram_data : out1) : (out_free[0] ? ram_data : out0);
+                out1 <= pop ? (out_free[2] ? ram_data : out2) : (out_free[1] ? ram_data : out1);
+                out2 <= pop ? (out_free[3] ? ram_data : out3) : (out_free[2] ? ram_data : out2);
+                out3 <= pop ? (out_free[4] ? ram_data : out3) : (out_free[3] ? ram_data : out3);
             end
 
             assign rd_data  = out0;
-            assign rd_empty = !rd_up || out_count == 3'd0;
+            assign rd_empty = !rd_up || out_free[0];
         end
     endgenerate
 

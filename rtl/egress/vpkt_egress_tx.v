@@ -341,7 +341,27 @@ module vpkt_egress_tx (
             carry <= queue1[63:56];
     end
 
+    // LANE RESETS
+    // Every lane register that needs a reset takes it from a copy of its own lane,
+    // set with rst and released a cycle after it, so rst drives 16 flops instead of
+    // several hundred. No lane register changes in the first cycle after rst is
+    // released, so the later release cannot be seen. keep stops synthesis merging
+    // the copies back into one.
+    reg [15:0] lane_reset;
+
     genvar l;
+    generate
+        for (l = 0; l < 16; l = l + 1) begin : lane_resets
+            (* keep *)
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    lane_reset[l] <= 1'b1;
+                else
+                    lane_reset[l] <= 1'b0;
+            end
+        end
+    endgenerate
+
     generate
         for (l = 0; l < 16; l = l + 1) begin : assembly
             localparam [3:0] LANE = l;
@@ -354,8 +374,8 @@ module vpkt_egress_tx (
             end
 
             // Reset to /I/ so the first symbols after reset are real characters.
-            always @(posedge clk or posedge rst) begin
-                if (rst) begin
+            always @(posedge clk or posedge lane_reset[l]) begin
+                if (lane_reset[l]) begin
                     column_bytes[8*l +: 8] <= CHAR_I;
                     column_k[l]            <= 1'b1;
                 end else if (moving) begin
@@ -386,8 +406,6 @@ module vpkt_egress_tx (
     wire [159:0] code_pos;
     wire [15:0]  code_flip;
     reg  [15:0]  disparity;         // per lane, 1 is positive
-    reg  [159:0] symbol_a;
-    reg  [159:0] symbol_b;
 
     generate
         for (l = 0; l < 16; l = l + 1) begin : lanes
@@ -396,34 +414,35 @@ module vpkt_egress_tx (
                 .code_neg(code_neg[10*l +: 10]), .code_pos(code_pos[10*l +: 10]),
                 .flip(code_flip[l]));
 
+            reg [9:0] symbol_a;
+            reg [9:0] symbol_b;
+
             // Symbols start from zero so tx_bits is never unknown after reset.
-            always @(posedge clk or posedge rst) begin
-                if (rst) begin
-                    disparity[l]         <= 1'b0;
-                    symbol_a[10*l +: 10] <= 10'd0;
-                    symbol_b[10*l +: 10] <= 10'd0;
+            always @(posedge clk or posedge lane_reset[l]) begin
+                if (lane_reset[l]) begin
+                    disparity[l] <= 1'b0;
+                    symbol_a     <= 10'd0;
+                    symbol_b     <= 10'd0;
                 end else if (phase == 3'd4) begin
-                    disparity[l]         <= disparity[l] ^ code_flip[l];
-                    symbol_a[10*l +: 10] <= disparity[l] ? code_pos[10*l +: 10] : code_neg[10*l +: 10];
+                    disparity[l] <= disparity[l] ^ code_flip[l];
+                    symbol_a     <= disparity[l] ? code_pos[10*l +: 10] : code_neg[10*l +: 10];
                 end else if (phase == 3'd1) begin
-                    disparity[l]         <= disparity[l] ^ code_flip[l];
-                    symbol_b[10*l +: 10] <= disparity[l] ? code_pos[10*l +: 10] : code_neg[10*l +: 10];
+                    disparity[l] <= disparity[l] ^ code_flip[l];
+                    symbol_b     <= disparity[l] ? code_pos[10*l +: 10] : code_neg[10*l +: 10];
                 end
             end
 
             // GEARING
-            always @(posedge clk or posedge rst) begin
-                if (rst)
-                    tx_bits[4*l +: 4] <= 4'd0;
-                else begin
-                    case (phase)
-                        3'd0:    tx_bits[4*l +: 4] <= symbol_a[10*l +: 4];
-                        3'd1:    tx_bits[4*l +: 4] <= symbol_a[10*l+4 +: 4];
-                        3'd2:    tx_bits[4*l +: 4] <= {symbol_b[10*l +: 2], symbol_a[10*l+8 +: 2]};
-                        3'd3:    tx_bits[4*l +: 4] <= symbol_b[10*l+2 +: 4];
-                        default: tx_bits[4*l +: 4] <= symbol_b[10*l+6 +: 4];
-                    endcase
-                end
+            // No reset, because phase is held at 0 in reset and the first edge in
+            // reset loads the zero symbol.
+            always @(posedge clk) begin
+                case (phase)
+                    3'd0:    tx_bits[4*l +: 4] <= symbol_a[3:0];
+                    3'd1:    tx_bits[4*l +: 4] <= symbol_a[7:4];
+                    3'd2:    tx_bits[4*l +: 4] <= {symbol_b[1:0], symbol_a[9:8]};
+                    3'd3:    tx_bits[4*l +: 4] <= symbol_b[5:2];
+                    default: tx_bits[4*l +: 4] <= symbol_b[9:6];
+                endcase
             end
         end
     endgenerate

@@ -236,24 +236,29 @@ module vpkt_regs_core (
     reg [0:0] launch_on;
     wire take = req_q && !waiting;
     wire local_write = take && !refuse && hit_local && we_q;
+    wire local_read = take && !refuse && hit_local && !we_q;
 
     // READ DATA
-    reg [31:0] read_value;
-    always @(*) begin
-        case (addr_q)
-            16'h0000: read_value = 32'h56504B54;
-            16'h0001: read_value = {16'h1, 16'h0};
-            16'h0002: read_value = {24'd0, status_holdover, status_egress_in_step, status_cards_up, status_commit_busy, status_bank};
-            16'h0003: read_value = {24'd0, irq_flags_access_error, irq_flags_commit_refused, irq_flags_commit_taken, irq_flags_holdover, irq_flags_card_loss};
-            16'h0004: read_value = {24'd0, irq_enable_access_error, irq_enable_commit_refused, irq_enable_commit_taken, irq_enable_holdover, irq_enable_card_loss};
-            16'h0005: read_value = {28'd0, access_status_read_timeout, access_status_bad_address, access_status_in_reset, access_status_busy};
-            16'h0006: read_value = 32'd0;
-            16'h0007: read_value = scratch;
-            16'h0008: read_value = 32'd0;
-            16'h0009: read_value = {31'd0, mon_status_overflow};
-            default: read_value = 32'd0;
-        endcase
-    end
+    // The registered one-hot hits select the word, which is registered before
+    // the answer, so a local read is answered a cycle after a write.
+    reg [31:0] read_word;
+    reg read_pending;
+
+    always @(posedge clk)
+        read_word <= ({32{hit_id}} & 32'h56504B54)
+                   | ({32{hit_version}} & {16'h1, 16'h0})
+                   | ({32{hit_status}} & {24'd0, status_holdover, status_egress_in_step, status_cards_up, status_commit_busy, status_bank})
+                   | ({32{hit_irq_flags}} & {24'd0, irq_flags_access_error, irq_flags_commit_refused, irq_flags_commit_taken, irq_flags_holdover, irq_flags_card_loss})
+                   | ({32{hit_irq_enable}} & {24'd0, irq_enable_access_error, irq_enable_commit_refused, irq_enable_commit_taken, irq_enable_holdover, irq_enable_card_loss})
+                   | ({32{hit_access_status}} & {28'd0, access_status_read_timeout, access_status_bad_address, access_status_in_reset, access_status_busy})
+                   | ({32{hit_scratch}} & scratch)
+                   | ({32{hit_mon_status}} & {31'd0, mon_status_overflow});
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            read_pending <= 1'b0;
+        else
+            read_pending <= local_read;
 
     // REGISTERS
     always @(posedge clk or posedge rst) begin
@@ -380,9 +385,9 @@ module vpkt_regs_core (
                     flag_bad_address <= !known;
                     flag_in_reset <= known && refuse_guard;
                     flag_busy <= known && !refuse_guard && refuse_busy;
-                end else if (hit_local) begin
+                end else if (hit_local && we_q) begin
                     ack <= 1'b1;
-                    rdata <= we_q ? 32'd0 : read_value;
+                    rdata <= 32'd0;
                 end else if (hit_flow_table && !we_q) begin
                     ack <= 1'b1;
                     rdata <= 32'd0;
@@ -412,6 +417,11 @@ module vpkt_regs_core (
                     waiting <= 1'b1;
                     waiting_on <= 3'd4;
                 end
+            end
+
+            if (read_pending) begin
+                ack <= 1'b1;
+                rdata <= read_word;
             end
 
             if (waiting && waiting_on[0] && sched_ack) begin

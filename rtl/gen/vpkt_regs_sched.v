@@ -34,7 +34,7 @@ module vpkt_regs_sched (
     // answered from the registered copy one cycle later.
     reg req_q;
     reg we_q;
-    reg [15:0] addr_q;
+    reg [8:0] addr_q;
     reg [31:0] wdata_q;
     reg hit_commit_time_hi;
     reg hit_commit_time_lo;
@@ -52,7 +52,7 @@ module vpkt_regs_sched (
         if (rst) begin
             req_q <= 1'b0;
             we_q <= 1'b0;
-            addr_q <= 16'd0;
+            addr_q <= 9'd0;
             wdata_q <= 32'd0;
             hit_commit_time_hi <= 1'b0;
             hit_commit_time_lo <= 1'b0;
@@ -68,7 +68,7 @@ module vpkt_regs_sched (
         end else begin
             req_q <= req;
             we_q <= we;
-            addr_q <= addr;
+            addr_q <= addr[8:0];
             wdata_q <= wdata;
             hit_commit_time_hi <= addr == 16'h0100;
             hit_commit_time_lo <= addr == 16'h0101;
@@ -95,23 +95,29 @@ module vpkt_regs_sched (
     wire local_read = take && !refuse && hit_local && !we_q;
 
     // READ DATA
+    // The registered one-hot hits select the word, which is registered before
+    // the answer, so a local read is answered a cycle after a write.
     reg [31:0] latched_sched_time_lo;
     reg [31:0] latched_sched_time_frac;
-    reg [31:0] read_value;
-    always @(*) begin
-        case (addr_q)
-            16'h0100: read_value = commit_time_hi;
-            16'h0101: read_value = commit_time_lo;
-            16'h0102: read_value = {16'd0, tau_min};
-            16'h0104: read_value = sched_time_hi;
-            16'h0105: read_value = latched_sched_time_lo;
-            16'h0106: read_value = latched_sched_time_frac;
-            16'h0107: read_value = slot_count;
-            16'h0108: read_value = decisions;
-            16'h0109: read_value = skips;
-            default: read_value = 32'd0;
-        endcase
-    end
+    reg [31:0] read_word;
+    reg read_pending;
+
+    always @(posedge clk)
+        read_word <= ({32{hit_commit_time_hi}} & commit_time_hi)
+                   | ({32{hit_commit_time_lo}} & commit_time_lo)
+                   | ({32{hit_tau_min}} & {16'd0, tau_min})
+                   | ({32{hit_sched_time_hi}} & sched_time_hi)
+                   | ({32{hit_sched_time_lo}} & latched_sched_time_lo)
+                   | ({32{hit_sched_time_frac}} & latched_sched_time_frac)
+                   | ({32{hit_slot_count}} & slot_count)
+                   | ({32{hit_decisions}} & decisions)
+                   | ({32{hit_skips}} & skips);
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            read_pending <= 1'b0;
+        else
+            read_pending <= local_read;
 
     // REGISTERS
     always @(posedge clk or posedge rst) begin
@@ -180,9 +186,9 @@ module vpkt_regs_sched (
                     rdata <= 32'hFFFFFFFF;
                     flag_bad_address <= !known;
                     flag_in_reset <= known && refuse_guard;
-                end else if (hit_local) begin
+                end else if (hit_local && we_q) begin
                     ack <= 1'b1;
-                    rdata <= we_q ? 32'd0 : read_value;
+                    rdata <= 32'd0;
                 end else if (hit_flow_table) begin
                     ack <= 1'b1;
                     rdata <= 32'd0;
@@ -196,6 +202,11 @@ module vpkt_regs_sched (
                     rx_addr <= addr_q[5:0];
                     rx_wdata <= wdata_q;
                 end
+            end
+
+            if (read_pending) begin
+                ack <= 1'b1;
+                rdata <= read_word;
             end
         end
     end

@@ -35,7 +35,6 @@ module vpkt_regs_time (
     // answered from the registered copy one cycle later.
     reg req_q;
     reg we_q;
-    reg [15:0] addr_q;
     reg [31:0] wdata_q;
     reg hit_time_hi;
     reg hit_time_lo;
@@ -55,7 +54,6 @@ module vpkt_regs_time (
         if (rst) begin
             req_q <= 1'b0;
             we_q <= 1'b0;
-            addr_q <= 16'd0;
             wdata_q <= 32'd0;
             hit_time_hi <= 1'b0;
             hit_time_lo <= 1'b0;
@@ -73,7 +71,6 @@ module vpkt_regs_time (
         end else begin
             req_q <= req;
             we_q <= we;
-            addr_q <= addr;
             wdata_q <= wdata;
             hit_time_hi <= addr == 16'h0200;
             hit_time_lo <= addr == 16'h0201;
@@ -102,29 +99,34 @@ module vpkt_regs_time (
     wire local_read = take && !refuse && hit_local && !we_q;
 
     // READ DATA
+    // The registered one-hot hits select the word, which is registered before
+    // the answer, so a local read is answered a cycle after a write.
     reg [31:0] latched_time_lo;
     reg [31:0] latched_time_frac;
     reg [31:0] latched_pps_time_lo;
     reg [31:0] latched_pps_time_frac;
-    reg [31:0] read_value;
-    always @(*) begin
-        case (addr_q)
-            16'h0200: read_value = time_hi;
-            16'h0201: read_value = latched_time_lo;
-            16'h0202: read_value = latched_time_frac;
-            16'h0203: read_value = time_set_hi;
-            16'h0204: read_value = time_set_lo;
-            16'h0205: read_value = 32'd0;
-            16'h0206: read_value = steer_inc_ns;
-            16'h0207: read_value = steer_inc_frac;
-            16'h0208: read_value = {29'd0, ref_status_holdover, ref_status_pps_present, ref_status_ref_present};
-            16'h0209: read_value = pps_time_hi;
-            16'h020A: read_value = latched_pps_time_lo;
-            16'h020B: read_value = latched_pps_time_frac;
-            16'h020C: read_value = pps_cycles;
-            default: read_value = 32'd0;
-        endcase
-    end
+    reg [31:0] read_word;
+    reg read_pending;
+
+    always @(posedge clk)
+        read_word <= ({32{hit_time_hi}} & time_hi)
+                   | ({32{hit_time_lo}} & latched_time_lo)
+                   | ({32{hit_time_frac}} & latched_time_frac)
+                   | ({32{hit_time_set_hi}} & time_set_hi)
+                   | ({32{hit_time_set_lo}} & time_set_lo)
+                   | ({32{hit_steer_inc_ns}} & steer_inc_ns)
+                   | ({32{hit_steer_inc_frac}} & steer_inc_frac)
+                   | ({32{hit_ref_status}} & {29'd0, ref_status_holdover, ref_status_pps_present, ref_status_ref_present})
+                   | ({32{hit_pps_time_hi}} & pps_time_hi)
+                   | ({32{hit_pps_time_lo}} & latched_pps_time_lo)
+                   | ({32{hit_pps_time_frac}} & latched_pps_time_frac)
+                   | ({32{hit_pps_cycles}} & pps_cycles);
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            read_pending <= 1'b0;
+        else
+            read_pending <= local_read;
 
     // REGISTERS
     always @(posedge clk or posedge rst) begin
@@ -198,10 +200,15 @@ module vpkt_regs_time (
                     rdata <= 32'hFFFFFFFF;
                     flag_bad_address <= !known;
                     flag_in_reset <= known && refuse_guard;
-                end else if (hit_local) begin
+                end else if (hit_local && we_q) begin
                     ack <= 1'b1;
-                    rdata <= we_q ? 32'd0 : read_value;
+                    rdata <= 32'd0;
                 end
+            end
+
+            if (read_pending) begin
+                ack <= 1'b1;
+                rdata <= read_word;
             end
         end
     end

@@ -1,7 +1,7 @@
 // 8b/10b character decoder with code and running-disparity checks.
 module vpkt_dec8b10b (
     input  wire       clk,
-    input  wire [9:0] code,      // bit 0 is a, the first bit on the line, decoded a cycle later
+    input  wire [9:0] code,      // bit 0 is a, the first bit on the line, decoded two cycles later
     output wire [7:0] data,      // HGF EDCBA
     output wire       k,
     output wire       code_err,
@@ -15,111 +15,135 @@ module vpkt_dec8b10b (
     wire [3:0] fghj_in = {code[6], code[7], code[8], code[9]};
 
     // 6B SUB-BLOCK
-    reg [4:0] x;
-    reg       valid6;
-    reg [1:0] disp6;             // 0 neutral, 1 positive, 2 negative
+    // Every class of the 6b code, packed as {x, valid, disparity, k28_pos, k28_neg,
+    // kx7_pos, kx7_neg, d7_pos, d7_neg, alt_allowed_pos, alt_allowed_neg,
+    // pri_banned_pos, pri_banned_neg}. Disparity is 0 neutral, 1 positive, 2 negative.
+    // kx7 codes are the 6b codes that K23, K27, K29 and K30 share with data, d7 codes
+    // (000111, 111000) carry their own disparity rule, A7 may follow only the
+    // alt_allowed codes and P7 may not follow the pri_banned ones.
+    function [17:0] classes6(input [5:0] six);
+        reg [4:0] value;
+        reg       valid;
+        reg [1:0] disparity;
+        begin
+            valid     = 1'b1;
+            disparity = 2'd0;
+            value     = 5'd0;
+            case (six)
+                6'b100111: begin value = 5'd0;  disparity = 2'd1; end
+                6'b011000: begin value = 5'd0;  disparity = 2'd2; end
+                6'b011101: begin value = 5'd1;  disparity = 2'd1; end
+                6'b100010: begin value = 5'd1;  disparity = 2'd2; end
+                6'b101101: begin value = 5'd2;  disparity = 2'd1; end
+                6'b010010: begin value = 5'd2;  disparity = 2'd2; end
+                6'b110001:       value = 5'd3;
+                6'b110101: begin value = 5'd4;  disparity = 2'd1; end
+                6'b001010: begin value = 5'd4;  disparity = 2'd2; end
+                6'b101001:       value = 5'd5;
+                6'b011001:       value = 5'd6;
+                6'b111000:       value = 5'd7;
+                6'b000111:       value = 5'd7;
+                6'b111001: begin value = 5'd8;  disparity = 2'd1; end
+                6'b000110: begin value = 5'd8;  disparity = 2'd2; end
+                6'b100101:       value = 5'd9;
+                6'b010101:       value = 5'd10;
+                6'b110100:       value = 5'd11;
+                6'b001101:       value = 5'd12;
+                6'b101100:       value = 5'd13;
+                6'b011100:       value = 5'd14;
+                6'b010111: begin value = 5'd15; disparity = 2'd1; end
+                6'b101000: begin value = 5'd15; disparity = 2'd2; end
+                6'b011011: begin value = 5'd16; disparity = 2'd1; end
+                6'b100100: begin value = 5'd16; disparity = 2'd2; end
+                6'b100011:       value = 5'd17;
+                6'b010011:       value = 5'd18;
+                6'b110010:       value = 5'd19;
+                6'b001011:       value = 5'd20;
+                6'b101010:       value = 5'd21;
+                6'b011010:       value = 5'd22;
+                6'b111010: begin value = 5'd23; disparity = 2'd1; end
+                6'b000101: begin value = 5'd23; disparity = 2'd2; end
+                6'b110011: begin value = 5'd24; disparity = 2'd1; end
+                6'b001100: begin value = 5'd24; disparity = 2'd2; end
+                6'b100110:       value = 5'd25;
+                6'b010110:       value = 5'd26;
+                6'b110110: begin value = 5'd27; disparity = 2'd1; end
+                6'b001001: begin value = 5'd27; disparity = 2'd2; end
+                6'b001110:       value = 5'd28;
+                6'b101110: begin value = 5'd29; disparity = 2'd1; end
+                6'b010001: begin value = 5'd29; disparity = 2'd2; end
+                6'b011110: begin value = 5'd30; disparity = 2'd1; end
+                6'b100001: begin value = 5'd30; disparity = 2'd2; end
+                6'b101011: begin value = 5'd31; disparity = 2'd1; end
+                6'b010100: begin value = 5'd31; disparity = 2'd2; end
+                6'b001111: begin value = 5'd28; disparity = 2'd1; end
+                6'b110000: begin value = 5'd28; disparity = 2'd2; end
+                // Invalid codes still move the running disparity by their own weight.
+                6'b111100, 6'b111101, 6'b111110, 6'b111111,
+                6'b011111, 6'b101111, 6'b110111, 6'b111011: begin valid = 1'b0; disparity = 2'd1; end
+                default:                                  begin valid = 1'b0; disparity = 2'd2; end
+            endcase
 
-    always @(*) begin
-        valid6 = 1'b1;
-        disp6  = 2'd0;
-        x      = 5'd0;
-        case (abcdei)
-            6'b100111: begin x = 5'd0;  disp6 = 2'd1; end
-            6'b011000: begin x = 5'd0;  disp6 = 2'd2; end
-            6'b011101: begin x = 5'd1;  disp6 = 2'd1; end
-            6'b100010: begin x = 5'd1;  disp6 = 2'd2; end
-            6'b101101: begin x = 5'd2;  disp6 = 2'd1; end
-            6'b010010: begin x = 5'd2;  disp6 = 2'd2; end
-            6'b110001:       x = 5'd3;
-            6'b110101: begin x = 5'd4;  disp6 = 2'd1; end
-            6'b001010: begin x = 5'd4;  disp6 = 2'd2; end
-            6'b101001:       x = 5'd5;
-            6'b011001:       x = 5'd6;
-            6'b111000:       x = 5'd7;
-            6'b000111:       x = 5'd7;
-            6'b111001: begin x = 5'd8;  disp6 = 2'd1; end
-            6'b000110: begin x = 5'd8;  disp6 = 2'd2; end
-            6'b100101:       x = 5'd9;
-            6'b010101:       x = 5'd10;
-            6'b110100:       x = 5'd11;
-            6'b001101:       x = 5'd12;
-            6'b101100:       x = 5'd13;
-            6'b011100:       x = 5'd14;
-            6'b010111: begin x = 5'd15; disp6 = 2'd1; end
-            6'b101000: begin x = 5'd15; disp6 = 2'd2; end
-            6'b011011: begin x = 5'd16; disp6 = 2'd1; end
-            6'b100100: begin x = 5'd16; disp6 = 2'd2; end
-            6'b100011:       x = 5'd17;
-            6'b010011:       x = 5'd18;
-            6'b110010:       x = 5'd19;
-            6'b001011:       x = 5'd20;
-            6'b101010:       x = 5'd21;
-            6'b011010:       x = 5'd22;
-            6'b111010: begin x = 5'd23; disp6 = 2'd1; end
-            6'b000101: begin x = 5'd23; disp6 = 2'd2; end
-            6'b110011: begin x = 5'd24; disp6 = 2'd1; end
-            6'b001100: begin x = 5'd24; disp6 = 2'd2; end
-            6'b100110:       x = 5'd25;
-            6'b010110:       x = 5'd26;
-            6'b110110: begin x = 5'd27; disp6 = 2'd1; end
-            6'b001001: begin x = 5'd27; disp6 = 2'd2; end
-            6'b001110:       x = 5'd28;
-            6'b101110: begin x = 5'd29; disp6 = 2'd1; end
-            6'b010001: begin x = 5'd29; disp6 = 2'd2; end
-            6'b011110: begin x = 5'd30; disp6 = 2'd1; end
-            6'b100001: begin x = 5'd30; disp6 = 2'd2; end
-            6'b101011: begin x = 5'd31; disp6 = 2'd1; end
-            6'b010100: begin x = 5'd31; disp6 = 2'd2; end
-            6'b001111: begin x = 5'd28; disp6 = 2'd1; end
-            6'b110000: begin x = 5'd28; disp6 = 2'd2; end
-            // Invalid codes still move the running disparity by their own weight.
-            6'b111100, 6'b111101, 6'b111110, 6'b111111,
-            6'b011111, 6'b101111, 6'b110111, 6'b111011: begin valid6 = 1'b0; disp6 = 2'd1; end
-            default:                                  begin valid6 = 1'b0; disp6 = 2'd2; end
-        endcase
-    end
+            classes6 = {value, valid, disparity,
+                        six == 6'b001111,
+                        six == 6'b110000,
+                        six == 6'b111010 || six == 6'b110110 || six == 6'b101110 || six == 6'b011110,
+                        six == 6'b000101 || six == 6'b001001 || six == 6'b010001 || six == 6'b100001,
+                        six == 6'b000111,
+                        six == 6'b111000,
+                        six == 6'b110100 || six == 6'b101100 || six == 6'b011100 || six == 6'b111010 ||
+                        six == 6'b110110 || six == 6'b101110 || six == 6'b011110 || six == 6'b001111,
+                        six == 6'b100011 || six == 6'b010011 || six == 6'b001011 || six == 6'b000101 ||
+                        six == 6'b001001 || six == 6'b010001 || six == 6'b100001 || six == 6'b110000,
+                        six == 6'b110100 || six == 6'b101100 || six == 6'b011100 || six == 6'b001111,
+                        six == 6'b100011 || six == 6'b010011 || six == 6'b001011 || six == 6'b110000};
+        end
+    endfunction
 
     // SUB-BLOCK CLASSES
-    // Registered here, so each half of the decode is a short path of its own.
+    // The first stage registers each class as four cofactors on c, d, e and i, one
+    // LUT each, and the second lets a and b pick one, so no stage is deeper than two
+    // LUTs. A six-input class in one stage took five.
+    reg [17:0] cofactor0, cofactor1, cofactor2, cofactor3;
+    reg [1:0]  ab;
+    reg [3:0]  fghj_early;
+
+    always @(posedge clk) begin
+        cofactor0  <= classes6({2'b00, abcdei[3:0]});
+        cofactor1  <= classes6({2'b01, abcdei[3:0]});
+        cofactor2  <= classes6({2'b10, abcdei[3:0]});
+        cofactor3  <= classes6({2'b11, abcdei[3:0]});
+        ab         <= abcdei[5:4];
+        fghj_early <= fghj_in;
+    end
+
     reg [4:0] x_q;
     reg       valid6_q;
     reg [1:0] disp6_q;
     reg       k28_pos;
     reg       k28_neg;
-    reg       kx7_pos;                   // K23, K27, K29 and K30 share their 6b codes with data
+    reg       kx7_pos;
     reg       kx7_neg;
-    reg       d7_pos;                    // 000111 and 111000 carry their own disparity rule
+    reg       d7_pos;
     reg       d7_neg;
-    reg       alt_allowed_pos;           // 6b codes after which A7 may follow
+    reg       alt_allowed_pos;
     reg       alt_allowed_neg;
-    reg       pri_banned_pos;            // 6b codes after which P7 may not follow
+    reg       pri_banned_pos;
     reg       pri_banned_neg;
     reg [3:0] fghj;
 
     always @(posedge clk) begin
-        x_q      <= x;
-        valid6_q <= valid6;
-        disp6_q  <= disp6;
-        k28_pos  <= abcdei == 6'b001111;
-        k28_neg  <= abcdei == 6'b110000;
-        kx7_pos  <= (abcdei == 6'b111010) | (abcdei == 6'b110110) |
-                    (abcdei == 6'b101110) | (abcdei == 6'b011110);
-        kx7_neg  <= (abcdei == 6'b000101) | (abcdei == 6'b001001) |
-                    (abcdei == 6'b010001) | (abcdei == 6'b100001);
-        d7_pos   <= abcdei == 6'b000111;
-        d7_neg   <= abcdei == 6'b111000;
-        fghj     <= fghj_in;
-
-        alt_allowed_neg <= (abcdei == 6'b100011) | (abcdei == 6'b010011) | (abcdei == 6'b001011) |
-                           (abcdei == 6'b000101) | (abcdei == 6'b001001) | (abcdei == 6'b010001) |
-                           (abcdei == 6'b100001) | (abcdei == 6'b110000);
-        alt_allowed_pos <= (abcdei == 6'b110100) | (abcdei == 6'b101100) | (abcdei == 6'b011100) |
-                           (abcdei == 6'b111010) | (abcdei == 6'b110110) | (abcdei == 6'b101110) |
-                           (abcdei == 6'b011110) | (abcdei == 6'b001111);
-        pri_banned_neg  <= (abcdei == 6'b100011) | (abcdei == 6'b010011) | (abcdei == 6'b001011) |
-                           (abcdei == 6'b110000);
-        pri_banned_pos  <= (abcdei == 6'b110100) | (abcdei == 6'b101100) | (abcdei == 6'b011100) |
-                           (abcdei == 6'b001111);
+        case (ab)
+            2'd0:    {x_q, valid6_q, disp6_q, k28_pos, k28_neg, kx7_pos, kx7_neg, d7_pos, d7_neg,
+                      alt_allowed_pos, alt_allowed_neg, pri_banned_pos, pri_banned_neg} <= cofactor0;
+            2'd1:    {x_q, valid6_q, disp6_q, k28_pos, k28_neg, kx7_pos, kx7_neg, d7_pos, d7_neg,
+                      alt_allowed_pos, alt_allowed_neg, pri_banned_pos, pri_banned_neg} <= cofactor1;
+            2'd2:    {x_q, valid6_q, disp6_q, k28_pos, k28_neg, kx7_pos, kx7_neg, d7_pos, d7_neg,
+                      alt_allowed_pos, alt_allowed_neg, pri_banned_pos, pri_banned_neg} <= cofactor2;
+            default: {x_q, valid6_q, disp6_q, k28_pos, k28_neg, kx7_pos, kx7_neg, d7_pos, d7_neg,
+                      alt_allowed_pos, alt_allowed_neg, pri_banned_pos, pri_banned_neg} <= cofactor3;
+        endcase
+        fghj <= fghj_early;
     end
 
     wire k28 = k28_pos | k28_neg;

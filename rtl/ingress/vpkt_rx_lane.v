@@ -85,7 +85,7 @@ module vpkt_rx_lane (
     end
 
     // DECODE
-    // The decoder takes a cycle, and its result is registered again before the
+    // The decoder takes two cycles, and its result is registered again before the
     // running disparity is applied.
     wire [7:0] dec_data;
     wire       dec_k;
@@ -105,6 +105,8 @@ module vpkt_rx_lane (
 
     reg       decoding_valid;
     reg       decoding_realign;
+    reg       decoding_valid_early;
+    reg       decoding_realign_early;
     reg       looked_valid;
     reg       looked_realign;
     reg [7:0] looked_data;
@@ -115,6 +117,8 @@ module vpkt_rx_lane (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            decoding_valid_early   <= 1'b0;
+            decoding_realign_early <= 1'b0;
             decoding_valid   <= 1'b0;
             decoding_realign <= 1'b0;
             looked_valid     <= 1'b0;
@@ -125,8 +129,10 @@ module vpkt_rx_lane (
             looked_disp_err  <= 2'd0;
             looked_rd        <= 2'd0;
         end else begin
-            decoding_valid   <= symbol_valid;
-            decoding_realign <= symbol_valid && symbol_realign;
+            decoding_valid_early   <= symbol_valid;
+            decoding_realign_early <= symbol_valid && symbol_realign;
+            decoding_valid   <= decoding_valid_early;
+            decoding_realign <= decoding_realign_early;
             looked_valid     <= decoding_valid;
             looked_realign   <= decoding_realign;
             if (decoding_valid) begin

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/egress/cdc
+out=${CDC_UNIT_OUT:-build/egress/cdc}
 mkdir -p $out
 status=0
 
@@ -60,5 +60,33 @@ mutant handshake_source_not_coupled cdc_handshake.v \
 mutant handshake_destination_not_coupled cdc_handshake.v \
     'arst_in(src_rst | dst_rst), .rst_out(dst_reset)' 'arst_in(dst_rst), .rst_out(dst_reset)' \
     -s tb_cdc_handshake tb/unit/cdc/tb_cdc_handshake.sv
+
+# INSTANTIATED BLOCK RAM
+# The synthesized block FIFO must match its RTL, and each broken copy must not.
+if sh tb/unit/cdc/fifo_block_check.sh > $out/block_check.log 2>&1; then
+    grep '^PASS' $out/block_check.log
+else
+    grep -E '^(ERROR|FAIL)' $out/block_check.log | head -3
+    echo "FAIL fifo block check"
+    status=1
+fi
+
+block_mutant() {
+    name=$1; from=$2; to=$3
+    mkdir -p $out/$name
+    cp rtl/cdc/*.v $out/$name/
+    sed -i "s/$from/$to/" $out/$name/cdc_fifo.v
+    if cmp -s rtl/cdc/cdc_fifo.v $out/$name/cdc_fifo.v; then
+        echo "FAIL $name: edit did not apply"; status=1; return
+    fi
+    if sh tb/unit/cdc/fifo_block_check.sh $out/$name > $out/$name/check.log 2>&1; then
+        echo "FAIL $name: broken copy passed"; status=1
+    else
+        echo "CAUGHT $name: $(grep -m1 -E '^(ERROR|FAIL)' $out/$name/check.log)"
+    fi
+}
+
+block_mutant block_without_output_register '.REGMODE_B    ("OUTREG")' '.REGMODE_B    ("NOREG")'
+block_mutant block_high_byte_not_written '.ADA1  (1.b1)' ".ADA1  (1'b0)"
 
 exit $status

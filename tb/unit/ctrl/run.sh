@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/ctrl/unit
+out=${CTRL_UNIT_OUT:-build/ctrl/unit}
 mkdir -p $out
 status=0
 
@@ -29,7 +29,7 @@ fi
 rm -rf $out/edited
 mkdir -p $out/edited
 cp -r --parents regs rtl/gen sw/vpkt_regs.h model/vpkt_regs.py doc/registers.rst $out/edited/
-sed -i 's/16.h0007: read_value = scratch;/16'"'"'h0007: read_value = ~scratch;/' $out/edited/rtl/gen/vpkt_regs_core.v
+sed -i 's/({32{hit_scratch}} \& scratch)/({32{hit_scratch}} \& ~scratch)/' $out/edited/rtl/gen/vpkt_regs_core.v
 if cmp -s rtl/gen/vpkt_regs_core.v $out/edited/rtl/gen/vpkt_regs_core.v; then
     fail "regs check demonstration: edit did not apply"
 elif scripts/regs_check.sh $out/edited > $out/regs_check_edited.log 2>&1; then

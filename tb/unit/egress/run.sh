@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/egress/unit
+out=${EGRESS_UNIT_OUT:-build/egress/unit}
 mkdir -p $out
 status=0
 

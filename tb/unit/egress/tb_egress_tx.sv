@@ -46,6 +46,20 @@ module tb_egress_tx;
         end
     endtask
 
+    // TRACE
+    // +trace=FILE writes the outputs of every egress cycle, so two versions of the
+    // RTL can be compared cycle by cycle.
+    integer trace_file = 0;
+    reg [8*256-1:0] trace_name;
+    initial
+        if ($value$plusargs("trace=%s", trace_name))
+            trace_file = $fopen(trace_name, "w");
+
+    always @(posedge clk)
+        if (trace_file != 0)
+            $fdisplay(trace_file, "%h %b %b %b %b %b", tx_bits, stat_underrun, stat_packet, stat_empty,
+                      eg_ready, egress_up);
+
     // EGRESS CYCLE COUNT
     // Every egress-side process samples on the rising edge, and ecyc read there is
     // the index of that edge.

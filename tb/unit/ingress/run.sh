@@ -1,6 +1,6 @@
 #!/bin/sh
 cd "$(dirname "$0")/../../.."
-out=build/ingress/unit
+out=${INGRESS_UNIT_OUT:-build/ingress/unit}
 mkdir -p $out
 status=0
 rtl="rtl/ingress/*.v rtl/cdc/*.v"
@@ -56,7 +56,7 @@ if build $out/obj "$rtl"; then
     run overflow     +seed=11 +frames=400 +overflow=1
     run lane_slips   +seed=14 +frames=500 +slips=4 +ppm=-150
     run closed_eye   +seed=15 +frames=200 +closed=1
-    run relock       +seed=212 +frames=60 +skew=30 +card_resets=2 +expect_relock=1
+    run relock       +seed=215 +frames=60 +skew=30 +card_resets=2 +expect_relock=1
     expect_fail bad_line $out/obj/Vtb_card_rx +seed=12 +frames=200 +bad=1
 else
     tail -20 $out/obj.log; echo "FAIL build"; status=1
@@ -71,7 +71,7 @@ if grep -q '^PASS' $out/icarus.log; then echo "PASS icarus: $(grep '^lines' $out
 # BROKEN COPIES
 mkdir -p $out/mutant
 cp rtl/ingress/*.v $out/mutant/
-sed -i "s/6'b100101:       x = 5'd9;/6'b100101:       x = 5'd8;/" $out/mutant/vpkt_dec8b10b.v
+sed -i "s/6'b100101:       value = 5'd9;/6'b100101:       value = 5'd8;/" $out/mutant/vpkt_dec8b10b.v
 iverilog -g2012 -I$tb -o $out/dec_mutant.vvp $tb/tb_dec8b10b.sv $out/mutant/vpkt_dec8b10b.v
 expect_fail decoder_table vvp -n $out/dec_mutant.vvp
 

@@ -122,8 +122,10 @@ module tb_dec8b10b;
             for (c = 0; c < 1024; c = c + 1) begin
                 code  = c[9:0];
                 rd_in = rd[0];
-                #1 clk = 1'b1;
-                #1 clk = 1'b0;
+                repeat (2) begin
+                    #1 clk = 1'b1;
+                    #1 clk = 1'b0;
+                end
                 checked = checked + 1;
                 if (seen[{rd[0], code}]) begin
                     if (code_err || disp_err || k !== table_entry[{rd[0], code}][9] ||

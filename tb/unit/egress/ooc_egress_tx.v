@@ -1,0 +1,36 @@
+// Egress transmitter behind its reset synchronizer, so that out-of-context timing covers the reset net.
+module ooc_egress_tx (
+    input  wire        clk,
+    input  wire        rst_in,
+    input  wire        core_clk,
+    input  wire        core_rst,
+    input  wire        eg_valid,
+    input  wire [71:0] eg_data,
+    output wire        eg_ready,
+    input  wire        sched_clk,
+    input  wire        sched_rst,
+    input  wire        sync_valid,
+    input  wire [31:0] sync_col,
+    output wire        sync_ready,
+    output wire        egress_up,
+    output wire [63:0] tx_bits,
+    output wire        stat_underrun,
+    output wire        stat_packet,
+    output wire        stat_empty
+);
+
+    wire rst;
+
+    cdc_reset_sync reset_sync (.clk(clk), .arst_in(rst_in), .rst_out(rst));
+
+    vpkt_egress_tx egress (
+        .clk(clk), .rst(rst),
+        .core_clk(core_clk), .core_rst(core_rst),
+        .eg_valid(eg_valid), .eg_data(eg_data), .eg_ready(eg_ready),
+        .sched_clk(sched_clk), .sched_rst(sched_rst),
+        .sync_valid(sync_valid), .sync_col(sync_col), .sync_ready(sync_ready),
+        .egress_up(egress_up),
+        .tx_bits(tx_bits),
+        .stat_underrun(stat_underrun), .stat_packet(stat_packet), .stat_empty(stat_empty));
+
+endmodule
