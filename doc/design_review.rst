@@ -34,7 +34,7 @@ First round
      - Completions crossing from the egress land near the decision cutoff, so the slot of a departure depends on synchronizer luck and the link bytes differ from the model.
      - serious
      - The scheduler owns the link schedule in columns and every decision carries its start column. The egress starts each packet exactly there. Pause is sampled in the scheduler domain rather than reported back by the egress (see A1).
-     - every top scenario compares start columns and decision slots with the model, five pass (the rest are listed misses for other causes); PLL phases are not yet varied between runs (open)
+     - every top scenario compares start columns and decision slots with the model, and all 13 CI scenarios pass; scenario ``phases`` varies card ppm, card and oscillator phases and PLL seeds over four draws and passes (outside CI)
    * - R5
      - One receiver per flow cannot express a flow copied to a monitor and a recorder, and the monitor overflows.
      - serious
@@ -44,22 +44,22 @@ First round
      - A domain reset alone leaves its crossings inconsistent, and stale words or a stale commit are replayed.
      - serious
      - Every crossing carries either side's reset to the other, flushes both and releases both together. Handshake receivers load their edge detector at release.
-     - crossing unit tests pass; top scenario ``resets`` is a listed miss (open)
+     - crossing unit tests and top scenario ``resets`` pass
    * - R7
      - A commit removes a flow and gives its ring to another while decisions of the old flow are in flight.
      - serious
      - Decisions carry their bank and a COMMIT record marks the switch in the decision stream. The core switches and flushes rings only when it reaches that record.
-     - top scenario ``commit`` is a listed miss (open)
+     - top scenario ``commit`` passes
    * - R8
      - SCLK idles low in mode 0, so a front end released by SCLK loses the first command bits after reset.
      - serious
      - The front end is held in reset while CS_n is high and released by its falling edge.
-     - SPI unit test passes (first transfer after reset); top scenario ``resets`` is a listed miss (open)
+     - SPI unit test (first transfer after reset) and top scenario ``resets`` pass
    * - R9
      - Time of day wrapping daily moves the wheel half a revolution at midnight.
      - moderate
      - A 64-bit count of nanoseconds that does not wrap in service, with serial comparisons.
-     - wheel model test passes; top scenario ``wrap`` is a listed miss (open)
+     - wheel model test and top scenario ``wrap`` pass
    * - R10
      - Only two CLKDIVF per side for four card clocks.
      - serious
@@ -87,17 +87,17 @@ Second round
      - A receiver whose tolerance only covers its flows' own schedule falls further behind at every link blocking, until its flow's turns are skipped although the load fits the port.
      - serious
      - The bounds section derives the tolerance a receiver needs, its own ``tau0`` plus the link delay ``D``. A commit is refused when an enabled receiver's tolerance is below ``tau_min``.
-     - top scenario ``burst`` passes; the refusal itself is not yet tested at the top level (open)
+     - top scenarios ``burst`` and ``refuse`` pass
    * - S2
      - A commit in mid-frame puts a new-format header on fragments cut under the old table, and the host's next shadow writes change entries still in use.
      - serious
      - Format changes need a new epoch, which restarts the flow, and the core flushes its ring at the COMMIT record. Shadow writes are refused until the core has passed that record.
-     - top scenario ``commit`` is a listed miss (open)
+     - top scenario ``commit`` passes
    * - S3
      - After a late line the fragments no longer match their turns, and every later packet is shifted.
      - serious
      - Every fragment carries a tag of frame, line and fragment index. The builder drops stale fragments and sends an empty slot for a missing one.
-     - top scenario ``lateline`` is a listed miss (open)
+     - top scenario ``lateline`` passes
    * - S4
      - Raising CS_n right after the last data edge can flush a write before the core sees it.
      - serious
@@ -112,7 +112,7 @@ Second round
      - A scheduler reset alone loses absolute time and the fragment counts, and nothing restores them.
      - serious
      - After a scheduler reset the link restarts, the rings are flushed, the scheduler reloads time from the time base and restarts each flow at its next frame start.
-     - top scenario ``resets`` is a listed miss (open)
+     - top scenario ``resets`` passes
 
 Changes made while writing the specification
 --------------------------------------------
@@ -155,7 +155,7 @@ The specification was reviewed in the same way, from the requirements and the do
      - With every flow disabled for 60 s, a stale ``link free`` compares as 0.69e9 columns ahead under serial arithmetic, and every turn is skipped for 11.6 s.
      - serious
      - ``link free`` is raised to ``rawcol(k)`` every slot, ``rawcol`` is accumulated, and every column value is 32 bits with serial compares.
-     - scheduler unit test with a long idle gap (open)
+     - top scenario ``idle`` (9 ms with every flow disabled) passes; the state after a 35.8 s gap cannot be simulated and is covered only by the model's smoke test (open)
    * - V2
      - A 25 Hz flow spaced exactly 3,840 columns with ``I = 3,840`` and the oscillator 10 ppm slow gains 0.038 columns of TAT a packet and loses a packet every 5.3 s.
      - serious
@@ -165,12 +165,12 @@ The specification was reviewed in the same way, from the requirements and the do
      - The TAT sweep runs on during a pause while link time is frozen, so after a 40 us pause two turns are skipped that would otherwise be sent.
      - moderate
      - The sweep stops while paused.
-     - top scenario ``pause`` (open)
+     - top scenario ``pause`` passes
    * - V4
      - A refused commit emits no record, so shadow writes stay refused and the faulty table cannot be fixed.
      - moderate
      - A COMMIT record with the refusal goes down the decision stream and ends the wait.
-     - scheduler unit test of the refusal (open)
+     - top scenario ``refuse`` passes
    * - V5
      - After a swap the shadow holds the table from two commits ago, so a commit that writes only one new flow stops the others.
      - moderate
@@ -180,12 +180,12 @@ The specification was reviewed in the same way, from the requirements and the do
      - A scheduler reset drops a queued COMMIT record, so the core never switches and shadow writes stay refused.
      - moderate
      - A scheduler reset ends the wait and raises commit-lost unless the core had passed the record.
-     - top scenario ``resets`` (open)
+     - scheduler unit case ``reset_bank`` and top scenario ``resets`` pass
    * - V7
      - After a restart the unpacker fills the ring with frames before the first scheduled frame, and the first turns find it full.
      - moderate
      - Lines before the flow's first frame, or before the frame in its RESTART record after a scheduler reset, are dropped.
-     - top scenario ``commit`` (open)
+     - core unit scenario ``restarts`` and top scenario ``commit`` pass
    * - V8
      - Scheduling time has no phase feedback, and the rounded increment alone drifts 78.6 ns a day.
      - moderate
