@@ -7,7 +7,7 @@ SEED ?= 1
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
 
-.PHONY: full ci lint synth pack pnr seeds release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
+.PHONY: full long ci lint synth pack pnr seeds release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
 
 ci: lint pincheck regs-check model-test unit top pack faults
 
@@ -50,6 +50,9 @@ top:
 
 full:
 	python3 scripts/run_top.py --timeout 4000 full
+
+long:
+	python3 scripts/run_top.py phases phases:1 phases:2 phases:3 idle
 
 # PLANTED FAULTS
 faults:

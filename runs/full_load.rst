@@ -1,0 +1,13 @@
+Full-load top-level run
+=======================
+
+The full-load scenario (``tb/scenarios/full.py``, ``make full``) was run in Verilator on the RTL of commit 66739dc, which later commits change only in documents and test tables. Thirty-two flows, eight a card, carry one whole frame of 576 active lines of 1,380-byte lines (460 pixels of 4:2:2 12-bit video) at 25 frames a second, which loads each card link to 97.5% and the inputs to 5.62 of the 5.76 Gb/s. The cards run at +30, -30, +60 and -60 ppm and the oscillator at +4 ppm, with lane skews of up to three characters.
+
+::
+
+    PASS full (2337 s) decisions=18434 decision_slot_offset={'COMMIT': 0, 'SEND': 0}
+         link_sync_lag_columns=(1.0, 1.0) packets=18432 counters=96 worst_lateness_ns=1217
+
+Every one of the 18,432 packets matched the model in its bytes and its departure column, every decision matched in kind, flow, sequence, tag, start column and slot, and the 96 counters read back at the end matched. No turn was skipped and no slot was sent empty. The per-receiver burst check is not enabled in this scenario. The bound check found no packet sent before its next-send time and none later than 32 packet times; the worst lateness was 1,217 ns.
+
+The run took 39 minutes of wall time on a loaded machine, with a 4,000 s time-out.
