@@ -37,7 +37,7 @@ unit-ingress:
 unit-core:
 	bash tb/unit/core/run.sh
 unit-sched:
-	python3 tb/unit/sched/run.py
+	bash tb/unit/sched/run.sh
 unit-ctrl:
 	bash tb/unit/ctrl/run.sh
 unit-io:

@@ -34,7 +34,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It lints the whole design with Verilator, checks the pins and clock constraints against the frozen plan, regenerates the register files and compares them, runs the model's tests, every unit testbench and the twelve top-level scenarios against the model, plants the faults of `tests/faults.csv` and requires each to be caught, and synthesizes the whole design with `synth_ecp5` and packs it with nextpnr. It needs Yosys, nextpnr-ecp5, Verilator, Icarus and Python 3 with pytest, PyYAML and NumPy; `.ci/run` installs the Python packages from Debian.
+It lints the whole design with Verilator, checks the pins and clock constraints against the frozen plan, regenerates the register files and compares them, runs the model's tests, every unit testbench and the thirteen CI top-level scenarios against the model, plants the faults of `tests/faults.csv` and requires each to be caught, and synthesizes the whole design with `synth_ecp5` and packs it with nextpnr. It needs Yosys, nextpnr-ecp5, Verilator, Icarus and Python 3 with pytest, PyYAML and NumPy; `.ci/run` installs the Python packages from Debian.
 
 Outside CI:
 
@@ -43,11 +43,12 @@ Outside CI:
 | `make seeds` | places and routes the whole design on four seeds side by side and packs each bitstream |
 | `make pnr SEED=n` | one seed |
 | `make full` | the full-load top-level run (32 flows, 5.76 Gb/s in, one frame of the largest format), about 40 minutes |
+| `make long` | the top-level scenarios kept out of CI for their length: `phases` in four draws and `idle` (about 15 minutes) |
 | `scripts/skeleton.sh` | the clocking skeleton that was routed before the pin freeze |
 
 ## Status
 
-Figures below come from the runs named with them. The place-and-route figures come from the netlists of commits 57d951a and c990331; later commits retimed the scheduler limiter and core table and did not change the top level.
+Figures below name the run or commit that made them. Simulation results are for commit 9c777c8. The place-and-route figures come from the RTL of commit 66739dc, which later commits change only in documents, test tables and targets.
 
 | Item | State |
 |---|---|
@@ -56,23 +57,26 @@ Figures below come from the runs named with them. The place-and-route figures co
 | Reference model | 65 model tests pass; the checker catches 21 planted faults |
 | RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with 64-receiver limiter, 16-lane transmitter, control plane |
 | Unit testbenches | pass, each with planted faults caught |
-| Top-level testbench | 5 of 12 CI scenarios match the model on every decision, packet and counter (basic, all32, burst, drift, spi_cs); 7 are listed misses |
-| Full-load run | 32 flows, 18,432 packets matched the model on the working tree of the first integration (39 minutes); a repeat on commit c990331 was stopped by the runner's 20-minute default time-out before it finished, and `make full` now allows 4,000 s |
-| Resources | 55,298 of 83,640 logic cells, 35,537 flip-flops, 117 of 208 EBR (`runs/pnr_01_first_full.rst`) |
-| Timing | not met; every internal clock misses (`runs/pnr_02_globals.rst`); the third run with explicit global buffers does not route (`runs/pnr_03_explicit_buffers.rst`) |
+| Top-level testbench | all 13 CI scenarios match the model on every decision, packet, departure column and counter; `phases` (four draws of card ppm, clock phases and PLL seeds) and `idle` pass outside CI |
+| Full-load run | 32 flows at 5.62 Gb/s in, one whole frame: all 18,432 packets, 18,434 decisions and 96 counters match the model (`runs/full_load.rst`, RTL of 66739dc, 39 minutes) |
+| Place and route | the whole design places, routes and packs a bitstream on LFE5U-85F-8 CABGA381 with every net routed, but on one seed of thirteen tried; the others did not converge around a congested patch of the scheduler (`runs/pnr_05_congestion.rst`) |
+| Resources | 58,598 of 83,640 logic cells (70%), 38,499 flip-flops, 122 of 208 EBR, 1 multiplier, 44 I/O, 4 of 4 PLLs, 8 DCCA (run 6, seed 7) |
+| Timing | cards 151 to 186 MHz of 150 and time 134 of 100 met; core 90 of 125, scheduler 80 of 93.75 and egress 142 of 150 missed; seven hold violations on the SPI clock and oscillator, worst -0.38 ns (run 6, seed 7) |
 
 ## Known issues
 
-- **Timing is not met.** In the second run the core clock reached 87 to 91 MHz of 125, the scheduler 72 to 79 of 93.75, the egress 119 to 124 of 150, the cards 122 to 139 of 150 and the time base 93 to 106 of 100. Most of every worst path is routing, because the units spread across the die without regions.
-- **No bitstream of the whole design is valid yet.** With automatic promotion nextpnr leaves the core and scheduler clocks unrouted without an error (caught by the route audit in `scripts/pnr.sh`). With explicit DCCA buffers the router fails on a leaf arc of a clock whose buffer sits on an edge DCC. `constraints/dcc_place.py` now locks each buffer to the DCC that automatic promotion would choose, and is the default in `scripts/pnr.sh`; its first run was still placing when this was written, so it is unproven.
-- **Regions on logic cells cannot legalise**, because packed slices mix units. `constraints/floorplan.py` now fixes only the store EBRs. With it the static placer's annealing refinement ran for over 25 minutes without reaching the router in two runs, so it is also unproven.
-- **Seven top-level scenarios fail** and are listed in `tests/known_misses.txt`. pause, commit, cardloss and lateline fail because the scheduler still skips late turns by the earlier 45,056 ns rule rather than the start-column rule of the specification. wrap fails because no RESTART record follows a scheduler reset. resets fails because no flow becomes ready again after a core reset. errors fails because the unpacker does not count lines with errors as received.
-- **The steering servo and the once-a-second trim are not built.** The host writes the slot increment (STEER_INC) from the PPS measurements that the time base reports.
-- **Hold and clock skew are not analysed.** nextpnr reports no hold figures for this device, treats clock networks as ideal, and does not time the edge-clock to PLL-made SCLK phase of cards 1 and 3. The oscillator and the SPI clock use general routing, whose skew is not analysed.
-- **PLL phases are not varied** between top-level runs, so the phase independence of departure columns (review finding R4) is shown only for the model's phases.
+- **Timing is not met in the whole device.** In the routed run of the present RTL (`runs/pnr_05_congestion.rst`, run 6 seed 7) the core clock reached 90.2 MHz of 125, the scheduler 79.5 of 93.75 and the egress 141.9 of 150. The worst paths are mostly routing: the builder's restart flag into an unpacker's byte count, the scheduler's mask write into a limiter mask enable through the congested patch, and the egress arm flag into the packet FIFO. The four card clocks (151 to 186 MHz) and the time clock (134 MHz) meet their targets.
+- **Routing converges on few seeds.** Of the thirteen placements of the last two netlists that reached the router (run 5 seeds 1 to 3, run 6 static seeds 1 to 5 and 7, heap seeds 1 to 4), one routed; a router1 run was still routing at the time of writing. In the routed seed, the one run with congestion maps, the last overused wires (from iteration 80 on) lay among the scheduler limiter's blocked-flow terms, where 32 flows' 64-bit masks meet 64 conformance bits in one cycle. The run record names the fix (masks in distributed RAM, blocked flows over several phases).
+- **Hold violations on the SPI clock.** The SPI clock and the oscillator run on general routing. In the routed run nextpnr reported seven hold violations on them, worst -0.38 ns from the SPI shift register into the request data register, where the clock skew is 0.86 ns. The earlier routed run had none, so the result depends on placement; the design must be changed so that it does not.
+- **The design is large for the device.** 58,598 of 83,640 logic cells (70%) in the routed run, with the scheduler at about 23,000 LUT positions and 17,800 flip-flops against the requirements' estimate of 11,500 LUTs for the wheel, scheduler and limiter. Its largest parts are the conformance of 64 receivers against two thresholds each slot, the limiter's eight pass lanes, the two search trees and the 32 x 64 mask AND-OR. The scheduler and core resets also reach 9,700 and 7,700 flip-flops on general routing.
+- **Out-of-context margins are short in places.** Against a third above each clock: the core reaches 142.9 MHz against 165, the scheduler 113.9 to 125.3 against 125, the egress 199.0 to 201.3 against 200 and the card receiver 195.9 to 211.7 against 200 (`runs/sched_timing.rst`, `runs/ooc_io_timing.rst`).
+- **Regions on logic cells cannot legalise**, because packed slices mix units, and regions on the store's block RAMs alone kept the static placer's refinement running for over an hour (`runs/pnr_03_explicit_buffers.rst`). `VPKT_FLOORPLAN=1` turns them on.
+- **The steering servo and the once-a-second trim are not built** (review finding V8). The host writes the slot increment (STEER_INC) from the PPS measurements that the time base reports, and no port carries a trim to the scheduler.
+- **Clock skew is only partly analysed.** nextpnr treats the global clock networks as ideal and does not time the edge-clock to PLL-made SCLK phase of cards 1 and 3. It reports hold only where a clock runs on general routing (above).
+- **A long idle gap is not simulated.** The state that review finding V1 describes needs 2^31 columns (35.8 s) with every flow idle; the `idle` scenario covers 9 ms, and the 32-bit serial compares are checked only by the model's smoke test.
+- **Open review tests:** the register map tests of V2 (derated increment) and V5 (full table writes), the card receiver unit test with skew of V10, and a top-level pause long enough for V11.
 - **A register access in the first cycle after a domain reset** cannot be placed through SPI, because a RESET_CTRL reset is shorter than one access. The control unit testbench covers it with a longer reset.
 - **Icarus cannot run the top-level testbench** (vvp 13 stops at start-up in the card model), so the four-state run of the release checks is not done.
 - **Release checks not yet run:** line coverage, the smoke test on the synthesized netlist, routed-delay bounds for every clock crossing, the I/O timing budget and the clock and reset plan document.
-- **The commit refusal on `tau_min`** is built and modelled but has no top-level scenario yet.
 - **Access flags are kept in the core**, so refused writes during a core reset leave no trace (review finding V9).
-- **Out-of-context targets missed:** the card receiver reaches 177 to 188 MHz and the egress transmitter 176 to 181 MHz against 200, and the scheduler about 105 MHz against 125.
+- **Choices where the specification is silent**, kept in the unit notes: decisions made while the core is in reset are dropped, tau_min is read when a commit is due, and RESTART records follow the time load after a scheduler reset by 33 to 48 slots.
