@@ -48,7 +48,7 @@ Outside CI:
 
 ## Status
 
-Figures below name the run or commit that made them. Simulation results are for commit 9c777c8. The place-and-route figures come from the RTL of commit 66739dc, which later commits change only in documents, test tables and targets.
+Figures below name the run or commit that made them. Simulation results are for commit e7a5ce6, on which `.ci/run` passed on a clean clone in 15 minutes. The place-and-route figures come from the RTL of commit 66739dc, which later commits change only in documents, test tables and targets.
 
 | Item | State |
 |---|---|
