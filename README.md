@@ -14,7 +14,7 @@ The packetizer takes up to 32 uncompressed video flows from four input cards, ea
 | doc/pins.rst | pin and bank plan |
 | doc/scheduler.rst, doc/control.rst | scheduler and control-plane notes |
 | doc/design_review.rst | review findings, fixes and what covers them |
-| runs/ | records of the place-and-route runs |
+| runs/ | records of the place-and-route, out-of-context timing and full-load runs |
 
 ## Layout
 
@@ -41,7 +41,7 @@ Outside CI:
 | Command | Does |
 |---|---|
 | `make seeds` | places and routes the whole design on four seeds side by side and packs each bitstream |
-| `make pnr SEED=n` | one seed |
+| `make pnr SEED=n` | one seed; `PLACER`, `ROUTER`, `PNR_DIR` and `PNR_EXTRA` pass to `scripts/pnr.sh`, and `VPKT_FLOORPLAN=1` adds the store regions |
 | `make full` | the full-load top-level run (32 flows, 5.76 Gb/s in, one frame of the largest format), about 40 minutes |
 | `make long` | the top-level scenarios kept out of CI for their length: `phases` in four draws and `idle` (about 15 minutes) |
 | `scripts/skeleton.sh` | the clocking skeleton that was routed before the pin freeze |
