@@ -16,7 +16,7 @@ Run    Placer and router, seeds              Outcome
 6      static, router1, seed 6                still routing when this was written
 =====  =====================================  ==============================================================
 
-Run 4 seeds 2 and 3 with ``--tmg-ripup`` had not converged either, so the first routed bitstream was one seed of four. The heap placer spreads the logic further but does not help, so the congestion is local rather than a matter of overall density.
+A netlist of the run 6 RTL with the core of 513f5ad put back ran on seeds 1 to 3 to test whether the core's changes caused the congestion. It did not converge either (overuse 2,400 to 3,300 wires after 66 to 72 iterations, stopped), so the core is not the cause. Run 4 seeds 2 and 3 with ``--tmg-ripup`` had not converged either, so the first routed bitstream was one seed of four. The heap placer spreads the logic further but does not help, so the congestion is local rather than a matter of overall density.
 
 Where the wires run out
 -----------------------

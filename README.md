@@ -57,7 +57,7 @@ Figures below name the run or commit that made them. Simulation results are for 
 | Reference model | 65 model tests pass; the checker catches 21 planted faults |
 | RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with 64-receiver limiter, 16-lane transmitter, control plane |
 | Unit testbenches | pass, each with planted faults caught |
-| Top-level testbench | all 13 CI scenarios match the model on every decision, packet, departure column and counter; `phases` (four draws of card ppm, clock phases and PLL seeds) and `idle` pass outside CI |
+| Top-level testbench | all 13 CI scenarios match the model on every decision, packet, departure column and counter; `phases` (four draws of card ppm, clock phases and PLL seeds) and `idle` pass outside CI (`make long` on be00888) |
 | Full-load run | 32 flows at 5.62 Gb/s in, one whole frame: all 18,432 packets, 18,434 decisions and 96 counters match the model (`runs/full_load.rst`, RTL of 66739dc, 39 minutes) |
 | Place and route | the whole design places, routes and packs a bitstream on LFE5U-85F-8 CABGA381 with every net routed, but on one seed of thirteen tried; the others did not converge around a congested patch of the scheduler (`runs/pnr_05_congestion.rst`) |
 | Resources | 58,598 of 83,640 logic cells (70%), 38,499 flip-flops, 122 of 208 EBR, 1 multiplier, 44 I/O, 4 of 4 PLLs, 8 DCCA (run 6, seed 7) |
