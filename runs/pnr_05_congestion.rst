@@ -13,7 +13,7 @@ Run    Placer and router, seeds              Outcome
 6      static, router2, seeds 1-5             seed 1 reached 38 overused wires at iteration 100, then grew to 1,930; the others grew past 2,000; stopped
 6      heap, router2, beta 0.75, 0.7, 0.6     more wire (415,000 to 510,000 against 330,000) and no convergence, overuse 4,300-5,800 after 30-37 iterations; stopped
 6      static, router2, seed 7, heatmap       routed after 217 iterations (12 minutes of routing), every net routed, bitstream packed
-6      static, router1, seed 6                still routing when this was written
+6      static, router1, seed 6                245,846 of 268,835 arcs still queued after 44 minutes of routing; stopped
 =====  =====================================  ==============================================================
 
 A netlist of the run 6 RTL with the core of 513f5ad put back ran on seeds 1 to 3 to test whether the core's changes caused the congestion. It did not converge either (overuse 2,400 to 3,300 wires after 66 to 72 iterations, stopped), so the core is not the cause. Run 4 seeds 2 and 3 with ``--tmg-ripup`` had not converged either, so the first routed bitstream was one seed of four. The heap placer spreads the logic further but does not help, so the congestion is local rather than a matter of overall density.

@@ -66,7 +66,7 @@ Figures below name the run or commit that made them. Simulation results are for 
 ## Known issues
 
 - **Timing is not met in the whole device.** In the routed run of the present RTL (`runs/pnr_05_congestion.rst`, run 6 seed 7) the core clock reached 90.2 MHz of 125, the scheduler 79.5 of 93.75 and the egress 141.9 of 150. The worst paths are mostly routing: the builder's restart flag into an unpacker's byte count, the scheduler's mask write into a limiter mask enable through the congested patch, and the egress arm flag into the packet FIFO. The four card clocks (151 to 186 MHz) and the time clock (134 MHz) meet their targets.
-- **Routing converges on few seeds.** Of the thirteen placements of the last two netlists that reached the router (run 5 seeds 1 to 3, run 6 static seeds 1 to 5 and 7, heap seeds 1 to 4), one routed; a router1 run was still routing at the time of writing. In the routed seed, the one run with congestion maps, the last overused wires (from iteration 80 on) lay among the scheduler limiter's blocked-flow terms, where 32 flows' 64-bit masks meet 64 conformance bits in one cycle. The run record names the fix (masks in distributed RAM, blocked flows over several phases).
+- **Routing converges on few seeds.** Of the thirteen placements of the last two netlists that reached the router (run 5 seeds 1 to 3, run 6 static seeds 1 to 5 and 7, heap seeds 1 to 4), one routed; a router1 run still had most of its arcs queued after 44 minutes and was stopped. In the routed seed, the one run with congestion maps, the last overused wires (from iteration 80 on) lay among the scheduler limiter's blocked-flow terms, where 32 flows' 64-bit masks meet 64 conformance bits in one cycle. The run record names the fix (masks in distributed RAM, blocked flows over several phases).
 - **Hold violations on the SPI clock.** The SPI clock and the oscillator run on general routing. In the routed run nextpnr reported seven hold violations on them, worst -0.38 ns from the SPI shift register into the request data register, where the clock skew is 0.86 ns. The earlier routed run had none, so the result depends on placement; the design must be changed so that it does not.
 - **The design is large for the device.** 58,598 of 83,640 logic cells (70%) in the routed run, with the scheduler at about 23,000 LUT positions and 17,800 flip-flops against the requirements' estimate of 11,500 LUTs for the wheel, scheduler and limiter. Its largest parts are the conformance of 64 receivers against two thresholds each slot, the limiter's eight pass lanes, the two search trees and the 32 x 64 mask AND-OR. The scheduler and core resets also reach 9,700 and 7,700 flip-flops on general routing.
 - **Out-of-context margins are short in places.** Against a third above each clock: the core reaches 142.9 MHz against 165, the scheduler 113.9 to 125.3 against 125, the egress 199.0 to 201.3 against 200 and the card receiver 195.9 to 211.7 against 200 (`runs/sched_timing.rst`, `runs/ooc_io_timing.rst`).
