@@ -7,6 +7,8 @@ SEED ?= 1
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
 
+FORCE:
+
 .PHONY: full long ci lint synth pack pnr seeds release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
 
 ci: lint pincheck regs-check model-test unit top pack faults
@@ -64,8 +66,14 @@ model-test:
 	PYTHONPATH=model python3 -m pytest -q model/tests
 
 # SYNTHESIS AND PACKING
-$(BUILD)/synth/$(TOP).json: $(RTL_SYN)
-	mkdir -p $(BUILD)/synth
+# The stamp changes only when the content of the sources or the tool changes, so a
+# fresh checkout with new file dates does not synthesize again.
+$(BUILD)/synth/inputs.sha: FORCE
+	@mkdir -p $(BUILD)/synth
+	@(cat $(RTL_SYN); yosys -V) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
 	yosys -q -l $(BUILD)/synth/yosys.log -p "read_verilog -DSYNTHESIS $(RTL_SYN); synth_ecp5 -top $(TOP) -nowidelut -json $@; tee -o $(BUILD)/synth/stat.txt stat"
 
 synth: $(BUILD)/synth/$(TOP).json
@@ -75,10 +83,15 @@ pack: $(BUILD)/synth/$(TOP).json
 
 # PLACE AND ROUTE, outside CI
 pnr: $(BUILD)/synth/$(TOP).json
-	scripts/pnr.sh $(SEED)
+	PNR_DIR=$(BUILD)/pnr scripts/pnr.sh $(SEED)
 
+# The committed seed is SEED; every seed is reported, and the round passes when the
+# committed seed and at least one other meet every clock with hold.
 seeds: $(BUILD)/synth/$(TOP).json
-	scripts/pnr.sh 1 & scripts/pnr.sh 2 & scripts/pnr.sh 3 & scripts/pnr.sh 4 & wait
+	PNR_DIR=$(BUILD)/pnr scripts/pnr.sh 1 > /dev/null & PNR_DIR=$(BUILD)/pnr scripts/pnr.sh 2 > /dev/null & \
+	PNR_DIR=$(BUILD)/pnr scripts/pnr.sh 3 > /dev/null & PNR_DIR=$(BUILD)/pnr scripts/pnr.sh 4 > /dev/null & wait
+	python3 scripts/unit_area.py $<
+	python3 scripts/seeds_report.py $(BUILD)/pnr $(SEED)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr

@@ -1,9 +1,18 @@
 #!/bin/sh
 # Place, route and pack the whole design for one seed.
-set -e
 seed=${1:-1}
 json=${JSON:-build/synth/vpkt_top.json}
 out=${PNR_DIR:-build/pnr}/seed$seed
+
+# A seed is run again only when the content of its inputs changed.
+stamp=$( (cat $json constraints/vpkt.lpf ${PREPLACE:-constraints/dcc_place.py} scripts/pnr.sh \
+    scripts/placement_dump.py scripts/route_audit.py; nextpnr-ecp5 --version 2>&1;
+    echo "$seed ${PLACER:-static} ${ROUTER:-router2} $PNR_EXTRA") | sha256sum)
+if [ -f $out/inputs.sha ] && [ "$(cat $out/inputs.sha)" = "$stamp" ] && [ -f $out/status ]; then
+    cat $out/summary.txt
+    exit $(cat $out/status)
+fi
+rm -rf $out
 mkdir -p $out
 
 PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
@@ -12,14 +21,21 @@ PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 --85k --package CABGA381 --speed 8
     --no-promote-globals --placer ${PLACER:-static} --router ${ROUTER:-router2} --seed $seed \
     --post-route scripts/placement_dump.py \
     --report $out/report.json --textcfg $out/vpkt.config $PNR_EXTRA \
-    -l $out/nextpnr.log > $out/stdout.txt
+    -l $out/nextpnr.log > $out/stdout.txt 2>&1
+status=$?
 
 if grep -q 'route_audit: unrouted' $out/stdout.txt; then
     grep 'route_audit' $out/stdout.txt
-    exit 1
+    status=1
 fi
-
-ecppack --compress $out/vpkt.config $out/vpkt.bit
-python3 scripts/placement_png.py $out/placement.csv $out/placement.png || true
-python3 scripts/timing_summary.py $out/report.json $out/nextpnr.log > $out/summary.txt
+if [ $status -eq 0 ]; then
+    ecppack --compress $out/vpkt.config $out/vpkt.bit || status=1
+fi
+if [ -f $out/placement.csv ]; then
+    python3 scripts/placement_png.py $out/placement.csv $out/placement.png
+fi
+python3 scripts/timing_summary.py $out/report.json $out/nextpnr.log > $out/summary.txt || status=1
 cat $out/summary.txt
+echo "$stamp" > $out/inputs.sha
+echo $status > $out/status
+exit $status
