@@ -160,7 +160,7 @@ The specification was reviewed in the same way, from the requirements and the do
      - A 25 Hz flow spaced exactly 3,840 columns with ``I = 3,840`` and the oscillator 10 ppm slow gains 0.038 columns of TAT a packet and loses a packet every 5.3 s.
      - serious
      - ``I`` must be at most the spacing less 200 ppm. The register map derates it.
-     - register map test (open)
+     - register map tests of the derated increment: the failing case (25 Hz, 3,840 columns, oscillator 10 ppm slow) over 10 s of turns, increments at the boundary and a receiver fed by several flows. They fail because the register map has no table writer yet, and are listed as known misses (open)
    * - V3
      - The TAT sweep runs on during a pause while link time is frozen, so after a 40 us pause two turns are skipped that would otherwise be sent.
      - moderate
@@ -175,7 +175,7 @@ The specification was reviewed in the same way, from the requirements and the do
      - After a swap the shadow holds the table from two commits ago, so a commit that writes only one new flow stops the others.
      - moderate
      - The host writes every entry of the next table. The register map's table writer does so.
-     - register map test (open)
+     - register map test that models both banks over two and three commits and checks every flow and receiver entry of the shadow bank after each. It fails because the register map has no table writer yet, and is listed as a known miss (open)
    * - V6
      - A scheduler reset drops a queued COMMIT record, so the core never switches and shadow writes stay refused.
      - moderate
@@ -200,12 +200,12 @@ The specification was reviewed in the same way, from the requirements and the do
      - An idle /A/ one or two columns after another /A/ pairs the wrong copies under 3 characters of skew.
      - minor
      - /A/ columns at least 8 columns apart on the card link and 9 on the egress.
-     - card receiver unit test with skew, top scenarios (open)
+     - card receiver runs ``align8_*`` with /A/ columns exactly 8 apart and 2 or 3 characters of skew, which check that every deskewed column is one column as sent. In two runs a deskew search pairs a lane with copies 8 columns away, which the confirming /A/ accepts, so the link comes up with mixed columns and drops again at the next line. Those runs are listed as known misses (open)
    * - V11
      - The rings are sized for the schedule, so the 273 us of the store is raw capacity only.
      - minor
      - The specification states both figures, 273 us of raw capacity and about 48.9 us of pause before turns are skipped.
-     - top scenario ``pause`` with a long pause (open)
+     - top scenario ``longpause`` passes: a 400 us pause in which turns are skipped from 48.9 us on, rings sized by the format tables never fill, two rings sized for the schedule alone drop lines and the per-flow counts match the model, and every turn is sent again from 100 us after the pause
    * - V12
      - Up to 376 committed columns can follow a pause, which is more than four maximum packets when packets are small.
      - minor

@@ -4,6 +4,7 @@ import re
 import shutil
 import subprocess
 import sys
+from fractions import Fraction
 
 import pytest
 
@@ -194,3 +195,250 @@ def test_decoders_lint_clean(generated):
         path = os.path.join(generated, "rtl", "gen", f"vpkt_regs_{domain}.v")
         result = subprocess.run([verilator, "--lint-only", "-Wall", path], capture_output=True, text=True)
         assert result.returncode == 0, result.stderr
+
+
+# TABLE WRITER
+# These tests expect the host's map to build every commit with vpkt_regs.table_writes(flows),
+# where flows maps a flow index to the keyword fields of flow_entry_writes. It returns the
+# (address, data) writes of the whole next table and derives every receiver entry from the
+# flows whose mask names that receiver.
+COLUMN_NS = Fraction(50, 3)
+DERATE = 1 - Fraction(200, 10**6)
+FLOW_WORDS = ("CTRL", "FORMAT", "SIZES", "LINES", "RING", "DEST", "FIRST_HI", "FIRST_LO", "FIRST_FRAC",
+              "PERIOD_NS", "PERIOD_FRAC", "SPACING_NS", "SPACING_FRAC", "MASK_LO", "MASK_HI")
+
+
+def flow_fields(card, slot, spacing_ns, spacing_frac=0, mask=1, first_ns=10**9, period_ns=40_000_000,
+                lines=576, f=1440, l=1440, epoch=1):
+    return dict(enable=1, card=card, slot=slot, epoch=epoch, group_bytes=4, k=-(-l // f), f=f, l=l,
+                active_lines=lines, first_frame=0, base=0, slots=8, dest=0xD0000000 | (card << 3) | slot,
+                first_ns=first_ns, period_ns=period_ns, spacing_ns=spacing_ns, spacing_frac=spacing_frac,
+                mask=mask)
+
+
+def spacing_of(fields):
+    return fields["spacing_ns"] + Fraction(fields.get("spacing_frac", 0), 1 << 32)
+
+
+def increment_limit(spacings):
+    """Largest increment the specification allows for a receiver fed at these spacings."""
+    merged = 1 / sum(1 / Fraction(s) for s in spacings)
+    return merged * DERATE / COLUMN_NS
+
+
+def table_writes(pymap, flows):
+    writer = getattr(pymap, "table_writes", None)
+    assert writer is not None, "the register map offers no table writer (vpkt_regs.table_writes)"
+    return list(writer({index: dict(fields) for index, fields in flows.items()}))
+
+
+def receiver_entries(pymap, writes):
+    base = pymap.TABLES["RX_TABLE"]["base"]
+    return {address - base: pymap.unpack("RX_TABLE.RX", data) for address, data in writes
+            if base <= address < base + pymap.TABLES["RX_TABLE"]["size"]}
+
+
+def check_increments(pymap, flows, writes):
+    entries = receiver_entries(pymap, writes)
+    fed = {}
+    for fields in flows.values():
+        for receiver in range(64):
+            if fields["mask"] >> receiver & 1:
+                fed.setdefault(receiver, []).append(spacing_of(fields))
+    for receiver, spacings in fed.items():
+        assert receiver in entries, f"receiver {receiver} is not written"
+        increment = entries[receiver]["increment"]
+        limit = increment_limit(spacings)
+        assert increment <= limit, f"receiver {receiver}: I = {increment} is above {float(limit):.4f} columns"
+        assert increment >= limit - 1, f"receiver {receiver}: I = {increment} gives up more than a column " \
+                                       f"below {float(limit):.4f}"
+
+
+def undisturbed_nonconforming(flows, receiver, increment, tolerance, osc_ppm, packets):
+    """Packets of an undisturbed schedule that fail a receiver's conformance.
+    The slot grid and link columns run on the oscillator and next-send times on steered time."""
+    slot_ns = Fraction(128) / (1 + Fraction(osc_ppm) / 10**6)
+    turns = []
+    for index, fields in flows.items():
+        spacing = spacing_of(fields)
+        for n in range(packets // len(flows)):
+            turns.append((fields["first_ns"] + n * spacing, index))
+    turns.sort()
+    last_slot, link_free, tat, failures = -1, 0, None, 0
+    for due, index in turns:
+        slot = max(-(-due // slot_ns), last_slot + 1)
+        start = max(slot * 192 // 25 + 64, link_free)
+        fields = flows[index]
+        link_free = start + -(-(fields["f"] + 38) // 16) + 1
+        last_slot = slot
+        if not fields["mask"] >> receiver & 1:
+            continue
+        if tat is not None and start < tat - tolerance:
+            failures += 1
+        tat = (start if tat is None else max(tat, start)) + increment
+    return failures
+
+
+def test_undisturbed_check_catches_full_increment():
+    # the failing case itself, written without derating, must lose packets
+    flows = {0: flow_fields(0, 0, 64000, mask=1 << 5)}
+    assert undisturbed_nonconforming(flows, 5, 3840, 252, -10, 20000) > 0
+    assert undisturbed_nonconforming(flows, 5, 3839, 252, -10, 20000) == 0
+
+
+def test_increment_check_catches_full_increment(generated):
+    pymap = python_map(generated)
+    flows = {0: flow_fields(0, 0, 64000, mask=1 << 5)}
+    with pytest.raises(AssertionError, match="above 3839.2320"):
+        check_increments(pymap, flows, pymap.rx_entry_writes(5, increment=3840, tolerance=300))
+    with pytest.raises(AssertionError, match="more than a column"):
+        check_increments(pymap, flows, pymap.rx_entry_writes(5, increment=3838, tolerance=300))
+    check_increments(pymap, flows, pymap.rx_entry_writes(5, increment=3839, tolerance=300))
+
+
+def test_derated_increment_failing_case(generated):
+    # 25 Hz, spaced exactly 3,840 columns, the oscillator 10 ppm slow
+    pymap = python_map(generated)
+    flows = {0: flow_fields(0, 0, 64000, mask=1 << 5)}
+    writes = table_writes(pymap, flows)
+    check_increments(pymap, flows, writes)
+    entry = receiver_entries(pymap, writes)[5]
+    assert entry["increment"] == 3839
+    packets = 160000                       # 10 s of turns
+    assert undisturbed_nonconforming(flows, 5, entry["increment"], entry["tolerance"], -10, packets) == 0
+
+
+@pytest.mark.parametrize("spacing_ns, spacing_frac", [
+    (16670, 0),                            # limit 999.99996, just under a whole column
+    (250000, 0),                           # limit exactly 14,997
+    (14829, 0xA12F684C),                   # 1280x720p29.97
+    (7407, 0x6AAAAAAB),                    # 7.41 us
+    (1000, 0),
+])
+def test_derated_increment_boundary(generated, spacing_ns, spacing_frac):
+    pymap = python_map(generated)
+    flows = {3: flow_fields(1, 2, spacing_ns, spacing_frac, mask=1 << 17, l=600, f=600)}
+    writes = table_writes(pymap, flows)
+    check_increments(pymap, flows, writes)
+    entry = receiver_entries(pymap, writes)[17]
+    assert undisturbed_nonconforming(flows, 17, entry["increment"], entry["tolerance"], -199, 20000) == 0
+
+
+def test_derated_increment_merged_spacing(generated):
+    pymap = python_map(generated)
+    flows = {
+        0: flow_fields(0, 0, 64000, mask=(1 << 3) | (1 << 6)),
+        1: flow_fields(1, 0, 40000, first_ns=10**9 + 1000, mask=1 << 3),
+        4: flow_fields(2, 1, 30000, first_ns=10**9 + 3100, mask=1 << 40),
+        5: flow_fields(2, 2, 30000, first_ns=10**9 + 13100, mask=1 << 40),
+        6: flow_fields(3, 7, 30000, first_ns=10**9 + 23100, mask=1 << 40),
+    }
+    writes = table_writes(pymap, flows)
+    check_increments(pymap, flows, writes)
+    entries = receiver_entries(pymap, writes)
+    assert entries[3]["increment"] == int(increment_limit([64000, 40000]))
+    assert entries[6]["increment"] == 3839
+    assert entries[40]["increment"] == 599
+    for receiver in (3, 6, 40):
+        entry = entries[receiver]
+        assert undisturbed_nonconforming(flows, receiver, entry["increment"], entry["tolerance"], -199,
+                                         40000) == 0, f"receiver {receiver}"
+
+
+# FULL TABLE WRITES
+class Banks:
+    """Both banks start at zero with bank 0 active. Table writes go to the shadow bank, and a
+    commit only swaps the banks."""
+
+    def __init__(self, pymap):
+        self.pymap = pymap
+        self.words = [{}, {}]
+        self.active = 0
+
+    def in_table(self, address):
+        return any(t["base"] <= address < t["base"] + t["size"] for t in self.pymap.TABLES.values())
+
+    def write(self, writes):
+        for address, data in writes:
+            if self.in_table(address):
+                self.words[1 - self.active][address] = data
+
+    def commit(self):
+        self.active = 1 - self.active
+
+    def shadow(self, address):
+        return self.words[1 - self.active].get(address, 0)
+
+
+def check_whole_table(pymap, banks, flows, writes, intended_receivers):
+    written = {address for address, _ in writes}
+    for flow in range(32):
+        assert pymap.address("FLOW_TABLE.CTRL", flow) in written, f"flow {flow} entry not written"
+    for receiver in range(64):
+        assert pymap.address("RX_TABLE.RX", receiver) in written, f"receiver {receiver} entry not written"
+    for flow in range(32):
+        if flow in flows:
+            for address, data in pymap.flow_entry_writes(flow, **flows[flow]):
+                assert banks.shadow(address) == data, f"flow {flow} word {address:#06x} in the shadow bank"
+        else:
+            ctrl = banks.shadow(pymap.address("FLOW_TABLE.CTRL", flow))
+            assert not pymap.unpack("FLOW_TABLE.CTRL", ctrl)["enable"], f"flow {flow} left enabled"
+    for receiver in range(64):
+        address = pymap.address("RX_TABLE.RX", receiver)
+        assert banks.shadow(address) == intended_receivers[address], f"receiver {receiver} in the shadow bank"
+
+
+def commit_sequence():
+    first = {
+        0: flow_fields(0, 0, 64000, mask=1 << 1),
+        1: flow_fields(0, 3, 40000, mask=(1 << 1) | (1 << 2)),
+        2: flow_fields(2, 5, 30000, mask=1 << 9),
+    }
+    second = {index: dict(fields) for index, fields in first.items()}
+    second[1].update(spacing_ns=20000, epoch=2)
+    third = {index: dict(fields) for index, fields in second.items() if index != 2}
+    third[7] = flow_fields(3, 1, 50000, mask=1 << 9)
+    return [first, second, third]
+
+
+@pytest.mark.parametrize("commits", [2, 3])
+def test_full_table_writes(generated, commits):
+    pymap = python_map(generated)
+    banks = Banks(pymap)
+    for flows in commit_sequence()[:commits]:
+        writes = table_writes(pymap, flows)
+        # what the same table gives on its own, from a fresh copy of the map
+        intended = {address: data for address, data in table_writes(python_map(generated), flows)
+                    if address in range(pymap.address("RX_TABLE.RX", 0), pymap.address("RX_TABLE.RX", 63) + 1)}
+        banks.write(writes)
+        check_whole_table(pymap, banks, flows, writes, intended)
+        banks.commit()
+
+
+def test_full_table_check_catches_changed_entries_only(generated):
+    pymap = python_map(generated)
+    banks = Banks(pymap)
+    first, second = commit_sequence()[:2]
+    receivers = {pymap.address("RX_TABLE.RX", r): pymap.pack("RX_TABLE.RX", increment=100, tolerance=500)
+                 for r in range(64)}
+
+    def all_writes(flows):
+        writes = []
+        for flow in range(32):
+            writes += pymap.flow_entry_writes(flow, **flows[flow]) if flow in flows \
+                else pymap.flow_entry_writes(flow)
+        return writes + sorted(receivers.items())
+
+    writes = all_writes(first)
+    banks.write(writes)
+    check_whole_table(pymap, banks, first, writes, receivers)
+    banks.commit()
+
+    # a writer that sends only what changed since the last commit
+    previous = dict(all_writes(first))
+    changed = [(a, d) for a, d in all_writes(second) if previous.get(a) != d]
+    banks.write(changed)
+    with pytest.raises(AssertionError, match="flow 0 entry not written"):
+        check_whole_table(pymap, banks, second, changed, receivers)
+    with pytest.raises(AssertionError, match="flow 0 word 0x1000 in the shadow bank"):
+        check_whole_table(pymap, banks, second, all_writes(second), receivers)

@@ -24,12 +24,25 @@ build() {
         --top-module tb_card_rx -Mdir $1 $tb/tb_card_rx.sv $2 > $1.log 2>&1
 }
 
+# A run listed in tests/known_misses.txt still runs. Its failure is reported with the
+# listed reason, and a pass fails until the line is taken off the list.
+known() { grep "^ingress\.$1:" tests/known_misses.txt | cut -d: -f2-; }
+
 run() {
     name=$1; shift
     if $out/obj/Vtb_card_rx "$@" > $out/$name.log 2>&1 && grep -q '^PASS' $out/$name.log; then
-        echo "PASS $name: $(grep '^lines' $out/$name.log)"
+        if [ -n "$(known $name)" ]; then
+            echo "FAIL $name passes but is listed in tests/known_misses.txt"; status=1
+        else
+            echo "PASS $name: $(grep '^lines' $out/$name.log)"
+        fi
     else
-        grep -E 'ERROR|FAIL' $out/$name.log | head -5; echo "FAIL $name"; status=1
+        grep -E 'ERROR|FAIL' $out/$name.log | head -5
+        if [ -n "$(known $name)" ]; then
+            echo "KNOWN MISS $name:$(known $name)"
+        else
+            echo "FAIL $name"; status=1
+        fi
     fi
 }
 
@@ -57,7 +70,13 @@ if build $out/obj "$rtl"; then
     run lane_slips   +seed=14 +frames=500 +slips=4 +ppm=-150
     run closed_eye   +seed=15 +frames=200 +closed=1
     run relock       +seed=215 +frames=60 +skew=30 +card_resets=2 +expect_relock=1
+    run align8_skew30   +seed=40 +frames=200 +skew=30 +align_gap=8 +card_resets=4
+    run align8_skew30_b +seed=48 +frames=200 +skew=30 +align_gap=8 +card_resets=4
+    run align8_skew30_c +seed=21 +frames=300 +skew=30 +align_gap=8 +card_resets=4 +ppm=150
+    run align8_skew20   +seed=23 +frames=300 +skew=20 +align_gap=8 +card_resets=4 +ppm=-150
+    run align8_mixed    +seed=24 +frames=400 +align_gap=8 +clock_stops=1 +card_resets=2 +core_resets=1 +ppm=300
     expect_fail bad_line $out/obj/Vtb_card_rx +seed=12 +frames=200 +bad=1
+    expect_fail bad_column $out/obj/Vtb_card_rx +seed=25 +frames=200 +skew=30 +align_gap=8 +bad_column=1
 else
     tail -20 $out/obj.log; echo "FAIL build"; status=1
 fi

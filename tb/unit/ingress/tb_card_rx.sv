@@ -18,6 +18,8 @@ module tb_card_rx;
     integer bad_input   = 0;       // send one corrupted payload byte that is expected intact
     integer overflow_run = 0;      // stall the reader past the FIFO depth now and then
     integer expect_relock = 0;     // the seed is known to make a lock that needs undoing
+    integer align_gap   = 0;       // /A/ spacing in idle runs and before lines, or 0 for 16 and 8
+    integer bad_column  = 0;       // record one data column wrongly after it is sent
     integer rs;
 
     localparam integer UI_PS     = 1667;
@@ -179,16 +181,16 @@ module tb_card_rx;
     endtask
 
     // An idle run has an /A/ at least every 16 columns, and /A/ columns are never
-    // less than 8 apart.
+    // less than 8 apart. A run with align_gap set places them exactly that far apart.
     task push_idles(input integer n);
         integer i;
         for (i = 0; i < n; i = i + 1)
-            push_control((since_align >= 15) ? K_A : K_I);
+            push_control((since_align >= ((align_gap > 0) ? align_gap : 16) - 1) ? K_A : K_I);
     endtask
 
     task push_align;
         begin
-            while (since_align < 7)
+            while (since_align < ((align_gap > 0) ? align_gap : 8) - 1)
                 push_control(K_I);
             push_control(K_A);
         end
@@ -352,6 +354,34 @@ module tb_card_rx;
         end
     endtask
 
+    // SENT COLUMNS
+    // The last SENT_HISTORY columns as they left the card, with a flag on each /A/ that
+    // came exactly 8 columns after the one before it.
+    localparam integer SENT_HISTORY = 4096;
+    reg [26:0] sent_column [0:SENT_HISTORY-1];
+    reg        sent_after_8 [0:SENT_HISTORY-1];
+    integer    sent_total = 0;
+    integer    last_align_sent = -100;
+    reg        bad_column_done = 1'b0;
+
+    task record_sent(input [31:0] column);
+        reg is_align;
+        begin
+            is_align = column[26:24] == 3'b111 && column[7:0] == K_A;
+            sent_column[sent_total % SENT_HISTORY]  = column[26:0];
+            sent_after_8[sent_total % SENT_HISTORY] = is_align && sent_total - last_align_sent == 8;
+            // The deliberate fault records one clean data column of a running link wrongly.
+            if (bad_column != 0 && !bad_column_done && aligned && frames_up >= 20 &&
+                column[26:24] == 3'b000 && !column[28]) begin
+                sent_column[sent_total % SENT_HISTORY] = column[26:0] ^ 27'h000100;
+                bad_column_done = 1'b1;
+            end
+            if (is_align)
+                last_align_sent = sent_total;
+            sent_total = sent_total + 1;
+        end
+    endtask
+
     // SERIALIZER AND LINE MODEL
     // Four bits a lane per cycle. Each lane sees its own fixed offset plus the bit
     // slips and bit errors that its DELAYF setting gives in the eye model below.
@@ -375,6 +405,7 @@ module tb_card_rx;
             if (columns.size() == 0)
                 generate_more;
             column = columns.pop_front();
+            record_sent(column);
             if (column[27]) begin
                 frame_up[serial_frame]    = card_up && aligned;
                 frame_epoch[serial_frame] = epoch;
@@ -446,6 +477,73 @@ module tb_card_rx;
         if (locked_last && !dut.deskew.locked && dut.deskew.enable)
             relocks = relocks + 1;
         locked_last <= dut.deskew.locked;
+    end
+
+    // DESKEW PAIRING
+    // While the link is up, every column that leaves the deskew must be one column as it was
+    // sent, its three lanes from the same place in the stream, and each must be the column
+    // sent after the one before it. Identical idle columns leave several places open until a
+    // distinct column settles them. A lane with a code error matches anything.
+    integer candidates [$];
+    integer following [$];
+    integer pairing_columns = 0;
+    integer pairing_starts = 0;          // link-up periods in which the check ran
+    reg     pairing_started = 1'b0;
+    integer align_8_checked = 0;
+    reg     slip_pending = 1'b0;
+
+    function column_matches(input integer index, input [23:0] data, input [2:0] k, input [2:0] err);
+        reg [26:0] sent;
+        integer l;
+        begin
+            sent = sent_column[index % SENT_HISTORY];
+            column_matches = 1'b1;
+            for (l = 0; l < 3; l = l + 1)
+                if (!err[l] && (k[l] != sent[24 + l] || data[8*l +: 8] != sent[8*l +: 8]))
+                    column_matches = 1'b0;
+        end
+    endfunction
+
+    always @(negedge aligned)
+        slip_pending = 1'b0;
+
+    always @(posedge sclk) begin : pairing
+        integer i, n;
+        reg [23:0] data;
+        reg [2:0]  k, err;
+        data = dut.deskew.col_data;
+        k    = dut.deskew.col_k;
+        err  = dut.deskew.col_err;
+        if (aligned !== 1'b1)
+            pairing_started = 1'b0;
+        if (aligned !== 1'b1 || slip_pending) begin
+            candidates.delete();
+        end else if (dut.deskew.col_valid === 1'b1) begin
+            if (!pairing_started)
+                pairing_starts = pairing_starts + 1;
+            pairing_started = 1'b1;
+            if (candidates.size() == 0) begin
+                for (i = (sent_total > 256) ? sent_total - 256 : 0; i < sent_total; i = i + 1)
+                    if (column_matches(i, data, k, err))
+                        candidates.push_back(i);
+                if (candidates.size() == 0)
+                    fail("deskewed column matches no column sent");
+            end else begin
+                following.delete();
+                for (n = 0; n < candidates.size(); n = n + 1)
+                    if (candidates[n] + 1 < sent_total && column_matches(candidates[n] + 1, data, k, err))
+                        following.push_back(candidates[n] + 1);
+                if (following.size() == 0) begin
+                    fail("deskewed column is not the column sent after the last one");
+                    if (errors <= 20)
+                        $display("    got data %h k %b err %b", data, k, err);
+                end
+                candidates = following;
+            end
+            if (candidates.size() == 1 && sent_after_8[candidates[0] % SENT_HISTORY])
+                align_8_checked = align_8_checked + 1;
+            pairing_columns = pairing_columns + 1;
+        end
     end
 
     // CENTRING CHECK
@@ -683,6 +781,8 @@ module tb_card_rx;
         if (!$value$plusargs("bad=%d", bad_input)) bad_input = 0;
         if (!$value$plusargs("overflow=%d", overflow_run)) overflow_run = 0;
         if (!$value$plusargs("expect_relock=%d", expect_relock)) expect_relock = 0;
+        if (!$value$plusargs("align_gap=%d", align_gap)) align_gap = 0;
+        if (!$value$plusargs("bad_column=%d", bad_column)) bad_column = 0;
         rs = seed;
         sclk_half = 10.0 / 3.0 * (1.0 + ppm * 1.0e-6);
 
@@ -750,6 +850,7 @@ module tb_card_rx;
                 $display("%0t lane %0d slips by %0d bits", $realtime, slip_lane, slip_bits);
                 realign_before = count_realign;
                 epoch = epoch + 1;
+                slip_pending = 1'b1;
                 lane_offset[slip_lane] = lane_offset[slip_lane] + slip_bits;
                 stop_time = $realtime;
                 while (aligned && $realtime - stop_time < 200000.0)
@@ -801,8 +902,17 @@ module tb_card_rx;
         if (closed != 0)
             $display("align_rst pulses %0d", gear_resets);
 
-        $display("lines sent %0d, ended %0d, skipped %0d, cut %0d, broken %0d, garbled %0d, words %0d, trainings %0d, relocks %0d",
-                 frame_total, received, skipped, partial, broken, garbage, received_words, trainings, relocks);
+        $display("lines sent %0d, ended %0d, skipped %0d, cut %0d, broken %0d, garbled %0d, words %0d, trainings %0d, relocks %0d, deskewed columns %0d, /A/ 8 after another %0d",
+                 frame_total, received, skipped, partial, broken, garbage, received_words, trainings, relocks,
+                 pairing_columns, align_8_checked);
+        if (pairing_columns == 0)
+            fail("no deskewed column was checked");
+        if (pairing_starts != trainings)
+            fail("the pairing check did not start after every training");
+        if (align_gap == 8 && align_8_checked == 0)
+            fail("no /A/ 8 columns after another reached the pairing check");
+        if (bad_column != 0 && !bad_column_done)
+            fail("no column was recorded wrongly for the bad-column run");
         if (overflow_run != 0 && overflows == 0)
             fail("overflow run never filled the FIFO");
         if (expect_relock != 0 && relocks == 0)

@@ -29,6 +29,7 @@ scripts/run_top.py --check-only basic
 | refuse | a commit refused because receiver 1 of an enabled flow is one column below `TAU_MIN`, a shadow write refused while it is pending, the flags read as a host would, then the corrected commit taken (V4) |
 | phases | the basic traffic with card rates, card clock phases, the oscillator phase and the phase of every PLL drawn from a fixed seed; `phases:1` to `phases:3` are further draws (R4) |
 | idle | every flow disabled for 9 ms with a 400 us pause inside, then enabled again with one flow past the wheel's horizon (V1) |
+| longpause | a 400 us pause with 8 flows and 625 MB/s coming in, past the 273 us of raw store capacity: turns skipped as late from 48.9 us into the pause, rings sized by the format tables never full, two rings sized for the schedule alone dropping lines, every turn sent again from 100 us after the pause (V11) |
 | full | outside CI: 32 flows at 97.5% of every card link for a whole 576-line frame |
 
 ## Plans and logs
@@ -59,3 +60,4 @@ The probes (`probes.svh`) log the scheduler's release, its slot grid, every deci
 - Register reads and status bytes that a scenario states from the specification (the bank, `commit_busy`, the commit flags and the busy flag) read as stated.
 - A scenario that refuses a commit finds as many refused COMMIT records in the design's decision stream as in the model's, each with the bank that was active. A scenario that marks it finds no turn skipped as late by the design.
 - A bytes hazard from the model (an event inside a latency window) fails the run, and so does a missing log, an unfinished plan or a crash.
+- `longpause` also runs the model on its own plan while it is built, on an ideal slot grid, and refuses the plan unless the outcome is the one the specification states for a long pause. The comparison with the design then carries those statements over to the design.
