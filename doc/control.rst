@@ -27,6 +27,16 @@ Each decoder takes ``req, we, addr, wdata``, registers the request with its deco
 
 A flow table write is sent to the scheduler first. The core table is written only when the scheduler's decoder has acknowledged, so both copies take the write or neither does. A shadow write (flow or receiver table) while ``commit_busy`` is high is refused with the busy flag. The table words cannot be read back and read as zero.
 
+The Python map also holds the host's table writer. ``table_writes(flows)`` takes the next table as a mapping from flow index to the fields of ``flow_entry_writes`` and returns the writes of all 32 flow entries and all 64 receiver entries. It writes every entry because after a swap the shadow bank holds the table from two commits ago. Flows left out are written disabled, and receivers that no enabled flow names are written as zero. Each receiver entry is derived from the enabled flows whose mask names it, following the bounds of the specification (Scheduling):
+
+- The increment is ``I = floor(S (1 - 200 ppm) / 16.667 ns)``, where ``S`` is the spacing of the merged schedule (``1/S`` is the sum of ``1/spacing`` over the flows). The column is taken as exactly 50/3 ns, because 16.67 ns would give away 3 columns at a 250 us spacing.
+- The tolerance is ``tau0 + D``. ``D = (n - 1) 94 + 252`` columns with ``n`` the number of enabled flows in the table, since any of them can be due together. ``tau0 = ceil((B - 1) I) + 9``, where 9 columns cover the decision slot (7.68 columns) and the rounding of ``rawcol`` and of the due test.
+- ``B`` is the burst excess of the receiver's flows, the largest count of packets in any window less the window's length in merged spacings. Flows whose active packets fit the same frame period keep their phases, so each such group is scanned exactly over three frames. Groups of different periods slide against each other and their excesses add, and a flow alone counts 1.
+
+``link_delay(flows)`` returns ``D``, which the host writes to TAU_MIN before the commit, so a tolerance of the table is never below it. An increment or tolerance that does not fit its 16-bit field raises ``ValueError``. A flow whose active packets overrun its frame period is treated as an endless train at its spacing, which the scheduler itself cannot keep, and the writer does not reject it.
+
+The register map tests check the increment at its boundaries and run the undisturbed schedule of each test table, with link serialization, against the derived entries at an oscillator 199 ppm slow (10 ppm slow over 10 s of turns for the 25 Hz case), with no packet out of conformance.
+
 SPI front end
 -------------
 

@@ -160,7 +160,7 @@ The specification was reviewed in the same way, from the requirements and the do
      - A 25 Hz flow spaced exactly 3,840 columns with ``I = 3,840`` and the oscillator 10 ppm slow gains 0.038 columns of TAT a packet and loses a packet every 5.3 s.
      - serious
      - ``I`` must be at most the spacing less 200 ppm. The register map derates it.
-     - register map tests of the derated increment: the failing case (25 Hz, 3,840 columns, oscillator 10 ppm slow) over 10 s of turns, increments at the boundary and a receiver fed by several flows. They fail because the register map has no table writer yet, and are listed as known misses (open)
+     - register map tests of the derated increment pass: the failing case (25 Hz, 3,840 columns, oscillator 10 ppm slow) over 10 s of turns, increments at the boundary and a receiver fed by several flows, against the table writer ``table_writes``
    * - V3
      - The TAT sweep runs on during a pause while link time is frozen, so after a 40 us pause two turns are skipped that would otherwise be sent.
      - moderate
@@ -175,7 +175,7 @@ The specification was reviewed in the same way, from the requirements and the do
      - After a swap the shadow holds the table from two commits ago, so a commit that writes only one new flow stops the others.
      - moderate
      - The host writes every entry of the next table. The register map's table writer does so.
-     - register map test that models both banks over two and three commits and checks every flow and receiver entry of the shadow bank after each. It fails because the register map has no table writer yet, and is listed as a known miss (open)
+     - register map test that models both banks over two and three commits and checks every flow and receiver entry of the shadow bank after each, passes against ``table_writes``
    * - V6
      - A scheduler reset drops a queued COMMIT record, so the core never switches and shadow writes stay refused.
      - moderate

@@ -971,7 +971,7 @@ def emit_c(rm):
 # PYTHON MAP
 
 def emit_python(rm):
-    out = [header_line("#"), ""]
+    out = [header_line("#"), "", "import heapq", "import math", "from fractions import Fraction", ""]
     out.append("ADDRESS_BITS = %d" % rm.address_bits)
     out.append("DATA_BITS = %d" % rm.data_bits)
     out.append("")
@@ -1098,6 +1098,134 @@ def flow_entry_writes(flow, **values):
 def rx_entry_writes(receiver, increment, tolerance):
     """Write for receiver table entry `receiver`, increment and tolerance in link columns."""
     return table_entry_writes('RX_TABLE', receiver, increment=increment, tolerance=tolerance)
+
+
+# TABLE WRITER
+
+COLUMN_NS = Fraction(50, 3)
+STEERING_DERATE = 1 - Fraction(200, 10**6)
+PACKET_COLUMNS = 94
+LEAD_COLUMNS = 252
+DECISION_COLUMNS = 9                    # one slot of 7.68 columns, rawcol and ns() rounding
+FRACTION_BITS = 32
+
+
+def _entries(table):
+    return TABLES[table]['size'] // TABLES[table]['words']
+
+
+def _width(table, field_name):
+    return next(f[2] for _, fields in TABLES[table]['entry'].values() for f in fields if f[0] == field_name)
+
+
+def _wide(values, table, name):
+    if name in values:
+        return values[name]
+    value = 0
+    for part in TABLES[table]['wide'][name]:
+        value = (value << _width(table, part)) | values.get(part, 0)
+    return value
+
+
+def _schedule(values):
+    """Undisturbed schedule of one flow, times in units of 2^-32 ns."""
+    return {
+        'first': (_wide(values, 'FLOW_TABLE', 'first_ns') << FRACTION_BITS) | values.get('first_frac', 0),
+        'period': (values.get('period_ns', 0) << FRACTION_BITS) | values.get('period_frac', 0),
+        'spacing': (values.get('spacing_ns', 0) << FRACTION_BITS) | values.get('spacing_frac', 0),
+        'packets': max(values.get('k', 0), 1) * max(values.get('active_lines', 0), 1),
+        'mask': _wide(values, 'FLOW_TABLE', 'mask'),
+    }
+
+
+def _groups(schedules):
+    """Flows whose frames fit the same frame period keep their phases, and any others slide."""
+    groups = {}
+    for index, schedule in sorted(schedules.items()):
+        fits = 0 < schedule['packets'] * schedule['spacing'] <= schedule['period']
+        groups.setdefault(schedule['period'] if fits else ('alone', index), []).append(index)
+    return [tuple(group) for group in groups.values()]
+
+
+def _excess(schedules):
+    """Largest count of packets in any window of a group's merged schedule, less the window's
+    length in merged spacings. The pattern repeats every frame period, so windows of up to one
+    period are enough, and every one of them lies within three frames."""
+    if len(schedules) == 1:
+        return Fraction(1)
+    period = schedules[0]['period']
+    origin = min(schedule['first'] for schedule in schedules)
+    trains = []
+    for schedule in schedules:
+        phase = (schedule['first'] - origin) % period
+        trains.append([phase + frame * period + n * schedule['spacing']
+                       for frame in range(3) for n in range(schedule['packets'])])
+
+    # excess(a..b) = (b - a + 1) - (t_b - t_a) rate, scaled by the rate's denominator
+    rate = sum(Fraction(1, schedule['spacing']) for schedule in schedules)
+    best = lowest = None
+    for count, time in enumerate(heapq.merge(*trains)):
+        low = count * rate.denominator - time * rate.numerator
+        lowest = low if lowest is None else min(lowest, low)
+        high = low + rate.denominator - lowest
+        best = high if best is None else max(best, high)
+    return Fraction(best, rate.denominator)
+
+
+def link_delay(flows):
+    """D in link columns, the delay that the other flows can put on a packet when every enabled
+    flow of the table is due at once. The host writes it to TAU_MIN before the commit."""
+    enabled = sum(1 for values in flows.values() if values.get('enable', 0))
+    return (enabled - 1) * PACKET_COLUMNS + LEAD_COLUMNS if enabled else 0
+
+
+def receiver_limits(flows):
+    """Increment and tolerance in link columns of every receiver that an enabled flow names,
+    derived from the flows of `flows` (flow index to the fields of flow_entry_writes)."""
+    schedules = {index: _schedule(values) for index, values in flows.items() if values.get('enable', 0)}
+    delay = link_delay(flows)
+    excess = {}
+    limits = {}
+    for receiver in range(_entries('RX_TABLE')):
+        fed = {index: schedule for index, schedule in schedules.items() if schedule['mask'] >> receiver & 1}
+        if not fed:
+            continue
+        if not all(schedule['spacing'] for schedule in fed.values()):
+            raise ValueError(f'receiver {receiver} is fed by a flow without a packet spacing')
+
+        # increment of the merged schedule, derated for steering
+        spacing = 1 / sum(Fraction(1 << FRACTION_BITS, schedule['spacing']) for schedule in fed.values())
+        increment = math.floor(spacing * STEERING_DERATE / COLUMN_NS)
+
+        # tolerance tau0 + D
+        for group in _groups(fed):
+            if group not in excess:
+                excess[group] = _excess([schedules[index] for index in group])
+        bunching = sum(excess[group] for group in _groups(fed)) - 1
+        tolerance = math.ceil(bunching * increment) + DECISION_COLUMNS + delay
+
+        for name, value in (('increment', increment), ('tolerance', tolerance)):
+            if not 1 <= value < 1 << _width('RX_TABLE', name):
+                raise ValueError(f'receiver {receiver}: {name} {value} does not fit its field')
+        limits[receiver] = (increment, tolerance)
+    return limits
+
+
+def table_writes(flows):
+    """Writes of the whole next table into the shadow bank, given its flows as a mapping from
+    flow index to the fields of flow_entry_writes. Flows left out are written disabled, and
+    receivers that no enabled flow names are written as zero."""
+    count = _entries('FLOW_TABLE')
+    for flow in flows:
+        if not 0 <= flow < count:
+            raise IndexError(f'FLOW_TABLE has {count} entries')
+    writes = []
+    for flow in range(count):
+        writes += flow_entry_writes(flow, **flows.get(flow, {}))
+    limits = receiver_limits(flows)
+    for receiver in range(_entries('RX_TABLE')):
+        writes += rx_entry_writes(receiver, *limits.get(receiver, (0, 0)))
+    return writes
 '''
 
 
