@@ -1108,6 +1108,7 @@ PACKET_COLUMNS = 94
 LEAD_COLUMNS = 252
 DECISION_COLUMNS = 9                    # one slot of 7.68 columns, rawcol and ns() rounding
 FRACTION_BITS = 32
+MIN_FRAGMENT = 75                       # idle /A/ spacing on the egress link
 
 
 def _entries(table):
@@ -1219,6 +1220,14 @@ def table_writes(flows):
     for flow in flows:
         if not 0 <= flow < count:
             raise IndexError(f'FLOW_TABLE has {count} entries')
+    for flow, values in flows.items():
+        if not values.get('enable'):
+            continue
+        full, line, fragments = values.get('f', 0), values.get('l', 0), values.get('k', 1)
+        last = line - (fragments - 1) * full
+        if full < MIN_FRAGMENT or last < MIN_FRAGMENT:
+            raise ValueError(f'flow {flow}: fragments of {full} and {last} bytes, '
+                             f'the link needs at least {MIN_FRAGMENT}')
     writes = []
     for flow in range(count):
         writes += flow_entry_writes(flow, **flows.get(flow, {}))
