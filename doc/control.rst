@@ -73,13 +73,72 @@ A COMMIT_TIME_LO write sends ``commit_req`` to the core table in the cycle it is
 Time base
 ---------
 
-The time of day is a 64-bit count of nanoseconds with a 32-bit fraction. One 100 MHz cycle is 10/128 of a 128 ns slot, so each cycle adds ``5 x STEER_INC`` in units of 2^-38 ns. The accumulator keeps those 6 extra fraction bits, so the time of day advances by exactly one increment every 12.8 cycles and agrees with the scheduler's slot sums. TIME_CTRL.set loads TIME_SET_HI and TIME_SET_LO with a zero fraction.
+The time of day is a 64-bit count of nanoseconds with a 32-bit fraction. One 100 MHz cycle is 10/128 of a 128 ns slot, so each cycle adds ``5 x I`` in units of 2^-38 ns, where ``I`` is the increment of the last record sent to the scheduler. The accumulator keeps those 6 extra fraction bits, so the time of day advances by exactly one increment every 12.8 cycles and agrees with the scheduler's slot sums. TIME_CTRL.set loads TIME_SET_HI and TIME_SET_LO with a zero fraction. The servo that chooses ``I`` is specified in the specification (Time base and steering). This section covers how it is built.
 
-The increment goes to the scheduler through a handshake when STEER_INC_FRAC is written, so STEER_INC_NS is written first. When the time domain sees the scheduler in reset, it sends a time load with the time of day at the cycle the load leaves, and the current increment. The scheduler applies the load at its next slot, so its time then trails the time of day by the crossing and the rest of that slot, less than 200 ns. A reset of the time domain alone sends neither, because the scheduler keeps its own time and increment. After such a reset STEER_INC is back at 128.0 and the host writes it again.
+Measurements
+~~~~~~~~~~~~
 
-The 10 MHz and 1PPS inputs pass a three-stage synchronizer. The reference is present after eight edges in a row, each within 40 cycles (4 periods) of the last. The 1PPS is present from its first edge until 3 s pass without one. Holdover is set while either is missing, and its rising edge sets IRQ_FLAGS.holdover. Holdover starts set after a reset without an interrupt.
+The 10 MHz and 1PPS inputs pass a three-stage synchronizer. The reference is present after eight edges in a row, each within 40 cycles (4 periods) of the last. The 1PPS is present from its first edge until ``3 x PPS_PERIOD`` pass without one, compared as 10 ns a cycle against the register, and while the servo steers it is absent as soon as ``E`` moves on with no edge since its last move. Holdover is set while either is missing or the servo found a return too far off, and its rising edge sets IRQ_FLAGS.holdover. Holdover starts set after a reset without an interrupt.
 
-We did not build a steering servo. The time base gives the host what it needs for one: PPS_TIME, the time of day at the last 1PPS edge, and PPS_CYCLES, the 100 MHz cycles between the last two edges. The host computes the increment and writes it. In holdover the last increment stays, and on return the host slews by changing the increment. The hardware never steps the time on its own. The once-a-second trim of scheduling time is not built either.
+Every synchronized reference edge stores the integer nanoseconds of the time of day and counts itself. At a 1PPS edge the time base keeps PPS_TIME and PPS_CYCLES as before, the phase error ``capture - E``, and a snapshot of the last reference capture and count. ``E`` is a 32-bit register that moves on by PPS_PERIOD when the time of day passes ``E + P/2``. That sum and the compare are registered, so a step blocks the next three cycles. An automatic origin loads ``E`` with the capture less 25 ns. Three cycles after the edge ``f`` and the span of the interval are ready (the span is ``100 x`` the edge count, in shifts and adds, and must be within 100 ns of PPS_PERIOD), and the update request goes to the servo four cycles after the edge. The extra cycle lets a return of the references at the same edge reach the servo first.
+
+Servo
+~~~~~
+
+``vpkt_servo`` takes events and updates one at a time, in this order when several wait: enable or disable, holdover or return, a time set, a host increment, an update. Each event is one cycle. An update latches its measurements and settings, runs two divisions of 71 cycles in one serial restoring divider (``f`` first, then ``e``), and then the steps of the control law, one add, shift or limit per cycle, so no carry chain is longer than 64 bits. Every compare has its own register, so no carry chain feeds another or the sequencer. The band limit is two cycles, both compares against the band edges and then the select, and a magnitude test is two signed compares side by side. The average's weight comes from the bit length of the sample count before the new sample, which saturates at ``2^a``. An update ends about 1.7 us after the 1PPS pin edge (170 cycles).
+
+Verilog takes a sum as unsigned when any operand is, and an arithmetic shift inside it then shifts in zeros. Every signed shift therefore has its own register before it is added.
+
+The testbenches log the servo from registers of ``vpkt_servo`` (the record format is in the specification):
+
+=====================  ==========================================================================
+Signal                 Meaning
+=====================  ==========================================================================
+update_done            one cycle at the end of an update, with everything below settled
+event_done             one cycle after an event, ``event_code`` 1 hold, 2 back, 3 set, 4 enable,
+                       5 disable, 6 host increment
+state_start, state     state at the start of the update and now
+pps_error_q,           ``capture - E`` and ``f`` as latched, signed, with ``freq_valid_q``
+freq_error_q
+phase_q                the batch offset ``m`` (32.32, signed), with ``phase_valid_q``
+period_q, kp_q, ki_q,  the settings latched at the start of the update
+average_q, slew_q,
+window_q, count_q,
+trim_limit_q
+record_valid           a record was made in this cycle, ``record_increment`` and ``record_trim``
+=====================  ==========================================================================
+
+Records and loads
+~~~~~~~~~~~~~~~~~
+
+Records cross in a 104-bit ``cdc_handshake`` (increment and trim), the time load in a 96-bit one. A servo record leaves only 4,096 cycles after the last one left and waits for that otherwise. The time of day takes its increment in the cycle it leaves. A record from a STEER_INC_FRAC write with the servo off leaves at once, as before.
+
+When the time domain sees the scheduler in reset, it sends a time load with the time of day at the cycle the load leaves, and a record with the increment in use and no trim, which replaces a record still waiting. The scheduler applies the load at its next slot, so its time then trails the time of day by the crossing and the rest of that slot, less than 200 ns. A reset of the time domain alone sends neither, because the scheduler keeps its own time and steered increment. After such a reset STEER_INC is back at 128.0, the servo is back in holdover, and no record leaves until its frequency step.
+
+A set at the 1PPS reaches the accumulator two cycles after the synchronized edge, so TIME_SET plus 45 ns is loaded (25 ns of mean synchronizer delay and the two cycles). The unit testbench checks that the time of day then reads TIME_SET at the pin within the capture's spread. The reference capture of that edge dates from before the load, so that edge starts no frequency interval.
+
+Trim batches
+~~~~~~~~~~~~
+
+``vpkt_servo_sampler`` watches the scheduler's integer nanoseconds, which change every slot, and sends the new scheduling time through a 64-bit ``cdc_handshake`` whenever it is free. Its flops take the scheduler reset through their own ``cdc_reset_sync`` together with the time reset, because the time base also samples ``sched_rst`` as a level. In the time domain each sample becomes ``d = time of day - sample`` and then ``d - anchor`` (or ``d`` less the batch's first sample while there is no anchor), held to 48 bits and summed into a 56-bit batch, one register for each step. The holdover level the servo sees is registered as well. The 256th sample ends the batch, whose mean is the top 48 bits of the sum. A record or load that leaves, a scheduler reset, a time set and a servo without a measured frequency all drop the batch and hold off the next for 4,096 cycles. The last three also drop the anchor. An update takes the newest whole batch, once.
+
+Resources and timing of the time base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Yosys ``synth_ecp5 -nowidelut`` of ``vpkt_time_base`` with the servo and sampler gives 3,284 LUT4, 3,954 FF and 1,357 CCU2C, against 243, 849 and 140 before the servo, and ``vpkt_ctrl`` as a whole grows from 4,205 to 7,449 LUT4 and from 4,649 to 7,873 FF. Most of it is the servo's 64-bit registers and the selects in front of them, the 71-bit divider, the two 104-bit and 64-bit crossings and the batch path. Every value of the control law stays within the band of 128 ns, so the arithmetic could be carried as 32-bit offsets, which is the first step if the device needs the room.
+
+Out of context (``scripts/ooc.sh`` on ``vpkt_ctrl``, time clock at 133 MHz, core 166, scheduler 125, SCLK 33, seeds 1 to 3 side by side):
+
+==========  =====================  =====================
+Clock       Before the servo       With the servo
+==========  =====================  =====================
+time        186.1, 183.9, 175.0    140.4, 152.9, 137.7
+scheduler   214.2, 192.5, 186.3    197.0, 200.3, 218.1
+core        127.6, 116.1, 128.4    123.6, 126.6, 121.7
+SCLK        129.8, 131.9, 117.7    109.0, 102.8, 101.9
+==========  =====================  =====================
+
+The first placement of the servo reached 84.9 to 109.9 MHz on the time clock, with a negation feeding a compare feeding the sequencer. Six placements later it reached the figures above, after these changes: every magnitude test became two signed compares into registers, the band limit compares against both band edges into registers, the batch path and the holdover level got a register for each step, and the average's weight is found in two cycles from the count before the sample. The worst time paths are now LUT paths of five or six levels, most of their delay routing. The core clock misses its 166 MHz aim before and after, as the earlier runs record, and its spread over seeds did not move.
 
 Monitors
 --------
@@ -179,4 +238,6 @@ The first out-of-context run reached 53.7 MHz on the core clock. The monitor's s
 Verification
 ------------
 
-``tb/unit/ctrl/run.sh`` runs the generator tests (pytest), the regs check on the tree and on a copy with a hand-edited decoder, lint, and the control testbench in Verilator and Icarus. The testbench drives vpkt_resets and vpkt_ctrl with an SPI host at 25 MHz and models of the core table and the scheduler. It covers the first transfer after reset, CS_n raised 20 ns and 5 ns after the last edge, a cut transfer, bad addresses, both table copies, refusal while busy, commit launch, refusal and cancel, latched reads of scheduling time, the time base loads and references, holdover, card and egress counts, the 48-bit byte count across 2^32, a clear in the same cycle as an increment, reads of each domain in reset, the first access after each reset, a read timeout with the scheduler clock stopped, and the reset lengths in domain cycles. A run with a flipped data bit on the wire and three broken copies of the RTL must fail it.
+``tb/unit/ctrl/run.sh`` runs the generator tests (pytest), the regs check on the tree and on a copy with a hand-edited decoder, lint, and the control testbench in Verilator and Icarus. The testbench drives vpkt_resets and vpkt_ctrl with an SPI host at 25 MHz and models of the core table and the scheduler. It covers the first transfer after reset, CS_n raised 20 ns and 5 ns after the last edge, a cut transfer, bad addresses, both table copies, refusal while busy, commit launch, refusal and cancel, latched reads of scheduling time, the time base loads and references, holdover, card and egress counts, the 48-bit byte count across 2^32, a clear in the same cycle as an increment, reads of each domain in reset, the first access after each reset, a read timeout with the scheduler clock stopped, and the reset lengths in domain cycles. A run with a flipped data bit on the wire and three broken copies of the RTL must fail it. The testbench turns the servo off before it writes STEER_INC.
+
+The time base has its own testbench, ``tb_time_base``, which runs in Verilator with the oscillator 120 ppm off and a 1PPS period of 500 us. It checks the accumulator against a full-width sum in every cycle, so no step other than a load passes, and it carries a scheduler that follows the record rule of the specification. In order it covers host increments with the servo off, lock from power-up, the steady phase at the pin, a 40 ns push of scheduling time trimmed back, a 250 ns gap of the 10 MHz, holdover on the 10 MHz with the oscillator moved during it and the slewed return, a set at the 1PPS, a set between two edges, a missed 1PPS edge, a return a third of a period off, a scheduler reset, a time reset in LOCKED and the servo switched off and on (with the three-period rule). Its servo log is replayed through the model's servo, which must give every record. ``run.sh`` also builds twelve copies of the time base with a planted fault each (split carry, synchronizer delay, slew limit, holdover increment, trim sign, a record after a time reset, the set at the 1PPS, the presence timeout, the missed edge, the far return, the short interval, the integral bound) and runs them side by side, and each must fail the testbench or the replay.

@@ -190,7 +190,7 @@ The specification was reviewed in the same way, from the requirements and the do
      - Scheduling time has no phase feedback, and the rounded increment alone drifts 78.6 ns a day.
      - moderate
      - A once-a-second trim from the time base, added at a slot multiple of 256.
-     - not built, listed as open
+     - built with the servo (see Time base and steering below); unit test of the time base (40 ns pushed onto scheduling time and trimmed back) passes
    * - V9
      - Access flags kept in the core are lost with a core reset, so refused writes during a core reset leave no trace.
      - minor
@@ -216,3 +216,102 @@ The specification was reviewed in the same way, from the requirements and the do
      - minor
      - The parameter is in the unit description.
      - crossing unit tests
+
+Review of the limiter rebuild
+-----------------------------
+
+The rebuilt receiver limiter (a flow set per receiver in distributed RAM, conformance and blocked flows spread over phases 10 to 3, and ``x`` formed at phase 10 of the slot before) was reviewed before its RTL, from the specification and the scheduler note. We worked the following cases through it cycle by cycle and found them sound:
+
+- a receiver charged in two consecutive slots at burst 1 and burst 2, with a third flow that must wait for the lead to pass its TAT,
+- a commit that swaps masks, increments and tolerances while sends on those receivers are made in the slot before the commit, the commit slot and the slot after,
+- 32 flows due in one slot on one receiver,
+- pauses of one slot and longer that begin and end around the slot in which ``x`` is formed,
+- the TAT initialisation and the scrub after a scheduler reset,
+- the commit scan's flow-set writes against the conformance reads, after a commit request and after a reset.
+
+The cycle budget was recomputed stage by stage. Every threshold write comes before its read, and the slot loop closes in twelve registers at 64 and at 96 receivers. The pause cases hold only for packets of at least 9 columns (L1). The scheduler note now carries the fixes of L1 to L3. The specification's slot rule now scrubs receiver ``k mod R``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A line ends in a 10-byte fragment (4 columns), and nothing refuses the table. After that fragment is sent on an idle link in slot k, the next start column is ``rawcol(k+1) + 64``, 7 or 8 columns on, but the recurrence gives ``x(k+1) = x(k) + 4``. A receiver with increment 6 and tolerance 0, which conforms in slot k+1 under the slot rule, is blocked. Over consecutive short sends the shortfall grows by up to 4 columns a slot, and the TATs charged at the low ``x`` later let packets through early.
+     - moderate
+     - After a send, ``x(k+1)`` is the later of ``x(k)`` plus the columns and ``rawcol(k+1) + 64 - pause total``. Their difference is at most the column step, so phase 9 keeps it in 4 bits and phase 10 only selects.
+     - unit case ``short_frag``: passes on the present and the rebuilt RTL, and fails on both with ``x(k) + columns`` alone (flow 3 decided in slot 619 instead of 618)
+   * - L2
+     - At 96 receivers the scrub still takes receiver ``k mod 64``, so receivers 64 to 95 are never raised to link time. After about 8.7 ms without a send (2^19 columns less a tolerance of 4,000), ``x - (TAT - tau)`` leaves the 20-bit compare window. The receiver then reads as not conforming, and every flow on it is blocked and skipped as late.
+     - serious at 96 receivers
+     - The scrub takes receiver ``k mod R``, from a pointer that steps through the receivers as a pass group and lane. Every TAT then stays within 768 columns of link time, and every difference the compare takes within 70,654 columns, inside the 20-bit window.
+     - open, needs the 96-receiver build
+   * - L3
+     - At 96 receivers the third mask word is read on port B at phase 11, which the commit scan's second read also uses. In a slot whose send is read while the scan runs, the hold register in phase 1 holds a word of the scanned flow, so receivers 64 to 95 are charged from the wrong bits. A receiver left uncharged goes over its burst.
+     - serious at 96 receivers
+     - Port B reads the send's mask words in phases 9 to ``8 + R/32``, and the scan's second read is kept off all of them.
+     - open, needs the 96-receiver build
+
+Time base and steering
+----------------------
+
+The servo design (specification, Time base and steering) was reviewed the same way, from the requirements and the specification, with the control law run against a time base whose captures fall on the 10 ns clock grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A TIME_CTRL.set inside a frequency interval puts the jump of the time of day into ``f``, the sample is clamped to a band edge and the average moves by up to 18.75 ppm, so a loss soon after holds over at 18.75 us/s.
+     - serious
+     - A set, holdover, a time reset and the servo switched on or off end the interval, and the edge of a set at the 1PPS starts none.
+     - unit test of the time base (a set between two edges, then no sample); top scenario ``servo_set`` (written, not yet run against the servo)
+   * - T2
+     - The average starts from the frequency step's sample, taken at 128 ns, off by ``128 ns x osc^2`` and its captures, and moves only 1/16 a sample, so at lock it holds over at ten times the stated drift.
+     - moderate
+     - The step sets ``F`` only. The average starts from the next sample with weights ``2^-ceil(log2 n)`` down to ``2^-a``, and the drift figure is given per sample count.
+     - model tests of the average's weights and of the average at lock; top scenarios ``servo_hold`` and ``servo_lock`` (written, not yet run against the servo)
+   * - T3
+     - After a time reset the time of day runs on 128 ns while the scheduler keeps its steered increment, the anchor is taken at once, and the trim then pulls scheduling time 32 ns/s for hours.
+     - moderate
+     - The anchor also waits while the servo has no measured frequency, so it is taken after the frequency step's record, and records before it carry no trim.
+     - unit test of the time base (first record after a time reset has a zero trim); top scenario ``servo_reset`` (written, not yet run against the servo)
+   * - T4
+     - A 250 ns gap of the 10 MHz is within the presence rule, and the interval two edges short reads 200 ns high.
+     - moderate
+     - A sample counts only if its edge count is ``P/100`` within one, and ``P`` is a multiple of 100 ns.
+     - unit test of the time base (250 ns gap), planted fault; top scenario ``servo_gap`` (written, not yet run against the servo)
+   * - T5
+     - The 1PPS lost during a slew keeps the proportional part for ``3 P`` and the flag comes ``3 P`` late.
+     - moderate
+     - While the servo steers, the 1PPS is absent when an expected edge is missed by half a period.
+     - unit test of the time base (missed edge, and three periods with the servo off), planted fault; top scenario ``servo_return`` (written, not yet run against the servo)
+   * - T6
+     - At ``P`` = 100 us a frequency step 10 ns per period off, more than SLEW allows, with the integral frozen during the slew, never closes.
+     - moderate
+     - While the proportional part is beyond ``SLEW/2`` the integral moves toward the update's sample. ``P`` is at least 250 us.
+     - model test of the shortest second; top scenario ``servo_short`` (written, not yet run against the servo)
+   * - T7
+     - The automatic origin is the capture, but the error subtracts the 25 ns delay, so the servo moves the time of day 25 ns after every origin.
+     - minor
+     - The origin is the capture less 25 ns.
+     - none on the pins (a 25 ns transient), the model's time base runs with the same origin; top scenarios ``servo_lock`` and ``servo_short`` (written, not yet run against the servo)
+   * - T8
+     - When the proportional part first falls to SLEW the integral takes ``SLEW/4`` in the same update, so ``I`` is 125 ppm off and the return overshoots by 48 us.
+     - minor
+     - The integral moves with the phase only while ``|p| <= SLEW/2``. The overshoot is stated.
+     - model test of returns, unit test of the time base (increment within SLEW of the average), planted faults; top scenario ``servo_return`` (written, not yet run against the servo)
+   * - T9
+     - After a long holdover the error can pass ``P/2``, and the servo slews the wrong way and locks a whole period off.
+     - moderate
+     - A return with ``|e| > P/4`` stays in holdover with a flag and its interrupt until the host sets the time.
+     - model test, unit test of the time base (return a third of a period off), planted fault; top scenario ``servo_return:1`` (written, not yet run against the servo)

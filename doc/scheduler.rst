@@ -7,9 +7,17 @@ The scheduler decides, once every 12-cycle slot of the 93.75 MHz clock, which fl
 Module                        Function
 ============================  ==============================================================
 vpkt_scheduler                crossings to the core (ready FIFO, decision FIFO, mute and bank synchronizers in both directions), pause synchronizer
-vpkt_sched_core               time, wheel, due set, search, flow advance, link schedule, commits, tables
+vpkt_sched_core               wiring of the units below
+vpkt_sched_time               slot and phase, raw columns, scheduling time and bucket step, pause total and link time
+vpkt_sched_link               start column, link free, x, lead and late boundary, link sync
+vpkt_sched_wheel              timing wheel in block RAM, joins, pending filings
+vpkt_sched_due                per-flow states and bucket counts, joins, late and mute flags
+vpkt_sched_search             search candidates, rotating index, send and skip searches
 vpkt_sched_pick (2)           pipelined 32-way search, one for sends and one for skips
-vpkt_sched_limiter            receiver table, GCRA state of 64 receivers, conformance of every flow
+vpkt_sched_advance            parameter and state memories, advance pipeline, engine, ready tags
+vpkt_sched_tables             flow table, commit scan, tolerance check, commit decision, bank
+vpkt_sched_records            decision record queue, event pulses
+vpkt_sched_limiter            receiver table, GCRA state, thresholds, flow sets, blocked flows
 ============================  ==============================================================
 
 Slot pipeline
@@ -20,19 +28,159 @@ A slot does not finish its own work. The advance of slot k's picks runs into the
 =====  ==============================================================================
 Phase  Work
 =====  ==============================================================================
-0      new scheduling time and bucket step, every due-set count moved by the step, start column and x = start - pause total, late boundary, previous send classified, COMMIT record
-1      first crossed bucket joined, previous send filed, conformance of all 64 receivers, link sync offered
-2      second crossed bucket joined, previous skip filed, late flags, blocked quarters of each flow's mask, commit decision for the next slot
-3      due, late, muted and ready sampled for the search, blocked flows
+0      new scheduling time and bucket step, every due-set count moved by the step, start column, late boundary, previous send classified, COMMIT record
+1      first crossed bucket joined, previous send filed, link sync offered
+2      second crossed bucket joined, previous skip filed, late flags, commit decision for the next slot
+3      due, late, muted and ready sampled for the search, blocked flows complete
 4-8    send and skip searches, one tree level a cycle; engine filing at 4 and 5; at 8 the state and parameters of both half winners of the send search are read
-9      send picked: rotating index, its state and parameters selected, mask read for the charge (taken at phases 11 and 0); state of both half winners of the skip search read
-10     skip picked and its state selected, SEND record, lead of the next slot, link free
+9      send picked: rotating index, its state and parameters selected, its mask read for the charge; state of both half winners of the skip search read
+10     skip picked and its state selected, SEND record, lead of the next slot, link free, x of the next slot
 11     SKIP record, bank swap when the next slot takes a commit
 =====  ==============================================================================
 
 The wheel is read on one port and written on the other. The two buckets the next slot may cross are read at phases 10 and 11, after every filing of the slot has been written, and held, so the joins of phases 1 and 2 never wait for the block RAM. A filing reads its bucket, holds it a cycle and writes it back with the flow's bit: the send's at phases 2 to 4, the skip's at 5 to 7, the engine's at 6 to 8. Joined buckets are cleared at phases 3 and 6.
 
-The limiter runs its own pass in phases 3 to 10. For each receiver it resolves the previous slot's charge, raises the scrubbed receiver to link time, and computes two thresholds for the next slot: TAT - tau as it stands, and TAT - tau had the receiver been charged by this slot's send. The next slot's conformance (phase 1) compares x with one of the two, chosen by the mask of the flow actually sent. The charge therefore never waits for the search, and the search never waits for the charge.
+The receiver limiter, below, works beside this plan and hands the search one word, the blocked flows, at the end of phase 3.
+
+Every unit keeps its own copy of the one-hot phase, reset and released with the unit, so the phase does not fan out across the die from one register. All copies leave reset in the same cycle and step together.
+
+Receiver limiter
+----------------
+
+The limiter keeps the GCRA state of every receiver and tells the search which flows are blocked, that is, have a receiver in their mask that does not conform at the slot's ``x = start - pause total``. We store the receiver masks receiver-major. For every receiver ``r`` the limiter holds its flow set, the 32-bit set of flows whose mask contains ``r``, in distributed RAM. A slot then needs one compare per receiver and one OR per flow, and both are spread over four cycles, so no cycle holds more than a quarter of the receivers.
+
+The receiver count ``R`` is a parameter (64, and 96 later). Two lane counts follow from it:
+
+- the threshold pass has ``P = R/8`` lanes and eight groups, receiver ``r = P g + l`` in lane ``l`` of group ``g``,
+- the conformance has ``C = R/4`` lanes and four groups, receiver ``r = C g + l``.
+
+Pass group ``g`` therefore writes conformance group ``g/2``, lanes ``P (g mod 2)`` to ``P (g mod 2) + P - 1``, and every conformance lane is written by exactly one pass lane.
+
+Why receiver-major
+~~~~~~~~~~~~~~~~~~
+
+We also worked through the flow-major form (eight lanes of 64-bit masks, conformance of every receiver in one cycle, then eight flows a cycle). It keeps ``R`` comparators, and because all of them work in one cycle, both thresholds of every receiver must sit in flip-flops and be selected by the charge before that cycle. At 64 receivers that is about 1,300 LUTs of comparators, 1,300 of threshold select and 3,800 flip-flops, and it grows by half at 96. The receiver-major form needs ``C`` comparators (16, then 24), keeps the thresholds in distributed RAM and reads one word per lane a cycle. Both forms need ``x(k+1)`` at phase 10, two cycles before the start column of slot ``k+1`` is formed, and both keep a 12-cycle loop.
+
+The one cost of the receiver-major form is the commit scan, which reads the flow table flow by flow and must write one bit of every receiver's word per flow. We collect the masks of four flows (below), so the memories are only ever written whole nibbles and never read for a write. The charge needs the send's own mask, flow-major, and the limiter keeps a copy of every flow's mask for it.
+
+Memories
+~~~~~~~~
+
+============================  ========================  ====================  =================================
+Memory (per lane)             Words                     Bits                  Ports
+============================  ========================  ====================  =================================
+increment (pass)              {bank, group}, 16         16                    host write, pass read
+tolerance (pass)              {bank, group}, 16         16                    host write, pass and scan read
+TAT (pass)                    group, 8                  32                    pass write and read
+charged TAT (pass)            group, 8                  32                    pass write and read
+thresholds (conformance)      group, 4                  2 x 20                pass write, conformance read
+flow set (conformance)        {bank, group}, 8          32                    scan write, conformance read
+mask (one for the limiter)    {bank, flow}, 64          R                     scan write, charge read
+============================  ========================  ====================  =================================
+
+Every memory has an asynchronous read and at most 64 words, so each maps to TRELLIS_DPR16X4 cells. At 64 receivers the flow sets take 128 cells, the thresholds 160, the two TAT memories 64 each, the increments and tolerances 32 each and the masks 64, 544 in all, and 816 at 96 receivers. No mask is held in flip-flops.
+
+Threshold pass
+~~~~~~~~~~~~~~
+
+The pass of slot ``k`` prepares the thresholds that slot ``k+1`` compares with ``x(k+1)``. Group ``g`` is read at phase ``g`` and enters stage A at phase ``1 + g``:
+
+#. R (phases 0 to 7): the TAT, the charged TAT, the increment of the slot's own bank and the charge bit of each receiver of the group are read and registered.
+#. A (phases 1 to 8): the charge of slot ``k-1`` is resolved (the charged TAT where the receiver was charged, link time before the first time load).
+#. B (phases 2 to 9): the scrubbed receiver is raised to link time, ``max(TAT, x(k))`` is formed, and the resolved TAT is written back.
+#. C (phases 3 to 10): the charged TAT ``max(TAT, x(k)) + I`` is formed and written, and the tolerance is read from the bank of slot ``k+1`` (the other bank when slot ``k+1`` takes a commit).
+#. D (phases 4 to 11): ``TAT - tau`` and ``TAT_charged - tau`` are formed on 20 bits and written to the threshold memory of the conformance lane.
+
+The tolerance is read in stage C because the commit decision for slot ``k+1`` is known from phase 3. The tolerance memory is then free for the commit scan's check in phases 11, 0, 1 and 2.
+
+Conformance and blocked flows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Conformance group ``g`` of slot ``k+1`` reads its thresholds at phase ``9 + g`` of slot ``k`` (stage L) and then runs three stages, starting at phase ``10 + g`` (counted modulo 12):
+
+#. S0 (phases 10, 11, 0, 1): each lane registers the flow set of its receiver, read with the bank of slot ``k+1``, and ``TAT_charged - tau`` where the receiver was charged by slot ``k``'s send or ``TAT - tau`` otherwise.
+#. S1 (phases 11, 0, 1, 2): each lane compares ``x(k+1)`` with that threshold on 20 bits.
+#. S2 (phases 0, 1, 2, 3): every flow ORs the flow sets of the group's lanes whose receiver does not conform into the blocked word. Group 0 loads it and groups 1 to 3 add to it, so it is complete at the end of phase 3, when the search takes it.
+
+The charge is the send's mask, read from the limiter's copy at phase 9 with the send pick and the slot's own bank, and registered, zero for a slot without a send. It is there from phase 10, before S1 of group 0, and it holds until phase 9 of the next slot, through stage A of the next pass. The copy and the flow sets are written by the same scan from the same table words, so they agree. The flow table's port B serves only the scan.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The groups in each stage, phase by phase. The budget is the same at 64 and at 96 receivers. Only the lane counts grow (``P`` 8 to 12, ``C`` 16 to 24) and the masks widen to 96 bits (the flow table's field 15 becomes the third mask word). The receiver table then takes a seventh address bit, and the tolerance check reads groups of 12.
+
+The scrub walks the receivers with a pointer of its own, a pair of pass group and pass lane, reset with the scheduler and moved once a slot. It names receiver ``k mod R``, as the specification says, so at 96 receivers the receivers 64 to 95 are raised to link time as well.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ==================================================
+Phase  R    A    B    C    D    L    S0   S1   S2   Also
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ==================================================
+0      0                        3    2    1    0
+1      1    0                        3    2    1
+2      2    1    0                        3    2    commit decision registered
+3      3    2    1    0                        3    blocked complete
+4      4    3    2    1    0                        search level 1
+5      5    4    3    2    1
+6      6    5    4    3    2
+7      7    6    5    4    3
+8           7    6    5    4                        half winners
+9                7    6    5    0                   send pick, its mask read and the charge registered
+10                    7    6    1    0              link free and x(k+1) registered
+11                         7    2    1    0
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ==================================================
+
+The threshold memories are written in phases 4 to 11 and read in phases 9 to 0. Where the two overlap (phases 9 to 11) the pass writes groups 2 and 3 and the conformance reads groups 0 to 2, and group 3's words are written by the end of phase 11, before they are read. The TAT memories are read at phase ``g`` and written at phases ``2 + g`` (TAT) and ``3 + g`` (charged TAT), after their read.
+
+At 64 receivers the conformance has 16 comparators of 20 bits (24 at 96), where a conformance in one cycle needs 64 comparators and 64 threshold selects.
+
+The loop
+~~~~~~~~
+
+The slot loop is the chain of registers below, twelve in all, with one step of logic between each pair.
+
+=======================================  =======  ===================================================
+Step                                     Phase    Register at the end of the phase
+=======================================  =======  ===================================================
+pick(k)                                  8        last search level, read in phase 9
+columns of the send                      9        the link unit's copy, from the half winners' state words
+link free and x(k+1)                     10       link_free, x
+conformance of group 0                   11       S1 of group 0, kept flow sets (groups 1 to 3 in phases 0 to 2)
+blocked, group 0                         0        blocked word loaded by S2 of group 0 (groups 1 to 3 add in phases 1 to 3)
+blocked flows removed from search(k+1)   3        blocked, taken by level 1 in phase 4
+search(k+1)                              4 to 8   one tree level a phase
+pick(k+1)                                8        read in phase 9
+=======================================  =======  ===================================================
+
+``x(k+1)`` is formed at phase 10 from what the slot already knows. With ``x_lead = rawcol(k+1) + 64 - pause total``:
+
+- after a send, ``x(k+1)`` is the later of ``x(k) + columns`` and ``x_lead``, because a slot that sends is not paused and the pause total does not change,
+- in a paused slot, ``x(k+1) = max(link free, rawcol(k+1) + 64) - pause total - gap``, which is right when slot ``k+1`` is the first after the pause and does not matter otherwise, because a paused slot ``k+1`` sends nothing,
+- in any other slot, ``x(k+1) = max(link free, rawcol(k+1) + 64) - pause total``.
+
+The idle values and ``x_lead`` are formed at phases 7 to 9. The later of the two send values needs no 32-bit compare in the loop. Because ``start(k)`` is never before ``rawcol(k) + 64``, the difference ``x_lead - x(k) = rawcol(k+1) + 64 - start(k)`` is at most the column step of 8. Phase 9 keeps it as a 4-bit value (0 when it is not positive), and phase 10 takes ``x_lead`` when the send's columns are below it and ``x(k) + columns`` otherwise. Only a packet shorter than 9 columns can take ``x_lead``, which the specification's 75-byte fragment minimum excludes, but the scheduler does not refuse such tables, so the formula covers them.
+
+Pause and egress levels are still sampled at the end of the slot, so event sampling does not change. The start column itself is still formed at phase 0, for the SEND record and the late rule.
+
+Slot rule
+~~~~~~~~~
+
+The rule is the one of the specification (Slot rule). A receiver charged by slot ``k``'s send is seen by slot ``k+1``'s conformance through the charged threshold, which the pass of slot ``k`` formed with ``x(k)`` and slot ``k``'s increment before the send was known. The pass of slot ``k+1`` writes the charge into the TAT. The scrub raises a TAT to link time, which is never after ``x``, so ``max(TAT, x)`` does not change whether the scrub comes before the charge or after it.
+
+Commits
+~~~~~~~
+
+A commit taken at slot ``c`` is decided at phase 2 of slot ``c-1``, and the bank register swaps at the end of slot ``c-1``. The parts of the limiter meet it as follows:
+
+- The send of slot ``c-1`` was made under the old bank. Its mask is read from the limiter's copy at phase 9 of slot ``c-1`` with the old bank, and the pass of slot ``c-1`` charges it with the old increments.
+- The conformance of slot ``c`` uses the new masks. Its reads at phases 10 and 11 of slot ``c-1`` take the bank of slot ``c``, the other bank when the commit is taken, and its reads at phases 0 and 1 follow the swapped register.
+- The pass of slot ``c-1`` reads the new tolerances in stage C, so slot ``c``'s thresholds use them. From slot ``c`` the pass reads the new increments.
+- A refused commit swaps nothing, and the limiter does not see it.
+
+Flows that stop or restart at the commit are handled by the advance (their advance in flight is dropped). A stopped flow may stay in the flow sets of the new bank, which is harmless because it is never a search candidate.
+
+Commit scan
+~~~~~~~~~~~
+
+The scan reads the shadow bank flow by flow, at least 12 cycles a flow. At each flow's parameter write it also writes the flow's mask into the limiter's copy at ``{scan bank, flow}``. The masks of flows ``4j`` to ``4j+2`` wait in a buffer of three masks. When flow ``4j+3`` is written, the next four cycles write nibble ``j`` of every lane's flow set, one group a cycle, at ``{scan bank, group}``. The four bits of that nibble for receiver ``r`` are bit ``r`` of the four buffered masks. The write port is separate from the read port, so the writes may fall in any phase. They go to the shadow bank, which the conformance does not read until the commit is taken, and the scan has finished long before it is armed. After a reset the scan writes the active bank in the same way, and no flow is in the due set before it ends. The scan keeps its length of about 35 slots.
 
 Due set and wheel
 -----------------
@@ -57,12 +205,12 @@ A due flow is late when ``ns(T) - ns(next send) + 17 (start - rawcol(k))`` excee
 Search
 ------
 
-Each search is a binary tree of 31 nodes over keys made of the low bits of the next send's nanoseconds, compared serially, with a wrap bit that makes a flow below the rotating index lose ties. Sends use 17 bits, because every eligible flow is due and not late, so all lie within 48,912 ns of each other. Skips use 32 bits, which orders every pair of skip candidates less than 2^31 ns apart. The search of slot k sees the advance of slot k-1, the rotating index of slot k-1's send, and the ready records taken during slot k-1.
+Each search is a binary tree of 31 nodes over keys made of the low bits of the next send's nanoseconds, compared serially, with a wrap bit that makes a flow below the rotating index lose ties. Sends use 17 bits, because every eligible flow is due and not late, so all lie within 48,912 ns of each other. Skips use 32 bits, which orders every pair of skip candidates less than 2^31 ns apart. Keys of 24 bits would order only candidates within 2^23 ns (8.4 ms). That holds while every flow keeps its first start at least 5 us after its commit, because skips keep up with the flows' turns and no candidate falls more than a few hundred microseconds behind, but a flow restarted with a first start in the past stays behind by up to that much for as long as it takes to catch up, and the search must then order it exactly against the others. The skip keys therefore keep 32 bits. The search of slot k sees the advance of slot k-1, the rotating index of slot k-1's send, and the ready records taken during slot k-1.
 
 Tables, scan and commits
 ------------------------
 
-The flow table (both banks) is two block RAMs. A commit request starts a scan of the shadow bank, 12 cycles a flow: it reads the enable, format, sizes, lines, period, spacing and masks, computes the columns of a full and of a last fragment (using one multiplier for (K-1)F), writes the advance parameters into a parameter RAM (flows 0 to 15 and 16 to 31 in separate block RAMs, so the send's word is read for both halves' search winners at phase 8 and the final pick only selects), loads the flow masks into the limiter's next mask set, and collects the union of the enabled flows' masks. It then reads the shadow tolerances, one group of eight in each cycle that the limiter's pass leaves free, and keeps the least tolerance of a receiver in the union. The commit is then armed for the first slot whose time is at or after ``commit_time``. The scan of 32 flows and the check take about 35 slots (4.5 us). After a reset the active bank is scanned the same way.
+The flow table (both banks) is two block RAMs. A commit request starts a scan of the shadow bank, 12 cycles a flow: it reads the enable, format, sizes, lines, period, spacing and masks, computes the columns of a full and of a last fragment (using one multiplier for (K-1)F), writes the advance parameters into a parameter RAM (flows 0 to 15 and 16 to 31 in separate block RAMs, so the send's word is read for both halves' search winners at phase 8 and the final pick only selects), hands the flow masks to the limiter's flow sets, and collects the union of the enabled flows' masks. It then reads the shadow tolerances, one group of eight in each cycle that the limiter's pass leaves free, and keeps the least tolerance of a receiver in the union. The commit is then armed for the first slot whose time is at or after ``commit_time``. The scan of 32 flows and the check take about 35 slots (4.5 us). After a reset the active bank is scanned the same way.
 
 The commit slot is decided at phase 2 of the slot before it, and tau_min is compared with the least tolerance there, so a tau_min written while the commit waits still counts. A taken commit flips the bank, the masks and card numbers of the new bank take effect, stopped flows go idle at once, and restarted flows go to the engine. A refused commit changes nothing. Either way a COMMIT record is written at phase 0 of the commit slot, ahead of the slot's SEND and SKIP, with reason 0 and the new bank or reason 1 and the bank unchanged, and ``commit_taken`` or ``commit_refused`` pulses with it. The engine restarts one flow per slot: it reads the first start and first frame, writes the flow's state and files it at phase 5.
 
@@ -70,13 +218,20 @@ After a scheduler reset the bank register follows the core's bank (``core_active
 
 Records made while the decision crossing is down (the core in reset) are dropped, and the queue is emptied when it goes down, so the core never sees a decision that refers to fragments it has lost. The scheduler goes on deciding in the meantime and skips every flow as muted.
 
+Resets
+------
+
+Each unit takes its reset from a registered copy of its own, set with the scheduler reset and released a cycle after it, so every unit leaves reset in the same cycle and no reset net spans the die. The time, wheel, due set, search, advance and limiter reset synchronously from their copy. The link schedule, the tables and the records keep an asynchronous reset, because the link sync request, the commit pulses and the decision records and event pulses leave the scheduler and must stop with the reset. The ready FIFO is stopped by the scheduler reset itself, and the crossings keep theirs. In the synthesized netlist the nine copies reset 1,191 flip-flops, at most 465 each (the time unit), and the scheduler reset itself drives only the copies and the crossings.
+
+Only control state is reset: the slot grid, time, increment and pending record, pause state and pause total, link free, lead and x, flow states with the flags that gate them (card, frame-start wait, ready), the valid bit of every pipeline stage and filing, the engine, scan and commit states, the record queue and the rotating index. Every other register is written before it is read after a release (stage words, scan words, bucket thresholds, the late boundary) or is read only for a flow that a filing has written since (keys, counts, compare flags). The rules of the specification for a scheduler reset hold as before: the time stays zero and the increment 128 ns until the time base sends them, every TAT is held at link time until the first load, the bank follows the core, and each enabled flow restarts from the reset scan.
+
 Event sampling
 --------------
 
 =============================  ========================================================
 Event                          Slot in which it takes effect
 =============================  ========================================================
-time load, increment           a load seen before phase 0 of slot k is the time of slot k+1; an increment seen then is used from the first slot at or after k+1 whose count is a multiple of 256
+time load, increment, trim     a load seen before phase 0 of slot k is the time of slot k+1; an increment seen then is used from the first slot m at or after k+1 whose count is a multiple of 256, and the trim that came with it is added once, in the same step, so the time of slot m is the time of slot m-1 plus the increment plus the trim; a later record seen before then replaces both
 commit                         first slot whose time is at or after the commit time, once the scan has armed it
 mute (core_mute), pause        the level sampled at the end of slot k-1 (after the synchronizers), egress_up likewise
 core reset                     every card counts as muted while the ready FIFO is down, sampled the same way
@@ -89,12 +244,34 @@ The slot count starts at the release of the scheduler's reset. Link free is rais
 Serial windows
 --------------
 
-Conformance is compared on 20 bits, not 32. While the link runs, x lies from 64 to 4,351 columns ahead of link time (252 columns of lead and one packet of at most 4,099 columns), the scrub keeps every TAT less than 512 columns behind link time, and a charge leaves TAT at most tau + I ahead of the x it was charged at. Every difference the test takes, x - (TAT - tau), therefore lies between -(tau + I + 4,287) and tau + 4,863 columns, which with 16-bit increments and tolerances is less than 2^18 either way, so the 20-bit compare gives the same result as the 32-bit one. TATs themselves are kept and charged in 32 bits.
+Conformance is compared on 20 bits, not 32. While the link runs, x lies from 64 to 4,351 columns ahead of link time (252 columns of lead and one packet of at most 4,099 columns), the scrub keeps every TAT less than 8R columns behind link time (512 at 64 receivers, 768 at 96), and a charge leaves TAT at most tau + I ahead of the x it was charged at. Every difference the test takes, x - (TAT - tau), therefore lies between -(tau + I + 4,287) and tau + 4,351 + 8R columns, which with 16-bit increments and tolerances is less than 2^18 either way at both counts, so the 20-bit compare gives the same result as the 32-bit one. TATs themselves are kept and charged in 32 bits.
 
 Resources and timing
 --------------------
 
-Out of context, with the scheduler clock constrained at 125 MHz, one third above its 93.75 MHz: see the run record for the scheduler in runs/.
+Out of context, ``vpkt_scheduler`` with its crossings is synthesized with ``synth_ecp5 -nowidelut`` and placed and routed with ``nextpnr-ecp5 --out-of-context`` for the LFE5U-85F-8, with both clocks constrained at 125 MHz, a third above 93.75 MHz. The scheduler clock reaches 126.7, 129.3 and 137.1 MHz on seeds 1 to 3. The flattened netlist takes 11,706 LUT4, 3,265 CCU2C, 802 TRELLIS_DPR16X4, 15,037 flip-flops, 14 DP16KD and one MULT18X18D, about 23,000 LUT positions when a DPR16X4 is counted as six.
+
+The units below were synthesized with the hierarchy kept, so their sums differ a little from the flattened netlist.
+
+==========================  =======  =====  ======  ========  ======  ====
+Unit                        LUT4     CCU2C  FF      DPR16X4   DP16KD  MULT
+==========================  =======  =====  ======  ========  ======  ====
+time                        725      286    1,438   0         0       0
+link schedule               252      255    470     0         0       0
+wheel                       278      20     296     0         2       0
+due set                     3,505    576    2,320   0         0       0
+search, without the trees   160      19     152     0         0       0
+send tree (17-bit keys)     628      279    628     0         0       0
+skip tree (32-bit keys)     1,078    527    1,078   0         0       0
+advance and engine          2,107    478    2,971   160       10      0
+tables and scan             951      266    1,296   0         2       1
+records                     190      3      31      39        0       0
+limiter                     2,306    704    4,376   544       0       0
+crossings and wiring        110      12     131     59        0       0
+total                       12,290   3,425  15,187  802       14      1
+==========================  =======  =====  ======  ========  ======  ====
+
+The requirements' estimate for the wheel, scheduler and limiter together is 11,500 LUTs, and we use about twice that. Most of it is per flow: the due set's counts, keys and compare flags of 32 flows, the two search trees and the advance. In the limiter, distributed RAM holds the masks, flow sets, thresholds and GCRA state, and at six LUT positions a cell it costs 3,300 positions, against the 4,096 mask flip-flops and the 64 comparators it replaces.
 
 Limits
 ------
@@ -102,6 +279,6 @@ Limits
 - A restarted flow is searched from the slot after the engine has filed it, up to 32 slots after the commit when all 32 flows restart. Its first start should be at least 5 us after the commit time, and a ready record for it is kept only once it has been restarted.
 - A commit should be requested at least 5 us before its time, to leave room for the scan.
 - Skip candidates more than 2^31 ns apart (a flow restarted with a first start seconds in the past) are not ordered exactly.
-- The increment must be below 256 ns, so the cursor crosses at most two buckets a slot.
+- The increment must be below 256 ns, and the increment plus its trim too, so the cursor crosses at most two buckets a slot.
 - A slot decides nothing while the decision queue holds more than ten records (the core has stopped reading), and a restart after a reset waits for room in the same way.
-- Trims of scheduling time are not implemented, because no port carries them (the time base sends loads and increments only).
+- A trim is kept with its increment record only. A scheduler reset drops a pending record, trim included, and the time base must send the trim again.

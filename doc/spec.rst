@@ -131,17 +131,17 @@ Records between domains
 
 Every record crosses in an asynchronous FIFO or a handshake, and every crossing follows the reset rules below.
 
-==============  ==================  ==========================================================
-Record          Path                Fields
-==============  ==================  ==========================================================
-fragment ready  core to scheduler   flow (5), tag (32)
-decision        scheduler to core   kind (2), flow (5), bank (1), sequence (16), tag (32), start column (32), next-send ns (64), reason (2)
-mute            core to scheduler   card mask (4), level per card
-link sync       scheduler to egress start column base (32)
-time load       time to scheduler   scheduling time (64 ns + 32 fraction)
-increment       time to scheduler   slot increment (32 ns + 32 fraction)
-egress word     core to egress      72-bit packet words, see below
-==============  ==================  ==========================================================
+==============  ===================  ==========================================================
+Record          Path                 Fields
+==============  ===================  ==========================================================
+fragment ready  core to scheduler    flow (5), tag (32)
+decision        scheduler to core    kind (2), flow (5), bank (1), sequence (16), tag (32), start column (32), next-send ns (64), reason (2)
+mute            core to scheduler    card mask (4), level per card
+link sync       scheduler to egress  start column base (32)
+time load       time to scheduler    scheduling time (64 ns + 32 fraction)
+increment       time to scheduler    slot increment (32 ns + 32 fraction), trim (signed, 40 bits of 2^-32 ns)
+egress word     core to egress       72-bit packet words, see below
+==============  ===================  ==========================================================
 
 Decision kinds are SEND (0), SKIP (1), COMMIT (2) and RESTART (3). A SKIP carries the flow's sequence number (unchanged by the skip), the next-send time of the skipped turn and its reason (0 late, 1 muted, and muted where both hold), and tells the core to drop every fragment of that flow up to and including the tag. A COMMIT carries the active bank in ``bank`` and marks the place in the decision stream where a commit was taken (reason 0, new bank) or refused (reason 1, bank unchanged). A RESTART names a flow, the active bank and, in the frame bits of its tag, the frame at which the flow resumes after a scheduler reset. Fields a record does not use are zero.
 
@@ -150,7 +150,7 @@ The core sends each packet to the egress as a descriptor word followed by the bo
 Scheduling
 ----------
 
-Scheduling time is a 64-bit count of nanoseconds with a 32-bit fraction. It does not wrap in service, and every comparison uses serial-number arithmetic on the integer nanoseconds. The scheduler advances its own copy by the slot increment every slot. The increment is 128 ns scaled by the steering ratio, so scheduling time follows the reference while the slot grid follows the oscillator. Once a second the time base also sends a trim, a signed correction of less than one slot that removes the phase error left by the rounded increment, and the scheduler adds it at the next slot whose count is a multiple of 256.
+Scheduling time is a 64-bit count of nanoseconds with a 32-bit fraction. It does not wrap in service, and every comparison uses serial-number arithmetic on the integer nanoseconds. The scheduler advances its own copy by the slot increment every slot. The increment is 128 ns scaled by the steering ratio, so scheduling time follows the reference while the slot grid follows the oscillator. Every increment record also carries a trim, a signed correction of scheduling time of less than one slot. A record received in slot ``k`` takes effect at the first slot ``m`` at or after ``k + 2`` whose count is a multiple of 256, and there ``T(m) = T(m - 1) + increment + trim``. The record must be in the scheduler by the last phase of slot ``m - 2``, because the step into slot ``m`` is formed at the start of slot ``m - 1``. The time base sends the records, once a second while it steers (see Time base and steering).
 
 The scheduler runs one slot every 12 cycles, 128 ns of oscillator time. Slot ``k`` counts from the release of the scheduler's reset. Link columns also count oscillator time, and slot ``k`` starts at raw column ``rawcol(k) = floor(192 k / 25)`` (7.68 columns a slot), which is accumulated at 7 or 8 columns a slot and never computed from a wrapped slot count. Link time is raw columns less every column spent paused. Every column value is 32 bits wide and compared by serial-number arithmetic.
 
@@ -194,7 +194,7 @@ In every slot the scheduler takes the following steps, in this order. ``T`` is t
 
 Due flows are found through a timing wheel of 1,024 buckets of 128 ns of scheduling time. A flow is filed in the bucket of its next-send time, and the wheel cursor follows scheduling time, so in one slot it crosses zero, one or two buckets and every bucket it crosses joins the due set. A flow whose advanced next-send time is at or before the current bucket stays in the due set, and a flow past the 131 us horizon is filed again on each revolution. The wheel only narrows the search, and the outcome is exactly the rule above.
 
-Once in every slot that is not paused, receiver ``k mod 64`` has its TAT raised to the current link time ``rawcol(k) - pause total`` if it has fallen behind it. Every later start is after that link time, so this never changes a conformance result, and it keeps every TAT within 2^31 columns of link time. The sweep stops while paused, because link time is then frozen.
+Once in every slot that is not paused, receiver ``k mod R`` (``R`` receivers, 64 in this release) has its TAT raised to the current link time ``rawcol(k) - pause total`` if it has fallen behind it. Every later start is after that link time, so this never changes a conformance result, and it keeps every TAT within 2^31 columns of link time. The sweep stops while paused, because link time is then frozen.
 
 Pause and link step
 ~~~~~~~~~~~~~~~~~~~
@@ -206,11 +206,139 @@ The egress keeps a raw column counter. Once both the scheduler and the egress ha
 Bounds
 ~~~~~~
 
-No packet leaves before its next-send time, because it is decided only when due and its start column is at least 64 columns after the decision slot. A send is made only when the packet's lateness at its start column, rounded up, is at most 50,000 ns. The egress offset of two columns (33 ns) and the steering error over 50 us (below 10 ns at 200 ppm) keep every packet under the 32 packet times (50,133 ns) of the requirements. A turn that would exceed that is skipped as late, and its fragment is dropped.
+No packet leaves before its next-send time, because it is decided only when due and its start column is at least 64 columns after the decision slot. A send is made only when the packet's lateness at its start column, rounded up, is at most 50,000 ns. The egress offset of two columns (33 ns), the steering error over 50 us (below 10 ns at 200 ppm) and at most one trim of up to 63 ns keep every packet under the 32 packet times (50,133 ns) of the requirements, with 27 ns to spare. A turn that would exceed that is skipped as late, and its fragment is dropped.
 
 With all 32 flows due in one slot and maximum packets, the last starts 31 x 94 + 64 columns after the slot, plus at most one column of ``rawcol`` rounding, so it is at most 2,979 columns (49,650 ns) plus the 128 ns slot late. Its rounded-up lateness is at most 49,862 ns, so no turn is skipped. These bounds hold whatever the load. The statement that packets are not skipped needs the load to fit the port and, for every receiver, a tolerance that covers its flows' own schedule plus the delay that the link adds, as derived below.
 
 A receiver with increment ``I`` no longer than the spacing of its flows' merged schedule, and a tolerance ``tau`` at least ``tau0 + D``, never delays a packet beyond the delay ``D`` that the other flows put on it. ``tau0`` is the tolerance that the undisturbed schedule itself needs. With ``n`` flows due together and the link's two-packet lead, ``D`` is ``(n - 1) x 94 + 252`` columns. With a smaller tolerance, a receiver's packets can fall behind by ``D`` at every blocking, and the delay grows until the turn is skipped. Because ``I`` counts oscillator columns while the spacing is in steered time, ``I`` must also be at most the spacing less 200 ppm, divided by 16.67 ns, or a receiver slowly runs out of tolerance. A commit is refused when an enabled receiver's tolerance is below ``tau_min``, a register that the host sets to ``D`` for its largest group of flows due together. The host's register map computes ``tau0`` and ``D`` for each table.
+
+Time base and steering
+----------------------
+
+The time base keeps the time of day and steers it, and scheduling time with it, to the timing module's 10 MHz reference and 1PPS. One steering value does both jobs. It is the slot increment ``I``, the scheduling time that one 128 ns slot of the oscillator is worth, in 32.32 ns. The time of day adds ``5 I / 64`` every 100 MHz cycle, so both clocks run at the same steered rate, and the scheduler receives every new ``I`` in an increment record. With the oscillator off by ``e`` the ideal increment is ``128 / (1 + e)`` ns. The lateness bound assumes that ``I`` stays within 200 ppm of 128 ns, so the servo never leaves the band ``128 ns +- 109,951,162 x 2^-32 ns``.
+
+The servo updates once at every 1PPS edge while both references are present. An update measures, computes a new ``I`` with whole-number arithmetic only, switches the time of day to it and sends the record. Between updates nothing changes, so the model can follow every update from the figures that the time base measured.
+
+Measurements
+~~~~~~~~~~~~
+
+Both inputs pass the three-stage synchronizer, and every capture is the time of day in the cycle after the synchronized edge, 20 to 30 ns after the pin edge. Only integer nanoseconds are used.
+
+- Against the 1PPS we measure phase. The time base keeps ``E``, the time of day (low 32 bits of integer ns) at which the nearest 1PPS edge is expected. ``E`` moves on by ``P`` (PPS_PERIOD, reset 1,000,000,000 ns) whenever the time of day passes ``E + P/2``, so it runs on through an outage. At an edge the phase error is ``e = (capture - E) - 25`` as a signed 32-bit value, within ``+-P/2``. The 25 ns is the mean synchronizer delay. ``P`` must be a multiple of 100 ns and at least 250 us.
+- Against the 10 MHz we measure frequency. The time base counts synchronized reference edges and captures the time of day at each. An update takes the capture and count of the last reference edge before the 1PPS edge, and over the interval since the last update ``f = (capture difference) - 100 x (edge count difference)`` ns. Edges are counted, so ``f`` has no wrap and no lock range of its own. The interval is a frequency sample only if it began at the last update, nothing has ended it since (a time reset, holdover, the servo switched on or off, TIME_CTRL.set), it did not begin at the edge of a TIME_CTRL.set_at_pps, and its edge count is ``P/100`` within one. A short gap of the 10 MHz that presence does not see therefore costs one sample and no more.
+- Against scheduling time we measure the offset that the trim removes, as described below.
+
+Both ``e`` and ``f`` become increment changes through one scale, ``scale(x) = sign(x) floor(|x| 2^39 / P)``, the change of ``I`` in 2^-32 ns that would remove ``x`` ns in one period ``P``, with the magnitude limited to 2^40 - 1. A serial divider forms it in 71 cycles. Using ``P`` in place of the counted interval changes the scale by the reference's own error only.
+
+Control law
+~~~~~~~~~~~
+
+The servo keeps the integral ``F``, its estimate of the ideal increment, the average ``A`` and the increment ``I`` in use, all in 32.32 ns. An update in ACQUIRE or LOCKED takes these steps in order. Every shift is arithmetic (it rounds toward minus infinity), and ``clamp`` limits a value to the band around 128 ns.
+
+#. If the phase origin is set, ``e`` is the measured error, otherwise ``e = 0``. If ``|e| > P/4`` the servo goes to holdover and waits (see Holdover and return), and the update ends there.
+#. If the interval is a frequency sample, ``S = clamp(I - scale(f))``. If ``F`` is not yet valid, ``F = S``, the frequency step of acquisition. That sample was taken at 128 ns, the worst the servo ever takes, so it sets ``F`` only. Each later sample is the ``n``-th of the average and moves ``A`` by ``(S - A) >> w`` with ``w = min(ceil(log2 n), a)``, so the first sets ``A`` and the weight falls to ``2^-a``.
+#. If ``F`` is valid, ``u = -scale(e)`` and the proportional part is ``p = u >> kp``. While ``|p| <= SLEW/2``, ``F`` moves by ``u >> ki``. Otherwise it moves toward this update's sample by ``(S - F) >> ki``, or stays if there is none, so a slew neither winds up the integral nor holds it off the frequency. Then ``F = clamp(F)``, ``p`` is limited to ``+-SLEW`` and ``I = clamp(F + p)``.
+#. The edge of this update becomes the origin if there was none (``E`` set to its capture less 25 ns, so the origin edge itself has no error), and the origin counts as set from the next update once ``F`` is valid.
+#. Lock: an update with a measured ``e`` within ``+-SERVO_LOCK.window`` counts one good update, any other update clears the count, and the servo is LOCKED while the count is at least ``SERVO_LOCK.count``, ACQUIRE otherwise.
+#. If ``F`` is valid, the record ``(I, trim)`` is sent.
+
+A record leaves at once unless another left less than 4,096 cycles (41 us) before, in which case it waits. The time of day takes the new ``I`` in the cycle the record leaves, so the two clocks switch at most 258 slots apart, and two records never meet in the scheduler before the first has taken effect.
+
+The defaults are ``kp = 1``, ``ki = 3``, ``a = 4``, SLEW = 54,975,581 (100 ppm of 128 ns), a lock window of 100 ns and a count of 4.
+
+Holdover and return
+~~~~~~~~~~~~~~~~~~~
+
+Holdover is set while either reference is missing, with its flag and interrupt as before. The reference is present after eight edges each within 40 cycles of the last. The 1PPS is present from its first edge until ``3 P`` pass without one, and while the servo steers (ACQUIRE or LOCKED with an origin) it is absent at once when ``E`` moves on with no edge since it last moved, half a period after the edge was due. That stops the proportional part of the last update within ``1.5 P`` of the last edge. When holdover starts in ACQUIRE or LOCKED, the servo sets ``F = I = A`` and sends ``(A, 0)``, so both clocks run on the average of the last frequency samples. Without an average yet it sends ``(F, 0)``, which drops the proportional part. Nothing else is sent in holdover, and ``E`` keeps running.
+
+When both references are back the servo enters ACQUIRE and keeps its origin and ``F``. The error built up in holdover is removed by the proportional part, which is limited to SLEW, so the time of day slews back and never steps. The first edge after the return starts a new frequency interval.
+
+A return that finds ``|e| > P/4`` does not steer, because the error may be a whole period (``e`` is only known within ``+-P/2``). The servo stays in holdover with SERVO_STATUS.far set, the holdover flag is raised again with its interrupt, and ``I = F`` stays. A TIME_CTRL.set or set_at_pps from the host, which knows the time of day, clears it, and the servo acquires from the new origin.
+
+At power-up, and after a time reset, the servo is in holdover with ``F = I = 128 ns`` and no valid ``F``, ``A`` or origin, and it sends nothing. The first update with both references present starts a frequency interval, the second sets ``F`` from the sample and takes the origin, and lock follows from the phase errors after that. The host is not needed.
+
+Trim
+~~~~
+
+The trim keeps scheduling time at a fixed offset from the time of day. Both clocks get the same increments, but the scheduler takes each one up to 258 slots later than the time of day, so every change ``dI`` moves them apart by ``dI`` times that delay, and nothing else would bring them back. The time base measures the offset and the next record removes what has built up.
+
+- In the scheduler clock, every slot whose scheduling time has changed is sampled, when the crossing is free, and its scheduling time (low 32 ns bits and fraction) crosses to the time domain in a ``cdc_handshake``. The time domain forms ``d = time of day - sample`` in 32.32 ns, modulo 2^64, when the record arrives. Each sample is about one slot apart.
+- Samples are taken in batches of 256. The first whole batch after an anchor event sets the anchor ``D0`` to its mean, and later batches give ``m = mean(d - D0)``, the amount by which scheduling time has fallen behind since the anchor.
+- A batch counts only if it starts at least 4,096 cycles (41 us) after the last record or time load left, which is after the scheduler has applied it. A batch takes about 33 us, so it is ready within 74 us, inside the shortest 1PPS period.
+- An update sends ``trim = m`` limited to ``+-SERVO_LOCK.trim`` ns (reset 32 ns, at most 63 ns) from the newest batch that counts, and 0 if there is none or the anchor is not set. Each batch is used once.
+- Anchor events are the release of a scheduler reset (with its time load), a time reset, TIME_CTRL.set and TIME_CTRL.set_at_pps, and the anchor also waits while the servo has no measured frequency. After a time reset the time of day runs on 128 ns while the scheduler keeps its steered increment, so the anchor is taken only from the first batch after the frequency step's record, when both run on the same increment, and every record before it carries a zero trim. After a time load the offset is the load's latency, less than 200 ns, and the trim holds it there. After a time reset or a set, the time of day no longer relates to scheduling time, so the trim holds whatever offset there is and never chases it.
+
+Time-domain reset
+~~~~~~~~~~~~~~~~~
+
+A reset of the time domain alone restarts the time of day at 0 and the servo in holdover without a valid frequency. The time base sends no record and no time load, so the scheduler keeps its time and its last increment, the steered one, through the reset and through any later holdover. The first record after the reset comes from the frequency step, a frequency measured against the reference, and it carries a zero trim because the anchor is new. Scheduling time is therefore never sent back to 128 ns, which with the oscillator 100 ppm off would leave scheduling time 100 ppm off the reference. The unit testbench checks this with the oscillator 120 ppm off and ``P`` = 500 us: after a time reset in LOCKED no record and no time load leaves until the frequency step, and the first record has a zero trim and is within 24 ppm (12 ns over ``P``) of the ideal increment, not at 128 ns. With ``P`` = 1 s the same bound is 0.012 ppm. The top-level ``resets`` scenario resets the time domain alone in mid-traffic and must match the model.
+
+Host writes and the servo
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The servo owns the increment while SERVO_CTRL.enable is set (the reset value). STEER_INC is then only stored. With enable clear the servo is OFF and the time base behaves as before: a STEER_INC_FRAC write sends ``(STEER_INC, 0)`` and the time of day takes it. Setting enable again restarts the servo as after a reset but from the increment in use. The ``drift`` scenario, which runs the scheduler 800 ppm off on purpose, clears enable before it writes STEER_INC.
+
+TIME_CTRL.set loads the time of day at once, as before, and the next update takes a new origin. TIME_CTRL.set_at_pps loads the time of day at the next synchronized 1PPS edge so that it reads TIME_SET at the pin edge (TIME_SET plus 45 ns, two cycles after the capture, as the control block notes explain under Time base) and makes TIME_SET the origin, so the host can put whole seconds on the 1PPS without a phase step of the servo. Either set takes the servo from LOCKED to ACQUIRE until SERVO_LOCK.count good updates have passed again. Neither moves scheduling time, which follows only through a scheduler reset.
+
+Figures
+~~~~~~~
+
+The figures are for the defaults, with ``P`` the 1PPS period (1 s in service).
+
+- Lock range. The frequency step takes any sample within the band, so an oscillator error up to +-200 ppm is acquired, and the required +-100 ppm leaves at least 100 ppm of the band for slewing on either side.
+- Time to lock. Presence takes the first 1PPS edge and eight reference edges. The first update starts the interval, the second makes the frequency step and takes the origin, and the next four must each be within 100 ns, so LOCKED follows the sixth update, ``5 P`` after the first edge (5 s). The step leaves at most 12 ns over ``P`` from its captures (two of +-5 ns around the 25 ns, and the 1 ns floors) and ``128 ns x osc^2`` from scaling a sample taken at 128 ns (10 ns over 1 s at +-100 ppm), 22 ns in all, and the loop poles (``z^2 - 1.375 z + 0.5``, modulus 0.71) keep the errors after it well inside the window.
+- Steady-state phase error against the 1PPS. Each capture is within +-5 ns of its 25 ns mean, and the sum of the magnitudes of the loop's response to a unit capture error is 1.49, so the time of day at the 1PPS pin stays within +-7.5 ns of ``E``, with 1 ns more from the integer parts.
+- Holdover drift. Consecutive samples share their end captures, so the capture errors telescope in the average. After its ``n``-th sample, whose weight is ``2^-w``, the average is within ``2 x 6 ns x 2^-w / P`` of the oscillator's frequency, 3 ns/s at lock (four samples), 1.5 ns/s after eight and 0.75 ns/s from the sixteenth on. Holdover drifts that much per second (0.75 ns/s is 2.7 us an hour) plus whatever the oscillator itself does after the last update. Rounding the increment to 2^-32 ns adds at most 78.6 ns a day and is then removed by the loop.
+- Slew rate. The proportional part is limited to SLEW, and the integral moves with the phase only while ``|p| <= SLEW/2`` (by at most ``SLEW/8``), so after a return ``I`` stays within SLEW (100 ppm) of the frequency and the time of day slews at most 100 us/s. An error above ``2 x SLEW x P`` (200 us at 1 s) first slews linearly, a smaller one decays by about 0.71 each update. The type-2 loop overshoots, by at most 15 % of the error for the returns of the model tests (24 us after a 199 us return). Together with the oscillator's 100 ppm the increment stays inside the 200 ppm band.
+- Trim. A record changes ``I`` by at most 2 x 200 ppm of 128 ns (0.051 ns a slot), so the offset grows by at most 13.2 ns between updates and is removed by the next trim. In lock a change is below 0.01 ns a slot and the offset stays within the batch's error of a few ns. A trim is at most 63 ns, which the bounds above include, and it never reverses scheduling time or moves the wheel cursor by more than two buckets a slot.
+
+Registers
+~~~~~~~~~
+
+All are in the time domain.
+
+================  ======  ============================================================================
+Register          Access  Fields
+================  ======  ============================================================================
+SERVO_CTRL        rw      enable (reset 1)
+SERVO_GAIN        rw      kp, ki, average shifts (reset 1, 3, 4)
+SERVO_SLEW        rw      slew limit in 2^-32 ns a slot (reset 54,975,581, 100 ppm)
+SERVO_LOCK        rw      window ns (reset 100), count (reset 4), trim limit ns (reset 32, at most 63)
+PPS_PERIOD        rw      nominal 1PPS period ns (reset 1,000,000,000, a multiple of 100, at least 250,000)
+SERVO_STATUS      ro      state (0 off, 1 holdover, 2 acquire, 3 locked), frequency, origin and anchor valid, far, update count
+PHASE_ERROR       ro      ``e`` of the last update, signed ns
+FREQ_OFFSET       ro      ``I - 128 ns``, signed 2^-32 ns
+HOLD_OFFSET       ro      ``A - 128 ns``, signed 2^-32 ns
+SCHED_PHASE       ro      ``m`` of the newest batch, signed 2^-16 ns
+TRIM              ro      last trim sent, signed 2^-16 ns
+================  ======  ============================================================================
+
+Verification
+~~~~~~~~~~~~
+
+The testbench can shorten the second, so PPS_PERIOD is written to match the 1PPS period of the run. CI runs keep the real second, no 1PPS edge comes within them, and the servo stays in holdover without sending anything.
+
+The model's servo does the arithmetic of the control law from the measured figures. The figures depend on where asynchronous edges were sampled, so the checker takes them from the design and checks each against a window before the model uses it:
+
+=================  ==============================================  ===================================================================
+Figure             Probe                                           Window
+=================  ==============================================  ===================================================================
+update instant     ``servo`` record at the end of each update      0 to 3 us after a 1PPS pin edge of the plan
+``f``              same record                                     within 30 ns of ``P ((1 + osc) I / 128 - 1)``, ``I`` the increment
+                                                                   in use over the interval and ``osc`` the oscillator offset of the run
+``e``              same record                                     within 30 ns of the last ``e`` plus ``f`` (the run's references are
+                                                                   coherent)
+``m``              same record                                     within 12 ns of the last ``m`` less the trim sent after it, widened
+                                                                   by 0 to 258 slots of the increment change of each record since
+holdover, return,  ``servo_event`` record, one per event, with     taken in the order logged
+set, enable        the record it sent
+settings           ``servo`` record, the values latched at the     taken as logged
+                   update's start
+=================  ==============================================  ===================================================================
+
+The ``servo`` record is ``servo t state e f f_valid m m_valid P kp ki a SLEW window count trim sent I trim state_after``, with ``m``, ``I`` and the trim in two's complement hex. The ``servo_event`` record is ``servo_event t kind sent I trim``, and a ``time_reset t level`` record marks the time domain's reset. The scheduler's ``increment`` record also carries the trim it received.
+
+The model then must produce exactly the increment and trim of every record, and the scheduler's ``increment`` probe must show each record in the slot window that the crossing allows. The model tests drive the servo from a small time base with sampled captures and cover the scale, the frequency step, the average's weights, the slew limit and the integral rule, holdover and return, a return beyond ``P/4``, lock counting, the trim limit, the shortest second and the reset behaviour. The unit testbench of the time base (Control block, Time base) runs the RTL with the oscillator 120 ppm off and ``P`` = 500 us, checks each behaviour above on the pins and registers, and replays its servo log through the model.
 
 Commits
 -------
@@ -240,10 +368,10 @@ card c        Also on loss of card clock (seen from the core), PLL unlock or lan
 core          Rings, descriptors, builder, monitors and the core's bank choice are cleared. The scheduler treats every card as muted while the core is in reset and afterwards as for a card return. The core takes its bank from the scheduler after release.
 scheduler     The link restarts: the egress is held in reset with it, the core's builder, decision stream and rings are flushed, and the unpackers drop every line. After release the scheduler reloads time from the time base, takes its bank from the core, sets every TAT to link time and restarts each enabled flow at its next frame start (first start plus a whole number of periods), with sequence 0, and sends a RESTART record for it. The unpacker then takes that flow's lines from the first line of a frame at or after the record's frame.
 egress        The link retrains. Packets in flight are lost and counted. The scheduler treats the egress as paused until it is in step again after a new link sync.
-time          The time base restarts and reports holdover. The scheduler keeps its time and increment.
+time          The time base restarts and reports holdover. The scheduler keeps its time and its steered increment, and no record is sent until the servo has measured the frequency again (see Time base and steering).
 spi           The SPI front end is held in reset while CS_n is high. A request that has been launched survives it, because the request toggle, address and data are cleared only by the board reset.
 ============  =====================================================================================
 
-Loss of the 10 MHz reference or 1PPS puts the time base in holdover at its last steering value, raises a flag and the interrupt, and on return the steering slews rather than steps.
+Loss of the 10 MHz reference or 1PPS puts the time base in holdover at its averaged frequency, raises a flag and the interrupt, and on return the steering slews rather than steps.
 
 Bridge back-pressure is a pause, as above. The store's 196,608 bytes hold 273 us of the aggregate 720 MB/s input, but the rings are sized for the schedule and not for the whole store. During a pause the first turns become late after about 48.9 us (50,000 ns less the 64-column lead), and from then on turns are skipped, their fragments dropped, and a full ring drops further lines, counted per flow, so the store never overflows.

@@ -102,6 +102,7 @@ commit_refused             out   sched  pulse when a commit is refused
 bank                       out   sched  active bank
 time_load_valid, _data     in    sched  96-bit scheduling time to load
 inc_valid, inc_data        in    sched  64-bit (32.32) slot increment
+trim_data[39:0]            in    sched  signed trim in 2^-32 ns, taken with inc_data
 pause_in                   in    async  bridge_pause, synchronized inside
 egress_up                  in    sched  egress in step (level)
 sync_valid, sync_col       out   sched  link sync record, sync_ready in

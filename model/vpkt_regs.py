@@ -33,7 +33,7 @@ REGISTERS = {
     'TIME_FRAC': {'address': 0x0202, 'domain': 'time', 'access': 'ro', 'fields': [('value', 0, 32, 0)]},
     'TIME_SET_HI': {'address': 0x0203, 'domain': 'time', 'access': 'rw', 'fields': [('value', 0, 32, 0)]},
     'TIME_SET_LO': {'address': 0x0204, 'domain': 'time', 'access': 'rw', 'fields': [('value', 0, 32, 0)]},
-    'TIME_CTRL': {'address': 0x0205, 'domain': 'time', 'access': 'wo-pulse', 'fields': [('set', 0, 1, 0)]},
+    'TIME_CTRL': {'address': 0x0205, 'domain': 'time', 'access': 'wo-pulse', 'fields': [('set', 0, 1, 0), ('set_at_pps', 1, 1, 0)]},
     'STEER_INC_NS': {'address': 0x0206, 'domain': 'time', 'access': 'rw', 'fields': [('value', 0, 32, 128)]},
     'STEER_INC_FRAC': {'address': 0x0207, 'domain': 'time', 'access': 'rw', 'fields': [('value', 0, 32, 0)]},
     'REF_STATUS': {'address': 0x0208, 'domain': 'time', 'access': 'ro', 'fields': [('ref_present', 0, 1, 0), ('pps_present', 1, 1, 0), ('holdover', 2, 1, 0)]},
@@ -41,6 +41,17 @@ REGISTERS = {
     'PPS_TIME_LO': {'address': 0x020A, 'domain': 'time', 'access': 'ro', 'fields': [('value', 0, 32, 0)]},
     'PPS_TIME_FRAC': {'address': 0x020B, 'domain': 'time', 'access': 'ro', 'fields': [('value', 0, 32, 0)]},
     'PPS_CYCLES': {'address': 0x020C, 'domain': 'time', 'access': 'ro', 'fields': [('value', 0, 32, 0)]},
+    'SERVO_CTRL': {'address': 0x020D, 'domain': 'time', 'access': 'rw', 'fields': [('enable', 0, 1, 1)]},
+    'SERVO_GAIN': {'address': 0x020E, 'domain': 'time', 'access': 'rw', 'fields': [('kp', 0, 4, 1), ('ki', 4, 4, 3), ('average', 8, 4, 4)]},
+    'SERVO_SLEW': {'address': 0x020F, 'domain': 'time', 'access': 'rw', 'fields': [('value', 0, 28, 54975581)]},
+    'SERVO_LOCK': {'address': 0x0210, 'domain': 'time', 'access': 'rw', 'fields': [('window', 0, 16, 100), ('count', 16, 4, 4), ('trim', 24, 6, 32)]},
+    'PPS_PERIOD': {'address': 0x0211, 'domain': 'time', 'access': 'rw', 'fields': [('value', 0, 31, 1000000000)]},
+    'SERVO_STATUS': {'address': 0x0212, 'domain': 'time', 'access': 'ro', 'fields': [('state', 0, 2, 0), ('frequency_valid', 2, 1, 0), ('origin_valid', 3, 1, 0), ('anchor_valid', 4, 1, 0), ('far', 5, 1, 0), ('updates', 16, 16, 0)]},
+    'PHASE_ERROR': {'address': 0x0213, 'domain': 'time', 'access': 'ro', 'fields': [('value', 0, 32, 0)]},
+    'FREQ_OFFSET': {'address': 0x0214, 'domain': 'time', 'access': 'ro', 'fields': [('value', 0, 32, 0)]},
+    'HOLD_OFFSET': {'address': 0x0215, 'domain': 'time', 'access': 'ro', 'fields': [('value', 0, 32, 0)]},
+    'SCHED_PHASE': {'address': 0x0216, 'domain': 'time', 'access': 'ro', 'fields': [('value', 0, 32, 0)]},
+    'TRIM': {'address': 0x0217, 'domain': 'time', 'access': 'ro', 'fields': [('value', 0, 32, 0)]},
 }
 
 ARRAYS = {
@@ -87,6 +98,17 @@ PPS_TIME_HI = 0x0209
 PPS_TIME_LO = 0x020A
 PPS_TIME_FRAC = 0x020B
 PPS_CYCLES = 0x020C
+SERVO_CTRL = 0x020D
+SERVO_GAIN = 0x020E
+SERVO_SLEW = 0x020F
+SERVO_LOCK = 0x0210
+PPS_PERIOD = 0x0211
+SERVO_STATUS = 0x0212
+PHASE_ERROR = 0x0213
+FREQ_OFFSET = 0x0214
+HOLD_OFFSET = 0x0215
+SCHED_PHASE = 0x0216
+TRIM = 0x0217
 
 
 

@@ -20,6 +20,10 @@ CI_SET = ["basic", "all32", "burst", "pause", "drift", "wrap", "commit", "cardlo
           "spi_cs", "lateline", "errors", "refuse", "longpause"]
 # These would take the CI set past about 6 minutes on two jobs.
 OUTSIDE_CI = ["full", "phases", "phases:1", "phases:2", "phases:3", "idle"]
+# Steering runs need a few milliseconds of a shortened second each, too long for CI.
+SERVO = ["servo_lock", "servo_lock:1", "servo_hold", "servo_return", "servo_return:1", "servo_set",
+         "servo_gap", "servo_reset", "servo_short"]
+OUTSIDE_CI += SERVO
 RTL_FOLDERS = ["cdc", "ingress", "core", "sched", "egress", "ctrl", "gen", "top"]
 MODELS = ["tb_8b10b.sv", "card_tx.sv", "bridge_rx.sv", "spi_host.sv", "timing_source.sv"]
 

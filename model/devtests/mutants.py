@@ -39,7 +39,7 @@ MUTANTS = [
     ("table.py", "        self.flow_words[bank][offset // FLOW_WORDS][offset % FLOW_WORDS] = data",
      "        self.flow_words[bank][offset // FLOW_WORDS][offset % FLOW_WORDS] = data\n"
      "            self.flow_words[1 - bank][offset // FLOW_WORDS][offset % FLOW_WORDS] = data", "shadow bank"),
-    ("scheduler.py", "        if self.slot % INCREMENT_CHANGE_SLOTS == 0 and self.pending_trim is not None:",
+    ("scheduler.py", "        if self.pending_trim is not None and self._record_due():",
      "        if self.pending_trim is not None:", "trim"),
     ("scheduler.py", "decisions.append(Decision(self.slot, SKIP, self.bank, flow, tag=state.tag, reason=reason,",
      "decisions.append(Decision(self.slot, SKIP, self.bank, flow, state.sequence, tag=state.tag, reason=reason,",

@@ -412,13 +412,10 @@ class Model:
 
     def _scheduler_events(self, tick, run_index, scheduler, events):
         record = self.runs[run_index]
-        trimmed = commit_checked = False
+        commit_checked = False
         for event in events:
             kind = event["kind"]
             phase = EVENT_PHASE.get(kind, EVENT_PHASE["card"])
-            if not trimmed and phase >= EVENT_PHASE["write"]:
-                scheduler.apply_trim()
-                trimmed = True
             if not commit_checked and phase >= EVENT_PHASE["card"]:
                 self._take_commit(tick, run_index, scheduler)
                 commit_checked = True
@@ -459,9 +456,8 @@ class Model:
             elif kind == "egress_up":
                 scheduler.egress_up = True
             elif kind == "increment":
-                scheduler.pending_increment = fixed(int(event["ns"]), int(event.get("fraction", 0)))
-        if not trimmed:
-            scheduler.apply_trim()
+                scheduler.set_increment(fixed(int(event["ns"]), int(event.get("fraction", 0))),
+                                        int(event.get("trim", 0)))
         if not commit_checked:
             self._take_commit(tick, run_index, scheduler)
 

@@ -80,6 +80,7 @@ class Scheduler:
         self.increment = increment
         self.pending_increment = None
         self.pending_trim = None
+        self.pending_since = 0                   # slot that received the pending record
         self.slot = 0
         self.flows = [None] * FLOWS
         self.tat = [0] * RECEIVERS
@@ -207,21 +208,36 @@ class Scheduler:
         self.held = held
 
     # SLOT RULE
+    def set_increment(self, increment, trim=0):
+        """A record received in this slot. It replaces one still pending, trim included."""
+        if abs(trim) >= SLOT_NS << 32:
+            raise ValueError("a trim must be less than one slot")
+        self.pending_increment = increment
+        self.pending_trim = trim
+        self.pending_since = self.slot
+
     def set_trim(self, value):
-        """Signed 32.32 correction of scheduling time, less than one slot."""
+        """A trim alone, signed 32.32 and less than one slot."""
         if abs(value) >= SLOT_NS << 32:
             raise ValueError("a trim must be less than one slot")
         self.pending_trim = value
+        self.pending_since = self.slot
+
+    def _record_due(self):
+        return (self.slot + 1) % INCREMENT_CHANGE_SLOTS == 0 and self.slot > self.pending_since
 
     def apply_trim(self):
-        """First in step 1 after a time load, so the whole slot sees the trimmed time."""
-        if self.slot % INCREMENT_CHANGE_SLOTS == 0 and self.pending_trim is not None:
-            self.time = (self.time + self.pending_trim) & MASK96
+        """A trim is added once to the advance into the first slot m at or after k + 2 whose
+        count is a multiple of 256, k the slot that received it, T(m) = T(m - 1) + increment + trim."""
+        if self.pending_trim is not None and self._record_due():
+            trim = self.pending_trim
             self.pending_trim = None
+            return trim
+        return 0
 
     def apply_increment(self):
-        """Last event of step 1. An increment waits for a slot that is a multiple of 256."""
-        if self.slot % INCREMENT_CHANGE_SLOTS == 0 and self.pending_increment is not None:
+        """Last event of step 1. An increment is used from the advance into that same slot m."""
+        if self.pending_increment is not None and self._record_due():
             self.increment = self.pending_increment
             self.pending_increment = None
 
@@ -322,5 +338,5 @@ class Scheduler:
             link = self.link_time()
             if not serial_ge(self.tat[r], link, 32):
                 self.tat[r] = link
-        self.time = (self.time + self.increment) & MASK96
+        self.time = (self.time + self.increment + self.apply_trim()) & MASK96
         self.slot += 1

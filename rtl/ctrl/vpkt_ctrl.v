@@ -1,7 +1,6 @@
 // Host control: SPI port, register decoders and bridges, time base and monitors.
 module vpkt_ctrl #(
-    parameter [7:0]  REF_TIMEOUT = 8'd40,
-    parameter [31:0] PPS_TIMEOUT = 32'd300000000
+    parameter [7:0]  REF_TIMEOUT = 8'd40
 ) (
     // HOST PINS
     input  wire         spi_rst,
@@ -59,6 +58,7 @@ module vpkt_ctrl #(
     output wire [95:0]  time_load_data,
     output wire         inc_valid,
     output wire [63:0]  inc_data,
+    output wire [39:0]  trim_data,
 
     // MONITOR SOURCES
     input  wire [4:0]   mon_valid,
@@ -439,6 +439,7 @@ module vpkt_ctrl #(
     wire [31:0] time_set_hi;
     wire [31:0] time_set_lo;
     wire        time_ctrl_set;
+    wire        time_ctrl_set_at_pps;
     wire [31:0] steer_inc_ns;
     wire [31:0] steer_inc_frac;
     wire        steer_inc_frac_wr;
@@ -447,6 +448,26 @@ module vpkt_ctrl #(
     wire [31:0] pps_cycles;
     wire        ref_present;
     wire        pps_present;
+    wire        servo_enable;
+    wire [3:0]  servo_gain_kp;
+    wire [3:0]  servo_gain_ki;
+    wire [3:0]  servo_gain_average;
+    wire [27:0] servo_slew;
+    wire [15:0] servo_lock_window;
+    wire [3:0]  servo_lock_count;
+    wire [5:0]  servo_lock_trim;
+    wire [30:0] pps_period;
+    wire [1:0]  servo_state;
+    wire        servo_frequency_valid;
+    wire        servo_origin_valid;
+    wire        servo_anchor_valid;
+    wire        servo_far;
+    wire [15:0] servo_updates;
+    wire [31:0] servo_phase_error;
+    wire [31:0] servo_freq_offset;
+    wire [31:0] servo_hold_offset;
+    wire [31:0] servo_sched_phase;
+    wire [31:0] servo_trim;
 
     /* verilator lint_off PINCONNECTEMPTY */
     vpkt_reg_bridge time_bridge (
@@ -490,6 +511,7 @@ module vpkt_ctrl #(
         .time_set_hi            (time_set_hi),
         .time_set_lo            (time_set_lo),
         .time_ctrl_set          (time_ctrl_set),
+        .time_ctrl_set_at_pps   (time_ctrl_set_at_pps),
         .time_ctrl_wr           (),
         .steer_inc_ns           (steer_inc_ns),
         .steer_inc_frac         (steer_inc_frac),
@@ -500,37 +522,79 @@ module vpkt_ctrl #(
         .pps_time_hi            (pps_time[95:64]),
         .pps_time_lo            (pps_time[63:32]),
         .pps_time_frac          (pps_time[31:0]),
-        .pps_cycles             (pps_cycles)
+        .pps_cycles             (pps_cycles),
+        .servo_ctrl_enable            (servo_enable),
+        .servo_gain_kp                (servo_gain_kp),
+        .servo_gain_ki                (servo_gain_ki),
+        .servo_gain_average           (servo_gain_average),
+        .servo_slew                   (servo_slew),
+        .servo_lock_window            (servo_lock_window),
+        .servo_lock_count             (servo_lock_count),
+        .servo_lock_trim              (servo_lock_trim),
+        .pps_period                   (pps_period),
+        .servo_status_state           (servo_state),
+        .servo_status_frequency_valid (servo_frequency_valid),
+        .servo_status_origin_valid    (servo_origin_valid),
+        .servo_status_anchor_valid    (servo_anchor_valid),
+        .servo_status_far             (servo_far),
+        .servo_status_updates         (servo_updates),
+        .phase_error                  (servo_phase_error),
+        .freq_offset                  (servo_freq_offset),
+        .hold_offset                  (servo_hold_offset),
+        .sched_phase                  (servo_sched_phase),
+        .trim                         (servo_trim)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     vpkt_time_base #(
-        .REF_TIMEOUT (REF_TIMEOUT),
-        .PPS_TIMEOUT (PPS_TIMEOUT)
+        .REF_TIMEOUT (REF_TIMEOUT)
     ) time_base (
-        .clk              (time_clk),
-        .rst              (time_rst),
-        .ref_10m          (ref_10m),
-        .pps_in           (pps_in),
-        .set_hi           (time_set_hi),
-        .set_lo           (time_set_lo),
-        .set_strobe       (time_ctrl_set),
-        .inc_ns           (steer_inc_ns),
-        .inc_frac         (steer_inc_frac),
-        .inc_strobe       (steer_inc_frac_wr),
-        .time_now         (time_now),
-        .pps_time         (pps_time),
-        .pps_cycles       (pps_cycles),
-        .ref_present      (ref_present),
-        .pps_present      (pps_present),
-        .holdover         (holdover_time),
-        .holdover_entered (holdover_entered),
-        .sched_clk        (sched_clk),
-        .sched_rst        (sched_rst),
-        .inc_valid        (inc_valid),
-        .inc_data         (inc_data),
-        .time_load_valid  (time_load_valid),
-        .time_load_data   (time_load_data)
+        .clk               (time_clk),
+        .rst               (time_rst),
+        .ref_10m           (ref_10m),
+        .pps_in            (pps_in),
+        .set_hi            (time_set_hi),
+        .set_lo            (time_set_lo),
+        .set_strobe        (time_ctrl_set),
+        .set_at_pps_strobe (time_ctrl_set_at_pps),
+        .inc_ns            (steer_inc_ns),
+        .inc_frac          (steer_inc_frac),
+        .inc_strobe        (steer_inc_frac_wr),
+        .servo_enable      (servo_enable),
+        .gain_kp           (servo_gain_kp),
+        .gain_ki           (servo_gain_ki),
+        .gain_average      (servo_gain_average),
+        .slew              (servo_slew),
+        .lock_window       (servo_lock_window),
+        .lock_count        (servo_lock_count),
+        .trim_limit        (servo_lock_trim),
+        .pps_period        (pps_period),
+        .time_now          (time_now),
+        .pps_time          (pps_time),
+        .pps_cycles        (pps_cycles),
+        .ref_present       (ref_present),
+        .pps_present       (pps_present),
+        .holdover          (holdover_time),
+        .holdover_entered  (holdover_entered),
+        .servo_state       (servo_state),
+        .frequency_valid   (servo_frequency_valid),
+        .origin_valid      (servo_origin_valid),
+        .phase_far         (servo_far),
+        .anchor_valid      (servo_anchor_valid),
+        .updates           (servo_updates),
+        .phase_error       (servo_phase_error),
+        .freq_offset       (servo_freq_offset),
+        .hold_offset       (servo_hold_offset),
+        .sched_phase       (servo_sched_phase),
+        .trim_sent         (servo_trim),
+        .sched_clk         (sched_clk),
+        .sched_rst         (sched_rst),
+        .sched_time        (sched_time[63:0]),
+        .inc_valid         (inc_valid),
+        .inc_data          (inc_data),
+        .trim_data         (trim_data),
+        .time_load_valid   (time_load_valid),
+        .time_load_data    (time_load_data)
     );
 
 endmodule

@@ -17,6 +17,7 @@ module vpkt_regs_time (
     output reg  [31:0]  time_set_hi,
     output reg  [31:0]  time_set_lo,
     output reg          time_ctrl_set,
+    output reg          time_ctrl_set_at_pps,
     output reg          time_ctrl_wr,
     output reg  [31:0]  steer_inc_ns,
     output reg  [31:0]  steer_inc_frac,
@@ -27,7 +28,27 @@ module vpkt_regs_time (
     input  wire [31:0]  pps_time_hi,
     input  wire [31:0]  pps_time_lo,
     input  wire [31:0]  pps_time_frac,
-    input  wire [31:0]  pps_cycles
+    input  wire [31:0]  pps_cycles,
+    output reg          servo_ctrl_enable,
+    output reg  [3:0]   servo_gain_kp,
+    output reg  [3:0]   servo_gain_ki,
+    output reg  [3:0]   servo_gain_average,
+    output reg  [27:0]  servo_slew,
+    output reg  [15:0]  servo_lock_window,
+    output reg  [3:0]   servo_lock_count,
+    output reg  [5:0]   servo_lock_trim,
+    output reg  [30:0]  pps_period,
+    input  wire [1:0]   servo_status_state,
+    input  wire         servo_status_frequency_valid,
+    input  wire         servo_status_origin_valid,
+    input  wire         servo_status_anchor_valid,
+    input  wire         servo_status_far,
+    input  wire [15:0]  servo_status_updates,
+    input  wire [31:0]  phase_error,
+    input  wire [31:0]  freq_offset,
+    input  wire [31:0]  hold_offset,
+    input  wire [31:0]  sched_phase,
+    input  wire [31:0]  trim
 );
 
     // REQUEST AND ADDRESS DECODE
@@ -49,6 +70,17 @@ module vpkt_regs_time (
     reg hit_pps_time_lo;
     reg hit_pps_time_frac;
     reg hit_pps_cycles;
+    reg hit_servo_ctrl;
+    reg hit_servo_gain;
+    reg hit_servo_slew;
+    reg hit_servo_lock;
+    reg hit_pps_period;
+    reg hit_servo_status;
+    reg hit_phase_error;
+    reg hit_freq_offset;
+    reg hit_hold_offset;
+    reg hit_sched_phase;
+    reg hit_trim;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -68,6 +100,17 @@ module vpkt_regs_time (
             hit_pps_time_lo <= 1'b0;
             hit_pps_time_frac <= 1'b0;
             hit_pps_cycles <= 1'b0;
+            hit_servo_ctrl <= 1'b0;
+            hit_servo_gain <= 1'b0;
+            hit_servo_slew <= 1'b0;
+            hit_servo_lock <= 1'b0;
+            hit_pps_period <= 1'b0;
+            hit_servo_status <= 1'b0;
+            hit_phase_error <= 1'b0;
+            hit_freq_offset <= 1'b0;
+            hit_hold_offset <= 1'b0;
+            hit_sched_phase <= 1'b0;
+            hit_trim <= 1'b0;
         end else begin
             req_q <= req;
             we_q <= we;
@@ -85,10 +128,21 @@ module vpkt_regs_time (
             hit_pps_time_lo <= addr == 16'h020A;
             hit_pps_time_frac <= addr == 16'h020B;
             hit_pps_cycles <= addr == 16'h020C;
+            hit_servo_ctrl <= addr == 16'h020D;
+            hit_servo_gain <= addr == 16'h020E;
+            hit_servo_slew <= addr == 16'h020F;
+            hit_servo_lock <= addr == 16'h0210;
+            hit_pps_period <= addr == 16'h0211;
+            hit_servo_status <= addr == 16'h0212;
+            hit_phase_error <= addr == 16'h0213;
+            hit_freq_offset <= addr == 16'h0214;
+            hit_hold_offset <= addr == 16'h0215;
+            hit_sched_phase <= addr == 16'h0216;
+            hit_trim <= addr == 16'h0217;
         end
     end
 
-    wire hit_local = hit_time_hi || hit_time_lo || hit_time_frac || hit_time_set_hi || hit_time_set_lo || hit_time_ctrl || hit_steer_inc_ns || hit_steer_inc_frac || hit_ref_status || hit_pps_time_hi || hit_pps_time_lo || hit_pps_time_frac || hit_pps_cycles;
+    wire hit_local = hit_time_hi || hit_time_lo || hit_time_frac || hit_time_set_hi || hit_time_set_lo || hit_time_ctrl || hit_steer_inc_ns || hit_steer_inc_frac || hit_ref_status || hit_pps_time_hi || hit_pps_time_lo || hit_pps_time_frac || hit_pps_cycles || hit_servo_ctrl || hit_servo_gain || hit_servo_slew || hit_servo_lock || hit_pps_period || hit_servo_status || hit_phase_error || hit_freq_offset || hit_hold_offset || hit_sched_phase || hit_trim;
     wire known = hit_local;
     wire refuse_guard = 1'b0;
     wire refuse = !known || refuse_guard;
@@ -120,7 +174,18 @@ module vpkt_regs_time (
                    | ({32{hit_pps_time_hi}} & pps_time_hi)
                    | ({32{hit_pps_time_lo}} & latched_pps_time_lo)
                    | ({32{hit_pps_time_frac}} & latched_pps_time_frac)
-                   | ({32{hit_pps_cycles}} & pps_cycles);
+                   | ({32{hit_pps_cycles}} & pps_cycles)
+                   | ({32{hit_servo_ctrl}} & {31'd0, servo_ctrl_enable})
+                   | ({32{hit_servo_gain}} & {20'd0, servo_gain_average, servo_gain_ki, servo_gain_kp})
+                   | ({32{hit_servo_slew}} & {4'd0, servo_slew})
+                   | ({32{hit_servo_lock}} & {2'd0, servo_lock_trim, 4'd0, servo_lock_count, servo_lock_window})
+                   | ({32{hit_pps_period}} & {1'd0, pps_period})
+                   | ({32{hit_servo_status}} & {servo_status_updates, 10'd0, servo_status_far, servo_status_anchor_valid, servo_status_origin_valid, servo_status_frequency_valid, servo_status_state})
+                   | ({32{hit_phase_error}} & phase_error)
+                   | ({32{hit_freq_offset}} & freq_offset)
+                   | ({32{hit_hold_offset}} & hold_offset)
+                   | ({32{hit_sched_phase}} & sched_phase)
+                   | ({32{hit_trim}} & trim);
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -135,6 +200,15 @@ module vpkt_regs_time (
             time_set_lo <= 32'd0;
             steer_inc_ns <= 32'd128;
             steer_inc_frac <= 32'd0;
+            servo_ctrl_enable <= 1'd1;
+            servo_gain_kp <= 4'd1;
+            servo_gain_ki <= 4'd3;
+            servo_gain_average <= 4'd4;
+            servo_slew <= 28'd54975581;
+            servo_lock_window <= 16'd100;
+            servo_lock_count <= 4'd4;
+            servo_lock_trim <= 6'd32;
+            pps_period <= 31'd1000000000;
         end else begin
             if (local_write && hit_time_set_hi)
                 time_set_hi <= wdata_q[31:0];
@@ -144,6 +218,24 @@ module vpkt_regs_time (
                 steer_inc_ns <= wdata_q[31:0];
             if (local_write && hit_steer_inc_frac)
                 steer_inc_frac <= wdata_q[31:0];
+            if (local_write && hit_servo_ctrl)
+                servo_ctrl_enable <= wdata_q[0:0];
+            if (local_write && hit_servo_gain)
+                servo_gain_kp <= wdata_q[3:0];
+            if (local_write && hit_servo_gain)
+                servo_gain_ki <= wdata_q[7:4];
+            if (local_write && hit_servo_gain)
+                servo_gain_average <= wdata_q[11:8];
+            if (local_write && hit_servo_slew)
+                servo_slew <= wdata_q[27:0];
+            if (local_write && hit_servo_lock)
+                servo_lock_window <= wdata_q[15:0];
+            if (local_write && hit_servo_lock)
+                servo_lock_count <= wdata_q[19:16];
+            if (local_write && hit_servo_lock)
+                servo_lock_trim <= wdata_q[29:24];
+            if (local_write && hit_pps_period)
+                pps_period <= wdata_q[30:0];
         end
     end
 
@@ -152,10 +244,12 @@ module vpkt_regs_time (
         if (rst) begin
             time_ctrl_wr <= 1'b0;
             time_ctrl_set <= 1'd0;
+            time_ctrl_set_at_pps <= 1'd0;
             steer_inc_frac_wr <= 1'b0;
         end else begin
             time_ctrl_wr <= local_write && hit_time_ctrl;
             time_ctrl_set <= local_write && hit_time_ctrl ? wdata_q[0:0] : 1'd0;
+            time_ctrl_set_at_pps <= local_write && hit_time_ctrl ? wdata_q[1:1] : 1'd0;
             steer_inc_frac_wr <= local_write && hit_steer_inc_frac;
         end
     end

@@ -1,68 +1,160 @@
-// Receiver burst limiter: GCRA state, receiver table and per-flow conformance.
+// Receiver burst limiter: GCRA state, thresholds, receiver flow sets and blocked flows.
 module vpkt_sched_limiter #(
-    parameter WINDOW = 20           // bits of the conformance compare
+    parameter RECEIVERS = 64,
+    parameter RX_BITS   = 6,            // receiver table address
+    parameter WINDOW    = 20            // bits of the conformance compare
 ) (
-    input  wire             clk,
-    input  wire             rst,
-    input  wire [9:1]       at_phase,       // slot phases 1 to 9, one-hot
-    input  wire             init,           // load every TAT with link time this slot
-    input  wire [31:0]      x,              // start - pause total, from phase 1
-    input  wire [31:0]      link_time,
-    input  wire [5:0]       scrub,          // receiver raised to link time this slot
-    input  wire             sweep,          // link time runs, so the scrub is made
-    input  wire             bank,           // increments of this slot
-    input  wire             tau_bank,       // tolerances of the next slot
-    input  wire [63:0]      charged,        // receivers charged by the previous slot
+    input  wire                        clk,
+    input  wire                        rst,
+    input  wire                        init,           // every TAT at link time until the first time load
+    input  wire [31:0]                 x,              // start - pause total, x(k+1) from phase 11 of slot k
+    input  wire [31:0]                 link_time,
+    input  wire                        sweep,          // link time runs, so the scrub is made
+    input  wire                        bank,           // increments of this slot
+    input  wire                        next_bank,      // tolerances and flow sets of the next slot
+    input  wire                        send_start,     // phase 9, the slot sends
+    input  wire [4:0]                  send_flow,      // phase 9, the send pick
 
-    input  wire             rx_we,
-    input  wire [5:0]       rx_addr,
-    input  wire [31:0]      rx_wdata,
+    input  wire                        rx_we,
+    input  wire [RX_BITS-1:0]          rx_addr,
+    input  wire [31:0]                 rx_wdata,
 
-    input  wire             mask_we,
-    input  wire [4:0]       mask_flow,
-    input  wire [63:0]      mask_wdata,
-    input  wire             mask_swap,
+    input  wire                        mask_we,        // from the scan, flows in order
+    input  wire [4:0]                  mask_flow,
+    input  wire                        mask_bank,
+    input  wire [RECEIVERS-1:0]        mask_wdata,     // held until the scan's next flow
 
-    input  wire [2:0]       tol_group,      // read port for the commit check, phases 11 to 2
-    output wire [127:0]     tol_data,
+    input  wire [2:0]                  tol_group,      // tolerance check, phases 11 to 2
+    output wire [2*RECEIVERS-1:0]      tol_data,
 
-    output reg  [31:0]      blocked         // registered at the end of phase 3
+    output reg  [31:0]                 blocked         // complete at the end of phase 3
 );
 
-    // RECEIVER TABLE
-    // Eight lanes, receiver r = 8 g + l in lane l at entry {bank, g}. Increments and
-    // tolerances sit in separate memories because one slot reads the increments of
-    // its own bank and the tolerances of the next slot, which differ at a commit.
-    // The pass runs in phases 3 to 10. Its decode is registered a cycle ahead, because
-    // it drives the address of every lane's memories.
-    reg        pass_phase;
-    reg  [2:0] pass_group;
-    wire [3:0] inc_addr   = {bank, pass_group};
-    wire [3:0] tau_addr   = pass_phase ? {tau_bank, pass_group} : {~bank, tol_group};
-    wire [3:0] rx_waddr   = {~bank, rx_addr[5:3]};
+    // SLOT PHASE
+    // A copy of the one-hot phase of the time unit, kept beside this unit's logic.
+    // It is reset and released with the others, so all copies stay in step.
+    // verilator lint_off UNUSEDSIGNAL
+    reg [11:0] at_phase;
+    // verilator lint_on UNUSEDSIGNAL
 
-    // PASS A STAGE REGISTERS
-    reg        a_valid, b_valid;
-    reg  [2:0] a_group, b_group;
-    reg        a_scrub [0:7];
-    reg [31:0] a_tat   [0:7];
-    reg [15:0] a_inc   [0:7];
-    reg [15:0] a_tau   [0:7];
-    reg [31:0] b_tat   [0:7];
-    reg [31:0] b_max   [0:7];
-    reg [15:0] b_inc   [0:7];
-    reg [15:0] b_tau   [0:7];
+    always @(posedge clk)
+        if (rst)
+            at_phase <= 12'd1;
+        else
+            at_phase <= {at_phase[10:0], at_phase[11]};
 
-    reg [WINDOW-1:0] y_plain   [0:63];  // TAT - tau
-    reg [WINDOW-1:0] y_charged [0:63];  // TAT - tau had the receiver been charged
+    localparam PASS  = RECEIVERS / 8;   // pass lanes, eight groups
+    localparam CONF  = RECEIVERS / 4;   // conformance lanes, four groups
+    localparam LANE_BITS = $clog2(PASS);
+    // verilator lint_off WIDTHTRUNC
+    localparam [LANE_BITS-1:0] LAST_LANE = PASS - 1;
+    localparam [RX_BITS-1:0]   PASS_WIDE = PASS;
+    // verilator lint_on WIDTHTRUNC
 
-    genvar l;
+    genvar l, m, j;
+
+    // CHARGE OF THE SLOT'S SEND
+    // The limiter keeps its own copy of every flow's mask in both banks, written by
+    // the scan beside the flow sets, and reads the send's mask at phase 9. The copy
+    // saves a route from the flow table, which sits across the die, and gives the
+    // whole charge vector by phase 10, before the first conformance group needs it.
+    (* ram_style = "distributed" *) reg [RECEIVERS-1:0] mask_mem [0:63];
+    reg [RECEIVERS-1:0] charged;
+    integer flow_entry;
+
+    initial
+        for (flow_entry = 0; flow_entry < 64; flow_entry = flow_entry + 1)
+            mask_mem[flow_entry] = {RECEIVERS{1'b0}};
+
+    always @(posedge clk)
+        if (mask_we)
+            mask_mem[{mask_bank, mask_flow}] <= mask_wdata;
+
+    always @(posedge clk)
+        if (at_phase[9])
+            charged <= send_start ? mask_mem[{bank, send_flow}] : {RECEIVERS{1'b0}};
+
+    // PASS AND CONFORMANCE PHASES
+    // Pass group g is read at phase g and in stage A at phase 1 + g, conformance
+    // group g reads its thresholds at phase 9 + g and is in S0 at phase 10 + g. The
+    // decodes are registered a cycle ahead.
+    reg                 pass_valid, a_valid, b_valid, c_valid;
+    reg  [2:0]          read_group, pass_group, a_group, b_group, c_group;
+    reg  [1:0]          limit_group;
+    reg                 s0_valid, s1_valid, s2_valid;
+    reg  [1:0]          s0_group, s1_group, s2_group;
+    reg                 s0_bank;
+
+    always @(posedge clk)
+        if (rst) begin
+            pass_valid <= 1'b0;
+            a_valid    <= 1'b0;
+            b_valid    <= 1'b0;
+            c_valid    <= 1'b0;
+            s0_valid   <= 1'b0;
+            s1_valid   <= 1'b0;
+            s2_valid   <= 1'b0;
+        end else begin
+            pass_valid <= |at_phase[7:0];
+            a_valid    <= pass_valid;
+            b_valid    <= a_valid;
+            c_valid    <= b_valid;
+            s0_valid   <= at_phase[9] | at_phase[10] | at_phase[11] | at_phase[0];
+            s1_valid   <= s0_valid;
+            s2_valid   <= s1_valid;
+        end
+
+    always @(posedge clk) begin
+        read_group  <= {|at_phase[6:3], |{at_phase[6:5], at_phase[2:1]},
+                        |{at_phase[6], at_phase[4], at_phase[2], at_phase[0]}};
+        pass_group  <= read_group;
+        limit_group <= {at_phase[10] | at_phase[11], at_phase[9] | at_phase[11]};
+        a_group    <= pass_group;
+        b_group    <= a_group;
+        c_group    <= b_group;
+        s0_group   <= {at_phase[11] | at_phase[0], at_phase[10] | at_phase[0]};
+        s0_bank    <= next_bank;
+        s1_group   <= s0_group;
+        s2_group   <= s1_group;
+    end
+
+    // SCRUB POINTER
+    // Receiver k mod RECEIVERS in slot k, as a pass group and lane
+    reg [2:0]           scrub_group;
+    reg [LANE_BITS-1:0] scrub_lane;
+
+    always @(posedge clk)
+        if (rst) begin
+            scrub_group <= 3'd0;
+            scrub_lane  <= {LANE_BITS{1'b0}};
+        end else if (at_phase[11]) begin
+            if (scrub_lane == LAST_LANE) begin
+                scrub_lane  <= {LANE_BITS{1'b0}};
+                scrub_group <= scrub_group + 3'd1;
+            end else begin
+                scrub_lane <= scrub_lane + 1'b1;
+            end
+        end
+
+    // THRESHOLD PASS
+    // Lane l of group g holds receiver P g + l. Increments and tolerances sit in
+    // separate memories because the pass reads the increments of its own slot and
+    // the tolerances of the next, which differ at a commit. Stage C reads the
+    // tolerance, because the commit decision is known only from phase 3.
+    // verilator lint_off UNUSEDSIGNAL
+    wire [RX_BITS-1:0]       rx_lane_wide  = rx_addr % PASS_WIDE;
+    wire [RX_BITS-1:0]       rx_group_wide = rx_addr / PASS_WIDE;
+    // verilator lint_on UNUSEDSIGNAL
+    wire [LANE_BITS-1:0]     rx_lane  = rx_lane_wide[LANE_BITS-1:0];
+    wire [2:0]               rx_group = rx_group_wide[2:0];
+    wire [3:0]               tau_addr = b_valid ? {next_bank, b_group} : {~bank, tol_group};
+    wire [PASS*2*WINDOW-1:0] pass_limits;                      // {TAT_charged - tau, TAT - tau} per lane
+
     generate
-        for (l = 0; l < 8; l = l + 1) begin : g_lane
-            wire [2:0] lane = l;
-            reg [15:0] inc_mem [0:15];
-            reg [15:0] tau_mem [0:15];
-            reg [31:0] tat_mem [0:7];
+        for (l = 0; l < PASS; l = l + 1) begin : g_pass
+            reg [15:0] inc_mem  [0:15];
+            reg [15:0] tau_mem  [0:15];
+            reg [31:0] tat_mem  [0:7];
             reg [31:0] tatc_mem [0:7];
 
             integer entry;
@@ -78,114 +170,191 @@ module vpkt_sched_limiter #(
             end
 
             always @(posedge clk)
-                if (rx_we && rx_addr[2:0] == lane) begin
-                    inc_mem[rx_waddr] <= rx_wdata[15:0];
-                    tau_mem[rx_waddr] <= rx_wdata[31:16];
+                if (rx_we && rx_lane == l) begin
+                    inc_mem[{~bank, rx_group}] <= rx_wdata[15:0];
+                    tau_mem[{~bank, rx_group}] <= rx_wdata[31:16];
                 end
 
-            assign tol_data[16*l +: 16] = tau_mem[tau_addr];
+            wire [15:0] tau_read = tau_mem[tau_addr];
+            assign tol_data[16*l +: 16] = tau_read;
 
-            // STAGE A: resolve the previous charge
-            wire [5:0]  receiver = {pass_group, lane};
-            wire [31:0] tat_old  = tat_mem[pass_group];
-            wire [31:0] tat_res  = init ? link_time : charged[receiver] ? tatc_mem[pass_group] : tat_old;
+            // READ: both TATs, the increment of this slot's bank and the charge
+            reg [31:0] read_tat, read_tatc;
+            reg [15:0] read_inc;
+            reg        read_charge;
 
             always @(posedge clk) begin
-                a_tat[l]   <= tat_res;
-                a_inc[l]   <= inc_mem[inc_addr];
-                a_tau[l]   <= tau_mem[tau_addr];
-                a_scrub[l] <= sweep && receiver == scrub;
+                read_tat    <= tat_mem[read_group];
+                read_tatc   <= tatc_mem[read_group];
+                read_inc    <= inc_mem[{bank, read_group}];
+                read_charge <= charged[PASS*read_group + l];
+            end
+
+            // STAGE A: the previous slot's charge resolved
+            reg        a_scrub;
+            reg [31:0] a_tat;
+            reg [15:0] a_inc;
+            wire [31:0] tat_res = init ? link_time : read_charge ? read_tatc : read_tat;
+
+            always @(posedge clk) begin
+                a_tat   <= tat_res;
+                a_inc   <= read_inc;
+                a_scrub <= sweep && scrub_group == pass_group && scrub_lane == l;
             end
 
             // STAGE B: scrub, and the charge candidate max(TAT, x)
-            wire [31:0] tat_kept = a_scrub[l] && earlier(a_tat[l], link_time) ? link_time : a_tat[l];
-            wire [31:0] tat_max  = earlier(a_tat[l], x) ? x : a_tat[l];
+            reg [WINDOW-1:0] b_tat;
+            reg [31:0]       b_max;
+            reg [15:0]       b_inc;
+            wire [31:0] tat_kept = a_scrub && earlier(a_tat, link_time) ? link_time : a_tat;
+            wire [31:0] tat_max  = earlier(a_tat, x) ? x : a_tat;
 
             always @(posedge clk) begin
                 if (a_valid)
                     tat_mem[a_group] <= tat_kept;
-                b_tat[l] <= tat_kept;
-                b_max[l] <= tat_max;
-                b_inc[l] <= a_inc[l];
-                b_tau[l] <= a_tau[l];
+                b_tat <= tat_kept[WINDOW-1:0];
+                b_max <= tat_max;
+                b_inc <= a_inc;
             end
 
-            // STAGE C: charged TAT and both thresholds
-            wire [31:0]       tat_charged = b_max[l] + {16'd0, b_inc[l]};
-            wire [WINDOW-1:0] plain_limit = b_tat[l][WINDOW-1:0] - {{(WINDOW-16){1'b0}}, b_tau[l]};
-            wire [WINDOW-1:0] charged_limit = tat_charged[WINDOW-1:0] - {{(WINDOW-16){1'b0}}, b_tau[l]};
+            // STAGE C: charged TAT, tolerance of the next slot
+            reg [WINDOW-1:0] c_tat, c_tatc;
+            reg [15:0]       c_tau;
+            wire [31:0]      tat_charged = b_max + {16'd0, b_inc};
 
-            always @(posedge clk)
-                if (b_valid) begin
+            always @(posedge clk) begin
+                if (b_valid)
                     tatc_mem[b_group] <= tat_charged;
-                    y_plain[{b_group, lane}]   <= plain_limit;
-                    y_charged[{b_group, lane}] <= charged_limit;
-                end
+                c_tat  <= b_tat;
+                c_tatc <= tat_charged[WINDOW-1:0];
+                c_tau  <= tau_read;
+            end
+
+            // STAGE D: both thresholds, written by the conformance lane
+            wire [WINDOW-1:0] plain_limit   = c_tat  - {{(WINDOW-16){1'b0}}, c_tau};
+            wire [WINDOW-1:0] charged_limit = c_tatc - {{(WINDOW-16){1'b0}}, c_tau};
+            assign pass_limits[2*WINDOW*l +: 2*WINDOW] = {charged_limit, plain_limit};
         end
     endgenerate
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            pass_phase <= 1'b0;
-            pass_group <= 3'd0;
-        end else begin
-            pass_phase <= |at_phase[9:2];
-            pass_group <= {|at_phase[9:6], |{at_phase[9:8], at_phase[5:4]},
-                           |{at_phase[9], at_phase[7], at_phase[5], at_phase[3]}};
-        end
+    // FLOW SETS
+    // The scan sends the flows in order. The masks of flows 4j to 4j+2 wait here,
+    // and when flow 4j+3 arrives its nibble j is written for every receiver, one
+    // conformance group a cycle. The scan takes at least 12 cycles a flow, so
+    // mask_wdata still holds flow 4j+3 through the four writes.
+    reg [RECEIVERS-1:0] mask_held [0:2];
+    reg                 fill_active;
+    reg [1:0]           fill_group;
+    reg [2:0]           fill_column;
+    reg                 fill_bank;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            a_valid <= 1'b0;
-            b_valid <= 1'b0;
-            a_group <= 3'd0;
-            b_group <= 3'd0;
-        end else begin
-            a_valid <= pass_phase;
-            b_valid <= a_valid;
-            a_group <= pass_group;
-            b_group <= a_group;
-        end
-
-    // PASS B: every receiver against this slot's x, phase 1
-    reg [63:0] conform;
-    integer r, quarter, flow_reset, flow_blocked;
     always @(posedge clk)
-        if (at_phase[1])
-            for (r = 0; r < 64; r = r + 1)
-                conform[r] <= ~diff_sign(x[WINDOW-1:0], charged[r] ? y_charged[r] : y_plain[r]);
+        if (mask_we && mask_flow[1:0] != 2'd3)
+            mask_held[mask_flow[1:0]] <= mask_wdata;
 
-    // FLOW MASKS
-    reg [63:0] mask_active [0:31];
-    reg [63:0] mask_next   [0:31];
-
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst) begin
-            for (flow_reset = 0; flow_reset < 32; flow_reset = flow_reset + 1) begin
-                mask_active[flow_reset] <= 64'd0;
-                mask_next[flow_reset]   <= 64'd0;
-            end
-        end else begin
-            for (flow_reset = 0; flow_reset < 32; flow_reset = flow_reset + 1) begin
-                if (mask_we && mask_flow == flow_reset[4:0])
-                    mask_next[flow_reset] <= mask_wdata;
-                if (mask_swap)
-                    mask_active[flow_reset] <= mask_next[flow_reset];
-            end
+            fill_active <= 1'b0;
+            fill_group  <= 2'd0;
+        end else if (mask_we && mask_flow[1:0] == 2'd3) begin
+            fill_active <= 1'b1;
+            fill_group  <= 2'd0;
+        end else if (fill_active) begin
+            fill_active <= fill_group != 2'd3;
+            fill_group  <= fill_group + 2'd1;
         end
 
-    // BLOCKED FLOWS: quarters of the receivers at phase 2, the flow at phase 3
-    reg [127:0] blocked_part;
-    always @(posedge clk) begin
-        if (at_phase[2])
-            for (flow_blocked = 0; flow_blocked < 32; flow_blocked = flow_blocked + 1)
-                for (quarter = 0; quarter < 4; quarter = quarter + 1)
-                    blocked_part[4*flow_blocked + quarter] <=
-                        |(mask_active[flow_blocked][16*quarter +: 16] & ~conform[16*quarter +: 16]);
-        if (at_phase[3])
-            for (flow_blocked = 0; flow_blocked < 32; flow_blocked = flow_blocked + 1)
-                blocked[flow_blocked] <= |blocked_part[4*flow_blocked +: 4];
+    always @(posedge clk)
+        if (mask_we && mask_flow[1:0] == 2'd3) begin
+            fill_column <= mask_flow[4:2];
+            fill_bank   <= mask_bank;
+        end
+
+    // CONFORMANCE
+    // Lane m of group g holds receiver C g + m. S0 reads the flow set and the
+    // threshold that the charge selects, S1 compares x with it, and S2 ORs the flow
+    // sets of the group's receivers that do not conform into the blocked word.
+    wire [CONF*32-1:0] hit_sets;                               // flow set of each lane that does not conform
+
+    generate
+        for (m = 0; m < CONF; m = m + 1) begin : g_conf
+            // thresholds, from pass lane m mod P when pass group g is 2 g' + m / P
+            (* ram_style = "distributed" *) reg [2*WINDOW-1:0] limit_mem [0:3];
+            integer entry;
+            initial
+                for (entry = 0; entry < 4; entry = entry + 1)
+                    limit_mem[entry] = {2*WINDOW{1'b0}};
+
+            always @(posedge clk)
+                if (c_valid && c_group[0] == (m >= PASS))
+                    limit_mem[c_group[2:1]] <= pass_limits[2*WINDOW*(m % PASS) +: 2*WINDOW];
+
+            // flow set, one 8 x 4 memory per nibble of flows
+            wire [31:0] set_read;
+            wire [3:0]  fill_bits [0:3];
+
+            for (j = 0; j < 4; j = j + 1) begin : g_fill
+                localparam R = CONF*j + m;
+                assign fill_bits[j] = {mask_wdata[R], mask_held[2][R], mask_held[1][R], mask_held[0][R]};
+            end
+
+            for (j = 0; j < 8; j = j + 1) begin : g_column
+                reg [3:0] set_mem [0:7];
+                integer row;
+                initial
+                    for (row = 0; row < 8; row = row + 1)
+                        set_mem[row] = 4'd0;
+
+                always @(posedge clk)
+                    if (fill_active && fill_column == j)
+                        set_mem[{fill_bank, fill_group}] <= fill_bits[fill_group];
+
+                assign set_read[4*j +: 4] = set_mem[{s0_bank, s0_group}];
+            end
+
+            // charge of each group
+            wire [3:0] charge_of;
+            for (j = 0; j < 4; j = j + 1) begin : g_charge
+                assign charge_of[j] = charged[CONF*j + m];
+            end
+
+            // THRESHOLD READ, a cycle ahead of S0
+            reg [2*WINDOW-1:0] limits;
+            always @(posedge clk)
+                limits <= limit_mem[limit_group];
+
+            // S0
+            reg  [31:0]       s0_set;
+            reg  [WINDOW-1:0] s0_limit;
+            always @(posedge clk) begin
+                s0_set   <= set_read;
+                s0_limit <= charge_of[s0_group] ? limits[2*WINDOW-1:WINDOW] : limits[WINDOW-1:0];
+            end
+
+            // S1
+            reg [31:0] s1_set;
+            reg        s1_fail;
+            always @(posedge clk) begin
+                s1_set  <= s0_set;
+                s1_fail <= diff_sign(x[WINDOW-1:0], s0_limit);
+            end
+
+            assign hit_sets[32*m +: 32] = s1_set & {32{s1_fail}};
+        end
+    endgenerate
+
+    // S2: blocked word, loaded by group 0 and added to by groups 1 to 3
+    reg [31:0] hits;
+    integer    lane;
+    always @(*) begin
+        hits = 32'd0;
+        for (lane = 0; lane < CONF; lane = lane + 1)
+            hits = hits | hit_sets[32*lane +: 32];
     end
+
+    always @(posedge clk)
+        if (s2_valid)
+            blocked <= (s2_group == 2'd0 ? 32'd0 : blocked) | hits;
 
     // Serial comparisons, only the sign of the difference is used
     // verilator lint_off UNUSEDSIGNAL

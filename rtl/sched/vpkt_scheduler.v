@@ -34,6 +34,7 @@ module vpkt_scheduler #(
     input  wire [95:0]         time_load_data,
     input  wire                inc_valid,
     input  wire [63:0]         inc_data,
+    input  wire [39:0]         trim_data,      // signed, 2^-32 ns, sampled with inc_data
 
     input  wire                pause_in,
     input  wire                egress_up,
@@ -133,6 +134,7 @@ module vpkt_scheduler #(
         .time_load_data (time_load_data),
         .inc_valid      (inc_valid),
         .inc_data       (inc_data),
+        .trim_data      (trim_data),
         .pause          (pause_sync),
         .egress_up      (egress_up),
         .sync_valid     (sync_valid),

@@ -306,6 +306,7 @@ module vpkt_top #(
     wire [95:0]  time_load_data;
     wire         inc_valid;
     wire [63:0]  inc_data;
+    wire [39:0]  trim_data;
     wire         egress_up;
     wire         sync_valid;
     wire [31:0]  sync_col;
@@ -348,6 +349,7 @@ module vpkt_top #(
         .time_load_data  (time_load_data),
         .inc_valid       (inc_valid),
         .inc_data        (inc_data),
+        .trim_data       (trim_data),
         .pause_in        (bridge_pause),
         .egress_up       (egress_up),
         .sync_valid      (sync_valid),
@@ -448,6 +450,7 @@ module vpkt_top #(
         .time_load_data       (time_load_data),
         .inc_valid            (inc_valid),
         .inc_data             (inc_data),
+        .trim_data            (trim_data),
         .mon_valid            (mon_valid),
         .mon_flow             (mon_flow),
         .mon_code             (mon_code),

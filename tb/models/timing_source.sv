@@ -14,10 +14,12 @@ module timing_source (
   real pps_width;
   real osc_phase;              // shift of every oscillator edge, ns
 
-  // outage plan: time ns, source (0 reference, 1 1PPS), 1 present or 0 absent
+  // outage plan: time ns, source (0 reference, 1 1PPS), 1 present or 0 absent;
+  // source 2 moves every later 1PPS edge by the level, in ns
   real plan_time[$];
   int plan_source[$], plan_level[$];
   bit ref_on, pps_on;
+  real pps_shift;
   bit configured = 0;
 
   task automatic wait_until(input real t);
@@ -71,32 +73,43 @@ module timing_source (
   initial begin
     ref_on = 1;
     pps_on = 1;
+    pps_shift = 0.0;
     wait (configured);
     foreach (plan_time[i]) begin
       wait_until(plan_time[i]);
       if (plan_source[i] == 0) ref_on = plan_level[i] != 0;
-      else pps_on = plan_level[i] != 0;
+      else if (plan_source[i] == 1) pps_on = plan_level[i] != 0;
+      else pps_shift = plan_level[i];
     end
   end
 
   // REFERENCE AND 1PPS
   initial begin
-    real t, next_pps;
+    real t;
     ref_10m = 1'b1;
-    pps_in = 1'b0;
     wait (configured);
     t = 0.0;
-    next_pps = pps_period;
     forever begin
       t += 50.0;
       wait_until(t);
       ref_10m = ref_on && longint'(t / 50.0) % 2 == 0;
-      if (t >= next_pps) begin
-        pps_in = pps_on;
-        next_pps += pps_period;
-      end else if (t >= next_pps - pps_period + pps_width) begin
-        pps_in = 1'b0;
-      end
+    end
+  end
+
+  // A shifted 1PPS keeps its own edges, so a shift need not be a whole reference period.
+  // The wait goes in steps of at most 1 us, so a shift planned during it still applies.
+  initial begin
+    real next_pps;
+    pps_in = 1'b0;
+    wait (configured);
+    next_pps = pps_period;
+    forever begin
+      while ($realtime < next_pps + pps_shift)
+        #((next_pps + pps_shift - $realtime) < 1000.0 ? next_pps + pps_shift - $realtime : 1000.0);
+      pps_in = pps_on;
+      wait_until(next_pps + pps_shift + pps_width);
+      pps_in = 1'b0;
+      next_pps += pps_period;
     end
   end
 

@@ -19,6 +19,8 @@ PERIOD_NS = 80000
 def build():
     scn = Scenario("drift", 0, osc_ppm=5.0, card_ppm=(-30.0, 45.0, 0.0, 15.0))
     scn.boot()
+    # 800 ppm is outside the servo's band, so the servo is switched off and the host steers
+    scn.write_reg("SERVO_CTRL", 0)
     increment_ns, increment_frac = to_fixed(Fraction(128) * (1 + Fraction(STEER_PPM, 10**6)))
     scn.write_reg("STEER_INC_FRAC", increment_frac)
     scn.write_reg("STEER_INC_NS", increment_ns)

@@ -9,7 +9,9 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 import vpkt_model  # noqa: E402
+import servo_check  # noqa: E402
 import vpkt_regs  # noqa: E402
+from vpkt_model import servo as steering  # noqa: E402
 
 SLOT_NS = 128
 COLUMNS_PER_SLOT = Fraction(192, 25)
@@ -223,7 +225,11 @@ def build_scenario(logs, grid, notes):
             loads[run].append(slot)
         elif kind == "increment":
             value = int(r[3], 16)
-            event(run, slot, kind="increment", ns=value >> 32, fraction=value & 0xFFFFFFFF)
+            trim = steering.to_signed(int(r[4], 16), 40) if len(r) > 4 else None
+            item = {"ns": value >> 32, "fraction": value & 0xFFFFFFFF}
+            if trim is not None:
+                item["trim"] = trim
+            event(run, slot, kind="increment", **item)
         elif kind == "sync":
             runs[run].setdefault("syncs", []).append(slot)
         else:
@@ -356,31 +362,157 @@ def card_lines(logs, grid, card):
 
 # SCHEDULING TIME
 def time_of_slot(scenario, run, slot):
-    """Scheduling time of a slot in 32.32 ns, from the run's load and increment events."""
+    """Scheduling time of a slot in 32.32 ns, from the run's load, increment and trim events.
+
+    An increment received in slot k takes effect at the first multiple of 256 at or after
+    k + 2, slot m, and its trim is added once to the advance into that slot, T(m) = T(m - 1) + I + trim.
+    """
     info = scenario["runs"][run]
     value = (info["time"][0] << 32) + info["time"][1]
     increment = 128 << 32
-    pending = None
-    current = 0
-    events = sorted((e for e in info["events"] if e["kind"] in ("increment", "time_load")),
-                    key=lambda e: e["slot"])
-    for e in events:
-        if e["slot"] > slot:
-            break
-        boundary = e["slot"] if e["kind"] == "time_load" else -(-e["slot"] // 256) * 256
-        if e["kind"] == "increment" and boundary > slot:
-            pending = (boundary, (e["ns"] << 32) + e["fraction"])
-            continue
-        value += (boundary - current) * increment
-        current = boundary
+    changes = []
+    for order, e in enumerate(info["events"]):
         if e["kind"] == "time_load":
+            changes.append((e["slot"], 0, order, e))
+        elif e["kind"] == "increment":
+            changes.append((((e["slot"] + 1) // 256 + 1) * 256 - 1, 1, order, e))
+    # a later record replaces one that is still pending, as in the scheduler
+    last = {}
+    for c in changes:
+        if c[1] == 1:
+            last[c[0]] = c[2]
+    changes = [c for c in changes if c[1] == 0 or last[c[0]] == c[2]]
+    current = 0
+    for at, kind, _, e in sorted(changes, key=lambda c: c[:3]):
+        if at > slot or (kind == 1 and at == slot):
+            break
+        value += (at - current) * increment
+        current = at
+        if kind == 0:
             value = (e["ns"] << 32) + e["fraction"]
         else:
             increment = (e["ns"] << 32) + e["fraction"]
-    if pending and pending[0] <= slot:
-        value += (pending[0] - current) * increment
-        current, increment = pending
+            value += increment + e.get("trim", 0)
+            current = at + 1
     return value + (slot - current) * increment
+
+
+# STEERING
+SERVO_F_WINDOW_NS = 30               # f against the oscillator offset of the run
+SERVO_E_WINDOW_NS = 30               # e against the last e plus f
+SERVO_M_WINDOW_NS = 12               # batch offset against the records since the last batch
+SERVO_UPDATE_WINDOW_NS = (0, 3000)   # 1PPS pin edge to the update record
+SERVO_SWITCH_SLOTS = 258             # time base switch to the scheduler's, at most
+
+
+def pps_edges(stimulus):
+    """1PPS pin edges of the plan, testbench ns. Source 1 rows switch the 1PPS off and on,
+    and source 2 rows move every later edge by their level in ns."""
+    period = float(stimulus.get("pps_period_ns", 1e9))
+    rows = sorted((float(t), int(source), int(level)) for t, source, level in stimulus.get("timing", []))
+    edges, t, shift = [], period, 0.0
+    while t + shift <= float(stimulus["duration_ns"]):
+        shift = next((float(level) for when, source, level in reversed(rows)
+                      if source == 2 and when <= t + shift), 0.0)
+        levels = [level for when, source, level in rows if source == 1 and when <= t + shift]
+        if not levels or levels[-1]:
+            edges.append(t + shift)
+        t += period
+    return edges
+
+
+def check_servo(logs, grid, errors, summary):
+    """Replays the time base's events through the model's servo and compares every record."""
+    stimulus = logs["stimulus"]
+    rows = [r for r in logs["probe"] if r[0] in ("servo", "servo_event", "time_reset")]
+    edges = pps_edges(stimulus)
+    summary["servo_updates"] = sum(1 for r in rows if r[0] == "servo")
+    if edges and not summary["servo_updates"]:
+        errors.append(f"{len(edges)} 1PPS edges in the run but no servo record in the probe log")
+        return []
+    osc = Fraction(stimulus.get("osc_ppm", 0)).limit_denominator(10**6) / 10**6
+    design_sent = []
+    model_sent = 0
+    last_error = last_batch = None
+    since_batch = []
+    try:
+        steps = list(steering.follow(rows))
+    except ValueError as error:
+        errors.append(f"servo probe records: {error}")
+        return []
+    for row, kind, t, fields, record, before, after in steps:
+        if kind == "time_reset" or (kind == "servo_event" and fields["event"] in ("hold", "set")):
+            last_error = None
+        if kind == "time_reset":
+            last_batch, since_batch = None, []
+        if kind == "servo":
+            measured = fields["update"]
+            period = fields["settings"].period
+            if fields["state"] != before.state or fields["state_after"] != after.state:
+                errors.append(f"servo update at {t:.0f}: design states {fields['state']} to "
+                              f"{fields['state_after']}, model {before.state} to {after.state}")
+            if not any(SERVO_UPDATE_WINDOW_NS[0] <= t - edge <= SERVO_UPDATE_WINDOW_NS[1] for edge in edges):
+                errors.append(f"servo update at {t:.0f} ns follows no 1PPS edge of the plan")
+            if measured.freq_valid:
+                expect = period * ((1 + osc) * Fraction(before.increment, steering.NOMINAL) - 1)
+                if abs(measured.freq_error - expect) > SERVO_F_WINDOW_NS:
+                    errors.append(f"servo update at {t:.0f}: f {measured.freq_error} ns, the run gives "
+                                  f"{float(expect):.1f}")
+                if before.origin_valid and last_error is not None and \
+                        abs(measured.pps_error - last_error - measured.freq_error) > SERVO_E_WINDOW_NS:
+                    errors.append(f"servo update at {t:.0f}: e moved by {measured.pps_error - last_error} ns "
+                                  f"against f {measured.freq_error} ns")
+            if measured.phase_valid:
+                if last_batch is not None:
+                    low = high = last_batch
+                    for change, trim in since_batch:
+                        stretch = change * SERVO_SWITCH_SLOTS
+                        low, high = low - trim + min(0, stretch), high - trim + max(0, stretch)
+                    slack = SERVO_M_WINDOW_NS << 32
+                    if not low - slack <= measured.phase <= high + slack:
+                        errors.append(f"servo update at {t:.0f}: batch offset {measured.phase / 2**32:.2f} ns "
+                                      f"outside {low / 2**32:.2f} to {high / 2**32:.2f} ns")
+                last_batch, since_batch = measured.phase, []
+            last_error = measured.pps_error if after.origin_valid else None
+        if record is not None:
+            since_batch.append((record.increment - before.increment, record.trim))
+            model_sent += 1
+        design = steering.logged_record(kind, fields)
+        if design != record:
+            errors.append(f"servo {' '.join(row[:3])}: design sent {design}, model {record}")
+            if len(errors) > 40:
+                break
+        if design is not None:
+            design_sent.append((t, (design.increment, design.trim)))
+    summary["servo_records"] = model_sent
+    if steps:
+        summary["servo_final_state"] = steering.STATE_NAMES[steps[-1][6].state]
+    return design_sent
+
+
+def check_increments(logs, sent, errors, summary):
+    """Every record that the scheduler took is the time base's last record, trim included, or
+    the increment in use with no trim, which the time base sends again at a scheduler reset.
+
+    Without servo probe records the records cannot be attributed, which the summary says.
+    """
+    probe = logs["probe"]
+    if not any(r[0] in ("servo", "servo_event") for r in probe):
+        summary["increments_attributed"] = False
+        return
+    summary["increments_attributed"] = True
+    taken = [(float(r[1]), int(r[3], 16), steering.to_signed(int(r[4], 16), 40) if len(r) > 4 else None)
+             for r in probe if r[0] == "increment"]
+    if any(value[1] for _, value in sent) and any(trim is None for _, _, trim in taken):
+        errors.append("the time base sent trims but the increment probe does not log them")
+        return
+    for t, increment, trim in taken:
+        earlier = [value for when, value in sent if when <= t]
+        last = earlier[-1] if earlier else (steering.NOMINAL, 0)
+        if increment == last[0] and (trim is None or trim in (0, last[1])):
+            continue
+        errors.append(f"increment {increment:#x} trim {trim} taken at {t:.0f} ns was not the time base's "
+                      "last record")
 
 
 # COMPARISONS
@@ -884,6 +1016,8 @@ def check_run(run_dir, keep_scenario=True):
     check_bounds(logs["probe"], grid, scenario, expected, errors, summary)
     check_oddities(logs, grid, expected, errors)
     check_windows(logs, grid, errors)
+    sent = check_servo(logs, grid, errors, summary)
+    check_increments(logs, sent, errors, summary)
     check_pause_absorption(logs, grid, errors, summary)
     checks = logs["stimulus"].get("checks", {})
     if checks.get("burst"):
@@ -891,5 +1025,7 @@ def check_run(run_dir, keep_scenario=True):
     check_spi_expectations(logs, errors, summary)
     check_design_records(logs["probe"], grid, checks, expected, errors)
     check_intent(checks, expected, errors)
+    if checks.get("servo"):
+        servo_check.check(logs, errors, summary)
     summary["notes"] = notes
     return errors, summary

@@ -6,7 +6,8 @@ mkdir -p $out
 status=0
 
 RTL="rtl/top/resets.v rtl/ctrl/vpkt_ctrl.v rtl/ctrl/vpkt_spi.v rtl/ctrl/vpkt_reg_bridge.v
-     rtl/ctrl/vpkt_time_base.v rtl/ctrl/vpkt_monitors.v rtl/ctrl/vpkt_stat_sync.v
+     rtl/ctrl/vpkt_time_base.v rtl/ctrl/vpkt_servo.v rtl/ctrl/vpkt_servo_sampler.v
+     rtl/ctrl/vpkt_monitors.v rtl/ctrl/vpkt_stat_sync.v
      rtl/gen/vpkt_regs_core.v rtl/gen/vpkt_regs_sched.v rtl/gen/vpkt_regs_time.v rtl/cdc/*.v"
 
 pass() { echo "PASS $1"; }
@@ -76,30 +77,77 @@ else
 fi
 
 # TIME BASE
-iverilog -g2012 -s tb_time_base -o $out/time_base.vvp tb/unit/ctrl/tb_time_base.sv rtl/ctrl/vpkt_time_base.v rtl/cdc/*.v
-vvp -n $out/time_base.vvp > $out/time_base.log 2>&1 || true
-if grep -q '^PASS' $out/time_base.log; then
-    pass "$(grep '^PASS' $out/time_base.log | sed 's/^PASS //')"
+# The testbench runs in Verilator, and its servo log is replayed through the model's
+# servo. A copy with a planted fault must fail the testbench or the replay.
+TIME_BASE="rtl/ctrl/vpkt_time_base.v rtl/ctrl/vpkt_servo.v rtl/ctrl/vpkt_servo_sampler.v rtl/cdc/*.v"
+
+time_base_run() {
+    dir=$1; shift
+    mkdir -p $dir
+    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_time_base \
+            --Mdir $dir/verilator -o tb_time_base tb/unit/ctrl/tb_time_base.sv "$@" > $dir/build.log 2>&1; then
+        echo "FAIL time base: the testbench did not build" > $dir/sim.log
+        return
+    fi
+    $dir/verilator/tb_time_base +servo_log=$dir/servo.log > $dir/sim.log 2>&1 || true
+    python3 tb/unit/ctrl/servo_replay.py $dir/servo.log >> $dir/sim.log 2>&1 || true
+}
+
+time_base_run $out/time_base $TIME_BASE
+if grep -q '^PASS time base' $out/time_base/sim.log && grep -q '^PASS servo replay' $out/time_base/sim.log \
+        && ! grep -q '^FAIL' $out/time_base/sim.log; then
+    pass "$(grep '^PASS time base' $out/time_base/sim.log | sed 's/^PASS //')"
+    pass "$(grep '^PASS servo replay' $out/time_base/sim.log | sed 's/^PASS //')"
 else
-    grep -E '^(ERROR|FAIL)' $out/time_base.log | head -5
+    grep -E '^(ERROR|FAIL)' $out/time_base/sim.log | head -5
     fail "time base testbench"
 fi
 
-mkdir -p $out/time_base_swapped_carry
-sed 's/low_sum\[LOW_BITS\] ? high_sum_carry : high_sum/low_sum[LOW_BITS] ? high_sum : high_sum_carry/' \
-    rtl/ctrl/vpkt_time_base.v > $out/time_base_swapped_carry/vpkt_time_base.v
-if cmp -s rtl/ctrl/vpkt_time_base.v $out/time_base_swapped_carry/vpkt_time_base.v; then
-    fail "time_base_swapped_carry: edit did not apply"
-else
-    iverilog -g2012 -s tb_time_base -o $out/time_base_swapped_carry/sim tb/unit/ctrl/tb_time_base.sv \
-        $out/time_base_swapped_carry/vpkt_time_base.v rtl/cdc/*.v
-    vvp -n $out/time_base_swapped_carry/sim > $out/time_base_swapped_carry/sim.log 2>&1 || true
-    if grep -q '^PASS' $out/time_base_swapped_carry/sim.log; then
-        fail "time_base_swapped_carry: broken copy passed"
+# Each line: name, file, sed script. The copies run side by side.
+time_base_mutants() {
+    while IFS='|' read -r name file script; do
+        [ -n "$name" ] || continue
+        dir=$out/time_base_$name
+        mkdir -p $dir/rtl
+        cp rtl/ctrl/vpkt_time_base.v rtl/ctrl/vpkt_servo.v rtl/ctrl/vpkt_servo_sampler.v $dir/rtl/
+        sed -i "$script" $dir/rtl/$file
+        if cmp -s rtl/ctrl/$file $dir/rtl/$file; then
+            echo "NOT APPLIED" > $dir/sim.log
+            echo "$name" >> $out/time_base_mutants.txt
+            continue
+        fi
+        echo "$name" >> $out/time_base_mutants.txt
+        time_base_run $dir $dir/rtl/*.v rtl/cdc/*.v &
+    done
+    wait
+}
+
+rm -f $out/time_base_mutants.txt
+time_base_mutants <<'LIST'
+swapped_carry|vpkt_time_base.v|s/low_sum\[LOW_BITS\] ? high_sum_carry : high_sum/low_sum[LOW_BITS] ? high_sum : high_sum_carry/
+pps_delay_kept|vpkt_servo.v|s/pps_error_q - PPS_DELAY/pps_error_q/
+no_slew_limit|vpkt_servo.v|s/proportional <= proportional\[40\] ? -{13'd0, slew_q} : {13'd0, slew_q};/proportional <= proportional;/
+holdover_keeps_increment|vpkt_servo.v|/integral     <= average;/{n;s/increment    <= average;/increment    <= increment;/}
+trim_sign|vpkt_servo.v|s/record_trim <= phase_q\[39:0\];/record_trim <= -phase_q[39:0];/
+nominal_after_time_reset|vpkt_time_base.v|s/            record_pending    <= 1'b0;/            record_pending    <= 1'b1;/
+set_at_pps_late|vpkt_time_base.v|s/{set_hi, set_lo} + 64'd45/{set_hi, set_lo} + 64'd25/
+pps_absent_after_two|vpkt_time_base.v|s/three_periods <= {1'b0, pps_period, 1'b0} + {2'd0, pps_period};/three_periods <= {1'b0, pps_period, 1'b0};/
+missed_edge_ignored|vpkt_time_base.v|s/assign pps_missed = expected_step \&\& !edge_since_step \&\& steering;/assign pps_missed = 1'b0;/
+far_return_steered|vpkt_servo.v|s/                if (error_far) begin/                if (1'b0) begin/
+short_interval_sampled|vpkt_time_base.v|s/freq_valid <= interval_valid \&\& span_ns >= {8'd0, period_less} \&\& span_ns <= {8'd0, period_more};/freq_valid <= interval_valid;/
+integral_past_half_slew|vpkt_servo.v|s/slew_half       <= {1'b0, slew_q\[27:1\]};/slew_half       <= slew_q;/
+LIST
+
+while read -r name; do
+    log=$out/time_base_$name/sim.log
+    if grep -q '^NOT APPLIED' $log; then
+        fail "time_base_$name: edit did not apply"
+    elif grep -q '^FAIL' $log || ! grep -q '^PASS time base' $log; then
+        echo "CAUGHT time_base_$name: $(grep -m1 -E '^(ERROR|FAIL)' $log)"
     else
-        echo "CAUGHT time_base_swapped_carry: $(grep -m1 '^ERROR' $out/time_base_swapped_carry/sim.log)"
+        fail "time_base_$name: broken copy passed"
     fi
-fi
+done < $out/time_base_mutants.txt
 
 # BROKEN COPIES
 mutant() {
@@ -130,6 +178,6 @@ mutant monitor_keeps_queued_events vpkt_monitors.v \
 mutant monitor_without_second_forward vpkt_monitors.v \
     "s/s2_forward2 ? forward2_value : s2_ram/s2_ram/"
 mutant time_load_after_time_reset vpkt_time_base.v \
-    "s/^            load_pending <= 1'b0;/            load_pending <= 1'b1;/"
+    "s/^            load_pending      <= 1'b0;/            load_pending      <= 1'b1;/"
 
 exit $status

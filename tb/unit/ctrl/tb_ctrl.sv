@@ -141,7 +141,7 @@ module tb_ctrl;
   logic [3:0] egress_stat = 0;
   logic clear_hit_armed = 0;
 
-  vpkt_ctrl #(.REF_TIMEOUT(8'd40), .PPS_TIMEOUT(32'd5000)) dut (
+  vpkt_ctrl #(.REF_TIMEOUT(8'd40)) dut (
     .spi_rst(spi_rst), .spi_sclk(sclk), .spi_cs_n(cs_n), .spi_mosi(mosi), .spi_miso(miso),
     .host_irq_n(host_irq_n), .ref_10m(ref_10m), .pps_in(pps_in),
     .core_clk(core_clk), .host_rst(host_rst), .core_rst(core_rst),
@@ -504,6 +504,8 @@ module tb_ctrl;
     check("TIME_HI after set", hi, 32'h12);
     check_true("TIME_LO advanced by the transfers", lo > 32'h34567890 && lo < 32'h34567890 + 32'd20000);
     check("TIME_FRAC at the nominal increment", frac, 0);
+    // The host steers only with the servo off
+    write_reg(ADDR_SERVO_CTRL, 32'h0);
     earlier = inc_count;
     write_reg(ADDR_STEER_INC_NS, 32'd129);
     check("increment not sent on the integer word", inc_count, earlier);

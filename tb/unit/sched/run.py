@@ -26,7 +26,8 @@ BUILD = os.environ.get("SCHED_UNIT_BUILD", os.path.join(ROOT, "build", "sched", 
 sys.path.insert(0, HERE)
 import sched_ref  # noqa: E402
 
-RTL = ["rtl/sched/vpkt_sched_pick.v", "rtl/sched/vpkt_sched_limiter.v", "rtl/sched/vpkt_sched_core.v"]
+RTL = sorted("rtl/sched/" + f for f in os.listdir(os.path.join(ROOT, "rtl", "sched"))
+             if f.endswith(".v") and f != "vpkt_scheduler.v")
 CDC = ["rtl/cdc/cdc_reset_sync.v", "rtl/cdc/cdc_bit_sync.v", "rtl/cdc/cdc_fifo.v", "rtl/sched/vpkt_scheduler.v"]
 PACKET_TIME_NS = 94 * 1e9 / 600e6 * 10   # 94 columns of 16.67 ns
 LIMIT_NS = 32 * 94 * 50 / 3               # 32 packet times

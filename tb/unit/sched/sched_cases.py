@@ -358,10 +358,156 @@ def case_reset_bank():
     return c
 
 
+def tight_receivers(case, limits, slot=2):
+    """Receivers named in limits get their (increment, tolerance), the others are generous."""
+    for r in range(64):
+        inc, tol = limits.get(r, (40, 4000))
+        slot = case.receiver(slot, r, inc, tol)
+    return slot
+
+
+def case_b2b():
+    """Back-to-back decisions on one receiver, with 35-column packets. Each group of flows
+    falls due on its own in every round. Receiver 0 takes one packet (increment 40), so the
+    second flow must wait for the filler on receiver 9. Receiver 1 takes two (increment and
+    tolerance 80), so it is charged in two consecutive slots and its third flow waits for
+    the lead to pass its TAT. Receiver 2's increment is below a packet, so its second flow
+    must not wait. Receiver 45 is in the second mask word."""
+    c = Case("b2b", 1300)
+    t0 = 16_000_000
+    s = tight_receivers(c, {0: (40, 0), 1: (80, 80), 2: (30, 0), 45: (45, 0)})
+    groups = [(0, 1 << 0), (0, 1 << 0), (0, 1 << 9), (1500, 1 << 1), (1500, 1 << 1), (1500, 1 << 1),
+              (3000, 1 << 2), (3000, 1 << 2), (4500, 1 << 45), (4500, 1 << 45 | 1 << 0)]
+    for f, (offset, mask) in enumerate(groups):
+        s = c.flow(s, f, k=1, full=500, line=500, lines=60, first=ns(t0 + 16000 + offset),
+                   period=ns(500000), spacing=ns(6000 + 8 * f), mask=mask)
+    live = go_live(c, s + 1, t0)
+    for f in range(len(groups)):
+        c.ready(live, f, 50)
+    return c
+
+
+SWAP_MASKS = ([1 << 0, 1 << 0, 1 << 1, 1 << 33, 1 << 33 | 1 << 1, 1 << 2, 1 << 0 | 1 << 40, 1 << 40],
+              [1 << 1, 1 << 33, 1 << 0, 1 << 0, 1 << 40, 1 << 2, 1 << 33, 1 << 1 | 1 << 40])
+SWAP_LIMITS = ({0: (50, 0), 1: (60, 60), 33: (45, 0), 40: (200, 0)},
+               {0: (200, 200), 1: (40, 0), 33: (210, 55), 40: (30, 0)})
+
+
+def swap_table(case, slot, t0, table):
+    slot = tight_receivers(case, SWAP_LIMITS[table], slot)
+    for f in range(8):
+        payload = 1000 if f >= 6 else 500
+        slot = case.flow(slot, f, k=1, full=payload, line=payload, lines=200, first=ns(t0 + 16000 + 25 * f),
+                         period=ns(2_000_000), spacing=ns(7000 + 10 * f), mask=SWAP_MASKS[table][f], epoch=1)
+    return slot
+
+
+def case_commit_swap():
+    """Commits that swap the receiver masks, increments and tolerances of flows that keep
+    their epoch, taken while decisions on those receivers are in flight. The tables
+    alternate, so after the first swap the shadow bank already holds the next table. The
+    commit times step through the flows' sending rounds a slot at a time, so the commit
+    slot falls before, on and after sends on the swapped receivers."""
+    c = Case("commit_swap", 2600)
+    t0 = 17_000_000
+    s = swap_table(c, 2, t0, 0)
+    live = go_live(c, s + 1, t0)
+    for f in range(8):
+        c.ready(live, f, 50)
+    base = live - 40 - 47
+    s = swap_table(c, live + 5, t0, 1)
+    first_due = t0 + 16000
+    for j in range(20):
+        when = first_due + 7000 * (4 + 2 * j) + 128 * (j % 11 - 2)
+        c.commit((when - t0) // 128 + base - 55, when)
+    return c
+
+
+def case_rx32():
+    """32 flows due in one slot, all copied to receiver 50 (increment 60 and tolerance 400
+    columns against 35-column packets) and each to a receiver of its own. Receiver 50 lets
+    a burst through and then blocks every due flow between its packets."""
+    c = Case("rx32", 1400)
+    t0 = 18_000_000
+    shared = 50
+    s = tight_receivers(c, {shared: (60, 400)})
+    for f in range(32):
+        s = c.flow(s, f, card=f // 8, k=1, full=500, line=500, lines=3, first=ns(t0 + 8000 + 9000),
+                   period=ns(300000), spacing=ns(60000), mask=1 << shared | 1 << f)
+    live = go_live(c, s + 1, t0)
+    for f in range(32):
+        c.ready(live + f // 4, f, 100)
+    return c
+
+
+def case_pause_edge():
+    """Pauses of one to twelve slots that begin and end around sends on tight receivers,
+    so the first slot after a pause forms x with the pause just added to the total."""
+    c = Case("pause_edge", 1500)
+    t0 = 19_000_000
+    s = tight_receivers(c, {0: (40, 0), 1: (70, 70), 40: (45, 0)})
+    masks = [1 << 0, 1 << 0, 1 << 1, 1 << 1, 1 << 1 | 1 << 40, 1 << 40]
+    for f in range(6):
+        s = c.flow(s, f, k=1, full=500, line=500, lines=100, first=ns(t0 + 16000 + 40 * f),
+                   period=ns(1_000_000), spacing=ns(4000 + 30 * f), mask=masks[f])
+    live = go_live(c, s + 1, t0)
+    for f in range(6):
+        c.ready(live, f, 50)
+    first_slot = live - 40 - 47 + 16000 // 128
+    for j, length in enumerate([1, 2, 1, 3, 1, 5, 2, 12, 1, 4, 2, 1, 7, 1, 3, 2]):
+        p = first_slot + 40 + 47 * j + j % 5
+        c.at(p, "pause", 1)
+        c.at(p + length, "pause", 0)
+    return c
+
+
+def case_reset_tight():
+    """A scheduler reset in mid-traffic with tight receivers, so every TAT must restart
+    at link time."""
+    c = Case("reset_tight", 2000)
+    t0 = 20_000_000
+    s = tight_receivers(c, {0: (50, 0), 1: (60, 60), 44: (45, 0)})
+    masks = [1 << 0, 1 << 0, 1 << 1, 1 << 1 | 1 << 44, 1 << 44]
+    for f in range(5):
+        s = c.flow(s, f, k=2, full=500, line=1000, lines=20, first=ns(t0 + 8000 + 9000 + 50 * f),
+                   first_frame=10 * f, period=ns(90000), spacing=ns(2500 + 10 * f), mask=masks[f])
+    live = go_live(c, s + 1, t0)
+    for f in range(5):
+        c.ready(live, f, 10 * f + 100)
+    r = live + 700
+    c.at(r - 1, "egress", 0)
+    c.at(r, "reset", 0)
+    c.at(r + 45, "mute", 0)
+    c.at(r + 45, "egress", 1)
+    c.load(r + 45, t0 + 128 * (r + 47 - (live - 40 - 47)) + 3000)
+    for f in range(5):
+        c.ready(r + 100, f, 10 * f + 200)
+    return c
+
+
+def case_short_frag():
+    """Lines of two fragments whose last carries 10 bytes (4 columns), due together on one
+    receiver with a 6-column increment. After a 4-column packet on an idle link the next
+    slot's start column is set by its lead, not by the end of that packet. Nothing in the
+    scheduler refuses such a table."""
+    c = Case("short_frag", 1000)
+    t0 = 21_000_000
+    s = tight_receivers(c, {0: (6, 0), 1: (10, 0)})
+    masks = [1 << 0, 1 << 0, 1 << 1, 1 << 1]
+    for f in range(4):
+        s = c.flow(s, f, k=2, full=1000, line=1010, lines=30, first=ns(t0 + 16000 + 200 * (f // 2)),
+                   period=ns(400000), spacing=ns(3000 + 70 * (f // 2)), mask=masks[f])
+    live = go_live(c, s + 1, t0)
+    for f in range(4):
+        c.ready(live, f, 50)
+    return c
+
+
 CASES = [case_reset, case_basic, case_all32, lambda: case_all32("all32max", 1440), case_ties, case_gcra, case_pause, case_late_mute, case_commit,
          case_wheel2, case_far,
          lambda: case_wrap("wrap17", (1 << 17) - 128 * 30),
-         lambda: case_wrap("wrap32", (1 << 32) - 128 * 30), case_mute_pause, case_reset_bank]
+         lambda: case_wrap("wrap32", (1 << 32) - 128 * 30), case_mute_pause, case_reset_bank,
+         case_b2b, case_commit_swap, case_rx32, case_pause_edge, case_reset_tight, case_short_frag]
 
 
 def main():

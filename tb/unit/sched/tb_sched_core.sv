@@ -60,7 +60,7 @@ module tb_sched_core;
         .commit_req(commit_req), .commit_time(commit_time), .tau_min(tau_min),
         .commit_taken(commit_taken), .commit_refused(commit_refused), .bank(bank),
         .time_load_valid(time_load_valid), .time_load_data(time_load_data),
-        .inc_valid(inc_valid), .inc_data(inc_data),
+        .inc_valid(inc_valid), .inc_data(inc_data), .trim_data(40'd0),
         .pause(pause), .egress_up(egress_up),
         .sync_valid(sync_valid), .sync_col(sync_col), .sync_ready(1'b1),
         .sched_time(sched_time), .slot_count(slot_count), .slot_phase(slot_phase),

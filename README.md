@@ -71,7 +71,9 @@ Figures below name the run or commit that made them. Simulation results are for 
 - **The design is large for the device.** 58,598 of 83,640 logic cells (70%) in the routed run, with the scheduler at about 23,000 LUT positions and 17,800 flip-flops against the requirements' estimate of 11,500 LUTs for the wheel, scheduler and limiter. Its largest parts are the conformance of 64 receivers against two thresholds each slot, the limiter's eight pass lanes, the two search trees and the 32 x 64 mask AND-OR. The scheduler and core resets also reach 9,700 and 7,700 flip-flops on general routing.
 - **Out-of-context margins are short in places.** Against a third above each clock: the core reaches 142.9 MHz against 165, the scheduler 113.9 to 125.3 against 125, the egress 199.0 to 201.3 against 200 and the card receiver 195.9 to 211.7 against 200 (`runs/sched_timing.rst`, `runs/ooc_io_timing.rst`).
 - **Regions on logic cells cannot legalise**, because packed slices mix units, and regions on the store's block RAMs alone kept the static placer's refinement running for over an hour (`runs/pnr_03_explicit_buffers.rst`). `VPKT_FLOORPLAN=1` turns them on.
-- **The steering servo and the once-a-second trim are not built** (review finding V8). The host writes the slot increment (STEER_INC) from the PPS measurements that the time base reports, and no port carries a trim to the scheduler.
+- **The steering servo is built in the time base and the control plane only.** The time base steers itself and sends the increment and once-a-second trim to the scheduler (review finding V8 and T1 to T9), and its unit testbench and the model's servo tests pass. The scheduler's `trim_data` port, which `vpkt_top` connects, comes with the scheduler's own change, so the top level does not build without it. The top-level scenarios of the servo (a shortened second, holdover and return under traffic) and the probe records that the checker reads from them are not written yet, so CI runs keep the real second and never see a 1PPS edge.
+- **The servo costs about 3,000 LUT4 and 3,100 FF** in the time base (3,284 LUT4 and 3,954 FF with it, 243 and 849 before), mostly 64-bit registers of a control law whose values all stay within 200 ppm of 128 ns; carrying them as 32-bit offsets is the known way to shrink it. Out of context the time clock reaches 137.7 to 152.9 MHz on seeds 1 to 3 against its 133 MHz aim.
+- **The present scheduler takes a new increment one slot early.** It uses it from the advance of slot 255 of a 256-slot period (``T(256) = T(255) + I``), where the interface and the model use it from slot 256 (``T(257) = T(256) + I + trim``). The `drift` scenario shows the difference once its timing moves; the scheduler's change with the trim port must follow the interface.
 - **Clock skew is only partly analysed.** nextpnr treats the global clock networks as ideal and does not time the edge-clock to PLL-made SCLK phase of cards 1 and 3. It reports hold only where a clock runs on general routing (above).
 - **A long idle gap is not simulated.** The state that review finding V1 describes needs 2^31 columns (35.8 s) with every flow idle; the `idle` scenario covers 9 ms, and the 32-bit serial compares are checked only by the model's smoke test.
 - **Open review tests:** the register map tests of V2 (derated increment) and V5 (full table writes), the card receiver unit test with skew of V10, and a top-level pause long enough for V11.

@@ -13,6 +13,7 @@ python3 -m vpkt_model run SCENARIO.json --wheel --strict
 python3 -m vpkt_model pattern CARD SLOT FRAME LINE LENGTH
 python3 model/devtests/smoke.py
 python3 model/devtests/mutants.py   # plants a fault per rule in a copy, smoke must catch each
+python3 model/devtests/servo_mutants.py   # the same for the servo, against test_servo.py
 python3 model/formats.py            # writes doc/formats.rst, --check compares instead
 ```
 
@@ -37,7 +38,7 @@ A scenario is one JSON object. Times are integer ns of oscillator time (a float 
 | `cards` | list of `{"card": c, "up": true, "lines": [...]}` |
 | `cards[].lines[]` | `end_ns` (the /T/ column has left the card), `slot`, `frame`, `line`, `first`, `last`, `length` (header L), and optionally `payload` (hex), `bytes` (payload bytes actually sent, default L), `crc_error`, `aborted` |
 
-Every event takes effect in step 1 of the slot it names, in this order: `time_load`, trim, table writes, commit, card and core, pause and egress, ready records, increment.
+Every event takes effect in step 1 of the slot it names, in this order: `time_load`, table writes, commit, card and core, pause and egress, ready records, increment. An increment and its trim wait for the first slot `m` after the event's slot that is a multiple of 256, and then `T(m + 1) = T(m) + increment + trim`. A later increment event replaces one still waiting, trim included.
 
 | Kind | Fields | Effect |
 |---|---|---|
@@ -49,8 +50,8 @@ Every event takes effect in step 1 of the slot it names, in this order: `time_lo
 | `card` | `card`, `up` | first slot that sees the card mute change |
 | `core_reset` | `release_slot` | cards muted and decisions lost until `release_slot` |
 | `egress_reset` | `sync_slot`, `up_slot` | egress out of step, new link sync, in step again |
-| `increment` | `ns`, `fraction` | slot increment, applied at the first slot that is a multiple of 256 |
-| `trim` | `ns` (signed), `fraction` | correction of `ns + fraction / 2^32` (below one slot), added to scheduling time at the first slot that is a multiple of 256 |
+| `increment` | `ns`, `fraction`, optionally `trim` (signed, 2^-32 ns) | slot increment and trim of one time base record, as above |
+| `trim` | `ns` (signed), `fraction` | a trim of `ns + fraction / 2^32` (below one slot) alone |
 | `time_load` | `ns`, `fraction` | scheduling time of this slot |
 | `time_reset`, `spi_reset` | | no effect on the link |
 
@@ -88,6 +89,11 @@ A scheduler reset ends a run: the next entry of `runs` starts a new life with sl
 | `line_payload(card, slot, frame, line, length)`, `pattern_byte(...)` | the test pattern |
 | `build_header`, `packet_body`, `packet_columns`, `packet_lane_columns`, `egress_words` | packet, column and egress-word encodings |
 | `Scheduler`, `Core`, `Wheel` | the parts, for unit tests |
+| `servo.Servo`, `servo.replay(events)` | the time base's steering servo, see below |
+
+## Steering servo
+
+`servo.py` does the servo's arithmetic as the specification gives it (section Time base and steering), on whole numbers only. It does not model the references or the time of day. It takes what the time base measured at each 1PPS edge (`Update`: phase error, frequency error, scheduling-time offset and their validity) and the events between edges (reset, holdover, return, time set, enable, host increment), and returns every record `(increment, trim)` that the time base sends. The top-level checker replays the design's `servo` and `servo_event` probe records through it, checks each measured figure against its window, and compares the records. `model/tests/test_servo.py` drives it from a small time base with sampled captures to check lock, holdover, return, slew and reset.
 
 ## Timing rules and hazards
 

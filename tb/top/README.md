@@ -31,6 +31,13 @@ scripts/run_top.py --check-only basic
 | idle | every flow disabled for 9 ms with a 400 us pause inside, then enabled again with one flow past the wheel's horizon (V1) |
 | longpause | a 400 us pause with 8 flows and 625 MB/s coming in, past the 273 us of raw store capacity: turns skipped as late from 48.9 us into the pause, rings sized by the format tables never full, two rings sized for the schedule alone dropping lines, every turn sent again from 100 us after the pause (V11) |
 | full | outside CI: 32 flows at 97.5% of every card link for a whole 576-line frame |
+| servo_lock | outside CI: the servo locks from power-up with the oscillator 100 ppm fast (`servo_lock:1` 100 ppm slow), 1PPS period 250 us, eight flows running; LOCKED at the sixth update, steady-state phase error from the twelfth (T2, T7) |
+| servo_hold | outside CI: in traffic, the 10 MHz alone, the 1PPS alone and both are lost and return; holdover flag, interrupt and servo state read over SPI, the holdover average and the phase moved over each outage against the drift figure (T2, T5) |
+| servo_return | outside CI: both references lost, the 1PPS returns 95 ns late and is lost alone during the slew; the time of day slews at most 100 ppm against the reference (T5, T8); `servo_return:1` returns 130 us late, past a quarter period, and the servo holds with SERVO_STATUS.far until the host sets the time (T9) |
+| servo_set | outside CI: TIME_CTRL.set in LOCKED, then a 10 MHz loss held against the drift figure (T1) |
+| servo_gap | outside CI: a 250 ns 10 MHz gap in LOCKED, then a loss held against the drift figure (T4) |
+| servo_reset | outside CI: the time domain alone reset in LOCKED with the oscillator 100 ppm fast; the first record after it carries no trim (T3) |
+| servo_short | outside CI: the shortest PPS_PERIOD (250 us) with the oscillator 87.5 ppm slow; lock and steady-state phase error (T6) |
 
 ## Plans and logs
 
@@ -42,7 +49,7 @@ Every plan is a text file with one row a line.
 | `cardN.plan` | earliest send ns, slot, flags (1 first, 2 last line), frame, line, length, error (1 CRC bit, 2 abort, 3 clock stop, 4 lanes low; for 3 and 4 the length is the outage in ns) |
 | `spi.plan` | start ns, command, word address, data, SCLK half period ns, CS_n hold after the last rising edge ns |
 | `pause.plan`, `reset.plan` | ns, level |
-| `timing.cfg`, `timing.plan` | oscillator ppm, 1PPS period ns, 1PPS width ns, and optionally the oscillator start phase in ns; outages as ns, source (0 reference, 1 1PPS), level |
+| `timing.cfg`, `timing.plan` | oscillator ppm, 1PPS period ns, 1PPS width ns, and optionally the oscillator start phase in ns; outages as ns, source (0 reference, 1 1PPS), level; source 2 moves every later 1PPS edge by the level in ns |
 | `plusargs` | extra simulator arguments, one a line, such as `+pll_phase_seed=N`, which shifts each PLL model's outputs by its own fraction of a reference period |
 
 An aborted line stops after half its payload and the next line follows at once, so an abort is never the last row of a card. Loss rows act at their time even inside a line, which is then cut. The 1PPS period is a run parameter, so a run can shorten the second, and the time base must be built to match. The CI runs keep the real second.
@@ -59,5 +66,6 @@ The probes (`probes.svh`) log the scheduler's release, its slot grid, every deci
 - Counters read over SPI equal the model's, status bytes show no busy, bad-address or timeout flag, and a refused read is flagged in-reset.
 - Register reads and status bytes that a scenario states from the specification (the bank, `commit_busy`, the commit flags and the busy flag) read as stated.
 - A scenario that refuses a commit finds as many refused COMMIT records in the design's decision stream as in the model's, each with the bank that was active. A scenario that marks it finds no turn skipped as late by the design.
+- Scenarios that steer (`servo_*`) also check the figures of the time base and steering section from the probe's servo records (`servo_check.py`): the update at which LOCKED is reported, the measured phase error within 13.5 ns and the time of day at the 1PPS pin within 8.5 ns of E (placed on the time-clock grid of the update records), the holdover average within 12 x 2^-w ns a period of the ideal increment for the weight of its last sample (0.75 ns from the sixteenth), the phase moved over each outage against the last increment until E moves on and the average after it, the slew against the reference, no record after a return beyond a quarter period until the host sets the time, the 200 ppm band, trims within 63 ns, and a zero trim on the first record after a time reset.
 - A bytes hazard from the model (an event inside a latency window) fails the run, and so does a missing log, an unfinished plan or a crash.
 - `longpause` also runs the model on its own plan while it is built, on an ideal slot grid, and refuses the plan unless the outcome is the one the specification states for a long pause. The comparison with the design then carries those statements over to the design.
