@@ -10,6 +10,7 @@ BANK 7 VCCIO 2.5 V;
 LOCATE COMP "osc_25m" SITE "B12";
 IOBUF PORT "osc_25m" IO_TYPE=LVCMOS33;
 FREQUENCY PORT "osc_25m" 25 MHZ;
+FREQUENCY NET "clk_osc" 25 MHZ;
 FREQUENCY NET "clk_core" 125 MHZ;
 FREQUENCY NET "clk_sched" 93.75 MHZ;
 FREQUENCY NET "clk_time" 100 MHZ;
@@ -126,3 +127,4 @@ IOBUF PORT "spi_miso" IO_TYPE=LVCMOS33;
 IOBUF PORT "host_irq_n" IO_TYPE=LVCMOS33;
 IOBUF PORT "board_rst_n" IO_TYPE=LVCMOS33;
 FREQUENCY PORT "spi_sclk" 25 MHZ;
+FREQUENCY NET "clk_spi" 25 MHZ;

@@ -40,9 +40,9 @@ The register map tests check the increment at its boundaries and run the undistu
 SPI front end
 -------------
 
-The front end is held in reset while CS_n is high. Its bit counters run on SCLK, sampling on rising edges and driving MISO on falling edges, so the first transfer after any reset is whole without a free-running clock.
+The front end is held in reset while CS_n is high. Its bit counters run on SCLK, sampling on rising edges and driving MISO on falling edges, so the first transfer after any reset is whole without a free-running clock. SCLK reaches its flops through its own global buffer (``clk_spi``), so hold between them does not depend on placement.
 
-We keep the request in four SCLK-clocked registers: a toggle, the write flag, the address and the data. They are cleared by the board reset only, never by CS_n. A write is launched on the last data edge, and a host may raise CS_n right after that edge. If CS_n cleared the request registers, a toggle could fall back before the core had sampled it and the write would be lost. The unit test raises CS_n 20 ns and 5 ns after the last edge, and a copy of the RTL whose request registers are cleared by CS_n fails that test.
+We keep the request in four SCLK-clocked registers: a toggle, the write flag, the address and the data. The toggle and the write flag are cleared by the board reset only, never by CS_n. A write is launched on the last data edge, and a host may raise CS_n right after that edge. If CS_n cleared the toggle, it could fall back before the core had sampled it and the write would be lost. The unit test raises CS_n 20 ns and 5 ns after the last edge, and a copy of the RTL whose request registers are cleared by CS_n fails that test. The address, the data and the shift register have no reset, because each is written before it is read.
 
 The core side synchronizes the toggle with ``cdc_bit_sync`` and takes the address and data when it sees the toggle change. They were written on the same SCLK edge as the toggle, and the next request cannot change them for at least 24 SCLK periods. After a host reset the edge detector is loaded from the synchronizer once it has refilled, so a toggle left from before the reset is not replayed. The answer goes back as data plus an echo of the request toggle. The SCLK side compares the synchronized echo with its own toggle on rising edge 32 and loads the read data on the following falling edge.
 
@@ -59,7 +59,14 @@ time base        144
 
 A read that misses the budget returns 0xFFFFFFFF and sets the read-timeout flag. The flag crosses back as a second toggle.
 
-The status byte shifted out during the command byte is read straight from the ACCESS_STATUS flops in the core, without a synchronizer, because SCLK gives no edge before the first bit is due. Every bit is a sticky flag, so a bit that changes during the byte is reported in this transfer or the next. This path is a listed crossing exception.
+Access flags
+~~~~~~~~~~~~
+
+The four ACCESS_STATUS flags (busy, in_reset, bad_address, read_timeout) are kept in the front end, in core-clock flops on the board reset alone, so neither a RESET_CTRL core pulse nor a host reset (a loss of the core PLL lock) clears them. The host reads and clears ACCESS_STATUS in the core decoder as before. While the host reset is off, the kept flags follow the decoder's flags and their set pulses. In the first cycle after a host reset they set the decoder's flags again, so a register read and the status byte agree.
+
+The echo and the read data are on the board reset too. A request that a host reset dropped, before or during its access, is seen when the synchronizer has refilled after the reset, because the echo still names the last answered request. It is then answered as refused (0xFFFFFFFF) and sets in_reset. Two requests dropped in one host reset cancel in the toggle and are not flagged, but a read among them still returns 0xFFFFFFFF, because the read data is held at that value while the host reset lasts. The read-timeout toggle is synchronized on the board reset as well, so a read that times out during a host reset is also kept.
+
+The status byte shifted out during the command byte is read straight from the kept flags, without a synchronizer, because SCLK gives no edge before the first bit is due. Every bit is a sticky flag, so a bit that changes during the byte is reported in this transfer or the next. This path is a listed crossing exception.
 
 Register bridges
 ----------------
@@ -174,9 +181,38 @@ time       board, link PLL lock, RESET_CTRL.time          time clock
 spi        board                                          (held by CS_n, see above)
 =========  =============================================  ===============================
 
-Every reset is asserted asynchronously and released through ``cdc_reset_sync`` in its own clock. RESET_CTRL pulses cross from the core to the 25 MHz oscillator domain through a handshake and set a stretcher per domain, which holds the reset for 16 oscillator cycles, 640 ns. That is at least 16 cycles of every domain clock, since none runs below 25 MHz. We run the stretchers on the oscillator because it runs before any PLL locks and is never reset by a host pulse. A stretcher in the time domain would be cut short by the time domain's own reset. The stretcher outputs are flops, so no domain reset sees a glitch.
+Every reset is asserted asynchronously and released through ``cdc_reset_sync`` in its own clock. RESET_CTRL pulses cross from the core to the 25 MHz oscillator domain through a handshake and set a stretcher per domain, which holds the reset for RESET_HOLD oscillator cycles. RESET_HOLD resets to 16 (640 ns), and values below 16 act as 16. That is at least 16 cycles of every domain clock, since none runs below 25 MHz. The hold length crosses with the pulses, so a RESET_CTRL write uses the RESET_HOLD value written before it. We run the stretchers on the oscillator because it runs before any PLL locks and is never reset by a host pulse. A stretcher in the time domain would be cut short by the time domain's own reset. The stretcher outputs are flops, so no domain reset sees a glitch. The oscillator-clocked flops take the oscillator through its own global buffer (``clk_osc``), while the PLLs take the oscillator pin directly.
 
 At power-up the scheduler leaves reset 32 oscillator cycles after both PLLs lock, well after the time base, so the time base sees the scheduler in reset and sends it a time load.
+
+Reset fanout
+~~~~~~~~~~~~
+
+In the card receivers and the egress transmitter no reset net crosses the die in one cycle:
+
+- Each card receiver releases its card-side reset through a synchronizer of its own, from the card reset or a lost card clock, and a registered copy of it. Its core-side flops take a registered copy of the core reset.
+- The egress transmitter gives its control flops and each of its 16 lanes a registered copy of the egress reset, so the egress reset net drives 17 flops and the crossings' own synchronizers.
+- A copy asserts with its reset and is released one cycle after it.
+
+Registers that are always written before they are read have no reset: the lane symbols and decoded characters, the deskewed column fields, the parser's column bytes, CRC terms and CRC, and the SPI shift register, address and data. Every reset rule of the specification keeps its flags and counters reset.
+
+Access in the first cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host access can be placed in the first cycle after a domain's reset ends. The timing from the RESET_CTRL write to the access is:
+
+===================  ==========================================================================
+Step                 Time
+===================  ==========================================================================
+reset start          stretcher rises 7 core and 3 to 4 oscillator cycles after the last SCLK edge of the RESET_CTRL write, as the oscillator phase falls (184 to 204 ns in the control testbench)
+reset length         RESET_HOLD oscillator cycles, from the stretcher rising to its fall
+release              third rising edge of the domain clock after the stretcher falls
+next access          launched on rising edge 24 (read) or 64 (write), taken by the core decoder in the cycle that starts on the fourth core edge after the launch edge
+===================  ==========================================================================
+
+The core, egress and time clocks run at whole multiples of the oscillator frequency from PLLs locked to it, so the time from the stretcher rising to the release is the same for every reset of those domains. The scheduler clock comes back to the same phase every 4 oscillator cycles, so its release time takes one of four values, and the card clocks are unrelated. A testbench measures the release time on one reset, with a probe on the stretcher and on the domain reset. On the next reset it launches the access 3.5 core cycles (28 ns) before the predicted release, so that the fourth core edge after the launch is the release edge. RESET_HOLD must be long enough for the transfer to start after the stretcher has risen (100 cycles, 4 us, is enough for a read). A host without a probe has SCLK unrelated to the oscillator and can place its access only within the 40 ns of the oscillator step.
+
+This holds for the targets that the core decoder refuses itself (counters and the core flow table). Scheduler and time accesses go through a register bridge, which refuses them until its link is up, a few cycles of each clock after the far reset ends. The control unit testbench launches a counter read in the first cycle after a core reset and in the last cycle of it, and checks that only the second is refused.
 
 Crossings
 ---------
@@ -238,6 +274,6 @@ The first out-of-context run reached 53.7 MHz on the core clock. The monitor's s
 Verification
 ------------
 
-``tb/unit/ctrl/run.sh`` runs the generator tests (pytest), the regs check on the tree and on a copy with a hand-edited decoder, lint, and the control testbench in Verilator and Icarus. The testbench drives vpkt_resets and vpkt_ctrl with an SPI host at 25 MHz and models of the core table and the scheduler. It covers the first transfer after reset, CS_n raised 20 ns and 5 ns after the last edge, a cut transfer, bad addresses, both table copies, refusal while busy, commit launch, refusal and cancel, latched reads of scheduling time, the time base loads and references, holdover, card and egress counts, the 48-bit byte count across 2^32, a clear in the same cycle as an increment, reads of each domain in reset, the first access after each reset, a read timeout with the scheduler clock stopped, and the reset lengths in domain cycles. A run with a flipped data bit on the wire and three broken copies of the RTL must fail it. The testbench turns the servo off before it writes STEER_INC.
+``tb/unit/ctrl/run.sh`` runs the generator tests (pytest), the regs check on the tree and on a copy with a hand-edited decoder, lint, and the control testbench in Verilator and Icarus. The testbench drives vpkt_resets and vpkt_ctrl with an SPI host at 25 MHz and models of the core table and the scheduler. It covers the first transfer after reset, CS_n raised 20 ns and 5 ns after the last edge, a cut transfer, bad addresses, both table copies, refusal while busy, commit launch, refusal and cancel, latched reads of scheduling time, the time base loads and references, holdover, card and egress counts, the 48-bit byte count across 2^32, a clear in the same cycle as an increment, reads of each domain in reset, the first access after each reset, a counter read placed in the first cycle after a core reset and in the last cycle of it, a read timeout with the scheduler clock stopped, access flags and a dropped write across a host reset, RESET_HOLD, and the reset lengths in domain cycles. A run with a flipped data bit on the wire and each broken copy of the RTL in the script must fail it. The testbench turns the servo off before it writes STEER_INC.
 
 The time base has its own testbench, ``tb_time_base``, which runs in Verilator with the oscillator 120 ppm off and a 1PPS period of 500 us. It checks the accumulator against a full-width sum in every cycle, so no step other than a load passes, and it carries a scheduler that follows the record rule of the specification. In order it covers host increments with the servo off, lock from power-up, the steady phase at the pin, a 40 ns push of scheduling time trimmed back, a 250 ns gap of the 10 MHz, holdover on the 10 MHz with the oscillator moved during it and the slewed return, a set at the 1PPS, a set between two edges, a missed 1PPS edge, a return a third of a period off, a scheduler reset, a time reset in LOCKED and the servo switched off and on (with the three-period rule). Its servo log is replayed through the model's servo, which must give every record. ``run.sh`` also builds twelve copies of the time base with a planted fault each (split carry, synchronizer delay, slew limit, holdover increment, trim sign, a record after a time reset, the set at the 1PPS, the presence timeout, the missed edge, the far return, the short interval, the integral bound) and runs them side by side, and each must fail the testbench or the replay.

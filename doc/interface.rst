@@ -43,6 +43,8 @@ Byte   MOSI              MISO
 
 The command is 0x02 for a write and 0x03 for a read. A read is launched on the last address edge and its data must be back within the turnaround byte (320 ns at 25 MHz). A read that is not answered in time returns 0xFFFFFFFF and sets the read-timeout flag. A write is launched on the last data edge and takes effect whether or not ``spi_cs_n`` rises at once. A transfer cut short before the last data edge has no effect. Between transfers ``spi_cs_n`` must be high for at least 200 ns, so that the previous request has crossed into the core.
 
+The ACCESS_STATUS flags, and the status byte that shows them, are cleared only by ``board_rst_n`` and by a host write of ones to ACCESS_STATUS. They survive every domain reset and a loss of the core PLL lock. A refused access sets its flag at once, and the status byte of a later transfer shows it.
+
 Registers
 ---------
 
@@ -65,5 +67,7 @@ two flows due in one slot                                  The one with the smal
 a send and a skip in one slot                              Both are made, for different flows. A flow is never picked for both.
 ready record and a SKIP for the same flow                  The newest ready tag is kept. The skip drops only fragments at or before its own tag.
 register access to a domain in reset                       Refused with the domain-in-reset flag. A read returns 0xFFFFFFFF.
+register access while the core PLL is unlocked             Dropped, and a read returns 0xFFFFFFFF. One dropped access sets the domain-in-reset flag after relock, and a read that was the only access in the loss also sets the read-timeout flag. Two accesses dropped in one loss cancel and set no in-reset flag.
+RESET_HOLD write and RESET_CTRL write                      A RESET_CTRL write holds its domains in reset for the RESET_HOLD value written before it.
 RESET_CTRL write to the core's own reset                   The write completes, then the core is reset. Its acknowledgement is the last action before the reset.
 ========================================================  ================================================================================

@@ -34,7 +34,7 @@ Every crossing in the design uses one of these four modules.
 
 ``cdc_handshake #(WIDTH)``: source ``src_clk, src_rst, src_valid, src_ready, src_data[WIDTH-1:0]``, destination ``dst_clk, dst_rst, dst_valid, dst_data[WIDTH-1:0]`` (a one-cycle pulse with data held until the next transfer), and ``src_link_up``/``dst_link_up``. It is a toggle handshake. Either side's reset is carried to the other side, the crossing is flushed, and ``*_link_up`` rises on each side only after both sides have left reset. At release the destination loads its edge detector from the synchronized request, so nothing is replayed. ``src_ready`` is low while the link is down.
 
-``cdc_fifo #(WIDTH, ADDR_BITS)``: ``wr_clk, wr_rst, wr_en, wr_data, wr_full, wr_link_up`` and ``rd_clk, rd_rst, rd_en, rd_data, rd_empty, rd_link_up``. Gray-coded pointers through ``cdc_bit_sync``. First-word-fall-through: ``rd_data`` is valid while ``rd_empty`` is low. The same reset coupling as the handshake: while either side is in reset both pointers are held at zero, ``wr_full`` is high, ``rd_empty`` is high, and the sides leave together. Depths up to 64 use distributed RAM, larger ones block RAM.
+``cdc_fifo #(WIDTH, ADDR_BITS)``: ``wr_clk, wr_rst, wr_en, wr_data, wr_full, wr_link_up`` and ``rd_clk, rd_rst, rd_en, rd_data, rd_empty, rd_link_up``. Gray-coded pointers through ``cdc_bit_sync``. First-word-fall-through: ``rd_data`` is valid while ``rd_empty`` is low. The same reset coupling as the handshake: while either side is in reset both pointers are held at zero, ``wr_full`` is high, ``rd_empty`` is high, and the sides leave together. Depths up to 64 use distributed RAM, larger ones block RAM. With ``READ_AHEAD=1`` (block RAM only) ``rd_en`` asks for the head word a cycle early: a word is taken in the cycle after ``rd_en`` whenever ``rd_empty`` is low in that cycle. The pop is then a flop, because it selects every bit of the output queue.
 
 Card receiver (rtl/ingress)
 ---------------------------
@@ -58,6 +58,8 @@ fifo_rd_empty          out   core
 card_up                out   core      link up, aligned and the FIFO crossing released
 stat_*                 out   card      event pulses: crc error, length error, realign, symbol error
 =====================  ====  ========  ================================================
+
+The receiver releases its card-side logic through its own reset synchronizer and a registered copy of it, from ``rst`` or a card clock that the core has seen stop, and its core-side flops take a registered copy of ``core_rst``. The top level passes the ``stat_*`` pulses through one more card-clock register on their way to the monitors, because card 3's receiver sits in the far corner from the control block.
 
 Unpacker and store (rtl/core)
 -----------------------------
@@ -116,20 +118,22 @@ Egress transmitter (rtl/egress)
 
 ``vpkt_egress_tx``, in the egress domain, with the packet FIFO's write side in the core domain and the link sync handshake's source in the scheduler domain.
 
-=========================  ====  =======  ================================================
-Port                       Dir   Clock    Meaning
-=========================  ====  =======  ================================================
-clk, rst                   in    egress
-core_clk, core_rst         in    core
-eg_valid, eg_data[71:0]    in    core     egress words
-eg_ready                   out   core
-sched_clk, sched_rst       in    sched
-sync_valid, sync_col[31:0] in    sched    link sync record
-sync_ready                 out   sched
-egress_up                  out   sched    in step (level, in the scheduler domain)
-tx_bits[63:0]              out   egress   lane l in [4l+3:4l], bit 4l sent first
-stat_underrun, stat_*      out   egress   event pulses
-=========================  ====  =======  ================================================
+===========================  ====  =======  ================================================
+Port                         Dir   Clock    Meaning
+===========================  ====  =======  ================================================
+clk, rst                     in    egress
+core_clk, core_rst           in    core
+eg_valid, eg_data[71:0]      in    core     egress words
+eg_ready                     out   core
+sched_clk, sched_rst         in    sched
+sync_valid, sync_col[31:0]   in    sched    link sync record
+sync_ready                   out   sched
+egress_up                    out   sched    in step (level, in the scheduler domain)
+tx_bits[63:0]                out   egress   lane l in [4l+3:4l], bit 4l sent first
+stat_underrun, stat_*        out   egress   event pulses
+===========================  ====  =======  ================================================
+
+``rst`` drives 17 registered copies, one for the control flops and one for each lane, and the crossings. The packet FIFO runs with ``READ_AHEAD=1``, so the transmitter asks for a word only while its four-word queue will have room without counting that cycle's pop.
 
 Control (rtl/ctrl)
 ------------------

@@ -24,6 +24,16 @@ PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 --85k --package CABGA381 --speed 8
     -l $out/nextpnr.log > $out/stdout.txt 2>&1
 status=$?
 
+# Every buffer must be on the global that dcc_place.py expects, because nextpnr
+# leaves a clock without a global unrouted and does not stop.
+grep -o 'dcc_place: [^ ]* expects global [0-9]*' $out/stdout.txt | awk '{print $2, $5}' | sort > $out/globals_expected.txt
+grep -o 'routing clock net [^ ]* using global [0-9]*' $out/nextpnr.log | awk '{print $4, $7}' | sort > $out/globals_routed.txt
+if [ -s $out/globals_expected.txt ] && ! cmp -s $out/globals_expected.txt $out/globals_routed.txt; then
+    echo "pnr: clock globals differ from dcc_place.py"
+    diff $out/globals_expected.txt $out/globals_routed.txt || true
+    exit 1
+fi
+
 if grep -q 'route_audit: unrouted' $out/stdout.txt; then
     grep 'route_audit' $out/stdout.txt
     status=1

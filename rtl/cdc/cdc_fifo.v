@@ -1,7 +1,8 @@
 // Asynchronous first-word-fall-through FIFO with Gray-coded pointers.
 module cdc_fifo #(
     parameter WIDTH = 72,
-    parameter ADDR_BITS = 4
+    parameter ADDR_BITS = 4,
+    parameter READ_AHEAD = 0        // block RAM only: rd_en takes the head word a cycle later
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -117,12 +118,31 @@ module cdc_fifo #(
             // never waits for this cycle's read and one word a cycle keeps moving.
             // The RAM reads every cycle, and only the fetched word is counted, so fetch
             // stays off the block's clock enable.
-            wire       pop      = rd_en && !out_free[0];
+            wire       pop;
             wire [2:0] kept     = out_count - {2'b00, pop};
             wire       arrive   = in_flight[1];
             wire [2:0] promised = out_count + {2'b00, in_flight[0]} + {2'b00, in_flight[1]};
 
             assign fetch = rd_up && !ram_empty && promised != 3'd4;
+
+            // POP
+            // With READ_AHEAD the pop is decided from rd_en a cycle early and held in a
+            // flop, because it selects every bit of the four entries. A word is then
+            // taken in the cycle after rd_en whenever rd_empty is low in that cycle.
+            if (READ_AHEAD) begin : ahead
+                reg  pop_ahead;
+                wire head_next = arrive || (pop ? !out_free[1] : !out_free[0]);
+
+                always @(posedge rd_clk or posedge rd_reset)
+                    if (rd_reset)
+                        pop_ahead <= 1'b0;
+                    else
+                        pop_ahead <= rd_en && head_next;
+
+                assign pop = pop_ahead;
+            end else begin : direct
+                assign pop = rd_en && !out_free[0];
+            end
 
 `ifdef SYNTHESIS
             // Yosys does not infer the output register, so the RAM is instantiated as

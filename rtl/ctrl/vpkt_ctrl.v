@@ -27,6 +27,7 @@ module vpkt_ctrl #(
     input  wire         egress_clk,
     input  wire         egress_rst,
     output wire [7:0]   reset_ctrl,         // core pulses: card 3:0, core, sched, egress, time
+    output wire [15:0]  reset_hold,         // oscillator cycles of a RESET_CTRL reset
 
     // CORE TABLE
     output wire         core_tbl_we,
@@ -80,6 +81,10 @@ module vpkt_ctrl #(
     wire        bus_err;
     wire        read_timeout;
     wire [3:0]  access_status;
+    wire [3:0]  access_raise;
+    wire        flag_bad_address;
+    wire        flag_in_reset;
+    wire        flag_busy;
 
     vpkt_spi spi (
         .board_rst    (spi_rst),
@@ -89,7 +94,9 @@ module vpkt_ctrl #(
         .miso         (spi_miso),
         .clk          (core_clk),
         .rst          (host_rst),
-        .status       ({4'd0, access_status}),
+        .flag_set     ({flag_bad_address, flag_in_reset, flag_busy}),
+        .flag_state   (access_status),
+        .flag_raise   (access_raise),
         .bus_req      (bus_req),
         .bus_we       (bus_we),
         .bus_addr     (bus_addr),
@@ -177,9 +184,6 @@ module vpkt_ctrl #(
     wire        mon_ack;
     wire [31:0] mon_rdata;
     wire        mon_err;
-    wire        flag_bad_address;
-    wire        flag_in_reset;
-    wire        flag_busy;
     wire [3:0]  irq_flags_card_loss;
     wire        irq_flags_holdover;
     wire        irq_flags_commit_taken;
@@ -251,20 +255,20 @@ module vpkt_ctrl #(
         .irq_flags_commit_refused       (irq_flags_commit_refused),
         .irq_flags_commit_refused_set   (commit_refused_core),
         .irq_flags_access_error         (irq_flags_access_error),
-        .irq_flags_access_error_set     (flag_busy | flag_in_reset | flag_bad_address | read_timeout),
+        .irq_flags_access_error_set     (flag_busy | flag_in_reset | flag_bad_address | read_timeout | (|access_raise)),
         .irq_enable_card_loss           (irq_enable_card_loss),
         .irq_enable_holdover            (irq_enable_holdover),
         .irq_enable_commit_taken        (irq_enable_commit_taken),
         .irq_enable_commit_refused      (irq_enable_commit_refused),
         .irq_enable_access_error        (irq_enable_access_error),
         .access_status_busy             (access_status[0]),
-        .access_status_busy_set         (flag_busy),
+        .access_status_busy_set         (flag_busy | access_raise[0]),
         .access_status_in_reset         (access_status[1]),
-        .access_status_in_reset_set     (flag_in_reset),
+        .access_status_in_reset_set     (flag_in_reset | access_raise[1]),
         .access_status_bad_address      (access_status[2]),
-        .access_status_bad_address_set  (flag_bad_address),
+        .access_status_bad_address_set  (flag_bad_address | access_raise[2]),
         .access_status_read_timeout     (access_status[3]),
-        .access_status_read_timeout_set (read_timeout),
+        .access_status_read_timeout_set (read_timeout | access_raise[3]),
         .reset_ctrl_card                (reset_ctrl[3:0]),
         .reset_ctrl_core                (reset_ctrl[4]),
         .reset_ctrl_sched               (reset_ctrl[5]),
@@ -279,6 +283,7 @@ module vpkt_ctrl #(
         .mon_clear_wr                   (),
         .mon_status_overflow            (),
         .mon_status_overflow_set        (mon_overflow),
+        .reset_hold_cycles              (reset_hold),
         .commit_time_lo_launch          (commit_req),
         .commit_time_lo_fail            (commit_time_lo_fail)
     );

@@ -7,8 +7,12 @@ module vpkt_spi (
     output wire        miso,
 
     input  wire        clk,
-    input  wire        rst,
-    input  wire [7:0]  status,
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire        rst,             // host reset, also sampled by the access flags
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire [2:0]  flag_set,        // refusals: bad address, in reset, busy
+    input  wire [3:0]  flag_state,      // ACCESS_STATUS as the core decoder holds it
+    output wire [3:0]  flag_raise,      // ACCESS_STATUS sets from here, after a host reset
     output reg         bus_req,
     output reg         bus_we,
     output reg  [15:0] bus_addr,
@@ -27,6 +31,8 @@ module vpkt_spi (
     wire frame_rst = cs_n | board_rst;
 
     // TRANSFER, SAMPLED ON RISING EDGES
+    // Only the bit count and the command are cleared. The shift register and the
+    // address are written before they are used in every transfer.
     reg  [6:0]  bit_count;
     reg  [30:0] shift;
     reg  [7:0]  command;
@@ -40,26 +46,31 @@ module vpkt_spi (
     always @(posedge sclk or posedge frame_rst) begin
         if (frame_rst) begin
             bit_count <= 7'd0;
-            shift     <= 31'd0;
             command   <= 8'd0;
-            address   <= 16'd0;
             answered  <= 1'b0;
         end else begin
             if (bit_count != 7'd64)
                 bit_count <= bit_count + 7'd1;
-            shift <= {shift[29:0], mosi};
             if (bit_count == 7'd7)
                 command <= {shift[6:0], mosi};
-            if (bit_count == 7'd23)
-                address <= {shift[14:0], mosi};
             if (bit_count == 7'd31)
                 answered <= response_sync == request_toggle;
         end
     end
 
+    always @(posedge sclk) begin
+        shift <= {shift[29:0], mosi};
+        if (bit_count == 7'd23)
+            address <= {shift[14:0], mosi};
+    end
+
     // REQUEST
-    // Cleared by the board reset only. A write launched on the last data edge must survive
-    // CS_n rising right after that edge, which resets everything above.
+    // The toggle and the write flag are cleared by the board reset only. A write launched
+    // on the last data edge must survive CS_n rising right after that edge, which resets
+    // the transfer state above. Address and data are taken with the toggle and need no
+    // reset.
+    wire        read_launch  = bit_count == 7'd23 && command == READ;
+    wire        write_launch = bit_count == 7'd63 && command == WRITE;
     reg         request_we;
     reg  [15:0] request_addr;
     reg  [31:0] request_data;
@@ -68,17 +79,18 @@ module vpkt_spi (
         if (board_rst) begin
             request_toggle <= 1'b0;
             request_we     <= 1'b0;
-            request_addr   <= 16'd0;
-            request_data   <= 32'd0;
-        end else if (bit_count == 7'd23 && command == READ) begin
+        end else if (read_launch || write_launch) begin
             request_toggle <= ~request_toggle;
-            request_we     <= 1'b0;
-            request_addr   <= {shift[14:0], mosi};
-        end else if (bit_count == 7'd63 && command == WRITE) begin
-            request_toggle <= ~request_toggle;
-            request_we     <= 1'b1;
-            request_addr   <= address;
-            request_data   <= {shift[30:0], mosi};
+            request_we     <= write_launch;
+        end
+    end
+
+    always @(posedge sclk) begin
+        if (read_launch)
+            request_addr <= {shift[14:0], mosi};
+        else if (write_launch) begin
+            request_addr <= address;
+            request_data <= {shift[30:0], mosi};
         end
     end
 
@@ -115,19 +127,22 @@ module vpkt_spi (
             timeout_toggle <= ~timeout_toggle;
     end
 
-    // The status byte is read straight from core flops. Each bit is a sticky flag, so a bit
-    // that changes during the command byte is reported in this transfer or the next.
+    // The status byte is read straight from the kept flags in the core clock domain. Each
+    // bit is sticky, so a bit that changes during the command byte is reported in this
+    // transfer or the next.
+    reg  [3:0] kept_flags;
+    wire [7:0] status = {4'd0, kept_flags};
+
     assign miso = out_count < 6'd8 ? status[3'd7 - out_count[2:0]] : out_shift[31];
 
     // CORE SIDE
     wire request_sync;
-    wire timeout_sync;
 
-    cdc_bit_sync #(.WIDTH(2)) request_synchronizer (
+    cdc_bit_sync request_synchronizer (
         .clk (clk),
         .rst (rst),
-        .d   ({timeout_toggle, request_toggle}),
-        .q   ({timeout_sync, request_sync})
+        .d   (request_toggle),
+        .q   (request_sync)
     );
 
     // Address and data are taken when the toggle edge is seen. They were written on the
@@ -135,55 +150,108 @@ module vpkt_spi (
     reg [1:0] arm_count;
     reg       armed;
     reg       request_seen;
-    reg       timeout_seen;
     reg       busy;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            arm_count       <= 2'd0;
-            armed           <= 1'b0;
-            request_seen    <= 1'b0;
-            timeout_seen    <= 1'b0;
-            busy            <= 1'b0;
-            response_toggle <= 1'b0;
-            response_data   <= 32'hFFFFFFFF;
-            bus_req         <= 1'b0;
-            bus_we          <= 1'b0;
-            bus_addr        <= 16'd0;
-            bus_wdata       <= 32'd0;
-            read_timeout    <= 1'b0;
-        end else begin
+            arm_count    <= 2'd0;
+            armed        <= 1'b0;
+            request_seen <= 1'b0;
+            busy         <= 1'b0;
             bus_req      <= 1'b0;
-            read_timeout <= 1'b0;
+        end else begin
+            bus_req <= 1'b0;
 
-            // The synchronizers refill after a reset before their edges count, so a toggle
+            // The synchronizer refills after a reset before its edges count, so a toggle
             // left from before the reset is never replayed.
             if (!armed) begin
-                arm_count       <= arm_count + 2'd1;
-                armed           <= arm_count == 2'd3;
-                request_seen    <= request_sync;
-                timeout_seen    <= timeout_sync;
-                response_toggle <= request_sync;
+                arm_count    <= arm_count + 2'd1;
+                armed        <= arm_count == 2'd3;
+                request_seen <= request_sync;
             end else begin
                 if (request_sync != request_seen && !busy) begin
                     request_seen <= request_sync;
                     busy         <= 1'b1;
                     bus_req      <= 1'b1;
-                    bus_we       <= request_we;
-                    bus_addr     <= request_addr;
-                    bus_wdata    <= request_data;
                 end
-                if (busy && bus_ack) begin
-                    busy            <= 1'b0;
-                    response_data   <= bus_err ? 32'hFFFFFFFF : bus_rdata;
-                    response_toggle <= request_seen;
-                end
-                if (timeout_sync != timeout_seen) begin
-                    timeout_seen <= timeout_sync;
-                    read_timeout <= 1'b1;
-                end
+                if (busy && bus_ack)
+                    busy <= 1'b0;
             end
         end
     end
+
+    // The request words go with bus_req and need no reset.
+    always @(posedge clk) begin
+        if (armed && request_sync != request_seen && !busy) begin
+            bus_we    <= request_we;
+            bus_addr  <= request_addr;
+            bus_wdata <= request_data;
+        end
+    end
+
+    // ANSWER
+    // The echo is on the board reset alone, so it still names the last answered request
+    // after a host reset. A request that the host reset dropped is then seen once the
+    // synchronizer has refilled and is answered as refused. Two dropped requests cancel
+    // in the toggle, so the read data is also refused for as long as the host reset lasts.
+    wire flag_rst;
+    wire dropped = !rst && !armed && arm_count == 2'd3 && request_sync != response_toggle;
+
+    cdc_reset_sync flag_reset_sync (.clk(clk), .arst_in(board_rst), .rst_out(flag_rst));
+
+    always @(posedge clk or posedge flag_rst) begin
+        if (flag_rst) begin
+            response_toggle <= 1'b0;
+            response_data   <= 32'hFFFFFFFF;
+        end else if (dropped) begin
+            response_toggle <= request_sync;
+            response_data   <= 32'hFFFFFFFF;
+        end else if (rst) begin
+            response_data   <= 32'hFFFFFFFF;
+        end else if (busy && bus_ack) begin
+            response_toggle <= request_seen;
+            response_data   <= bus_err ? 32'hFFFFFFFF : bus_rdata;
+        end
+    end
+
+    // ACCESS FLAGS
+    // The flags are kept here on the board reset alone. While the host reset is off they
+    // follow the core decoder's ACCESS_STATUS, which the host reads and clears, and in
+    // the first cycle after a host reset they set it again. A read timeout during a host
+    // reset is kept, and a dropped request sets in_reset.
+    wire timeout_sync;
+    reg  timeout_seen;
+    reg  host_down;
+    reg  drop_seen;
+
+    cdc_bit_sync timeout_synchronizer (
+        .clk (clk),
+        .rst (flag_rst),
+        .d   (timeout_toggle),
+        .q   (timeout_sync)
+    );
+
+    wire restore = host_down && !rst;
+
+    always @(posedge clk or posedge flag_rst) begin
+        if (flag_rst) begin
+            timeout_seen <= 1'b0;
+            read_timeout <= 1'b0;
+            host_down    <= 1'b1;
+            drop_seen    <= 1'b0;
+            kept_flags   <= 4'd0;
+        end else begin
+            timeout_seen <= timeout_sync;
+            read_timeout <= timeout_sync != timeout_seen;
+            host_down    <= rst;
+            drop_seen    <= dropped;
+            if (rst || restore)
+                kept_flags <= kept_flags | {read_timeout, 3'd0};
+            else
+                kept_flags <= flag_state | {read_timeout, flag_set[2], flag_set[1] | drop_seen, flag_set[0]};
+        end
+    end
+
+    assign flag_raise = (restore ? kept_flags : 4'd0) | {2'd0, drop_seen, 1'b0};
 
 endmodule

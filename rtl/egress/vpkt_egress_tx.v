@@ -38,6 +38,33 @@ module vpkt_egress_tx (
     localparam       LOAD_DELAY  = 3;
     localparam [31:0] LOAD_AHEAD = 32'd28;
 
+    // RESET COPIES
+    // The control flops and each lane take their reset from a copy of their own,
+    // set with rst and released a cycle after it, so rst drives 17 flops instead of
+    // several hundred. The transmitter starts a cycle later for it, long before
+    // either crossing is up. keep stops synthesis merging the copies.
+    reg        control_reset;
+    reg [15:0] lane_reset;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            control_reset <= 1'b1;
+        else
+            control_reset <= 1'b0;
+
+    genvar l;
+    generate
+        for (l = 0; l < 16; l = l + 1) begin : lane_resets
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    lane_reset[l] <= 1'b1;
+                else
+                    lane_reset[l] <= 1'b0;
+        end
+    endgenerate
+
     // PACKET FIFO
     wire        fifo_full;
     wire [71:0] fifo_word;
@@ -47,7 +74,7 @@ module vpkt_egress_tx (
 
     /* verilator lint_off PINCONNECTEMPTY */
     // The write side link state is already folded into wr_full.
-    cdc_fifo #(.WIDTH(72), .ADDR_BITS(10)) packet_fifo (
+    cdc_fifo #(.WIDTH(72), .ADDR_BITS(10), .READ_AHEAD(1)) packet_fifo (
         .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(eg_valid), .wr_data(eg_data),
         .wr_full(fifo_full), .wr_link_up(),
         .rd_clk(clk), .rd_rst(rst), .rd_en(fifo_take), .rd_data(fifo_word),
@@ -88,8 +115,8 @@ module vpkt_egress_tx (
     reg  [2:0] phase;
     reg        tick;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge control_reset) begin
+        if (control_reset) begin
             phase <= 3'd0;
             tick  <= 1'b1;
         end else begin
@@ -106,8 +133,8 @@ module vpkt_egress_tx (
     reg                  in_step;
     wire                 load = load_delay[LOAD_DELAY-1];
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge control_reset) begin
+        if (control_reset) begin
             load_delay   <= {LOAD_DELAY{1'b0}};
             column       <= 32'd0;
             load_pending <= 1'b0;
@@ -142,22 +169,40 @@ module vpkt_egress_tx (
     reg  [71:0] queue0, queue1, queue2, queue3;
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [2:0]  queue_count;
+    reg         head_valid;         // queue_count is 1 or more
+    reg         second_valid;       // queue_count is 2 or more
     reg  [1:0]  pop_pending;
+    reg         take_asked;
 
-    wire head_valid  = queue_count != 3'd0;
     wire head_desc   = queue0[69];
     wire second_desc = queue1[69];
     wire [2:0] kept  = queue_count - {1'b0, pop_pending};
 
-    assign fifo_take = fifo_up && !fifo_empty && (queue_count != 3'd4 || pop_pending != 2'd0);
+    // The FIFO takes a word a cycle after it is asked, so a word is asked for only
+    // when the queue will have room without counting that cycle's pop. The queue
+    // still gains four words in five cycles, as fast as two columns use them.
+    wire       taken      = take_asked && !fifo_empty;
+    wire [2:0] queue_next = kept + {2'b00, taken};
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            queue_count <= 3'd0;
-        else if (!fifo_up)
-            queue_count <= 3'd0;
-        else
-            queue_count <= kept + {2'b00, fifo_take};
+    assign fifo_take = fifo_up && queue_next != 3'd4;
+
+    always @(posedge clk or posedge control_reset) begin
+        if (control_reset) begin
+            queue_count  <= 3'd0;
+            head_valid   <= 1'b0;
+            second_valid <= 1'b0;
+            take_asked   <= 1'b0;
+        end else if (!fifo_up) begin
+            queue_count  <= 3'd0;
+            head_valid   <= 1'b0;
+            second_valid <= 1'b0;
+            take_asked   <= 1'b0;
+        end else begin
+            queue_count  <= queue_next;
+            head_valid   <= queue_next != 3'd0;
+            second_valid <= queue_next[2:1] != 2'd0;
+            take_asked   <= fifo_take;
+        end
     end
 
     // The FIFO word is written into the first free entry every cycle, taken or not,
@@ -188,20 +233,18 @@ module vpkt_egress_tx (
     reg         armed;
     reg         arm_pending;
     reg  [31:0] armed_start;
-    reg         start_due;
+    reg         start_ready;        // a start at the next tick is allowed and due
     reg         start_late;
     reg         start_settled;      // the compares are for the present descriptor
+    wire        drop;
 
-    // Registered from the column of the next tick, so both are correct at every
-    // tick. After a tick start_late lags by a cycle, which only delays a drop.
-    // The equality is written on the XOR so that synthesis does not fold it into
-    // the subtractor's carry chain.
+    // start_late is registered from the column of the next tick, so it is correct
+    // at every tick. After a tick it lags by a cycle, which only delays a drop.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] start_offset = armed_start - column;    // only the sign is used
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
-        start_due     <= (armed_start ^ column) == 32'd0;
         start_late    <= start_offset[31];
         start_settled <= !arm_pending;
     end
@@ -228,16 +271,24 @@ module vpkt_egress_tx (
         last_column <= !span_high;
     end
 
+    // The whole start test is registered in the cycle before each tick, which is
+    // never a tick itself, so only an arm, a drop or a link change can alter its
+    // terms on the way. The equality is written on the XOR so that synthesis does
+    // not fold it into the subtractor's carry chain.
+    always @(posedge clk)
+        start_ready <= state == IDLE && armed && !arm_pending && !drop && in_step && sync_dest_up && !load &&
+                       (armed_start ^ column) == 32'd0;
+
     wire have = (!need_first  || (head_valid && !head_desc)) &&
-                (!need_second || (queue_count >= 3'd2 && !second_desc));
-    wire starting = tick && state == IDLE && armed && start_settled && in_step && start_due;
+                (!need_second || (second_valid && !second_desc));
+    wire starting = tick && start_ready;
     wire send     = (starting || (tick && state == BODY)) && have;
     wire cut      = tick && state == BODY && !have;
     wire missed   = starting && !have;
     wire free     = !armed && !arm_pending && state != BODY && pop_pending == 2'd0 && head_valid;
     wire arm      = free && head_desc;
     wire orphan   = free && !head_desc;
-    wire drop     = !tick && armed && ((start_late && start_settled) || !in_step || !fifo_up);
+    assign drop   = !tick && armed && ((start_late && start_settled) || !in_step || !fifo_up);
 
     localparam [2:0] FILL_IDLE_I = 3'd0;
     localparam [2:0] FILL_IDLE_A = 3'd1;
@@ -250,8 +301,8 @@ module vpkt_egress_tx (
 
     reg [3:0] quiet;            // columns since the last /A/, saturating
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge control_reset) begin
+        if (control_reset) begin
             state         <= IDLE;
             armed         <= 1'b0;
             arm_pending   <= 1'b0;
@@ -341,27 +392,6 @@ module vpkt_egress_tx (
             carry <= queue1[63:56];
     end
 
-    // LANE RESETS
-    // Every lane register that needs a reset takes it from a copy of its own lane,
-    // set with rst and released a cycle after it, so rst drives 16 flops instead of
-    // several hundred. No lane register changes in the first cycle after rst is
-    // released, so the later release cannot be seen. keep stops synthesis merging
-    // the copies back into one.
-    reg [15:0] lane_reset;
-
-    genvar l;
-    generate
-        for (l = 0; l < 16; l = l + 1) begin : lane_resets
-            (* keep *)
-            always @(posedge clk or posedge rst) begin
-                if (rst)
-                    lane_reset[l] <= 1'b1;
-                else
-                    lane_reset[l] <= 1'b0;
-            end
-        end
-    endgenerate
-
     generate
         for (l = 0; l < 16; l = l + 1) begin : assembly
             localparam [3:0] LANE = l;
@@ -416,6 +446,16 @@ module vpkt_egress_tx (
 
             reg [9:0] symbol_a;
             reg [9:0] symbol_b;
+            reg [2:0] lane_phase;
+
+            // Each lane keeps its own copy of phase, released with it, because the
+            // output bits lie along the whole edge and one phase register could not
+            // reach all 64 of them in a cycle.
+            always @(posedge clk or posedge lane_reset[l])
+                if (lane_reset[l])
+                    lane_phase <= 3'd0;
+                else
+                    lane_phase <= (lane_phase == 3'd4) ? 3'd0 : lane_phase + 3'd1;
 
             // Symbols start from zero so tx_bits is never unknown after reset.
             always @(posedge clk or posedge lane_reset[l]) begin
@@ -423,20 +463,20 @@ module vpkt_egress_tx (
                     disparity[l] <= 1'b0;
                     symbol_a     <= 10'd0;
                     symbol_b     <= 10'd0;
-                end else if (phase == 3'd4) begin
+                end else if (lane_phase == 3'd4) begin
                     disparity[l] <= disparity[l] ^ code_flip[l];
                     symbol_a     <= disparity[l] ? code_pos[10*l +: 10] : code_neg[10*l +: 10];
-                end else if (phase == 3'd1) begin
+                end else if (lane_phase == 3'd1) begin
                     disparity[l] <= disparity[l] ^ code_flip[l];
                     symbol_b     <= disparity[l] ? code_pos[10*l +: 10] : code_neg[10*l +: 10];
                 end
             end
 
             // GEARING
-            // No reset, because phase is held at 0 in reset and the first edge in
-            // reset loads the zero symbol.
+            // No reset, because lane_phase is held at 0 in reset and the first edge
+            // in reset loads the zero symbol.
             always @(posedge clk) begin
-                case (phase)
+                case (lane_phase)
                     3'd0:    tx_bits[4*l +: 4] <= symbol_a[3:0];
                     3'd1:    tx_bits[4*l +: 4] <= symbol_a[7:4];
                     3'd2:    tx_bits[4*l +: 4] <= {symbol_b[1:0], symbol_a[9:8]};

@@ -80,6 +80,7 @@ module vpkt_regs_core (
     output reg          mon_clear_wr,
     output reg          mon_status_overflow,
     input  wire         mon_status_overflow_set,
+    output reg  [15:0]  reset_hold_cycles,
     output reg          commit_time_lo_launch,
     output reg          commit_time_lo_fail
 );
@@ -101,6 +102,7 @@ module vpkt_regs_core (
     reg hit_scratch;
     reg hit_mon_clear;
     reg hit_mon_status;
+    reg hit_reset_hold;
     reg hit_commit_time_hi;
     reg hit_commit_time_lo;
     reg hit_tau_min;
@@ -157,6 +159,7 @@ module vpkt_regs_core (
             hit_scratch <= 1'b0;
             hit_mon_clear <= 1'b0;
             hit_mon_status <= 1'b0;
+            hit_reset_hold <= 1'b0;
             hit_commit_time_hi <= 1'b0;
             hit_commit_time_lo <= 1'b0;
             hit_tau_min <= 1'b0;
@@ -211,6 +214,7 @@ module vpkt_regs_core (
             hit_scratch <= addr == 16'h0007;
             hit_mon_clear <= addr == 16'h0008;
             hit_mon_status <= addr == 16'h0009;
+            hit_reset_hold <= addr == 16'h000A;
             hit_commit_time_hi <= addr == 16'h0100;
             hit_commit_time_lo <= addr == 16'h0101;
             hit_tau_min <= addr == 16'h0102;
@@ -253,7 +257,7 @@ module vpkt_regs_core (
         end
     end
 
-    wire hit_local = hit_id || hit_version || hit_status || hit_irq_flags || hit_irq_enable || hit_access_status || hit_reset_ctrl || hit_scratch || hit_mon_clear || hit_mon_status;
+    wire hit_local = hit_id || hit_version || hit_status || hit_irq_flags || hit_irq_enable || hit_access_status || hit_reset_ctrl || hit_scratch || hit_mon_clear || hit_mon_status || hit_reset_hold;
     wire hit_sched_bus = hit_commit_time_hi || hit_commit_time_lo || hit_tau_min || hit_sched_time_hi || hit_sched_time_lo || hit_sched_time_frac || hit_slot_count || hit_decisions || hit_skips || (hit_flow_table && we_q) || hit_rx_table;
     wire hit_time_bus = hit_time_hi || hit_time_lo || hit_time_frac || hit_time_set_hi || hit_time_set_lo || hit_time_ctrl || hit_steer_inc_ns || hit_steer_inc_frac || hit_ref_status || hit_pps_time_hi || hit_pps_time_lo || hit_pps_time_frac || hit_pps_cycles || hit_servo_ctrl || hit_servo_gain || hit_servo_slew || hit_servo_lock || hit_pps_period || hit_servo_status || hit_phase_error || hit_freq_offset || hit_hold_offset || hit_sched_phase || hit_trim;
     wire hit_mon_bus = hit_card || hit_egress || hit_flow || hit_flow_err;
@@ -285,7 +289,8 @@ module vpkt_regs_core (
                    | ({32{hit_irq_enable}} & {24'd0, irq_enable_access_error, irq_enable_commit_refused, irq_enable_commit_taken, irq_enable_holdover, irq_enable_card_loss})
                    | ({32{hit_access_status}} & {28'd0, access_status_read_timeout, access_status_bad_address, access_status_in_reset, access_status_busy})
                    | ({32{hit_scratch}} & scratch)
-                   | ({32{hit_mon_status}} & {31'd0, mon_status_overflow});
+                   | ({32{hit_mon_status}} & {31'd0, mon_status_overflow})
+                   | ({32{hit_reset_hold}} & {16'd0, reset_hold_cycles});
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -312,6 +317,7 @@ module vpkt_regs_core (
             access_status_read_timeout <= 1'd0;
             scratch <= 32'd0;
             mon_status_overflow <= 1'd0;
+            reset_hold_cycles <= 16'd16;
         end else begin
             irq_flags_card_loss <= (irq_flags_card_loss & ~(local_write && hit_irq_flags ? wdata_q[3:0] : 4'd0)) | irq_flags_card_loss_set;
             irq_flags_holdover <= (irq_flags_holdover & ~(local_write && hit_irq_flags ? wdata_q[4:4] : 1'd0)) | irq_flags_holdover_set;
@@ -335,6 +341,8 @@ module vpkt_regs_core (
             if (local_write && hit_scratch)
                 scratch <= wdata_q[31:0];
             mon_status_overflow <= (mon_status_overflow & ~(local_write && hit_mon_status ? wdata_q[0:0] : 1'd0)) | mon_status_overflow_set;
+            if (local_write && hit_reset_hold)
+                reset_hold_cycles <= wdata_q[15:0];
         end
     end
 

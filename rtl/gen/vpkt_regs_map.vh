@@ -9,6 +9,7 @@ localparam [15:0] ADDR_RESET_CTRL = 16'h0006;
 localparam [15:0] ADDR_SCRATCH = 16'h0007;
 localparam [15:0] ADDR_MON_CLEAR = 16'h0008;
 localparam [15:0] ADDR_MON_STATUS = 16'h0009;
+localparam [15:0] ADDR_RESET_HOLD = 16'h000A;
 localparam [15:0] ADDR_COMMIT_TIME_HI = 16'h0100;
 localparam [15:0] ADDR_COMMIT_TIME_LO = 16'h0101;
 localparam [15:0] ADDR_TAU_MIN = 16'h0102;

@@ -39,9 +39,21 @@ module vpkt_card_rx #(
     // A card clock lost in the core's view holds the card side in reset through an
     // asynchronous assertion, so training starts again once the clock is back.
     reg  clock_lost;
-    wire card_rst;
+    wire card_rst_sync;
+    reg  card_rst;
 
-    cdc_reset_sync card_reset_sync (.clk(sclk), .arst_in(rst | clock_lost), .rst_out(card_rst));
+    cdc_reset_sync card_reset_sync (.clk(sclk), .arst_in(rst | clock_lost), .rst_out(card_rst_sync));
+
+    // The card side takes its reset from a registered copy, released a cycle after the
+    // synchronizer, which the placer keeps beside the receiver. The synchronizer itself
+    // sits between the receiver and the core-side watchdog that also drives it, and its
+    // output alone could not reach the receiver's 400 reset pins in a cycle.
+    (* keep *)
+    always @(posedge sclk or posedge card_rst_sync)
+        if (card_rst_sync)
+            card_rst <= 1'b1;
+        else
+            card_rst <= 1'b0;
 
     // HEARTBEAT
     // Reset by rst alone, because clock_lost is cleared only by its edges.
@@ -239,14 +251,25 @@ module vpkt_card_rx #(
     );
 
     // CLOCK WATCHDOG
+    // The core-side flops take their reset from a copy of core_rst, set with it and
+    // released a cycle later, so the core reset net reaches one flop of each receiver.
+    // keep stops synthesis merging the copies of the four receivers.
+    reg        core_reset_copy;
     wire       heartbeat_sync;
     reg        heartbeat_last;
     reg  [7:0] watchdog;
 
-    cdc_bit_sync heartbeat_cdc (.clk(core_clk), .rst(core_rst), .d(heartbeat[3]), .q(heartbeat_sync));
+    (* keep *)
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst)
+            core_reset_copy <= 1'b1;
+        else
+            core_reset_copy <= 1'b0;
 
-    always @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    cdc_bit_sync heartbeat_cdc (.clk(core_clk), .rst(core_reset_copy), .d(heartbeat[3]), .q(heartbeat_sync));
+
+    always @(posedge core_clk or posedge core_reset_copy) begin
+        if (core_reset_copy) begin
             heartbeat_last <= 1'b0;
             watchdog       <= 8'd0;
             clock_lost     <= 1'b0;

@@ -187,25 +187,21 @@ module vpkt_rx_deskew #(
     end
 
     // COLUMN OUTPUT
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    // Every column field is read only with col_valid, so only that flag is reset.
+    always @(posedge clk or posedge rst)
+        if (rst)
             col_valid <= 1'b0;
-            col_data  <= 24'd0;
-            col_k     <= 3'd0;
-            col_err   <= 3'd0;
-            col_align <= 3'd0;
-            col_start <= 3'd0;
-            col_term  <= 3'd0;
-        end else begin
+        else
             col_valid <= locked && pop[0];
-            if (pop[0]) begin
-                col_data  <= {head2[7:0], head1[7:0], head0[7:0]};
-                col_k     <= {head2[8], head1[8], head0[8]};
-                col_err   <= {head2[9], head1[9], head0[9]};
-                col_align <= {head2[10], head1[10], head0[10]};
-                col_start <= {head2[11], head1[11], head0[11]};
-                col_term  <= {head2[12], head1[12], head0[12]};
-            end
+
+    always @(posedge clk) begin
+        if (pop[0]) begin
+            col_data  <= {head2[7:0], head1[7:0], head0[7:0]};
+            col_k     <= {head2[8], head1[8], head0[8]};
+            col_err   <= {head2[9], head1[9], head0[9]};
+            col_align <= {head2[10], head1[10], head0[10]};
+            col_start <= {head2[11], head1[11], head0[11]};
+            col_term  <= {head2[12], head1[12], head0[12]};
         end
     end
 

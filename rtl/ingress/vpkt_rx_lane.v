@@ -70,19 +70,20 @@ module vpkt_rx_lane (
             fill           <= 4'd0;
             full_symbol    <= 1'b0;
             fill_index     <= 2'd1;
-            symbol         <= 10'd0;
             symbol_valid   <= 1'b0;
             symbol_realign <= 1'b0;
         end else begin
-            fill         <= fill_next;
-            full_symbol  <= fill_next >= 4'd10;
-            fill_index   <= 2'd1 - fill_next[1:0];
-            symbol_valid <= emit;
-            if (emit)
-                symbol <= window[start_index + 1 +: 10];
+            fill           <= fill_next;
+            full_symbol    <= fill_next >= 4'd10;
+            fill_index     <= 2'd1 - fill_next[1:0];
+            symbol_valid   <= emit;
             symbol_realign <= comma_hit && !(full_symbol && comma_index == fill_index);
         end
     end
+
+    always @(posedge clk)
+        if (emit)
+            symbol <= window[start_index + 1 +: 10];
 
     // DECODE
     // The decoder takes two cycles, and its result is registered again before the
@@ -119,29 +120,28 @@ module vpkt_rx_lane (
         if (rst) begin
             decoding_valid_early   <= 1'b0;
             decoding_realign_early <= 1'b0;
-            decoding_valid   <= 1'b0;
-            decoding_realign <= 1'b0;
-            looked_valid     <= 1'b0;
-            looked_realign   <= 1'b0;
-            looked_data      <= 8'd0;
-            looked_k         <= 1'b0;
-            looked_code_err  <= 1'b0;
-            looked_disp_err  <= 2'd0;
-            looked_rd        <= 2'd0;
+            decoding_valid         <= 1'b0;
+            decoding_realign       <= 1'b0;
+            looked_valid           <= 1'b0;
+            looked_realign         <= 1'b0;
         end else begin
             decoding_valid_early   <= symbol_valid;
             decoding_realign_early <= symbol_valid && symbol_realign;
-            decoding_valid   <= decoding_valid_early;
-            decoding_realign <= decoding_realign_early;
-            looked_valid     <= decoding_valid;
-            looked_realign   <= decoding_realign;
-            if (decoding_valid) begin
-                looked_data     <= dec_data;
-                looked_k        <= dec_k;
-                looked_code_err <= dec_code_err;
-                looked_disp_err <= dec_disp_err;
-                looked_rd       <= dec_rd;
-            end
+            decoding_valid         <= decoding_valid_early;
+            decoding_realign       <= decoding_realign_early;
+            looked_valid           <= decoding_valid;
+            looked_realign         <= decoding_realign;
+        end
+    end
+
+    // The decoded fields are used only with their valid flags, so they need no reset.
+    always @(posedge clk) begin
+        if (decoding_valid) begin
+            looked_data     <= dec_data;
+            looked_k        <= dec_k;
+            looked_code_err <= dec_code_err;
+            looked_disp_err <= dec_disp_err;
+            looked_rd       <= dec_rd;
         end
     end
 
@@ -154,21 +154,21 @@ module vpkt_rx_lane (
         if (rst) begin
             rd         <= 1'b0;
             char_valid <= 1'b0;
-            char_data  <= 8'd0;
-            char_k     <= 1'b0;
-            char_err   <= 1'b0;
-            char_comma <= 1'b0;
             realigned  <= 1'b0;
         end else begin
             char_valid <= looked_valid;
             realigned  <= looked_realign;
-            if (looked_valid) begin
-                rd         <= looked_rd[rd];
-                char_data  <= looked_data;
-                char_k     <= looked_k;
-                char_err   <= error;
-                char_comma <= looked_k && looked_data == 8'hBC && !error;
-            end
+            if (looked_valid)
+                rd <= looked_rd[rd];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (looked_valid) begin
+            char_data  <= looked_data;
+            char_k     <= looked_k;
+            char_err   <= error;
+            char_comma <= looked_k && looked_data == 8'hBC && !error;
         end
     end
 

@@ -95,27 +95,26 @@ module vpkt_rx_parser (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            live         <= 1'b0;
-            seen_data    <= 1'b0;
-            seen_start   <= 1'b0;
-            seen_term    <= 1'b0;
-            seen_other   <= 1'b0;
-            bytes        <= 24'd0;
-            spread0      <= 32'd0;
-            spread1      <= 32'd0;
-            spread2      <= 32'd0;
+            live       <= 1'b0;
+            seen_data  <= 1'b0;
+            seen_start <= 1'b0;
+            seen_term  <= 1'b0;
+            seen_other <= 1'b0;
         end else begin
             live       <= enable;
             seen_data  <= col_valid && enable && is_data;
             seen_start <= col_valid && enable && is_start;
             seen_term  <= col_valid && enable && is_term;
             seen_other <= col_valid && enable && !is_data && !is_start && !is_term;
-            if (col_valid) begin
-                bytes        <= col_bytes;
-                spread0      <= col_spread0;
-                spread1      <= col_spread1;
-                spread2      <= col_spread2;
-            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (col_valid) begin
+            bytes   <= col_bytes;
+            spread0 <= col_spread0;
+            spread1 <= col_spread1;
+            spread2 <= col_spread2;
         end
     end
 
@@ -264,7 +263,6 @@ module vpkt_rx_parser (
             complete          <= 1'b0;
             overrun           <= 1'b0;
             pad               <= 2'd0;
-            crc               <= 32'hFFFFFFFF;
             end_status        <= 3'd0;
             pack_count        <= 4'd0;
             carry_count       <= 2'd0;
@@ -303,15 +301,11 @@ module vpkt_rx_parser (
                 in_frame          <= start_col;
                 header_col        <= 2'd0;
                 head_done         <= 1'b0;
-                crc               <= 32'hFFFFFFFF;
             end else if (start_col) begin
                 in_frame   <= 1'b1;
                 header_col <= 2'd0;
                 head_done  <= 1'b0;
-                crc        <= 32'hFFFFFFFF;
             end else if (data_col) begin
-                crc <= {24'd0, crc[31:24]} ^ crc_low ^ crc_high ^ spread0 ^ spread1 ^ spread2;
-
                 if (!head_done) begin
                     header_col <= header_col + 1'b1;
                     if (header_col == 2'd2) begin
@@ -341,6 +335,13 @@ module vpkt_rx_parser (
             end
         end
     end
+
+    // The CRC starts again at every frame start, so it needs no reset.
+    always @(posedge clk)
+        if (live && (frame_stop || start_col))
+            crc <= 32'hFFFFFFFF;
+        else if (live && data_col)
+            crc <= {24'd0, crc[31:24]} ^ crc_low ^ crc_high ^ spread0 ^ spread1 ^ spread2;
 
     // CRC TERMS
     // Data columns come at least two cycles apart, and crc changes only on them, so

@@ -2,7 +2,6 @@
 // The file keeps the name the unit list gives it, rtl/top/resets.v.
 /* verilator lint_off DECLFILENAME */
 module vpkt_resets #(
-    parameter [7:0] STRETCH = 8'd16,        // oscillator cycles a host reset is held
     parameter [5:0] BOOT_HOLD = 6'd32       // oscillator cycles the scheduler waits after lock
 ) (
     input  wire       board_rst_n,
@@ -17,7 +16,8 @@ module vpkt_resets #(
     input  wire       egress_clk,
     input  wire       time_clk,
 
-    input  wire [7:0] reset_ctrl,           // core clock pulses: card 3:0, core, sched, egress, time
+    input  wire [7:0]  reset_ctrl,          // core clock pulses: card 3:0, core, sched, egress, time
+    input  wire [15:0] reset_hold,          // RESET_HOLD, oscillator cycles
 
     output wire [3:0] card_rst,
     output wire       core_rst,
@@ -43,30 +43,37 @@ module vpkt_resets #(
     cdc_reset_sync osc_reset_sync (.clk(osc_clk), .arst_in(board_rst), .rst_out(osc_rst));
 
     // HOST PULSES INTO THE OSCILLATOR DOMAIN
-    // Pulses are gathered in the core while the handshake is busy. The core side uses the
-    // host reset, which a host core reset leaves alone.
+    // Pulses are gathered in the core while the handshake is busy, and each send carries
+    // the hold length in force when it leaves. The core side uses the host reset, which
+    // a host core reset leaves alone.
     cdc_reset_sync host_reset_sync (.clk(core_clk), .arst_in(board_rst | !core_pll_locked), .rst_out(host_rst));
 
-    reg  [7:0] pulse_pending;
-    wire       pulse_ready;
-    wire       pulse_send = pulse_ready && (|pulse_pending);
-    wire       pulse_valid;
-    wire [7:0] pulse_data;
+    localparam [15:0] MIN_HOLD = 16'd16;
+
+    reg  [7:0]  pulse_pending;
+    reg  [15:0] hold_length;
+    wire        pulse_ready;
+    wire        pulse_send = pulse_ready && (|pulse_pending);
+    wire        pulse_valid;
+    wire [23:0] pulse_data;
 
     always @(posedge core_clk or posedge host_rst) begin
-        if (host_rst)
+        if (host_rst) begin
             pulse_pending <= 8'd0;
-        else
+            hold_length   <= MIN_HOLD;
+        end else begin
             pulse_pending <= (pulse_send ? 8'd0 : pulse_pending) | reset_ctrl;
+            hold_length   <= reset_hold < MIN_HOLD ? MIN_HOLD : reset_hold;
+        end
     end
 
     /* verilator lint_off PINCONNECTEMPTY */
-    cdc_handshake #(.WIDTH(8)) pulse_link (
+    cdc_handshake #(.WIDTH(24)) pulse_link (
         .src_clk     (core_clk),
         .src_rst     (host_rst),
         .src_valid   (pulse_send),
         .src_ready   (pulse_ready),
-        .src_data    (pulse_pending),
+        .src_data    ({hold_length, pulse_pending}),
         .src_link_up (),
         .dst_clk     (osc_clk),
         .dst_rst     (osc_rst),
@@ -77,25 +84,26 @@ module vpkt_resets #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     // STRETCH
-    // 16 oscillator cycles are at least 16 cycles of every domain clock, all of which run
-    // at 25 MHz or faster. The outputs are flops so the domain resets never glitch.
-    reg [7:0] stretch;
-    reg [7:0] hold [0:7];
-    integer   d;
+    // The shortest hold, 16 oscillator cycles, is at least 16 cycles of every domain
+    // clock, all of which run at 25 MHz or faster. The outputs are flops so the domain
+    // resets never glitch.
+    reg [7:0]  stretch;
+    reg [15:0] hold [0:7];
+    integer    d;
 
     always @(posedge osc_clk or posedge osc_rst) begin
         if (osc_rst) begin
             stretch <= 8'd0;
             for (d = 0; d < 8; d = d + 1)
-                hold[d] <= 8'd0;
+                hold[d] <= 16'd0;
         end else begin
             for (d = 0; d < 8; d = d + 1) begin
                 if (pulse_valid && pulse_data[d]) begin
-                    hold[d]    <= STRETCH;
+                    hold[d]    <= pulse_data[23:8];
                     stretch[d] <= 1'b1;
-                end else if (hold[d] != 8'd0) begin
-                    hold[d]    <= hold[d] - 8'd1;
-                    stretch[d] <= hold[d] != 8'd1;
+                end else if (hold[d] != 16'd0) begin
+                    hold[d]    <= hold[d] - 16'd1;
+                    stretch[d] <= hold[d] != 16'd1;
                 end
             end
         end

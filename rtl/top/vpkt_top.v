@@ -42,6 +42,8 @@ module vpkt_top #(
     (* ECP5_IS_GLOBAL = 1 *) wire card1_sclk;
     (* ECP5_IS_GLOBAL = 1 *) wire card2_sclk;
     (* ECP5_IS_GLOBAL = 1 *) wire card3_sclk;
+    (* ECP5_IS_GLOBAL = 1 *) wire clk_osc;
+    (* ECP5_IS_GLOBAL = 1 *) wire clk_spi;
     wire [3:0] card_sclk = {card3_sclk, card2_sclk, card1_sclk, card0_sclk};
     wire clk_core_pll;
     wire clk_sched_pll;
@@ -140,10 +142,12 @@ module vpkt_top #(
     );
 
     // GLOBAL CLOCK BUFFERS
-    // nextpnr routes only globals 0 to 7 to fabric and block RAM clock pins and
-    // silently drops a ninth such clock, so the eight domain clocks get explicit
-    // buffers and automatic promotion is off. The oscillator and the SPI clock
-    // use general routing.
+    // nextpnr routes only globals 0 to 7 to block RAM and PLL clock pins and silently
+    // drops a ninth such clock, so every clock gets an explicit buffer and automatic
+    // promotion is off. The oscillator and SPI clocks reach slices alone and take
+    // globals 8 and up, in the order that constraints/dcc_place.py sets. The PLLs
+    // take the oscillator pin itself, because a global into a PLL would need one of
+    // globals 0 to 7.
     DCCA core_gbuf   (.CLKI(clk_core_pll),     .CE(1'b1), .CLKO(clk_core));
     DCCA sched_gbuf  (.CLKI(clk_sched_pll),    .CE(1'b1), .CLKO(clk_sched));
     DCCA time_gbuf   (.CLKI(clk_time_pll),     .CE(1'b1), .CLKO(clk_time));
@@ -152,9 +156,12 @@ module vpkt_top #(
     DCCA card1_gbuf  (.CLKI(card_sclk_raw[1]), .CE(1'b1), .CLKO(card1_sclk));
     DCCA card2_gbuf  (.CLKI(card_sclk_raw[2]), .CE(1'b1), .CLKO(card2_sclk));
     DCCA card3_gbuf  (.CLKI(card_sclk_raw[3]), .CE(1'b1), .CLKO(card3_sclk));
+    DCCA osc_gbuf    (.CLKI(osc_25m),          .CE(1'b1), .CLKO(clk_osc));
+    DCCA spi_gbuf    (.CLKI(spi_sclk),         .CE(1'b1), .CLKO(clk_spi));
 
     // RESETS
-    wire [7:0] reset_ctrl;
+    wire [7:0]  reset_ctrl;
+    wire [15:0] reset_hold;
     wire [3:0] card_rst;
     wire       core_rst;
     wire       host_rst;
@@ -165,7 +172,7 @@ module vpkt_top #(
 
     vpkt_resets resets (
         .board_rst_n     (board_rst_n),
-        .osc_clk         (osc_25m),
+        .osc_clk         (clk_osc),
         .core_pll_locked (pll_ur_locked),
         .link_pll_locked (pll_lr_locked),
         .card_pll_locked (card_locked),
@@ -175,6 +182,7 @@ module vpkt_top #(
         .egress_clk      (clk_egress),
         .time_clk        (clk_time),
         .reset_ctrl      (reset_ctrl),
+        .reset_hold      (reset_hold),
         .card_rst        (card_rst),
         .core_rst        (core_rst),
         .host_rst        (host_rst),
@@ -193,6 +201,7 @@ module vpkt_top #(
     wire [3:0]   card_aligned;                  // status for probes, card_up is what counts
     /* verilator lint_on UNUSEDSIGNAL */
     wire [15:0]  card_stat;
+    wire [15:0]  card_stat_staged;
 
     genvar card;
     generate
@@ -222,6 +231,19 @@ module vpkt_top #(
                 .stat_realign      (card_stat[4*card + 2]),
                 .stat_symbol_error (card_stat[4*card + 3])
             );
+
+            // The event pulses take one more card-clock register on their way to the
+            // monitors' card-side counters in the control block, because a receiver at
+            // the far corner of the die is too far away for a single cycle.
+            reg [3:0] stat_staged;
+
+            always @(posedge card_sclk[card] or posedge card_rst[card])
+                if (card_rst[card])
+                    stat_staged <= 4'd0;
+                else
+                    stat_staged <= card_stat[4*card +: 4];
+
+            assign card_stat_staged[4*card +: 4] = stat_staged;
         end
     endgenerate
 
@@ -404,7 +426,7 @@ module vpkt_top #(
     // HOST PORT, REGISTERS, TIME BASE AND MONITORS
     vpkt_ctrl ctrl (
         .spi_rst              (spi_rst),
-        .spi_sclk             (spi_sclk),
+        .spi_sclk             (clk_spi),
         .spi_cs_n             (spi_cs_n),
         .spi_mosi             (spi_mosi),
         .spi_miso             (spi_miso),
@@ -423,6 +445,7 @@ module vpkt_top #(
         .egress_clk           (clk_egress),
         .egress_rst           (egress_rst),
         .reset_ctrl           (reset_ctrl),
+        .reset_hold           (reset_hold),
         .core_tbl_we          (core_tbl_we),
         .core_tbl_addr        (core_tbl_addr),
         .core_tbl_wdata       (core_tbl_wdata),
@@ -456,7 +479,7 @@ module vpkt_top #(
         .mon_code             (mon_code),
         .mon_amount           (mon_amount),
         .card_up              (card_up),
-        .card_stat            (card_stat),
+        .card_stat            (card_stat_staged),
         .egress_stat          ({1'b0, stat_packet, stat_empty, stat_underrun})
     );
 

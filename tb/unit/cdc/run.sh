@@ -23,6 +23,10 @@ for bits in 4 6 10; do
     run fifo_${bits}_slow_read -s tb_cdc_fifo -Ptb_cdc_fifo.ADDR_BITS=$bits \
         -Ptb_cdc_fifo.WR_HALF=2000 -Ptb_cdc_fifo.RD_HALF=5333 -Ptb_cdc_fifo.SEED=9 rtl/cdc/*.v tb/unit/cdc/tb_cdc_fifo.sv
 done
+for rd_half in 2550 5333; do
+    run fifo_10_ahead_$rd_half -s tb_cdc_fifo -Ptb_cdc_fifo.ADDR_BITS=10 -Ptb_cdc_fifo.READ_AHEAD=1 \
+        -Ptb_cdc_fifo.RD_HALF=$rd_half -Ptb_cdc_fifo.SEED=5 rtl/cdc/*.v tb/unit/cdc/tb_cdc_fifo.sv
+done
 run handshake -s tb_cdc_handshake rtl/cdc/*.v tb/unit/cdc/tb_cdc_handshake.sv
 run handshake_slow_dst -s tb_cdc_handshake -Ptb_cdc_handshake.SRC_HALF=3000 \
     -Ptb_cdc_handshake.DST_HALF=7100 -Ptb_cdc_handshake.SEED=11 rtl/cdc/*.v tb/unit/cdc/tb_cdc_handshake.sv
@@ -54,6 +58,9 @@ mutant fifo_full_off_by_one cdc_fifo.v \
 mutant fifo_read_latency_short cdc_fifo.v \
     "arrive   = in_flight\[1\]" "arrive   = in_flight[0]" \
     -s tb_cdc_fifo -Ptb_cdc_fifo.ADDR_BITS=10 tb/unit/cdc/tb_cdc_fifo.sv
+mutant fifo_ahead_pop_from_present_head cdc_fifo.v \
+    "pop_ahead <= rd_en \&\& head_next;" "pop_ahead <= rd_en \&\& !out_free[0];" \
+    -s tb_cdc_fifo -Ptb_cdc_fifo.ADDR_BITS=10 -Ptb_cdc_fifo.READ_AHEAD=1 tb/unit/cdc/tb_cdc_fifo.sv
 mutant handshake_source_not_coupled cdc_handshake.v \
     'arst_in(src_rst | dst_rst), .rst_out(src_reset)' 'arst_in(src_rst), .rst_out(src_reset)' \
     -s tb_cdc_handshake tb/unit/cdc/tb_cdc_handshake.sv

@@ -6,6 +6,7 @@ module tb_cdc_fifo;
     parameter RD_HALF   = 2550;     // ps
     parameter WORDS     = 20000;
     parameter SEED      = 1;
+    parameter READ_AHEAD = 0;       // the word is taken in the cycle after rd_en
 
     localparam WIDTH = 40;
 
@@ -21,7 +22,7 @@ module tb_cdc_fifo;
     wire [WIDTH-1:0] rd_data;
     wire             rd_empty, rd_link_up;
 
-    cdc_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) dut (
+    cdc_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS), .READ_AHEAD(READ_AHEAD)) dut (
         .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_en(wr_en), .wr_data(wr_data),
         .wr_full(wr_full), .wr_link_up(wr_link_up),
         .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_en(rd_en), .rd_data(rd_data),
@@ -68,9 +69,11 @@ module tb_cdc_fifo;
     reg        rd_was_up = 0;
     integer    read_count = 0;
     integer    rd_stall = 30;
+    reg        rd_en_last = 0;
+    wire       take = (READ_AHEAD ? rd_en_last : rd_en) && !rd_empty;
 
     always @(posedge rd_clk) begin
-        if (rd_en && !rd_empty) begin
+        if (take) begin
             if (!rd_link_up) begin
                 $display("ERROR %0t: read while read link is down", $time);
                 errors = errors + 1;
@@ -91,7 +94,8 @@ module tb_cdc_fifo;
             $display("ERROR %0t: rd_empty low while read link is down", $time);
             errors = errors + 1;
         end
-        rd_en <= ($urandom(rd_seed) % 100) >= rd_stall;
+        rd_en      <= ($urandom(rd_seed) % 100) >= rd_stall;
+        rd_en_last <= rd_en;
     end
 
     // RESETS
@@ -163,7 +167,7 @@ module tb_cdc_fifo;
             errors = errors + 1;
         end
         if (errors == 0)
-            $display("PASS cdc_fifo ADDR_BITS=%0d: %0d written, %0d read, %0d resets", ADDR_BITS, written, read_count, rd_epoch);
+            $display("PASS cdc_fifo ADDR_BITS=%0d READ_AHEAD=%0d: %0d written, %0d read, %0d resets", ADDR_BITS, READ_AHEAD, written, read_count, rd_epoch);
         else
             $display("FAIL cdc_fifo ADDR_BITS=%0d: %0d errors", ADDR_BITS, errors);
         $finish;

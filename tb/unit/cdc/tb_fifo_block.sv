@@ -6,6 +6,7 @@ module tb_fifo_block;
     parameter RD_HALF = 3333;
     parameter WORDS   = 12000;
     parameter SEED    = 1;
+    parameter READ_AHEAD = 0;
 
     localparam WIDTH     = 72;
     localparam ADDR_BITS = 10;
@@ -25,7 +26,7 @@ module tb_fifo_block;
     wire             net_full, net_wr_up, net_empty, net_rd_up;
     wire [WIDTH-1:0] net_data;
 
-    cdc_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) rtl (
+    cdc_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS), .READ_AHEAD(READ_AHEAD)) rtl (
         .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_en(wr_en), .wr_data(wr_data),
         .wr_full(rtl_full), .wr_link_up(rtl_wr_up),
         .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_en(rd_en), .rd_data(rtl_data),
@@ -76,6 +77,7 @@ module tb_fifo_block;
     // READ SIDE
     integer compared = 0;
     integer rd_stall = 30;
+    reg     rd_en_last = 0;
 
     always @(posedge rd_clk) begin
         if (checking && rtl_empty !== net_empty)
@@ -85,10 +87,11 @@ module tb_fifo_block;
         if (checking && !rtl_empty) begin
             if (rtl_data !== net_data)
                 mismatch("rd_data");
-            if (rd_en)
+            if (READ_AHEAD ? rd_en_last : rd_en)
                 compared = compared + 1;
         end
-        rd_en <= ($urandom(rd_seed) % 100) >= rd_stall;
+        rd_en      <= ($urandom(rd_seed) % 100) >= rd_stall;
+        rd_en_last <= rd_en;
     end
 
     // RESETS
@@ -148,7 +151,7 @@ module tb_fifo_block;
             errors = errors + 1;
         end
         if (errors == 0)
-            $display("PASS fifo block netlist against RTL: %0d words written, %0d read and compared", written, compared);
+            $display("PASS fifo block netlist against RTL, READ_AHEAD=%0d: %0d words written, %0d read and compared", READ_AHEAD, written, compared);
         else
             $display("FAIL fifo block: %0d differences", errors);
         $finish;

@@ -171,6 +171,16 @@ mutant() {
 # The request registers cleared by CS_n lose a write when CS_n rises just after the last edge.
 mutant spi_request_cleared_by_cs vpkt_spi.v \
     's/posedge sclk or posedge board_rst) begin/posedge sclk or posedge frame_rst) begin/; s/if (board_rst) begin/if (frame_rst) begin/'
+# Access flags cleared by a host reset, a dropped request not flagged, RESET_HOLD ignored
+# or taken below 16.
+mutant flags_cleared_by_host_reset vpkt_spi.v \
+    's/flag_reset_sync (.clk(clk), .arst_in(board_rst)/flag_reset_sync (.clk(clk), .arst_in(board_rst | rst)/'
+mutant dropped_request_not_flagged vpkt_spi.v \
+    "s/arm_count == 2'd3 \&\& request_sync != response_toggle/arm_count == 2'd3 \&\& 1'b0/"
+mutant reset_hold_ignored resets.v \
+    "s/hold\[d\]    <= pulse_data\[23:8\];/hold[d]    <= 16'd16;/"
+mutant reset_hold_not_limited resets.v \
+    "s/hold_length   <= reset_hold < MIN_HOLD ? MIN_HOLD : reset_hold;/hold_length   <= reset_hold;/"
 mutant monitor_drops_event_in_clear_cycle vpkt_monitors.v \
     "s/live\[tail\] *<= 1'b1;/live[tail] <= !(clear_all || clear_flow);/"
 mutant monitor_keeps_queued_events vpkt_monitors.v \

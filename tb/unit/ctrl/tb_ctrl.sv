@@ -37,14 +37,15 @@ module tb_ctrl;
   wire [3:0] card_rst;
   wire core_rst, host_rst, sched_rst, egress_rst, time_rst, spi_rst;
   wire [7:0] reset_ctrl;
+  wire [15:0] reset_hold;
 
-  // The reset pulses are held long enough here for an SPI read to land inside them. A second
-  // instance with the nominal stretch is measured for the 16-cycle minimum.
-  vpkt_resets #(.STRETCH(8'd250)) resets (
+  // The scenario sets RESET_HOLD so that an SPI read lands inside each reset. A second
+  // instance, held at a RESET_HOLD of zero, is measured for the 16-cycle minimum.
+  vpkt_resets resets (
     .board_rst_n(board_rst_n), .osc_clk(osc_clk),
     .core_pll_locked(core_locked), .link_pll_locked(link_locked), .card_pll_locked(4'hF),
     .card_clk(card_clk), .core_clk(core_clk), .sched_clk(sched_clk), .egress_clk(egress_clk),
-    .time_clk(time_clk), .reset_ctrl(reset_ctrl),
+    .time_clk(time_clk), .reset_ctrl(reset_ctrl), .reset_hold(reset_hold),
     .card_rst(card_rst), .core_rst(core_rst), .host_rst(host_rst), .sched_rst(sched_rst),
     .egress_rst(egress_rst), .time_rst(time_rst), .spi_rst(spi_rst));
 
@@ -56,7 +57,7 @@ module tb_ctrl;
     .board_rst_n(board_rst_n), .osc_clk(osc_clk),
     .core_pll_locked(core_locked), .link_pll_locked(link_locked), .card_pll_locked(4'hF),
     .card_clk(card_clk), .core_clk(core_clk), .sched_clk(sched_clk), .egress_clk(egress_clk),
-    .time_clk(time_clk), .reset_ctrl(reset_ctrl),
+    .time_clk(time_clk), .reset_ctrl(reset_ctrl), .reset_hold(16'd0),
     .card_rst(nominal_card_rst), .core_rst(nominal_core_rst), .host_rst(), .sched_rst(nominal_sched_rst),
     .egress_rst(nominal_egress_rst), .time_rst(nominal_time_rst), .spi_rst());
   /* verilator lint_on PINCONNECTEMPTY */
@@ -147,7 +148,7 @@ module tb_ctrl;
     .core_clk(core_clk), .host_rst(host_rst), .core_rst(core_rst),
     .sched_clk(sched_clk), .sched_rst(sched_rst), .time_clk(time_clk), .time_rst(time_rst),
     .card_clk(card_clk), .card_rst(card_rst), .egress_clk(egress_clk), .egress_rst(egress_rst),
-    .reset_ctrl(reset_ctrl),
+    .reset_ctrl(reset_ctrl), .reset_hold(reset_hold),
     .core_tbl_we(core_tbl_we), .core_tbl_addr(core_tbl_addr), .core_tbl_wdata(core_tbl_wdata),
     .commit_req(commit_req), .commit_cancel(commit_cancel), .commit_busy(commit_busy | force_busy),
     .sched_tbl_we(sched_tbl_we), .sched_tbl_addr(sched_tbl_addr), .sched_tbl_wdata(sched_tbl_wdata),
@@ -268,6 +269,25 @@ module tb_ctrl;
     end
   endtask
 
+  // The held core reset, in core cycles: 250 oscillator cycles and the release synchronizer.
+  int held_core_cycles = 0, held_core_last = 0;
+
+  always @(posedge core_clk)
+    if (core_rst && !host_rst)
+      held_core_cycles++;
+    else if (held_core_cycles != 0) begin
+      held_core_last = held_core_cycles;
+      held_core_cycles = 0;
+    end
+
+  // Times for placing an access in the first cycle after a core reset: the start of the
+  // stretch, the release, and the middle of each cycle in which the core decoder takes
+  // an access.
+  realtime stretch_rise = 0, core_release = 0, take_time = 0;
+  always @(posedge resets.stretch[4]) stretch_rise = $realtime;
+  always @(negedge core_rst) core_release = $realtime;
+  always @(negedge core_clk) if (dut.core_regs.take) take_time = $realtime;
+
   logic measure = 0;
   always @(posedge card_clk[0]) if (measure) track_reset(0, nominal_card_rst[0]);
   always @(posedge card_clk[1]) if (measure) track_reset(1, nominal_card_rst[1]);
@@ -369,6 +389,7 @@ module tb_ctrl;
   // SCENARIO
   logic [31:0] value, hi, lo, frac;
   int earlier;
+  realtime release_delay, launch_at;
 
   initial begin
     if ($test$plusargs("wrong")) wrong = 1;
@@ -395,6 +416,9 @@ module tb_ctrl;
     expect_reg("VERSION", ADDR_VERSION, 32'h00010000);
     check("time load after power-up", load_count, 1);
     check("increment after power-up", last_inc, {32'd128, 32'd0});
+    expect_reg("RESET_HOLD after reset", ADDR_RESET_HOLD, 16);
+    write_reg(ADDR_RESET_HOLD, 250);
+    expect_reg("RESET_HOLD", ADDR_RESET_HOLD, 250);
 
     // Scratch, and a write with CS_n rising 20 ns and 5 ns after the last edge
     write_reg(ADDR_SCRATCH, 32'hCAFEF00D);
@@ -676,11 +700,44 @@ module tb_ctrl;
     expect_reg("ACCESS_STATUS after core reset accesses", ADDR_ACCESS_STATUS, 32'h2);
     expect_reg("SCRATCH survives a core reset", ADDR_SCRATCH, 32'h9ABCDEF0);
     wait (!core_rst);
+    check_true("core reset held for RESET_HOLD", held_core_last >= 1250 && held_core_last <= 1256);
     expect_reg("counter cleared by the core reset", BASE_FLOW + STRIDE_FLOW * 2 + OFFSET_FLOW_LINES, 0);
 
     // Card reset pulses
     write_reg(ADDR_RESET_CTRL, 32'h9);
     #1500;
+
+    // Access in the first cycle after a core reset. The release lies a fixed time after
+    // the start of the stretch, measured on a first reset. A read launched on rising edge
+    // 24 reaches the decoder on the fourth core edge after it, so it is launched 28 ns
+    // before the release, and in a second run one core cycle earlier.
+    write_reg(ADDR_RESET_HOLD, 100);
+    write_reg(ADDR_RESET_CTRL, 32'h10);
+    wait (core_rst);
+    wait (!core_rst);
+    #1;
+    release_delay = core_release - stretch_rise;
+    check_true("core reset held 100 oscillator cycles", release_delay > 4000.0 && release_delay < 4040.0);
+    #500;
+    for (int early = 0; early < 2; early++) begin
+      write_reg(ADDR_ACCESS_STATUS, 32'hF);
+      write_reg(ADDR_RESET_CTRL, 32'h10);
+      wait (core_rst);
+      #1;
+      launch_at = stretch_rise + release_delay - 28.0 - 8.0 * early;
+      #(launch_at - 940.0 - $realtime);
+      read_reg(BASE_FLOW + STRIDE_FLOW * 2 + OFFSET_FLOW_LINES, value);
+      if (early == 0) begin
+        check_true("read taken in the first cycle after the core reset", take_time == core_release + 4.0);
+        check("read in the first cycle after the core reset", value, 0);
+        expect_reg("no flag for the first cycle after the core reset", ADDR_ACCESS_STATUS, 32'h0);
+      end else begin
+        check_true("read taken in the last cycle of the core reset", take_time == core_release - 4.0);
+        check("read in the last cycle of the core reset", value, 32'hFFFFFFFF);
+        expect_reg("in_reset for the last cycle of the core reset", ADDR_ACCESS_STATUS, 32'h2);
+      end
+    end
+    write_reg(ADDR_RESET_HOLD, 250);
 
     // Read timeout: the scheduler clock stops, so the bridge cannot answer in time
     write_reg(ADDR_ACCESS_STATUS, 32'hF);
@@ -690,6 +747,37 @@ module tb_ctrl;
     #500;
     expect_reg("ACCESS_STATUS read timeout", ADDR_ACCESS_STATUS, 32'h8);
     check("status byte shows the timeout", last_status, 8'h08);
+
+    // Access flags kept through a host reset. A read inside it times out, and the
+    // request that it dropped sets in_reset once the reset is over.
+    write_reg(ADDR_ACCESS_STATUS, 32'hF);
+    expect_reg("read of an unmapped address before a host reset", 16'h3000, 32'hFFFFFFFF);
+    core_locked = 0;
+    wait (host_rst);
+    #200;
+    expect_reg("read during a host reset", ADDR_SCRATCH, 32'hFFFFFFFF);
+    check("status byte during a host reset", last_status, 8'h04);
+    core_locked = 1;
+    wait (!host_rst);
+    #200;
+    expect_reg("ACCESS_STATUS kept through a host reset", ADDR_ACCESS_STATUS, 32'hE);
+    check("status byte after a host reset", last_status, 8'h0E);
+    write_reg(ADDR_ACCESS_STATUS, 32'hF);
+    expect_reg("ACCESS_STATUS cleared after a host reset", ADDR_ACCESS_STATUS, 32'h0);
+    check("status byte after the clear", last_status, 8'h00);
+
+    // A write dropped by a host reset sets in_reset
+    write_reg(ADDR_SCRATCH, 32'h600DF00D);
+    core_locked = 0;
+    wait (host_rst);
+    #200;
+    write_reg(ADDR_SCRATCH, 32'hBAD0F00D);
+    core_locked = 1;
+    wait (!host_rst);
+    #200;
+    expect_reg("SCRATCH after a write dropped by a host reset", ADDR_SCRATCH, 32'h0);
+    expect_reg("ACCESS_STATUS after a dropped write", ADDR_ACCESS_STATUS, 32'h2);
+    write_reg(ADDR_ACCESS_STATUS, 32'hF);
 
     // Reset lengths in domain cycles
     check_true("card 0 reset held 16 cycles", rst_min[0] >= 16 && rst_min[0] < (1 << 30));

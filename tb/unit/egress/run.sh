@@ -32,10 +32,11 @@ mutant() {
 }
 
 mutant alternate_code_rule vpkt_enc_8b10b.v "x == 5'd17 || x == 5'd18" "x == 5'd17 || x == 5'd19"
-mutant disparity_not_carried vpkt_egress_tx.v "else if (phase == 3'd1) begin" "else if (phase == 3'd1) begin disparity[l] <= disparity[l]; end else if (1'b0) begin"
+mutant disparity_not_carried vpkt_egress_tx.v "else if (lane_phase == 3'd1) begin" "else if (lane_phase == 3'd1) begin disparity[l] <= disparity[l]; end else if (1'b0) begin"
 mutant terminate_one_lane_late vpkt_egress_tx.v "span\[3:0\] == LANE;" "span[3:0] == LANE + 4'd1;"
 mutant sync_one_column_off vpkt_egress_tx.v "LOAD_AHEAD = 32'd28" "LOAD_AHEAD = 32'd27"
 mutant start_compare_unsigned vpkt_egress_tx.v "start_late    <= start_offset\[31\];" "start_late    <= armed_start < column;"
-mutant queue_kept_on_core_reset vpkt_egress_tx.v "else if (!fifo_up)$" "else if (1'b0)"
+mutant queue_kept_on_core_reset vpkt_egress_tx.v "end else if (!fifo_up) begin$" "end else if (1'b0) begin"
+mutant take_without_room vpkt_egress_tx.v "fifo_up \&\& queue_next != 3'd4;" "fifo_up;"
 
 exit $status
