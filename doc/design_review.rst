@@ -274,44 +274,44 @@ The servo design (specification, Time base and steering) was reviewed the same w
      - A TIME_CTRL.set inside a frequency interval puts the jump of the time of day into ``f``, the sample is clamped to a band edge and the average moves by up to 18.75 ppm, so a loss soon after holds over at 18.75 us/s.
      - serious
      - A set, holdover, a time reset and the servo switched on or off end the interval, and the edge of a set at the 1PPS starts none.
-     - unit test of the time base (a set between two edges, then no sample); top scenario ``servo_set`` (written, not yet run against the servo)
+     - unit test of the time base (a set between two edges, then no sample); top scenario ``servo_set``, which passes
    * - T2
      - The average starts from the frequency step's sample, taken at 128 ns, off by ``128 ns x osc^2`` and its captures, and moves only 1/16 a sample, so at lock it holds over at ten times the stated drift.
      - moderate
      - The step sets ``F`` only. The average starts from the next sample with weights ``2^-ceil(log2 n)`` down to ``2^-a``, and the drift figure is given per sample count.
-     - model tests of the average's weights and of the average at lock; top scenarios ``servo_hold`` and ``servo_lock`` (written, not yet run against the servo)
+     - model tests of the average's weights and of the average at lock; top scenarios ``servo_lock`` and ``servo_lock:1``, which pass, and ``servo_hold``, whose holdover averages are within the drift figure but which fails and is listed as a known miss for the lost 1PPS edge of T5
    * - T3
      - After a time reset the time of day runs on 128 ns while the scheduler keeps its steered increment, the anchor is taken at once, and the trim then pulls scheduling time 32 ns/s for hours.
      - moderate
      - The anchor also waits while the servo has no measured frequency, so it is taken after the frequency step's record, and records before it carry no trim.
-     - unit test of the time base (first record after a time reset has a zero trim); top scenario ``servo_reset`` (written, not yet run against the servo)
+     - unit test of the time base (first record after a time reset has a zero trim); top scenario ``servo_reset``, which fails and is listed as a known miss because it does not write PPS_PERIOD again after the reset, so no record follows
    * - T4
      - A 250 ns gap of the 10 MHz is within the presence rule, and the interval two edges short reads 200 ns high.
      - moderate
      - A sample counts only if its edge count is ``P/100`` within one, and ``P`` is a multiple of 100 ns.
-     - unit test of the time base (250 ns gap), planted fault; top scenario ``servo_gap`` (written, not yet run against the servo)
+     - unit test of the time base (250 ns gap), planted fault; top scenario ``servo_gap``, which passes
    * - T5
      - The 1PPS lost during a slew keeps the proportional part for ``3 P`` and the flag comes ``3 P`` late.
      - moderate
      - While the servo steers, the 1PPS is absent when an expected edge is missed by half a period.
-     - unit test of the time base (missed edge, and three periods with the servo off), planted fault; top scenario ``servo_return`` (written, not yet run against the servo)
+     - unit test of the time base (missed edge, and three periods with the servo off), planted fault; top scenarios ``servo_return`` and ``servo_hold``, which show the holdover at the missed edge but fail and are listed as known misses, because the first 1PPS edge after a gap of three periods or more is lost two cycles later
    * - T6
      - At ``P`` = 100 us a frequency step 10 ns per period off, more than SLEW allows, with the integral frozen during the slew, never closes.
      - moderate
      - While the proportional part is beyond ``SLEW/2`` the integral moves toward the update's sample. ``P`` is at least 250 us.
-     - model test of the shortest second; top scenario ``servo_short`` (written, not yet run against the servo)
+     - model test of the shortest second; top scenario ``servo_short``, which passes
    * - T7
      - The automatic origin is the capture, but the error subtracts the 25 ns delay, so the servo moves the time of day 25 ns after every origin.
      - minor
      - The origin is the capture less 25 ns.
-     - none on the pins (a 25 ns transient), the model's time base runs with the same origin; top scenarios ``servo_lock`` and ``servo_short`` (written, not yet run against the servo)
+     - none on the pins (a 25 ns transient), the model's time base runs with the same origin; top scenarios ``servo_lock`` and ``servo_short``, which pass
    * - T8
      - When the proportional part first falls to SLEW the integral takes ``SLEW/4`` in the same update, so ``I`` is 125 ppm off and the return overshoots by 48 us.
      - minor
      - The integral moves with the phase only while ``|p| <= SLEW/2``. The overshoot is stated.
-     - model test of returns, unit test of the time base (increment within SLEW of the average), planted faults; top scenario ``servo_return`` (written, not yet run against the servo)
+     - model test of returns, unit test of the time base (increment within SLEW of the average), planted faults; top scenario ``servo_return``, whose slew stays within 100 ppm of the reference but which fails and is listed as a known miss for the lost 1PPS edge of T5
    * - T9
      - After a long holdover the error can pass ``P/2``, and the servo slews the wrong way and locks a whole period off.
      - moderate
      - A return with ``|e| > P/4`` stays in holdover with a flag and its interrupt until the host sets the time.
-     - model test, unit test of the time base (return a third of a period off), planted fault; top scenario ``servo_return:1`` (written, not yet run against the servo)
+     - model test, unit test of the time base (return a third of a period off), planted fault; top scenario ``servo_return:1``, which passes

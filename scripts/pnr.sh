@@ -29,9 +29,9 @@ status=$?
 grep -o 'dcc_place: [^ ]* expects global [0-9]*' $out/stdout.txt | awk '{print $2, $5}' | sort > $out/globals_expected.txt
 grep -o 'routing clock net [^ ]* using global [0-9]*' $out/nextpnr.log | awk '{print $4, $7}' | sort > $out/globals_routed.txt
 if [ -s $out/globals_expected.txt ] && ! cmp -s $out/globals_expected.txt $out/globals_routed.txt; then
-    echo "pnr: clock globals differ from dcc_place.py"
+    echo "pnr: clock globals differ from dcc_place.py" | tee -a $out/stdout.txt
     diff $out/globals_expected.txt $out/globals_routed.txt || true
-    exit 1
+    status=1
 fi
 
 if grep -q 'route_audit: unrouted' $out/stdout.txt; then

@@ -603,6 +603,12 @@ def emit_verilog(rm, domain):
         elif host and len(t.domains) > 1:
             far_hits[[d for d in t.domains if d != domain.name][0]].append(f"(hit_{t.name.lower()} && we)")
 
+    # The OR of the local hits is decoded from the address too, so a local access is one
+    # gate from a register where it drives every register enable and the read latches.
+    match_of = dict(matches)
+    if local_hits:
+        matches.append(("hit_local", " || ".join(f"({match_of[h]})" for h in local_hits)))
+
     emit("    // REQUEST AND ADDRESS DECODE")
     emit("    // The request and its decoded address are registered, and the access is")
     emit("    // answered from the registered copy one cycle later.")
@@ -641,7 +647,8 @@ def emit_verilog(rm, domain):
     emit("")
     body_start = len(lines)
 
-    emit(f"    wire hit_local = {_any(local_hits)};")
+    if not local_hits:
+        emit("    wire hit_local = 1'b0;")
     for d in fars:
         emit(f"    wire hit_{d.name}_bus = {_any(far_hits[d.name])};")
     for p in exts:

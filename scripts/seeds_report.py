@@ -21,6 +21,8 @@ def seed_result(folder):
     stdout = open(stdout_path).read() if os.path.exists(stdout_path) else ""
     if "Max frequency for clock" not in log:
         return None, "stopped before timing"
+    if "pnr: clock globals differ" in stdout:
+        return parse(log), "wrong globals"
     if "route_audit: unrouted" in stdout:
         return parse(log), "unrouted nets"
     if not re.search(r"Routing complete|Router2 time|Router1 time", log) and "Program finished normally" not in log:

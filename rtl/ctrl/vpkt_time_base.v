@@ -180,8 +180,10 @@ module vpkt_time_base #(
             pps_gap_ns    <= {pps_gap, 3'd0} + {2'd0, pps_gap, 1'b0};
             three_periods <= {1'b0, pps_period, 1'b0} + {2'd0, pps_period};
             pps_timeout   <= pps_gap_ns >= {2'd0, three_periods};
+            // The gap in ns trails the count by a register, so it restarts with it
             if (pps_edge) begin
                 pps_gap     <= 32'd1;
+                pps_gap_ns  <= 35'd0;
                 pps_timeout <= 1'b0;
                 pps_time    <= time_now;
                 if (pps_edges != 2'd0)

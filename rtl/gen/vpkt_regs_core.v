@@ -142,6 +142,7 @@ module vpkt_regs_core (
     reg hit_flow_err;
     reg hit_flow_table;
     reg hit_rx_table;
+    reg hit_local;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -199,6 +200,7 @@ module vpkt_regs_core (
             hit_flow_err <= 1'b0;
             hit_flow_table <= 1'b0;
             hit_rx_table <= 1'b0;
+            hit_local <= 1'b0;
         end else begin
             req_q <= req;
             we_q <= we;
@@ -254,10 +256,10 @@ module vpkt_regs_core (
             hit_flow_err <= addr[15:3] >= 13'd288 && addr[15:3] <= 13'd319 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3);
             hit_flow_table <= addr[15:9] == 7'd8;
             hit_rx_table <= addr[15:6] == 10'd80;
+            hit_local <= (addr == 16'h0000) || (addr == 16'h0001) || (addr == 16'h0002) || (addr == 16'h0003) || (addr == 16'h0004) || (addr == 16'h0005) || (addr == 16'h0006) || (addr == 16'h0007) || (addr == 16'h0008) || (addr == 16'h0009) || (addr == 16'h000A);
         end
     end
 
-    wire hit_local = hit_id || hit_version || hit_status || hit_irq_flags || hit_irq_enable || hit_access_status || hit_reset_ctrl || hit_scratch || hit_mon_clear || hit_mon_status || hit_reset_hold;
     wire hit_sched_bus = hit_commit_time_hi || hit_commit_time_lo || hit_tau_min || hit_sched_time_hi || hit_sched_time_lo || hit_sched_time_frac || hit_slot_count || hit_decisions || hit_skips || (hit_flow_table && we_q) || hit_rx_table;
     wire hit_time_bus = hit_time_hi || hit_time_lo || hit_time_frac || hit_time_set_hi || hit_time_set_lo || hit_time_ctrl || hit_steer_inc_ns || hit_steer_inc_frac || hit_ref_status || hit_pps_time_hi || hit_pps_time_lo || hit_pps_time_frac || hit_pps_cycles || hit_servo_ctrl || hit_servo_gain || hit_servo_slew || hit_servo_lock || hit_pps_period || hit_servo_status || hit_phase_error || hit_freq_offset || hit_hold_offset || hit_sched_phase || hit_trim;
     wire hit_mon_bus = hit_card || hit_egress || hit_flow || hit_flow_err;

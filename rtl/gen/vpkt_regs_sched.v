@@ -47,6 +47,7 @@ module vpkt_regs_sched (
     reg hit_skips;
     reg hit_flow_table;
     reg hit_rx_table;
+    reg hit_local;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -65,6 +66,7 @@ module vpkt_regs_sched (
             hit_skips <= 1'b0;
             hit_flow_table <= 1'b0;
             hit_rx_table <= 1'b0;
+            hit_local <= 1'b0;
         end else begin
             req_q <= req;
             we_q <= we;
@@ -81,10 +83,10 @@ module vpkt_regs_sched (
             hit_skips <= addr == 16'h0109;
             hit_flow_table <= addr[15:9] == 7'd8;
             hit_rx_table <= addr[15:6] == 10'd80;
+            hit_local <= (addr == 16'h0100) || (addr == 16'h0101) || (addr == 16'h0102) || (addr == 16'h0104) || (addr == 16'h0105) || (addr == 16'h0106) || (addr == 16'h0107) || (addr == 16'h0108) || (addr == 16'h0109);
         end
     end
 
-    wire hit_local = hit_commit_time_hi || hit_commit_time_lo || hit_tau_min || hit_sched_time_hi || hit_sched_time_lo || hit_sched_time_frac || hit_slot_count || hit_decisions || hit_skips;
     wire known = hit_local || hit_flow_table || hit_rx_table;
     wire refuse_guard = 1'b0;
     wire refuse = !known || refuse_guard;

@@ -81,6 +81,7 @@ module vpkt_regs_time (
     reg hit_hold_offset;
     reg hit_sched_phase;
     reg hit_trim;
+    reg hit_local;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -111,6 +112,7 @@ module vpkt_regs_time (
             hit_hold_offset <= 1'b0;
             hit_sched_phase <= 1'b0;
             hit_trim <= 1'b0;
+            hit_local <= 1'b0;
         end else begin
             req_q <= req;
             we_q <= we;
@@ -139,10 +141,10 @@ module vpkt_regs_time (
             hit_hold_offset <= addr == 16'h0215;
             hit_sched_phase <= addr == 16'h0216;
             hit_trim <= addr == 16'h0217;
+            hit_local <= (addr == 16'h0200) || (addr == 16'h0201) || (addr == 16'h0202) || (addr == 16'h0203) || (addr == 16'h0204) || (addr == 16'h0205) || (addr == 16'h0206) || (addr == 16'h0207) || (addr == 16'h0208) || (addr == 16'h0209) || (addr == 16'h020A) || (addr == 16'h020B) || (addr == 16'h020C) || (addr == 16'h020D) || (addr == 16'h020E) || (addr == 16'h020F) || (addr == 16'h0210) || (addr == 16'h0211) || (addr == 16'h0212) || (addr == 16'h0213) || (addr == 16'h0214) || (addr == 16'h0215) || (addr == 16'h0216) || (addr == 16'h0217);
         end
     end
 
-    wire hit_local = hit_time_hi || hit_time_lo || hit_time_frac || hit_time_set_hi || hit_time_set_lo || hit_time_ctrl || hit_steer_inc_ns || hit_steer_inc_frac || hit_ref_status || hit_pps_time_hi || hit_pps_time_lo || hit_pps_time_frac || hit_pps_cycles || hit_servo_ctrl || hit_servo_gain || hit_servo_slew || hit_servo_lock || hit_pps_period || hit_servo_status || hit_phase_error || hit_freq_offset || hit_hold_offset || hit_sched_phase || hit_trim;
     wire known = hit_local;
     wire refuse_guard = 1'b0;
     wire refuse = !known || refuse_guard;

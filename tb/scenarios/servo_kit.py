@@ -105,7 +105,9 @@ def shift_pps(scn, at, shift_ns):
 
 
 def time_reset(scn, at):
+    # The time domain's reset returns PPS_PERIOD to a second, so the host writes it again
     scn.write_reg("RESET_CTRL", 1 << RESET_BITS["time"], at=at)
+    scn.write_reg("PPS_PERIOD", scn.pps_period_ns, at=at + 10000)
 
 
 def finish(scn, flows, end, last_update):

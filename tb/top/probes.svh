@@ -1,6 +1,9 @@
 `ifndef VPKT_SCHED
 `define VPKT_SCHED dut.sched
 `endif
+`ifndef VPKT_TIME
+`define VPKT_TIME dut.ctrl.time_base
+`endif
 
 // SLOT GRID
 // A slot starts at the clock edge that moves the slot counter. One record in 64 is
@@ -33,7 +36,8 @@ always @(posedge `VPKT_SCHED.clk) begin
   if (`VPKT_SCHED.time_load_valid)
     $fdisplay(probe_fd, "time_load %.3f %0d %h", $realtime, probe_slot, `VPKT_SCHED.time_load_data);
   if (`VPKT_SCHED.inc_valid)
-    $fdisplay(probe_fd, "increment %.3f %0d %h", $realtime, probe_slot, `VPKT_SCHED.inc_data);
+    $fdisplay(probe_fd, "increment %.3f %0d %h %h", $realtime, probe_slot, `VPKT_SCHED.inc_data,
+              `VPKT_SCHED.trim_data);
   if (`VPKT_SCHED.commit_req)
     $fdisplay(probe_fd, "commit_req %.3f %0d %h", $realtime, probe_slot, `VPKT_SCHED.commit_time);
   if (`VPKT_SCHED.commit_taken)
@@ -82,3 +86,38 @@ initial probe_levels_known = 0;
 always @(posedge `VPKT_SCHED.clk)
   if (`VPKT_SCHED.sync_valid && `VPKT_SCHED.sync_ready)
     $fdisplay(probe_fd, "sync %.3f %0d %0d", $realtime, probe_slot, `VPKT_SCHED.sync_col);
+
+// TIME BASE AND SERVO
+// Both records are taken in the cycle after the servo's done pulse, so every field is
+// the value left by its last step. An update's measurements and settings are the ones
+// the servo latched at its start.
+always @(posedge `VPKT_TIME.rst) $fdisplay(probe_fd, "time_reset %.3f 1", $realtime);
+always @(negedge `VPKT_TIME.rst) $fdisplay(probe_fd, "time_reset %.3f 0", $realtime);
+
+function automatic string probe_servo_event(input logic [2:0] code);
+  case (code)
+    3'd1: return "hold";
+    3'd2: return "back";
+    3'd3: return "set";
+    3'd4: return "enable";
+    3'd5: return "disable";
+    3'd6: return "manual";
+    default: return $sformatf("code%0d", code);
+  endcase
+endfunction
+
+always @(posedge `VPKT_TIME.clk) begin
+  if (`VPKT_TIME.servo.update_done)
+    $fdisplay(probe_fd, "servo %.3f %0d %0d %0d %0d %h %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %h %h %0d",
+              $realtime, `VPKT_TIME.servo.state_start, $signed(`VPKT_TIME.servo.pps_error_q),
+              $signed(`VPKT_TIME.servo.freq_error_q), `VPKT_TIME.servo.freq_valid_q,
+              `VPKT_TIME.servo.phase_q, `VPKT_TIME.servo.phase_valid_q, `VPKT_TIME.servo.period_q,
+              `VPKT_TIME.servo.kp_q, `VPKT_TIME.servo.ki_q, `VPKT_TIME.servo.average_q,
+              `VPKT_TIME.servo.slew_q, `VPKT_TIME.servo.window_q, `VPKT_TIME.servo.count_q,
+              `VPKT_TIME.servo.trim_limit_q, `VPKT_TIME.servo.record_valid, `VPKT_TIME.servo.increment,
+              `VPKT_TIME.servo.record_trim, `VPKT_TIME.servo.state);
+  if (`VPKT_TIME.servo.event_done)
+    $fdisplay(probe_fd, "servo_event %.3f %s %0d %h %h", $realtime,
+              probe_servo_event(`VPKT_TIME.servo.event_code), `VPKT_TIME.servo.record_valid,
+              `VPKT_TIME.servo.increment, `VPKT_TIME.servo.record_trim);
+end

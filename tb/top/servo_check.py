@@ -19,6 +19,7 @@ LOCK_UPDATE = 6                       # LOCKED follows the sixth update
 REF_LOSS_NS = 40 * 10 + 4 * 10 + 100  # 40 cycles without an edge, synchronizer and update
 UPDATE_LATENCY_NS = 3000              # 1PPS pin edge to the end of its update
 SYNC_CYCLES = 2                       # capture at the second edge after the one that sees the pin
+EDGE_TIE_NS = 0.005                   # record times are printed to 1 ps
 
 
 def pps_plan(stimulus):
@@ -67,9 +68,17 @@ def check(logs, errors, summary):
     rows = [r for r in logs["probe"] if r[0] in ("servo", "servo_event", "time_reset")]
     try:
         parsed = [steering.parse_record(r) for r in rows]
+        steps = list(steering.follow(rows))
     except ValueError as error:
         errors.append(f"servo check: {error}")
         return
+
+    # An update that takes the origin moves E to its own capture less the mean delay, so
+    # against the new E its edge reads the mean delay and not the error it logged.
+    for (kind, _, f), (_, _, _, _, _, before, after) in zip(parsed, steps):
+        if kind == "servo":
+            taken = after.origin_valid and not before.origin_valid
+            f["pps_error_after"] = steering.PPS_DELAY_NS if taken else f["update"].pps_error
     updates = [(t, f) for kind, t, f in parsed if kind == "servo"]
     events = [(t, f) for kind, t, f in parsed if kind == "servo_event"]
     edges = pps_plan(stimulus)
@@ -105,7 +114,12 @@ def check(logs, errors, summary):
             pin = edge_of(t)
             if phase is None or pin is None:
                 continue
-            capture = phase + (math.ceil((pin - phase) / clock) + SYNC_CYCLES) * clock
+            # A pin edge on a clock edge, within the grid's own rounding, is taken at that
+            # edge or the next, so the placement nearer E is used.
+            first = math.ceil((pin - phase) / clock)
+            if abs(phase + first * clock - pin) <= EDGE_TIE_NS:
+                first = min((first, first + 1), key=lambda k: abs(e + 25.5 - (phase + (k + SYNC_CYCLES) * clock - pin)))
+            capture = phase + (first + SYNC_CYCLES) * clock
             true = e + 25.5 - (capture - pin)
             worst_true = max(worst_true, abs(true))
             if abs(true) > PHASE_TRUE_NS + 0.5:
@@ -172,7 +186,7 @@ def check(logs, errors, summary):
         # the last increment may run until E moves on, the average after that
         kept = min(1.5 * period, t_hold - pin_before)
         expected = rate_error(increment_before, osc) * kept + rate_error(average, osc) * (pin_after - pin_before - kept)
-        moved = (f_after["update"].pps_error - f_before["update"].pps_error) - plan.get("shift", 0)
+        moved = (f_after["update"].pps_error - f_before["pps_error_after"]) - plan.get("shift", 0)
         allowed = CAPTURE_PAIR_NS + abs(drift) * (pin_after - pin_before) / period
         summary.setdefault("servo_hold_moved_ns", []).append(round(moved - expected, 1))
         if abs(moved - expected) > allowed:

@@ -473,7 +473,12 @@ def check_servo(logs, grid, errors, summary):
                         errors.append(f"servo update at {t:.0f}: batch offset {measured.phase / 2**32:.2f} ns "
                                       f"outside {low / 2**32:.2f} to {high / 2**32:.2f} ns")
                 last_batch, since_batch = measured.phase, []
-            last_error = measured.pps_error if after.origin_valid else None
+            # An update that takes the origin moves E to its own capture less the mean delay,
+            # so its edge reads the mean delay against the new E.
+            if after.origin_valid:
+                last_error = measured.pps_error if before.origin_valid else steering.PPS_DELAY_NS
+            else:
+                last_error = None
         if record is not None:
             since_batch.append((record.increment - before.increment, record.trim))
             model_sent += 1

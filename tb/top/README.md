@@ -54,7 +54,16 @@ Every plan is a text file with one row a line.
 
 An aborted line stops after half its payload and the next line follows at once, so an abort is never the last row of a card. Loss rows act at their time even inside a line, which is then cut. The 1PPS period is a run parameter, so a run can shorten the second, and the time base must be built to match. The CI runs keep the real second.
 
-The probes (`probes.svh`) log the scheduler's release, its slot grid, every decision as it is written with its slot and phase, the scheduling time after each load, each increment and commit request, and the pause, egress, core and mute levels as each slot takes them. The checker takes from them only what the specification leaves to the design: the slot in which an asynchronous level is seen, which it checks against its window, and the time loaded after a reset.
+The probes (`probes.svh`) log the scheduler's release, its slot grid, every decision as it is written with its slot and phase, the scheduling time after each load, each increment record with its trim and each commit request, and the pause, egress, core and mute levels as each slot takes them. From the time base they log the records that the specification names under Time base and steering, Verification, taken from the registers of `vpkt_servo` in the time-clock cycle after its done pulse:
+
+| Record | Fields |
+|---|---|
+| `servo` | time, state at the start, `e` and `f` (signed decimal), `f_valid`, `m` (64-bit two's complement hex), `m_valid`, the latched PPS_PERIOD, kp, ki, average shift, SLEW, lock window, lock count and trim limit, then sent, `I` (hex), trim (40-bit two's complement hex) and the state after |
+| `servo_event` | time, `hold`, `back`, `set`, `enable`, `disable` or `manual`, sent, `I`, trim |
+| `time_reset` | time, level of the time domain's reset |
+| `increment` | time, slot, increment (32.32 hex), trim (40-bit two's complement hex), as the scheduler takes the record |
+
+The checker takes from them only what the specification leaves to the design: the slot in which an asynchronous level is seen, which it checks against its window, the time loaded after a reset, and the servo's measured figures, each checked against its window before the model's servo uses it.
 
 ## Checks
 
@@ -66,6 +75,6 @@ The probes (`probes.svh`) log the scheduler's release, its slot grid, every deci
 - Counters read over SPI equal the model's, status bytes show no busy, bad-address or timeout flag, and a refused read is flagged in-reset.
 - Register reads and status bytes that a scenario states from the specification (the bank, `commit_busy`, the commit flags and the busy flag) read as stated.
 - A scenario that refuses a commit finds as many refused COMMIT records in the design's decision stream as in the model's, each with the bank that was active. A scenario that marks it finds no turn skipped as late by the design.
-- Scenarios that steer (`servo_*`) also check the figures of the time base and steering section from the probe's servo records (`servo_check.py`): the update at which LOCKED is reported, the measured phase error within 13.5 ns and the time of day at the 1PPS pin within 8.5 ns of E (placed on the time-clock grid of the update records), the holdover average within 12 x 2^-w ns a period of the ideal increment for the weight of its last sample (0.75 ns from the sixteenth), the phase moved over each outage against the last increment until E moves on and the average after it, the slew against the reference, no record after a return beyond a quarter period until the host sets the time, the 200 ppm band, trims within 63 ns, and a zero trim on the first record after a time reset.
+- Scenarios that steer (`servo_*`) also check the figures of the time base and steering section from the probe's servo records (`servo_check.py`): the update at which LOCKED is reported, the measured phase error within 13.5 ns and the time of day at the 1PPS pin within 8.5 ns of E (placed on the time-clock grid of the update records, and where a pin edge falls on a clock edge, at whichever of the two edges is nearer E), the holdover average within 12 x 2^-w ns a period of the ideal increment for the weight of its last sample (0.75 ns from the sixteenth), the phase moved over each outage against the last increment until E moves on and the average after it, the slew against the reference, no record after a return beyond a quarter period until the host sets the time, the 200 ppm band, trims within 63 ns, and a zero trim on the first record after a time reset.
 - A bytes hazard from the model (an event inside a latency window) fails the run, and so does a missing log, an unfinished plan or a crash.
 - `longpause` also runs the model on its own plan while it is built, on an ideal slot grid, and refuses the plan unless the outcome is the one the specification states for a long pause. The comparison with the design then carries those statements over to the design.
