@@ -485,7 +485,7 @@ def trim_run():
     events = [{"slot": 300, "kind": "trim", "ns": -50}]
     result = run_scenario(two_flow_scenario(slots=600, events=events), trace=True)
     steps = [(b.time - a.time) >> 32 for a, b in zip(result.runs[0].trace, result.runs[0].trace[1:])]
-    check(steps[512] == 78 and steps.count(128) == len(steps) - 1, f"trim: slot steps {steps[510:514]}")
+    check(steps[511] == 78 and steps.count(128) == len(steps) - 1, f"trim: slot steps {steps[509:513]}")
     check(not compare_wheel(result), "trim: wheel differs")
     try:
         run_scenario(two_flow_scenario(slots=10, events=[{"slot": 1, "kind": "trim", "ns": 128}]))
