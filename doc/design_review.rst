@@ -195,7 +195,7 @@ The specification was reviewed in the same way, from the requirements and the do
      - Access flags kept in the core are lost with a core reset, so refused writes during a core reset leave no trace.
      - minor
      - Keep the domain-in-reset and read-timeout flags in the SPI front end, cleared only by the board reset.
-     - open
+     - the flags are kept in core-clock flops on the board reset and set the decoder's ACCESS_STATUS again after a host reset; control unit testbench (flags kept through a host reset, a dropped write flagged) passes. A top-level test of a refused write during a core reset is open
    * - V10
      - An idle /A/ one or two columns after another /A/ pairs the wrong copies under 3 characters of skew.
      - minor
