@@ -442,3 +442,93 @@ def test_full_table_check_catches_changed_entries_only(generated):
         check_whole_table(pymap, banks, second, changed, receivers)
     with pytest.raises(AssertionError, match="flow 0 word 0x1000 in the shadow bank"):
         check_whole_table(pymap, banks, second, all_writes(second), receivers)
+
+
+# FRAGMENT LIMIT
+# Every packet carries at least 75 payload bytes, so /A/ idle columns stay 9 columns apart, and
+# the table writer refuses a table with a smaller enabled fragment.
+@pytest.fixture(params=["committed", "generated"])
+def host_map(request, generated):
+    if request.param == "generated":
+        return python_map(generated)
+    # The committed map is imported by name, so a copy on PYTHONPATH takes its place.
+    model = os.path.join(ROOT, "model")
+    if model not in sys.path:
+        sys.path.append(model)
+    return importlib.import_module("vpkt_regs")
+
+
+def fragment_flow(card, slot, f, l, group_bytes, enable=1):
+    fields = flow_fields(card, slot, 64000, mask=1 << (card * 8 + slot), f=f, l=l)
+    fields.update(enable=enable, group_bytes=group_bytes)
+    assert f % group_bytes == 0 and l % group_bytes == 0
+    return fields
+
+
+def last_fragment(fields):
+    return fields["l"] - (fields["k"] - 1) * fields["f"]
+
+
+GOOD_FLOW = fragment_flow(0, 0, 1440, 5760, 4)
+
+
+@pytest.mark.parametrize("f, l, group_bytes", [
+    (74, 740, 2),                          # full and last fragments of 74
+    (74, 1110, 2),                         # K = 15, the largest K
+])
+def test_full_fragment_below_limit_refused(host_map, f, l, group_bytes):
+    small = fragment_flow(1, 2, f, l, group_bytes)
+    assert small["f"] == 74
+    with pytest.raises(ValueError, match=r"\b74\b"):
+        table_writes(host_map, {0: GOOD_FLOW, 9: small})
+
+
+@pytest.mark.parametrize("f, l, group_bytes", [
+    (1440, 2954, 2),                       # K = 3
+    (1440, 1514, 2),                       # K = 2
+    (600, 8474, 2),                        # K = 15
+])
+def test_last_fragment_below_limit_refused(host_map, f, l, group_bytes):
+    small = fragment_flow(1, 2, f, l, group_bytes)
+    assert last_fragment(small) == 74
+    with pytest.raises(ValueError, match=r"\b74\b"):
+        table_writes(host_map, {0: GOOD_FLOW, 9: small})
+    with pytest.raises(ValueError, match=r"\b74\b"):
+        table_writes(host_map, {9: small})
+
+
+@pytest.mark.parametrize("f, l, group_bytes", [
+    (75, 750, 5),                          # full and last fragments of 75
+    (75, 1125, 5),                         # K = 15
+    (1440, 2955, 5),                       # last fragment of 75
+    (1440, 1515, 5),                       # K = 2
+])
+def test_fragments_at_limit_accepted(host_map, f, l, group_bytes):
+    flow = fragment_flow(1, 2, f, l, group_bytes)
+    assert min(flow["f"], last_fragment(flow)) == 75
+    flows = {0: GOOD_FLOW, 9: flow}
+    writes = dict(table_writes(host_map, flows))
+    for index, fields in flows.items():
+        for address, data in host_map.flow_entry_writes(index, **fields):
+            assert writes[address] == data, f"flow {index} word {address:#06x}"
+    ctrl = host_map.unpack("FLOW_TABLE.CTRL", writes[host_map.address("FLOW_TABLE.CTRL", 9)])
+    assert ctrl["enable"] == 1
+
+
+@pytest.mark.parametrize("f, l, group_bytes", [
+    (74, 740, 2),
+    (1440, 2954, 2),
+    (8, 80, 4),
+])
+def test_disabled_flow_fragments_not_checked(host_map, f, l, group_bytes):
+    idle = fragment_flow(1, 2, f, l, group_bytes, enable=0)
+    assert min(idle["f"], last_fragment(idle)) < 75
+    writes = dict(table_writes(host_map, {0: GOOD_FLOW, 9: idle}))
+
+    # the disabled entry is still written, with its own sizes
+    for address, data in host_map.flow_entry_writes(9, **idle):
+        assert writes[address] == data, f"flow 9 word {address:#06x}"
+    ctrl = host_map.unpack("FLOW_TABLE.CTRL", writes[host_map.address("FLOW_TABLE.CTRL", 9)])
+    assert ctrl["enable"] == 0
+    sizes = host_map.unpack("FLOW_TABLE.SIZES", writes[host_map.address("FLOW_TABLE.SIZES", 9)])
+    assert (sizes["f"], sizes["l"]) == (f, l)

@@ -76,6 +76,7 @@ Figures below name the run or commit that made them. Simulation results are for 
 - **Clock skew is only partly analysed.** nextpnr treats the global clock networks as ideal and does not time the edge-clock to PLL-made SCLK phase of cards 1 and 3.
 - **A long idle gap is not simulated.** The state that review finding V1 describes needs 2^31 columns (35.8 s) with every flow idle; the `idle` scenario covers 9 ms.
 - **The first cycle after each domain reset is shown in the control unit testbench only.** RESET_HOLD lets a host lengthen a RESET_CTRL reset, and `tb_ctrl` places a counter read in the first core cycle after a core reset (and sees it refused one cycle earlier). No top-level scenario places an access in the first cycle after each domain's reset, and none shows a refused write during a core reset through the kept access flags (V9 is covered by `tb_ctrl` only).
+- **The table writer checks only the fragment sizes of a flow** (at least 75 bytes, as the egress link needs). It does not check that K matches L and F or that F is a whole number of pixel groups, which the specification also requires.
 - **Two requests dropped in one host reset** cancel in the request toggle and set no in-reset flag.
 - **Icarus cannot run the top-level testbench** (vvp 13 stops at start-up in the card model), so the four-state run of the release checks is not done.
 - **Release checks not yet run:** line coverage, the smoke test on the synthesized netlist, routed-delay bounds for every clock crossing, the I/O timing budget, the clock and reset plan document, and the full-load run on the present RTL.
