@@ -212,6 +212,21 @@ LEAD_COLUMNS = 252
 DECISION_COLUMNS = 9                    # one slot of 7.68 columns, rawcol and ns() rounding
 FRACTION_BITS = 32
 MIN_FRAGMENT = 75                       # idle /A/ spacing on the egress link
+MAX_FRAGMENT = 1440
+RING_SLOTS = 32
+PARTITION_WORDS = 6144
+STORE_WORD_BYTES = 8
+
+
+class FlowEntryError(ValueError):
+    """A flow entry that the table writer refuses. `flow` is the flow index and `rule` one of
+    'fragments', 'fragment_limit', 'link_minimum', 'pixel_groups', 'active_lines', 'ring_slots'
+    and 'ring_partition'."""
+
+    def __init__(self, flow, rule, text):
+        super().__init__(f'flow {flow}: {text}')
+        self.flow = flow
+        self.rule = rule
 
 
 def _entries(table):
@@ -315,22 +330,52 @@ def receiver_limits(flows):
     return limits
 
 
+def check_flow(flow, values):
+    """Refuse an enabled flow entry whose line geometry, fragment sizes or ring break the rules
+    of the specification, with FlowEntryError. The rules are taken in the order below, so the
+    first one broken is reported."""
+    full, line, fragments = values.get('f', 0), values.get('l', 0), values.get('k', 1)
+    group = values.get('group_bytes', 0)
+    last = line - (fragments - 1) * full
+
+    # line geometry
+    if fragments < 1 or not 1 <= last <= full:
+        expected = f', K must be ceil(L / F) = {-(-line // full)}' if full > 0 else ''
+        raise FlowEntryError(flow, 'fragments', f'K = {fragments} does not fit L = {line} and F = {full}, '
+                                                f'the last fragment would carry {last} bytes{expected}')
+    if full > MAX_FRAGMENT:
+        raise FlowEntryError(flow, 'fragment_limit', f'F = {full} bytes, a fragment carries at most {MAX_FRAGMENT}')
+    if full < MIN_FRAGMENT or last < MIN_FRAGMENT:
+        raise FlowEntryError(flow, 'link_minimum', f'fragments of {full} and {last} bytes, '
+                                                   f'the link needs at least {MIN_FRAGMENT}')
+    if group < 1 or full % group:
+        raise FlowEntryError(flow, 'pixel_groups', f'F = {full} bytes is not a whole number of pixel groups '
+                                                   f'of {group} bytes')
+    if values.get('active_lines', 0) < 1:
+        raise FlowEntryError(flow, 'active_lines', 'no active lines')
+
+    # ring in the card's partition
+    slots, base = values.get('slots', 0), values.get('base', 0)
+    if not 1 <= slots <= RING_SLOTS:
+        raise FlowEntryError(flow, 'ring_slots', f'ring of {slots} slots, a ring has 1 to {RING_SLOTS}')
+    end = base + slots * -(-full // STORE_WORD_BYTES)
+    if end > PARTITION_WORDS:
+        raise FlowEntryError(flow, 'ring_partition', f'ring from word {base} ends at word {end}, '
+                                                     f'past the {PARTITION_WORDS} words of a partition')
+
+
 def table_writes(flows):
     """Writes of the whole next table into the shadow bank, given its flows as a mapping from
     flow index to the fields of flow_entry_writes. Flows left out are written disabled, and
-    receivers that no enabled flow names are written as zero."""
+    receivers that no enabled flow names are written as zero. Every enabled flow is checked
+    first with check_flow, in flow order, so a refused table raises before any write is formed."""
     count = _entries('FLOW_TABLE')
     for flow in flows:
         if not 0 <= flow < count:
             raise IndexError(f'FLOW_TABLE has {count} entries')
-    for flow, values in flows.items():
-        if not values.get('enable'):
-            continue
-        full, line, fragments = values.get('f', 0), values.get('l', 0), values.get('k', 1)
-        last = line - (fragments - 1) * full
-        if full < MIN_FRAGMENT or last < MIN_FRAGMENT:
-            raise ValueError(f'flow {flow}: fragments of {full} and {last} bytes, '
-                             f'the link needs at least {MIN_FRAGMENT}')
+    for flow, values in sorted(flows.items()):
+        if values.get('enable'):
+            check_flow(flow, values)
     writes = []
     for flow in range(count):
         writes += flow_entry_writes(flow, **flows.get(flow, {}))

@@ -576,10 +576,13 @@ def emit_verilog(rm, domain):
         matches.append((f"hit_{r.name.lower()}", f"addr == {_hex16(r.address)}"))
         local_hits.append(f"hit_{r.name.lower()}")
     far_hits = {d.name: [] for d in fars}
+    far_exprs = {}
     if host:
         for r in rm.registers:
             if r.domain != domain.name:
-                matches.append((f"hit_{r.name.lower()}", f"addr == {_hex16(r.address)}"))
+                far_exprs[f"hit_{r.name.lower()}"] = f"addr == {_hex16(r.address)}"
+                if r.launch:
+                    matches.append((f"hit_{r.name.lower()}", f"addr == {_hex16(r.address)}"))
                 far_hits[r.domain].append(f"hit_{r.name.lower()}")
         for a in rm.arrays:
             if a.domain != domain.name:
@@ -606,8 +609,23 @@ def emit_verilog(rm, domain):
     # The OR of the local hits is decoded from the address too, so a local access is one
     # gate from a register where it drives every register enable and the read latches.
     match_of = dict(matches)
+    match_of.update(far_exprs)
     if local_hits:
         matches.append(("hit_local", " || ".join(f"({match_of[h]})" for h in local_hits)))
+
+    # So are the buses' address hits and the known test, which reach the forwarding
+    # and refusal logic through several gates otherwise.
+    bus_address = {}
+    for d in fars:
+        members = [h for h in far_hits[d.name] if h in match_of]
+        if members:
+            bus_address[d.name] = f"hit_{d.name}_bus_address"
+            matches.append((bus_address[d.name], " || ".join(f"({match_of[h]})" for h in members)))
+    for p in exts:
+        members = [f"hit_{a.name.lower()}" for a in arrays if a.port == p]
+        bus_address[p] = f"hit_{p}_bus_address"
+        matches.append((bus_address[p], " || ".join(f"({match_of[h]})" for h in members)))
+    matches.append(("hit_known", " || ".join(f"({e})" for _, e in list(match_of.items()))))
 
     emit("    // REQUEST AND ADDRESS DECODE")
     emit("    // The request and its decoded address are registered, and the access is")
@@ -650,14 +668,14 @@ def emit_verilog(rm, domain):
     if not local_hits:
         emit("    wire hit_local = 1'b0;")
     for d in fars:
-        emit(f"    wire hit_{d.name}_bus = {_any(far_hits[d.name])};")
+        terms = ([bus_address[d.name]] if d.name in bus_address else []) + \
+            [h for h in far_hits[d.name] if h not in match_of]
+        emit(f"    wire hit_{d.name}_bus = {_any(terms)};")
     for p in exts:
-        members = [f"hit_{a.name.lower()}" for a in arrays if a.port == p]
-        emit(f"    wire hit_{p}_bus = {' || '.join(members)};")
+        emit(f"    wire hit_{p}_bus = {bus_address[p]};")
     mirrored = [t for t in tables if host and len(t.domains) > 1]
     local_tables = [t for t in tables if not (host and len(t.domains) > 1)]
-    known = ["hit_local"] + [f"hit_{b}_bus" for b in buses] + [f"hit_{t.name.lower()}" for t in tables]
-    emit(f"    wire known = {' || '.join(known)};")
+    emit("    wire known = hit_known;")
 
     guard_terms = []
     guarded_tables = [t for t in tables if host or len(t.domains) == 1]
@@ -1116,6 +1134,21 @@ LEAD_COLUMNS = 252
 DECISION_COLUMNS = 9                    # one slot of 7.68 columns, rawcol and ns() rounding
 FRACTION_BITS = 32
 MIN_FRAGMENT = 75                       # idle /A/ spacing on the egress link
+MAX_FRAGMENT = 1440
+RING_SLOTS = 32
+PARTITION_WORDS = 6144
+STORE_WORD_BYTES = 8
+
+
+class FlowEntryError(ValueError):
+    """A flow entry that the table writer refuses. `flow` is the flow index and `rule` one of
+    'fragments', 'fragment_limit', 'link_minimum', 'pixel_groups', 'active_lines', 'ring_slots'
+    and 'ring_partition'."""
+
+    def __init__(self, flow, rule, text):
+        super().__init__(f'flow {flow}: {text}')
+        self.flow = flow
+        self.rule = rule
 
 
 def _entries(table):
@@ -1219,22 +1252,52 @@ def receiver_limits(flows):
     return limits
 
 
+def check_flow(flow, values):
+    """Refuse an enabled flow entry whose line geometry, fragment sizes or ring break the rules
+    of the specification, with FlowEntryError. The rules are taken in the order below, so the
+    first one broken is reported."""
+    full, line, fragments = values.get('f', 0), values.get('l', 0), values.get('k', 1)
+    group = values.get('group_bytes', 0)
+    last = line - (fragments - 1) * full
+
+    # line geometry
+    if fragments < 1 or not 1 <= last <= full:
+        expected = f', K must be ceil(L / F) = {-(-line // full)}' if full > 0 else ''
+        raise FlowEntryError(flow, 'fragments', f'K = {fragments} does not fit L = {line} and F = {full}, '
+                                                f'the last fragment would carry {last} bytes{expected}')
+    if full > MAX_FRAGMENT:
+        raise FlowEntryError(flow, 'fragment_limit', f'F = {full} bytes, a fragment carries at most {MAX_FRAGMENT}')
+    if full < MIN_FRAGMENT or last < MIN_FRAGMENT:
+        raise FlowEntryError(flow, 'link_minimum', f'fragments of {full} and {last} bytes, '
+                                                   f'the link needs at least {MIN_FRAGMENT}')
+    if group < 1 or full % group:
+        raise FlowEntryError(flow, 'pixel_groups', f'F = {full} bytes is not a whole number of pixel groups '
+                                                   f'of {group} bytes')
+    if values.get('active_lines', 0) < 1:
+        raise FlowEntryError(flow, 'active_lines', 'no active lines')
+
+    # ring in the card's partition
+    slots, base = values.get('slots', 0), values.get('base', 0)
+    if not 1 <= slots <= RING_SLOTS:
+        raise FlowEntryError(flow, 'ring_slots', f'ring of {slots} slots, a ring has 1 to {RING_SLOTS}')
+    end = base + slots * -(-full // STORE_WORD_BYTES)
+    if end > PARTITION_WORDS:
+        raise FlowEntryError(flow, 'ring_partition', f'ring from word {base} ends at word {end}, '
+                                                     f'past the {PARTITION_WORDS} words of a partition')
+
+
 def table_writes(flows):
     """Writes of the whole next table into the shadow bank, given its flows as a mapping from
     flow index to the fields of flow_entry_writes. Flows left out are written disabled, and
-    receivers that no enabled flow names are written as zero."""
+    receivers that no enabled flow names are written as zero. Every enabled flow is checked
+    first with check_flow, in flow order, so a refused table raises before any write is formed."""
     count = _entries('FLOW_TABLE')
     for flow in flows:
         if not 0 <= flow < count:
             raise IndexError(f'FLOW_TABLE has {count} entries')
-    for flow, values in flows.items():
-        if not values.get('enable'):
-            continue
-        full, line, fragments = values.get('f', 0), values.get('l', 0), values.get('k', 1)
-        last = line - (fragments - 1) * full
-        if full < MIN_FRAGMENT or last < MIN_FRAGMENT:
-            raise ValueError(f'flow {flow}: fragments of {full} and {last} bytes, '
-                             f'the link needs at least {MIN_FRAGMENT}')
+    for flow, values in sorted(flows.items()):
+        if values.get('enable'):
+            check_flow(flow, values)
     writes = []
     for flow in range(count):
         writes += flow_entry_writes(flow, **flows.get(flow, {}))

@@ -7,8 +7,11 @@ module cdc_reset_sync #(
     output wire rst_out
 );
 
-    (* keep *) reg [STAGES-1:0] sync_stage;
+    reg [STAGES-1:0] sync_stage;
 
+    // keep on the process, not the register, is what stops synthesis merging two
+    // synchronizers of the same reset into one far from either user.
+    (* keep *)
     always @(posedge clk or posedge arst_in) begin
         if (arst_in)
             sync_stage <= {STAGES{1'b1}};

@@ -55,6 +55,38 @@ module vpkt_card_rx #(
         else
             card_rst <= 1'b0;
 
+    // Each lane, the training and the deskew take copies of their own, because the
+    // one copy was pulled toward the card FIFO's core side and its net crossed the die.
+    reg [2:0] lane_rst;
+    reg       train_rst;
+    reg       deskew_rst;
+
+    generate
+        genvar copy;
+        for (copy = 0; copy < 3; copy = copy + 1) begin : lane_resets
+            (* keep *)
+            always @(posedge sclk or posedge card_rst_sync)
+                if (card_rst_sync)
+                    lane_rst[copy] <= 1'b1;
+                else
+                    lane_rst[copy] <= 1'b0;
+        end
+    endgenerate
+
+    (* keep *)
+    always @(posedge sclk or posedge card_rst_sync)
+        if (card_rst_sync)
+            train_rst <= 1'b1;
+        else
+            train_rst <= 1'b0;
+
+    (* keep *)
+    always @(posedge sclk or posedge card_rst_sync)
+        if (card_rst_sync)
+            deskew_rst <= 1'b1;
+        else
+            deskew_rst <= 1'b0;
+
     // HEARTBEAT
     // Reset by rst alone, because clock_lost is cleared only by its edges.
     reg [3:0] heartbeat;
@@ -79,7 +111,7 @@ module vpkt_card_rx #(
         for (lane = 0; lane < 3; lane = lane + 1) begin : lanes
             vpkt_rx_lane receiver (
                 .clk        (sclk),
-                .rst        (card_rst),
+                .rst        (lane_rst[lane]),
                 .bits       (rx_bits[4*lane +: 4]),
                 .realign_en (realign_en),
                 .char_valid (lane_valid[lane]),
@@ -110,7 +142,7 @@ module vpkt_card_rx #(
         .DIRECTION_UP       (DIRECTION_UP)
     ) train (
         .clk             (sclk),
-        .rst             (card_rst),
+        .rst             (train_rst),
         .lane_valid      (lane_valid),
         .lane_err        (lane_err),
         .lane_comma      (lane_comma),
@@ -141,7 +173,7 @@ module vpkt_card_rx #(
 
     vpkt_rx_deskew deskew (
         .clk        (sclk),
-        .rst        (card_rst),
+        .rst        (deskew_rst),
         .enable     (deskew_en),
         .lane_valid (lane_valid),
         .lane_data  (lane_data),

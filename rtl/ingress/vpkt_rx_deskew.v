@@ -1,6 +1,6 @@
 // Three-lane deskew on the /A/ column, with one small FIFO per lane.
 module vpkt_rx_deskew #(
-    parameter SKEW_LIMIT = 6             // entries from a held /A/ on at which it is dropped
+    parameter SKEW_LIMIT = 5             // entries from a held /A/ on at which it is dropped
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -15,7 +15,7 @@ module vpkt_rx_deskew #(
     output reg  [23:0] col_data,
     output reg  [2:0]  col_k,
     output reg  [2:0]  col_err,
-    output reg  [2:0]  col_align,        // per lane: /A/, /S/ or /T/ without error
+    output reg  [2:0]  col_align,        // per lane: /A/ without error
     output reg  [2:0]  col_start,
     output reg  [2:0]  col_term
 );
@@ -70,6 +70,9 @@ module vpkt_rx_deskew #(
     // POP
     // While searching, each decision is registered and then applied, so searching
     // pops at most every other cycle, which still outruns the lanes.
+    // An /A/ column is taken only while no held /A/ is SKEW_LIMIT deep. A lane that
+    // leads by the allowed skew holds four entries when the last /A/ arrives, and a
+    // lane whose /A/ waits for a copy eight columns later holds five by then.
     // A lane's head is present when it held two entries last cycle, or held one that
     // was not popped, or has just been written. The flags are registered, so the pop
     // decision does not wait for a pointer compare.
@@ -77,11 +80,13 @@ module vpkt_rx_deskew #(
     reg  [2:0] held_two;
     reg  [2:0] pushed;
     reg  [2:0] pop_last;
-    wire [2:0] present    = held_two | (held_one & ~pop_last) | pushed;
-    wire [2:0] head_align = present & {head2[10], head1[10], head0[10]};
-    wire       all_align  = head_align == 3'b111;
-    wire [2:0] decision   = all_align ? 3'b111 : present & (~head_align | too_far);
+    wire [2:0] present     = held_two | (held_one & ~pop_last) | pushed;
+    wire [2:0] head_align  = present & {head2[10], head1[10], head0[10]};
+    wire       lock_column = head_align == 3'b111 && too_far == 3'b000;
+    wire [2:0] decision    = lock_column ? 3'b111 : present & (~head_align | too_far);
+    wire [2:0] drop_align  = lock_column ? 3'b000 : head_align & too_far;
     reg  [2:0] search_pop;
+    reg  [2:0] search_drop;              // the registered decision drops a held /A/
     reg        search_lock;              // the registered decision takes the /A/ column
     reg  [2:0] pop;
 
@@ -117,6 +122,7 @@ module vpkt_rx_deskew #(
             done        <= 1'b0;
             overflow    <= 1'b0;
             search_pop  <= 3'd0;
+            search_drop <= 3'd0;
             search_lock <= 1'b0;
             held_one    <= 3'd0;
             held_two    <= 3'd0;
@@ -139,6 +145,7 @@ module vpkt_rx_deskew #(
             done        <= 1'b0;
             overflow    <= 1'b0;
             search_pop  <= 3'd0;
+            search_drop <= 3'd0;
             search_lock <= 1'b0;
             held_one    <= 3'd0;
             held_two    <= 3'd0;
@@ -149,31 +156,44 @@ module vpkt_rx_deskew #(
             wr_ptr1     <= wr_ptr1 + {3'd0, lane_valid[1]};
             wr_ptr2     <= wr_ptr2 + {3'd0, lane_valid[2]};
             // The incremented pointers are ready before the pop is known.
-            if (pop[0]) begin
+            // A dropped /A/ takes the entries behind it along, so the lane meets its
+            // next /A/ with no backlog. None of them can be an /A/ at the minimum
+            // spacing.
+            if (search_drop[0]) begin
+                rd_ptr0  <= wr_ptr0;
+                rd_next0 <= wr_ptr0 + 4'd1;
+            end else if (pop[0]) begin
                 rd_ptr0  <= rd_next0;
                 rd_next0 <= rd_next0 + 4'd1;
             end
-            if (pop[1]) begin
+            if (search_drop[1]) begin
+                rd_ptr1  <= wr_ptr1;
+                rd_next1 <= wr_ptr1 + 4'd1;
+            end else if (pop[1]) begin
                 rd_ptr1  <= rd_next1;
                 rd_next1 <= rd_next1 + 4'd1;
             end
-            if (pop[2]) begin
+            if (search_drop[2]) begin
+                rd_ptr2  <= wr_ptr2;
+                rd_next2 <= wr_ptr2 + 4'd1;
+            end else if (pop[2]) begin
                 rd_ptr2  <= rd_next2;
                 rd_next2 <= rd_next2 + 4'd1;
             end
-            // Judged on the fill before this cycle's pop, so a held /A/ goes one
-            // cycle late, which only widens the skew accepted.
-            too_far     <= {fill2 >= SKEW_LIMIT, fill1 >= SKEW_LIMIT, fill0 >= SKEW_LIMIT};
-            held_one    <= {fill2 != 4'd0, fill1 != 4'd0, fill0 != 4'd0};
-            held_two    <= {fill2 > 4'd1, fill1 > 4'd1, fill0 > 4'd1};
+            // Judged on the fill before this cycle's pop. After a drop the lane holds
+            // at most the entry written in this cycle, which pushed covers.
+            too_far     <= {fill2 >= SKEW_LIMIT, fill1 >= SKEW_LIMIT, fill0 >= SKEW_LIMIT} & ~search_drop;
+            held_one    <= {fill2 != 4'd0, fill1 != 4'd0, fill0 != 4'd0} & ~search_drop;
+            held_two    <= {fill2 > 4'd1, fill1 > 4'd1, fill0 > 4'd1} & ~search_drop;
             pushed      <= lane_valid;
             pop_last    <= pop;
             overflow    <= fill0[3] || fill1[3] || fill2[3];
             popped      <= pop[0];
             search_pop  <= (locked || search_pop != 3'd0) ? 3'd0 : decision;
-            search_lock <= !locked && search_pop == 3'd0 && all_align;
-            // A lock made on /A/ columns from different places in the stream shows
-            // up at the next /A/, and the search starts again from there. The check
+            search_drop <= (locked || search_pop != 3'd0) ? 3'd0 : drop_align;
+            search_lock <= !locked && search_pop == 3'd0 && lock_column;
+            // A lock on a false /A/, such as one made by a bit error, shows up at the
+            // next /A/, and the search starts again from there. The check
             // is made on the registered column a cycle after its pop, which is safe
             // because a locked pop is never followed by another in the next cycle.
             done        <= locked && !confirmed && col_valid && col_align == 3'b111;

@@ -104,9 +104,11 @@ module vpkt_sched_limiter #(
             s2_valid   <= s1_valid;
         end
 
+    wire [2:0] read_group_next = {|at_phase[6:3], |{at_phase[6:5], at_phase[2:1]},
+                                  |{at_phase[6], at_phase[4], at_phase[2], at_phase[0]}};
+
     always @(posedge clk) begin
-        read_group  <= {|at_phase[6:3], |{at_phase[6:5], at_phase[2:1]},
-                        |{at_phase[6], at_phase[4], at_phase[2], at_phase[0]}};
+        read_group  <= read_group_next;
         pass_group  <= read_group;
         limit_group <= {at_phase[10] | at_phase[11], at_phase[9] | at_phase[11]};
         a_group    <= pass_group;
@@ -183,11 +185,19 @@ module vpkt_sched_limiter #(
             reg [15:0] read_inc;
             reg        read_charge;
 
+            // Each lane reads its memories through its own copy of the group, as
+            // one register driving every lane's address did not route in a cycle.
+            reg [2:0] lane_group;
+
+            (* keep *)
+            always @(posedge clk)
+                lane_group <= read_group_next;
+
             always @(posedge clk) begin
-                read_tat    <= tat_mem[read_group];
-                read_tatc   <= tatc_mem[read_group];
-                read_inc    <= inc_mem[{bank, read_group}];
-                read_charge <= charged[PASS*read_group + l];
+                read_tat    <= tat_mem[lane_group];
+                read_tatc   <= tatc_mem[lane_group];
+                read_inc    <= inc_mem[{bank, lane_group}];
+                read_charge <= charged[PASS*lane_group + l];
             end
 
             // STAGE A: the previous slot's charge resolved
