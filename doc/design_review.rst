@@ -195,12 +195,12 @@ The specification was reviewed in the same way, from the requirements and the do
      - Access flags kept in the core are lost with a core reset, so refused writes during a core reset leave no trace.
      - minor
      - Keep the domain-in-reset and read-timeout flags in the SPI front end, cleared only by the board reset.
-     - the flags are kept in core-clock flops on the board reset and set the decoder's ACCESS_STATUS again after a host reset; control unit testbench (flags kept through a host reset, a dropped write flagged) passes. A top-level test of a refused write during a core reset is open
+     - the flags are kept in core-clock flops on the board reset and set the decoder's ACCESS_STATUS again after a host reset; control unit testbench (flags kept through a host reset, a dropped write flagged) passes. Top scenario ``reset_first`` (outside CI, ``make long``) passes: a shadow table write in the middle of a core reset in mid-traffic is refused by the core decoder, reaches neither table copy, and ACCESS_STATUS and the status byte read after the core reset show in_reset
    * - V10
      - An idle /A/ one or two columns after another /A/ pairs the wrong copies under 3 characters of skew.
      - minor
-     - /A/ columns at least 8 columns apart on the card link and 9 on the egress.
-     - card receiver runs ``align8_*`` with /A/ columns exactly 8 apart and 2 or 3 characters of skew, which check that every deskewed column is one column as sent. In two runs a deskew search pairs a lane with copies 8 columns away, which the confirming /A/ accepts, so the link comes up with mixed columns and drops again at the next line. Those runs are listed as known misses (open)
+     - /A/ columns at least 8 columns apart on the card link and 9 on the egress. The card receiver takes an /A/ column only while no lane holds its /A/ with five entries queued. A lane that leads by 3 characters holds four, and a lane waiting for a copy 8 columns later holds five, so every allowed skew is taken and no copy 8 columns away is. A dropped /A/ takes the entries behind it along.
+     - card receiver runs ``align8_*`` with /A/ columns exactly 8 apart and 2 or 3 characters of skew, which check that every deskewed column is one column as sent, pass. ``align8_skew30_searches`` and ``align8_skew33_searches`` redraw lane offsets of 0, 30 or 33 bits at each of 150 searches, and fail on copies with SKEW_LIMIT 6 and 4. ``relock`` and ``relock_b`` send a false /A/ during the search and check that each lock on it is undone
    * - V11
      - The rings are sized for the schedule, so the 273 us of the store is raw capacity only.
      - minor

@@ -160,6 +160,12 @@ def pause_run():
     skips = [d for d in result.decisions if d["kind"] == "SKIP"]
     check(skips and all(d["next_ns"] and d["start"] == 0 and d["tag"] for d in skips),
           "pause: a SKIP record carries the skipped turn's tag and next-send time and no start column")
+    for flow in {d["flow"] for d in skips}:
+        turns = [d for d in result.decisions if d["flow"] == flow and d["kind"] in ("SEND", "SKIP")]
+        following = [next((t["seq"] for t in turns[i:] if t["kind"] == "SEND"), None)
+                     for i, d in enumerate(turns) if d["kind"] == "SKIP"]
+        check(following == [d["seq"] for d in turns if d["kind"] == "SKIP"],
+              "pause: a SKIP record carries the sequence number of the flow's next packet")
     check_link(result, "pause")
 
 
@@ -487,6 +493,13 @@ def trim_run():
     steps = [(b.time - a.time) >> 32 for a, b in zip(result.runs[0].trace, result.runs[0].trace[1:])]
     check(steps[511] == 78 and steps.count(128) == len(steps) - 1, f"trim: slot steps {steps[509:513]}")
     check(not compare_wheel(result), "trim: wheel differs")
+
+    # Received in slot k, the trim waits for the first multiple of 256 at or after k + 2
+    events = [{"slot": 510, "kind": "trim", "ns": -50}, {"slot": 767, "kind": "trim", "ns": -20}]
+    result = run_scenario(two_flow_scenario(slots=1100, events=events), trace=True)
+    steps = [(b.time - a.time) >> 32 for a, b in zip(result.runs[0].trace, result.runs[0].trace[1:])]
+    check(steps[511] == 78 and steps[767] == 128 and steps[1023] == 108
+          and steps.count(128) == len(steps) - 2, f"trim: slot steps {steps[510:513]} {steps[766:769]} {steps[1022:1025]}")
     try:
         run_scenario(two_flow_scenario(slots=10, events=[{"slot": 1, "kind": "trim", "ns": 128}]))
         check(False, "trim: a trim of a whole slot must be refused")

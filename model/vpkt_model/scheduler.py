@@ -78,9 +78,7 @@ class Scheduler:
         self.bank = bank
         self.time = time & MASK96
         self.increment = increment
-        self.pending_increment = None
-        self.pending_trim = None
-        self.pending_since = 0                   # slot that received the pending record
+        self.records = {}                        # slot m -> [increment, trim] taking effect there
         self.slot = 0
         self.flows = [None] * FLOWS
         self.tat = [0] * RECEIVERS
@@ -208,38 +206,45 @@ class Scheduler:
         self.held = held
 
     # SLOT RULE
+    def _effect_slot(self):
+        """The first slot m at or after k + 2 whose count is a multiple of 256, k this slot."""
+        first = self.slot + 2
+        return -(-first // INCREMENT_CHANGE_SLOTS) * INCREMENT_CHANGE_SLOTS
+
     def set_increment(self, increment, trim=0):
-        """A record received in this slot. It replaces one still pending, trim included."""
+        """A record received in this slot. It replaces one that takes effect at the same
+        slot, trim included, and leaves one due at an earlier slot as it is."""
         if abs(trim) >= SLOT_NS << 32:
             raise ValueError("a trim must be less than one slot")
-        self.pending_increment = increment
-        self.pending_trim = trim
-        self.pending_since = self.slot
+        self.records[self._effect_slot()] = [increment, trim]
 
     def set_trim(self, value):
         """A trim alone, signed 32.32 and less than one slot."""
         if abs(value) >= SLOT_NS << 32:
             raise ValueError("a trim must be less than one slot")
-        self.pending_trim = value
-        self.pending_since = self.slot
+        self.records.setdefault(self._effect_slot(), [None, None])[1] = value
 
-    def _record_due(self):
-        return (self.slot + 1) % INCREMENT_CHANGE_SLOTS == 0 and self.slot > self.pending_since
+    def _take(self, index):
+        """Part index of the record for the advance into the next slot, once."""
+        record = self.records.get(self.slot + 1)
+        if record is None or record[index] is None:
+            return None
+        value, record[index] = record[index], None
+        if record == [None, None]:
+            del self.records[self.slot + 1]
+        return value
 
     def apply_trim(self):
         """A trim is added once to the advance into the first slot m at or after k + 2 whose
         count is a multiple of 256, k the slot that received it, T(m) = T(m - 1) + increment + trim."""
-        if self.pending_trim is not None and self._record_due():
-            trim = self.pending_trim
-            self.pending_trim = None
-            return trim
-        return 0
+        trim = self._take(1)
+        return 0 if trim is None else trim
 
     def apply_increment(self):
         """Last event of step 1. An increment is used from the advance into that same slot m."""
-        if self.pending_increment is not None and self._record_due():
-            self.increment = self.pending_increment
-            self.pending_increment = None
+        increment = self._take(0)
+        if increment is not None:
+            self.increment = increment
 
     def conforms(self, entry, start):
         link = (start - self.pause_total) & MASK32

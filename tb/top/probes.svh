@@ -121,3 +121,111 @@ always @(posedge `VPKT_TIME.clk) begin
               probe_servo_event(`VPKT_TIME.servo.event_code), `VPKT_TIME.servo.record_valid,
               `VPKT_TIME.servo.increment, `VPKT_TIME.servo.record_trim);
 end
+
+// DOMAIN RESETS AND FIRST ACCESSES
+// The stretchers and every domain reset, with what each port took at the edges around
+// its release. The first-access scenario places transfers on these edges, and the
+// checker finds them here.
+`ifndef VPKT_RESETS
+`define VPKT_RESETS dut.resets
+`endif
+`ifndef VPKT_CTRL
+`define VPKT_CTRL dut.ctrl
+`endif
+
+genvar probe_d;
+generate
+  for (probe_d = 0; probe_d < 8; probe_d++) begin : probe_stretch
+    always @(`VPKT_RESETS.stretch[probe_d])
+      $fdisplay(probe_fd, "stretch %.3f %0d %0d", $realtime, probe_d, `VPKT_RESETS.stretch[probe_d]);
+  end
+  for (probe_d = 0; probe_d < 4; probe_d++) begin : probe_card_reset
+    always @(`VPKT_RESETS.card_rst[probe_d])
+      $fdisplay(probe_fd, "domain_reset %.3f card%0d %0d", $realtime, probe_d, `VPKT_RESETS.card_rst[probe_d]);
+  end
+endgenerate
+always @(`VPKT_RESETS.core_rst) $fdisplay(probe_fd, "domain_reset %.3f core %0d", $realtime, `VPKT_RESETS.core_rst);
+always @(`VPKT_RESETS.sched_rst) $fdisplay(probe_fd, "domain_reset %.3f sched %0d", $realtime, `VPKT_RESETS.sched_rst);
+always @(`VPKT_RESETS.egress_rst) $fdisplay(probe_fd, "domain_reset %.3f egress %0d", $realtime, `VPKT_RESETS.egress_rst);
+always @(`VPKT_RESETS.time_rst) $fdisplay(probe_fd, "domain_reset %.3f time %0d", $realtime, `VPKT_RESETS.time_rst);
+always @(`VPKT_RESETS.host_rst) $fdisplay(probe_fd, "domain_reset %.3f host %0d", $realtime, `VPKT_RESETS.host_rst);
+
+// Core decoder: every access in the cycle it is taken, logged at the edge that ends
+// that cycle, with the refusal it gets there.
+always @(posedge dut.clk_core)
+  if (`VPKT_CTRL.core_regs.take)
+    $fdisplay(probe_fd, "core_take %.3f %h %0d %0d %0d", $realtime, `VPKT_CTRL.core_regs.addr_q,
+              `VPKT_CTRL.core_regs.we_q, `VPKT_CTRL.core_regs.refuse, `VPKT_CTRL.core_rst);
+
+// Register bridges: the core-side request with the link state that decides it, the
+// link state as it changes, and the request as the far decoder takes it.
+always @(posedge dut.clk_core) begin
+  if (`VPKT_CTRL.sched_bridge.req && !`VPKT_CTRL.sched_bridge.waiting)
+    $fdisplay(probe_fd, "bridge_req %.3f sched %h %0d", $realtime, `VPKT_CTRL.sched_bridge.addr,
+              `VPKT_CTRL.sched_bridge.request_up && `VPKT_CTRL.sched_bridge.response_up);
+  if (`VPKT_CTRL.time_bridge.req && !`VPKT_CTRL.time_bridge.waiting)
+    $fdisplay(probe_fd, "bridge_req %.3f time %h %0d", $realtime, `VPKT_CTRL.time_bridge.addr,
+              `VPKT_CTRL.time_bridge.request_up && `VPKT_CTRL.time_bridge.response_up);
+end
+always @(`VPKT_CTRL.sched_bridge.far_up)
+  $fdisplay(probe_fd, "bridge_up %.3f sched %0d", $realtime, `VPKT_CTRL.sched_bridge.far_up);
+always @(`VPKT_CTRL.time_bridge.far_up)
+  $fdisplay(probe_fd, "bridge_up %.3f time %0d", $realtime, `VPKT_CTRL.time_bridge.far_up);
+always @(posedge dut.clk_sched)
+  if (`VPKT_CTRL.sched_regs.req)
+    $fdisplay(probe_fd, "far_req %.3f sched %h %0d", $realtime, `VPKT_CTRL.sched_regs.addr,
+              `VPKT_CTRL.sched_regs.rst);
+always @(posedge dut.clk_time)
+  if (`VPKT_CTRL.time_regs.req)
+    $fdisplay(probe_fd, "far_req %.3f time %h %0d", $realtime, `VPKT_CTRL.time_regs.addr,
+              `VPKT_CTRL.time_regs.rst);
+
+// Table writes as each copy takes them.
+always @(posedge dut.clk_core)
+  if (dut.core_tbl_we) $fdisplay(probe_fd, "table_write %.3f core %h", $realtime, dut.core_tbl_addr);
+always @(posedge dut.clk_sched)
+  if (dut.sched_tbl_we) $fdisplay(probe_fd, "table_write %.3f sched %h", $realtime, dut.sched_tbl_addr);
+
+// Card lanes: the registered reset copy of each receiver, and at the falling clock edges
+// around its release the word on the gearing outputs and what each lane holds of it.
+generate
+  for (probe_d = 0; probe_d < 4; probe_d++) begin : probe_card_port
+    int after;
+    string held;
+    always @(dut.cards[probe_d].rx.card_rst)
+      $fdisplay(probe_fd, "card_port %.3f %0d %0d", $realtime, probe_d, dut.cards[probe_d].rx.card_rst);
+    always @(negedge dut.card_sclk[probe_d]) begin
+      if (dut.cards[probe_d].rx.card_rst) begin
+        held = $sformatf("card_word %.3f %0d 1 %h %h%h%h", $realtime, probe_d, dut.cards[probe_d].rx.rx_bits,
+                         dut.cards[probe_d].rx.lanes[2].receiver.bits_in,
+                         dut.cards[probe_d].rx.lanes[1].receiver.bits_in,
+                         dut.cards[probe_d].rx.lanes[0].receiver.bits_in);
+        after = 3;
+      end else if (after != 0) begin
+        if (after == 3 && held.len() != 0) $fdisplay(probe_fd, "%s", held);
+        $fdisplay(probe_fd, "card_word %.3f %0d 0 %h %h%h%h", $realtime, probe_d, dut.cards[probe_d].rx.rx_bits,
+                  dut.cards[probe_d].rx.lanes[2].receiver.bits_in,
+                  dut.cards[probe_d].rx.lanes[1].receiver.bits_in,
+                  dut.cards[probe_d].rx.lanes[0].receiver.bits_in);
+        after = after - 1;
+      end
+    end
+  end
+endgenerate
+
+// Egress: the crossing states, and each sync record and the first packet words after
+// a reset as the transmitter takes them. The scheduler side of the sync record is the
+// sync record above.
+int probe_egress_words;
+initial probe_egress_words = 0;
+always @(posedge dut.egress.rst) probe_egress_words = 4;
+always @(dut.egress.sync_dest_up) $fdisplay(probe_fd, "egress_port %.3f sync %0d", $realtime, dut.egress.sync_dest_up);
+always @(dut.egress.fifo_up) $fdisplay(probe_fd, "egress_port %.3f fifo %0d", $realtime, dut.egress.fifo_up);
+always @(posedge dut.clk_egress) begin
+  if (dut.egress.sync_seen)
+    $fdisplay(probe_fd, "egress_sync %.3f %0d %0d", $realtime, dut.egress.rst, dut.egress.control_reset);
+  if (dut.egress.taken && probe_egress_words != 0) begin
+    $fdisplay(probe_fd, "egress_word %.3f %0d %0d", $realtime, dut.egress.rst, dut.egress.control_reset);
+    probe_egress_words = probe_egress_words - 1;
+  end
+end

@@ -9,6 +9,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 import vpkt_model  # noqa: E402
+import first_check  # noqa: E402
 import servo_check  # noqa: E402
 import vpkt_regs  # noqa: E402
 from vpkt_model import servo as steering  # noqa: E402
@@ -1032,5 +1033,7 @@ def check_run(run_dir, keep_scenario=True):
     check_intent(checks, expected, errors)
     if checks.get("servo"):
         servo_check.check(logs, errors, summary)
+    if checks.get("first_access"):
+        first_check.check(logs, spi_transfers(logs), errors, summary)
     summary["notes"] = notes
     return errors, summary

@@ -532,3 +532,147 @@ def test_disabled_flow_fragments_not_checked(host_map, f, l, group_bytes):
     assert ctrl["enable"] == 0
     sizes = host_map.unpack("FLOW_TABLE.SIZES", writes[host_map.address("FLOW_TABLE.SIZES", 9)])
     assert (sizes["f"], sizes["l"]) == (f, l)
+
+
+# FRAGMENT GEOMETRY
+# A flow's line of L bytes is cut into K fragments of F bytes and a last one of L - (K-1) F, so
+# K = ceil(L / F), and F is a whole number of pixel groups and at most 1,440 bytes. The writer
+# must refuse an enabled flow that breaks either rule, naming the flow.
+GROUP_BYTES = {0: 4, 1: 5, 2: 6, 3: 3, 4: 15}
+MAX_FRAGMENT = 1440
+MIN_FRAGMENT_BYTES = 75
+
+# One row for each line payload and packing of the format tables: (format, packing, L, K, F)
+GEOMETRIES = [
+    ("720x576i25 4:2:2 8-bit", 0, 1440, 1, 1440),
+    ("1280x720p25 4:2:2 8-bit", 0, 2560, 2, 1280),
+    ("1920x1080p25 4:2:2 8-bit", 0, 3840, 3, 1280),
+    ("720x576i25 4:2:2 10-bit", 1, 1800, 2, 900),
+    ("1280x720p25 4:2:2 10-bit", 1, 3200, 3, 1070),
+    ("1920x1080p25 4:2:2 10-bit", 1, 4800, 4, 1200),
+    ("720x576i25 4:2:2 12-bit", 2, 2160, 2, 1080),
+    ("1280x720p25 4:2:2 12-bit", 2, 3840, 3, 1284),
+    ("1920x1080p25 4:2:2 12-bit", 2, 5760, 4, 1440),
+    ("720x576i25 4:4:4 8-bit", 3, 2160, 2, 1080),
+    ("1280x720p25 4:4:4 8-bit", 3, 3840, 3, 1281),
+    ("1920x1080p25 4:4:4 8-bit", 3, 5760, 4, 1440),
+    ("720x576i25 4:4:4 10-bit", 4, 2700, 2, 1350),
+    ("1280x720p25 4:4:4 10-bit", 4, 4800, 4, 1200),
+]
+GEOMETRY_IDS = [row[0].replace(" ", "_") for row in GEOMETRIES]
+
+
+def geometry_flow(packing, l, k, f):
+    fields = flow_fields(1, 2, 64000, mask=1 << 10, f=f, l=l)
+    fields.update(k=k, packing=packing, group_bytes=GROUP_BYTES[packing])
+    return fields
+
+
+def geometry_valid(packing, l, k, f):
+    last = l - (k - 1) * f
+    return (f % GROUP_BYTES[packing] == 0 and f <= MAX_FRAGMENT and 0 < last <= f
+            and min(f, last) >= MIN_FRAGMENT_BYTES)
+
+
+def groups_base(packing, l, k, f):
+    """The format's own cut, or one a group smaller where a partial group above F would pass
+    1,440 bytes."""
+    g = GROUP_BYTES[packing]
+    if f + g <= MAX_FRAGMENT:
+        return l, f
+    return k * (f - g), f - g
+
+
+def partial_group_cases():
+    cases = []
+    for name, packing, l, k, f in GEOMETRIES:
+        g = GROUP_BYTES[packing]
+        base_l, base_f = groups_base(packing, l, k, f)
+        for extra in ([1, 3, 5, g - 1] if g == 15 else range(1, g)):
+            cases.append(pytest.param(packing, base_l, k, base_f + extra,
+                                      id=f"{name.replace(' ', '_')}-F{base_f}+{extra}"))
+    return cases
+
+
+def assert_refused(host_map, fields):
+    with pytest.raises(ValueError, match=r"\bflow 9\b"):
+        table_writes(host_map, {0: GOOD_FLOW, 9: fields})
+
+
+def assert_accepted(host_map, fields):
+    flows = {0: GOOD_FLOW, 9: fields}
+    writes = dict(table_writes(host_map, flows))
+    for index, entry in flows.items():
+        for address, data in host_map.flow_entry_writes(index, **entry):
+            assert writes[address] == data, f"flow {index} word {address:#06x}"
+    ctrl = host_map.unpack("FLOW_TABLE.CTRL", writes[host_map.address("FLOW_TABLE.CTRL", 9)])
+    assert ctrl["enable"] == 1
+
+
+@pytest.mark.parametrize("name, packing, l, k, f", GEOMETRIES, ids=GEOMETRY_IDS)
+def test_supported_geometry_accepted(host_map, name, packing, l, k, f):
+    assert k == -(-l // MAX_FRAGMENT) and geometry_valid(packing, l, k, f), name
+    assert_accepted(host_map, geometry_flow(packing, l, k, f))
+
+
+@pytest.mark.parametrize("name, packing, l, k, f", GEOMETRIES, ids=GEOMETRY_IDS)
+def test_neighbour_geometries_accepted(host_map, name, packing, l, k, f):
+    # the line cut into K whole fragments, the next whole group up, and the base of the
+    # partial group cases
+    base_l, base_f = groups_base(packing, l, k, f)
+    neighbours = [(k * f, k, f), (base_l, k, base_f)]
+    if geometry_valid(packing, l, k, f + GROUP_BYTES[packing]):
+        neighbours.append((l, k, f + GROUP_BYTES[packing]))
+    for line, fragments, full in neighbours:
+        assert geometry_valid(packing, line, fragments, full), (line, fragments, full)
+        assert_accepted(host_map, geometry_flow(packing, line, fragments, full))
+
+
+@pytest.mark.parametrize("packing", sorted(GROUP_BYTES))
+@pytest.mark.parametrize("k", [1, 4])
+def test_largest_fragment_accepted(host_map, packing, k):
+    assert MAX_FRAGMENT % GROUP_BYTES[packing] == 0
+    assert_accepted(host_map, geometry_flow(packing, k * MAX_FRAGMENT, k, MAX_FRAGMENT))
+
+
+@pytest.mark.parametrize("name, packing, l, k, f", GEOMETRIES, ids=GEOMETRY_IDS)
+def test_extra_fragment_refused(host_map, name, packing, l, k, f):
+    # K one above ceil(L / F) leaves an empty or negative last fragment
+    assert_refused(host_map, geometry_flow(packing, l, k + 1, f))
+
+
+@pytest.mark.parametrize("name, packing, l, k, f", [row for row in GEOMETRIES if row[3] > 1],
+                         ids=[i for i, row in zip(GEOMETRY_IDS, GEOMETRIES) if row[3] > 1])
+def test_missing_fragment_refused(host_map, name, packing, l, k, f):
+    # K one below ceil(L / F) leaves a last fragment longer than F
+    assert l - (k - 2) * f > f
+    assert_refused(host_map, geometry_flow(packing, l, k - 1, f))
+
+
+@pytest.mark.parametrize("name, packing, l, k, f", GEOMETRIES, ids=GEOMETRY_IDS)
+def test_fragments_short_of_line_refused(host_map, name, packing, l, k, f):
+    # F one group smaller than the format's, so K fragments no longer hold the line
+    short = f - GROUP_BYTES[packing]
+    assert k * short < l
+    assert_refused(host_map, geometry_flow(packing, l, k, short))
+
+
+@pytest.mark.parametrize("name, packing, l, k, f", GEOMETRIES, ids=GEOMETRY_IDS)
+def test_line_beyond_fragments_refused(host_map, name, packing, l, k, f):
+    # a line one group longer than K fragments of F
+    assert_refused(host_map, geometry_flow(packing, k * f + GROUP_BYTES[packing], k, f))
+
+
+@pytest.mark.parametrize("packing, l, k, f", partial_group_cases())
+def test_partial_pixel_group_refused(host_map, packing, l, k, f):
+    g = GROUP_BYTES[packing]
+    assert f % g and f <= MAX_FRAGMENT and -(-l // f) == k and l - (k - 1) * f >= MIN_FRAGMENT_BYTES
+    assert_refused(host_map, geometry_flow(packing, l, k, f))
+
+
+@pytest.mark.parametrize("packing", sorted(GROUP_BYTES))
+@pytest.mark.parametrize("k", [1, 4])
+def test_fragment_above_largest_refused(host_map, packing, k):
+    # one group above 1,440 bytes, with the line cut to match
+    f = MAX_FRAGMENT + GROUP_BYTES[packing]
+    assert_refused(host_map, geometry_flow(packing, k * f, k, f))

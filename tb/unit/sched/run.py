@@ -17,6 +17,7 @@ record that the reference has lost with the reset.
 import os
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
@@ -31,16 +32,31 @@ RTL = sorted("rtl/sched/" + f for f in os.listdir(os.path.join(ROOT, "rtl", "sch
 CDC = ["rtl/cdc/cdc_reset_sync.v", "rtl/cdc/cdc_bit_sync.v", "rtl/cdc/cdc_fifo.v", "rtl/sched/vpkt_scheduler.v"]
 PACKET_TIME_NS = 94 * 1e9 / 600e6 * 10   # 94 columns of 16.67 ns
 LIMIT_NS = 32 * 94 * 50 / 3               # 32 packet times
+M32 = (1 << 32) - 1
+
+
+def signed(value, bits):
+    return value - (1 << bits) if value >> (bits - 1) & 1 else value
 
 
 def read_events(path):
+    """Events by the slot in which the scheduler sees them. A phase event makes the
+    testbench apply the next event at that phase, and one applied at phase 11 reaches
+    the scheduler in the following slot."""
     events = []
     slots = 0
+    phase = None
     with open(path) as src:
         for line in src:
             parts = line.split()
             slot, name = int(parts[0]), parts[1]
             values = [int(v, 16) for v in parts[2:]]
+            if name == "phase":
+                phase = values[0]
+                continue
+            if phase == 11:
+                slot += 1
+            phase = None
             if name == "end":
                 slots = slot
             elif name == "tbl" or name == "rx":
@@ -50,7 +66,8 @@ def read_events(path):
             elif name == "load":
                 events.append((slot, name, ((values[0] << 64) | (values[1] << 32) | values[2],)))
             elif name == "inc":
-                events.append((slot, name, ((values[0] << 32) | values[1],)))
+                trim = signed((values[2] & 0xFF) << 32 | values[3], 40)
+                events.append((slot, name, ((values[0] << 32) | values[1], trim)))
             elif name == "ready":
                 events.append((slot, name, (values[0], values[1])))
             else:
@@ -86,15 +103,19 @@ def simulate(vvp, stim, log):
     subprocess.run(["vvp", "-n", vvp, "+stim=" + stim, "+log=" + log], check=True,
                    stdout=subprocess.DEVNULL)
     records = []
+    times = {}
     errors = None
     with open(log) as src:
         for line in src:
             parts = line.split()
             if parts[0] == "errors":
                 errors = int(parts[1])
+            elif parts[0] == "time":
+                slot, high, middle, low = (int(v) for v in parts[1:])
+                times.setdefault(slot, set()).add(high << 64 | middle << 32 | low)
             else:
                 records.append((parts[0],) + tuple(int(v) for v in parts[1:]))
-    return records, errors
+    return records, times, errors
 
 
 def normalize(records):
@@ -128,22 +149,43 @@ def invariants(records, events, slots):
 def ref_times(events, slots):
     """Integer ns of scheduling time per slot, from the load and increment events."""
     loads = {s + sched_ref.LATENCY["load"]: a[0] for s, n, a in events if n == "load"}
-    incs = [(a[0], s) for s, n, a in events if n == "inc"]
+    incs = [(a[0], a[1], s) for s, n, a in events if n == "inc"]
     t = None
     inc = 128 << 32
+    used = -1
     times = {}
     for k in range(slots + 2):
+        trim = 0
         if k % 256 == 0:
-            chosen = [v for v, s in incs if s <= k - 2]
+            chosen = [i for i, (v, tr, s) in enumerate(incs) if s <= k - 2]
             if chosen:
-                inc = chosen[-1]
+                inc = incs[chosen[-1]][0]
+                if chosen[-1] > used:
+                    trim = incs[chosen[-1]][1]
+                    used = chosen[-1]
         if k in loads:
             t = loads[k]
         elif t is not None:
-            t += inc
+            t += inc + trim
         if t is not None:
             times[k] = t >> 32
     return times
+
+
+def time_check(got, want, slots):
+    """Scheduling time at phase 0 of every slot, 96 bits, against the reference."""
+    problems = []
+    wrong = [k for k in sorted(got) if k <= slots and got[k] != {want.get(k)}]
+    for k in wrong[:2]:
+        values = ", ".join("%d.%08x" % (v >> 32, v & M32) for v in sorted(got[k]))
+        problems.append("slot %d: scheduling time %s, reference %d.%08x" % (k, values, want[k] >> 32, want[k] & M32)
+                        if k in want else "slot %d: scheduling time logged, none in the reference" % k)
+    if wrong:
+        problems.append("scheduling time differs in %d slots" % len(wrong))
+    missing = [k for k in want if k not in got]
+    if missing:
+        problems.append("no scheduling time logged for %d slots from slot %d" % (len(missing), missing[0]))
+    return problems
 
 
 def gcra_check(records, events):
@@ -193,8 +235,9 @@ def run_case(vvp, name, planted, top):
         plant(path, stim, planted)
     events, slots = read_events(path)
     log = os.path.join(BUILD, "%s.%s.log" % (name, top))
-    got, errors = simulate(vvp, stim, log)
-    want = sched_ref.Reference(events, slots).run()
+    got, got_times, errors = simulate(vvp, stim, log)
+    reference = sched_ref.Reference(events, slots)
+    want = reference.run()
     got_kept, got_refused = normalize(got)
     want_kept, want_refused = normalize(want)
     problems = []
@@ -210,6 +253,7 @@ def run_case(vvp, name, planted, top):
         problems.append("%d records from the scheduler, %d from the reference" % (len(got_kept), len(want_kept)))
     if got_refused != want_refused:
         problems.append("%d refusals from the scheduler, %d expected" % (got_refused, want_refused))
+    problems += time_check(got_times, reference.times, slots)
     problems += invariants(got, events, slots)
     paused = any(n == "pause" for s, n, a in events) or sum(n == "egress" for s, n, a in events) > 1
     if not paused:
@@ -233,8 +277,10 @@ def main(argv):
         names = sorted(f[:-4] for f in os.listdir(CASES) if f.endswith(".txt"))
     vvp = compile_tb(top)
     failed = 0
-    for name in names:
-        problems, sends, skips = run_case(vvp, name, planted, top)
+    # Cases run side by side, each simulator in a process of its own
+    with ThreadPoolExecutor(max_workers=min(8, os.cpu_count() or 1)) as pool:
+        results = list(pool.map(lambda name: run_case(vvp, name, planted, top), names))
+    for name, (problems, sends, skips) in zip(names, results):
         status = "FAIL" if problems else "pass"
         print("%-10s %s  %4d sends %4d skips" % (name, status, sends, skips))
         shown = problems[:3] + [p for p in problems[3:] if "burst" in p][:2]

@@ -27,3 +27,18 @@ if python3 tb/unit/sched/run.py --plant nohold reset_bank > build/sched/planted.
     exit 1
 fi
 echo "planted receiver and bank faults caught"
+
+# the trim case with each fault of the trim planted in a copy of the RTL
+faults=$(python3 tb/unit/sched/plant_trim.py --list)
+for fault in $faults; do
+    python3 tb/unit/sched/plant_trim.py --build build/sched/trim_$fault --plant $fault --expect-fail trim \
+        > build/sched/trim_$fault.txt 2>&1 &
+done
+wait
+for fault in $faults; do
+    if ! grep -q "planted fault $fault caught" build/sched/trim_$fault.txt; then
+        echo "planted trim fault $fault was not caught"
+        exit 1
+    fi
+done
+echo "planted trim faults caught"

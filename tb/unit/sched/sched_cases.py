@@ -4,6 +4,9 @@
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import sched_ref  # noqa: E402
+
 ROOT = os.path.normpath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 OUT = os.path.join(ROOT, "tests", "cases", "sched")
 
@@ -503,11 +506,108 @@ def case_short_frag():
     return c
 
 
+# (slot, phase, increment, trim): the testbench applies the record at that phase of the
+# slot, or in its usual window, and a record applied at phase 11 is seen in the next slot.
+BAND = 109_951_162
+TRIM_RECORDS = [
+    (510, 10, ns(128) + BAND, ns(63)),              # m - 2 at its last phase, largest trim, taken at 512
+    (766, 11, ns(128) - BAND, -ns(63)),             # phase 0 of m - 1, so taken at 1024, not 768
+    (1280, None, ns(128) + 12345, -1),              # in slot m, so taken at 1536
+    (1790, None, ns(128) + 5000, ns(40)),           # replaced in the next cycle, trim lost
+    (1790, None, ns(128) - 70_000_000, -ns(17.25)),
+    (2046, None, ns(128) + 90_000_000, -ns(63)),    # taken at 2048
+    (2046, 11, ns(128) - 30_000_000, ns(63)),       # seen at phase 0 of 2047 with one still pending
+    (2558, None, ns(128), 1),
+]
+# Decisions placed halfway across the trimmed step into slot m: (m, trim in ns)
+TRIM_STEPS = [(512, 63), (1024, -63), (1792, -17.25), (2048, -63), (2304, 63)]
+
+
+def trim_case(times):
+    """Builds the trim case with every decision placed from times, the scheduling time
+    of each slot, or with placeholders when times is None."""
+    c = Case("trim", 2900)
+    t0 = 22_000_000
+    s = startup(c, t0)
+
+    def mid(m, trim):
+        if times is None:
+            return t0 + 128 * m
+        return (times[m - 1] >> 32) + 128 + int(trim / 2)
+
+    flows = []
+    for j, (m, trim) in enumerate(TRIM_STEPS):
+        send = mid(m, trim)
+        # sent, or skipped as late with a lead of 64 columns (1,088 ns)
+        flows.append((2 * j, send))
+        flows.append((2 * j + 1, send - 50000 + 17 * 64))
+
+    def table(slot):
+        for f, first in flows:
+            slot = c.flow(slot, f, k=1, full=10, line=10, lines=1, first=ns(first),
+                          period=ns(10_000_000), spacing=ns(1000), mask=1 << f)
+        return slot
+
+    s = table(s)
+    live = go_live(c, s + 1, t0)
+    for f, first in flows:
+        if f % 2 == 0:
+            c.ready(live, f, 3)
+
+    # the same table again, committed across the trimmed steps into 512 and 1024
+    s = live + 5
+    for r in range(64):
+        s = c.receiver(s, r, 64, 4000)
+    s = table(s)
+    c.commit(s + 1, mid(512, 63) - 32)
+    c.commit(600, mid(1024, -63) + 32)
+
+    previous = None
+    for slot, phase, inc, trim in TRIM_RECORDS:
+        if phase is not None:
+            c.at(slot if slot == previous else slot - 1, "phase", phase)
+        previous = slot
+        value = trim & ((1 << 40) - 1)
+        where = c.at(slot, "inc", inc >> 32, inc & 0xFFFFFFFF, value >> 32, value & 0xFFFFFFFF)
+        assert where == slot, "record of slot %d moved" % slot
+    return c
+
+
+def trim_times(case):
+    """Scheduling time of every slot of the case, from the reference."""
+    events = []
+    phase = None
+    for slot, name, args in sorted(case.events, key=lambda e: e[0]):
+        if name == "phase":
+            phase = args[0]
+            continue
+        if phase == 11:
+            slot += 1
+        phase = None
+        if name == "load":
+            events.append((slot, name, (args[0] << 64 | args[1] << 32 | args[2],)))
+        elif name == "inc":
+            trim = (args[2] << 32 | args[3])
+            trim -= (1 << 40) if trim >> 39 else 0
+            events.append((slot, name, (args[0] << 32 | args[1], trim)))
+    reference = sched_ref.Reference(events, case.slots)
+    reference.run()
+    return reference.times
+
+
+def case_trim():
+    """Increment records with trims up to the largest, received at m - 2, at m - 1, in
+    slot m and back to back. Sends, late skips and commits are placed halfway across the
+    trimmed steps, so each falls in slot m or m + 1 by the trim alone."""
+    return trim_case(trim_times(trim_case(None)))
+
+
 CASES = [case_reset, case_basic, case_all32, lambda: case_all32("all32max", 1440), case_ties, case_gcra, case_pause, case_late_mute, case_commit,
          case_wheel2, case_far,
          lambda: case_wrap("wrap17", (1 << 17) - 128 * 30),
          lambda: case_wrap("wrap32", (1 << 32) - 128 * 30), case_mute_pause, case_reset_bank,
-         case_b2b, case_commit_swap, case_rx32, case_pause_edge, case_reset_tight, case_short_frag]
+         case_b2b, case_commit_swap, case_rx32, case_pause_edge, case_reset_tight, case_short_frag,
+         case_trim]
 
 
 def main():

@@ -92,6 +92,7 @@ class Reference:
         self.flows = [Flow() for _ in range(32)]
         self.tat = [0] * 64
         self.out = []
+        self.times = {}              # slot -> scheduling time, 64.32
 
     # ------------------------------------------------------------------
     def entry(self, bank, flow):
@@ -165,7 +166,8 @@ class Reference:
                 t = 0
                 time_valid = False
                 inc_active = 128 << 32
-                inc_pending = [(128 << 32, slot - 10)]
+                inc_pending = [(128 << 32, 0, slot - 10)]
+                inc_used = 0
                 paused = True
                 pause_col = 0
                 pause_total = 0
@@ -193,7 +195,7 @@ class Reference:
                 elif name == "load":
                     load = args[0]
                 elif name == "inc":
-                    inc_pending.append((args[0], slot))
+                    inc_pending.append((args[0], args[1], slot))
                 elif name == "mute":
                     mute = args[0]
                 elif name == "pause":
@@ -209,10 +211,16 @@ class Reference:
                         queued = []
 
             # scheduling time
+            # The newest record received by slot m - 2 is taken at m, and its trim is added
+            # to that one step. A record replaced before its step loses its trim.
+            trim = 0
             if k % 256 == 0:
-                chosen = [v for v, s in inc_pending if s <= slot - 2]
+                chosen = [i for i, (v, tr, s) in enumerate(inc_pending) if s <= slot - 2]
                 if chosen:
-                    inc_active = chosen[-1]
+                    inc_active = inc_pending[chosen[-1]][0]
+                    if chosen[-1] > inc_used:
+                        trim = inc_pending[chosen[-1]][1]
+                        inc_used = chosen[-1]
             if load is not None:
                 t = load
                 first_valid = not time_valid
@@ -221,7 +229,8 @@ class Reference:
                     self.restart_after_reset(t)
                     restart_reset = False
             elif time_valid:
-                t = (t + inc_active) & M96
+                t = (t + inc_active + trim) & M96
+            self.times[slot] = t
             now = t >> 32
 
             # link sync, pause and link time

@@ -36,6 +36,7 @@ module tb_sched_core;
     reg  [95:0] time_load_data = 96'd0;
     reg         inc_valid = 1'b0;
     reg  [63:0] inc_data = 64'd0;
+    reg  [39:0] trim_data = 40'd0;         // scrambled once the record has been taken
     reg         pause = 1'b0;
     reg         egress_up = 1'b0;
     wire        sync_valid;
@@ -60,7 +61,7 @@ module tb_sched_core;
         .commit_req(commit_req), .commit_time(commit_time), .tau_min(tau_min),
         .commit_taken(commit_taken), .commit_refused(commit_refused), .bank(bank),
         .time_load_valid(time_load_valid), .time_load_data(time_load_data),
-        .inc_valid(inc_valid), .inc_data(inc_data), .trim_data(40'd0),
+        .inc_valid(inc_valid), .inc_data(inc_data), .trim_data(trim_data),
         .pause(pause), .egress_up(egress_up),
         .sync_valid(sync_valid), .sync_col(sync_col), .sync_ready(1'b1),
         .sched_time(sched_time), .slot_count(slot_count), .slot_phase(slot_phase),
@@ -72,6 +73,7 @@ module tb_sched_core;
     integer ready_head = 0, ready_tail = 0;
     integer errors = 0;
     integer end_slot = -1;
+    integer event_phase = -1;               // phase at which the next event is applied, or the usual window
 
     always @(*) begin
         ready_valid = ready_head != ready_tail;
@@ -114,6 +116,9 @@ module tb_sched_core;
                 end
                 taken_count = taken_count + 1;
             end
+            if (slot_phase == 4'd0)
+                $fdisplay(log_file, "time %0d %0d %0d %0d", slot_now, sched_time[95:64], sched_time[63:32],
+                          sched_time[31:0]);
             if (commit_taken)
                 $fdisplay(log_file, "commit %0d", slot_now);
             if (commit_refused)
@@ -161,19 +166,23 @@ module tb_sched_core;
             commit_req      <= 1'b0;
             time_load_valid <= 1'b0;
             inc_valid       <= 1'b0;
+            if (inc_valid)
+                trim_data <= trim_data ^ 40'h5a_a5c3_3c96;
             if (ev_have && slot_now > ev_slot) begin
                 $display("ERROR event %s of slot %0d applied late", ev_name, ev_slot);
                 errors = errors + 1;
             end
             // ready records from phase 3 to 8, so they are taken and applied in the slot
-            if (ev_have && slot_now >= ev_slot && slot_phase >= 4'd3 &&
-                slot_phase <= (ev_name == 64'h7265616479 ? 4'd8 : 4'd10)) begin
+            if (ev_have && slot_now >= ev_slot &&
+                (event_phase >= 0 ? slot_phase == event_phase :
+                 slot_phase >= 4'd3 && slot_phase <= (ev_name == 64'h7265616479 ? 4'd8 : 4'd10))) begin
+                event_phase = -1;
                 case (ev_name)
                     64'h74626c:    begin tbl_we <= 1'b1; tbl_addr <= ev_a[8:0]; tbl_wdata <= ev_b; end
                     64'h7278:     begin rx_we <= 1'b1; rx_addr <= ev_a[5:0]; rx_wdata <= ev_b; end
                     64'h636f6d6d6974: begin commit_req <= 1'b1; commit_time <= {ev_a, ev_b}; tau_min <= ev_c[15:0]; end
                     64'h6c6f6164:   begin time_load_valid <= 1'b1; time_load_data <= {ev_a, ev_b, ev_c}; end
-                    64'h696e63:    begin inc_valid <= 1'b1; inc_data <= {ev_a, ev_b}; end
+                    64'h696e63:    begin inc_valid <= 1'b1; inc_data <= {ev_a, ev_b}; trim_data <= {ev_c[7:0], ev_d}; end
                     64'h6d757465:   mute <= ev_a[3:0];
                     64'h7061757365:  pause <= ev_a[0];
                     64'h656772657373: egress_up <= ev_a[0];
@@ -184,6 +193,7 @@ module tb_sched_core;
                         ready_tail = ready_tail + 1;
                     end
                     64'h656e64:    end_slot = ev_slot;
+                    64'h7068617365: event_phase = ev_a;
                     64'h7265736574: begin
                         // hold the scheduler in reset for three cycles
                         slot_base = ev_slot + 1;

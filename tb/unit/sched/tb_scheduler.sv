@@ -33,6 +33,7 @@ module tb_scheduler;
     reg  [95:0] time_load_data = 96'd0;
     reg         inc_valid = 1'b0;
     reg  [63:0] inc_data = 64'd0;
+    reg  [39:0] trim_data = 40'd0;         // scrambled once the record has been taken
     reg         pause_in = 1'b0;
     reg         egress_up = 1'b0;
     wire        sync_valid;
@@ -61,7 +62,7 @@ module tb_scheduler;
         .commit_req(commit_req), .commit_time(commit_time), .tau_min(tau_min),
         .commit_taken(commit_taken), .commit_refused(commit_refused), .bank(bank),
         .time_load_valid(time_load_valid), .time_load_data(time_load_data),
-        .inc_valid(inc_valid), .inc_data(inc_data), .trim_data(40'd0),
+        .inc_valid(inc_valid), .inc_data(inc_data), .trim_data(trim_data),
         .pause_in(pause_in), .egress_up(egress_up),
         .sync_valid(sync_valid), .sync_col(sync_col), .sync_ready(1'b1),
         .sched_time(sched_time), .slot_count(slot_count),
@@ -72,6 +73,7 @@ module tb_scheduler;
     wire [31:0] slot_now = slot_base + slot_count;
     integer errors = 0;
     integer end_slot = -1;
+    integer event_phase = -1;               // phase at which the next event is applied, or the usual window
 
     // READY RECORDS, written on the core side
     reg [36:0] ready_queue [0:255];
@@ -88,6 +90,7 @@ module tb_scheduler;
     reg [153:0] written [0:1023];
     integer written_count = 0, taken_count = 0;
     reg stopped = 1'b0;                     // the final slot is over, nothing more is logged
+    reg resetting = 1'b0;                   // from a reset event until the crossings are up again
 
     always @(posedge clk)
         if (!rst && !stopped) begin
@@ -99,6 +102,10 @@ module tb_scheduler;
                 written[written_count % 1024] = dut.core.out_wdata;
                 written_count = written_count + 1;
             end
+            // the slot count of a life that is ending is not logged
+            if (slot_phase == 4'd0 && !dut.core.rst && !resetting)
+                $fdisplay(log_file, "time %0d %0d %0d %0d", slot_now, sched_time[95:64], sched_time[63:32],
+                          sched_time[31:0]);
             if (commit_taken)
                 $fdisplay(log_file, "commit %0d", slot_now);
             if (commit_refused)
@@ -154,18 +161,22 @@ module tb_scheduler;
             commit_req      <= 1'b0;
             time_load_valid <= 1'b0;
             inc_valid       <= 1'b0;
+            if (inc_valid)
+                trim_data <= trim_data ^ 40'h5a_a5c3_3c96;
             if (ev_have && slot_now > ev_slot) begin
                 $display("ERROR event of slot %0d applied late", ev_slot);
                 errors = errors + 1;
             end
-            if (ev_have && slot_now >= ev_slot && slot_phase >= 4'd3 &&
-                (crossing ? slot_phase <= 4'd6 : slot_phase <= 4'd10)) begin
+            if (ev_have && slot_now >= ev_slot &&
+                (event_phase >= 0 ? slot_phase == event_phase :
+                 slot_phase >= 4'd3 && (crossing ? slot_phase <= 4'd6 : slot_phase <= 4'd10))) begin
+                event_phase = -1;
                 case (ev_name)
                     64'h74626c:       begin tbl_we <= 1'b1; tbl_addr <= ev_a[8:0]; tbl_wdata <= ev_b; end
                     64'h7278:         begin rx_we <= 1'b1; rx_addr <= ev_a[5:0]; rx_wdata <= ev_b; end
                     64'h636f6d6d6974: begin commit_req <= 1'b1; commit_time <= {ev_a, ev_b}; tau_min <= ev_c[15:0]; end
                     64'h6c6f6164:     begin time_load_valid <= 1'b1; time_load_data <= {ev_a, ev_b, ev_c}; end
-                    64'h696e63:       begin inc_valid <= 1'b1; inc_data <= {ev_a, ev_b}; end
+                    64'h696e63:       begin inc_valid <= 1'b1; inc_data <= {ev_a, ev_b}; trim_data <= {ev_c[7:0], ev_d}; end
                     64'h6d757465:     core_mute <= ev_a[3:0];
                     64'h7061757365:   pause_in <= ev_a[0];
                     64'h656772657373: egress_up <= ev_a[0];
@@ -175,8 +186,10 @@ module tb_scheduler;
                         ready_tail = ready_tail + 1;
                     end
                     64'h656e64:       end_slot = ev_slot;
+                    64'h7068617365:   event_phase = ev_a;
                     64'h7265736574:   begin
                         slot_base = ev_slot + 1;
+                        resetting = 1'b1;
                         rst <= 1'b1;
                         repeat (3) @(posedge clk);
                         rst <= 1'b0;
@@ -184,6 +197,7 @@ module tb_scheduler;
                         // records still queued or in the crossing are lost with the reset
                         written_count = taken_count;
                         wait (dut.core.rst == 1'b0);
+                        resetting = 1'b0;
                     end
                     default: begin $display("ERROR unknown event"); errors = errors + 1; end
                 endcase

@@ -24,6 +24,7 @@ scripts/run_top.py --check-only basic
 | cardloss | card clock stopped and card lanes held low, each across an active period |
 | resets | card, core, egress, scheduler and time base reset alone in mid-traffic, between two turns, each followed at once by a register access (R6, R8) |
 | spi_cs | every write with CS_n raised 20 ns after the last SCLK edge, tables included |
+| reset_first | outside CI (`make long`, about 110 s): each card, the egress, the core, the scheduler and the time base reset alone in mid-traffic with RESET_HOLD at 100, with a transfer on each domain's port placed on its release (see below); a shadow table write refused during a core reset and the in-reset flag read after it (R6, V9) |
 | lateline | a line after its turns (empty slots, then stale), a missing line, a line that comes after its turns were skipped as late |
 | errors | CRC errors, aborted lines, a line whose length disagrees with the table |
 | refuse | a commit refused because receiver 1 of an enabled flow is one column below `TAU_MIN`, a shadow write refused while it is pending, the flags read as a host would, then the corrected commit taken (V4) |
@@ -65,6 +66,37 @@ The probes (`probes.svh`) log the scheduler's release, its slot grid, every deci
 
 The checker takes from them only what the specification leaves to the design: the slot in which an asynchronous level is seen, which it checks against its window, the time loaded after a reset, and the servo's measured figures, each checked against its window before the model's servo uses it.
 
+## First access after a reset
+
+`reset_first` writes every RESET_CTRL reset on a grid of the oscillator, so that the scenario knows each release to the clock edge before the run. The last SCLK edge of the write (rising edge 64) falls 20 ns after oscillator rising edge n, counted from the first at 20 ns, with n a multiple of 4. The stretcher then rises on oscillator edge n + 5 and falls on edge n + 105 (RESET_HOLD is 100, 4 us). The scheduler clock returns to the oscillator's phase every fourth edge, so every reset sees the same phase of every PLL clock. The run has no oscillator start phase and no PLL phase seed, because the figures below assume both are zero.
+
+A read is launched on SCLK rising edge 24, and the core decoder takes it in the cycle that starts on the fourth core edge after that, so a read launched 28 ns (3.5 core cycles) before a core edge is taken in the cycle that starts there.
+
+| Domain | Release after the stretcher falls | Port and transfer | Placement |
+|---|---|---|---|
+| core | 24 ns, the third core edge | counter read (FLOW.PACKETS of flow 0) in the core decoder | launched 28 ns before the release, so it is taken in the first core cycle after it and reads 0; a second reset launches it 36 ns before, in the last cycle of the reset, and it must be refused |
+| scheduler | 32 ns, the third scheduler edge | SLOT_COUNT read through the register bridge, whose link comes up 64 ns (8 core cycles) after the release | launched 36 ns before the link comes up, so the bridge decides on the first core edge after it and forwards the read, which reaches the scheduler decoder on the 11th scheduler edge after the release; a second reset launches it 44 ns before, and the bridge must refuse it |
+| time | 30 ns, the third time-base edge | STEER_INC_NS read through the register bridge, link up 66 ns after the release | as for the scheduler; the read reaches the time decoder on the 12th time-base edge after the release and returns 128 |
+| card c | third card edge, then the receiver's own synchronizer and the watchdog hold the lanes 14 or 15 card cycles longer | the gearing word into the three lanes | no SPI placement, because the link carries a word every cycle: the lanes must hold their reset value on the edge that releases their reset copy and take the word on the next edge |
+| egress | 16.7 ns, the third egress edge | the link sync record | no SPI placement: both crossings into the egress must go down with the reset and come up 5 egress cycles after the release, the scheduler must send the record only after that, and the record is set on the third egress edge after it is sent (19 egress cycles after the release in this run) |
+
+The bridges refuse an access until their link is up, as the control block notes state, so the first access that reaches the scheduler or the time base after its reset is the one forwarded on the first core edge of the link, not one in the first cycle of the domain. The in-reset flag of each placed read is read back after it.
+
+The refused write is a shadow write of flow 31's control word, launched in the middle of a core reset. The core decoder must refuse it, neither table copy may take it, and ACCESS_STATUS and the status byte, read after the core reset ends, must show in_reset.
+
+The probes log what these checks need:
+
+| Record | Fields |
+|---|---|
+| `stretch` | time, domain bit, level |
+| `domain_reset` | time, domain (`card0` to `card3`, `core`, `sched`, `egress`, `time`, `host`), level |
+| `core_take` | time of the edge that ends the cycle in which the core decoder takes a request, address, write, refused, core reset |
+| `bridge_req`, `bridge_up` | time of the edge at which a bridge decides on a request, domain, address, link up; the link level as it changes |
+| `far_req` | time, domain, address and reset of the far decoder as it takes a request |
+| `table_write` | time, `core` or `sched`, table address |
+| `card_port`, `card_word` | the lanes' reset copy as it changes; at the falling card edges around its release, the copy, the gearing word and the three lanes' input registers |
+| `egress_port`, `egress_sync`, `egress_word` | the sync and FIFO crossings' egress side as it changes; each sync record and the first four packet words after a reset as the transmitter takes them, with the egress reset and its control copy |
+
 ## Checks
 
 - Every decision matches the model in kind, flow, bank, sequence, tag, start column, next-send time and reason, and its slot differs from the model's by one constant pipeline delay.
@@ -76,5 +108,6 @@ The checker takes from them only what the specification leaves to the design: th
 - Register reads and status bytes that a scenario states from the specification (the bank, `commit_busy`, the commit flags and the busy flag) read as stated.
 - A scenario that refuses a commit finds as many refused COMMIT records in the design's decision stream as in the model's, each with the bank that was active. A scenario that marks it finds no turn skipped as late by the design.
 - Scenarios that steer (`servo_*`) also check the figures of the time base and steering section from the probe's servo records (`servo_check.py`): the update at which LOCKED is reported, the measured phase error within 13.5 ns and the time of day at the 1PPS pin within 8.5 ns of E (placed on the time-clock grid of the update records, and where a pin edge falls on a clock edge, at whichever of the two edges is nearer E), the holdover average within 12 x 2^-w ns a period of the ideal increment for the weight of its last sample (0.75 ns from the sixteenth), the phase moved over each outage against the last increment until E moves on and the average after it, the slew against the reference, no record after a return beyond a quarter period until the host sets the time, the 200 ppm band, trims within 63 ns, and a zero trim on the first record after a time reset.
+- `reset_first` also checks every reset's stretcher against RESET_HOLD and against its placement, every release against its placement, and each placed transfer as the section above states (`first_check.py`).
 - A bytes hazard from the model (an event inside a latency window) fails the run, and so does a missing log, an unfinished plan or a crash.
 - `longpause` also runs the model on its own plan while it is built, on an ideal slot grid, and refuses the plan unless the outcome is the one the specification states for a long pause. The comparison with the design then carries those statements over to the design.
