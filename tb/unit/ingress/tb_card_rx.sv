@@ -20,6 +20,11 @@ module tb_card_rx;
     integer expect_relock = 0;     // the seed is known to make a lock that needs undoing
     integer align_gap   = 0;       // /A/ spacing in idle runs and before lines, or 0 for 16 and 8
     integer bad_column  = 0;       // record one data column wrongly after it is sent
+    integer false_align = 0;       // searches that get a false /A/ on one lane
+    integer idle_training = 0;     // send idle runs alone while the link is down
+    integer min_searches = 0;      // deskew searches that must run, some dropping a held /A/
+    integer redraw      = 0;       // new lane offsets and phases at every card reset
+    integer false_lead  = 0;       // columns from the false /A/ to the real one, or 0 for 1 to 3 in turn
     integer rs;
 
     localparam integer UI_PS     = 1667;
@@ -341,7 +346,7 @@ module tb_card_rx;
     // Idle gap, /A/ and a frame, or idles alone while traffic is off
     task generate_more;
         begin
-            if (!traffic_on) begin
+            if (!traffic_on || (idle_training != 0 && !aligned)) begin
                 push_idles(16);
             end else if (start_next) begin
                 start_next = 1'b0;
@@ -367,7 +372,7 @@ module tb_card_rx;
     task record_sent(input [31:0] column);
         reg is_align;
         begin
-            is_align = column[26:24] == 3'b111 && column[7:0] == K_A;
+            is_align = column[26:24] == 3'b111 && column[23:0] == {3{K_A}};
             sent_column[sent_total % SENT_HISTORY]  = column[26:0];
             sent_after_8[sent_total % SENT_HISTORY] = is_align && sent_total - last_align_sent == 8;
             // The deliberate fault records one clean data column of a running link wrongly.
@@ -402,9 +407,13 @@ module tb_card_rx;
         reg [10:0] code;
         integer l;
         begin
-            if (columns.size() == 0)
-                generate_more;
-            column = columns.pop_front();
+            if (false_align != 0) begin
+                search_column(column);
+            end else begin
+                if (columns.size() == 0)
+                    generate_more;
+                column = columns.pop_front();
+            end
             record_sent(column);
             if (column[27]) begin
                 frame_up[serial_frame]    = card_up && aligned;
@@ -469,13 +478,168 @@ module tb_card_rx;
     always @(posedge align_rst)
         gear_resets = gear_resets + 1;
 
+    // FALSE /A/
+    // One lane's idle is turned into /A/, as a bit error could do, 1 to 3 columns ahead
+    // of a real /A/ column with idles between them. The lane with the largest offset
+    // carries it, so the false column is within 3 characters of the real one on the
+    // other lanes and the search takes it.
+    // To make it the first /A/ that the search meets, the card sends idles in place of
+    // its queue from the lock settling time until the deskew is enabled and no /A/ is
+    // in flight. That idle run can go up to HOLD_COLUMNS without an /A/, beyond the 16
+    // columns of the card link, because otherwise an /A/ sent just before the enable
+    // would often be taken first. A line goes longer still without an /A/.
+    integer false_sent = 0;
+    integer false_locks = 0;             // locks taken on a false /A/
+    integer false_lane = 0;
+    integer align_tx_cycle = -1000;      // last column sent with /A/ on any lane
+    integer flight_max = 0;
+    reg     search_spoiled = 1'b0;       // the search has met an /A/ or had its false one
+    reg     search_hold = 1'b0;          // idles in place of the queue
+    integer hold_columns = 0;
+    reg     false_arriving = 1'b0;
+    integer false_pointer = -1;          // lane FIFO pointer of the false /A/
+    reg     enable_last = 1'b0;
+    reg [31:0] search_columns [$];
+    localparam integer IN_FLIGHT = 24;            // sclk cycles from sending an /A/ to the deskew
+    localparam integer HOLD_COLUMNS = 64;
+    localparam integer TRAIN_SETTLE_LOCK = 10;    // training state bits
+    localparam integer TRAIN_LOCK = 11;
+
+    function is_real_align(input [31:0] column);
+        is_real_align = column[26:24] == 3'b111 && column[23:0] == {3{K_A}};
+    endfunction
+
+    task search_column(output [31:0] column);
+        integer l, i, lead, gap;
+        reg     settling;
+        begin
+            settling = dut.train.state[TRAIN_SETTLE_LOCK] === 1'b1 || dut.train.state[TRAIN_LOCK] === 1'b1 ||
+                       (dut.deskew.enable === 1'b1 && dut.deskew.locked === 1'b0);
+            gap = sent_total - last_align_sent;
+            if (false_sent < false_align && !search_spoiled && settling && search_columns.size() == 0 &&
+                !search_hold) begin
+                search_hold  = 1'b1;
+                hold_columns = 0;
+            end
+            if (search_hold && (search_spoiled || !settling))
+                search_hold = 1'b0;
+
+            if (search_hold && search_columns.size() == 0) begin
+                lead = (false_lead > 0) ? false_lead : 1 + false_sent % 3;
+                if (dut.deskew.enable === 1'b1 && dut.deskew.locked === 1'b0 &&
+                    tx_index / 4 - align_tx_cycle > IN_FLIGHT && hold_columns + lead <= HOLD_COLUMNS) begin
+                    false_lane = 0;
+                    for (l = 1; l < 3; l = l + 1)
+                        if (lane_offset[l] > lane_offset[false_lane])
+                            false_lane = l;
+                    column = {5'd0, 3'b111, K_I, K_I, K_I};
+                    column[8*false_lane +: 8] = K_A;
+                    search_columns.push_back(column);
+                    for (i = 1; i < lead; i = i + 1)
+                        search_columns.push_back({5'd0, 3'b111, K_I, K_I, K_I});
+                    search_columns.push_back({5'd0, 3'b111, K_A, K_A, K_A});
+                    search_spoiled = 1'b1;
+                    search_hold    = 1'b0;
+                    false_arriving = 1'b1;
+                    false_sent     = false_sent + 1;
+                    $display("%0t false /A/ on lane %0d, %0d columns ahead of an /A/", $realtime,
+                             false_lane, lead);
+                end else begin
+                    search_columns.push_back({5'd0, 3'b111, K_I, K_I, K_I});
+                    hold_columns = hold_columns + 1;
+                    if (hold_columns >= HOLD_COLUMNS) begin
+                        search_columns[0] = {5'd0, 3'b111, K_A, K_A, K_A};
+                        hold_columns = 0;
+                    end
+                end
+            end
+
+            // Queued /A/ columns keep their spacing from the ones sent here
+            if (search_columns.size() != 0) begin
+                column = search_columns.pop_front();
+            end else begin
+                if (columns.size() == 0)
+                    generate_more;
+                column = columns.pop_front();
+                if (is_real_align(column) && gap < ((align_gap > 0) ? align_gap : 8)) begin
+                    columns.push_front(column);
+                    column = {5'd0, 3'b111, K_I, K_I, K_I};
+                end
+            end
+
+            for (l = 0; l < 3; l = l + 1)
+                if (column[24 + l] && column[8*l +: 8] == K_A)
+                    align_tx_cycle = tx_index / 4;
+        end
+    endtask
+
+    always @(posedge sclk) begin : search_watch
+        integer l;
+        if (dut.train.state[TRAIN_SETTLE_LOCK] === 1'b1 || (dut.deskew.enable === 1'b1 && !enable_last))
+            search_spoiled = 1'b0;
+        enable_last <= dut.deskew.enable === 1'b1;
+        for (l = 0; l < 3; l = l + 1)
+            if (dut.deskew.lane_valid[l] === 1'b1 && dut.deskew.is_align[l] === 1'b1) begin
+                if (dut.deskew.enable === 1'b1 && tx_index / 4 - align_tx_cycle > flight_max)
+                    flight_max = tx_index / 4 - align_tx_cycle;
+                if (dut.deskew.enable === 1'b1)
+                    search_spoiled = 1'b1;
+            end
+    end
+
     // Locks that the next /A/ column did not confirm
     integer relocks = 0;
     reg     locked_last = 1'b0;
 
-    always @(posedge sclk) begin
-        if (locked_last && !dut.deskew.locked && dut.deskew.enable)
+    // Each lock is classed by the entry that lane false_lane pops with it.
+    reg     lock_on_false = 1'b0;
+    integer false_undone = 0;
+
+    function [3:0] write_pointer(input integer l);
+        write_pointer = (l == 0) ? dut.deskew.wr_ptr0 : (l == 1) ? dut.deskew.wr_ptr1 : dut.deskew.wr_ptr2;
+    endfunction
+
+    function [3:0] read_pointer(input integer l);
+        read_pointer = (l == 0) ? dut.deskew.rd_ptr0 : (l == 1) ? dut.deskew.rd_ptr1 : dut.deskew.rd_ptr2;
+    endfunction
+
+    integer searches = 0;
+    integer drop_searches = 0;           // searches that dropped a held /A/
+    reg     drop_seen = 1'b0;
+
+    always @(posedge sclk) begin : lock_watch
+        reg [3:0] depth;
+        if (dut.deskew.enable === 1'b1 && !enable_last)
+            searches = searches + 1;
+        if (dut.deskew.enable === 1'b1 && dut.deskew.search_drop !== 3'b000)
+            drop_seen = 1'b1;
+        if (dut.deskew.enable !== 1'b1 || dut.deskew.done === 1'b1) begin
+            if (drop_seen)
+                drop_searches = drop_searches + 1;
+            drop_seen = 1'b0;
+        end
+        if (false_arriving && dut.deskew.lane_valid[false_lane] === 1'b1 &&
+            dut.deskew.is_align[false_lane] === 1'b1) begin
+            false_pointer  = write_pointer(false_lane);
+            false_arriving = 1'b0;
+        end
+        if (dut.deskew.enable === 1'b1 && dut.deskew.locked === 1'b0 && dut.deskew.search_lock === 1'b1) begin
+            depth = write_pointer(false_lane) - false_pointer;
+            lock_on_false = false_pointer >= 0 && read_pointer(false_lane) == false_pointer && depth < 8;
+            if (lock_on_false) begin
+                false_locks = false_locks + 1;
+                $display("%0t lock on the false /A/", $realtime);
+            end
+            false_pointer = -1;
+        end
+        if (locked_last && !dut.deskew.locked && dut.deskew.enable) begin
             relocks = relocks + 1;
+            if (lock_on_false)
+                false_undone = false_undone + 1;
+            $display("%0t lock undone", $realtime);
+        end
+        if (dut.deskew.done === 1'b1 && lock_on_false)
+            fail("a lock on a false /A/ was confirmed");
         locked_last <= dut.deskew.locked;
     end
 
@@ -728,8 +892,12 @@ module tb_card_rx;
                 #100;
                 t = t + 100;
             end
-            if (!card_up)
+            // Nothing further can be checked on a link that never came up.
+            if (!card_up) begin
                 fail("card_up did not rise");
+                $display("FAIL tb_card_rx seed %0d: %0d errors", seed, errors);
+                $finish;
+            end
         end
     endtask
 
@@ -758,6 +926,20 @@ module tb_card_rx;
         end
     endtask
 
+    task draw_lanes;
+        integer l;
+        begin
+            for (l = 0; l < 3; l = l + 1) begin
+                lane_base[l]   = rnd(UI_PS);
+                lane_offset[l] = (skew_bits >= 0) ? rnd(skew_bits + 1) : rnd(31);
+            end
+            if (skew_bits >= 0)
+                lane_offset[rnd(3)] = 0;
+            if (skew_bits >= 0)
+                lane_offset[(lane_offset[0] == 0) ? 1 : 0] = skew_bits;
+        end
+    endtask
+
     integer snap_crc, snap_length, snap_symbol, snap_realign, snap_end_crc, snap_end_length;
     integer snap_runts, snap_injected, snap_epoch;
     integer event_index;
@@ -783,6 +965,11 @@ module tb_card_rx;
         if (!$value$plusargs("expect_relock=%d", expect_relock)) expect_relock = 0;
         if (!$value$plusargs("align_gap=%d", align_gap)) align_gap = 0;
         if (!$value$plusargs("bad_column=%d", bad_column)) bad_column = 0;
+        if (!$value$plusargs("false_align=%d", false_align)) false_align = 0;
+        if (!$value$plusargs("false_lead=%d", false_lead)) false_lead = 0;
+        if (!$value$plusargs("idle_training=%d", idle_training)) idle_training = 0;
+        if (!$value$plusargs("min_searches=%d", min_searches)) min_searches = 0;
+        if (!$value$plusargs("redraw=%d", redraw)) redraw = 0;
         rs = seed;
         sclk_half = 10.0 / 3.0 * (1.0 + ppm * 1.0e-6);
 
@@ -792,15 +979,9 @@ module tb_card_rx;
         lane_code[0] = 10'd0;
         lane_code[1] = 10'd0;
         lane_code[2] = 10'd0;
-        for (event_index = 0; event_index < 3; event_index = event_index + 1) begin
-            tap[event_index]         = 0;
-            lane_base[event_index]   = rnd(UI_PS);
-            lane_offset[event_index] = (skew_bits >= 0) ? rnd(skew_bits + 1) : rnd(31);
-        end
-        if (skew_bits >= 0)
-            lane_offset[rnd(3)] = 0;
-        if (skew_bits >= 0)
-            lane_offset[(lane_offset[0] == 0) ? 1 : 0] = skew_bits;
+        for (event_index = 0; event_index < 3; event_index = event_index + 1)
+            tap[event_index] = 0;
+        draw_lanes;
         $display("seed %0d ppm %0d lane offsets %0d %0d %0d bits, bases %0d %0d %0d ps", seed, ppm,
                  lane_offset[0], lane_offset[1], lane_offset[2],
                  lane_base[0], lane_base[1], lane_base[2]);
@@ -824,6 +1005,8 @@ module tb_card_rx;
                 $display("%0t card reset in mid-line", $realtime);
                 epoch = epoch + 1;
                 rst = 1'b1;
+                if (redraw != 0)
+                    draw_lanes;
                 repeat (10) @(posedge core_clk);
                 @(negedge sclk) rst = 1'b0;
             end else if (event_index < card_resets + clock_stops) begin
@@ -872,6 +1055,21 @@ module tb_card_rx;
             wait_up(3000);
         end
 
+        // A search that meets a real /A/ first gets no false one, so further card resets
+        // follow until every false /A/ asked for has been sent.
+        event_index = 0;
+        while (false_sent < false_align && event_index < 20) begin
+            wait_frames(frame_count / (events + 1));
+            wait_mid_line;
+            $display("%0t card reset in mid-line for a further search", $realtime);
+            epoch = epoch + 1;
+            rst = 1'b1;
+            repeat (10) @(posedge core_clk);
+            @(negedge sclk) rst = 1'b0;
+            wait_up(3000);
+            event_index = event_index + 1;
+        end
+
         wait_frames(frame_count / (events + 1));
         quiet;
         #20000;
@@ -905,6 +1103,11 @@ module tb_card_rx;
         $display("lines sent %0d, ended %0d, skipped %0d, cut %0d, broken %0d, garbled %0d, words %0d, trainings %0d, relocks %0d, deskewed columns %0d, /A/ 8 after another %0d",
                  frame_total, received, skipped, partial, broken, garbage, received_words, trainings, relocks,
                  pairing_columns, align_8_checked);
+        $display("searches %0d, with a dropped /A/ %0d, locks undone %0d", searches, drop_searches, relocks);
+        if (searches < min_searches)
+            fail("fewer deskew searches than asked for");
+        if (min_searches != 0 && drop_searches == 0)
+            fail("no deskew search dropped a held /A/");
         if (pairing_columns == 0)
             fail("no deskewed column was checked");
         if (pairing_starts != trainings)
@@ -917,6 +1120,20 @@ module tb_card_rx;
             fail("overflow run never filled the FIFO");
         if (expect_relock != 0 && relocks == 0)
             fail("no unconfirmed lock in a run that should have one");
+        if (relocks != false_undone)
+            fail("a lock was undone that no false /A/ made");
+        if (false_align != 0) begin
+            $display("false /A/ sent %0d, locks on them %0d, undone %0d, /A/ flight up to %0d cycles",
+                     false_sent, false_locks, false_undone, flight_max);
+            if (false_sent != false_align)
+                fail("fewer false /A/ sent than asked for");
+            if (false_locks != false_sent)
+                fail("a false /A/ made no lock");
+            if (false_undone != false_locks)
+                fail("a lock on a false /A/ was not undone");
+            if (flight_max > IN_FLIGHT)
+                fail("an /A/ took longer to reach the deskew than the injection allows for");
+        end
         if (errors == 0 && received > 0)
             $display("PASS tb_card_rx seed %0d", seed);
         else
