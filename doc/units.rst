@@ -12,7 +12,7 @@ Folder                      Contents
 rtl/top                     vpkt_top, clocks, card and egress I/O, resets
 rtl/cdc                     bit synchronizer, reset synchronizer, handshake, asynchronous FIFO
 rtl/ingress                 card link receiver
-rtl/core                    unpacker, fragment store, builder, rings
+rtl/core                    unpackers, fragment store, rings and head stage, builder, core table, links
 rtl/sched                   scheduler, wheel, burst limiter
 rtl/egress                  egress transmitter
 rtl/ctrl                    SPI front end, register bridges, time base, monitors, tables
@@ -61,20 +61,78 @@ stat_*                 out   card      event pulses: crc error, length error, re
 
 The receiver releases its card-side logic through its own reset synchronizer and a registered copy of it, from ``rst`` or a card clock that the core has seen stop, and its core-side flops take a registered copy of ``core_rst``. The top level passes the ``stat_*`` pulses through one more card-clock register on their way to the monitors, because card 3's receiver sits in the far corner from the control block.
 
-Unpacker and store (rtl/core)
------------------------------
+Core (rtl/core)
+---------------
 
-``vpkt_unpacker`` (one per card), ``vpkt_frag_store`` (four partitions), ``vpkt_builder``. All in the core domain.
+``vpkt_core`` runs the four unpackers, the fragment store, the rings with their head stage, the packet builder and the core's copy of the flow table, all on the core clock. Its ports to the rest of the design are those that ``vpkt_top`` connects, and are listed with the units they reach.
 
-The unpacker reads its card FIFO, looks up the line's flow by (card, slot) in the core flow table (active bank), cuts fragments and writes them to its partition's write port, writes each fragment's descriptor and raises a ready record ``ready_valid, ready_flow[4:0], ready_tag[31:0], ready_ready``.
+==========================  =========  ================================================================
+Module                      Unit       Job
+==========================  =========  ================================================================
+vpkt_unpacker               unpacker   one per card: asks the table for the line's flow and entry, cuts fragments, writes them to its partition and commits each to the rings
+vpkt_frag_store             store      four partitions, each with one write and one read port registered at the partition
+vpkt_rings, vpkt_head       rings      per-flow pointers, counts, descriptors and line waits, the ready records, and the head stage
+vpkt_builder                builder    header and checksum from its own copy of the table, payload reads, CRC, egress words
+vpkt_core_table             table      host writes, bank and busy, commit flushes and the flow lookup
+vpkt_link                   (between)  credit-based register link for the streams that can be held back
+vpkt_reset_copy             (each)     one unit's copies of the core reset and the scheduler-down level
+==========================  =========  ================================================================
 
-The store has per partition one write port ``wr_en, wr_addr[12:0], wr_data[71:0]`` and one read port ``rd_en, rd_addr[12:0]`` with ``rd_data[71:0]`` two cycles later (registered EBR output plus one hop).
+The unpacker reads its card's words, sends the line's slot to the table and gets back the flow, the bank it was found in and the six entry fields it needs (K, F, L, first frame, ring base and N). It cuts fragments, writes them to its partition and commits each fragment's descriptor to the rings, which raise its ready record.
 
-The builder takes decision records ``dec_valid, dec_data[153:0], dec_ready`` and writes egress words ``eg_valid, eg_data[71:0], eg_ready`` (ready is ``!wr_full`` of the egress FIFO).
+The head stage takes decision records, matches each with its flow's head fragment, drops stale fragments, takes skipped and sent ones and hands every send to the builder. It sits with the ring state, because it reads and changes that state in every record. That loop takes six cycles a record, and the scheduler can issue two records a slot, one every eight core cycles, so there is no room in it for a register between two units.
+
+The builder reads three entry pairs from its own copy of the table, computes the header and its checksum, issues the store reads and appends the CRC.
+
+The store has per partition one write port ``wr_en, wr_addr[12:0], wr_data[71:0]`` and one read port ``rd_en, rd_addr[12:0]`` with ``rd_data[71:0]`` four cycles later (port register, the block's address and output registers, and the partition's output register).
 
 The decision record is packed as ``{kind[1:0], reason[1:0], flow[4:0], bank, seq[15:0], tag[31:0], start_col[31:0], next_send_ns[63:0]}`` with ``next_send_ns`` in bits 63:0. It is 154 bits.
 
 The ready record crossing to the scheduler is ``{flow[4:0], tag[31:0]}``, 37 bits.
+
+Every core-clock signal between two units leaves its unit from a register and is registered again beside the unit that takes it. The table gives the registers on each path between units and the latency they add in core cycles, not counting the registers inside the units at either end.
+
+==================================  =================================================================  ======
+Path                                Registers                                                          Cycles
+==================================  =================================================================  ======
+card FIFO to unpacker               card port beside the FIFO, hop, link queue beside the unpacker     3
+unpacker lookup to table            one hop                                                            1
+table answer and flush to unpacker  hop and a register beside the unpacker                             2
+unpacker commit to rings            one beside the unpacker, one beside the rings                      2
+commit grant back to unpacker       hop and a register beside the unpacker                             2
+ring view, flow out and view back   two out, the rings' three read steps, two back                     7
+unpacker to store                   one hop, then the partition's port register                        2
+rings to head stage                 none, the head stage sits with the ring state                      0
+decisions in                        port beside the scheduler's FIFO, hop, queue, output place, valid  5
+ready records out                   port beside the rings, hop, queue, output register                 4
+head stage to builder               port, hop, queue, output place                                     4
+builder's done and retire back      one hop each                                                       1
+builder store read                  request hop, the store's four, data hop                            6
+builder to egress FIFO              port, hop, queue, output register                                  4
+monitor events                      one hop after each unit's own register                             1
+host table port                     port register, write queue, write register, control decode         5
+host write to the builder's copy    as above, then one hop                                             6
+==================================  =================================================================  ======
+
+Each link returns its credits through two registers and holds eight words at the far end. The card, ready and egress links take a word every cycle, and the decision and handoff links, whose single output place is filled only while it is empty, take one every other cycle. The unpacker waits seven cycles in S_LOOK for the view of a new flow, and counts a granted commit as pending until its view of the ring includes it.
+
+Start latency
+~~~~~~~~~~~~~
+
+We measured the core's part in the core unit testbench (basic scenario, first SEND, head stage and builder idle). A decision taken from the scheduler's FIFO in cycle ``t`` puts its descriptor word on the egress port in cycle ``t + 50``. That is 5 cycles in the decision link and the head stage's register of its valid, 6 in the head stage loop, 4 in the handoff link, 31 in the builder's header stage and 4 in the egress link.
+
+The scheduler gives every send a start column at least 64 columns (1,067 ns) after the first column of its slot. The path from that slot to the egress takes at most:
+
+- 128 ns until the SEND record, written at phase 10, is in the decision FIFO at the end of the slot,
+- 35 ns through the FIFO crossing (a scheduler cycle for the write pointer, three core cycles of synchronizer and empty flag),
+- 400 ns in the core (50 cycles),
+- 55 ns through the packet FIFO (a core cycle for the write pointer, two egress cycles of synchronizer, three of block RAM and output word, two into the transmitter's queue),
+- 33 ns to arm the descriptor and register the start test, which is made in the cycle before a column tick,
+- 33 ns for the offset of up to two columns between the egress's column count and the scheduler's.
+
+That is 684 ns, or 41 columns, so 23 columns (about 380 ns, 47 core cycles) of the lead are left. The crossing figures are counted from the RTL and were not measured.
+
+When sends follow each other, a send's start is the previous start plus the previous packet's columns, and it waits in the core only behind that packet. A maximum packet takes 94 columns (195.8 core cycles) on the link and 186 cycles in the builder (measured by the throughput scenario of the core unit testbench), so the builder gains on the link with every packet and the margin above holds for a send that waits. The top-level scenarios send every packet at the model's column, which they could not do with a start that the egress had to drop.
 
 Scheduler (rtl/sched)
 ---------------------

@@ -613,8 +613,8 @@ def emit_verilog(rm, domain):
     if local_hits:
         matches.append(("hit_local", " || ".join(f"({match_of[h]})" for h in local_hits)))
 
-    # So are the buses' address hits and the known test, which reach the forwarding
-    # and refusal logic through several gates otherwise.
+    # So are the buses' address hits, which reach the forwarding and refusal logic
+    # through several gates otherwise.
     bus_address = {}
     for d in fars:
         members = [h for h in far_hits[d.name] if h in match_of]
@@ -625,7 +625,6 @@ def emit_verilog(rm, domain):
         members = [f"hit_{a.name.lower()}" for a in arrays if a.port == p]
         bus_address[p] = f"hit_{p}_bus_address"
         matches.append((bus_address[p], " || ".join(f"({match_of[h]})" for h in members)))
-    matches.append(("hit_known", " || ".join(f"({e})" for _, e in list(match_of.items()))))
 
     emit("    // REQUEST AND ADDRESS DECODE")
     emit("    // The request and its decoded address are registered, and the access is")
@@ -675,7 +674,8 @@ def emit_verilog(rm, domain):
         emit(f"    wire hit_{p}_bus = {bus_address[p]};")
     mirrored = [t for t in tables if host and len(t.domains) > 1]
     local_tables = [t for t in tables if not (host and len(t.domains) > 1)]
-    emit("    wire known = hit_known;")
+    known = ["hit_local"] + [f"hit_{b}_bus" for b in buses] + [f"hit_{t.name.lower()}" for t in tables]
+    emit(f"    wire known = {' || '.join(known)};")
 
     guard_terms = []
     guarded_tables = [t for t in tables if host or len(t.domains) == 1]

@@ -1,255 +1,106 @@
-// Packet builder: turns decision records into egress words with header, payload and CRC.
+// Packet builder: turns handed-off sends into egress words with header, payload and CRC.
 module vpkt_builder #(
-    parameter DEC_BITS = 154
+    parameter HAND_BITS = 175
 ) (
-    input                 clk,
-    input                 rst,
-    input                 flush_all,      // scheduler reset
+    input                  clk,
+    input                  rst,
+    input                  flush_all,      // scheduler reset
 
-    // DECISIONS
-    input                 dec_valid,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  [DEC_BITS-1:0] dec_data,       // the reason field only takes 0 and 1
-    /* verilator lint_on UNUSEDSIGNAL */
-    output                dec_ready,
+    // HANDOFFS FROM THE HEAD STAGE
+    input                  hand_valid,
+    input  [HAND_BITS-1:0] hand_data,      // {found, flow, bank, seq, tag, start, next-send ns, address, length}
+    output                 hand_pop,
+    output reg             job_done,       // the last item of a handoff has been issued
 
-    // TABLE READ
-    output                table_req,
-    output [8:0]          table_addr,
-    input                 table_grant,
-    input  [63:0]         table_data,
+    // HEAD STAGE EVENTS
+    input                  event_valid,
+    input  [4:0]           event_flow,
+    input  [3:0]           event_code,
+
+    // TABLE COPY WRITES
+    input                  copy_we,
+    input                  copy_shadow,
+    input  [8:0]           copy_addr,
+    input  [31:0]          copy_wdata,
 
     // RINGS
-    output [4:0]          head_flow,
-    input  [5:0]          head_avail,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  [61:0]         head_desc,      // {address, next, bank, length, tag}, the header uses the decision's bank
-    /* verilator lint_on UNUSEDSIGNAL */
-    output reg            take,
-    output reg [4:0]      take_flow,
-    output reg [4:0]      take_next,
-    output reg            take_free,
-    output reg            retire,
-    output reg [4:0]      retire_flow,
-
-    // COMMIT AND RESTART
-    output reg            apply,
-    output reg            apply_bank,
-    output reg            restart_valid,
-    output reg [4:0]      restart_flow,
-    output reg [15:0]     restart_frame,
+    output reg             retire,
+    output reg [4:0]       retire_flow,
 
     // STORE READ PORTS
-    output reg [3:0]      st_rd_en,
-    output reg [51:0]     st_rd_addr,
-    input  [287:0]        st_rd_data,     // four cycles after st_rd_en
+    output reg [3:0]       st_rd_en,
+    output reg [51:0]      st_rd_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  [287:0]         st_rd_data,     // six cycles after st_rd_en, side bits unused
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // EGRESS WORDS
-    output                eg_valid,
-    output [71:0]         eg_data,
-    input                 eg_ready,
+    output                 eg_valid,
+    output [71:0]          eg_data,
+    input                  eg_pop,
 
     // MONITOR
-    output reg            mon_valid,
-    output reg [4:0]      mon_flow,
-    output reg [3:0]      mon_code,
-    output reg [15:0]     mon_amount
+    output reg             mon_valid,
+    output reg [4:0]       mon_flow,
+    output reg [3:0]       mon_code,
+    output reg [15:0]      mon_amount
 );
 
-    localparam [1:0] KIND_SEND   = 2'd0;
-    localparam [1:0] KIND_SKIP   = 2'd1;
-    localparam [1:0] KIND_COMMIT = 2'd2;
-    localparam [1:0] KIND_RESTART = 2'd3;
-
-    localparam [3:0] EV_SENT    = 4'd0;
-    localparam [3:0] EV_LATE    = 4'd1;
-    localparam [3:0] EV_MUTED   = 4'd2;
-    localparam [3:0] EV_MISSING = 4'd3;
-    localparam [3:0] EV_STALE   = 4'd4;
+    localparam [3:0] EV_SENT = 4'd0;
 
     localparam       OUT_DEPTH_BITS = 5;
 
-    // HEAD STAGE
-    localparam [2:0] H_IDLE   = 3'd0;
-    localparam [2:0] H_READ   = 3'd1;
-    localparam [2:0] H_WAIT   = 3'd2;
-    localparam [2:0] H_CHECK  = 3'd3;
-    localparam [2:0] H_COMMIT = 3'd4;
-    localparam [2:0] H_SETTLE = 3'd5;
-    localparam [2:0] H_DECIDE = 3'd6;
-    localparam [2:0] H_DESC   = 3'd7;
+    // Issue to the builder's own copy of the store data: the read port register,
+    // a hop, the partition's port register, the block's address and output
+    // registers, the partition's output register, a hop and the copy here.
+    localparam       ITEMS = 8;
 
-    reg [2:0]  head_state;
-    reg [1:0]  dec_kind;
-    reg        dec_reason;
-    reg [4:0]  dec_flow;
-    reg        dec_bank;
-    reg [15:0] dec_seq;
-    reg [31:0] dec_tag;
-    reg [31:0] dec_start;
-    reg [63:0] dec_next_ns;
-    reg        head_present;
-    reg        head_was_stale;
-    reg        head_was_match;
+    // TABLE COPY
+    // Even and odd fields sit in separate 512 x 32 memories, one block each, so a
+    // read returns a pair of fields four cycles after it is asked. The pair is
+    // registered twice, because the blocks' output has no register and the
+    // blocks can sit far from the header stage. Writes go to the shadow bank
+    // and are refused during a commit, so no read meets a write to the same
+    // word.
+    (* no_rw_check *)
+    reg [31:0] even_mem [0:511];
+    (* no_rw_check *)
+    reg [31:0] odd_mem  [0:511];
+    reg [31:0] even_word;
+    reg [31:0] odd_word;
+    reg [8:0]  read_addr_q;
+    reg [63:0] table_near;
+    reg [63:0] table_data;
+    wire       table_req;
+    wire [8:0] table_addr;
+    integer    i;
 
-    // Handoff to the header stage
-    reg        hand_valid;
-    reg        hand_found;
-    reg [4:0]  hand_flow;
-    reg        hand_bank;
-    reg [15:0] hand_seq;
-    reg [31:0] hand_tag;
-    reg [31:0] hand_start;
-    reg [63:0] hand_next_ns;
-    reg [12:0] hand_addr;
-    reg [10:0] hand_length;
-
-    wire        drain_done;
-    wire [31:0] head_tag    = head_desc[31:0];
-    wire [10:0] head_length = head_desc[42:32];
-    wire [4:0]  head_next   = head_desc[48:44];
-    wire [12:0] head_addr   = head_desc[61:49];
-    wire [31:0] tag_diff    = head_tag - dec_tag;
-    wire        head_stale  = head_present && tag_diff[31];
-    wire        head_match  = head_present && tag_diff == 32'd0;
-
-    assign dec_ready = head_state == H_IDLE && !flush_all;
-    assign head_flow = dec_flow;
-
-    // Monitor events from this stage go out at once, ahead of the issuer's
-    reg        head_event;
-    reg [3:0]  head_event_code;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            head_state   <= H_IDLE;
-            dec_kind     <= 2'd0;
-            dec_reason   <= 1'b0;
-            dec_flow     <= 5'd0;
-            dec_bank     <= 1'b0;
-            dec_seq      <= 16'd0;
-            dec_tag      <= 32'd0;
-            dec_start    <= 32'd0;
-            dec_next_ns  <= 64'd0;
-            head_present <= 1'b0;
-            head_was_stale <= 1'b0;
-            head_was_match <= 1'b0;
-            take         <= 1'b0;
-            take_flow    <= 5'd0;
-            take_next    <= 5'd0;
-            take_free    <= 1'b0;
-            apply        <= 1'b0;
-            apply_bank   <= 1'b0;
-            restart_valid <= 1'b0;
-            restart_flow  <= 5'd0;
-            restart_frame <= 16'd0;
-            head_event      <= 1'b0;
-            head_event_code <= 4'd0;
-        end else begin
-            take          <= 1'b0;
-            apply         <= 1'b0;
-            restart_valid <= 1'b0;
-            head_event    <= 1'b0;
-
-            case (head_state)
-                // A RESTART record goes straight to the rings, which let the
-                // flow's lines in again from the frame in its tag
-                H_IDLE: begin
-                    if (dec_valid && !flush_all && dec_data[153:152] == KIND_RESTART) begin
-                        restart_valid <= 1'b1;
-                        restart_flow  <= dec_data[149:145];
-                        restart_frame <= dec_data[127:112];
-                    end else if (dec_valid && !flush_all) begin
-                        dec_next_ns <= dec_data[63:0];
-                        dec_start   <= dec_data[95:64];
-                        dec_tag     <= dec_data[127:96];
-                        dec_seq     <= dec_data[143:128];
-                        dec_bank    <= dec_data[144];
-                        dec_flow    <= dec_data[149:145];
-                        dec_reason  <= dec_data[150];
-                        dec_kind    <= dec_data[153:152];
-                        head_state  <= dec_data[153:152] == KIND_COMMIT ? H_COMMIT : H_READ;
-                    end
-                end
-
-                // The ring's count comes a cycle after the flow, its head
-                // descriptor three cycles after
-                H_READ: head_state <= H_WAIT;
-
-                H_WAIT: begin
-                    head_present <= head_avail != 6'd0;
-                    head_state   <= H_DESC;
-                end
-
-                H_DESC: head_state <= H_CHECK;
-
-                // The ring takes the drop a cycle later, so its head is read after that
-                H_SETTLE: head_state <= H_READ;
-
-                // The tag comparison gets a cycle of its own
-                H_CHECK: begin
-                    head_was_stale <= head_stale;
-                    head_was_match <= head_match;
-                    head_state     <= H_DECIDE;
-                end
-
-                H_DECIDE: begin
-                    if (head_was_stale) begin
-                        take            <= 1'b1;
-                        take_flow       <= dec_flow;
-                        take_next       <= head_next;
-                        take_free       <= 1'b1;
-                        head_event      <= 1'b1;
-                        head_event_code <= EV_STALE;
-                        head_state      <= H_SETTLE;
-                    end else if (dec_kind == KIND_SKIP) begin
-                        if (head_was_match) begin
-                            take      <= 1'b1;
-                            take_flow <= dec_flow;
-                            take_next <= head_next;
-                            take_free <= 1'b1;
-                        end
-                        head_event      <= 1'b1;
-                        head_event_code <= dec_reason ? EV_MUTED : EV_LATE;
-                        head_state      <= H_IDLE;
-                    end else if (dec_kind == KIND_SEND) begin
-                        if (!hand_valid) begin
-                            if (head_was_match) begin
-                                take      <= 1'b1;
-                                take_flow <= dec_flow;
-                                take_next <= head_next;
-                                take_free <= 1'b0;
-                            end else begin
-                                head_event      <= 1'b1;
-                                head_event_code <= EV_MISSING;
-                            end
-                            head_state <= H_IDLE;
-                        end
-                    end else begin
-                        head_state <= H_IDLE;
-                    end
-                end
-
-                // Every earlier decision must have issued its store reads before
-                // the rings of removed and restarted flows are emptied.
-                H_COMMIT: begin
-                    if (drain_done) begin
-                        apply      <= 1'b1;
-                        apply_bank <= dec_bank;
-                        head_state <= H_IDLE;
-                    end
-                end
-
-                default: head_state <= H_IDLE;
-            endcase
-
-            if (flush_all)
-                head_state <= H_IDLE;
+    initial begin
+        for (i = 0; i < 512; i = i + 1) begin
+            even_mem[i] = 32'd0;
+            odd_mem[i]  = 32'd0;
         end
     end
 
-    wire hand_load = head_state == H_DECIDE && dec_kind == KIND_SEND && !head_was_stale && !hand_valid
-                     && !flush_all;
+    wire [8:0] write_index = {copy_shadow, copy_addr[8:4], copy_addr[3:1]};
+
+    always @(posedge clk) begin
+        if (copy_we && !copy_addr[0])
+            even_mem[write_index] <= copy_wdata;
+    end
+
+    always @(posedge clk) begin
+        if (copy_we && copy_addr[0])
+            odd_mem[write_index] <= copy_wdata;
+    end
+
+    always @(posedge clk) begin
+        read_addr_q <= table_addr;
+        even_word   <= even_mem[read_addr_q];
+        odd_word    <= odd_mem[read_addr_q];
+        table_near  <= {odd_word, even_word};
+        table_data  <= table_near;
+    end
 
     // HEADER STAGE
     localparam [3:0] X_IDLE  = 4'd0;
@@ -265,57 +116,77 @@ module vpkt_builder #(
     reg [3:0]  hdr_state;
     reg [1:0]  pairs_asked;
     reg [1:0]  pairs_back;
-    reg [2:0]  grant_1;
-    reg [2:0]  grant_2;
-    reg [2:0]  grant_3;
+    reg        grant_1;
+    reg        grant_2;
+    reg        grant_3;
+    reg        grant_4;
+    reg [1:0]  order_1;
+    reg [1:0]  order_2;
+    reg [1:0]  order_3;
+    reg [1:0]  order_4;
     /* verilator lint_off UNUSEDSIGNAL */
     reg [63:0] pair_0;         // {FORMAT, CTRL}
     reg [63:0] pair_1;         // {LINES, SIZES}
     reg [63:0] pair_2;         // {DEST, RING}
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Sizes first, so the offset can start before the destination is back
+    // The handoff at the head of the queue, copied when it is taken
+    reg        hand_found;
+    reg [4:0]  hand_flow;
+    reg        hand_bank;
+    reg [15:0] hand_seq;
+    reg [31:0] hand_tag;
+    reg [31:0] hand_start;
+    reg [63:0] hand_next_ns;
+    reg [12:0] hand_addr;
+    reg [10:0] hand_length;
+
+    wire       next_bank = hand_data[168];
+    wire [4:0] next_flow = hand_data[173:169];
+
+    assign hand_pop = hdr_state == X_IDLE && hand_valid && !flush_all;
+
+    // Sizes first, so the offset can start before the destination is back. The
+    // first pair is asked for in the cycle the handoff is taken.
     wire [1:0] pair_order = pairs_asked == 2'd0 ? 2'd1 : pairs_asked == 2'd1 ? 2'd0 : 2'd2;
 
-    assign table_req  = (hdr_state == X_READ || (hdr_state == X_IDLE && hand_valid))
-                        && pairs_asked != 2'd3;
-    assign table_addr = {hand_bank, hand_flow, 1'b0, pair_order};
+    assign table_req  = (hdr_state == X_READ || hand_pop) && pairs_asked != 2'd3;
+    assign table_addr = hdr_state == X_IDLE ? {next_bank, next_flow, 1'b0, pair_order}
+                                            : {hand_bank, hand_flow, 1'b0, pair_order};
 
-    wire [1:0]  e_card      = pair_0[2:1];
-    wire [7:0]  e_group     = pair_0[39:32];
-    wire [7:0]  e_packing   = pair_0[47:40];
-    wire [3:0]  e_frags     = pair_0[51:48];
+    wire [1:0]  e_card       = pair_0[2:1];
+    wire [7:0]  e_group      = pair_0[39:32];
+    wire [7:0]  e_packing    = pair_0[47:40];
+    wire [3:0]  e_frags      = pair_0[51:48];
     wire [10:0] e_frag_bytes = pair_1[10:0];
     wire [10:0] e_line_bytes = pair_1[26:16];   // low bits suffice for the last fragment
-    wire [11:0] e_lines     = pair_1[43:32];
-    wire [31:0] e_dest      = pair_2[63:32];
+    wire [11:0] e_lines      = pair_1[43:32];
+    wire [31:0] e_dest       = pair_2[63:32];
 
-    wire [3:0]  t_index     = hand_tag[3:0];
-    wire [11:0] t_line      = hand_tag[15:4];
-    wire [15:0] t_frame     = hand_tag[31:16];
-
-
+    wire [3:0]  t_index      = hand_tag[3:0];
+    wire [11:0] t_line       = hand_tag[15:4];
+    wire [15:0] t_frame      = hand_tag[31:16];
 
     wire [3:0]  c_lead_count = e_frags - 4'd1;
 
     // Offset and flags
-    reg [12:0] c_offset_low;
-    reg [12:0] c_offset_high;
-    reg        c_last_of_line;
-    reg        c_first_of_frame;
-    reg        c_last_of_frame;
-    reg [14:0] c_offset;
+    reg [12:0]  c_offset_low;
+    reg [12:0]  c_offset_high;
+    reg         c_last_of_line;
+    reg         c_first_of_frame;
+    reg         c_last_of_frame;
+    reg [14:0]  c_offset;
 
     // Payload length, header and checksum
-    reg [10:0] c_payload;
+    reg [10:0]  c_payload;
     reg [239:0] c_header;      // bytes 0 to 29, byte 0 in [7:0]
-    reg [17:0] c_early_a;      // next-send time, sequence, frame and line, summed
-    reg [17:0] c_early_b;      // while the table is read
-    reg [19:0] c_early;
-    reg [19:0] c_sum_a;
-    reg [19:0] c_sum_b;
-    reg [19:0] c_sum;
-    reg [16:0] c_sum_once;
+    reg [17:0]  c_early_a;     // next-send time, sequence, frame and line, summed
+    reg [17:0]  c_early_b;     // while the table is read
+    reg [19:0]  c_early;
+    reg [19:0]  c_sum_a;
+    reg [19:0]  c_sum_b;
+    reg [19:0]  c_sum;
+    reg [16:0]  c_sum_once;
 
     wire [15:0] c_flags_word = {8'h10, c_first_of_frame, c_last_of_frame, c_last_of_line, hand_flow};
     wire [15:0] c_payload_16 = {5'd0, c_payload};
@@ -335,7 +206,9 @@ module vpkt_builder #(
         swap64 = {swap32(value[31:0]), swap32(value[63:32])};
     endfunction
 
-    // Job for the issuer
+    // Job for the issuer. The header, body length and start column go into one
+    // of two slots, in turn, and the issuer reads them from its own slot, so
+    // taking a job loads only the small fields.
     reg         job_valid;
     reg         job_empty;
     reg [4:0]   job_flow;
@@ -344,195 +217,171 @@ module vpkt_builder #(
     reg [8:0]   job_words;     // payload words
     reg [3:0]   job_tail;      // payload bytes in the last payload word, 1 to 8
     reg [15:0]  job_body;      // header, payload and CRC bytes
-    reg [31:0]  job_start;
-    reg [255:0] job_header;
+    reg [255:0] header_0, header_1;
+    reg [15:0]  body_0, body_1;
+    reg [31:0]  start_0, start_1;
+    reg         push_slot;
+    reg         cur_slot;
 
     wire issue_takes_job;
+    wire push = hdr_state == X_PUSH && !job_valid;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            hdr_state    <= X_IDLE;
-            hand_valid   <= 1'b0;
-            hand_found   <= 1'b0;
-            hand_flow    <= 5'd0;
-            hand_bank    <= 1'b0;
-            hand_seq     <= 16'd0;
-            hand_tag     <= 32'd0;
-            hand_start   <= 32'd0;
-            hand_next_ns <= 64'd0;
-            hand_addr    <= 13'd0;
-            hand_length  <= 11'd0;
-            pairs_asked  <= 2'd0;
-            pairs_back   <= 2'd0;
-            grant_1      <= 3'd0;
-            grant_2      <= 3'd0;
-            grant_3      <= 3'd0;
-            pair_0       <= 64'd0;
-            pair_1       <= 64'd0;
-            pair_2       <= 64'd0;
-            c_offset         <= 15'd0;
-            c_offset_low     <= 13'd0;
-            c_offset_high    <= 13'd0;
-            c_last_of_line   <= 1'b0;
-            c_first_of_frame <= 1'b0;
-            c_last_of_frame  <= 1'b0;
-            c_payload    <= 11'd0;
-            c_header     <= 240'd0;
-            c_early_a    <= 18'd0;
-            c_early_b    <= 18'd0;
-            c_early      <= 20'd0;
-            c_sum_a      <= 20'd0;
-            c_sum_b      <= 20'd0;
-            c_sum        <= 20'd0;
-            c_sum_once   <= 17'd0;
-            job_valid    <= 1'b0;
-            job_empty    <= 1'b0;
-            job_flow     <= 5'd0;
-            job_part     <= 2'd0;
-            job_addr     <= 13'd0;
-            job_words    <= 9'd0;
-            job_tail     <= 4'd0;
-            job_body     <= 16'd0;
-            job_start    <= 32'd0;
-            job_header   <= 256'd0;
+            hdr_state   <= X_IDLE;
+            pairs_asked <= 2'd0;
+            pairs_back  <= 2'd0;
+            grant_1     <= 1'b0;
+            grant_2     <= 1'b0;
+            grant_3     <= 1'b0;
+            grant_4     <= 1'b0;
+            job_valid   <= 1'b0;
+            push_slot   <= 1'b0;
         end else begin
             if (issue_takes_job)
                 job_valid <= 1'b0;
+            if (push)
+                push_slot <= !push_slot;
 
-            // The handoff follows the head stage until it is loaded
-            if (hand_load)
-                hand_valid <= 1'b1;
-            if (!hand_valid) begin
-                hand_found   <= head_was_match;
-                hand_flow    <= dec_flow;
-                hand_bank    <= dec_bank;
-                hand_seq     <= dec_seq;
-                hand_tag     <= dec_tag;
-                hand_start   <= dec_start;
-                hand_next_ns <= dec_next_ns;
-                hand_addr    <= head_addr;
-                hand_length  <= head_length;
-            end
-
-            grant_1 <= {table_req && table_grant, pair_order};
+            grant_1 <= table_req;
             grant_2 <= grant_1;
             grant_3 <= grant_2;
-
-            // The handoff holds still until it is pushed, and these sums of its
-            // header words are ready two cycles after it arrives
-            c_early_a <= {2'd0, hand_next_ns[63:48]} + {2'd0, hand_next_ns[47:32]}
-                         + {2'd0, hand_next_ns[31:16]} + {2'd0, hand_next_ns[15:0]};
-            c_early_b <= {2'd0, hand_seq} + {2'd0, t_frame} + {6'd0, t_line};
-            c_early   <= {2'd0, c_early_a} + {2'd0, c_early_b};
-            if (table_req && table_grant)
+            grant_4 <= grant_3;
+            if (table_req)
                 pairs_asked <= pairs_asked + 1'b1;
-            if (grant_3[2]) begin
+            if (grant_4)
                 pairs_back <= pairs_back + 1'b1;
-                case (grant_3[1:0])
-                    2'd0:    pair_0 <= table_data;
-                    2'd1:    pair_1 <= table_data;
-                    default: pair_2 <= table_data;
-                endcase
-            end
 
             case (hdr_state)
-                X_IDLE: begin
-                    if (hand_valid)
-                        hdr_state <= X_READ;
-                end
-
-                X_READ: begin
-                    if (pairs_back >= 2'd2)
-                        hdr_state <= X_CALC1;
-                end
-
-                // Fragment offset, index times F, in two steps of adds
-                X_CALC1: begin
-                    c_offset_low     <= ({13{t_index[0]}} & {2'd0, e_frag_bytes})
-                                        + ({13{t_index[1]}} & {1'b0, e_frag_bytes, 1'b0});
-                    c_offset_high    <= ({13{t_index[2]}} & {2'd0, e_frag_bytes})
-                                        + ({13{t_index[3]}} & {1'b0, e_frag_bytes, 1'b0});
-                    c_last_of_line   <= t_index == c_lead_count;
-                    c_first_of_frame <= t_line == 12'd0 && t_index == 4'd0;
-                    c_last_of_frame  <= t_index == c_lead_count && t_line == e_lines - 12'd1;
-                    hdr_state        <= X_CALC2;
-                end
-
-                X_CALC2: begin
-                    c_offset  <= {2'd0, c_offset_low} + {c_offset_high, 2'd0};
-                    hdr_state <= X_CALC3;
-                end
-
-                // A missing fragment still gets the length that it would have had.
-                // For the last fragment of a line its offset is (K-1)F.
-                X_CALC3: begin
-                    if (hand_found)
-                        c_payload <= hand_length;
-                    else if (c_last_of_line)
-                        c_payload <= e_line_bytes - c_offset[10:0];
-                    else
-                        c_payload <= e_frag_bytes;
-                    hdr_state <= X_CALC4;
-                end
-
-                X_CALC4: begin
-                    c_header <= {16'd0, swap16({4'd0, e_lines}), e_packing, e_group,
-                                 swap16(c_payload_16), swap16({1'b0, c_offset}), swap16({4'd0, t_line}), swap16(t_frame),
-                                 swap64(hand_next_ns),
-                                 swap32(e_dest), swap16(hand_seq), c_flags_word[7:0], c_flags_word[15:8]};
-                    c_sum_a  <= c_early + {4'd0, c_flags_word}
-                                + {4'd0, e_dest[31:16]} + {4'd0, e_dest[15:0]};
-                    c_sum_b  <= {5'd0, c_offset} + {4'd0, c_payload_16}
-                                + {4'd0, e_group, e_packing} + {8'd0, e_lines};
-                    hdr_state <= X_CALC5;
-                end
-
-                // Ones' complement sum, its carries folded back in two steps
-                X_CALC5: begin
-                    c_sum     <= c_sum_a + c_sum_b;
-                    hdr_state <= X_CALC6;
-                end
-
-                X_CALC6: begin
-                    c_sum_once <= {1'b0, c_sum[15:0]} + {13'd0, c_sum[19:16]};
-                    hdr_state  <= X_PUSH;
-                end
-
+                X_IDLE:  if (hand_pop) hdr_state <= X_READ;
+                X_READ:  if (pairs_back >= 2'd2) hdr_state <= X_CALC1;
+                X_CALC1: hdr_state <= X_CALC2;
+                X_CALC2: hdr_state <= X_CALC3;
+                X_CALC3: hdr_state <= X_CALC4;
+                X_CALC4: hdr_state <= X_CALC5;
+                X_CALC5: hdr_state <= X_CALC6;
+                X_CALC6: hdr_state <= X_PUSH;
                 X_PUSH: begin
-                    if (!job_valid) begin
-                        job_valid  <= 1'b1;
-                        job_empty  <= !hand_found;
-                        job_flow   <= hand_flow;
-                        job_part   <= e_card;
-                        job_addr   <= hand_addr;
-                        job_words  <= {1'b0, c_payload[10:3]} + {8'd0, |c_payload[2:0]};
-                        job_tail   <= c_payload[2:0] == 3'd0 ? 4'd8 : {1'b0, c_payload[2:0]};
-                        job_body   <= {5'd0, c_payload} + 16'd36;
-                        job_start  <= hand_start;
-                        job_header <= {swap16(~(c_sum_once[15:0] + {15'd0, c_sum_once[16]})), c_header};
-                        hand_valid <= 1'b0;
+                    if (push) begin
+                        job_valid   <= 1'b1;
                         pairs_asked <= 2'd0;
                         pairs_back  <= 2'd0;
-                        hdr_state  <= X_IDLE;
+                        hdr_state   <= X_IDLE;
                     end
                 end
-
                 default: hdr_state <= X_IDLE;
             endcase
 
             if (flush_all) begin
-                hand_valid  <= 1'b0;
                 job_valid   <= 1'b0;
+                push_slot   <= 1'b0;
                 hdr_state   <= X_IDLE;
                 pairs_asked <= 2'd0;
                 pairs_back  <= 2'd0;
-                grant_1     <= 3'd0;
-                grant_2     <= 3'd0;
-                grant_3     <= 3'd0;
+                grant_1     <= 1'b0;
+                grant_2     <= 1'b0;
+                grant_3     <= 1'b0;
+                grant_4     <= 1'b0;
             end
         end
     end
 
+    always @(posedge clk) begin
+        if (hand_pop) begin
+            hand_found   <= hand_data[174];
+            hand_flow    <= hand_data[173:169];
+            hand_bank    <= hand_data[168];
+            hand_seq     <= hand_data[167:152];
+            hand_tag     <= hand_data[151:120];
+            hand_start   <= hand_data[119:88];
+            hand_next_ns <= hand_data[87:24];
+            hand_addr    <= hand_data[23:11];
+            hand_length  <= hand_data[10:0];
+        end
+
+        order_1 <= pair_order;
+        order_2 <= order_1;
+        order_3 <= order_2;
+        order_4 <= order_3;
+        if (grant_4) begin
+            case (order_4)
+                2'd0:    pair_0 <= table_data;
+                2'd1:    pair_1 <= table_data;
+                default: pair_2 <= table_data;
+            endcase
+        end
+
+        // The handoff holds still until it is pushed, and these sums of its
+        // header words are ready two cycles after it is taken
+        c_early_a <= {2'd0, hand_next_ns[63:48]} + {2'd0, hand_next_ns[47:32]}
+                     + {2'd0, hand_next_ns[31:16]} + {2'd0, hand_next_ns[15:0]};
+        c_early_b <= {2'd0, hand_seq} + {2'd0, t_frame} + {6'd0, t_line};
+        c_early   <= {2'd0, c_early_a} + {2'd0, c_early_b};
+
+        // Fragment offset, index times F, in two steps of adds
+        if (hdr_state == X_CALC1) begin
+            c_offset_low     <= ({13{t_index[0]}} & {2'd0, e_frag_bytes})
+                                + ({13{t_index[1]}} & {1'b0, e_frag_bytes, 1'b0});
+            c_offset_high    <= ({13{t_index[2]}} & {2'd0, e_frag_bytes})
+                                + ({13{t_index[3]}} & {1'b0, e_frag_bytes, 1'b0});
+            c_last_of_line   <= t_index == c_lead_count;
+            c_first_of_frame <= t_line == 12'd0 && t_index == 4'd0;
+            c_last_of_frame  <= t_index == c_lead_count && t_line == e_lines - 12'd1;
+        end
+
+        if (hdr_state == X_CALC2)
+            c_offset <= {2'd0, c_offset_low} + {c_offset_high, 2'd0};
+
+        // A missing fragment still gets the length that it would have had.
+        // For the last fragment of a line its offset is (K-1)F.
+        if (hdr_state == X_CALC3) begin
+            if (hand_found)
+                c_payload <= hand_length;
+            else if (c_last_of_line)
+                c_payload <= e_line_bytes - c_offset[10:0];
+            else
+                c_payload <= e_frag_bytes;
+        end
+
+        if (hdr_state == X_CALC4) begin
+            c_header <= {16'd0, swap16({4'd0, e_lines}), e_packing, e_group,
+                         swap16(c_payload_16), swap16({1'b0, c_offset}), swap16({4'd0, t_line}), swap16(t_frame),
+                         swap64(hand_next_ns),
+                         swap32(e_dest), swap16(hand_seq), c_flags_word[7:0], c_flags_word[15:8]};
+            c_sum_a  <= c_early + {4'd0, c_flags_word}
+                        + {4'd0, e_dest[31:16]} + {4'd0, e_dest[15:0]};
+            c_sum_b  <= {5'd0, c_offset} + {4'd0, c_payload_16}
+                        + {4'd0, e_group, e_packing} + {8'd0, e_lines};
+        end
+
+        // Ones' complement sum, its carries folded back in two steps
+        if (hdr_state == X_CALC5)
+            c_sum <= c_sum_a + c_sum_b;
+
+        if (hdr_state == X_CALC6)
+            c_sum_once <= {1'b0, c_sum[15:0]} + {13'd0, c_sum[19:16]};
+
+        if (push) begin
+            job_empty  <= !hand_found;
+            job_flow   <= hand_flow;
+            job_part   <= e_card;
+            job_addr   <= hand_addr;
+            job_words  <= {1'b0, c_payload[10:3]} + {8'd0, |c_payload[2:0]};
+            job_tail   <= c_payload[2:0] == 3'd0 ? 4'd8 : {1'b0, c_payload[2:0]};
+            job_body   <= {5'd0, c_payload} + 16'd36;
+        end
+
+        if (push && !push_slot) begin
+            body_0   <= {5'd0, c_payload} + 16'd36;
+            start_0  <= hand_start;
+            header_0 <= {swap16(~(c_sum_once[15:0] + {15'd0, c_sum_once[16]})), c_header};
+        end
+        if (push && push_slot) begin
+            body_1   <= {5'd0, c_payload} + 16'd36;
+            start_1  <= hand_start;
+            header_1 <= {swap16(~(c_sum_once[15:0] + {15'd0, c_sum_once[16]})), c_header};
+        end
+    end
 
     // ISSUER
     // One item a cycle: the descriptor, four header words, the payload reads
@@ -547,9 +396,9 @@ module vpkt_builder #(
     reg [8:0]   cur_left;      // payload words still to read
     reg         cur_spill;     // the CRC needs a word of its own
     reg [3:0]   cur_tail;
-    reg [15:0]  cur_body;
-    reg [31:0]  cur_start;
-    reg [255:0] cur_header;
+    wire [255:0] cur_header = cur_slot ? header_1 : header_0;
+    wire [15:0]  cur_body   = cur_slot ? body_1 : body_0;
+    wire [31:0]  cur_start  = cur_slot ? start_1 : start_0;
 
     // The kind of the next item is kept in flags, worked out one item ahead
     reg         at_desc;
@@ -561,24 +410,23 @@ module vpkt_builder #(
     reg         at_last;
 
     reg [OUT_DEPTH_BITS:0] outstanding;
-    wire out_pop;
+    reg                    credit;         // outstanding below the queue depth, worked out a cycle ahead
 
-    wire credit = !outstanding[OUT_DEPTH_BITS];
-    wire issue  = cur_valid && credit;
+    wire issue = cur_valid && credit;
 
     assign issue_takes_job = job_valid && (!cur_valid || (issue && at_last)) && !flush_all;
 
     // Item pipeline, matched to the store read latency
-    reg [4:0]  item_valid;
-    reg [4:0]  item_is_desc;
-    reg [4:0]  item_is_pay;
-    reg [4:0]  item_is_spill;
-    reg [4:0]  item_first;
-    reg [4:0]  item_last;
-    reg [3:0]  item_tail  [0:4];
-    reg [1:0]  item_part  [0:4];
-    reg [63:0] item_word  [0:4];
-    reg [7:0]  item_ctl   [0:4];
+    reg [ITEMS-1:0] item_valid;
+    reg [ITEMS-1:0] item_is_desc;
+    reg [ITEMS-1:0] item_is_pay;
+    reg [ITEMS-1:0] item_is_spill;
+    reg [ITEMS-1:0] item_first;
+    reg [ITEMS-1:0] item_last;
+    reg [3:0]       item_tail  [0:ITEMS-1];
+    reg [1:0]       item_part  [0:ITEMS-1];
+    reg [63:0]      item_word  [0:ITEMS-1];
+    reg [7:0]       item_ctl   [0:ITEMS-1];
 
     reg         sent_pending;
     reg [4:0]   sent_flow;
@@ -587,163 +435,157 @@ module vpkt_builder #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            cur_valid   <= 1'b0;
-            cur_empty   <= 1'b0;
-            cur_flow    <= 5'd0;
-            cur_part    <= 2'd0;
-            cur_read    <= 13'd0;
-            cur_left    <= 9'd0;
-            cur_spill   <= 1'b0;
-            cur_tail    <= 4'd0;
-            cur_body    <= 16'd0;
-            cur_start   <= 32'd0;
-            cur_header  <= 256'd0;
-            at_desc     <= 1'b0;
-            at_hdr      <= 1'b0;
-            hdr_index   <= 2'd0;
-            at_pay      <= 1'b0;
-            at_lastpay  <= 1'b0;
-            at_spill    <= 1'b0;
-            at_last     <= 1'b0;
-            st_rd_en    <= 4'd0;
-            st_rd_addr  <= 52'd0;
-            retire      <= 1'b0;
-            retire_flow <= 5'd0;
-            item_valid    <= 5'd0;
-            item_is_desc  <= 5'd0;
-            item_is_pay   <= 5'd0;
-            item_is_spill <= 5'd0;
-            item_first    <= 5'd0;
-            item_last     <= 5'd0;
-            for (s = 0; s < 5; s = s + 1) begin
-                item_tail[s] <= 4'd0;
-                item_part[s] <= 2'd0;
-                item_word[s] <= 64'd0;
-                item_ctl[s]  <= 8'd0;
-            end
+            cur_valid    <= 1'b0;
+            cur_slot     <= 1'b1;
+            st_rd_en     <= 4'd0;
+            retire       <= 1'b0;
+            job_done     <= 1'b0;
+            item_valid   <= {ITEMS{1'b0}};
             sent_pending <= 1'b0;
-            sent_flow    <= 5'd0;
-            sent_amount  <= 16'd0;
         end else begin
-            st_rd_en <= 4'd0;
-            retire   <= 1'b0;
-
-            // Issue
-            item_valid[0]    <= issue;
-            item_is_desc[0]  <= at_desc;
-            item_is_pay[0]   <= at_pay;
-            item_is_spill[0] <= at_spill;
-            item_first[0]    <= at_hdr && hdr_index == 2'd0;
-            item_last[0]     <= at_lastpay;
-            item_tail[0]     <= cur_tail;
-            item_part[0]     <= cur_part;
-            item_ctl[0]      <= cur_empty ? 8'h60 : 8'h20;
-            case (hdr_index)
-                2'd0:    item_word[0] <= cur_header[63:0];
-                2'd1:    item_word[0] <= cur_header[127:64];
-                2'd2:    item_word[0] <= cur_header[191:128];
-                default: item_word[0] <= cur_header[255:192];
-            endcase
-            if (at_desc)
-                item_word[0] <= {16'd0, cur_body, cur_start};
+            st_rd_en   <= 4'd0;
+            retire     <= 1'b0;
+            job_done   <= issue && at_last;
+            item_valid <= {item_valid[ITEMS-2:0], issue};
 
             if (issue && at_pay) begin
-                st_rd_en[cur_part]            <= 1'b1;
-                st_rd_addr[13*cur_part +: 13] <= cur_read;
-                if (at_lastpay) begin
-                    retire      <= 1'b1;
-                    retire_flow <= cur_flow;
-                end
+                st_rd_en[cur_part] <= 1'b1;
+                retire             <= at_lastpay;
             end
 
-            for (s = 1; s < 5; s = s + 1) begin
-                item_valid[s]    <= item_valid[s-1];
-                item_is_desc[s]  <= item_is_desc[s-1];
-                item_is_pay[s]   <= item_is_pay[s-1];
-                item_is_spill[s] <= item_is_spill[s-1];
-                item_first[s]    <= item_first[s-1];
-                item_last[s]     <= item_last[s-1];
-                item_tail[s]     <= item_tail[s-1];
-                item_part[s]     <= item_part[s-1];
-                item_word[s]     <= item_word[s-1];
-                item_ctl[s]      <= item_ctl[s-1];
-            end
-
-            // Next item
-            if (issue) begin
-                if (at_desc) begin
-                    at_desc   <= 1'b0;
-                    at_hdr    <= 1'b1;
-                    hdr_index <= 2'd0;
-                end else if (at_hdr) begin
-                    hdr_index <= hdr_index + 1'b1;
-                    if (hdr_index == 2'd3) begin
-                        at_hdr     <= 1'b0;
-                        at_pay     <= 1'b1;
-                        at_lastpay <= cur_left == 9'd1;
-                        at_last    <= cur_left == 9'd1 && !cur_spill;
-                    end
-                end else if (at_pay) begin
-                    cur_read <= cur_read + 1'b1;
-                    cur_left <= cur_left - 1'b1;
-                    if (at_lastpay) begin
-                        at_pay     <= 1'b0;
-                        at_lastpay <= 1'b0;
-                        at_spill   <= cur_spill;
-                        at_last    <= cur_spill;
-                    end else begin
-                        at_lastpay <= cur_left == 9'd2;
-                        at_last    <= cur_left == 9'd2 && !cur_spill;
-                    end
-                end else begin
-                    at_spill <= 1'b0;
-                end
-                if (at_last)
-                    cur_valid <= 1'b0;
-            end
+            if (issue && at_last)
+                cur_valid <= 1'b0;
 
             if (issue_takes_job) begin
-                cur_valid  <= 1'b1;
-                cur_empty  <= job_empty;
-                cur_flow   <= job_flow;
-                cur_part   <= job_part;
-                cur_read   <= job_addr;
-                cur_left   <= job_words;
-                cur_spill  <= job_tail >= 4'd5;
-                cur_tail   <= job_tail;
-                cur_body   <= job_body;
-                cur_start  <= job_start;
-                cur_header <= job_header;
-                at_desc    <= 1'b1;
-                at_hdr     <= 1'b0;
-                at_pay     <= 1'b0;
-                at_lastpay <= 1'b0;
-                at_spill   <= 1'b0;
-                at_last    <= job_empty;
-                hdr_index  <= 2'd0;
-                if (!job_empty) begin
+                cur_valid <= 1'b1;
+                cur_slot  <= !cur_slot;
+                if (!job_empty)
                     sent_pending <= 1'b1;
-                    sent_flow    <= job_flow;
-                    sent_amount  <= job_body;
-                end
             end
 
-            if (sent_pending && !head_event && !(issue_takes_job && !job_empty))
+            if (sent_pending && !event_valid && !(issue_takes_job && !job_empty))
                 sent_pending <= 1'b0;
 
             if (flush_all) begin
                 cur_valid    <= 1'b0;
-                item_valid   <= 5'd0;
+                cur_slot     <= 1'b1;
+                item_valid   <= {ITEMS{1'b0}};
                 sent_pending <= 1'b0;
             end
         end
     end
 
+    always @(posedge clk) begin
+        // Issue
+        item_is_desc[0]  <= at_desc;
+        item_is_pay[0]   <= at_pay;
+        item_is_spill[0] <= at_spill;
+        item_first[0]    <= at_hdr && hdr_index == 2'd0;
+        item_last[0]     <= at_lastpay;
+        item_tail[0]     <= cur_tail;
+        item_part[0]     <= cur_part;
+        item_ctl[0]      <= cur_empty ? 8'h60 : 8'h20;
+        case (hdr_index)
+            2'd0:    item_word[0] <= cur_header[63:0];
+            2'd1:    item_word[0] <= cur_header[127:64];
+            2'd2:    item_word[0] <= cur_header[191:128];
+            default: item_word[0] <= cur_header[255:192];
+        endcase
+        if (at_desc)
+            item_word[0] <= {16'd0, cur_body, cur_start};
+
+        if (issue && at_pay) begin
+            st_rd_addr[13*cur_part +: 13] <= cur_read;
+            retire_flow                   <= cur_flow;
+        end
+
+        for (s = 1; s < ITEMS; s = s + 1) begin
+            item_is_desc[s]  <= item_is_desc[s-1];
+            item_is_pay[s]   <= item_is_pay[s-1];
+            item_is_spill[s] <= item_is_spill[s-1];
+            item_first[s]    <= item_first[s-1];
+            item_last[s]     <= item_last[s-1];
+            item_tail[s]     <= item_tail[s-1];
+            item_part[s]     <= item_part[s-1];
+            item_word[s]     <= item_word[s-1];
+            item_ctl[s]      <= item_ctl[s-1];
+        end
+
+        // Next item
+        if (issue) begin
+            if (at_desc) begin
+                at_desc   <= 1'b0;
+                at_hdr    <= 1'b1;
+                hdr_index <= 2'd0;
+            end else if (at_hdr) begin
+                hdr_index <= hdr_index + 1'b1;
+                if (hdr_index == 2'd3) begin
+                    at_hdr     <= 1'b0;
+                    at_pay     <= 1'b1;
+                    at_lastpay <= cur_left == 9'd1;
+                    at_last    <= cur_left == 9'd1 && !cur_spill;
+                end
+            end else if (at_pay) begin
+                cur_read <= cur_read + 1'b1;
+                cur_left <= cur_left - 1'b1;
+                if (at_lastpay) begin
+                    at_pay     <= 1'b0;
+                    at_lastpay <= 1'b0;
+                    at_spill   <= cur_spill;
+                    at_last    <= cur_spill;
+                end else begin
+                    at_lastpay <= cur_left == 9'd2;
+                    at_last    <= cur_left == 9'd2 && !cur_spill;
+                end
+            end else begin
+                at_spill <= 1'b0;
+            end
+        end
+
+        if (issue_takes_job) begin
+            cur_empty  <= job_empty;
+            cur_flow   <= job_flow;
+            cur_part   <= job_part;
+            cur_read   <= job_addr;
+            cur_left   <= job_words;
+            cur_spill  <= job_tail >= 4'd5;
+            cur_tail   <= job_tail;
+            at_desc    <= 1'b1;
+            at_hdr     <= 1'b0;
+            at_pay     <= 1'b0;
+            at_lastpay <= 1'b0;
+            at_spill   <= 1'b0;
+            at_last    <= job_empty;
+            hdr_index  <= 2'd0;
+            if (!job_empty) begin
+                sent_flow   <= job_flow;
+                sent_amount <= job_body;
+            end
+        end
+    end
+
+    // STORE DATA
+    // Every partition's data bits are registered here before the select. The
+    // side bits are not needed, because the job knows every word's count.
+    reg [255:0] read_copy;
+
+    always @(posedge clk)
+        read_copy <= {st_rd_data[279:216], st_rd_data[207:144], st_rd_data[135:72], st_rd_data[63:0]};
+
     // CRC AND MERGE
     // Full words advance the CRC by eight bytes in one step. A short last
     // payload word takes four, two and one byte steps in three more stages,
     // and the CRC is then merged into it and the spill word.
-    wire [63:0] pay_data = st_rd_data[72*item_part[4] +: 64];
+    reg  [63:0] pay_data;
+
+    always @(*) begin
+        case (item_part[ITEMS-1])
+            2'd0:    pay_data = read_copy[63:0];
+            2'd1:    pay_data = read_copy[127:64];
+            2'd2:    pay_data = read_copy[191:128];
+            default: pay_data = read_copy[255:192];
+        endcase
+    end
 
     reg        w_valid, w_desc, w_spill, w_first, w_last;
     reg [3:0]  w_tail;
@@ -752,13 +594,29 @@ module vpkt_builder #(
     reg [31:0] crc_state;
 
     wire        w_full_step = w_valid && !w_desc && !w_spill && !(w_last && w_tail != 4'd8);
-    wire [31:0] crc_base    = w_first ? 32'hFFFFFFFF : crc_state;
-    wire [31:0] crc_eight;
 
-    vpkt_crc32_update #(.BYTES(8)) step_eight (
-        .crc_in  (crc_base),
+    // The eight-byte step is linear, so the word's share is worked out a stage
+    // ahead and only the state's share stays in the loop
+    reg        t_valid, t_desc, t_spill, t_first, t_last, t_full;
+    reg [3:0]  t_tail;
+    reg [7:0]  t_ctl;
+    reg [63:0] t_word;
+    reg [31:0] t_share;
+    wire [31:0] word_share;
+    wire [31:0] state_share;
+    wire [31:0] crc_base  = t_first ? 32'hFFFFFFFF : crc_state;
+    wire [31:0] crc_eight = state_share ^ t_share;
+
+    vpkt_crc32_update #(.BYTES(8)) word_step (
+        .crc_in  (32'd0),
         .data    (w_word),
-        .crc_out (crc_eight)
+        .crc_out (word_share)
+    );
+
+    vpkt_crc32_update #(.BYTES(8)) state_step (
+        .crc_in  (crc_base),
+        .data    (64'd0),
+        .crc_out (state_share)
     );
 
     reg        s1_valid;
@@ -824,102 +682,78 @@ module vpkt_builder #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            w_valid   <= 1'b0;
-            w_desc    <= 1'b0;
-            w_spill   <= 1'b0;
-            w_first   <= 1'b0;
-            w_last    <= 1'b0;
-            w_tail    <= 4'd0;
-            w_ctl     <= 8'd0;
-            w_word    <= 64'd0;
-            crc_state <= 32'd0;
+            w_valid  <= 1'b0;
+            t_valid  <= 1'b0;
             s1_valid <= 1'b0;
-            s1_desc  <= 1'b0;
-            s1_spill <= 1'b0;
-            s1_last  <= 1'b0;
-            s1_tail  <= 4'd0;
-            s1_ctl   <= 8'd0;
-            s1_word  <= 64'd0;
-            s1_rest  <= 56'd0;
-            s1_crc   <= 32'd0;
             s2_valid <= 1'b0;
-            s2_desc  <= 1'b0;
-            s2_spill <= 1'b0;
-            s2_last  <= 1'b0;
-            s2_tail  <= 4'd0;
-            s2_ctl   <= 8'd0;
-            s2_word  <= 64'd0;
-            s2_rest  <= 24'd0;
-            s2_crc   <= 32'd0;
             s3_valid <= 1'b0;
-            s3_desc  <= 1'b0;
-            s3_spill <= 1'b0;
-            s3_last  <= 1'b0;
-            s3_tail  <= 4'd0;
-            s3_ctl   <= 8'd0;
-            s3_word  <= 64'd0;
-            s3_rest  <= 8'd0;
-            s3_crc   <= 32'd0;
             s4_valid <= 1'b0;
-            s4_desc  <= 1'b0;
-            s4_spill <= 1'b0;
-            s4_last  <= 1'b0;
-            s4_tail  <= 4'd0;
-            s4_ctl   <= 8'd0;
-            s4_word  <= 64'd0;
-            s4_crc   <= 32'd0;
         end else begin
-            w_valid <= item_valid[4] && !flush_all;
-            w_desc  <= item_is_desc[4];
-            w_spill <= item_is_spill[4];
-            w_first <= item_first[4];
-            w_last  <= item_last[4];
-            w_tail  <= item_tail[4];
-            w_ctl   <= item_ctl[4];
-            w_word  <= item_is_pay[4] ? pay_data : item_word[4];
-
-            if (w_full_step)
-                crc_state <= crc_eight;
-
-            s1_valid <= w_valid && !flush_all;
-            s1_desc  <= w_desc;
-            s1_spill <= w_spill;
-            s1_last  <= w_last;
-            s1_tail  <= w_tail;
-            s1_ctl   <= w_ctl;
-            s1_word  <= w_word;
-            s1_rest  <= w_word[55:0];
-            s1_crc   <= w_full_step ? crc_eight : crc_state;
-
+            w_valid  <= item_valid[ITEMS-1] && !flush_all;
+            t_valid  <= w_valid && !flush_all;
+            s1_valid <= t_valid && !flush_all;
             s2_valid <= s1_valid && !flush_all;
-            s2_desc  <= s1_desc;
-            s2_spill <= s1_spill;
-            s2_last  <= s1_last;
-            s2_tail  <= s1_tail;
-            s2_ctl   <= s1_ctl;
-            s2_word  <= s1_word;
-            s2_rest  <= s1_last && s1_tail[2] ? s1_rest[55:32] : s1_rest[23:0];
-            s2_crc   <= s1_last && s1_tail[2] ? crc_four : s1_crc;
-
             s3_valid <= s2_valid && !flush_all;
-            s3_desc  <= s2_desc;
-            s3_spill <= s2_spill;
-            s3_last  <= s2_last;
-            s3_tail  <= s2_tail;
-            s3_ctl   <= s2_ctl;
-            s3_word  <= s2_word;
-            s3_rest  <= s2_last && s2_tail[1] ? s2_rest[23:16] : s2_rest[7:0];
-            s3_crc   <= s2_last && s2_tail[1] ? crc_two : s2_crc;
-
             s4_valid <= s3_valid && !flush_all;
-            s4_desc  <= s3_desc;
-            s4_spill <= s3_spill;
-            s4_last  <= s3_last;
-            s4_tail  <= s3_tail;
-            s4_ctl   <= s3_ctl;
-            s4_word  <= s3_word;
-            s4_crc   <= s3_last && s3_tail[0] ? crc_one : s3_crc;
         end
+    end
+
+    always @(posedge clk) begin
+        w_desc  <= item_is_desc[ITEMS-1];
+        w_spill <= item_is_spill[ITEMS-1];
+        w_first <= item_first[ITEMS-1];
+        w_last  <= item_last[ITEMS-1];
+        w_tail  <= item_tail[ITEMS-1];
+        w_ctl   <= item_ctl[ITEMS-1];
+        w_word  <= item_is_pay[ITEMS-1] ? pay_data : item_word[ITEMS-1];
+
+        t_desc  <= w_desc;
+        t_spill <= w_spill;
+        t_first <= w_first;
+        t_last  <= w_last;
+        t_full  <= w_full_step;
+        t_tail  <= w_tail;
+        t_ctl   <= w_ctl;
+        t_word  <= w_word;
+        t_share <= word_share;
+
+        if (t_valid && t_full)
+            crc_state <= crc_eight;
+
+        s1_desc  <= t_desc;
+        s1_spill <= t_spill;
+        s1_last  <= t_last;
+        s1_tail  <= t_tail;
+        s1_ctl   <= t_ctl;
+        s1_word  <= t_word;
+        s1_rest  <= t_word[55:0];
+        s1_crc   <= t_valid && t_full ? crc_eight : crc_state;
+
+        s2_desc  <= s1_desc;
+        s2_spill <= s1_spill;
+        s2_last  <= s1_last;
+        s2_tail  <= s1_tail;
+        s2_ctl   <= s1_ctl;
+        s2_word  <= s1_word;
+        s2_rest  <= s1_last && s1_tail[2] ? s1_rest[55:32] : s1_rest[23:0];
+        s2_crc   <= s1_last && s1_tail[2] ? crc_four : s1_crc;
+
+        s3_desc  <= s2_desc;
+        s3_spill <= s2_spill;
+        s3_last  <= s2_last;
+        s3_tail  <= s2_tail;
+        s3_ctl   <= s2_ctl;
+        s3_word  <= s2_word;
+        s3_rest  <= s2_last && s2_tail[1] ? s2_rest[23:16] : s2_rest[7:0];
+        s3_crc   <= s2_last && s2_tail[1] ? crc_two : s2_crc;
+
+        s4_desc  <= s3_desc;
+        s4_spill <= s3_spill;
+        s4_last  <= s3_last;
+        s4_tail  <= s3_tail;
+        s4_ctl   <= s3_ctl;
+        s4_word  <= s3_word;
+        s4_crc   <= s3_last && s3_tail[0] ? crc_one : s3_crc;
     end
 
     // Merge
@@ -943,21 +777,27 @@ module vpkt_builder #(
             out_word = {3'b000, 1'b0, 4'd8, s4_word};
     end
 
+    // The merged word is registered before it is written into the queue
+    reg         s5_valid;
+    reg  [71:0] s5_word;
+
+    always @(posedge clk) begin
+        if (s4_valid && s4_last)
+            crc_hold <= crc_final;
+        s5_word <= out_word;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst)
-            crc_hold <= 32'd0;
-        else if (s4_valid && s4_last)
-            crc_hold <= crc_final;
+            s5_valid <= 1'b0;
+        else
+            s5_valid <= s4_valid && !flush_all;
     end
 
     // OUTPUT QUEUE
-    // Items are issued only against free places in the queue and the output
-    // register behind it, so the pipeline above never stalls.
-    wire        queue_empty;
-    wire [71:0] queue_word;
-    reg         out_valid;
-    reg  [71:0] out_data;
-    wire        queue_pop = !queue_empty && (!out_valid || eg_ready);
+    // Items are issued only against free places in the queue, so the pipeline
+    // above never stalls. The egress link takes words from its head.
+    wire queue_empty;
 
     // Credits keep the queue from filling, so its full flag is not needed
     /* verilator lint_off PINCONNECTEMPTY */
@@ -968,64 +808,57 @@ module vpkt_builder #(
         .clk     (clk),
         .rst     (rst),
         .clear   (flush_all),
-        .wr_en   (s4_valid),
-        .wr_data (out_word),
+        .wr_en   (s5_valid),
+        .wr_data (s5_word),
         .full    (),
-        .rd_en   (queue_pop),
-        .rd_data (queue_word),
+        .rd_en   (eg_pop),
+        .rd_data (eg_data),
         .empty   (queue_empty)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    assign eg_valid = !queue_empty && !flush_all;
+
+    // A word taken by the egress link frees its place a cycle late, which
+    // keeps the link's pop off the count
+    reg                     popped;
+    wire [OUT_DEPTH_BITS:0] outstanding_next = outstanding + {{OUT_DEPTH_BITS{1'b0}}, issue}
+                                               - {{OUT_DEPTH_BITS{1'b0}}, popped};
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            out_valid <= 1'b0;
-            out_data  <= 72'd0;
+            outstanding <= 0;
+            credit      <= 1'b1;
+            popped      <= 1'b0;
         end else if (flush_all) begin
-            out_valid <= 1'b0;
-        end else if (queue_pop) begin
-            out_valid <= 1'b1;
-            out_data  <= queue_word;
-        end else if (eg_ready) begin
-            out_valid <= 1'b0;
+            outstanding <= 0;
+            credit      <= 1'b1;
+            popped      <= 1'b0;
+        end else begin
+            outstanding <= outstanding_next;
+            credit      <= !outstanding_next[OUT_DEPTH_BITS];
+            popped      <= eg_pop;
         end
     end
 
-    assign eg_valid = out_valid;
-    assign eg_data  = out_data;
-    assign out_pop  = out_valid && eg_ready;
-
+    // MONITOR
+    // Events from the head stage go out at once, ahead of the issuer's
     always @(posedge clk or posedge rst) begin
         if (rst)
-            outstanding <= 0;
-        else if (flush_all)
-            outstanding <= 0;
+            mon_valid <= 1'b0;
         else
-            outstanding <= outstanding + {{OUT_DEPTH_BITS{1'b0}}, issue} - {{OUT_DEPTH_BITS{1'b0}}, out_pop};
+            mon_valid <= event_valid || sent_pending;
     end
 
-    assign drain_done = !hand_valid && hdr_state == X_IDLE && !job_valid && !cur_valid;
-
-    // MONITOR
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            mon_valid  <= 1'b0;
-            mon_flow   <= 5'd0;
-            mon_code   <= 4'd0;
-            mon_amount <= 16'd0;
+    always @(posedge clk) begin
+        if (event_valid) begin
+            mon_flow   <= event_flow;
+            mon_code   <= event_code;
+            mon_amount <= 16'd1;
         end else begin
-            mon_valid <= 1'b0;
-            if (head_event) begin
-                mon_valid  <= 1'b1;
-                mon_flow   <= dec_flow;
-                mon_code   <= head_event_code;
-                mon_amount <= 16'd1;
-            end else if (sent_pending) begin
-                mon_valid  <= 1'b1;
-                mon_flow   <= sent_flow;
-                mon_code   <= EV_SENT;
-                mon_amount <= sent_amount;
-            end
+            mon_flow   <= sent_flow;
+            mon_code   <= EV_SENT;
+            mon_amount <= sent_amount;
         end
     end
 

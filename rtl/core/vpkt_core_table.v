@@ -1,7 +1,10 @@
-// Core copy of the double-buffered flow table, with the bank switch and commit flushes.
+// Core copy of the double-buffered flow table, with the bank switch, commit flushes and flow lookup.
 module vpkt_core_table (
     input             clk,
+    input             core_rst,
+    input             port_rst,      // the host port's copy, a cycle after the core reset
     input             rst,
+    input             flush_all,     // scheduler in reset
 
     // SHADOW WRITE PORT
     input             we,
@@ -10,49 +13,113 @@ module vpkt_core_table (
 
     // COMMIT
     input             commit_req,    // commit time written
-    input             commit_cancel, // commit refused, or the scheduler was reset
+    input             commit_cancel, // commit refused
     output reg        busy,
     input             bank_init,     // scheduler's bank, taken after reset
     output reg        bank_loaded,
-    input             apply,         // builder has reached the COMMIT record
+    input             apply,         // the COMMIT record has been reached
     input             apply_bank,
-    output            bank,          // active bank
-    output reg        flush_valid,
-    output reg [31:0] flush_mask,    // removed or restarted flows
-    output reg [31:0] restart_mask,
+    output reg        bank,          // active bank, or the scheduler's until it is loaded
 
-    // ACTIVE BANK CONTROL WORDS
-    output     [31:0] flow_enable,
-    output     [63:0] flow_card,
-    output     [95:0] flow_slot,
+    // FLOW LOOKUP FOR THE UNPACKERS
+    // Card c is served every fourth cycle. An answer names the card and echoes its
+    // request id, and unpack_flush is in step with the answers, so a lookup made
+    // before a commit reaches an unpacker ahead of the commit's flush.
+    input      [3:0]  lookup_req,
+    input      [3:0]  lookup_id,
+    input      [11:0] lookup_slot,
+    output reg        answer_valid,
+    output reg [1:0]  answer_card,
+    output reg        answer_id,
+    output reg        answer_found,
+    output reg [4:0]  answer_flow,
+    output reg        answer_bank,
+    output reg [65:0] answer_entry,  // {K, F, L, first frame, ring base, N}
+    output reg        unpack_flush,
+    output reg [31:0] unpack_flush_mask,
 
-    // READ PORT
-    // A read returns two words {field 2i+1, field 2i} three cycles after its grant.
-    // The builder has priority and the unpackers take turns.
-    input             builder_req,
-    input      [8:0]  builder_addr,  // {bank, flow, pair}
-    output            builder_grant,
-    input      [3:0]  unpack_req,
-    input      [35:0] unpack_addr,
-    output     [3:0]  unpack_grant,
-    output reg [63:0] rd_data
+    // RINGS
+    output reg        ring_flush,    // RING_LAG cycles behind unpack_flush
+    output reg [31:0] ring_flush_mask,
+    output reg [31:0] ring_restart_mask,
+    output reg [63:0] ring_flow_card,
+
+    // WRITES FOR THE BUILDER'S COPY
+    output reg        copy_we,
+    output reg        copy_shadow,
+    output reg [8:0]  copy_addr,
+    output reg [31:0] copy_wdata
 );
 
-    // BANK AND BUSY
-    // The scheduler's bank comes through a two-stage synchronizer that the core
-    // reset clears too, so it reads 0 for two cycles after the release. The
-    // bank is taken on the fourth cycle, and the unpackers wait for it.
-    reg       active_bank;
-    reg [1:0] settle;
+    // Lag of the rings' flush behind the unpackers'. The flush reaches an
+    // unpacker through two registers and its own, the unpacker drops its pending
+    // fragment commit in the cycle after, the drop reaches the rings through two
+    // registers, and a commit granted before that is counted two cycles later,
+    // in the cycle that a flush would still remove it. That needs six cycles,
+    // and two more are kept in hand.
+    localparam RING_LAG = 8;
 
-    assign bank = bank_loaded ? active_bank : bank_init;
+    // HOST PORT
+    // Busy and the refusal of a write answer in the first cycle after the core
+    // reset, as before, and the write queue takes the port's own reset, a cycle
+    // later. Writes queue until the bank is loaded after a reset. A write queued
+    // once the bank is known keeps the shadow bank it met, in case a commit
+    // switches the banks while it waits.
+    reg        active_bank;
+    reg        take_we;
+    reg [8:0]  take_addr;
+    reg [31:0] take_wdata;
+
+    always @(posedge clk or posedge core_rst) begin
+        if (core_rst)
+            busy <= 1'b0;
+        else if (commit_req)
+            busy <= 1'b1;
+        else if (apply || commit_cancel || flush_all)
+            busy <= 1'b0;
+    end
+
+    // The control unit writes nothing while the core is in reset
+    always @(posedge clk) begin
+        take_we    <= we && !busy;
+        take_addr  <= addr;
+        take_wdata <= wdata;
+    end
+
+    wire        queue_empty;
+    wire [42:0] queue_word;    // {bank known, shadow bank, addr, data}
+    wire        queue_pop = bank_loaded && !queue_empty;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    vpkt_lut_fifo #(
+        .WIDTH      (43),
+        .DEPTH_BITS (4)
+    ) write_queue (
+        .clk     (clk),
+        .rst     (port_rst),
+        .clear   (1'b0),
+        .wr_en   (take_we),
+        .wr_data ({bank_loaded, ~active_bank, take_addr, take_wdata}),
+        .full    (),
+        .rd_en   (queue_pop),
+        .rd_data (queue_word),
+        .empty   (queue_empty)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // BANK
+    // The scheduler's bank comes through a two-stage synchronizer that the core
+    // reset clears too, so it reads 0 for two cycles after the release. The bank
+    // is taken on the fourth cycle, and the unpackers wait for it.
+    reg [1:0] settle;
+    wire      current_bank = bank_loaded ? active_bank : bank_init;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             active_bank <= 1'b0;
             bank_loaded <= 1'b0;
             settle      <= 2'd0;
-            busy        <= 1'b0;
+            bank        <= 1'b0;
         end else begin
             if (!bank_loaded) begin
                 settle <= settle + 1'b1;
@@ -63,64 +130,37 @@ module vpkt_core_table (
             end else if (apply) begin
                 active_bank <= apply_bank;
             end
-
-            // A new commit request wins over the end of the previous one
-            if (commit_req)
-                busy <= 1'b1;
-            else if (apply || commit_cancel)
-                busy <= 1'b0;
+            bank <= current_bank;
         end
     end
 
-    // SHADOW WRITES
-    // Writes queue here until the bank is loaded after a reset, so a write in
-    // the first cycle after the release still reaches the right shadow bank.
-    // A write queued once the bank is known keeps the shadow bank it met, in
-    // case a commit switches the banks while it waits.
-    wire        queue_empty;
-    wire [42:0] queue_word;    // {bank known, shadow bank, addr, data}
-    wire        queue_pop = bank_loaded && !queue_empty;
-
-    /* verilator lint_off PINCONNECTEMPTY */
-    vpkt_lut_fifo #(
-        .WIDTH      (43),
-        .DEPTH_BITS (3)
-    ) write_queue (
-        .clk     (clk),
-        .rst     (rst),
-        .clear   (1'b0),
-        .wr_en   (we && !busy),
-        .wr_data ({bank_loaded, ~active_bank, addr, wdata}),
-        .full    (),
-        .rd_en   (queue_pop),
-        .rd_data (queue_word),
-        .empty   (queue_empty)
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
-    // The write itself is registered, because its enables reach every copy below
+    // WRITE
+    // Registered, because its enables reach every copy below
     reg        write;
     reg        shadow;
     reg [8:0]  write_addr;
     reg [31:0] write_data;
 
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            write      <= 1'b0;
-            shadow     <= 1'b0;
-            write_addr <= 9'd0;
-            write_data <= 32'd0;
-        end else begin
-            write      <= queue_pop;
-            shadow     <= queue_word[42] ? queue_word[41] : ~active_bank;
-            write_addr <= queue_word[40:32];
-            write_data <= queue_word[31:0];
-        end
+        if (rst)
+            write <= 1'b0;
+        else
+            write <= queue_pop;
+    end
+
+    always @(posedge clk) begin
+        shadow     <= queue_word[42] ? queue_word[41] : ~active_bank;
+        write_addr <= queue_word[40:32];
+        write_data <= queue_word[31:0];
+        copy_we     <= write;
+        copy_shadow <= shadow;
+        copy_addr   <= write_addr;
+        copy_wdata  <= write_data;
     end
 
     // CONTROL WORD COPIES
     // Enable, card, slot and epoch of both banks are kept in registers for the
-    // unpackers' flow search and the flush masks.
+    // flow lookup and the flush masks.
     reg [31:0] enable_0, enable_1;
     reg [1:0]  card_0  [0:31];
     reg [1:0]  card_1  [0:31];
@@ -147,138 +187,254 @@ module vpkt_core_table (
         end
     end
 
-    always @(posedge clk) begin
-        if (write && write_addr[3:0] == 4'd0) begin
-            if (shadow) begin
-                enable_1[write_addr[8:4]] <= write_data[0];
-                card_1[write_addr[8:4]]   <= write_data[2:1];
-                slot_1[write_addr[8:4]]   <= write_data[5:3];
-                epoch_1[write_addr[8:4]]  <= write_data[15:8];
-            end else begin
-                enable_0[write_addr[8:4]] <= write_data[0];
-                card_0[write_addr[8:4]]   <= write_data[2:1];
-                slot_0[write_addr[8:4]]   <= write_data[5:3];
-                epoch_0[write_addr[8:4]]  <= write_data[15:8];
-            end
-        end
-    end
-
-    genvar g;
-    generate
-        for (g = 0; g < 32; g = g + 1) begin : active_copy
-            assign flow_card[2*g +: 2] = active_bank ? card_1[g] : card_0[g];
-            assign flow_slot[3*g +: 3] = active_bank ? slot_1[g] : slot_0[g];
-        end
-    endgenerate
-
-    assign flow_enable = active_bank ? enable_1 : enable_0;
-
-    // COMMIT FLUSH MASKS
-    // Removed and restarted flows
-    reg [31:0] removed;
-    reg [31:0] restarted;
-
-    always @(*) begin
-        for (f = 0; f < 32; f = f + 1) begin
-            if (apply_bank == bank) begin
-                removed[f]   = 1'b0;
-                restarted[f] = 1'b0;
-            end else if (apply_bank) begin
-                removed[f]   = enable_0[f] && !enable_1[f];
-                restarted[f] = enable_1[f] && (!enable_0[f] || epoch_0[f] != epoch_1[f]);
-            end else begin
-                removed[f]   = enable_1[f] && !enable_0[f];
-                restarted[f] = enable_0[f] && (!enable_1[f] || epoch_0[f] != epoch_1[f]);
-            end
-        end
-    end
+    // A CTRL write is decoded to its bank and flow in a register of its own, so
+    // every copy's enable is a single flip-flop
+    reg  [63:0] ctrl_hit;      // bank 1 flows in the upper half
+    reg  [13:0] ctrl_data;     // {epoch, slot, card, enable}
 
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            flush_valid  <= 1'b0;
-            flush_mask   <= 32'd0;
-            restart_mask <= 32'd0;
-        end else begin
-            flush_valid <= apply;
-            if (apply) begin
-                flush_mask   <= removed | restarted;
-                restart_mask <= restarted;
+        if (rst)
+            ctrl_hit <= 64'd0;
+        else
+            ctrl_hit <= write && write_addr[3:0] == 4'd0 ? 64'd1 << {shadow, write_addr[8:4]} : 64'd0;
+    end
+
+    always @(posedge clk)
+        ctrl_data <= {write_data[15:8], write_data[5:0]};
+
+    always @(posedge clk) begin
+        for (f = 0; f < 32; f = f + 1) begin
+            if (ctrl_hit[f]) begin
+                enable_0[f] <= ctrl_data[0];
+                card_0[f]   <= ctrl_data[2:1];
+                slot_0[f]   <= ctrl_data[5:3];
+                epoch_0[f]  <= ctrl_data[13:6];
+            end
+            if (ctrl_hit[32 + f]) begin
+                enable_1[f] <= ctrl_data[0];
+                card_1[f]   <= ctrl_data[2:1];
+                slot_1[f]   <= ctrl_data[5:3];
+                epoch_1[f]  <= ctrl_data[13:6];
             end
         end
     end
 
-    // TABLE MEMORY
-    // Even and odd fields sit in separate 512 x 32 memories, one block each, so a
-    // read returns a pair of fields.
-    // Writes go to the shadow bank and are refused during a commit, so no read
-    // meets a write to the same word
-    (* no_rw_check *)
-    reg [31:0] even_mem [0:511];
-    (* no_rw_check *)
-    reg [31:0] odd_mem  [0:511];
-    reg [31:0] even_word;
-    reg [31:0] odd_word;
+    // Active copies, a cycle behind the bank
+    reg [31:0] act_enable;
+    reg [63:0] act_card;
+    reg [95:0] act_slot;
+    reg        act_bank;
 
-    wire [8:0] write_index = {shadow, write_addr[8:4], write_addr[3:1]};
-    integer    i;
-
-    initial begin
-        for (i = 0; i < 512; i = i + 1) begin
-            even_mem[i] = 32'd0;
-            odd_mem[i]  = 32'd0;
-        end
-    end
+    integer a;
 
     always @(posedge clk) begin
-        if (write && !write_addr[0])
-            even_mem[write_index] <= write_data;
+        act_bank <= current_bank;
+        for (a = 0; a < 32; a = a + 1) begin
+            act_enable[a]       <= active_bank ? enable_1[a] : enable_0[a];
+            act_card[2*a +: 2]  <= active_bank ? card_1[a] : card_0[a];
+            act_slot[3*a +: 3]  <= active_bank ? slot_1[a] : slot_0[a];
+        end
+        ring_flow_card <= act_card;
     end
+
+    // COMMIT FLUSH MASKS
+    // Removed and restarted flows for a switch into either bank. The entries are
+    // written before the commit request and not while it is pending, so these
+    // have settled long before the COMMIT record arrives.
+    reg [31:0] removed_0, removed_1;
+    reg [31:0] restarted_0, restarted_1;
+    reg        flush_valid;
+    reg [31:0] flush_mask;
+    reg [31:0] restart_mask;
+
+    integer t;
 
     always @(posedge clk) begin
-        if (write && write_addr[0])
-            odd_mem[write_index] <= write_data;
-    end
-
-    // READ ARBITER
-    reg  [1:0] turn;
-    reg  [3:0] pick;
-    reg  [8:0] read_addr;
-    reg  [8:0] read_addr_q;
-    reg  [1:0] turn_index;
-    integer    k;
-    integer    j;
-
-    always @(*) begin
-        pick = 4'd0;
-        for (k = 3; k >= 0; k = k - 1) begin
-            turn_index = turn + k[1:0];
-            if (unpack_req[turn_index])
-                pick = 4'd1 << turn_index;
+        for (t = 0; t < 32; t = t + 1) begin
+            removed_1[t]   <= enable_0[t] && !enable_1[t];
+            restarted_1[t] <= enable_1[t] && (!enable_0[t] || epoch_0[t] != epoch_1[t]);
+            removed_0[t]   <= enable_1[t] && !enable_0[t];
+            restarted_0[t] <= enable_0[t] && (!enable_1[t] || epoch_0[t] != epoch_1[t]);
         end
-    end
-
-    assign builder_grant = builder_req;
-    assign unpack_grant  = builder_req ? 4'd0 : pick;
-
-    always @(*) begin
-        read_addr = builder_addr;
-        for (j = 0; j < 4; j = j + 1)
-            if (!builder_req && pick[j])
-                read_addr = unpack_addr[9*j +: 9];
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst)
-            turn <= 2'd0;
-        else if (!builder_req && unpack_req != 4'd0)
-            turn <= turn + 1'b1;
+            flush_valid <= 1'b0;
+        else
+            flush_valid <= apply;
     end
 
     always @(posedge clk) begin
-        read_addr_q <= read_addr;
-        even_word   <= even_mem[read_addr_q];
-        odd_word    <= odd_mem[read_addr_q];
-        rd_data     <= {odd_word, even_word};
+        if (apply) begin
+            if (apply_bank == bank) begin
+                flush_mask   <= 32'd0;
+                restart_mask <= 32'd0;
+            end else if (apply_bank) begin
+                flush_mask   <= removed_1 | restarted_1;
+                restart_mask <= restarted_1;
+            end else begin
+                flush_mask   <= removed_0 | restarted_0;
+                restart_mask <= restarted_0;
+            end
+        end
+    end
+
+    // UNPACKER ENTRY FIELDS
+    // The fields an unpacker needs for a line, by bank and flow
+    reg [3:0]  entry_k     [0:63];
+    reg [10:0] entry_f     [0:63];
+    reg [15:0] entry_l     [0:63];
+    reg [15:0] entry_first [0:63];
+    reg [12:0] entry_base  [0:63];
+    reg [5:0]  entry_n     [0:63];
+
+    wire [5:0] entry_index = {shadow, write_addr[8:4]};
+
+    always @(posedge clk) begin
+        if (write && write_addr[3:0] == 4'd1)
+            entry_k[entry_index] <= write_data[19:16];
+        if (write && write_addr[3:0] == 4'd2) begin
+            entry_f[entry_index] <= write_data[10:0];
+            entry_l[entry_index] <= write_data[31:16];
+        end
+        if (write && write_addr[3:0] == 4'd3)
+            entry_first[entry_index] <= write_data[31:16];
+        if (write && write_addr[3:0] == 4'd4) begin
+            entry_base[entry_index] <= write_data[12:0];
+            entry_n[entry_index]    <= write_data[21:16];
+        end
+    end
+
+    // LOOKUP PIPELINE
+    // The turn picks a card, the next stage matches the active bank's control
+    // words, then the lowest match is isolated, encoded and its fields read.
+    reg [1:0]  turn;
+    reg        a_valid;
+    reg [1:0]  a_card;
+    reg        a_id;
+    reg [2:0]  a_slot;
+    reg        b_valid;
+    reg [1:0]  b_card;
+    reg        b_id;
+    reg        b_bank;
+    reg [31:0] b_match;
+    reg        c_valid;
+    reg [1:0]  c_card;
+    reg        c_id;
+    reg        c_bank;
+    reg [3:0]  c_any;          // group of eight has a match
+    reg [11:0] c_low;          // lowest match in each group
+    reg        d_valid;
+    reg [1:0]  d_card;
+    reg        d_id;
+    reg        d_bank;
+    reg        d_found;
+    reg [4:0]  d_flow;
+    reg [11:0] group_low;
+    reg [4:0]  encoded;
+    integer    j;
+    integer    m;
+    integer    g;
+    integer    q;
+
+    // The lowest flow on the card and slot wins, found per group of eight and
+    // then across the groups
+    always @(*) begin
+        for (g = 0; g < 4; g = g + 1) begin
+            group_low[3*g +: 3] = 3'd0;
+            for (j = 7; j >= 0; j = j - 1)
+                if (b_match[8*g + j])
+                    group_low[3*g +: 3] = j[2:0];
+        end
+        encoded = c_any[0] ? {2'd0, c_low[2:0]} : c_any[1] ? {2'd1, c_low[5:3]}
+                : c_any[2] ? {2'd2, c_low[8:6]} : {2'd3, c_low[11:9]};
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            turn         <= 2'd0;
+            a_valid      <= 1'b0;
+            b_valid      <= 1'b0;
+            c_valid      <= 1'b0;
+            d_valid      <= 1'b0;
+            answer_valid <= 1'b0;
+        end else begin
+            turn         <= turn + 1'b1;
+            a_valid      <= lookup_req[turn];
+            b_valid      <= a_valid;
+            c_valid      <= b_valid;
+            d_valid      <= c_valid;
+            answer_valid <= d_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        a_card <= turn;
+        a_id   <= lookup_id[turn];
+        case (turn)
+            2'd0:    a_slot <= lookup_slot[2:0];
+            2'd1:    a_slot <= lookup_slot[5:3];
+            2'd2:    a_slot <= lookup_slot[8:6];
+            default: a_slot <= lookup_slot[11:9];
+        endcase
+
+        b_card <= a_card;
+        b_id   <= a_id;
+        b_bank <= act_bank;
+        for (m = 0; m < 32; m = m + 1)
+            b_match[m] <= act_enable[m] && act_card[2*m +: 2] == a_card && act_slot[3*m +: 3] == a_slot;
+
+        c_card <= b_card;
+        c_id   <= b_id;
+        c_bank <= b_bank;
+        for (q = 0; q < 4; q = q + 1)
+            c_any[q] <= b_match[8*q +: 8] != 8'd0;
+        c_low  <= group_low;
+
+        d_card  <= c_card;
+        d_id    <= c_id;
+        d_bank  <= c_bank;
+        d_found <= c_any != 4'd0;
+        d_flow  <= encoded;
+
+        answer_card  <= d_card;
+        answer_id    <= d_id;
+        answer_found <= d_found;
+        answer_flow  <= d_flow;
+        answer_bank  <= d_bank;
+        answer_entry <= {entry_k[{d_bank, d_flow}], entry_f[{d_bank, d_flow}], entry_l[{d_bank, d_flow}],
+                         entry_first[{d_bank, d_flow}], entry_base[{d_bank, d_flow}], entry_n[{d_bank, d_flow}]};
+    end
+
+    // FLUSH DELIVERY
+    // The first lookup to match the new bank is in stage b two cycles after the
+    // flush, so the flush follows the lookup stages from there. The masks hold
+    // from one commit to the next and need no alignment.
+    reg [3:0]          unpack_line;
+    reg [RING_LAG-2:0] ring_line;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            unpack_line  <= 4'd0;
+            unpack_flush <= 1'b0;
+            ring_line    <= {(RING_LAG-1){1'b0}};
+            ring_flush   <= 1'b0;
+        end else begin
+            unpack_line  <= {unpack_line[2:0], flush_valid};
+            unpack_flush <= unpack_line[3];
+            ring_line    <= {ring_line[RING_LAG-3:0], unpack_flush};
+            ring_flush   <= ring_line[RING_LAG-2];
+        end
+    end
+
+    // The two copies of the mask go to different places, and keep stops
+    // synthesis merging them
+    (* keep *)
+    always @(posedge clk) begin
+        unpack_flush_mask <= flush_mask;
+        ring_flush_mask   <= flush_mask;
+        ring_restart_mask <= restart_mask;
     end
 
 endmodule

@@ -4,40 +4,38 @@ module vpkt_unpacker #(
 ) (
     input             clk,
     input             rst,
+    input             flush_all,      // scheduler in reset
 
-    // CARD FIFO
-    output            rd_en,
-    input      [71:0] rd_data,
-    input             rd_empty,
+    // CARD WORDS
+    output            word_pop,
+    input             word_valid,
+    input      [71:0] word_data,
     input             card_up,
 
-    // FLOW SEARCH, ACTIVE BANK
-    input             bank,
-    input      [31:0] flow_enable,
-    input      [63:0] flow_card,
-    input      [95:0] flow_slot,
-    input             flush_all,
-    input             flush_valid,
+    // FLOW LOOKUP
+    output reg        lookup_req,
+    output reg        lookup_id,
+    output reg [2:0]  lookup_slot,
+    input             answer_valid,
+    input      [1:0]  answer_card,
+    input             answer_id,
+    input             answer_found,
+    input      [4:0]  answer_flow,
+    input             answer_bank,
+    input      [65:0] answer_entry,   // {K, F, L, first frame, ring base, N}
+    input             flush_valid,    // commit reached, in step with the answers
     input      [31:0] flush_mask,
-
-    // TABLE READ
-    output            table_req,
-    output     [8:0]  table_addr,
-    input             table_grant,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input      [63:0] table_data,     // only some fields of each pair are needed here
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // RING
     output     [4:0]  view_flow,
-    input      [5:0]  view_used,      // two cycles behind the ring
-    input      [4:0]  view_wr_ptr,    // views are three cycles behind view_flow
+    input      [5:0]  view_used,      // every view seven cycles behind view_flow
+    input      [4:0]  view_wr_ptr,
     input             view_wait,      // first line needed
     input             view_record,    // RESTART record needed
     input             view_entry,     // frame at or after the entry's first frame
     input             view_restart,   // frame at or after view_frame
     input      [15:0] view_frame,
-    output            clear_wait,
+    output reg        clear_wait,
     output reg        commit_valid,
     input             commit_accept,
     output reg [4:0]  commit_flow,
@@ -70,27 +68,29 @@ module vpkt_unpacker #(
     localparam [3:0] EV_LENGTH    = 4'd8;
     localparam [3:0] EV_WAITING   = 4'd9;
 
-    localparam [3:0] S_IDLE  = 4'd0;
-    localparam [3:0] S_FIND  = 4'd1;
-    localparam [3:0] S_PICK  = 4'd11;
-    localparam [3:0] S_LOOK  = 4'd12;
-    localparam [3:0] S_RANK  = 4'd13;
-    localparam [3:0] S_CHECK = 4'd2;
-    localparam [3:0] S_TABLE = 4'd3;
-    localparam [3:0] S_SETUP = 4'd4;
-    localparam [3:0] S_SIZES = 4'd5;
-    localparam [3:0] S_PLAN  = 4'd6;
-    localparam [3:0] S_START = 4'd7;
-    localparam [3:0] S_DATA  = 4'd8;
-    localparam [3:0] S_TAIL  = 4'd9;
-    localparam [3:0] S_DROP  = 4'd10;
+    // Synthesis recodes the state one-hot, so each state is a single flip-flop
+    localparam [4:0] S_IDLE  = 5'd0;
+    localparam [4:0] S_FIND  = 5'd1;
+    localparam [4:0] S_DROP  = 5'd2;
+    localparam [4:0] S_NOTES = 5'd3;
+    localparam [4:0] S_LOOK  = 5'd16;
+    localparam [4:0] S_CHECK = 5'd17;
+    localparam [4:0] S_TABLE = 5'd18;
+    localparam [4:0] S_SETUP = 5'd19;
+    localparam [4:0] S_SIZES = 5'd20;
+    localparam [4:0] S_PLAN  = 5'd21;
+    localparam [4:0] S_START = 5'd22;
+    localparam [4:0] S_LOAD  = 5'd23;
+    localparam [4:0] S_DATA  = 5'd24;
+    localparam [4:0] S_TAIL  = 5'd25;
 
-    reg [3:0] state;
+    (* fsm_encoding = "one-hot" *)
+    reg [4:0] state;
 
     // INPUT REGISTER
-    // The FIFO is read only into an empty input register, which keeps the read
-    // enable off the realignment logic. That caps the input at one word every
-    // two cycles, against one every 5.5 cycles from a full card.
+    // A word is taken only into an empty input register, which keeps the pop off
+    // the realignment logic. That caps the input at one word every two cycles,
+    // against one every 5.5 cycles from a full card.
     reg        in_valid;
     /* verilator lint_off UNUSEDSIGNAL */
     reg [71:0] in_word;               // bits 65:64 are not defined for card words
@@ -104,24 +104,26 @@ module vpkt_unpacker #(
     wire        in_is_head = in_valid && in_kind == KIND_HEAD;
     wire        in_is_end  = in_valid && in_kind == KIND_END;
 
-    assign rd_en = card_up && !rd_empty && !in_valid;
+    assign word_pop = card_up && word_valid && !in_valid;
 
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             in_valid <= 1'b0;
-            in_word  <= 72'd0;
-        end else if (!card_up) begin
+        else if (!card_up)
             in_valid <= 1'b0;
-        end else if (rd_en) begin
+        else if (word_pop)
             in_valid <= 1'b1;
-            in_word  <= rd_data;
-        end else if (in_take) begin
+        else if (in_take)
             in_valid <= 1'b0;
-        end
     end
 
+    // An empty input register follows the queue's head, so its enable is a
+    // register alone
+    always @(posedge clk)
+        if (!in_valid)
+            in_word <= word_data;
+
     // LINE HEADER AND FLOW
-    reg [2:0]  line_slot;
     reg        line_first;
     reg [15:0] line_frame;
     reg [11:0] line_number;
@@ -129,54 +131,70 @@ module vpkt_unpacker #(
     reg        line_bank;
     reg        found;
     reg [4:0]  flow;
+    reg [31:0] flow_bit;       // one-hot, so a flush is matched with an AND-OR tree
+    reg [2:0]  look_wait;
+    reg [2:0]  flush_recent;
 
-    reg [31:0] match;
-    reg [31:0] match_q;
-    reg [1:0]  look_wait;
-    reg [31:0] match_lowest;   // the lowest flow on this card and slot wins
-    reg [4:0]  search_flow;
-    integer    f;
-    integer    j;
-    integer    k;
+    // ANSWERS
+    // Every answer is registered here before it is looked at, and the flush,
+    // which comes in step with the answers, is registered with it
+    reg        answer_take;    // the answer to this card's pending request
+    reg        taken_found;
+    reg [4:0]  taken_flow;
+    reg        taken_bank;
+    reg [65:0] taken_entry;
+    reg [31:0] taken_bit;      // the answer's flow, one-hot
+    reg        taken_hit;      // the flush mask holds the answer's flow
+    reg        cur_hit;        // the flush mask holds the line's flow
+    reg        commit_hit;     // the flush mask holds the pending commit's flow
+    reg        flush_seen;
+    reg        flush_line;     // the flush takes the flow of the line
+    reg        flush_commit;   // the flush takes the flow of the pending commit
+    wire       taking = state == S_FIND && answer_take;
 
-    // Local copies of the active bank's entries, a cycle behind. The search
-    // waits out the cycle of a commit flush, when the copies still show the
-    // old bank.
-    reg [31:0] on_card;
-    reg [95:0] slot_copy;
-
-    always @(posedge clk) begin
-        for (f = 0; f < 32; f = f + 1)
-            on_card[f] <= flow_enable[f] && flow_card[2*f +: 2] == CARD;
-        slot_copy <= flow_slot;
+    // The flush is matched here with the flows that the line and the pending
+    // commit will have in the cycle it is seen, from hits kept for each, so only
+    // its outcome is registered. The mask holds from one commit to the next,
+    // long before and after its flush.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            answer_take  <= 1'b0;
+            flush_seen   <= 1'b0;
+            flush_line   <= 1'b0;
+            flush_commit <= 1'b0;
+        end else begin
+            answer_take  <= answer_valid && answer_card == CARD && answer_id == lookup_id
+                            && lookup_req && state == S_FIND;
+            flush_seen   <= flush_valid;
+            flush_line   <= flush_valid && (taking ? taken_hit : cur_hit);
+            flush_commit <= flush_valid && (commit_valid ? commit_hit : cur_hit);
+        end
     end
 
-    always @(*) begin
-        for (k = 0; k < 32; k = k + 1)
-            match[k] = on_card[k] && slot_copy[3*k +: 3] == line_slot;
-        search_flow = 5'd0;
-        for (j = 0; j < 32; j = j + 1)
-            if (match_lowest[j])
-                search_flow = search_flow | j[4:0];
+    always @(posedge clk) begin
+        taken_hit  <= flush_mask[answer_flow];
+        cur_hit    <= taking ? taken_hit : (flush_mask & flow_bit) != 32'd0;
+        commit_hit <= commit_valid ? flush_mask[commit_flow] : cur_hit;
+    end
+
+    always @(posedge clk) begin
+        taken_found <= answer_found;
+        taken_flow  <= answer_flow;
+        taken_bit   <= 32'd1 << answer_flow;
+        taken_bank  <= answer_bank;
+        taken_entry <= answer_entry;
     end
 
     assign view_flow = flow;
 
-    // TABLE FIELDS
-    reg [1:0]  pairs_asked;
-    reg [1:0]  pairs_back;
-    reg [2:0]  grant_1;        // {granted, pair}
-    reg [2:0]  grant_2;
-    reg [2:0]  grant_3;
+    // ENTRY FIELDS
     reg [3:0]  frag_count;     // K
     reg [10:0] frag_bytes;     // F
     reg [15:0] table_length;   // L
     reg [15:0] first_frame;
     reg [12:0] ring_base;
     reg [5:0]  ring_slots;     // N
-
-    assign table_req  = state == S_TABLE && pairs_asked != 2'd3;
-    assign table_addr = {line_bank, flow, 1'b0, pairs_asked};
+    reg [5:0]  ring_last;      // N - 1
 
     // LINE PLAN
     // Every word of a fragment holds eight bytes but the last, so a fragment is
@@ -190,7 +208,11 @@ module vpkt_unpacker #(
     reg [3:0]  full_tail;
     reg [3:0]  end_tail;
     reg [8:0]  end_words;
-    reg        entry_good;
+    reg        length_ok;      // parts of entry_good, each worked out where its inputs settle
+    reg        count_ok;
+    reg        ring_ok;
+    reg        last_ok;
+    wire       entry_good = length_ok && count_ok && ring_ok && last_ok;
     reg        waiting;
 
     // A restarted flow takes no line of a frame before its entry's first frame
@@ -245,8 +267,10 @@ module vpkt_unpacker #(
     reg [63:0] w0;
     reg [3:0]  w0_count;
     reg        w0_full;
+    reg [5:0]  space_used;     // the view and the pending commit, a cycle before space_ok
+    reg        space_pending;
     reg        space_ok;
-    reg        just_committed;
+    reg [1:0]  just_committed; // space_ok does not count the new commit for two cycles
     reg [1:0]  accept_settle;  // granted commit not yet in view_used
 
     // The word being cut takes bytes offset to offset+chunk-1 of w0 and the
@@ -263,27 +287,45 @@ module vpkt_unpacker #(
     // whole data path. That halves the cutting rate to a store word every two
     // cycles, well above the card's rate.
     reg         emit;
+    reg         emit_last;     // emit of a fragment's last word
     reg         ring_full;
     reg         cut_short;
     wire        decide     = state == S_DATA && !emit && !ring_full && !cut_short;
     wire        load_w0    = decide && !w0_valid && in_is_data;
     wire        may_emit   = decide && bytes_ok
-                             && (!first_word || (space_ok && !just_committed))
+                             && (!first_word || (space_ok && just_committed == 2'd0))
                              && (!last_word || (!commit_valid && next_ready));
-    wire        full_now   = decide && bytes_ok && first_word && !space_ok && !just_committed;
+    wire        full_now   = decide && bytes_ok && first_word && !space_ok && just_committed == 2'd0;
     wire        short_now  = decide && !bytes_ok && in_valid && !in_is_data;
-    wire [63:0] aligned    = (w0 >> {offset, 3'b000}) | (in_data << (7'd64 - {1'b0, offset, 3'b000}));
+    // Byte k of the word cut is byte k + offset of w0 followed by the input word
+    reg  [63:0] aligned;
+    wire [127:0] window    = {in_data, w0};
+    integer     b;
+
+    always @(*) begin
+        for (b = 0; b < 8; b = b + 1)
+            case (offset)
+                3'd0:    aligned[8*b +: 8] = window[8*b      +: 8];
+                3'd1:    aligned[8*b +: 8] = window[8*b + 8  +: 8];
+                3'd2:    aligned[8*b +: 8] = window[8*b + 16 +: 8];
+                3'd3:    aligned[8*b +: 8] = window[8*b + 24 +: 8];
+                3'd4:    aligned[8*b +: 8] = window[8*b + 32 +: 8];
+                3'd5:    aligned[8*b +: 8] = window[8*b + 40 +: 8];
+                3'd6:    aligned[8*b +: 8] = window[8*b + 48 +: 8];
+                default: aligned[8*b +: 8] = window[8*b + 56 +: 8];
+            endcase
+    end
 
     wire [8:0]  next_words = next_is_end ? end_words : slot_words;
     wire [3:0]  next_tail  = next_is_end ? end_tail : full_tail;
 
     // ABORTS
-    // The flow is also kept one-hot, so a flush is matched with an AND-OR tree
-    reg  [31:0] flow_bit;
-    wire        flushed = flush_all || (flush_valid && (flush_mask & flow_bit) != 32'd0);
+    wire        flushed = flush_all || flush_line;
     wire        in_line = found && (state == S_LOOK || state == S_CHECK || state == S_TABLE || state == S_SETUP
                                     || state == S_SIZES || state == S_PLAN || state == S_START
-                                    || state == S_DATA || state == S_TAIL);
+                                    || state == S_LOAD || state == S_DATA || state == S_TAIL);
+    wire        cut_off = in_line && flushed;
+    wire        commit_flushed = flush_all || flush_commit;
 
     // LINE OUTCOME
     // Every line of a found flow counts as received, and its errors and drop
@@ -302,13 +344,13 @@ module vpkt_unpacker #(
     wire       notes_left = note_received || note_crc || note_length || note_drop;
     wire       end_crc    = in_is_end && !in_data[0] && !in_data[2];
     wire       end_length = !in_is_end || in_data[1] || in_data[2];
-
-    assign clear_wait = state == S_START && entry_good && !waiting;
+    wire       line_ends  = in_is_end || in_is_head;
 
     always @(*) begin
         in_take = 1'b0;
         case (state)
-            S_IDLE:  in_take = in_valid && !(in_is_head && notes_left);
+            S_IDLE:  in_take = in_valid;
+            S_NOTES: in_take = in_valid && !in_is_head;
             S_DATA:  in_take = (emit && need[3] && in_is_data) || load_w0
                                || (cut_short && in_is_end);
             S_TAIL,
@@ -317,252 +359,127 @@ module vpkt_unpacker #(
         endcase
     end
 
+    // CONTROL
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state          <= S_IDLE;
-            line_slot      <= 3'd0;
-            line_first     <= 1'b0;
-            line_frame     <= 16'd0;
-            line_number    <= 12'd0;
-            line_length    <= 16'd0;
-            line_bank      <= 1'b0;
-            match_q        <= 32'd0;
-            match_lowest   <= 32'd0;
-            look_wait      <= 2'd0;
-            flow_bit       <= 32'd0;
+            lookup_req     <= 1'b0;
+            lookup_id      <= 1'b0;
             found          <= 1'b0;
-            flow           <= 5'd0;
-            pairs_asked    <= 2'd0;
-            pairs_back     <= 2'd0;
-            grant_1        <= 3'd0;
-            grant_2        <= 3'd0;
-            grant_3        <= 3'd0;
-            frag_count     <= 4'd0;
-            frag_bytes     <= 11'd0;
-            table_length   <= 16'd0;
-            first_frame    <= 16'd0;
-            ring_base      <= 13'd0;
-            ring_slots     <= 6'd0;
-            slot_words     <= 9'd0;
-            last_bytes     <= 17'd0;
-            slot           <= 5'd0;
-            slot_addr      <= 13'd0;
+            look_wait      <= 3'd0;
+            flush_recent   <= 3'd0;
             multiply_wait  <= 3'd0;
-            full_tail      <= 4'd0;
-            entry_good     <= 1'b0;
-            waiting        <= 1'b0;
-            end_tail       <= 4'd0;
-            end_words      <= 9'd0;
-            frag_index     <= 4'd0;
-            frag_is_end    <= 1'b0;
-            next_is_end    <= 1'b0;
-            words_left     <= 9'd0;
-            first_word     <= 1'b0;
-            last_word      <= 1'b0;
-            tail_bytes     <= 4'd0;
-            need_last      <= 4'd0;
-            frag_addr      <= 13'd0;
-            wraps          <= 1'b0;
-            next_slot      <= 5'd0;
-            next_addr      <= 13'd0;
-            next_settle    <= 2'd0;
-            word_addr      <= 13'd0;
-            offset         <= 3'd0;
             w0_valid       <= 1'b0;
-            w0             <= 64'd0;
-            w0_count       <= 4'd0;
-            w0_full        <= 1'b0;
-            space_ok       <= 1'b0;
-            just_committed <= 1'b0;
+            next_settle    <= 2'd0;
+            just_committed <= 2'd0;
             emit           <= 1'b0;
+            emit_last      <= 1'b0;
             ring_full      <= 1'b0;
             cut_short      <= 1'b0;
             accept_settle  <= 2'd0;
             report         <= 1'b0;
             table_error    <= 1'b0;
             drop_event     <= 1'b0;
-            drop_code      <= 4'd0;
             note_received  <= 1'b0;
             note_crc       <= 1'b0;
             note_length    <= 1'b0;
             note_drop      <= 1'b0;
-            note_drop_code <= 4'd0;
-            note_flow      <= 5'd0;
+            clear_wait     <= 1'b0;
             commit_valid   <= 1'b0;
-            commit_flow    <= 5'd0;
-            commit_slot    <= 5'd0;
-            commit_next    <= 5'd0;
-            commit_tag     <= 32'd0;
-            commit_length  <= 11'd0;
-            commit_bank    <= 1'b0;
-            commit_addr    <= 13'd0;
             st_wr_en       <= 1'b0;
-            st_wr_addr     <= 13'd0;
-            st_wr_data     <= 72'd0;
             mon_valid      <= 1'b0;
-            mon_flow       <= 5'd0;
-            mon_code       <= 4'd0;
-            mon_amount     <= 16'd0;
         end else begin
             st_wr_en       <= 1'b0;
             emit           <= may_emit;
+            emit_last      <= may_emit && last_word;
             ring_full      <= full_now;
             cut_short      <= short_now;
-            st_wr_addr     <= word_addr;
-            st_wr_data     <= {4'd0, chunk, aligned};
+            clear_wait     <= state == S_START && entry_good && !waiting;
+            just_committed <= {just_committed[0], 1'b0};
+            accept_settle  <= {accept_settle[0], commit_accept};
+            next_settle    <= {next_settle[0], 1'b1};
 
             // Line events, received first
-            mon_valid  <= notes_left;
-            mon_flow   <= note_flow;
-            mon_amount <= 16'd1;
-            if (note_received) begin
-                mon_code      <= EV_RECEIVED;
+            mon_valid <= notes_left;
+            if (note_received)
                 note_received <= 1'b0;
-            end else if (note_crc) begin
-                mon_code <= EV_CRC;
+            else if (note_crc)
                 note_crc <= 1'b0;
-            end else if (note_length) begin
-                mon_code    <= EV_LENGTH;
+            else if (note_length)
                 note_length <= 1'b0;
-            end else begin
-                mon_code  <= note_drop_code;
+            else
                 note_drop <= 1'b0;
-            end
 
-            just_committed <= 1'b0;
-            accept_settle  <= {accept_settle[0], commit_accept};
-            space_ok       <= {1'b0, view_used} + {6'd0, commit_valid || accept_settle != 2'd0}
-                              < {1'b0, ring_slots};
-
-            // Next slot
-            wraps       <= {1'b0, slot} + 6'd1 == ring_slots;
-            next_slot   <= wraps ? 5'd0 : slot + 1'b1;
-            next_addr   <= wraps ? ring_base : frag_addr + {4'd0, slot_words};
-            next_settle <= {next_settle[0], 1'b1};
+            // The rings' flush follows the unpackers', so a ring is looked at
+            // only once any flush that has reached this unpacker has reached it
+            if (flush_seen)
+                flush_recent <= 3'd7;
+            else if (flush_recent != 3'd0)
+                flush_recent <= flush_recent - 1'b1;
 
             if (commit_accept)
                 commit_valid <= 1'b0;
 
-            // The commit fields follow the fragment being cut and hold while a
-            // commit is pending, which keeps them off the emit decision
-            if (!commit_valid) begin
-                commit_flow   <= flow;
-                commit_slot   <= slot;
-                commit_next   <= next_slot;
-                commit_tag    <= {line_frame, line_number, frag_index};
-                commit_length <= frag_is_end ? last_bytes[10:0] : frag_bytes;
-                commit_bank   <= line_bank;
-                commit_addr   <= frag_addr;
-            end
-
-            // Table reads return three cycles after their grant
-            grant_1 <= {table_req && table_grant, pairs_asked};
-            grant_2 <= grant_1;
-            grant_3 <= grant_2;
-            if (table_req && table_grant)
-                pairs_asked <= pairs_asked + 1'b1;
-            if (grant_3[2]) begin
-                pairs_back <= pairs_back + 1'b1;
-                case (grant_3[1:0])
-                    2'd0: frag_count <= table_data[51:48];
-                    2'd1: begin
-                        frag_bytes   <= table_data[10:0];
-                        table_length <= table_data[31:16];
-                        first_frame  <= table_data[63:48];
-                    end
-                    default: begin
-                        ring_base  <= table_data[12:0];
-                        ring_slots <= table_data[21:16];
-                    end
-                endcase
-            end
-
             case (state)
+                // A line's events leave before the next header is taken
+                S_NOTES: begin
+                    if (!notes_left)
+                        state <= S_IDLE;
+                end
+
                 S_IDLE: begin
-                    if (in_is_head && !notes_left) begin
-                        line_slot   <= in_data[2:0];
-                        line_first  <= in_data[7];
-                        line_frame  <= in_data[31:16];
-                        line_number <= in_data[43:32];
-                        line_length <= in_data[63:48];
+                    if (in_is_head) begin
                         report      <= 1'b0;
                         table_error <= 1'b0;
                         drop_event  <= 1'b0;
+                        lookup_req  <= 1'b1;
+                        lookup_id   <= !lookup_id;
                         state       <= S_FIND;
                     end
                 end
 
+                // The answer carries the bank it was looked up in. A commit that
+                // comes after it reaches this unpacker after it, and is met below.
                 S_FIND: begin
-                    match_q   <= match;
-                    line_bank <= bank;
-                    if (!flush_valid)
-                        state <= S_RANK;
+                    if (answer_take) begin
+                        found      <= taken_found;
+                        lookup_req <= 1'b0;
+                        look_wait  <= 3'd0;
+                        state      <= S_LOOK;
+                    end
                 end
 
-                S_RANK: begin
-                    match_lowest <= match_q & (~match_q + 32'd1);
-                    state        <= flush_valid ? S_FIND : S_PICK;
-                end
-
-                // A flush in the middle of the search sends it round again
-                S_PICK: begin
-                    found     <= match_lowest != 32'd0;
-                    flow      <= search_flow;
-                    flow_bit  <= match_lowest;
-                    look_wait <= 2'd0;
-                    state     <= flush_valid ? S_FIND : S_LOOK;
-                end
-
-                // The ring's view of the new flow arrives three cycles later
+                // The ring's views of the new flow arrive seven cycles later
                 S_LOOK: begin
-                    look_wait <= look_wait + 1'b1;
-                    if (look_wait == 2'd1)
+                    look_wait <= flush_recent != 3'd0 ? 3'd0 : look_wait + 1'b1;
+                    if (look_wait == 3'd6 && flush_recent == 3'd0)
                         state <= S_CHECK;
                 end
 
                 S_CHECK: begin
-                    pairs_asked <= 2'd0;
-                    pairs_back  <= 2'd0;
-                    report      <= found;
-                    state       <= found ? S_TABLE : S_DROP;
+                    report <= found;
+                    state  <= found ? S_TABLE : S_DROP;
                 end
 
                 // The last fragment of the line before must be in the ring, so
                 // that the write pointer read next is current
                 S_TABLE: begin
-                    if (pairs_back == 2'd3 && !commit_valid && accept_settle == 2'd0)
+                    if (!commit_valid && accept_settle == 2'd0)
                         state <= S_SETUP;
                 end
 
                 S_SETUP: begin
-                    slot_words    <= words_per_slot;
-                    slot          <= view_wr_ptr;
                     multiply_wait <= 3'd0;
                     state         <= S_SIZES;
                 end
 
                 S_SIZES: begin
                     multiply_wait <= multiply_wait + 1'b1;
-                    if (multiply_wait == 3'd5) begin
-                        last_bytes <= {1'b0, table_length} - {2'b00, lead_bytes};
-                        slot_addr  <= ring_base + slot_offset[12:0];
-                        state      <= S_PLAN;
-                    end
+                    if (multiply_wait == 3'd5)
+                        state <= S_PLAN;
                 end
 
-                S_PLAN: begin
-                    waiting    <= view_record || (view_wait && !line_first)
-                                  || (view_entry && entry_lead[15])
-                                  || (view_restart && restart_lead[15]);
-                    entry_good <= line_length == table_length && frag_count != 4'd0
-                                  && !last_bytes[16] && last_bytes != 17'd0
-                                  && last_bytes[15:0] <= {5'd0, frag_bytes}
-                                  && ring_slots != 6'd0 && {1'b0, slot} < ring_slots;
-                    full_tail <= frag_bytes[2:0] == 3'd0 ? 4'd8 : {1'b0, frag_bytes[2:0]};
-                    end_tail  <= last_bytes[2:0] == 3'd0 ? 4'd8 : {1'b0, last_bytes[2:0]};
-                    end_words <= {1'b0, last_bytes[10:3]} + {8'd0, |last_bytes[2:0]};
-                    state     <= S_START;
-                end
+                S_PLAN: state <= S_START;
 
                 // A line whose length disagrees with the entry is not taken, so
                 // it leaves any wait as it was
@@ -572,99 +489,62 @@ module vpkt_unpacker #(
                         state       <= S_DROP;
                     end else if (waiting) begin
                         drop_event <= 1'b1;
-                        drop_code  <= EV_WAITING;
                         state      <= S_DROP;
                     end else begin
-                        frag_index  <= 4'd0;
-                        frag_is_end <= frag_count == 4'd1;
-                        next_is_end <= frag_count == 4'd2;
-                        words_left  <= frag_count == 4'd1 ? end_words : slot_words;
-                        tail_bytes  <= frag_count == 4'd1 ? end_tail : full_tail;
-                        need_last   <= frag_count == 4'd1 ? end_tail : full_tail;
-                        last_word   <= (frag_count == 4'd1 ? end_words : slot_words) == 9'd1;
-                        first_word  <= 1'b1;
-                        frag_addr   <= slot_addr;
-                        word_addr   <= slot_addr;
-                        next_settle <= 2'd0;
-                        offset      <= 3'd0;
-                        w0_valid    <= 1'b0;
-                        state       <= S_DATA;
+                        state <= S_LOAD;
                     end
+                end
+
+                // The cutting registers are loaded in a state of their own, so
+                // their enables come from the state register alone
+                S_LOAD: begin
+                    next_settle <= 2'd0;
+                    w0_valid    <= 1'b0;
+                    state       <= S_DATA;
                 end
 
                 S_DATA: begin
                     if (emit) begin
-                        st_wr_en   <= 1'b1;
-                        word_addr  <= word_addr + 1'b1;
-                        words_left <= words_left - 1'b1;
-                        last_word  <= words_left == 9'd2;
-                        first_word <= 1'b0;
-                        offset     <= need[2:0];
-
-                        if (need[3]) begin
-                            w0       <= in_data;
-                            w0_count <= in_count;
-                            w0_full  <= in_count[3];
+                        st_wr_en <= 1'b1;
+                        if (need[3])
                             w0_valid <= in_is_data;
-                        end
-
-                        if (last_word) begin
+                        if (emit_last) begin
                             commit_valid   <= 1'b1;
-                            just_committed <= 1'b1;
-
-                            frag_index  <= frag_index + 1'b1;
-                            frag_is_end <= next_is_end;
-                            next_is_end <= {1'b0, frag_index} + 5'd3 == {1'b0, frag_count};
-                            words_left  <= next_words;
-                            last_word   <= next_words == 9'd1;
-                            first_word  <= 1'b1;
-                            tail_bytes  <= next_tail;
-                            need_last   <= {1'b0, need[2:0]} + next_tail;
-                            slot        <= next_slot;
-                            frag_addr   <= next_addr;
-                            word_addr   <= next_addr;
-                            next_settle <= 2'd0;
+                            just_committed <= 2'b01;
+                            next_settle    <= 2'd0;
                             if (frag_is_end)
                                 state <= S_TAIL;
                         end
                     end else if (load_w0) begin
-                        w0       <= in_data;
-                        w0_count <= in_count;
-                        w0_full  <= in_count[3];
                         w0_valid <= 1'b1;
                     end else if (ring_full) begin
                         drop_event <= 1'b1;
-                        drop_code  <= EV_RING_FULL;
                         state      <= S_DROP;
                     end else if (cut_short) begin
                         note_received <= 1'b1;
                         note_crc      <= end_crc;
                         note_length   <= 1'b1;
-                        note_flow     <= flow;
-                        state         <= S_IDLE;
+                        state         <= S_NOTES;
                     end
                 end
 
                 // A header in place of the END means the line was cut off
                 S_TAIL: begin
-                    if (in_is_end || in_is_head) begin
+                    if (line_ends) begin
                         note_received <= 1'b1;
                         note_crc      <= end_crc;
                         note_length   <= end_length;
-                        note_flow     <= flow;
-                        state         <= S_IDLE;
+                        state         <= S_NOTES;
                     end
                 end
 
                 S_DROP: begin
-                    if (in_is_end || in_is_head) begin
-                        note_received  <= report;
-                        note_crc       <= report && end_crc;
-                        note_length    <= report && (end_length || table_error);
-                        note_drop      <= report && drop_event;
-                        note_drop_code <= drop_code;
-                        note_flow      <= flow;
-                        state          <= S_IDLE;
+                    if (line_ends) begin
+                        note_received <= report;
+                        note_crc      <= report && end_crc;
+                        note_length   <= report && (end_length || table_error);
+                        note_drop     <= report && drop_event;
+                        state         <= S_NOTES;
                     end
                 end
 
@@ -674,39 +554,205 @@ module vpkt_unpacker #(
             // A commit that empties this flow's ring ends the line here, and the
             // rest of it is dropped but still counted. Lines met by a scheduler
             // reset are not counted at all.
-            if (in_line && flushed) begin
-                report      <= !flush_all;
-                drop_event  <= 1'b0;
-                state       <= S_DROP;
-                emit        <= 1'b0;
-                ring_full   <= 1'b0;
-                cut_short   <= 1'b0;
-                if (!commit_valid)
-                    commit_valid <= 1'b0;
+            if (cut_off) begin
+                report     <= !flush_all;
+                drop_event <= 1'b0;
+                state      <= S_DROP;
+                emit       <= 1'b0;
+                emit_last  <= 1'b0;
+                ring_full  <= 1'b0;
+                cut_short  <= 1'b0;
             end
             if (state == S_DROP && flush_all)
                 report <= 1'b0;
 
-            if (commit_valid && (flush_all || (flush_valid && flush_mask[commit_flow])))
+            if (commit_valid && commit_flushed)
                 commit_valid <= 1'b0;
 
             // Card loss drops the partial line
             if (!card_up) begin
-                state        <= S_IDLE;
+                state        <= S_NOTES;
+                lookup_req   <= 1'b0;
                 commit_valid <= 1'b0;
                 st_wr_en     <= 1'b0;
                 emit         <= 1'b0;
+                emit_last    <= 1'b0;
                 ring_full    <= 1'b0;
                 cut_short    <= 1'b0;
                 if (in_line || (state == S_DROP && report)) begin
-                    note_received  <= 1'b1;
-                    note_crc       <= 1'b0;
-                    note_length    <= 1'b1;
-                    note_drop      <= state == S_DROP && drop_event;
+                    note_received <= 1'b1;
+                    note_crc      <= 1'b0;
+                    note_length   <= 1'b1;
+                    note_drop     <= state == S_DROP && drop_event;
+                end
+            end
+        end
+    end
+
+    // DATA
+    always @(posedge clk) begin
+        st_wr_addr <= word_addr;
+        st_wr_data <= {4'd0, chunk, aligned};
+
+        mon_flow   <= note_flow;
+        mon_amount <= 16'd1;
+        if (note_received)
+            mon_code <= EV_RECEIVED;
+        else if (note_crc)
+            mon_code <= EV_CRC;
+        else if (note_length)
+            mon_code <= EV_LENGTH;
+        else
+            mon_code <= note_drop_code;
+
+        space_used    <= view_used;
+        space_pending <= commit_valid || accept_settle != 2'd0;
+        space_ok      <= {1'b0, space_used} + {6'd0, space_pending} < {1'b0, ring_slots};
+
+        // Next slot
+        wraps     <= {1'b0, slot} == ring_last;
+        next_slot <= wraps ? 5'd0 : slot + 1'b1;
+        next_addr <= wraps ? ring_base : frag_addr + {4'd0, slot_words};
+
+        // The commit fields follow the fragment being cut and hold while a
+        // commit is pending, which keeps them off the emit decision
+        if (!commit_valid) begin
+            commit_flow   <= flow;
+            commit_slot   <= slot;
+            commit_next   <= next_slot;
+            commit_tag    <= {line_frame, line_number, frag_index};
+            commit_length <= frag_is_end ? last_bytes[10:0] : frag_bytes;
+            commit_bank   <= line_bank;
+            commit_addr   <= frag_addr;
+        end
+
+        case (state)
+            S_IDLE: begin
+                if (in_is_head) begin
+                    line_first  <= in_data[7];
+                    line_frame  <= in_data[31:16];
+                    line_number <= in_data[43:32];
+                    line_length <= in_data[63:48];
+                    lookup_slot <= in_data[2:0];
+                end
+            end
+
+            S_FIND: begin
+                if (answer_take) begin
+                    flow         <= taken_flow;
+                    flow_bit     <= taken_bit;
+                    line_bank    <= taken_bank;
+                    frag_count   <= taken_entry[65:62];
+                    frag_bytes   <= taken_entry[61:51];
+                    table_length <= taken_entry[50:35];
+                    first_frame  <= taken_entry[34:19];
+                    ring_base    <= taken_entry[18:6];
+                    ring_slots   <= taken_entry[5:0];
+                    ring_last    <= taken_entry[5:0] - 6'd1;
+                end
+            end
+
+            S_SETUP: begin
+                slot_words <= words_per_slot;
+                slot       <= view_wr_ptr;
+            end
+
+            S_SIZES: begin
+                length_ok <= line_length == table_length;
+                count_ok  <= frag_count != 4'd0;
+                ring_ok   <= ring_slots != 6'd0 && {1'b0, slot} < ring_slots;
+                if (multiply_wait == 3'd5) begin
+                    last_bytes <= {1'b0, table_length} - {2'b00, lead_bytes};
+                    slot_addr  <= ring_base + slot_offset[12:0];
+                end
+            end
+
+            S_PLAN: begin
+                waiting    <= view_record || (view_wait && !line_first)
+                              || (view_entry && entry_lead[15])
+                              || (view_restart && restart_lead[15]);
+                last_ok <= !last_bytes[16] && last_bytes != 17'd0
+                           && last_bytes[15:0] <= {5'd0, frag_bytes};
+                full_tail <= frag_bytes[2:0] == 3'd0 ? 4'd8 : {1'b0, frag_bytes[2:0]};
+                end_tail  <= last_bytes[2:0] == 3'd0 ? 4'd8 : {1'b0, last_bytes[2:0]};
+                end_words <= {1'b0, last_bytes[10:3]} + {8'd0, |last_bytes[2:0]};
+            end
+
+            S_START: begin
+                if (entry_good && waiting)
+                    drop_code <= EV_WAITING;
+            end
+
+            S_LOAD: begin
+                frag_index  <= 4'd0;
+                frag_is_end <= frag_count == 4'd1;
+                next_is_end <= frag_count == 4'd2;
+                words_left  <= frag_count == 4'd1 ? end_words : slot_words;
+                tail_bytes  <= frag_count == 4'd1 ? end_tail : full_tail;
+                need_last   <= frag_count == 4'd1 ? end_tail : full_tail;
+                last_word   <= (frag_count == 4'd1 ? end_words : slot_words) == 9'd1;
+                first_word  <= 1'b1;
+                frag_addr   <= slot_addr;
+                word_addr   <= slot_addr;
+                offset      <= 3'd0;
+            end
+
+            S_DATA: begin
+                if (emit) begin
+                    word_addr  <= word_addr + 1'b1;
+                    words_left <= words_left - 1'b1;
+                    last_word  <= words_left == 9'd2;
+                    first_word <= 1'b0;
+                    offset     <= need[2:0];
+
+                    if (need[3]) begin
+                        w0       <= in_data;
+                        w0_count <= in_count;
+                        w0_full  <= in_count[3];
+                    end
+
+                    if (emit_last) begin
+                        frag_index  <= frag_index + 1'b1;
+                        frag_is_end <= next_is_end;
+                        next_is_end <= {1'b0, frag_index} + 5'd3 == {1'b0, frag_count};
+                        words_left  <= next_words;
+                        last_word   <= next_words == 9'd1;
+                        first_word  <= 1'b1;
+                        tail_bytes  <= next_tail;
+                        need_last   <= {1'b0, need[2:0]} + next_tail;
+                        slot        <= next_slot;
+                        frag_addr   <= next_addr;
+                        word_addr   <= next_addr;
+                    end
+                end else if (load_w0) begin
+                    w0       <= in_data;
+                    w0_count <= in_count;
+                    w0_full  <= in_count[3];
+                end else if (ring_full) begin
+                    drop_code <= EV_RING_FULL;
+                end else if (cut_short) begin
+                    note_flow <= flow;
+                end
+            end
+
+            S_TAIL: begin
+                if (line_ends)
+                    note_flow <= flow;
+            end
+
+            S_DROP: begin
+                if (line_ends) begin
                     note_drop_code <= drop_code;
                     note_flow      <= flow;
                 end
             end
+
+            default: ;
+        endcase
+
+        if (!card_up && (in_line || (state == S_DROP && report))) begin
+            note_drop_code <= drop_code;
+            note_flow      <= flow;
         end
     end
 

@@ -207,26 +207,62 @@ module vpkt_egress_tx (
 
     // The FIFO word is written into the first free entry every cycle, taken or not,
     // so the entry selects depend on flops only. queue_count says what is valid.
+    // Each word takes its shift and load from copies of pop_pending and queue_count of
+    // its own, because one pair driving the enables of all four words did not reach
+    // them in a cycle. The copies load what the originals load.
+    wire [1:0] pop_pending_next;
+    reg  [1:0] word_pop0, word_pop1, word_pop2, word_pop3;
+    reg  [2:0] word_count0, word_count1, word_count2, word_count3;
+
+    (* keep *)
+    always @(posedge clk or posedge control_reset)
+        if (control_reset) begin
+            word_pop0   <= 2'd0;
+            word_pop1   <= 2'd0;
+            word_pop2   <= 2'd0;
+            word_pop3   <= 2'd0;
+            word_count0 <= 3'd0;
+            word_count1 <= 3'd0;
+            word_count2 <= 3'd0;
+            word_count3 <= 3'd0;
+        end else begin
+            word_pop0   <= pop_pending_next;
+            word_pop1   <= pop_pending_next;
+            word_pop2   <= pop_pending_next;
+            word_pop3   <= pop_pending_next;
+            word_count0 <= fifo_up ? queue_next : 3'd0;
+            word_count1 <= fifo_up ? queue_next : 3'd0;
+            word_count2 <= fifo_up ? queue_next : 3'd0;
+            word_count3 <= fifo_up ? queue_next : 3'd0;
+        end
+
+    wire [2:0] kept0 = word_count0 - {1'b0, word_pop0};
+    wire [2:0] kept1 = word_count1 - {1'b0, word_pop1};
+    wire [2:0] kept2 = word_count2 - {1'b0, word_pop2};
+    wire [2:0] kept3 = word_count3 - {1'b0, word_pop3};
+
     always @(posedge clk) begin
-        case (pop_pending)
-            2'd1: begin
-                queue0 <= queue1;
-                queue1 <= queue2;
-                queue2 <= queue3;
-            end
-            2'd2: begin
-                queue0 <= queue2;
-                queue1 <= queue3;
-            end
-            default: ;
-        endcase
-        case (kept)
-            3'd0:    queue0 <= fifo_word;
-            3'd1:    queue1 <= fifo_word;
-            3'd2:    queue2 <= fifo_word;
-            3'd3:    queue3 <= fifo_word;
-            default: ;
-        endcase
+        if (kept0 == 3'd0)
+            queue0 <= fifo_word;
+        else if (word_pop0 == 2'd1)
+            queue0 <= queue1;
+        else if (word_pop0 == 2'd2)
+            queue0 <= queue2;
+
+        if (kept1 == 3'd1)
+            queue1 <= fifo_word;
+        else if (word_pop1 == 2'd1)
+            queue1 <= queue2;
+        else if (word_pop1 == 2'd2)
+            queue1 <= queue3;
+
+        if (kept2 == 3'd2)
+            queue2 <= fifo_word;
+        else if (word_pop2 == 2'd1)
+            queue2 <= queue3;
+
+        if (kept3 == 3'd3)
+            queue3 <= fifo_word;
     end
 
     // DESCRIPTOR
@@ -290,6 +326,10 @@ module vpkt_egress_tx (
     wire orphan   = free && !head_desc;
     assign drop   = !tick && armed && ((start_late && start_settled) || !in_step || !fifo_up);
 
+    assign pop_pending_next = !fifo_up ? 2'd0 :
+                              send ? {1'b0, need_first} + {1'b0, need_second} :
+                              (arm || orphan) ? 2'd1 : 2'd0;
+
     localparam [2:0] FILL_IDLE_I = 3'd0;
     localparam [2:0] FILL_IDLE_A = 3'd1;
     localparam [2:0] FILL_DATA   = 3'd2;
@@ -319,15 +359,8 @@ module vpkt_egress_tx (
             stat_packet   <= send && last_column;
             stat_empty    <= arm_pending && queue0[70];
 
-            moving <= tick;
-            if (!fifo_up)
-                pop_pending <= 2'd0;
-            else if (send)
-                pop_pending <= {1'b0, need_first} + {1'b0, need_second};
-            else if (arm || orphan)
-                pop_pending <= 2'd1;
-            else
-                pop_pending <= 2'd0;
+            moving      <= tick;
+            pop_pending <= pop_pending_next;
 
             arm_pending <= arm && fifo_up;
             if (arm_pending && !queue0[70])

@@ -114,7 +114,6 @@ module vpkt_regs_core (
     reg hit_sched_bus_address;
     reg hit_time_bus_address;
     reg hit_mon_bus_address;
-    reg hit_known;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -144,7 +143,6 @@ module vpkt_regs_core (
             hit_sched_bus_address <= 1'b0;
             hit_time_bus_address <= 1'b0;
             hit_mon_bus_address <= 1'b0;
-            hit_known <= 1'b0;
         end else begin
             req_q <= req;
             we_q <= we;
@@ -172,14 +170,13 @@ module vpkt_regs_core (
             hit_sched_bus_address <= (addr == 16'h0100) || (addr == 16'h0101) || (addr == 16'h0102) || (addr == 16'h0104) || (addr == 16'h0105) || (addr == 16'h0106) || (addr == 16'h0107) || (addr == 16'h0108) || (addr == 16'h0109) || (addr[15:6] == 10'd80);
             hit_time_bus_address <= (addr == 16'h0200) || (addr == 16'h0201) || (addr == 16'h0202) || (addr == 16'h0203) || (addr == 16'h0204) || (addr == 16'h0205) || (addr == 16'h0206) || (addr == 16'h0207) || (addr == 16'h0208) || (addr == 16'h0209) || (addr == 16'h020A) || (addr == 16'h020B) || (addr == 16'h020C) || (addr == 16'h020D) || (addr == 16'h020E) || (addr == 16'h020F) || (addr == 16'h0210) || (addr == 16'h0211) || (addr == 16'h0212) || (addr == 16'h0213) || (addr == 16'h0214) || (addr == 16'h0215) || (addr == 16'h0216) || (addr == 16'h0217);
             hit_mon_bus_address <= (addr[15:3] >= 13'd128 && addr[15:3] <= 13'd131 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5)) || (addr[15:3] == 13'd132 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3)) || (addr[15:3] >= 13'd256 && addr[15:3] <= 13'd287 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5 || addr[2:0] == 3'd6 || addr[2:0] == 3'd7)) || (addr[15:3] >= 13'd288 && addr[15:3] <= 13'd319 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3));
-            hit_known <= (addr == 16'h0000) || (addr == 16'h0001) || (addr == 16'h0002) || (addr == 16'h0003) || (addr == 16'h0004) || (addr == 16'h0005) || (addr == 16'h0006) || (addr == 16'h0007) || (addr == 16'h0008) || (addr == 16'h0009) || (addr == 16'h000A) || (addr == 16'h0101) || (addr[15:3] >= 13'd128 && addr[15:3] <= 13'd131 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5)) || (addr[15:3] == 13'd132 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3)) || (addr[15:3] >= 13'd256 && addr[15:3] <= 13'd287 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5 || addr[2:0] == 3'd6 || addr[2:0] == 3'd7)) || (addr[15:3] >= 13'd288 && addr[15:3] <= 13'd319 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3)) || (addr[15:9] == 7'd8) || (addr[15:6] == 10'd80) || (addr == 16'h0100) || (addr == 16'h0102) || (addr == 16'h0104) || (addr == 16'h0105) || (addr == 16'h0106) || (addr == 16'h0107) || (addr == 16'h0108) || (addr == 16'h0109) || (addr == 16'h0200) || (addr == 16'h0201) || (addr == 16'h0202) || (addr == 16'h0203) || (addr == 16'h0204) || (addr == 16'h0205) || (addr == 16'h0206) || (addr == 16'h0207) || (addr == 16'h0208) || (addr == 16'h0209) || (addr == 16'h020A) || (addr == 16'h020B) || (addr == 16'h020C) || (addr == 16'h020D) || (addr == 16'h020E) || (addr == 16'h020F) || (addr == 16'h0210) || (addr == 16'h0211) || (addr == 16'h0212) || (addr == 16'h0213) || (addr == 16'h0214) || (addr == 16'h0215) || (addr == 16'h0216) || (addr == 16'h0217);
         end
     end
 
     wire hit_sched_bus = hit_sched_bus_address || (hit_flow_table && we_q);
     wire hit_time_bus = hit_time_bus_address;
     wire hit_mon_bus = hit_mon_bus_address;
-    wire known = hit_known;
+    wire known = hit_local || hit_sched_bus || hit_time_bus || hit_mon_bus || hit_flow_table;
     wire refuse_guard = (hit_card && core_in_reset) || (hit_egress && core_in_reset) || (hit_flow && core_in_reset) || (hit_flow_err && core_in_reset) || (hit_flow_table && core_in_reset);
     wire refuse_busy = we_q && commit_busy && (hit_flow_table || hit_rx_table);
     wire refuse = !known || refuse_guard || refuse_busy;

@@ -48,7 +48,6 @@ module vpkt_regs_sched (
     reg hit_flow_table;
     reg hit_rx_table;
     reg hit_local;
-    reg hit_known;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -68,7 +67,6 @@ module vpkt_regs_sched (
             hit_flow_table <= 1'b0;
             hit_rx_table <= 1'b0;
             hit_local <= 1'b0;
-            hit_known <= 1'b0;
         end else begin
             req_q <= req;
             we_q <= we;
@@ -86,11 +84,10 @@ module vpkt_regs_sched (
             hit_flow_table <= addr[15:9] == 7'd8;
             hit_rx_table <= addr[15:6] == 10'd80;
             hit_local <= (addr == 16'h0100) || (addr == 16'h0101) || (addr == 16'h0102) || (addr == 16'h0104) || (addr == 16'h0105) || (addr == 16'h0106) || (addr == 16'h0107) || (addr == 16'h0108) || (addr == 16'h0109);
-            hit_known <= (addr == 16'h0100) || (addr == 16'h0101) || (addr == 16'h0102) || (addr == 16'h0104) || (addr == 16'h0105) || (addr == 16'h0106) || (addr == 16'h0107) || (addr == 16'h0108) || (addr == 16'h0109) || (addr[15:9] == 7'd8) || (addr[15:6] == 10'd80);
         end
     end
 
-    wire known = hit_known;
+    wire known = hit_local || hit_flow_table || hit_rx_table;
     wire refuse_guard = 1'b0;
     wire refuse = !known || refuse_guard;
 

@@ -82,7 +82,6 @@ module vpkt_regs_time (
     reg hit_sched_phase;
     reg hit_trim;
     reg hit_local;
-    reg hit_known;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -114,7 +113,6 @@ module vpkt_regs_time (
             hit_sched_phase <= 1'b0;
             hit_trim <= 1'b0;
             hit_local <= 1'b0;
-            hit_known <= 1'b0;
         end else begin
             req_q <= req;
             we_q <= we;
@@ -144,11 +142,10 @@ module vpkt_regs_time (
             hit_sched_phase <= addr == 16'h0216;
             hit_trim <= addr == 16'h0217;
             hit_local <= (addr == 16'h0200) || (addr == 16'h0201) || (addr == 16'h0202) || (addr == 16'h0203) || (addr == 16'h0204) || (addr == 16'h0205) || (addr == 16'h0206) || (addr == 16'h0207) || (addr == 16'h0208) || (addr == 16'h0209) || (addr == 16'h020A) || (addr == 16'h020B) || (addr == 16'h020C) || (addr == 16'h020D) || (addr == 16'h020E) || (addr == 16'h020F) || (addr == 16'h0210) || (addr == 16'h0211) || (addr == 16'h0212) || (addr == 16'h0213) || (addr == 16'h0214) || (addr == 16'h0215) || (addr == 16'h0216) || (addr == 16'h0217);
-            hit_known <= (addr == 16'h0200) || (addr == 16'h0201) || (addr == 16'h0202) || (addr == 16'h0203) || (addr == 16'h0204) || (addr == 16'h0205) || (addr == 16'h0206) || (addr == 16'h0207) || (addr == 16'h0208) || (addr == 16'h0209) || (addr == 16'h020A) || (addr == 16'h020B) || (addr == 16'h020C) || (addr == 16'h020D) || (addr == 16'h020E) || (addr == 16'h020F) || (addr == 16'h0210) || (addr == 16'h0211) || (addr == 16'h0212) || (addr == 16'h0213) || (addr == 16'h0214) || (addr == 16'h0215) || (addr == 16'h0216) || (addr == 16'h0217);
         end
     end
 
-    wire known = hit_known;
+    wire known = hit_local;
     wire refuse_guard = 1'b0;
     wire refuse = !known || refuse_guard;
 
