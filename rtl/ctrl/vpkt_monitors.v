@@ -352,8 +352,16 @@ module vpkt_monitors #(
     wire [2:0]  mask_unit    = op_row[5:3];
     wire [15:0] flow_live    = flow_reset[mask_flow] ? 16'd0 : flow_mask[mask_flow];
     wire [7:0]  card_live    = card_reset[mask_unit] ? 8'd0 : card_mask[mask_unit];
-    wire        row_zeroed   = op_row[9] ? !card_live[op_row[2:0]] : !flow_live[op_row[3:0]];
-    wire        bytes_zeroed = !flow_live[1];
+
+    // The row's bit is picked from the masks a stage later, from registered copies,
+    // because the mask read and the pick together did not fit in a cycle.
+    reg  [15:0] s1_flow_live;
+    reg  [7:0]  s1_card_live;
+
+    always @(posedge clk) begin
+        s1_flow_live <= flow_live;
+        s1_card_live <= card_live;
+    end
 
     always @(posedge clk) begin
         if (op_update && !op_row[9])
@@ -392,8 +400,6 @@ module vpkt_monitors #(
     reg  [15:0] s1_add;
     reg         s1_bytes;
     reg  [15:0] s1_bytes_add;
-    reg         s1_zeroed;
-    reg         s1_bytes_zeroed;
     reg         s2_update;
     reg         s2_read;
     reg  [9:0]  s2_row;
@@ -414,8 +420,6 @@ module vpkt_monitors #(
             s1_add          <= 16'd0;
             s1_bytes        <= 1'b0;
             s1_bytes_add    <= 16'd0;
-            s1_zeroed       <= 1'b0;
-            s1_bytes_zeroed <= 1'b0;
             s2_update       <= 1'b0;
             s2_read         <= 1'b0;
             s2_row          <= 10'd0;
@@ -434,16 +438,14 @@ module vpkt_monitors #(
             s1_add          <= op_add;
             s1_bytes        <= op_bytes;
             s1_bytes_add    <= op_bytes_add;
-            s1_zeroed       <= row_zeroed;
-            s1_bytes_zeroed <= bytes_zeroed;
             s2_update       <= s1_update;
             s2_read         <= s1_read;
             s2_row          <= s1_row;
             s2_add          <= s1_add;
             s2_bytes        <= s1_bytes;
             s2_bytes_add    <= s1_bytes_add;
-            s2_zeroed       <= s1_zeroed;
-            s2_bytes_zeroed <= s1_bytes_zeroed;
+            s2_zeroed       <= s1_row[9] ? !s1_card_live[s1_row[2:0]] : !s1_flow_live[s1_row[3:0]];
+            s2_bytes_zeroed <= !s1_flow_live[1];
             s2_ram          <= read_q;
             s2_forward1     <= s2_update && s2_row == s1_row;
             s2_forward2     <= forward1_valid && forward1_row == s1_row;
