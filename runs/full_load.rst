@@ -11,3 +11,15 @@ The full-load scenario (``tb/scenarios/full.py``, ``make full``) was run in Veri
 Every one of the 18,432 packets matched the model in its bytes and its departure column, every decision matched in kind, flow, sequence, tag, start column and slot, and the 96 counters read back at the end matched. No turn was skipped and no slot was sent empty. The per-receiver burst check is not enabled in this scenario. The bound check found no packet sent before its next-send time and none later than 32 packet times; the worst lateness was 1,217 ns.
 
 The run took 39 minutes of wall time on a loaded machine, with a 4,000 s time-out.
+
+Repeat on the pipelined core
+----------------------------
+
+The same scenario was run again on the RTL of commit 4dcee90, with the core registered at both ends of every inter-unit signal, the card receiver's deskew fix and the monitors' later row pick.
+
+::
+
+    PASS full (1934 s) decisions=18434 decision_slot_offset={'COMMIT': 0, 'SEND': 0}
+         link_sync_lag_columns=(1.76, 1.76) packets=18432 counters=96 refused_reads=0 worst_lateness_ns=1217
+
+Every packet, decision and counter matched the model again, and the worst lateness is unchanged at 1,217 ns, as the core's start latency of 41 columns (`doc/units.rst`, Core) stays inside the 64-column lead. The link sync lag moved from 1.0 to 1.76 columns, within the two columns the checker allows. The run took 34 minutes of wall time on a machine also running six place-and-route seeds.

@@ -43,41 +43,42 @@ Outside CI:
 | `make seeds` | places and routes the whole design on four seeds side by side, packs each bitstream, prints the resources of each unit and every seed's Fmax and hold, and fails unless the committed seed (`SEED`, 1) and one other meet every clock |
 | `make pnr SEED=n` | one seed; `PLACER`, `ROUTER`, `PNR_DIR` and `PNR_EXTRA` pass to `scripts/pnr.sh`, and `VPKT_FLOORPLAN=1` adds the store regions |
 | `make full` | the full-load top-level run (32 flows, 5.76 Gb/s in, one frame of the largest format), about 40 minutes |
-| `make long` | the top-level scenarios kept out of CI for their length: `phases` in four draws, `idle` and the nine servo scenarios with a shortened second (about 30 minutes) |
+| `make long` | the top-level scenarios kept out of CI for their length: `phases` in four draws, `idle`, the nine servo scenarios with a shortened second and `reset_first` (about 35 minutes) |
 | `scripts/skeleton.sh` | the clocking skeleton that was routed before the pin freeze |
 
 ## Status
 
-Figures below name the run or commit that made them. Simulation results are for commit ca6ed3f (the CI line below). The place-and-route figures come from the RTL of commit 38d49dc (run 9); later commits change the time base's 1PPS gap counter, the generated decoders' local-hit decode and the testbench.
+Figures below name the run or commit that made them. Simulation and place-and-route results are for the RTL of commit 4dcee90, which later commits change only in documents.
 
 | Item | State |
 |---|---|
 | Specification, interface, register map, formats, review table | written; the limiter rebuild and the steering servo were reviewed before their RTL (review tables L and T in `doc/design_review.rst`) |
 | Pinout | frozen after the clocking skeleton routed and packed on four seeds (`runs/pins_freeze.rst`) |
-| Reference model | 98 model tests pass, the servo's included; the checker catches its planted faults |
-| RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with a 64-receiver limiter held receiver-major in distributed RAM, 16-lane transmitter, control plane, and a time base that steers itself to the 10 MHz reference and 1PPS, holds over, slews back and trims scheduling time once a second |
-| Unit testbenches | pass, each with planted faults caught; the card receiver's runs with /A/ eight columns apart fail and are listed (V10) |
-| Top-level testbench | all 14 CI scenarios match the model on every decision, packet, departure column and counter; the nine servo scenarios (lock at +-100 ppm, loss of each reference and both under traffic, return with the slew, a far return, a set, a reference gap, a time reset, the shortest second) pass outside CI |
-| Full-load run | 32 flows at 5.62 Gb/s in, one whole frame, all 18,432 packets match the model (`runs/full_load.rst`, RTL of 66739dc); not repeated on the present RTL |
-| Place and route | all four seeds route and pack with every net routed, no hold violation on any seed (`runs/pnr_08_limiter.rst`, run 9) |
-| Resources | 64,606 of 83,640 logic cells (77%), 38,718 flip-flops, 122 of 208 EBR, 1 multiplier, 4 of 4 PLLs, 10 DCCA (run 9, seed 1) |
-| Timing | cards 154 to 179 MHz of 150, time 107 to 122 of 100, SPI and oscillator met on every seed; scheduler 95.4, 76.6, 106.4 and 105.5 of 93.75 (met on three seeds); egress 139.3, 165.6, 127.4 and 155.2 of 150 (met on two); core 87 to 94 of 125 (missed on all four) (run 9, seeds 1 to 4) |
-| CI | `.ci/run` passed on a clean clone of ca6ed3f in 19.5 minutes with an empty HOME, on a machine also running four place-and-route seeds and nine servo scenarios |
+| Reference model | the model's tests pass, the servo's included; the checker catches its planted faults |
+| RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with a 64-receiver limiter held receiver-major in distributed RAM, 16-lane transmitter, control plane, and a time base that steers itself to the 10 MHz reference and 1PPS, holds over, slews back and trims scheduling time once a second; every core-clock signal between the core's units is registered at both ends |
+| Unit testbenches | pass, each with planted faults caught, the card receiver's deskew runs with /A/ eight columns apart included (V10); `tests/known_misses.txt` lists none |
+| Top-level testbench | all 14 CI scenarios match the model on every decision, packet, departure column and counter |
+| `make long` | all 15 scenarios pass (the four phases draws, idle, the nine servo scenarios with lock at +-100 ppm, holdover, return with the slew, set, gap, time reset and the shortest second, and reset_first), 35 minutes on 4dcee90 |
+| Full-load run | 32 flows at 5.62 Gb/s in, one whole frame: all 18,434 decisions and 18,432 packets match the model, worst lateness 1,217 ns, 1,934 s in Verilator (`runs/full_load.rst`) |
+| Place and route | run 13 (`runs/pnr_09_core.rst`): seeds 2, 4 and 6 route and pack with every net routed and no hold violation; seeds 1, 3 and 5 diverge in router2 |
+| Resources | 39,896 LUT4, 6,376 CCU2C, 1,541 DPR16X4 (66,160 of 83,640 logic cells, 79%), 45,660 flip-flops, 125 of 208 EBR, 1 multiplier, 4 of 4 PLLs, 10 DCCA (run 13) |
+| Timing | cards 0 to 2 at 152 to 180 MHz of 150, and time, SPI, oscillator and scheduler met on all three routed seeds; card 3 137.5, 131.3 and 138.4 of 150; egress 111.8, 161.9 and 137.9 of 150 (met on seed 4); core 100.8, 102.1 and 107.0 of 125 (run 13, seeds 2, 4 and 6) |
+| CI | `.ci/run` passed on a clean clone of 4dcee90 in 9.0 minutes with an empty HOME, on a machine also running six place-and-route seeds and the full-load run |
 
 ## Known issues
 
-- **The core clock misses in the whole device** (87.0 to 93.9 MHz of 125 on the four seeds of run 9). Its worst paths cross the die between the rings and builder at the store and the far unpackers and monitors. Registering every inter-unit signal at both ends, with extra stages across the die, is the fix; that work is not in the committed RTL. Out of context the core reached 142.9 MHz against its 165 MHz aim (`runs/sched_timing.rst`).
-- **The egress and the scheduler meet on some seeds only.** The egress met on seeds 2 and 4 of run 9; seed 1 lost on the packet FIFO's read-side reset, driven across the die from a crossing in the control block, and seed 3 on the arm path where the placer pulled the control away from the FIFO. The scheduler met on seeds 1, 3 and 4; seed 2 lost 12.4 ns on one net from the limiter's group register. So no seed meets every clock, and the sign-off of the committed seed plus one other is not reached.
-- **The design is large for the device.** 64,606 of 83,640 logic cells (77%) in run 9. The scheduler with its limiter is about 21,900 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine), and the time base, SPI port and flow tables with the servo 8,200 against 3,800; the servo carries its arithmetic on full-width values where 32-bit offsets would do. The scheduler lies across the core's path from the store to the egress in every placement (`runs/pnr_08_placement.png`).
+- **The core clock misses in the whole device** (100.8, 102.1 and 107.0 MHz of 125 on the routed seeds of run 13). The worst paths are now inside units rather than between them, and differ on each seed: the monitors' mask write-back (eight levels), a store partition's one read address register driving 24 block RAMs over about 40 columns, and an unpacker's 3-bit offset driving all 64 byte muxes. Copies for the last two and a registered row bit for the first were tried in run 14 and made every seed diverge in routing, so they are not in the RTL. Out of context the core reached 154.0 and 153.2 MHz on seeds 1 and 2 and 130.9 and 143.4 on seeds 3 and 4 against its 165 MHz aim (`runs/pnr_09_core.rst`).
+- **No seed meets every clock, so the sign-off of the committed seed plus one other is not reached.** In run 13 the scheduler, time base, SPI, oscillator and cards 0 to 2 met on every routed seed, and the egress on seed 4, but card 3 (131 to 138 MHz, its lanes' decoder and training flip-flops placed 20 to 30 rows from the lane) and the core missed on all of them. The runs used `--timing-allow-fail` to read the misses.
+- **Some placements do not route.** Router2 brings the overused wires down to tens or hundreds and then diverges to thousands on about half of the seeds since the core's registers were added (runs 10 to 13; seeds 1, 3 and 5 of run 13), and it did so on all six seeds of run 14, which added about 650 fan-out copies in the store, unpackers and monitors and was therefore not kept. Run 9, with 6,655 fewer flip-flops, routed all four seeds. The cause has not been found.
+- **The design is large for the device.** 66,160 of 83,640 logic cells (79%) and 45,660 flip-flops in run 13. The scheduler with its limiter is about 21,900 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine), and the time base, SPI port and flow tables with the servo and the core's table copies 9,600 against 3,800; the servo carries its arithmetic on full-width values where 32-bit offsets would do. The scheduler lies across the core's path from the store to the egress in every placement (`runs/pnr_09_placement.png`).
+- **EGRESS.LOST never counts.** Its event input is tied to zero at the top level (`egress_stat` bit 3 in `rtl/top/vpkt_top.v`), so packets lost in flight by an egress reset are not counted, although the specification and the register map say they are.
 - **The 96-receiver limiter is parametric but not built.** The flow-table mask field, the register map, the commit scan and the tolerance check are built for 64 receivers, so review findings L2 and L3 (scrub and mask reads at 96) have no test yet.
-- **The trim is tested at the top level and in the time base's unit test**, not in the scheduler's unit cases, whose testbenches tie `trim_data` to zero.
-- **Card receiver deskew with /A/ eight columns apart (V10).** With three characters of skew, about one deskew search in 50 pairs a lane with copies eight columns away, the link comes up with mixed columns and drops at the next line's /A/, which costs a retraining. Two unit runs fail and are listed in `tests/known_misses.txt`; a smaller SKEW_LIMIT is the likely fix and has not been made.
+- **The first access after a scheduler or time-domain reset lands when the register bridge's link is up, not on the domain's first edge.** The bridge refuses accesses until its link is up, 64 to 66 ns after the release, so `reset_first` places the read on the first core cycle of the link (edge 11 or 12 of the domain) and shows one a core cycle earlier refused. The core, card and egress resets are shown on their first cycle, and a write refused during a core reset is seen in the kept access flags (V9). `reset_first` runs in `make long`, not in CI, and its alignment constants assume no oscillator start phase and no PLL phase seed.
+- **The table writer does not check every entry rule.** It refuses flows whose K, F, L, pixel groups, ring size or partition break the specification's rules, but not two enabled flows whose rings overlap, two on the same card and slot, or a packing code that does not match the group size.
+- **Two requests dropped in one host reset** cancel in the request toggle and set no in-reset flag.
 - **Regions on logic cells cannot legalise**, because packed slices mix units, and regions on the store's block RAMs alone kept the static placer's refinement running for over an hour (`runs/pnr_03_explicit_buffers.rst`). `VPKT_FLOORPLAN=1` turns them on. No floorplan is used.
 - **Clock skew is only partly analysed.** nextpnr treats the global clock networks as ideal and does not time the edge-clock to PLL-made SCLK phase of cards 1 and 3.
 - **A long idle gap is not simulated.** The state that review finding V1 describes needs 2^31 columns (35.8 s) with every flow idle; the `idle` scenario covers 9 ms.
-- **The first cycle after each domain reset is shown in the control unit testbench only.** RESET_HOLD lets a host lengthen a RESET_CTRL reset, and `tb_ctrl` places a counter read in the first core cycle after a core reset (and sees it refused one cycle earlier). No top-level scenario places an access in the first cycle after each domain's reset, and none shows a refused write during a core reset through the kept access flags (V9 is covered by `tb_ctrl` only).
-- **The table writer checks only the fragment sizes of a flow** (at least 75 bytes, as the egress link needs). It does not check that K matches L and F or that F is a whole number of pixel groups, which the specification also requires.
-- **Two requests dropped in one host reset** cancel in the request toggle and set no in-reset flag.
-- **Icarus cannot run the top-level testbench** (vvp 13 stops at start-up in the card model), so the four-state run of the release checks is not done.
-- **Release checks not yet run:** line coverage, the smoke test on the synthesized netlist, routed-delay bounds for every clock crossing, the I/O timing budget, the clock and reset plan document, and the full-load run on the present RTL.
+- **Icarus cannot run the top-level testbench** (vvp 13 stops at start-up in the card model), so the four-state run of the release checks is not done. The core's unit testbench runs on Icarus.
+- **Release checks not yet run:** line coverage, the smoke test on the synthesized netlist, routed-delay bounds for every clock crossing, the I/O timing budget and the clock and reset plan document.
 - **Choices where the specification is silent**, kept in the unit notes: decisions made while the core is in reset are dropped, tau_min is read when a commit is due, RESTART records follow the time load after a scheduler reset by 33 to 48 slots, and the table writer takes D from every enabled flow, which makes tolerances generous.
