@@ -71,7 +71,7 @@ Figures below name the run or commit that made them. Simulation and place-and-ro
 - **No seed meets every clock, so the sign-off of the committed seed plus one other is not reached.** In run 13 the scheduler, time base, SPI, oscillator and cards 0 to 2 met on every routed seed, and the egress on seed 4, but card 3 (131 to 138 MHz, its lanes' decoder and training flip-flops placed 20 to 30 rows from the lane) and the core missed on all of them. The runs used `--timing-allow-fail` to read the misses.
 - **Some placements do not route.** Router2 brings the overused wires down to tens or hundreds and then diverges to thousands on about half of the seeds since the core's registers were added (runs 10 to 13; seeds 1, 3 and 5 of run 13), and it did so on all six seeds of run 14, which added about 650 fan-out copies in the store, unpackers and monitors and was therefore not kept. Run 9, with 6,655 fewer flip-flops, routed all four seeds. The cause has not been found.
 - **The design is large for the device.** 66,160 of 83,640 logic cells (79%) and 45,660 flip-flops in run 13. The scheduler with its limiter is about 21,900 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine), and the time base, SPI port and flow tables with the servo and the core's table copies 9,600 against 3,800; the servo carries its arithmetic on full-width values where 32-bit offsets would do. The scheduler lies across the core's path from the store to the egress in every placement (`runs/pnr_09_placement.png`).
-- **EGRESS.LOST never counts.** Its event input is tied to zero at the top level (`egress_stat` bit 3 in `rtl/top/vpkt_top.v`), so packets lost in flight by an egress reset are not counted, although the specification and the register map say they are.
+- **EGRESS.LOST never counts.** Its event input is tied to zero at the top level (`egress_stat` bit 3 in `rtl/top/vpkt_top.v`), so packets lost in flight by an egress reset are not counted, although the specification and the register map say they are. The `resets` scenario's egress reset falls between turns with no descriptor in flight, so CI cannot see this. A reset in mid-turn would lose two descriptors there. The crossing that carries the egress counter events to the core (`vpkt_stat_sync`) also clears its pending counts on an egress reset, so a PACKETS event still pending at the reset is likely dropped as well; no test covers that yet.
 - **The 96-receiver limiter is parametric but not built.** The flow-table mask field, the register map, the commit scan and the tolerance check are built for 64 receivers, so review findings L2 and L3 (scrub and mask reads at 96) have no test yet.
 - **The first access after a scheduler or time-domain reset lands when the register bridge's link is up, not on the domain's first edge.** The bridge refuses accesses until its link is up, 64 to 66 ns after the release, so `reset_first` places the read on the first core cycle of the link (edge 11 or 12 of the domain) and shows one a core cycle earlier refused. The core, card and egress resets are shown on their first cycle, and a write refused during a core reset is seen in the kept access flags (V9). `reset_first` runs in `make long`, not in CI, and its alignment constants assume no oscillator start phase and no PLL phase seed.
 - **The table writer does not check every entry rule.** It refuses flows whose K, F, L, pixel groups, ring size or partition break the specification's rules, but not two enabled flows whose rings overlap, two on the same card and slot, or a packing code that does not match the group size.
