@@ -4,10 +4,14 @@ seed=${1:-1}
 json=${JSON:-build/synth/vpkt_top.json}
 out=${PNR_DIR:-build/pnr}/seed$seed
 
+# Router1 is used because router2 diverged on half the seeds of runs 10 to 14 and
+# gave slower paths on the seeds it did route.
+router=${ROUTER:-router1}
+
 # A seed is run again only when the content of its inputs changed.
 stamp=$( (cat $json constraints/vpkt.lpf ${PREPLACE:-constraints/dcc_place.py} scripts/pnr.sh \
     scripts/placement_dump.py scripts/route_audit.py; nextpnr-ecp5 --version 2>&1;
-    echo "$seed ${PLACER:-static} ${ROUTER:-router2} $PNR_EXTRA") | sha256sum)
+    echo "$seed ${PLACER:-static} $router $PNR_EXTRA") | sha256sum)
 if [ -f $out/inputs.sha ] && [ "$(cat $out/inputs.sha)" = "$stamp" ] && [ -f $out/status ]; then
     cat $out/summary.txt
     exit $(cat $out/status)
@@ -18,7 +22,7 @@ mkdir -p $out
 PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json $json --lpf constraints/vpkt.lpf \
     --pre-place ${PREPLACE:-constraints/dcc_place.py} \
-    --no-promote-globals --placer ${PLACER:-static} --router ${ROUTER:-router2} --seed $seed \
+    --no-promote-globals --placer ${PLACER:-static} --router $router --seed $seed \
     --post-route scripts/placement_dump.py \
     --report $out/report.json --textcfg $out/vpkt.config $PNR_EXTRA \
     -l $out/nextpnr.log > $out/stdout.txt 2>&1

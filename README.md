@@ -48,7 +48,7 @@ Outside CI:
 
 ## Status
 
-Figures below name the run or commit that made them. Simulation and place-and-route results are for the RTL of commit 4dcee90, which later commits change only in documents.
+Figures below name the run or commit that made them. Simulation and place-and-route results are for the RTL of commit 4dcee90, which later commits change only in documents and in the router that `scripts/pnr.sh` uses.
 
 | Item | State |
 |---|---|
@@ -60,16 +60,15 @@ Figures below name the run or commit that made them. Simulation and place-and-ro
 | Top-level testbench | all 14 CI scenarios match the model on every decision, packet, departure column and counter |
 | `make long` | all 15 scenarios pass (the four phases draws, idle, the nine servo scenarios with lock at +-100 ppm, holdover, return with the slew, set, gap, time reset and the shortest second, and reset_first), 35 minutes on 4dcee90 |
 | Full-load run | 32 flows at 5.62 Gb/s in, one whole frame: all 18,434 decisions and 18,432 packets match the model, worst lateness 1,217 ns, 1,934 s in Verilator (`runs/full_load.rst`) |
-| Place and route | run 13 (`runs/pnr_09_core.rst`): seeds 2, 4 and 6 route and pack with every net routed and no hold violation; seeds 1, 3 and 5 diverge in router2 |
-| Resources | 39,896 LUT4, 6,376 CCU2C, 1,541 DPR16X4 (66,160 of 83,640 logic cells, 79%), 45,660 flip-flops, 125 of 208 EBR, 1 multiplier, 4 of 4 PLLs, 10 DCCA (run 13) |
-| Timing | cards 0 to 2 at 152 to 180 MHz of 150, and time, SPI, oscillator and scheduler met on all three routed seeds; card 3 137.5, 131.3 and 138.4 of 150; egress 111.8, 161.9 and 137.9 of 150 (met on seed 4); core 100.8, 102.1 and 107.0 of 125 (run 13, seeds 2, 4 and 6) |
+| Place and route | run 15 (`runs/pnr_10_router.rst`), router1: all six seeds route and pack with every net routed and no hold violation; seed 1 meets every clock, also when run without `--timing-allow-fail`. Router2 diverged on seeds 1, 3 and 5 of the same netlist (run 13) |
+| Resources | 39,896 LUT4, 6,376 CCU2C, 1,541 DPR16X4 (66,160 of 83,640 logic cells, 79%), 45,660 flip-flops, 125 of 208 EBR, 1 multiplier, 4 of 4 PLLs, 10 DCCA (runs 13 and 15) |
+| Timing | run 15, seeds 1 to 6: scheduler, time base, SPI, oscillator and cards 0 to 2 met on every seed; card 3 met on five (142.9 MHz on seed 4); egress met on five (135.1 on seed 2); core met on seeds 1 and 4 (133.2, 135.3) and 108.0 to 117.8 on the others |
 | CI | `.ci/run` passed on a clean clone of 4dcee90 in 9.0 minutes with an empty HOME, on a machine also running six place-and-route seeds and the full-load run |
 
 ## Known issues
 
-- **The core clock misses in the whole device** (100.8, 102.1 and 107.0 MHz of 125 on the routed seeds of run 13). The worst paths are now inside units rather than between them, and differ on each seed: the monitors' mask write-back (eight levels), a store partition's one read address register driving 24 block RAMs over about 40 columns, and an unpacker's 3-bit offset driving all 64 byte muxes. Copies for the last two and a registered row bit for the first were tried in run 14 and made every seed diverge in routing, so they are not in the RTL. Out of context the core reached 154.0 and 153.2 MHz on seeds 1 and 2 and 130.9 and 143.4 on seeds 3 and 4 against its 165 MHz aim (`runs/pnr_09_core.rst`).
-- **No seed meets every clock, so the sign-off of the committed seed plus one other is not reached.** In run 13 the scheduler, time base, SPI, oscillator and cards 0 to 2 met on every routed seed, and the egress on seed 4, but card 3 (131 to 138 MHz, its lanes' decoder and training flip-flops placed 20 to 30 rows from the lane) and the core missed on all of them. The runs used `--timing-allow-fail` to read the misses.
-- **Some placements do not route.** Router2 brings the overused wires down to tens or hundreds and then diverges to thousands on about half of the seeds since the core's registers were added (runs 10 to 13; seeds 1, 3 and 5 of run 13), and it did so on all six seeds of run 14, which added about 650 fan-out copies in the store, unpackers and monitors and was therefore not kept. Run 9, with 6,655 fewer flip-flops, routed all four seeds. The cause has not been found.
+- **Only one seed of four meets every clock, so the sign-off of the committed seed plus one other is not reached.** In run 15 (router1, RTL of 4dcee90) seed 1 meets every clock with no hold violation, also without `--timing-allow-fail`, but seeds 2 and 3 miss the core (109.3, 113.5 MHz of 125) and seed 4 misses card 3 (142.9 of 150). The worst core paths are the monitors' mask write-back (seeds 2 and 6), the head stage's decision flow into the rings' descriptor address (seed 5) and the card-up flags into the monitors' count adders without a register (seed 3). The egress misses on seed 2 (lane 15's encoder) and its counter crossing sits in the control block on seeds 1 and 6 (`runs/pnr_10_router.rst`).
+- **Router2 does not route about half of the placements.** On seed 1 three quarters of its overused wires lie around the block RAM row at y 82 in the lower left, on the rings' nets, and the count grows after iteration 16. The flow uses router1, which routed all six seeds of run 15 and took 12 to 17 minutes per seed against 4 to 7 for router2.
 - **The design is large for the device.** 66,160 of 83,640 logic cells (79%) and 45,660 flip-flops in run 13. The scheduler with its limiter is about 21,900 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine), and the time base, SPI port and flow tables with the servo and the core's table copies 9,600 against 3,800; the servo carries its arithmetic on full-width values where 32-bit offsets would do. The scheduler lies across the core's path from the store to the egress in every placement (`runs/pnr_09_placement.png`).
 - **EGRESS.LOST never counts.** Its event input is tied to zero at the top level (`egress_stat` bit 3 in `rtl/top/vpkt_top.v`), so packets lost in flight by an egress reset are not counted, although the specification and the register map say they are. The `resets` scenario's egress reset falls between turns with no descriptor in flight, so CI cannot see this. A reset in mid-turn would lose two descriptors there. The crossing that carries the egress counter events to the core (`vpkt_stat_sync`) also clears its pending counts on an egress reset, so a PACKETS event still pending at the reset is likely dropped as well; no test covers that yet.
 - **The 96-receiver limiter is parametric but not built.** The flow-table mask field, the register map, the commit scan and the tolerance check are built for 64 receivers, so review findings L2 and L3 (scrub and mask reads at 96) have no test yet.
