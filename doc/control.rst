@@ -150,7 +150,7 @@ The first placement of the servo reached 84.9 to 109.9 MHz on the time clock, wi
 Monitors
 --------
 
-The counters live in a 1,024 x 32 block RAM (2 EBR) with one row per counter. The 48-bit byte counts are a separate 32 x 48 distributed RAM, updated in the same cycle as the packet count. Each of the five event sources (four unpackers and the builder) has an 8-entry queue and a head register, so the arbiter sees only flops. An access passes select, stage 0 (RAM and mask read), a register stage for the RAM word, and stage 2 (add and write back). Select takes a host read first, then the builder, the unpackers and the card and egress counts. A row read in stage 0 misses the writes of the two accesses ahead of it, so their sums are forwarded, the newer first.
+The counters live in a 1,024 x 32 block RAM (2 EBR) with one row per counter. The 48-bit byte counts are a separate 32 x 48 distributed RAM, updated in the same cycle as the packet count. Each of the five event sources (four unpackers and the builder) has an 8-entry queue and a head register, so the arbiter sees only flops. An access passes select, stage 0 (RAM and mask read), a register stage for the RAM word and the mask write-back, and stage 2 (add and write back). Select takes a host read first, then the builder, the unpackers and the card and egress counts. A row read in stage 0 misses the writes of the two accesses ahead of it, so their sums are forwarded, the newer first. A flow mask read in stage 0 likewise misses the write-back of the access right ahead of it, and takes that word when both are for one flow. Card and egress rows need no such bypass, because the status scan is granted at most every other cycle, and the control testbench checks that two card-area updates of one unit never follow each other directly.
 
 ======  ==========================================
 Code    Counter
@@ -159,7 +159,9 @@ Code    Counter
 1 to 9  the flow counter of that code, +1
 ======  ==========================================
 
-Card and egress pulses are counted in their own domains and cross in ``vpkt_stat_sync`` (8-bit counts through a handshake, sent whenever it is free). Counts wait in the core in 12-bit accumulators, and a scan register moves one accumulator a cycle into the RAM. A count therefore appears within about 40 core cycles. A full event queue drops the event and sets MON_STATUS.overflow.
+Card pulses are counted in their own domains and cross in ``vpkt_stat_sync`` (8-bit counts through a handshake, sent whenever it is free). The egress counts arrive in the core clock from the transmitter's ``cdc_item_count``, a 4-bit amount a cycle for each of UNDERRUNS, EMPTY_SLOTS and PACKETS and a 12-bit LOST amount once per link loss. Counts wait in the core in 12-bit accumulators, and a scan register moves one accumulator a cycle into the RAM. A count therefore appears within about 40 core cycles. A full event queue drops the event and sets MON_STATUS.overflow.
+
+We moved the egress counts off ``vpkt_stat_sync`` because it clears its pending counts whenever its link is down, so a PACKETS event pending at an egress reset was dropped, and because it had no way to count what the reset threw away. The rule that the four EGRESS counters obey is in the specification under Egress counters.
 
 A clear must beat everything that came before it and nothing that comes with or after it. Every flow and every card has a mask of the rows written since its last clear, in distributed RAM, and a reset flag. MON_CLEAR only sets reset flags, so even a clear of all flows takes one cycle. A row outside its mask reads as zero, and its next update starts from zero. An update that reads its mask in the clear cycle is dropped, queued and held events of the cleared flows are voided in that cycle, and an access granted in that cycle is dropped. An event that arrives in the clear cycle is queued after it and counts as 1. A core reset sets every reset flag.
 
@@ -229,7 +231,8 @@ time to scheduler                cdc_handshake x 2       increment, time load
 scheduler reset to time          cdc_bit_sync
 scheduler, time events to core   cdc_handshake           commit taken and refused, holdover
 bank, egress up, holdover        cdc_bit_sync            STATUS bits
-card, egress pulses to core      cdc_handshake x 5       counts
+card pulses to core              cdc_handshake x 4       counts
+egress counts to core            cdc_item_count          Gray counts through cdc_bit_sync
 10 MHz, 1PPS                     cdc_bit_sync, 3 stages
 RESET_CTRL to oscillator         cdc_handshake
 PLL locks to oscillator          cdc_bit_sync
@@ -271,9 +274,22 @@ SCLK         25        113.7
 
 The first out-of-context run reached 53.7 MHz on the core clock. The monitor's select, mask read and add were one path, and the decoders compared the address and steered the answer in one cycle. We gave the event queues head registers, moved the stage 1 RAM word into a register with forwarding of the last two sums, made the status scan take counts without a zero test, and registered the decoded address in the generated decoders. The worst core path is now the row mask read in stage 0 (7.2 ns).
 
+In the whole-device run 13 the monitors' mask write-back was seed 2's worst core path: the mask read, the reset flag and the row's bit went through eight LUT levels into the RAM's write data. We moved the write-back to stage 1 with a bypass for the next access of the same flow, which adds no flip-flops. The next limit was the status scan, whose 24-way pick of a 12-bit count was followed by a zero test into ``scan_valid``, so each count now has a zero flag (24 flip-flops). We ran ``scripts/ooc.sh`` with ``vpkt_monitors`` as top, the core clock at 125 MHz and the card clocks at 150 MHz, on the RTL of 4dff155 with the egress counts already taken off ``vpkt_stat_sync``:
+
+=====  ======================  ======================  ======================
+Seed   Before (MHz)            Write-back in stage 1   And the zero flags
+=====  ======================  ======================  ======================
+1      158.4                   154.5                   163.9
+2      149.9                   151.1                   158.9
+3      153.8                   160.0                   162.6
+4      156.9                   not run                 159.9
+=====  ======================  ======================  ======================
+
+The last column uses 2,731 LUT4 and 1,656 flip-flops against 2,666 and 1,632 before. The 165 MHz aim is not reached. On every seed of the last column the worst path now starts at the counter RAM's output, whose 4.26 ns clock-to-output without the output register leaves about 1.8 ns for one LUT and the route into ``s2_ram`` or the byte count. Taking the output register would add a stage, and with it a third forwarded sum.
+
 Verification
 ------------
 
-``tb/unit/ctrl/run.sh`` runs the generator tests (pytest), the regs check on the tree and on a copy with a hand-edited decoder, lint, and the control testbench in Verilator and Icarus. The testbench drives vpkt_resets and vpkt_ctrl with an SPI host at 25 MHz and models of the core table and the scheduler. It covers the first transfer after reset, CS_n raised 20 ns and 5 ns after the last edge, a cut transfer, bad addresses, both table copies, refusal while busy, commit launch, refusal and cancel, latched reads of scheduling time, the time base loads and references, holdover, card and egress counts, the 48-bit byte count across 2^32, a clear in the same cycle as an increment, reads of each domain in reset, the first access after each reset, a counter read placed in the first cycle after a core reset and in the last cycle of it, a read timeout with the scheduler clock stopped, access flags and a dropped write across a host reset, RESET_HOLD, and the reset lengths in domain cycles. A run with a flipped data bit on the wire and each broken copy of the RTL in the script must fail it. The testbench turns the servo off before it writes STEER_INC.
+``tb/unit/ctrl/run.sh`` runs the generator tests (pytest), the regs check on the tree and on a copy with a hand-edited decoder, lint, and the control testbench in Verilator and Icarus. The testbench drives vpkt_resets and vpkt_ctrl with an SPI host at 25 MHz and models of the core table and the scheduler. It covers the first transfer after reset, CS_n raised 20 ns and 5 ns after the last edge, a cut transfer, bad addresses, both table copies, refusal while busy, commit launch, refusal and cancel, latched reads of scheduling time, the time base loads and references, holdover, card counts, egress counts from the transmitter itself with an egress reset and a scheduler reset from RESET_CTRL in mid-packet (the four EGRESS counters must add up to the items written), the 48-bit byte count across 2^32, a clear in the same cycle as an increment, reads of each domain in reset, the first access after each reset, a counter read placed in the first cycle after a core reset and in the last cycle of it, a read timeout with the scheduler clock stopped, access flags and a dropped write across a host reset, RESET_HOLD, and the reset lengths in domain cycles. A run with a flipped data bit on the wire and each broken copy of the RTL in the script must fail it. The testbench turns the servo off before it writes STEER_INC.
 
 The time base has its own testbench, ``tb_time_base``, which runs in Verilator with the oscillator 120 ppm off and a 1PPS period of 500 us. It checks the accumulator against a full-width sum in every cycle, so no step other than a load passes, and it carries a scheduler that follows the record rule of the specification. In order it covers host increments with the servo off, lock from power-up, the steady phase at the pin, a 40 ns push of scheduling time trimmed back, a 250 ns gap of the 10 MHz, holdover on the 10 MHz with the oscillator moved during it and the slewed return, a set at the 1PPS, a set between two edges, a missed 1PPS edge, a return a third of a period off, a scheduler reset, a time reset in LOCKED and the servo switched off and on (with the three-period rule). Its servo log is replayed through the model's servo, which must give every record. ``run.sh`` also builds twelve copies of the time base with a planted fault each (split carry, synchronizer delay, slew limit, holdover increment, trim sign, a record after a time reset, the set at the 1PPS, the presence timeout, the missed edge, the far return, the short interval, the integral bound) and runs them side by side, and each must fail the testbench or the replay.

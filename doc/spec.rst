@@ -107,6 +107,24 @@ Bytes   Field
 
 A sequence number is used by every send decision, so a packet that is lost to a missing fragment leaves a gap that the receiver can see.
 
+Egress counters
+~~~~~~~~~~~~~~~
+
+An item is what the core writes into the egress FIFO for one turn: a descriptor with its body words, or an empty-slot descriptor. It is written when the FIFO takes its descriptor. Every item written ends in exactly one of the four EGRESS counters.
+
+============  =====================================================================================
+Counter       Item
+============  =====================================================================================
+PACKETS       a packet whose /T/ column has left the transmitter whole
+EMPTY_SLOTS   an empty-slot descriptor taken by the transmitter
+UNDERRUNS     a packet dropped because its start column had passed or the egress was not in step when it was armed, or cut because its words were late at its start column or in its body
+LOST          an item thrown away by an egress reset, or by a scheduler reset, which holds the egress in reset with it, while it was in the FIFO, queued, armed or partly sent
+============  =====================================================================================
+
+A packet has left whole in the egress cycle whose edge loads the last bits of its /T/ column into the output gearing. A reset that begins before that edge loses it, even though most of its columns are on the link. Body words that the core writes after an egress reset for a descriptor lost in it are dropped by the transmitter and are not items. A descriptor taken after the reset starts a new item.
+
+Once traffic has drained and no reset is pending, the items written since the last core reset equal PACKETS + EMPTY_SLOTS + UNDERRUNS + LOST exactly. LOST stays 0 in a run without an egress or scheduler reset. A core reset clears all four counters, and the items that it throws away are counted nowhere. Each count reaches its register within 1 us of its event, and for LOST the event is the start of the reset.
+
 Fragments and the store
 -----------------------
 
@@ -366,8 +384,8 @@ Reset         Effect
 ============  =====================================================================================
 card c        Also on loss of card clock (seen from the core), PLL unlock or lane alignment. Its FIFO is flushed, the partial line dropped, its partition emptied and its flows muted. Muted flows keep advancing with SKIP records. After the receiver is aligned again, each flow of the card stays muted until its schedule reaches a frame start, and the unpacker takes lines from the next first line on.
 core          Rings, descriptors, builder, monitors and the core's bank choice are cleared. The scheduler treats every card as muted while the core is in reset and afterwards as for a card return. The core takes its bank from the scheduler after release.
-scheduler     The link restarts: the egress is held in reset with it, the core's builder, decision stream and rings are flushed, and the unpackers drop every line. After release the scheduler reloads time from the time base, takes its bank from the core, sets every TAT to link time and restarts each enabled flow at its next frame start (first start plus a whole number of periods), with sequence 0, and sends a RESTART record for it. The unpacker then takes that flow's lines from the first line of a frame at or after the record's frame.
-egress        The link retrains. Packets in flight are lost and counted. The scheduler treats the egress as paused until it is in step again after a new link sync.
+scheduler     The link restarts: the egress is held in reset with it and its items in flight count as lost, the core's builder, decision stream and rings are flushed, and the unpackers drop every line. After release the scheduler reloads time from the time base, takes its bank from the core, sets every TAT to link time and restarts each enabled flow at its next frame start (first start plus a whole number of periods), with sequence 0, and sends a RESTART record for it. The unpacker then takes that flow's lines from the first line of a frame at or after the record's frame.
+egress        The link retrains. Items in flight are lost and counted in EGRESS.LOST (see Egress counters). The scheduler treats the egress as paused until it is in step again after a new link sync.
 time          The time base restarts and reports holdover. The scheduler keeps its time and its steered increment, and no record is sent until the servo has measured the frequency again (see Time base and steering).
 spi           The SPI front end is held in reset while CS_n is high. A request that has been launched survives it, because the request toggle, address and data are cleared only by the board reset.
 ============  =====================================================================================

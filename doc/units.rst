@@ -10,7 +10,7 @@ Files
 Folder                      Contents
 ==========================  ==================================================
 rtl/top                     vpkt_top, clocks, card and egress I/O, resets
-rtl/cdc                     bit synchronizer, reset synchronizer, handshake, asynchronous FIFO
+rtl/cdc                     bit synchronizer, reset synchronizer, handshake, asynchronous FIFO, FIFO item count
 rtl/ingress                 card link receiver
 rtl/core                    unpackers, fragment store, rings and head stage, builder, core table, links
 rtl/sched                   scheduler, wheel, burst limiter
@@ -26,7 +26,7 @@ regs                        register description
 Crossing modules (rtl/cdc)
 --------------------------
 
-Every crossing in the design uses one of these four modules.
+Every crossing in the design uses one of these five modules.
 
 ``cdc_bit_sync #(WIDTH=1, STAGES=2, RESET_VALUE=0)``: ``clk, rst, d[WIDTH-1:0], q[WIDTH-1:0]``. Each bit is synchronized on its own, so it suits levels and Gray codes only. ``rst`` loads ``RESET_VALUE``.
 
@@ -35,6 +35,8 @@ Every crossing in the design uses one of these four modules.
 ``cdc_handshake #(WIDTH)``: source ``src_clk, src_rst, src_valid, src_ready, src_data[WIDTH-1:0]``, destination ``dst_clk, dst_rst, dst_valid, dst_data[WIDTH-1:0]`` (a one-cycle pulse with data held until the next transfer), and ``src_link_up``/``dst_link_up``. It is a toggle handshake. Either side's reset is carried to the other side, the crossing is flushed, and ``*_link_up`` rises on each side only after both sides have left reset. At release the destination loads its edge detector from the synchronized request, so nothing is replayed. ``src_ready`` is low while the link is down.
 
 ``cdc_fifo #(WIDTH, ADDR_BITS)``: ``wr_clk, wr_rst, wr_en, wr_data, wr_full, wr_link_up`` and ``rd_clk, rd_rst, rd_en, rd_data, rd_empty, rd_link_up``. Gray-coded pointers through ``cdc_bit_sync``. First-word-fall-through: ``rd_data`` is valid while ``rd_empty`` is low. The same reset coupling as the handshake: while either side is in reset both pointers are held at zero, ``wr_full`` is high, ``rd_empty`` is high, and the sides leave together. Depths up to 64 use distributed RAM, larger ones block RAM. With ``READ_AHEAD=1`` (block RAM only) ``rd_en`` asks for the head word a cycle early: a word is taken in the cycle after ``rd_en`` whenever ``rd_empty`` is low in that cycle. The pop is then a flop, because it selects every bit of the output queue.
+
+``cdc_item_count #(EVENTS=3, OPEN_BITS=12, SETTLE=8)``: write side ``wr_clk, wr_rst, wr_item, wr_link_up, wr_count[4*EVENTS-1:0], wr_lost[OPEN_BITS-1:0]``, read side ``rd_clk, rd_event[EVENTS-1:0]``. It sits beside a ``cdc_fifo`` and accounts for the items written into it. Each ``rd_event`` bit ends one item. The read side registers the events and counts them in 4-bit Gray code under a copy of ``wr_rst``, so a read-side reset never drops an event that was registered before it. The write side synchronizes the counts and gives each cycle's increase in ``wr_count``. It also keeps the items written (``wr_item``) and not yet ended. Once ``wr_link_up`` has been low for ``SETTLE`` write cycles, that number is given once in ``wr_lost`` and cleared, and it is cleared again every cycle while the link stays down. ``SETTLE`` must cover the read-side event's path to the count (at most 7 write cycles at 150 and 125 MHz), and a link loss must last longer than ``SETTLE``.
 
 Card receiver (rtl/ingress)
 ---------------------------
@@ -188,10 +190,15 @@ sync_valid, sync_col[31:0]   in    sched    link sync record
 sync_ready                   out   sched
 egress_up                    out   sched    in step (level, in the scheduler domain)
 tx_bits[63:0]                out   egress   lane l in [4l+3:4l], bit 4l sent first
-stat_underrun, stat_*        out   egress   event pulses
+stat_underrun[3:0]           out   core     items ended as underruns in the cycle
+stat_empty[3:0]              out   core     empty slots taken in the cycle
+stat_packet[3:0]             out   core     packets sent whole in the cycle
+stat_lost[11:0]              out   core     items thrown away by a reset, once per loss
 ===========================  ====  =======  ================================================
 
 ``rst`` drives 17 registered copies, one for the control flops and one for each lane, and the crossings. The packet FIFO runs with ``READ_AHEAD=1``, so the transmitter asks for a word only while its four-word queue will have room without counting that cycle's pop.
+
+The counts come from a ``cdc_item_count`` beside the packet FIFO. An item is written when the FIFO takes a descriptor. The transmitter ends it as an underrun when it drops a descriptor (late start, not in step or FIFO down), misses a start or cuts a body, and as an empty slot when it arms an empty-slot descriptor. A packet ends as sent in the edge that loads the last bits of its /T/ column into ``tx_bits``, through a 7-stage delay from the tick that chooses that column, which ``rst`` clears. Whatever is still open when the FIFO's write side has seen its link down for 8 core cycles is lost. The outputs feed the EGRESS counters directly, without another crossing.
 
 Control (rtl/ctrl)
 ------------------

@@ -24,8 +24,6 @@ module vpkt_ctrl #(
     input  wire         time_rst,
     input  wire [3:0]   card_clk,
     input  wire [3:0]   card_rst,
-    input  wire         egress_clk,
-    input  wire         egress_rst,
     output wire [7:0]   reset_ctrl,         // core pulses: card 3:0, core, sched, egress, time
     output wire [15:0]  reset_hold,         // oscillator cycles of a RESET_CTRL reset
 
@@ -68,7 +66,7 @@ module vpkt_ctrl #(
     input  wire [79:0]  mon_amount,
     input  wire [3:0]   card_up,
     input  wire [15:0]  card_stat,
-    input  wire [3:0]   egress_stat
+    input  wire [23:0]  egress_stat         // core clock: underrun, empty slot, packet (4 bits each), lost (12)
 );
 
     // SPI PORT
@@ -337,8 +335,6 @@ module vpkt_ctrl #(
         .card_clk         (card_clk),
         .card_rst         (card_rst),
         .card_stat        (card_stat),
-        .egress_clk       (egress_clk),
-        .egress_rst       (egress_rst),
         .egress_stat      (egress_stat),
         .clear_flow_index (mon_clear_flow),
         .clear_flow       (mon_clear_clear_flow),

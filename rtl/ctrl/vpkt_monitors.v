@@ -15,9 +15,7 @@ module vpkt_monitors #(
     input  wire [3:0]   card_clk,
     input  wire [3:0]   card_rst,
     input  wire [15:0]  card_stat,          // per card: crc, length, realign, symbol
-    input  wire         egress_clk,
-    input  wire         egress_rst,
-    input  wire [3:0]   egress_stat,        // underrun, empty slot, packet, lost
+    input  wire [23:0]  egress_stat,        // core clock: underrun, empty slot, packet (4 bits each), lost (12)
 
     input  wire [4:0]   clear_flow_index,
     input  wire         clear_flow,
@@ -43,7 +41,7 @@ module vpkt_monitors #(
     // count (kept in its own RAM) and slot c+2 for event code c. Card c uses
     // {1, 000, c, offset} and the egress {1, 000, 4, offset}, offsets as in the map.
     // Each access goes through select, stage 0 (RAM and mask read), stage 1 (RAM word
-    // registered) and stage 2 (add and write back).
+    // registered, mask written back) and stage 2 (add and write back).
 
     assign err = 1'b0;
 
@@ -120,11 +118,9 @@ module vpkt_monitors #(
         end
     endgenerate
 
-    // CARD AND EGRESS STATUS
+    // CARD STATUS
     wire [3:0]   card_valid;
     wire [127:0] card_counts;
-    wire         egress_valid;
-    wire [31:0]  egress_counts;
 
     genvar c;
     generate
@@ -141,23 +137,14 @@ module vpkt_monitors #(
         end
     endgenerate
 
-    vpkt_stat_sync #(.EVENTS(4), .COUNT_BITS(8)) egress_sync (
-        .src_clk   (egress_clk),
-        .src_rst   (egress_rst),
-        .src_event (egress_stat),
-        .dst_clk   (clk),
-        .dst_rst   (rst),
-        .dst_valid (egress_valid),
-        .dst_count (egress_counts)
-    );
-
     // Pending counts: 0 to 15 card c stat s at 4c+s, 16 to 19 card losses, 20 to 23 egress.
     // A scan register visits one count per cycle while it is empty and takes the whole
-    // count out, zero or not, so the count adders never subtract and never wait for a
-    // zero test.
+    // count out, zero or not, so the count adders never subtract.
     reg  [STATS*12-1:0] stat_pending;
-    reg  [STATS*8-1:0]  stat_incoming;
+    reg  [STATS*12-1:0] stat_incoming;
     reg  [STATS*12-1:0] stat_next;
+    reg  [STATS-1:0]    stat_nonzero;       // the pending count is not zero
+    reg  [STATS-1:0]    stat_nonzero_next;
     reg  [12:0]         stat_sum;
     reg  [4:0]          scan_index;
     reg                 scan_valid;
@@ -171,19 +158,26 @@ module vpkt_monitors #(
 
     always @(*) begin
         for (i = 0; i < 16; i = i + 1)
-            stat_incoming[8*i +: 8] = card_valid[i / 4] ? card_counts[8*i +: 8] : 8'd0;
+            stat_incoming[12*i +: 12] = {4'd0, card_valid[i / 4] ? card_counts[8*i +: 8] : 8'd0};
         for (i = 0; i < 4; i = i + 1)
-            stat_incoming[8*(16+i) +: 8] = {7'd0, card_loss[i]};
-        for (i = 0; i < 4; i = i + 1)
-            stat_incoming[8*(20+i) +: 8] = egress_valid ? egress_counts[8*i +: 8] : 8'd0;
+            stat_incoming[12*(16+i) +: 12] = {11'd0, card_loss[i]};
+        for (i = 0; i < 3; i = i + 1)
+            stat_incoming[12*(20+i) +: 12] = {8'd0, egress_stat[4*i +: 4]};
+        stat_incoming[12*23 +: 12] = egress_stat[23:12];
     end
 
+    // Whether a count is zero is kept in a flag of its own, formed without the adder,
+    // because the zero test of the scanned count after the 24-way pick did not fit in
+    // a cycle. A count is not zero when it was not zero and stays, or something arrives.
     always @(*) begin
         for (j = 0; j < STATS; j = j + 1) begin
-            if (clear_cards || (scan_load && scan_index == j[4:0]))
-                stat_sum = {5'd0, stat_incoming[8*j +: 8]};
-            else
-                stat_sum = {1'b0, stat_pending[12*j +: 12]} + {5'd0, stat_incoming[8*j +: 8]};
+            if (clear_cards || (scan_load && scan_index == j[4:0])) begin
+                stat_sum = {1'b0, stat_incoming[12*j +: 12]};
+                stat_nonzero_next[j] = stat_incoming[12*j +: 12] != 12'd0;
+            end else begin
+                stat_sum = {1'b0, stat_pending[12*j +: 12]} + {1'b0, stat_incoming[12*j +: 12]};
+                stat_nonzero_next[j] = stat_nonzero[j] || stat_incoming[12*j +: 12] != 12'd0;
+            end
             stat_next[12*j +: 12] = stat_sum[12] ? 12'hFFF : stat_sum[11:0];
         end
     end
@@ -191,16 +185,18 @@ module vpkt_monitors #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             stat_pending <= {STATS*12{1'b0}};
+            stat_nonzero <= {STATS{1'b0}};
             scan_index   <= 5'd0;
             scan_valid   <= 1'b0;
             scan_stat    <= 5'd0;
             scan_amount  <= 12'd0;
         end else begin
             stat_pending <= stat_next;
+            stat_nonzero <= stat_nonzero_next;
             if (clear_cards || stat_grant)
                 scan_valid <= 1'b0;
             else if (scan_load)
-                scan_valid <= scan_look != 12'd0;
+                scan_valid <= stat_nonzero[scan_index];
             if (scan_load) begin
                 scan_stat   <= scan_index;
                 scan_amount <= scan_look;
@@ -348,10 +344,18 @@ module vpkt_monitors #(
     reg  [31:0] flow_reset;
     reg  [7:0]  card_reset;
 
-    wire [4:0]  mask_flow    = op_row[8:4];
-    wire [2:0]  mask_unit    = op_row[5:3];
-    wire [15:0] flow_live    = flow_reset[mask_flow] ? 16'd0 : flow_mask[mask_flow];
-    wire [7:0]  card_live    = card_reset[mask_unit] ? 8'd0 : card_mask[mask_unit];
+    // A mask is written back in stage 1 from the registered mask, because the read, the
+    // reset flag and the row's bit did not fit in a cycle ahead of the RAM's write data.
+    // A flow access right behind an update of the same flow takes the word being written
+    // in place of the RAM. Card and egress rows come only from the status scan, which is
+    // granted at most every other cycle, so the card masks need no such bypass.
+    wire [4:0]  mask_flow = op_row[8:4];
+    wire [2:0]  mask_unit = op_row[5:3];
+    wire [15:0] flow_written;
+    wire [7:0]  card_written;
+    wire        flow_pending;
+    wire [15:0] flow_live = flow_reset[mask_flow] ? 16'd0 : flow_pending ? flow_written : flow_mask[mask_flow];
+    wire [7:0]  card_live = card_reset[mask_unit] ? 8'd0 : card_mask[mask_unit];
 
     // The row's bit is picked from the masks a stage later, from registered copies,
     // because the mask read and the pick together did not fit in a cycle.
@@ -361,13 +365,6 @@ module vpkt_monitors #(
     always @(posedge clk) begin
         s1_flow_live <= flow_live;
         s1_card_live <= card_live;
-    end
-
-    always @(posedge clk) begin
-        if (op_update && !op_row[9])
-            flow_mask[mask_flow] <= flow_live | (16'd1 << op_row[3:0]) | {14'd0, op_bytes, 1'b0};
-        if (op_update && op_row[9])
-            card_mask[mask_unit] <= card_live | (8'd1 << op_row[2:0]);
     end
 
     // A clear in the same cycle as an update wins, and the update is dropped with it.
@@ -450,6 +447,18 @@ module vpkt_monitors #(
             s2_forward1     <= s2_update && s2_row == s1_row;
             s2_forward2     <= forward1_valid && forward1_row == s1_row;
         end
+    end
+
+    // STAGE 1: MASK WRITE-BACK
+    assign flow_written = s1_flow_live | (16'd1 << s1_row[3:0]) | {14'd0, s1_bytes, 1'b0};
+    assign card_written = s1_card_live | (8'd1 << s1_row[2:0]);
+    assign flow_pending = s1_update && !s1_row[9] && s1_row[8:4] == mask_flow;
+
+    always @(posedge clk) begin
+        if (s1_update && !s1_row[9])
+            flow_mask[s1_row[8:4]] <= flow_written;
+        if (s1_update && s1_row[9])
+            card_mask[s1_row[5:3]] <= card_written;
     end
 
     // STAGE 2: ADD AND WRITE

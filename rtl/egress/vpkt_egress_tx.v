@@ -17,9 +17,10 @@ module vpkt_egress_tx (
     output wire        egress_up,
 
     output reg  [63:0] tx_bits,
-    output reg         stat_underrun,
-    output reg         stat_packet,
-    output reg         stat_empty
+    output wire [3:0]  stat_underrun,   // core clock, items ended in the cycle
+    output wire [3:0]  stat_empty,
+    output wire [3:0]  stat_packet,
+    output wire [11:0] stat_lost        // core clock, items thrown away by a reset
 );
 
     localparam [7:0] CHAR_I = 8'hBC;    // K28.5
@@ -71,15 +72,13 @@ module vpkt_egress_tx (
     wire        fifo_empty;
     wire        fifo_up;
     wire        fifo_take;
+    wire        fifo_link_up;
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    // The write side link state is already folded into wr_full.
     cdc_fifo #(.WIDTH(72), .ADDR_BITS(10), .READ_AHEAD(1)) packet_fifo (
         .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(eg_valid), .wr_data(eg_data),
-        .wr_full(fifo_full), .wr_link_up(),
+        .wr_full(fifo_full), .wr_link_up(fifo_link_up),
         .rd_clk(clk), .rd_rst(rst), .rd_en(fifo_take), .rd_data(fifo_word),
         .rd_empty(fifo_empty), .rd_link_up(fifo_up));
-    /* verilator lint_on PINCONNECTEMPTY */
 
     assign eg_ready = !fifo_full;
 
@@ -351,14 +350,7 @@ module vpkt_egress_tx (
             fill          <= FILL_IDLE_I;
             quiet         <= 4'd15;
             fill_start    <= 1'b0;
-            stat_underrun <= 1'b0;
-            stat_packet   <= 1'b0;
-            stat_empty    <= 1'b0;
         end else begin
-            stat_underrun <= missed || cut || drop;
-            stat_packet   <= send && last_column;
-            stat_empty    <= arm_pending && queue0[70];
-
             moving      <= tick;
             pop_pending <= pop_pending_next;
 
@@ -406,6 +398,27 @@ module vpkt_egress_tx (
             span_high <= span[16:5] != 12'd0;
         end
     end
+
+    // STATUS COUNTS
+    // A packet counts as sent in the edge that puts the last bits of its /T/ column
+    // into tx_bits, SENT_DELAY + 1 edges after its last column is chosen. The delay
+    // clears with the lanes, so a packet cut short by rst counts as lost.
+    localparam SENT_DELAY = 7;
+
+    reg [SENT_DELAY-1:0] sent_delay;
+
+    always @(posedge clk or posedge control_reset)
+        if (control_reset)
+            sent_delay <= {SENT_DELAY{1'b0}};
+        else
+            sent_delay <= {sent_delay[SENT_DELAY-2:0], send && last_column};
+
+    cdc_item_count #(.EVENTS(3), .OPEN_BITS(12)) item_count (
+        .wr_clk(core_clk), .wr_rst(core_rst),
+        .wr_item(eg_valid && !fifo_full && eg_data[69]), .wr_link_up(fifo_link_up),
+        .wr_count({stat_packet, stat_empty, stat_underrun}), .wr_lost(stat_lost),
+        .rd_clk(clk),
+        .rd_event({sent_delay[SENT_DELAY-1], arm_pending && queue0[70], missed || cut || drop}));
 
     // COLUMN BYTES
     // Lane 0 carries /S/ or the byte left over from the last column, lanes 1 to 8

@@ -390,9 +390,10 @@ module vpkt_top #(
 
     // EGRESS
     wire [63:0] tx_bits;
-    wire        stat_underrun;
-    wire        stat_packet;
-    wire        stat_empty;
+    wire [3:0]  stat_underrun;
+    wire [3:0]  stat_packet;
+    wire [3:0]  stat_empty;
+    wire [11:0] stat_lost;
 
     vpkt_egress_tx egress (
         .clk           (clk_egress),
@@ -411,7 +412,8 @@ module vpkt_top #(
         .tx_bits       (tx_bits),
         .stat_underrun (stat_underrun),
         .stat_packet   (stat_packet),
-        .stat_empty    (stat_empty)
+        .stat_empty    (stat_empty),
+        .stat_lost     (stat_lost)
     );
 
     vpkt_egress_io egress_io (
@@ -442,8 +444,6 @@ module vpkt_top #(
         .time_rst             (time_rst),
         .card_clk             (card_sclk),
         .card_rst             (card_rst),
-        .egress_clk           (clk_egress),
-        .egress_rst           (egress_rst),
         .reset_ctrl           (reset_ctrl),
         .reset_hold           (reset_hold),
         .core_tbl_we          (core_tbl_we),
@@ -480,7 +480,7 @@ module vpkt_top #(
         .mon_amount           (mon_amount),
         .card_up              (card_up),
         .card_stat            (card_stat_staged),
-        .egress_stat          ({1'b0, stat_packet, stat_empty, stat_underrun})
+        .egress_stat          ({stat_lost, stat_packet, stat_empty, stat_underrun})
     );
 
 endmodule

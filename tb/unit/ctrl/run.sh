@@ -9,6 +9,7 @@ RTL="rtl/top/resets.v rtl/ctrl/vpkt_ctrl.v rtl/ctrl/vpkt_spi.v rtl/ctrl/vpkt_reg
      rtl/ctrl/vpkt_time_base.v rtl/ctrl/vpkt_servo.v rtl/ctrl/vpkt_servo_sampler.v
      rtl/ctrl/vpkt_monitors.v rtl/ctrl/vpkt_stat_sync.v
      rtl/gen/vpkt_regs_core.v rtl/gen/vpkt_regs_sched.v rtl/gen/vpkt_regs_time.v rtl/cdc/*.v"
+EGRESS="rtl/egress/vpkt_egress_tx.v rtl/egress/vpkt_enc_8b10b.v"
 
 pass() { echo "PASS $1"; }
 fail() { echo "FAIL $1"; status=1; }
@@ -51,7 +52,7 @@ done
 
 # TESTBENCH
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Irtl/gen --top-module tb_ctrl \
-    --Mdir $out/verilator -o tb_ctrl tb/unit/ctrl/tb_ctrl.sv $RTL > $out/verilator_build.log 2>&1
+    --Mdir $out/verilator -o tb_ctrl tb/unit/ctrl/tb_ctrl.sv $RTL $EGRESS > $out/verilator_build.log 2>&1
 $out/verilator/tb_ctrl > $out/verilator.log 2>&1 || true
 if grep -q '^PASS' $out/verilator.log; then
     pass "Verilator: $(grep '^PASS' $out/verilator.log)"
@@ -67,7 +68,7 @@ else
     pass "wrong input caught: $(grep -m1 '^FAIL' $out/wrong.log)"
 fi
 
-iverilog -g2012 -Irtl/gen -s tb_ctrl -o $out/icarus.vvp tb/unit/ctrl/tb_ctrl.sv $RTL
+iverilog -g2012 -Irtl/gen -s tb_ctrl -o $out/icarus.vvp tb/unit/ctrl/tb_ctrl.sv $RTL $EGRESS
 vvp -n $out/icarus.vvp > $out/icarus.log 2>&1 || true
 if grep -q '^PASS' $out/icarus.log; then
     pass "Icarus: $(grep '^PASS' $out/icarus.log)"
@@ -159,7 +160,7 @@ mutant() {
         fail "$name: edit did not apply"; return
     fi
     iverilog -g2012 -Irtl/gen -s tb_ctrl -o $out/$name/sim tb/unit/ctrl/tb_ctrl.sv $out/$name/*.v \
-        rtl/gen/vpkt_regs_core.v rtl/gen/vpkt_regs_sched.v rtl/gen/vpkt_regs_time.v rtl/cdc/*.v
+        rtl/gen/vpkt_regs_core.v rtl/gen/vpkt_regs_sched.v rtl/gen/vpkt_regs_time.v rtl/cdc/*.v $EGRESS
     vvp -n $out/$name/sim +stop_on_fail > $out/$name/sim.log 2>&1 || true
     if grep -q '^PASS' $out/$name/sim.log; then
         fail "$name: broken copy passed"
@@ -189,5 +190,11 @@ mutant monitor_without_second_forward vpkt_monitors.v \
     "s/s2_forward2 ? forward2_value : s2_ram/s2_ram/"
 mutant time_load_after_time_reset vpkt_time_base.v \
     "s/^            load_pending      <= 1'b0;/            load_pending      <= 1'b1;/"
+# A flow mask read right behind its write-back taken from the RAM, which still holds the old mask.
+mutant monitor_mask_without_bypass vpkt_monitors.v \
+    "s/assign flow_pending = s1_update/assign flow_pending = 1'b0 \&\& s1_update/"
+# LOST taken as one count per link loss instead of the number of items thrown away.
+mutant lost_counted_once_per_loss vpkt_monitors.v \
+    "s/stat_incoming\[12\*23 +: 12\] = egress_stat\[23:12\];/stat_incoming[12*23 +: 12] = {11'd0, |egress_stat[23:12]};/"
 
 exit $status

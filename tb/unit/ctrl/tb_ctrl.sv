@@ -139,15 +139,105 @@ module tb_ctrl;
   logic [79:0] mon_amount = 0;
   logic [3:0] card_up = 0;
   logic [15:0] card_stat = 0;
-  logic [3:0] egress_stat = 0;
   logic clear_hit_armed = 0;
+
+  // EGRESS TRANSMITTER
+  // The transmitter runs on the domain resets, so its counts reach the EGRESS registers
+  // as they do in the design. Its column numbers follow simulated time, 16.667 ns a
+  // column, through every link sync.
+  logic eg_valid = 0, eg_sync_valid = 0, eg_stop = 0;
+  logic [71:0] eg_data = 0;
+  logic [31:0] eg_sync_col = 0;
+  wire eg_ready, eg_sync_ready, eg_up;
+  wire [63:0] eg_tx_bits;
+  wire [3:0] eg_underrun, eg_empty, eg_packet;
+  wire [11:0] eg_lost;
+  int eg_written = 0;                       // descriptors taken since the last core reset
+  logic [1:0] eg_state_at_reset = 0;
+
+  vpkt_egress_tx egress (
+    .clk(egress_clk), .rst(egress_rst), .core_clk(core_clk), .core_rst(core_rst),
+    .eg_valid(eg_valid), .eg_data(eg_data), .eg_ready(eg_ready),
+    .sched_clk(sched_clk), .sched_rst(sched_rst), .sync_valid(eg_sync_valid), .sync_col(eg_sync_col),
+    .sync_ready(eg_sync_ready), .egress_up(eg_up), .tx_bits(eg_tx_bits),
+    .stat_underrun(eg_underrun), .stat_empty(eg_empty), .stat_packet(eg_packet), .stat_lost(eg_lost));
+
+  function automatic logic [31:0] column_now();
+    return 32'(longint'($realtime * 0.06));
+  endfunction
+
+  always @(posedge sched_clk)
+    if (sched_rst) eg_sync_valid <= 0;
+    else if (eg_sync_valid && eg_sync_ready) eg_sync_valid <= 0;
+    else if (!eg_up && eg_sync_ready) begin
+      eg_sync_valid <= 1;
+      eg_sync_col <= column_now() + 32;
+    end
+
+  int eg_taken = 0;                         // words taken by the FIFO
+
+  always @(posedge core_clk) begin
+    if (eg_valid && eg_ready) eg_taken <= eg_taken + 1;
+    if (core_rst) eg_written <= 0;
+    else if (eg_valid && eg_ready && eg_data[69]) eg_written <= eg_written + 1;
+  end
+
+  always @(posedge egress_rst) eg_state_at_reset = egress.state;
+
+  // The monitors write a card mask back a cycle late with no bypass, which holds only
+  // while no two card or egress updates of one unit follow each other directly.
+  int card_mask_hazards = 0;
+
+  always @(posedge core_clk)
+    if (dut.monitors.s1_update && dut.monitors.s1_row[9] && dut.monitors.op_update && dut.monitors.op_row[9] &&
+        dut.monitors.s1_row[5:3] == dut.monitors.op_row[5:3])
+      card_mask_hazards++;
+
+  // The take is seen through eg_taken, which both simulators update after the edge.
+  task automatic eg_write(input logic [71:0] word);
+    int target;
+    target = eg_taken + 1;
+    eg_valid <= 1;
+    eg_data <= word;
+    wait (eg_taken == target);
+    eg_valid <= 0;
+  endtask
+
+  task automatic eg_item(input logic [31:0] start, input int length, input bit empty);
+    logic [71:0] word;
+    int words;
+    word = 0;
+    word[69] = 1;
+    word[70] = empty;
+    word[31:0] = start;
+    word[47:32] = 16'(length);
+    eg_write(word);
+    words = empty ? 0 : (length + 7) / 8;
+    for (int w = 0; w < words; w++) begin
+      word = {8{8'(w)}};
+      word[67:64] = (length - 8 * w > 8) ? 4'd8 : 4'(length - 8 * w);
+      word[68] = (w == words - 1);
+      eg_write(word);
+    end
+  endtask
+
+  // Back-to-back maximum packets and an empty slot, until eg_stop
+  task automatic eg_stream(input int count);
+    logic [31:0] start;
+    start = column_now() + 150;
+    for (int n = 0; n < count && !eg_stop; n++) begin
+      eg_item(start, 1476, 0);
+      start = start + 94;
+    end
+    if (!eg_stop) eg_item(start, 100, 1);
+  endtask
 
   vpkt_ctrl #(.REF_TIMEOUT(8'd40)) dut (
     .spi_rst(spi_rst), .spi_sclk(sclk), .spi_cs_n(cs_n), .spi_mosi(mosi), .spi_miso(miso),
     .host_irq_n(host_irq_n), .ref_10m(ref_10m), .pps_in(pps_in),
     .core_clk(core_clk), .host_rst(host_rst), .core_rst(core_rst),
     .sched_clk(sched_clk), .sched_rst(sched_rst), .time_clk(time_clk), .time_rst(time_rst),
-    .card_clk(card_clk), .card_rst(card_rst), .egress_clk(egress_clk), .egress_rst(egress_rst),
+    .card_clk(card_clk), .card_rst(card_rst),
     .reset_ctrl(reset_ctrl), .reset_hold(reset_hold),
     .core_tbl_we(core_tbl_we), .core_tbl_addr(core_tbl_addr), .core_tbl_wdata(core_tbl_wdata),
     .commit_req(commit_req), .commit_cancel(commit_cancel), .commit_busy(commit_busy | force_busy),
@@ -161,7 +251,7 @@ module tb_ctrl;
     .time_load_valid(time_load_valid), .time_load_data(time_load_data),
     .inc_valid(inc_valid), .inc_data(inc_data),
     .mon_valid(mon_valid), .mon_flow(mon_flow), .mon_code(mon_code), .mon_amount(mon_amount),
-    .card_up(card_up), .card_stat(card_stat), .egress_stat(egress_stat));
+    .card_up(card_up), .card_stat(card_stat), .egress_stat({eg_lost, eg_packet, eg_empty, eg_underrun}));
 
   // Drives one late-skip event for flow 9 in exactly the cycle that the monitors see
   // the clear of flow 9, which is the race the counters must resolve as count 1.
@@ -380,6 +470,20 @@ module tb_ctrl;
     transfer(8'h03, address, 32'd0, 40.0, data);
   endtask
 
+  // The four EGRESS counters before and after a run
+  logic [31:0] eg_before [0:3];
+  logic [31:0] eg_after [0:3];
+  int eg_written_before;
+
+  task automatic read_egress(input bit later);
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++) begin
+      read_reg(BASE_EGRESS + 16'(i), value);
+      if (later) eg_after[i] = value;
+      else eg_before[i] = value;
+    end
+  endtask
+
   task automatic expect_reg(input string what, input logic [15:0] address, input logic [31:0] want);
     logic [31:0] got;
     read_reg(address, got);
@@ -389,6 +493,7 @@ module tb_ctrl;
   // SCENARIO
   logic [31:0] value, hi, lo, frac;
   int earlier;
+  int loads_before;
   realtime release_delay, launch_at;
 
   initial begin
@@ -567,10 +672,10 @@ module tb_ctrl;
       @(negedge card_clk[3]); card_stat[15] <= 1;
     end
     @(negedge card_clk[3]); card_stat[15] <= 0;
-    for (int n = 0; n < 5; n++) begin
-      @(negedge egress_clk); egress_stat[0] <= 1;
-      @(negedge egress_clk); egress_stat[0] <= 0;
-    end
+    wait (eg_up);
+    #2000;
+    for (int n = 0; n < 5; n++)
+      eg_item(column_now() - 100, 100, 0);
     #500;
     expect_reg("card 1 CRC errors", BASE_CARD + STRIDE_CARD * 1 + OFFSET_CARD_CRC_ERRORS, 37);
     expect_reg("card 3 symbol errors", BASE_CARD + STRIDE_CARD * 3 + OFFSET_CARD_SYMBOL_ERRORS, 300);
@@ -659,6 +764,39 @@ module tb_ctrl;
     expect_reg("flow 30 CRC errors", BASE_FLOW_ERR + STRIDE_FLOW_ERR * 30 + OFFSET_FLOW_ERR_CRC_ERRORS, 1);
     expect_reg("flow 30 wait drops", BASE_FLOW_ERR + STRIDE_FLOW_ERR * 30 + OFFSET_FLOW_ERR_WAIT_DROPS, 1);
 
+    // EGRESS.LOST: an egress reset from RESET_CTRL, and then a scheduler reset, in the
+    // middle of a packet. Once traffic has drained, the items written must equal the
+    // sum of the four counts, and the lost ones are counted at their full number.
+    for (int run = 0; run < 2; run++) begin
+      wait (eg_up && !egress_rst);
+      #2000;
+      read_egress(0);
+      eg_written_before = eg_written;
+      eg_stop = 0;
+      fork
+        eg_stream(12);
+        begin
+          wait (egress.state == 2'd1);
+          #2000;
+          write_reg(ADDR_RESET_CTRL, run == 0 ? 32'h40 : 32'h20);
+          wait (egress_rst);
+          eg_stop = 1;
+        end
+      join
+      wait (!egress_rst && eg_up);
+      #30000;
+      read_egress(1);
+      $display("%s reset: %0d items written, %0d packets, %0d empty slots, %0d underruns, %0d lost",
+               run == 0 ? "egress" : "scheduler", eg_written - eg_written_before, eg_after[2] - eg_before[2],
+               eg_after[1] - eg_before[1], eg_after[0] - eg_before[0], eg_after[3] - eg_before[3]);
+      check(run == 0 ? "egress reset in mid-packet" : "scheduler reset in mid-packet", eg_state_at_reset, 1);
+      check_true("items lost to the reset", eg_after[3] - eg_before[3] >= 2);
+      check("no underrun from the reset", eg_after[0] - eg_before[0], 0);
+      check("EGRESS counts add up to the items written",
+            (eg_after[0] - eg_before[0]) + (eg_after[1] - eg_before[1]) + (eg_after[2] - eg_before[2]) +
+            (eg_after[3] - eg_before[3]), eg_written - eg_written_before);
+    end
+
     // Scheduler reset: refused with the flag while in reset, whole on the first access after
     write_reg(ADDR_ACCESS_STATUS, 32'hF);
     earlier = load_count;
@@ -677,13 +815,14 @@ module tb_ctrl;
 
     // Time domain reset alone: no time load, no increment
     earlier = inc_count;
+    loads_before = load_count;
     write_reg(ADDR_RESET_CTRL, 32'h80);
     wait (time_rst);
     expect_reg("read of the time base in reset", ADDR_TIME_HI, 32'hFFFFFFFF);
     wait (!time_rst);
     expect_reg("STEER_INC_NS after the time reset", ADDR_STEER_INC_NS, 128);
     check("no increment after a time reset", inc_count, earlier);
-    check("no time load after a time reset", load_count, 2);
+    check("no time load after a time reset", load_count, loads_before);
     write_reg(ADDR_ACCESS_STATUS, 32'hF);
 
     // Core reset: counters refused while in reset, cleared after
@@ -702,6 +841,8 @@ module tb_ctrl;
     wait (!core_rst);
     check_true("core reset held for RESET_HOLD", held_core_last >= 1250 && held_core_last <= 1256);
     expect_reg("counter cleared by the core reset", BASE_FLOW + STRIDE_FLOW * 2 + OFFSET_FLOW_LINES, 0);
+    expect_reg("EGRESS.LOST cleared by the core reset", BASE_EGRESS + OFFSET_EGRESS_LOST, 0);
+    expect_reg("EGRESS.PACKETS cleared by the core reset", BASE_EGRESS + OFFSET_EGRESS_PACKETS, 0);
 
     // Card reset pulses
     write_reg(ADDR_RESET_CTRL, 32'h9);
@@ -788,6 +929,7 @@ module tb_ctrl;
     check_true("time reset held 16 cycles", rst_min[7] >= 16);
     check_true("card 1 never reset by the host", rst_min[1] == (1 << 30) && rst_cycles[1] == 0);
     check_true("card 2 never reset by the host", rst_min[2] == (1 << 30) && rst_cycles[2] == 0);
+    check("no card mask update right behind another of its unit", card_mask_hazards, 0);
 
     $display("bus latency (ns): core %0.1f, scheduler %0.1f, time %0.1f, monitors %0.1f",
              latency_max[0], latency_max[1], latency_max[2], latency_max[3]);

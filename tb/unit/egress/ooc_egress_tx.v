@@ -14,9 +14,10 @@ module ooc_egress_tx (
     output wire        sync_ready,
     output wire        egress_up,
     output wire [63:0] tx_bits,
-    output wire        stat_underrun,
-    output wire        stat_packet,
-    output wire        stat_empty
+    output wire [3:0]  stat_underrun,
+    output wire [3:0]  stat_packet,
+    output wire [3:0]  stat_empty,
+    output wire [11:0] stat_lost
 );
 
     wire rst;
@@ -31,6 +32,7 @@ module ooc_egress_tx (
         .sync_valid(sync_valid), .sync_col(sync_col), .sync_ready(sync_ready),
         .egress_up(egress_up),
         .tx_bits(tx_bits),
-        .stat_underrun(stat_underrun), .stat_packet(stat_packet), .stat_empty(stat_empty));
+        .stat_underrun(stat_underrun), .stat_packet(stat_packet), .stat_empty(stat_empty),
+        .stat_lost(stat_lost));
 
 endmodule

@@ -15,28 +15,48 @@ else
 fi
 
 # BROKEN COPIES
-mutant() {
-    name=$1; file=$2; from=$3; to=$4
+# Each line: name, file, sed script. The copies run side by side.
+rm -f $out/mutants.txt
+while IFS='|' read -r name file script; do
+    [ -n "$name" ] || continue
+    echo "$name" >> $out/mutants.txt
+    rm -rf $out/$name
     mkdir -p $out/$name
     cp rtl/cdc/*.v rtl/egress/*.v $out/$name/
-    sed -i "s/$from/$to/" $out/$name/$file
+    sed -i "$script" $out/$name/$file
     if cmp -s $out/$name/$file $(ls rtl/*/$file); then
-        echo "FAIL $name: edit did not apply"; status=1; return
+        echo "NOT APPLIED" > $out/$name/sim.log
+        continue
     fi
-    iverilog -g2012 -o $out/$name/sim -s tb_egress_tx $out/$name/*.v tb/unit/egress/tb_egress_tx.sv
-    if vvp -n $out/$name/sim > $out/$name/sim.log 2>&1 && grep -q '^PASS' $out/$name/sim.log; then
+    (iverilog -g2012 -o $out/$name/sim -s tb_egress_tx $out/$name/*.v tb/unit/egress/tb_egress_tx.sv &&
+        vvp -n $out/$name/sim > $out/$name/sim.log 2>&1) &
+done <<'LIST'
+alternate_code_rule|vpkt_enc_8b10b.v|s/x == 5'd17 || x == 5'd18/x == 5'd17 || x == 5'd19/
+disparity_not_carried|vpkt_egress_tx.v|s/else if (lane_phase == 3'd1) begin/else if (lane_phase == 3'd1) begin disparity[l] <= disparity[l]; end else if (1'b0) begin/
+terminate_one_lane_late|vpkt_egress_tx.v|s/span\[3:0\] == LANE;/span[3:0] == LANE + 4'd1;/
+sync_one_column_off|vpkt_egress_tx.v|s/LOAD_AHEAD = 32'd28/LOAD_AHEAD = 32'd27/
+start_compare_unsigned|vpkt_egress_tx.v|s/start_late    <= start_offset\[31\];/start_late    <= armed_start < column;/
+queue_kept_on_core_reset|vpkt_egress_tx.v|s/end else if (!fifo_up) begin$/end else if (1'b0) begin/
+take_without_room|vpkt_egress_tx.v|s/fifo_up \&\& queue_next != 3'd4;/fifo_up;/
+packet_counted_when_chosen|vpkt_egress_tx.v|s/sent_delay\[SENT_DELAY-1\], arm_pending/send \&\& last_column, arm_pending/
+packet_counted_an_edge_early|vpkt_egress_tx.v|s/SENT_DELAY = 7/SENT_DELAY = 6/
+packet_counted_an_edge_late|vpkt_egress_tx.v|s/SENT_DELAY = 7/SENT_DELAY = 8/
+refused_write_counted|vpkt_egress_tx.v|s/\.wr_item(eg_valid \&\& !fifo_full \&\& eg_data\[69\])/.wr_item(eg_valid \&\& eg_data[69])/
+loss_taken_unsettled|cdc_item_count.v|s/SETTLE    = 8 /SETTLE    = 2 /
+lost_never_moved|cdc_item_count.v|s/wr_lost <= move ? open/wr_lost <= 1'b0 ? open/
+open_kept_after_move|cdc_item_count.v|s/open    <= (move ? {OPEN_BITS{1'b0}} : open)/open    <= open/
+LIST
+wait
+
+while read -r name; do
+    log=$out/$name/sim.log
+    if grep -q '^NOT APPLIED' $log; then
+        echo "FAIL $name: edit did not apply"; status=1
+    elif grep -q '^PASS' $log; then
         echo "FAIL $name: broken copy passed"; status=1
     else
-        echo "CAUGHT $name: $(grep -m1 -E '^(ERROR|FAIL)' $out/$name/sim.log)"
+        echo "CAUGHT $name: $(grep -m1 -E '^(ERROR|FAIL)' $log)"
     fi
-}
-
-mutant alternate_code_rule vpkt_enc_8b10b.v "x == 5'd17 || x == 5'd18" "x == 5'd17 || x == 5'd19"
-mutant disparity_not_carried vpkt_egress_tx.v "else if (lane_phase == 3'd1) begin" "else if (lane_phase == 3'd1) begin disparity[l] <= disparity[l]; end else if (1'b0) begin"
-mutant terminate_one_lane_late vpkt_egress_tx.v "span\[3:0\] == LANE;" "span[3:0] == LANE + 4'd1;"
-mutant sync_one_column_off vpkt_egress_tx.v "LOAD_AHEAD = 32'd28" "LOAD_AHEAD = 32'd27"
-mutant start_compare_unsigned vpkt_egress_tx.v "start_late    <= start_offset\[31\];" "start_late    <= armed_start < column;"
-mutant queue_kept_on_core_reset vpkt_egress_tx.v "end else if (!fifo_up) begin$" "end else if (1'b0) begin"
-mutant take_without_room vpkt_egress_tx.v "fifo_up \&\& queue_next != 3'd4;" "fifo_up;"
+done < $out/mutants.txt
 
 exit $status

@@ -21,7 +21,8 @@ module tb_egress_tx;
     wire        sync_ready;
     wire        egress_up;
     wire [63:0] tx_bits;
-    wire        stat_underrun, stat_packet, stat_empty;
+    wire [3:0]  stat_underrun, stat_packet, stat_empty;
+    wire [11:0] stat_lost;
 
     vpkt_egress_tx dut (
         .clk(clk), .rst(rst),
@@ -31,7 +32,8 @@ module tb_egress_tx;
         .sync_valid(sync_valid), .sync_col(sync_col), .sync_ready(sync_ready),
         .egress_up(egress_up),
         .tx_bits(tx_bits),
-        .stat_underrun(stat_underrun), .stat_packet(stat_packet), .stat_empty(stat_empty));
+        .stat_underrun(stat_underrun), .stat_packet(stat_packet), .stat_empty(stat_empty),
+        .stat_lost(stat_lost));
 
     integer errors = 0;
     task fail(input [8*96-1:0] text);
@@ -57,8 +59,8 @@ module tb_egress_tx;
 
     always @(posedge clk)
         if (trace_file != 0)
-            $fdisplay(trace_file, "%h %b %b %b %b %b", tx_bits, stat_underrun, stat_packet, stat_empty,
-                      eg_ready, egress_up);
+            $fdisplay(trace_file, "%h %h %h %h %h %b %b", tx_bits, stat_underrun, stat_packet, stat_empty,
+                      stat_lost, eg_ready, egress_up);
 
     // EGRESS CYCLE COUNT
     // Every egress-side process samples on the rising edge, and ecyc read there is
@@ -332,6 +334,11 @@ module tb_egress_tx;
         end
     endfunction
 
+    // LINK STATE
+    localparam P_IDLE = 0, P_BODY = 1, P_TAIL = 2;
+    integer    pstate = P_IDLE;
+    integer    pcur = -1;
+
     // MONITOR
     // Lane 0 is word-aligned on the first K28.5 after reset, and every lane is then
     // cut at the same boundary. The symbols kept from before that comma are decoded
@@ -372,15 +379,12 @@ module tb_egress_tx;
         end
     endtask
 
+    // tx_bits loaded in the edge that asserts rst still leaves through the gearing,
+    // so the first edge in reset takes its bits before the monitor is cleared.
+    reg rst_seen = 1;
+
     always @(posedge clk) begin
-        if (rst) begin
-            aligned   = 0;
-            bit_count = 0;
-            bits_since_reset = 0;
-            lane_rd   = 16'd0;
-            for (lane = 0; lane < 16; lane = lane + 1)
-                history[lane] = {HIST{1'b0}};
-        end else begin
+        if (!rst || !rst_seen) begin
             for (b = 0; b < 4; b = b + 1) begin
                 for (j = 0; j < 9; j = j + 1)
                     bit_cycle[j] = bit_cycle[j+1];
@@ -415,12 +419,24 @@ module tb_egress_tx;
                 end
             end
         end
+        if (rst && !rst_seen) begin
+            if (pstate == P_BODY) pk_out[pcur] = O_CUT;
+            pstate       = P_IDLE;
+            anchored     = 0;
+            sync_pending = 0;
+        end
+        if (rst) begin
+            aligned   = 0;
+            bit_count = 0;
+            bits_since_reset = 0;
+            lane_rd   = 16'd0;
+            for (lane = 0; lane < 16; lane = lane + 1)
+                history[lane] = {HIST{1'b0}};
+        end
+        rst_seen = rst;
     end
 
     // LINK PARSER
-    localparam P_IDLE = 0, P_BODY = 1, P_TAIL = 2;
-    integer    pstate = P_IDLE;
-    integer    pcur = -1;
     integer    pcol = 0;
     reg [31:0] colnum = 0;
     reg [31:0] last_align = 32'h8000_0000;
@@ -531,12 +547,46 @@ module tb_egress_tx;
     endtask
 
     // STATUS COUNTS
-    integer underruns = 0, sent_pulses = 0, empties = 0;
-    always @(posedge clk) begin
-        if (stat_underrun) underruns = underruns + 1;
-        if (stat_packet)   sent_pulses = sent_pulses + 1;
-        if (stat_empty)    empties = empties + 1;
+    // Totals of the core-side counts over the run, and the same since the last core
+    // reset as the monitor registers hold them. reg_written counts the descriptors that
+    // the FIFO takes.
+    integer underruns = 0, sent_pulses = 0, empties = 0, losses = 0;
+    integer reg_underruns = 0, reg_packets = 0, reg_empties = 0, reg_lost = 0, reg_written = 0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst && ^{stat_underrun, stat_packet, stat_empty, stat_lost} === 1'bx)
+            fail("unknown status count out of core reset");
+        if (!core_rst) begin
+            underruns   = underruns + stat_underrun;
+            sent_pulses = sent_pulses + stat_packet;
+            empties     = empties + stat_empty;
+            losses      = losses + stat_lost;
+        end
+        if (core_rst) begin
+            reg_underruns = 0;
+            reg_packets   = 0;
+            reg_empties   = 0;
+            reg_lost      = 0;
+            reg_written   = 0;
+        end else begin
+            reg_underruns = reg_underruns + stat_underrun;
+            reg_packets   = reg_packets + stat_packet;
+            reg_empties   = reg_empties + stat_empty;
+            reg_lost      = reg_lost + stat_lost;
+            if (eg_valid && eg_ready && eg_data[69])
+                reg_written = reg_written + 1;
+        end
     end
+
+    task check_conservation(input [8*40-1:0] phase);
+        begin
+            if (reg_written != reg_packets + reg_empties + reg_underruns + reg_lost) begin
+                $display("  %0s: %0d written, %0d packets, %0d empty, %0d underruns, %0d lost", phase,
+                         reg_written, reg_packets, reg_empties, reg_underruns, reg_lost);
+                fail("items written differ from the sum of the four counts");
+            end
+        end
+    endtask
 
     // SCENARIO HELPERS
     task wait_columns(input integer n);
@@ -615,6 +665,179 @@ module tb_egress_tx;
                     end
                 end
             end
+        end
+    endtask
+
+    // RESET SWEEPS
+    // Each run writes a few items once the link is in step, waits for an event of the
+    // transmitter, and asserts rst in the edge that lies offset edges after it. The
+    // monitor on tx_bits decides whether the packet left. The LOST count must then make
+    // the totals agree exactly, and every other count must match what was seen.
+    localparam SWEEP_PACKET = 0;    // the last column of a packet chosen
+    localparam SWEEP_EMPTY  = 1;    // an empty slot about to be armed
+    localparam SWEEP_DROP   = 2;    // a late descriptor about to be armed and dropped
+
+    integer sweep_seen [0:5];       // per sweep: runs with the item lost, runs with it ended
+    integer sweep_index;
+    initial for (sweep_index = 0; sweep_index < 6; sweep_index = sweep_index + 1) sweep_seen[sweep_index] = 0;
+
+    task settle_link;
+        begin
+            wait (!rst && egress_up);
+            wait (anchored);
+            drain();
+            repeat (40) @(posedge core_clk);
+        end
+    endtask
+
+    task sweep_run(input integer kind, input integer offset);
+        integer w0, p0, e0, u0, l0, n0, n, items, sent, ended;
+        reg [31:0] start;
+        begin
+            settle_link();
+            w0 = reg_written; p0 = reg_packets; e0 = reg_empties; u0 = reg_underruns; l0 = reg_lost;
+            n0 = packets;
+            start = column_now(0) + 120;
+            core_stall = 0;
+            if (kind == SWEEP_PACKET) begin
+                new_packet(K_MAYBE, start, 300, 0);
+                write_packet(packets - 1);
+                new_packet(K_EMPTY, start + 30, 100, 0);
+                write_packet(packets - 1);
+                new_packet(K_MAYBE, start + 2000, 200, 0);
+                write_packet(packets - 1);
+                items = 3;
+            end else begin
+                new_packet(kind == SWEEP_EMPTY ? K_EMPTY : K_LATE, kind == SWEEP_EMPTY ? start : start - 300, 100, 0);
+                items = 1;
+            end
+            fork
+                if (kind != SWEEP_PACKET)
+                    write_packet(packets - 1);
+                begin
+                    @(posedge clk);
+                    if (kind == SWEEP_PACKET)
+                        while (!(dut.send && dut.last_column)) @(posedge clk);
+                    else
+                        while (!dut.arm) @(posedge clk);
+                    repeat (offset) @(posedge clk);
+                    rst <= 1;
+                    repeat (12) @(posedge clk);
+                    rst <= 0;
+                end
+            join
+            core_stall = 10;
+            settle_link();
+
+            sent = 0;
+            for (n = n0; n < packets; n = n + 1)
+                if (pk_out[n] == O_SENT)
+                    sent = sent + 1;
+            ended = kind == SWEEP_PACKET ? reg_packets - p0 : kind == SWEEP_EMPTY ? reg_empties - e0 : reg_underruns - u0;
+            if (reg_written - w0 != items || reg_packets - p0 != sent || reg_empties - e0 > 1 ||
+                (kind != SWEEP_DROP && reg_underruns != u0) || (kind == SWEEP_DROP && reg_empties != e0) ||
+                reg_written - w0 != (reg_packets - p0) + (reg_empties - e0) + (reg_underruns - u0) + (reg_lost - l0)) begin
+                $display("  sweep %0d offset %0d: %0d written, %0d sent on the link, counted %0d packets, %0d empty, %0d underruns, %0d lost",
+                         kind, offset, reg_written - w0, sent, reg_packets - p0, reg_empties - e0,
+                         reg_underruns - u0, reg_lost - l0);
+                fail("counts after an egress reset differ from the items and the link");
+            end
+            if (ended != 0)
+                sweep_seen[2*kind+1] = sweep_seen[2*kind+1] + 1;
+            else
+                sweep_seen[2*kind] = sweep_seen[2*kind] + 1;
+        end
+    endtask
+
+    // OVERLAPPING RESETS
+    // A packet is on the link with two more items behind it when the first reset comes.
+    localparam OVERLAP_TWICE          = 0;  // rst again a few cycles after its release
+    localparam OVERLAP_SCHED          = 1;  // rst with sched_rst, as the reset block ties them
+    localparam OVERLAP_CORE_IN_EGRESS = 2;  // core_rst inside rst
+    localparam OVERLAP_EGRESS_IN_CORE = 3;  // rst inside core_rst
+
+    task overlap_run(input integer kind);
+        integer w0, p0, e0, u0, l0, n0, n, sent;
+        reg [31:0] start;
+        begin
+            settle_link();
+            w0 = reg_written; p0 = reg_packets; e0 = reg_empties; u0 = reg_underruns; l0 = reg_lost;
+            n0 = packets;
+            start = column_now(0) + 120;
+            new_packet(K_MAYBE, start, 1000, 0);
+            write_packet(packets - 1);
+            new_packet(K_EMPTY, start + 80, 100, 0);
+            write_packet(packets - 1);
+            new_packet(K_MAYBE, start + 2000, 200, 0);
+            write_packet(packets - 1);
+            wait (pstate == P_BODY && pcur == n0 && pcol == 10);
+            @(posedge clk);
+            case (kind)
+                OVERLAP_TWICE: begin
+                    rst <= 1;
+                    repeat (12) @(posedge clk);
+                    rst <= 0;
+                    wait (dut.fifo_link_up);
+                    repeat (2) @(posedge core_clk);
+                    rst <= 1;
+                    repeat (12) @(posedge clk);
+                    rst <= 0;
+                end
+                OVERLAP_SCHED: begin
+                    // A descriptor presented during the reset is taken once the link is up.
+                    rst <= 1;
+                    sched_rst <= 1;
+                    new_packet(K_MAYBE, column_now(0) + 600, 300, 0);
+                    fork
+                        write_packet(packets - 1);
+                        begin
+                            repeat (12) @(posedge clk);
+                            rst <= 0;
+                            repeat (3) @(posedge sched_clk);
+                            sched_rst <= 0;
+                        end
+                    join
+                end
+                OVERLAP_CORE_IN_EGRESS: begin
+                    rst <= 1;
+                    repeat (5) @(posedge core_clk);
+                    core_rst <= 1;
+                    core_resets = core_resets + 1;
+                    repeat (6) @(posedge core_clk);
+                    core_rst <= 0;
+                    repeat (4) @(posedge clk);
+                    rst <= 0;
+                end
+                default: begin
+                    @(posedge core_clk);
+                    core_rst <= 1;
+                    core_resets = core_resets + 1;
+                    repeat (3) @(posedge clk);
+                    rst <= 1;
+                    repeat (6) @(posedge clk);
+                    rst <= 0;
+                    repeat (4) @(posedge core_clk);
+                    core_rst <= 0;
+                end
+            endcase
+            settle_link();
+            sent = 0;
+            for (n = n0; n < packets; n = n + 1)
+                if (pk_out[n] == O_SENT)
+                    sent = sent + 1;
+            if (kind == OVERLAP_TWICE || kind == OVERLAP_SCHED) begin
+                if (reg_written - w0 != packets - n0 || reg_packets - p0 != sent || reg_empties != e0 ||
+                    reg_lost - l0 != 3 || reg_written - w0 != reg_packets - p0 + reg_underruns - u0 + reg_lost - l0) begin
+                    $display("  overlap %0d: %0d written, counted %0d packets, %0d empty, %0d underruns, %0d lost",
+                             kind, reg_written - w0, reg_packets - p0, reg_empties - e0, reg_underruns - u0, reg_lost - l0);
+                    fail("items in flight at overlapping resets not counted lost exactly once");
+                end
+            end else if (reg_written != 0 || reg_packets != 0 || reg_empties != 0 || reg_underruns != 0 || reg_lost != 0) begin
+                $display("  overlap %0d: %0d written, counted %0d packets, %0d empty, %0d underruns, %0d lost",
+                         kind, reg_written, reg_packets, reg_empties, reg_underruns, reg_lost);
+                fail("counts not cleared by a core reset that overlaps an egress reset");
+            end
+            check_conservation("after overlapping resets");
         end
     endtask
 
@@ -748,7 +971,9 @@ module tb_egress_tx;
         repeat (4) @(posedge core_clk);
         core_rst <= 0;
         drain();
-        check_counts("far start", u0, 1, s0, 0);
+        check_counts("far start", u0, 0, s0, 0);
+        check_conservation("after a core reset");
+        if (losses != 0) fail("items counted as lost with no egress reset");
 
         // Egress reset while a packet is on the link
         first = packets;
@@ -766,10 +991,6 @@ module tb_egress_tx;
                 stop_stream = 1;
                 @(posedge clk);
                 rst <= 1;
-                if (pstate == P_BODY) pk_out[pcur] = O_CUT;
-                pstate = P_IDLE;
-                anchored = 0;
-                sync_pending = 0;
                 repeat (9) @(posedge clk);
                 rst <= 0;
             end
@@ -780,6 +1001,8 @@ module tb_egress_tx;
         wait (anchored);
         if (syncs_seen != 2) fail("a second sync expected after the egress reset");
         drain();
+        check_conservation("after an egress reset in mid-packet");
+        if (losses == 0) fail("nothing counted as lost by an egress reset in mid-packet");
         u0 = underruns; s0 = sent_pulses; first = packets;
         next_start = column_now(0) + 100;
         for (n = 0; n < 4; n = n + 1) begin
@@ -810,6 +1033,30 @@ module tb_egress_tx;
         end
         drain();
         check_counts("after scheduler reset", u0, 0, s0, 3);
+        check_conservation("after a scheduler reset");
+
+        // Egress resets placed edge by edge around the end of a packet, the take of an
+        // empty slot and the drop of a late descriptor
+        for (i = 0; i <= 10; i = i + 1)
+            sweep_run(SWEEP_PACKET, i);
+        for (i = 0; i <= 4; i = i + 1)
+            sweep_run(SWEEP_EMPTY, i);
+        for (i = 0; i <= 8; i = i + 1)
+            sweep_run(SWEEP_DROP, i);
+        for (i = 0; i < 3; i = i + 1)
+            if (!sweep_seen[2*i] || !sweep_seen[2*i+1]) begin
+                $display("  sweep %0d: ended before the reset %0d times, lost %0d times", i,
+                         sweep_seen[2*i+1], sweep_seen[2*i]);
+                fail("a reset sweep did not cross its event");
+            end
+
+        // Overlapping resets
+        overlap_run(OVERLAP_TWICE);
+        overlap_run(OVERLAP_SCHED);
+        overlap_run(OVERLAP_CORE_IN_EGRESS);
+        overlap_run(OVERLAP_EGRESS_IN_CORE);
+        settle_link();
+        check_conservation("end");
 
         // OUTCOMES
         for (n = 0; n < packets; n = n + 1) begin
@@ -835,8 +1082,8 @@ module tb_egress_tx;
         end
 
         if (errors == 0)
-            $display("PASS vpkt_egress_tx: %0d packets (%0d whole, %0d cut with /E/), %0d columns, %0d underruns, %0d empty slots, %0d syncs",
-                     packets, complete_seen, aborts_seen, columns_seen, underruns, empties, syncs_seen);
+            $display("PASS vpkt_egress_tx: %0d packets (%0d whole, %0d cut with /E/), %0d columns, %0d underruns, %0d empty slots, %0d lost, %0d syncs",
+                     packets, complete_seen, aborts_seen, columns_seen, underruns, empties, losses, syncs_seen);
         else
             $display("FAIL vpkt_egress_tx: %0d errors", errors);
         $finish;
