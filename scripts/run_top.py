@@ -11,6 +11,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path[:0] = [str(ROOT / "tb" / "top"), str(ROOT / "tb" / "scenarios"), str(ROOT / "tb" / "models")]
 
+import egress_check  # noqa: E402
 import loopback  # noqa: E402
 import selftest  # noqa: E402
 import vpkt_check  # noqa: E402
@@ -67,7 +68,9 @@ def scenario(name):
     """A scenario by name. NAME:N builds variant N of a scenario that has variants."""
     module, _, variant = name.partition(":")
     build = importlib.import_module(module).build
-    return build(int(variant)) if variant else build()
+    plan = build(int(variant)) if variant else build()
+    # every run ends with the egress counters read on a quiet link
+    return egress_check.add_final_reads(plan)
 
 
 def run_folder(name):

@@ -12,9 +12,29 @@ FLOWS = [(0, 0, 4), (1, 1, 5), (2, 2, 6), (3, 3, 3)]
 # the register port. The time base goes last, because its restart also restarts the
 # time of day that a scheduler reset would load.
 RESETS = [("card1", 1, "CARD.STATUS.1"), ("core", 4, "SCRATCH"), ("egress", 7, "EGRESS.PACKETS.0"),
-          ("sched", 9, "SLOT_COUNT"), ("time", 11, "TIME_LO")]
+          ("egress", 8, "EGRESS.PACKETS.0"), ("sched", 9, "SLOT_COUNT"), ("time", 11, "TIME_LO")]
 FRAMES = 13
 RESET_AFTER_TURN_NS = 7300    # past the builder's window after the turns, before the next ones
+
+# EGRESS RESETS IN A TURN
+# The egress resets are placed against the third turn of one flow instead, as the time
+# from that turn to the write's landing. The stretcher and the egress reset rise five or
+# six oscillator cycles after the landing.
+#
+# In frame 7 the reset rises about 1,375 ns after flow 2's turn, in the middle of its
+# packet. That packet (22 columns) starts 64 columns after its decision slot plus the
+# two-column egress offset, so it is on the link from about 1,160 to 1,530 ns after its
+# turn. Flow 1's packet, due 400 ns earlier and 19 columns long, has ended about 280 ns
+# before the reset. Flow 3 is decided 400 ns after flow 2 and its descriptor reaches the
+# packet FIFO about 430 ns after the decision record, some 340 ns before the reset, for a
+# start column 170 ns after it. The next turns are 10 us later, so the reset cuts exactly
+# two items, one on the link and one in the FIFO, and EGRESS.LOST must read 2.
+#
+# In frame 8 the reset rises about 65 ns after the last column of flow 3's packet, with
+# nothing in flight, while the transmitter's count of that packet is still on its way to
+# the core. The count must not be dropped, so LOST stays at 2.
+EGRESS_PLACES = {7: (2, 1145), 8: (3, 1171)}
+EGRESS_CUT_ITEMS = 2
 
 
 def build():
@@ -44,9 +64,13 @@ def build():
 
     for domain, frame, register in RESETS:
         # The write's last edge lands in the middle of the frame's active part, in the gap
-        # between two turns, where no packet of any flow is still being built.
+        # between two turns, where no packet of any flow is still being built. The egress
+        # resets are placed as above.
         turn = start + frame * PERIOD_NS + 2 * SPACING_NS + 3 * 400
         landed = scn.tb_time(turn + RESET_AFTER_TURN_NS)
+        if domain == "egress":
+            flow, after_turn = EGRESS_PLACES[frame]
+            landed = scn.tb_time(start + frame * PERIOD_NS + 2 * SPACING_NS + flow * 400 + after_turn)
         scn.write_reg("RESET_CTRL", 1 << RESET_BITS[domain],
                       at=landed - (SPI_TRANSFER_NS - SPI_GAP_NS - SPI_HOLD_NS) + 20)
         parts = register.split(".")
@@ -62,5 +86,5 @@ def build():
     scn.commit(end)
     scn.read_counters(flows, at=scn.tb_time(end) + 10000, names=("PACKETS", "MUTE_SKIPS", "MISSING"))
     scn.duration_ns = scn.spi_free + 2000
-    scn.checks = {"mute_skips": True, "runs": 2, "bound": True}
+    scn.checks = {"mute_skips": True, "runs": 2, "bound": True, "egress_lost": EGRESS_CUT_ITEMS}
     return scn

@@ -229,3 +229,24 @@ always @(posedge dut.clk_egress) begin
     probe_egress_words = probe_egress_words - 1;
   end
 end
+
+// EGRESS ITEMS AND COUNTER EVENTS
+// Every descriptor that the packet FIFO accepts is one egress item, a packet or an
+// empty slot. The transmitter's counter pulses end items, and whatever is between the
+// two when the transmitter's reset rises is cut by that reset.
+`ifndef VPKT_EGRESS
+`define VPKT_EGRESS dut.egress
+`endif
+
+always @(posedge `VPKT_EGRESS.core_clk)
+  if (`VPKT_EGRESS.eg_valid && `VPKT_EGRESS.eg_ready && `VPKT_EGRESS.eg_data[69])
+    $fdisplay(probe_fd, "egress_item %.3f %0d %0d %0d", $realtime, `VPKT_EGRESS.eg_data[70],
+              `VPKT_EGRESS.eg_data[31:0], `VPKT_EGRESS.eg_data[47:32]);
+
+always @(posedge `VPKT_EGRESS.clk) begin
+  if (`VPKT_EGRESS.stat_packet) $fdisplay(probe_fd, "egress_end %.3f packet", $realtime);
+  if (`VPKT_EGRESS.stat_empty) $fdisplay(probe_fd, "egress_end %.3f empty", $realtime);
+  if (`VPKT_EGRESS.stat_underrun) $fdisplay(probe_fd, "egress_end %.3f underrun", $realtime);
+end
+
+always @(`VPKT_EGRESS.rst) $fdisplay(probe_fd, "egress_reset %.3f %0d", $realtime, `VPKT_EGRESS.rst);

@@ -128,11 +128,131 @@ def apply(run_dir, mutation):
             parts[9] = f"{last_turn - 1000 + 40:.3f}"
             return [" ".join(parts)]
         return edit_lines(log, nth("line ", n + 1), late)
+    if op.startswith("egress_"):
+        return apply_egress(run_dir, mutation)
+    raise ValueError(f"unknown mutation {op}")
+
+
+# EGRESS COUNTERS
+EGRESS_OFFSETS = {"UNDERRUNS": 0, "EMPTY_SLOTS": 1, "PACKETS": 2, "LOST": 3}
+
+
+def egress_reads(spi):
+    """Line index of the last read of each egress counter in spi.log."""
+    base = vpkt_check.vpkt_regs.ARRAYS["EGRESS"]["base"]
+    found = {}
+    for index, line in enumerate(Path(spi).read_text().splitlines()):
+        parts = line.split()
+        if len(parts) == 7 and parts[2] == "03":
+            for name, offset in EGRESS_OFFSETS.items():
+                if int(parts[3], 16) == base + offset:
+                    found[name] = index
+    return found
+
+
+def shift_counters(spi, deltas):
+    lines = Path(spi).read_text().splitlines()
+    for name, delta in deltas.items():
+        index = egress_reads(spi)[name]
+        parts = lines[index].split()
+        parts[5] = format((int(parts[5], 16) + delta) & 0xFFFFFFFF, "08x")
+        lines[index] = " ".join(parts)
+    Path(spi).write_text("\n".join(lines) + "\n")
+
+
+def quiet_gap(probe, n):
+    """Middle of the n-th stretch of at least 2 us with no egress item in flight."""
+    in_flight, last, gaps = 0, None, []
+    for line in Path(probe).read_text().splitlines():
+        parts = line.split()
+        if parts[0] == "egress_item":
+            if in_flight == 0 and last is not None and float(parts[1]) - last > 2000:
+                gaps.append((last + float(parts[1])) / 2)
+            in_flight += 1
+        elif parts[0] == "egress_end":
+            in_flight -= 1
+            last = float(parts[1])
+    return gaps[n] if n < len(gaps) else None
+
+
+def add_probe_lines(probe, rows):
+    lines = Path(probe).read_text().splitlines()
+    end = lines.pop()
+    lines += [f"{kind} {t:.3f} {rest}" for t, kind, rest in rows]
+    lines.sort(key=lambda line: float(line.split()[1]))
+    Path(probe).write_text("\n".join(lines + [end]) + "\n")
+
+
+def apply_egress(run_dir, mutation):
+    op, n = mutation["op"], mutation.get("n", 3)
+    probe, spi = run_dir / "probe.log", run_dir / "spi.log"
+    if op == "egress_counters":
+        shift_counters(spi, mutation["deltas"])
+        return True
+    if op == "egress_reset_cut":
+        # items written and thrown away by an egress reset in a quiet stretch of the link
+        t = quiet_gap(probe, n)
+        if t is None:
+            return False
+        cut = mutation.get("cut", 2)
+        rows = [(t - 40.0 * (cut - i), "egress_item", "0 0 1000") for i in range(cut)]
+        rows += [(t, "egress_reset", "1"), (t + 640.0, "egress_reset", "0")]
+        add_probe_lines(probe, rows)
+        shift_counters(spi, mutation.get("deltas", {}))
+        if "planned" in mutation:
+            path = run_dir / "stimulus.json"
+            stimulus = json.loads(path.read_text())
+            stimulus["checks"]["egress_lost"] = mutation["planned"]
+            path.write_text(json.dumps(stimulus))
+        return True
+    if op == "egress_no_read":
+        path = run_dir / "stimulus.json"
+        stimulus = json.loads(path.read_text())
+        stimulus["checks"].pop("egress_counters", None)
+        path.write_text(json.dumps(stimulus))
+        return True
+    if op == "egress_refused":
+        shift_counters(spi, {"LOST": -1})
+        return True
+    if op == "egress_no_items":
+        lines = [l for l in probe.read_text().splitlines() if not l.startswith("egress_item ")]
+        probe.write_text("\n".join(lines) + "\n")
+        return True
+    if op == "egress_moving":
+        read = Path(spi).read_text().splitlines()[egress_reads(spi)["PACKETS"]].split()
+        t = float(read[0]) + 500.0
+        add_probe_lines(probe, [(t, "egress_item", "1 0 0"), (t + 100.0, "egress_end", "empty")])
+        return True
+    if op == "egress_orphan":
+        t = quiet_gap(probe, n)
+        if t is None:
+            return False
+        add_probe_lines(probe, [(t, "egress_end", "underrun")])
+        return True
+    if op == "egress_clear":
+        # a clear of the card and egress counters that the counters read at the end ignore
+        t = quiet_gap(probe, n)
+        if t is None:
+            return False
+        address = vpkt_check.vpkt_regs.REGISTERS["MON_CLEAR"]["address"]
+        path = run_dir / "stimulus.json"
+        stimulus = json.loads(path.read_text())
+        lines = Path(spi).read_text().splitlines()
+        index = next(i for i, line in enumerate(lines) if line.startswith("done") or float(line.split()[0]) > t)
+        stimulus["spi"].insert(index, [t, 2, address, 0x400, 20.0, 40.0, "MON_CLEAR"])
+        if stimulus["checks"]["egress_counters"] >= index:
+            stimulus["checks"]["egress_counters"] += 1
+        lines.insert(index, f"{t:.3f} {t + 2580:.3f} 02 {address:04x} 00000400 00000000 00")
+        path.write_text(json.dumps(stimulus))
+        Path(spi).write_text("\n".join(lines) + "\n")
+        return True
+    if op == "egress_unended":
+        return edit_lines(probe, nth("egress_end ", n), lambda line: [])
     raise ValueError(f"unknown mutation {op}")
 
 
 def run(case_file, work_dir, build_scenario):
-    """Every mutation of an ideal run must be reported, and each ideal run must pass."""
+    """Every mutation of an ideal run must be reported, and each ideal run and control must pass."""
     case = json.loads(Path(case_file).read_text())
     results = []
     ideal = {}
@@ -155,6 +275,10 @@ def run(case_file, work_dir, build_scenario):
             results.append((mutation["name"], False, ["mutation found nothing to change"]))
             continue
         errors, _ = vpkt_check.check_run(target)
+        if mutation["expect"] is None:
+            # a control row: the edit is legal and the run must still pass
+            results.append((mutation["name"], not errors, errors[:3]))
+            continue
         caught = any(mutation["expect"] in e for e in errors)
         results.append((mutation["name"], caught, errors[:3]))
     return results

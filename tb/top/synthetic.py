@@ -50,6 +50,10 @@ def write_logs(run_dir, stimulus, expected=None, period=None):
     names = {"PACKETS": "packets", "LATE_SKIPS": "late_skips", "MUTE_SKIPS": "mute_skips",
              "MISSING": "missing", "STALE": "stale", "LINES": "lines", "LINES_DROPPED": "lines_dropped",
              "CRC_ERRORS": "crc_errors", "LENGTH_ERRORS": "length_errors", "WAIT_DROPS": "wait_drops"}
+    # egress items: every packet and empty slot that the core passes on, ended at its column
+    items = [p for p in expected["packets"] if not p["lost"]] if expected else []
+    egress = {"PACKETS": sum(1 for p in items if not p["empty"]),
+              "EMPTY_SLOTS": sum(1 for p in items if p["empty"]), "UNDERRUNS": 0, "LOST": 0}
     scratch = 0
     for start, command, address, data, half, hold, note in stimulus["spi"]:
         end = start + half + 63 * 2 * half + hold
@@ -62,7 +66,9 @@ def write_logs(run_dir, stimulus, expected=None, period=None):
             if note == "ID":
                 rdata = 0x56504B54
             parts = note.split(".")
-            if len(parts) == 3 and counters:
+            if parts[0] == "EGRESS":
+                rdata = egress[parts[1]]
+            elif len(parts) == 3 and counters:
                 c = counters.get(("CARD" if parts[0] == "CARD" else "FLOW", int(parts[2])))
                 if parts[1] == "BYTES_LO":
                     rdata = c["bytes"] & 0xFFFFFFFF
@@ -75,7 +81,8 @@ def write_logs(run_dir, stimulus, expected=None, period=None):
     (run_dir / "spi.log").write_text("\n".join(spi) + "\n")
 
     # PROBES
-    probe = ["board_reset 0.000 0", "board_reset 200.000 1", f"sched_reset {RELEASE_NS:.3f} 0"]
+    probe = ["board_reset 0.000 0", "board_reset 200.000 1", "egress_reset 0.000 1",
+             f"egress_reset {RELEASE_NS - 100:.3f} 0", f"sched_reset {RELEASE_NS:.3f} 0"]
     slots = int((duration - RELEASE_NS) / period)
     events = []
     for k in list(range(1, 4)) + list(range(64, slots, 64)):
@@ -104,6 +111,13 @@ def write_logs(run_dir, stimulus, expected=None, period=None):
                     (d["seq"] << 128) | (d["tag"] << 96) | (d["start"] << 64) | d["next_ns"]
             t = RELEASE_NS + d["slot"] * period + 60
             events.append((t, f"dec {{t:.3f}} {d['slot']} 5 {value:039x}"))
+        for p in items:
+            written = RELEASE_NS + p["slot"] * period + 600
+            events.append((written, f"egress_item {{t:.3f}} {int(p['empty'])} {p['start']} 0"))
+            if p["empty"]:
+                events.append((RELEASE_NS + p["start"] * column_ns, "egress_end {t:.3f} empty"))
+            else:
+                events.append((RELEASE_NS + (p["start"] + p["columns"] - 1) * column_ns, "egress_end {t:.3f} packet"))
     events.sort(key=lambda e: e[0])
     probe += [text.format(t=t) for t, text in events]
     probe.append(f"end {duration:.3f}")

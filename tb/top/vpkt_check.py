@@ -9,6 +9,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 import vpkt_model  # noqa: E402
+import egress_check  # noqa: E402
 import first_check  # noqa: E402
 import servo_check  # noqa: E402
 import vpkt_regs  # noqa: E402
@@ -706,6 +707,10 @@ def check_packet_format(packets, stimulus, errors):
         for index, flow in commit["flows"].items():
             entries[int(index)].append(flow)
     for packet in packets:
+        # A packet cut by a reset has no /T/. The bridge logs its bytes with an oddity, which
+        # fails the run unless the cut falls in one of the model's gaps.
+        if packet["end_lane"] < 0:
+            continue
         body = packet["body"]
         where = f"packet at bridge column {packet['column']}"
         if len(body) < 36:
@@ -1029,6 +1034,7 @@ def check_run(run_dir, keep_scenario=True):
     if checks.get("burst"):
         check_bursts(logs["probe"], grid, scenario, logs["stimulus"], expected, errors, summary)
     check_spi_expectations(logs, errors, summary)
+    egress_check.check(logs, spi_transfers(logs), errors, summary)
     check_design_records(logs["probe"], grid, checks, expected, errors)
     check_intent(checks, expected, errors)
     if checks.get("servo"):

@@ -1,0 +1,187 @@
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+import vpkt_regs  # noqa: E402
+
+COUNTERS = ("PACKETS", "EMPTY_SLOTS", "UNDERRUNS", "LOST")
+ENDS = {"packet": "PACKETS", "empty": "EMPTY_SLOTS", "underrun": "UNDERRUNS"}
+QUIET_NS = 1000.0          # no item moves this long before the counter reads, 3 x the count crossing
+EDGE_NS = 0.05             # one time step, after the PLL models' rounding
+BRIDGE_NEAR_NS = 300.0     # a packet this close to a reset may reach the bridge with or without its pulse
+CLEAR_CARDS = 1 << 10
+MON_CLEAR = vpkt_regs.REGISTERS["MON_CLEAR"]["address"]
+
+
+def add_final_reads(scn, after_ns=5000.0):
+    """Reads the four egress counters once the plan is over."""
+    first = len(scn.spi)
+    at = scn.spi_free + after_ns
+    for name in COUNTERS:
+        scn.read_reg(f"EGRESS.{name}", 0, at=at)
+        at = None
+    scn.checks["egress_counters"] = first
+    scn.duration_ns = max(scn.duration_ns, scn.spi_free + 2000)
+    return scn
+
+
+# PROBE EVENTS
+def events(probe):
+    """Item writes, counter pulses and rising edges of the egress reset, in time order."""
+    found = []
+    level = None
+    for r in probe:
+        if r[0] == "egress_item":
+            found.append((float(r[1]), 0, "item", r[2] == "1"))
+        elif r[0] == "egress_end":
+            found.append((float(r[1]), 0, "end", r[2]))
+        elif r[0] == "egress_reset":
+            if r[2] == "1" and level != "1":
+                found.append((float(r[1]), 1, "reset", None))
+            level = r[2]
+    # The core and egress clocks are locked to the oscillator that raises the reset, so a
+    # write or a pulse can share its time step. Such an event is taken before the reset
+    # and marked unsure.
+    found.sort(key=lambda e: (e[0], e[1]))
+    return found
+
+
+def window_start(probe, transfers, before):
+    """The egress counters count from the last core release or card clear before the reads."""
+    start = 0.0
+    for r in probe:
+        if r[0] == "domain_reset" and r[2] == "core" and r[3] == "0" and float(r[1]) < before:
+            start = max(start, float(r[1]))
+    for transfer in transfers:
+        if transfer["command"] == 0x02 and transfer["address"] == MON_CLEAR \
+                and transfer["wdata"] & CLEAR_CARDS and transfer["end"] < before:
+            start = max(start, transfer["end"])
+    return start
+
+
+def tally(found, begin, until):
+    """Walks the events up to until and counts what ended or was cut after begin."""
+    in_flight = 0
+    carried = None
+    written = 0
+    ends = {name: 0 for name in COUNTERS[:3]}
+    cuts = []
+    orphans = []
+    resets = 0
+    for t, _, kind, detail in found:
+        if t >= until:
+            break
+        counted = t > begin
+        if counted and carried is None:
+            carried = in_flight
+        if kind == "item":
+            in_flight += 1
+            written += counted
+        elif kind == "end":
+            if in_flight == 0:
+                orphans.append((t, detail))
+                continue
+            in_flight -= 1
+            if counted:
+                ends[ENDS[detail]] += 1
+        elif kind == "reset":
+            if counted:
+                resets += 1
+                near = sum(1 for u, _, k, _ in found if k in ("item", "end") and t - EDGE_NS <= u <= t)
+                cuts.append((t, in_flight, near))
+            in_flight = 0
+    return {"written": written, "carried": in_flight if carried is None else carried, "ends": ends,
+            "cuts": cuts, "orphans": orphans, "resets": resets, "in_flight": in_flight}
+
+
+def bridge_packets(bridge, begin, until):
+    """Complete packets at the bridge. A packet that a reset cut has no end lane."""
+    return [float(r[2]) for r in bridge if r[0] == "pkt" and int(r[5]) >= 0 and begin < float(r[2]) < until]
+
+
+# CHECK
+def check(logs, transfers, errors, summary):
+    stimulus = logs["stimulus"]
+    first = stimulus.get("checks", {}).get("egress_counters")
+    if first is None:
+        errors.append("the plan has no final read of the egress counters")
+        return
+    reads = {}
+    for index in range(first, first + len(COUNTERS)):
+        if index >= len(transfers):
+            errors.append(f"SPI transfer {index} (final egress counter read) was not made")
+            return
+        note = stimulus["spi"][index][6]
+        name = note.split(".")[1] if note.startswith("EGRESS.") else None
+        if name not in COUNTERS or transfers[index]["command"] != 0x03:
+            errors.append(f"SPI transfer {index} ({note}) is not a read of an egress counter")
+            return
+        reads[name] = transfers[index]
+    if any(transfer["rdata"] == 0xFFFFFFFF for transfer in reads.values()):
+        errors.append("a final egress counter read was refused")
+        return
+    value = {name: transfer["rdata"] for name, transfer in reads.items()}
+    opened = min(transfer["start"] for transfer in reads.values())
+    closed = max(transfer["end"] for transfer in reads.values())
+
+    probe = logs["probe"]
+    found = events(probe)
+    if not any(kind == "item" for _, _, kind, _ in found):
+        errors.append("the probe log has no egress item, so the egress counters cannot be checked")
+        return
+    begin = window_start(probe, transfers, opened)
+    moving = [t for t, _, kind, _ in found if kind in ("item", "end") and opened - QUIET_NS <= t <= closed]
+    if moving:
+        errors.append(f"egress traffic still moving at {moving[0]:.0f} ns, while the egress counters "
+                      "were read")
+        return
+    counts = tally(found, begin, opened)
+    summary["egress"] = {name.lower(): value[name] for name in COUNTERS}
+    summary["egress_items"] = counts["written"]
+
+    for t, detail in counts["orphans"][:3]:
+        errors.append(f"egress {detail} pulse at {t:.0f} ns with no item in flight")
+    if counts["in_flight"]:
+        errors.append(f"egress items neither ended nor cut before the counters were read: {counts['in_flight']}")
+
+    # conservation of items
+    total = sum(value.values())
+    unsure = sum(near for _, _, near in counts["cuts"])
+    low, high = counts["written"] - unsure, counts["written"] + counts["carried"]
+    if not low <= total <= high:
+        spread = f"{low}" if low == high else f"{low} to {high}"
+        errors.append(f"egress counters sum to {total} (PACKETS {value['PACKETS']} + EMPTY_SLOTS "
+                      f"{value['EMPTY_SLOTS']} + UNDERRUNS {value['UNDERRUNS']} + LOST {value['LOST']}), "
+                      f"the core wrote {spread} items into the packet FIFO")
+
+    # each counter against the transmitter's pulses
+    for name in COUNTERS[:3]:
+        if counts["carried"] == 0 and value[name] != counts["ends"][name]:
+            errors.append(f"EGRESS.{name} reads {value[name]}, the transmitter pulsed {counts['ends'][name]}")
+
+    # LOST against the cuts
+    cut = sum(n for _, n, _ in counts["cuts"])
+    summary["egress_cut"] = cut
+    if counts["resets"] == 0:
+        if value["LOST"] != 0:
+            errors.append(f"EGRESS.LOST reads {value['LOST']} with no egress or scheduler reset in the run")
+    elif value["LOST"] < cut - unsure:
+        errors.append(f"EGRESS.LOST reads {value['LOST']}, below the {cut} items that egress resets cut "
+                      f"({', '.join(f'{n} at {t:.0f} ns' for t, n, _ in counts['cuts'])})")
+    elif unsure == 0 and counts["carried"] == 0 and value["LOST"] != cut:
+        errors.append(f"EGRESS.LOST reads {value['LOST']}, egress resets cut exactly {cut} items")
+
+    planned = stimulus.get("checks", {}).get("egress_lost")
+    if planned is not None:
+        if cut != planned:
+            errors.append(f"egress resets cut {cut} items, the plan places its reset to cut {planned}")
+        if value["LOST"] != planned:
+            errors.append(f"EGRESS.LOST reads {value['LOST']}, the plan gives {planned}")
+
+    # PACKETS against the bridge
+    resets = [t for t, _, kind, _ in found if kind == "reset" and t > begin]
+    seen = bridge_packets(logs["bridge"], begin, opened)
+    near = sum(1 for t in seen if any(abs(t - r) <= BRIDGE_NEAR_NS for r in resets))
+    if not len(seen) - near <= value["PACKETS"] <= len(seen):
+        errors.append(f"EGRESS.PACKETS reads {value['PACKETS']}, {len(seen)} packets reached the bridge")

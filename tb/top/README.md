@@ -22,7 +22,7 @@ scripts/run_top.py --check-only basic
 | wrap | scheduling time loaded a few slots before a carry out of bit 31, then of bit 16 alone (R9) |
 | commit | flows added, removed, restarted with a new format and a reused ring, mid-line and mid-frame (R7) |
 | cardloss | card clock stopped and card lanes held low, each across an active period |
-| resets | card, core, egress, scheduler and time base reset alone in mid-traffic, between two turns, each followed at once by a register access (R6, R8) |
+| resets | card, core, scheduler and time base reset alone in mid-traffic, between two turns, each followed at once by a register access (R6, R8); the egress reset twice, in the middle of a turn with one packet on the link and one in the packet FIFO (EGRESS.LOST must read 2), and 67 ns after a packet's last column while its count crosses to the core |
 | spi_cs | every write with CS_n raised 20 ns after the last SCLK edge, tables included |
 | reset_first | outside CI (`make long`, about 110 s): each card, the egress, the core, the scheduler and the time base reset alone in mid-traffic with RESET_HOLD at 100, with a transfer on each domain's port placed on its release (see below); a shadow table write refused during a core reset and the in-reset flag read after it (R6, V9) |
 | lateline | a line after its turns (empty slots, then stale), a missing line, a line that comes after its turns were skipped as late |
@@ -66,6 +66,20 @@ The probes (`probes.svh`) log the scheduler's release, its slot grid, every deci
 
 The checker takes from them only what the specification leaves to the design: the slot in which an asynchronous level is seen, which it checks against its window, the time loaded after a reset, and the servo's measured figures, each checked against its window before the model's servo uses it.
 
+## Egress items
+
+Every run ends with the four EGRESS counters read at least 5 us after the last planned transfer, when the link is quiet. `run_top.py` adds these reads to every plan, so a new scenario gets them too. Three more probe records let the checker account for each item that the core writes into the egress packet FIFO:
+
+| Record | Fields |
+|---|---|
+| `egress_item` | time of the core edge that writes a descriptor into the packet FIFO, empty slot flag, start column, body length |
+| `egress_end` | time of the egress edge that samples a counter pulse of the transmitter, `packet`, `empty` or `underrun` |
+| `egress_reset` | time, level of the transmitter's reset, which an egress reset and a scheduler reset both raise |
+
+Items are counted in order. A write adds an item, a pulse ends one, and a rising reset cuts every item still in flight. The counters count from the last core release or card counter clear, so an item still in flight at that point is carried and widens the conservation check to a range.
+
+The checker's self-test edits the egress records and counter reads of an ideal run. A row with no expected message is a control that must pass. The one control is an egress reset whose cut items LOST counts.
+
 ## First access after a reset
 
 `reset_first` writes every RESET_CTRL reset on a grid of the oscillator, so that the scenario knows each release to the clock edge before the run. The last SCLK edge of the write (rising edge 64) falls 20 ns after oscillator rising edge n, counted from the first at 20 ns, with n a multiple of 4. The stretcher then rises on oscillator edge n + 5 and falls on edge n + 105 (RESET_HOLD is 100, 4 us). The scheduler clock returns to the oscillator's phase every fourth edge, so every reset sees the same phase of every PLL clock. The run has no oscillator start phase and no PLL phase seed, because the figures below assume both are zero.
@@ -105,6 +119,7 @@ The probes log what these checks need:
 - No packet is decided before its next-send time or starts less than 64 columns after its slot, and none leaves more than 32 packet times late.
 - Receivers conform to their increment and tolerance, in link time (burst scenario), and at most 6,016 link bytes start after `bridge_pause` rises.
 - Counters read over SPI equal the model's, status bytes show no busy, bad-address or timeout flag, and a refused read is flagged in-reset.
+- The egress counters (`egress_check.py`) obey PACKETS + EMPTY_SLOTS + UNDERRUNS + LOST = items written, and PACKETS, EMPTY_SLOTS and UNDERRUNS each equal the transmitter's pulses of their kind. LOST is 0 in a run with no egress or scheduler reset, never below the items that resets cut, and equal to them unless a write or a pulse falls on the edge of a reset. Where the plan states how many items its reset cuts, both the cut and LOST must equal that figure. PACKETS also equals the packets that reached the bridge, less any within 300 ns of a reset. The counters must be read with no item written or ended in the 1 us before the reads, and no item may be left neither ended nor cut.
 - Register reads and status bytes that a scenario states from the specification (the bank, `commit_busy`, the commit flags and the busy flag) read as stated.
 - A scenario that refuses a commit finds as many refused COMMIT records in the design's decision stream as in the model's, each with the bank that was active. A scenario that marks it finds no turn skipped as late by the design.
 - Scenarios that steer (`servo_*`) also check the figures of the time base and steering section from the probe's servo records (`servo_check.py`): the update at which LOCKED is reported, the measured phase error within 13.5 ns and the time of day at the 1PPS pin within 8.5 ns of E (placed on the time-clock grid of the update records, and where a pin edge falls on a clock edge, at whichever of the two edges is nearer E), the holdover average within 12 x 2^-w ns a period of the ideal increment for the weight of its last sample (0.75 ns from the sixteenth), the phase moved over each outage against the last increment until E moves on and the average after it, the slew against the reference, no record after a return beyond a quarter period until the host sets the time, the 200 ppm band, trims within 63 ns, and a zero trim on the first record after a time reset.
