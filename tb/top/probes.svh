@@ -232,8 +232,10 @@ end
 
 // EGRESS ITEMS AND COUNTER EVENTS
 // Every descriptor that the packet FIFO accepts is one egress item, a packet or an
-// empty slot. The transmitter's counter pulses end items, and whatever is between the
-// two when the transmitter's reset rises is cut by that reset.
+// empty slot. The transmitter's counter events end items, and whatever is between the
+// two when the transmitter's reset rises is cut by that reset. The events are taken on
+// the egress clock where they enter the counter crossing, because the stat ports carry
+// core-clock amounts.
 `ifndef VPKT_EGRESS
 `define VPKT_EGRESS dut.egress
 `endif
@@ -244,9 +246,9 @@ always @(posedge `VPKT_EGRESS.core_clk)
               `VPKT_EGRESS.eg_data[31:0], `VPKT_EGRESS.eg_data[47:32]);
 
 always @(posedge `VPKT_EGRESS.clk) begin
-  if (`VPKT_EGRESS.stat_packet) $fdisplay(probe_fd, "egress_end %.3f packet", $realtime);
-  if (`VPKT_EGRESS.stat_empty) $fdisplay(probe_fd, "egress_end %.3f empty", $realtime);
-  if (`VPKT_EGRESS.stat_underrun) $fdisplay(probe_fd, "egress_end %.3f underrun", $realtime);
+  if (`VPKT_EGRESS.item_count.rd_event[2]) $fdisplay(probe_fd, "egress_end %.3f packet", $realtime);
+  if (`VPKT_EGRESS.item_count.rd_event[1]) $fdisplay(probe_fd, "egress_end %.3f empty", $realtime);
+  if (`VPKT_EGRESS.item_count.rd_event[0]) $fdisplay(probe_fd, "egress_end %.3f underrun", $realtime);
 end
 
 always @(`VPKT_EGRESS.rst) $fdisplay(probe_fd, "egress_reset %.3f %0d", $realtime, `VPKT_EGRESS.rst);

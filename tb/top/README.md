@@ -73,7 +73,7 @@ Every run ends with the four EGRESS counters read at least 5 us after the last p
 | Record | Fields |
 |---|---|
 | `egress_item` | time of the core edge that writes a descriptor into the packet FIFO, empty slot flag, start column, body length |
-| `egress_end` | time of the egress edge that samples a counter pulse of the transmitter, `packet`, `empty` or `underrun` |
+| `egress_end` | time of the egress edge that samples an item-ended event of the transmitter where it enters the counter crossing, `packet` (when the last bits of its /T/ column load the output register), `empty` or `underrun` |
 | `egress_reset` | time, level of the transmitter's reset, which an egress reset and a scheduler reset both raise |
 
 Items are counted in order. A write adds an item, a pulse ends one, and a rising reset cuts every item still in flight. The counters count from the last core release or card counter clear, so an item still in flight at that point is carried and widens the conservation check to a range.
