@@ -147,16 +147,23 @@ module vpkt_ctrl #(
     wire commit_taken_core   = sched_event_valid && sched_event[0];
     wire commit_refused_core = sched_event_valid && sched_event[1];
 
+    // The card flags come from the receivers across the die, so they are taken
+    // into a register here before the loss edge is formed.
+    reg [3:0] card_up_q;
     reg [3:0] card_up_last;
+    reg [3:0] card_loss;
 
     always @(posedge core_clk or posedge host_rst) begin
-        if (host_rst)
+        if (host_rst) begin
+            card_up_q    <= 4'd0;
             card_up_last <= 4'd0;
-        else
-            card_up_last <= card_up;
+            card_loss    <= 4'd0;
+        end else begin
+            card_up_q    <= card_up;
+            card_up_last <= card_up_q;
+            card_loss    <= card_up_last & ~card_up_q;
+        end
     end
-
-    wire [3:0] card_loss = card_up_last & ~card_up;
 
     // CORE DECODER
     wire        sched_req;
@@ -241,7 +248,7 @@ module vpkt_ctrl #(
         .tbl_wdata                      (core_tbl_wdata),
         .status_bank                    (sched_bank_core),
         .status_commit_busy             (commit_busy),
-        .status_cards_up                (card_up),
+        .status_cards_up                (card_up_q),
         .status_egress_in_step          (egress_up_core),
         .status_holdover                (holdover_core),
         .irq_flags_card_loss            (irq_flags_card_loss),
