@@ -193,6 +193,33 @@ stat_underrun, stat_*        out   egress   event pulses
 
 ``rst`` drives 17 registered copies, one for the control flops and one for each lane, and the crossings. The packet FIFO runs with ``READ_AHEAD=1``, so the transmitter asks for a word only while its four-word queue will have room without counting that cycle's pop.
 
+Column pipeline
+~~~~~~~~~~~~~~~
+
+Two columns are chosen in every five egress cycles, at the ticks in phases 0 and 2. A column chosen at the tick in cycle ``t`` has its first bit in ``tx_bits`` at the end of cycle ``t + 5``, and the sync record's ``LOAD_DELAY`` and ``LOAD_AHEAD`` are set for that path. Any stage added to the path must be taken out elsewhere on it, because the top-level testbench checks every departure column against the model.
+
+=====  ===========================================  ======================================
+Cycle  Registered                                   Placed
+=====  ===========================================  ======================================
+t      state, fill, pop_pending and the queue pops  with the word queue
+t+1    column_bytes, column_k                       with the word queue
+t+2    the encoder's copy of its lane's character    beside the lane
+t+3    6b code and both 4b codes, disparity flip    beside the lane
+t+4    symbol_a or symbol_b, running disparity       beside the lane
+t+5    tx_bits                                      beside the lane's output
+=====  ===========================================  ======================================
+
+The step from ``t + 1`` to ``t + 2`` has no logic, so that the route from the word queue to a lane at the end of the edge takes a whole cycle on its own. The encoder keeps the 4b code for both running disparities after the 6b block, and the running disparity picks the symbol with one LUT level as it is loaded.
+
+The tick decision waits only for the queue. The start test, whether the tick falls in ``BODY``, and whether an idle column there would carry /A/ are registered in the cycle before the tick, which is never a tick itself. A sync record can still load ``column`` in that cycle, so the /A/ test takes the loaded value.
+
+Each 18-bit quarter of each queue word has its own copies of ``pop_pending`` and of the queue count (80 flip-flops in all), so the enable and select of every quarter are decoded beside its 18 flip-flops.
+
+Equivalence check
+~~~~~~~~~~~~~~~~~
+
+``tb/unit/egress/equiv.sh REF CYCLES SEED...`` builds the transmitter of git revision ``REF`` under another module name beside the one in the tree, drives both with the same random traffic and compares every output in the middle of its own clock's cycle, four-state. The traffic has descriptors with close, late, far and arbitrary starts, empty slots, bodies that stall or stop short, stray words, sync records that move the column numbering, a stall rate that changes every 3,000 words, and a reset of one domain alone every 2,000 to 62,000 egress cycles. A run fails on any mismatch, and also when it sent too few packets or saw no underrun or reset. The script then plants four faults in copies of the tree's transmitter and fails unless each is caught in 200,000 cycles. It is run by hand, not in CI, because it needs the reference revision from git.
+
 Control (rtl/ctrl)
 ------------------
 

@@ -207,63 +207,72 @@ module vpkt_egress_tx (
 
     // The FIFO word is written into the first free entry every cycle, taken or not,
     // so the entry selects depend on flops only. queue_count says what is valid.
-    // Each word takes its shift and load from copies of pop_pending and queue_count of
-    // its own, because one pair driving the enables of all four words did not reach
-    // them in a cycle. The copies load what the originals load.
+    // Every 18-bit quarter of every word takes its shift and load from copies of
+    // pop_pending and queue_count of its own, so that each enable is decoded beside
+    // the flops it drives. The copies load what the originals load.
     wire [1:0] pop_pending_next;
-    reg  [1:0] word_pop0, word_pop1, word_pop2, word_pop3;
-    reg  [2:0] word_count0, word_count1, word_count2, word_count3;
+    wire [2:0] count_next = fifo_up ? queue_next : 3'd0;
+    localparam PARTS = 4;
+    localparam PART  = 72 / PARTS;
+    genvar q;
 
-    (* keep *)
-    always @(posedge clk or posedge control_reset)
-        if (control_reset) begin
-            word_pop0   <= 2'd0;
-            word_pop1   <= 2'd0;
-            word_pop2   <= 2'd0;
-            word_pop3   <= 2'd0;
-            word_count0 <= 3'd0;
-            word_count1 <= 3'd0;
-            word_count2 <= 3'd0;
-            word_count3 <= 3'd0;
-        end else begin
-            word_pop0   <= pop_pending_next;
-            word_pop1   <= pop_pending_next;
-            word_pop2   <= pop_pending_next;
-            word_pop3   <= pop_pending_next;
-            word_count0 <= fifo_up ? queue_next : 3'd0;
-            word_count1 <= fifo_up ? queue_next : 3'd0;
-            word_count2 <= fifo_up ? queue_next : 3'd0;
-            word_count3 <= fifo_up ? queue_next : 3'd0;
+    generate
+        for (q = 0; q < PARTS; q = q + 1) begin : parts
+            reg [1:0] word_pop0, word_pop1, word_pop2, word_pop3;
+            reg [2:0] word_count0, word_count1, word_count2, word_count3;
+
+            (* keep *)
+            always @(posedge clk or posedge control_reset)
+                if (control_reset) begin
+                    word_pop0   <= 2'd0;
+                    word_pop1   <= 2'd0;
+                    word_pop2   <= 2'd0;
+                    word_pop3   <= 2'd0;
+                    word_count0 <= 3'd0;
+                    word_count1 <= 3'd0;
+                    word_count2 <= 3'd0;
+                    word_count3 <= 3'd0;
+                end else begin
+                    word_pop0   <= pop_pending_next;
+                    word_pop1   <= pop_pending_next;
+                    word_pop2   <= pop_pending_next;
+                    word_pop3   <= pop_pending_next;
+                    word_count0 <= count_next;
+                    word_count1 <= count_next;
+                    word_count2 <= count_next;
+                    word_count3 <= count_next;
+                end
+
+            wire [2:0] kept0 = word_count0 - {1'b0, word_pop0};
+            wire [2:0] kept1 = word_count1 - {1'b0, word_pop1};
+            wire [2:0] kept2 = word_count2 - {1'b0, word_pop2};
+            wire [2:0] kept3 = word_count3 - {1'b0, word_pop3};
+
+            always @(posedge clk) begin
+                if (kept0 == 3'd0)
+                    queue0[PART*q +: PART] <= fifo_word[PART*q +: PART];
+                else if (word_pop0 == 2'd1)
+                    queue0[PART*q +: PART] <= queue1[PART*q +: PART];
+                else if (word_pop0 == 2'd2)
+                    queue0[PART*q +: PART] <= queue2[PART*q +: PART];
+
+                if (kept1 == 3'd1)
+                    queue1[PART*q +: PART] <= fifo_word[PART*q +: PART];
+                else if (word_pop1 == 2'd1)
+                    queue1[PART*q +: PART] <= queue2[PART*q +: PART];
+                else if (word_pop1 == 2'd2)
+                    queue1[PART*q +: PART] <= queue3[PART*q +: PART];
+
+                if (kept2 == 3'd2)
+                    queue2[PART*q +: PART] <= fifo_word[PART*q +: PART];
+                else if (word_pop2 == 2'd1)
+                    queue2[PART*q +: PART] <= queue3[PART*q +: PART];
+
+                if (kept3 == 3'd3)
+                    queue3[PART*q +: PART] <= fifo_word[PART*q +: PART];
+            end
         end
-
-    wire [2:0] kept0 = word_count0 - {1'b0, word_pop0};
-    wire [2:0] kept1 = word_count1 - {1'b0, word_pop1};
-    wire [2:0] kept2 = word_count2 - {1'b0, word_pop2};
-    wire [2:0] kept3 = word_count3 - {1'b0, word_pop3};
-
-    always @(posedge clk) begin
-        if (kept0 == 3'd0)
-            queue0 <= fifo_word;
-        else if (word_pop0 == 2'd1)
-            queue0 <= queue1;
-        else if (word_pop0 == 2'd2)
-            queue0 <= queue2;
-
-        if (kept1 == 3'd1)
-            queue1 <= fifo_word;
-        else if (word_pop1 == 2'd1)
-            queue1 <= queue2;
-        else if (word_pop1 == 2'd2)
-            queue1 <= queue3;
-
-        if (kept2 == 3'd2)
-            queue2 <= fifo_word;
-        else if (word_pop2 == 2'd1)
-            queue2 <= queue3;
-
-        if (kept3 == 3'd3)
-            queue3 <= fifo_word;
-    end
+    endgenerate
 
     // DESCRIPTOR
     reg         armed;
@@ -300,26 +309,65 @@ module vpkt_egress_tx (
     // compares from carry chains. Whether 16 or more positions are left is kept in
     // its own register, because synthesis turned the 13-bit test into a LUT chain.
     reg         span_high;
+    reg  [3:0]  quiet;              // columns since the last /A/, saturating
+
+    // pop_words is the sum of the two needs, registered with them so that a send
+    // picks its pop count without an adder.
+    reg  [1:0]  pop_words;
+    wire        first_next  = span_high || span[3:1] != 3'd0;
+    wire        second_next = span_high || (span[3] && span[2:1] != 2'd0);
 
     always @(posedge clk) begin
-        need_first  <= span_high || span[3:1] != 3'd0;
-        need_second <= span_high || (span[3] && span[2:1] != 2'd0);
+        need_first  <= first_next;
+        need_second <= second_next;
+        pop_words   <= {1'b0, first_next} + {1'b0, second_next};
         last_column <= !span_high;
     end
 
     // The whole start test is registered in the cycle before each tick, which is
     // never a tick itself, so only an arm, a drop or a link change can alter its
-    // terms on the way. The equality is written on the XOR so that synthesis does
-    // not fold it into the subtractor's carry chain.
+    // terms on the way. The equality is written on the XOR, one kept result per
+    // byte, because synthesis otherwise folds it into the subtractor's carry chain
+    // or chains the byte tests one after another.
+    (* keep *) wire [3:0] start_match;
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : start_bytes
+            assign start_match[b] = (armed_start[8*b +: 8] ^ column[8*b +: 8]) == 8'd0;
+        end
+    endgenerate
+
+    wire start_test = state == IDLE && armed && !arm_pending && !drop && in_step && sync_dest_up && !load &&
+                      start_match == 4'hF;
+
     always @(posedge clk)
-        start_ready <= state == IDLE && armed && !arm_pending && !drop && in_step && sync_dest_up && !load &&
-                       (armed_start ^ column) == 32'd0;
+        start_ready <= start_test;
+
+    // TICK TERMS
+    // The body and /A/ terms of the tick decision are registered in the cycle before
+    // the tick, as the start test is. That cycle can still load column, so the /A/ test
+    // reads the loaded value. The reset values are those of the first tick.
+    reg  body_tick;                 // a tick in BODY
+    reg  idle_a_due;                // an idle column at this tick carries /A/
+    wire tick_next = phase == 3'd4 || phase == 3'd1;
+
+    always @(posedge clk or posedge control_reset) begin
+        if (control_reset) begin
+            body_tick  <= 1'b0;
+            idle_a_due <= 1'b1;
+        end else begin
+            body_tick  <= tick_next && state == BODY;
+            idle_a_due <= state == TAIL ||
+                          (quiet[3] && (load ? sync_value[3:0] == LOAD_AHEAD[3:0] : column[3:0] == 4'd0));
+        end
+    end
 
     wire have = (!need_first  || (head_valid && !head_desc)) &&
                 (!need_second || (second_valid && !second_desc));
     wire starting = tick && start_ready;
-    wire send     = (starting || (tick && state == BODY)) && have;
-    wire cut      = tick && state == BODY && !have;
+    wire send     = (starting || body_tick) && have;
+    wire cut      = body_tick && !have;
     wire missed   = starting && !have;
     wire free     = !armed && !arm_pending && state != BODY && pop_pending == 2'd0 && head_valid;
     wire arm      = free && head_desc;
@@ -327,7 +375,7 @@ module vpkt_egress_tx (
     assign drop   = !tick && armed && ((start_late && start_settled) || !in_step || !fifo_up);
 
     assign pop_pending_next = !fifo_up ? 2'd0 :
-                              send ? {1'b0, need_first} + {1'b0, need_second} :
+                              send ? pop_words :
                               (arm || orphan) ? 2'd1 : 2'd0;
 
     localparam [2:0] FILL_IDLE_I = 3'd0;
@@ -338,8 +386,6 @@ module vpkt_egress_tx (
     reg  [2:0]  fill;               // what the move cycle puts in column_bytes
     reg         fill_start;         // lane 0 carries /S/
     reg         moving;
-
-    reg [3:0] quiet;            // columns since the last /A/, saturating
 
     always @(posedge clk or posedge control_reset) begin
         if (control_reset) begin
@@ -377,7 +423,7 @@ module vpkt_egress_tx (
 
                 // Idle /A/ needs eight columns without /A/ before it, so that
                 // /A/ columns stay far enough apart for the bridge's deskew.
-                if (!send && !cut && (state == TAIL || (column[3:0] == 4'd0 && quiet[3])))
+                if (!send && !cut && idle_a_due)
                     quiet <= 4'd0;
                 else if (quiet != 4'd15)
                     quiet <= quiet + 4'd1;
@@ -387,7 +433,7 @@ module vpkt_egress_tx (
                     fill <= FILL_DATA;
                 else if (cut)
                     fill <= FILL_ERROR;
-                else if (state == TAIL || (column[3:0] == 4'd0 && quiet[3]))
+                else if (idle_a_due)
                     fill <= FILL_IDLE_A;
                 else
                     fill <= FILL_IDLE_I;
@@ -462,20 +508,18 @@ module vpkt_egress_tx (
     endgenerate
 
     // ENCODING
-    // Both disparity forms are looked up over the two cycles after the column is
-    // filled, and the running disparity picks one in phases 4 and 1, so the
-    // disparity loop is a single mux.
-    wire [159:0] code_neg;
-    wire [159:0] code_pos;
+    // Each encoder registers its lane's character on arrival and looks up both
+    // disparity forms in the next cycle. The running disparity picks one as the
+    // symbol is loaded in phases 4 and 1, so the disparity loop stays in the lane.
+    wire [159:0] code;
     wire [15:0]  code_flip;
     reg  [15:0]  disparity;         // per lane, 1 is positive
 
     generate
         for (l = 0; l < 16; l = l + 1) begin : lanes
             vpkt_enc_8b10b encoder (
-                .clk(clk), .data(column_bytes[8*l +: 8]), .k(column_k[l]),
-                .code_neg(code_neg[10*l +: 10]), .code_pos(code_pos[10*l +: 10]),
-                .flip(code_flip[l]));
+                .clk(clk), .data(column_bytes[8*l +: 8]), .k(column_k[l]), .positive(disparity[l]),
+                .code(code[10*l +: 10]), .flip(code_flip[l]));
 
             reg [9:0] symbol_a;
             reg [9:0] symbol_b;
@@ -498,10 +542,10 @@ module vpkt_egress_tx (
                     symbol_b     <= 10'd0;
                 end else if (lane_phase == 3'd4) begin
                     disparity[l] <= disparity[l] ^ code_flip[l];
-                    symbol_a     <= disparity[l] ? code_pos[10*l +: 10] : code_neg[10*l +: 10];
+                    symbol_a     <= code[10*l +: 10];
                 end else if (lane_phase == 3'd1) begin
                     disparity[l] <= disparity[l] ^ code_flip[l];
-                    symbol_b     <= disparity[l] ? code_pos[10*l +: 10] : code_neg[10*l +: 10];
+                    symbol_b     <= code[10*l +: 10];
                 end
             end
 

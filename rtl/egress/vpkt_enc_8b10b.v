@@ -1,16 +1,27 @@
-// 8b/10b encoder that looks up both disparity forms of a character in two cycles.
+// 8b/10b encoder that registers its character beside the lane and looks up both disparity forms a cycle later.
 (* keep_hierarchy *)
 module vpkt_enc_8b10b (
     input  wire       clk,
     input  wire [7:0] data,         // HGF EDCBA
     input  wire       k,
-    output reg  [9:0] code_neg,     // for a negative running disparity, bit 0 is a
-    output reg  [9:0] code_pos,     // for a positive running disparity
+    input  wire       positive,     // running disparity before the character
+    output wire [9:0] code,         // bit 0 is a
     output reg        flip          // the character changes the running disparity
 );
 
-    wire [4:0] x = data[4:0];
-    wire [2:0] y = data[7:5];
+    // LANE COPY
+    // The character is registered here with no logic in front, so that the copy can
+    // be placed beside the lane while its source stays at the column assembly.
+    reg [7:0] data_q;
+    reg       k_q;
+
+    always @(posedge clk) begin
+        data_q <= data;
+        k_q    <= k;
+    end
+
+    wire [4:0] x = data_q[4:0];
+    wire [2:0] y = data_q[7:5];
 
     // 5B/6B
     // Codes are written abcdei for a negative running disparity. The positive form is
@@ -47,7 +58,7 @@ module vpkt_enc_8b10b (
             5'd25: six_neg = 6'b100110;
             5'd26: six_neg = 6'b010110;
             5'd27: six_neg = 6'b110110;
-            5'd28: six_neg = k ? 6'b001111 : 6'b001110;
+            5'd28: six_neg = k_q ? 6'b001111 : 6'b001110;
             5'd29: six_neg = 6'b101110;
             5'd30: six_neg = 6'b011110;
             default: six_neg = 6'b101011;
@@ -62,31 +73,15 @@ module vpkt_enc_8b10b (
         case (x)
             5'd0, 5'd1, 5'd2, 5'd4, 5'd8, 5'd15, 5'd16, 5'd23,
             5'd24, 5'd27, 5'd29, 5'd30, 5'd31: six_unbalanced = 1'b1;
-            5'd28:                             six_unbalanced = k;
+            5'd28:                             six_unbalanced = k_q;
             default:                           six_unbalanced = 1'b0;
         endcase
     end
 
-    wire six_flip = six_unbalanced || (x == 5'd7 && !k);
-
-    // FIRST STAGE
-    reg [5:0] six_neg_q;
-    reg       six_flip_q;
-    reg       six_unbalanced_q;
-    reg       alternate_low;        // x.A7 after a negative 6b block
-    reg       alternate_high;       // x.A7 after a positive 6b block
-    reg [2:0] y_q;
-    reg       k_q;
-
-    always @(posedge clk) begin
-        six_neg_q        <= six_neg;
-        six_flip_q       <= six_flip;
-        six_unbalanced_q <= six_unbalanced;
-        alternate_low    <= x == 5'd17 || x == 5'd18 || x == 5'd20;
-        alternate_high   <= x == 5'd11 || x == 5'd13 || x == 5'd14;
-        y_q              <= y;
-        k_q              <= k;
-    end
+    wire six_flip        = six_unbalanced || (x == 5'd7 && !k_q);
+    wire four_unbalanced = y == 3'd0 || y == 3'd4 || y == 3'd7;
+    wire alternate_low   = x == 5'd17 || x == 5'd18 || x == 5'd20;   // x.A7 after a negative 6b block
+    wire alternate_high  = x == 5'd11 || x == 5'd13 || x == 5'd14;   // x.A7 after a positive 6b block
 
     // 3B/4B
     // Codes are written fghj for a negative running disparity after the 6b block,
@@ -95,41 +90,52 @@ module vpkt_enc_8b10b (
     function [3:0] four_code;
         input [2:0] value;
         input       control;
-        input       positive;
+        input       after_positive;
         input       low;
         input       high;
-        reg   [3:0] code;
+        reg   [3:0] result;
         reg         alternate;
         begin
-            alternate = control || (!positive && low) || (positive && high);
+            alternate = control || (!after_positive && low) || (after_positive && high);
             case (value)
-                3'd0:    code = 4'b1011;
-                3'd1:    code = control ? 4'b0110 : 4'b1001;
-                3'd2:    code = control ? 4'b1010 : 4'b0101;
-                3'd3:    code = 4'b1100;
-                3'd4:    code = 4'b1101;
-                3'd5:    code = control ? 4'b0101 : 4'b1010;
-                3'd6:    code = control ? 4'b1001 : 4'b0110;
-                default: code = alternate ? 4'b0111 : 4'b1110;
+                3'd0:    result = 4'b1011;
+                3'd1:    result = control ? 4'b0110 : 4'b1001;
+                3'd2:    result = control ? 4'b1010 : 4'b0101;
+                3'd3:    result = 4'b1100;
+                3'd4:    result = 4'b1101;
+                3'd5:    result = control ? 4'b0101 : 4'b1010;
+                3'd6:    result = control ? 4'b1001 : 4'b0110;
+                default: result = alternate ? 4'b0111 : 4'b1110;
             endcase
-            if (positive && (control || value == 3'd0 || value == 3'd3 || value == 3'd4 || value == 3'd7))
-                code = ~code;
-            four_code = code;
+            if (after_positive && (control || value == 3'd0 || value == 3'd3 || value == 3'd4 || value == 3'd7))
+                result = ~result;
+            four_code = result;
         end
     endfunction
 
-    // SECOND STAGE
-    wire [3:0] four_neg = four_code(y_q, k_q, six_unbalanced_q, alternate_low, alternate_high);
-    wire [3:0] four_pos = four_code(y_q, k_q, !six_unbalanced_q, alternate_low, alternate_high);
-    wire [5:0] six_pos  = six_flip_q ? ~six_neg_q : six_neg_q;
-    wire       four_unbalanced = y_q == 3'd0 || y_q == 3'd4 || y_q == 3'd7;
+    // LOOKUP
+    // The 4b code is kept for either disparity after the 6b block, so the lane's
+    // choice is one LUT level.
+    reg [5:0] six_neg_q;
+    reg       six_flip_q;
+    reg       six_unbalanced_q;
+    reg [3:0] four_after_neg;
+    reg [3:0] four_after_pos;
 
     always @(posedge clk) begin
-        code_neg <= {four_neg[0], four_neg[1], four_neg[2], four_neg[3],
-                     six_neg_q[0], six_neg_q[1], six_neg_q[2], six_neg_q[3], six_neg_q[4], six_neg_q[5]};
-        code_pos <= {four_pos[0], four_pos[1], four_pos[2], four_pos[3],
-                     six_pos[0], six_pos[1], six_pos[2], six_pos[3], six_pos[4], six_pos[5]};
-        flip     <= six_unbalanced_q ^ four_unbalanced;
+        six_neg_q        <= six_neg;
+        six_flip_q       <= six_flip;
+        six_unbalanced_q <= six_unbalanced;
+        four_after_neg   <= four_code(y, k_q, 1'b0, alternate_low, alternate_high);
+        four_after_pos   <= four_code(y, k_q, 1'b1, alternate_low, alternate_high);
+        flip             <= six_unbalanced ^ four_unbalanced;
     end
+
+    // DISPARITY CHOICE
+    wire [5:0] six  = (positive && six_flip_q) ? ~six_neg_q : six_neg_q;
+    wire [3:0] four = (positive ^ six_unbalanced_q) ? four_after_pos : four_after_neg;
+
+    assign code = {four[0], four[1], four[2], four[3],
+                   six[0], six[1], six[2], six[3], six[4], six[5]};
 
 endmodule

@@ -581,14 +581,13 @@ module tb_egress_tx;
     // decode to itself with the disparity the encoder reports.
     reg  [7:0]  table_data;
     reg         table_k, table_rd;
-    wire [9:0]  table_neg, table_pos;
+    wire [9:0]  table_code;
     wire        table_flip;
-    reg  [9:0]  table_code;
     reg  [10:0] table_decoded;
 
     vpkt_enc_8b10b encoder_under_test (
-        .clk(clk), .data(table_data), .k(table_k),
-        .code_neg(table_neg), .code_pos(table_pos), .flip(table_flip));
+        .clk(clk), .data(table_data), .k(table_k), .positive(table_rd),
+        .code(table_code), .flip(table_flip));
 
     task check_encoder;
         integer c, r;
@@ -606,7 +605,6 @@ module tb_egress_tx;
                         default: table_data = c;
                     endcase
                     repeat (3) @(posedge clk);
-                    table_code = table_rd ? table_pos : table_neg;
                     table_decoded = decode(table_code, table_rd);
                     if (table_decoded[10] || table_decoded[9] != (table_rd ^ table_flip) ||
                         table_decoded[8] != table_k || table_decoded[7:0] != table_data) begin
