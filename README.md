@@ -70,7 +70,8 @@ Figures below name the run or commit that made them. Simulation and place-and-ro
 - **Only one seed of four meets every clock, so the sign-off of the committed seed plus one other is not reached.** In run 15 (router1, RTL of 4dcee90) seed 1 meets every clock with no hold violation, also without `--timing-allow-fail`, but seeds 2 and 3 miss the core (109.3, 113.5 MHz of 125) and seed 4 misses card 3 (142.9 of 150). The worst core paths are the monitors' mask write-back (seeds 2 and 6), the head stage's decision flow into the rings' descriptor address (seed 5) and the card-up flags into the monitors' count adders without a register (seed 3). The egress misses on seed 2 (lane 15's encoder) and its counter crossing sits in the control block on seeds 1 and 6 (`runs/pnr_10_router.rst`).
 - **Router2 does not route about half of the placements.** On seed 1 three quarters of its overused wires lie around the block RAM row at y 82 in the lower left, on the rings' nets, and the count grows after iteration 16. The flow uses router1, which routed all six seeds of run 15 and took 12 to 17 minutes per seed against 4 to 7 for router2.
 - **The design is large for the device.** 66,160 of 83,640 logic cells (79%) and 45,660 flip-flops in run 13. The scheduler with its limiter is about 21,900 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine), and the time base, SPI port and flow tables with the servo and the core's table copies 9,600 against 3,800; the servo carries its arithmetic on full-width values where 32-bit offsets would do. The scheduler lies across the core's path from the store to the egress in every placement (`runs/pnr_09_placement.png`).
-- **EGRESS.LOST never counts.** Its event input is tied to zero at the top level (`egress_stat` bit 3 in `rtl/top/vpkt_top.v`), so packets lost in flight by an egress reset are not counted, although the specification and the register map say they are. The `resets` scenario's egress reset falls between turns with no descriptor in flight, so CI cannot see this. A reset in mid-turn would lose two descriptors there. The crossing that carries the egress counter events to the core (`vpkt_stat_sync`) also clears its pending counts on an egress reset, so a PACKETS event still pending at the reset is likely dropped as well; no test covers that yet.
+- **Egress counter limits.** EGRESS.LOST moves the open items into LOST once the packet FIFO's link has been down for 8 core cycles, so a link loss shorter than that would leave its items open until the next one; every reset the register map can request lasts at least 80 core cycles. The transmitter counts a packet when the last bits of its /T/ column load the output register, a delay (`SENT_DELAY`, 7) that must follow any change of the encoder's latency; the egress unit test's reset sweep fails if it does not. The card and scheduler counter events still cross through `vpkt_stat_sync`, which clears its pending counts when either side's link goes down, so an event pending at a card or scheduler reset can be dropped. The top-level check counts items and does not match them one by one, and allows PACKETS to differ by one from the packets seen at the bridge within 300 ns of a reset.
+- **The monitors' card masks have no write-back bypass.** This is safe because the status scan is granted at most every other cycle, and the control unit test counts any back-to-back access to one card row, but no broken copy has shown that count failing.
 - **The 96-receiver limiter is parametric but not built.** The flow-table mask field, the register map, the commit scan and the tolerance check are built for 64 receivers, so review findings L2 and L3 (scrub and mask reads at 96) have no test yet.
 - **The first access after a scheduler or time-domain reset lands when the register bridge's link is up, not on the domain's first edge.** The bridge refuses accesses until its link is up, 64 to 66 ns after the release, so `reset_first` places the read on the first core cycle of the link (edge 11 or 12 of the domain) and shows one a core cycle earlier refused. The core, card and egress resets are shown on their first cycle, and a write refused during a core reset is seen in the kept access flags (V9). `reset_first` runs in `make long`, not in CI, and its alignment constants assume no oscillator start phase and no PLL phase seed.
 - **The table writer does not check every entry rule.** It refuses flows whose K, F, L, pixel groups, ring size or partition break the specification's rules, but not two enabled flows whose rings overlap, two on the same card and slot, or a packing code that does not match the group size.
