@@ -103,6 +103,9 @@ module vpkt_card_rx #(
     wire [2:0]  lane_k;
     wire [2:0]  lane_err;
     wire [2:0]  lane_comma;
+    wire [2:0]  lane_align;
+    wire [2:0]  lane_start;
+    wire [2:0]  lane_term;
     wire [2:0]  lane_realigned;
     wire        realign_en;
 
@@ -119,6 +122,9 @@ module vpkt_card_rx #(
                 .char_k     (lane_k[lane]),
                 .char_err   (lane_err[lane]),
                 .char_comma (lane_comma[lane]),
+                .char_align (lane_align[lane]),
+                .char_start (lane_start[lane]),
+                .char_term  (lane_term[lane]),
                 .realigned  (lane_realigned[lane])
             );
         end
@@ -143,7 +149,6 @@ module vpkt_card_rx #(
     ) train (
         .clk             (sclk),
         .rst             (train_rst),
-        .lane_valid      (lane_valid),
         .lane_err        (lane_err),
         .lane_comma      (lane_comma),
         .lane_realigned  (lane_realigned),
@@ -179,6 +184,9 @@ module vpkt_card_rx #(
         .lane_data  (lane_data),
         .lane_k     (lane_k),
         .lane_err   (lane_err),
+        .lane_align (lane_align),
+        .lane_start (lane_start),
+        .lane_term  (lane_term),
         .done       (deskew_done),
         .overflow   (deskew_overflow),
         .col_valid  (col_valid),

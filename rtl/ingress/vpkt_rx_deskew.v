@@ -9,6 +9,9 @@ module vpkt_rx_deskew #(
     input  wire [23:0] lane_data,
     input  wire [2:0]  lane_k,
     input  wire [2:0]  lane_err,
+    input  wire [2:0]  lane_align,       // /A/, /S/ and /T/ without error
+    input  wire [2:0]  lane_start,
+    input  wire [2:0]  lane_term,
     output reg         done,             // pulse when a second /A/ column confirms the lock
     output reg         overflow,
     output reg         col_valid,
@@ -20,14 +23,10 @@ module vpkt_rx_deskew #(
     output reg  [2:0]  col_term
 );
 
-    localparam [7:0] CHAR_A = 8'h7C;     // K28.3
-    localparam [7:0] CHAR_S = 8'hFB;     // K27.7
-    localparam [7:0] CHAR_T = 8'hFD;     // K29.7
-
     // LANE FIFOS
     // Eight entries of {term, start, align, err, k, data} in distributed RAM with an
-    // asynchronous read. The control characters are recognised on the way in, so
-    // that neither the pop path nor the parser compares bytes.
+    // asynchronous read. The lanes flag the control characters, so that neither the
+    // pop path nor the parser compares bytes.
     reg  [12:0] fifo0 [0:7];
     reg  [12:0] fifo1 [0:7];
     reg  [12:0] fifo2 [0:7];
@@ -39,20 +38,9 @@ module vpkt_rx_deskew #(
     reg         locked;
     reg         confirmed;                           // an /A/ column seen after the lock
 
-    wire [2:0] is_align;
-    wire [2:0] is_start;
-    wire [2:0] is_term;
-
-    genvar l;
-    generate
-        for (l = 0; l < 3; l = l + 1) begin : class_test
-            wire control = lane_k[l] && !lane_err[l];
-
-            assign is_align[l] = control && lane_data[8*l +: 8] == CHAR_A;
-            assign is_start[l] = control && lane_data[8*l +: 8] == CHAR_S;
-            assign is_term[l]  = control && lane_data[8*l +: 8] == CHAR_T;
-        end
-    endgenerate
+    wire [2:0] is_align = lane_align;
+    wire [2:0] is_start = lane_start;
+    wire [2:0] is_term  = lane_term;
 
     always @(posedge clk) begin
         if (lane_valid[0])
@@ -90,11 +78,16 @@ module vpkt_rx_deskew #(
     reg        search_lock;              // the registered decision takes the /A/ column
     reg  [2:0] pop;
 
+    // Locked lanes pop together, and the lock column itself pops all three, so a
+    // locked cycle with popped clear follows no pop on any lane. pop_last can then be
+    // left out of the locked test, which takes it a LUT level shorter.
+    wire [2:0] available = held_one | pushed;
+
     always @(*) begin
         if (!enable)
             pop = 3'b000;
         else if (locked)
-            pop = (present == 3'b111 && !popped) ? 3'b111 : 3'b000;
+            pop = (available == 3'b111 && !popped) ? 3'b111 : 3'b000;
         else
             pop = search_pop;
     end
@@ -207,7 +200,8 @@ module vpkt_rx_deskew #(
     end
 
     // COLUMN OUTPUT
-    // Every column field is read only with col_valid, so only that flag is reset.
+    // Every column field is read only with col_valid, so only that flag is reset, and
+    // the fields load the heads in every cycle, which keeps the pop off 39 enables.
     always @(posedge clk or posedge rst)
         if (rst)
             col_valid <= 1'b0;
@@ -215,14 +209,12 @@ module vpkt_rx_deskew #(
             col_valid <= locked && pop[0];
 
     always @(posedge clk) begin
-        if (pop[0]) begin
-            col_data  <= {head2[7:0], head1[7:0], head0[7:0]};
-            col_k     <= {head2[8], head1[8], head0[8]};
-            col_err   <= {head2[9], head1[9], head0[9]};
-            col_align <= {head2[10], head1[10], head0[10]};
-            col_start <= {head2[11], head1[11], head0[11]};
-            col_term  <= {head2[12], head1[12], head0[12]};
-        end
+        col_data  <= {head2[7:0], head1[7:0], head0[7:0]};
+        col_k     <= {head2[8], head1[8], head0[8]};
+        col_err   <= {head2[9], head1[9], head0[9]};
+        col_align <= {head2[10], head1[10], head0[10]};
+        col_start <= {head2[11], head1[11], head0[11]};
+        col_term  <= {head2[12], head1[12], head0[12]};
     end
 
 endmodule

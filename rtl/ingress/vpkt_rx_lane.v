@@ -7,18 +7,37 @@ module vpkt_rx_lane (
     output reg        char_valid,
     output reg  [7:0] char_data,
     output reg        char_k,
-    output reg        char_err,      // code or disparity error
-    output reg        char_comma,    // K28.5 without error
+    output reg        char_err,      // code or disparity error, with char_valid only
+    output reg        char_comma,    // K28.5 without error, with char_valid only
+    output reg        char_align,    // /A/, /S/ and /T/ without error
+    output reg        char_start,
+    output reg        char_term,
     output reg        realigned
 );
 
     localparam [9:0] COMMA_NEG = 10'b0101111100;   // K28.5 with negative disparity, bit 0 first
     localparam [9:0] COMMA_POS = 10'b1010000011;
 
+    // GEARING REGISTERS
+    // The bits are registered twice with no logic between, so the lane can be placed
+    // away from the gearing. The copy of realign_en does the same for the training.
+    reg  [3:0]  bits_gear;
+    reg  [3:0]  bits_in;
+    reg         realign_local;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bits_gear     <= 4'd0;
+            realign_local <= 1'b1;
+        end else begin
+            bits_gear     <= bits;
+            realign_local <= realign_en;
+        end
+    end
+
     // BIT WINDOW
     // The newest four bits enter at the top. The fill count gives the unused bits,
     // so the oldest of them sits at 14 - fill.
-    reg  [3:0]  bits_in;         // registered beside the lane, away from the gearing
     reg  [13:0] window;
     reg  [3:0]  fill;
     reg         comma_any;       // a comma starts at window bit 1 + comma_index
@@ -39,7 +58,7 @@ module vpkt_rx_lane (
             comma_any   <= 1'b0;
             comma_index <= 2'd0;
         end else begin
-            bits_in     <= bits;
+            bits_in     <= bits_gear;
             window      <= window_next;
             comma_any   <= comma_next != 4'd0;
             comma_index <= comma_next[0] ? 2'd0 : comma_next[1] ? 2'd1 :
@@ -52,7 +71,7 @@ module vpkt_rx_lane (
     // select is one LUT from flops.
     reg        full_symbol;      // fill is 10 or more
     reg  [1:0] fill_index;       // 13 - fill, for fill 10 to 13
-    wire       comma_hit = realign_en && comma_any;
+    wire       comma_hit = realign_local && comma_any;
 
     // A comma at window bit 1 + index leaves 3 - index bits after it, so fill
     // becomes 7 - index once the next four bits are in.
@@ -86,77 +105,95 @@ module vpkt_rx_lane (
             symbol <= window[start_index + 1 +: 10];
 
     // DECODE
-    // The decoder takes two cycles, and its result is registered again before the
+    // The decoder takes three cycles, and its result is registered again before the
     // running disparity is applied.
     wire [7:0] dec_data;
     wire       dec_k;
-    wire       dec_code_err;
-    wire [1:0] dec_disp_err;
+    wire [1:0] dec_error;
     wire [1:0] dec_rd;
+    wire       dec_comma;
+    wire       dec_align;
+    wire       dec_start;
+    wire       dec_term;
 
+    // The disparity before a comma found at a new position is unknown, so its
+    // disparity check is skipped and the comma itself sets the running disparity.
+    // The code error alone is for the decoder's testbench.
+    /* verilator lint_off PINCONNECTEMPTY */
     vpkt_dec8b10b decoder (
-        .clk      (clk),
-        .code     (symbol),
-        .data     (dec_data),
-        .k        (dec_k),
-        .code_err (dec_code_err),
-        .disp_err (dec_disp_err),
-        .rd_out   (dec_rd)
+        .clk       (clk),
+        .code      (symbol),
+        .skip_disp (symbol_realign),
+        .data      (dec_data),
+        .k         (dec_k),
+        .code_err  (),
+        .error     (dec_error),
+        .rd_out    (dec_rd),
+        .comma     (dec_comma),
+        .align     (dec_align),
+        .start     (dec_start),
+        .term      (dec_term)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
-    reg       decoding_valid;
-    reg       decoding_realign;
-    reg       decoding_valid_early;
-    reg       decoding_realign_early;
+    reg [2:0] decoding_valid;            // one bit for each decoder stage
+    reg [2:0] decoding_realign;
     reg       looked_valid;
     reg       looked_realign;
     reg [7:0] looked_data;
     reg       looked_k;
-    reg       looked_code_err;
-    reg [1:0] looked_disp_err;
+    reg [1:0] looked_error;
     reg [1:0] looked_rd;
+    reg       looked_comma;
+    reg       looked_align;
+    reg       looked_start;
+    reg       looked_term;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            decoding_valid_early   <= 1'b0;
-            decoding_realign_early <= 1'b0;
-            decoding_valid         <= 1'b0;
-            decoding_realign       <= 1'b0;
-            looked_valid           <= 1'b0;
-            looked_realign         <= 1'b0;
+            decoding_valid   <= 3'd0;
+            decoding_realign <= 3'd0;
+            looked_valid     <= 1'b0;
+            looked_realign   <= 1'b0;
         end else begin
-            decoding_valid_early   <= symbol_valid;
-            decoding_realign_early <= symbol_valid && symbol_realign;
-            decoding_valid         <= decoding_valid_early;
-            decoding_realign       <= decoding_realign_early;
-            looked_valid           <= decoding_valid;
-            looked_realign         <= decoding_realign;
+            decoding_valid   <= {decoding_valid[1:0], symbol_valid};
+            decoding_realign <= {decoding_realign[1:0], symbol_valid && symbol_realign};
+            looked_valid     <= decoding_valid[2];
+            looked_realign   <= decoding_realign[2];
         end
     end
 
     // The decoded fields are used only with their valid flags, so they need no reset.
     always @(posedge clk) begin
-        if (decoding_valid) begin
-            looked_data     <= dec_data;
-            looked_k        <= dec_k;
-            looked_code_err <= dec_code_err;
-            looked_disp_err <= dec_disp_err;
-            looked_rd       <= dec_rd;
+        if (decoding_valid[2]) begin
+            looked_data  <= dec_data;
+            looked_k     <= dec_k;
+            looked_error <= dec_error;
+            looked_rd    <= dec_rd;
+            looked_comma <= dec_comma;
+            looked_align <= dec_align;
+            looked_start <= dec_start;
+            looked_term  <= dec_term;
         end
     end
 
-    // The disparity before a comma found at a new position is unknown, so its
-    // disparity check is skipped and the comma itself sets the running disparity.
+    // CHARACTER
+    // The error and comma flags are cleared between characters, so the training
+    // takes them without a gate of its own.
     reg  rd;
-    wire error = looked_code_err || (looked_disp_err[rd] && !looked_realign);
+    wire error = looked_error[rd];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             rd         <= 1'b0;
             char_valid <= 1'b0;
+            char_err   <= 1'b0;
+            char_comma <= 1'b0;
             realigned  <= 1'b0;
         end else begin
             char_valid <= looked_valid;
+            char_err   <= looked_valid && error;
+            char_comma <= looked_valid && looked_comma && !error;
             realigned  <= looked_realign;
             if (looked_valid)
                 rd <= looked_rd[rd];
@@ -167,8 +204,9 @@ module vpkt_rx_lane (
         if (looked_valid) begin
             char_data  <= looked_data;
             char_k     <= looked_k;
-            char_err   <= error;
-            char_comma <= looked_k && looked_data == 8'hBC && !error;
+            char_align <= looked_align && !error;
+            char_start <= looked_start && !error;
+            char_term  <= looked_term && !error;
         end
     end
 

@@ -144,13 +144,20 @@ module vpkt_rx_parser (
     wire [15:0] payload_left_next = payload_left - {14'd0, payload_take};
     wire        payload_end       = payload_short && !payload_none;
     wire [15:0] length_field      = {bytes[7:0], bytes[15:8]};
+    wire        length_short      = length_field[15:2] == 14'd0;
+    wire [1:0]  length_take       = (length_short && length_field[1:0] != 2'd3) ? length_field[1:0] : 2'd3;
 
     // The flags for the next count come from the present one, without the subtraction.
+    // They are registered, because the count changes only on data columns, which
+    // come at least two cycles apart.
     wire        left_upto5   = payload_left[15:3] == 13'd0 && payload_left[2:0] <= 3'd5;
-    wire        left_upto6   = payload_left[15:3] == 13'd0 && payload_left[2:0] != 3'd7;
-    wire [1:0]  next_take    = payload_short ? 2'd0 : left_upto5 ? payload_left[1:0] + 2'd1 : 2'd3;
-    wire        length_short = length_field[15:2] == 14'd0;
-    wire [1:0]  length_take  = (length_short && length_field[1:0] != 2'd3) ? length_field[1:0] : 2'd3;
+    reg         left_upto6;
+    reg  [1:0]  next_take;
+
+    always @(posedge clk) begin
+        left_upto6 <= payload_left[15:3] == 13'd0 && payload_left[2:0] != 3'd7;
+        next_take  <= payload_short ? 2'd0 : left_upto5 ? payload_left[1:0] + 2'd1 : 2'd3;
+    end
 
     wire        residue_match = (pad == 2'd0) ? crc_match[0] :
                                 (pad == 2'd1) ? crc_match[1] : crc_match[2];

@@ -12,8 +12,7 @@ module vpkt_rx_train #(
     input  wire       clk,
     input  wire       rst,
 
-    input  wire [2:0] lane_valid,
-    input  wire [2:0] lane_err,
+    input  wire [2:0] lane_err,          // pulses, one for each character
     input  wire [2:0] lane_comma,
     input  wire [2:0] lane_realigned,
 
@@ -83,7 +82,8 @@ module vpkt_rx_train #(
     wire waited = wait_count[WAIT_BITS];
 
     // LANE EVENTS
-    // Registered once here, because the lanes sit far apart.
+    // Registered once here with no logic in front, because the lanes can be placed
+    // far away.
     reg [2:0] comma_in;
     reg [2:0] error_in;
     reg [2:0] realign_in;
@@ -94,8 +94,8 @@ module vpkt_rx_train #(
             error_in   <= 3'd0;
             realign_in <= 3'd0;
         end else begin
-            comma_in   <= lane_valid & lane_comma;
-            error_in   <= lane_valid & lane_err;
+            comma_in   <= lane_comma;
+            error_in   <= lane_err;
             realign_in <= lane_realigned;
         end
     end

@@ -159,6 +159,15 @@ sed -i "s/6'b100101:       value = 5'd9;/6'b100101:       value = 5'd8;/" $out/m
 iverilog -g2012 -I$tb -o $out/dec_mutant.vvp $tb/tb_dec8b10b.sv $out/mutant/vpkt_dec8b10b.v
 expect_fail decoder_table vvp -n $out/dec_mutant.vvp
 
+mkdir -p $out/mutant_align
+cp rtl/ingress/vpkt_dec8b10b.v $out/mutant_align/
+sed -i "s/k28 \&\& (fghj == 4'b0011 || fghj == 4'b1100)/k28 \&\& fghj == 4'b0011/" $out/mutant_align/vpkt_dec8b10b.v
+if cmp -s rtl/ingress/vpkt_dec8b10b.v $out/mutant_align/vpkt_dec8b10b.v; then
+    echo "FAIL mutant decoder_align: the fault was not planted"; status=1
+fi
+iverilog -g2012 -I$tb -o $out/dec_align.vvp $tb/tb_dec8b10b.sv $out/mutant_align/vpkt_dec8b10b.v
+expect_fail decoder_align vvp -n $out/dec_align.vvp
+
 wait
 for entry in $listed; do
     case $entry in

@@ -365,6 +365,7 @@ module tb_card_rx;
     localparam integer SENT_HISTORY = 4096;
     reg [26:0] sent_column [0:SENT_HISTORY-1];
     reg        sent_after_8 [0:SENT_HISTORY-1];
+    integer    sent_cycle [0:SENT_HISTORY-1];   // card cycle in which the column was taken
     integer    sent_total = 0;
     integer    last_align_sent = -100;
     reg        bad_column_done = 1'b0;
@@ -415,6 +416,7 @@ module tb_card_rx;
                 column = columns.pop_front();
             end
             record_sent(column);
+            sent_cycle[(sent_total - 1) % SENT_HISTORY] = tx_index / 4;
             if (column[27]) begin
                 frame_up[serial_frame]    = card_up && aligned;
                 frame_epoch[serial_frame] = epoch;
@@ -654,6 +656,8 @@ module tb_card_rx;
     integer pairing_starts = 0;          // link-up periods in which the check ran
     reg     pairing_started = 1'b0;
     integer align_8_checked = 0;
+    integer latency_min = 1000000;
+    integer latency_max = 0;
     reg     slip_pending = 1'b0;
 
     function column_matches(input integer index, input [23:0] data, input [2:0] k, input [2:0] err);
@@ -706,6 +710,12 @@ module tb_card_rx;
             end
             if (candidates.size() == 1 && sent_after_8[candidates[0] % SENT_HISTORY])
                 align_8_checked = align_8_checked + 1;
+            // Latency from the card to the deskew output, for comparing receiver versions
+            if (candidates.size() == 1) begin
+                n = tx_index / 4 - sent_cycle[candidates[0] % SENT_HISTORY];
+                if (n < latency_min) latency_min = n;
+                if (n > latency_max) latency_max = n;
+            end
             pairing_columns = pairing_columns + 1;
         end
     end
@@ -1104,6 +1114,9 @@ module tb_card_rx;
                  frame_total, received, skipped, partial, broken, garbage, received_words, trainings, relocks,
                  pairing_columns, align_8_checked);
         $display("searches %0d, with a dropped /A/ %0d, locks undone %0d", searches, drop_searches, relocks);
+        if (pairing_columns != 0)
+            $display("deskewed columns left %0d to %0d card cycles after they were sent", latency_min,
+                     latency_max);
         if (searches < min_searches)
             fail("fewer deskew searches than asked for");
         if (min_searches != 0 && drop_searches == 0)

@@ -6,19 +6,21 @@ module tb_dec8b10b;
 
     reg  [9:0] code;
     reg        rd_in;
+    reg        skip;
     wire [7:0] data;
     wire       k;
     wire       code_err;
-    wire [1:0] disp_err_both;
+    wire [1:0] error_both;
     wire [1:0] rd_out_both;
-    wire       disp_err = disp_err_both[rd_in];
+    wire       error = error_both[rd_in];
     wire       rd_out = rd_out_both[rd_in];
+    wire       comma, align, start, term;
 
     reg clk = 1'b0;
 
     vpkt_dec8b10b dut (
-        .clk(clk), .code(code), .data(data), .k(k), .code_err(code_err),
-        .disp_err(disp_err_both), .rd_out(rd_out_both)
+        .clk(clk), .code(code), .skip_disp(skip), .data(data), .k(k), .code_err(code_err),
+        .error(error_both), .rd_out(rd_out_both), .comma(comma), .align(align), .start(start), .term(term)
     );
 
     // Expected decode of every code at both disparities: {valid, k, data, rd_after}
@@ -30,6 +32,20 @@ module tb_dec8b10b;
     reg [10:0] enc;
     reg [9:0]  bits;
     reg [19:0] pair;
+
+    // A control flag is only used where error is clear.
+    task check_classes(input [9:0] cd, input integer r);
+        begin
+            if ((comma && !error) !== (!error && k && data == 8'hBC) ||
+                (align && !error) !== (!error && k && data == 8'h7C) ||
+                (start && !error) !== (!error && k && data == 8'hFB) ||
+                (term  && !error) !== (!error && k && data == 8'hFD)) begin
+                $display("FAIL control flags %b rd %0d skip %b: got %b%b%b%b for k %b data %h err %b", cd, r,
+                         skip, comma, align, start, term, k, data, error);
+                failures = failures + 1;
+            end
+        end
+    endtask
 
     // Running disparity by the sub-block rules of the standard, for any code
     function automatic rd_rule(input [9:0] cd, input r);
@@ -118,30 +134,48 @@ module tb_dec8b10b;
         end
 
         // DECODER AGAINST EVERY CODE
-        for (rd = 0; rd < 2; rd = rd + 1) begin
+        // With the disparity check skipped, error is the code error alone, and a code of
+        // the other disparity passes.
+        for (rd = 0; rd < 4; rd = rd + 1) begin
             for (c = 0; c < 1024; c = c + 1) begin
                 code  = c[9:0];
                 rd_in = rd[0];
-                repeat (2) begin
+                skip  = rd[1];
+                repeat (3) begin
                     #1 clk = 1'b1;
                     #1 clk = 1'b0;
                 end
                 checked = checked + 1;
+                check_classes(code, rd[0]);
                 if (seen[{rd[0], code}]) begin
-                    if (code_err || disp_err || k !== table_entry[{rd[0], code}][9] ||
+                    if (code_err || error || k !== table_entry[{rd[0], code}][9] ||
                         data !== table_entry[{rd[0], code}][8:1] ||
                         rd_out !== table_entry[{rd[0], code}][0]) begin
                         $display("FAIL decode %b rd %0d: got k %b data %h err %b%b rd %b", code, rd,
-                                 k, data, code_err, disp_err, rd_out);
+                                 k, data, code_err, error, rd_out);
+                        failures = failures + 1;
+                    end
+                end else if (skip && seen[{!rd[0], code}]) begin
+                    if (error || k !== table_entry[{!rd[0], code}][9] ||
+                        data !== table_entry[{!rd[0], code}][8:1]) begin
+                        $display("FAIL skipped check %b rd %0d: got k %b data %h err %b", code, rd[0],
+                                 k, data, error);
+                        failures = failures + 1;
+                    end
+                end else if (skip) begin
+                    if (error !== code_err) begin
+                        $display("FAIL skipped check %b rd %0d: error %b code error %b", code, rd[0],
+                                 error, code_err);
                         failures = failures + 1;
                     end
                 end else begin
-                    if (!(code_err || disp_err)) begin
-                        $display("FAIL invalid code %b rd %0d accepted as %h k %b", code, rd, data, k);
+                    if (!error) begin
+                        $display("FAIL invalid code %b rd %0d skip %b accepted as %h k %b", code, rd[0], skip,
+                                 data, k);
                         failures = failures + 1;
                     end
                     if (rd_out !== rd_rule(code, rd[0])) begin
-                        $display("FAIL rd after invalid code %b rd %0d", code, rd);
+                        $display("FAIL rd after invalid code %b rd %0d", code, rd[0]);
                         failures = failures + 1;
                     end
                 end
