@@ -137,6 +137,27 @@ module vpkt_monitors #(
         end
     endgenerate
 
+    // CARD CLEAR COPIES
+    // The card clear comes from the host decoder across the die. The count scan and the
+    // row pipeline each take it a cycle later through a register of their own, so both
+    // see the same clear cycle.
+    reg clear_cards_scan;
+    reg clear_cards_row;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            clear_cards_scan <= 1'b0;
+        else
+            clear_cards_scan <= clear_cards;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            clear_cards_row <= 1'b0;
+        else
+            clear_cards_row <= clear_cards;
+
     // Pending counts: 0 to 15 card c stat s at 4c+s, 16 to 19 card losses, 20 to 23 egress.
     // A scan register visits one count per cycle while it is empty and takes the whole
     // count out, zero or not, so the count adders never subtract.
@@ -152,7 +173,7 @@ module vpkt_monitors #(
     reg  [11:0]         scan_amount;
     wire                stat_grant;
     wire [11:0]         scan_look = stat_pending[12*scan_index +: 12];
-    wire                scan_load = !scan_valid && !clear_cards;
+    wire                scan_load = !scan_valid && !clear_cards_scan;
     integer             i;
     integer             j;
 
@@ -171,7 +192,7 @@ module vpkt_monitors #(
     // a cycle. A count is not zero when it was not zero and stays, or something arrives.
     always @(*) begin
         for (j = 0; j < STATS; j = j + 1) begin
-            if (clear_cards || (scan_load && scan_index == j[4:0])) begin
+            if (clear_cards_scan || (scan_load && scan_index == j[4:0])) begin
                 stat_sum = {1'b0, stat_incoming[12*j +: 12]};
                 stat_nonzero_next[j] = stat_incoming[12*j +: 12] != 12'd0;
             end else begin
@@ -193,7 +214,7 @@ module vpkt_monitors #(
         end else begin
             stat_pending <= stat_next;
             stat_nonzero <= stat_nonzero_next;
-            if (clear_cards || stat_grant)
+            if (clear_cards_scan || stat_grant)
                 scan_valid <= 1'b0;
             else if (scan_load)
                 scan_valid <= stat_nonzero[scan_index];
@@ -316,7 +337,7 @@ module vpkt_monitors #(
             clear_all_q        <= clear_all;
             clear_flow_q       <= clear_flow;
             clear_flow_index_q <= clear_flow_index;
-            clear_cards_q      <= clear_cards;
+            clear_cards_q      <= clear_cards_row;
         end
     end
 
@@ -382,7 +403,7 @@ module vpkt_monitors #(
                 flow_reset <= {32{1'b1}};
             if (clear_flow)
                 flow_reset[clear_flow_index] <= 1'b1;
-            if (clear_cards)
+            if (clear_cards_row)
                 card_reset <= {8{1'b1}};
         end
     end

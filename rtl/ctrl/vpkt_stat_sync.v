@@ -20,6 +20,22 @@ module vpkt_stat_sync #(
     wire                         link_up;
     wire                         send = ready;
 
+    // SOURCE EVENTS
+    // The events are registered twice on arrival, because the crossing can be placed
+    // far from the logic that raises them.
+    reg [EVENTS-1:0] event_near;
+    reg [EVENTS-1:0] event_q;
+
+    always @(posedge src_clk or posedge src_rst) begin
+        if (src_rst) begin
+            event_near <= {EVENTS{1'b0}};
+            event_q    <= {EVENTS{1'b0}};
+        end else begin
+            event_near <= src_event;
+            event_q    <= event_near;
+        end
+    end
+
     // SOURCE COUNTS
     // The counts go across whenever the handshake is free, zero or not, which keeps a wide
     // zero test out of the count adders. Counts saturate, and events seen while the link is
@@ -31,7 +47,7 @@ module vpkt_stat_sync #(
     always @(*) begin
         for (i = 0; i < EVENTS; i = i + 1) begin
             base = send ? {COUNT_BITS{1'b0}} : pending[i*COUNT_BITS +: COUNT_BITS];
-            pending_next[i*COUNT_BITS +: COUNT_BITS] = base + {{(COUNT_BITS-1){1'b0}}, src_event[i] && base != FULL};
+            pending_next[i*COUNT_BITS +: COUNT_BITS] = base + {{(COUNT_BITS-1){1'b0}}, event_q[i] && base != FULL};
         end
     end
 
