@@ -159,7 +159,7 @@ Code    Counter
 1 to 9  the flow counter of that code, +1
 ======  ==========================================
 
-Card pulses are counted in their own domains and cross in ``vpkt_stat_sync`` (8-bit counts through a handshake, sent whenever it is free). The egress counts arrive in the core clock from the transmitter's ``cdc_item_count``, a 4-bit amount a cycle for each of UNDERRUNS, EMPTY_SLOTS and PACKETS and a 12-bit LOST amount once per link loss. Counts wait in the core in 12-bit accumulators, and a scan register moves one accumulator a cycle into the RAM. A count therefore appears within about 40 core cycles. A full event queue drops the event and sets MON_STATUS.overflow.
+Card pulses are counted in their own domains and cross in ``vpkt_stat_sync`` (8-bit counts through a handshake, sent whenever it is free). The crossing registers its events twice on arrival, because it is placed with the monitors and can be far from the card that raises them. The egress counts arrive in the core clock from the transmitter's ``cdc_item_count``, a 4-bit amount a cycle for each of UNDERRUNS, EMPTY_SLOTS and PACKETS and a 12-bit LOST amount once per link loss. Counts wait in the core in 12-bit accumulators, and a scan register moves one accumulator a cycle into the RAM. A count therefore appears within about 40 core cycles. A full event queue drops the event and sets MON_STATUS.overflow.
 
 We moved the egress counts off ``vpkt_stat_sync`` because it clears its pending counts whenever its link is down, so a PACKETS event pending at an egress reset was dropped, and because it had no way to count what the reset threw away. The rule that the four EGRESS counters obey is in the specification under Egress counters.
 
@@ -273,6 +273,8 @@ SCLK         25        113.7
 ===========  ========  ===========
 
 The first out-of-context run reached 53.7 MHz on the core clock. The monitor's select, mask read and add were one path, and the decoders compared the address and steered the answer in one cycle. We gave the event queues head registers, moved the stage 1 RAM word into a register with forwarding of the last two sums, made the status scan take counts without a zero test, and registered the decoded address in the generated decoders. The worst core path is now the row mask read in stage 0 (7.2 ns).
+
+The card clear from the host decoder reaches the count scan and the row pipeline a cycle late, each through a register of its own, so both act on the same cycle and neither carries the decoder's route into its adders. The card-up flags are registered in the control block before the loss edge is formed.
 
 In the whole-device run 13 the monitors' mask write-back was seed 2's worst core path: the mask read, the reset flag and the row's bit went through eight LUT levels into the RAM's write data. We moved the write-back to stage 1 with a bypass for the next access of the same flow, which adds no flip-flops. The next limit was the status scan, whose 24-way pick of a 12-bit count was followed by a zero test into ``scan_valid``, so each count now has a zero flag (24 flip-flops). We ran ``scripts/ooc.sh`` with ``vpkt_monitors`` as top, the core clock at 125 MHz and the card clocks at 150 MHz, on the RTL of 4dff155 with the egress counts already taken off ``vpkt_stat_sync``:
 

@@ -41,3 +41,32 @@ The worst paths of the seeds that miss:
 - Card 3, seed 4: lane 0's symbol register at (2,93) through three levels of the 8b/10b decoder into the reset input of a flip-flop at (24,65) (5.78 ns of route). Seed 2's worst card 3 path is the card side of the monitors' counter crossing, also placed in the control block.
 
 The six runs above used ``--timing-allow-fail`` to read the misses. Seed 1 was then run again without it, as ``make pnr`` runs it: nextpnr finished normally with the same figures, every net routed, no hold violation, and the bitstream packed. ``pnr_10_placement.png`` is that run's placement. The sign-off needs a second seed of four to meet every clock as well, and none of seeds 2 to 4 does on this RTL.
+
+Run 16
+------
+
+RTL of 6f39ee7: run 15's RTL with the exact EGRESS.LOST count (``cdc_item_count`` beside the packet FIFO, which takes the egress counts off ``vpkt_stat_sync``), the monitors' flow-mask write-back a stage earlier with a zero flag per status count, and the card-up flags registered in the control block. Synthesis gave 40,087 LUT4, 6,384 CCU2C, 1,541 DPR16X4, 45,740 flip-flops and 125 EBR. Seeds 1 to 4 ran with router1 and without ``--timing-allow-fail``, as ``make seeds`` runs them (router1 503 to 521 s).
+
+===========  ======  ======  ======  ======  ======
+Clock        Target  Seed 1  Seed 2  Seed 3  Seed 4
+===========  ======  ======  ======  ======  ======
+card0_sclk   150     134.4   174.0   186.4   186.9
+card1_sclk   150     144.8   181.5   193.4   187.6
+card2_sclk   150     180.7   188.0   176.7   167.3
+card3_sclk   150     170.1   184.1   158.4   187.4
+clk_core     125     129.4   122.6   127.6   115.8
+clk_egress   150     175.8   174.7   161.4   183.3
+clk_sched    93.75   113.0   116.4   132.5   124.7
+clk_time     100     126.4   133.7   158.4   149.0
+clk_spi      25      130.5   125.9   124.9   113.2
+clk_osc      25      248.6   240.3   253.7   255.2
+===========  ======  ======  ======  ======  ======
+
+Every seed routed with no hold violation. Seed 3 met every clock and packed. Seeds 1, 2 and 4 stopped on their misses, as the sign-off flow should. The egress met on all four seeds now that its counts no longer cross in the control block.
+
+- Cards 0 and 1, seed 1: both misses are on the card side of the monitors' counter crossings, which the placer put with the monitors in the lower right. Card 0's parser event at (27,55) reached the crossing's count adders at (85,90) with 4.47 ns of route, and card 1's reset reached the crossing's reset synchronizer at (97,86) with 5.59 ns.
+- Core, seed 1: the card clear from the host decoder at (58,31) into the monitors' count scan and adders at (76,88) to (100,93), 3.55 ns of route and four levels.
+- Core, seed 2: the host decoder's scheduler bus hit through the reset block's hold-length enable, seven levels.
+- Core, seed 4: the head stage's decision flow through the take hit into the rings' descriptor address, nine levels (8.64 ns), as on seeds 4 and 5 of run 15.
+
+The next RTL registers each crossing's events twice on arrival and gives the count scan and the row pipeline their own registered copy of the card clear.
