@@ -11,6 +11,23 @@ RTL of a318258. Against run 16 (``pnr_10_router.rst``) it adds three changes:
 
 Synthesis gave 40,031 LUT4, 6,400 CCU2C, 1,541 DPR16X4, 46,468 flip-flops and 125 EBR (``scripts/unit_area.py``), and nextpnr packed them into 66,495 of 83,640 logic cells (79%). Seeds 1 to 4 ran side by side with ``scripts/pnr.sh`` as ``make seeds`` runs it (static placer, router1, no allow-fail). Router1 took 559 to 686 s per seed.
 
+``scripts/unit_area.py`` on that netlist, against the requirements' estimates (LUT positions count a CCU2C as two LUT4 and a DPR16X4 as four; cells are counted where their output net's name puts them):
+
+::
+
+    Unit                                   LUT4  CCU2C  DPR16  LUTpos    est     FF  EBR  est MULT  est
+    Ingress link receiver (4)              7253    244    336    9085   6400   5255    0    4    0    0
+    Line unpacker, fragment writer (4)     3560    408     72    4664  10400   5498    0    0    0    0
+    Fragment store and rings               3985    288     42    4729   2400   2726  103   96    0    0
+    Receiver burst limiter                 2311    720    544    5927   3500   4425    0    4    0    0
+    Timing wheel and scheduler             9485   2716    258   15949   8000  10819   14   10    1    6
+    Packet builder, checksums, CRC         2588    149     36    3030   6500   3148    2    4    0    0
+    Egress transmitter                     1706     92      0    1890   5000   1699    4    4    0    0
+    Flow monitors                          2727    301     59    3565   3000   1701    2    6    0    0
+    Time base, SPI port, flow tables       6088   1409    194    9682   3800  10866    0    6    0    2
+    Clocks, resets, I/O                     328     73      0     474      0    331    0    0    0    0
+    Total                                 40031   6400   1541   58995  49000  46468  125  134    1    8
+
 ===========  ======  ======  ======  ======  ======
 Clock        Target  Seed 1  Seed 2  Seed 3  Seed 4
 ===========  ======  ======  ======  ======  ======
