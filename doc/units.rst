@@ -86,6 +86,10 @@ The builder reads three entry pairs from its own copy of the table, computes the
 
 The store has per partition one write port ``wr_en, wr_addr[12:0], wr_data[71:0]`` and one read port ``rd_en, rd_addr[12:0]`` with ``rd_data[71:0]`` four cycles later (port register, the block's address and output registers, and the partition's output register).
 
+A partition's 24 blocks are placed over about 40 columns of the block RAM rows, and in run 13 one read address register driving all of them gave a 9.2 ns net. Each partition is cut by data bits into two halves of twelve blocks (bits 35:0 and 71:36), and each half registers its own copy of both ports, with the three bank write enables decoded ahead of their registers. No address or enable net then spans a partition, and no data net leaves its half. The copies add 31 flip-flops per partition.
+
+The unpacker's cut word is a byte shift of two input words by ``offset``. Each of the eight byte muxes takes its own copy of ``offset``, registered a cycle after it. The copy is exact wherever a word is stored, because ``offset`` changes only with an emit and the next emit comes at least two cycles later.
+
 The decision record is packed as ``{kind[1:0], reason[1:0], flow[4:0], bank, seq[15:0], tag[31:0], start_col[31:0], next_send_ns[63:0]}`` with ``next_send_ns`` in bits 63:0. It is 154 bits.
 
 The ready record crossing to the scheduler is ``{flow[4:0], tag[31:0]}``, 37 bits.

@@ -56,50 +56,44 @@ module vpkt_builder #(
     localparam       ITEMS = 8;
 
     // TABLE COPY
-    // Even and odd fields sit in separate 512 x 32 memories, one block each, so a
-    // read returns a pair of fields four cycles after it is asked. The pair is
-    // registered twice, because the blocks' output has no register and the
-    // blocks can sit far from the header stage. Writes go to the shadow bank
-    // and are refused during a commit, so no read meets a write to the same
-    // word.
-    (* no_rw_check *)
-    reg [31:0] even_mem [0:511];
-    (* no_rw_check *)
-    reg [31:0] odd_mem  [0:511];
-    reg [31:0] even_word;
-    reg [31:0] odd_word;
-    reg [8:0]  read_addr_q;
-    reg [63:0] table_near;
-    reg [63:0] table_data;
-    wire       table_req;
-    wire [8:0] table_addr;
-    integer    i;
-
-    initial begin
-        for (i = 0; i < 512; i = i + 1) begin
-            even_mem[i] = 32'd0;
-            odd_mem[i]  = 32'd0;
-        end
-    end
+    // Even and odd fields sit in separate 512 x 32 blocks, so a read returns a
+    // pair of fields four cycles after it is asked. The address goes straight
+    // into the blocks, whose output registers give the pair at once, and the
+    // pair is registered twice more, because the blocks can sit far from the
+    // header stage. Writes go to the shadow bank and are refused during a
+    // commit, so no read meets a write to the same word.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] even_word;     // the top four bits are padding
+    wire [35:0] odd_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [63:0] table_near;
+    reg  [63:0] table_data;
+    wire        table_req;
+    wire [8:0]  table_addr;
 
     wire [8:0] write_index = {copy_shadow, copy_addr[8:4], copy_addr[3:1]};
 
-    always @(posedge clk) begin
-        if (copy_we && !copy_addr[0])
-            even_mem[write_index] <= copy_wdata;
-    end
+    vpkt_table_block even_block (
+        .clk     (clk),
+        .wr_en   (copy_we && !copy_addr[0]),
+        .wr_addr (write_index),
+        .wr_data ({4'd0, copy_wdata}),
+        .rd_addr (table_addr),
+        .rd_data (even_word)
+    );
+
+    vpkt_table_block odd_block (
+        .clk     (clk),
+        .wr_en   (copy_we && copy_addr[0]),
+        .wr_addr (write_index),
+        .wr_data ({4'd0, copy_wdata}),
+        .rd_addr (table_addr),
+        .rd_data (odd_word)
+    );
 
     always @(posedge clk) begin
-        if (copy_we && copy_addr[0])
-            odd_mem[write_index] <= copy_wdata;
-    end
-
-    always @(posedge clk) begin
-        read_addr_q <= table_addr;
-        even_word   <= even_mem[read_addr_q];
-        odd_word    <= odd_mem[read_addr_q];
-        table_near  <= {odd_word, even_word};
-        table_data  <= table_near;
+        table_near <= {odd_word[31:0], even_word[31:0]};
+        table_data <= table_near;
     end
 
     // HEADER STAGE
@@ -180,8 +174,12 @@ module vpkt_builder #(
     // Payload length, header and checksum
     reg [10:0]  c_payload;
     reg [239:0] c_header;      // bytes 0 to 29, byte 0 in [7:0]
-    reg [17:0]  c_early_a;     // next-send time, sequence, frame and line, summed
-    reg [17:0]  c_early_b;     // while the table is read
+    reg [16:0]  c_ns_high;     // next-send time, sequence, frame and line, summed
+    reg [16:0]  c_ns_low;      // while the table is read
+    reg [16:0]  c_seq_frame;
+    reg [11:0]  c_line;
+    reg [17:0]  c_early_a;
+    reg [17:0]  c_early_b;
     reg [19:0]  c_early;
     reg [19:0]  c_sum_a;
     reg [19:0]  c_sum_b;
@@ -224,6 +222,7 @@ module vpkt_builder #(
     reg         cur_slot;
 
     wire issue_takes_job;
+    wire [1:0] header_shift;   // a header word of slot 0 or 1 is issued
     wire push = hdr_state == X_PUSH && !job_valid;
 
     always @(posedge clk or posedge rst) begin
@@ -312,11 +311,14 @@ module vpkt_builder #(
         end
 
         // The handoff holds still until it is pushed, and these sums of its
-        // header words are ready two cycles after it is taken
-        c_early_a <= {2'd0, hand_next_ns[63:48]} + {2'd0, hand_next_ns[47:32]}
-                     + {2'd0, hand_next_ns[31:16]} + {2'd0, hand_next_ns[15:0]};
-        c_early_b <= {2'd0, hand_seq} + {2'd0, t_frame} + {6'd0, t_line};
-        c_early   <= {2'd0, c_early_a} + {2'd0, c_early_b};
+        // header words are ready three cycles after it is taken, one add a step
+        c_ns_high   <= {1'b0, hand_next_ns[63:48]} + {1'b0, hand_next_ns[47:32]};
+        c_ns_low    <= {1'b0, hand_next_ns[31:16]} + {1'b0, hand_next_ns[15:0]};
+        c_seq_frame <= {1'b0, hand_seq} + {1'b0, t_frame};
+        c_line      <= t_line;
+        c_early_a   <= {1'b0, c_ns_high} + {1'b0, c_ns_low};
+        c_early_b   <= {1'b0, c_seq_frame} + {6'd0, c_line};
+        c_early     <= {2'd0, c_early_a} + {2'd0, c_early_b};
 
         // Fragment offset, index times F, in two steps of adds
         if (hdr_state == X_CALC1) begin
@@ -375,11 +377,15 @@ module vpkt_builder #(
             body_0   <= {5'd0, c_payload} + 16'd36;
             start_0  <= hand_start;
             header_0 <= {swap16(~(c_sum_once[15:0] + {15'd0, c_sum_once[16]})), c_header};
+        end else if (header_shift[0]) begin
+            header_0 <= {64'd0, header_0[255:64]};
         end
         if (push && push_slot) begin
             body_1   <= {5'd0, c_payload} + 16'd36;
             start_1  <= hand_start;
             header_1 <= {swap16(~(c_sum_once[15:0] + {15'd0, c_sum_once[16]})), c_header};
+        end else if (header_shift[1]) begin
+            header_1 <= {64'd0, header_1[255:64]};
         end
     end
 
@@ -396,7 +402,10 @@ module vpkt_builder #(
     reg [8:0]   cur_left;      // payload words still to read
     reg         cur_spill;     // the CRC needs a word of its own
     reg [3:0]   cur_tail;
-    wire [255:0] cur_header = cur_slot ? header_1 : header_0;
+    // Each issued header word shifts its slot down, so the word to issue is
+    // always in the slot's low 64 bits and the item mux is one slot select.
+    // A push never fills the slot being issued from.
+    wire [63:0]  cur_header = cur_slot ? header_1[63:0] : header_0[63:0];
     wire [15:0]  cur_body   = cur_slot ? body_1 : body_0;
     wire [31:0]  cur_start  = cur_slot ? start_1 : start_0;
 
@@ -413,6 +422,8 @@ module vpkt_builder #(
     reg                    credit;         // outstanding below the queue depth, worked out a cycle ahead
 
     wire issue = cur_valid && credit;
+
+    assign header_shift = {issue && at_hdr && cur_slot, issue && at_hdr && !cur_slot};
 
     assign issue_takes_job = job_valid && (!cur_valid || (issue && at_last)) && !flush_all;
 
@@ -485,14 +496,7 @@ module vpkt_builder #(
         item_tail[0]     <= cur_tail;
         item_part[0]     <= cur_part;
         item_ctl[0]      <= cur_empty ? 8'h60 : 8'h20;
-        case (hdr_index)
-            2'd0:    item_word[0] <= cur_header[63:0];
-            2'd1:    item_word[0] <= cur_header[127:64];
-            2'd2:    item_word[0] <= cur_header[191:128];
-            default: item_word[0] <= cur_header[255:192];
-        endcase
-        if (at_desc)
-            item_word[0] <= {16'd0, cur_body, cur_start};
+        item_word[0]     <= at_desc ? {16'd0, cur_body, cur_start} : cur_header;
 
         if (issue && at_pay) begin
             st_rd_addr[13*cur_part +: 13] <= cur_read;

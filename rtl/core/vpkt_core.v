@@ -570,6 +570,7 @@ module vpkt_core #(
 
     // RINGS AND HEAD STAGE
     wire [4:0]            head_flow;
+    wire [31:0]           head_hit;
     wire                  head_nonempty;
     wire [61:0]           head_desc;
     wire                  take;
@@ -651,6 +652,7 @@ module vpkt_core #(
         .view_frame    (view_frame),
         .clear_hit     (ring_clear_hit),
         .head_flow     (head_flow),
+        .head_hit      (head_hit),
         .head_nonempty (head_nonempty),
         .head_desc     (head_desc),
         .take          (take),
@@ -674,6 +676,7 @@ module vpkt_core #(
         .dec_data      (head_dec_data),
         .dec_pop       (head_dec_pop),
         .head_flow     (head_flow),
+        .head_hit      (head_hit),
         .head_nonempty (head_nonempty),
         .head_desc     (head_desc),
         .take          (take),

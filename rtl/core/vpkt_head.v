@@ -16,6 +16,7 @@ module vpkt_head #(
 
     // RINGS
     output [4:0]           head_flow,
+    output reg [31:0]      head_hit,       // head_flow one-hot
     input                  head_nonempty,  // two cycles after head_flow
     input  [61:0]          head_desc,      // {address, next, bank, length, tag}, the header uses the decision's bank
     output reg             take,
@@ -23,8 +24,8 @@ module vpkt_head #(
     output reg [4:0]       take_next,
     output reg             take_free,
     output reg             restart_valid,
-    output reg [4:0]       restart_flow,
-    output reg [15:0]      restart_frame,
+    output [4:0]           restart_flow,
+    output [15:0]          restart_frame,
 
     // COMMIT
     output reg             apply,
@@ -214,14 +215,15 @@ module vpkt_head #(
 
     // DATA
     // The record fields follow the link's output while the stage is idle, so
-    // their enables come from the state alone and not from accept. Nothing
-    // reads them in the idle state but the flow compare of next_other, which
-    // only counts in the first idle cycle, while the take is registered.
+    // their enables come from the state alone and not from accept. In the idle
+    // state they are read only by the flow compare of next_other, which counts
+    // only in the first idle cycle, while the take is registered, and by the
+    // rings as a RESTART's flow and frame, with restart_valid in the cycle
+    // after the accept, when they still hold the accepted record.
+    assign restart_flow  = dec_flow;
+    assign restart_frame = dec_tag[31:16];
+
     always @(posedge clk) begin
-        if (accept && dec_data[153:152] == KIND_RESTART) begin
-            restart_flow  <= dec_data[149:145];
-            restart_frame <= dec_data[127:112];
-        end
         if (head_state == H_IDLE) begin
             dec_next_ns <= dec_data[63:0];
             dec_start   <= dec_data[95:64];
@@ -229,6 +231,7 @@ module vpkt_head #(
             dec_seq     <= dec_data[143:128];
             dec_bank    <= dec_data[144];
             dec_flow    <= dec_data[149:145];
+            head_hit    <= 32'd1 << dec_data[149:145];
             dec_reason  <= dec_data[150];
             dec_kind    <= dec_data[153:152];
         end
@@ -242,7 +245,7 @@ module vpkt_head #(
             head_was_match <= head_match;
         end
 
-        take_hit   <= 32'd1 << dec_flow;
+        take_hit   <= head_hit;
         take_next  <= head_next;
         take_free  <= head_was_stale || dec_kind == KIND_SKIP;
         event_flow <= dec_flow;

@@ -29,8 +29,15 @@ module vpkt_reset_copy #(
         end
     end
 
-    (* keep *)
-    always @(posedge clk)
-        flush <= {FLUSHES{flush_root}};
+    // Each flush copy has a process of its own, because synthesis merges the
+    // identical bits of one register even with keep on its process.
+    genvar c;
+    generate
+        for (c = 0; c < FLUSHES; c = c + 1) begin : flush_copy
+            (* keep *)
+            always @(posedge clk)
+                flush[c] <= flush_root;
+        end
+    endgenerate
 
 endmodule

@@ -38,6 +38,7 @@ module vpkt_rings (
 
     // BUILDER
     input      [4:0]  head_flow,
+    input      [31:0] head_hit,        // head_flow one-hot
     output reg        head_nonempty,   // two cycles after head_flow
     output     [61:0] head_desc,       // {address, next, bank, length, tag}, three cycles after head_flow
     input             take,            // head fragment leaves the ring
@@ -484,8 +485,19 @@ module vpkt_rings (
         head_nonempty <= group_nonempty[head_group];
     end
 
+    // The head's read pointer is picked with an AND-OR of the one-hot flow,
+    // which takes fewer levels than a mux on the flow number
+    reg [4:0] head_rd_ptr;
+    integer   j;
+
+    always @(*) begin
+        head_rd_ptr = 5'd0;
+        for (j = 0; j < 32; j = j + 1)
+            head_rd_ptr = head_rd_ptr | ({5{head_hit[j]}} & rd_ptr[j]);
+    end
+
     always @(posedge clk) begin
-        desc_addr <= {head_flow, rd_ptr[head_flow]};
+        desc_addr <= {head_flow, head_rd_ptr};
     end
 
     // READY QUEUE

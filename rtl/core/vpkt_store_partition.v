@@ -6,61 +6,75 @@ module vpkt_store_partition (
     input      [71:0] wr_data,
     input             rd_en,
     input      [12:0] rd_addr,
-    output reg [71:0] rd_data   // four cycles after rd_en
+    output     [71:0] rd_data   // four cycles after rd_en
 );
 
-    // PORT REGISTERS
-    // Both ports are registered at the partition, so the far partitions take one
-    // hop across the die on the way in and one on the way out.
-    reg        wr_en_q;
-    reg [12:0] wr_addr_q;
-    reg [71:0] wr_data_q;
-    reg [12:0] rd_addr_q;
-    reg [1:0]  select_1;
-    reg [1:0]  select_2;
-
-    always @(posedge clk) begin
-        wr_en_q   <= wr_en;
-        wr_addr_q <= wr_addr;
-        wr_data_q <= wr_data;
-        if (rd_en)
-            rd_addr_q <= rd_addr;
-        select_1  <= rd_addr_q[12:11];
-        select_2  <= select_1;
-    end
-
-    // BANKS
+    // HALVES
     // Each bank is 2,048 x 72 in eight blocks of 2048x9, so the output needs
-    // only a 3:1 mux. The block output is registered inside the block. A word
+    // only a 3:1 mux. The partition is cut by data bits into two halves of
+    // twelve blocks, and each half registers its own copy of both ports, so
+    // no address or enable net spans the partition and no data net leaves its
+    // half. The bank write enables are decoded before their registers. A word
     // is never read in the cycle it is written, because the builder reads a
     // fragment only after its commit and frees a slot only after its last
     // read, so no bypass is built for that.
-    wire [71:0] bank_data [0:2];
-
+    genvar h;
     genvar b;
     genvar k;
     generate
-        for (b = 0; b < 3; b = b + 1) begin : bank
-            for (k = 0; k < 8; k = k + 1) begin : slice
-                vpkt_store_block block (
-                    .clk     (clk),
-                    .wr_en   (wr_en_q && wr_addr_q[12:11] == b),
-                    .wr_addr (wr_addr_q[10:0]),
-                    .wr_data (wr_data_q[9*k +: 9]),
-                    .rd_addr (rd_addr_q[10:0]),
-                    .rd_data (bank_data[b][9*k +: 9])
-                );
+        for (h = 0; h < 2; h = h + 1) begin : half
+            reg [2:0]  bank_we;
+            reg [10:0] wr_addr_q;
+            reg [35:0] wr_data_q;
+            reg [10:0] rd_addr_q;
+            reg [1:0]  bank_q;
+            reg [1:0]  select_1;
+            reg [1:0]  select_2;
+            wire [107:0] bank_data;    // bank b in [36b+35:36b]
+            reg  [35:0]  out_word;
+
+            // keep stops synthesis merging the two halves' port registers
+            (* keep *)
+            always @(posedge clk) begin
+                bank_we[0] <= wr_en && wr_addr[12:11] == 2'd0;
+                bank_we[1] <= wr_en && wr_addr[12:11] == 2'd1;
+                bank_we[2] <= wr_en && wr_addr[12:11] == 2'd2;
+                wr_addr_q  <= wr_addr[10:0];
+                if (rd_en) begin
+                    rd_addr_q <= rd_addr[10:0];
+                    bank_q    <= rd_addr[12:11];
+                end
+                select_1 <= bank_q;
+                select_2 <= select_1;
             end
+
+            always @(posedge clk)
+                wr_data_q <= wr_data[36*h +: 36];
+
+            for (b = 0; b < 3; b = b + 1) begin : bank
+                for (k = 0; k < 4; k = k + 1) begin : slice
+                    vpkt_store_block block (
+                        .clk     (clk),
+                        .wr_en   (bank_we[b]),
+                        .wr_addr (wr_addr_q),
+                        .wr_data (wr_data_q[9*k +: 9]),
+                        .rd_addr (rd_addr_q),
+                        .rd_data (bank_data[36*b + 9*k +: 9])
+                    );
+                end
+            end
+
+            // OUTPUT
+            always @(posedge clk) begin
+                case (select_2)
+                    2'd0:    out_word <= bank_data[35:0];
+                    2'd1:    out_word <= bank_data[71:36];
+                    default: out_word <= bank_data[107:72];
+                endcase
+            end
+
+            assign rd_data[36*h +: 36] = out_word;
         end
     endgenerate
-
-    // OUTPUT
-    always @(posedge clk) begin
-        case (select_2)
-            2'd0:    rd_data <= bank_data[0];
-            2'd1:    rd_data <= bank_data[1];
-            default: rd_data <= bank_data[2];
-        endcase
-    end
 
 endmodule

@@ -297,24 +297,27 @@ module vpkt_unpacker #(
                              && (!last_word || (!commit_valid && next_ready));
     wire        full_now   = decide && bytes_ok && first_word && !space_ok && just_committed == 2'd0;
     wire        short_now  = decide && !bytes_ok && in_valid && !in_is_data;
-    // Byte k of the word cut is byte k + offset of w0 followed by the input word
-    reg  [63:0] aligned;
-    wire [127:0] window    = {in_data, w0};
-    integer     b;
+    // Byte k of the word cut is byte k + offset of w0 followed by the input word.
+    // Each byte mux takes its own copy of offset, a cycle late. That is exact
+    // wherever the cut word is stored, because offset changes only with an emit
+    // and the next emit is at least two cycles later, so a copy has always
+    // caught up by then.
+    wire [63:0]  aligned;
+    wire [127:0] window = {in_data, w0};
 
-    always @(*) begin
-        for (b = 0; b < 8; b = b + 1)
-            case (offset)
-                3'd0:    aligned[8*b +: 8] = window[8*b      +: 8];
-                3'd1:    aligned[8*b +: 8] = window[8*b + 8  +: 8];
-                3'd2:    aligned[8*b +: 8] = window[8*b + 16 +: 8];
-                3'd3:    aligned[8*b +: 8] = window[8*b + 24 +: 8];
-                3'd4:    aligned[8*b +: 8] = window[8*b + 32 +: 8];
-                3'd5:    aligned[8*b +: 8] = window[8*b + 40 +: 8];
-                3'd6:    aligned[8*b +: 8] = window[8*b + 48 +: 8];
-                default: aligned[8*b +: 8] = window[8*b + 56 +: 8];
-            endcase
-    end
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : lane
+            reg [2:0] lane_offset;
+
+            // keep stops synthesis merging the copies
+            (* keep *)
+            always @(posedge clk)
+                lane_offset <= offset;
+
+            assign aligned[8*b +: 8] = window[8*b + 8*lane_offset +: 8];
+        end
+    endgenerate
 
     wire [8:0]  next_words = next_is_end ? end_words : slot_words;
     wire [3:0]  next_tail  = next_is_end ? end_tail : full_tail;
@@ -589,6 +592,18 @@ module vpkt_unpacker #(
         end
     end
 
+    // FIRST WORD
+    // An empty w0 follows the input word, so its enable comes from registers
+    // alone. Only a valid w0 is ever cut from or counted, so what it holds
+    // while empty does not matter. An emit happens only in S_DATA.
+    always @(posedge clk) begin
+        if (!w0_valid || (emit && need[3])) begin
+            w0       <= in_data;
+            w0_count <= in_count;
+            w0_full  <= in_count[3];
+        end
+    end
+
     // DATA
     always @(posedge clk) begin
         st_wr_addr <= word_addr;
@@ -705,12 +720,6 @@ module vpkt_unpacker #(
                     first_word <= 1'b0;
                     offset     <= need[2:0];
 
-                    if (need[3]) begin
-                        w0       <= in_data;
-                        w0_count <= in_count;
-                        w0_full  <= in_count[3];
-                    end
-
                     if (emit_last) begin
                         frag_index  <= frag_index + 1'b1;
                         frag_is_end <= next_is_end;
@@ -724,10 +733,6 @@ module vpkt_unpacker #(
                         frag_addr   <= next_addr;
                         word_addr   <= next_addr;
                     end
-                end else if (load_w0) begin
-                    w0       <= in_data;
-                    w0_count <= in_count;
-                    w0_full  <= in_count[3];
                 end else if (ring_full) begin
                     drop_code <= EV_RING_FULL;
                 end else if (cut_short) begin
