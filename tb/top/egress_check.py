@@ -16,13 +16,15 @@ MON_CLEAR = vpkt_regs.REGISTERS["MON_CLEAR"]["address"]
 
 def add_final_reads(scn, after_ns=5000.0):
     """Reads the four egress counters once the plan is over."""
-    first = len(scn.spi)
-    at = scn.spi_free + after_ns
+    # a wrapped plan (phases) passes reads through but not assignments
+    plan = getattr(scn, "plan", scn)
+    first = len(plan.spi)
+    at = plan.spi_free + after_ns
     for name in COUNTERS:
-        scn.read_reg(f"EGRESS.{name}", 0, at=at)
+        plan.read_reg(f"EGRESS.{name}", 0, at=at)
         at = None
-    scn.checks["egress_counters"] = first
-    scn.duration_ns = max(scn.duration_ns, scn.spi_free + 2000)
+    plan.checks["egress_counters"] = first
+    plan.duration_ns = max(plan.duration_ns, plan.spi_free + 2000)
     return scn
 
 

@@ -197,16 +197,16 @@ generate
     always @(negedge dut.card_sclk[probe_d]) begin
       if (dut.cards[probe_d].rx.card_rst) begin
         held = $sformatf("card_word %.3f %0d 1 %h %h%h%h", $realtime, probe_d, dut.cards[probe_d].rx.rx_bits,
-                         dut.cards[probe_d].rx.lanes[2].receiver.bits_in,
-                         dut.cards[probe_d].rx.lanes[1].receiver.bits_in,
-                         dut.cards[probe_d].rx.lanes[0].receiver.bits_in);
+                         dut.cards[probe_d].rx.lanes[2].receiver.bits_gear,
+                         dut.cards[probe_d].rx.lanes[1].receiver.bits_gear,
+                         dut.cards[probe_d].rx.lanes[0].receiver.bits_gear);
         after = 3;
       end else if (after != 0) begin
         if (after == 3 && held.len() != 0) $fdisplay(probe_fd, "%s", held);
         $fdisplay(probe_fd, "card_word %.3f %0d 0 %h %h%h%h", $realtime, probe_d, dut.cards[probe_d].rx.rx_bits,
-                  dut.cards[probe_d].rx.lanes[2].receiver.bits_in,
-                  dut.cards[probe_d].rx.lanes[1].receiver.bits_in,
-                  dut.cards[probe_d].rx.lanes[0].receiver.bits_in);
+                  dut.cards[probe_d].rx.lanes[2].receiver.bits_gear,
+                  dut.cards[probe_d].rx.lanes[1].receiver.bits_gear,
+                  dut.cards[probe_d].rx.lanes[0].receiver.bits_gear);
         after = after - 1;
       end
     end
