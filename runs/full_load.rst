@@ -23,3 +23,16 @@ The same scenario was run again on the RTL of commit 4dcee90, with the core regi
          link_sync_lag_columns=(1.76, 1.76) packets=18432 counters=96 refused_reads=0 worst_lateness_ns=1217
 
 Every packet, decision and counter matched the model again, and the worst lateness is unchanged at 1,217 ns, as the core's start latency of 41 columns (`doc/units.rst`, Core) stays inside the 64-column lead. The link sync lag moved from 1.0 to 1.76 columns, within the two columns the checker allows. The run took 34 minutes of wall time on a machine also running six place-and-route seeds.
+
+Repeat on the closed RTL
+------------------------
+
+The scenario was run again on the RTL of d84d846, the netlist of place-and-route run 18, with the exact egress counters, the retimed card receivers, egress and core, and the final reads of the four EGRESS counters that every scenario now ends with.
+
+::
+
+    PASS full (2403 s) decisions=18434 decision_slot_offset={'COMMIT': 0, 'SEND': 0}
+         link_sync_lag_columns=(1.76, 1.76) packets=18432 counters=96 refused_reads=0 worst_lateness_ns=1217
+         egress={'packets': 18432, 'empty_slots': 0, 'underruns': 0, 'lost': 0} egress_items=18432
+
+Every packet, decision and counter matched the model, the worst lateness is still 1,217 ns, and the egress counters account for all 18,432 items written into the packet FIFO. The two card cycles that the receivers' new pipeline adds and the core's one-hot head flow did not move a departure column. The run took 40 minutes of wall time beside four place-and-route seeds and `make long`. The RTL of a318258 (run 17) gave the same figures in 2,319 s.
