@@ -48,7 +48,7 @@ Outside CI:
 
 ## Status
 
-Figures below name the run or commit that made them. Simulation and place-and-route results are for the RTL of commit a318258, which later commits change only in documents, unless a line names another commit.
+Figures below name the run or commit that made them. Simulation and place-and-route results are for the RTL of commit d84d846, which later commits change only in documents and tests, unless a line names another commit.
 
 | Item | State |
 |---|---|
@@ -57,19 +57,21 @@ Figures below name the run or commit that made them. Simulation and place-and-ro
 | Reference model | the model's tests pass, the servo's included; the checker catches its planted faults |
 | RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with a 64-receiver limiter held receiver-major in distributed RAM, 16-lane transmitter, control plane, and a time base that steers itself to the 10 MHz reference and 1PPS, holds over, slews back and trims scheduling time once a second; every core-clock signal between the core's units is registered at both ends |
 | Unit testbenches | pass, each with planted faults caught, the card receiver's deskew runs with /A/ eight columns apart included (V10); `tests/known_misses.txt` lists none |
-| Top-level testbench | all 14 CI scenarios match the model on every decision, packet, departure column and counter, and the egress counters conserve the items written into the packet FIFO (PACKETS + EMPTY_SLOTS + UNDERRUNS + LOST), with two items lost to the resets scenario's mid-turn egress reset (a318258) |
-| `make long` | all 15 scenarios pass (the four phases draws, idle, the nine servo scenarios with lock at +-100 ppm, holdover, return with the slew, set, gap, time reset and the shortest second, and reset_first), 35 minutes on 4dcee90 |
-| Full-load run | 32 flows at 5.62 Gb/s in, one whole frame: all 18,434 decisions and 18,432 packets match the model, worst lateness 1,217 ns, 1,934 s in Verilator (`runs/full_load.rst`) |
-| Place and route | run 17 (`runs/pnr_11_signoff.rst`), `make seeds` flow (static placer, router1, no allow-fail option): all four seeds route every net with no hold violation, and seeds 1 (committed) and 4 meet every clock and pack. Router2 diverged on half the seeds of runs 10 to 14 (`runs/pnr_10_router.rst`) |
-| Resources | 40,031 LUT4, 6,400 CCU2C, 1,541 DPR16X4 (66,495 of 83,640 logic cells, 79%), 46,468 flip-flops, 125 of 208 EBR, 1 multiplier, 4 of 4 PLLs, 10 DCCA (run 17) |
-| Timing | run 17: every clock met on seeds 1 and 4 (core 132.8 and 130.6 MHz of 125, egress 190.5 and 189.4 of 150, card 3 177.2 and 185.1 of 150); seed 2 misses the core (119.6) and card 3 (141.4), seed 3 the core (124.8) |
-| CI | `.ci/run` passed on a clean clone of 4dcee90 in 9.0 minutes with an empty HOME, on a machine also running six place-and-route seeds and the full-load run |
+| Top-level testbench | all 14 CI scenarios match the model on every decision, packet, departure column and counter, and the egress counters conserve the items written into the packet FIFO (PACKETS + EMPTY_SLOTS + UNDERRUNS + LOST), with two items lost to the resets scenario's mid-turn egress reset |
+| `make long` | on d84d846 the nine servo scenarios and `idle` passed, and the four `phases` draws and `reset_first` failed on two testbench faults (the final counter reads did not extend a wrapped plan, and the card probe named a register that the receivers' pipeline had renamed); with those fixed in f54aa83 the five pass when run again |
+| Full-load run | 32 flows at 5.62 Gb/s in, one whole frame: all 18,434 decisions and 18,432 packets match the model, worst lateness 1,217 ns, the egress counters account for every item, 2,403 s in Verilator on d84d846 (`runs/full_load.rst`) |
+| Place and route | run 18 (`runs/pnr_12_closed.rst`), `make seeds` flow (static placer, router1, no allow-fail option): all four seeds route every net with no hold violation; seeds 1 (committed), 3 and 4 meet every clock and pack, seed 2 misses the core by 0.9 MHz. Run 17 on a318258 met on seeds 1 and 4 (`runs/pnr_11_signoff.rst`). Router2 diverged on half the seeds of runs 10 to 14 (`runs/pnr_10_router.rst`) |
+| Resources | 40,164 LUT4, 6,411 CCU2C, 1,541 DPR16X4 (66,658 of 83,640 logic cells, 80%), 46,785 flip-flops, 125 of 208 EBR, 1 multiplier, 4 of 4 PLLs, 10 DCCA (run 18) |
+| Timing | run 18, seeds 1, 3 and 4: core 140.1, 143.2 and 127.4 MHz of 125, egress 209.2, 199.4 and 180.6 of 150, cards at least 169.5 of 150, scheduler at least 118.3 of 93.75, time at least 125.6 of 100; seed 2 core 124.2 |
+| CI | `.ci/run` passed on a clean clone of 68d6b8c (RTL of d84d846) in 16.3 minutes with an empty HOME, on a machine also running place-and-route seeds, the full-load run and `make long`; a run on the final commit is recorded below the status table when it ends |
 
 ## Known issues
 
-- **The core has little margin over the seeds.** In run 17 the core clock ranges from 119.6 to 132.8 MHz over seeds 1 to 4 and misses on seeds 2 and 3, on the head stage's decision flow through the take hit and ring read pointer into the rings' descriptor address (eight levels, 6.4 ns of route). Card 3 misses on seed 2 (141.4 MHz, the deskew's column valid). Seeds 1 and 4 meet every clock, which is what the sign-off asks, but a change anywhere in the netlist can move a seed across the line (`runs/pnr_11_signoff.rst`).
-- **Router2 does not route about half of the placements.** On seed 1 three quarters of its overused wires lie around the block RAM row at y 82 in the lower left, on the rings' nets, and the count grows after iteration 16. The flow uses router1, which routed every seed of runs 15 to 17 and takes 9 to 17 minutes per seed against 4 to 7 for router2.
-- **The design is large for the device.** 66,495 of 83,640 logic cells (79%) and 46,468 flip-flops in run 17. The scheduler with its limiter is about 21,900 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine), and the time base, SPI port and flow tables with the servo and the core's table copies 9,600 against 3,800; the servo carries its arithmetic on full-width values where 32-bit offsets would do. The scheduler lies across the core's path from the store to the egress in every placement (`runs/pnr_11_placement.png`).
+- **The core has little margin on some seeds.** In run 18 the core clock is 140.1, 124.2, 143.2 and 127.4 MHz on seeds 1 to 4, and seed 2 misses. Its worst path, and seed 3's, is the top-level core reset from its synchronizer straight into the clock enable of the SPI port's bus request in the control block (6.76 ns of route): the control block uses the core reset in logic without a registered copy of its own, against the rule that no reset net spans the die in one cycle. Seed 2 also took router1 4,820 s against 693 to 1,532 for the others. A change anywhere in the netlist can move a seed across the line (`runs/pnr_12_closed.rst`).
+- **The core's own logic misses its out-of-context aim.** Out of context the core reaches 141.0 to 155.1 MHz on seeds 1 to 4 (RTL of d84d846) against the 165 MHz that would leave it a third faster than its clock. The limits there are the store halves' read mux, whose blocks sit up to 50 columns from the half's output register, the rings' commit arbiter and the head stage's accept loop.
+- **Some retimed logic is shown only by simulation.** The egress transmitter's early tick terms rely on ticks never coming in consecutive cycles and were checked against the previous transmitter by random simulation (mostly late drops, about 2.5 underruns per packet sent), not formally. Each unpacker byte mux's `offset` copy is registered a cycle late; the unit test cannot tell a copy two cycles late from it, because `offset` changes only on a fragment's last word. The builder's table block and the store use the block RAM's output register, checked only against the project's own DP16KD model.
+- **Router2 does not route about half of the placements.** On seed 1 three quarters of its overused wires lie around the block RAM row at y 82 in the lower left, on the rings' nets, and the count grows after iteration 16. The flow uses router1, which routed every seed of runs 15 to 18 and takes 9 to 26 minutes per seed (80 on run 18's seed 2) against 4 to 7 for router2.
+- **The design is large for the device.** 66,658 of 83,640 logic cells (80%) and 46,785 flip-flops in run 18. The scheduler with its limiter is about 21,900 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine), and the time base, SPI port and flow tables with the servo and the core's table copies 9,600 against 3,800; the servo carries its arithmetic on full-width values where 32-bit offsets would do. The scheduler lies across the core's path from the store to the egress in every placement (`runs/pnr_12_placement.png`).
 - **Egress counter limits.** EGRESS.LOST moves the open items into LOST once the packet FIFO's link has been down for 8 core cycles, so a link loss shorter than that would leave its items open until the next one; every reset the register map can request lasts at least 80 core cycles. The transmitter counts a packet when the last bits of its /T/ column load the output register, a delay (`SENT_DELAY`, 7) that must follow any change of the encoder's latency; the egress unit test's reset sweep fails if it does not. The card and scheduler counter events still cross through `vpkt_stat_sync`, which clears its pending counts when either side's link goes down, so an event pending at a card or scheduler reset can be dropped. The top-level check counts items and does not match them one by one, and allows PACKETS to differ by one from the packets seen at the bridge within 300 ns of a reset.
 - **The monitors' card masks have no write-back bypass.** This is safe because the status scan is granted at most every other cycle, and the control unit test counts any back-to-back access to one card row, but no broken copy has shown that count failing.
 - **The 96-receiver limiter is parametric but not built.** The flow-table mask field, the register map, the commit scan and the tolerance check are built for 64 receivers, so review findings L2 and L3 (scrub and mask reads at 96) have no test yet.
