@@ -63,7 +63,7 @@ Figures below name the run or commit that made them. Simulation and place-and-ro
 | Place and route | run 18 (`runs/pnr_12_closed.rst`), `make seeds` flow (static placer, router1, no allow-fail option): all four seeds route every net with no hold violation; seeds 1 (committed), 3 and 4 meet every clock and pack, seed 2 misses the core by 0.9 MHz. Run 17 on a318258 met on seeds 1 and 4 (`runs/pnr_11_signoff.rst`). Router2 diverged on half the seeds of runs 10 to 14 (`runs/pnr_10_router.rst`) |
 | Resources | 40,164 LUT4, 6,411 CCU2C, 1,541 DPR16X4 (66,658 of 83,640 logic cells, 80%), 46,785 flip-flops, 125 of 208 EBR, 1 multiplier, 4 of 4 PLLs, 10 DCCA (run 18) |
 | Timing | run 18, seeds 1, 3 and 4: core 140.1, 143.2 and 127.4 MHz of 125, egress 209.2, 199.4 and 180.6 of 150, cards at least 169.5 of 150, scheduler at least 118.3 of 93.75, time at least 125.6 of 100; seed 2 core 124.2 |
-| CI | `.ci/run` passed on a clean clone of 68d6b8c (RTL of d84d846) in 16.3 minutes with an empty HOME, on a machine also running place-and-route seeds, the full-load run and `make long`; a run on the final commit is recorded below the status table when it ends |
+| CI | `.ci/run` passed on a clean clone of dfae87f (RTL of d84d846) in 15.7 minutes with an empty HOME; later commits change only this README |
 
 ## Known issues
 
