@@ -1,7 +1,7 @@
 Interface
 =========
 
-The host sees the packetizer through an SPI port and an interrupt. The cards and the bridge see it through their links, whose formats are in the specification. This document gives every top-level port, the SPI protocol and timing, every register, and the outcome wherever two requests can meet on one address or resource.
+The host sees the packetizer through an SPI port and an interrupt. The cards and the bridge see it through their links, whose formats are in the specification. The timing module gives it a 10 MHz reference and a 1PPS, and the board gives it a 25 MHz oscillator and a reset.
 
 Ports
 -----
@@ -22,10 +22,38 @@ pps_in              in     LVCMOS33    async      one pulse per second, rising e
 spi_sclk            in     LVCMOS33    own        SPI clock, up to 25 MHz
 spi_cs_n            in     LVCMOS33    spi        SPI select
 spi_mosi            in     LVCMOS33    spi        SPI data in
-spi_miso            out    LVCMOS33    spi        SPI data out
-host_irq_n          out    LVCMOS33    async      interrupt, low while any enabled flag is set
-board_rst_n         in     LVCMOS33    async      board reset
+spi_miso            out    LVCMOS33    spi        SPI data out, driven at all times
+host_irq_n          out    LVCMOS33    core       interrupt, low while any enabled flag is set
+board_rst_n         in     LVCMOS33    async      board reset, low to reset
 ==================  =====  ==========  =========  ==========================================
+
+Port timing
+~~~~~~~~~~~
+
+The rules below are what the ports need or give. The I/O timing budgets derive each one and show its margin, and mark the figures that are still assumed.
+
+==================  ============================================================================================
+Port                Timing
+==================  ============================================================================================
+card lanes          600 Mb/s. Any static offset against the card clock is trained out. Lane-to-lane skew at most
+                    3 characters (50 ns). Jitter, ISI and drift after training within 700 ps p-p together
+                    (the budget's allocation).
+card clocks         300 MHz, each half period at least 1,250 ps.
+egress lanes        600 Mb/s, all 16 lanes word-aligned. The bridge trains each lane and deskews on /A/ columns.
+egress clocks       150 MHz, rising edge at the first bit of each 4-bit lane word, leaving the pin about 0.8 ns
+                    after the data transition (assumed).
+bridge_pause        Asynchronous level, seen when held for at least 160 ns. Up to 376 columns still follow it.
+osc_25m             25 MHz within +-100 ppm.
+ref_10m             Asynchronous, high and low each at least 15 ns. Present after eight edges, each within 400 ns
+                    of the last.
+pps_in              Asynchronous, rising edge on time, high for at least 100 ns.
+spi_sclk, cs_n,     Mode 0, SCLK at most 25 MHz with each phase at least 16 ns. CS_n falls at least 20 ns before
+mosi, miso          the first rising edge, stays low at least 20 ns after the last rising edge and stays high at
+                    least 200 ns between transfers. MOSI is sampled on rising edges, MISO changes after falling
+                    edges and is valid at most 13 ns after them.
+host_irq_n          A core-clock register, changed within 16 ns of the flag or enable that changes it.
+board_rst_n         Asynchronous, low for at least 1 us, clean edges (no filter).
+==================  ============================================================================================
 
 SPI protocol
 ------------
@@ -38,36 +66,144 @@ Byte   MOSI              MISO
 0      command           low byte of ACCESS_STATUS before this access
 1-2    word address      zero
 3      turnaround        zero
-4-7    write data        read data
+4-7    write data        read data, zero for a write
 =====  ================  ==========================================================
 
-The command is 0x02 for a write and 0x03 for a read. A read is launched on the last address edge and its data must be back within the turnaround byte (320 ns at 25 MHz). A read that is not answered in time returns 0xFFFFFFFF and sets the read-timeout flag. A write is launched on the last data edge and takes effect whether or not ``spi_cs_n`` rises at once. A transfer cut short before the last data edge has no effect. Between transfers ``spi_cs_n`` must be high for at least 200 ns, so that the previous request has crossed into the core.
+The command is 0x02 for a write and 0x03 for a read. Any other command makes no access and raises no flag. Rising edges are counted from 1 after CS_n falls:
 
-The ACCESS_STATUS flags, and the status byte that shows them, are cleared only by ``board_rst_n`` and by a host write of ones to ACCESS_STATUS. They survive every domain reset and a loss of the core PLL lock. A refused access sets its flag at once, and the status byte of a later transfer shows it.
+===========  ==========================================================================================
+Edge         Action
+===========  ==========================================================================================
+8            command taken
+24           last address bit. A read is launched to the core.
+30           the read's answer must have reached the SCLK-side synchronizer (6 periods after edge 24)
+32           the port decides whether the read was answered
+after 32     falling edge 32 loads the read data, or 0xFFFFFFFF and the read-timeout flag if it was not
+             answered
+64           last data bit. A write is launched to the core.
+===========  ==========================================================================================
+
+A read is performed once edge 24 has passed, even if CS_n rises before the data have been shifted out, so a cut-short read still latches whatever its register latches (the low words of a time, the high word of a byte count). A write takes effect whether or not CS_n rises at once after edge 64, and a transfer cut short before edge 64 writes nothing. Extra edges after 64 do nothing, and MISO shifts zeros.
+
+At 25 MHz the core has 200 ns from its bus request to its answer for a read (simulation of the port alone, no wire delays). The longest measured accesses take 152 ns (scheduler registers), 144 ns (time base), 64 ns (counter RAM) and 24 ns (core registers). A slower SCLK leaves more.
+
+After power-up and after ``board_rst_n`` rises, accesses are dropped until the core PLL has locked, so the host reads ID until it returns 0x56504B54.
+
+Access flags
+~~~~~~~~~~~~
+
+The ACCESS_STATUS flags, and the status byte that shows them, are cleared only by ``board_rst_n`` and by a host write of ones to ACCESS_STATUS. They survive every domain reset and a loss of the core PLL lock. A refused access sets its flag at once, and the status byte of a later transfer shows it. The upper four bits of the status byte are zero.
 
 Registers
 ---------
 
-The register tables are generated from the register description and are in the register reference. Every address is a 32-bit word address.
+The register tables are generated from the register description and are in the register reference. Every address is a 32-bit word address. A register split over several words is written high word first where the low word acts (COMMIT_TIME_LO launches the commit with the high word already written, STEER_INC_FRAC moves the time base with STEER_INC_NS already written), and read high word first where the high word latches (TIME_HI, SCHED_TIME_HI and PPS_TIME_HI latch the rest), or low word first for the byte counters (BYTES_LO latches BYTES_HI).
 
 Concurrent requests
 -------------------
 
+The SPI port makes one access at a time, so two host accesses never meet. They meet the design's own activity, and the design's units meet each other, as listed here.
+
+Host port and resets
+~~~~~~~~~~~~~~~~~~~~
+
 ========================================================  ================================================================================
 Requests that meet                                        Outcome
 ========================================================  ================================================================================
-host clear and hardware increment of one counter           The counter reads 1 afterwards. The increment is kept.
-read of a 48-bit byte counter                              Reading the low word latches the high word, which the next read of the high word returns.
-read of scheduling or time-of-day time                     Reading the high word latches the low word and the fraction.
-shadow write during a commit                               Refused with the busy flag, from the commit write until the core has passed the COMMIT record.
-commit against decisions in flight                         Decisions made before the commit slot carry the old bank and are built with it. The order is fixed by the decision stream.
-two commits before the first is taken                      The second commit time replaces the first, and one commit is taken.
-commit time already passed                                 The commit is taken at the next slot.
-two flows due in one slot                                  The one with the smaller next-send time is sent. Equal times go to the first flow at or after the rotating index.
-a send and a skip in one slot                              Both are made, for different flows. A flow is never picked for both.
-ready record and a SKIP for the same flow                  The newest ready tag is kept. The skip drops only fragments at or before its own tag.
-register access to a domain in reset                       Refused with the domain-in-reset flag. A read returns 0xFFFFFFFF.
-register access while the core PLL is unlocked             Dropped, and a read returns 0xFFFFFFFF. One dropped access sets the domain-in-reset flag after relock, and a read that was the only access in the loss also sets the read-timeout flag. Two accesses dropped in one loss cancel and set no in-reset flag.
-RESET_HOLD write and RESET_CTRL write                      A RESET_CTRL write holds its domains in reset for the RESET_HOLD value written before it.
-RESET_CTRL write to the core's own reset                   The write completes, then the core is reset. Its acknowledgement is the last action before the reset.
+register access to a domain in reset                      Refused with the in-reset flag. A read returns 0xFFFFFFFF.
+access in flight when its far domain enters reset         Answered as refused, with the in-reset flag, when the bridge's link drops. The
+                                                          far side may already have performed it, so a refused write must be repeated,
+                                                          and it may have taken effect.
+register access while the core PLL is unlocked            Dropped, and a read returns 0xFFFFFFFF. Every access dropped in one loss sets
+                                                          the in-reset flag after relock, and a read that was the only access in the
+                                                          loss also sets the read-timeout flag.
+access in the first cycle after a domain reset            The core, card and egress resets accept it on their first cycle. Scheduler
+                                                          and time registers accept it once the bridge's link is up, 64 to 66 ns after
+                                                          the release, and before that it is refused (in-reset flag).
+RESET_HOLD write and RESET_CTRL write                     A RESET_CTRL write holds its domains in reset for the RESET_HOLD value written
+                                                          before it. Pulses written while an earlier one is still being sent leave
+                                                          together, with the value in force when they leave.
+RESET_CTRL write to the core's own reset                  The write completes, then the core is reset. Its acknowledgement is the last
+                                                          action before the reset. The core decoder, the port, SCRATCH, IRQ_ENABLE and
+                                                          the flags are not reset.
+RESET_CTRL.sched and the egress                           The egress is reset with the scheduler and for as long, whatever RESET_CTRL.egress
+                                                          says.
+w1c flag set by the design in the cycle of a host clear   The set wins, and the flag stays set (IRQ_FLAGS, ACCESS_STATUS, MON_STATUS).
+status byte and a flag set during the command byte        The flag shows in this transfer or the next. The flags are sticky.
+========================================================  ================================================================================
+
+Tables and commits
+~~~~~~~~~~~~~~~~~~
+
+========================================================  ================================================================================
+Requests that meet                                        Outcome
+========================================================  ================================================================================
+host shadow write and the scheduler's reads of its        The host write takes the table port for its cycle, and the commit scan and the
+table                                                     advance engine wait a cycle. The engine reads only the active bank and the
+                                                          scan runs only while shadow writes are refused, so the order is free.
+flow table write, scheduler and core copies               The scheduler copy is written first, and the core copy only when the scheduler
+                                                          has acknowledged, so both take the write or, when it is refused, neither.
+                                                          A write dropped by a core PLL loss may have reached the scheduler copy alone,
+                                                          and the in-reset flag says so.
+shadow write during a commit                              Refused with the busy flag, from the COMMIT_TIME_LO write until the core has
+                                                          passed the COMMIT record, taken or refused.
+shadow write after a core reset with a commit pending     Accepted, because the core reset clears the busy window while the scheduler
+                                                          still holds the commit. The host must wait for IRQ_FLAGS.commit_taken or
+                                                          commit_refused before it writes the shadow bank again.
+TAU_MIN write and a pending commit                        The commit is checked against the TAU_MIN in force when it is due, not when it
+                                                          was written.
+commit against decisions in flight                        Decisions made before the commit slot carry the old bank and are built with
+                                                          it. The order is fixed by the decision stream.
+two commits before the first is taken                     The second commit time replaces the first, and one commit is taken. A first
+                                                          commit already due in the current slot is taken, and the second follows, but
+                                                          the busy window closes at the first COMMIT record. The host must not write the
+                                                          shadow bank until the second commit is reported taken or refused.
+commit time already passed                                The commit is taken at the next slot.
+commit pending at a scheduler reset                       The busy window ends. If the core had not passed the COMMIT record, the
+                                                          scheduler returns to the core's bank, so the commit is lost, even if
+                                                          IRQ_FLAGS.commit_taken was raised for it. STATUS.bank shows the bank in use,
+                                                          and the host repeats the commit.
+commit pending at a core reset                            The core takes the scheduler's bank after the reset, so a commit taken during
+                                                          the reset stands.
+two enabled flows on one card and slot                    The table writer refuses the table. Written by hand, the core gives the card's
+                                                          lines to the lower flow number, and the other flow's turns go out empty.
+enabled flows whose rings overlap, or a packing code      The table writer refuses the table. The image does not check either, and
+that does not match the group size                        overlapping rings corrupt each other's fragments.
+========================================================  ================================================================================
+
+Counters and reads
+~~~~~~~~~~~~~~~~~~
+
+========================================================  ================================================================================
+Requests that meet                                        Outcome
+========================================================  ================================================================================
+host read of a counter as it counts                       The host read has priority over updates. It returns every update granted
+                                                          before it, and events still queued are counted after it.
+MON_CLEAR and events already queued for the cleared       The queued events are dropped, so nothing that reached the monitors before
+counters                                                  the clear is counted after it.
+host clear and hardware increment of one counter          The counter reads 1 afterwards. The increment is kept.
+read of a 48-bit byte counter                             Reading the low word latches the high word, which the next read of the high
+                                                          word of the same flow returns. A high word read for another flow returns
+                                                          that flow's live high bits.
+read of scheduling time, time of day or 1PPS time         Reading the high word latches the low word and the fraction.
+card or commit event at a reset of its source or of the   Counted. An event raised before a card, scheduler or core reset reaches its
+core                                                      counter or flag. A core reset clears the counters themselves.
+TIME_CTRL.set while a set_at_pps is armed                 The time of day is loaded at once, and the armed load still happens at the
+                                                          next 1PPS edge.
+servo settings written during an update                   The update uses the settings latched at its start. The write acts from the
+                                                          next update.
+========================================================  ================================================================================
+
+Scheduling
+~~~~~~~~~~
+
+========================================================  ================================================================================
+Requests that meet                                        Outcome
+========================================================  ================================================================================
+two flows due in one slot                                 The one with the smaller next-send time is sent. Equal times go to the first
+                                                          flow at or after the rotating index.
+a send and a skip in one slot                             Both are made, for different flows. A flow is never picked for both.
+ready record and a SKIP for the same flow                 The newest ready tag is kept. The skip drops only fragments at or before its
+                                                          own tag.
+bridge_pause and a packet already scheduled               The packet leaves. Up to 376 columns follow the pause.
 ========================================================  ================================================================================

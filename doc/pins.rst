@@ -19,6 +19,8 @@ Bank   Side    VCCIO  Pairs bonded  Pairs used    Use
 1      top     3.3 V  single-ended  -             oscillator, 10 MHz reference, 1PPS
 =====  ======  =====  ============  ============  ===================================================
 
+Bank 8 holds the configuration pins and no port of the design, and its VCCIO follows the configuration flash. Banks 4 and 5 are not bonded in CABGA381.
+
 The board must supply each VCCIO as listed. nextpnr does not read the ``BANK`` lines of the LPF and writes a VCCIO setting only for banks with outputs or single-ended inputs, so the 2.5 V of banks 6 and 7 rests on the board alone. ``pincheck`` does read the ``BANK`` lines and checks every standard against its bank.
 
 Pair count
@@ -32,9 +34,40 @@ True LVDS outputs exist only on the A/B pairs of banks 2, 3, 6 and 7, and the da
 - Bank 3 bonds rows 47, 50, 53, 56, 83, 86, 89 and 92, which is 8 pairs. Row 77 bonds its A ball (T16) only, so it is no pair.
 - The right edge has 9 + 8 = 17 true LVDS pairs for 18 outputs.
 
-The 16 data lanes take 16 of them, and the pair at K16/K17 (bank 2, row 29) is left as the spare. The two forwarded clocks use emulated LVDS (LVDS25E) on C/D pairs, which the database allows on PIO A and C. They need the board's series and parallel resistor networks. At 150 MHz this is within what emulated outputs are used for, and the I/O budget marks their figures as assumed.
+The 16 data lanes take 16 of them, and the pair at K16/K17 (bank 2, row 29) is left as the spare. The two forwarded clocks use emulated LVDS (LVDS25E) on C/D pairs, which the database allows on PIO A and C. They need the board's series and parallel resistor networks (see I/O settings and board terminations). At 150 MHz this is within what emulated outputs are used for, and the I/O budget marks their figures as assumed.
 
 On the left edge every row of banks 6 and 7 except bank 6 row 77 bonds both pairs, so each bank offers 16 input pairs for its 8. Every LVDS input uses the on-chip 100 ohm termination (``DIFFRESISTOR=100``), which the database offers on PIO A and C.
+
+I/O settings and board terminations
+-----------------------------------
+
+The LPF sets only the I/O standard, and ``DIFFRESISTOR=100`` on the LVDS inputs. Everything else is the tool's default, which run 18's bitstream configuration shows: hysteresis on every single-ended input, the weak pull-down on every single-ended pin, slow slew and the default drive on the two LVCMOS33 outputs, and no pull on the differential pins.
+
+================================  ============  ====================================  ========================================================
+Ports                             Standard      On chip                               Board
+================================  ============  ====================================  ========================================================
+card clocks and lanes (16 pairs)  LVDS in       100 ohm across the pair               none, the on-chip resistor terminates the line, and the
+                                                                                      pair is routed at 100 ohm differential
+egress_lane (16 pairs)            LVDS out      true LVDS driver (PIO A)              100 ohm across the pair at the bridge
+egress_clk (2 pairs)              LVDS25E out   two LVCMOS25 drivers of opposite      a series resistor in each leg and a resistor across the
+                                                sense (PIO C and D)                   pair beside the FPGA, and 100 ohm at the bridge (values
+                                                                                      below)
+bridge_pause                      LVCMOS25 in   hysteresis, pull-down                 driven by the bridge, and the pull-down reads an absent
+                                                                                      bridge as no pause
+osc_25m, ref_10m, pps_in          LVCMOS33 in   hysteresis, pull-down                 series resistor at each driver, matched to the trace
+spi_sclk, spi_mosi                LVCMOS33 in   hysteresis, pull-down                 series resistor at the host
+spi_cs_n                          LVCMOS33 in   hysteresis, pull-down                 4.7 kohm pull-up (see below)
+board_rst_n                       LVCMOS33 in   hysteresis, pull-down                 driven by the board's supervisor
+spi_miso, host_irq_n              LVCMOS33 out  push-pull, slow slew, default drive   series resistor at the FPGA on a long trace. Neither
+                                                                                      output is tri-stated, so neither can share a wire.
+================================  ============  ====================================  ========================================================
+
+Notes for the board:
+
+- The internal pull-down on ``spi_cs_n`` makes an undriven select look active. SCLK is pulled down as well, so no transfer starts, but the board should hold CS_n high with a pull-up strong enough to override the internal pull-down while the host is not driving it.
+- ``board_rst_n`` reads low when undriven, which keeps the image in reset. That is the safe state, but the supervisor must drive it high once the supplies are good.
+- The emulated outputs need the resistor network to reach LVDS levels. We take the network from the device data sheet's LVDS25E table (a series resistor of 158 ohm in each leg and 140 ohm across the pair, then 100 ohm at the receiver). These values are assumed until checked against the data sheet, and the output swing they give is below that of the true LVDS lanes.
+- ``spi_miso`` is driven at all times, including while CS_n is high, so the host must not put another device on the same MISO wire without an external buffer.
 
 Ports
 -----
@@ -152,7 +185,7 @@ I/O timing that nextpnr does and does not check
 
 nextpnr times the gearing as SCLK registers with fixed figures, not characterised ones: 0.5 ns clock-to-out for IDDRX2F outputs, and 0.1 ns setup for ODDRX2F data, the DELAYF controls and the gearing reset. It treats ECLK as a clock input with no timing attached, ignores the PLLs, and models the primary and edge clock networks with no insertion delay, so it cannot see the skew between ECLK and SCLK at the gearing.
 
-For cards 0 and 2 the SCLK is the divided ECLK from the same edge network, the characterised arrangement. For cards 1 and 3 the ECLK comes through the edge clock network and the SCLK through a DCC and the primary network, and nothing checks that their skew leaves the gearing's internal ECLK to SCLK transfer in its window. The I/O budget carries this skew as an assumed figure, with ``SCLK_PHASE`` as the trim. The ``STOP`` inputs are unconstrained endpoints, and the sequence keeps them away from the reset release by four cycles. The IDDRX2F model reports an SCLK edge within 0.2 ns of its word transfer, so a testbench can try phases.
+For cards 0 and 2 the SCLK is the divided ECLK from the same edge network, the characterised arrangement. For cards 1 and 3 the ECLK comes through the edge clock network and the SCLK through a DCC and the primary network, and nothing checks that their skew leaves the gearing's internal ECLK to SCLK transfer in its window. The I/O timing budget gives the window that the project's gearing model allows and lists the skew as unknown, with ``SCLK_PHASE`` as the trim. The ``STOP`` inputs are unconstrained endpoints, and the sequence keeps them away from the reset release by four cycles. The IDDRX2F model reports an SCLK edge within 0.2 ns of its word transfer, so a testbench can try phases.
 
 Checks
 ------

@@ -12,6 +12,9 @@ The packetizer takes up to 32 uncompressed video flows from four input cards, ea
 | doc/units.rst | module boundaries and the records between them |
 | doc/formats.rst | arithmetic for every supported format, store and ring sizing (generated) |
 | doc/pins.rst | pin and bank plan |
+| doc/clocks.rst | clock and reset plan |
+| doc/io_timing.rst | timing budget of every external interface |
+| doc/floorplan.rst | where the units land, clock resources, closing after a change |
 | doc/scheduler.rst, doc/control.rst | scheduler and control-plane notes |
 | doc/design_review.rst | review findings, fixes and what covers them |
 | runs/ | records of the place-and-route, out-of-context timing and full-load runs |
