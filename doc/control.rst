@@ -46,7 +46,7 @@ We keep the request in four SCLK-clocked registers: a toggle, the write flag, th
 
 The core side synchronizes the toggle with ``cdc_bit_sync`` and takes the address and data when it sees the toggle change. They were written on the same SCLK edge as the toggle, and the next request cannot change them for at least 24 SCLK periods. After a host reset the edge detector is loaded from the synchronizer once it has refilled, so a toggle left from before the reset is not replayed. The answer goes back as data plus an echo of the request toggle. The SCLK side compares the synchronized echo with its own toggle on rising edge 32 and loads the read data on the following falling edge.
 
-A read is launched on rising edge 24. The echo must reach the first synchronizer stage by rising edge 31, which leaves 7 SCLK periods (280 ns at 25 MHz) for the request crossing, the access and the answer. The testbench measured the longest access from request to answer in the core:
+A read is launched on rising edge 24. The echo must reach the first synchronizer stage by rising edge 30, which leaves 6 SCLK periods (240 ns at 25 MHz) for the request crossing, the access and the answer. A simulation of the SPI port alone answers reads with up to 200 ns of bus latency and returns 0xFFFFFFFF from 208 ns. The testbench measured the longest access from request to answer in the core:
 
 ===============  ============
 Target           Latency (ns)
