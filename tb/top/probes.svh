@@ -252,3 +252,40 @@ always @(posedge `VPKT_EGRESS.clk) begin
 end
 
 always @(`VPKT_EGRESS.rst) $fdisplay(probe_fd, "egress_reset %.3f %0d", $realtime, `VPKT_EGRESS.rst);
+
+// RETIMING INVARIANTS
+// Retimed logic in the transmitter, the unpackers and the monitors is exact only while
+// the pulses below never come in consecutive cycles. No port promises that, so every
+// breach is logged and fails the run.
+`ifndef VPKT_CORE
+`define VPKT_CORE dut.core
+`endif
+
+logic probe_tick_before;
+always @(posedge `VPKT_EGRESS.clk) begin
+  if (`VPKT_EGRESS.tick && probe_tick_before && !`VPKT_EGRESS.control_reset)
+    $fdisplay(probe_fd, "invariant %.3f egress_tick", $realtime);
+  probe_tick_before <= `VPKT_EGRESS.tick && !`VPKT_EGRESS.control_reset;
+end
+
+generate
+  for (probe_d = 0; probe_d < 4; probe_d++) begin : probe_emit
+    logic emit_before;
+    always @(posedge dut.clk_core) begin
+      if (`VPKT_CORE.unpack[probe_d].unpacker.emit && emit_before)
+        $fdisplay(probe_fd, "invariant %.3f unpacker_emit %0d", $realtime, probe_d);
+      emit_before <= `VPKT_CORE.unpack[probe_d].unpacker.emit;
+    end
+  end
+endgenerate
+
+logic probe_scan_before;
+always @(posedge dut.clk_core) begin
+  if (`VPKT_CTRL.monitors.stat_grant && probe_scan_before)
+    $fdisplay(probe_fd, "invariant %.3f monitor_scan", $realtime);
+  if (`VPKT_CTRL.monitors.s1_update && `VPKT_CTRL.monitors.s1_row[9] &&
+      `VPKT_CTRL.monitors.op_update && `VPKT_CTRL.monitors.op_row[9] &&
+      `VPKT_CTRL.monitors.s1_row[5:3] == `VPKT_CTRL.monitors.op_row[5:3])
+    $fdisplay(probe_fd, "invariant %.3f monitor_card_row %0d", $realtime, `VPKT_CTRL.monitors.op_row[5:3]);
+  probe_scan_before <= `VPKT_CTRL.monitors.stat_grant;
+end

@@ -69,6 +69,8 @@ def apply(run_dir, mutation):
     if op == "early_decision":
         # an earlier slot for one decision, with a start column that fits it
         return edit_lines(probe, nth("dec ", n), field(2, lambda s: str(int(s) - 200)))
+    if op == "invariant":
+        return edit_lines(probe, nth("dec ", n), lambda line: [line, f"invariant {line.split()[1]} egress_tick"])
     if op == "no_end":
         return edit_lines(probe, lambda line: line.startswith("end "), lambda line: [])
     if op == "spi_unfinished":

@@ -879,6 +879,15 @@ def check_oddities(logs, grid, expected, errors):
                 return
 
 
+def check_invariants(probe, errors):
+    breaches = {}
+    for r in probe:
+        if r[0] == "invariant":
+            breaches.setdefault(" ".join(r[2:]), []).append(r[1])
+    for name, times in breaches.items():
+        errors.append(f"invariant breached: {name}, {len(times)} times from {times[0]} ns")
+
+
 def check_register_port(logs, errors, summary):
     """Status bytes stay clean and plain registers read back what was written."""
     stimulus = logs["stimulus"]
@@ -1026,6 +1035,7 @@ def check_run(run_dir, keep_scenario=True):
     check_packet_format(packets, logs["stimulus"], errors)
     check_bounds(logs["probe"], grid, scenario, expected, errors, summary)
     check_oddities(logs, grid, expected, errors)
+    check_invariants(logs["probe"], errors)
     check_windows(logs, grid, errors)
     sent = check_servo(logs, grid, errors, summary)
     check_increments(logs, sent, errors, summary)

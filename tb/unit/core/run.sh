@@ -12,3 +12,20 @@ CORE_UNIT_OUT=$out sh tb/unit/core/store_check.sh
 python3 tb/unit/core/core_test.py --out "$out" --inject payload basic
 python3 tb/unit/core/core_test.py --out "$out" --inject crc line_errors
 python3 tb/unit/core/core_test.py --out "$out" --inject bank resets
+
+# Emits allowed in consecutive cycles must fail the emit spacing check itself
+broken=$out/emits_adjacent
+rm -rf $broken
+mkdir -p $broken/rtl
+cp rtl/core/*.v $broken/rtl/
+sed -i 's/decide     = state == S_DATA \&\& !emit \&\& /decide     = state == S_DATA \&\& /' $broken/rtl/vpkt_unpacker.v
+if cmp -s rtl/core/vpkt_unpacker.v $broken/rtl/vpkt_unpacker.v; then
+    echo "FAIL emits_adjacent: edit did not apply"; exit 1
+fi
+if python3 tb/unit/core/core_test.py --out $broken --rtl $broken/rtl basic > $broken/result.txt 2>&1; then
+    echo "FAIL emits_adjacent: broken copy passed"; exit 1
+fi
+if ! grep -q "emits in consecutive cycles" $broken/basic.log; then
+    echo "FAIL emits_adjacent: not caught by the emit spacing check"; exit 1
+fi
+echo "CAUGHT emits_adjacent: $(grep -m1 'emits in consecutive cycles' $broken/basic.log)"

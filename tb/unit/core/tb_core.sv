@@ -210,6 +210,27 @@ module tb_core;
             idle_cycles <= 0;
     end
 
+    // EMIT SPACING
+    // Each unpacker's byte muxes use a copy of offset registered a cycle late, which is
+    // exact only while no two emits are adjacent. A breach ends the run, because the
+    // words after it are garbage and a quiesce wait would only time out.
+    integer   unit;
+    reg [3:0] emit_before = 4'd0;
+    wire [3:0] emit_now = {dut.unpack[3].unpacker.emit, dut.unpack[2].unpacker.emit,
+                           dut.unpack[1].unpacker.emit, dut.unpack[0].unpacker.emit};
+
+    always @(posedge clk) begin
+        for (unit = 0; unit < 4; unit = unit + 1)
+            if (emit_now[unit] && emit_before[unit]) begin
+                $fdisplay(log_fd, "ERR %0d unpacker %0d emits in consecutive cycles", cycle, unit);
+                errors = errors + 1;
+                $fdisplay(log_fd, "END %0d %0d", cycle, errors);
+                $fclose(log_fd);
+                $finish;
+            end
+        emit_before <= emit_now;
+    end
+
     // DRIVING ON THE FALLING EDGE
     integer d;
 

@@ -68,6 +68,26 @@ else
     pass "wrong input caught: $(grep -m1 '^FAIL' $out/wrong.log)"
 fi
 
+# A run listed in tests/known_misses.txt as ctrl.NAME still runs. Its failure is reported
+# with the listed reason, and a pass fails until the line is taken off the list.
+known() { grep "^ctrl\.$1:" tests/known_misses.txt | cut -d: -f2-; }
+
+$out/verilator/tb_ctrl +dropped > $out/dropped.log 2>&1 || true
+if grep -q '^PASS' $out/dropped.log; then
+    if [ -n "$(known dropped)" ]; then
+        fail "dropped passes but is listed in tests/known_misses.txt"
+    else
+        pass "$(grep '^PASS' $out/dropped.log)"
+    fi
+else
+    grep '^FAIL' $out/dropped.log | head -8
+    if [ -n "$(known dropped)" ]; then
+        echo "KNOWN MISS dropped:$(known dropped)"
+    else
+        fail "requests dropped in one host reset"
+    fi
+fi
+
 iverilog -g2012 -Irtl/gen -s tb_ctrl -o $out/icarus.vvp tb/unit/ctrl/tb_ctrl.sv $RTL $EGRESS
 vvp -n $out/icarus.vvp > $out/icarus.log 2>&1 || true
 if grep -q '^PASS' $out/icarus.log; then
@@ -196,5 +216,29 @@ mutant monitor_mask_without_bypass vpkt_monitors.v \
 # LOST taken as one count per link loss instead of the number of items thrown away.
 mutant lost_counted_once_per_loss vpkt_monitors.v \
     "s/stat_incoming\[12\*23 +: 12\] = egress_stat\[23:12\];/stat_incoming[12*23 +: 12] = {11'd0, |egress_stat[23:12]};/"
+
+# The status scan granted back to back, with its counts still right, must fail both
+# spacing counts and not only the counters that the missing bypass spoils.
+name=scan_back_to_back
+rm -rf $out/$name
+mkdir -p $out/$name
+cp rtl/ctrl/*.v rtl/top/resets.v $out/$name/
+sed -i -e 's/scan_load = !scan_valid \&\& !clear_cards_scan;/scan_load = (!scan_valid || stat_grant) \&\& !clear_cards_scan;/' \
+    -e 's/if (clear_cards_scan || stat_grant)$/if (clear_cards_scan)/' \
+    -e 's/^            if (!scan_valid)$/            if (!scan_valid || stat_grant)/' $out/$name/vpkt_monitors.v
+if [ "$(diff rtl/ctrl/vpkt_monitors.v $out/$name/vpkt_monitors.v | grep -c '^>')" != 3 ]; then
+    fail "$name: edit did not apply"
+else
+    iverilog -g2012 -Irtl/gen -s tb_ctrl -o $out/$name/sim tb/unit/ctrl/tb_ctrl.sv $out/$name/*.v \
+        rtl/gen/vpkt_regs_core.v rtl/gen/vpkt_regs_sched.v rtl/gen/vpkt_regs_time.v rtl/cdc/*.v $EGRESS
+    vvp -n $out/$name/sim > $out/$name/sim.log 2>&1 || true
+    if grep -q '^FAIL no status scan grant right behind another' $out/$name/sim.log &&
+            grep -q '^FAIL no card mask update right behind another of its unit' $out/$name/sim.log; then
+        echo "CAUGHT $name: $(grep '^FAIL no \(status scan\|card mask\)' $out/$name/sim.log | tr '\n' ' ')"
+    else
+        grep '^FAIL' $out/$name/sim.log | head -5
+        fail "$name: not caught by both spacing counts"
+    fi
+fi
 
 exit $status

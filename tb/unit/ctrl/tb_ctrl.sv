@@ -186,12 +186,18 @@ module tb_ctrl;
 
   // The monitors write a card mask back a cycle late with no bypass, which holds only
   // while no two card or egress updates of one unit follow each other directly.
-  int card_mask_hazards = 0;
+  // That holds because the status scan is never granted in consecutive cycles.
+  int card_mask_hazards = 0, scan_grants = 0, scan_adjacent = 0;
+  logic scan_before = 0;
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     if (dut.monitors.s1_update && dut.monitors.s1_row[9] && dut.monitors.op_update && dut.monitors.op_row[9] &&
         dut.monitors.s1_row[5:3] == dut.monitors.op_row[5:3])
       card_mask_hazards++;
+    if (dut.monitors.stat_grant) scan_grants++;
+    if (dut.monitors.stat_grant && scan_before) scan_adjacent++;
+    scan_before <= dut.monitors.stat_grant;
+  end
 
   // The take is seen through eg_taken, which both simulators update after the edge.
   task automatic eg_write(input logic [71:0] word);
@@ -490,6 +496,39 @@ module tb_ctrl;
     check(what, got, want);
   endtask
 
+  // REQUESTS DROPPED IN ONE HOST RESET
+  // Every request dropped by a host reset must set in_reset, however many fall in it, and
+  // none may take effect. Only bit 1 is checked, because the read-timeout flag after
+  // several dropped reads is left open.
+  task automatic drop_in_host_reset(input string what, input logic [7:0] first, input logic [7:0] rest,
+                                    input int count);
+    logic [31:0] ignored, status;
+    write_reg(ADDR_ACCESS_STATUS, 32'hF);
+    write_reg(ADDR_SCRATCH, 32'h600DF00D);
+    core_locked = 0;
+    wait (host_rst);
+    #200;
+    for (int n = 0; n < count; n++)
+      transfer(n == 0 ? first : rest, ADDR_SCRATCH, 32'hBAD0F000 + 32'(n), 40.0, ignored);
+    core_locked = 1;
+    wait (!host_rst);
+    #200;
+    read_reg(ADDR_ACCESS_STATUS, status);
+    check({what, ": ACCESS_STATUS.in_reset"}, status[1], 1'b1);
+    check({what, ": in_reset in the status byte"}, last_status[1], 1'b1);
+    expect_reg({what, ": SCRATCH keeps none of the dropped writes"}, ADDR_SCRATCH, 32'h0);
+  endtask
+
+  task automatic dropped_requests();
+    drop_in_host_reset("one write dropped", 8'h02, 8'h02, 1);
+    drop_in_host_reset("two writes dropped", 8'h02, 8'h02, 2);
+    drop_in_host_reset("two reads dropped", 8'h03, 8'h03, 2);
+    drop_in_host_reset("a write and a read dropped", 8'h02, 8'h03, 2);
+    drop_in_host_reset("three writes dropped", 8'h02, 8'h02, 3);
+    drop_in_host_reset("four writes dropped", 8'h02, 8'h02, 4);
+    write_reg(ADDR_ACCESS_STATUS, 32'hF);
+  endtask
+
   // SCENARIO
   logic [31:0] value, hi, lo, frac;
   int earlier;
@@ -518,6 +557,15 @@ module tb_ctrl;
     // First transfer after reset
     expect_reg("ID in the first transfer", ADDR_ID, 32'h56504B54);
     check("status byte after reset", last_status, 8'h00);
+
+    // +dropped runs only the dropped-request cases
+    if ($test$plusargs("dropped")) begin
+      dropped_requests();
+      if (errors == 0) $display("PASS tb_ctrl dropped requests: %0d checks", checks);
+      else $display("FAIL tb_ctrl dropped requests: %0d of %0d checks failed", errors, checks);
+      $finish;
+    end
+
     expect_reg("VERSION", ADDR_VERSION, 32'h00010000);
     check("time load after power-up", load_count, 1);
     check("increment after power-up", last_inc, {32'd128, 32'd0});
@@ -930,9 +978,12 @@ module tb_ctrl;
     check_true("card 1 never reset by the host", rst_min[1] == (1 << 30) && rst_cycles[1] == 0);
     check_true("card 2 never reset by the host", rst_min[2] == (1 << 30) && rst_cycles[2] == 0);
     check("no card mask update right behind another of its unit", card_mask_hazards, 0);
+    check("no status scan grant right behind another", scan_adjacent, 0);
+    check_true("status scan granted", scan_grants > 0);
 
     $display("bus latency (ns): core %0.1f, scheduler %0.1f, time %0.1f, monitors %0.1f",
              latency_max[0], latency_max[1], latency_max[2], latency_max[3]);
+    $display("status scan grants: %0d, %0d adjacent to another", scan_grants, scan_adjacent);
     if (errors == 0) $display("PASS tb_ctrl: %0d checks", checks);
     else $display("FAIL tb_ctrl: %0d of %0d checks failed", errors, checks);
     $finish;

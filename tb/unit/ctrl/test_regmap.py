@@ -210,7 +210,7 @@ FLOW_WORDS = ("CTRL", "FORMAT", "SIZES", "LINES", "RING", "DEST", "FIRST_HI", "F
 
 def flow_fields(card, slot, spacing_ns, spacing_frac=0, mask=1, first_ns=10**9, period_ns=40_000_000,
                 lines=576, f=1440, l=1440, epoch=1):
-    return dict(enable=1, card=card, slot=slot, epoch=epoch, group_bytes=4, k=-(-l // f), f=f, l=l,
+    return dict(enable=1, card=card, slot=slot, epoch=epoch, group_bytes=4, packing=0, k=-(-l // f), f=f, l=l,
                 active_lines=lines, first_frame=0, base=0, slots=8, dest=0xD0000000 | (card << 3) | slot,
                 first_ns=first_ns, period_ns=period_ns, spacing_ns=spacing_ns, spacing_frac=spacing_frac,
                 mask=mask)
@@ -330,7 +330,7 @@ def test_derated_increment_merged_spacing(generated):
         0: flow_fields(0, 0, 64000, mask=(1 << 3) | (1 << 6)),
         1: flow_fields(1, 0, 40000, first_ns=10**9 + 1000, mask=1 << 3),
         4: flow_fields(2, 1, 30000, first_ns=10**9 + 3100, mask=1 << 40),
-        5: flow_fields(2, 2, 30000, first_ns=10**9 + 13100, mask=1 << 40),
+        5: dict(flow_fields(2, 2, 30000, first_ns=10**9 + 13100, mask=1 << 40), base=1440),
         6: flow_fields(3, 7, 30000, first_ns=10**9 + 23100, mask=1 << 40),
     }
     writes = table_writes(pymap, flows)
@@ -391,7 +391,7 @@ def check_whole_table(pymap, banks, flows, writes, intended_receivers):
 def commit_sequence():
     first = {
         0: flow_fields(0, 0, 64000, mask=1 << 1),
-        1: flow_fields(0, 3, 40000, mask=(1 << 1) | (1 << 2)),
+        1: dict(flow_fields(0, 3, 40000, mask=(1 << 1) | (1 << 2)), base=1440),
         2: flow_fields(2, 5, 30000, mask=1 << 9),
     }
     second = {index: dict(fields) for index, fields in first.items()}
@@ -444,6 +444,11 @@ def test_full_table_check_catches_changed_entries_only(generated):
         check_whole_table(pymap, banks, second, all_writes(second), receivers)
 
 
+# PIXEL GROUPS OF EACH PACKING CODE
+GROUP_BYTES = {0: 4, 1: 5, 2: 6, 3: 3, 4: 15}
+PACKING_CODES = {group: code for code, group in GROUP_BYTES.items()}
+
+
 # FRAGMENT LIMIT
 # Every packet carries at least 75 payload bytes, so /A/ idle columns stay 9 columns apart, and
 # the table writer refuses a table with a smaller enabled fragment.
@@ -460,7 +465,7 @@ def host_map(request, generated):
 
 def fragment_flow(card, slot, f, l, group_bytes, enable=1):
     fields = flow_fields(card, slot, 64000, mask=1 << (card * 8 + slot), f=f, l=l)
-    fields.update(enable=enable, group_bytes=group_bytes)
+    fields.update(enable=enable, group_bytes=group_bytes, packing=PACKING_CODES.get(group_bytes, 0))
     assert f % group_bytes == 0 and l % group_bytes == 0
     return fields
 
@@ -538,7 +543,6 @@ def test_disabled_flow_fragments_not_checked(host_map, f, l, group_bytes):
 # A flow's line of L bytes is cut into K fragments of F bytes and a last one of L - (K-1) F, so
 # K = ceil(L / F), and F is a whole number of pixel groups and at most 1,440 bytes. The writer
 # must refuse an enabled flow that breaks either rule, naming the flow.
-GROUP_BYTES = {0: 4, 1: 5, 2: 6, 3: 3, 4: 15}
 MAX_FRAGMENT = 1440
 MIN_FRAGMENT_BYTES = 75
 
@@ -676,3 +680,137 @@ def test_fragment_above_largest_refused(host_map, packing, k):
     # one group above 1,440 bytes, with the line cut to match
     f = MAX_FRAGMENT + GROUP_BYTES[packing]
     assert_refused(host_map, geometry_flow(packing, k * f, k, f))
+
+
+# RULES BETWEEN FLOWS
+# Two enabled flows of one card may share neither a slot nor a store word, and every enabled
+# flow's packing code must be one of the format tables' codes with its own pixel group size.
+# The writer refuses such a table before it forms any write, raising FlowEntryError with the
+# rule, and for a pair the later flow in flow order, whose message names the earlier one too.
+# Disabled flows are not checked, as for the rules of a single entry.
+def ring_flow(card, slot, base, slots, f, enable=1):
+    fields = flow_fields(card, slot, 64000, mask=1 << (card * 8 + slot), f=f, l=f)
+    fields.update(base=base, slots=slots, enable=enable)
+    return fields
+
+
+def ring_words(fields):
+    return fields["slots"] * -(-fields["f"] // 8)
+
+
+def assert_pair_refused(host_map, flows, rule, later, earlier):
+    with pytest.raises(ValueError) as caught:
+        table_writes(host_map, flows)
+    error = caught.value
+    assert getattr(error, "rule", None) == rule, f"refused as {getattr(error, 'rule', None)!r}: {error}"
+    assert getattr(error, "flow", None) == later, f"refusal names flow {getattr(error, 'flow', None)}: {error}"
+    assert re.search(rf"\bflow {later}\b", str(error)) and re.search(rf"\bflow {earlier}\b", str(error)), \
+        f"message does not name flows {earlier} and {later}: {error}"
+    assert getattr(error, "other", earlier) == earlier, f"refusal names flow {error.other} as the other: {error}"
+
+
+def assert_table_accepted(host_map, flows):
+    writes = dict(table_writes(host_map, flows))
+    for index, fields in flows.items():
+        for address, data in host_map.flow_entry_writes(index, **fields):
+            assert writes[address] == data, f"flow {index} word {address:#06x}"
+
+
+# (first base, slots, F), (second base, slots, F) on card 2, slots 1 and 6
+OVERLAPS = {
+    "same_base": ((0, 4, 1440), (0, 4, 1440)),
+    "last_word_shared": ((100, 4, 1440), (819, 2, 600)),
+    "first_word_shared": ((819, 2, 1440), (520, 4, 600)),
+    "inside": ((0, 8, 1440), (500, 2, 200)),
+    "around": ((500, 2, 200), (0, 8, 1440)),
+    "partition_end": ((5424, 4, 1440), (6134, 1, 80)),
+}
+ADJACENT = {
+    "after": ((100, 4, 1440), (820, 2, 600)),
+    "before": ((820, 2, 1440), (100, 4, 1440)),
+    "short_slots": ((0, 4, 600), (300, 4, 1440)),
+}
+
+
+def overlap_flows(first, second):
+    return {3: ring_flow(2, 1, *first), 12: ring_flow(2, 6, *second)}
+
+
+# The cases are checked apart from the refusal, which is a known miss until the writer has
+# the rule, so that a wrong case cannot hide behind it.
+@pytest.mark.parametrize("first, second", OVERLAPS.values(), ids=OVERLAPS.keys())
+def test_overlap_cases_share_a_word(host_map, first, second):
+    flows = overlap_flows(first, second)
+    a, b = sorted((f["base"], f["base"] + ring_words(f)) for f in flows.values())
+    assert b[0] < a[1], "the rings must share a word"
+    for index, fields in flows.items():
+        host_map.check_flow(index, fields)
+
+
+@pytest.mark.parametrize("first, second", OVERLAPS.values(), ids=OVERLAPS.keys())
+def test_overlapping_rings_refused(host_map, first, second):
+    assert_pair_refused(host_map, overlap_flows(first, second), "ring_overlap", 12, 3)
+
+
+@pytest.mark.parametrize("first, second", ADJACENT.values(), ids=ADJACENT.keys())
+def test_adjacent_rings_accepted(host_map, first, second):
+    flows = {3: ring_flow(2, 1, *first), 12: ring_flow(2, 6, *second)}
+    ends = sorted((f["base"], f["base"] + ring_words(f)) for f in flows.values())
+    assert ends[0][1] == ends[1][0]
+    assert_table_accepted(host_map, flows)
+
+
+def test_same_ring_on_other_cards_accepted(host_map):
+    flows = {index: ring_flow(index, 1, 0, 8, 1440) for index in range(4)}
+    assert_table_accepted(host_map, flows)
+
+
+def test_overlap_with_disabled_flow_accepted(host_map):
+    flows = {3: ring_flow(2, 1, 0, 4, 1440), 12: ring_flow(2, 6, 0, 4, 1440, enable=0)}
+    assert_table_accepted(host_map, flows)
+
+
+def test_same_card_and_slot_refused(host_map):
+    flows = {5: ring_flow(1, 4, 0, 4, 1440), 0: ring_flow(0, 4, 0, 4, 1440),
+             20: ring_flow(1, 4, 720, 4, 1440)}
+    assert_pair_refused(host_map, flows, "card_slot", 20, 5)
+
+
+def test_same_slot_on_other_cards_accepted(host_map):
+    flows = {card: ring_flow(card, 4, 0, 4, 1440) for card in range(4)}
+    flows.update({4 + card: ring_flow(card, 5, 720, 4, 1440) for card in range(4)})
+    assert_table_accepted(host_map, flows)
+
+
+def test_same_card_and_slot_with_disabled_flow_accepted(host_map):
+    flows = {5: ring_flow(1, 4, 0, 4, 1440), 20: ring_flow(1, 4, 720, 4, 1440, enable=0)}
+    assert_table_accepted(host_map, flows)
+
+
+# F = 1,440 bytes is a whole number of groups of every packing
+MISMATCHED_PACKINGS = [(code, group) for code in sorted(GROUP_BYTES) for group in sorted(PACKING_CODES)
+                       if group != GROUP_BYTES[code]] + [(5, 4), (255, 6)]
+
+
+@pytest.mark.parametrize("code, group", MISMATCHED_PACKINGS)
+def test_packing_code_against_group_refused(host_map, code, group):
+    fields = ring_flow(1, 2, 0, 4, 1440)
+    fields.update(packing=code, group_bytes=group)
+    with pytest.raises(ValueError) as caught:
+        table_writes(host_map, {0: GOOD_FLOW, 9: fields})
+    error = caught.value
+    assert getattr(error, "rule", None) == "packing", f"refused as {getattr(error, 'rule', None)!r}: {error}"
+    assert getattr(error, "flow", None) == 9 and re.search(r"\bflow 9\b", str(error)), str(error)
+
+
+@pytest.mark.parametrize("code", sorted(GROUP_BYTES))
+def test_packing_code_of_group_accepted(host_map, code):
+    fields = ring_flow(1, 2, 0, 4, 1440)
+    fields.update(packing=code, group_bytes=GROUP_BYTES[code])
+    assert_table_accepted(host_map, {0: GOOD_FLOW, 9: fields})
+
+
+def test_packing_of_disabled_flow_not_checked(host_map):
+    fields = ring_flow(1, 2, 0, 4, 1440, enable=0)
+    fields.update(packing=7, group_bytes=4)
+    assert_table_accepted(host_map, {0: GOOD_FLOW, 9: fields})

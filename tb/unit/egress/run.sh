@@ -15,13 +15,19 @@ else
 fi
 
 # BROKEN COPIES
-# Each line: name, file, sed script. The copies run side by side.
+# Each line: name, file, sed script, and optionally |expect= with the error that must
+# catch it. The copies run side by side.
 rm -f $out/mutants.txt
 while IFS='|' read -r name file script; do
     [ -n "$name" ] || continue
+    expect=""
+    case "$script" in
+        *'|expect='*) expect=${script#*|expect=}; script=${script%%|expect=*} ;;
+    esac
     echo "$name" >> $out/mutants.txt
     rm -rf $out/$name
     mkdir -p $out/$name
+    printf '%s' "$expect" > $out/$name/expect
     cp rtl/cdc/*.v rtl/egress/*.v $out/$name/
     sed -i "$script" $out/$name/$file
     if cmp -s $out/$name/$file $(ls rtl/*/$file); then
@@ -45,6 +51,7 @@ refused_write_counted|vpkt_egress_tx.v|s/\.wr_item(eg_valid \&\& !fifo_full \&\&
 loss_taken_unsettled|cdc_item_count.v|s/SETTLE    = 8 /SETTLE    = 2 /
 lost_never_moved|cdc_item_count.v|s/wr_lost <= move ? open/wr_lost <= 1'b0 ? open/
 open_kept_after_move|cdc_item_count.v|s/open    <= (move ? {OPEN_BITS{1'b0}} : open)/open    <= open/
+ticks_adjacent|vpkt_egress_tx.v|s/tick  <= (phase == 3'd4)/tick  <= (phase == 3'd0)/|expect=column ticks in consecutive cycles
 LIST
 wait
 
@@ -54,6 +61,8 @@ while read -r name; do
         echo "FAIL $name: edit did not apply"; status=1
     elif grep -q '^PASS' $log; then
         echo "FAIL $name: broken copy passed"; status=1
+    elif [ -s $out/$name/expect ] && ! grep -qF "$(cat $out/$name/expect)" $log; then
+        echo "FAIL $name: not caught by \"$(cat $out/$name/expect)\""; status=1
     else
         echo "CAUGHT $name: $(grep -m1 -E '^(ERROR|FAIL)' $log)"
     fi

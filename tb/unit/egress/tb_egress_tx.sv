@@ -68,6 +68,20 @@ module tb_egress_tx;
     reg [63:0] ecyc = 0;
     always @(posedge clk) ecyc <= ecyc + 1;
 
+    // TICK SPACING
+    // The start test and the tick terms are registered in the cycle before each tick,
+    // which is exact only while no two ticks are adjacent. The reset value of tick is
+    // the first tick, and the reset may force it next to the last one.
+    reg     tick_before = 0;
+    integer ticks = 0;
+    always @(posedge clk) begin
+        if (dut.tick && tick_before && !dut.control_reset)
+            fail("column ticks in consecutive cycles");
+        if (dut.tick)
+            ticks = ticks + 1;
+        tick_before <= dut.tick && !dut.control_reset;
+    end
+
     // PACKET TABLE
     localparam MAXP = 400;
     localparam MAXB = 400 * 1480;
@@ -1080,8 +1094,8 @@ module tb_egress_tx;
         end
 
         if (errors == 0)
-            $display("PASS vpkt_egress_tx: %0d packets (%0d whole, %0d cut with /E/), %0d columns, %0d underruns, %0d empty slots, %0d lost, %0d syncs",
-                     packets, complete_seen, aborts_seen, columns_seen, underruns, empties, losses, syncs_seen);
+            $display("PASS vpkt_egress_tx: %0d packets (%0d whole, %0d cut with /E/), %0d columns, %0d underruns, %0d empty slots, %0d lost, %0d syncs, %0d ticks none adjacent",
+                     packets, complete_seen, aborts_seen, columns_seen, underruns, empties, losses, syncs_seen, ticks);
         else
             $display("FAIL vpkt_egress_tx: %0d errors", errors);
         $finish;

@@ -30,8 +30,9 @@ scripts/run_top.py --check-only basic
 | refuse | a commit refused because receiver 1 of an enabled flow is one column below `TAU_MIN`, a shadow write refused while it is pending, the flags read as a host would, then the corrected commit taken (V4) |
 | phases | the basic traffic with card rates, card clock phases, the oscillator phase and the phase of every PLL drawn from a fixed seed; `phases:1` to `phases:3` are further draws (R4) |
 | idle | every flow disabled for 9 ms with a 400 us pause inside, then enabled again with one flow past the wheel's horizon (V1) |
+| farload | every flow stopped, the time of day set 60 s ahead and the scheduler reset, so that it loads a scheduling time past 2^35 ns and far past the wheel's horizon with nothing enabled; the flows then start again on the new time, one of them past the horizon, and two due together share a receiver whose tolerance is above link time, so its thresholds wrap below zero in the limiter (V1, as far as a time load reaches it) |
 | longpause | a 400 us pause with 8 flows and 625 MB/s coming in, past the 273 us of raw store capacity: turns skipped as late from 48.9 us into the pause, rings sized by the format tables never full, two rings sized for the schedule alone dropping lines, every turn sent again from 100 us after the pause (V11) |
-| full | outside CI: 32 flows at 97.5% of every card link for a whole 576-line frame |
+| full | outside CI: 32 flows at 97.5% of every card link for a whole 576-line frame, each flow feeding a viewer of its slot and a recorder of its card (12 receivers) with the increment and tolerance that the table writer derives and TAU_MIN at D, burst check on; `full:N` runs a frame of N lines |
 | servo_lock | outside CI: the servo locks from power-up with the oscillator 100 ppm fast (`servo_lock:1` 100 ppm slow), 1PPS period 250 us, eight flows running; LOCKED at the sixth update, steady-state phase error from the twelfth (T2, T7) |
 | servo_hold | outside CI: in traffic, the 10 MHz alone, the 1PPS alone and both are lost and return; holdover flag, interrupt and servo state read over SPI, the holdover average and the phase moved over each outage against the drift figure (T2, T5) |
 | servo_return | outside CI: both references lost, the 1PPS returns 95 ns late and is lost alone during the slew; the time of day slews at most 100 ppm against the reference (T5, T8); `servo_return:1` returns 130 us late, past a quarter period, and the servo holds with SERVO_STATUS.far until the host sets the time (T9) |
@@ -63,6 +64,8 @@ The probes (`probes.svh`) log the scheduler's release, its slot grid, every deci
 | `servo_event` | time, `hold`, `back`, `set`, `enable`, `disable` or `manual`, sent, `I`, trim |
 | `time_reset` | time, level of the time domain's reset |
 | `increment` | time, slot, increment (32.32 hex), trim (40-bit two's complement hex), as the scheduler takes the record |
+
+The probes also log an `invariant` record (time and name) whenever a pulse that retimed logic relies on comes in two consecutive cycles: the transmitter's column tick (`egress_tick`), an unpacker's emit (`unpacker_emit` with the card), the monitors' status-scan grant (`monitor_scan`) and an update of one card or egress row of the monitors (`monitor_card_row` with the unit). They read `tick` and `control_reset` of `vpkt_egress_tx`, `emit` of each `vpkt_unpacker`, and `stat_grant`, `op_update`, `op_row`, `s1_update` and `s1_row` of `vpkt_monitors`.
 
 The checker takes from them only what the specification leaves to the design: the slot in which an asynchronous level is seen, which it checks against its window, the time loaded after a reset, and the servo's measured figures, each checked against its window before the model's servo uses it.
 
@@ -124,5 +127,6 @@ The probes log what these checks need:
 - A scenario that refuses a commit finds as many refused COMMIT records in the design's decision stream as in the model's, each with the bank that was active. A scenario that marks it finds no turn skipped as late by the design.
 - Scenarios that steer (`servo_*`) also check the figures of the time base and steering section from the probe's servo records (`servo_check.py`): the update at which LOCKED is reported, the measured phase error within 13.5 ns and the time of day at the 1PPS pin within 8.5 ns of E (placed on the time-clock grid of the update records, and where a pin edge falls on a clock edge, at whichever of the two edges is nearer E), the holdover average within 12 x 2^-w ns a period of the ideal increment for the weight of its last sample (0.75 ns from the sixteenth), the phase moved over each outage against the last increment until E moves on and the average after it, the slew against the reference, no record after a return beyond a quarter period until the host sets the time, the 200 ppm band, trims within 63 ns, and a zero trim on the first record after a time reset.
 - `reset_first` also checks every reset's stretcher against RESET_HOLD and against its placement, every release against its placement, and each placed transfer as the section above states (`first_check.py`).
+- No `invariant` record is logged.
 - A bytes hazard from the model (an event inside a latency window) fails the run, and so does a missing log, an unfinished plan or a crash.
 - `longpause` also runs the model on its own plan while it is built, on an ideal slot grid, and refuses the plan unless the outcome is the one the specification states for a long pause. The comparison with the design then carries those statements over to the design.
