@@ -13,7 +13,7 @@ vpkt_regs_sched               scheduler   generated decoder, flow and receiver t
 vpkt_regs_time                time        generated decoder
 vpkt_time_base                time        time of day, reference monitors, scheduler loads
 vpkt_monitors                 core        counter RAM, event queues
-vpkt_stat_sync                any         event counts across a handshake
+cdc_count_source, _sink       any, core   event counts as Gray codes, source and core side
 vpkt_ctrl                     all         the above, wired
 vpkt_resets (rtl/top)         oscillator  domain resets
 ============================  ==========  ==================================================
@@ -33,6 +33,8 @@ The Python map also holds the host's table writer. ``table_writes(flows)`` takes
 - The tolerance is ``tau0 + D``. ``D = (n - 1) 94 + 252`` columns with ``n`` the number of enabled flows in the table, since any of them can be due together. ``tau0 = ceil((B - 1) I) + 9``, where 9 columns cover the decision slot (7.68 columns) and the rounding of ``rawcol`` and of the due test.
 - ``B`` is the burst excess of the receiver's flows, the largest count of packets in any window less the window's length in merged spacings. Flows whose active packets fit the same frame period keep their phases, so each such group is scanned exactly over three frames. Groups of different periods slide against each other and their excesses add, and a flow alone counts 1.
 
+Before it forms any write, ``table_writes`` checks the enabled flows against the table rules of the specification (Commits), with ``check_flow`` for the rules of one entry and ``check_pair`` for two flows on one card and slot or with overlapping rings. ``FlowEntryError`` carries the flow in ``flow``, the rule in ``rule`` (``fragments``, ``fragment_limit``, ``link_minimum``, ``pixel_groups``, ``packing``, ``active_lines``, ``ring_slots``, ``ring_partition``, ``card_slot`` or ``ring_overlap``) and, for the last two, the lower flow in ``other``.
+
 ``link_delay(flows)`` returns ``D``, which the host writes to TAU_MIN before the commit, so a tolerance of the table is never below it. An increment or tolerance that does not fit its 16-bit field raises ``ValueError``. A flow whose active packets overrun its frame period is treated as an endless train at its spacing, which the scheduler itself cannot keep, and the writer does not reject it.
 
 The register map tests check the increment at its boundaries and run the undisturbed schedule of each test table, with link serialization, against the derived entries at an oscillator 199 ppm slow (10 ppm slow over 10 s of turns for the 25 Hz case), with no packet out of conformance.
@@ -42,9 +44,11 @@ SPI front end
 
 The front end is held in reset while CS_n is high. Its bit counters run on SCLK, sampling on rising edges and driving MISO on falling edges, so the first transfer after any reset is whole without a free-running clock. SCLK reaches its flops through its own global buffer (``clk_spi``), so hold between them does not depend on placement.
 
-We keep the request in four SCLK-clocked registers: a toggle, the write flag, the address and the data. The toggle and the write flag are cleared by the board reset only, never by CS_n. A write is launched on the last data edge, and a host may raise CS_n right after that edge. If CS_n cleared the toggle, it could fall back before the core had sampled it and the write would be lost. The unit test raises CS_n 20 ns and 5 ns after the last edge, and a copy of the RTL whose request registers are cleared by CS_n fails that test. The address, the data and the shift register have no reset, because each is written before it is read.
+We keep the request in four SCLK-clocked registers: a two-bit Gray request count, the write flag, the address and the data. The count and the write flag are cleared by the board reset only, never by CS_n. A write is launched on the last data edge, and a host may raise CS_n right after that edge. If CS_n cleared the count, it could fall back before the core had sampled it and the write would be lost. The unit test raises CS_n 20 ns and 5 ns after the last edge, and a copy of the RTL whose request registers are cleared by CS_n fails that test. The address, the data and the shift register have no reset, because each is written before it is read.
 
-The core side synchronizes the toggle with ``cdc_bit_sync`` and takes the address and data when it sees the toggle change. They were written on the same SCLK edge as the toggle, and the next request cannot change them for at least 24 SCLK periods. After a host reset the edge detector is loaded from the synchronizer once it has refilled, so a toggle left from before the reset is not replayed. The answer goes back as data plus an echo of the request toggle. The SCLK side compares the synchronized echo with its own toggle on rising edge 32 and loads the read data on the following falling edge.
+The core side synchronizes the count with ``cdc_bit_sync`` and takes the address and data when it sees the count move. They were written on the same SCLK edge as the count, and the next request cannot change them for at least 24 SCLK periods. After a host reset the change detector is loaded from the synchronizer once it has refilled, so a request left from before the reset is not replayed. The answer goes back as data plus the answered count, which is the request count of the last request answered. The SCLK side compares the synchronized answered count with its own count on rising edge 32 and loads the read data on the following falling edge.
+
+A launch advances the request count only while it is less than three ahead of the synchronized answered count. Outside a host reset the core answers every request long before the next launch, so the limit is reached only when requests pile up behind an access that does not finish (a far clock that has stopped). The core then takes the newest address and data once the access ends, as it does for any request that arrives while it is busy.
 
 A read is launched on rising edge 24. The echo must reach the first synchronizer stage by rising edge 31, which leaves 7 SCLK periods (280 ns at 25 MHz) for the request crossing, the access and the answer. The testbench measured the longest access from request to answer in the core:
 
@@ -64,7 +68,7 @@ Access flags
 
 The four ACCESS_STATUS flags (busy, in_reset, bad_address, read_timeout) are kept in the front end, in core-clock flops on the board reset alone, so neither a RESET_CTRL core pulse nor a host reset (a loss of the core PLL lock) clears them. The host reads and clears ACCESS_STATUS in the core decoder as before. While the host reset is off, the kept flags follow the decoder's flags and their set pulses. In the first cycle after a host reset they set the decoder's flags again, so a register read and the status byte agree.
 
-The echo and the read data are on the board reset too. A request that a host reset dropped, before or during its access, is seen when the synchronizer has refilled after the reset, because the echo still names the last answered request. It is then answered as refused (0xFFFFFFFF) and sets in_reset. Two requests dropped in one host reset cancel in the toggle and are not flagged, but a read among them still returns 0xFFFFFFFF, because the read data is held at that value while the host reset lasts. The read-timeout toggle is synchronized on the board reset as well, so a read that times out during a host reset is also kept.
+The answered count and the read data are on the board reset too. Requests that a host reset dropped, before or during their access, are seen when the synchronizer has refilled after the reset, because the answered count still names the last answered request. They are then answered together as refused (0xFFFFFFFF) and set in_reset. Because the request count stops three ahead of the answered count, any number of dropped requests leaves the two counts apart, so in_reset is set whether one request was dropped or many. A read among them returns 0xFFFFFFFF, because the read data is held at that value while the host reset lasts. The read-timeout toggle is synchronized on the board reset as well, so a read that times out during a host reset is also kept.
 
 The status byte shifted out during the command byte is read straight from the kept flags, without a synchronizer, because SCLK gives no edge before the first bit is due. Every bit is a sticky flag, so a bit that changes during the byte is reported in this transfer or the next. This path is a listed crossing exception.
 
@@ -159,9 +163,9 @@ Code    Counter
 1 to 9  the flow counter of that code, +1
 ======  ==========================================
 
-Card pulses are counted in their own domains and cross in ``vpkt_stat_sync`` (8-bit counts through a handshake, sent whenever it is free). The crossing registers its events twice on arrival, because it is placed with the monitors and can be far from the card that raises them. The egress counts arrive in the core clock from the transmitter's ``cdc_item_count``, a 4-bit amount a cycle for each of UNDERRUNS, EMPTY_SLOTS and PACKETS and a 12-bit LOST amount once per link loss. Counts wait in the core in 12-bit accumulators, and a scan register moves one accumulator a cycle into the RAM. A count therefore appears within about 40 core cycles. A full event queue drops the event and sets MON_STATUS.overflow.
+Card pulses are counted in their own clocks by ``cdc_count_source``, which is instantiated in the top level beside each receiver, so none of its card-clock logic can be placed in the control block. It registers the four event pulses once and keeps a 4-bit binary count and its Gray code for each. Only the 16 Gray bits of a card cross, and ``cdc_count_sink`` in the monitors synchronizes them, converts them to binary and gives the amount of each event in every core cycle (at most 2, since the card clock runs at 150 MHz against the core's 125). The card-side counts are cleared through a synchronizer of the monitors' own reset copy (``card_count_rst``), never by the card reset, so a card reset cannot drop an event that has reached them. The core side is in reset whenever the card side is and leaves it earlier, so both start from zero. The egress counts arrive in the core clock from the transmitter's ``cdc_item_count``, a 4-bit amount a cycle for each of UNDERRUNS, EMPTY_SLOTS and PACKETS and a 12-bit LOST amount once per link loss. Counts wait in the core in 12-bit accumulators, and a scan register moves one accumulator a cycle into the RAM. A count therefore appears within about 40 core cycles. A full event queue drops the event and sets MON_STATUS.overflow.
 
-We moved the egress counts off ``vpkt_stat_sync`` because it clears its pending counts whenever its link is down, so a PACKETS event pending at an egress reset was dropped, and because it had no way to count what the reset threw away. The rule that the four EGRESS counters obey is in the specification under Egress counters.
+We moved the egress counts off ``vpkt_stat_sync``, the handshake that carried every count before, because it cleared its pending counts whenever its link was down, so a PACKETS event pending at an egress reset was dropped, and because it had no way to count what the reset threw away. The card counts and the scheduler and time events then moved to Gray counts for the same reason, and ``vpkt_stat_sync`` was removed. The commit taken and refused events cross from the scheduler, and the holdover event from the time base, through a ``cdc_count_source`` and ``cdc_count_sink`` pair in ``vpkt_ctrl`` with 2-bit counts, cleared by the host reset. An amount above 1 cannot occur, because each of these events is many cycles apart from the next. The rules for the EGRESS and CARD counters are in the specification under Egress counters and Card counters.
 
 A clear must beat everything that came before it and nothing that comes with or after it. Every flow and every card has a mask of the rows written since its last clear, in distributed RAM, and a reset flag. MON_CLEAR only sets reset flags, so even a clear of all flows takes one cycle. A row outside its mask reads as zero, and its next update starts from zero. An update that reads its mask in the clear cycle is dropped, queued and held events of the cleared flows are voided in that cycle, and an access granted in that cycle is dropped. An event that arrives in the clear cycle is queued after it and counts as 1. A core reset sets every reset flag.
 
@@ -190,11 +194,12 @@ At power-up the scheduler leaves reset 32 oscillator cycles after both PLLs lock
 Reset fanout
 ~~~~~~~~~~~~
 
-In the card receivers and the egress transmitter no reset net crosses the die in one cycle:
+In the card receivers, the egress transmitter and the control block no reset net crosses the die in one cycle:
 
 - Each card receiver releases its card-side reset through a synchronizer of its own, from the card reset or a lost card clock, and a registered copy of it. Its core-side flops take a registered copy of the core reset.
 - The egress transmitter gives its control flops and each of its 16 lanes a registered copy of the egress reset, so the egress reset net drives 17 flops and the crossings' own synchronizers.
 - A copy asserts with its reset and is released one cycle after it.
+- The control block keeps two copies of the core reset, one for the core decoder's in-reset guard and the counter read abort, and one for the monitors. They are ``cdc_reset_copy`` instances, further copies of the last stage of the core reset synchronizer. Each is set by the synchronizer's input and takes its middle stage as data, so it is released on the same edge as the core reset itself, and the first-cycle access below is unchanged. No logic of the control block takes the core reset net.
 
 Registers that are always written before they are read have no reset: the lane symbols and decoded characters, the deskewed column fields, the parser's column bytes, CRC terms and CRC, and the SPI shift register, address and data. Every reset rule of the specification keeps its flags and counters reset.
 
@@ -222,16 +227,16 @@ Crossings
 ===============================  ======================  ====================================
 Path                             Module                  Note
 ===============================  ======================  ====================================
-SPI request to core              cdc_bit_sync (toggle)   data held 24 SCLK periods
-core answer to SPI               cdc_bit_sync (echo)     data held until the next request
+SPI request to core              cdc_bit_sync (Gray)     data held 24 SCLK periods
+core answer to SPI               cdc_bit_sync (Gray)     data held until the next request
 ACCESS_STATUS to MISO            none                    sticky flags, see above
 read timeout to core             cdc_bit_sync (toggle)
 core to scheduler, time          cdc_handshake x 2 each  register bridges
 time to scheduler                cdc_handshake x 2       increment, time load
 scheduler reset to time          cdc_bit_sync
-scheduler, time events to core   cdc_handshake           commit taken and refused, holdover
+scheduler, time events to core   cdc_count_source, sink  Gray counts through cdc_bit_sync
 bank, egress up, holdover        cdc_bit_sync            STATUS bits
-card pulses to core              cdc_handshake x 4       counts
+card pulses to core              cdc_count_source, sink  Gray counts through cdc_bit_sync, x 4
 egress counts to core            cdc_item_count          Gray counts through cdc_bit_sync
 10 MHz, 1PPS                     cdc_bit_sync, 3 stages
 RESET_CTRL to oscillator         cdc_handshake

@@ -69,6 +69,13 @@ kind   Name    Contents
 
 The CRC bytes and the pad never appear in DATA words.
 
+Card counters
+~~~~~~~~~~~~~
+
+CARD.CRC_ERRORS, LENGTH_ERRORS, REALIGNS and SYMBOL_ERRORS count the receiver's event pulses. An event is a pulse that the receiver presents at a rising edge of its card clock. Every event is counted exactly once, whatever card, scheduler or egress resets come after it, and a card reset drops no event that the receiver presented before the reset began. A core reset clears the card counters, and events presented from the start of a core reset until the third or fourth card clock edge after it ends, as its synchronizer resolves, are counted nowhere. While the card clock runs, a count reaches its register within 1 us of its event. An event presented at the last edge before the card clock stops is counted at the next edge, if one comes before a core reset.
+
+The commit taken and refused events of the scheduler and the holdover event of the time base reach IRQ_FLAGS and the core table in the same way. Each is counted exactly once across scheduler and time resets, and only a host reset drops those raised from its start until the third or fourth edge of their own clock after it ends.
+
 Test pattern
 ~~~~~~~~~~~~
 
@@ -369,6 +376,23 @@ The host writes flow and receiver entries into the shadow bank and then writes t
 
 The scheduler then emits a COMMIT record. When the core reaches it in the decision stream, every decision made under the old bank has been read from the store. The core then switches its own bank, empties the rings of flows that were removed or restarted, and its unpackers drop each restarted flow's lines until a first line whose frame is at or after the flow's first frame. Lines of earlier frames would otherwise fill the ring before the first turn. Shadow writes are refused, with a flag, from the commit write until the core has passed the COMMIT record, taken or refused. A scheduler reset also ends the wait, and if the core had not passed the record a commit-lost flag is raised, so the host repeats the commit. A format, ring or card change takes effect only with a new epoch, so header, schedule and payload always change together.
 
+Table rules
+~~~~~~~~~~~
+
+Every enabled flow entry of a table must keep the rules below. Disabled entries are not checked.
+
+#. ``K`` fragments hold the line: the last fragment ``L - (K-1) F`` carries 1 to ``F`` bytes.
+#. ``F`` is at most 1,440 bytes.
+#. ``F`` and the last fragment each carry at least 75 bytes.
+#. ``F`` is a whole number of pixel groups.
+#. The packing code is one of the codes of the format tables, and the pixel group size is that code's group size.
+#. The flow has at least one active line.
+#. Its ring has 1 to 32 slots and ends within the partition, ``B + N ceil(F/8) <= 6,144``.
+#. No other enabled flow takes the same card and slot.
+#. No other enabled flow of the same card has a ring that shares a word with its ring.
+
+The design does not check these rules in hardware. The register map's table writer checks the whole table before it forms any write. It takes the enabled flows in index order and checks each against rules 1 to 7 in that order. It then checks each enabled flow against every enabled flow of a lower index, rule 8 before rule 9. The first broken rule stops the writer with ``FlowEntryError``, which names the flow, the rule and, for rules 8 and 9, the lower flow, and nothing is written. The checks run on the host, so they add nothing to the time from the commit write to the commit.
+
 Fragments and turns
 -------------------
 
@@ -387,7 +411,8 @@ core          Rings, descriptors, builder, monitors and the core's bank choice a
 scheduler     The link restarts: the egress is held in reset with it and its items in flight count as lost, the core's builder, decision stream and rings are flushed, and the unpackers drop every line. After release the scheduler reloads time from the time base, takes its bank from the core, sets every TAT to link time and restarts each enabled flow at its next frame start (first start plus a whole number of periods), with sequence 0, and sends a RESTART record for it. The unpacker then takes that flow's lines from the first line of a frame at or after the record's frame.
 egress        The link retrains. Items in flight are lost and counted in EGRESS.LOST (see Egress counters). The scheduler treats the egress as paused until it is in step again after a new link sync.
 time          The time base restarts and reports holdover. The scheduler keeps its time and its steered increment, and no record is sent until the servo has measured the frequency again (see Time base and steering).
-spi           The SPI front end is held in reset while CS_n is high. A request that has been launched survives it, because the request toggle, address and data are cleared only by the board reset.
+host          Also on loss of the core PLL lock. The core decoder, the register bridges and the interrupt restart, and the access flags are kept. A request is dropped when it is launched during the host reset, or launched before it and not yet answered when it begins. One launched in the first three core cycles (24 ns) after the reset ends can be dropped as well, while the core side refills its synchronizer. Once the reset has ended, the dropped requests are answered as refused and set ACCESS_STATUS.in_reset, whatever their number. A dropped read returns 0xFFFFFFFF and also sets read_timeout, because it is not answered by its turnaround byte. A dropped write has no effect.
+spi           The SPI front end is held in reset while CS_n is high. A request that has been launched survives it, because the request count, address and data are cleared only by the board reset.
 ============  =====================================================================================
 
 Loss of the 10 MHz reference or 1PPS puts the time base in holdover at its averaged frequency, raises a flag and the interrupt, and on return the steering slews rather than steps.

@@ -61,7 +61,7 @@ card_up                out   core      link up, aligned and the FIFO crossing re
 stat_*                 out   card      event pulses: crc error, length error, realign, symbol error
 =====================  ====  ========  ================================================
 
-The receiver releases its card-side logic through its own reset synchronizer and a registered copy of it, from ``rst`` or a card clock that the core has seen stop, and its core-side flops take a registered copy of ``core_rst``. Each bit of ``rx_bits`` goes straight into a flop of its lane, so the path from the input gearing has no LUT. The top level passes the ``stat_*`` pulses through one more card-clock register on their way to the monitors, because card 3's receiver sits in the far corner from the control block.
+The receiver releases its card-side logic through its own reset synchronizer and a registered copy of it, from ``rst`` or a card clock that the core has seen stop, and its core-side flops take a registered copy of ``core_rst``. Each bit of ``rx_bits`` goes straight into a flop of its lane, so the path from the input gearing has no LUT. The top level counts the ``stat_*`` pulses beside each receiver in the card clock (``cdc_count_source``), and only the Gray counts travel to the monitors, because card 3's receiver sits in the far corner from the control block.
 
 Core (rtl/core)
 ---------------

@@ -1138,17 +1138,20 @@ MAX_FRAGMENT = 1440
 RING_SLOTS = 32
 PARTITION_WORDS = 6144
 STORE_WORD_BYTES = 8
+PACKING_GROUP_BYTES = {0: 4, 1: 5, 2: 6, 3: 3, 4: 15}      # packing code to pixel group bytes
 
 
 class FlowEntryError(ValueError):
     """A flow entry that the table writer refuses. `flow` is the flow index and `rule` one of
-    'fragments', 'fragment_limit', 'link_minimum', 'pixel_groups', 'active_lines', 'ring_slots'
-    and 'ring_partition'."""
+    'fragments', 'fragment_limit', 'link_minimum', 'pixel_groups', 'packing', 'active_lines',
+    'ring_slots', 'ring_partition', 'card_slot' and 'ring_overlap'. For the last two, which
+    break against an earlier enabled flow, `other` is that flow's index."""
 
-    def __init__(self, flow, rule, text):
+    def __init__(self, flow, rule, text, other=None):
         super().__init__(f'flow {flow}: {text}')
         self.flow = flow
         self.rule = rule
+        self.other = other
 
 
 def _entries(table):
@@ -1273,6 +1276,12 @@ def check_flow(flow, values):
     if group < 1 or full % group:
         raise FlowEntryError(flow, 'pixel_groups', f'F = {full} bytes is not a whole number of pixel groups '
                                                    f'of {group} bytes')
+    packing = values.get('packing', 0)
+    if PACKING_GROUP_BYTES.get(packing) != group:
+        expected = (f'code {packing} has groups of {PACKING_GROUP_BYTES[packing]} bytes'
+                    if packing in PACKING_GROUP_BYTES else f'code {packing} is not a packing code')
+        raise FlowEntryError(flow, 'packing', f'packing code {packing} with pixel groups of {group} bytes, '
+                                              f'{expected}')
     if values.get('active_lines', 0) < 1:
         raise FlowEntryError(flow, 'active_lines', 'no active lines')
 
@@ -1286,18 +1295,44 @@ def check_flow(flow, values):
                                                      f'past the {PARTITION_WORDS} words of a partition')
 
 
+def _ring(values):
+    base = values.get('base', 0)
+    return base, base + values.get('slots', 0) * -(-values.get('f', 0) // STORE_WORD_BYTES)
+
+
+def check_pair(flow, values, other, other_values):
+    """Refuse enabled flow `flow` against an earlier enabled flow `other`, with FlowEntryError,
+    when both take the lines of one card and slot or their rings share a word of the card's
+    partition."""
+    card, slot = values.get('card', 0), values.get('slot', 0)
+    if card != other_values.get('card', 0):
+        return
+    if slot == other_values.get('slot', 0):
+        raise FlowEntryError(flow, 'card_slot', f'card {card} slot {slot} is already taken by flow {other}',
+                             other)
+    (begin, end), (other_begin, other_end) = _ring(values), _ring(other_values)
+    if begin < other_end and other_begin < end:
+        raise FlowEntryError(flow, 'ring_overlap', f'ring at words {begin} to {end - 1} of card {card} overlaps '
+                                                   f'the ring of flow {other} at words {other_begin} to '
+                                                   f'{other_end - 1}', other)
+
+
 def table_writes(flows):
     """Writes of the whole next table into the shadow bank, given its flows as a mapping from
     flow index to the fields of flow_entry_writes. Flows left out are written disabled, and
     receivers that no enabled flow names are written as zero. Every enabled flow is checked
-    first with check_flow, in flow order, so a refused table raises before any write is formed."""
+    first with check_flow, in flow order, and then with check_pair against each enabled flow of
+    a lower index, in flow order, so a refused table raises before any write is formed."""
     count = _entries('FLOW_TABLE')
     for flow in flows:
         if not 0 <= flow < count:
             raise IndexError(f'FLOW_TABLE has {count} entries')
-    for flow, values in sorted(flows.items()):
-        if values.get('enable'):
-            check_flow(flow, values)
+    enabled = [(flow, values) for flow, values in sorted(flows.items()) if values.get('enable')]
+    for flow, values in enabled:
+        check_flow(flow, values)
+    for position, (flow, values) in enumerate(enabled):
+        for other, other_values in enabled[:position]:
+            check_pair(flow, values, other, other_values)
     writes = []
     for flow in range(count):
         writes += flow_entry_writes(flow, **flows.get(flow, {}))

@@ -15,15 +15,14 @@ module vpkt_ctrl #(
     // CLOCKS AND RESETS
     input  wire         core_clk,
     input  wire         host_rst,
-    input  wire         core_rst,
+    input  wire         core_rst_source,    // asynchronous input of the core reset synchronizer
+    input  wire         core_rst_next,      // its middle stage, for the reset copies below
     input  wire         sched_clk,
     /* verilator lint_off SYNCASYNCNET */
     input  wire         sched_rst,          // also sampled by the time base through a synchronizer
     /* verilator lint_on SYNCASYNCNET */
     input  wire         time_clk,
     input  wire         time_rst,
-    input  wire [3:0]   card_clk,
-    input  wire [3:0]   card_rst,
     output wire [7:0]   reset_ctrl,         // core pulses: card 3:0, core, sched, egress, time
     output wire [15:0]  reset_hold,         // oscillator cycles of a RESET_CTRL reset
 
@@ -65,9 +64,33 @@ module vpkt_ctrl #(
     input  wire [19:0]  mon_code,
     input  wire [79:0]  mon_amount,
     input  wire [3:0]   card_up,
-    input  wire [15:0]  card_stat,
+    input  wire [63:0]  card_count,         // Gray counts from each card's cdc_count_source
+    output wire         card_count_rst,     // clears those counts
     input  wire [23:0]  egress_stat         // core clock: underrun, empty slot, packet (4 bits each), lost (12)
 );
+
+    // CORE RESET COPIES
+    // The decoder's guard and the monitors each take a copy of the core reset of their
+    // own, because the core reset net reaches the whole die. Each copy is released on
+    // the same edge as the core reset, so an access in the first cycle after it is taken.
+    wire core_rst;
+    wire monitor_rst;
+
+    cdc_reset_copy guard_reset (
+        .clk      (core_clk),
+        .arst_in  (core_rst_source),
+        .rst_next (core_rst_next),
+        .rst_out  (core_rst)
+    );
+
+    cdc_reset_copy monitor_reset (
+        .clk      (core_clk),
+        .arst_in  (core_rst_source),
+        .rst_next (core_rst_next),
+        .rst_out  (monitor_rst)
+    );
+
+    assign card_count_rst = monitor_rst;
 
     // SPI PORT
     wire        bus_req;
@@ -118,34 +141,45 @@ module vpkt_ctrl #(
         .q   ({holdover_core, egress_up_core, sched_bank_core})
     );
 
-    wire       sched_event_valid;
-    wire [1:0] sched_event;
+    // Commit and holdover events cross as Gray counts, cleared by the host reset alone,
+    // so a scheduler or time reset never drops an event raised before it. Each event
+    // comes at most once in a few cycles of its clock, so an amount is 0 or 1.
+    wire [3:0] sched_count;
+    wire [3:0] sched_event;
     wire       holdover_entered;
-    wire       time_event_valid;
-    wire       time_event;
+    wire [1:0] time_count;
+    wire [1:0] time_event;
 
-    vpkt_stat_sync #(.EVENTS(2), .COUNT_BITS(1)) sched_events (
-        .src_clk   (sched_clk),
-        .src_rst   (sched_rst),
-        .src_event ({sched_commit_refused, sched_commit_taken}),
-        .dst_clk   (core_clk),
-        .dst_rst   (host_rst),
-        .dst_valid (sched_event_valid),
-        .dst_count (sched_event)
+    cdc_count_source #(.EVENTS(2), .BITS(2)) sched_event_count (
+        .clk       (sched_clk),
+        .count_rst (host_rst),
+        .event_in  ({sched_commit_refused, sched_commit_taken}),
+        .count     (sched_count)
     );
 
-    vpkt_stat_sync #(.EVENTS(1), .COUNT_BITS(1)) time_events (
-        .src_clk   (time_clk),
-        .src_rst   (time_rst),
-        .src_event (holdover_entered),
-        .dst_clk   (core_clk),
-        .dst_rst   (host_rst),
-        .dst_valid (time_event_valid),
-        .dst_count (time_event)
+    cdc_count_sink #(.EVENTS(2), .BITS(2)) sched_events (
+        .clk    (core_clk),
+        .rst    (host_rst),
+        .count  (sched_count),
+        .amount (sched_event)
     );
 
-    wire commit_taken_core   = sched_event_valid && sched_event[0];
-    wire commit_refused_core = sched_event_valid && sched_event[1];
+    cdc_count_source #(.EVENTS(1), .BITS(2)) time_event_count (
+        .clk       (time_clk),
+        .count_rst (host_rst),
+        .event_in  (holdover_entered),
+        .count     (time_count)
+    );
+
+    cdc_count_sink #(.EVENTS(1), .BITS(2)) time_events (
+        .clk    (core_clk),
+        .rst    (host_rst),
+        .count  (time_count),
+        .amount (time_event)
+    );
+
+    wire commit_taken_core   = |sched_event[1:0];
+    wire commit_refused_core = |sched_event[3:2];
 
     // The card flags come from the receivers across the die, so they are taken
     // into a register here before the loss edge is formed.
@@ -254,7 +288,7 @@ module vpkt_ctrl #(
         .irq_flags_card_loss            (irq_flags_card_loss),
         .irq_flags_card_loss_set        (card_loss),
         .irq_flags_holdover             (irq_flags_holdover),
-        .irq_flags_holdover_set         (time_event_valid && time_event),
+        .irq_flags_holdover_set         (|time_event),
         .irq_flags_commit_taken         (irq_flags_commit_taken),
         .irq_flags_commit_taken_set     (commit_taken_core),
         .irq_flags_commit_refused       (irq_flags_commit_refused),
@@ -332,16 +366,14 @@ module vpkt_ctrl #(
 
     vpkt_monitors monitors (
         .clk              (core_clk),
-        .rst              (core_rst),
+        .rst              (monitor_rst),
         .mon_valid        (mon_valid),
         .mon_flow         (mon_flow),
         .mon_code         (mon_code),
         .mon_amount       (mon_amount),
         .card_up          (card_up),
         .card_loss        (card_loss),
-        .card_clk         (card_clk),
-        .card_rst         (card_rst),
-        .card_stat        (card_stat),
+        .card_count       (card_count),
         .egress_stat      (egress_stat),
         .clear_flow_index (mon_clear_flow),
         .clear_flow       (mon_clear_clear_flow),

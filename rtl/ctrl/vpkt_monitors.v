@@ -12,9 +12,7 @@ module vpkt_monitors #(
     input  wire [3:0]   card_up,
     input  wire [3:0]   card_loss,
 
-    input  wire [3:0]   card_clk,
-    input  wire [3:0]   card_rst,
-    input  wire [15:0]  card_stat,          // per card: crc, length, realign, symbol
+    input  wire [63:0]  card_count,         // per card, Gray counts of crc, length, realign, symbol
     input  wire [23:0]  egress_stat,        // core clock: underrun, empty slot, packet (4 bits each), lost (12)
 
     input  wire [4:0]   clear_flow_index,
@@ -119,20 +117,18 @@ module vpkt_monitors #(
     endgenerate
 
     // CARD STATUS
-    wire [3:0]   card_valid;
-    wire [127:0] card_counts;
+    // The cards count their events in their own clocks (cdc_count_source), cleared by this
+    // unit's reset. Only the Gray counts cross.
+    wire [63:0] card_amount;
 
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : card
-            vpkt_stat_sync #(.EVENTS(4), .COUNT_BITS(8)) stat_sync (
-                .src_clk   (card_clk[c]),
-                .src_rst   (card_rst[c]),
-                .src_event (card_stat[4*c +: 4]),
-                .dst_clk   (clk),
-                .dst_rst   (rst),
-                .dst_valid (card_valid[c]),
-                .dst_count (card_counts[32*c +: 32])
+            cdc_count_sink #(.EVENTS(4), .BITS(4)) count_sink (
+                .clk    (clk),
+                .rst    (rst),
+                .count  (card_count[16*c +: 16]),
+                .amount (card_amount[16*c +: 16])
             );
         end
     endgenerate
@@ -179,7 +175,7 @@ module vpkt_monitors #(
 
     always @(*) begin
         for (i = 0; i < 16; i = i + 1)
-            stat_incoming[12*i +: 12] = {4'd0, card_valid[i / 4] ? card_counts[8*i +: 8] : 8'd0};
+            stat_incoming[12*i +: 12] = {8'd0, card_amount[4*i +: 4]};
         for (i = 0; i < 4; i = i + 1)
             stat_incoming[12*(16+i) +: 12] = {11'd0, card_loss[i]};
         for (i = 0; i < 3; i = i + 1)

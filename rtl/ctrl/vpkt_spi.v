@@ -38,10 +38,10 @@ module vpkt_spi (
     reg  [7:0]  command;
     reg  [15:0] address;
     reg         answered;
-    reg         request_toggle;
-    reg         response_toggle;
+    reg  [1:0]  request_count;      // Gray
+    reg  [1:0]  response_count;     // Gray
     reg  [31:0] response_data;
-    wire        response_sync;
+    wire [1:0]  response_sync;
 
     always @(posedge sclk or posedge frame_rst) begin
         if (frame_rst) begin
@@ -54,7 +54,7 @@ module vpkt_spi (
             if (bit_count == 7'd7)
                 command <= {shift[6:0], mosi};
             if (bit_count == 7'd31)
-                answered <= response_sync == request_toggle;
+                answered <= response_sync == request_count;
         end
     end
 
@@ -65,23 +65,34 @@ module vpkt_spi (
     end
 
     // REQUEST
-    // The toggle and the write flag are cleared by the board reset only. A write launched
-    // on the last data edge must survive CS_n rising right after that edge, which resets
-    // the transfer state above. Address and data are taken with the toggle and need no
-    // reset.
+    // Each request advances a two-bit Gray count, which the core compares with the count
+    // of the last answered request. The count and the write flag are cleared by the board
+    // reset only. A write launched on the last data edge must survive CS_n rising right
+    // after that edge, which resets the transfer state above. Address and data are taken
+    // with the count and need no reset.
+    //
+    // The count stops three ahead of the answered count, so requests that a host reset
+    // drops never add up to a whole turn of the count, which would hide them. A request
+    // launched there is not counted. Its address and data replace those of the newest
+    // counted request, which the core has not taken yet.
     wire        read_launch  = bit_count == 7'd23 && command == READ;
     wire        write_launch = bit_count == 7'd63 && command == WRITE;
+    wire [1:0]  request_binary  = {request_count[1], ^request_count};
+    wire [1:0]  response_binary = {response_sync[1], ^response_sync};
+    wire [1:0]  request_next    = request_binary + 2'd1;
+    wire        request_room    = request_binary - response_binary != 2'd3;
     reg         request_we;
     reg  [15:0] request_addr;
     reg  [31:0] request_data;
 
     always @(posedge sclk or posedge board_rst) begin
         if (board_rst) begin
-            request_toggle <= 1'b0;
-            request_we     <= 1'b0;
+            request_count <= 2'd0;
+            request_we    <= 1'b0;
         end else if (read_launch || write_launch) begin
-            request_toggle <= ~request_toggle;
-            request_we     <= write_launch;
+            if (request_room)
+                request_count <= request_next ^ {1'b0, request_next[1]};
+            request_we <= write_launch;
         end
     end
 
@@ -94,10 +105,10 @@ module vpkt_spi (
         end
     end
 
-    cdc_bit_sync response_synchronizer (
+    cdc_bit_sync #(.WIDTH(2)) response_synchronizer (
         .clk (sclk),
         .rst (board_rst),
-        .d   (response_toggle),
+        .d   (response_count),
         .q   (response_sync)
     );
 
@@ -136,33 +147,33 @@ module vpkt_spi (
     assign miso = out_count < 6'd8 ? status[3'd7 - out_count[2:0]] : out_shift[31];
 
     // CORE SIDE
-    wire request_sync;
+    wire [1:0] request_sync;
 
-    cdc_bit_sync request_synchronizer (
+    cdc_bit_sync #(.WIDTH(2)) request_synchronizer (
         .clk (clk),
         .rst (rst),
-        .d   (request_toggle),
+        .d   (request_count),
         .q   (request_sync)
     );
 
-    // Address and data are taken when the toggle edge is seen. They were written on the
-    // same SCLK edge as the toggle and stay put for at least the next 24 SCLK edges.
+    // Address and data are taken when the count is seen to move. They were written on
+    // the same SCLK edge as the count and stay put for at least the next 24 SCLK edges.
     reg [1:0] arm_count;
     reg       armed;
-    reg       request_seen;
+    reg [1:0] request_seen;
     reg       busy;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             arm_count    <= 2'd0;
             armed        <= 1'b0;
-            request_seen <= 1'b0;
+            request_seen <= 2'd0;
             busy         <= 1'b0;
             bus_req      <= 1'b0;
         end else begin
             bus_req <= 1'b0;
 
-            // The synchronizer refills after a reset before its edges count, so a toggle
+            // The synchronizer refills after a reset before its moves count, so a request
             // left from before the reset is never replayed.
             if (!armed) begin
                 arm_count    <= arm_count + 2'd1;
@@ -190,26 +201,26 @@ module vpkt_spi (
     end
 
     // ANSWER
-    // The echo is on the board reset alone, so it still names the last answered request
-    // after a host reset. A request that the host reset dropped is then seen once the
-    // synchronizer has refilled and is answered as refused. Two dropped requests cancel
-    // in the toggle, so the read data is also refused for as long as the host reset lasts.
+    // The answered count is on the board reset alone, so it still names the last answered
+    // request after a host reset. Requests that the host reset dropped, one or more, are
+    // then seen once the synchronizer has refilled and are answered together as refused.
+    // The read data is also refused for as long as the host reset lasts.
     wire flag_rst;
-    wire dropped = !rst && !armed && arm_count == 2'd3 && request_sync != response_toggle;
+    wire dropped = !rst && !armed && arm_count == 2'd3 && request_sync != response_count;
 
     cdc_reset_sync flag_reset_sync (.clk(clk), .arst_in(board_rst), .rst_out(flag_rst));
 
     always @(posedge clk or posedge flag_rst) begin
         if (flag_rst) begin
-            response_toggle <= 1'b0;
+            response_count  <= 2'd0;
             response_data   <= 32'hFFFFFFFF;
         end else if (dropped) begin
-            response_toggle <= request_sync;
+            response_count  <= request_sync;
             response_data   <= 32'hFFFFFFFF;
         end else if (rst) begin
             response_data   <= 32'hFFFFFFFF;
         end else if (busy && bus_ack) begin
-            response_toggle <= request_seen;
+            response_count  <= request_seen;
             response_data   <= bus_err ? 32'hFFFFFFFF : bus_rdata;
         end
     end

@@ -21,6 +21,8 @@ module vpkt_resets #(
 
     output wire [3:0] card_rst,
     output wire       core_rst,
+    output wire       core_rst_source,      // asynchronous input of the core reset synchronizer
+    output wire       core_rst_next,        // its stage before core_rst, for copies of core_rst
     output wire       host_rst,
     output wire       sched_rst,
     output wire       egress_rst,
@@ -142,10 +144,21 @@ module vpkt_resets #(
         end
     endgenerate
 
-    cdc_reset_sync core_reset_sync (
+    // The core reset's last stage is kept apart, so that units far from here can keep
+    // copies of it that are released on the same edge (cdc_reset_copy).
+    assign core_rst_source = board_rst | !core_pll_locked | stretch[4];
+
+    cdc_reset_sync #(.STAGES(2)) core_reset_sync (
         .clk     (core_clk),
-        .arst_in (board_rst | !core_pll_locked | stretch[4]),
-        .rst_out (core_rst)
+        .arst_in (core_rst_source),
+        .rst_out (core_rst_next)
+    );
+
+    cdc_reset_copy core_reset_last (
+        .clk      (core_clk),
+        .arst_in  (core_rst_source),
+        .rst_next (core_rst_next),
+        .rst_out  (core_rst)
     );
 
     cdc_reset_sync sched_reset_sync (

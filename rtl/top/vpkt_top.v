@@ -164,6 +164,8 @@ module vpkt_top #(
     wire [15:0] reset_hold;
     wire [3:0] card_rst;
     wire       core_rst;
+    wire       core_rst_source;
+    wire       core_rst_next;
     wire       host_rst;
     wire       sched_rst;
     wire       egress_rst;
@@ -185,6 +187,8 @@ module vpkt_top #(
         .reset_hold      (reset_hold),
         .card_rst        (card_rst),
         .core_rst        (core_rst),
+        .core_rst_source (core_rst_source),
+        .core_rst_next   (core_rst_next),
         .host_rst        (host_rst),
         .sched_rst       (sched_rst),
         .egress_rst      (egress_rst),
@@ -201,7 +205,8 @@ module vpkt_top #(
     wire [3:0]   card_aligned;                  // status for probes, card_up is what counts
     /* verilator lint_on UNUSEDSIGNAL */
     wire [15:0]  card_stat;
-    wire [15:0]  card_stat_staged;
+    wire [63:0]  card_count;
+    wire         card_count_rst;
 
     genvar card;
     generate
@@ -232,18 +237,14 @@ module vpkt_top #(
                 .stat_symbol_error (card_stat[4*card + 3])
             );
 
-            // The event pulses take one more card-clock register on their way to the
-            // monitors' card-side counters in the control block, because a receiver at
-            // the far corner of the die is too far away for a single cycle.
-            reg [3:0] stat_staged;
-
-            always @(posedge card_sclk[card] or posedge card_rst[card])
-                if (card_rst[card])
-                    stat_staged <= 4'd0;
-                else
-                    stat_staged <= card_stat[4*card +: 4];
-
-            assign card_stat_staged[4*card +: 4] = stat_staged;
+            // The event counts are kept here in the card clock, beside the receiver, and
+            // only their Gray codes cross to the monitors in the control block.
+            cdc_count_source #(.EVENTS(4), .BITS(4)) stat_count (
+                .clk       (card_sclk[card]),
+                .count_rst (card_count_rst),
+                .event_in  (card_stat[4*card +: 4]),
+                .count     (card_count[16*card +: 16])
+            );
         end
     endgenerate
 
@@ -437,13 +438,12 @@ module vpkt_top #(
         .pps_in               (pps_in),
         .core_clk             (clk_core),
         .host_rst             (host_rst),
-        .core_rst             (core_rst),
+        .core_rst_source      (core_rst_source),
+        .core_rst_next        (core_rst_next),
         .sched_clk            (clk_sched),
         .sched_rst            (sched_rst),
         .time_clk             (clk_time),
         .time_rst             (time_rst),
-        .card_clk             (card_sclk),
-        .card_rst             (card_rst),
         .reset_ctrl           (reset_ctrl),
         .reset_hold           (reset_hold),
         .core_tbl_we          (core_tbl_we),
@@ -479,7 +479,8 @@ module vpkt_top #(
         .mon_code             (mon_code),
         .mon_amount           (mon_amount),
         .card_up              (card_up),
-        .card_stat            (card_stat_staged),
+        .card_count           (card_count),
+        .card_count_rst       (card_count_rst),
         .egress_stat          ({stat_lost, stat_packet, stat_empty, stat_underrun})
     );
 

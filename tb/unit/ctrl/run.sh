@@ -7,7 +7,7 @@ status=0
 
 RTL="rtl/top/resets.v rtl/ctrl/vpkt_ctrl.v rtl/ctrl/vpkt_spi.v rtl/ctrl/vpkt_reg_bridge.v
      rtl/ctrl/vpkt_time_base.v rtl/ctrl/vpkt_servo.v rtl/ctrl/vpkt_servo_sampler.v
-     rtl/ctrl/vpkt_monitors.v rtl/ctrl/vpkt_stat_sync.v
+     rtl/ctrl/vpkt_monitors.v
      rtl/gen/vpkt_regs_core.v rtl/gen/vpkt_regs_sched.v rtl/gen/vpkt_regs_time.v rtl/cdc/*.v"
 EGRESS="rtl/egress/vpkt_egress_tx.v rtl/egress/vpkt_enc_8b10b.v"
 
@@ -177,7 +177,7 @@ mutant spi_request_cleared_by_cs vpkt_spi.v \
 mutant flags_cleared_by_host_reset vpkt_spi.v \
     's/flag_reset_sync (.clk(clk), .arst_in(board_rst)/flag_reset_sync (.clk(clk), .arst_in(board_rst | rst)/'
 mutant dropped_request_not_flagged vpkt_spi.v \
-    "s/arm_count == 2'd3 \&\& request_sync != response_toggle/arm_count == 2'd3 \&\& 1'b0/"
+    "s/arm_count == 2'd3 \&\& request_sync != response_count/arm_count == 2'd3 \&\& 1'b0/"
 mutant reset_hold_ignored resets.v \
     "s/hold\[d\]    <= pulse_data\[23:8\];/hold[d]    <= 16'd16;/"
 mutant reset_hold_not_limited resets.v \

@@ -35,7 +35,7 @@ module tb_ctrl;
   logic board_rst_n = 1;
   logic core_locked = 0, link_locked = 0;
   wire [3:0] card_rst;
-  wire core_rst, host_rst, sched_rst, egress_rst, time_rst, spi_rst;
+  wire core_rst, core_rst_source, core_rst_next, host_rst, sched_rst, egress_rst, time_rst, spi_rst;
   wire [7:0] reset_ctrl;
   wire [15:0] reset_hold;
 
@@ -46,7 +46,8 @@ module tb_ctrl;
     .core_pll_locked(core_locked), .link_pll_locked(link_locked), .card_pll_locked(4'hF),
     .card_clk(card_clk), .core_clk(core_clk), .sched_clk(sched_clk), .egress_clk(egress_clk),
     .time_clk(time_clk), .reset_ctrl(reset_ctrl), .reset_hold(reset_hold),
-    .card_rst(card_rst), .core_rst(core_rst), .host_rst(host_rst), .sched_rst(sched_rst),
+    .card_rst(card_rst), .core_rst(core_rst), .core_rst_source(core_rst_source),
+    .core_rst_next(core_rst_next), .host_rst(host_rst), .sched_rst(sched_rst),
     .egress_rst(egress_rst), .time_rst(time_rst), .spi_rst(spi_rst));
 
   wire [3:0] nominal_card_rst;
@@ -58,7 +59,8 @@ module tb_ctrl;
     .core_pll_locked(core_locked), .link_pll_locked(link_locked), .card_pll_locked(4'hF),
     .card_clk(card_clk), .core_clk(core_clk), .sched_clk(sched_clk), .egress_clk(egress_clk),
     .time_clk(time_clk), .reset_ctrl(reset_ctrl), .reset_hold(16'd0),
-    .card_rst(nominal_card_rst), .core_rst(nominal_core_rst), .host_rst(), .sched_rst(nominal_sched_rst),
+    .card_rst(nominal_card_rst), .core_rst(nominal_core_rst), .core_rst_source(), .core_rst_next(),
+    .host_rst(), .sched_rst(nominal_sched_rst),
     .egress_rst(nominal_egress_rst), .time_rst(nominal_time_rst), .spi_rst());
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -232,12 +234,14 @@ module tb_ctrl;
     if (!eg_stop) eg_item(start, 100, 1);
   endtask
 
+  wire [63:0] card_count;
+  wire card_count_rst;
+
   vpkt_ctrl #(.REF_TIMEOUT(8'd40)) dut (
     .spi_rst(spi_rst), .spi_sclk(sclk), .spi_cs_n(cs_n), .spi_mosi(mosi), .spi_miso(miso),
     .host_irq_n(host_irq_n), .ref_10m(ref_10m), .pps_in(pps_in),
-    .core_clk(core_clk), .host_rst(host_rst), .core_rst(core_rst),
-    .sched_clk(sched_clk), .sched_rst(sched_rst), .time_clk(time_clk), .time_rst(time_rst),
-    .card_clk(card_clk), .card_rst(card_rst),
+    .core_clk(core_clk), .host_rst(host_rst), .core_rst_source(core_rst_source),
+    .core_rst_next(core_rst_next), .sched_clk(sched_clk), .sched_rst(sched_rst), .time_clk(time_clk), .time_rst(time_rst),
     .reset_ctrl(reset_ctrl), .reset_hold(reset_hold),
     .core_tbl_we(core_tbl_we), .core_tbl_addr(core_tbl_addr), .core_tbl_wdata(core_tbl_wdata),
     .commit_req(commit_req), .commit_cancel(commit_cancel), .commit_busy(commit_busy | force_busy),
@@ -251,7 +255,15 @@ module tb_ctrl;
     .time_load_valid(time_load_valid), .time_load_data(time_load_data),
     .inc_valid(inc_valid), .inc_data(inc_data),
     .mon_valid(mon_valid), .mon_flow(mon_flow), .mon_code(mon_code), .mon_amount(mon_amount),
-    .card_up(card_up), .card_stat(card_stat), .egress_stat({eg_lost, eg_packet, eg_empty, eg_underrun}));
+    .card_up(card_up), .card_count(card_count), .card_count_rst(card_count_rst),
+    .egress_stat({eg_lost, eg_packet, eg_empty, eg_underrun}));
+
+  // The card-side counts, placed beside each receiver in the top level
+  for (genvar c = 0; c < 4; c++) begin : card_counts
+    cdc_count_source #(.EVENTS(4), .BITS(4)) source (
+      .clk(card_clk[c]), .count_rst(card_count_rst), .event_in(card_stat[4*c +: 4]),
+      .count(card_count[16*c +: 16]));
+  end
 
   // Drives one late-skip event for flow 9 in exactly the cycle that the monitors see
   // the clear of flow 9, which is the race the counters must resolve as count 1.

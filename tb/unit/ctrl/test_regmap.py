@@ -209,9 +209,9 @@ FLOW_WORDS = ("CTRL", "FORMAT", "SIZES", "LINES", "RING", "DEST", "FIRST_HI", "F
 
 
 def flow_fields(card, slot, spacing_ns, spacing_frac=0, mask=1, first_ns=10**9, period_ns=40_000_000,
-                lines=576, f=1440, l=1440, epoch=1):
+                lines=576, f=1440, l=1440, epoch=1, base=0):
     return dict(enable=1, card=card, slot=slot, epoch=epoch, group_bytes=4, k=-(-l // f), f=f, l=l,
-                active_lines=lines, first_frame=0, base=0, slots=8, dest=0xD0000000 | (card << 3) | slot,
+                active_lines=lines, first_frame=0, base=base, slots=8, dest=0xD0000000 | (card << 3) | slot,
                 first_ns=first_ns, period_ns=period_ns, spacing_ns=spacing_ns, spacing_frac=spacing_frac,
                 mask=mask)
 
@@ -330,7 +330,7 @@ def test_derated_increment_merged_spacing(generated):
         0: flow_fields(0, 0, 64000, mask=(1 << 3) | (1 << 6)),
         1: flow_fields(1, 0, 40000, first_ns=10**9 + 1000, mask=1 << 3),
         4: flow_fields(2, 1, 30000, first_ns=10**9 + 3100, mask=1 << 40),
-        5: flow_fields(2, 2, 30000, first_ns=10**9 + 13100, mask=1 << 40),
+        5: flow_fields(2, 2, 30000, first_ns=10**9 + 13100, mask=1 << 40, base=1440),
         6: flow_fields(3, 7, 30000, first_ns=10**9 + 23100, mask=1 << 40),
     }
     writes = table_writes(pymap, flows)
@@ -391,7 +391,7 @@ def check_whole_table(pymap, banks, flows, writes, intended_receivers):
 def commit_sequence():
     first = {
         0: flow_fields(0, 0, 64000, mask=1 << 1),
-        1: flow_fields(0, 3, 40000, mask=(1 << 1) | (1 << 2)),
+        1: flow_fields(0, 3, 40000, mask=(1 << 1) | (1 << 2), base=1440),
         2: flow_fields(2, 5, 30000, mask=1 << 9),
     }
     second = {index: dict(fields) for index, fields in first.items()}
@@ -460,7 +460,7 @@ def host_map(request, generated):
 
 def fragment_flow(card, slot, f, l, group_bytes, enable=1):
     fields = flow_fields(card, slot, 64000, mask=1 << (card * 8 + slot), f=f, l=l)
-    fields.update(enable=enable, group_bytes=group_bytes)
+    fields.update(enable=enable, group_bytes=group_bytes, packing={4: 0, 5: 1}.get(group_bytes, 0))
     assert f % group_bytes == 0 and l % group_bytes == 0
     return fields
 

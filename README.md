@@ -67,17 +67,15 @@ Figures below name the run or commit that made them. Simulation and place-and-ro
 
 ## Known issues
 
-- **The core has little margin on some seeds.** In run 18 the core clock is 140.1, 124.2, 143.2 and 127.4 MHz on seeds 1 to 4, and seed 2 misses. Its worst path, and seed 3's, is the top-level core reset from its synchronizer straight into the clock enable of the SPI port's bus request in the control block (6.76 ns of route): the control block uses the core reset in logic without a registered copy of its own, against the rule that no reset net spans the die in one cycle. Seed 2 also took router1 4,820 s against 693 to 1,532 for the others. A change anywhere in the netlist can move a seed across the line (`runs/pnr_12_closed.rst`).
+- **The core has little margin on some seeds.** In run 18 the core clock is 140.1, 124.2, 143.2 and 127.4 MHz on seeds 1 to 4, and seed 2 misses. Its worst path, and seed 3's, was the top-level core reset from its synchronizer straight into the clock enable of the SPI port's bus request in the control block (6.76 ns of route), because the control block used the core reset in logic without a registered copy of its own. The control block and its monitors now take copies of their own (`cdc_reset_copy`), released on the same edge as the core reset, but that RTL has not been placed and routed yet. Seed 2 also took router1 4,820 s against 693 to 1,532 for the others. A change anywhere in the netlist can move a seed across the line (`runs/pnr_12_closed.rst`).
 - **The core's own logic misses its out-of-context aim.** Out of context the core reaches 141.0 to 155.1 MHz on seeds 1 to 4 (RTL of d84d846) against the 165 MHz that would leave it a third faster than its clock. The limits there are the store halves' read mux, whose blocks sit up to 50 columns from the half's output register, the rings' commit arbiter and the head stage's accept loop.
 - **Some retimed logic is shown only by simulation.** The egress transmitter's early tick terms rely on ticks never coming in consecutive cycles and were checked against the previous transmitter by random simulation (mostly late drops, about 2.5 underruns per packet sent), not formally. Each unpacker byte mux's `offset` copy is registered a cycle late; the unit test cannot tell a copy two cycles late from it, because `offset` changes only on a fragment's last word. The builder's table block and the store use the block RAM's output register, checked only against the project's own DP16KD model.
 - **Router2 does not route about half of the placements.** On seed 1 three quarters of its overused wires lie around the block RAM row at y 82 in the lower left, on the rings' nets, and the count grows after iteration 16. The flow uses router1, which routed every seed of runs 15 to 18 and takes 9 to 26 minutes per seed (80 on run 18's seed 2) against 4 to 7 for router2.
 - **The design is large for the device.** 66,658 of 83,640 logic cells (80%) and 46,785 flip-flops in run 18. The scheduler with its limiter is about 21,900 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine), and the time base, SPI port and flow tables with the servo and the core's table copies 9,600 against 3,800; the servo carries its arithmetic on full-width values where 32-bit offsets would do. The scheduler lies across the core's path from the store to the egress in every placement (`runs/pnr_12_placement.png`).
-- **Egress counter limits.** EGRESS.LOST moves the open items into LOST once the packet FIFO's link has been down for 8 core cycles, so a link loss shorter than that would leave its items open until the next one; every reset the register map can request lasts at least 80 core cycles. The transmitter counts a packet when the last bits of its /T/ column load the output register, a delay (`SENT_DELAY`, 7) that must follow any change of the encoder's latency; the egress unit test's reset sweep fails if it does not. The card and scheduler counter events still cross through `vpkt_stat_sync`, which clears its pending counts when either side's link goes down, so an event pending at a card or scheduler reset can be dropped. The top-level check counts items and does not match them one by one, and allows PACKETS to differ by one from the packets seen at the bridge within 300 ns of a reset.
+- **Egress counter limits.** EGRESS.LOST moves the open items into LOST once the packet FIFO's link has been down for 8 core cycles, so a link loss shorter than that would leave its items open until the next one; every reset the register map can request lasts at least 80 core cycles. The transmitter counts a packet when the last bits of its /T/ column load the output register, a delay (`SENT_DELAY`, 7) that must follow any change of the encoder's latency; the egress unit test's reset sweep fails if it does not. The top-level check counts items and does not match them one by one, and allows PACKETS to differ by one from the packets seen at the bridge within 300 ns of a reset.
 - **The monitors' card masks have no write-back bypass.** This is safe because the status scan is granted at most every other cycle, and the control unit test counts any back-to-back access to one card row, but no broken copy has shown that count failing.
 - **The 96-receiver limiter is parametric but not built.** The flow-table mask field, the register map, the commit scan and the tolerance check are built for 64 receivers, so review findings L2 and L3 (scrub and mask reads at 96) have no test yet.
 - **The first access after a scheduler or time-domain reset lands when the register bridge's link is up, not on the domain's first edge.** The bridge refuses accesses until its link is up, 64 to 66 ns after the release, so `reset_first` places the read on the first core cycle of the link (edge 11 or 12 of the domain) and shows one a core cycle earlier refused. The core, card and egress resets are shown on their first cycle, and a write refused during a core reset is seen in the kept access flags (V9). `reset_first` runs in `make long`, not in CI, and its alignment constants assume no oscillator start phase and no PLL phase seed.
-- **The table writer does not check every entry rule.** It refuses flows whose K, F, L, pixel groups, ring size or partition break the specification's rules, but not two enabled flows whose rings overlap, two on the same card and slot, or a packing code that does not match the group size.
-- **Two requests dropped in one host reset** cancel in the request toggle and set no in-reset flag.
 - **Regions on logic cells cannot legalise**, because packed slices mix units, and regions on the store's block RAMs alone kept the static placer's refinement running for over an hour (`runs/pnr_03_explicit_buffers.rst`). `VPKT_FLOORPLAN=1` turns them on. No floorplan is used.
 - **Clock skew is only partly analysed.** nextpnr treats the global clock networks as ideal and does not time the edge-clock to PLL-made SCLK phase of cards 1 and 3.
 - **A long idle gap is not simulated.** The state that review finding V1 describes needs 2^31 columns (35.8 s) with every flow idle; the `idle` scenario covers 9 ms.
