@@ -8,6 +8,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import vpkt_regs  # noqa: E402
 
+PACKING_CODES = {group: code for code, group in vpkt_regs.PACKING_GROUP_BYTES.items()}
+
 COLUMN_NS = Fraction(50, 3)          # one link or card column, 10 bits at 600 Mb/s
 SPI_HALF_NS = 20.0                   # 25 MHz
 SPI_HOLD_NS = 40.0
@@ -64,7 +66,7 @@ class Flow:
         self.card = card
         self.slot = slot
         self.group = group
-        self.packing = packing if packing is not None else group
+        self.packing = packing if packing is not None else PACKING_CODES[group]
         self.F = F
         self.L = L
         self.K = -(-L // F)
