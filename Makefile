@@ -9,7 +9,7 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
 FORCE:
 
-.PHONY: full long ci lint synth pack pnr seeds release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
+.PHONY: full long ci lint synth pack pnr seeds cdc release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
 
 ci: lint pincheck regs-check model-test unit top pack faults
 
@@ -93,6 +93,21 @@ seeds: $(BUILD)/synth/$(TOP).json
 	PNR_DIR=$(BUILD)/pnr scripts/pnr.sh 3 > /dev/null & PNR_DIR=$(BUILD)/pnr scripts/pnr.sh 4 > /dev/null & wait
 	python3 scripts/unit_area.py $<
 	python3 scripts/seeds_report.py $(BUILD)/pnr $(SEED)
+
+# CLOCK CROSSINGS
+# The netlist check and the bad-input tests take about 15 s. The routed check derives
+# each seed's delays again from the routed netlist that scripts/pnr.sh keeps, so a
+# change of the table or the check needs no new route.
+CDC_SEEDS ?= 1 2 3 4
+
+cdc: $(BUILD)/synth/$(TOP).json
+	bash scripts/test_cdc.sh
+	python3 scripts/cdc_check.py --netlist $<
+	for seed in $(CDC_SEEDS); do \
+		python3 scripts/route_delays.py $(BUILD)/pnr/seed$$seed/routed.json.gz \
+			--out $(BUILD)/pnr/seed$$seed/route_delays.json || exit 1; \
+	done
+	python3 scripts/cdc_check.py --netlist $< --routed $(foreach seed,$(CDC_SEEDS),$(BUILD)/pnr/seed$(seed)/route_delays.json)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr

@@ -10,7 +10,7 @@ router=${ROUTER:-router1}
 
 # A seed is run again only when the content of its inputs changed.
 stamp=$( (cat $json constraints/vpkt.lpf ${PREPLACE:-constraints/dcc_place.py} scripts/pnr.sh \
-    scripts/placement_dump.py scripts/route_audit.py; nextpnr-ecp5 --version 2>&1;
+    scripts/placement_dump.py scripts/route_audit.py scripts/route_delays.py; nextpnr-ecp5 --version 2>&1;
     echo "$seed ${PLACER:-static} $router $PNR_EXTRA") | sha256sum)
 if [ -f $out/inputs.sha ] && [ "$(cat $out/inputs.sha)" = "$stamp" ] && [ -f $out/status ]; then
     cat $out/summary.txt
@@ -19,11 +19,14 @@ fi
 rm -rf $out
 mkdir -p $out
 
-PLACEMENT_CSV=$out/placement.csv nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+# The routed netlist is kept, so the crossing and pad delays can be derived again
+# by scripts/route_delays.py without routing.
+PLACEMENT_CSV=$out/placement.csv ROUTE_NETLIST=$json ROUTE_DELAYS=$out/route_delays.json \
+ROUTE_SNAPSHOT=$out/routed.json.gz nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json $json --lpf constraints/vpkt.lpf \
     --pre-place ${PREPLACE:-constraints/dcc_place.py} \
     --no-promote-globals --placer ${PLACER:-static} --router $router --seed $seed \
-    --post-route scripts/placement_dump.py \
+    --post-route scripts/placement_dump.py --post-route scripts/route_delays.py \
     --report $out/report.json --textcfg $out/vpkt.config $PNR_EXTRA \
     -l $out/nextpnr.log > $out/stdout.txt 2>&1
 status=$?

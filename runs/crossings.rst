@@ -1,0 +1,90 @@
+Clock crossing check on run 18
+==============================
+
+We ran the crossing check on the synthesized netlist of run 18 (RTL of d84d846, ``build/synth/vpkt_top.json``, SHA-256 61cce70d...c4fb3) and the routed delays on seed 1. ``make synth`` from this tree gave the same file, byte for byte, in 9.5 minutes. Seed 1 was placed and routed by ``scripts/pnr.sh`` as ``make seeds`` runs it (static placer, router1), in 23 minutes on one core. It met every clock with no hold violation, with the same Fmax as run 18's seed 1, and packed.
+
+Netlist check
+-------------
+
+The check found 1,699 crossing endpoints in 7 s. The first passes against the growing table went as follows.
+
+=============================================  =======  ======  =============================================
+Table                                          Rows     Faults  Remaining faults
+=============================================  =======  ======  =============================================
+empty                                          0        1,699   every crossing unlisted
+first table                                    77       511     ``[?]`` read as a character class
+instance patterns with literal brackets        77       2       ``sched.bank_crossing`` unlisted, holdover gate
+final, with tests/known_misses.txt             78       0       three known misses
+=============================================  =======  ======  =============================================
+
+The endpoints by kind are 1,175 held, 210 reset, 112 gray, 95 bit, 83 quiet, 20 stop and 4 storage. Three synchronizer inputs are formed from logic of several registers and stay as known misses:
+
+::
+
+    known miss: synchronizer input resets.lock_sync.sync_stage0_TRELLIS_FF_Q is formed from 2 registers (clocks.pll_lr, clocks.pll_ur)
+    known miss: synchronizer input ctrl.status_sync.sync_stage0_TRELLIS_FF_Q_1 is formed from 2 registers (ctrl.time_base.holdover_LUT4_Z_C_TRELLIS_FF_Q, ...)
+    known miss: synchronizer input ctrl.status_sync.sync_stage0_TRELLIS_FF_Q_2 is formed from 4 registers (egress.sync_crossing.ack_sync.sync_stage_rest_TRELLIS_FF_Q, ...)
+
+Routed bounds, seeds 1, 3 and 4
+-------------------------------
+
+Seeds 3 and 4 were routed the same way afterwards and met every clock with the Fmax of run 18. The delays were derived from each routed netlist by ``scripts/route_delays.py``. Every Gray skew and held-data delay is well inside its bound on all three seeds, and the first-stage bound is broken on one, two and seven synchronizers:
+
+::
+
+    seed 1: time_record_back ctrl.time_base.record_link.ack_sync.sync_stage0_TRELLIS_FF_Q: first-to-second stage route 2.37 ns over the bound 2.00 ns
+    seed 3: card_fifo_rd_pointer cards[0].rx.card_fifo.rd_pointer_sync.sync_stage0_TRELLIS_FF_Q_4: first-to-second stage route 1.48 ns over the bound 1.33 ns
+    seed 3: mute sched.mute_crossing.sync_stage0_TRELLIS_FF_Q_2: first-to-second stage route 2.64 ns over the bound 2.13 ns
+    seed 4: sched_bridge_request_back ctrl.sched_bridge.request_link.ack_sync.sync_stage0_TRELLIS_FF_Q: first-to-second stage route 2.51 ns over the bound 1.60 ns
+    seed 4: status_time ctrl.status_sync.sync_stage0_TRELLIS_FF_Q_1: first-to-second stage route 2.07 ns over the bound 1.60 ns
+    (and five more on seed 4, from 1.61 to 2.00 ns against 1.60 ns)
+
+nextpnr has no constraint that keeps the two stages of a synchronizer in one slice, so the pair lands wherever the placer puts each register. Every case still leaves at least 4.8 ns for resolution (``cards[0]`` read pointer on seed 3, of 6.67 ns), but the pairs are not placed close, and the nine rows are listed as known routed misses until the stages are placed together. The closest case of each bound:
+
+==========  =====  ======================================================  =======  =======  =======  =======
+Bound       Cases  Closest                                                 Seed 1   Seed 3   Seed 4   Bound
+==========  =====  ======================================================  =======  =======  =======  =======
+stage       207    worst synchronizer of the seed                          2.37     2.64     2.51     see log
+skew        15     ``cards[*].rx.card_fifo.rd_pointer_sync``               0.62     0.93     0.82     6.67
+delay       410    ``egress.sync_crossing`` held data (egress, 2 T)        1.64     1.39     1.62     13.33
+==========  =====  ======================================================  =======  =======  =======  =======
+
+Pad paths, seed 1
+-----------------
+
+In ns. Arrival is at the first register's input (inputs) or at the pad cell (outputs), with the pad buffer to be added for outputs. Clock insertion is the routed clock arcs to that register, with the pad buffer of a clock pad, but without the delays of global buffers and PLLs.
+
+================  ========  ======  =======  ========  ===========  =========  =========
+Port              Type      Buffer  Latest   Earliest  Clock        Registers  Insertion
+================  ========  ======  =======  ========  ===========  =========  =========
+spi_cs_n          LVCMOS33  0.97    5.61     4.62      clk_spi      54         1.22
+spi_mosi          LVCMOS33  0.97    4.43     3.63      clk_spi      5          1.22
+board_rst_n       LVCMOS33  0.97    5.74     3.16      clk_spi      92         1.22
+ref_10m           LVCMOS33  0.97    2.11     2.11      clk_time     1          0.15
+pps_in            LVCMOS33  0.97    2.09     2.09      clk_time     1          0.15
+bridge_pause      LVCMOS25  0.88    4.26     4.26      clk_sched    1          0.15
+cardN_lane[k]     LVDS      0.44    0.49     0.49      cardN_eclk   1 each     0.25 to 0.94
+spi_miso          LVCMOS33  2.19    5.38     4.27      clk_spi      7          1.22
+spi_miso          LVCMOS33  2.19    4.84     4.51      clk_core     4          0.15
+host_irq_n        LVCMOS33  2.19    3.11     3.11      clk_core     1          0.15
+egress_lane[k]    LVDS      0.96    1.08     1.08      eclk_egress  1 each     0.25
+egress_clk[k]     LVDS25E   1.77    1.08     1.08      eclk_egress  1 each     0.25
+================  ========  ======  =======  ========  ===========  =========  =========
+
+``spi_miso`` shows ACCESS_STATUS during the first byte from four clk_core registers, through two levels of logic, so its first eight bits are not timed to SCLK. The clock column names the domain of the latest register. board_rst_n reaches 92 registers in several domains, the latest of them an SPI frame register's reset. The card and egress figures are the same for every lane to the nearest 10 ps.
+
+Shown to fail
+-------------
+
+``scripts/test_cdc.sh`` builds the two-clock design of tests/cases/cdc and requires a failure with its own message on each bad input: a crossing without a synchronizer, a synchronizer fed by a gate of two registers, a cell of unknown type, a cell input that no model covers, a missing netlist, a table row that matches nothing, a known miss that passes, a routed delay bound of 0.01 ns, a delay file of another netlist and a missing delay file. Turning two of its failing cases into passing ones made the script report both and exit 1. On the full netlist we also connected one ``core.decision_link.fetch_data`` register to a ``ctrl.time_base.record_link.hold_data`` register in a copy of the JSON, which gave
+
+::
+
+    FAIL: unlisted crossing clk_time -> clk_core into core.decision_link.fetch_data[0].DI from ctrl.time_base.record_link.hold_data[88]
+
+and a copy of the table with the card write pointers' skew bound at 0.1 T gave ``card_fifo_wr_pointer cards[2].rx.card_fifo.wr_pointer_sync.sync_stage0: routed skew 0.85 ns over the bound 0.80 ns``.
+
+Not run
+-------
+
+Seed 2 was stopped after 59 minutes of router1, still clearing congestion (it took 80 minutes in run 18), so it is not checked and ``make cdc`` with its default seeds has not passed yet. Seed 1 was routed twice. The first route saved its routed netlist through a scratch hook equal to the snapshot part of ``route_delays.py``. The second ran ``scripts/pnr.sh`` with the post-route hook as committed here, which added 67 s to the 28-minute run, and its delay file is identical to the one derived from the first route. The cell delays are the Trellis worst corner only, and the block RAM crossing of the packet FIFO has no routed bound.

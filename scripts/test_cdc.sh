@@ -1,0 +1,68 @@
+#!/bin/bash
+set -u
+work=$(mktemp -d)
+trap 'rm -rf $work' EXIT
+cases=tests/cases/cdc
+status=0
+
+# A failure must also print the expected message, so a crash does not count.
+expect() {
+    local want=$1 label=$2 message=$3
+    shift 3
+    "$@" > $work/out.txt 2>&1
+    local got=$?
+    local good=no
+    if [ "$want" = pass ] && [ $got -eq 0 ]; then
+        good=yes
+    fi
+    if [ "$want" = fail ] && [ $got -ne 0 ] && grep -q -- "$message" $work/out.txt; then
+        good=yes
+    fi
+    if [ $good = yes ]; then
+        echo "test_cdc: $label: $want as expected"
+    else
+        echo "test_cdc: $label: expected $want with '$message', exit code $got"
+        cat $work/out.txt
+        status=1
+    fi
+}
+
+# NETLISTS
+for variant in CLEAN UNSYNCED GATED; do
+    yosys -q -p "read_verilog -D$variant -DSYNTHESIS $cases/pair.v rtl/cdc/cdc_bit_sync.v; synth_ecp5 -top pair -nowidelut -json $work/$variant.json" || exit 1
+done
+python3 - $work/CLEAN.json $work/UNKNOWN.json $work/SPARE.json <<'PY'
+import json, sys
+design = json.load(open(sys.argv[1]))
+cells = design["modules"]["pair"]["cells"]
+name = next(name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF")
+cells[name]["type"] = "TRELLIS_FX"
+json.dump(design, open(sys.argv[2], "w"))
+cells[name]["type"] = "TRELLIS_FF"
+cells[name]["port_directions"]["SPARE"] = "input"
+cells[name]["connections"]["SPARE"] = cells[name]["connections"]["CLK"]
+json.dump(design, open(sys.argv[3], "w"))
+PY
+[ -f $work/UNKNOWN.json ] && [ -f $work/SPARE.json ] || exit 1
+
+check="python3 scripts/cdc_check.py --clocks $cases/clocks.csv --misses $cases/no_misses.txt"
+listed="python3 scripts/cdc_check.py --clocks $cases/clocks.csv --misses $cases/level_miss.txt"
+expect pass "clean pair" "" $check --crossings $cases/crossings.csv --netlist $work/CLEAN.json
+expect fail "crossing without a synchronizer" "unlisted crossing clk_a -> clk_b into out_b" $check --crossings $cases/crossings.csv --netlist $work/UNSYNCED.json
+expect fail "synchronizer fed by a gate" "formed from 2 registers" $check --crossings $cases/crossings.csv --netlist $work/GATED.json
+expect pass "listed miss that fails" "" $listed --crossings $cases/crossings.csv --netlist $work/GATED.json
+expect fail "listed miss that passes" "listed as a known miss but passes" $listed --crossings $cases/crossings.csv --netlist $work/CLEAN.json
+expect fail "unknown cell type" "unknown type TRELLIS_FX" $check --crossings $cases/crossings.csv --netlist $work/UNKNOWN.json
+expect fail "unmodelled input pin" "input SPARE is not modelled" $check --crossings $cases/crossings.csv --netlist $work/SPARE.json
+expect fail "missing netlist" "none.json is missing" $check --crossings $cases/crossings.csv --netlist $work/none.json
+expect fail "table row with no crossing" "(stale): no crossing in the netlist" $check --crossings $cases/extra_crossings.csv --netlist $work/CLEAN.json
+
+# ROUTED DELAYS
+ROUTE_NETLIST=$work/CLEAN.json ROUTE_CLOCKS=$cases/clocks.csv ROUTE_DELAYS=$work/delays.json \
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $work/CLEAN.json --lpf $cases/pair.lpf \
+    --seed 1 --post-route scripts/route_delays.py -q -l $work/pnr.log > $work/pnr.txt 2>&1 || { cat $work/pnr.txt; exit 1; }
+expect pass "routed pair" "" $check --crossings $cases/crossings.csv --netlist $work/CLEAN.json --routed $work/delays.json
+expect fail "bound tighter than the route" "over the bound 0.01 ns" $check --crossings $cases/tight_crossings.csv --netlist $work/CLEAN.json --routed $work/delays.json
+expect fail "delay file of another netlist" "routed from another netlist" $check --crossings $cases/crossings.csv --netlist $work/GATED.json --routed $work/delays.json
+expect fail "missing delay file" "delay file .* is missing" $check --crossings $cases/crossings.csv --netlist $work/CLEAN.json --routed $work/none.json
+exit $status

@@ -12,6 +12,7 @@ The packetizer takes up to 32 uncompressed video flows from four input cards, ea
 | doc/units.rst | module boundaries and the records between them |
 | doc/formats.rst | arithmetic for every supported format, store and ring sizing (generated) |
 | doc/pins.rst | pin and bank plan |
+| doc/crossings.rst | clock crossing table, synchronizer kinds and their routed bounds |
 | doc/scheduler.rst, doc/control.rst | scheduler and control-plane notes |
 | doc/design_review.rst | review findings, fixes and what covers them |
 | runs/ | records of the place-and-route, out-of-context timing and full-load runs |
@@ -41,6 +42,7 @@ Outside CI:
 | Command | Does |
 |---|---|
 | `make seeds` | places and routes the whole design on four seeds side by side, packs each bitstream, prints the resources of each unit and every seed's Fmax and hold, and fails unless the committed seed (`SEED`, 1) and one other meet every clock |
+| `make cdc` | checks every clock crossing in the synthesized netlist against `constraints/crossings.csv`, runs the check's bad-input tests, and checks the routed delays of each seed in `CDC_SEEDS` (1 to 4) against the table's bounds; the netlist part takes about 15 s |
 | `make pnr SEED=n` | one seed; `PLACER`, `ROUTER`, `PNR_DIR` and `PNR_EXTRA` pass to `scripts/pnr.sh`, and `VPKT_FLOORPLAN=1` adds the store regions |
 | `make full` | the full-load top-level run (32 flows, 5.76 Gb/s in, one frame of the largest format), about 40 minutes |
 | `make long` | the top-level scenarios kept out of CI for their length: `phases` in four draws, `idle`, the nine servo scenarios with a shortened second and `reset_first` (about 35 minutes) |
@@ -82,5 +84,7 @@ Figures below name the run or commit that made them. Simulation and place-and-ro
 - **Clock skew is only partly analysed.** nextpnr treats the global clock networks as ideal and does not time the edge-clock to PLL-made SCLK phase of cards 1 and 3.
 - **A long idle gap is not simulated.** The state that review finding V1 describes needs 2^31 columns (35.8 s) with every flow idle; the `idle` scenario covers 9 ms.
 - **Icarus cannot run the top-level testbench** (vvp 13 stops at start-up in the card model), so the four-state run of the release checks is not done. The core's unit testbench runs on Icarus.
-- **Release checks not yet run:** line coverage, the smoke test on the synthesized netlist, routed-delay bounds for every clock crossing, the I/O timing budget and the clock and reset plan document.
+- **Three synchronizers take their input from logic, and synchronizer stages are not placed together.** `resets.lock_sync` takes the AND of the two PLL locks, and `ctrl.status_sync` takes `holdover_time` (a gate of two time base registers) and `sched_egress_up` (a gate of four scheduler registers), so each can pass a glitch. nextpnr places the two stages of a synchronizer independently, and the route between them is over 0.2 of the destination period on one, two and seven synchronizers of seeds 1, 3 and 4 of run 18 (at most 2.64 ns). All are known misses of `make cdc` (`runs/crossings.rst`).
+- **`spi_miso` is driven from two domains.** During the first byte it shows ACCESS_STATUS from clk_core registers through logic, so those bits are not timed to SCLK.
+- **Release checks not yet run:** line coverage, the smoke test on the synthesized netlist, the routed crossing bounds on seed 2 (seeds 1, 3 and 4 are checked), the I/O timing budget and the clock and reset plan document.
 - **Choices where the specification is silent**, kept in the unit notes: decisions made while the core is in reset are dropped, tau_min is read when a commit is due, RESTART records follow the time load after a scheduler reset by 33 to 48 slots, and the table writer takes D from every enabled flow, which makes tolerances generous.
