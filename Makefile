@@ -9,7 +9,7 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
 FORCE:
 
-.PHONY: full long ci lint synth pack pnr seeds release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
+.PHONY: full long coverage ci lint synth pack pnr seeds release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
 
 ci: lint pincheck regs-check model-test unit top pack faults
 
@@ -56,6 +56,15 @@ full:
 long:
 	python3 scripts/run_top.py --timeout 3000 phases phases:1 phases:2 phases:3 idle servo_lock servo_lock:1 servo_hold \
 		servo_return servo_return:1 servo_set servo_gap servo_reset servo_short reset_first
+
+# LINE COVERAGE, outside CI
+# COVERAGE_SET takes ci, cov, long, full or all, or scenario names.
+COVERAGE_SET ?= all
+COVERAGE_MIN ?= 90
+COVERAGE_PARALLEL ?= 6
+coverage:
+	VPKT_COVERAGE_BUILD=$(BUILD)/coverage python3 scripts/coverage.py --set "$(COVERAGE_SET)" \
+		--minimum $(COVERAGE_MIN) --parallel $(COVERAGE_PARALLEL)
 
 # PLANTED FAULTS
 faults:

@@ -18,7 +18,7 @@ import vpkt_check  # noqa: E402
 
 BUILD = Path(os.environ.get("VPKT_VERIF_BUILD", ROOT / "build" / "verif"))
 CI_SET = ["basic", "all32", "burst", "pause", "drift", "wrap", "commit", "cardloss", "resets",
-          "spi_cs", "lateline", "errors", "refuse", "longpause"]
+          "spi_cs", "lateline", "errors", "refuse", "longpause", "cov_regs"]
 # These would take the CI set past about 6 minutes on two jobs.
 OUTSIDE_CI = ["full", "phases", "phases:1", "phases:2", "phases:3", "idle"]
 # Steering runs need a few milliseconds of a shortened second each, too long for CI.
@@ -40,12 +40,14 @@ def sources(top_file=None):
     return rtl, prims, bench
 
 
-def build_top(jobs, top_file=None):
+def build_top(jobs, top_file=None, coverage=False):
     rtl, prims, bench = sources(top_file)
     if not (ROOT / "rtl" / "top" / "vpkt_top.v").exists():
         raise SystemExit("run_top: rtl/top/vpkt_top.v does not exist yet")
     BUILD.mkdir(parents=True, exist_ok=True)
     obj = BUILD / ("obj_top" if not top_file else "obj_top_alt")
+    if coverage:
+        obj = obj.with_name(obj.name + "_cov")
     binary = obj / "Vtb_vpkt"
     inputs = rtl + prims + bench + [ROOT / "tb" / "top" / "probes.svh"]
     if binary.exists() and binary.stat().st_mtime > max(p.stat().st_mtime for p in inputs):
@@ -55,12 +57,15 @@ def build_top(jobs, top_file=None):
                "-Wno-TIMESCALEMOD", "-Wno-MULTIDRIVEN", "--top-module", "tb_vpkt", "-j", str(jobs),
                "-Mdir", str(obj), "-I" + str(ROOT / "tb" / "top"), "-I" + str(ROOT / "rtl" / "gen"),
                "-I" + str(ROOT / "sim" / "prims")] + [str(p) for p in prims + rtl + bench]
+    if coverage:
+        command.insert(1, "--coverage-line")
     print("building", binary, flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
-    (BUILD / "build_top.log").write_text(result.stdout + result.stderr)
+    log = BUILD / (obj.name.replace("obj_", "build_") + ".log")
+    log.write_text(result.stdout + result.stderr)
     if result.returncode != 0:
         sys.stderr.write(result.stderr[-6000:])
-        raise SystemExit(f"run_top: verilator build failed, see {BUILD / 'build_top.log'}")
+        raise SystemExit(f"run_top: verilator build failed, see {log}")
     return binary
 
 
@@ -77,7 +82,7 @@ def run_folder(name):
     return BUILD / "runs" / name.replace(":", "_")
 
 
-def start_scenario(binary, name):
+def start_scenario(binary, name, coverage=False):
     run_dir = run_folder(name)
     if run_dir.exists():
         shutil.rmtree(run_dir)
@@ -86,6 +91,8 @@ def start_scenario(binary, name):
     # extra simulator arguments, such as the PLL phase seed, are kept with the run
     plusargs = list(getattr(plan, "plusargs", ()))
     (run_dir / "plusargs").write_text("".join(arg + "\n" for arg in plusargs))
+    if coverage:
+        plusargs.append(f"+verilator+coverage+file+{run_dir / 'coverage.dat'}")
     log = open(run_dir / "sim.log", "w")
     process = subprocess.Popen([str(binary), f"+run_dir={run_dir}"] + plusargs, stdout=log,
                                stderr=subprocess.STDOUT)
@@ -131,6 +138,8 @@ def main():
     parser.add_argument("--parallel", type=int, default=2, help="simulations at once")
     parser.add_argument("--top", help="another file for vpkt_top, for trying a change")
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--coverage", action="store_true",
+                        help="run a line-coverage build, keeping coverage.dat in each run folder")
     args = parser.parse_args()
 
     if args.list:
@@ -193,13 +202,13 @@ def main():
             report(name, errors, summary, time.time() - started)
             tally(name, errors)
     elif names:
-        binary = build_top(args.jobs, args.top)
+        binary = build_top(args.jobs, args.top, args.coverage)
         waiting, running = list(names), []
         while waiting or running:
             while waiting and len(running) < args.parallel:
                 name = waiting.pop(0)
                 try:
-                    running.append(start_scenario(binary, name))
+                    running.append(start_scenario(binary, name, args.coverage))
                 except (ValueError, KeyError) as error:
                     report(name, [f"scenario could not be built: {error}"], {}, 0)
                     tally(name, [str(error)])

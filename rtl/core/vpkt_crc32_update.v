@@ -9,6 +9,9 @@ module vpkt_crc32_update #(
 
     localparam WIDTH = 8 * BYTES + 32;
 
+    // verilator coverage_off
+    // They run only at elaboration, for the localparam taps below, so no simulation counts them.
+
     // Bit-serial form, only run at elaboration
     function [31:0] advance;
         input [31:0]        crc;
@@ -37,6 +40,8 @@ module vpkt_crc32_update #(
             end
         end
     endfunction
+
+    // verilator coverage_on
 
     // Each output is one XOR of its taps, which maps to a shallow LUT tree
     // where the unrolled serial form left a chain many levels deep.

@@ -27,6 +27,9 @@ module vpkt_rx_parser (
     localparam [31:0] RESIDUE_PAD1 = 32'h39DD08E2;
     localparam [31:0] RESIDUE_PAD2 = 32'h4E3D5E5C;
 
+    // verilator coverage_off
+    // They run only at elaboration, for the localparam masks below, so no simulation counts them.
+
     // Effect of 24 bits on a CRC register that holds them in its low bits. The
     // update is linear, so the part due to each lane byte is formed a stage early.
     function [31:0] crc_spread;
@@ -52,6 +55,8 @@ module vpkt_rx_parser (
             end
         end
     endfunction
+
+    // verilator coverage_on
 
     // SPREAD TERMS
     // Each result bit is the parity of the masked input, which synthesis maps to a
