@@ -92,7 +92,7 @@ Every synchronized reference edge stores the integer nanoseconds of the time of 
 Servo
 ~~~~~
 
-``vpkt_servo`` takes events and updates one at a time, in this order when several wait: enable or disable, holdover or return, a time set, a host increment, an update. Each event is one cycle. An update latches its measurements and settings, runs two divisions of 71 cycles in one serial restoring divider (``f`` first, then ``e``), and then the steps of the control law, one add, shift or limit per cycle, so no carry chain is longer than 64 bits. Every compare has its own register, so no carry chain feeds another or the sequencer. The band limit is two cycles, both compares against the band edges and then the select, and a magnitude test is two signed compares side by side. The average's weight comes from the bit length of the sample count before the new sample, which saturates at ``2^a``. An update ends about 1.7 us after the 1PPS pin edge (170 cycles).
+``vpkt_servo`` takes events and updates one at a time, in this order when several wait: enable or disable, holdover or return, a time set, a host increment, an update. Each event is one cycle. An update latches its measurements and settings, runs two divisions of 71 cycles in one serial restoring divider (``f`` first, then ``e``), and then the steps of the control law, one add, shift or limit per cycle, so no carry chain is longer than 48 bits. The integral, the average and the samples are signed offsets from 128 ns, 32 bits once band-limited, and a sum or sample before its limit is 43 bits. The increment in use stays 64 bits, because the host can write any value with the servo off, and a sample takes its offset saturated at 2^41 - 1, which is limited to the band exactly as the whole value would be. Every compare has its own register, so no carry chain feeds another or the sequencer. The band limit is two cycles, both compares against the band edges and then the select, and a magnitude test is two signed compares side by side. The average's weight comes from the bit length of the sample count before the new sample, which saturates at ``2^a``. An update ends about 1.7 us after the 1PPS pin edge (170 cycles).
 
 Verilog takes a sum as unsigned when any operand is, and an arithmetic shift inside it then shifts in zeros. Every signed shift therefore has its own register before it is added.
 
@@ -132,7 +132,7 @@ Trim batches
 Resources and timing of the time base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Yosys ``synth_ecp5 -nowidelut`` of ``vpkt_time_base`` with the servo and sampler gives 3,284 LUT4, 3,954 FF and 1,357 CCU2C, against 243, 849 and 140 before the servo, and ``vpkt_ctrl`` as a whole grows from 4,205 to 7,449 LUT4 and from 4,649 to 7,873 FF. Most of it is the servo's 64-bit registers and the selects in front of them, the 71-bit divider, the two 104-bit and 64-bit crossings and the batch path. Every value of the control law stays within the band of 128 ns, so the arithmetic could be carried as 32-bit offsets, which is the first step if the device needs the room.
+Yosys ``synth_ecp5 -nowidelut`` of ``vpkt_time_base`` with the servo and sampler gives 3,284 LUT4, 3,954 FF and 1,357 CCU2C, against 243, 849 and 140 before the servo, and ``vpkt_ctrl`` as a whole grows from 4,205 to 7,449 LUT4 and from 4,649 to 7,873 FF. Most of it was the servo's 64-bit registers and the selects in front of them, the 71-bit divider, the two 104-bit and 64-bit crossings and the batch path. With the control law carried as offsets and the divider's numerator cut to its 32 upper bits, the same synthesis of ``vpkt_time_base`` gives 2,851 LUT4, 3,731 FF and 1,110 CCU2C, against 3,318, 3,973 and 1,357 on 8e1d876, and the servo alone 1,855 LUT4 and 511 CCU2C against 2,340 and 767. Out of context on seed 1 (time clock at 133 MHz, scheduler 125) ``vpkt_time_base`` reaches 143.5 MHz on the time clock (aim 133) against 162.4 MHz for 8e1d876, and its worst path is in the record crossing, not in the servo.
 
 Out of context (``scripts/ooc.sh`` on ``vpkt_ctrl``, time clock at 133 MHz, core 166, scheduler 125, SCLK 33, seeds 1 to 3 side by side):
 
@@ -294,4 +294,4 @@ Verification
 
 ``tb/unit/ctrl/run.sh`` runs the generator tests (pytest), the regs check on the tree and on a copy with a hand-edited decoder, lint, and the control testbench in Verilator and Icarus. The testbench drives vpkt_resets and vpkt_ctrl with an SPI host at 25 MHz and models of the core table and the scheduler. It covers the first transfer after reset, CS_n raised 20 ns and 5 ns after the last edge, a cut transfer, bad addresses, both table copies, refusal while busy, commit launch, refusal and cancel, latched reads of scheduling time, the time base loads and references, holdover, card counts, egress counts from the transmitter itself with an egress reset and a scheduler reset from RESET_CTRL in mid-packet (the four EGRESS counters must add up to the items written), the 48-bit byte count across 2^32, a clear in the same cycle as an increment, reads of each domain in reset, the first access after each reset, a counter read placed in the first cycle after a core reset and in the last cycle of it, a read timeout with the scheduler clock stopped, access flags and a dropped write across a host reset, RESET_HOLD, and the reset lengths in domain cycles. A run with a flipped data bit on the wire and each broken copy of the RTL in the script must fail it. The testbench turns the servo off before it writes STEER_INC.
 
-The time base has its own testbench, ``tb_time_base``, which runs in Verilator with the oscillator 120 ppm off and a 1PPS period of 500 us. It checks the accumulator against a full-width sum in every cycle, so no step other than a load passes, and it carries a scheduler that follows the record rule of the specification. In order it covers host increments with the servo off, lock from power-up, the steady phase at the pin, a 40 ns push of scheduling time trimmed back, a 250 ns gap of the 10 MHz, holdover on the 10 MHz with the oscillator moved during it and the slewed return, a set at the 1PPS, a set between two edges, a missed 1PPS edge, a return a third of a period off, a scheduler reset, a time reset in LOCKED and the servo switched off and on (with the three-period rule). Its servo log is replayed through the model's servo, which must give every record. ``run.sh`` also builds twelve copies of the time base with a planted fault each (split carry, synchronizer delay, slew limit, holdover increment, trim sign, a record after a time reset, the set at the 1PPS, the presence timeout, the missed edge, the far return, the short interval, the integral bound) and runs them side by side, and each must fail the testbench or the replay.
+The time base has its own testbench, ``tb_time_base``, which runs in Verilator with the oscillator 120 ppm off and a 1PPS period of 500 us. It checks the accumulator against a full-width sum in every cycle, so no step other than a load passes, and it carries a scheduler that follows the record rule of the specification. In order it covers host increments with the servo off, lock from power-up, the steady phase at the pin, a 40 ns push of scheduling time trimmed back, a 250 ns gap of the 10 MHz, holdover on the 10 MHz with the oscillator moved during it and the slewed return, a set at the 1PPS, a set between two edges, a missed 1PPS edge, a return a third of a period off, a scheduler reset, a time reset in LOCKED, the servo switched off and on (with the three-period rule), and the servo switched on from a host increment far above the band, whose first sample must be the upper band edge. Its servo log is replayed through the model's servo, which must give every record. ``run.sh`` also builds thirteen copies of the time base with a planted fault each (split carry, synchronizer delay, slew limit, holdover increment, trim sign, a record after a time reset, the set at the 1PPS, the presence timeout, the missed edge, the far return, the short interval, the integral bound, a host increment above the band saturated as one below it) and runs them side by side, and each must fail the testbench or the replay.

@@ -73,12 +73,12 @@ increment (pass)              {bank, group}, 16         16                    ho
 tolerance (pass)              {bank, group}, 16         16                    host write, pass and scan read
 TAT (pass)                    group, 8                  32                    pass write and read
 charged TAT (pass)            group, 8                  32                    pass write and read
-thresholds (conformance)      group, 4                  2 x 20                pass write, conformance read
+thresholds (all lanes)        group pair, 4             P x 2 x 20, twice     pass write, conformance read
 flow set (conformance)        {bank, group}, 8          32                    scan write, conformance read
 mask (one for the limiter)    {bank, flow}, 64          R                     scan write, charge read
 ============================  ========================  ====================  =================================
 
-Every memory has an asynchronous read and at most 64 words, so each maps to TRELLIS_DPR16X4 cells. At 64 receivers the flow sets take 128 cells, the thresholds 160, the two TAT memories 64 each, the increments and tolerances 32 each and the masks 64, 544 in all, and 816 at 96 receivers. No mask is held in flip-flops.
+Every memory but the thresholds has an asynchronous read and at most 64 words, so each maps to TRELLIS_DPR16X4 cells. At 64 receivers the flow sets take 128 cells, the two TAT memories 64 each, the increments and tolerances 32 each and the masks 64, 384 in all, and 576 at 96 receivers. No mask is held in flip-flops. Every conformance lane reads its thresholds with the same address, and the pass writes those of a whole pass group at once, so the thresholds are two rows of block RAM, one for the even and one for the odd pass groups, each ``P x 40`` bits wide (9 block RAMs a row at 64 receivers, 14 at 96). They replace 160 distributed RAM cells, about 960 logic cells once packed.
 
 Threshold pass
 ~~~~~~~~~~~~~~
@@ -128,7 +128,7 @@ Phase  R    A    B    C    D    L    S0   S1   S2   Also
 11                         7    2    1    0
 =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ==================================================
 
-The threshold memories are written in phases 4 to 11 and read in phases 9 to 0. Where the two overlap (phases 9 to 11) the pass writes groups 2 and 3 and the conformance reads groups 0 to 2, and group 3's words are written by the end of phase 11, before they are read. The TAT memories are read at phase ``g`` and written at phases ``2 + g`` (TAT) and ``3 + g`` (charged TAT), after their read.
+The threshold memories are written in phases 4 to 11 and read in phases 9 to 0. Where the two overlap (phases 9 to 11) the pass writes groups 2 and 3 and the conformance reads groups 0 to 2, and group 3's words are written by the end of phase 11, before they are read. No group is read in the cycle it is written, so the block RAMs need no collision logic. The TAT memories are read at phase ``g`` and written at phases ``2 + g`` (TAT) and ``3 + g`` (charged TAT), after their read.
 
 At 64 receivers the conformance has 16 comparators of 20 bits (24 at 96), where a conformance in one cycle needs 64 comparators and 64 threshold selects.
 
@@ -249,7 +249,7 @@ Conformance is compared on 20 bits, not 32. While the link runs, x lies from 64 
 Resources and timing
 --------------------
 
-Out of context, ``vpkt_scheduler`` with its crossings is synthesized with ``synth_ecp5 -nowidelut`` and placed and routed with ``nextpnr-ecp5 --out-of-context`` for the LFE5U-85F-8, with both clocks constrained at 125 MHz, a third above 93.75 MHz. The scheduler clock reaches 126.7, 129.3 and 137.1 MHz on seeds 1 to 3. The flattened netlist takes 11,706 LUT4, 3,265 CCU2C, 802 TRELLIS_DPR16X4, 15,037 flip-flops, 14 DP16KD and one MULT18X18D, about 23,000 LUT positions when a DPR16X4 is counted as six.
+Out of context, ``vpkt_scheduler`` with its crossings is synthesized with ``synth_ecp5 -nowidelut`` and placed and routed with ``nextpnr-ecp5 --out-of-context`` for the LFE5U-85F-8, with both clocks constrained at 125 MHz, a third above 93.75 MHz. The flattened netlist takes 11,703 LUT4, 3,265 CCU2C, 642 TRELLIS_DPR16X4, 14,428 flip-flops, 32 DP16KD and one MULT18X18D, about 22,100 LUT positions when a DPR16X4 is counted as six. Before the limiter's thresholds moved to block RAM it took 802 DPR16X4, 15,068 flip-flops and 14 DP16KD, and the scheduler clock reached 126.7, 129.3 and 137.1 MHz on seeds 1 to 3. With the thresholds in block RAM it reaches 130.4 MHz on seed 1 and 125.9 MHz on seed 2, against 130.3 MHz for 8e1d876 on seed 1 in the same session. The worst paths are in the send search (seed 1) and the due set's filing (seed 2), none in the limiter. Seed 3 was not run.
 
 The units below were synthesized with the hierarchy kept, so their sums differ a little from the flattened netlist.
 
@@ -266,12 +266,12 @@ skip tree (32-bit keys)     1,078    527    1,078   0         0       0
 advance and engine          2,107    478    2,971   160       10      0
 tables and scan             951      266    1,296   0         2       1
 records                     190      3      31      39        0       0
-limiter                     2,306    704    4,376   544       0       0
+limiter                     2,306    704    3,757   384       18      0
 crossings and wiring        110      12     131     59        0       0
-total                       12,290   3,425  15,187  802       14      1
+total                       12,290   3,425  14,568  642       32      1
 ==========================  =======  =====  ======  ========  ======  ====
 
-The requirements' estimate for the wheel, scheduler and limiter together is 11,500 LUTs, and we use about twice that. Most of it is per flow: the due set's counts, keys and compare flags of 32 flows, the two search trees and the advance. In the limiter, distributed RAM holds the masks, flow sets, thresholds and GCRA state, and at six LUT positions a cell it costs 3,300 positions, against the 4,096 mask flip-flops and the 64 comparators it replaces.
+The requirements' estimate for the wheel, scheduler and limiter together is 11,500 LUTs, and we use about twice that. Most of it is per flow: the due set's counts, keys and compare flags of 32 flows, the two search trees and the advance. In the limiter, distributed RAM holds the masks, flow sets and GCRA state, and at six LUT positions a cell it costs 2,300 positions, against the 4,096 mask flip-flops and the 64 comparators it replaces. The thresholds are in 18 block RAMs.
 
 Limits
 ------

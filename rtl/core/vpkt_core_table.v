@@ -159,15 +159,17 @@ module vpkt_core_table (
     end
 
     // CONTROL WORD COPIES
-    // Enable, card, slot and epoch of both banks are kept in registers for the
-    // flow lookup and the flush masks.
+    // Enable, card and slot of both banks are kept in registers for the flow lookup
+    // and the flush masks. The masks need only whether a flow's epochs differ between
+    // the banks, so the epochs sit in distributed RAM and one flag a flow is kept.
     reg [31:0] enable_0, enable_1;
     reg [1:0]  card_0  [0:31];
     reg [1:0]  card_1  [0:31];
     reg [2:0]  slot_0  [0:31];
     reg [2:0]  slot_1  [0:31];
-    reg [7:0]  epoch_0 [0:31];
-    reg [7:0]  epoch_1 [0:31];
+    (* ram_style = "distributed" *)
+    reg [7:0]  epoch_mem [0:63];     // {bank, flow}
+    reg [31:0] epoch_differs;
 
     integer f;
     integer e;
@@ -175,16 +177,17 @@ module vpkt_core_table (
     // The table survives a core reset, as the scheduler's copy does, so these
     // registers and the memories below start at zero from configuration only.
     initial begin
-        enable_0 = 32'd0;
-        enable_1 = 32'd0;
+        enable_0      = 32'd0;
+        enable_1      = 32'd0;
+        epoch_differs = 32'd0;
         for (e = 0; e < 32; e = e + 1) begin
-            card_0[e]  = 2'd0;
-            card_1[e]  = 2'd0;
-            slot_0[e]  = 3'd0;
-            slot_1[e]  = 3'd0;
-            epoch_0[e] = 8'd0;
-            epoch_1[e] = 8'd0;
+            card_0[e] = 2'd0;
+            card_1[e] = 2'd0;
+            slot_0[e] = 3'd0;
+            slot_1[e] = 3'd0;
         end
+        for (e = 0; e < 64; e = e + 1)
+            epoch_mem[e] = 8'd0;
     end
 
     // A CTRL write is decoded to its bank and flow in a register of its own, so
@@ -208,14 +211,43 @@ module vpkt_core_table (
                 enable_0[f] <= ctrl_data[0];
                 card_0[f]   <= ctrl_data[2:1];
                 slot_0[f]   <= ctrl_data[5:3];
-                epoch_0[f]  <= ctrl_data[13:6];
             end
             if (ctrl_hit[32 + f]) begin
                 enable_1[f] <= ctrl_data[0];
                 card_1[f]   <= ctrl_data[2:1];
                 slot_1[f]   <= ctrl_data[5:3];
-                epoch_1[f]  <= ctrl_data[13:6];
             end
+        end
+    end
+
+    // EPOCHS
+    // The other bank's epoch is read beside the decode. A write into that same entry
+    // in the cycle before has not reached the RAM yet, so it is forwarded. The forward
+    // is chosen after the read register, because synthesis turns a forward in front of
+    // it into a registered RAM address, which put the RAM inside a 7.4 ns path.
+    reg        epoch_write;
+    reg [5:0]  epoch_index;
+    reg [7:0]  epoch_read;
+    reg        epoch_forward;
+    reg [7:0]  epoch_written;
+    wire [5:0] other_index = {~shadow, write_addr[8:4]};
+    wire [7:0] epoch_other = epoch_forward ? epoch_written : epoch_read;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            epoch_write <= 1'b0;
+        else
+            epoch_write <= write && write_addr[3:0] == 4'd0;
+    end
+
+    always @(posedge clk) begin
+        epoch_index   <= {shadow, write_addr[8:4]};
+        epoch_read    <= epoch_mem[other_index];
+        epoch_forward <= epoch_write && epoch_index == other_index;
+        epoch_written <= ctrl_data[13:6];
+        if (epoch_write) begin
+            epoch_mem[epoch_index]          <= ctrl_data[13:6];
+            epoch_differs[epoch_index[4:0]] <= ctrl_data[13:6] != epoch_other;
         end
     end
 
@@ -252,9 +284,9 @@ module vpkt_core_table (
     always @(posedge clk) begin
         for (t = 0; t < 32; t = t + 1) begin
             removed_1[t]   <= enable_0[t] && !enable_1[t];
-            restarted_1[t] <= enable_1[t] && (!enable_0[t] || epoch_0[t] != epoch_1[t]);
+            restarted_1[t] <= enable_1[t] && (!enable_0[t] || epoch_differs[t]);
             removed_0[t]   <= enable_1[t] && !enable_0[t];
-            restarted_0[t] <= enable_0[t] && (!enable_1[t] || epoch_0[t] != epoch_1[t]);
+            restarted_0[t] <= enable_0[t] && (!enable_1[t] || epoch_differs[t]);
         end
     end
 
@@ -281,34 +313,32 @@ module vpkt_core_table (
     end
 
     // UNPACKER ENTRY FIELDS
-    // The fields an unpacker needs for a line, by bank and flow
-    reg [3:0]  entry_k     [0:63];
-    reg [10:0] entry_f     [0:63];
-    reg [15:0] entry_l     [0:63];
-    reg [15:0] entry_first [0:63];
-    reg [12:0] entry_base  [0:63];
-    reg [5:0]  entry_n     [0:63];
+    // The fields an unpacker needs for a line, by bank and flow, one block RAM for each
+    // table word. A lookup reads the active bank and a write goes to the shadow bank,
+    // and a bank becomes the shadow only at a commit, after every lookup of it has
+    // been read, so a read never meets a write of its own entry.
+    (* ram_style = "block", no_rw_check *) reg [3:0]  entry_format [0:63];  // K
+    (* ram_style = "block", no_rw_check *) reg [26:0] entry_sizes  [0:63];  // F, L
+    (* ram_style = "block", no_rw_check *) reg [15:0] entry_first  [0:63];
+    (* ram_style = "block", no_rw_check *) reg [18:0] entry_ring   [0:63];  // base, N
 
     wire [5:0] entry_index = {shadow, write_addr[8:4]};
 
     always @(posedge clk) begin
         if (write && write_addr[3:0] == 4'd1)
-            entry_k[entry_index] <= write_data[19:16];
-        if (write && write_addr[3:0] == 4'd2) begin
-            entry_f[entry_index] <= write_data[10:0];
-            entry_l[entry_index] <= write_data[31:16];
-        end
+            entry_format[entry_index] <= write_data[19:16];
+        if (write && write_addr[3:0] == 4'd2)
+            entry_sizes[entry_index] <= {write_data[10:0], write_data[31:16]};
         if (write && write_addr[3:0] == 4'd3)
             entry_first[entry_index] <= write_data[31:16];
-        if (write && write_addr[3:0] == 4'd4) begin
-            entry_base[entry_index] <= write_data[12:0];
-            entry_n[entry_index]    <= write_data[21:16];
-        end
+        if (write && write_addr[3:0] == 4'd4)
+            entry_ring[entry_index] <= {write_data[12:0], write_data[21:16]};
     end
 
     // LOOKUP PIPELINE
     // The turn picks a card, the next stage matches the active bank's control
-    // words, then the lowest match is isolated, encoded and its fields read.
+    // words, then the lowest match is isolated and encoded, and its fields are
+    // read from the block RAMs with the encoded flow.
     reg [1:0]  turn;
     reg        a_valid;
     reg [1:0]  a_card;
@@ -333,6 +363,7 @@ module vpkt_core_table (
     reg [4:0]  d_flow;
     reg [11:0] group_low;
     reg [4:0]  encoded;
+    reg [65:0] d_entry;
     integer    j;
     integer    m;
     integer    g;
@@ -397,14 +428,15 @@ module vpkt_core_table (
         d_bank  <= c_bank;
         d_found <= c_any != 4'd0;
         d_flow  <= encoded;
+        d_entry <= {entry_format[{c_bank, encoded}], entry_sizes[{c_bank, encoded}],
+                    entry_first[{c_bank, encoded}], entry_ring[{c_bank, encoded}]};
 
         answer_card  <= d_card;
         answer_id    <= d_id;
         answer_found <= d_found;
         answer_flow  <= d_flow;
         answer_bank  <= d_bank;
-        answer_entry <= {entry_k[{d_bank, d_flow}], entry_f[{d_bank, d_flow}], entry_l[{d_bank, d_flow}],
-                         entry_first[{d_bank, d_flow}], entry_base[{d_bank, d_flow}], entry_n[{d_bank, d_flow}]};
+        answer_entry <= d_entry;
     end
 
     // FLUSH DELIVERY

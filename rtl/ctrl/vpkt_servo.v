@@ -21,7 +21,7 @@ module vpkt_servo (
     input  wire [31:0] pps_error,
     input  wire [31:0] freq_error,
     input  wire        freq_valid,
-    input  wire [63:0] phase,
+    input  wire [47:0] phase,
     input  wire        phase_valid,
 
     output reg  [63:0] increment,
@@ -37,7 +37,7 @@ module vpkt_servo (
     output reg         origin_valid,
     output reg  [15:0] updates,
     output reg  [31:0] last_error,
-    output reg  [63:0] average,
+    output reg  [31:0] average,                 // less NOMINAL
     output reg         update_done,
     output reg         event_done,
     output reg  [2:0]  event_code
@@ -45,24 +45,36 @@ module vpkt_servo (
 
     localparam [1:0] OFF = 2'd0, HOLD = 2'd1, ACQUIRE = 2'd2, LOCKED = 2'd3;
     localparam [63:0] NOMINAL = {32'd128, 32'd0};
-    localparam [63:0] BAND = 64'd109951162;          // 200 ppm of 128 ns, rounded down
+    localparam [31:0] BAND = 32'd109951162;          // 200 ppm of 128 ns, rounded down
     localparam [31:0] PPS_DELAY = 32'd25;
+    localparam WORK_BITS = 43;
 
     localparam [2:0] EVENT_HOLD = 3'd1, EVENT_BACK = 3'd2, EVENT_SET = 3'd3,
                      EVENT_ENABLE = 3'd4, EVENT_DISABLE = 3'd5, EVENT_MANUAL = 3'd6;
 
     assign record_increment = increment;
 
+    // OFFSETS FROM NOMINAL
+    // The frequency values are kept as signed offsets from 128 ns. Once band-limited they
+    // fit in 28 bits, and an unlimited sum or sample fits in WORK_BITS. The increment in
+    // use can be any unsigned host value, so its offset is saturated at 2^41 - 1, which is
+    // far enough above the band that a sample from it is limited exactly as from the
+    // whole increment. The offset is registered, and a sample is taken at least 140
+    // cycles after any change of the increment.
+    wire [9:0]  increment_ns = increment[41:32] - 10'd128;
+    wire        increment_fits = increment[63:32] < 32'd640;
+    reg  [41:0] increment_offset;
+
     // SETTINGS AND MEASUREMENTS OF AN UPDATE
     // Latched at the start, so the probe and the arithmetic see the same values. The
     // state at the start is kept for the testbench probes only.
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [1:0]  state_start;
+    reg  [63:0] phase_q;                         // sign-extended for the probes
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [31:0] pps_error_q;
     reg  [31:0] freq_error_q;
     reg         freq_valid_q;
-    reg  [63:0] phase_q;
     reg         phase_valid_q;
     reg  [30:0] period_q;
     reg  [3:0]  kp_q, ki_q, average_q, count_q;
@@ -74,13 +86,32 @@ module vpkt_servo (
     // Two cycles: both compares against the band edges into registers, then the select.
     // Every compare in this unit has its own register, so no carry chain feeds another
     // or the sequencer.
-    function [63:0] band_limit(input above, input below, input [63:0] value);
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [31:0] band_limit(input above, input below, input [WORK_BITS-1:0] value);
         if (above)
-            band_limit = NOMINAL + BAND;
+            band_limit = BAND;
         else if (below)
-            band_limit = NOMINAL - BAND;
+            band_limit = -BAND;
         else
-            band_limit = value;
+            band_limit = value[31:0];
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    function [WORK_BITS-1:0] widen(input [31:0] offset);
+        widen = {{(WORK_BITS-32){offset[31]}}, offset};
+    endfunction
+
+    function over_band(input [WORK_BITS-1:0] value);
+        over_band = $signed(value) > $signed(widen(BAND));
+    endfunction
+
+    function under_band(input [WORK_BITS-1:0] value);
+        under_band = $signed(value) < -$signed(widen(BAND));
+    endfunction
+
+    // A band-limited offset as a whole increment
+    function [63:0] nominal_plus(input [31:0] offset);
+        nominal_plus = {offset[31] ? 32'd127 : 32'd128, offset};
     endfunction
 
     function [4:0] bit_length(input [15:0] value);
@@ -95,14 +126,15 @@ module vpkt_servo (
 
     // SERIAL DIVIDER
     // floor(x 2^39 / P) by restoring division over the 71 bits of the numerator, with the
-    // quotient limited to 2^40 - 1.
-    reg  [70:0] divide_numerator;
+    // quotient limited to 2^40 - 1. Only the upper 32 bits of the numerator are kept,
+    // because zeros follow them.
+    reg  [31:0] divide_numerator;
     reg  [31:0] divide_remainder;
     reg  [40:0] divide_quotient;
     reg         divide_over;
     reg  [6:0]  divide_count;
     reg         divide_busy;
-    wire [32:0] divide_shifted = {divide_remainder, divide_numerator[70]};
+    wire [32:0] divide_shifted = {divide_remainder, divide_numerator[31]};
     wire        divide_fits = divide_shifted >= {2'b0, period_q};
     wire [39:0] divide_result = (divide_over || divide_quotient[40]) ? {40{1'b1}} : divide_quotient[39:0];
 
@@ -118,7 +150,7 @@ module vpkt_servo (
     reg         update_pending, origin_pending, manual_pending;
     reg  [63:0] manual_value;
     reg         enable_q;
-    reg  [63:0] integral;
+    reg  [31:0] integral;
     reg         average_valid;
     reg  [15:0] samples;                         // in the average, up to 2^a
     reg  [15:0] samples_before;                  // the count before this sample
@@ -130,29 +162,30 @@ module vpkt_servo (
     reg         measured;                        // this update has a phase origin
     reg  [31:0] error;
     reg  [39:0] v_magnitude;
-    reg  [63:0] sample;
+    reg  [31:0] sample;
     reg         above_band, below_band;
     reg  [31:0] error_magnitude;
     reg         error_far, error_good;
     reg  [27:0] slew_half;
     reg         trim_above, trim_below;
-    reg  [63:0] average_difference;
-    reg  [63:0] average_step;
+    reg  [31:0] average_difference;
+    reg  [31:0] average_step;
     reg  [40:0] u;
     reg  [40:0] proportional;
     reg  [40:0] integral_step;
     reg         saturated;
     reg         integrate;
-    reg  [63:0] sample_error;
-    reg  [63:0] sample_step;
-    reg  [63:0] sum;
+    reg  [31:0] sample_error;
+    reg  [31:0] sample_step;
+    reg  [WORK_BITS-1:0] work;                   // sample, integral or sum before the limit
     reg         average_add;
 
-    wire [63:0] trim_bound = {26'd0, trim_limit_q, 32'd0};
+    wire [47:0] trim_bound = {10'd0, trim_limit_q, 32'd0};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             increment        <= NOMINAL;
+            increment_offset <= 42'd0;
             record_valid     <= 1'b0;
             record_trim      <= 40'd0;
             take_origin      <= 1'b0;
@@ -164,7 +197,7 @@ module vpkt_servo (
             origin_valid     <= 1'b0;
             updates          <= 16'd0;
             last_error       <= 32'd0;
-            average          <= NOMINAL;
+            average          <= 32'd0;
             update_done      <= 1'b0;
             event_done       <= 1'b0;
             event_code       <= 3'd0;
@@ -182,7 +215,7 @@ module vpkt_servo (
             slew_q           <= 28'd0;
             window_q         <= 16'd0;
             trim_limit_q     <= 6'd0;
-            divide_numerator <= 71'd0;
+            divide_numerator <= 32'd0;
             divide_remainder <= 32'd0;
             divide_quotient  <= 41'd0;
             divide_over      <= 1'b0;
@@ -194,7 +227,7 @@ module vpkt_servo (
             manual_pending   <= 1'b0;
             manual_value     <= 64'd0;
             enable_q         <= 1'b1;
-            integral         <= NOMINAL;
+            integral         <= 32'd0;
             average_valid    <= 1'b0;
             samples          <= 16'd0;
             samples_before   <= 16'd0;
@@ -206,7 +239,7 @@ module vpkt_servo (
             measured         <= 1'b0;
             error            <= 32'd0;
             v_magnitude      <= 40'd0;
-            sample           <= 64'd0;
+            sample           <= 32'd0;
             above_band       <= 1'b0;
             below_band       <= 1'b0;
             error_magnitude  <= 32'd0;
@@ -215,16 +248,16 @@ module vpkt_servo (
             slew_half        <= 28'd0;
             trim_above       <= 1'b0;
             trim_below       <= 1'b0;
-            average_difference <= 64'd0;
-            average_step     <= 64'd0;
+            average_difference <= 32'd0;
+            average_step     <= 32'd0;
             u                <= 41'd0;
             proportional     <= 41'd0;
             integral_step    <= 41'd0;
             saturated        <= 1'b0;
             integrate        <= 1'b0;
-            sample_error     <= 64'd0;
-            sample_step      <= 64'd0;
-            sum              <= 64'd0;
+            sample_error     <= 32'd0;
+            sample_step      <= 32'd0;
+            work             <= {WORK_BITS{1'b0}};
             average_add      <= 1'b0;
         end else begin
             record_valid   <= 1'b0;
@@ -233,6 +266,8 @@ module vpkt_servo (
             interval_clear <= 1'b0;
             update_done    <= 1'b0;
             event_done     <= 1'b0;
+
+            increment_offset <= increment_fits ? {increment_ns, increment[31:0]} : {1'b0, {41{1'b1}}};
 
             // Requests wait while an update runs, so every one is taken in order.
             if (update)
@@ -249,7 +284,7 @@ module vpkt_servo (
                 divide_remainder <= divide_fits ? divide_shifted[31:0] - {1'b0, period_q} : divide_shifted[31:0];
                 divide_quotient  <= {divide_quotient[39:0], divide_fits};
                 divide_over      <= divide_over | divide_quotient[40];
-                divide_numerator <= {divide_numerator[69:0], 1'b0};
+                divide_numerator <= {divide_numerator[30:0], 1'b0};
                 divide_count     <= divide_count - 7'd1;
                 if (divide_count == 7'd1)
                     divide_busy <= 1'b0;
@@ -261,8 +296,8 @@ module vpkt_servo (
                 if (enable && !enable_q) begin
                     enable_q        <= 1'b1;
                     state           <= HOLD;
-                    integral        <= increment;
-                    average         <= increment;
+                    integral        <= increment[31:0];
+                    average         <= increment[31:0];
                     average_valid   <= 1'b0;
                     samples         <= 16'd0;
                     frequency_valid <= 1'b0;
@@ -286,11 +321,11 @@ module vpkt_servo (
                     // Without an average yet the proportional part is dropped.
                     if (average_valid) begin
                         integral     <= average;
-                        increment    <= average;
+                        increment    <= nominal_plus(average);
                         record_trim  <= 40'd0;
                         record_valid <= 1'b1;
                     end else if (frequency_valid) begin
-                        increment    <= integral;
+                        increment    <= nominal_plus(integral);
                         record_trim  <= 40'd0;
                         record_valid <= 1'b1;
                     end
@@ -332,7 +367,7 @@ module vpkt_servo (
                 pps_error_q   <= pps_error;
                 freq_error_q  <= freq_error;
                 freq_valid_q  <= freq_valid;
-                phase_q       <= phase;
+                phase_q       <= {{16{phase[47]}}, phase};
                 phase_valid_q <= phase_valid;
                 period_q      <= period;
                 kp_q          <= kp;
@@ -349,7 +384,7 @@ module vpkt_servo (
             MEASURE: begin
                 samples_limit    <= 16'd1 << average_q;
                 error            <= measured ? pps_error_q - PPS_DELAY : 32'd0;
-                divide_numerator <= {freq_error_q[31] ? -freq_error_q : freq_error_q, 39'd0};
+                divide_numerator <= freq_error_q[31] ? -freq_error_q : freq_error_q;
                 divide_remainder <= 32'd0;
                 divide_quotient  <= 41'd0;
                 divide_over      <= 1'b0;
@@ -362,7 +397,7 @@ module vpkt_servo (
                 slew_half       <= {1'b0, slew_q[27:1]};
             end else begin
                 v_magnitude      <= divide_result;
-                divide_numerator <= {error_magnitude, 39'd0};
+                divide_numerator <= error_magnitude;
                 divide_remainder <= 32'd0;
                 divide_quotient  <= 41'd0;
                 divide_over      <= 1'b0;
@@ -395,16 +430,17 @@ module vpkt_servo (
 
             // FREQUENCY SAMPLE AND AVERAGE
             SAMPLE: begin
-                sample <= freq_error_q[31] ? increment + {24'd0, v_magnitude} : increment - {24'd0, v_magnitude};
-                step   <= SAMPLE_OFFSET;
+                work <= freq_error_q[31] ? {increment_offset[41], increment_offset} + {3'd0, v_magnitude}
+                                         : {increment_offset[41], increment_offset} - {3'd0, v_magnitude};
+                step <= SAMPLE_OFFSET;
             end
             SAMPLE_OFFSET: begin
-                above_band <= sample > NOMINAL + BAND;
-                below_band <= sample < NOMINAL - BAND;
+                above_band <= over_band(work);
+                below_band <= under_band(work);
                 step       <= SAMPLE_LIMIT;
             end
             SAMPLE_LIMIT: begin
-                sample <= band_limit(above_band, below_band, sample);
+                sample <= band_limit(above_band, below_band, work);
                 step   <= AVERAGE_SHIFT;
             end
             // The step's sample was taken at 128 ns, the worst of all, so it sets F only.
@@ -467,40 +503,42 @@ module vpkt_servo (
             end
             INTEGRATE: begin
                 if (integrate)
-                    integral <= integral + {{23{integral_step[40]}}, integral_step};
+                    work <= widen(integral) + {{(WORK_BITS-41){integral_step[40]}}, integral_step};
                 else if (sample_taken)
-                    integral <= integral + sample_step;
+                    work <= widen(integral) + widen(sample_step);
+                else
+                    work <= widen(integral);
                 if (saturated)
                     proportional <= proportional[40] ? -{13'd0, slew_q} : {13'd0, slew_q};
                 step <= INTEGRAL_OFFSET;
             end
             INTEGRAL_OFFSET: begin
-                above_band <= integral > NOMINAL + BAND;
-                below_band <= integral < NOMINAL - BAND;
+                above_band <= over_band(work);
+                below_band <= under_band(work);
                 step       <= INTEGRAL_LIMIT;
             end
             INTEGRAL_LIMIT: begin
-                integral <= band_limit(above_band, below_band, integral);
+                integral <= band_limit(above_band, below_band, work);
                 step     <= SUM;
             end
             SUM: begin
-                sum  <= integral + {{23{proportional[40]}}, proportional};
+                work <= widen(integral) + {{(WORK_BITS-41){proportional[40]}}, proportional};
                 step <= SUM_OFFSET;
             end
             SUM_OFFSET: begin
-                above_band <= sum > NOMINAL + BAND;
-                below_band <= sum < NOMINAL - BAND;
+                above_band <= over_band(work);
+                below_band <= under_band(work);
                 step       <= SUM_LIMIT;
             end
             SUM_LIMIT: begin
-                increment <= band_limit(above_band, below_band, sum);
+                increment <= nominal_plus(band_limit(above_band, below_band, work));
                 step      <= FINISH;
             end
 
             // LOCK AND RECORD
             FINISH: begin
-                trim_above   <= $signed(phase_q) > $signed(trim_bound);
-                trim_below   <= $signed(phase_q) < -$signed(trim_bound);
+                trim_above   <= $signed(phase_q[47:0]) > $signed(trim_bound);
+                trim_below   <= $signed(phase_q[47:0]) < -$signed(trim_bound);
                 origin_valid <= frequency_valid;
                 last_error   <= error;
                 if (error_good)

@@ -364,7 +364,7 @@ module vpkt_time_base #(
     wire [63:0] record_increment;
     wire [39:0] record_trim;
     wire [63:0] servo_increment;
-    wire [63:0] average;
+    wire [31:0] average_offset;
     reg         manual;
 
     always @(posedge clk or posedge rst)
@@ -394,7 +394,7 @@ module vpkt_time_base #(
         .pps_error        (pps_error),
         .freq_error       (freq_error),
         .freq_valid       (freq_valid),
-        .phase            ({{16{update_phase[47]}}, update_phase}),
+        .phase            (update_phase),
         .phase_valid      (update_phase_valid),
         .increment        (servo_increment),
         .record_valid     (record_valid),
@@ -409,7 +409,7 @@ module vpkt_time_base #(
         .origin_valid     (origin_valid),
         .updates          (updates),
         .last_error       (phase_error),
-        .average          (average),
+        .average          (average_offset),
         .update_done      (),
         .event_done       (),
         .event_code       ()
@@ -419,11 +419,10 @@ module vpkt_time_base #(
     // The offsets are read in 32 bits, which hold the whole band.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0] increment_offset = servo_increment - NOMINAL;
-    wire [63:0] average_offset = average - NOMINAL;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign freq_offset = increment_offset[31:0];
-    assign hold_offset = average_offset[31:0];
+    assign hold_offset = average_offset;
 
     // SCHEDULER LOADS AND RECORDS
     // A scheduler reset seen here asks for a time load and the increment in use, with no

@@ -280,6 +280,31 @@ module vpkt_sched_limiter #(
             fill_bank   <= mask_bank;
         end
 
+    // THRESHOLDS
+    // Both thresholds of every pass lane, a row for each pair of pass groups, with the
+    // even groups in one block RAM and the odd groups in the other. The pass writes a
+    // row at phases 4 to 11 and the conformance lanes read one at phases 9 to 0, never
+    // the row written in the same cycle, so no collision logic is needed.
+    (* ram_style = "block", no_rw_check *) reg [PASS*2*WINDOW-1:0] limit_even_mem [0:3];
+    (* ram_style = "block", no_rw_check *) reg [PASS*2*WINDOW-1:0] limit_odd_mem  [0:3];
+    reg [PASS*2*WINDOW-1:0] limits_even, limits_odd;
+    integer limit_row;
+
+    initial
+        for (limit_row = 0; limit_row < 4; limit_row = limit_row + 1) begin
+            limit_even_mem[limit_row] = {PASS*2*WINDOW{1'b0}};
+            limit_odd_mem[limit_row]  = {PASS*2*WINDOW{1'b0}};
+        end
+
+    always @(posedge clk) begin
+        if (c_valid && !c_group[0])
+            limit_even_mem[c_group[2:1]] <= pass_limits;
+        if (c_valid && c_group[0])
+            limit_odd_mem[c_group[2:1]] <= pass_limits;
+        limits_even <= limit_even_mem[limit_group];
+        limits_odd  <= limit_odd_mem[limit_group];
+    end
+
     // CONFORMANCE
     // Lane m of group g holds receiver C g + m. S0 reads the flow set and the
     // threshold that the charge selects, S1 compares x with it, and S2 ORs the flow
@@ -289,15 +314,13 @@ module vpkt_sched_limiter #(
     generate
         for (m = 0; m < CONF; m = m + 1) begin : g_conf
             // thresholds, from pass lane m mod P when pass group g is 2 g' + m / P
-            (* ram_style = "distributed" *) reg [2*WINDOW-1:0] limit_mem [0:3];
-            integer entry;
-            initial
-                for (entry = 0; entry < 4; entry = entry + 1)
-                    limit_mem[entry] = {2*WINDOW{1'b0}};
+            wire [2*WINDOW-1:0] limits;
 
-            always @(posedge clk)
-                if (c_valid && c_group[0] == (m >= PASS))
-                    limit_mem[c_group[2:1]] <= pass_limits[2*WINDOW*(m % PASS) +: 2*WINDOW];
+            if (m < PASS) begin : g_even
+                assign limits = limits_even[2*WINDOW*m +: 2*WINDOW];
+            end else begin : g_odd
+                assign limits = limits_odd[2*WINDOW*(m - PASS) +: 2*WINDOW];
+            end
 
             // flow set, one 8 x 4 memory per nibble of flows
             wire [31:0] set_read;
@@ -327,11 +350,6 @@ module vpkt_sched_limiter #(
             for (j = 0; j < 4; j = j + 1) begin : g_charge
                 assign charge_of[j] = charged[CONF*j + m];
             end
-
-            // THRESHOLD READ, a cycle ahead of S0
-            reg [2*WINDOW-1:0] limits;
-            always @(posedge clk)
-                limits <= limit_mem[limit_group];
 
             // S0
             reg  [31:0]       s0_set;

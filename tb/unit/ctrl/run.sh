@@ -128,7 +128,7 @@ time_base_mutants <<'LIST'
 swapped_carry|vpkt_time_base.v|s/low_sum\[LOW_BITS\] ? high_sum_carry : high_sum/low_sum[LOW_BITS] ? high_sum : high_sum_carry/
 pps_delay_kept|vpkt_servo.v|s/pps_error_q - PPS_DELAY/pps_error_q/
 no_slew_limit|vpkt_servo.v|s/proportional <= proportional\[40\] ? -{13'd0, slew_q} : {13'd0, slew_q};/proportional <= proportional;/
-holdover_keeps_increment|vpkt_servo.v|/integral     <= average;/{n;s/increment    <= average;/increment    <= increment;/}
+holdover_keeps_increment|vpkt_servo.v|s/increment    <= nominal_plus(average);/increment    <= increment;/
 trim_sign|vpkt_servo.v|s/record_trim <= phase_q\[39:0\];/record_trim <= -phase_q[39:0];/
 nominal_after_time_reset|vpkt_time_base.v|s/            record_pending    <= 1'b0;/            record_pending    <= 1'b1;/
 set_at_pps_late|vpkt_time_base.v|s/{set_hi, set_lo} + 64'd45/{set_hi, set_lo} + 64'd25/
@@ -137,6 +137,7 @@ missed_edge_ignored|vpkt_time_base.v|s/assign pps_missed = expected_step \&\& !e
 far_return_steered|vpkt_servo.v|s/                if (error_far) begin/                if (1'b0) begin/
 short_interval_sampled|vpkt_time_base.v|s/freq_valid <= interval_valid \&\& span_ns >= {8'd0, period_less} \&\& span_ns <= {8'd0, period_more};/freq_valid <= interval_valid;/
 integral_past_half_slew|vpkt_servo.v|s/slew_half       <= {1'b0, slew_q\[27:1\]};/slew_half       <= slew_q;/
+offset_saturated_low|vpkt_servo.v|s/: {1'b0, {41{1'b1}}};/: {1'b1, {41{1'b0}}};/
 LIST
 
 while read -r name; do

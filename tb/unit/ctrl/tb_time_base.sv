@@ -180,10 +180,13 @@ module tb_time_base;
   int     records = 0, loads = 0, trims = 0;
   longint last_inc;
   longint last_trim;
+  int     watched_record = -1;
+  longint watched_inc;
   always @(posedge sched_clk) begin
     if (inc_valid) begin
       records++;
       last_inc = inc_data;
+      if (records == watched_record) watched_inc = inc_data;
       last_trim = $signed(trim_data);
       if (trim_data != 0) trims++;
       if (servo_state != 2'd0 && (inc_data > NOMINAL + BAND || inc_data < NOMINAL - BAND))
@@ -491,6 +494,20 @@ module tb_time_base;
     wait_edges(8);
     expect_state("servo on again", 2'd3);
     expect_locked_phase("servo on again");
+
+    // Servo on from a host increment far above the band. Its first sample is limited
+    // as from the whole increment, to the upper band edge.
+    servo_enable = 0;
+    #1000;
+    earlier = records;
+    manual_increment(32'h80000100, 32'd0, 100);
+    #1000;
+    if (records != earlier + 1) fail("host increment above the band not sent");
+    watched_record = earlier + 2;
+    servo_enable = 1;
+    wait_edges(3);
+    if (records < earlier + 2 || watched_inc !== NOMINAL + BAND)
+      fail($sformatf("servo on from an increment above the band: first record %h", watched_inc));
 
     wait_edges(1);
     if (errors == 0)

@@ -1,0 +1,102 @@
+Growth
+======
+
+The image must later take a limiter for 96 receivers and a per-flow lateness histogram, and close again on the same pins. This note works out what each adds, what we removed to make room, and whether the result still leaves placement the margin it needed in run 18.
+
+All figures come from Yosys ``synth_ecp5 -nowidelut`` of the whole design, ``scripts/unit_area.py`` on its netlist and ``nextpnr-ecp5 --pack-only`` on the same netlist, as ``make synth`` and ``make pack`` run them. "Before" is commit 8e1d876, whose RTL is run 18's (d84d846). "After" is the change that added this note, on top of 8e1d876. A DPR16X4 counts as four LUT positions in the unit table, but nextpnr packs each into six logic cells: when the thresholds below moved to block RAM, 160 DPR16X4 fewer and 39 LUT4 more took 923 logic cells away. Logic cells are the figure that must fit.
+
+Room made
+---------
+
+We removed width and storage that the function never uses:
+
+- The steering servo carried every frequency value as a 64-bit increment. Every value that its arithmetic reads is now a signed offset from 128 ns, 32 bits once it is band-limited and 43 bits before the limit. The increment in use stays 64 bits, because the host can set any value with the servo off. Its offset is saturated at 2^41 - 1, far enough above the band that a sample taken from it is limited exactly as from the whole value. The divider keeps only the 32 upper bits of its numerator, because zeros follow them. No step and no cycle of an update changed.
+- The core's table copy kept the epoch of every flow in both banks in flip-flops (512) only to tell whether a flow's two epochs differ. The epochs now sit in distributed RAM, and one flag a flow keeps the difference, set when either epoch is written.
+- The entry fields that the unpackers take with a lookup (K, F, L, first frame, ring base, N, both banks) moved from 83 distributed RAM cells to four block RAMs, read a cycle earlier from the encoded flow, so the answer keeps its latency.
+- The limiter's conformance thresholds moved from 160 distributed RAM cells to two rows of block RAM (even and odd pass groups). Every conformance lane reads the same row in the same cycle, and the pass writes a whole row at once, so one wide block RAM row replaces sixteen small memories.
+
+========================================  ========  ======  =======  ===
+Unit (``unit_area.py``)                   LUT pos.  FF      DPR16X4  EBR
+========================================  ========  ======  =======  ===
+Receiver burst limiter, before            5,929     4,424   544      0
+Receiver burst limiter, after             5,286     3,785   384      18
+Time base, SPI port, flow tables, before  9,570     10,894  194      0
+Time base, SPI port, flow tables, after   8,016     10,165  130      4
+Whole design, before                      59,150    46,785  1,541    125
+Whole design, after                       56,967    45,433  1,317    147
+========================================  ========  ======  =======  ===
+
+===========  ================  ==============  ======
+Packed       Before (8e1d876)  After           Device
+===========  ================  ==============  ======
+Logic cells  66,658 (79.7%)    64,019 (76.5%)  83,640
+Flip-flops   47,201 (56.4%)    45,849 (54.8%)  83,640
+Block RAM    125 (60.1%)       147 (70.7%)     208
+===========  ================  ==============  ======
+
+The units that this change does not touch moved by up to 23 LUT positions (the card receivers) between the two syntheses, which is the spread of the technology mapping.
+
+Each changed unit was placed and routed out of context with ``scripts/ooc.sh``. The time base reached 143.5 MHz on its clock on seed 1 (aim 133, 162.4 before), with its worst path in the record crossing. The scheduler reached 130.4 and 125.9 MHz on seeds 1 and 2 (aim 125, 130.3 before on seed 1), with no worst path in the limiter. The core reached 149.6 MHz on seed 1 (aim 165, 152.3 in run 18's session), with its worst path in the rings. A first version of the epoch flag had put the table copy's distributed RAM inside a 7.4 ns path (134.5 MHz) and was changed before this run.
+
+96-receiver limiter
+-------------------
+
+The limiter is parametric in ``RECEIVERS`` (``RX_BITS`` 7 at 96), and its structure grows with it: ``R/8`` pass lanes (8, then 12), ``R/4`` conformance lanes (16, then 24), a mask memory of ``R`` bits per flow and bank, and the held masks of the fill. The eight pass groups and four conformance groups, and so the 12-cycle loop, stay as they are. We synthesized the limiter alone at both sizes:
+
+======================  ========  =====  =======  ===
+``vpkt_sched_limiter``  LUT pos.  FF     DPR16X4  EBR
+======================  ========  =====  =======  ===
+64 receivers            5,250     3,757  384      18
+96 receivers            7,812     5,594  576      28
+Added                   2,562     1,837  192      10
+======================  ========  =====  =======  ===
+
+At 96 receivers each threshold row holds 12 lanes of 40 bits, 14 block RAMs a row. In logic cells the limiter adds about 2,950 (1,062 LUT4, 366 CCU2C at two each, 192 DPR16X4 at six each).
+
+Outside the limiter the 96-receiver build needs:
+
+- The flow-table mask field grows from 64 to 96 bits. Word 15 of each flow entry is free and takes receivers 64 to 95, so the scheduler's table (two block RAMs) and the host map keep their size. The receiver table grows from 64 to 96 words (0x1400 to 0x145F, which nothing else uses).
+- The commit scan reads 12 words of a flow instead of 11. It already takes at least 12 cycles a flow, so the scan of 32 flows stays within its present time. The union of masks, the scan's mask register and the mask path into the limiter grow by 32 bits each (about 130 flip-flops and 60 LUT positions).
+- The tolerance check reduces 12 tolerances a group instead of 8. That is four more least-of-two stages of 16 bits (a compare of 8 CCU2C and a 16-bit select each) and 64 more bits of held tolerances, about 130 LUT positions and 100 flip-flops.
+- Review findings L2 (scrub of receiver ``k mod R``) and L3 (the mask reads at 96) must be tested on the 96-receiver build before it is used.
+
+So the 96-receiver limiter adds about 3,140 logic cells, 2,070 flip-flops and 10 block RAMs.
+
+Lateness histogram
+------------------
+
+A per-flow histogram of lateness counts, for every SEND record, the bin of ``start column - next-send column``. We size it at 16 bins of 32-bit counters, with the last bin taking everything beyond the specification's bound of 32 packet times:
+
+- Storage is 32 flows x 16 bins x 32 bits, 16,384 bits, one block RAM at 512 x 36. A second block RAM keeps a copy that the host reads, so that a read never takes a cycle from an update. That is 2 block RAMs.
+- The update is a read-modify-write at the core clock, at most one a slot (16 core cycles). It takes the lateness (a 32-bit subtract), a bin select (a compare per bin edge on the upper bits), the row read, a 32-bit increment and the write, with the previous row forwarded when two updates of one row follow each other. We estimate 300 LUT positions and 200 flip-flops.
+- The host access (an address register, a data register, a clear of one flow or of all, two register-map entries) adds about 100 LUT positions and 100 flip-flops.
+
+The monitors already run counters of this kind in block RAM (``vpkt_monitors``, one row per flow and event code, with forwarding). Giving the histogram 16 more rows a flow there would share their update pipeline and host port, at the cost of doubling their counter RAM (2 more block RAMs), so the estimate above is the upper one.
+
+Fit
+---
+
+===================  ===========  ==========  =====
+Part                 Logic cells  Flip-flops  EBR
+===================  ===========  ==========  =====
+After this change    64,019       45,849      147
+96-receiver limiter  3,140        2,070       10
+Lateness histogram   400          300         2
+Grown image          67,559       48,219      159
+Device               83,640       83,640      208
+Use                  80.8%        57.7%       76.4%
+===================  ===========  ==========  =====
+
+The flip-flops and block RAMs leave wide margins. The logic cells come to 901 more than run 18, which placed and met timing at 79.7% on three seeds of four, the highest use at which this design has closed, and we take that as the margin placement needs. The additions are in the scheduler domain, which kept at least 26% over its 93.75 MHz in run 18, and none of them lies on the core paths that limit run 18.
+
+To bring the grown image back under run 18's use, the next saving is the pass lanes' TAT and charged TAT memories. Like the thresholds, every lane reads them with one address and writes them a pass group at a time, so each can be one wide block RAM row: 128 DPR16X4 at 64 receivers (about 770 logic cells) and 192 at 96 (about 1,150), for 16 and 22 block RAMs. The grown image would then take about 66,410 logic cells (79.4%) and 181 block RAMs (87.0%). Their reads feed the resolve of stage A directly, so the read has to move a cycle earlier into the block RAM's output register, which we have not tried.
+
+Not done
+--------
+
+- The whole design was not placed and routed after this change, so the figures above come from synthesis and packing only, and the out-of-context runs cover one or two seeds each.
+- The grown image was not built, and its logic cells are the sum of measured parts and the estimates above.
+- The 96-receiver limiter was synthesized alone and was not run in any testbench at 96.
+- The histogram is not designed beyond the sizes above.
+- The entry memories and threshold rows are inferred block RAMs without collision logic. The testbenches simulate the RTL, so these block RAMs are not simulated as mapped, and that no row is read in the cycle it is written rests on the phase argument in the scheduler note and on the bank argument in the table copy.
+- The core table forwards an epoch written in the cycle before to the read of the other bank. No test reaches that case (two control words of one flow, one in each bank, in consecutive cycles), and a copy with the forward removed passes the core's unit testbench.

@@ -14,6 +14,7 @@ The packetizer takes up to 32 uncompressed video flows from four input cards, ea
 | doc/pins.rst | pin and bank plan |
 | doc/scheduler.rst, doc/control.rst | scheduler and control-plane notes |
 | doc/design_review.rst | review findings, fixes and what covers them |
+| doc/growth.rst | room for the 96-receiver limiter and the lateness histogram |
 | runs/ | records of the place-and-route, out-of-context timing and full-load runs |
 
 ## Layout
@@ -71,7 +72,7 @@ Figures below name the run or commit that made them. Simulation and place-and-ro
 - **The core's own logic misses its out-of-context aim.** Out of context the core reaches 141.0 to 155.1 MHz on seeds 1 to 4 (RTL of d84d846) against the 165 MHz that would leave it a third faster than its clock. The limits there are the store halves' read mux, whose blocks sit up to 50 columns from the half's output register, the rings' commit arbiter and the head stage's accept loop.
 - **Some retimed logic is shown only by simulation.** The egress transmitter's early tick terms rely on ticks never coming in consecutive cycles and were checked against the previous transmitter by random simulation (mostly late drops, about 2.5 underruns per packet sent), not formally. Each unpacker byte mux's `offset` copy is registered a cycle late; the unit test cannot tell a copy two cycles late from it, because `offset` changes only on a fragment's last word. The builder's table block and the store use the block RAM's output register, checked only against the project's own DP16KD model.
 - **Router2 does not route about half of the placements.** On seed 1 three quarters of its overused wires lie around the block RAM row at y 82 in the lower left, on the rings' nets, and the count grows after iteration 16. The flow uses router1, which routed every seed of runs 15 to 18 and takes 9 to 26 minutes per seed (80 on run 18's seed 2) against 4 to 7 for router2.
-- **The design is large for the device.** 66,658 of 83,640 logic cells (80%) and 46,785 flip-flops in run 18. The scheduler with its limiter is about 21,900 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine), and the time base, SPI port and flow tables with the servo and the core's table copies 9,600 against 3,800; the servo carries its arithmetic on full-width values where 32-bit offsets would do. The scheduler lies across the core's path from the store to the egress in every placement (`runs/pnr_12_placement.png`).
+- **The design is large for the device.** 66,658 of 83,640 logic cells (80%) and 46,785 flip-flops in run 18. The scheduler with its limiter is about 21,900 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine), and the time base, SPI port and flow tables with the servo and the core's table copies 9,600 against 3,800. Synthesis and packing after the servo's offsets and the table and threshold memories (see Growth, Room made) give 64,019 logic cells (76.5%) and 147 block RAMs, not yet placed. The scheduler lies across the core's path from the store to the egress in every placement (`runs/pnr_12_placement.png`).
 - **Egress counter limits.** EGRESS.LOST moves the open items into LOST once the packet FIFO's link has been down for 8 core cycles, so a link loss shorter than that would leave its items open until the next one; every reset the register map can request lasts at least 80 core cycles. The transmitter counts a packet when the last bits of its /T/ column load the output register, a delay (`SENT_DELAY`, 7) that must follow any change of the encoder's latency; the egress unit test's reset sweep fails if it does not. The card and scheduler counter events still cross through `vpkt_stat_sync`, which clears its pending counts when either side's link goes down, so an event pending at a card or scheduler reset can be dropped. The top-level check counts items and does not match them one by one, and allows PACKETS to differ by one from the packets seen at the bridge within 300 ns of a reset.
 - **The monitors' card masks have no write-back bypass.** This is safe because the status scan is granted at most every other cycle, and the control unit test counts any back-to-back access to one card row, but no broken copy has shown that count failing.
 - **The 96-receiver limiter is parametric but not built.** The flow-table mask field, the register map, the commit scan and the tolerance check are built for 64 receivers, so review findings L2 and L3 (scrub and mask reads at 96) have no test yet.
