@@ -161,8 +161,8 @@ two commits before the first is taken                     The second commit time
 commit time already passed                                The commit is taken at the next slot.
 commit pending at a scheduler reset                       The busy window ends. If the core had not passed the COMMIT record, the
                                                           scheduler returns to the core's bank, so the commit is lost, even if
-                                                          IRQ_FLAGS.commit_taken was raised for it. STATUS.bank shows the bank in use,
-                                                          and the host repeats the commit.
+                                                          IRQ_FLAGS.commit_taken was raised for it, and IRQ_FLAGS.commit_lost is set.
+                                                          STATUS.bank shows the bank in use, and the host repeats the commit.
 commit pending at a core reset                            The core takes the scheduler's bank after the reset, so a commit taken during
                                                           the reset stands.
 two enabled flows on one card and slot                    The table writer refuses the table. Written by hand, the core gives the card's

@@ -374,7 +374,7 @@ The host writes flow and receiver entries into the shadow bank and then writes t
 - a flow that becomes disabled stops at once,
 - an enabled flow whose epoch is unchanged keeps its state and uses the new entry from its next advance, and receivers use their new entries from this slot.
 
-The scheduler then emits a COMMIT record. When the core reaches it in the decision stream, every decision made under the old bank has been read from the store. The core then switches its own bank, empties the rings of flows that were removed or restarted, and its unpackers drop each restarted flow's lines until a first line whose frame is at or after the flow's first frame. Lines of earlier frames would otherwise fill the ring before the first turn. Shadow writes are refused, with a flag, from the commit write until the core has passed the COMMIT record, taken or refused. A scheduler reset also ends the wait, and if the core had not passed the record a commit-lost flag is raised, so the host repeats the commit. A format, ring or card change takes effect only with a new epoch, so header, schedule and payload always change together.
+The scheduler then emits a COMMIT record. When the core reaches it in the decision stream, every decision made under the old bank has been read from the store. The core then switches its own bank, empties the rings of flows that were removed or restarted, and its unpackers drop each restarted flow's lines until a first line whose frame is at or after the flow's first frame. Lines of earlier frames would otherwise fill the ring before the first turn. Shadow writes are refused, with a flag, from the commit write until the core has passed the COMMIT record, taken or refused. A scheduler reset also ends the wait, and if the core had not passed the record a commit-lost flag (IRQ_FLAGS.commit_lost) is raised, so the host repeats the commit. A format, ring or card change takes effect only with a new epoch, so header, schedule and payload always change together.
 
 Table rules
 ~~~~~~~~~~~

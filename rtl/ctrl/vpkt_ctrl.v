@@ -33,6 +33,7 @@ module vpkt_ctrl #(
     output wire         commit_req,         // a commit write was sent to the scheduler
     output wire         commit_cancel,      // that write was refused, or the scheduler refused the commit
     input  wire         commit_busy,
+    input  wire         sched_down,         // scheduler reset, synchronized to the core clock
 
     // SCHEDULER
     output wire         sched_tbl_we,
@@ -181,6 +182,22 @@ module vpkt_ctrl #(
     wire commit_taken_core   = |sched_event[1:0];
     wire commit_refused_core = |sched_event[3:2];
 
+    // COMMIT LOST
+    // The busy window is still open in the first cycle of a scheduler reset, because
+    // the core clears it through its own reset copies a cycle or more later.
+    reg sched_down_q;
+    reg commit_lost_core;
+
+    always @(posedge core_clk or posedge host_rst) begin
+        if (host_rst) begin
+            sched_down_q     <= 1'b1;
+            commit_lost_core <= 1'b0;
+        end else begin
+            sched_down_q     <= sched_down;
+            commit_lost_core <= sched_down && !sched_down_q && commit_busy;
+        end
+    end
+
     // The card flags come from the receivers across the die, so they are taken
     // into a register here before the loss edge is formed.
     reg [3:0] card_up_q;
@@ -228,11 +245,13 @@ module vpkt_ctrl #(
     wire        irq_flags_commit_taken;
     wire        irq_flags_commit_refused;
     wire        irq_flags_access_error;
+    wire        irq_flags_commit_lost;
     wire [3:0]  irq_enable_card_loss;
     wire        irq_enable_holdover;
     wire        irq_enable_commit_taken;
     wire        irq_enable_commit_refused;
     wire        irq_enable_access_error;
+    wire        irq_enable_commit_lost;
     wire [4:0]  mon_clear_flow;
     wire        mon_clear_clear_flow;
     wire        mon_clear_clear_all;
@@ -295,11 +314,14 @@ module vpkt_ctrl #(
         .irq_flags_commit_refused_set   (commit_refused_core),
         .irq_flags_access_error         (irq_flags_access_error),
         .irq_flags_access_error_set     (flag_busy | flag_in_reset | flag_bad_address | read_timeout | (|access_raise)),
+        .irq_flags_commit_lost          (irq_flags_commit_lost),
+        .irq_flags_commit_lost_set      (commit_lost_core),
         .irq_enable_card_loss           (irq_enable_card_loss),
         .irq_enable_holdover            (irq_enable_holdover),
         .irq_enable_commit_taken        (irq_enable_commit_taken),
         .irq_enable_commit_refused      (irq_enable_commit_refused),
         .irq_enable_access_error        (irq_enable_access_error),
+        .irq_enable_commit_lost         (irq_enable_commit_lost),
         .access_status_busy             (access_status[0]),
         .access_status_busy_set         (flag_busy | access_raise[0]),
         .access_status_in_reset         (access_status[1]),
@@ -331,9 +353,9 @@ module vpkt_ctrl #(
     assign commit_cancel = commit_time_lo_fail | commit_refused_core;
 
     // INTERRUPT
-    wire [7:0] irq_flags  = {irq_flags_access_error, irq_flags_commit_refused, irq_flags_commit_taken,
+    wire [8:0] irq_flags  = {irq_flags_commit_lost, irq_flags_access_error, irq_flags_commit_refused, irq_flags_commit_taken,
                              irq_flags_holdover, irq_flags_card_loss};
-    wire [7:0] irq_enable = {irq_enable_access_error, irq_enable_commit_refused, irq_enable_commit_taken,
+    wire [8:0] irq_enable = {irq_enable_commit_lost, irq_enable_access_error, irq_enable_commit_refused, irq_enable_commit_taken,
                              irq_enable_holdover, irq_enable_card_loss};
 
     always @(posedge core_clk or posedge host_rst) begin

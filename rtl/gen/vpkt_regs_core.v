@@ -53,11 +53,14 @@ module vpkt_regs_core (
     input  wire         irq_flags_commit_refused_set,
     output reg          irq_flags_access_error,
     input  wire         irq_flags_access_error_set,
+    output reg          irq_flags_commit_lost,
+    input  wire         irq_flags_commit_lost_set,
     output reg  [3:0]   irq_enable_card_loss,
     output reg          irq_enable_holdover,
     output reg          irq_enable_commit_taken,
     output reg          irq_enable_commit_refused,
     output reg          irq_enable_access_error,
+    output reg          irq_enable_commit_lost,
     output reg          access_status_busy,
     input  wire         access_status_busy_set,
     output reg          access_status_in_reset,
@@ -200,8 +203,8 @@ module vpkt_regs_core (
         read_word <= ({32{hit_id}} & 32'h56504B54)
                    | ({32{hit_version}} & {16'h1, 16'h0})
                    | ({32{hit_status}} & {24'd0, status_holdover, status_egress_in_step, status_cards_up, status_commit_busy, status_bank})
-                   | ({32{hit_irq_flags}} & {24'd0, irq_flags_access_error, irq_flags_commit_refused, irq_flags_commit_taken, irq_flags_holdover, irq_flags_card_loss})
-                   | ({32{hit_irq_enable}} & {24'd0, irq_enable_access_error, irq_enable_commit_refused, irq_enable_commit_taken, irq_enable_holdover, irq_enable_card_loss})
+                   | ({32{hit_irq_flags}} & {23'd0, irq_flags_commit_lost, irq_flags_access_error, irq_flags_commit_refused, irq_flags_commit_taken, irq_flags_holdover, irq_flags_card_loss})
+                   | ({32{hit_irq_enable}} & {23'd0, irq_enable_commit_lost, irq_enable_access_error, irq_enable_commit_refused, irq_enable_commit_taken, irq_enable_holdover, irq_enable_card_loss})
                    | ({32{hit_access_status}} & {28'd0, access_status_read_timeout, access_status_bad_address, access_status_in_reset, access_status_busy})
                    | ({32{hit_scratch}} & scratch)
                    | ({32{hit_mon_status}} & {31'd0, mon_status_overflow})
@@ -221,11 +224,13 @@ module vpkt_regs_core (
             irq_flags_commit_taken <= 1'd0;
             irq_flags_commit_refused <= 1'd0;
             irq_flags_access_error <= 1'd0;
+            irq_flags_commit_lost <= 1'd0;
             irq_enable_card_loss <= 4'd0;
             irq_enable_holdover <= 1'd0;
             irq_enable_commit_taken <= 1'd0;
             irq_enable_commit_refused <= 1'd0;
             irq_enable_access_error <= 1'd0;
+            irq_enable_commit_lost <= 1'd0;
             access_status_busy <= 1'd0;
             access_status_in_reset <= 1'd0;
             access_status_bad_address <= 1'd0;
@@ -239,6 +244,7 @@ module vpkt_regs_core (
             irq_flags_commit_taken <= (irq_flags_commit_taken & ~(local_write && hit_irq_flags ? wdata_q[5:5] : 1'd0)) | irq_flags_commit_taken_set;
             irq_flags_commit_refused <= (irq_flags_commit_refused & ~(local_write && hit_irq_flags ? wdata_q[6:6] : 1'd0)) | irq_flags_commit_refused_set;
             irq_flags_access_error <= (irq_flags_access_error & ~(local_write && hit_irq_flags ? wdata_q[7:7] : 1'd0)) | irq_flags_access_error_set;
+            irq_flags_commit_lost <= (irq_flags_commit_lost & ~(local_write && hit_irq_flags ? wdata_q[8:8] : 1'd0)) | irq_flags_commit_lost_set;
             if (local_write && hit_irq_enable)
                 irq_enable_card_loss <= wdata_q[3:0];
             if (local_write && hit_irq_enable)
@@ -249,6 +255,8 @@ module vpkt_regs_core (
                 irq_enable_commit_refused <= wdata_q[6:6];
             if (local_write && hit_irq_enable)
                 irq_enable_access_error <= wdata_q[7:7];
+            if (local_write && hit_irq_enable)
+                irq_enable_commit_lost <= wdata_q[8:8];
             access_status_busy <= (access_status_busy & ~(local_write && hit_access_status ? wdata_q[0:0] : 1'd0)) | access_status_busy_set;
             access_status_in_reset <= (access_status_in_reset & ~(local_write && hit_access_status ? wdata_q[1:1] : 1'd0)) | access_status_in_reset_set;
             access_status_bad_address <= (access_status_bad_address & ~(local_write && hit_access_status ? wdata_q[2:2] : 1'd0)) | access_status_bad_address_set;

@@ -452,6 +452,7 @@ module vpkt_top #(
         .commit_req           (commit_req),
         .commit_cancel        (commit_cancel),
         .commit_busy          (commit_busy),
+        .sched_down           (sched_down),
         .sched_tbl_we         (sched_tbl_we),
         .sched_tbl_addr       (sched_tbl_addr),
         .sched_tbl_wdata      (sched_tbl_wdata),
