@@ -118,5 +118,10 @@ cdc: $(BUILD)/synth/$(TOP).json
 	done
 	python3 scripts/cdc_check.py --netlist $< --routed $(foreach seed,$(CDC_SEEDS),$(BUILD)/pnr/seed$(seed)/route_delays.json)
 
+# RELEASE
+# Every full-size check from a clean checkout with an empty build folder, about two hours.
+release:
+	bash scripts/release.sh
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr
