@@ -9,7 +9,7 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
 FORCE:
 
-.PHONY: full long ci lint synth pack pnr seeds release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
+.PHONY: full long netlist-smoke fourstate ci lint synth pack pnr seeds release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
 
 ci: lint pincheck regs-check model-test unit top pack faults
 
@@ -56,6 +56,14 @@ full:
 long:
 	python3 scripts/run_top.py --timeout 3000 phases phases:1 phases:2 phases:3 idle servo_lock servo_lock:1 servo_hold \
 		servo_return servo_return:1 servo_set servo_gap servo_reset servo_short reset_first
+
+# NETLIST AND FOUR-STATE RUNS
+# The smoke test synthesizes its own netlist, with the testbench's card training lengths.
+netlist-smoke:
+	python3 scripts/netlist_smoke.py
+
+fourstate:
+	python3 scripts/fourstate.py
 
 # PLANTED FAULTS
 faults:

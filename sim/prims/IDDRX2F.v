@@ -27,7 +27,11 @@ module IDDRX2F #(
     reg       sclk_high;
     real      transfer_time;
 
+    // The gearing comes out of configuration in step with CLKDIVF, whose divider also
+    // starts low. Without this a four-state simulator keeps the phase unknown until RST,
+    // which the CLKDIVF-style cards never pulse.
     initial begin
+        sclk_high = 1'b0;
         Q0 = 1'b0;
         Q1 = 1'b0;
         Q2 = 1'b0;

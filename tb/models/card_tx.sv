@@ -32,6 +32,7 @@ module card_tx #(
 
   // FRAME UNDER WAY
   logic [8:0] frame_cols[$];   // three symbols a column, lane 0 first
+  logic [7:0] frame_bytes[$];
   int frame_row;
   int frame_col;
   int since_align;             // columns since the last /A/
@@ -57,36 +58,37 @@ module card_tx #(
     return 8'((i + 3 * line + 5 * frame + 17 * slot + 41 * CARD + (i >> 8)) & 255);
   endfunction
 
-  // Builds the /S/, data and /T/ columns of one line frame.
+  // Builds the /S/, data and /T/ columns of one line frame. The byte queue is kept at
+  // module scope because vvp 13 crashes at start-up on size() of a queue in an automatic task.
   task automatic build_frame(input int row);
-    logic [7:0] bytes[$];
     logic [31:0] crc;
     int length, sent;
     length = plan_length[row];
-    bytes.push_back(8'(((plan_flags[row] & 1) << 7) | ((plan_flags[row] & 2) << 5) | (plan_slot[row] & 7)));
-    bytes.push_back(8'd0);
-    bytes.push_back(8'(plan_frame[row] >> 8));
-    bytes.push_back(8'(plan_frame[row]));
-    bytes.push_back(8'(plan_line[row] >> 8));
-    bytes.push_back(8'(plan_line[row]));
-    bytes.push_back(8'(length >> 8));
-    bytes.push_back(8'(length));
-    bytes.push_back(8'd0);
+    frame_bytes.delete();
+    frame_bytes.push_back(8'(((plan_flags[row] & 1) << 7) | ((plan_flags[row] & 2) << 5) | (plan_slot[row] & 7)));
+    frame_bytes.push_back(8'd0);
+    frame_bytes.push_back(8'(plan_frame[row] >> 8));
+    frame_bytes.push_back(8'(plan_frame[row]));
+    frame_bytes.push_back(8'(plan_line[row] >> 8));
+    frame_bytes.push_back(8'(plan_line[row]));
+    frame_bytes.push_back(8'(length >> 8));
+    frame_bytes.push_back(8'(length));
+    frame_bytes.push_back(8'd0);
     for (int i = 0; i < length; i++)
-      bytes.push_back(pattern(i, plan_slot[row], plan_frame[row], plan_line[row]));
+      frame_bytes.push_back(pattern(i, plan_slot[row], plan_frame[row], plan_line[row]));
     crc = 32'hFFFFFFFF;
-    foreach (bytes[i]) crc = crc_step(crc, bytes[i]);
+    foreach (frame_bytes[i]) crc = crc_step(crc, frame_bytes[i]);
     crc = ~crc;
     if (plan_err[row] == ERR_CRC) crc[5] = ~crc[5];
-    for (int b = 0; b < 4; b++) bytes.push_back(crc[8*b +: 8]);
-    while (bytes.size() % 3 != 0) bytes.push_back(8'd0);
+    for (int b = 0; b < 4; b++) frame_bytes.push_back(crc[8*b +: 8]);
+    while (frame_bytes.size() % 3 != 0) frame_bytes.push_back(8'd0);
 
     frame_cols.delete();
     for (int l = 0; l < 3; l++) frame_cols.push_back(K27_7);
-    sent = bytes.size();
+    sent = frame_bytes.size();
     // an aborted frame stops after half its payload, and the next frame's /A/ and /S/ follow
     if (plan_err[row] == ERR_ABORT) sent = 3 * ((9 + length / 2) / 3);
-    for (int i = 0; i < sent; i++) frame_cols.push_back({1'b0, bytes[i]});
+    for (int i = 0; i < sent; i++) frame_cols.push_back({1'b0, frame_bytes[i]});
     if (plan_err[row] != ERR_ABORT)
       for (int l = 0; l < 3; l++) frame_cols.push_back(K29_7);
     frame_row = row;

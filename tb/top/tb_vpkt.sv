@@ -21,6 +21,13 @@ module tb_vpkt;
   spi_host host (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
   timing_source timing (.osc_25m(osc_25m), .ref_10m(ref_10m), .pps_in(pps_in));
 
+  // NETLIST RUN
+  // The synthesized netlist drives the bus models, and the RTL runs beside it on the
+  // same inputs so that the probes have a hierarchy to read.
+`ifdef VPKT_NETLIST
+  `include "netlist_twin.svh"
+`endif
+
   // DESIGN
   // Short training windows let a card align in about 200 us instead of milliseconds.
   vpkt_top #(
@@ -37,8 +44,13 @@ module tb_vpkt;
     .card1_lane  (card_lane[1]),
     .card2_lane  (card_lane[2]),
     .card3_lane  (card_lane[3]),
+`ifdef VPKT_NETLIST
+    .egress_lane (rtl_egress_lane),
+    .egress_clk  (rtl_egress_clk),
+`else
     .egress_lane (egress_lane),
     .egress_clk  (egress_clk),
+`endif
     .bridge_pause(bridge_pause),
     .osc_25m     (osc_25m),
     .ref_10m     (ref_10m),
@@ -46,8 +58,13 @@ module tb_vpkt;
     .spi_sclk    (spi_sclk),
     .spi_cs_n    (spi_cs_n),
     .spi_mosi    (spi_mosi),
+`ifdef VPKT_NETLIST
+    .spi_miso    (rtl_spi_miso),
+    .host_irq_n  (rtl_host_irq_n),
+`else
     .spi_miso    (spi_miso),
     .host_irq_n  (host_irq_n),
+`endif
     .board_rst_n (board_rst_n)
   );
 
@@ -97,5 +114,8 @@ module tb_vpkt;
   // PROBES
   // Read only, by hierarchical reference into the design.
   `include "probes.svh"
+`ifdef VPKT_FOURSTATE
+  `include "fourstate.svh"
+`endif
 
 endmodule
