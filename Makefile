@@ -9,7 +9,7 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
 FORCE:
 
-.PHONY: full long coverage ci lint synth pack pnr seeds cdc release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
+.PHONY: full long coverage netlist-smoke fourstate ci lint synth pack pnr seeds cdc release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
 
 ci: lint pincheck regs-check model-test unit top pack faults
 
@@ -65,6 +65,14 @@ COVERAGE_PARALLEL ?= 6
 coverage:
 	VPKT_COVERAGE_BUILD=$(BUILD)/coverage python3 scripts/coverage.py --set "$(COVERAGE_SET)" \
 		--minimum $(COVERAGE_MIN) --parallel $(COVERAGE_PARALLEL)
+
+# NETLIST AND FOUR-STATE RUNS
+# The smoke test synthesizes its own netlist, with the testbench's card training lengths.
+netlist-smoke:
+	python3 scripts/netlist_smoke.py
+
+fourstate:
+	python3 scripts/fourstate.py
 
 # PLANTED FAULTS
 faults:
