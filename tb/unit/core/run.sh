@@ -29,3 +29,32 @@ if ! grep -q "emits in consecutive cycles" $broken/basic.log; then
     echo "FAIL emits_adjacent: not caught by the emit spacing check"; exit 1
 fi
 echo "CAUGHT emits_adjacent: $(grep -m1 'emits in consecutive cycles' $broken/basic.log)"
+
+# Core table against the bench's own reference
+table=$out/core_table
+mkdir -p $table
+iverilog -g2012 -o $table/tb.vvp -s tb_core_table tb/unit/core/tb_core_table.sv \
+    rtl/core/vpkt_core_table.v rtl/core/vpkt_lut_fifo.v
+vvp -n $table/tb.vvp | tee $table/table.log
+grep -q "^PASS" $table/table.log
+
+# Two control writes of one flow can reach both banks in consecutive cycles, so the
+# table without its epoch forward must fail the flush mask check
+broken=$out/no_epoch_forward
+rm -rf $broken
+mkdir -p $broken
+sed 's/epoch_other = epoch_forward ? epoch_written : epoch_read;/epoch_other = epoch_read;/' \
+    rtl/core/vpkt_core_table.v > $broken/vpkt_core_table.v
+if cmp -s rtl/core/vpkt_core_table.v $broken/vpkt_core_table.v; then
+    echo "FAIL no_epoch_forward: edit did not apply"; exit 1
+fi
+iverilog -g2012 -o $broken/tb.vvp -s tb_core_table tb/unit/core/tb_core_table.sv \
+    $broken/vpkt_core_table.v rtl/core/vpkt_lut_fifo.v
+vvp -n $broken/tb.vvp > $broken/table.log 2>&1 || true
+if grep -q "^PASS" $broken/table.log; then
+    echo "FAIL no_epoch_forward: broken copy passed"; exit 1
+fi
+if ! grep -q "flush mask" $broken/table.log; then
+    echo "FAIL no_epoch_forward: not caught by the flush mask check"; exit 1
+fi
+echo "CAUGHT no_epoch_forward: $(grep -m1 'flush mask' $broken/table.log)"

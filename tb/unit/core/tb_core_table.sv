@@ -1,0 +1,608 @@
+// Testbench for vpkt_core_table: host writes, commits and lookups against a reference table kept here.
+`timescale 1ns / 1ps
+
+module tb_core_table;
+
+    // CLOCK AND DUT
+    reg clk = 1'b0;
+    always #4 clk = ~clk;
+
+    reg         core_rst = 1'b1;
+    reg         port_rst = 1'b1;
+    reg         rst = 1'b1;
+    reg         flush_all = 1'b0;
+    reg         we = 1'b0;
+    reg  [8:0]  addr = 9'd0;
+    reg  [31:0] wdata = 32'd0;
+    reg         commit_req = 1'b0;
+    reg         commit_cancel = 1'b0;
+    wire        busy;
+    reg         bank_init = 1'b0;
+    wire        bank_loaded;
+    reg         apply = 1'b0;
+    reg         apply_bank = 1'b0;
+    wire        bank;
+    reg  [3:0]  lookup_req = 4'd0;
+    reg  [3:0]  lookup_id = 4'd0;
+    reg  [11:0] lookup_slot = 12'd0;
+    wire        answer_valid;
+    wire [1:0]  answer_card;
+    wire        answer_id;
+    wire        answer_found;
+    wire [4:0]  answer_flow;
+    wire        answer_bank;
+    wire [65:0] answer_entry;
+    wire        unpack_flush;
+    wire [31:0] unpack_flush_mask;
+    wire        ring_flush;
+    wire [31:0] ring_flush_mask;
+    wire [31:0] ring_restart_mask;
+    wire [63:0] ring_flow_card;
+    wire        copy_we;
+    wire        copy_shadow;
+    wire [8:0]  copy_addr;
+    wire [31:0] copy_wdata;
+
+    vpkt_core_table dut (
+        .clk               (clk),
+        .core_rst          (core_rst),
+        .port_rst          (port_rst),
+        .rst               (rst),
+        .flush_all         (flush_all),
+        .we                (we),
+        .addr              (addr),
+        .wdata             (wdata),
+        .commit_req        (commit_req),
+        .commit_cancel     (commit_cancel),
+        .busy              (busy),
+        .bank_init         (bank_init),
+        .bank_loaded       (bank_loaded),
+        .apply             (apply),
+        .apply_bank        (apply_bank),
+        .bank              (bank),
+        .lookup_req        (lookup_req),
+        .lookup_id         (lookup_id),
+        .lookup_slot       (lookup_slot),
+        .answer_valid      (answer_valid),
+        .answer_card       (answer_card),
+        .answer_id         (answer_id),
+        .answer_found      (answer_found),
+        .answer_flow       (answer_flow),
+        .answer_bank       (answer_bank),
+        .answer_entry      (answer_entry),
+        .unpack_flush      (unpack_flush),
+        .unpack_flush_mask (unpack_flush_mask),
+        .ring_flush        (ring_flush),
+        .ring_flush_mask   (ring_flush_mask),
+        .ring_restart_mask (ring_restart_mask),
+        .ring_flow_card    (ring_flow_card),
+        .copy_we           (copy_we),
+        .copy_shadow       (copy_shadow),
+        .copy_addr         (copy_addr),
+        .copy_wdata        (copy_wdata)
+    );
+
+    // REFERENCE
+    // Table words by {bank, flow, field}, as the builder's copy port delivers them
+    reg [31:0] table_word [0:1023];
+    reg        active = 1'b0;
+    reg        expect_busy = 1'b0;
+    reg        both_written = 1'b0;     // masks are checked once every entry of both banks is known
+    integer    cycle = 0;
+    integer    errors = 0;
+    integer    seed = 1;
+
+    integer i;
+    initial
+        for (i = 0; i < 1024; i = i + 1)
+            table_word[i] = 32'd0;
+
+    task automatic fail(input [8*100-1:0] what);
+        begin
+            errors = errors + 1;
+            if (errors <= 20)
+                $display("cycle %0d: %0s", cycle, what);
+        end
+    endtask
+
+    function automatic [31:0] word(input b, input [4:0] flow, input [3:0] field);
+        word = table_word[{b, flow, field}];
+    endfunction
+
+    function automatic enabled(input b, input [4:0] flow);
+        enabled = word(b, flow, 4'd0) & 32'd1;
+    endfunction
+
+    function automatic [7:0] epoch(input b, input [4:0] flow);
+        epoch = word(b, flow, 4'd0) >> 8;
+    endfunction
+
+    // Fields that the unpackers take, in the order of answer_entry
+    function automatic [65:0] entry(input b, input [4:0] flow);
+        reg [31:0] format, sizes, lines, ring;
+        begin
+            format = word(b, flow, 4'd1);
+            sizes  = word(b, flow, 4'd2);
+            lines  = word(b, flow, 4'd3);
+            ring   = word(b, flow, 4'd4);
+            entry  = {format[19:16], sizes[10:0], sizes[31:16], lines[31:16], ring[12:0], ring[21:16]};
+        end
+    endfunction
+
+    // WRITES IN FLIGHT
+    // A write made within a few cycles of an apply may take either bank.
+    localparam QUEUE = 256;
+    localparam NEAR = 4;
+    reg [8:0]  pending_addr [0:QUEUE-1];
+    reg [31:0] pending_data [0:QUEUE-1];
+    integer    pending_cycle [0:QUEUE-1];
+    reg        pending_loaded [0:QUEUE-1];
+    reg        pending_active [0:QUEUE-1];
+    integer    pending_head = 0;
+    integer    pending_tail = 0;
+    integer    last_apply = -100;
+    integer    last_load = -100;
+    integer    last_copy = -100;
+    integer    accepted = 0;
+    integer    refused = 0;
+    integer    copied = 0;
+    integer    forward_pairs = 0;
+    reg        previous_copy = 1'b0;
+    reg        previous_bank = 1'b0;
+    reg [8:0]  previous_addr = 9'd0;
+
+    // FLUSHES IN FLIGHT
+    reg        flush_checked [0:15];
+    reg [31:0] flush_mask [0:15];
+    reg [31:0] flush_restart [0:15];
+    reg        flush_bank [0:15];
+    integer    flush_cycle [0:15];
+    integer    flush_head = 0;
+    integer    flush_tail = 0;
+    integer    ring_head = 0;
+    integer    ring_tail = 0;
+    reg        ring_checked [0:15];
+    reg [31:0] ring_mask [0:15];
+    reg [31:0] ring_restart [0:15];
+    integer    ring_cycle [0:15];
+    integer    applies_checked = 0;
+    integer    switches_checked = 0;
+    integer    restarts_seen = 0;
+    integer    flushes = 0;
+
+    // LOOKUPS IN FLIGHT
+    reg [2:0]  asked_slot [0:7];          // {card, id}
+    reg [3:0]  answered = 4'd0;
+    integer    answers_checked = 0;
+    integer    found_checked = 0;
+
+    // MONITOR
+    reg [8*100-1:0] text;
+    reg         wanted;
+    reg [31:0]  removed, restarted;
+    reg         found;
+    reg [4:0]   first;
+    integer     flow;
+    integer     near_apply;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+
+        // busy window
+        if (!core_rst && busy !== expect_busy)
+            fail("busy differs from the commit window");
+        if (core_rst)
+            expect_busy <= 1'b0;
+        else if (commit_req)
+            expect_busy <= 1'b1;
+        else if (apply || commit_cancel || flush_all)
+            expect_busy <= 1'b0;
+
+        // host writes
+        if (we && !core_rst) begin
+            if (busy) begin
+                refused = refused + 1;
+            end else begin
+                pending_addr[pending_tail % QUEUE]   = addr;
+                pending_data[pending_tail % QUEUE]   = wdata;
+                pending_cycle[pending_tail % QUEUE]  = cycle;
+                pending_loaded[pending_tail % QUEUE] = bank_loaded;
+                pending_active[pending_tail % QUEUE] = bank_loaded ? active : bank_init;
+                pending_tail = pending_tail + 1;
+                accepted = accepted + 1;
+            end
+        end
+
+        // the builder's copy, in order, into the shadow bank the write met
+        if (copy_we) begin
+            if (pending_head == pending_tail) begin
+                fail("copy write with no host write in flight");
+            end else begin
+                near_apply = pending_cycle[pending_head % QUEUE] - last_apply;
+                if (near_apply < 0)
+                    near_apply = -near_apply;
+                wanted = !pending_active[pending_head % QUEUE];
+                if (copy_addr !== pending_addr[pending_head % QUEUE]
+                        || copy_wdata !== pending_data[pending_head % QUEUE])
+                    fail("copy write differs from the host write");
+                else if (copy_shadow !== wanted && near_apply > NEAR)
+                    fail("write went to the active bank");
+                pending_head = pending_head + 1;
+            end
+            table_word[{copy_shadow, copy_addr}] = copy_wdata;
+            copied = copied + 1;
+            last_copy = cycle;
+            if (previous_copy && copy_addr[3:0] == 4'd0 && previous_addr[3:0] == 4'd0
+                    && copy_addr[8:4] == previous_addr[8:4] && copy_shadow != previous_bank)
+                forward_pairs = forward_pairs + 1;
+        end
+        previous_copy = copy_we;
+        previous_bank = copy_shadow;
+        previous_addr = copy_addr;
+
+        // bank, from the scheduler after a reset and from each COMMIT record
+        if (rst) begin
+            last_load = cycle;
+        end else if (bank_loaded && cycle - last_load == 1) begin
+            active = bank_init;
+        end else if (bank_loaded && cycle - last_load > 1 && cycle - last_apply > 2 && bank !== active) begin
+            fail("bank output differs from the active bank");
+        end
+        if (!bank_loaded && !rst)
+            last_load = cycle;
+
+        if (apply && !rst) begin
+            removed   = 32'd0;
+            restarted = 32'd0;
+            if (apply_bank != active) begin
+                for (flow = 0; flow < 32; flow = flow + 1) begin
+                    removed[flow]   = enabled(active, flow) && !enabled(apply_bank, flow);
+                    restarted[flow] = enabled(apply_bank, flow)
+                                      && (!enabled(active, flow) || epoch(apply_bank, flow) != epoch(active, flow));
+                end
+            end
+            flush_checked[flush_tail % 16] = pending_head == pending_tail && cycle - last_copy > 12
+                                             && cycle - last_load > 12 && both_written;
+            flush_mask[flush_tail % 16]    = removed | restarted;
+            flush_restart[flush_tail % 16] = restarted;
+            flush_bank[flush_tail % 16]    = apply_bank;
+            flush_cycle[flush_tail % 16]   = cycle;
+            flush_tail = flush_tail + 1;
+            last_apply = cycle;
+            active = apply_bank;
+        end
+
+        // flushes, one for every COMMIT record
+        if (unpack_flush) begin
+            if (flush_head == flush_tail) begin
+                fail("unpacker flush with no COMMIT record");
+            end else begin
+                if (cycle - flush_cycle[flush_head % 16] > 16)
+                    fail("unpacker flush more than 16 cycles after its COMMIT record");
+                if (flush_checked[flush_head % 16]) begin
+                    applies_checked = applies_checked + 1;
+                    if (flush_mask[flush_head % 16] != 0)
+                        switches_checked = switches_checked + 1;
+                    if (flush_restart[flush_head % 16] != 0)
+                        restarts_seen = restarts_seen + 1;
+                    if (unpack_flush_mask !== flush_mask[flush_head % 16]) begin
+                        $sformat(text, "unpacker flush mask %h, expected %h", unpack_flush_mask,
+                                 flush_mask[flush_head % 16]);
+                        fail(text);
+                    end
+                end
+                ring_checked[ring_tail % 16] = flush_checked[flush_head % 16];
+                ring_mask[ring_tail % 16]    = flush_mask[flush_head % 16];
+                ring_restart[ring_tail % 16] = flush_restart[flush_head % 16];
+                ring_cycle[ring_tail % 16]   = cycle;
+                ring_tail = ring_tail + 1;
+                flush_head = flush_head + 1;
+                flushes = flushes + 1;
+            end
+        end
+        if (ring_flush) begin
+            if (ring_head == ring_tail) begin
+                fail("ring flush with no unpacker flush before it");
+            end else begin
+                if (cycle - ring_cycle[ring_head % 16] > 16)
+                    fail("ring flush more than 16 cycles after the unpacker flush");
+                if (ring_checked[ring_head % 16] && (ring_flush_mask !== ring_mask[ring_head % 16]
+                        || ring_restart_mask !== ring_restart[ring_head % 16])) begin
+                    $sformat(text, "ring masks %h %h, expected %h %h", ring_flush_mask, ring_restart_mask,
+                             ring_mask[ring_head % 16], ring_restart[ring_head % 16]);
+                    fail(text);
+                end
+                ring_head = ring_head + 1;
+            end
+        end
+
+        // Lookups answer from the active bank, or from the bank before a commit
+        // whose flush has not reached the unpackers yet
+        if (answer_valid) begin
+            found = 1'b0;
+            first = 5'd0;
+            for (flow = 31; flow >= 0; flow = flow - 1)
+                if (enabled(answer_bank, flow) && (word(answer_bank, flow, 4'd0) >> 1 & 3) == answer_card
+                        && (word(answer_bank, flow, 4'd0) >> 3 & 7) == asked_slot[{answer_card, answer_id}]) begin
+                    found = 1'b1;
+                    first = flow;
+                end
+            answers_checked = answers_checked + 1;
+            if (answer_bank !== active && flush_head == flush_tail)
+                fail("answer from the bank before a commit whose flush has passed");
+            else if (answer_found !== found)
+                fail("answer found differs");
+            else if (found && answer_flow !== first)
+                fail("answer names another flow than the lowest on the card and slot");
+            else if (found && answer_entry !== entry(answer_bank, first))
+                fail("answer entry differs from the written fields");
+            if (found)
+                found_checked = found_checked + 1;
+            if (answer_id == lookup_id[answer_card] && lookup_req[answer_card])
+                answered[answer_card] = 1'b1;
+        end
+    end
+
+    // STIMULUS
+    task automatic step(input integer count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task automatic write_word(input [8:0] address, input [31:0] data);
+        begin
+            we    = 1'b1;
+            addr  = address;
+            wdata = data;
+            @(negedge clk);
+            we    = 1'b0;
+        end
+    endtask
+
+    function automatic [31:0] random_bits(input integer width);
+        random_bits = $random(seed) & ((64'd1 << width) - 1);
+    endfunction
+
+    // Random entry with every named field set and every other bit zero
+    task automatic write_entry(input [4:0] flow, input integer epochs);
+        reg [31:0] ctrl;
+        begin
+            ctrl = (random_bits(4) != 0) | (random_bits(2) << 1) | (random_bits(3) << 3)
+                   | ((1 + random_bits(16) % epochs) << 8);
+            write_word({flow, 4'd0}, ctrl);
+            write_word({flow, 4'd1}, random_bits(8) | (random_bits(8) << 8) | (random_bits(4) << 16));
+            write_word({flow, 4'd2}, random_bits(11) | (random_bits(16) << 16));
+            write_word({flow, 4'd3}, random_bits(12) | (random_bits(16) << 16));
+            write_word({flow, 4'd4}, random_bits(13) | (random_bits(6) << 16));
+            write_word({flow, 4'd5}, random_bits(32));
+        end
+    endtask
+
+    task automatic write_control(input [4:0] flow, input integer epochs);
+        write_word({flow, 4'd0}, (random_bits(4) != 0) | (random_bits(2) << 1) | (random_bits(3) << 3)
+                                 | ((1 + random_bits(16) % epochs) << 8));
+    endtask
+
+    task automatic pulse_apply(input to_bank);
+        begin
+            apply      = 1'b1;
+            apply_bank = to_bank;
+            @(negedge clk);
+            apply      = 1'b0;
+        end
+    endtask
+
+    // Commit from request to COMMIT record, with refused writes inside the window
+    task automatic commit(input to_bank);
+        begin
+            commit_req = 1'b1;
+            @(negedge clk);
+            commit_req = 1'b0;
+            step(2);
+            write_word({5'd3, 4'd0}, 32'h0000_0101);
+            step(1 + random_bits(3));
+            pulse_apply(to_bank);
+            step(40);
+        end
+    endtask
+
+    task automatic core_reset;
+        begin
+            core_rst = 1'b1;
+            step(1);
+            rst = 1'b1;
+            step(4);
+            core_rst = 1'b0;
+            step(1);
+            rst = 1'b0;
+            step(12);
+            if (!bank_loaded)
+                fail("bank not loaded after a core reset");
+        end
+    endtask
+
+    task automatic lookup(input [1:0] card, input [2:0] slot);
+        integer wait_cycles;
+        begin
+            lookup_slot[3*card +: 3] = slot;
+            lookup_id[card] = !lookup_id[card];
+            asked_slot[{card, lookup_id[card]}] = slot;
+            answered[card] = 1'b0;
+            lookup_req[card] = 1'b1;
+            wait_cycles = 0;
+            while (!answered[card] && wait_cycles < 40) begin
+                @(negedge clk);
+                wait_cycles = wait_cycles + 1;
+            end
+            if (!answered[card])
+                fail("lookup not answered");
+            lookup_req[card] = 1'b0;
+        end
+    endtask
+
+    task automatic lookup_card(input [1:0] card);
+        integer slot;
+        for (slot = 0; slot < 8; slot = slot + 1)
+            lookup(card, slot);
+    endtask
+
+    task automatic lookup_all;
+        begin
+            fork
+                lookup_card(2'd0);
+                lookup_card(2'd1);
+                lookup_card(2'd2);
+                lookup_card(2'd3);
+            join
+            step(8);
+        end
+    endtask
+
+    task automatic check_cards;
+        integer flow;
+        for (flow = 0; flow < 32; flow = flow + 1)
+            if (ring_flow_card[2*flow +: 2] !== (word(active, flow, 4'd0) >> 1 & 3))
+                fail("ring card of a flow differs from the active bank");
+    endtask
+
+    // Two control writes of one flow around a COMMIT record that meets them: the first
+    // lands in the bank that the commit makes active, the second in the new shadow. The
+    // second must see the first's epoch when the epochs of the banks are compared.
+    task automatic straddle(input integer offset);
+        integer position;
+        reg     from_bank;
+        begin
+            from_bank = active;
+            write_word({5'd9, 4'd0}, 32'h0000_052B);      // flow 9, card 1, slot 5, epoch 5
+            step(20);
+            commit(!from_bank);
+            write_word({5'd9, 4'd0}, 32'h0000_052B);
+            step(20);
+            commit(from_bank);
+
+            // a core reset ends the busy window while the scheduler still holds the commit
+            commit_req = 1'b1;
+            @(negedge clk);
+            commit_req = 1'b0;
+            step(3);
+            bank_init = from_bank;
+            core_reset;
+            for (position = -3; position <= 4; position = position + 1) begin
+                we    = position == 0 || position == 1;
+                addr  = {5'd9, 4'd0};
+                wdata = position == 0 ? 32'h0000_092B : 32'h0000_052B;
+                apply = position == offset;
+                apply_bank = !from_bank;
+                @(negedge clk);
+            end
+            we    = 1'b0;
+            apply = 1'b0;
+            step(40);
+            bank_init = !from_bank;
+            commit(from_bank);
+            lookup_all;
+        end
+    endtask
+
+    integer round;
+    integer count;
+    integer offset;
+    integer choice;
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        step(6);
+        port_rst = 1'b0;
+        core_rst = 1'b0;
+        step(1);
+        rst = 1'b0;
+        step(12);
+        if (!bank_loaded || bank !== 1'b0)
+            fail("bank 0 not taken after reset");
+
+        // BOTH BANKS WRITTEN
+        for (count = 0; count < 32; count = count + 1)
+            write_entry(count, 2);
+        step(20);
+        commit(1'b1);
+        for (count = 0; count < 32; count = count + 1)
+            write_entry(count, 2);
+        step(20);
+        both_written = 1'b1;
+        commit(1'b0);
+        lookup_all;
+        check_cards;
+
+        // RANDOM TABLES
+        // Few epochs, so that a rewritten flow keeps its epoch about half the time
+        for (round = 0; round < 60; round = round + 1) begin
+            count = 1 + random_bits(3);
+            repeat (count) begin
+                if (random_bits(2) == 0)
+                    write_entry(random_bits(5), 2);
+                else
+                    write_control(random_bits(5), 2);
+            end
+            step(20);
+            choice = random_bits(3);
+            if (choice == 0) begin
+                commit_req = 1'b1;
+                @(negedge clk);
+                commit_req = 1'b0;
+                step(5);
+                commit_cancel = 1'b1;
+                @(negedge clk);
+                commit_cancel = 1'b0;
+                step(5);
+            end else if (choice == 1) begin
+                commit_req = 1'b1;
+                @(negedge clk);
+                commit_req = 1'b0;
+                step(5);
+                flush_all = 1'b1;
+                step(3);
+                flush_all = 1'b0;
+                step(5);
+            end else if (choice == 2) begin
+                commit(active);
+            end else begin
+                commit(!active);
+            end
+            if (round % 4 == 0) begin
+                bank_init = active;
+                core_reset;
+            end
+            lookup_all;
+            check_cards;
+        end
+
+        // WRITES AROUND A COMMIT RECORD
+        for (offset = -2; offset <= 3; offset = offset + 1)
+            straddle(offset);
+
+        step(50);
+        if (pending_head != pending_tail)
+            fail("host writes never reached the copy port");
+        if (flush_head != flush_tail || ring_head != ring_tail)
+            fail("COMMIT records without their flushes");
+        if (forward_pairs == 0)
+            fail("no control writes of one flow reached both banks in consecutive cycles");
+        if (applies_checked < 40 || found_checked < 200 || refused < 40)
+            fail("too few checked commits, lookups or refused writes");
+        $display("core table: %0d writes accepted, %0d refused, %0d copied, %0d commits checked (%0d switching, %0d restarting), %0d flushes, %0d answers (%0d found), %0d writes of one flow into both banks in consecutive cycles, %0d errors",
+                 accepted, refused, copied, applies_checked, switches_checked, restarts_seen, flushes,
+                 answers_checked, found_checked, forward_pairs, errors);
+        if (errors != 0)
+            $display("FAIL");
+        else
+            $display("PASS");
+        $finish;
+    end
+
+    initial begin
+        #5000000;
+        $display("FAIL: time-out");
+        $finish;
+    end
+
+endmodule

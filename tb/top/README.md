@@ -28,6 +28,8 @@ scripts/run_top.py --check-only basic
 | lateline | a line after its turns (empty slots, then stale), a missing line, a line that comes after its turns were skipped as late |
 | errors | CRC errors, aborted lines, a line whose length disagrees with the table |
 | refuse | a commit refused because receiver 1 of an enabled flow is one column below `TAU_MIN`, a shadow write refused while it is pending, the flags read as a host would, then the corrected commit taken (V4) |
+| commit_lost | table A taken a frame before a scheduler reset, which leaves IRQ_FLAGS.commit_lost clear; then a commit that removes flows 1 and 2, due in the frame after a second scheduler reset, lost to it: commit_lost set with commit_taken clear, STATUS showing the old bank and no commit_busy, the flag cleared and read clear, and the same commit repeated without a shadow write and taken a frame after the lost one was due, with the turns of flows 1 and 2 in that frame compared with the model; IRQ_ENABLE.commit_lost is written and read back, and `host_irq_n` is not observed |
+| cov_regs | the reset values of the core, scheduler and time registers read before any write, every live register read, rw registers written and read back, four unmapped addresses with the bad-address flag in ACCESS_STATUS and in the status bytes, the board reset released and asserted again before its final release, two flows with a CRC error and one ring in words 4,096 to 6,143 of its partition, which no other scenario reaches, a table word read as zero, a write to a counter ignored, and MON_CLEAR of one flow, of every flow and of the card counters |
 | phases | the basic traffic with card rates, card clock phases, the oscillator phase and the phase of every PLL drawn from a fixed seed; `phases:1` to `phases:3` are further draws (R4) |
 | idle | every flow disabled for 9 ms with a 400 us pause inside, then enabled again with one flow past the wheel's horizon (V1) |
 | farload | every flow stopped, the time of day set 60 s ahead and the scheduler reset, so that it loads a scheduling time past 2^35 ns and far past the wheel's horizon with nothing enabled; the flows then start again on the new time, one of them past the horizon, and two due together share a receiver whose tolerance is above link time, so its thresholds wrap below zero in the limiter (V1, as far as a time load reaches it) |
