@@ -99,4 +99,4 @@ Not done
 - The 96-receiver limiter was synthesized alone and was not run in any testbench at 96.
 - The histogram is not designed beyond the sizes above.
 - The entry memories and threshold rows are inferred block RAMs without collision logic. The testbenches simulate the RTL, so these block RAMs are not simulated as mapped, and that no row is read in the cycle it is written rests on the phase argument in the scheduler note and on the bank argument in the table copy.
-- The core table forwards an epoch written in the cycle before to the read of the other bank. No test reaches that case (two control words of one flow, one in each bank, in consecutive cycles), and a copy with the forward removed passes the core's unit testbench.
+- The core table forwards an epoch written in the cycle before to the read of the other bank. The core table's unit bench reaches that case (two control words of one flow, one in each bank, in consecutive cycles), and a copy with the forward removed fails it on a flush mask.
