@@ -94,11 +94,14 @@ module cdc_item_count #(
     // LINK LOSS
     // A link loss is taken once it has lasted SETTLE cycles, which is longer than the
     // last read-side event takes to reach open. wr_link_up falls asynchronously with
-    // either reset, so only down[0] sees it change, and it rises on a write clock
-    // edge, before which no item can be written. The move repeats every cycle while
-    // the link stays down, and moves nothing after the first.
+    // either reset, so only link_q sees it change. It comes from the FIFO's far end,
+    // so it is registered before any logic. It rises on a write clock edge, before
+    // which no item can be written, and an item written then reaches open two cycles
+    // after the last move. The move repeats every cycle while the link stays down, and
+    // moves nothing after the first.
+    reg               link_q;
     reg  [SETTLE-1:0] down;
-    wire              move = down[SETTLE-1] && !wr_link_up;
+    wire              move = down[SETTLE-1];
 
     always @(posedge wr_clk or posedge wr_rst) begin
         if (wr_rst) begin
@@ -106,16 +109,18 @@ module cdc_item_count #(
             ended   <= {CHANGE_BITS{1'b0}};
             change  <= {CHANGE_BITS{1'b0}};
             open    <= {OPEN_BITS{1'b0}};
+            link_q  <= 1'b0;
             down    <= {SETTLE{1'b0}};
             wr_lost <= {OPEN_BITS{1'b0}};
         end else begin
+            link_q  <= wr_link_up;
             item_q  <= wr_item;
             ended   <= ended_sum;
             change  <= {{(CHANGE_BITS-1){1'b0}}, item_q} - ended;
             open    <= (move ? {OPEN_BITS{1'b0}} : open) +
                        {{(OPEN_BITS-CHANGE_BITS){change[CHANGE_BITS-1]}}, change};
 
-            if (wr_link_up)
+            if (link_q)
                 down <= {SETTLE{1'b0}};
             else
                 down <= {down[SETTLE-2:0], 1'b1};
