@@ -2,21 +2,30 @@
 """Planted faults: draw new rows into the fault table, or apply each row to a copy and require its check to fail.
 
   mutate.py draw --seed N --file F --check CMD   adds one row drawn from F
-  mutate.py run [--only ID]                      plants every row and runs its check
+  mutate.py run [--only ID ...] [--jobs N]       plants every row and runs its check
+
+A row whose check begins with "equivalent:" holds a fault shown to be equivalent. Its check
+is the proof, which must pass on the planted copy, and another row is drawn in its place.
 """
 import argparse
+import concurrent.futures
 import csv
+import os
 import random
 import re
 import shutil
 import subprocess
 import sys
 import tempfile
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "faults.csv"
 FIELDS = ["id", "file", "line", "operator", "check"]
+EQUIVALENT = "equivalent:"
+LOGS = ROOT / "build" / "faults"
+TIMEOUT = 1800
 
 # OPERATORS
 # Each takes a line and returns the faulty line, or None where it does not apply.
@@ -81,9 +90,16 @@ LPF_OPERATORS = ["io_type", "frequency"]
 def candidates(path):
     operators = LPF_OPERATORS if path.suffix == ".lpf" else RTL_OPERATORS
     found = []
-    for number, text in enumerate(path.read_text().splitlines(), 1):
+    lines = path.read_text().splitlines()
+    counts = {}
+    for text in lines:
+        counts[text.strip()] = counts.get(text.strip(), 0) + 1
+    for number, text in enumerate(lines, 1):
         stripped = text.strip()
         if not stripped or stripped.startswith(("//", "#", "/*", "*")):
+            continue
+        # a planted line is found by its text, so it must occur once
+        if counts[stripped] > 1:
             continue
         for operator in operators:
             if OPERATORS[operator](text) not in (None, text):
@@ -100,7 +116,9 @@ def draw(arguments):
     rows = load() if TABLE.exists() else []
     path = ROOT / arguments.file
     rng = random.Random(arguments.seed)
-    options = candidates(path)
+    taken = {(row["file"], row["line"], row["operator"]) for row in rows}
+    options = [option for option in candidates(path)
+               if (arguments.file, option[1].strip(), option[2]) not in taken]
     if not options:
         sys.exit(f"mutate: no line of {arguments.file} takes an operator")
     number, text, _ = rng.choice(options)
@@ -131,28 +149,73 @@ def plant(row, tree):
     path.write_text("".join(lines))
 
 
+def attempt(row):
+    """Plants one row in its own copy and runs its check there."""
+    started = time.monotonic()
+    log = LOGS / f"{row['id']}.log"
+    with tempfile.TemporaryDirectory(prefix=f"fault_{row['id']}_") as temporary:
+        tree = Path(temporary) / "tree"
+        shutil.copytree(ROOT, tree, ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
+        (tree / "build").mkdir()
+        plant(row, tree)
+        command = row["check"]
+        proof = command.startswith(EQUIVALENT)
+        if proof:
+            command = command[len(EQUIVALENT):].strip()
+        environment = dict(os.environ, FAULT_ORIGINAL=str(ROOT))
+        environment.pop("VPKT_VERIF_BUILD", None)
+        try:
+            result = subprocess.run(command, shell=True, cwd=tree, env=environment, stdout=subprocess.PIPE,
+                                    stderr=subprocess.STDOUT, text=True, timeout=TIMEOUT)
+            output, code = result.stdout, result.returncode
+        except subprocess.TimeoutExpired as expired:
+            output, code = expired.stdout or "", None
+            if isinstance(output, bytes):
+                output = output.decode(errors="replace")
+    log.write_text(f"$ {command}\n{output}")
+    minutes = (time.monotonic() - started) / 60
+
+    # A time-out decides nothing, so it neither catches a fault nor proves one equivalent
+    if code is None:
+        verdict = "TIMEOUT"
+    elif proof:
+        verdict = "equivalent" if code == 0 else "NOT PROVEN"
+    else:
+        verdict = "caught" if code != 0 else "MISSED"
+    return row, verdict, minutes, log
+
+
 def run(arguments):
     rows = load()
     if arguments.only:
+        unknown = set(arguments.only) - {row["id"] for row in rows}
+        if unknown:
+            sys.exit("mutate: no such row: " + ", ".join(sorted(unknown)))
         rows = [row for row in rows if row["id"] in arguments.only]
-    if len(rows) < 3:
-        sys.exit("mutate: fewer than three faults in the table")
-    caught = 0
-    for row in rows:
-        with tempfile.TemporaryDirectory(prefix="fault") as temporary:
-            tree = Path(temporary) / "tree"
-            shutil.copytree(ROOT, tree, ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
-            (tree / "build").mkdir()
-            plant(row, tree)
-            result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True, text=True,
-                                    timeout=1800)
-        if result.returncode != 0:
-            caught += 1
-            print(f"caught {row['id']} ({row['file']}, {row['operator']})")
-        else:
-            print(f"MISSED {row['id']} ({row['file']}, {row['operator']}): its check passed")
-    print(f"faults: {caught} passed, {len(rows) - caught} failed")
-    sys.exit(0 if caught == len(rows) else 1)
+    elif sum(not row["check"].startswith(EQUIVALENT) for row in rows) < 3:
+        sys.exit("mutate: fewer than three faults to catch in the table")
+    LOGS.mkdir(parents=True, exist_ok=True)
+
+    # top-level scenarios and proofs take minutes, so they start first
+    slow = ("run_top.py", "equivalence.py")
+    order = sorted(rows, key=lambda row: not any(word in row["check"] for word in slow))
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        pending = [pool.submit(attempt, row) for row in order]
+        for future in concurrent.futures.as_completed(pending):
+            row, verdict, minutes, log = future.result()
+            results[row["id"]] = verdict
+            print(f"{verdict:10s} {row['id']:4s} {row['file']} ({row['operator']}), {minutes:.1f} min, {log}",
+                  flush=True)
+            if verdict not in ("caught", "equivalent"):
+                tail = log.read_text().splitlines()[-12:]
+                print("\n".join("    " + line for line in tail), flush=True)
+
+    good = sum(verdict in ("caught", "equivalent") for verdict in results.values())
+    caught = sum(verdict == "caught" for verdict in results.values())
+    equivalent = sum(verdict == "equivalent" for verdict in results.values())
+    print(f"faults: {caught} caught, {equivalent} equivalent, {len(rows) - good} failed")
+    sys.exit(0 if good == len(rows) else 1)
 
 
 parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -163,5 +226,6 @@ p_draw.add_argument("--file", required=True)
 p_draw.add_argument("--check", required=True)
 p_run = sub.add_parser("run")
 p_run.add_argument("--only", nargs="*")
+p_run.add_argument("--jobs", type=int, default=3, help="rows planted side by side")
 arguments = parser.parse_args()
 draw(arguments) if arguments.command == "draw" else run(arguments)
