@@ -86,9 +86,11 @@ The head stage takes decision records, matches each with its flow's head fragmen
 
 The builder reads three entry pairs from its own copy of the table, computes the header and its checksum, issues the store reads and appends the CRC.
 
-The store has per partition one write port ``wr_en, wr_addr[12:0], wr_data[71:0]`` and one read port ``rd_en, rd_addr[12:0]`` with ``rd_data[71:0]`` four cycles later (port register, the block's address and output registers, and the partition's output register).
+The store has per partition one write port ``wr_en, wr_addr[12:0], wr_data[71:0]`` and one read port ``rd_en, rd_addr[12:0]`` with ``rd_data[71:0]`` five cycles later (port register, the block's address and output registers, a register beside each block, and the partition's output register).
 
 A partition's 24 blocks are placed over about 40 columns of the block RAM rows, and in run 13 one read address register driving all of them gave a 9.2 ns net. Each partition is cut by data bits into two halves of twelve blocks (bits 35:0 and 71:36), and each half registers its own copy of both ports, with the three bank write enables decoded ahead of their registers. No address or enable net then spans a partition, and no data net leaves its half. The copies add 31 flip-flops per partition.
+
+The twelve blocks of one half can still lie up to 50 columns apart, and the half's 3:1 output mux limited the core out of context. Each block's nine bits are therefore registered beside the block, already gated by a copy of the bank select, so the half's output register takes only the OR of three words. This adds a cycle to the read and 108 flip-flops and 12 select copies per half.
 
 The unpacker's cut word is a byte shift of two input words by ``offset``. Each of the eight byte muxes takes its own copy of ``offset``, registered a cycle after it. The copy is exact wherever a word is stored, because ``offset`` changes only with an emit and the next emit comes at least two cycles later.
 
@@ -113,7 +115,7 @@ decisions in                        port beside the scheduler's FIFO, hop, queue
 ready records out                   port beside the rings, hop, queue, output register                 4
 head stage to builder               port, hop, queue, output place                                     4
 builder's done and retire back      one hop each                                                       1
-builder store read                  request hop, the store's four, data hop                            6
+builder store read                  request hop, the store's five, data hop                            7
 builder to egress FIFO              port, hop, queue, output register                                  4
 monitor events                      one hop after each unit's own register                             1
 host table port                     port register, write queue, write register, control decode         5
@@ -125,18 +127,18 @@ Each link returns its credits through two registers and holds eight words at the
 Start latency
 ~~~~~~~~~~~~~
 
-We measured the core's part in the core unit testbench (basic scenario, first SEND, head stage and builder idle). A decision taken from the scheduler's FIFO in cycle ``t`` puts its descriptor word on the egress port in cycle ``t + 50``. That is 5 cycles in the decision link and the head stage's register of its valid, 6 in the head stage loop, 4 in the handoff link, 31 in the builder's header stage and 4 in the egress link.
+We measured the core's part in the core unit testbench (basic scenario, first SEND, head stage and builder idle). A decision taken from the scheduler's FIFO in cycle ``t`` puts its descriptor word on the egress port in cycle ``t + 54``. That is 5 cycles in the decision link and the head stage's register of its valid, 6 in the head stage loop, 4 in the handoff link, 35 in the builder and 4 in the egress link. The builder's share grew from 31 cycles with the out-of-context round of the core (a register on the handoff's valid and pop, a store read a cycle longer, and one more stage each for the CRC's word share and the merge), and the first egress word of the basic scenario came 4 cycles later than on the RTL of d84d846.
 
 The scheduler gives every send a start column at least 64 columns (1,067 ns) after the first column of its slot. The path from that slot to the egress takes at most:
 
 - 128 ns until the SEND record, written at phase 10, is in the decision FIFO at the end of the slot,
 - 35 ns through the FIFO crossing (a scheduler cycle for the write pointer, three core cycles of synchronizer and empty flag),
-- 400 ns in the core (50 cycles),
+- 432 ns in the core (54 cycles),
 - 55 ns through the packet FIFO (a core cycle for the write pointer, two egress cycles of synchronizer, three of block RAM and output word, two into the transmitter's queue),
 - 33 ns to arm the descriptor and register the start test, which is made in the cycle before a column tick,
 - 33 ns for the offset of up to two columns between the egress's column count and the scheduler's.
 
-That is 684 ns, or 41 columns, so 23 columns (about 380 ns, 47 core cycles) of the lead are left. The crossing figures are counted from the RTL and were not measured.
+That is 716 ns, or 43 columns, so 21 columns (about 350 ns, 43 core cycles) of the lead are left. The crossing figures are counted from the RTL and were not measured.
 
 When sends follow each other, a send's start is the previous start plus the previous packet's columns, and it waits in the core only behind that packet. A maximum packet takes 94 columns (195.8 core cycles) on the link and 186 cycles in the builder (measured by the throughput scenario of the core unit testbench), so the builder gains on the link with every packet and the margin above holds for a send that waits. The top-level scenarios send every packet at the model's column, which they could not do with a start that the egress had to drop.
 

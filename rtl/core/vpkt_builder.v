@@ -31,7 +31,7 @@ module vpkt_builder #(
     output reg [3:0]       st_rd_en,
     output reg [51:0]      st_rd_addr,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  [287:0]         st_rd_data,     // six cycles after st_rd_en, side bits unused
+    input  [287:0]         st_rd_data,     // seven cycles after st_rd_en, side bits unused
     /* verilator lint_on UNUSEDSIGNAL */
 
     // EGRESS WORDS
@@ -52,8 +52,9 @@ module vpkt_builder #(
 
     // Issue to the builder's own copy of the store data: the read port register,
     // a hop, the partition's port register, the block's address and output
-    // registers, the partition's output register, a hop and the copy here.
-    localparam       ITEMS = 8;
+    // registers, the register beside each block, the partition's output
+    // register, a hop and the copy here.
+    localparam       ITEMS = 9;
 
     // TABLE COPY
     // Even and odd fields sit in separate 512 x 32 blocks, so a read returns a
@@ -138,13 +139,33 @@ module vpkt_builder #(
     wire       next_bank = hand_data[168];
     wire [4:0] next_flow = hand_data[173:169];
 
-    assign hand_pop = hdr_state == X_IDLE && hand_valid && !flush_all;
+    // HANDOFF PORT
+    // The link's output place sits with the handoff's fields, away from the
+    // header stage, so its valid and the pop are each registered on the way.
+    // The place holds its word until the pop arrives, so a valid seen a cycle
+    // late still names the word on hand_data, and a word taken but not yet
+    // popped is not seen again.
+    reg  hand_seen;
+    reg  hand_taken;
+    wire hand_take = hdr_state == X_IDLE && hand_seen && !flush_all;
+
+    assign hand_pop = hand_taken;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            hand_seen  <= 1'b0;
+            hand_taken <= 1'b0;
+        end else begin
+            hand_seen  <= hand_valid && !hand_take && !hand_taken && !flush_all;
+            hand_taken <= hand_take;
+        end
+    end
 
     // Sizes first, so the offset can start before the destination is back. The
     // first pair is asked for in the cycle the handoff is taken.
     wire [1:0] pair_order = pairs_asked == 2'd0 ? 2'd1 : pairs_asked == 2'd1 ? 2'd0 : 2'd2;
 
-    assign table_req  = (hdr_state == X_READ || hand_pop) && pairs_asked != 2'd3;
+    assign table_req  = (hdr_state == X_READ || hand_take) && pairs_asked != 2'd3;
     assign table_addr = hdr_state == X_IDLE ? {next_bank, next_flow, 1'b0, pair_order}
                                             : {hand_bank, hand_flow, 1'b0, pair_order};
 
@@ -220,6 +241,7 @@ module vpkt_builder #(
     reg [31:0]  start_0, start_1;
     reg         push_slot;
     reg         cur_slot;
+    reg  [1:0]  slot_load;     // a push into slot 0 or 1 a cycle ago
 
     wire issue_takes_job;
     wire [1:0] header_shift;   // a header word of slot 0 or 1 is issued
@@ -236,11 +258,13 @@ module vpkt_builder #(
             grant_4     <= 1'b0;
             job_valid   <= 1'b0;
             push_slot   <= 1'b0;
+            slot_load   <= 2'b00;
         end else begin
             if (issue_takes_job)
                 job_valid <= 1'b0;
             if (push)
                 push_slot <= !push_slot;
+            slot_load <= {push && push_slot, push && !push_slot};
 
             grant_1 <= table_req;
             grant_2 <= grant_1;
@@ -252,7 +276,7 @@ module vpkt_builder #(
                 pairs_back <= pairs_back + 1'b1;
 
             case (hdr_state)
-                X_IDLE:  if (hand_pop) hdr_state <= X_READ;
+                X_IDLE:  if (hand_take) hdr_state <= X_READ;
                 X_READ:  if (pairs_back >= 2'd2) hdr_state <= X_CALC1;
                 X_CALC1: hdr_state <= X_CALC2;
                 X_CALC2: hdr_state <= X_CALC3;
@@ -286,7 +310,7 @@ module vpkt_builder #(
     end
 
     always @(posedge clk) begin
-        if (hand_pop) begin
+        if (hand_take) begin
             hand_found   <= hand_data[174];
             hand_flow    <= hand_data[173:169];
             hand_bank    <= hand_data[168];
@@ -373,14 +397,18 @@ module vpkt_builder #(
             job_body   <= {5'd0, c_payload} + 16'd36;
         end
 
-        if (push && !push_slot) begin
+        // A slot is filled a cycle after its push, so its wide enables come
+        // from a register. The header stage's sums and the handoff hold for
+        // that cycle, and the issuer reads the slot's descriptor fields two
+        // cycles after the push at the earliest and its header a cycle later.
+        if (slot_load[0]) begin
             body_0   <= {5'd0, c_payload} + 16'd36;
             start_0  <= hand_start;
             header_0 <= {swap16(~(c_sum_once[15:0] + {15'd0, c_sum_once[16]})), c_header};
         end else if (header_shift[0]) begin
             header_0 <= {64'd0, header_0[255:64]};
         end
-        if (push && push_slot) begin
+        if (slot_load[1]) begin
             body_1   <= {5'd0, c_payload} + 16'd36;
             start_1  <= hand_start;
             header_1 <= {swap16(~(c_sum_once[15:0] + {15'd0, c_sum_once[16]})), c_header};
@@ -439,6 +467,7 @@ module vpkt_builder #(
     reg [63:0]      item_word  [0:ITEMS-1];
     reg [7:0]       item_ctl   [0:ITEMS-1];
 
+    reg         sent_taken;    // a job with a packet was taken a cycle ago
     reg         sent_pending;
     reg [4:0]   sent_flow;
     reg [15:0]  sent_amount;
@@ -452,6 +481,7 @@ module vpkt_builder #(
             retire       <= 1'b0;
             job_done     <= 1'b0;
             item_valid   <= {ITEMS{1'b0}};
+            sent_taken   <= 1'b0;
             sent_pending <= 1'b0;
         end else begin
             st_rd_en   <= 4'd0;
@@ -470,17 +500,23 @@ module vpkt_builder #(
             if (issue_takes_job) begin
                 cur_valid <= 1'b1;
                 cur_slot  <= !cur_slot;
-                if (!job_empty)
-                    sent_pending <= 1'b1;
             end
 
-            if (sent_pending && !event_valid && !(issue_takes_job && !job_empty))
+            // The sent event is raised a cycle after the job is taken, so the
+            // monitor fields load from a register and not from the take. The
+            // job fields still hold the taken job then, because the next push
+            // waits for job_valid to fall.
+            sent_taken <= issue_takes_job && !job_empty;
+            if (sent_taken)
+                sent_pending <= 1'b1;
+            else if (sent_pending && !event_valid)
                 sent_pending <= 1'b0;
 
             if (flush_all) begin
                 cur_valid    <= 1'b0;
                 cur_slot     <= 1'b1;
                 item_valid   <= {ITEMS{1'b0}};
+                sent_taken   <= 1'b0;
                 sent_pending <= 1'b0;
             end
         end
@@ -561,10 +597,11 @@ module vpkt_builder #(
             at_spill   <= 1'b0;
             at_last    <= job_empty;
             hdr_index  <= 2'd0;
-            if (!job_empty) begin
-                sent_flow   <= job_flow;
-                sent_amount <= job_body;
-            end
+        end
+
+        if (sent_taken) begin
+            sent_flow   <= job_flow;
+            sent_amount <= job_body;
         end
     end
 
@@ -599,23 +636,35 @@ module vpkt_builder #(
 
     wire        w_full_step = w_valid && !w_desc && !w_spill && !(w_last && w_tail != 4'd8);
 
-    // The eight-byte step is linear, so the word's share is worked out a stage
-    // ahead and only the state's share stays in the loop
+    // The eight-byte step is linear, so the word's share is worked out two
+    // stages ahead, first as the shares of its four 16-bit quarters, and only
+    // the state's share stays in the loop
+    reg        v_valid, v_desc, v_spill, v_first, v_last, v_full;
+    reg [3:0]  v_tail;
+    reg [7:0]  v_ctl;
+    reg [63:0] v_word;
+    reg [127:0] v_shares;      // quarter q in [32q+31:32q]
+    wire [127:0] quarter_share;
+
     reg        t_valid, t_desc, t_spill, t_first, t_last, t_full;
     reg [3:0]  t_tail;
     reg [7:0]  t_ctl;
     reg [63:0] t_word;
     reg [31:0] t_share;
-    wire [31:0] word_share;
     wire [31:0] state_share;
     wire [31:0] crc_base  = t_first ? 32'hFFFFFFFF : crc_state;
     wire [31:0] crc_eight = state_share ^ t_share;
 
-    vpkt_crc32_update #(.BYTES(8)) word_step (
-        .crc_in  (32'd0),
-        .data    (w_word),
-        .crc_out (word_share)
-    );
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : quarter
+            vpkt_crc32_update #(.BYTES(8)) word_step (
+                .crc_in  (32'd0),
+                .data    (w_word & (64'hFFFF << (16 * q))),
+                .crc_out (quarter_share[32*q +: 32])
+            );
+        end
+    endgenerate
 
     vpkt_crc32_update #(.BYTES(8)) state_step (
         .crc_in  (crc_base),
@@ -654,13 +703,13 @@ module vpkt_builder #(
     reg [31:0] s3_crc;
 
     reg        s4_valid;
-    reg        s4_desc;
-    reg        s4_spill;
     reg        s4_last;
-    reg [3:0]  s4_tail;
-    reg [7:0]  s4_ctl;
     reg [63:0] s4_word;
     reg [31:0] s4_crc;
+    reg [7:0]  s4_out_ctl;     // the merged word's control byte
+    reg [7:0]  s4_keep;        // payload bytes kept, by byte
+    reg [7:0]  s4_crc_at;      // a short last word's CRC starts at byte k, one-hot
+    reg [3:0]  s4_spill_at;    // a spill word takes the CRC's top j + 1 bytes, one-hot
 
     wire [31:0] crc_four;
     wire [31:0] crc_two;
@@ -687,6 +736,7 @@ module vpkt_builder #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             w_valid  <= 1'b0;
+            v_valid  <= 1'b0;
             t_valid  <= 1'b0;
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
@@ -694,7 +744,8 @@ module vpkt_builder #(
             s4_valid <= 1'b0;
         end else begin
             w_valid  <= item_valid[ITEMS-1] && !flush_all;
-            t_valid  <= w_valid && !flush_all;
+            v_valid  <= w_valid && !flush_all;
+            t_valid  <= v_valid && !flush_all;
             s1_valid <= t_valid && !flush_all;
             s2_valid <= s1_valid && !flush_all;
             s3_valid <= s2_valid && !flush_all;
@@ -711,15 +762,25 @@ module vpkt_builder #(
         w_ctl   <= item_ctl[ITEMS-1];
         w_word  <= item_is_pay[ITEMS-1] ? pay_data : item_word[ITEMS-1];
 
-        t_desc  <= w_desc;
-        t_spill <= w_spill;
-        t_first <= w_first;
-        t_last  <= w_last;
-        t_full  <= w_full_step;
-        t_tail  <= w_tail;
-        t_ctl   <= w_ctl;
-        t_word  <= w_word;
-        t_share <= word_share;
+        v_desc   <= w_desc;
+        v_spill  <= w_spill;
+        v_first  <= w_first;
+        v_last   <= w_last;
+        v_full   <= w_full_step;
+        v_tail   <= w_tail;
+        v_ctl    <= w_ctl;
+        v_word   <= w_word;
+        v_shares <= quarter_share;
+
+        t_desc  <= v_desc;
+        t_spill <= v_spill;
+        t_first <= v_first;
+        t_last  <= v_last;
+        t_full  <= v_full;
+        t_tail  <= v_tail;
+        t_ctl   <= v_ctl;
+        t_word  <= v_word;
+        t_share <= v_shares[31:0] ^ v_shares[63:32] ^ v_shares[95:64] ^ v_shares[127:96];
 
         if (t_valid && t_full)
             crc_state <= crc_eight;
@@ -751,35 +812,56 @@ module vpkt_builder #(
         s3_rest  <= s2_last && s2_tail[1] ? s2_rest[23:16] : s2_rest[7:0];
         s3_crc   <= s2_last && s2_tail[1] ? crc_two : s2_crc;
 
-        s4_desc  <= s3_desc;
-        s4_spill <= s3_spill;
         s4_last  <= s3_last;
-        s4_tail  <= s3_tail;
-        s4_ctl   <= s3_ctl;
         s4_word  <= s3_word;
         s4_crc   <= s3_last && s3_tail[0] ? crc_one : s3_crc;
+
+        // The merge is decoded here from the item's kind and tail, so the
+        // merge stage only picks bytes
+        s4_crc_at   <= 8'd0;
+        s4_spill_at <= 4'd0;
+        if (s3_desc) begin
+            s4_out_ctl <= s3_ctl;
+            s4_keep    <= 8'hFF;
+        end else if (s3_spill) begin
+            s4_out_ctl  <= {3'b000, 1'b1, s3_tail - 4'd4};
+            s4_keep     <= 8'h00;
+            s4_spill_at <= 4'd1 << (s3_tail[1:0] - 2'd1);
+        end else if (s3_last && s3_tail != 4'd8) begin
+            s4_out_ctl <= {3'b000, s3_tail <= 4'd4, s3_tail <= 4'd4 ? s3_tail + 4'd4 : 4'd8};
+            s4_keep    <= ~(8'hFF << s3_tail[2:0]);
+            s4_crc_at  <= 8'd1 << s3_tail[2:0];
+        end else begin
+            s4_out_ctl <= {3'b000, 1'b0, 4'd8};
+            s4_keep    <= 8'hFF;
+        end
     end
 
     // Merge
+    // The word's kept bytes and the CRC's bytes are placed in one stage and
+    // ORed in the next. A spill follows its last payload word, whose CRC is
+    // in crc_hold by then. Spills come only with tails of 5 to 8 bytes, so
+    // the spill word holds the CRC's top 1 to 4 bytes.
     wire [31:0] crc_final = ~s4_crc;
     reg  [31:0] crc_hold;
-    reg  [71:0] out_word;
-
-    wire [5:0]  tail_shift  = {s4_tail[2:0], 3'b000};
-    wire [63:0] tail_mask   = ~(64'hFFFFFFFFFFFFFFFF << tail_shift);
-    wire [5:0]  spill_shift = {3'd0, 3'd0} - tail_shift;
+    reg  [63:0] out_data;
+    reg  [63:0] out_crc;
+    integer     k;
 
     always @(*) begin
-        if (s4_desc)
-            out_word = {s4_ctl, s4_word};
-        else if (s4_spill)
-            out_word = {3'b000, 1'b1, s4_tail - 4'd4, 32'd0, crc_hold >> spill_shift};
-        else if (s4_last && s4_tail != 4'd8)
-            out_word = {3'b000, s4_tail <= 4'd4, s4_tail <= 4'd4 ? s4_tail + 4'd4 : 4'd8,
-                        (s4_word & tail_mask) | ({32'd0, crc_final} << tail_shift)};
-        else
-            out_word = {3'b000, 1'b0, 4'd8, s4_word};
+        for (k = 0; k < 8; k = k + 1)
+            out_data[8*k +: 8] = s4_word[8*k +: 8] & {8{s4_keep[k]}};
+        out_crc = 64'd0;
+        for (k = 0; k < 8; k = k + 1)
+            out_crc = out_crc | ({64{s4_crc_at[k]}} & ({32'd0, crc_final} << (8 * k)));
+        for (k = 0; k < 4; k = k + 1)
+            out_crc = out_crc | ({64{s4_spill_at[k]}} & {32'd0, crc_hold >> (32 - 8 * k - 8)});
     end
+
+    reg         m_valid;
+    reg  [7:0]  m_ctl;
+    reg  [63:0] m_data;
+    reg  [63:0] m_crc;
 
     // The merged word is registered before it is written into the queue
     reg         s5_valid;
@@ -788,14 +870,20 @@ module vpkt_builder #(
     always @(posedge clk) begin
         if (s4_valid && s4_last)
             crc_hold <= crc_final;
-        s5_word <= out_word;
+        m_ctl   <= s4_out_ctl;
+        m_data  <= out_data;
+        m_crc   <= out_crc;
+        s5_word <= {m_ctl, m_data | m_crc};
     end
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
+            m_valid  <= 1'b0;
             s5_valid <= 1'b0;
-        else
-            s5_valid <= s4_valid && !flush_all;
+        end else begin
+            m_valid  <= s4_valid && !flush_all;
+            s5_valid <= m_valid && !flush_all;
+        end
     end
 
     // OUTPUT QUEUE

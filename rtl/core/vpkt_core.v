@@ -281,7 +281,6 @@ module vpkt_core #(
     wire [79:0]  unit_mon_amount;
 
     // Rings side of the unpacker hops
-    reg  [3:0]   ring_commit_valid;
     reg  [19:0]  ring_commit_flow;
     reg  [19:0]  ring_commit_slot;
     reg  [19:0]  ring_commit_next;
@@ -299,7 +298,7 @@ module vpkt_core #(
     // beside it and arrive through one beside the rings
     wire [3:0]   out_commit_valid;
     wire [3:0]   out_card_up;
-    wire [3:0]   out_clear;
+    wire [127:0] out_clear_hit;   // unpacker x in [32x+31:32x]
     wire [19:0]  out_view_flow;
     wire [19:0]  out_commit_flow;
     wire [19:0]  out_commit_slot;
@@ -311,17 +310,12 @@ module vpkt_core #(
 
     always @(posedge clk or posedge rings_rst) begin
         if (rings_rst) begin
-            ring_commit_valid <= 4'd0;
             ring_card_up      <= 4'd0;
             ring_clear_hit    <= 32'd0;
         end else begin
-            ring_commit_valid <= out_commit_valid;
             ring_card_up      <= out_card_up;
-            // Decoded only with each clear, as the view flows have no reset
-            ring_clear_hit    <= (out_clear[0] ? 32'd1 << out_view_flow[4:0] : 32'd0)
-                                 | (out_clear[1] ? 32'd1 << out_view_flow[9:5] : 32'd0)
-                                 | (out_clear[2] ? 32'd1 << out_view_flow[14:10] : 32'd0)
-                                 | (out_clear[3] ? 32'd1 << out_view_flow[19:15] : 32'd0);
+            ring_clear_hit    <= out_clear_hit[31:0] | out_clear_hit[63:32]
+                                 | out_clear_hit[95:64] | out_clear_hit[127:96];
         end
     end
 
@@ -432,7 +426,7 @@ module vpkt_core #(
             reg        accept_near;
             reg        commit_valid_out;
             reg        card_up_out;
-            reg        clear_out;
+            reg [31:0] clear_hit_out;    // the view flow one-hot, with each clear
             reg [4:0]  view_flow_out;
             reg [4:0]  commit_flow_out;
             reg [4:0]  commit_slot_out;
@@ -450,14 +444,16 @@ module vpkt_core #(
                     accept_near       <= 1'b0;
                     commit_valid_out  <= 1'b0;
                     card_up_out       <= 1'b0;
-                    clear_out         <= 1'b0;
+                    clear_hit_out     <= 32'd0;
                 end else begin
                     answer_valid_near <= answer_valid_hop;
                     flush_near        <= flush_hop;
                     accept_near       <= accept_hop;
                     commit_valid_out  <= commit_valid[c];
                     card_up_out       <= !word_down[c];
-                    clear_out         <= clear_wait[c];
+                    // Decoded here, beside the unpacker, and only with each
+                    // clear, as the view flows have no reset
+                    clear_hit_out     <= clear_wait[c] ? 32'd1 << view_flow[5*c +: 5] : 32'd0;
                 end
             end
 
@@ -489,7 +485,7 @@ module vpkt_core #(
 
             assign out_commit_valid[c]             = commit_valid_out;
             assign out_card_up[c]                  = card_up_out;
-            assign out_clear[c]                    = clear_out;
+            assign out_clear_hit[32*c +: 32]       = clear_hit_out;
             assign out_view_flow[5*c +: 5]         = view_flow_out;
             assign out_commit_flow[5*c +: 5]       = commit_flow_out;
             assign out_commit_slot[5*c +: 5]       = commit_slot_out;
@@ -633,7 +629,7 @@ module vpkt_core #(
         .restart_valid (restart_valid),
         .restart_flow  (restart_flow),
         .restart_frame (restart_frame),
-        .commit_valid  (ring_commit_valid),
+        .commit_offer  (out_commit_valid),
         .commit_accept (commit_accept),
         .commit_flow   (ring_commit_flow),
         .commit_slot   (ring_commit_slot),

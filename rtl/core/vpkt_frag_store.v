@@ -6,7 +6,7 @@ module vpkt_frag_store (
     input  [287:0] wr_data,    // partition p in [72p+71:72p]
     input  [3:0]   rd_en,
     input  [51:0]  rd_addr,
-    output [287:0] rd_data     // four cycles after rd_en
+    output [287:0] rd_data     // five cycles after rd_en
 );
 
     genvar p;

@@ -83,13 +83,18 @@ module vpkt_head #(
     reg        head_was_match;
     reg [4:0]  pending;        // handoffs whose jobs the builder has not finished
 
-    wire [31:0] head_tag    = head_word[31:0];
     wire [10:0] head_length = head_word[42:32];
     wire [4:0]  head_next   = head_word[48:44];
     wire [12:0] head_addr   = head_word[61:49];
-    wire [31:0] tag_diff    = head_tag - dec_tag;
+
+    // The match is an equality test, so only the staleness waits on the
+    // subtract's carry
+    reg  [31:0] head_tag;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] tag_diff    = head_tag - dec_tag;     // only the sign is read
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        head_stale  = head_present && tag_diff[31];
-    wire        head_match  = head_present && tag_diff == 32'd0;
+    wire        head_match  = head_present && head_tag == dec_tag;
     // The rings register a take before they apply it, so a decision for the
     // same flow waits a cycle after a take, and its head read sees the take.
     // The next decision's flow is compared a cycle ahead, while it waits.
@@ -237,6 +242,7 @@ module vpkt_head #(
         end
 
         head_word  <= head_desc;
+        head_tag   <= head_desc[31:0];
         next_other <= dec_valid && dec_data[149:145] != dec_flow;
         if (head_state == H_DESC)
             head_present <= head_nonempty;

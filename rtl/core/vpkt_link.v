@@ -170,10 +170,12 @@ module vpkt_link #(
                 end
             end
 
+            // An empty spare follows the queue's head, so its enable is a
+            // register alone
             always @(posedge clk) begin
                 if (!out_valid || sink_pop)
                     out_data <= spare_valid ? spare_data : queue_word;
-                if (spare_valid ? (!out_valid || sink_pop) && queue_pop : queue_pop && out_valid && !sink_pop)
+                if (!spare_valid)
                     spare_data <= queue_word;
             end
 

@@ -15,7 +15,7 @@ module vpkt_rings (
     input      [15:0] restart_frame,
 
     // FRAGMENT COMMITS FROM THE UNPACKERS
-    input      [3:0]   commit_valid,
+    input      [3:0]   commit_offer,   // each unpacker's commit valid, registered here as commit_valid
     output     [3:0]   commit_accept,
     input      [19:0]  commit_flow,
     input      [19:0]  commit_slot,
@@ -82,13 +82,15 @@ module vpkt_rings (
     // its view of the ring counts it. Its commit stays valid here for six cycles after the
     // grant, and held keeps it from being granted twice. An unpacker always
     // drops its valid for at least a cycle between two commits.
+    reg  [3:0]  commit_valid;
     reg  [1:0]  turn;
-    reg  [3:0]  eligible;
+    reg  [3:0]  eligible;      // commit_valid, not held, and room in the ready queue
     reg  [3:0]  grant;
     reg  [3:0]  grant_q;
     reg  [3:0]  held;
     reg  [3:0]  ready_level;
-    reg         ready_room;    // level at most 5, so the three commits not yet counted fit
+    reg  [2:0]  ready_below;   // ready_level at most 4, 5 and 6
+    reg         ready_popped;
     reg         accepted;
     reg  [3:0]  accept_who;
     reg  [4:0]  accept_flow;
@@ -108,12 +110,9 @@ module vpkt_rings (
     reg  [10:0] pick_length;
     reg         pick_bank;
     reg  [12:0] pick_addr;
-    integer     u;
     integer     v;
 
     always @(*) begin
-        for (u = 0; u < 4; u = u + 1)
-            eligible[u] = commit_valid[u] && !held[u] && ready_room && !flush_all;
         case (turn)
             2'd0:    grant = eligible[0] ? 4'b0001 : eligible[1] ? 4'b0010
                            : eligible[2] ? 4'b0100 : eligible[3] ? 4'b1000 : 4'b0000;
@@ -124,6 +123,8 @@ module vpkt_rings (
             default: grant = eligible[3] ? 4'b1000 : eligible[0] ? 4'b0001
                            : eligible[1] ? 4'b0010 : eligible[2] ? 4'b0100 : 4'b0000;
         endcase
+        if (flush_all)
+            grant = 4'b0000;
     end
 
     // The grant is one-hot, so the fields are picked with an AND-OR
@@ -150,20 +151,41 @@ module vpkt_rings (
 
     assign commit_accept = accept_who;
 
+    // eligible is registered from the values that commit_valid and held take
+    // in the same edge, and from the room, so that only the turn and the
+    // grant stay in the loop. A grant needs eligible, which implies
+    // commit_valid, so the granted unit's next eligible is its term from the
+    // offer and held, cleared by its grant. The room asks for a level of at
+    // most 5 after the edge, so the three commits not yet counted fit, and is
+    // read from the level's registered bounds rather than from its sum. That
+    // needs ready_popped only while the level counts the popped record, which
+    // holds because a record is popped only from a queue that holds it and
+    // a flush clears both.
+    wire [3:0] ready_next = ready_level + {3'd0, accepted} - {3'd0, ready_popped};
+    wire       room_next  = flush_all || (accepted && !ready_popped ? ready_below[0]
+                                          : !accepted && ready_popped ? ready_below[2]
+                                          : ready_below[1]);
+    wire [3:0] held_next  = (held | grant) & commit_valid;
+    wire [3:0] offer_open = commit_offer & ~(held & commit_valid);
+
     // A commit that meets the flush of its own flow still writes its
     // descriptor, which the flush has already made unreachable
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            turn       <= 2'd0;
-            grant_q    <= 4'd0;
-            accepted   <= 1'b0;
-            accept_who <= 4'd0;
-            held       <= 4'd0;
+            commit_valid <= 4'd0;
+            eligible     <= 4'd0;
+            turn         <= 2'd0;
+            grant_q      <= 4'd0;
+            accepted     <= 1'b0;
+            accept_who   <= 4'd0;
+            held         <= 4'd0;
         end else begin
-            grant_q    <= grant;
-            accepted   <= grant_q != 4'd0;
-            accept_who <= grant_q;
-            held       <= (held | grant) & commit_valid;
+            commit_valid <= commit_offer;
+            eligible     <= offer_open & ~grant & {4{room_next}};
+            grant_q      <= grant;
+            accepted     <= grant_q != 4'd0;
+            accept_who   <= grant_q;
+            held         <= held_next;
             if (grant != 4'd0)
                 turn <= turn + 1'b1;
         end
@@ -504,21 +526,19 @@ module vpkt_rings (
     // A record taken by the ready link leaves the level a cycle late, which
     // keeps the link's pop off the count
     wire       ready_empty;
-    reg        ready_popped;
-    wire [3:0] ready_next = ready_level + {3'd0, accepted} - {3'd0, ready_popped};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             ready_level  <= 4'd0;
-            ready_room   <= 1'b1;
+            ready_below  <= 3'b111;
             ready_popped <= 1'b0;
         end else if (flush_all) begin
             ready_level  <= 4'd0;
-            ready_room   <= 1'b1;
+            ready_below  <= 3'b111;
             ready_popped <= 1'b0;
         end else begin
             ready_level  <= ready_next;
-            ready_room   <= ready_next <= 4'd5;
+            ready_below  <= {ready_next <= 4'd6, ready_next <= 4'd5, ready_next <= 4'd4};
             ready_popped <= ready_pop;
         end
     end

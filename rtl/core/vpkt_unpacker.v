@@ -208,6 +208,8 @@ module vpkt_unpacker #(
     reg [3:0]  full_tail;
     reg [3:0]  end_tail;
     reg [8:0]  end_words;
+    reg        end_single;     // end_words is 1, a cycle after it
+    reg        slot_single;    // slot_words is 1, a cycle after it
     reg        length_ok;      // parts of entry_good, each worked out where its inputs settle
     reg        count_ok;
     reg        ring_ok;
@@ -333,7 +335,11 @@ module vpkt_unpacker #(
     // LINE OUTCOME
     // Every line of a found flow counts as received, and its errors and drop
     // reason count as well. The events wait in the note flags and leave one a
-    // cycle, and the next line header is held until they have all gone.
+    // cycle, and the next line header is held until they have all gone. The
+    // events take the flow and drop code straight from the line's registers,
+    // because neither changes from the end of a line until its notes have
+    // gone: the flow is set only in S_FIND and the code only in S_START and
+    // S_DATA.
     reg        report;         // the line counts
     reg        table_error;    // header length or entry does not fit
     reg        drop_event;
@@ -342,8 +348,6 @@ module vpkt_unpacker #(
     reg        note_crc;
     reg        note_length;
     reg        note_drop;
-    reg [3:0]  note_drop_code;
-    reg [4:0]  note_flow;
     wire       notes_left = note_received || note_crc || note_length || note_drop;
     wire       end_crc    = in_is_end && !in_data[0] && !in_data[2];
     wire       end_length = !in_is_end || in_data[1] || in_data[2];
@@ -609,7 +613,7 @@ module vpkt_unpacker #(
         st_wr_addr <= word_addr;
         st_wr_data <= {4'd0, chunk, aligned};
 
-        mon_flow   <= note_flow;
+        mon_flow   <= flow;
         mon_amount <= 16'd1;
         if (note_received)
             mon_code <= EV_RECEIVED;
@@ -618,11 +622,18 @@ module vpkt_unpacker #(
         else if (note_length)
             mon_code <= EV_LENGTH;
         else
-            mon_code <= note_drop_code;
+            mon_code <= drop_code;
 
+        // The used count plus the pending commit is below N, with the pending
+        // commit taken in the last gate only
         space_used    <= view_used;
         space_pending <= commit_valid || accept_settle != 2'd0;
-        space_ok      <= {1'b0, space_used} + {6'd0, space_pending} < {1'b0, ring_slots};
+        space_ok      <= space_used < ring_slots && !(space_pending && space_used == ring_last);
+
+        // The word counts are set in S_SETUP and S_PLAN, at least a cycle
+        // before S_LOAD reads these
+        end_single  <= end_words == 9'd1;
+        slot_single <= slot_words == 9'd1;
 
         // Next slot
         wraps     <= {1'b0, slot} == ring_last;
@@ -705,7 +716,7 @@ module vpkt_unpacker #(
                 words_left  <= frag_count == 4'd1 ? end_words : slot_words;
                 tail_bytes  <= frag_count == 4'd1 ? end_tail : full_tail;
                 need_last   <= frag_count == 4'd1 ? end_tail : full_tail;
-                last_word   <= (frag_count == 4'd1 ? end_words : slot_words) == 9'd1;
+                last_word   <= frag_count == 4'd1 ? end_single : slot_single;
                 first_word  <= 1'b1;
                 frag_addr   <= slot_addr;
                 word_addr   <= slot_addr;
@@ -725,7 +736,7 @@ module vpkt_unpacker #(
                         frag_is_end <= next_is_end;
                         next_is_end <= {1'b0, frag_index} + 5'd3 == {1'b0, frag_count};
                         words_left  <= next_words;
-                        last_word   <= next_words == 9'd1;
+                        last_word   <= next_is_end ? end_single : slot_single;
                         first_word  <= 1'b1;
                         tail_bytes  <= next_tail;
                         need_last   <= {1'b0, need[2:0]} + next_tail;
@@ -735,30 +746,11 @@ module vpkt_unpacker #(
                     end
                 end else if (ring_full) begin
                     drop_code <= EV_RING_FULL;
-                end else if (cut_short) begin
-                    note_flow <= flow;
-                end
-            end
-
-            S_TAIL: begin
-                if (line_ends)
-                    note_flow <= flow;
-            end
-
-            S_DROP: begin
-                if (line_ends) begin
-                    note_drop_code <= drop_code;
-                    note_flow      <= flow;
                 end
             end
 
             default: ;
         endcase
-
-        if (!card_up && (in_line || (state == S_DROP && report))) begin
-            note_drop_code <= drop_code;
-            note_flow      <= flow;
-        end
     end
 
 endmodule
