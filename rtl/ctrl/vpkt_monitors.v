@@ -366,8 +366,20 @@ module vpkt_monitors #(
     // A flow access right behind an update of the same flow takes the word being written
     // in place of the RAM. Card and egress rows come only from the status scan, which is
     // granted at most every other cycle, so the card masks need no such bypass.
-    wire [4:0]  mask_flow = op_row[8:4];
-    wire [2:0]  mask_unit = op_row[5:3];
+    // The mask read takes its row from a copy of its own, so it can be placed beside
+    // the masks. In run 19 the row crossed the die from op_row into the read.
+    (* keep *) reg [4:0] mask_flow;
+    (* keep *) reg [2:0] mask_unit;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            mask_flow <= 5'd0;
+            mask_unit <= 3'd0;
+        end else begin
+            mask_flow <= select_row[8:4];
+            mask_unit <= select_row[5:3];
+        end
     wire [15:0] flow_written;
     wire [7:0]  card_written;
     wire        flow_pending;
