@@ -9,7 +9,7 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
 FORCE:
 
-.PHONY: full long ci lint synth pack pnr seeds cdc release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
+.PHONY: full long ci lint synth pack pnr seeds cdc cdc-routed release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io faults top clean
 
 ci: lint pincheck regs-check model-test unit top pack faults
 
@@ -95,14 +95,16 @@ seeds: $(BUILD)/synth/$(TOP).json
 	python3 scripts/seeds_report.py $(BUILD)/pnr $(SEED)
 
 # CLOCK CROSSINGS
-# The netlist check and the bad-input tests take about 15 s. The routed check derives
-# each seed's delays again from the routed netlist that scripts/pnr.sh keeps, so a
-# change of the table or the check needs no new route.
+# cdc runs the bad-input tests and the netlist check in about 15 s after synthesis.
+# cdc-routed derives each seed's delays again from the routed netlist that scripts/pnr.sh
+# keeps, so a change of the table or the check needs no new route.
 CDC_SEEDS ?= 1 2 3 4
 
 cdc: $(BUILD)/synth/$(TOP).json
 	bash scripts/test_cdc.sh
 	python3 scripts/cdc_check.py --netlist $<
+
+cdc-routed: $(BUILD)/synth/$(TOP).json
 	for seed in $(CDC_SEEDS); do \
 		python3 scripts/route_delays.py $(BUILD)/pnr/seed$$seed/routed.json.gz \
 			--out $(BUILD)/pnr/seed$$seed/route_delays.json || exit 1; \

@@ -1,7 +1,7 @@
 Clock domain crossings
 ======================
 
-The design has ten clock domains. A signal that leaves one of them for another passes through one of five synchronizers in rtl/cdc, or through the register bridge and the counter crossing in the control block, which are built from them. The only exceptions are a few resets that are released while the logic behind them is idle or its clock is stopped. The crossing table lists each crossing by source and destination clock, instance, synchronizer kind and the routed bound its correctness needs. ``scripts/cdc_check.py`` finds every register-to-register path between clocks in the synthesized netlist and fails on any path that no row describes, and on a row whose synchronizer is not built the way its kind requires. After routing, ``scripts/route_delays.py`` measures every such path and the check fails on a bound that the route breaks.
+The design has ten clock domains. A signal that leaves one of them for another passes through one of the synchronizers in rtl/cdc, or through the register bridge in the control block, which is built from them. Event counts cross as Gray counts (``cdc_count_source`` in the source clock, ``cdc_count_sink`` in the destination). The exceptions are a few resets that are released while the logic behind them is idle or its clock is stopped, and the SPI status byte, which leaves the chip for the host to synchronize. The crossing table lists each crossing by source and destination clock, instance, synchronizer kind and the routed bound its correctness needs. ``scripts/cdc_check.py`` finds every register-to-register path between clocks in the synthesized netlist and fails on any path that no row describes, and on a row whose synchronizer is not built the way its kind requires. After routing, ``scripts/route_delays.py`` measures every such path and the check fails on a bound that the route breaks.
 
 Clocks
 ------
@@ -12,7 +12,7 @@ Clocks in one group are related, and paths between them are timed by nextpnr. Ea
    :file: ../constraints/clocks.csv
    :header-rows: 1
 
-A source is a pad (``port:``) or a PLL or CLKDIVF output (``cell:``). Clock pins are traced back through DCCA, ECLKSYNCB, ECLKBRIDGECS and nextpnr's edge-clock buffers. A clock pin that ends anywhere else, such as a LUT or a register, stops the check. Rows of kind ``input`` give the domain of each data input pad (``async`` for the board reset, the bridge pause and the time reference inputs).
+A source is a pad (``port:``) or a PLL or CLKDIVF output (``cell:``). Clock pins are traced back through DCCA, ECLKSYNCB, ECLKBRIDGECS and nextpnr's edge-clock buffers. A clock pin that ends anywhere else, such as a LUT or a register, stops the check. Rows of kind ``input`` give the domain of each data input pad (``async`` for the board reset, the bridge pause and the time reference inputs). A row of kind ``output`` names an output pad that a register outside the chip samples on that clock, so the check also takes the pad as a capture point (``spi_miso`` on clk_spi).
 
 Synchronizer kinds
 ------------------
@@ -22,8 +22,10 @@ Kind     Used for                                                    Netlist rul
 =======  ==========================================================  ===============================================  ===========================
 bit      levels and toggles through ``cdc_bit_sync``                 one source register, first stage feeds only      stage
                                                                      its second stage
-gray     FIFO pointers and the egress event counts, in Gray code     as ``bit``                                       skew, stage
-reset    asynchronous assertion into ``cdc_reset_sync``              enters LSR of an asynchronous-reset register     none
+gray     FIFO pointers and event counts, in Gray code                as ``bit``                                       skew, stage
+reset    asynchronous assertion into ``cdc_reset_sync`` or a         enters LSR of an asynchronous-reset register     none
+         reset copy
+outside  a pad sampled by a register outside the chip                destination is an output pad of the clock table  delay
 held     a bus that its source holds while a toggle crosses          sources match the row                            delay
 storage  a block RAM written on one clock and read on the other      the RAM is the row's instance                    none
 quiet    an asynchronous reset released while its logic is idle      sources match the row                            none
@@ -37,9 +39,11 @@ Bounds
 
 Bounds are given in periods of the destination clock (``T``) or in ns.
 
-- **Gray skew, 1 T.** At most one bit of a Gray pointer may be in flight when the destination samples it. The skew is taken between the earliest and the latest arrival over the bits of one synchronizer, each arrival including the routed clock insertion of its source and less that of its destination register.
+- **Gray skew, the shorter of the two periods.** At most one bit of a Gray pointer or count may be in flight when the destination samples it. A pointer or count changes at most once a source cycle, so two changes are one source period apart, and the skew must stay under that period as well as under the destination period. The bound is 1 T where the source is the slower clock and the source period in ns where it is the faster one (6.67 ns from a card or the egress clock into clk_core, 8 ns from clk_core into clk_sched). The skew is taken between the earliest and the latest arrival over the bits of one synchronizer, each arrival including the routed clock insertion of its source and less that of its destination register.
+- **Gray count range.** A count may advance by less than its modulus between two samples of its sink. The 4-bit card counts advance by at most 2 per clk_core cycle (one event of each kind a 150 MHz cycle) and the 2-bit commit and holdover counts by at most 1, because their events come at most once a source cycle and their sources are slower than clk_core.
 - **Held data, 2 T.** A handshake's source loads ``hold_data`` on the edge that toggles its request. The request is taken by the first stage at the first destination edge after it arrives, seen by the second stage one period later, and the data is captured on the following edge. The data therefore has at least two destination periods more than the request's own route, and its delay must stay under 2 T (the speed 8 data gives no setup time on the slice data inputs). The SPI request and response rows take the same bound. A distributed-RAM FIFO writes the word on the same write edge as its Gray pointer, and the reader cannot use the word before the pointer has passed the two stages, so the word's path from the write clock through the RAM to any reader register has the same 2 T bound.
 - **First stage, 0.2 T.** The route from a synchronizer's first stage to its second must leave at least 80% of the destination period, less the clock-to-output time, for metastability to resolve. This keeps the pair close together. It is the tightest of the bounds on the routed design, and the only one that the routes of run 18 break.
+- **Status byte, 0.5 T.** ``spi_miso`` shows the four access flags (``kept_flags``, clk_core) during bits 4 to 7 of the first byte, through the MISO multiplexer and without an SCLK register. The protocol drives the first MISO bit before the first rising edge, and registering the flags into the SCLK domain would take two SCLK edges of that byte, so they are left unregistered. Each flag is sticky until the host clears it, so a flag that changes near a host sampling edge is read as either value, and a set flag is reported in this transfer or the next. The host register that samples MISO is the synchronizer. The route from the flags to the pad must stay under half an SCLK period (20 ns at 25 MHz), so a change disturbs at most the one bit that the host samples during it.
 - Reset, quiet and stop rows have no routed bound. A reset synchronizer's assertion is asynchronous by design and its release is synchronized. The quiet rows are the SPI frame logic, whose clock does not run while the board reset is asserted, and the two gearing start sequences, whose state does not change until their own two-stage release has passed. The stop rows reset the egress CLKDIVF and ODDRX2F while ``eclk_stop_q`` holds the edge clock stopped. A block RAM crossing is inside the RAM. Its word is read two read cycles after the write pointer has crossed.
 
 Crossing table
@@ -61,7 +65,7 @@ stage       route from the first stage to the second
 signals     what crosses
 ==========  ===============================================================
 
-Each card row stands for four instances (``card?_sclk``, ``cards[?]``). Rows of each handshake come in three: the request and source-alive bits forward, the acknowledge and destination-up bits back, and the held data.
+Each card row stands for four instances (``card?_sclk``, ``cards[?]``). Rows of each handshake come in three: the request and source-alive bits forward, the acknowledge and destination-up bits back, and the held data. The core reset copies (``cdc_reset_copy``, ``vpkt_reset_copy``) take the asynchronous input of the core reset synchronizer on LSR and its middle stage as data, and have a row of kind ``reset`` of their own.
 
 .. csv-table:: Crossing table
    :file: ../constraints/crossings.csv
@@ -70,7 +74,7 @@ Each card row stands for four instances (``card?_sclk``, ``cards[?]``). Rows of 
 Check
 -----
 
-``make cdc`` runs the bad-input tests, the netlist check and the routed check of each seed in ``CDC_SEEDS`` (1 to 4). The netlist check and the tests take about 15 s after ``make synth``. The routed check derives each seed's delay file again from the routed netlist that ``scripts/pnr.sh`` keeps (``build/pnr/seedN/routed.json.gz``), so a change of the table needs no new route, and fails if that netlist was not routed from the netlist being checked.
+``make cdc`` runs the bad-input tests and the netlist check in about 15 s after ``make synth``, and is cheap enough for CI. ``make cdc-routed`` runs the routed check of each seed in ``CDC_SEEDS`` (1 to 4). It derives each seed's delay file again from the routed netlist that ``scripts/pnr.sh`` keeps (``build/pnr/seedN/routed.json.gz``), so a change of the table needs no new route, and it fails if that netlist was not routed from the netlist being checked or a seed's routed netlist is missing.
 
 The netlist check traces every launch (a register output, a LUT RAM or block RAM read port, a PLL LOCK, a data input pad) forward through LUT4, CCU2C, PFUMX, L6MUX21, the LUT RAM read address and DELAYF to every capture pin (register D, CE and LSR, RAM write and address pins, gearbox data and reset pins, ECLKSYNCB STOP, CLKDIVF RST). A capture pin reached from another clock group is a crossing. A cell type that the check does not model, a missing netlist, table or file stops it with an error. It also fails on a row that matches nothing and on a known miss that no longer fails.
 
@@ -81,13 +85,26 @@ Pad paths
 
 The same file holds the routed paths between the pads and their first or last register, for the I/O timing budget. Each input gives the pad buffer delay, the latest and earliest arrival at its registers and the clock insertion of those registers. Each output gives its launching registers by clock, their clock insertion, the latest and earliest arrival at the pad cell and the output buffer delay. The buffer delays are the Trellis speed 8 figures for the pad's I/O type (LVDS25E has none, so the LVCMOS25 driver's 1.77 ns is used). Card lanes end at their IDDRX2F data input on the card's edge clock, and egress lanes start at their ODDRX2F (0.98 ns from ECLK).
 
-Output pads are not capture points of the crossing check. Note that ``spi_miso`` is launched from both domains: during the first byte it shows ACCESS_STATUS, which the core decoder holds on clk_core, through two levels of logic, so its first eight bits are not timed to SCLK.
+Output pads are capture points of the crossing check only where the clock table names them (``spi_miso``). Its status byte is the ``spi_status`` row above.
 
 Known misses
 ------------
 
 These are listed in tests/known_misses.txt and fail the check when they stop failing.
 
-- ``resets.lock_sync`` takes the AND of the two PLL LOCK outputs, so its input can glitch as one lock falls while the other rises.
-- ``ctrl.status_sync`` takes ``holdover_time`` as a gate of two time base registers and ``sched_egress_up`` as a gate of four scheduler registers, so both can glitch. Each should be registered in its own domain before the synchronizer.
-- nextpnr places the two stages of a synchronizer independently. On seeds 1, 3 and 4 of run 18 the route between them breaks the first-stage bound on one, two and seven synchronizers (at most 2.64 ns, against 1.33 to 2.13 ns), and those nine rows are routed misses. A placement rule that keeps each pair in one slice would clear them.
+nextpnr places the two stages of a synchronizer independently. On seeds 1, 3 and 4 of run 18 the route between them breaks the first-stage bound on one, two and seven synchronizers (at most 2.64 ns, against 1.33 to 2.13 ns). Eight of those rows are routed misses. The ninth, ``sched_events_forward``, was a handshake that the commit event count replaced. The 0.2 T bound stays as set. What each miss still leaves for resolution is the destination period less the route, the clock-to-output time (0.40 ns) and the setup time (taken as 0, as in the speed 8 data). The MTBF is exp(t/tau) / (T0 f_clk f_data), with tau = 50 ps and T0 = 1 ns assumed (we have no ECP5 figure) and data toggling at half the destination rate.
+
+=============================  ====  =======  ======  ==========  =============  ==========  =========
+Row                            Seed  Period   Route   Resolution  Left by bound  t / tau     MTBF (s)
+=============================  ====  =======  ======  ==========  =============  ==========  =========
+``card_fifo_rd_pointer``       3     6.67     1.48    4.79        4.93           96          3e34
+``sched_bridge_request_back``  4     8.00     2.51    5.09        6.00           102         2e37
+``status_time``                4     8.00     2.07    5.53        6.00           111         1e41
+five more rows                 4     8.00     2.00    5.60        6.00           112         6e41
+``time_record_back``           1     10.00    2.37    7.23        7.60           145         1e56
+``mute``                       3     10.67    2.64    7.63        8.13           153         4e59
+=============================  ====  =======  ======  ==========  =============  ==========  =========
+
+Times are in ns. The worst case loses 0.14 ns of resolution time against what the bound allows, so the risk is small, but the pairs are not placed close and the rows stay listed. The figures come from the routes of run 18, which predate the Gray count crossings and the status registers. ``constraints/sync_pairs.py`` is a pre-route pass for nextpnr (``--pre-route``) that brings the pairs together after placement. For every first stage whose output drives a single register, it moves the first stage into an empty slice of the second stage's tile, or else the second stage into the first's, and keeps a move only where nextpnr reports both sites legal. The first stage moves first because its input is the untimed crossing. On the pair design of tests/cases/cdc, with the second stage pushed to X30/Y30, the stage route is 2.78 ns without the pass and 0.32 ns with it.
+
+The pass is not part of ``scripts/pnr.sh``. Two routes of seed 1 with it (first with free sites in occupied slices, which moved 101 pairs, then with empty slices only, which moved 25 and left 89 apart) both failed on the same arc of ``sched.core_mute[1]``. This netlist has not been routed without the pass, so it is not known whether the pass causes the failure, and the rows stay listed.

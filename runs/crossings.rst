@@ -88,3 +88,68 @@ Not run
 -------
 
 Seed 2 was stopped after 59 minutes of router1, still clearing congestion (it took 80 minutes in run 18), so it is not checked and ``make cdc`` with its default seeds has not passed yet. Seed 1 was routed twice. The first route saved its routed netlist through a scratch hook equal to the snapshot part of ``route_delays.py``. The second ran ``scripts/pnr.sh`` with the post-route hook as committed here, which added 67 s to the 28-minute run, and its delay file is identical to the one derived from the first route. The cell delays are the Trellis worst corner only, and the block RAM crossing of the packet FIFO has no routed bound.
+
+Merged RTL
+==========
+
+Since run 18 the card, commit and holdover events cross as Gray counts, the SPI request is a 2-bit Gray count and the control block keeps its own core reset copies. We fixed the three gate-fed synchronizers first, then synthesized and checked the netlist against the table.
+
+Fixes
+-----
+
+- ``resets.lock_sync`` now synchronizes each PLL LOCK output on its own (two bits) and ANDs them after the second stage.
+- ``ctrl.status_sync`` takes holdover and egress-up from a register in their own clocks (``holdover_status`` on clk_time, reset to 1 like the time base's holdover, and ``egress_up_status`` on clk_sched, reset to 0). Each level arrives one source cycle later.
+- The three ``cdc.`` rows left tests/known_misses.txt. The check reports them as "listed as a known miss but passes" while they are still listed, so the fix is seen by the check itself.
+
+With the fixes, ``make lint``, ``make unit-ctrl`` (all its checks, 21 minutes) and the 15 CI scenarios of ``scripts/run_top.py`` (two jobs, two at once) passed.
+
+Netlist check
+-------------
+
+``make synth`` on the tree of 5418c50 with these fixes took 8 minutes and gave ``build/synth/vpkt_top.json`` with SHA-256 82ec2ca3...615eb. The check found 1,607 crossing endpoints.
+
+=======================================================  ====  ======  ==========================================================
+Table                                                    Rows  Faults  Remaining faults
+=======================================================  ====  ======  ==========================================================
+table of run 18                                          78    121     72 Gray count bits, 32 SPI response bits and 6 reset copy inputs unlisted, 10 stale rows, 3 known misses pass
+rows for the Gray counts, reset copies and SPI status    74    0       none
+=======================================================  ====  ======  ==========================================================
+
+The endpoints by kind are 1,044 held, 196 reset, 182 gray, 86 quiet, 74 bit, 20 stop, 4 storage and 1 outside. The changes to the table are these:
+
+- ``card_counts``, ``sched_event_counts`` and ``time_event_count`` replace the nine handshake rows of the card, commit and holdover events.
+- ``reset_copy`` covers the LSR of ``ctrl.guard_reset``, the monitors' copy and ``core.reset_copy[0]``, which take the asynchronous input of the core reset synchronizer.
+- ``spi_response_data`` matches by RTL file, because synthesis now names the response registers after the ``dropped`` logic further down.
+- ``spi_status`` lists the status byte at the ``spi_miso`` pad (kind ``outside``, 0.5 T). The check takes an output pad as a capture point where the clock table has a row of kind ``output`` for it. The reason for leaving the byte unregistered is in the Clock domain crossings note, Bounds.
+- The Gray skew bound of the four pointer and count rows whose source is the faster clock is now the source period (6.67 ns or 8 ns) instead of 1 T. Run 18's largest skew was 0.93 ns, so no route is affected.
+
+::
+
+    cdc_check: 1607 crossing endpoints, 74 table rows, 0 faults
+
+Shown to fail
+-------------
+
+``scripts/test_cdc.sh`` has five more cases on the pair design, which now also drives a status pad from both clocks: the pad without a table row ("unlisted crossing clk_a -> clk_b into port:status_b.I"), an ``outside`` row on a register, a routed pad bound of 0.01 ns, and a synchronizer whose second stage is pushed away after placement, once without and once with ``constraints/sync_pairs.py``. With the pad capture loop of the check removed, the script reported the clean case and the unlisted-pad case and exited 1. With the ``outside`` rule removed, it reported the register case. On the full netlist, a copy of the table without ``spi_status`` and ``reset_copy`` gave seven unlisted crossings, among them
+
+::
+
+    FAIL: unlisted crossing clk_core -> clk_spi into port:spi_miso.I from ctrl.spi.timeout_synchronizer.sync_stage_rest_LUT4_D_Z_TRELLIS_FF_DI_Q[1], ...
+
+Synchronizer pairs
+------------------
+
+``constraints/sync_pairs.py`` moves each synchronizer's stages into one tile after placement. On the pair design it cut the stage route from 2.78 ns to 0.32 ns. Making it match no first stage brought back a 2.91 ns miss in ``scripts/test_cdc.sh``. Seed 1 of the full design was run through ``scripts/pnr.sh`` with ``PNR_EXTRA="--pre-route constraints/sync_pairs.py"``, first with a version that also used free sites in occupied slices:
+
+::
+
+    sync_pairs: 256 pairs, 101 moved together, 13 left apart
+    Warning: Failed to find a route for arc 0 of net sched.core_mute[1].
+    ERROR: Routing design failed.
+
+The second route, with moves into empty slices only, moved 25 pairs, left 89 apart and failed on the same arc. Both estimates after placement are identical and were printed before the pass ran (clk_core 100.87 MHz, clk_sched 89.94, clk_egress 134.21, card2 145.43 and card3 121.36, all missed), so the placement itself already misses those clocks. This netlist has not been routed without the pass, so we do not know whether the pass causes the routing failure.
+
+Not run
+-------
+
+``make cdc-routed`` needs routed netlists of this netlist, and none has been routed. The routed misses and their resolution figures in the Clock domain crossings note come from the routes of run 18, before the Gray counts. ``cdc_routed.sched_events_forward`` left the known misses with its row.

@@ -339,6 +339,7 @@ def read_clocks(path):
     clocks = {}
     sources = {}
     inputs = {}
+    outputs = {}
     for row in read_csv(path):
         kind = row["kind"].strip()
         if kind == "clock":
@@ -348,10 +349,13 @@ def read_clocks(path):
         elif kind == "input":
             for source in row["source"].split():
                 inputs[source] = row["name"]
+        elif kind == "output":
+            for source in row["source"].split():
+                outputs[source] = row["name"]
         else:
             raise CheckError("%s: unknown kind %s" % (path, kind))
     clocks.setdefault("async", {"mhz": 0.0, "group": "async"})
-    return clocks, sources, inputs
+    return clocks, sources, inputs, outputs
 
 
 def read_crossings(path, clocks):
@@ -549,7 +553,19 @@ def arrivals(netlist, net, clock, points, reach, memo, clock_groups, offsets=Non
     return result
 
 
-def find_crossings(netlist, sources, inputs, clocks):
+def output_pad(netlist, port):
+    # The Yosys netlist has no pad cells, so the port net is the capture point there. The
+    # routed netlist has the pad, whose B net carries the port name, and its input I.
+    pads = [name for name, cell in netlist["cells"].items()
+            if cell["type"] == "TRELLIS_IO" and cell["pins"].get("B", (None,))[0] == port and "I" in cell["pins"]]
+    if len(pads) == 1:
+        return pads[0], netlist["cells"][pads[0]]["pins"]["I"][0]
+    if not pads and netlist["ports"].get(port, (None, None))[1] == "out":
+        return None, netlist["ports"][port][0]
+    raise CheckError("output port %s is not a driven output of the netlist" % port)
+
+
+def find_crossings(netlist, sources, inputs, clocks, outputs=None):
     points, cache = launch_points(netlist, sources, inputs)
     reach = propagate(netlist, points)
 
@@ -557,25 +573,34 @@ def find_crossings(netlist, sources, inputs, clocks):
         return clocks[clock]["group"]
     crossings = []
     memo = {}
+
+    def capture(name, pin, net, destination, arc_cell=None):
+        foreign = {group(c) for c in reach.get(net, ())}
+        foreign.discard(group(destination))
+        for source_group in sorted(foreign):
+            found = arrivals(netlist, net, source_group, points, reach, memo, group)
+            late, early, levels, source_cells = found
+            source_clocks = sorted(c for c in reach[net] if group(c) == source_group)
+            route_in = netlist["arc_delay"].get((arc_cell or name, pin), 0.0)
+            crossings.append({"to_cell": name, "to_pin": pin, "to": destination, "from": source_clocks,
+                              "sources": sorted(source_cells), "levels": levels, "net": net,
+                              "arc_cell": arc_cell or name,
+                              "late": late + route_in, "early": early + route_in})
+
     for name, model in netlist["models"].items():
         cell = netlist["cells"][name]
         for pin, clock_pin in model.capture.items():
             if pin not in cell["pins"]:
                 continue
-            net = cell["pins"][pin][0]
-            foreign = {group(c) for c in reach.get(net, ())}
             destination = capture_clock(netlist, name, pin, sources, cache)
             if destination is None:
                 raise CheckError("%s: capture pin %s has no clock" % (name, pin))
-            foreign.discard(group(destination))
-            for source_group in sorted(foreign):
-                found = arrivals(netlist, net, source_group, points, reach, memo, group)
-                late, early, levels, source_cells = found
-                source_clocks = sorted(c for c in reach[net] if group(c) == source_group)
-                route_in = netlist["arc_delay"].get((name, pin), 0.0)
-                crossings.append({"to_cell": name, "to_pin": pin, "to": destination, "from": source_clocks,
-                                  "sources": sorted(source_cells), "levels": levels,
-                                  "late": late + route_in, "early": early + route_in})
+            capture(name, pin, cell["pins"][pin][0], destination)
+
+    # output pads that a register outside the chip samples on a clock of the table
+    for port, destination in sorted((outputs or {}).items()):
+        pad, net = output_pad(netlist, port)
+        capture("port:" + port, "I", net, destination, pad)
     # block RAMs written on one clock and read on another
     for name, cell in netlist["cells"].items():
         if cell["type"] != "DP16KD":
@@ -595,7 +620,7 @@ def find_crossings(netlist, sources, inputs, clocks):
 
 
 # TABLE MATCHING
-KINDS = {"bit", "gray", "reset", "held", "storage", "stop", "quiet"}
+KINDS = {"bit", "gray", "reset", "held", "storage", "stop", "quiet", "outside"}
 
 
 def register_group(cell_name):
@@ -657,6 +682,8 @@ def structural_faults(netlist, row, crossing, sources, cache):
                 faults.append("first stage %s drives %s.%s, not only a second stage" % (name, user, pin))
         if not loads:
             faults.append("first stage %s has no second stage" % name)
+    if kind == "outside" and not name.startswith("port:"):
+        faults.append("%s: an outside crossing must end at an output pad of the clock table" % name)
     if kind == "reset" and crossing["to_pin"] != "LSR":
         faults.append("%s: reset crossing enters pin %s, not LSR" % (name, crossing["to_pin"]))
     if kind == "reset" and netlist["cells"][name]["params"].get("SRMODE") != "ASYNC":
@@ -681,14 +708,14 @@ def read_misses(path, prefix):
 
 
 def check_netlist(netlist, clock_path, crossing_path, miss_path=None):
-    clocks, sources, inputs = read_clocks(clock_path)
+    clocks, sources, inputs, outputs = read_clocks(clock_path)
     rows = read_crossings(crossing_path, clocks)
     listed = read_misses(miss_path, "cdc")
     for row in rows:
         row["miss"] = listed.pop(row["id"], "")
     if listed:
         raise CheckError("known misses name rows that are not in the table: %s" % ", ".join(sorted(listed)))
-    crossings, _, cache = find_crossings(netlist, sources, inputs, clocks)
+    crossings, _, cache = find_crossings(netlist, sources, inputs, clocks, outputs)
     faults = []
     misses = []
     for crossing in crossings:
@@ -824,7 +851,7 @@ def main():
                 raise CheckError("--routed needs at least one delay file")
             netlist = load_yosys(args.netlist)
             crossings, rows, faults, _ = check_netlist(netlist, args.clocks, args.crossings, args.misses)
-            clocks, _, _ = read_clocks(args.clocks)
+            clocks = read_clocks(args.clocks)[0]
             row_of = {(crossing["to_cell"], tuple(crossing["from"])): crossing["row"]
                       for crossing in crossings if "row" in crossing}
             gearboxes = gearbox_names(netlist)

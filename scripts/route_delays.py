@@ -84,8 +84,8 @@ def launch_clock_pin(netlist, cell_name, pin):
 
 # CROSSINGS
 def crossing_delays(routed, clock_path):
-    clocks, sources, inputs = cdc_check.read_clocks(clock_path)
-    crossings, points, cache = cdc_check.find_crossings(routed, sources, inputs, clocks)
+    clocks, sources, inputs, outputs = cdc_check.read_clocks(clock_path)
+    crossings, points, cache = cdc_check.find_crossings(routed, sources, inputs, clocks, outputs)
 
     # each launch is offset by its own clock insertion for the skew figures
     insertion = {}
@@ -106,13 +106,14 @@ def crossing_delays(routed, clock_path):
         record = {"to_cell": crossing["to_cell"], "to_pin": crossing["to_pin"], "to": crossing["to"],
                   "from": crossing["from"], "levels": crossing["levels"], "late": crossing["late"],
                   "early": crossing["early"]}
-        cell = routed["cells"][crossing["to_cell"]]
+        # an output port has no capture cell here, and its clock insertion is outside the chip
+        cell = routed["cells"].get(crossing["to_cell"], {"type": "port", "pins": {}})
         if crossing["late"] is not None:
-            net = cell["pins"][crossing["to_pin"]][0]
+            net = crossing["net"]
             source_group = group(crossing["from"][0])
             relative = cdc_check.arrivals(routed, net, source_group, points, reach, memo, group, offsets)
             capture = clock_insertion(routed, crossing["to_cell"], "CLK", insertion) if "CLK" in cell["pins"] else 0.0
-            route_in = routed["arc_delay"].get((crossing["to_cell"], crossing["to_pin"]), 0.0)
+            route_in = routed["arc_delay"].get((crossing["arc_cell"], crossing["to_pin"]), 0.0)
             record["late_relative"] = relative[0] + route_in - capture
             record["early_relative"] = relative[1] + route_in - capture
         if cell["type"] == "TRELLIS_FF":
@@ -150,7 +151,7 @@ def forward_cone(netlist, net, start):
 
 
 def pad_paths(netlist, clock_path):
-    clocks, sources, inputs = cdc_check.read_clocks(clock_path)
+    clocks, sources, inputs, _ = cdc_check.read_clocks(clock_path)
     points, cache = cdc_check.launch_points(netlist, sources, inputs)
     reach = cdc_check.propagate(netlist, points)
     insertion = {}

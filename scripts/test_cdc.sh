@@ -56,6 +56,8 @@ expect fail "unknown cell type" "unknown type TRELLIS_FX" $check --crossings $ca
 expect fail "unmodelled input pin" "input SPARE is not modelled" $check --crossings $cases/crossings.csv --netlist $work/SPARE.json
 expect fail "missing netlist" "none.json is missing" $check --crossings $cases/crossings.csv --netlist $work/none.json
 expect fail "table row with no crossing" "(stale): no crossing in the netlist" $check --crossings $cases/extra_crossings.csv --netlist $work/CLEAN.json
+expect fail "output pad crossing without a row" "unlisted crossing clk_a -> clk_b into port:status_b.I" $check --crossings $cases/no_status_crossings.csv --netlist $work/CLEAN.json
+expect fail "outside row on a register" "an outside crossing must end at an output pad" $check --crossings $cases/register_status_crossings.csv --netlist $work/CLEAN.json
 
 # ROUTED DELAYS
 ROUTE_NETLIST=$work/CLEAN.json ROUTE_CLOCKS=$cases/clocks.csv ROUTE_DELAYS=$work/delays.json \
@@ -63,6 +65,20 @@ ROUTE_NETLIST=$work/CLEAN.json ROUTE_CLOCKS=$cases/clocks.csv ROUTE_DELAYS=$work
     --seed 1 --post-route scripts/route_delays.py -q -l $work/pnr.log > $work/pnr.txt 2>&1 || { cat $work/pnr.txt; exit 1; }
 expect pass "routed pair" "" $check --crossings $cases/crossings.csv --netlist $work/CLEAN.json --routed $work/delays.json
 expect fail "bound tighter than the route" "over the bound 0.01 ns" $check --crossings $cases/tight_crossings.csv --netlist $work/CLEAN.json --routed $work/delays.json
+expect fail "pad bound tighter than the route" "status port:status_b: routed delay .* over the bound 0.01 ns" $check --crossings $cases/tight_status_crossings.csv --netlist $work/CLEAN.json --routed $work/delays.json
+
+# STAGE PLACEMENT
+for variant in scattered joined; do
+    hooks="--pre-route $cases/scatter_pair.py"
+    [ $variant = joined ] && hooks="$hooks --pre-route constraints/sync_pairs.py"
+    ROUTE_NETLIST=$work/CLEAN.json ROUTE_CLOCKS=$cases/clocks.csv ROUTE_DELAYS=$work/$variant.json \
+        nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $work/CLEAN.json --lpf $cases/pair.lpf \
+        --seed 1 $hooks --post-route scripts/route_delays.py -q -l $work/$variant.log > $work/$variant.txt 2>&1 \
+        || { cat $work/$variant.txt; exit 1; }
+done
+grep -q "scatter_pair: .* moved to" $work/scattered.txt || { echo "test_cdc: scatter_pair.py moved nothing"; status=1; }
+expect fail "stages placed apart" "first-to-second stage route .* over the bound" $check --crossings $cases/crossings.csv --netlist $work/CLEAN.json --routed $work/scattered.json
+expect pass "stages joined by sync_pairs.py" "" $check --crossings $cases/crossings.csv --netlist $work/CLEAN.json --routed $work/joined.json
 expect fail "delay file of another netlist" "routed from another netlist" $check --crossings $cases/crossings.csv --netlist $work/GATED.json --routed $work/delays.json
 expect fail "missing delay file" "delay file .* is missing" $check --crossings $cases/crossings.csv --netlist $work/CLEAN.json --routed $work/none.json
 exit $status

@@ -129,15 +129,33 @@ module vpkt_ctrl #(
     );
 
     // STATUS INTO THE CORE
+    // Holdover and egress-up are gates of several registers, so each is registered in its
+    // own domain before the synchronizer to keep a glitch from being sampled.
     wire sched_bank_core;
     wire egress_up_core;
     wire holdover_time;
     wire holdover_core;
+    reg  holdover_status;       // time clock
+    reg  egress_up_status;      // scheduler clock
+
+    always @(posedge time_clk or posedge time_rst) begin
+        if (time_rst)
+            holdover_status <= 1'b1;
+        else
+            holdover_status <= holdover_time;
+    end
+
+    always @(posedge sched_clk or posedge sched_rst) begin
+        if (sched_rst)
+            egress_up_status <= 1'b0;
+        else
+            egress_up_status <= sched_egress_up;
+    end
 
     cdc_bit_sync #(.WIDTH(3)) status_sync (
         .clk (core_clk),
         .rst (host_rst),
-        .d   ({holdover_time, sched_egress_up, sched_bank}),
+        .d   ({holdover_status, egress_up_status, sched_bank}),
         .q   ({holdover_core, egress_up_core, sched_bank_core})
     );
 

@@ -114,11 +114,19 @@ module vpkt_resets #(
     // BOOT ORDER
     // At power-up the scheduler leaves reset well after the time base, so the time base
     // sees the scheduler reset and sends it a time load.
-    wire      locks_osc;
-    reg [5:0] boot_count;
-    reg       boot_hold;
+    // Each LOCK output is synchronized on its own and the two are combined after, because
+    // their AND can glitch as one lock falls while the other rises.
+    wire [1:0] locks_synced;
+    wire       locks_osc = &locks_synced;
+    reg  [5:0] boot_count;
+    reg        boot_hold;
 
-    cdc_bit_sync lock_sync (.clk(osc_clk), .rst(osc_rst), .d(core_pll_locked & link_pll_locked), .q(locks_osc));
+    cdc_bit_sync #(.WIDTH(2)) lock_sync (
+        .clk (osc_clk),
+        .rst (osc_rst),
+        .d   ({core_pll_locked, link_pll_locked}),
+        .q   (locks_synced)
+    );
 
     always @(posedge osc_clk or posedge osc_rst) begin
         if (osc_rst) begin

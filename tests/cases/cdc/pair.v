@@ -3,7 +3,8 @@ module pair (
     input  wire clk_a,
     input  wire clk_b,
     input  wire in_a,
-    output wire out_b
+    output wire out_b,
+    output wire status_b
 );
 
     // SOURCE DOMAIN
@@ -36,5 +37,9 @@ module pair (
 `endif
 
     assign out_b = out_q;
+
+    // STATUS PAD
+    // The receiver samples status_b on clk_b outside the chip, so other_a crosses at the pad.
+    assign status_b = out_q | other_a;
 
 endmodule
