@@ -251,6 +251,8 @@ module tb_ctrl;
     .reset_ctrl(reset_ctrl), .reset_hold(reset_hold),
     .core_tbl_we(core_tbl_we), .core_tbl_addr(core_tbl_addr), .core_tbl_wdata(core_tbl_wdata),
     .commit_req(commit_req), .commit_cancel(commit_cancel), .commit_busy(commit_busy | force_busy),
+    // commit_lost is tested at the top level, where the core and scheduler are real
+    .sched_down(1'b0),
     .sched_tbl_we(sched_tbl_we), .sched_tbl_addr(sched_tbl_addr), .sched_tbl_wdata(sched_tbl_wdata),
     .sched_rx_we(sched_rx_we), .sched_rx_addr(sched_rx_addr), .sched_rx_wdata(sched_rx_wdata),
     .sched_commit_req(sched_commit_req), .sched_commit_time(sched_commit_time),
