@@ -85,11 +85,12 @@ model-test:
 
 # SYNTHESIS AND PACKING
 # The stamp changes only when the content of the sources or the tool changes, so a
-# fresh checkout with new file dates does not synthesize again.
+# fresh checkout with new file dates does not synthesize again. Each make writes its own
+# scratch stamp, because the release runs several at once on one netlist.
 $(BUILD)/synth/inputs.sha: FORCE
 	@mkdir -p $(BUILD)/synth
-	@(cat $(RTL_SYN); yosys -V) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@(cat $(RTL_SYN); yosys -V) | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
 	yosys -q -l $(BUILD)/synth/yosys.log -p "read_verilog -DSYNTHESIS $(RTL_SYN); synth_ecp5 -top $(TOP) -nowidelut -json $@; tee -o $(BUILD)/synth/stat.txt stat"

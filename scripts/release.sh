@@ -31,7 +31,8 @@ check() {
 check synth make synth BUILD=$build
 
 # EVERY CHECK SIDE BY SIDE
-# Each top-level run gets its own testbench build folder, so no two builds meet.
+# Each top-level run gets its own testbench build folder, so no two builds meet. CI
+# holds the netlist crossing check.
 VPKT_VERIF_BUILD=$build/verif-ci check ci make ci BUILD=$build &
 check seeds make seeds BUILD=$build &
 VPKT_VERIF_BUILD=$build/verif-full check full make full BUILD=$build &
@@ -39,7 +40,6 @@ VPKT_VERIF_BUILD=$build/verif-long check long make long BUILD=$build &
 check coverage make coverage BUILD=$build &
 check netlist-smoke make netlist-smoke BUILD=$build &
 check fourstate make fourstate BUILD=$build &
-check cdc make cdc BUILD=$build &
 wait
 
 # ROUTED CROSSING BOUNDS OF EVERY SEED
@@ -48,7 +48,7 @@ check cdc-routed make cdc-routed BUILD=$build
 # SUMMARY
 failed=0
 printf '%-16s %8s %8s\n' check result seconds | tee $out/summary.txt
-for name in synth ci seeds full long coverage netlist-smoke fourstate cdc cdc-routed; do
+for name in synth ci seeds full long coverage netlist-smoke fourstate cdc-routed; do
     if [ -f $out/$name.rc ]; then
         read rc seconds < $out/$name.rc
     else
