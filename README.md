@@ -39,17 +39,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It lints the whole design with Verilator, checks the pins and clock constraints against the frozen plan, regenerates the register files and compares them, runs the model's tests, every unit testbench and the fourteen CI top-level scenarios against the model, plants the faults of `tests/faults.csv` and requires each to be caught, and synthesizes the whole design with `synth_ecp5` and packs it with nextpnr. It needs Yosys, nextpnr-ecp5, Verilator, Icarus and Python 3 with pytest, PyYAML and NumPy; `.ci/run` installs the Python packages from Debian.
+It lints the whole design with Verilator, checks the pins and clock constraints against the frozen plan, regenerates the register files and compares them, runs the model's tests, every unit testbench and the seventeen CI top-level scenarios against the model, synthesizes the whole design with `synth_ecp5` and packs it with nextpnr, checks every clock crossing of the synthesized netlist against `constraints/crossings.csv`, and plants the faults of `tests/faults.csv`, requiring each to be caught by its check or, for a row marked equivalent, its equivalence proof to pass. It needs Yosys, nextpnr-ecp5, Verilator, Icarus and Python 3 with pytest, PyYAML and NumPy; `.ci/run` installs the Python packages from Debian.
 
 Outside CI:
 
 | Command | Does |
 |---|---|
+| `make release` | every full-size check from a clean checkout with an empty `build/`: synthesis, then CI, `make seeds`, `make full`, `make long`, `make coverage`, `make netlist-smoke` and `make fourstate` side by side, then `make cdc-routed`; writes `build/release/summary.txt` and fails if any check fails (about two hours) |
 | `make seeds` | places and routes the whole design on four seeds side by side, packs each bitstream, prints the resources of each unit and every seed's Fmax and hold, and fails unless the committed seed (`SEED`, 1) and one other meet every clock |
-| `make cdc` | checks every clock crossing in the synthesized netlist against `constraints/crossings.csv`, runs the check's bad-input tests, and checks the routed delays of each seed in `CDC_SEEDS` (1 to 4) against the table's bounds; the netlist part takes about 15 s |
 | `make pnr SEED=n` | one seed; `PLACER`, `ROUTER`, `PNR_DIR` and `PNR_EXTRA` pass to `scripts/pnr.sh`, and `VPKT_FLOORPLAN=1` adds the store regions |
-| `make full` | the full-load top-level run (32 flows, 5.76 Gb/s in, one frame of the largest format), about 40 minutes |
+| `make full` | the full-load top-level run (32 flows, 5.62 Gb/s in, one frame of the largest format, receivers with their burst limits), about 40 minutes |
 | `make long` | the top-level scenarios kept out of CI for their length: `phases` in four draws, `idle`, the nine servo scenarios with a shortened second and `reset_first` (about 35 minutes) |
+| `make coverage` | Verilator line coverage of `rtl/` from the CI, long and full-load scenarios, a per-file table, and failure under 90% (`COVERAGE_SET`, `COVERAGE_MIN`) |
+| `make netlist-smoke` | the `synth_ecp5` netlist, with the testbench's card training lengths, runs `basic` beside the RTL against the model, and every output port is compared (about 25 minutes) |
+| `make fourstate` | Icarus run from power-up with each domain reset alone, failing on any X or Z of 77 control signals after its domain's reset (about 3 minutes) |
+| `make cdc`, `make cdc-routed` | the crossing check of the netlist with its bad-input tests (in CI), and the routed delay and skew of every crossing on each seed of `CDC_SEEDS` against its bound |
 | `scripts/skeleton.sh` | the clocking skeleton that was routed before the pin freeze |
 
 ## Status
