@@ -155,7 +155,7 @@ The specification was reviewed in the same way, from the requirements and the do
      - With every flow disabled for 60 s, a stale ``link free`` compares as 0.69e9 columns ahead under serial arithmetic, and every turn is skipped for 11.6 s.
      - serious
      - ``link free`` is raised to ``rawcol(k)`` every slot, ``rawcol`` is accumulated, and every column value is 32 bits with serial compares.
-     - top scenario ``idle`` (9 ms with every flow disabled) passes; the state after a 35.8 s gap cannot be simulated and is covered only by the model's smoke test (open)
+     - top scenarios ``idle`` (9 ms with every flow disabled) and ``farload`` (every flow disabled, scheduling time loaded 60 s ahead, a restart past the wheel's horizon) pass; a time load goes through a scheduler reset, which restarts ``link free``, so the stale state after a 35.8 s gap of running columns is not simulated and is covered only by the model's smoke test (open)
    * - V2
      - A 25 Hz flow spaced exactly 3,840 columns with ``I = 3,840`` and the oscillator 10 ppm slow gains 0.038 columns of TAT a packet and loses a packet every 5.3 s.
      - serious
@@ -180,7 +180,7 @@ The specification was reviewed in the same way, from the requirements and the do
      - A scheduler reset drops a queued COMMIT record, so the core never switches and shadow writes stay refused.
      - moderate
      - A scheduler reset ends the wait and raises commit-lost unless the core had passed the record.
-     - scheduler unit case ``reset_bank`` and top scenario ``resets`` pass
+     - scheduler unit case ``reset_bank`` and top scenarios ``resets`` and ``commit_lost`` pass
    * - V7
      - After a restart the unpacker fills the ring with frames before the first scheduled frame, and the first turns find it full.
      - moderate
