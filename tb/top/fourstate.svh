@@ -55,7 +55,7 @@ generate
     `FS_CHECK($sformatf("card%0d.delay_move", fs_d), dut.card_delay_move[3*fs_d +: 3], fs_d)
     `FS_CHECK($sformatf("card%0d.delay_loadn", fs_d), dut.card_delay_loadn[fs_d], fs_d)
     `FS_CHECK($sformatf("card%0d.align_rst", fs_d), dut.card_align_rst[fs_d], fs_d)
-    `FS_CHECK($sformatf("card%0d.stat", fs_d), dut.card_stat_staged[4*fs_d +: 4], fs_d)
+    `FS_CHECK($sformatf("card%0d.stat", fs_d), dut.card_stat[4*fs_d +: 4], fs_d)
     `FS_CHECK($sformatf("card%0d.rd_en", fs_d), dut.card_rd_en[fs_d], FS_CORE)
     `FS_CHECK($sformatf("card%0d.rd_empty", fs_d), dut.card_rd_empty[fs_d], FS_CORE)
     `FS_CHECK($sformatf("card%0d.card_up", fs_d), dut.card_up[fs_d], FS_CORE)
