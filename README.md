@@ -56,41 +56,63 @@ Outside CI:
 | `make cdc`, `make cdc-routed` | the crossing check of the netlist with its bad-input tests (in CI), and the routed delay and skew of every crossing on each seed of `CDC_SEEDS` against its bound |
 | `scripts/skeleton.sh` | the clocking skeleton that was routed before the pin freeze |
 
-## Status
+## Release 1.0
 
-Figures below name the run or commit that made them. Simulation and place-and-route results are for the RTL of commit d84d846, which later commits change only in documents and tests, unless a line names another commit.
+`make release` ran on a clean clone of 718eac1, whose RTL is final (`runs/release_1_0.rst`). Later commits change the four-state bench, the coverage script's unit list, documents and run records. Each target of the requirements:
+
+| Target | Figure | Run |
+|---|---|---|
+| CI: lint, self-checking top-level testbench against the model, synthesis, pack | pass: 17 scenarios match the model on every decision, packet, departure column and counter, 16 planted faults caught or proven equivalent, crossing check of the netlist | release, 718eac1; `.ci/run` on a clean clone of 58c9a87 in 16.0 minutes with an empty HOME (later commits change documents, run records, the known-miss list, the four-state bench and the coverage script) |
+| Full-length run shows the stated rates | 32 flows, 5.62 of the 5.76 Gb/s in, one frame: 18,434 decisions and 18,432 packets match the model, worst lateness 1,220 ns, 36,864 receiver burst checks, egress counters account for every item | release, `make full`, 2,591 s |
+| No packet early, none more than 32 packet times late while the load fits | checked on every packet of every scenario | release: CI, long and full-load sets |
+| No receiver over its configured burst | checked in `burst`, `wrap`, `farload` and the full-load run (12 receivers of 2 to 8 flows) | release |
+| One card lost mutes only its flows; holdover on reference loss | `cardloss`, `servo_hold` and the servo scenarios pass | release: CI and `make long` |
+| nextpnr meets every clock with hold on the committed seed and one of three others, all four reported, no allow-fail option | met: seeds 1 and 3 meet every clock, seeds 2 and 4 miss the core by 1.3 and 0.3 MHz, no hold violation on any seed | run 21 in the release; run 20 (31d358f) met on all four |
+| Every port has its pin and I/O standard | pass | `make pincheck` in CI |
+| Every clock crossing listed, synchronized and bounded in the routed delays | netlist: 1,607 crossing endpoints against 74 table rows, no fault; routed: every Gray skew and held-data delay inside its bound on all four seeds; the first-stage bound broken on three synchronizers, which the release's check had not listed (it failed on its stale known-miss list, and passes with the list of this run) | release: CI, `make cdc-routed` |
+| Timing budget of each external interface, assumed figures marked | written; the fixed-phase bridge case is -83 ps on assumed figures and cards 1 and 3's ECLK to SCLK phase is open | `doc/io_timing.rst` |
+| 90% line coverage from the testbench | 97.41% of 5,365 lines; every file at 90% or more except `vpkt_reg_bridge.v` (82.6%) | release, `make coverage` |
+| Smoke test on the synthesized netlist | pass: 258 packets and 64 counters match, 400,469 port compares, none differ | release, `make netlist-smoke`, 1,571 s |
+| Four-state run, no unknown control output after reset | failed in the release on a stale probe name in the bench; after the bench fix (3724582) pass, 77 signals, no unknown value | `make fourstate` |
+| The bitstream packs | seeds 1 and 3 packed | run 21 |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan, interface | written | `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`, `doc/interface.rst` |
+
+## Status
 
 | Item | State |
 |---|---|
 | Specification, interface, register map, formats, review table | written; the limiter rebuild and the steering servo were reviewed before their RTL (review tables L and T in `doc/design_review.rst`) |
 | Pinout | frozen after the clocking skeleton routed and packed on four seeds (`runs/pins_freeze.rst`) |
 | Reference model | the model's tests pass, the servo's included; the checker catches its planted faults |
-| RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with a 64-receiver limiter held receiver-major in distributed RAM, 16-lane transmitter, control plane, and a time base that steers itself to the 10 MHz reference and 1PPS, holds over, slews back and trims scheduling time once a second; every core-clock signal between the core's units is registered at both ends |
-| Unit testbenches | pass, each with planted faults caught, the card receiver's deskew runs with /A/ eight columns apart included (V10); `tests/known_misses.txt` lists none |
-| Top-level testbench | all 14 CI scenarios match the model on every decision, packet, departure column and counter, and the egress counters conserve the items written into the packet FIFO (PACKETS + EMPTY_SLOTS + UNDERRUNS + LOST), with two items lost to the resets scenario's mid-turn egress reset |
-| `make long` | on d84d846 the nine servo scenarios and `idle` passed, and the four `phases` draws and `reset_first` failed on two testbench faults (the final counter reads did not extend a wrapped plan, and the card probe named a register that the receivers' pipeline had renamed); with those fixed in f54aa83 the five pass when run again |
-| Full-load run | 32 flows at 5.62 Gb/s in, one whole frame: all 18,434 decisions and 18,432 packets match the model, worst lateness 1,217 ns, the egress counters account for every item, 2,403 s in Verilator on d84d846 (`runs/full_load.rst`) |
-| Place and route | run 18 (`runs/pnr_12_closed.rst`), `make seeds` flow (static placer, router1, no allow-fail option): all four seeds route every net with no hold violation; seeds 1 (committed), 3 and 4 meet every clock and pack, seed 2 misses the core by 0.9 MHz. Run 17 on a318258 met on seeds 1 and 4 (`runs/pnr_11_signoff.rst`). Router2 diverged on half the seeds of runs 10 to 14 (`runs/pnr_10_router.rst`) |
-| Resources | 40,164 LUT4, 6,411 CCU2C, 1,541 DPR16X4 (66,658 of 83,640 logic cells, 80%), 46,785 flip-flops, 125 of 208 EBR, 1 multiplier, 4 of 4 PLLs, 10 DCCA (run 18) |
-| Timing | run 18, seeds 1, 3 and 4: core 140.1, 143.2 and 127.4 MHz of 125, egress 209.2, 199.4 and 180.6 of 150, cards at least 169.5 of 150, scheduler at least 118.3 of 93.75, time at least 125.6 of 100; seed 2 core 124.2 |
-| CI | `.ci/run` passed on a clean clone of dfae87f (RTL of d84d846) in 15.7 minutes with an empty HOME; later commits change only this README |
+| RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with a 64-receiver limiter, 16-lane transmitter, control plane with exact card, commit and egress counters across resets, and a time base that steers itself to the 10 MHz reference and 1PPS, holds over, slews back and trims scheduling time once a second |
+| Unit testbenches | pass in the release's CI, each with planted faults caught; `tests/known_misses.txt` lists the routed crossing misses only |
+| Resources | 39,270 LUT4, 6,083 CCU2C, 1,317 DPR16X4 (63,672 of 83,640 logic cells, 76%), 46,716 flip-flops, 147 of 208 EBR, 1 multiplier, 4 of 4 PLLs (release synthesis and run 21) |
+| Timing, run 21 | seeds 1 and 3: core 128.4 and 127.2 MHz of 125, egress 189.0 and 179.1 of 150, cards at least 167.5 of 150, scheduler 132.2 and 135.2 of 93.75, time 154.2 and 158.0 of 100 |
+| Out of context | core 159.7, 165.3, 165.3 and 167.4 MHz on seeds 1 to 4 against the 165 aim (`runs/ooc_core.rst`) |
+| Room for growth | 96-receiver limiter and per-flow lateness histogram estimated at 80.8% of the logic cells (`doc/growth.rst`) |
 
 ## Known issues
 
-- **The core has little margin on some seeds.** In run 18 the core clock is 140.1, 124.2, 143.2 and 127.4 MHz on seeds 1 to 4, and seed 2 misses. Its worst path, and seed 3's, was the top-level core reset from its synchronizer straight into the clock enable of the SPI port's bus request in the control block (6.76 ns of route), because the control block used the core reset in logic without a registered copy of its own. The control block and its monitors now take copies of their own (`cdc_reset_copy`), released on the same edge as the core reset, but that RTL has not been placed and routed yet. Seed 2 also took router1 4,820 s against 693 to 1,532 for the others. A change anywhere in the netlist can move a seed across the line (`runs/pnr_12_closed.rst`).
-- **The core's own logic misses its out-of-context aim.** Out of context the core reaches 141.0 to 155.1 MHz on seeds 1 to 4 (RTL of d84d846) against the 165 MHz that would leave it a third faster than its clock. The limits there are the store halves' read mux, whose blocks sit up to 50 columns from the half's output register, the rings' commit arbiter and the head stage's accept loop.
-- **Some retimed logic is shown only by simulation.** The egress transmitter's early tick terms rely on ticks never coming in consecutive cycles and were checked against the previous transmitter by random simulation (mostly late drops, about 2.5 underruns per packet sent), not formally. Each unpacker byte mux's `offset` copy is registered a cycle late; the unit test cannot tell a copy two cycles late from it, because `offset` changes only on a fragment's last word. The builder's table block and the store use the block RAM's output register, checked only against the project's own DP16KD model.
-- **Router2 does not route about half of the placements.** On seed 1 three quarters of its overused wires lie around the block RAM row at y 82 in the lower left, on the rings' nets, and the count grows after iteration 16. The flow uses router1, which routed every seed of runs 15 to 18 and takes 9 to 26 minutes per seed (80 on run 18's seed 2) against 4 to 7 for router2.
-- **The design is large for the device.** 66,658 of 83,640 logic cells (80%) and 46,785 flip-flops in run 18. The scheduler with its limiter is about 21,900 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine), and the time base, SPI port and flow tables with the servo and the core's table copies 9,600 against 3,800. Synthesis and packing after the servo's offsets and the table and threshold memories (see Growth, Room made) give 64,019 logic cells (76.5%) and 147 block RAMs, not yet placed. The scheduler lies across the core's path from the store to the egress in every placement (`runs/pnr_12_placement.png`).
+- **The core clears 125 MHz by little on every seed, and two release seeds miss it.** In the release run (run 21, RTL of 718eac1) the core reaches 128.4, 123.7, 127.2 and 124.7 MHz on seeds 1 to 4, so seeds 2 and 4 miss by 1.3 and 0.3 MHz. Run 20, on the RTL of 31d358f a few changes earlier, met on all four seeds (129.1 to 143.7 MHz). The worst core path on seeds 2, 3 and 4 of run 21 and on three seeds of run 20 is the control block's generated register read mux (`core_regs.local_read`, eight LUT levels from the write strobe or a core reset copy, about 6.2 ns of route) into the SPI port's response register. The read has 240 ns of budget and the core registers answer in 24 ns, so a register stage in that read would take the path out; it was found after the release netlist was fixed and is not made (`runs/release_1_0.rst`).
+- **The core's own logic reaches its out-of-context aim on three seeds of four.** Out of context the core reached 159.7, 165.3, 165.3 and 167.4 MHz on seeds 1 to 4 against the 165 MHz aim, from 152.3, 152.4, 141.0 and 155.1 on d84d846. Seed 1 misses on the head stage's staleness flag into the handoff link's credit count. The committed core differs from that round by two removed register copies, and it was not placed out of context itself (`runs/ooc_core.rst`).
+- **Some retimed logic rests on invariants.** The egress transmitter's early tick terms need ticks never in consecutive cycles, each unpacker byte mux's late `offset` copy needs emits at least two cycles apart, and the monitors' card masks need the status scan at most every other cycle. Each has an assertion in its unit test and at the top level, and each assertion fails on a broken copy, but none is proved. The core's newer retiming relies on rules written at the logic (a grant implies a commit valid, job fields hold a cycle after a take, and four more) that have no assertion yet.
+- **Block RAMs are simulated with the project's models.** The store, the builder's table block, the core table's entry memories and the limiter's threshold rows use inferred or instantiated DP16KD with their output registers and without collision logic. Yosys's simulation library has DP16KD only as a black box, so the testbenches and the netlist smoke test use the project's DP16KD and MULT18X18D models. That no threshold row or entry is read in the cycle it is written rests on the phase and bank arguments in `doc/scheduler.rst` and the table copy.
+- **Router2 does not route about half of the placements**, on the rings' nets around the lower-left block RAM row (`runs/pnr_10_router.rst`). The flow uses router1, which routed every seed of runs 15 to 21, in 8 to 13 minutes a seed in runs 20 and 21.
+- **The design is large for its estimates.** The release netlist packs into 63,672 of 83,640 logic cells (76%) with 147 of 208 block RAMs. The scheduler with its limiter takes about 21,300 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine). With the 96-receiver limiter and a per-flow lateness histogram added, `doc/growth.rst` estimates 80.8% of the logic cells, above the 79.7% of run 18, the fullest image that has closed. Moving the limiter's TAT memories to block RAM would bring it to about 79.4%; that is not done.
+- **The 96-receiver limiter is parametric but not built.** It was synthesized alone for the growth estimate and not simulated at 96. The flow-table mask field, the register map, the commit scan and the tolerance check are built for 64 receivers, so review findings L2 and L3 (scrub and mask reads at 96) have no test yet.
+- **The time base's record link is its closest path.** Run 20's seed 1 gave the time clock 103.6 MHz of 100, on the record link's acknowledge synchronizer through `record_launch` into a clock enable 27 columns away. The release seeds gave 149.8 to 158.0 MHz. Out of context the time base fell from 162.4 to 143.5 MHz with the servo's narrower arithmetic, on the same record crossing.
+- **Synchronizer stages are not placed together.** nextpnr places the two stages of a synchronizer independently, and the route between them is over 0.2 of the destination period on some synchronizers of every routed seed (three synchronizers in run 21, at most 2.75 ns against 2.13 ns). Each still leaves more than 5 ns for resolution (about 3e34 s MTBF with an assumed 50 ps resolution constant, `doc/crossings.rst`). A pre-route pass that joins the pairs (`constraints/sync_pairs.py`) worked on the test design, but seed 1 of the full design did not route with it, so `scripts/pnr.sh` does not use it.
+- **`spi_miso` shows clk_core bits.** During the command byte it carries ACCESS_STATUS straight from clk_core registers. The crossing is listed as `outside` with a bound of half an SCLK period, checked only on the crossing check's test design. The flags are sticky, so the host's capture register acts as the synchronizer.
+- **The I/O budgets rest on assumed figures.** The card eye terms, the host's SPI timing, the clock insertion and the emulated LVDS output delay are assumed (`doc/io_timing.rst`). On those figures a bridge that samples every lane at one fixed phase of the forwarded clock has -83 ps of margin, so the bridge must train each lane. nextpnr does not time the edge clock to PLL-made SCLK phase of cards 1 and 3, and no figure on this machine gives it, so that budget is open.
+- **The netlist smoke test is a cut.** It synthesizes the netlist with the synth target's script and options, but sets the four card training lengths to the testbench's values first (production lengths would need about 80 minutes of netlist simulation), runs `basic` only, and simulates no timing. Every output port is compared with the RTL's from each domain's release, because the checker's probes need RTL signals.
+- **The four-state run enables no flow.** Its plan from power-up and six domain resets checks 77 control signals, but the core's valid signals stay low in it, and data buses are not checked. `scripts/fourstate.py --scenario resets` carries traffic and passed once (1,101 s), outside any make target.
+- **Coverage gaps.** `vpkt_reg_bridge.v` is under 90% (82.6%, 38 of 46 lines): its far-domain reset during an access in flight cannot be reached from the SPI port, because the next read launches at least 1,160 ns after the write that starts the reset. The read timeout and dropped requests in the PLL lock window are reachable but refused by the checker, which flags an in-reset flag with no RESET_CTRL write (`runs/coverage.rst`).
+- **Commit outcomes a host must plan for.** A core reset during a pending commit clears the busy window while the scheduler still holds the commit, so the host must wait for commit_taken or commit_refused before writing the shadow bank again. A second commit written while the first is due closes the busy window at the first COMMIT record. An access refused because its far domain reset in flight may already have been performed, so a flow-table write can reach the scheduler's copy and not the core's. A TIME_CTRL.set while a set at the 1PPS is armed leaves the armed load in place. MISO is never tri-stated. `doc/interface.rst` gives each outcome.
+- **The commit-lost scenario cannot tell every fault.** A scheduler copy that keeps its commit armed across its reset passed `commit_lost`; the commit was dropped elsewhere and the cause was not found. The checker does not compare the model's commit-lost record, and `host_irq_n` is not logged by the probes.
+- **Resets taken directly.** The host reset still drives about 520 asynchronous resets in the control block without a registered copy, and the egress unit's core side (98 flip-flops), the core (29) and the scheduler (2) take the core reset directly.
+- **Planted faults.** Rows F6 and F15 had their checks changed after the drawn check missed them (`runs/faults.rst`), and any failing check counts as catching its fault, even one that fails for another reason. F11 and F13 are equivalent and stand as proofs.
+- **A long idle gap is not simulated.** The state of review finding V1 needs 2^31 running columns (35.8 s) with every flow idle. `farload` loads scheduling time 60 s ahead with every flow idle, but a time load goes through a scheduler reset, which restarts `link free`.
 - **Egress counter limits.** EGRESS.LOST moves the open items into LOST once the packet FIFO's link has been down for 8 core cycles, so a link loss shorter than that would leave its items open until the next one; every reset the register map can request lasts at least 80 core cycles. The transmitter counts a packet when the last bits of its /T/ column load the output register, a delay (`SENT_DELAY`, 7) that must follow any change of the encoder's latency; the egress unit test's reset sweep fails if it does not. The top-level check counts items and does not match them one by one, and allows PACKETS to differ by one from the packets seen at the bridge within 300 ns of a reset.
-- **The monitors' card masks have no write-back bypass.** This is safe because the status scan is granted at most every other cycle, and the control unit test counts any back-to-back access to one card row, but no broken copy has shown that count failing.
-- **The 96-receiver limiter is parametric but not built.** The flow-table mask field, the register map, the commit scan and the tolerance check are built for 64 receivers, so review findings L2 and L3 (scrub and mask reads at 96) have no test yet.
 - **The first access after a scheduler or time-domain reset lands when the register bridge's link is up, not on the domain's first edge.** The bridge refuses accesses until its link is up, 64 to 66 ns after the release, so `reset_first` places the read on the first core cycle of the link (edge 11 or 12 of the domain) and shows one a core cycle earlier refused. The core, card and egress resets are shown on their first cycle, and a write refused during a core reset is seen in the kept access flags (V9). `reset_first` runs in `make long`, not in CI, and its alignment constants assume no oscillator start phase and no PLL phase seed.
 - **Regions on logic cells cannot legalise**, because packed slices mix units, and regions on the store's block RAMs alone kept the static placer's refinement running for over an hour (`runs/pnr_03_explicit_buffers.rst`). `VPKT_FLOORPLAN=1` turns them on. No floorplan is used.
-- **Clock skew is only partly analysed.** nextpnr treats the global clock networks as ideal and does not time the edge-clock to PLL-made SCLK phase of cards 1 and 3.
-- **A long idle gap is not simulated.** The state that review finding V1 describes needs 2^31 columns (35.8 s) with every flow idle; the `idle` scenario covers 9 ms.
-- **Icarus cannot run the top-level testbench** (vvp 13 stops at start-up in the card model), so the four-state run of the release checks is not done. The core's unit testbench runs on Icarus.
-- **Three synchronizers take their input from logic, and synchronizer stages are not placed together.** `resets.lock_sync` takes the AND of the two PLL locks, and `ctrl.status_sync` takes `holdover_time` (a gate of two time base registers) and `sched_egress_up` (a gate of four scheduler registers), so each can pass a glitch. nextpnr places the two stages of a synchronizer independently, and the route between them is over 0.2 of the destination period on one, two and seven synchronizers of seeds 1, 3 and 4 of run 18 (at most 2.64 ns). All are known misses of `make cdc` (`runs/crossings.rst`).
-- **`spi_miso` is driven from two domains.** During the first byte it shows ACCESS_STATUS from clk_core registers through logic, so those bits are not timed to SCLK.
-- **Release checks not yet run:** line coverage, the smoke test on the synthesized netlist, the routed crossing bounds on seed 2 (seeds 1, 3 and 4 are checked), the I/O timing budget and the clock and reset plan document.
 - **Choices where the specification is silent**, kept in the unit notes: decisions made while the core is in reset are dropped, tau_min is read when a commit is due, RESTART records follow the time load after a scheduler reset by 33 to 48 slots, and the table writer takes D from every enabled flow, which makes tolerances generous.
