@@ -36,7 +36,7 @@ Block RAM    125 (60.1%)       147 (70.7%)     208
 
 The units that this change does not touch moved by up to 23 LUT positions (the card receivers) between the two syntheses, which is the spread of the technology mapping.
 
-Each changed unit was placed and routed out of context with ``scripts/ooc.sh``. The time base reached 143.5 MHz on its clock on seed 1 (aim 133, 162.4 before), with its worst path in the record crossing. The scheduler reached 130.4 and 125.9 MHz on seeds 1 and 2 (aim 125, 130.3 before on seed 1), with no worst path in the limiter. The core reached 149.6 MHz on seed 1 (aim 165, 152.3 in run 18's session), with its worst path in the rings. A first version of the epoch flag had put the table copy's distributed RAM inside a 7.4 ns path (134.5 MHz) and was changed before this run.
+Each changed unit was placed and routed out of context with ``scripts/ooc.sh``. The time base reached 143.5 MHz on its clock on seed 1 (aim 133, 162.4 before), with its worst path in the record crossing. The scheduler reached 130.4 and 125.9 MHz on seeds 1 and 2 (aim 125, 130.3 before on seed 1), with no worst path in the limiter. The core reached 149.6 MHz on seed 1 (aim 165, 152.3 for the RTL of d84d846), with its worst path in the rings. A first version of the epoch flag had put the table copy's distributed RAM inside a 7.4 ns path (134.5 MHz) and was changed before this run.
 
 96-receiver limiter
 -------------------

@@ -249,7 +249,7 @@ Conformance is compared on 20 bits, not 32. While the link runs, x lies from 64 
 Resources and timing
 --------------------
 
-Out of context, ``vpkt_scheduler`` with its crossings is synthesized with ``synth_ecp5 -nowidelut`` and placed and routed with ``nextpnr-ecp5 --out-of-context`` for the LFE5U-85F-8, with both clocks constrained at 125 MHz, a third above 93.75 MHz. The flattened netlist takes 11,703 LUT4, 3,265 CCU2C, 642 TRELLIS_DPR16X4, 14,428 flip-flops, 32 DP16KD and one MULT18X18D, about 22,100 LUT positions when a DPR16X4 is counted as six. Before the limiter's thresholds moved to block RAM it took 802 DPR16X4, 15,068 flip-flops and 14 DP16KD, and the scheduler clock reached 126.7, 129.3 and 137.1 MHz on seeds 1 to 3. With the thresholds in block RAM it reaches 130.4 MHz on seed 1 and 125.9 MHz on seed 2, against 130.3 MHz for 8e1d876 on seed 1 in the same session. The worst paths are in the send search (seed 1) and the due set's filing (seed 2), none in the limiter. Seed 3 was not run.
+Out of context, ``vpkt_scheduler`` with its crossings is synthesized with ``synth_ecp5 -nowidelut`` and placed and routed with ``nextpnr-ecp5 --out-of-context`` for the LFE5U-85F-8, with both clocks constrained at 125 MHz, a third above 93.75 MHz. The flattened netlist takes 11,703 LUT4, 3,265 CCU2C, 642 TRELLIS_DPR16X4, 14,428 flip-flops, 32 DP16KD and one MULT18X18D, about 22,100 LUT positions when a DPR16X4 is counted as six. Before the limiter's thresholds moved to block RAM it took 802 DPR16X4, 15,068 flip-flops and 14 DP16KD, and the scheduler clock reached 126.7, 129.3 and 137.1 MHz on seeds 1 to 3. With the thresholds in block RAM it reaches 130.4 MHz on seed 1 and 125.9 MHz on seed 2, against 130.3 MHz for 8e1d876 on seed 1 in the same round of runs. The worst paths are in the send search (seed 1) and the due set's filing (seed 2), none in the limiter. Seed 3 was not run.
 
 The units below were synthesized with the hierarchy kept, so their sums differ a little from the flattened netlist.
 

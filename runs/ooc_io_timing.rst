@@ -61,7 +61,7 @@ After the last round the worst paths are::
     seed 2  card_fifo wr_gray -> full -> WRE           Info: 1.20 ns logic, 3.48 ns routing
     seed 3  card_fifo rd_gray_sync -> full -> WRE      Info: 1.38 ns logic, 3.64 ns routing
 
-At the end of the session the working tree had a change to ``cdc_fifo`` from outside this work, not yet committed, that registers the full flag. We placed the final card receiver once more with it (round 5). The FIFO path is gone, and the worst paths are our own again, the 6b decode into the decoder's class registers (five LUTs) and a parser column flag into the frame state::
+At the end of these rounds the working tree had an uncommitted change to ``cdc_fifo`` that registers the full flag. We placed the final card receiver once more with it (round 5). The FIFO path is gone, and the worst paths are our own again, the 6b decode into the decoder's class registers (five LUTs) and a parser column flag into the frame state::
 
     round 5, seeds 1-3: 195.6, 202.6, 205.2 MHz
     seed 1  lane symbol -> decoder 6b classes   Info: 1.29 ns logic, 3.82 ns routing
@@ -117,7 +117,7 @@ Missed and unchecked
 Egress RAM, egress reset, register read path and lane decoder
 =============================================================
 
-The first routed run of the whole device lost about a third of each unit's out-of-context speed to routing. We took four causes from it and from the runs above: the packet FIFO's block RAM clock-to-output, the egress reset net, the time decoder's read selection and the 6b decode of the card lanes. Every figure here comes from ``scripts/ooc.sh`` on seeds 1 to 3 side by side, with the aims of the runs above (egress and card clocks at 200 MHz, time clock at 133 MHz in ``vpkt_ctrl``). The "before" figures were run again on the committed tree in the same session.
+The first routed run of the whole device lost about a third of each unit's out-of-context speed to routing. We took four causes from it and from the runs above: the packet FIFO's block RAM clock-to-output, the egress reset net, the time decoder's read selection and the 6b decode of the card lanes. Every figure here comes from ``scripts/ooc.sh`` on seeds 1 to 3 side by side, with the aims of the runs above (egress and card clocks at 200 MHz, time clock at 133 MHz in ``vpkt_ctrl``). The "before" figures were run again on the committed tree in the same round.
 
 Out of context the reset input has no driver, so a path from it is not timed. The egress was therefore placed inside ``tb/unit/egress/ooc_egress_tx.v``, which puts a ``cdc_reset_sync`` in front of ``rst`` as the top level does.
 

@@ -42,4 +42,4 @@ Locked buffer sites
     dcc_place: egress_gbuf -> X123/Y46/RDCC4 (3 pips)
     dcc_place: card3_gbuf -> X3/Y46/LDCC6 (3 pips)
 
-Seed 5 ran with it. Like seed 4, which had only the store regions, its annealing refinement was still running 25 minutes after placement began, far slower than the runs without regions, and neither run had reached the router at the end of this session. Whether locked buffer sites route, and what the store regions cost in placement time, are therefore still open.
+Seed 5 ran with it. Like seed 4, which had only the store regions, its annealing refinement was still running 25 minutes after placement began, far slower than the runs without regions, and neither run had reached the router when the runs were stopped. Whether locked buffer sites route, and what the store regions cost in placement time, are therefore still open.
