@@ -97,11 +97,11 @@ model-test:
 # scratch stamp, because the release runs several at once on one netlist.
 $(BUILD)/synth/inputs.sha: FORCE
 	@mkdir -p $(BUILD)/synth
-	@(cat $(RTL_SYN); yosys -V) | sha256sum > $@.$$$$; \
+	@(cat $(RTL_SYN) scripts/synth.sh; yosys -V) | sha256sum > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
-	yosys -q -l $(BUILD)/synth/yosys.log -p "read_verilog -DSYNTHESIS $(RTL_SYN); synth_ecp5 -top $(TOP) -nowidelut -json $@; tee -o $(BUILD)/synth/stat.txt stat"
+	scripts/synth.sh $(TOP) $@ $(BUILD)/synth/yosys.log $(BUILD)/synth/stat.txt $(RTL_SYN)
 
 synth: $(BUILD)/synth/$(TOP).json
 

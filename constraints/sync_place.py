@@ -49,6 +49,13 @@ for name, cell in ctx.cells:
 
 # PAIRS
 # Both stages share a clock, reset and clock enable, so one slice can hold them.
+# Pairs on a card clock are left to the placer. Locked at the tile the trial gave
+# them, they pulled the card logic that they feed away from the card's pins (run 23:
+# card 1 missed on two seeds, and met on all four seeds of run 24 without the locks),
+# and their first-stage routes met the bound on every seed routed without the locks.
+# The routed check still covers them.
+CARD_CLOCK = re.compile(r"card\d_sclk$")
+card_pairs = 0
 pairs = []
 for name, cell in list(ctx.cells):
     if cell.type != "TRELLIS_FF" or not FIRST_STAGE.search(name):
@@ -61,6 +68,9 @@ for name, cell in list(ctx.cells):
     lut = driving_lut(cell)
     if lut is False:
         print(f"sync_place: {name} is fed from a carry or wide multiplexer and is left to the placer")
+        continue
+    if CARD_CLOCK.match(net_of(second, "CLK") or ""):
+        card_pairs += 1
         continue
     members = [name, second.name] + ([lut] if lut else [])
     if any(member in fixed_sites for member in members):
@@ -146,4 +156,5 @@ for first_name, second_name, lut, (site0, site1) in assigned:
     if lut:
         ctx.cells[lut].setAttr("BEL", site0.replace(".FF0", ".K0"))
 print(f"sync_place: {len(assigned)} synchronizer pairs locked, each in one slice, "
-      f"{sum(1 for entry in assigned if entry[2])} of them with the LUT that feeds the first stage")
+      f"{sum(1 for entry in assigned if entry[2])} of them with the LUT that feeds the first stage, "
+      f"{card_pairs} on a card clock left to the placer")

@@ -42,11 +42,10 @@ def synthesize(rtl_root, out_dir):
     json_file = out_dir / "vpkt_top.json"
     sources = " ".join(str(p) for p in rtl_files(rtl_root))
     chparam = " ".join(f"-set {name} {value}" for name, value in training().items())
-    script = (f"read_verilog -DSYNTHESIS {sources}; chparam {chparam} vpkt_top; "
-              f"synth_ecp5 -top vpkt_top -nowidelut -json {json_file}")
     print(f"synthesizing {rtl_root} into {json_file}", flush=True)
-    result = subprocess.run(["yosys", "-q", "-l", str(out_dir / "yosys.log"), "-p", script],
-                            capture_output=True, text=True)
+    result = subprocess.run([str(ROOT / "scripts" / "synth.sh"), "vpkt_top", str(json_file),
+                             str(out_dir / "yosys.log"), str(out_dir / "stat.txt")] + sources.split(),
+                            capture_output=True, text=True, env={**os.environ, "CHPARAM": chparam})
     if result.returncode != 0 or not json_file.exists():
         raise SystemExit("netlist_smoke: synthesis failed\n" + result.stderr[-4000:])
     return json_file

@@ -11,7 +11,7 @@ shift
 out=${OOC_DIR:-build/ooc}/$top
 mkdir -p $out
 
-yosys -q -l $out/yosys.log -p "read_verilog -DSYNTHESIS $*; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -q -o $out/stat.txt stat"
+scripts/synth.sh $top $out/$top.json $out/yosys.log $out/stat.txt $*
 
 : > $out/clocks.py
 for clock in ${CLOCKS:-clk=150}; do

@@ -41,25 +41,42 @@ module vpkt_egress_tx (
 
     // RESET COPIES
     // The control flops and each lane take their reset from a copy of their own,
-    // set with rst and released a cycle after it, so rst drives 17 flops instead of
-    // several hundred. The transmitter starts a cycle later for it, long before
-    // either crossing is up. keep stops synthesis merging the copies.
+    // set with rst and released two cycles after it, so rst drives five flops
+    // instead of several hundred. The copies are a tree of two levels: rst sets
+    // five group copies (the control and four groups of four lanes), and each group
+    // copy sets its own copies. A lane copy sits by its lane at the egress pins and
+    // rst's register sits by the packet FIFO, so the group copy splits that route
+    // in two (run 24 seed 1: 6.2 ns in one net). Every copy is released on the same
+    // edge, two cycles after rst, long before either crossing is up. keep stops
+    // synthesis merging the copies.
+    reg  [4:0] group_reset;
     reg        control_reset;
     reg [15:0] lane_reset;
 
+    genvar l;
+    generate
+        for (l = 0; l < 5; l = l + 1) begin : group_resets
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    group_reset[l] <= 1'b1;
+                else
+                    group_reset[l] <= 1'b0;
+        end
+    endgenerate
+
     (* keep *)
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge group_reset[4])
+        if (group_reset[4])
             control_reset <= 1'b1;
         else
             control_reset <= 1'b0;
 
-    genvar l;
     generate
         for (l = 0; l < 16; l = l + 1) begin : lane_resets
             (* keep *)
-            always @(posedge clk or posedge rst)
-                if (rst)
+            always @(posedge clk or posedge group_reset[l / 4])
+                if (group_reset[l / 4])
                     lane_reset[l] <= 1'b1;
                 else
                     lane_reset[l] <= 1'b0;
