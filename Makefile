@@ -9,7 +9,7 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
 FORCE:
 
-.PHONY: full long coverage netlist-smoke fourstate ci lint synth pack pnr seeds cdc cdc-routed release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io unit-phase faults top top-rules clean
+.PHONY: full long coverage netlist-smoke fourstate ci lint synth pack pnr seeds cdc cdc-routed pll-phase release model-test pincheck regs-check unit unit-cdc unit-egress unit-ingress unit-core unit-sched unit-ctrl unit-io unit-phase faults top top-rules clean
 
 ci: lint pincheck regs-check model-test unit top pack cdc faults
 
@@ -136,6 +136,11 @@ cdc-routed: $(BUILD)/synth/$(TOP).json
 			--out $(BUILD)/pnr/seed$$seed/route_delays.json || exit 1; \
 	done
 	python3 scripts/cdc_check.py --netlist $< --routed $(foreach seed,$(CDC_SEEDS),$(BUILD)/pnr/seed$(seed)/route_delays.json)
+
+# The PLLs of cards 1 and 3, and only those, have their dynamic phase enabled in the
+# committed seed's packed image.
+pll-phase:
+	bash scripts/test_pll_phase.sh $(BUILD)/pnr/seed$(SEED)
 
 # RELEASE
 # Every full-size check from a clean checkout with an empty build folder, about two hours.

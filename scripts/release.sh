@@ -45,8 +45,9 @@ check netlist-smoke make netlist-smoke BUILD=$build &
 check fourstate make fourstate BUILD=$build &
 wait
 
-# ROUTED CROSSING BOUNDS OF EVERY SEED
+# ROUTED CROSSING BOUNDS OF EVERY SEED, PLL PHASE SETTING OF THE PACKED IMAGE
 check cdc-routed make cdc-routed BUILD=$build
+check pll-phase make pll-phase BUILD=$build
 
 # SUMMARY
 # A check that passes with failures it lists as known misses shows how many it listed.
@@ -61,7 +62,7 @@ listed_misses() {
 
 failed=0
 printf '%-16s %-26s %8s\n' check result seconds | tee $out/summary.txt
-for name in synth pin-freeze ci seeds full long coverage netlist-smoke fourstate cdc-routed; do
+for name in synth pin-freeze ci seeds full long coverage netlist-smoke fourstate cdc-routed pll-phase; do
     if [ -f $out/$name.rc ]; then
         read rc seconds < $out/$name.rc
     else
