@@ -384,7 +384,7 @@ We read the requirements, the plan's growth section with its findings G1 to G6, 
      - The block RAM keeps its contents through board_rst_n, which does not reload the device. If the epoch counter, frozen epoch and live bank leave the board reset at fixed values, old tags can equal new epochs. With bank B frozen at epoch 2 and bank A live at 3, a board reset that restarts the count gives A epoch 1 and, at the next snapshot, B epoch 2, so B's counts from before the reset read as live and are never walked.
      - moderate
      - The live bank select, both epochs, the walk pointer and count, valid, the snapshot count and the pipeline take no reset, only configuration values that match the zeroed block RAM. The histogram has no host reset input, so a host or board reset acts through the core reset that always comes with it, and the blind 512-cycle clear after a host reset is removed.
-     - histogram unit testbench, whose 164 core resets all keep the RAM contents and state, passes on the present RTL. Planted fault F25 (bank 1 powering up at a count of 1) is caught by ``basic``. A board reset in mid-traffic in the top-level testbench is open
+     - histogram unit testbench, whose 164 core resets all keep the RAM contents and state, passes on the present RTL. Planted fault F25 (bank 1 powering up at a count of 1) is caught by ``basic``. Top scenario ``hist_board`` (``make long``) pulses board_rst_n between two turns with 24 turns in the live bank and passes on the present RTL (3,584 bank words, 224 interval sums, every flow's bins since the reset equal to its FLOW.PACKETS, valid 0 at the first snapshot after the reset). A copy whose restart returns the live bank and both epochs to their configuration values fails it (updates in bank 0 while bank 1 is live, and the next dumps hold old counts)
    * - H6
      - The register generator gives one access type to a whole register. HIST_STATUS has read-only fields (valid, busy, snapshot count) and a w1c field (refused). Declared w1c, valid and busy become sticky flags set by pulses and cleared by the host. Declared ro, refused cannot be cleared.
      - moderate
@@ -394,7 +394,7 @@ We read the requirements, the plan's growth section with its findings G1 to G6, 
      - HIST_CTRL and HIST_STATUS are core decoder registers without the core_in_reset guard, and that decoder runs on the host reset, while the requirements let no port accept a transfer while the logic behind it is in reset. With RESET_HOLD at 65,535 (2.62 ms) the walk started by a core reset ends after about 4.1 us, so a snapshot written later in the reset is accepted and flips the banks while nothing can be binned. A HIST_STATUS read during the reset returns the monitors' reset values.
      - moderate
      - HIST_STATUS and HIST_FLAGS take guard core_in_reset, as HIST_CTRL and the HIST array do. The interface gives what valid, busy, the flags and the snapshot count hold after a core reset.
-     - open. The guard is in the register description, but no test writes a snapshot or reads HIST_STATUS during a core reset
+     - top scenario ``hist_reset`` (``make long``), which passes on the present RTL: a snapshot and reads of HIST_STATUS, a HIST word and HIST_FLAGS placed in a 50 us core reset after its 512-cycle walk are all refused with in_reset, no flip is taken, and after the reset valid and busy read 0 with the count kept. A decoder copy without the guard on 0x000B, 0x000C and 0x000F fails it (the snapshot is taken and flips the banks in the reset, and HIST_STATUS and HIST_FLAGS are answered)
    * - H8
      - A snapshot at t1, a core reset at t2 and a snapshot at t3 leave a frozen bank that counts only from the end of the reset to t3. By its definition valid must then read 0, but a flip that sets valid whenever it is taken reads 1.
      - minor
@@ -429,7 +429,7 @@ We read the requirements, the plan's growth section with its findings G1 to G6, 
      - board_rst_n resets the oscillator domain, so the stepper returns to the build default d. The card PLLs have RST tied low and the board reset does not reload the device, so CLKOS keeps the last stepped phase. After a board reset with card 1 at d + 6, CARD_PHASE_STATUS reads d while the PLL sits at d + 6, and a sweep that then writes d + 1 moves it to d + 7, so every figure of the sweep is 6 steps (1.25 ns) off.
      - moderate
      - The steppers take no reset, because the PLL keeps its phase through every reset but configuration, so the current step stays true to CLKOS. A board reset returns CARD_PHASE to 14, and each stepper steps its card from the phase it holds back to 14.
-     - control unit run ``+card_phase`` passes on the present RTL: a board reset with the cards at steps 5 and 3 returns CARD_PHASE to 14, and the steppers step back with 9 and 11 pulses. The stepper unit bench checks that CLKOS of the PLL model moves by exactly the pulses. Top scenario ``phase_step`` (CI) failed on e4ee122: CARD_PHASE, kept through the decoder reset, held 0 in simulation until a clock edge reached its board reset, so both steppers stepped away at power-up and card 3 stepped back at card 1's write. The decoder now gives such registers their reset value as power-up value, which the device loads at configuration, and ``phase_step`` passes. A top scenario that pulses board_rst_n after a step is open
+     - control unit run ``+card_phase`` passes on the present RTL: a board reset with the cards at steps 5 and 3 returns CARD_PHASE to 14, and the steppers step back with 9 and 11 pulses. The stepper unit bench checks that CLKOS of the PLL model moves by exactly the pulses. Top scenario ``phase_step`` (CI) failed on e4ee122: CARD_PHASE, kept through the decoder reset, held 0 in simulation until a clock edge reached its board reset, so both steppers stepped away at power-up and card 3 stepped back at card 1's write. The decoder now gives such registers their reset value as power-up value, which the device loads at configuration, and ``phase_step`` passes. Top scenario ``phase_board`` (``make long``) steps cards 1 and 3 to 19 and 9 and then pulses board_rst_n. It passes on the present RTL: CARD_PHASE reads 0x0E0E, the PLL models take 27 and 5 pulses and end at step 14, and both cards carry traffic again. A copy whose steppers take the board reset fails it (no pulse, both PLLs left at 19 and 9)
    * - H15
      - CARD_PHASE is a core decoder register, which runs on the host reset, and the host reset comes with every loss of the core PLL lock. The stepper is not reset with it, so after a core PLL unlock it finds the target back at d, holds cards 1 and 3 in reset and steps them back to d. Both cards return at the build default rather than the phase the host swept, and stay down if d is outside the window on the board.
      - moderate
@@ -439,7 +439,7 @@ We read the requirements, the plan's growth section with its findings G1 to G6, 
      - The gearing of cards 1 and 3 is started (edge clock stopped, IDDRX2F reset released, edge clock restarted) only when align_rst rises or the card PLL loses lock. The image never raises align_rst (ALIGN_RESET_CYCLES is 0) and the card reset clears it, so a step leaves the word transfer where the last start put it and moves SCLK against it over all 32 steps. After a later loss and return of the card clock the gearing starts again at the new phase, on the edge clock edge that follows, which can move the transfer by one edge clock period (16 steps) from where the sweep measured it, so the chosen centre can fall outside the window.
      - moderate
      - The stepper also holds the card's gearing start until the step ends, so the gearing restarts at every new phase as it does after a relock. The IDDRX2F model's window is defined for gearing started at the phase under test.
-     - the stepper unit bench checks that the gearing start is held until the step ends, and a copy that ends the hold only 6 cycles before the card's release fails it. The top scenario that stops card 1's clock for 2 us at the chosen step is open
+     - the stepper unit bench checks that the gearing start is held until the step ends, and a copy that ends the hold only 6 cycles before the card's release fails it. Top scenario ``phase_loss`` (``make long``) steps card 1 to 19 and stops its clock for 2 us, and passes on the present RTL: the card returns at step 19 with no pulse and flows 2 and 3 send 20 packets each after it, as the model does. A stepper copy that takes the default step while the card PLL is unlocked fails it (5 pulses, step 24, card 1 not up). A copy that leaves out the gearing start after a relock passes it, because the IDDRX2F model finds step 19 good with the gearing started at 14 as well, so the top level does not show the fix itself
    * - H17
      - No crossing is given for CARD_PHASE (10 bits into the oscillator domain) or CARD_PHASE_STATUS (12 bits back). Sampled bit by bit, a change of card 1's target from 15 to 16 (01111 to 10000) can be seen as 31 or 0 for a cycle, and a stepper that takes it steps the wrong way. The design also leaves open a write in mid-step and a step while the card PLL is unlocked, whose effect on the device is unknown.
      - minor

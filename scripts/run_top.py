@@ -21,7 +21,8 @@ CI_SET = ["basic", "all32", "burst", "pause", "drift", "wrap", "commit", "cardlo
           "spi_cs", "lateline", "errors", "refuse", "longpause", "farload", "cov_regs", "commit_lost", "rx96",
           "all32:1", "hist_snap", "phase_step"]
 # These would take the CI set past about 6 minutes on two jobs.
-OUTSIDE_CI = ["full", "phases", "phases:1", "phases:2", "phases:3", "idle", "idle:1", "phase_sweep"]
+OUTSIDE_CI = ["full", "phases", "phases:1", "phases:2", "phases:3", "idle", "idle:1", "phase_sweep",
+              "hist_reset", "hist_board", "phase_board", "phase_loss"]
 # Steering runs need a few milliseconds of a shortened second each, too long for CI.
 SERVO = ["servo_lock", "servo_lock:1", "servo_hold", "servo_return", "servo_return:1", "servo_set",
          "servo_gap", "servo_reset", "servo_short"]

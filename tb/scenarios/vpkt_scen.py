@@ -26,6 +26,10 @@ RESET_BITS = {"card0": 0, "card1": 1, "card2": 2, "card3": 3, "core": 4, "sched"
 # the time base and the scheduler both start when their resets release. Plans only
 # use it with margins of several microseconds, and the checker works from probes.
 POWER_UP_NS = 1570
+# After a board reset in mid-run the PLLs stay locked, so scheduling time starts again
+# sooner after the pin rises than it does at power-up.
+BOARD_RESTART_NS = 250
+BOARD_LOW_NS = 2000                  # twice the pin's minimum low time
 
 
 def to_fixed(value):
@@ -359,6 +363,21 @@ class Scenario:
         release = landed + TIME_TO_LOAD_NS
         self.offset = Fraction(release) - Fraction(target_ns) / self.rate
         return release
+
+    def board_pulse(self, at_tb, low_ns=BOARD_LOW_NS):
+        """Pulses board_rst_n low in mid-run and returns the testbench time of its rise.
+
+        Every domain restarts, the time base from zero, so the plan after it follows the
+        new scheduling time. The host must place no transfer inside the pulse."""
+        if self.spi_free > at_tb:
+            raise ValueError(f"{self.name}: a transfer meets the board reset at {at_tb:.0f} ns")
+        rise = float(at_tb) + low_ns
+        self.board_reset += [(float(at_tb), 0), (rise, 1)]
+        self.rate = Fraction(1)
+        self.offset = Fraction(rise) + BOARD_RESTART_NS
+        self.busy_until = 0.0
+        self.spi_free = rise + 1000.0
+        return rise
 
     # OUTPUT
     def save(self, run_dir):

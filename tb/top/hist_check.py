@@ -216,12 +216,16 @@ def check_packets_reads(found, dumps, transfers, expected, errors, summary, chec
 
 
 def check_reads(stimulus, transfers, intervals, binned, errors, summary):
-    """HIST reads over SPI return the model's bins of the frozen bank's interval."""
+    """HIST reads over SPI return the model's bins of the frozen bank's interval. Reads
+    placed in a core reset are refused, and check_in_reset takes them."""
     frozen = [i for i in intervals if i["end"] == "flip"]
+    in_reset = set(stimulus.get("checks", {}).get("hist_in_reset", {}).get("accesses", []))
     checked = 0
     for index, transfer in enumerate(transfers):
         address = transfer["address"]
         if transfer["command"] != 0x03 or not HIST_BASE <= address < HIST_BASE + FLOWS * BINS:
+            continue
+        if index in in_reset:
             continue
         flow, bin_ = divmod(address - HIST_BASE, BINS)
         t = transfer["end"]
@@ -239,6 +243,114 @@ def check_reads(stimulus, transfers, intervals, binned, errors, summary):
             errors.append(f"SPI transfer {index}: HIST flow {flow} bin {bin_} reads {transfer['rdata']}, "
                           f"the model's frozen interval gives {want}")
     summary["hist_reads"] = checked
+
+
+# ACCESSES IN A CORE RESET
+CORE_NS = 8.0
+WALK_CYCLES = 512
+WALK_SLACK_CYCLES = 16               # restart edge to the walk's first step, and its last write
+REFUSED_READ = 0xFFFFFFFF
+
+
+def launch_time(transfer):
+    """Rising SCLK edge that launches the request: 24 for a read, 64 for a write."""
+    edge = 24 if transfer["command"] == 0x03 else 64
+    return transfer["start"] + 20.0 + (edge - 1) * 40.0
+
+
+def check_in_reset(probe, transfers, plan, errors, summary):
+    """Histogram accesses in a long core reset are refused, and the histogram neither flips
+    nor refuses a snapshot of its own. The reset restarts the live bank with a walk of 512
+    words, busy for exactly that walk."""
+    written = transfers[plan["reset"]]["end"]
+    levels = [(float(r[1]), r[3]) for r in probe if r[0] == "domain_reset" and r[2] == "core"]
+    rise = next((t for t, level in levels if level == "1" and t > written), None)
+    release = rise is not None and next((t for t, level in levels if level == "0" and t > rise), None)
+    if rise is None or not release:
+        errors.append(f"histogram in reset: no core reset after the RESET_CTRL write at {written:.0f} ns")
+        return
+    summary["hist_reset_ns"] = round(release - rise)
+
+    takes = [r for r in probe if r[0] == "core_take"]
+    refused = 0
+    for index in plan["accesses"]:
+        access = transfers[index]
+        launch = launch_time(access)
+        address = f"{access['address']:04x}"
+        if not rise < launch < release:
+            errors.append(f"histogram in reset: access {index} to {address} launched at {launch:.0f} ns, outside "
+                          f"the core reset from {rise:.0f} to {release:.0f} ns")
+            continue
+        take = next((r for r in takes if float(r[1]) > launch and r[2] == address), None)
+        if take is None:
+            errors.append(f"histogram in reset: access {index} to {address} never taken by the core decoder")
+            continue
+        if take[4] != "1":
+            errors.append(f"histogram in reset: the core decoder took the {'write' if take[3] == '1' else 'read'} "
+                          f"of {address} at {float(take[1]):.0f} ns during the core reset")
+        elif access["command"] == 0x03 and access["rdata"] != REFUSED_READ:
+            errors.append(f"histogram in reset: refused read of {address} returned {access['rdata']:08x}")
+        else:
+            refused += 1
+    summary["hist_refused_in_reset"] = refused
+    flag = transfers[plan["flag_read"]]["rdata"]
+    if flag == REFUSED_READ or not flag & 0x2:
+        errors.append(f"histogram in reset: ACCESS_STATUS reads {flag:#x} after the refused accesses, no in_reset")
+
+    # no flip and no refusal until the first snapshot after the reset
+    until = transfers[plan["snapshot_after"]]["start"]
+    for r in probe:
+        if r[0] in ("hist_flip", "hist_refused") and rise <= float(r[1]) < until:
+            errors.append(f"histogram in reset: {r[0]} at {float(r[1]):.0f} ns, between the core reset at "
+                          f"{rise:.0f} ns and the next snapshot")
+
+    # restart and walk
+    restart = next((float(r[1]) for r in probe if r[0] == "hist_restart" and rise <= float(r[1]) < release), None)
+    if restart is None:
+        errors.append(f"histogram in reset: no restart of the live bank in the core reset from {rise:.0f} ns")
+        return
+    busy = [(float(r[1]), r[2]) for r in probe if r[0] == "hist_busy"]
+    up = next((t for t, level in busy if level == "1" and restart - CORE_NS - 0.05 <= t <= restart + 3 * CORE_NS), None)
+    down = up is not None and next((t for t, level in busy if level == "0" and t > up), None)
+    if up is None:
+        errors.append(f"histogram in reset: busy not set at the restart at {restart:.0f} ns")
+    elif not down:
+        errors.append(f"histogram in reset: busy set at {up:.0f} ns and never cleared")
+    else:
+        cycles = round((down - restart) / CORE_NS)
+        summary["hist_walk_cycles"] = cycles
+        if not WALK_CYCLES <= cycles <= WALK_CYCLES + WALK_SLACK_CYCLES:
+            errors.append(f"histogram in reset: busy for {cycles} core cycles after the restart, the walk of "
+                          f"{WALK_CYCLES} words takes {WALK_CYCLES} to {WALK_CYCLES + WALK_SLACK_CYCLES}")
+        if down > release:
+            errors.append(f"histogram in reset: the walk ended at {down:.0f} ns, after the core release at "
+                          f"{release:.0f} ns, although no turn or read could reach it")
+    if transfers[plan["after"]]["start"] <= release:
+        errors.append("histogram in reset: HIST_STATUS was read before the core reset ended")
+
+
+def check_board(probe, found, plan, errors, summary):
+    """A board reset in mid-traffic meets counts in the live bank, and after it every
+    flow's bins are summed against its FLOW.PACKETS."""
+    fall = next((float(r[1]) for r in probe if r[0] == "board_reset" and r[2] == "0"
+                 and abs(float(r[1]) - plan["fall"]) < 1.0), None)
+    if fall is None:
+        errors.append(f"histogram board reset: no board reset at {plan['fall']:.0f} ns in the probe log")
+        return
+    restarts = [e["t"] for e in found if e["kind"] == "restart" and e["t"] >= fall]
+    if not restarts:
+        errors.append(f"histogram board reset: the board reset at {fall:.0f} ns restarted nothing")
+        return
+    last_flip = max((e["t"] for e in found if e["kind"] == "flip" and e["t"] < fall), default=0.0)
+    live = sum(1 for e in found if e["kind"] == "update" and last_flip < e["t"] < fall)
+    later = sum(1 for e in found if e["kind"] == "update" and e["t"] > restarts[0])
+    summary["hist_live_at_board_reset"] = live
+    if not live or not later:
+        errors.append(f"histogram board reset: {live} turns in the live bank at the reset and {later} after it, "
+                      "the scenario needs both")
+    if summary.get("hist_packets") != plan["flows"]:
+        errors.append(f"histogram board reset: {summary.get('hist_packets')} FLOW.PACKETS reads compared with the "
+                      f"bins since the reset, the scenario reads {plan['flows']}")
 
 
 def check(logs, transfers, binned, expected, errors, summary):
@@ -274,5 +386,9 @@ def check(logs, transfers, binned, expected, errors, summary):
                           "turns past 30 packet times")
         if not any(s["bin"] == BINS - 1 for s in binned):
             errors.append(f"model: no send in bin {BINS - 1}")
+    if checks.get("hist_board"):
+        check_board(logs["probe"], found, checks["hist_board"], errors, summary)
+    if checks.get("hist_in_reset"):
+        check_in_reset(logs["probe"], transfers, checks["hist_in_reset"], errors, summary)
     if checks.get("hist_flips") and flips < checks["hist_flips"]:
         errors.append(f"histogram: {flips} flips, the scenario makes {checks['hist_flips']}")

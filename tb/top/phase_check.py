@@ -47,8 +47,13 @@ def check_steps(logs, transfers, steps, errors, summary):
         if not back or back[0] > t + RETURN_NS:
             errors.append(f"phase: card {step['card']} did not return within {RETURN_NS} ns of its CARD_PHASE write")
 
+    # a board reset in mid-run resets and mutes every card, and a clock loss its own card
+    pulses = board_pulses(logs["probe"])
+    for card in range(4):
+        windows[card] += [float(r[3]) for r in logs["cards"][card] if r[0] == "loss"]
+
     def explained(card, when, reach):
-        return any(t <= when <= t + reach for t in windows[card])
+        return any(t <= when <= t + reach for t in windows[card] + pulses)
 
     disturbed = 0
     for card in range(4):
@@ -119,7 +124,98 @@ def sweep_choice(good):
     return (first + (-length - 1) // 2) % 32
 
 
+def board_pulses(probe):
+    """Falls of board_rst_n after the power-up release."""
+    falls = [float(r[1]) for r in probe if r[0] == "board_reset" and r[2] == "0"]
+    released = next((float(r[1]) for r in probe if r[0] == "board_reset" and r[2] == "1"), 0.0)
+    return [t for t in falls if t > released]
+
+
+def pll_records(probe):
+    """Each card PLL model's CLKOS phase in steps and its pulse count, in time order."""
+    records = {1: [], 3: []}
+    for r in probe:
+        if r[0] == "pll_phase":
+            records[int(r[2])].append((float(r[1]), int(r[3]), int(r[4])))
+    return records
+
+
+def check_board(logs, transfers, plan, errors, summary):
+    """After a board reset each stepper brings its PLL back to the default from the step
+    it held, with exactly the pulses between them, and the card carries traffic again."""
+    pulses = board_pulses(logs["probe"])
+    fall = next((t for t in pulses if abs(t - plan["fall"]) < 1.0), None)
+    if fall is None:
+        errors.append(f"phase board: no board reset at {plan['fall']:.0f} ns in the probe log")
+        return
+    records = pll_records(logs["probe"])
+    default = plan["default"]
+    for card, target in sorted((int(c), step) for c, step in plan["steps"].items()):
+        rows = records[card]
+        before = [row for row in rows if row[0] < fall]
+        if not before or not rows:
+            errors.append(f"phase board: no PLL phase record of card {card} before the board reset")
+            continue
+        _, held, count_before = before[-1]
+        end_time, final, count_end = rows[-1]
+        if held % 32 != target:
+            errors.append(f"phase board: card {card} PLL at step {held % 32} before the board reset, "
+                          f"CARD_PHASE stepped it to {target}")
+        want = (default - held) % 32
+        summary[f"phase_board_card{card}_pulses"] = count_end - count_before
+        if count_end - count_before != want:
+            errors.append(f"phase board: card {card} took {count_end - count_before} PHASESTEP pulses after the "
+                          f"board reset, {want} bring step {held % 32} back to {default}")
+        if final % 32 != default:
+            errors.append(f"phase board: card {card} PLL ends at step {final % 32}, not at {default}")
+    for flow, index in sorted((int(f), i) for f, i in plan["packets"].items()):
+        read = transfers[index]["rdata"] if index < len(transfers) else None
+        if read in (None, 0, 0xFFFFFFFF):
+            errors.append(f"phase board: flow {flow} of a stepped card sent no packet after the board reset "
+                          f"(FLOW.PACKETS reads {read})")
+
+
+def check_loss(logs, transfers, plan, errors, summary):
+    """A card clock lost at a stepped phase comes back at that phase, with no step, and the
+    card carries traffic again."""
+    card = plan["card"]
+    resets, mutes = card_events(logs["probe"])
+    lost = plan["lost"]
+    rises = [t for t, level in resets[card] if level == 1 and lost <= t <= lost + RESET_RISE_NS]
+    if not rises:
+        errors.append(f"phase loss: card {card} not reset within {RESET_RISE_NS} ns of its clock stop at {lost:.0f} ns")
+    muted = next((t for t, value in mutes if value >> card & 1 and t >= lost), None)
+    back = muted is not None and next((t for t, value in mutes if not value >> card & 1 and t > muted), None)
+    if muted is None or not back or back > lost + RETURN_NS:
+        errors.append(f"phase loss: card {card} did not return within {RETURN_NS} ns of its clock stop")
+    rows = pll_records(logs["probe"])[card]
+    before = [row for row in rows if row[0] < lost]
+    if not before:
+        errors.append(f"phase loss: no PLL phase record of card {card} before the clock stop")
+        return
+    _, held, count_before = before[-1]
+    _, final, count_end = rows[-1]
+    summary["phase_loss_step"] = final % 32
+    if held % 32 != plan["step"] or final % 32 != plan["step"] or count_end != count_before:
+        errors.append(f"phase loss: card {card} PLL at step {held % 32} before the clock stop and {final % 32} at "
+                      f"the end with {count_end - count_before} pulses between, the step is {plan['step']}")
+    for flow in sorted(plan["packets_after"], key=int):
+        first, last = plan["packets_before"][flow], plan["packets_after"][flow]
+        if last >= len(transfers):
+            errors.append(f"phase loss: FLOW.PACKETS of flow {flow} was not read at the end")
+            continue
+        sent = (transfers[last]["rdata"] - transfers[first]["rdata"]) & 0xFFFFFFFF
+        summary[f"phase_loss_flow{flow}_packets"] = sent
+        if sent == 0 or 0xFFFFFFFF in (transfers[first]["rdata"], transfers[last]["rdata"]):
+            errors.append(f"phase loss: flow {flow} sent no packet after card {card} lost its clock "
+                          f"(FLOW.PACKETS {transfers[first]['rdata']:#x}, then {transfers[last]['rdata']:#x})")
+
+
 def check(logs, transfers, checks, errors, summary):
+    if checks.get("phase_loss"):
+        check_loss(logs, transfers, checks["phase_loss"], errors, summary)
+    if checks.get("phase_board"):
+        check_board(logs, transfers, checks["phase_board"], errors, summary)
     if checks.get("phase_steps"):
         check_steps(logs, transfers, checks["phase_steps"], errors, summary)
     if checks.get("phase_sweep"):

@@ -439,3 +439,17 @@ always @(posedge dut.clk_core) begin
       probe_hist_dump(!probe_hist_live, 0);
   end
 end
+
+// CARD PLL PHASE
+// CLKOS of the card 1 and 3 PLL models in eighths of a VCO period, which is the step
+// that CARD_PHASE names, with the pulses applied so far. Logged at the start, a
+// nanosecond after every PHASESTEP fall and at the end of the run.
+task automatic probe_pll_phase();
+  $fdisplay(probe_fd, "pll_phase %.3f 1 %0d %0d", $realtime,
+            $rtoi(dut.card1_io.pll_style.pll.phase_os * 8.0 + 0.5), dut.card1_io.pll_style.pll.phase_steps);
+  $fdisplay(probe_fd, "pll_phase %.3f 3 %0d %0d", $realtime,
+            $rtoi(dut.card3_io.pll_style.pll.phase_os * 8.0 + 0.5), dut.card3_io.pll_style.pll.phase_steps);
+endtask
+
+initial #1 probe_pll_phase();
+always @(negedge dut.card1_io.phase_step or negedge dut.card3_io.phase_step) #1 probe_pll_phase();

@@ -107,6 +107,7 @@ module tb_vpkt;
 
     wait_until(duration);
     probe_hist_dump_all();
+    probe_pll_phase();
     $fdisplay(probe_fd, "end %.3f", $realtime);
     $fflush(probe_fd);
     $finish;

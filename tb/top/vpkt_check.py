@@ -263,6 +263,8 @@ def build_scenario(logs, grid, notes):
                     if ((previous ^ value) >> card) & 1:
                         event(run, slot, kind="card", card=card, up=not (value >> card) & 1)
 
+    board_pulses = [float(r[1]) for r in probe if r[0] == "board_reset" and r[2] == "0"
+                    and float(r[1]) > grid.releases[0]]
     for run, info in enumerate(runs):
         # Scheduling time at slot 0 is taken back from the first recorded slot after the
         # load from which the time advances by the nominal increment. Nothing is enabled
@@ -296,6 +298,11 @@ def build_scenario(logs, grid, notes):
             info["events"].append({"slot": down, "kind": "egress_reset", "sync_slot": later_syncs[0],
                                    "up_slot": later_ups[0]})
         core = info.pop("core", [])
+        # A board reset in mid-run resets the core with the scheduler, so the run after it
+        # starts with a core reset that its core_up records cannot show.
+        if run > 0 and any(grid.releases[run - 1] < t < grid.releases[run] for t in board_pulses):
+            up = next((slot for slot, value in core if value == 1), 0)
+            info["events"].append({"slot": 0, "kind": "core_reset", "release_slot": up})
         down = None
         for slot, value in core:
             if value == 0 and down is None:

@@ -30,6 +30,10 @@ scripts/run_top.py --check-only basic
 | lateline | a line after its turns (empty slots, then stale), a missing line, a line that comes after its turns were skipped as late; the bins of the flows with empty slots must sum to FLOW.PACKETS, not to PACKETS + MISSING (G4) |
 | hist_snap | eight flows with snapshots over SPI in mid-traffic: the first after power-up (valid 0), a second (valid 1) followed at once by a third that meets the clear and is refused (HIST_FLAGS.refused set, count unchanged, then cleared), the frozen bins of three flows read, a core reset (valid 0, count kept, frozen words unchanged), and two snapshots after it (valid 0, then 1) with the frozen bins read again (G1, H6, H8) |
 | phase_step | eight flows on four cards; card 1 is stepped from 14 to 19 and later card 3 from 14 round to 9 with CARD_PHASE writes in mid-traffic, each card withholding its lines until it has trained again; CARD_PHASE_STATUS, CARD_PHASE and CARD.STATUS read after each |
+| hist_reset | outside CI (`make long`, about 105 s): eight flows, two snapshots, then a core reset of 50 us (RESET_HOLD 1,250) in the blanking, in which a snapshot, a HIST_STATUS read, a HIST read and a HIST_FLAGS read are placed after the 4.1 us walk has ended; each must be refused by the core decoder with in_reset and leave no flip, and afterwards HIST_STATUS reads valid 0, busy 0 and the count kept, and two more snapshots read valid 0 and 1 (H7) |
+| hist_board | outside CI (`make long`, about 115 s): three snapshots, then board_rst_n low for 2 us between two turns of every flow with counts in the live bank; the flows restart from their first frame on the new time of day, HIST_STATUS reads valid 0 with the count kept, the frozen words are read again, and the next two snapshots read valid 0 and 1 (H5) |
+| phase_board | outside CI (`make long`, about 140 s): cards 1 and 3 stepped to 19 and 9 by one CARD_PHASE write and carrying traffic, then a board reset after the last turn of a frame; CARD_PHASE must read 0x0E0E, both PLL models must end at step 14 after exactly 27 and 5 pulses, and both cards must come back and carry traffic (H14) |
+| phase_loss | outside CI (`make long`, about 95 s): card 1 stepped to 19, then its clock stopped for 2 us in the blanking, so its PLL loses lock and the gearing starts again at that step; the card must come back at step 19 with no pulse and carry traffic (H16) |
 | phase_sweep | outside CI (`make long`, about 11 ms simulated): the host sweep of the specification on cards 1 and 3 together, all 32 steps and then the chosen one, with one flow on card 0 throughout |
 | errors | CRC errors, aborted lines, a line whose length disagrees with the table |
 | refuse | a commit refused because receiver 1 of an enabled flow is one column below `TAU_MIN`, a shadow write refused while it is pending, the flags read as a host would, then the corrected commit taken (V4) |
@@ -87,6 +91,10 @@ The histogram's probes give the testbench both banks without SPI. `probe_hist_wo
 | `hist_busy` | time, level |
 
 The `hist_update` records come in the order of the builder's packet events, which is the order of the model's `binned` list, and every update is logged, including one that a later restart discards. Records of one core edge are written in this order: `hist_update`, then `hist_restart` or `hist_flip`. An update logged on the edge of a flip or restart, or before it, was taken before it: it goes to the bank it names with the old epoch, so an update on the edge of a flip counts in the frozen bank, and one on the edge of a restart or before it is lost with the live bank. The place of each flip in the turn stream is therefore the count of `hist_update` records up to and including its edge, and the model's `histogram(result.binned, first, last)` gives the bins of any run of turns. A core reset lasts from its `hist_restart` record to the release of the core, and no update is taken in it.
+
+The phase of each card PLL model is logged as `pll_phase` (time, card 1 or 3, CLKOS phase in steps of an eighth of a VCO period, PHASESTEP pulses so far) at the start, a nanosecond after every PHASESTEP fall and at the end of the run. Step k of CARD_PHASE is phase k modulo 32.
+
+A board reset in the middle of a run (`Scenario.board_pulse`) resets the core with the scheduler, and no `core_up` record can show it because the scheduler is in reset too. The checker therefore gives the model a core reset at slot 0 of the run that follows the pulse. The time base restarts from zero, so scheduling time starts again about 250 ns after the pin rises, and the flows restart at their first frame.
 
 An `invariant` record `histogram_epoch_alias` is logged when a flip or a restart takes an epoch that a word of the new live bank already carries, which would bring old counts back.
 
@@ -174,5 +182,8 @@ The probes log what these checks need:
 - No `invariant` record is logged.
 - A bytes hazard from the model (an event inside a latency window) fails the run, and so does a missing log, an unfinished plan or a crash.
 - Histogram (`hist_check.py`), in every scenario: the `hist_update` records match the model's `binned` list in number and order, flow by flow, each in the bin that the edges of the review of the later change (finding H11) give for the model's lateness, and in the bank that the flips make live. The checker splits the updates at every flip and at every core or host reset, so every bank dump must hold the model's bins of exactly the turns its bank took since it last restarted, and each flow's bins in a dump must sum to its packets over that interval. Where FLOW.PACKETS is read after the last turn with no MON_CLEAR since the last core reset, the bins of every interval since that reset must sum to the value read. HIST reads over SPI must return the model's bins of the frozen bank's interval.
+- `hist_reset` (`hist_check.py`): every access placed in the core reset is launched inside it, taken by the core decoder with its refused flag set, and a refused read returns 0xFFFFFFFF. ACCESS_STATUS shows in_reset after them. No `hist_flip` or `hist_refused` is logged from the reset to the next snapshot. The reset logs a `hist_restart`, busy rises on that edge and falls 512 to 528 core cycles later, before the release.
+- `hist_board` (`hist_check.py`): the live bank holds turns when the board reset comes, turns are binned after it, and every flow's FLOW.PACKETS read at the end is compared with its bins since the reset.
+- `phase_board` and `phase_loss` (`phase_check.py`): a board reset or a card's own clock loss explains that card's reset and mute changes. After the board reset each stepped card's PLL model takes exactly (14 - step) mod 32 pulses and ends at step 14. After the clock loss the card resets within 2 us and returns within 400 us, its PLL model stays at the stepped phase with no pulse, and the flows of the card (FLOW.PACKETS) send packets after it. Both compare the stepped flows' packets with the model as every scenario does.
 - `phase_step` (`phase_check.py`): a CARD_PHASE write resets its card within 2 us, releases it within 9.4 us, mutes it within 6 us and brings it back within 400 us. No other card is reset or changes its mute level after the cards first came up. `phase_sweep` runs the sweep's rule on its reads, requires steps 6, 7, 22 and 23 bad and every other step good on both cards, and the choice to be step 14.
 - `longpause` also runs the model on its own plan while it is built, on an ideal slot grid, and refuses the plan unless the outcome is the one the specification states for a long pause. The comparison with the design then carries those statements over to the design.
