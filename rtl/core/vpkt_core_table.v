@@ -320,12 +320,14 @@ module vpkt_core_table (
     reg        a_valid;
     reg [1:0]  a_card;
     reg        a_id;
-    reg [2:0]  a_slot;
+    reg        a_bank;
+    reg [31:0] a_match;
     reg        b_valid;
     reg [1:0]  b_card;
     reg        b_id;
     reg        b_bank;
-    reg [31:0] b_match;
+    reg [3:0]  b_any;
+    reg [11:0] b_low;
     reg        c_valid;
     reg [1:0]  c_card;
     reg        c_id;
@@ -341,24 +343,26 @@ module vpkt_core_table (
     reg [3:0]  group_any;
     reg [11:0] group_low;
     reg [4:0]  encoded;
+    wire [2:0] slot_now = lookup_slot[3*turn +: 3];
     integer    j;
     integer    m;
     integer    g;
 
-    // The lowest flow on the card and slot wins, found per group of eight and
-    // then across the groups. The flow is encoded whole into stage c, because it
-    // addresses the block RAMs, which may sit across the die, straight from
-    // that register.
+    // The lowest flow on the card and slot wins. Stage a matches, stage b finds the
+    // lowest match in each group of eight, and stage c picks the group. In stage c
+    // alone the encode took 11 LUT levels in the whole device (run 25), so it is
+    // split. The flow is encoded whole into stage c, because it addresses the block
+    // RAMs, which may sit across the die, straight from that register.
     always @(*) begin
         for (g = 0; g < 4; g = g + 1) begin
-            group_any[g] = b_match[8*g +: 8] != 8'd0;
+            group_any[g] = a_match[8*g +: 8] != 8'd0;
             group_low[3*g +: 3] = 3'd0;
             for (j = 7; j >= 0; j = j - 1)
-                if (b_match[8*g + j])
+                if (a_match[8*g + j])
                     group_low[3*g +: 3] = j[2:0];
         end
-        encoded = group_any[0] ? {2'd0, group_low[2:0]} : group_any[1] ? {2'd1, group_low[5:3]}
-                : group_any[2] ? {2'd2, group_low[8:6]} : {2'd3, group_low[11:9]};
+        encoded = b_any[0] ? {2'd0, b_low[2:0]} : b_any[1] ? {2'd1, b_low[5:3]}
+                : b_any[2] ? {2'd2, b_low[8:6]} : {2'd3, b_low[11:9]};
     end
 
     always @(posedge clk or posedge rst) begin
@@ -382,23 +386,20 @@ module vpkt_core_table (
     always @(posedge clk) begin
         a_card <= turn;
         a_id   <= lookup_id[turn];
-        case (turn)
-            2'd0:    a_slot <= lookup_slot[2:0];
-            2'd1:    a_slot <= lookup_slot[5:3];
-            2'd2:    a_slot <= lookup_slot[8:6];
-            default: a_slot <= lookup_slot[11:9];
-        endcase
+        a_bank <= act_bank;
+        for (m = 0; m < 32; m = m + 1)
+            a_match[m] <= act_enable[m] && act_card[2*m +: 2] == turn && act_slot[3*m +: 3] == slot_now;
 
         b_card <= a_card;
         b_id   <= a_id;
-        b_bank <= act_bank;
-        for (m = 0; m < 32; m = m + 1)
-            b_match[m] <= act_enable[m] && act_card[2*m +: 2] == a_card && act_slot[3*m +: 3] == a_slot;
+        b_bank <= a_bank;
+        b_any  <= group_any;
+        b_low  <= group_low;
 
         c_card <= b_card;
         c_id   <= b_id;
         c_bank <= b_bank;
-        c_found <= group_any != 4'd0;
+        c_found <= b_any != 4'd0;
         c_flow  <= encoded;
 
         d_card  <= c_card;
@@ -472,21 +473,21 @@ module vpkt_core_table (
     assign answer_entry = {format_word[3:0], sizes_word[26:0], first_word[15:0], ring_word[18:0]};
 
     // FLUSH DELIVERY
-    // The first lookup to match the new bank is in stage b two cycles after the
+    // The first lookup to match the new bank is in stage a two cycles after the
     // flush, so the flush follows the lookup stages from there. The masks hold
     // from one commit to the next and need no alignment.
-    reg [3:0]          unpack_line;
+    reg [4:0]          unpack_line;
     reg [RING_LAG-2:0] ring_line;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            unpack_line  <= 4'd0;
+            unpack_line  <= 5'd0;
             unpack_flush <= 1'b0;
             ring_line    <= {(RING_LAG-1){1'b0}};
             ring_flush   <= 1'b0;
         end else begin
-            unpack_line  <= {unpack_line[2:0], flush_valid};
-            unpack_flush <= unpack_line[3];
+            unpack_line  <= {unpack_line[3:0], flush_valid};
+            unpack_flush <= unpack_line[4];
             ring_line    <= {ring_line[RING_LAG-3:0], unpack_flush};
             ring_flush   <= ring_line[RING_LAG-2];
         end
