@@ -424,7 +424,7 @@ We read the requirements, the plan's growth section with its findings G1 to G6, 
      - The card PLLs in ``vpkt_card_io`` leave DPHASE_SOURCE at its default, DISABLED, a bit of the PLL tile in the Trellis database, which keeps the output phase on the static CPHASE and FPHASE settings and leaves the dynamic ports unused. The EHXPLLL model accepts the ports without acting on them, so a model extended to act on them whatever DPHASE_SOURCE says passes the sweep while the device never moves. Stepping CLKOP in place of CLKOS would move the PLL's own feedback (INT_OP), and the PLL would lose lock.
      - serious
      - Set DPHASE_SOURCE to ENABLED on the PLLs of cards 1 and 3 only, tie PHASESEL to the code of CLKOS, and make the EHXPLLL model act on the ports only with ENABLED. Mark the pulse widths and the use of PHASELOADREG as assumed in the I/O budget, because the vendor's PLL guide is not on this machine.
-     - stepper unit bench (``tb/unit/top/run_phase.sh``), which passes on the present RTL (146 checks, 78 pulses on card 1 and 53 on card 3), and a copy of the card PLLs with DPHASE_SOURCE DISABLED fails it (CLKOS of the PLL model moves by another amount than the pulses). ``phase_sweep`` (``make long``) passed before the review fixes (526 s, both cards choose step 14) and is not yet run on the present RTL. The ``ecpunpack`` check of both PLL tiles in the packed image is open
+     - stepper unit bench (``tb/unit/top/run_phase.sh``), which passes on the present RTL (146 checks, 78 pulses on card 1 and 53 on card 3), and a copy of the card PLLs with DPHASE_SOURCE DISABLED fails it (CLKOS of the PLL model moves by another amount than the pulses). ``phase_sweep`` (``make long``) passed before the review fixes (526 s, both cards choose step 14) and is not yet run on the present RTL. ``make pll-phase`` unpacks the committed seed's bitstream with ``ecpunpack`` and requires DPHASE_SOURCE ENABLED on the PLLs of cards 1 and 3 and on no other; it passed on run 24, seed 3, and a copy of that image repacked with card 1's DPHASE_SOURCE cleared fails it (``card1_io.pll_style.pll has DPHASE_SOURCE DISABLED, ENABLED expected``). The release runs it
    * - H14
      - board_rst_n resets the oscillator domain, so the stepper returns to the build default d. The card PLLs have RST tied low and the board reset does not reload the device, so CLKOS keeps the last stepped phase. After a board reset with card 1 at d + 6, CARD_PHASE_STATUS reads d while the PLL sits at d + 6, and a sweep that then writes d + 1 moves it to d + 7, so every figure of the sweep is 6 steps (1.25 ns) off.
      - moderate
