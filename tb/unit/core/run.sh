@@ -77,23 +77,28 @@ iverilog -g2012 -o $table/tb.vvp -s tb_core_table tb/unit/core/tb_core_table.sv 
 vvp -n $table/tb.vvp | tee $table/table.log
 grep -q "^PASS" $table/table.log
 
-# Two control writes of one flow can reach both banks in consecutive cycles, so the
-# table without its epoch forward must fail the flush mask check
-broken=$out/no_epoch_forward
-rm -rf $broken
-mkdir -p $broken
-sed 's/epoch_other = epoch_forward ? epoch_written : epoch_read;/epoch_other = epoch_read;/' \
-    rtl/core/vpkt_core_table.v > $broken/vpkt_core_table.v
-if cmp -s rtl/core/vpkt_core_table.v $broken/vpkt_core_table.v; then
-    echo "FAIL no_epoch_forward: edit did not apply"; exit 1
-fi
-iverilog -g2012 -o $broken/tb.vvp -s tb_core_table tb/unit/core/tb_core_table.sv \
-    $broken/vpkt_core_table.v rtl/core/vpkt_table_block.v rtl/core/vpkt_lut_fifo.v
-vvp -n $broken/tb.vvp > $broken/table.log 2>&1 || true
-if grep -q "^PASS" $broken/table.log; then
-    echo "FAIL no_epoch_forward: broken copy passed"; exit 1
-fi
-if ! grep -q "flush mask" $broken/table.log; then
-    echo "FAIL no_epoch_forward: not caught by the flush mask check"; exit 1
-fi
-echo "CAUGHT no_epoch_forward: $(grep -m1 'flush mask' $broken/table.log)"
+# Broken copies of the table, each of which must fail its own check. Two control
+# writes of one flow can reach both banks in consecutive cycles, so the copy without
+# its epoch forward must fail the flush mask check, and a flush a cycle early or late
+# must fail the bank check on the side of the flush that it moves into.
+grep -v '^#' tests/cases/core_table/broken_copies.txt > $table/copies.txt
+while IFS='|' read -r name lines expect script; do
+    broken=$out/table_copies/$name
+    rm -rf $broken
+    mkdir -p $broken
+    sed "$script" rtl/core/vpkt_core_table.v > $broken/vpkt_core_table.v
+    changed=$(diff rtl/core/vpkt_core_table.v $broken/vpkt_core_table.v | grep -c '^>' || true)
+    if [ "$changed" != "$lines" ]; then
+        echo "FAIL $name: edit changed $changed lines, not $lines"; exit 1
+    fi
+    iverilog -g2012 -o $broken/tb.vvp -s tb_core_table tb/unit/core/tb_core_table.sv \
+        $broken/vpkt_core_table.v rtl/core/vpkt_table_block.v rtl/core/vpkt_lut_fifo.v
+    vvp -n $broken/tb.vvp < /dev/null > $broken/table.log 2>&1 || true
+    if grep -q "^PASS" $broken/table.log; then
+        echo "FAIL $name: broken copy passed"; exit 1
+    fi
+    if ! grep -q "$expect" $broken/table.log; then
+        echo "FAIL $name: not caught by \"$expect\""; exit 1
+    fi
+    echo "CAUGHT $name: $(grep -m1 "$expect" $broken/table.log)"
+done < $table/copies.txt

@@ -156,6 +156,7 @@ module tb_core_table;
     reg [31:0] flush_mask [0:15];
     reg [31:0] flush_restart [0:15];
     reg        flush_bank [0:15];
+    reg        flush_before [0:15];     // active bank before the commit
     integer    flush_cycle [0:15];
     integer    flush_head = 0;
     integer    flush_tail = 0;
@@ -169,6 +170,17 @@ module tb_core_table;
     integer    switches_checked = 0;
     integer    restarts_seen = 0;
     integer    flushes = 0;
+    integer    last_switch = -100;
+    reg [1:0]  answer_history = 2'b00;  // answers one and two cycles back
+    integer    near_flush [0:4];        // answers at -2 to +2 cycles from a switching flush
+    integer    near_any = 0;            // answers within two cycles of any flush
+    integer    last_flush = -100;
+
+    integer    offset_index;
+
+    initial
+        for (offset_index = 0; offset_index < 5; offset_index = offset_index + 1)
+            near_flush[offset_index] = 0;
 
     // LOOKUPS IN FLIGHT
     reg [2:0]  asked_slot [0:7];          // {card, id}
@@ -266,6 +278,7 @@ module tb_core_table;
             flush_mask[flush_tail % 16]    = removed | restarted;
             flush_restart[flush_tail % 16] = restarted;
             flush_bank[flush_tail % 16]    = apply_bank;
+            flush_before[flush_tail % 16]  = active;
             flush_cycle[flush_tail % 16]   = cycle;
             flush_tail = flush_tail + 1;
             last_apply = cycle;
@@ -291,6 +304,14 @@ module tb_core_table;
                         fail(text);
                     end
                 end
+                near_any = near_any + answer_history[0] + answer_history[1] + answer_valid;
+                if (flush_bank[flush_head % 16] != flush_before[flush_head % 16]) begin
+                    near_flush[0] = near_flush[0] + answer_history[1];
+                    near_flush[1] = near_flush[1] + answer_history[0];
+                    near_flush[2] = near_flush[2] + answer_valid;
+                    last_switch = cycle;
+                end
+                last_flush = cycle;
                 ring_checked[ring_tail % 16] = flush_checked[flush_head % 16];
                 ring_mask[ring_tail % 16]    = flush_mask[flush_head % 16];
                 ring_restart[ring_tail % 16] = flush_restart[flush_head % 16];
@@ -316,8 +337,9 @@ module tb_core_table;
             end
         end
 
-        // Lookups answer from the active bank, or from the bank before a commit
-        // whose flush has not reached the unpackers yet
+        // Lookups answer from the bank before a commit until its flush, and from the
+        // new bank from the flush's own cycle on. The unpacker applies a flush to the
+        // answer of the cycle before it, not to the one beside it.
         if (answer_valid) begin
             found = 1'b0;
             first = 5'd0;
@@ -330,6 +352,8 @@ module tb_core_table;
             answers_checked = answers_checked + 1;
             if (answer_bank !== active && flush_head == flush_tail)
                 fail("answer from the bank before a commit whose flush has passed");
+            else if (flush_head != flush_tail && answer_bank !== flush_before[flush_head % 16])
+                fail("answer from the new bank before its commit's flush");
             else if (answer_found !== found)
                 fail("answer found differs");
             else if (found && answer_flow !== first)
@@ -340,7 +364,12 @@ module tb_core_table;
                 found_checked = found_checked + 1;
             if (answer_id == lookup_id[answer_card] && lookup_req[answer_card])
                 answered[answer_card] = 1'b1;
+            if (cycle - last_switch == 1 || cycle - last_switch == 2)
+                near_flush[2 + cycle - last_switch] = near_flush[2 + cycle - last_switch] + 1;
+            if (cycle - last_flush == 1 || cycle - last_flush == 2)
+                near_any = near_any + 1;
         end
+        answer_history = {answer_history[0], answer_valid};
     end
 
     // STIMULUS
@@ -503,6 +532,63 @@ module tb_core_table;
         end
     endtask
 
+    // Cancelled, lost to a scheduler reset, or applied to either bank
+    task automatic commit_choice(input integer choice);
+        begin
+            if (choice == 0) begin
+                commit_req = 1'b1;
+                @(negedge clk);
+                commit_req = 1'b0;
+                step(5);
+                commit_cancel = 1'b1;
+                @(negedge clk);
+                commit_cancel = 1'b0;
+                step(5);
+            end else if (choice == 1) begin
+                commit_req = 1'b1;
+                @(negedge clk);
+                commit_req = 1'b0;
+                step(5);
+                flush_all = 1'b1;
+                step(3);
+                flush_all = 1'b0;
+                step(5);
+            end else if (choice == 2) begin
+                commit(active);
+            end else begin
+                commit(!active);
+            end
+        end
+    endtask
+
+    // DENSE LOOKUPS
+    // Every card keeps a lookup pending from before the commit request until the
+    // commit is over, so an answer falls in every cycle around the flush
+    reg dense = 1'b0;
+
+    task automatic lookup_dense(input [1:0] card);
+        while (dense)
+            lookup(card, random_bits(3));
+    endtask
+
+    task automatic commit_dense(input integer choice);
+        begin
+            dense = 1'b1;
+            fork
+                lookup_dense(2'd0);
+                lookup_dense(2'd1);
+                lookup_dense(2'd2);
+                lookup_dense(2'd3);
+                begin
+                    step(8);
+                    commit_choice(choice);
+                    dense = 1'b0;
+                end
+            join
+            step(8);
+        end
+    endtask
+
     integer round;
     integer count;
     integer offset;
@@ -545,29 +631,10 @@ module tb_core_table;
             end
             step(20);
             choice = random_bits(3);
-            if (choice == 0) begin
-                commit_req = 1'b1;
-                @(negedge clk);
-                commit_req = 1'b0;
-                step(5);
-                commit_cancel = 1'b1;
-                @(negedge clk);
-                commit_cancel = 1'b0;
-                step(5);
-            end else if (choice == 1) begin
-                commit_req = 1'b1;
-                @(negedge clk);
-                commit_req = 1'b0;
-                step(5);
-                flush_all = 1'b1;
-                step(3);
-                flush_all = 1'b0;
-                step(5);
-            end else if (choice == 2) begin
-                commit(active);
-            end else begin
-                commit(!active);
-            end
+            if (round % 4 == 0)
+                commit_choice(choice);
+            else
+                commit_dense(choice);
             if (round % 4 == 0) begin
                 bank_init = active;
                 core_reset;
@@ -589,9 +656,14 @@ module tb_core_table;
             fail("no control writes of one flow reached both banks in consecutive cycles");
         if (applies_checked < 40 || found_checked < 200 || refused < 40)
             fail("too few checked commits, lookups or refused writes");
+        for (count = 0; count < 5; count = count + 1)
+            if (near_flush[count] < 10)
+                fail("too few answers beside a switching flush");
         $display("core table: %0d writes accepted, %0d refused, %0d copied, %0d commits checked (%0d switching, %0d restarting), %0d flushes, %0d answers (%0d found), %0d writes of one flow into both banks in consecutive cycles, %0d errors",
                  accepted, refused, copied, applies_checked, switches_checked, restarts_seen, flushes,
                  answers_checked, found_checked, forward_pairs, errors);
+        $display("core table: %0d answers within two cycles of a flush, at -2 to +2 cycles from a bank switching flush %0d %0d %0d %0d %0d",
+                 near_any, near_flush[0], near_flush[1], near_flush[2], near_flush[3], near_flush[4]);
         if (errors != 0)
             $display("FAIL");
         else
