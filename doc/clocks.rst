@@ -10,12 +10,12 @@ Clocks
 Net             Frequency  Source                                             Global buffer    Global  Edge clock, divider
 ==============  =========  =================================================  ===============  ======  =====================
 clk_core        125 MHz    PLL UR CLKOP, VCO 750 MHz / 6                      X67/Y0/TDCC0     0       -
-clk_egress      150 MHz    PLL LR CLKOP 300 MHz, CLKDIVF / 2                  X123/Y46/RDCC4   1       bank 2 and 3 ECLK0,
+clk_sched       93.75 MHz  PLL UR CLKOS, VCO 750 MHz / 8                      X67/Y0/TDCC5     1       -
+clk_egress      150 MHz    PLL LR CLKOP 300 MHz, CLKDIVF / 2                  X123/Y46/RDCC4   2       bank 2 and 3 ECLK0,
                                                                                                        right CLKDIV0
-clk_sched       93.75 MHz  PLL UR CLKOS, VCO 750 MHz / 8                      X67/Y0/TDCC5     2       -
-clk_time        100 MHz    PLL LR CLKOS, VCO 600 MHz / 6                      X123/Y46/RDCC6   3       -
-clk_osc         25 MHz     pin osc_25m (B12, PCLKT1_0)                        X67/Y0/TDCC1     4       -
-clk_spi         <= 25 MHz  pin spi_sclk (B11, PCLKT0_0)                       X67/Y0/TDCC2     5       -
+clk_spi         <= 25 MHz  pin spi_sclk (B11, PCLKT0_0)                       X67/Y0/TDCC1     3       -
+clk_osc         25 MHz     pin osc_25m (B12, PCLKT1_0)                        X67/Y0/TDCC9     4       -
+clk_time        100 MHz    PLL LR CLKOS, VCO 600 MHz / 6                      X123/Y46/RDCC6   5       -
 card3_sclk      150 MHz    PLL LL CLKOS from card3_clk, VCO 600 MHz / 4       X3/Y46/LDCC6     6       bank 6 ECLK0 (PLL
                                                                                                        CLKOP 300 MHz)
 card2_sclk      150 MHz    card2_clk through ECLKBRIDGECS1, CLKDIVF / 2       X3/Y46/LDCC1     7       bank 6 ECLK1, left
@@ -26,9 +26,9 @@ card0_sclk      150 MHz    card0_clk, CLKDIVF / 2                             X3
                                                                                                        CLKDIV0
 ==============  =========  =================================================  ===============  ======  =====================
 
-The buffer sites and global numbers are those of run 18, seed 1 (``runs/pnr_12_closed.rst``). ``constraints/dcc_place.py`` sets both before placement, and ``scripts/pnr.sh`` fails a run whose routed globals differ from them. The PLL settings, the reference pins and the edge clock routes are in the pin plan (Clocks).
+The buffer sites and global numbers are those of the grown image in run 25, seed 3, as ``scripts/floorplan_report.py`` prints them from the seed folder. ``constraints/dcc_place.py`` sets both before placement, and ``scripts/pnr.sh`` fails a run whose routed globals differ from them. The PLL settings, the reference pins and the edge clock routes are in the pin plan (Clocks).
 
-The image uses 4 of 4 PLLs, 10 DCCA, 5 of 10 ECLKSYNCB, 3 of 4 CLKDIVF and 1 of 2 ECLKBRIDGECS.
+The image uses 4 of 4 PLLs, 10 DCCA, 5 of 10 ECLKSYNCB, 3 of 4 CLKDIVF and 1 of 2 ECLKBRIDGECS, as release 1.0 did. The growth added no clock. It moved the buffers of clk_spi and clk_osc to other top sites (TDCC1 and TDCC9, against TDCC2 and TDCC1 in run 18), and clk_sched, clk_egress, clk_spi and clk_time have other global numbers than in run 18. The three clocks with block RAM loads still take globals 0 to 2.
 
 Relations
 ~~~~~~~~~
@@ -44,7 +44,7 @@ Global network rules
 
 nextpnr-ecp5 routes only globals 0 to 7 to block RAM and PLL clock pins, and it silently drops a ninth clock that needs one. Every clock therefore has an explicit DCCA, ``--no-promote-globals`` is set, and ``dcc_place.py`` sorts the buffers so that the three clocks with block RAM loads (core, egress and scheduler) take globals 0 to 2 and the seven with only slice and I/O loads take 3 to 9. A new block RAM or multiplier on a card or SPI clock would need one of globals 0 to 7, and ``dcc_place.py`` stops the run if more than eight clocks need them.
 
-The PLLs take their references from pins, not from a global. PLL UR reaches osc_25m on its dedicated path. No top pin has a dedicated path into PLL LR, and in run 18 its reference is general routing from the oscillator pin (``route_audit`` shows ``V06S0203`` into ``JCLK1`` at X124/Y94). The skeleton measured such a route at 6.99 ns. It adds fabric jitter to the egress and time clocks, which the I/O budget carries as an assumed figure.
+The PLLs take their references from pins, not from a global. PLL UR reaches osc_25m on its dedicated path. No top pin has a dedicated path into PLL LR, and its reference is general routing from the oscillator pin, as it was in release 1.0 (``route_audit`` shows ``V06S0203`` into ``JCLK1`` at X124/Y94). The route takes 7.41 ns in run 25, seed 3, against 6.99 ns in the skeleton. It adds fabric jitter to the egress and time clocks, which the I/O budget carries as an assumed figure.
 
 Resets
 ------

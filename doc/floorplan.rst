@@ -1,63 +1,90 @@
 Floorplan
 =========
 
-The image is placed without regions. The pins fix the ends of the data path. The card receivers sit at the left edge beside their banks, the egress transmitter at the right edge beside banks 2 and 3, and the control block under the host and timing pins on the top edge. Between them nextpnr's static placer spreads the core and the scheduler, and the fragment store lands wherever the placer puts its 96 block RAMs. Everything below is from run 18, seed 1 (``runs/pnr_12_closed.rst``), whose placement picture is ``runs/pnr_12_placement.png`` and whose cell positions are in that run's ``placement.csv``.
+The image is placed without regions. The pins fix the ends of the data path. The card receivers sit at the left edge beside their banks, the egress transmitter at the right edge beside banks 2 and 3, and the control block under the host and timing pins on the top edge. Between them nextpnr's static placer spreads the core and the scheduler, and the fragment store lands wherever the placer puts its 96 block RAMs. Before placement only the PLLs and the clock buffers are fixed, and ``constraints/sync_place.py`` locks each synchronizer pair that is not on a card clock into one slice after a trial placement.
+
+Everything below is the grown image (limiter at 96 receivers, lateness histogram, run-time SCLK phase of cards 1 and 3) as placed and routed in run 25, seed 3, which met every clock with no hold violation. Its RTL is the grown image just before the core table's flow encode was split (34e006a). Run 27, the release 1.1 run on 1557ad8, had not finished routing its committed seed when this note was brought up to date, so none of its figures are here. ``scripts/floorplan_report.py`` prints every table here from the seed folder (``placement.csv``, ``routed.json.gz``, ``report.json`` and ``route_delays.json``), and the folder's ``placement.png`` is the picture. Figures quoted for release 1.0 are those of run 18, seed 1, from which this note was first written.
 
 The 85F grid runs from x 0 to 126 and y 0 to 95, with y 0 on the top edge, as in the picture. The four block RAM rows are at y 22, 46, 70 and 82, each with 52 blocks.
 
 Units
 -----
 
-Cell counts are the placed logic cells of each unit (LUT, flip-flop and distributed-RAM cells). The ranges hold the middle 80% of a unit's cells, and the median is in parentheses.
+Cell counts are the placed cells of each unit in ``placement.csv``, nearly all of them logic cells (LUT, flip-flop and distributed-RAM cells), with each block RAM counted once. The script checks the counts against the routed netlist cell by cell. The ranges hold the middle 80% of a unit's cells, and the median is in parentheses.
 
 =================  ======  ======================  ======================  ==================================================
 Unit               Cells   x                       y                       Where
 =================  ======  ======================  ======================  ==================================================
-card 0             3,836   3 to 18 (9)             14 to 31 (23)           left edge, beside bank 7 rows 41 to 44
-card 1             3,841   5 to 29 (17)            3 to 24 (9)             upper left corner, beside bank 7 rows 11 to 14
-card 2             3,849   3 to 18 (8)             37 to 56 (48)           left edge, beside bank 6 rows 47 to 50
-card 3             3,836   9 to 49 (41)            76 to 93 (88)           along the bottom edge, 9 to 49 columns from its
-                                                                           pins at bank 6 rows 89 to 92
-unpackers          10,658  18 to 44 (31)           31 to 72 (54)           left of centre, between the cards and the store
-store              1,388   20 to 64 (44)           23 to 71 (46)           control logic of the partitions, along the RAMs
-builder            6,409   29 to 65 (46)           12 to 79 (44)           a band down the middle
-core other         14,283  6 to 50 (23)            29 to 87 (68)           rings, tables and links, lower left
-scheduler          39,541  55 to 114 (81)          33 to 88 (62)           the right half below the control block
-egress             5,576   107 to 123 (117)        24 to 50 (37)           right edge, beside bank 2
-control            18,708  48 to 113 (87)          4 to 30 (14)            top right, under banks 0 and 1
+card 0             4,002   6 to 22 (16)            13 to 37 (21)           left edge, mostly above its pins at bank 7 rows
+                                                                           41 to 44
+card 1             3,978   3 to 14 (7)             11 to 51 (32)           left edge, from its pins at bank 7 rows 11 to 14
+                                                                           down to the middle
+card 2             4,003   2 to 16 (6)             60 to 84 (74)           left edge, below its pins at bank 6 rows 47 to 50
+card 3             3,987   6 to 33 (21)            77 to 92 (88)           lower left corner, beside its pins at bank 6 rows
+                                                                           89 to 92
+unpackers          10,672  11 to 39 (24)           36 to 74 (59)           left of centre, between the cards and the store
+store              2,104   11 to 62 (39)           48 to 81 (73)           control logic of the partitions, along the lower
+                                                                           RAM rows
+builder            6,954   35 to 76 (54)           76 to 93 (88)           along the bottom edge, in the middle
+core other         13,281  25 to 60 (40)           21 to 83 (43)           rings, tables and links, left of centre
+scheduler          41,530  62 to 112 (88)          23 to 84 (56)           the right half below the control block
+egress             5,593   112 to 124 (121)        17 to 74 (38)           right edge, beside banks 2 and 3
+control            17,441  30 to 109 (66)          3 to 25 (9)             along the top edge, under banks 0 and 1
 =================  ======  ======================  ======================  ==================================================
 
-The scheduler, with its limiter, is the largest unit and fills most of the right half. It lies across the core's path from the store to the egress, so the builder's packet words cross it on their way to the egress FIFO. Card 3's receiver spreads along the bottom edge, up to 49 columns from its pins. On seeds 3 and 4 of run 18 its worst paths run from a lane's input register into the training and from the receiver's reset copy into its card reset synchronizer, both still inside 150 MHz.
+The scheduler, with its limiter, is still the largest unit and fills the right half, 1,989 cells more than in release 1.0. The scheduler now reaches up to the row at y 22, where most of the limiter's block RAMs sit, and the control block keeps to the top 25 rows (down to y 30 in release 1.0). The builder has moved from a band down the middle to the bottom edge, and the store's control logic sits lower, so the core's path from the store to the egress FIFO runs along the bottom of the die, below most of the scheduler. Card 3's receiver now keeps within 33 columns of its pins, against 49 in release 1.0.
 
 Block RAM
 ---------
 
-The image uses 125 of 208 block RAMs. Without regions the placer spreads the store over all four rows, and the split changes with the seed:
+The image uses 187 of 208 block RAMs (125 in release 1.0). Without regions the placer spreads them over all four rows, and the split changes with the seed. Seed 2 of run 25 was stopped after 83 minutes of router1 and is left out.
 
-===========  ======  ======  ======  ======
-Row (y)      Seed 1  Seed 2  Seed 3  Seed 4
-===========  ======  ======  ======  ======
-22           33      30      42      24
-46           28      24      33      31
-70           20      18      13      20
-82           15      24      8       21
-===========  ======  ======  ======  ======
+===========  ======  ======  ======
+Row (y)      Seed 1  Seed 3  Seed 4
+===========  ======  ======  ======
+22           52      52      49
+46           52      48      52
+70           41      43      52
+82           42      44      34
+===========  ======  ======  ======
 
-On seed 1 the store's blocks lie between x 4 and 87. Each partition half registers its own read and write ports (run 18's change), so no address or enable net spans a partition, and a half's blocks may sit up to about 50 columns from its output register. That read mux is one of the limits of the core out of context.
+Row 22 is full on seeds 1 and 3. The routed netlist names the partition of each store block, which release 1.0's dump did not record:
 
-The other 29 blocks on seed 1:
+=========  ======  =============================================================
+Partition  Blocks  Rows, with the blocks in each and their x range
+=========  ======  =============================================================
+0          24      y 22: 3 (x 10 to 53), y 46: 7 (x 46 to 78), y 70: 11 (x 35 to
+                   91), y 82: 3 (x 49 to 75)
+1          24      y 22: 4 (x 4 to 49), y 46: 13 (x 4 to 73), y 70: 4 (x 4 to 10),
+                   y 82: 3 (x 4 to 8)
+2          24      y 46: 2 (x 28 to 51), y 70: 10 (x 13 to 80), y 82: 12 (x 10 to
+                   58)
+3          24      y 70: 7 (x 24 to 62), y 82: 17 (x 24 to 93)
+=========  ======  =============================================================
 
-==================================  ====  ==============
-Unit                                EBR   Row and x
-==================================  ====  ==============
-scheduler (wheel, tables, records)  14    y 70, x 69 to 96 (12), y 82, x 100 and 102
-core rings and descriptors          7     y 46, x 28 to 53 (6), y 70, x 31
-egress packet FIFO                  4     y 46, x 107 to 114
-builder table copy                  2     y 22, x 28 and 31
-monitor counters                    2     y 22, x 75 and 80
-==================================  ====  ==============
+The store's blocks lie between x 4 and 93, and every partition spreads over at least two rows. Each partition half registers its own read and write ports, so no address or enable net spans a partition, and the read mux from a half's blocks to its output register is one of the limits of the core out of context.
 
-The placement dump groups cells by unit only, so which partition a store block belongs to is not recorded.
+The other 91 blocks:
+
+==============================================  ====  ==================================================
+Unit                                            EBR   Rows and x
+==============================================  ====  ==================================================
+limiter thresholds, even and odd pass groups    28    y 22, x 15 to 118 (25), y 46, x 62 to 107 (3)
+limiter TAT and charged-TAT rows                22    y 22, x 19 to 120 (17), y 46, x 100 to 114 (5)
+limiter mask rows, low and high flow half       6     y 46, x 87 to 98
+scheduler parameter memory                      10    y 46, x 64 to 75 (3), y 70, x 71 to 96 (6), y 82,
+                                                      x 73
+scheduler tables and wheel                      4     y 46, x 80 and 84, y 70, x 102 and 107
+core rings and descriptors                      7     y 46, x 40 to 44 (3), y 70, x 42, y 82, x 22 to 46
+                                                      (3)
+core table copy entry fields                    4     y 46, x 31 to 35 (3), y 70, x 33
+builder table copy                              2     y 70, x 37, y 82, x 40
+monitor counters                                2     y 22, x 51, y 46, x 69
+histogram banks                                 2     y 22, x 35 and 46
+egress packet FIFO                              4     y 82, x 114 to 120
+==============================================  ====  ==================================================
+
+The limiter's 56 blocks take 42 of the 52 blocks of the row at y 22, and the store has 7 blocks there.
 
 Clock resources
 ---------------
@@ -67,16 +94,16 @@ Resource        Site                        Use
 ==============  ==========================  ================================================
 PLL UR          X125/Y4/EHXPLL_UR           core and scheduler clocks, reference on pin B12
 PLL LR          X124/Y94/EHXPLL_LR          egress and time clocks
-PLL UL          X1/Y4/EHXPLL_UL             card 1
-PLL LL          X2/Y94/EHXPLL_LL            card 3
-DCCA, top       X67/Y0/TDCC0, 1, 2, 3, 5    clk_core, clk_osc, clk_spi, card1_sclk, clk_sched
+PLL UL          X1/Y4/EHXPLL_UL             card 1, dynamic phase enabled
+PLL LL          X2/Y94/EHXPLL_LL            card 3, dynamic phase enabled
+DCCA, top       X67/Y0/TDCC0, 1, 3, 5, 9    clk_core, clk_spi, card1_sclk, clk_sched, clk_osc
 DCCA, left      X3/Y46/LDCC1, 4, 6          card2_sclk, card0_sclk, card3_sclk
 DCCA, right     X123/Y46/RDCC4, 6           clk_egress, clk_time
 CLKDIVF         X0/Y46 (CLKDIV0, 1),        cards 0 and 2, egress
                 X126/Y46 (CLKDIV0)
 ==============  ==========================  ================================================
 
-The PLL sites are fixed by ``BEL`` attributes. ``constraints/dcc_place.py`` puts each DCCA on the free site with the shortest route from its clock's driver (three pips for most, five for the oscillator). The SPI clock pin has no short route to any DCC, so its buffer takes the nearest one, two tiles away. The global numbers are in the clock and reset plan.
+The PLL sites are fixed by ``BEL`` attributes. ``constraints/dcc_place.py`` puts each DCCA on the free site with the shortest route from its clock's driver (three pips for most, five for the oscillator). The SPI clock pin has no short route to any DCC, so its buffer takes the nearest one, two tiles away. The oscillator and SPI buffers sit on other top sites than in release 1.0 (TDCC9 and TDCC1, against TDCC1 and TDCC2 in run 18). The global numbers are in the clock and reset plan.
 
 Why no regions
 --------------
@@ -93,11 +120,11 @@ Closing again after a change
 
 The pins and the clock plan stay as they are. After any change to the RTL:
 
-#. Run ``make seeds``. It synthesizes, then places and routes seeds 1 to 4 side by side with the static placer and router1, packs each bitstream, prints the resources of every unit and every seed's Fmax and hold, and fails unless seed 1 and one other meet every clock. Router1 took 12 to 26 minutes a seed in run 18, and 80 minutes on the congested seed 2. Each seed takes one core.
+#. Run ``make seeds``. It synthesizes, then places and routes seeds 1 to 4 side by side with the static placer and router1, packs each bitstream, prints the resources of every unit and every seed's Fmax and hold, and fails unless seed 1 and one other meet every clock. Each seed is placed twice, a trial placement and the real one after the synchronizer locks. Router1 took 30 to 53 minutes a seed in run 25, and seed 2 was stopped unrouted after 83. Each seed takes one core.
 #. Check in each seed folder of ``build/pnr``: ``summary.txt`` (Fmax and hold per clock), ``globals_routed.txt`` against ``globals_expected.txt`` (the run fails on a difference), the ``route_audit`` lines of ``stdout.txt`` (no unrouted net, the edge clock and PLL reference routes, the worst gearing routes) and the router's time.
 #. Read the worst paths in ``report.json``, one per clock pair, and ``placement.png``. A path that starts at a reset or a flag used by a far unit is fixed by a registered copy beside that unit. A path across a unit boundary is fixed by a register at each end. A long path inside one unit means the unit was spread, and its logic depth is the thing to cut.
-#. Compare the unit areas that ``scripts/unit_area.py`` prints with run 18's. The image is at 80% of the logic cells, and growth in the scheduler pushes the store and the builder further apart.
+#. Run ``scripts/floorplan_report.py`` on the seed folders and compare its tables with the ones here, and the unit areas that ``scripts/unit_area.py`` prints with the netlist's. The image packs into 79.6% of the logic cells, so growth in the scheduler pushes the store and the builder further apart.
 #. Keep router1. Router2 diverged on about half the placements of runs 10 to 14, around the block RAM row at y 82 (``runs/pnr_10_router.rst``).
 #. Record the round in ``runs/`` with its figures, including seeds that missed.
 
-The planned growth (a 96-receiver limiter and a per-flow lateness histogram) adds logic and a few block RAMs to the scheduler and the monitors. 83 block RAMs are free. Today three clocks need one of globals 0 to 7 (core, egress and scheduler), so up to five more clocks can take block RAM or multipliers before ``dcc_place.py`` stops the run.
+The growth used 62 of the 83 block RAMs that release 1.0 left free, so 21 remain, and a further memory of any size must share a row with the limiter or the store. Three clocks still need one of globals 0 to 7 (core, scheduler and egress), so up to five more clocks can take block RAM or multipliers before ``dcc_place.py`` stops the run.

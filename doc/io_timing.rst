@@ -6,9 +6,10 @@ The image meets its external interfaces in four ways. The card lanes are capture
 =====  ===========================================================================================
 Mark   Source
 =====  ===========================================================================================
-R18    nextpnr's routed timing report of run 18, seed 1 (``runs/pnr_12_closed.rst``), RTL of d84d846
-R18P   pad-to-register and register-to-pad delays of a routed run of run 18's netlist, seed 1, whose
-       timing report and bitstream configuration are identical to run 18's
+R      nextpnr's routed timing report (``report.json``) of run 25, seed 3, the grown image
+       before the core table's flow encode was split (34e006a). That seed met every clock
+       with no hold violation
+RP     pad-to-register and register-to-pad delays of the same routed seed (``route_delays.json``)
 T8     Project Trellis ECP5 timing database, speed grade 8, cell delays (the worst of its three
        corners)
 DS     ECP5 and ECP5-5G Family Data Sheet, DC and switching characteristics
@@ -16,14 +17,16 @@ M      measured in simulation, as described with the figure
 A      assumed, not yet backed by a data sheet or a measurement
 =====  ===========================================================================================
 
-R18P input figures include the input buffer delay of T8, and output figures stop at the output buffer. In that run nextpnr gives its global and edge clock nets 0.15 to 0.5 ns to each load, which is its model of the networks rather than their insertion delay, so the budgets carry insertion as an assumed figure.
+``scripts/floorplan_report.py`` prints every R and RP figure from the seed folder. Run 27, the release 1.1 run on 1557ad8, had not finished routing its committed seed when these budgets were brought up to date, so every R and RP figure is from run 25, seed 3. Its RTL differs from 1557ad8 only in the core table's flow encode, which is on no pin path. Release 1.0's budgets took the same figures from run 18, seed 1.
+
+RP input figures include the input buffer delay of T8, and output figures stop at the output buffer. In that run nextpnr gives its global and edge clock nets 0.15 to 1.90 ns to each load, which is its model of the networks rather than their insertion delay, so the budgets carry insertion as an assumed figure.
 
 A margin is what is left of the window after every listed term. Where a term is assumed, the margin is assumed too, and the summary at the end says which budgets rest on assumed figures.
 
 Card inputs
 -----------
 
-Each card sends three 8b/10b lanes at 600 Mb/s and a forwarded 300 MHz clock. Every lane passes a DELAYF into an IDDRX2F that samples on both ECLK edges and hands 4 bits a cycle to the card's 150 MHz SCLK. The training sweeps all 128 taps and parks each lane in the centre of its widest error-free run, so the card's static clock-to-data offset, in either direction and of any size, is taken out. A lane that lands a whole bit off is framed again by the comma search. Every lane reaches its IDDRX2F 0.49 ns after its pad, input buffer included (R18P), so the routing adds no skew between lanes.
+Each card sends three 8b/10b lanes at 600 Mb/s and a forwarded 300 MHz clock. Every lane passes a DELAYF into an IDDRX2F that samples on both ECLK edges and hands 4 bits a cycle to the card's 150 MHz SCLK. The training sweeps all 128 taps and parks each lane in the centre of its widest error-free run, so the card's static clock-to-data offset, in either direction and of any size, is taken out. A lane that lands a whole bit off is framed again by the comma search. Every lane reaches its IDDRX2F 0.49 ns after its pad, input buffer included (RP), so the routing adds no skew between lanes.
 
 Eye budget
 ~~~~~~~~~~
@@ -72,25 +75,27 @@ Inside the IDDRX2F the four bits of a word move from ECLK registers to SCLK regi
 
 The project's IDDRX2F model transfers the word on an ECLK falling edge fixed by its last reset, and it flips random bits of a word that changes within 0.5 ns of the SCLK edge that takes it. The gearing start releases that reset on SCLK and restarts the edge clock at its next falling edge, so the transfer lands between 0 and 3.33 ns after an SCLK edge, and where it lands repeats every 16 steps (one ECLK period). The start runs after every phase change, so a step's result does not depend on the steps before it.
 
-==================================================================  ==================  =====
-Item                                                                Figure              Mark
-==================================================================  ==================  =====
+==================================================================  ====================  =====
+Item                                                                Figure                Mark
+==================================================================  ====================  =====
 SCLK period                                                         6,667 ps
 ``SCLK_PHASE`` and CARD_PHASE step, an eighth of the 600 MHz VCO    208 ps
 range                                                               32 steps, a whole
                                                                     SCLK period
-keep-out of the word transfer around the taking SCLK edge           +-500 ps            A
-SCLK edge after the last transfer, step ``k``                       3,333 + 208          M
+keep-out of the word transfer around the taking SCLK edge           +-500 ps              A
+SCLK edge after the last transfer, step ``k``                       3,333 + 208           M
                                                                     ((k - 8) mod 16) ps
-bad steps in the model                                              6, 7, 22, 23        M
-build default                                                       step 14             M
-at step 14, transfer before and after the SCLK edge                 4,584 and 2,083 ps  M
-margin to the keep-out at step 14                                   4,084 and 1,583 ps  M, A
+bad steps in the model                                              6, 7, 22, 23          M
+build default                                                       step 14               M
+at step 14, transfer before and after the SCLK edge                 4,584 and 2,083 ps    M
+margin to the keep-out at step 14                                   4,084 and 1,583 ps    M, A
 skew of the SCLK network against the ECLK network                   unknown
 margin on hardware                                                  found by the sweep
-==================================================================  ==================  =====
+==================================================================  ====================  =====
 
 The figures marked M follow from the model and the start sequence. A development bench that stepped one PLL-style card through all 32 steps with the project's stepper and checked three PRBS7 lanes agreed with them to 1 ps. Steps 6 and 7 (and 22 and 23) put the transfer 417 and 208 ps after the SCLK edge, inside the keep-out, and about half of all bits are wrong there. Every other step is error-free. Step 8 is the best placed in time, with the transfer half an SCLK period from either edge, but it is also the step where the SCLK edge meets the ECLK falling edge that the start waits for. Which of the two edges restarts the clock is a race there, and the other outcome puts the transfer on the SCLK edge, so the sweep takes the middle of the run instead.
+
+Here the grown image differs from release 1.0. Release 1.0 built CLKOS at a fixed ``SCLK_PHASE`` of 0 and had no trim, so its budget rested on an assumed window of -1.47 to +4.8 ns around the nominal SCLK edge and could only be closed by a rebuild. The grown image builds step 14 and steps the PLL at run time from CARD_PHASE, so the window is found on the board.
 
 No data sheet figure on this machine gives the silicon's window, so the keep-out is assumed. The skew of the two networks moves the bad steps round the circle. The host finds them with the phase sweep of the specification (Card SCLK phase), which tries every step and reads each card's code-error and loss counts, and the chosen step is the budget's figure for that board. Until a sweep has been run on hardware this budget is not closed, and it stays listed as a known issue.
 
@@ -102,11 +107,11 @@ Term                                           ns        Mark
 =============================================  ========  =====
 SCLK period                                    6.667
 IDDRX2F clock to RXDATA                        -0.353    T8
-worst route from an IDDRX2F output             -1.94     R18
-margin before the lane register's setup        4.37      R18
+worst route from an IDDRX2F output (card 0)    -3.07     R
+margin before the lane register's setup        3.24      R
 =============================================  ========  =====
 
-nextpnr times these paths itself with a fixed 0.5 ns clock-to-out, and every card clock met 150 MHz on seed 1 (174.1 MHz at least).
+nextpnr times these paths itself with a fixed 0.5 ns clock-to-out, and every card clock met 150 MHz on that seed (164.6 MHz at least). The worst route is card 0's, 3.07 ns against 1.94 ns in release 1.0, because the placer put the register that takes lane 0's word at x 22, y 8, 36 rows above the lane's pin. Cards 1 to 3 take 1.03 to 1.77 ns.
 
 Clock pins
 ~~~~~~~~~~
@@ -133,7 +138,7 @@ forwarded clock behind the data at the pins             about 800  A
 ECLK skew between bank 2 and bank 3                     +-200      A
 ======================================================  =========  =====
 
-In the routed run every one of the 18 outputs leaves its ODDRX2F for the output buffer 1.08 ns after the edge clock (R18P, nextpnr's own figure for the gearing), so the routing adds no skew between lanes either. The Trellis database has no figure for the emulated output, which drives its pair from two LVCMOS25 buffers of opposite sense. We take the LVCMOS25 output buffer in its place. The resistor network on the board adds a further delay that we do not have. On these assumptions the forwarded clock's edge lands about half a bit after the data transition, but nothing checks it.
+In the routed run every one of the 18 outputs leaves its ODDRX2F for the output buffer 1.08 ns after the edge clock (RP, nextpnr's own figure for the gearing), so the routing adds no skew between lanes either. The Trellis database has no figure for the emulated output, which drives its pair from two LVCMOS25 buffers of opposite sense. We take the LVCMOS25 output buffer in its place. The resistor network on the board adds a further delay that we do not have. On these assumptions the forwarded clock's edge lands about half a bit after the data transition, but nothing checks it.
 
 What the bridge needs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -166,14 +171,14 @@ A bridge that samples every lane at one fixed phase of the forwarded clock has a
 bridge_pause
 ~~~~~~~~~~~~
 
-``bridge_pause`` is asynchronous. It passes a two-stage synchronizer on the scheduler clock, and the scheduler samples it once a slot. The delay from the pad to the first stage is 4.26 ns with the input buffer (R18P), which only shifts the sampling instant. A level must last at least one slot and three scheduler cycles (160 ns) to be seen. A pause that the scheduler sees stops sends from that slot on, and the bridge must take up to 376 columns (6.27 us) after asserting it.
+``bridge_pause`` is asynchronous. It passes a two-stage synchronizer on the scheduler clock, and the scheduler samples it once a slot. The delay from the pad to the first stage is 4.76 ns with the input buffer (RP), which only shifts the sampling instant. A level must last at least one slot and three scheduler cycles (160 ns) to be seen. A pause that the scheduler sees stops sends from that slot on, and the bridge must take up to 376 columns (6.27 us) after asserting it.
 
 SPI port
 --------
 
 The port is SPI mode 0 at up to 25 MHz. The host changes ``spi_mosi`` and ``spi_cs_n`` after a falling SCLK edge, and the image samples on the rising edge into fabric flip-flops clocked by SCLK through its own global buffer (``clk_spi``). ``spi_miso`` changes after each falling edge, through two LUTs that choose between the status byte and the shift register, and the host samples it on the next rising edge. At 25 MHz each window is half a period, 20 ns.
 
-The SCLK pin (B11) has no short route to a DCC, so its buffer is two tiles away (X67/Y0/TDCC2). The insertion delay of the primary network is not modelled, and we carry it as 1 to 4 ns (A).
+The SCLK pin (B11) has no short route to a DCC, so its buffer is two tiles away (X67/Y0/TDCC1). The insertion delay of the primary network is not modelled, and we carry it as 1 to 4 ns (A).
 
 MOSI and CS_n into the image
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,20 +189,20 @@ Term                                                   ns              Mark
 half SCLK period at 25 MHz                             20.0
 host clock to output after the falling edge            -5.0            A
 board skew between SCLK and data                       -0.5            A
-pad to the farthest MOSI register                      -4.43           R18P
+pad to the farthest MOSI register                      -3.68           RP
 SCLK input buffer and insertion, earliest              +0.92, +1.0     T8, A
 setup of the slice register                            -0.1            A
-setup margin                                           11.9            A
+setup margin                                           12.6            A
 =====================================================  ==============  =====
 
-For hold, MOSI changes 20 ns after the sampling edge, after the host's shortest clock to output (taken as 0) and the shortest pad-to-register path, 3.63 ns (R18P). Against the latest clock (0.97 ns buffer and 4 ns insertion) and the board skew, the hold margin is 18.2 ns.
+For hold, MOSI changes 20 ns after the sampling edge, after the host's shortest clock to output (taken as 0) and the shortest pad-to-register path, 2.76 ns (RP). Against the latest clock (0.97 ns buffer and 4 ns insertion) and the board skew, the hold margin is 17.3 ns.
 
-``spi_cs_n`` drives the asynchronous reset of 54 transfer registers through one LUT, and reaches them 4.62 to 5.61 ns after its pad (R18P). With 0.29 ns of recovery (R18) and the earliest clock, CS_n needs 3.98 ns before the first rising edge, and it needs 0.35 ns after the last one so that its reset cannot reach a register before that edge has been taken. The host must:
+``spi_cs_n`` drives the asynchronous reset of 54 transfer registers through one LUT, and reaches them 2.86 to 4.44 ns after its pad (RP). With 0.29 ns of recovery (R) and the earliest clock, CS_n needs 2.81 ns before the first rising edge, and it needs 2.11 ns after the last one so that its reset cannot reach a register before that edge has been taken. The host must:
 
-- drop CS_n at least 20 ns before the first rising SCLK edge (margin 16.0 ns),
-- hold CS_n low for at least 20 ns after the last rising edge (margin 19.6 ns). A write is launched on that edge and survives CS_n rising soon after it, which the control testbench shows at 5 ns,
+- drop CS_n at least 20 ns before the first rising SCLK edge (margin 17.2 ns),
+- hold CS_n low for at least 20 ns after the last rising edge (margin 17.9 ns). A write is launched on that edge and survives CS_n rising soon after it, which the control testbench shows at 5 ns,
 - keep CS_n high for at least 200 ns between transfers,
-- keep SCLK low while CS_n is high (mode 0) and both SCLK phases at least 16 ns. The longest path from a rising to a falling SCLK edge inside the image is 4.35 ns (R18, reported as 114.8 MHz).
+- keep SCLK low while CS_n is high (mode 0) and both SCLK phases at least 16 ns. The longest path from a rising to a falling SCLK edge inside the image is 4.77 ns (R, reported as 104.9 MHz).
 
 MISO out of the image
 ~~~~~~~~~~~~~~~~~~~~~
@@ -208,16 +213,16 @@ Term                                                   ns              Mark
 half SCLK period at 25 MHz                             20.0
 SCLK input buffer                                      -0.97           T8
 SCLK insertion to the falling-edge registers, latest   -4.0            A
-register to pad through the status mux                 -5.38           R18
+register to pad through the status mux                 -4.81           R
 LVCMOS33 output buffer, slow slew                      -2.19           T8
 board, both ways                                       -1.0            A
 host setup                                             -5.0            A
-margin                                                 1.46            A
+margin                                                 2.03            A
 =====================================================  ==============  =====
 
-The register-to-pad figure is the worst of the seven falling-edge SPI registers that reach ``spi_miso`` (0.40 ns clock to output, 1.88 ns through two LUTs, and 3.11 ns from the output LUT to the pad, R18 and R18P agree). The best is 4.27 ns (R18P). The margin is small and rests on the assumed insertion and host setup. A host that samples MISO half a cycle late, as many SPI controllers can, gains 20 ns. MISO changes at the earliest 20 ns plus the input buffer after the host's sampling edge, so its hold margin is about 20 ns.
+The register-to-pad figure is the worst of the seven falling-edge SPI registers that reach ``spi_miso`` (0.40 ns clock to output, 2.55 ns to the output LUT, and 1.87 ns from the output LUT to the pad, R and RP agree). The best is 3.48 ns (RP). The margin is small and rests on the assumed insertion and host setup. A host that samples MISO half a cycle late, as many SPI controllers can, gains 20 ns. MISO changes at the earliest 20 ns plus the input buffer after the host's sampling edge, so its hold margin is about 20 ns.
 
-The first bit of the status byte is always zero and the other three upper bits too, so MISO is steady from the fall of CS_n to the fifth rising edge. The four flag bits are read from core-clock registers without a synchronizer (4.52 to 4.84 ns to the pad, R18P), and a bit that changes close to a rising edge can be seen either way. Each flag is sticky, so the host sees it in this transfer or the next.
+The first bit of the status byte is always zero and the other three upper bits too, so MISO is steady from the fall of CS_n to the fifth rising edge. The four flag bits are read from core-clock registers without a synchronizer (3.50 to 3.79 ns to the pad, RP), and a bit that changes close to a rising edge can be seen either way. Each flag is sticky, so the host sees it in this transfer or the next.
 
 Read turnaround
 ~~~~~~~~~~~~~~~
@@ -232,11 +237,11 @@ request toggle to ``bus_req`` in the core, worst phase      -31       M
 answer toggle and synchronizer setup                        -9        M
 left for the access (``bus_req`` to ack)                    200       M
 longest access, scheduler register                          -152      M
-routes of the request and answer toggles (0.92 + 0.97)      -1.9      R18P
-margin                                                      46        M
+request and answer toggles, routed (1.32 + 1.33)            -2.6      RP
+margin                                                      45        M
 ==========================================================  ========  =====
 
-We ran ``vpkt_spi`` alone in Icarus with a core bus that answers a fixed time after ``bus_req``. Reads were answered for bus latencies up to 200 ns and returned 0xFFFFFFFF from 208 ns on, at four SCLK-to-core phases, so the port leaves the core 200 ns against the 152 ns that the control testbench measured for the scheduler (144 ns for the time base, 64 ns for the counter RAM). The simulation has no wire delays, so the routes of the two toggles come off this margin. A slower SCLK widens the window by six times the added period.
+We ran ``vpkt_spi`` alone in Icarus with a core bus that answers a fixed time after ``bus_req``. Reads were answered for bus latencies up to 200 ns and returned 0xFFFFFFFF from 208 ns on, at four SCLK-to-core phases, so the port leaves the core 200 ns against the 152 ns that the control testbench measured for the scheduler (144 ns for the time base, 64 ns for the counter RAM). The simulation has no wire delays, so the two toggles' routed arrivals, clock to output included, come off this margin. A slower SCLK widens the window by six times the added period.
 
 10 MHz reference and 1PPS
 -------------------------
@@ -251,32 +256,32 @@ shortest high or low level that is always seen        15 ns                   A
 1PPS pulse width                                      at least 100 ns
 longest gap between reference edges while present     40 cycles (400 ns)
 LVCMOS33 input buffer                                 0.92 to 0.97 ns         T8
-pad to first synchronizer stage, ref_10m              2.11 ns                 R18P
-pad to first synchronizer stage, pps_in               2.09 ns                 R18P
+pad to first synchronizer stage, ref_10m              2.15 ns                 RP
+pad to first synchronizer stage, pps_in               2.30 ns                 RP
 ====================================================  ======================  =====
 
 The 15 ns level is one time-clock cycle and the register's setup, with margin.
 
-The input buffer, the route to the first stage and the clock insertion of ``clk_time`` form a fixed offset between the 1PPS pin edge and the captured time, 2.09 ns less the insertion of ``clk_time``. It is the same every second, so the servo does not see it, and it biases the time of day at the pin by a few ns. It is not calibrated.
+The input buffer, the route to the first stage and the clock insertion of ``clk_time`` form a fixed offset between the 1PPS pin edge and the captured time, 2.30 ns less the insertion of ``clk_time``. It is the same every second, so the servo does not see it, and it biases the time of day at the pin by a few ns. It is not calibrated.
 
 Board reset
 -----------
 
-``board_rst_n`` is asynchronous. It resets every domain at once through each domain's reset synchronizer and the SPI front end directly, and each domain leaves reset on its own clock. nextpnr reports the worst routed path from the pad into each domain (R18):
+``board_rst_n`` is asynchronous. It resets every domain at once through each domain's reset synchronizer and the SPI front end directly, and each domain leaves reset on its own clock. nextpnr reports the worst routed path from the pad into each domain (R):
 
 ========================================  ==========================================
 Domain of the worst path                  Pad to register, with the OR gate and
                                           recovery, without the input buffer
 ========================================  ==========================================
-card 0 to 3                               2.64 to 3.33 ns
-core (a card receiver's core reset copy)  3.67 ns
-egress (through the scheduler's causes)   3.21 ns
-time                                      3.02 ns
-oscillator                                3.31 ns
-SPI transfer counters                     5.03 ns (rising edge), 5.06 ns (falling)
+card 0 to 3                               3.20 to 3.63 ns
+core (``board_rst_core`` for CARD_PHASE)  5.46 ns
+egress                                    3.74 ns
+time                                      3.15 ns
+oscillator (phase stepper's reset)        5.27 ns
+SPI transfer registers                    4.22 ns (rising edge), 4.35 ns (falling)
 ========================================  ==========================================
 
-With the 0.97 ns input buffer the farthest of the 92 registers that the pin reaches through logic alone is 5.74 ns from the pad (R18P, an SPI register). The pin needs a low level of at least 2.5 ns to be seen (T8, LVCMOS33 pulse width). The clock and reset plan asks the board for 1 us and clean edges, because the design has no filter.
+With the 0.97 ns input buffer the farthest of the 103 registers that the pin reaches through logic alone is 6.15 ns from the pad (RP, the synchronizer of ``board_rst_core``). That synchronizer and the phase stepper's came with the grown image, and they are the two longest paths from the pin, against an SPI register at 5.74 ns in release 1.0. The pin needs a low level of at least 2.5 ns to be seen (T8, LVCMOS33 pulse width). The clock and reset plan asks the board for 1 us and clean edges, because the design has no filter.
 
 Summary
 -------
@@ -289,13 +294,13 @@ card lanes, eye                     +-230 ps (cards 0, 2),         assumed card 
 card lanes, skew                    4 bits (6.7 ns)                simulation
 card 1 and 3 ECLK to SCLK           unknown until swept            no figure for the network skew or the gearing window,
                                                                    found by the host's phase sweep
-gearing into the fabric             4.37 ns                        run 18, Trellis database
+gearing into the fabric             3.24 ns                        run 25, Trellis database
 egress, per-lane training           +-358 ps                       assumed jitter, board and bridge figures
 egress, one fixed phase             -83 ps                         assumed, so the bridge trains every lane
-SPI MOSI and CS_n                   11.9 ns setup, 18.2 ns hold,   assumed host timing and insertion
-                                    16.0 ns before the first edge
-SPI MISO                            1.46 ns                        assumed insertion and host setup
-SPI read turnaround                 46 ns                          simulation and R18P routes
+SPI MOSI and CS_n                   12.6 ns setup, 17.3 ns hold,   assumed host timing and insertion
+                                    17.2 ns before the first edge
+SPI MISO                            2.03 ns                        assumed insertion and host setup
+SPI read turnaround                 45 ns                          simulation and RP routes
 10 MHz and 1PPS                     35 ns on the level             asynchronous, no setup relation
 bridge_pause, board reset           asynchronous                   synchronizers
 ==================================  =============================  ======================================================

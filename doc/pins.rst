@@ -3,6 +3,8 @@ Pin and bank plan
 
 The cards enter on the left edge, the egress link leaves on the right edge, and the timing reference and the host sit on top. Every ball was taken from the Trellis database of the LFE5U-85F (package CABGA381, with its PIO metadata for bank and function) and is frozen. ``constraints/vpkt.lpf`` places the ports, ``constraints/pins.frozen`` holds the frozen table, and ``scripts/pincheck.py`` fails the build when the two disagree, when a port has no ball or standard, or when a ball breaks a rule of the device below.
 
+The balls, banks and I/O standards have not changed since the freeze. ``scripts/freeze_diff.py`` compares every ``LOCATE``, ``IOBUF`` and ``BANK`` line of ``constraints/vpkt.lpf`` with the LPF of the freeze commit (4d20f39) and fails on any line added, removed or changed. On the grown image (1557ad8) it reports 94 lines and none changed, and the release runs it. The only LPF lines added since the freeze are the ``FREQUENCY`` constraints of ``clk_osc`` and ``clk_spi``.
+
 Only the true side of a differential pair is a port. The LPF names the A or C ball, and the B or D ball next to it is the complement, which no other port may use.
 
 Banks
@@ -41,7 +43,7 @@ On the left edge every row of banks 6 and 7 except bank 6 row 77 bonds both pair
 I/O settings and board terminations
 -----------------------------------
 
-The LPF sets only the I/O standard, and ``DIFFRESISTOR=100`` on the LVDS inputs. Everything else is the tool's default, which run 18's bitstream configuration shows: hysteresis on every single-ended input, the weak pull-down on every single-ended pin, slow slew and the default drive on the two LVCMOS33 outputs, and no pull on the differential pins.
+The LPF sets only the I/O standard, and ``DIFFRESISTOR=100`` on the LVDS inputs. Everything else is the tool's default, which the bitstream configuration of run 25, seed 3 shows, with the same I/O settings as release 1.0's run 18: hysteresis on every single-ended input, the weak pull-down on every single-ended pin, slow slew and the default drive on the two LVCMOS33 outputs, and no pull on the differential pins.
 
 ================================  ============  ====================================  ========================================================
 Ports                             Standard      On chip                               Board
@@ -195,6 +197,7 @@ Command                         What it does
 ==============================  ==================================================================
 scripts/pincheck.py LPF TOP     checks the LPF against the top's ports, pins.frozen and iodb.json
 scripts/test_pincheck.sh        good constraints must pass, every case in tests/cases/pins must fail
+scripts/freeze_diff.py          pin, bank and I/O standard lines of the LPF against the freeze commit
 scripts/test_io_shell.sh        card and egress gearing on PRBS7 streams, Icarus and Verilator
 scripts/skeleton.sh             skeleton synthesis, place and route, route audit and packing
 ==============================  ==================================================================
