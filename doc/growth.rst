@@ -106,6 +106,8 @@ Limiter LUT4 / DPR16X4      3,490 / 384     3,273 / 288
 
 The move takes 778 logic cells away and brings the grown image 476 cells under run 18's 66,658.
 
+The image of release 1.1 packs into 66,533 logic cells (79.5%), 49,678 flip-flops and 187 block RAMs (run 27). The 351 cells over the column above are the card receivers' inferred synchronous resets, which ``scripts/synth.sh`` keeps in the LUTs (354 LUT4 at synthesis), and the egress's five group reset copies. It placed and met every clock on three seeds of four (``runs/release_1_1.rst``).
+
 Not done
 --------
 

@@ -45,36 +45,45 @@ Outside CI:
 
 | Command | Does |
 |---|---|
-| `make release` | every full-size check from a clean checkout with an empty `build/`: synthesis, then CI, `make seeds`, `make full`, `make long`, `make coverage`, `make netlist-smoke` and `make fourstate` side by side, then `make cdc-routed`; writes `build/release/summary.txt` and fails if any check fails (about two hours) |
+| `make release` | every full-size check from a clean checkout with an empty `build/`: synthesis and the pin freeze diff, then CI, `make seeds`, `make full`, `make long`, `make coverage`, `make netlist-smoke` and `make fourstate` side by side, then `make cdc-routed` and `make pll-phase`; writes `build/release/summary.txt` and fails if any check fails (2.5 hours in release 1.1) |
 | `make seeds` | places and routes the whole design on four seeds side by side, packs each bitstream, prints the resources of each unit and every seed's Fmax and hold, and fails unless the committed seed (`SEED`, 1) and one other meet every clock |
 | `make pnr SEED=n` | one seed; `PLACER`, `ROUTER`, `PNR_DIR` and `PNR_EXTRA` pass to `scripts/pnr.sh`, and `VPKT_FLOORPLAN=1` adds the store regions |
 | `make full` | the full-load top-level run (32 flows, 5.62 Gb/s in, one frame of the largest format, all 96 receivers with their burst limits), about 40 minutes |
-| `make long` | the top-level scenarios kept out of CI for their length: `phases` in four draws, `idle` and `idle:1` (receivers 64 to 95 idle for 9.2 ms), the nine servo scenarios with a shortened second, `reset_first` and `phase_sweep` (the CARD_PHASE sweep of cards 1 and 3) |
+| `make long` | the top-level scenarios kept out of CI for their length: `phases` in four draws, `idle` and `idle:1` (receivers 64 to 95 idle for 9.2 ms), the nine servo scenarios with a shortened second, `reset_first` `phase_sweep` (the CARD_PHASE sweep of cards 1 and 3), and `hist_reset`, `hist_board`, `phase_board` and `phase_loss` (the histogram and the phase control through core resets, board resets and a lost card clock) |
 | `make coverage` | Verilator line coverage of `rtl/` from the CI, long and full-load scenarios, a per-file table, and failure under 90% (`COVERAGE_SET`, `COVERAGE_MIN`) |
 | `make top-rules` | builds each broken copy of the core's retiming rules (`tests/cases/core_rules/broken_copies.txt`) into the whole design and fails unless its scenario logs that rule's `invariant` record (about 10 minutes) |
 | `make netlist-smoke` | the `synth_ecp5` netlist, with the testbench's card training lengths, runs `basic` beside the RTL against the model, and every output port is compared (about 25 minutes) |
 | `make fourstate` | Icarus run from power-up with one flow on each card and each domain reset alone in the traffic, failing on any X or Z of 77 control signals after its domain's reset, on any of 20 valid, enable and request signals that never moves, and on any difference from the model (about 7 minutes) |
 | `make cdc`, `make cdc-routed` | the crossing check of the netlist with its bad-input tests (in CI), and the routed delay and skew of every crossing on each seed of `CDC_SEEDS` against its bound |
+| `make pll-phase` | unpacks the committed seed's bitstream and requires PLL dynamic phase (DPHASE_SOURCE) on the PLLs of cards 1 and 3 and on no other, and fails on a repacked copy with card 1's cleared |
 | `scripts/skeleton.sh` | the clocking skeleton that was routed before the pin freeze |
 
-## Grown image (release 1.1, not yet released)
+## Release 1.1
 
-The later change is built: the limiter at 96 receivers, the lateness histogram and the run-time SCLK phase of cards 1 and 3, on the frozen pins. Release 1.1 has not run, because no seed of the grown image meets every clock yet. The figures below come from the runs named, on the commits named, and the CI figures from `.ci/run` on a clean clone of the commit that holds this README.
+`make release` ran on a clean clone of 1557ad8 with an empty `build/`, the final RTL of the grown image: the limiter at 96 receivers, the lateness histogram and the run-time SCLK phase of cards 1 and 3, on the frozen pins (`runs/release_1_1.rst`). Every check passed in that one run, with no listed miss, in 8,930 s. Later commits add testbench checks (the core table bench's flush boundary), documents and run records, and change no RTL. The CI figure is `.ci/run` on a clean clone of the commit that holds this README.
 
-| Target of the change | Figure | Run |
+| Target | Figure | Run |
 |---|---|---|
-| Limiter at 96 receivers | built: flow word 15 carries receivers 64 to 95, receiver words 96 to 127 refused as bad addresses by every decoder; `rx96` (receivers 0, 31, 63, 64, 70, 95, bursts of 1 and 2, 320 burst checks) passes in CI, `idle:1` (9.2 ms idle on receivers 64 to 95) passes in `make long` on 5f3742a; the limiter bench's L2 and L3 cases catch a scrub of k mod 64 and a mask read on the scan's port | CI; `make long` on 5f3742a |
-| Lateness histogram | built: 16 bins a flow from the late figure, two banks with epoch tags, snapshots with busy, valid, refused and saturated outcomes; every CI scenario compares each update and both banks with the model and the bins with PACKETS per interval; `hist_snap` reads snapshots over SPI with one refused and one across a core reset; `all32:1` reaches the last bin | CI |
-| SCLK phase of cards 1 and 3 | built: CARD_PHASE steps the card PLL's CLKOS in 208 ps steps with the card held in reset; `phase_step` steps both cards in mid-traffic with the other cards undisturbed (CI); `phase_sweep` finds the IDDRX2F model's window (steps 6, 7, 22 and 23 bad, 14 chosen) | CI; `make long` |
-| Same pins | `scripts/freeze_diff.py`: 94 pin, bank and I/O standard lines, none changed since the pin freeze (4d20f39) | run by hand on this commit; the release runs it |
-| Every clock met with hold on the committed seed and one of three others | not met: run 23 (4f40f47, 80.0% of the logic cells) meets the core and scheduler on all four seeds and hold on all four, but card 1 misses on seeds 1 and 3 (139.9, 135.9 MHz of 150), card 3 on seed 4 (149.1) and the egress on seed 2 (145.8) | `runs/pnr_17_locked.rst`, `runs/pnr_16_grown.rst` |
-| First-stage synchronizer bound in the routed delays | met on all four seeds of run 23 with the synchronizer locks (82 rows, no listed miss, no fault) | `runs/pnr_17_locked.rst` |
-| Design review of the change | 17 findings (H1 to H17) beside G1 to G6, each with its fix and the test that covers it | `doc/design_review.rst` |
-| Planted faults | F1 to F25 less F17 (its logic was removed): rows from the histogram (F24 equivalent, F25 caught), the phase stepper (F18, F20 to F22 equivalent, F23 caught) and the limiter (F19 caught) | CI |
+| CI: lint, self-checking top-level testbench against the model, synthesis, pack | pass: 21 scenarios match the model on every decision, packet, departure column, counter and histogram update, 17 planted faults caught and 7 proven equivalent, 1,677 crossing endpoints against 82 rows with no fault | release, 1557ad8; `.ci/run` in the README's commit |
+| Full-length run shows the stated rates | 32 flows, one frame of the largest format: 18,434 decisions and 18,432 packets match the model, worst lateness 1,224 ns, 110,592 burst checks over all 96 receivers, every histogram update and both banks match | release, `make full`, 3,378 s |
+| No packet early, none more than 32 packet times late while the load fits | checked on every packet of every scenario | release: CI, long and full-load sets |
+| No receiver over its configured burst, at 96 receivers | checked in `burst`, `wrap`, `farload`, `rx96`, `idle:1` (receivers 64 to 95 idle for 9.2 ms) and the full-load run | release |
+| Lateness histogram | 16 bins a flow, two banks with epoch tags; every scenario compares each update and both banks with the model and the bins with PACKETS per interval; `hist_snap` (CI), `hist_reset` and `hist_board` (long) read snapshots over SPI, during a core reset and across a board reset; `all32:1` reaches the last bin | release: CI and `make long` |
+| SCLK phase of cards 1 and 3 | `phase_step` (CI) steps both cards in mid-traffic with the other cards undisturbed; `phase_sweep` finds the IDDRX2F model's window (step 14); `phase_board` and `phase_loss` keep the phase through a board reset and a lost card clock; the packed image has DPHASE_SOURCE enabled on the two card PLLs only | release: CI, `make long`, `make pll-phase` |
+| One card lost mutes only its flows; holdover on reference loss | `cardloss`, `servo_hold` and the servo scenarios pass | release: CI and `make long` |
+| nextpnr meets every clock with hold on the committed seed and one of three others, all four reported, no allow-fail option | met: seeds 1, 2 and 4 meet every clock and pack, seed 3 misses card 3 (136.0 MHz of 150); core 139.1, 127.6, 143.8 and 136.2 MHz of 125; no hold violation on any seed | release, run 27 |
+| Same pins | 94 pin, bank and I/O standard lines, none changed since the pin freeze (4d20f39) | release, `scripts/freeze_diff.py` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | netlist: 1,677 endpoints against 82 rows; routed: every Gray skew, held-data delay and first-stage route inside its bound on all four seeds, no listed miss | release: CI, `make cdc-routed` |
+| Timing budget of each external interface, assumed figures marked | written on the grown image's routes (run 25, seed 3); cards 1 and 3 take their window from the CARD_PHASE sweep | `doc/io_timing.rst` |
+| 90% line coverage from the testbench | 97.50% of 5,683 lines; every file at 90% or more except `vpkt_reg_bridge.v` (82.6%) | release, `make coverage` |
+| Smoke test on the synthesized netlist | pass: `basic` on the netlist beside the RTL, every output port equal | release, `make netlist-smoke`, 2,007 s |
+| Four-state run, no unknown control output after reset | pass: 77 signals, no unknown value, with traffic through six domain resets | release, `make fourstate` |
+| The bitstream packs | seeds 1, 2 and 4 packed | release, run 27 |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan, interface | updated to the grown image, placement figures from run 25 seed 3 | `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`, `doc/interface.rst` |
 
 ## Release 1.0
 
-`make release` ran on a clean clone of 718eac1, the RTL of the 64-receiver image (`runs/release_1_0.rst`). Later commits change the four-state bench, the coverage script's unit list, documents and run records. Each target of the requirements:
+Release 1.0 is the 64-receiver image without the histogram and the phase control. `make release` ran on a clean clone of 718eac1, the RTL of the 64-receiver image (`runs/release_1_0.rst`). Later commits change the four-state bench, the coverage script's unit list, documents and run records. Each target of the requirements:
 
 | Target | Figure | Run |
 |---|---|---|
@@ -102,15 +111,15 @@ The later change is built: the limiter at 96 receivers, the lateness histogram a
 | Reference model | the model's tests pass, the servo's included; the checker catches its planted faults |
 | RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with a 96-receiver limiter, lateness histogram, run-time SCLK phase of cards 1 and 3, 16-lane transmitter, control plane with exact card, commit and egress counters across resets, and a time base that steers itself to the 10 MHz reference and 1PPS, holds over, slews back and trims scheduling time once a second |
 | Unit testbenches | pass in CI, each with planted faults caught; `tests/known_misses.txt` lists no test |
-| Resources | run 23 (4f40f47): 41,116 LUT4, 6,656 CCU2C, 1,321 DPR16X4 (66,938 of 83,640 logic cells, 80.0%), 49,262 flip-flops, 181 of 208 EBR, 1 multiplier, 4 of 4 PLLs; release 1.0 took 63,672 cells (76%) and 147 EBR |
-| Timing, run 23 | core 126.0 to 126.7 MHz of 125 and scheduler 111.9 to 117.6 of 93.75 on all four seeds; card 1 misses on seeds 1 and 3, card 3 on seed 4, the egress on seed 2 (`runs/pnr_17_locked.rst`) |
-| Out of context | core 165.2, 164.3, 159.8 and 160.4 MHz on seeds 1 to 4 against the 165 aim (`runs/ooc_core.rst`); histogram 170.9 and 173.7 at 165 (`runs/ooc_histogram.rst`); scheduler at 96 receivers 131.5 and 128.7 at 125 |
-| Room for growth | with the limiter's mask copy in block RAM (review finding H2) the grown image packs into 66,182 logic cells (79.1%) and 187 of 208 block RAMs, under the 79.7% of the fullest image that has closed before (`doc/growth.rst`) |
+| Resources | release 1.1, run 27 (1557ad8): 41,291 LUT4, 6,657 CCU2C, 1,225 DPR16X4 (66,533 of 83,640 logic cells, 79.5%), 49,678 flip-flops, 187 of 208 EBR, 1 multiplier, 4 of 4 PLLs; release 1.0 took 63,672 cells (76%) and 147 EBR |
+| Timing, run 27 | every clock met with hold on seeds 1, 2 and 4; seed 3 misses card 3 (136.0 MHz of 150); core 127.6 to 143.8 MHz of 125, scheduler 105.1 to 117.0 of 93.75 (`runs/release_1_1.rst`) |
+| Out of context | core on the final RTL 162.0 and 157.0 MHz on seeds 1 and 2 against the 165 aim, 165.2, 164.3, 159.8 and 160.4 before the table's encode split (`runs/ooc_core.rst`); histogram 170.9 and 173.7 at 165 (`runs/ooc_histogram.rst`); scheduler at 96 receivers 131.5 and 128.7 at 125 |
+| Room for growth | the grown image packs into 66,533 logic cells (79.5%) and 187 of 208 block RAMs with the limiter's mask copy in block RAM (review finding H2) and the card receivers' resets in logic (`doc/growth.rst`, run 27) |
 
 ## Known issues
 
-- **The grown image does not close yet.** Run 23 (RTL of 4f40f47, 80.0% of the logic cells) meets the core (126.0 to 126.7 MHz) and the scheduler on all four seeds, with hold on all four, but card 1 misses on seeds 1 and 3 (139.9 and 135.9 MHz of 150), card 3 on seed 4 (149.1) and the egress on seed 2 (145.8). The card misses leave synchronizer stages that the locks fixed away from the left edge, and a receiver decoder flop placed 87 columns from its lane, and run 24, the same RTL without the locks, meets card 1 on every seed and every clock on seeds 3 and 4 (it packs them), while seed 1 misses card 3 (128.7 MHz) and the egress (144.5) and seed 2 the core (123.1), so the committed seed does not meet yet. The egress miss is its lane reset copies, 6.2 ns of route from the packet FIFO's read reset. Release 1.0's image (run 21) met on seeds 1 and 3. The histogram's review fixes and the registered-at-power-up CARD_PHASE came after run 23 and have not been placed (`runs/pnr_16_grown.rst`, `runs/pnr_17_locked.rst`).
-- **The core's own logic reaches its out-of-context aim on one seed of four.** Out of context the core reached 165.2, 164.3, 159.8 and 160.4 MHz on seeds 1 to 4 against the 165 MHz aim, from 147.8, 161.2, 137.2 and 157.3 on the release RTL. Seed 2 misses on the rings' flush into the unpacker commit, seed 3 on an unpacker's space test into the card link queue, seed 4 on a card link write pointer into the queue pop. In the whole device the core's worst path on three seeds of run 23 is the core table's flow encode (`b_match` into `c_flow`, 7.9 ns); a lowest-bit-mask form of it gave the same depth and was not kept (`runs/ooc_core.rst`).
+- **Seed 3 of release 1.1 misses card 3, and routing is slow at 79.5%.** Run 27 meets every clock on seeds 1, 2 and 4, but seed 3 misses card 3 (136.0 MHz of 150) on an eye-training register of lane 0 placed 30 columns from its lane, and seed 2 meets the egress by 0.4% on the packet FIFO's block RAM output into a count 34 columns away. Router1 took 30 to 34 minutes on seeds 2 to 4 and 103 minutes on seed 1; run 25's seed 2 was stopped still routing after 73 minutes. The worst core path of the committed seed is the control block's guard reset copy into the SPI bus request (`runs/release_1_1.rst`, `runs/pnr_18_split.rst`).
+- **The core's own logic misses its out-of-context aim.** Out of context the final core reached 162.0 and 157.0 MHz on seeds 1 and 2 against the 165 MHz aim (seed 1 on an unpacker's space test, seed 2 on the rings' flush into the grant), and seeds 3 and 4 were not run on it. Before the table's encode split the four seeds gave 165.2, 164.3, 159.8 and 160.4 (`runs/ooc_core.rst`). In the whole device the core meets on all four seeds of release 1.1 (127.6 to 143.8 MHz of 125).
 - **Retimed logic rests on rules that are asserted but not proved.** The egress transmitter's early tick terms need ticks never in consecutive cycles, each unpacker byte mux's late `offset` copy needs emits at least two cycles apart, and the monitors' card masks need the status scan at most every other cycle. The core's newer retiming rests on the seven rules in the table below, written at the logic. Every rule is checked in its unit testbench and by an `invariant` record of the top-level probes, and each check is seen to fail on a broken copy of the RTL. `tb/unit/core/run.sh` (in CI) builds each core copy of `tests/cases/core_rules/broken_copies.txt` with its sed script and requires its own `ERR` line, and `make top-rules` (outside CI) builds each copy into the whole design and requires its record in the named scenario (`runs/core_rules.rst`). No rule is proved, so a case that no scenario reaches can still break one.
 
   | Rule | Unit check (`tb_core.sv`), top record | Broken copy, unit and top scenario |
@@ -123,13 +132,15 @@ The later change is built: the limiter at 96 receivers, the lateness histogram a
   | The word counts are set at least a cycle before `S_LOAD` | `unpacker ... word counts changed the cycle before S_LOAD`, `unpacker_counts` | `end_words_in_start`: `end_words` set in `S_START`, basic and basic |
   | The flow and drop code hold until a line's notes have gone | `unpacker ... flow or drop code changed before its notes had gone`, `unpacker_notes` | `code_set_in_notes`: the waiting drop code set in `S_NOTES`, restarts and resets |
 
-- **Rules of the histogram and the phase control that rest on arguments.** The histogram's 4-bit epochs cannot alias while new epochs come at least 40 walk steps apart, which every RESET_CTRL reset and any reset of 42 core cycles or more gives; a shorter core reset (a core PLL unlock) relies on no turn being binned within 320 ns of the core's release, and the `histogram_epoch_alias` probe would flag a breach in simulation. The histogram state, the phase steppers and CARD_PHASE rely on the device loading their power-up values at configuration, not checked on a device. The PLL dynamic phase rules (PHASESTEP acting on its falling edge, PHASEDIR 0 delaying, the pulse widths) come from open-source ECP5 PLL wrappers, not from the vendor's guide, which is not on this machine, and that the PLL keeps its stepped phase through a lost card clock is assumed. At the bad steps of the sweep the cards count no code errors, because a card that never aligns counts none, so the sweep finds the window from the up bit alone. Findings H5 (board reset in mid-traffic), H7 (histogram registers during a core reset), H10 (saturation), H13 (the DPHASE_SOURCE bit in the packed image), H14 and H16 have no top-level test (`doc/design_review.rst`).
+- **Rules of the histogram and the phase control that rest on arguments.** The histogram's 4-bit epochs cannot alias while new epochs come at least 40 walk steps apart, which every RESET_CTRL reset and any reset of 42 core cycles or more gives; a shorter core reset (a core PLL unlock) relies on no turn being binned within 320 ns of the core's release, and the `histogram_epoch_alias` probe would flag a breach in simulation. The histogram state, the phase steppers and CARD_PHASE rely on the device loading their power-up values at configuration, not checked on a device. The PLL dynamic phase rules (PHASESTEP acting on its falling edge, PHASEDIR 0 delaying, the pulse widths) come from open-source ECP5 PLL wrappers, not from the vendor's guide, which is not on this machine, and that the PLL keeps its stepped phase through a lost card clock is assumed. At the bad steps of the sweep the cards count no code errors, because a card that never aligns counts none, so the sweep finds the window from the up bit alone. Findings H5, H7, H14 and H16 now have top-level scenarios in `make long`, but a copy without H16's gearing restart after a relock still passes `phase_loss`, because the IDDRX2F model takes the stepped phase as good with the gearing started at the old one, so that fix is shown by the stepper unit bench only. H10 (saturation) has no top-level test, because a bin needs 2^32 packets (`doc/design_review.rst`).
 - **Block RAMs are simulated with the project's models.** The store, the builder's table block, the core table's entry memories and the limiter's threshold rows use inferred or instantiated DP16KD with their output registers and without collision logic. Yosys's simulation library has DP16KD only as a black box, so the testbenches and the netlist smoke test use the project's DP16KD and MULT18X18D models. That no threshold row or entry is read in the cycle it is written rests on the phase and bank arguments in `doc/scheduler.rst` and the table copy.
 - **Router2 does not route about half of the placements**, on the rings' nets around the lower-left block RAM row (`runs/pnr_10_router.rst`). The flow uses router1, which routed every seed of runs 15 to 21, in 8 to 13 minutes a seed in runs 20 and 21.
-- **The design is large for its estimates.** The grown netlist packs into 66,938 of 83,640 logic cells (80.0%) with 181 of 208 block RAMs (run 23), above the 79.7% of the fullest image that has closed. The scheduler with its 96-receiver limiter takes about 23,600 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine). Review finding H2 named the limiter's mask copy as the next saving, and it is now two block RAM rows: the netlist then packs into 66,182 logic cells (79.1%) and 187 block RAMs (`make pack` on the change, `doc/growth.rst`), which has not been placed and routed.
-- **Some full-size runs of the grown image are not made.** `make full` passed on 5f3742a with all 96 receivers in use (18,432 packets, 110,592 burst checks, every histogram update and both banks matching the model, `runs/full_load.rst`), and `make long` passed all 17 of its scenarios on the same commit (`idle:1` 536 s, `phase_sweep` 519 s). `make coverage`, `make netlist-smoke`, `make fourstate` and `make cdc-routed` have not run on the final RTL. Release 1.1 waits for a seed set that closes.
+- **The design is large for its estimates.** The grown netlist packs into 66,533 of 83,640 logic cells (79.5%) with 187 of 208 block RAMs (release 1.1). The scheduler with its 96-receiver limiter takes about 23,100 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine).
+- **Synthesis departs from stock synth_ecp5 in the card receivers.** `scripts/synth.sh` runs dfflegalize without synchronous-reset cells on the registers of `rtl/ingress` before synth_ecp5's own, so Yosys's inferred synchronous resets go into the LUT there (354 LUT4 more). Elsewhere 478 control sets of one or two registers remain, and such registers are placed 8.6 tiles from their driver on average against 3.8 (run 24). The same script serves the whole device, the out-of-context runs and the netlist smoke test.
+- **The flush's own cycle is a choice.** The core table bench requires every answer before a commit's unpacker flush to carry the old bank and every answer from the flush's cycle on the new one, which follows the unpacker's pairing of a flush with the answer taken the cycle before. Neither the specification nor the interface states it. Two commits whose flushes are pending at once and resets inside the bench's dense lookup phase are not exercised.
+- **The hand-off documents' placement figures are from run 25 seed 3**, whose RTL differs from release 1.1 only in the core table's encode; `scripts/floorplan_report.py` prints the tables of any routed seed.
 - **The time base's record link is its closest path.** Run 20's seed 1 gave the time clock 103.6 MHz of 100, on the record link's acknowledge synchronizer through `record_launch` into a clock enable 27 columns away. The release seeds gave 149.8 to 158.0 MHz. Out of context the time base fell from 162.4 to 143.5 MHz with the servo's narrower arithmetic, on the same record crossing.
-- **The synchronizer locks and the card clocks.** `scripts/pnr.sh` places the design once as a trial, locks each synchronizer's two stages and the LUT tied to the first into one slice (`constraints/sync_place.py`) and places again, about 10 minutes more a seed. Every first-stage route is then inside its 0.2-period bound, on seeds 1 to 3 of the release RTL and on all four seeds of run 23, but the locked slices sit where the trial placement put each second stage, and in run 23 card logic follows them away from the left edge (see the first entry).
+- **The synchronizer locks rest on a trial placement.** `scripts/pnr.sh` places the design once as a trial, locks each synchronizer's two stages and the LUT tied to the first into one slice at the tile the trial gave the second stage (`constraints/sync_place.py`) and places again, about 12 minutes more a seed. The 32 pairs on card clocks are left to the placer, because locked they pulled card 1's logic off its pins in run 23. Every first-stage route met its bound on all four seeds of release 1.1, the card pairs included, but that rests on the routes, not on a constraint, and a locked pair can still sit far from logic that the second placement moved (run 25 seed 3: the packet FIFO's alive synchronizer 53 rows from the egress logic it feeds).
 - **`spi_miso` shows clk_core bits.** During the command byte it carries ACCESS_STATUS straight from clk_core registers. The crossing is listed as `outside` with a bound of half an SCLK period, checked only on the crossing check's test design. The flags are sticky, so the host's capture register acts as the synchronizer.
 - **The I/O budgets rest on assumed figures.** The card eye terms, the host's SPI timing, the clock insertion and the emulated LVDS output delay are assumed (`doc/io_timing.rst`). On those figures a bridge that samples every lane at one fixed phase of the forwarded clock has -83 ps of margin, so the bridge must train each lane. nextpnr does not time the edge clock to PLL-made SCLK phase of cards 1 and 3, and no figure on this machine gives it, so that budget is open until a host sweep of CARD_PHASE on hardware has found each card's window (specification, Card SCLK phase).
 - **The netlist smoke test is a cut.** It synthesizes the netlist with the synth target's script and options, but sets the four card training lengths to the testbench's values first (production lengths would need about 80 minutes of netlist simulation), runs `basic` only, and simulates no timing. Every output port is compared with the RTL's from each domain's release, because the checker's probes need RTL signals.
