@@ -26,7 +26,7 @@ card0_sclk      150 MHz    card0_clk, CLKDIVF / 2                             X3
                                                                                                        CLKDIV0
 ==============  =========  =================================================  ===============  ======  =====================
 
-The buffer sites and global numbers are those of the grown image in run 25, seed 3, as ``scripts/floorplan_report.py`` prints them from the seed folder. ``constraints/dcc_place.py`` sets both before placement, and ``scripts/pnr.sh`` fails a run whose routed globals differ from them. The PLL settings, the reference pins and the edge clock routes are in the pin plan (Clocks).
+The buffer sites and global numbers are those of the grown image on seed 1 of run 27, the release 1.1 run, as ``scripts/floorplan_report.py`` prints them from the seed folder. ``constraints/dcc_place.py`` sets both before placement, and ``scripts/pnr.sh`` fails a run whose routed globals differ from them. The PLL settings, the reference pins and the edge clock routes are in the pin plan (Clocks).
 
 The image uses 4 of 4 PLLs, 10 DCCA, 5 of 10 ECLKSYNCB, 3 of 4 CLKDIVF and 1 of 2 ECLKBRIDGECS, as release 1.0 did. The growth added no clock. It moved the buffers of clk_spi and clk_osc to other top sites (TDCC1 and TDCC9, against TDCC2 and TDCC1 in run 18), and clk_sched, clk_egress, clk_spi and clk_time have other global numbers than in run 18. The three clocks with block RAM loads still take globals 0 to 2.
 
@@ -44,7 +44,7 @@ Global network rules
 
 nextpnr-ecp5 routes only globals 0 to 7 to block RAM and PLL clock pins, and it silently drops a ninth clock that needs one. Every clock therefore has an explicit DCCA, ``--no-promote-globals`` is set, and ``dcc_place.py`` sorts the buffers so that the three clocks with block RAM loads (core, egress and scheduler) take globals 0 to 2 and the seven with only slice and I/O loads take 3 to 9. A new block RAM or multiplier on a card or SPI clock would need one of globals 0 to 7, and ``dcc_place.py`` stops the run if more than eight clocks need them.
 
-The PLLs take their references from pins, not from a global. PLL UR reaches osc_25m on its dedicated path. No top pin has a dedicated path into PLL LR, and its reference is general routing from the oscillator pin, as it was in release 1.0 (``route_audit`` shows ``V06S0203`` into ``JCLK1`` at X124/Y94). The route takes 7.41 ns in run 25, seed 3, against 6.99 ns in the skeleton. It adds fabric jitter to the egress and time clocks, which the I/O budget carries as an assumed figure.
+The PLLs take their references from pins, not from a global. PLL UR reaches osc_25m on its dedicated path. No top pin has a dedicated path into PLL LR, and its reference is general routing from the oscillator pin, as it was in release 1.0 (``route_audit`` shows ``V00B0000`` into ``JCLK1`` at X124/Y94). The route takes 6.99 ns on seed 1 of run 27, as in the skeleton. It adds fabric jitter to the egress and time clocks, which the I/O budget carries as an assumed figure.
 
 Resets
 ------

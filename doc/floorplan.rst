@@ -3,7 +3,7 @@ Floorplan
 
 The image is placed without regions. The pins fix the ends of the data path. The card receivers sit at the left edge beside their banks, the egress transmitter at the right edge beside banks 2 and 3, and the control block under the host and timing pins on the top edge. Between them nextpnr's static placer spreads the core and the scheduler, and the fragment store lands wherever the placer puts its 96 block RAMs. Before placement only the PLLs and the clock buffers are fixed, and ``constraints/sync_place.py`` locks each synchronizer pair that is not on a card clock into one slice after a trial placement.
 
-Everything below is the grown image (limiter at 96 receivers, lateness histogram, run-time SCLK phase of cards 1 and 3) as placed and routed in run 25, seed 3, which met every clock with no hold violation. Its RTL is the grown image just before the core table's flow encode was split (34e006a). Run 27, the release 1.1 run on 1557ad8, had not finished routing its committed seed when this note was brought up to date, so none of its figures are here. ``scripts/floorplan_report.py`` prints every table here from the seed folder (``placement.csv``, ``routed.json.gz``, ``report.json`` and ``route_delays.json``), and the folder's ``placement.png`` is the picture. Figures quoted for release 1.0 are those of run 18, seed 1, from which this note was first written.
+Everything below is the grown image (limiter at 96 receivers, lateness histogram, run-time SCLK phase of cards 1 and 3) as placed and routed on seed 1, the committed seed, of run 27, the release 1.1 run on 1557ad8. That seed met every clock with no hold violation. ``scripts/floorplan_report.py`` prints every table here from the seed folder (``placement.csv``, ``routed.json.gz``, ``report.json`` and ``route_delays.json``), and ``runs/release_1_1_placement.png`` is the picture. Figures quoted for release 1.0 are those of run 18, seed 1, from which this note was first written.
 
 The 85F grid runs from x 0 to 126 and y 0 to 95, with y 0 on the top edge, as in the picture. The four block RAM rows are at y 22, 46, 70 and 82, each with 52 blocks.
 
@@ -15,76 +15,77 @@ Cell counts are the placed cells of each unit in ``placement.csv``, nearly all o
 =================  ======  ======================  ======================  ==================================================
 Unit               Cells   x                       y                       Where
 =================  ======  ======================  ======================  ==================================================
-card 0             4,002   6 to 22 (16)            13 to 37 (21)           left edge, mostly above its pins at bank 7 rows
-                                                                           41 to 44
-card 1             3,978   3 to 14 (7)             11 to 51 (32)           left edge, from its pins at bank 7 rows 11 to 14
-                                                                           down to the middle
-card 2             4,003   2 to 16 (6)             60 to 84 (74)           left edge, below its pins at bank 6 rows 47 to 50
-card 3             3,987   6 to 33 (21)            77 to 92 (88)           lower left corner, beside its pins at bank 6 rows
-                                                                           89 to 92
-unpackers          10,672  11 to 39 (24)           36 to 74 (59)           left of centre, between the cards and the store
-store              2,104   11 to 62 (39)           48 to 81 (73)           control logic of the partitions, along the lower
-                                                                           RAM rows
-builder            6,954   35 to 76 (54)           76 to 93 (88)           along the bottom edge, in the middle
-core other         13,281  25 to 60 (40)           21 to 83 (43)           rings, tables and links, left of centre
-scheduler          41,530  62 to 112 (88)          23 to 84 (56)           the right half below the control block
-egress             5,593   112 to 124 (121)        17 to 74 (38)           right edge, beside banks 2 and 3
-control            17,441  30 to 109 (66)          3 to 25 (9)             along the top edge, under banks 0 and 1
+card 0             3,988   3 to 24 (13)            19 to 37 (27)           left edge, above its pins at bank 7 rows 41 to 44
+card 1             3,991   5 to 28 (17)            8 to 25 (15)            left edge, around its pins at bank 7 rows 11 to
+                                                                           14
+card 2             3,995   3 to 14 (7)             35 to 57 (45)           left edge, around its pins at bank 6 rows 47 to
+                                                                           50
+card 3             3,974   3 to 13 (7)             66 to 90 (80)           left edge, above its pins at bank 6 rows 89 to 92
+unpackers          10,611  15 to 38 (25)           37 to 85 (62)           left of centre, between the cards and the store
+store              2,104   13 to 60 (32)           24 to 80 (53)           control logic of the partitions, left of centre
+                                                                           between the RAM rows at y 22 and 82
+builder            6,950   40 to 114 (74)          41 to 60 (52)           a band across the middle, from the store to the
+                                                                           egress
+core other         13,258  27 to 65 (44)           49 to 90 (76)           rings, tables and links, lower left of centre
+scheduler          41,540  52 to 113 (80)          25 to 87 (60)           the right half below the control block
+egress             5,601   95 to 123 (114)         24 to 43 (35)           right edge, beside bank 2
+control            17,567  33 to 115 (78)          3 to 19 (11)            along the top edge, under banks 0 and 1
 =================  ======  ======================  ======================  ==================================================
 
-The scheduler, with its limiter, is still the largest unit and fills the right half, 1,989 cells more than in release 1.0. The scheduler now reaches up to the row at y 22, where most of the limiter's block RAMs sit, and the control block keeps to the top 25 rows (down to y 30 in release 1.0). The builder has moved from a band down the middle to the bottom edge, and the store's control logic sits lower, so the core's path from the store to the egress FIFO runs along the bottom of the die, below most of the scheduler. Card 3's receiver now keeps within 33 columns of its pins, against 49 in release 1.0.
+The scheduler, with its limiter, is still the largest unit and fills the right half, 1,999 cells more than in release 1.0. The limiter's block RAMs are spread over the rows at y 22, 46 and 70, and the control block keeps to the top 19 rows (down to y 30 in release 1.0). The builder lies in a band across the middle of the die, through the scheduler, and reaches the egress at x 114. The egress packet FIFO does not sit beside the egress unit. Its blocks are on the rows at y 46 and 70, between x 55 and 109, so the FIFO's read side runs back across the scheduler to the right edge. Card 3's receiver now keeps within 13 columns of its pins, against 49 in release 1.0.
 
 Block RAM
 ---------
 
-The image uses 187 of 208 block RAMs (125 in release 1.0). Without regions the placer spreads them over all four rows, and the split changes with the seed. Seed 2 of run 25 was stopped after 83 minutes of router1 and is left out.
+The image uses 187 of 208 block RAMs (125 in release 1.0). Without regions the placer spreads them over all four rows, and the split changes with the seed.
 
-===========  ======  ======  ======
-Row (y)      Seed 1  Seed 3  Seed 4
-===========  ======  ======  ======
-22           52      52      49
-46           52      48      52
-70           41      43      52
-82           42      44      34
-===========  ======  ======  ======
+===========  ======  ======  ======  ======
+Row (y)      Seed 1  Seed 2  Seed 3  Seed 4
+===========  ======  ======  ======  ======
+22           49      52      52      48
+46           52      52      52      52
+70           48      42      44      50
+82           38      41      39      37
+===========  ======  ======  ======  ======
 
-Row 22 is full on seeds 1 and 3. The routed netlist names the partition of each store block, which release 1.0's dump did not record:
+Row 46 is full on every seed, and row 22 on seeds 2 and 3. The routed netlist names the partition of each store block, which release 1.0's dump did not record:
 
 =========  ======  =============================================================
 Partition  Blocks  Rows, with the blocks in each and their x range
 =========  ======  =============================================================
-0          24      y 22: 3 (x 10 to 53), y 46: 7 (x 46 to 78), y 70: 11 (x 35 to
-                   91), y 82: 3 (x 49 to 75)
-1          24      y 22: 4 (x 4 to 49), y 46: 13 (x 4 to 73), y 70: 4 (x 4 to 10),
-                   y 82: 3 (x 4 to 8)
-2          24      y 46: 2 (x 28 to 51), y 70: 10 (x 13 to 80), y 82: 12 (x 10 to
-                   58)
-3          24      y 70: 7 (x 24 to 62), y 82: 17 (x 24 to 93)
+0          24      y 22: 7 (x 8 to 82), y 46: 10 (x 4 to 105), y 70: 6 (x 4 to
+                   62), y 82: 1 (x 78)
+1          24      y 22: 18 (x 4 to 91), y 46: 4 (x 13 to 51), y 70: 2 (x 17 to
+                   26)
+2          24      y 22: 1 (x 33), y 46: 9 (x 31 to 91), y 70: 12 (x 6 to 60),
+                   y 82: 2 (x 17 to 87)
+3          24      y 82: 24 (x 4 to 62)
 =========  ======  =============================================================
 
-The store's blocks lie between x 4 and 93, and every partition spreads over at least two rows. Each partition half registers its own read and write ports, so no address or enable net spans a partition, and the read mux from a half's blocks to its output register is one of the limits of the core out of context.
+The store's blocks lie between x 4 and 105. Partition 3 takes 24 blocks of the row at y 82 and nothing else, and the other three spread over three or four rows. Each partition half registers its own read and write ports, so no address or enable net spans a partition, and the read mux from a half's blocks to its output register is one of the limits of the core out of context.
 
 The other 91 blocks:
 
 ==============================================  ====  ==================================================
 Unit                                            EBR   Rows and x
 ==============================================  ====  ==================================================
-limiter thresholds, even and odd pass groups    28    y 22, x 15 to 118 (25), y 46, x 62 to 107 (3)
-limiter TAT and charged-TAT rows                22    y 22, x 19 to 120 (17), y 46, x 100 to 114 (5)
-limiter mask rows, low and high flow half       6     y 46, x 87 to 98
-scheduler parameter memory                      10    y 46, x 64 to 75 (3), y 70, x 71 to 96 (6), y 82,
-                                                      x 73
-scheduler tables and wheel                      4     y 46, x 80 and 84, y 70, x 102 and 107
-core rings and descriptors                      7     y 46, x 40 to 44 (3), y 70, x 42, y 82, x 22 to 46
-                                                      (3)
-core table copy entry fields                    4     y 46, x 31 to 35 (3), y 70, x 33
-builder table copy                              2     y 70, x 37, y 82, x 40
-monitor counters                                2     y 22, x 51, y 46, x 69
-histogram banks                                 2     y 22, x 35 and 46
-egress packet FIFO                              4     y 82, x 114 to 120
+limiter thresholds, even and odd pass groups    28    y 22, x 51 to 111 (7), y 46, x 55 to 120 (11),
+                                                      y 70, x 53 to 107 (10)
+limiter TAT and charged-TAT rows                22    y 22, x 87 to 114 (6), y 46, x 17 to 114 (10),
+                                                      y 70, x 49 to 111 (5), y 82, x 93
+limiter mask rows, low and high flow half       6     y 70, x 71 to 91
+scheduler parameter memory                      10    y 22, x 37 to 69 (4), y 46, x 37 to 73 (4), y 70,
+                                                      x 69 to 78 (2)
+scheduler tables and wheel                      4     y 22, x 73, y 70, x 51, y 82, x 80 and 82
+core rings and descriptors                      7     y 70, x 28, y 82, x 64 to 84 (6)
+core table copy entry fields                    4     y 46, x 33, y 70, x 44 and 46, y 82, x 33
+builder table copy                              2     y 22, x 46, y 82, x 46
+monitor counters                                2     y 22, x 42 and 71
+histogram banks                                 2     y 22, x 53 and 55
+egress packet FIFO                              4     y 46, x 64 to 109 (3), y 70, x 55
 ==============================================  ====  ==================================================
 
-The limiter's 56 blocks take 42 of the 52 blocks of the row at y 22, and the store has 7 blocks there.
+The limiter's 56 blocks are split over the rows at y 22 (13), y 46 (21), y 70 (21) and y 82 (1), and the store has 26 blocks at y 22.
 
 Clock resources
 ---------------
@@ -120,10 +121,10 @@ Closing again after a change
 
 The pins and the clock plan stay as they are. After any change to the RTL:
 
-#. Run ``make seeds``. It synthesizes, then places and routes seeds 1 to 4 side by side with the static placer and router1, packs each bitstream, prints the resources of every unit and every seed's Fmax and hold, and fails unless seed 1 and one other meet every clock. Each seed is placed twice, a trial placement and the real one after the synchronizer locks. Router1 took 30 to 53 minutes a seed in run 25, and seed 2 was stopped unrouted after 83. Each seed takes one core.
+#. Run ``make seeds``. It synthesizes, then places and routes seeds 1 to 4 side by side with the static placer and router1, packs each bitstream, prints the resources of every unit and every seed's Fmax and hold, and fails unless seed 1 and one other meet every clock. Each seed is placed twice, a trial placement and the real one after the synchronizer locks. Router1 took 30 to 34 minutes on seeds 2 to 4 of run 27 and 103 minutes on seed 1. Each seed takes one core.
 #. Check in each seed folder of ``build/pnr``: ``summary.txt`` (Fmax and hold per clock), ``globals_routed.txt`` against ``globals_expected.txt`` (the run fails on a difference), the ``route_audit`` lines of ``stdout.txt`` (no unrouted net, the edge clock and PLL reference routes, the worst gearing routes) and the router's time.
 #. Read the worst paths in ``report.json``, one per clock pair, and ``placement.png``. A path that starts at a reset or a flag used by a far unit is fixed by a registered copy beside that unit. A path across a unit boundary is fixed by a register at each end. A long path inside one unit means the unit was spread, and its logic depth is the thing to cut.
-#. Run ``scripts/floorplan_report.py`` on the seed folders and compare its tables with the ones here, and the unit areas that ``scripts/unit_area.py`` prints with the netlist's. The image packs into 79.6% of the logic cells, so growth in the scheduler pushes the store and the builder further apart.
+#. Run ``scripts/floorplan_report.py`` on the seed folders and compare its tables with the ones here, and the unit areas that ``scripts/unit_area.py`` prints with the netlist's. The image packs into 79.5% of the logic cells, so growth in the scheduler pushes the store and the builder further apart.
 #. Keep router1. Router2 diverged on about half the placements of runs 10 to 14, around the block RAM row at y 82 (``runs/pnr_10_router.rst``).
 #. Record the round in ``runs/`` with its figures, including seeds that missed.
 

@@ -6,9 +6,8 @@ The image meets its external interfaces in four ways. The card lanes are capture
 =====  ===========================================================================================
 Mark   Source
 =====  ===========================================================================================
-R      nextpnr's routed timing report (``report.json``) of run 25, seed 3, the grown image
-       before the core table's flow encode was split (34e006a). That seed met every clock
-       with no hold violation
+R      nextpnr's routed timing report (``report.json``) of run 27, seed 1, the committed
+       seed of release 1.1 (1557ad8). That seed met every clock with no hold violation
 RP     pad-to-register and register-to-pad delays of the same routed seed (``route_delays.json``)
 T8     Project Trellis ECP5 timing database, speed grade 8, cell delays (the worst of its three
        corners)
@@ -17,7 +16,7 @@ M      measured in simulation, as described with the figure
 A      assumed, not yet backed by a data sheet or a measurement
 =====  ===========================================================================================
 
-``scripts/floorplan_report.py`` prints every R and RP figure from the seed folder. Run 27, the release 1.1 run on 1557ad8, had not finished routing its committed seed when these budgets were brought up to date, so every R and RP figure is from run 25, seed 3. Its RTL differs from 1557ad8 only in the core table's flow encode, which is on no pin path. Release 1.0's budgets took the same figures from run 18, seed 1.
+``scripts/floorplan_report.py`` prints every R and RP figure from the seed folder. Release 1.0's budgets took the same figures from run 18, seed 1.
 
 RP input figures include the input buffer delay of T8, and output figures stop at the output buffer. In that run nextpnr gives its global and edge clock nets 0.15 to 1.90 ns to each load, which is its model of the networks rather than their insertion delay, so the budgets carry insertion as an assumed figure.
 
@@ -107,11 +106,11 @@ Term                                           ns        Mark
 =============================================  ========  =====
 SCLK period                                    6.667
 IDDRX2F clock to RXDATA                        -0.353    T8
-worst route from an IDDRX2F output (card 0)    -3.07     R
-margin before the lane register's setup        3.24      R
+worst route from an IDDRX2F output (card 0)    -1.92     R
+margin before the lane register's setup        4.39      R
 =============================================  ========  =====
 
-nextpnr times these paths itself with a fixed 0.5 ns clock-to-out, and every card clock met 150 MHz on that seed (164.6 MHz at least). The worst route is card 0's, 3.07 ns against 1.94 ns in release 1.0, because the placer put the register that takes lane 0's word at x 22, y 8, 36 rows above the lane's pin. Cards 1 to 3 take 1.03 to 1.77 ns.
+nextpnr times these paths itself with a fixed 0.5 ns clock-to-out, and every card clock met 150 MHz on that seed (176.9 MHz at least). The worst route is card 0's, 1.92 ns against 1.94 ns in release 1.0, from lane 1's pin at y 41 to its register at x 6, y 19. Cards 1 to 3 take 1.55 to 1.65 ns.
 
 Clock pins
 ~~~~~~~~~~
@@ -171,7 +170,7 @@ A bridge that samples every lane at one fixed phase of the forwarded clock has a
 bridge_pause
 ~~~~~~~~~~~~
 
-``bridge_pause`` is asynchronous. It passes a two-stage synchronizer on the scheduler clock, and the scheduler samples it once a slot. The delay from the pad to the first stage is 4.76 ns with the input buffer (RP), which only shifts the sampling instant. A level must last at least one slot and three scheduler cycles (160 ns) to be seen. A pause that the scheduler sees stops sends from that slot on, and the bridge must take up to 376 columns (6.27 us) after asserting it.
+``bridge_pause`` is asynchronous. It passes a two-stage synchronizer on the scheduler clock, and the scheduler samples it once a slot. The delay from the pad to the first stage is 3.78 ns with the input buffer (RP), which only shifts the sampling instant. A level must last at least one slot and three scheduler cycles (160 ns) to be seen. A pause that the scheduler sees stops sends from that slot on, and the bridge must take up to 376 columns (6.27 us) after asserting it.
 
 SPI port
 --------
@@ -189,20 +188,20 @@ Term                                                   ns              Mark
 half SCLK period at 25 MHz                             20.0
 host clock to output after the falling edge            -5.0            A
 board skew between SCLK and data                       -0.5            A
-pad to the farthest MOSI register                      -3.68           RP
+pad to the farthest MOSI register                      -2.62           RP
 SCLK input buffer and insertion, earliest              +0.92, +1.0     T8, A
 setup of the slice register                            -0.1            A
-setup margin                                           12.6            A
+setup margin                                           13.7            A
 =====================================================  ==============  =====
 
-For hold, MOSI changes 20 ns after the sampling edge, after the host's shortest clock to output (taken as 0) and the shortest pad-to-register path, 2.76 ns (RP). Against the latest clock (0.97 ns buffer and 4 ns insertion) and the board skew, the hold margin is 17.3 ns.
+For hold, MOSI changes 20 ns after the sampling edge, after the host's shortest clock to output (taken as 0) and the shortest pad-to-register path, 2.00 ns (RP). Against the latest clock (0.97 ns buffer and 4 ns insertion) and the board skew, the hold margin is 16.5 ns.
 
-``spi_cs_n`` drives the asynchronous reset of 54 transfer registers through one LUT, and reaches them 2.86 to 4.44 ns after its pad (RP). With 0.29 ns of recovery (R) and the earliest clock, CS_n needs 2.81 ns before the first rising edge, and it needs 2.11 ns after the last one so that its reset cannot reach a register before that edge has been taken. The host must:
+``spi_cs_n`` drives the asynchronous reset of 54 transfer registers through one LUT, and reaches them 2.73 to 3.74 ns after its pad (RP). With 0.29 ns of recovery (R) and the earliest clock, CS_n needs 2.11 ns before the first rising edge, and it needs 2.24 ns after the last one so that its reset cannot reach a register before that edge has been taken. The host must:
 
-- drop CS_n at least 20 ns before the first rising SCLK edge (margin 17.2 ns),
-- hold CS_n low for at least 20 ns after the last rising edge (margin 17.9 ns). A write is launched on that edge and survives CS_n rising soon after it, which the control testbench shows at 5 ns,
+- drop CS_n at least 20 ns before the first rising SCLK edge (margin 17.9 ns),
+- hold CS_n low for at least 20 ns after the last rising edge (margin 17.8 ns). A write is launched on that edge and survives CS_n rising soon after it, which the control testbench shows at 5 ns,
 - keep CS_n high for at least 200 ns between transfers,
-- keep SCLK low while CS_n is high (mode 0) and both SCLK phases at least 16 ns. The longest path from a rising to a falling SCLK edge inside the image is 4.77 ns (R, reported as 104.9 MHz).
+- keep SCLK low while CS_n is high (mode 0) and both SCLK phases at least 16 ns. The longest path from a rising to a falling SCLK edge inside the image is 5.05 ns (R, reported as 98.9 MHz).
 
 MISO out of the image
 ~~~~~~~~~~~~~~~~~~~~~
@@ -213,16 +212,16 @@ Term                                                   ns              Mark
 half SCLK period at 25 MHz                             20.0
 SCLK input buffer                                      -0.97           T8
 SCLK insertion to the falling-edge registers, latest   -4.0            A
-register to pad through the status mux                 -4.81           R
+register to pad through the status mux                 -3.65           R
 LVCMOS33 output buffer, slow slew                      -2.19           T8
 board, both ways                                       -1.0            A
 host setup                                             -5.0            A
-margin                                                 2.03            A
+margin                                                 3.19            A
 =====================================================  ==============  =====
 
-The register-to-pad figure is the worst of the seven falling-edge SPI registers that reach ``spi_miso`` (0.40 ns clock to output, 2.55 ns to the output LUT, and 1.87 ns from the output LUT to the pad, R and RP agree). The best is 3.48 ns (RP). The margin is small and rests on the assumed insertion and host setup. A host that samples MISO half a cycle late, as many SPI controllers can, gains 20 ns. MISO changes at the earliest 20 ns plus the input buffer after the host's sampling edge, so its hold margin is about 20 ns.
+The register-to-pad figure is the worst of the seven falling-edge SPI registers that reach ``spi_miso`` (0.40 ns clock to output, 2.21 ns to the output LUT, and 1.04 ns from the output LUT to the pad, R and RP agree). The best is 2.82 ns (RP). The margin is small and rests on the assumed insertion and host setup. A host that samples MISO half a cycle late, as many SPI controllers can, gains 20 ns. MISO changes at the earliest 20 ns plus the input buffer after the host's sampling edge, so its hold margin is about 20 ns.
 
-The first bit of the status byte is always zero and the other three upper bits too, so MISO is steady from the fall of CS_n to the fifth rising edge. The four flag bits are read from core-clock registers without a synchronizer (3.50 to 3.79 ns to the pad, RP), and a bit that changes close to a rising edge can be seen either way. Each flag is sticky, so the host sees it in this transfer or the next.
+The first bit of the status byte is always zero and the other three upper bits too, so MISO is steady from the fall of CS_n to the fifth rising edge. The four flag bits are read from core-clock registers without a synchronizer (2.69 to 3.14 ns to the pad, RP), and a bit that changes close to a rising edge can be seen either way. Each flag is sticky, so the host sees it in this transfer or the next.
 
 Read turnaround
 ~~~~~~~~~~~~~~~
@@ -237,8 +236,8 @@ request toggle to ``bus_req`` in the core, worst phase      -31       M
 answer toggle and synchronizer setup                        -9        M
 left for the access (``bus_req`` to ack)                    200       M
 longest access, scheduler register                          -152      M
-request and answer toggles, routed (1.32 + 1.33)            -2.6      RP
-margin                                                      45        M
+request and answer toggles, routed (1.13 + 0.96)            -2.1      RP
+margin                                                      46        M
 ==========================================================  ========  =====
 
 We ran ``vpkt_spi`` alone in Icarus with a core bus that answers a fixed time after ``bus_req``. Reads were answered for bus latencies up to 200 ns and returned 0xFFFFFFFF from 208 ns on, at four SCLK-to-core phases, so the port leaves the core 200 ns against the 152 ns that the control testbench measured for the scheduler (144 ns for the time base, 64 ns for the counter RAM). The simulation has no wire delays, so the two toggles' routed arrivals, clock to output included, come off this margin. A slower SCLK widens the window by six times the added period.
@@ -256,13 +255,13 @@ shortest high or low level that is always seen        15 ns                   A
 1PPS pulse width                                      at least 100 ns
 longest gap between reference edges while present     40 cycles (400 ns)
 LVCMOS33 input buffer                                 0.92 to 0.97 ns         T8
-pad to first synchronizer stage, ref_10m              2.15 ns                 RP
-pad to first synchronizer stage, pps_in               2.30 ns                 RP
+pad to first synchronizer stage, ref_10m              2.11 ns                 RP
+pad to first synchronizer stage, pps_in               2.25 ns                 RP
 ====================================================  ======================  =====
 
 The 15 ns level is one time-clock cycle and the register's setup, with margin.
 
-The input buffer, the route to the first stage and the clock insertion of ``clk_time`` form a fixed offset between the 1PPS pin edge and the captured time, 2.30 ns less the insertion of ``clk_time``. It is the same every second, so the servo does not see it, and it biases the time of day at the pin by a few ns. It is not calibrated.
+The input buffer, the route to the first stage and the clock insertion of ``clk_time`` form a fixed offset between the 1PPS pin edge and the captured time, 2.25 ns less the insertion of ``clk_time``. It is the same every second, so the servo does not see it, and it biases the time of day at the pin by a few ns. It is not calibrated.
 
 Board reset
 -----------
@@ -273,15 +272,15 @@ Board reset
 Domain of the worst path                  Pad to register, with the OR gate and
                                           recovery, without the input buffer
 ========================================  ==========================================
-card 0 to 3                               3.20 to 3.63 ns
-core (``board_rst_core`` for CARD_PHASE)  5.46 ns
-egress                                    3.74 ns
-time                                      3.15 ns
-oscillator (phase stepper's reset)        5.27 ns
-SPI transfer registers                    4.22 ns (rising edge), 4.35 ns (falling)
+card 0 to 3                               1.82 to 2.14 ns
+core (SPI port's answer count)            3.98 ns
+egress                                    3.28 ns
+time                                      1.93 ns
+oscillator (phase stepper's reset)        3.30 ns
+SPI transfer registers                    3.41 ns (rising edge), 3.57 ns (falling)
 ========================================  ==========================================
 
-With the 0.97 ns input buffer the farthest of the 103 registers that the pin reaches through logic alone is 6.15 ns from the pad (RP, the synchronizer of ``board_rst_core``). That synchronizer and the phase stepper's came with the grown image, and they are the two longest paths from the pin, against an SPI register at 5.74 ns in release 1.0. The pin needs a low level of at least 2.5 ns to be seen (T8, LVCMOS33 pulse width). The clock and reset plan asks the board for 1 us and clean edges, because the design has no filter.
+With the 0.97 ns input buffer the farthest of the 103 registers that the pin reaches through logic alone is 4.67 ns from the pad (RP, the core-clock reset synchronizer of the SPI port's answer count), against an SPI register at 5.74 ns in release 1.0. The pin needs a low level of at least 2.5 ns to be seen (T8, LVCMOS33 pulse width). The clock and reset plan asks the board for 1 us and clean edges, because the design has no filter.
 
 Summary
 -------
@@ -294,13 +293,13 @@ card lanes, eye                     +-230 ps (cards 0, 2),         assumed card 
 card lanes, skew                    4 bits (6.7 ns)                simulation
 card 1 and 3 ECLK to SCLK           unknown until swept            no figure for the network skew or the gearing window,
                                                                    found by the host's phase sweep
-gearing into the fabric             3.24 ns                        run 25, Trellis database
+gearing into the fabric             4.39 ns                        run 27, Trellis database
 egress, per-lane training           +-358 ps                       assumed jitter, board and bridge figures
 egress, one fixed phase             -83 ps                         assumed, so the bridge trains every lane
-SPI MOSI and CS_n                   12.6 ns setup, 17.3 ns hold,   assumed host timing and insertion
-                                    17.2 ns before the first edge
-SPI MISO                            2.03 ns                        assumed insertion and host setup
-SPI read turnaround                 45 ns                          simulation and RP routes
+SPI MOSI and CS_n                   13.7 ns setup, 16.5 ns hold,   assumed host timing and insertion
+                                    17.8 ns after the last edge
+SPI MISO                            3.19 ns                        assumed insertion and host setup
+SPI read turnaround                 46 ns                          simulation and RP routes
 10 MHz and 1PPS                     35 ns on the level             asynchronous, no setup relation
 bridge_pause, board reset           asynchronous                   synchronizers
 ==================================  =============================  ======================================================

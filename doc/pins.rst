@@ -43,7 +43,7 @@ On the left edge every row of banks 6 and 7 except bank 6 row 77 bonds both pair
 I/O settings and board terminations
 -----------------------------------
 
-The LPF sets only the I/O standard, and ``DIFFRESISTOR=100`` on the LVDS inputs. Everything else is the tool's default, which the bitstream configuration of run 25, seed 3 shows, with the same I/O settings as release 1.0's run 18: hysteresis on every single-ended input, the weak pull-down on every single-ended pin, slow slew and the default drive on the two LVCMOS33 outputs, and no pull on the differential pins.
+The LPF sets only the I/O standard, and ``DIFFRESISTOR=100`` on the LVDS inputs. Everything else is the tool's default, which the bitstream configuration of seed 1 of run 27 shows, with the same I/O settings as release 1.0's run 18: hysteresis on every single-ended input, the weak pull-down on every single-ended pin, slow slew and the default drive on the two LVCMOS33 outputs, and no pull on the differential pins.
 
 ================================  ============  ====================================  ========================================================
 Ports                             Standard      On chip                               Board
