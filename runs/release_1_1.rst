@@ -71,4 +71,4 @@ No seed has a hold violation. The core table's flow encode, split over three sta
 What was not run
 ----------------
 
-The core out of context at 165 MHz was not run again on the final RTL's seeds 3 and 4. The hand-off documents take their placement figures from run 25 seed 3, whose RTL differs from this one only in the core table's encode. The core table bench's flush-boundary checks (69c8cfd) came after the release commit and are testbench only, so they ran in CI on later commits, not in this run.
+The core out of context at 165 MHz was not run again on the final RTL's seeds 3 and 4. The hand-off documents take their placement figures from seed 1. The core table bench's flush-boundary checks (69c8cfd) came after the release commit and are testbench only, so they ran in CI on later commits, not in this run.

@@ -64,7 +64,7 @@ Outside CI:
 
 | Target | Figure | Run |
 |---|---|---|
-| CI: lint, self-checking top-level testbench against the model, synthesis, pack | pass: 21 scenarios match the model on every decision, packet, departure column, counter and histogram update, 17 planted faults caught and 7 proven equivalent, 1,677 crossing endpoints against 82 rows with no fault | release, 1557ad8; `.ci/run` in the README's commit |
+| CI: lint, self-checking top-level testbench against the model, synthesis, pack | pass: 21 scenarios match the model on every decision, packet, departure column, counter and histogram update, 17 planted faults caught and 7 proven equivalent, 1,677 crossing endpoints against 82 rows with no fault | release, 1557ad8; `.ci/run` on a clean clone of fcde1d5 with an empty HOME in 22.5 minutes (later commits change documents and run records only) |
 | Full-length run shows the stated rates | 32 flows, one frame of the largest format: 18,434 decisions and 18,432 packets match the model, worst lateness 1,224 ns, 110,592 burst checks over all 96 receivers, every histogram update and both banks match | release, `make full`, 3,378 s |
 | No packet early, none more than 32 packet times late while the load fits | checked on every packet of every scenario | release: CI, long and full-load sets |
 | No receiver over its configured burst, at 96 receivers | checked in `burst`, `wrap`, `farload`, `rx96`, `idle:1` (receivers 64 to 95 idle for 9.2 ms) and the full-load run | release |
@@ -74,12 +74,12 @@ Outside CI:
 | nextpnr meets every clock with hold on the committed seed and one of three others, all four reported, no allow-fail option | met: seeds 1, 2 and 4 meet every clock and pack, seed 3 misses card 3 (136.0 MHz of 150); core 139.1, 127.6, 143.8 and 136.2 MHz of 125; no hold violation on any seed | release, run 27 |
 | Same pins | 94 pin, bank and I/O standard lines, none changed since the pin freeze (4d20f39) | release, `scripts/freeze_diff.py` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | netlist: 1,677 endpoints against 82 rows; routed: every Gray skew, held-data delay and first-stage route inside its bound on all four seeds, no listed miss | release: CI, `make cdc-routed` |
-| Timing budget of each external interface, assumed figures marked | written on the grown image's routes (run 25, seed 3); cards 1 and 3 take their window from the CARD_PHASE sweep | `doc/io_timing.rst` |
+| Timing budget of each external interface, assumed figures marked | written on the grown image's routes (run 27, seed 1); cards 1 and 3 take their window from the CARD_PHASE sweep | `doc/io_timing.rst` |
 | 90% line coverage from the testbench | 97.50% of 5,683 lines; every file at 90% or more except `vpkt_reg_bridge.v` (82.6%) | release, `make coverage` |
 | Smoke test on the synthesized netlist | pass: `basic` on the netlist beside the RTL, every output port equal | release, `make netlist-smoke`, 2,007 s |
 | Four-state run, no unknown control output after reset | pass: 77 signals, no unknown value, with traffic through six domain resets | release, `make fourstate` |
 | The bitstream packs | seeds 1, 2 and 4 packed | release, run 27 |
-| Hand-off: pin and bank plan, clock and reset plan, floorplan, interface | updated to the grown image, placement figures from run 25 seed 3 | `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`, `doc/interface.rst` |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan, interface | updated to the grown image, placement figures from run 27 seed 1 | `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`, `doc/interface.rst` |
 
 ## Release 1.0
 
@@ -138,7 +138,7 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 - **The design is large for its estimates.** The grown netlist packs into 66,533 of 83,640 logic cells (79.5%) with 187 of 208 block RAMs (release 1.1). The scheduler with its 96-receiver limiter takes about 23,100 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine).
 - **Synthesis departs from stock synth_ecp5 in the card receivers.** `scripts/synth.sh` runs dfflegalize without synchronous-reset cells on the registers of `rtl/ingress` before synth_ecp5's own, so Yosys's inferred synchronous resets go into the LUT there (354 LUT4 more). Elsewhere 478 control sets of one or two registers remain, and such registers are placed 8.6 tiles from their driver on average against 3.8 (run 24). The same script serves the whole device, the out-of-context runs and the netlist smoke test.
 - **The flush's own cycle is a choice.** The core table bench requires every answer before a commit's unpacker flush to carry the old bank and every answer from the flush's cycle on the new one, which follows the unpacker's pairing of a flush with the answer taken the cycle before. Neither the specification nor the interface states it. Two commits whose flushes are pending at once and resets inside the bench's dense lookup phase are not exercised.
-- **The hand-off documents' placement figures are from run 25 seed 3**, whose RTL differs from release 1.1 only in the core table's encode; `scripts/floorplan_report.py` prints the tables of any routed seed.
+- **The hand-off documents' margins were worked by hand** from the tables that `scripts/floorplan_report.py` prints for run 27 seed 1; no script checks them.
 - **The time base's record link is its closest path.** Run 20's seed 1 gave the time clock 103.6 MHz of 100, on the record link's acknowledge synchronizer through `record_launch` into a clock enable 27 columns away. The release seeds gave 149.8 to 158.0 MHz. Out of context the time base fell from 162.4 to 143.5 MHz with the servo's narrower arithmetic, on the same record crossing.
 - **The synchronizer locks rest on a trial placement.** `scripts/pnr.sh` places the design once as a trial, locks each synchronizer's two stages and the LUT tied to the first into one slice at the tile the trial gave the second stage (`constraints/sync_place.py`) and places again, about 12 minutes more a seed. The 32 pairs on card clocks are left to the placer, because locked they pulled card 1's logic off its pins in run 23. Every first-stage route met its bound on all four seeds of release 1.1, the card pairs included, but that rests on the routes, not on a constraint, and a locked pair can still sit far from logic that the second placement moved (run 25 seed 3: the packet FIFO's alive synchronizer 53 rows from the egress logic it feeds).
 - **`spi_miso` shows clk_core bits.** During the command byte it carries ACCESS_STATUS straight from clk_core registers. The crossing is listed as `outside` with a bound of half an SCLK period, checked only on the crossing check's test design. The flags are sticky, so the host's capture register acts as the synchronizer.
