@@ -67,7 +67,9 @@ kind   Name    Contents
 2      END     data[0] CRC good, data[1] length error (payload bytes differ from L), data[2] aborted (/S/ or loss before /T/)
 =====  ======  ========================================================
 
-The CRC bytes and the pad never appear in DATA words.
+The CRC bytes and the pad never appear in DATA words. They take the last four to six data bytes, and the receiver cannot tell them from payload until the frame has ended, so it holds the last two data columns of every frame back until the end column. A frame that ends in /T/ with its length right has its payload bytes from those two columns packed as usual. A frame with a length error, and an aborted frame, lose every payload byte of its last two data columns, so its DATA words stop short of them.
+
+A frame has a length error when it ends in /T/ after more or fewer data columns than L gives, or after as many but with a CRC that checks only with a pad of another length (a line one or two bytes short or long). A CRC that checks with no pad length is a CRC error of a frame whose length is right, so a line one or two bytes short whose CRC is also wrong is taken as a CRC error, and its CRC bytes reach the payload.
 
 Card counters
 ~~~~~~~~~~~~~
@@ -486,7 +488,7 @@ The design does not check these rules in hardware. The register map's table writ
 Fragments and turns
 -------------------
 
-The unpacker tags every fragment with the line header's frame and line numbers and its fragment index, and sends a ready record when its last byte is in the store. For a SEND the builder first drops every fragment of the flow whose tag is before the decision's tag, counting them as stale. If the head fragment then has the decision's tag, it is sent. Otherwise the slot is sent empty: the descriptor marks it and the egress sends idle columns for it, and the monitor counts a missing fragment. A late line therefore never shifts later packets, and a lost line costs exactly its own turns.
+The unpacker tags every fragment with the line header's frame and line numbers and its fragment index, and sends a ready record when its last byte is in the store. This is at least two card columns after the byte arrives, because the receiver holds back the last two data columns (Card word). A fragment whose bytes are not all in DATA words, as after a line that is short or aborted, is never made ready, and its turn goes out as an empty slot. For a SEND the builder first drops every fragment of the flow whose tag is before the decision's tag, counting them as stale. If the head fragment then has the decision's tag, it is sent. Otherwise the slot is sent empty: the descriptor marks it and the egress sends idle columns for it, and the monitor counts a missing fragment. A late line therefore never shifts later packets, and a lost line costs exactly its own turns.
 
 Lateness histogram
 ------------------
