@@ -120,7 +120,8 @@ core       Rings, descriptors, builder, monitors and the core's bank choice are 
 scheduler  No decisions. The egress is held in reset with it, and the core flushes its builder, decision stream
            and rings. After release the scheduler reloads time, takes its bank from the core and restarts every
            enabled flow at its next frame start with a RESTART record.
-egress     Idle, the link retrains, items in flight count as LOST. The output gearing keeps running.
+egress     All-zero code groups on every lane, so the bridge loses alignment. After the reset, idle columns
+           until the egress is in step. Items in flight count as LOST. The output gearing keeps running.
 time       The time of day restarts at zero in holdover. The scheduler keeps its time and increment.
 spi        Between transfers, and on the board reset. A launched request survives CS_n.
 =========  =====================================================================================================

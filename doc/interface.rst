@@ -69,7 +69,7 @@ Byte   MOSI              MISO
 4-7    write data        read data, zero for a write
 =====  ================  ==========================================================
 
-The command is 0x02 for a write and 0x03 for a read. Any other command makes no access and raises no flag. Rising edges are counted from 1 after CS_n falls:
+The command is 0x02 for a write and 0x03 for a read. Any other command makes no access and raises no flag. MISO shows the status byte and then zeros. Rising edges are counted from 1 after CS_n falls:
 
 ===========  ==========================================================================================
 Edge         Action
@@ -193,7 +193,9 @@ core or host reset                                        LANE and LANE_ERRORS r
                                                           the handshake has carried the card's page and count again (within 1 us while
                                                           the card clock runs). The pages are kept. A bracketed read that met a refusal
                                                           is repeated.
-board reset                                               Pages and SWEEPS are cleared. Reads return 0 until the first sweep finishes.
+board reset                                               Pages and SWEEPS are cleared. SWEEPS reads 0, and MAP and RUN are refused with
+                                                          in_reset until the card clock has carried the page select (as after a core
+                                                          reset), then read 0 until the first sweep finishes.
 MON_CLEAR.clear_cards                                     Clears LANE_ERRORS with the card counters. The pages and SWEEPS are not
                                                           counters and are kept.
 lane error at a card, core or host reset                  Counted as a card counter event (Counters and reads).
@@ -217,9 +219,9 @@ pattern to normal traffic                                 Idle columns, and the 
                                                           step are underruns, as after a reset.
 line pattern to coded pattern, or back                    The new pattern starts from its first column with every generator at its seed,
                                                           and the coded pattern with its 32 idle columns.
-egress reset during a pattern                             The transmitter is reset and sends idle columns. When the reset ends, the mode
-                                                          crosses again and the pattern starts again from its first column. Items in
-                                                          flight are counted in LOST by the reset.
+egress reset during a pattern                             The transmitter is reset and drives all-zero code groups. When the reset ends,
+                                                          the mode crosses again and the pattern starts again from its first column.
+                                                          Items in flight are counted in LOST by the reset.
 scheduler reset during a pattern                          As an egress reset, which the scheduler reset holds with it. The scheduler
                                                           restarts its flows as after any scheduler reset.
 core reset during a pattern                               LINK_TEST keeps its mode and the pattern runs on. The items that the core

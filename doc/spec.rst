@@ -129,7 +129,7 @@ Lane margin
 
 Every training sweep records, for each of the card's three lanes, whether each of the 128 DELAYF taps was good, and at its end the first and last tap of the lane's longest run, its width and the tap that the training loads. The receiver keeps the record of the last finished sweep, so a host can read the margin of every lane of a board without stopping traffic.
 
-Each lane has two pages in one block RAM per card. A sweep writes the back page, 16 taps of each lane at a time as the sweep passes taps 15, 31 and so on to 127, and the RUN words once the last tap is decided. Only a sweep that decides all 128 taps flips the pages and adds 1 to the card's SWEEPS count. A sweep that ends the attempt because a lane's run is below MIN_EYE has still decided every tap, so it flips too, and its RUN words show ``accepted`` clear. A card reset, a lost card clock or a sweep cut short by either leaves the front page and SWEEPS as they were. The pages and SWEEPS are cleared only by the board reset, and read as zero until the first sweep has finished.
+Each lane has two pages in one block RAM per card. A sweep writes the back page, 16 taps of each lane at a time as the sweep passes taps 15, 31 and so on to 127, and the RUN words once the last tap is decided. Only a sweep that decides all 128 taps flips the pages and adds 1 to the card's SWEEPS count. A sweep that ends the attempt because a lane's run is below MIN_EYE has still decided every tap, so it flips too, and its RUN words show ``accepted`` clear. A card reset, a lost card clock or a sweep cut short by either leaves the front page and SWEEPS as they were. The pages and SWEEPS are cleared only by the board reset. After it, SWEEPS reads zero, and MAP and RUN are refused with in_reset until the card clock has carried the page select (as after a core reset), then read as zero until the first sweep has finished.
 
 The page select and SWEEPS cross from the card clock to the core clock together through a handshake, and the core's copy of them is the handshake's destination register, which each record loads. The handshake's card side takes the board reset alone, so only a core, host or board reset clears the copy. A card reset or a lost card clock leaves it, so the host still reads the front page and its SWEEPS while the card is down. The card sends its page select and SWEEPS again each time the handshake comes up after a core or host reset, so SWEEPS reads 0 until the copy is loaded again, and reads of MAP and RUN are refused with in_reset until then, because the core cannot tell which page the card is writing. The card writes its new back page only after the core side has acknowledged a record that carries the page select in force, or while the core is in reset, so no page that the core reads is ever written. The crossing table lists the handshake with the held-data bound and the block RAM as a storage row.
 
@@ -318,6 +318,8 @@ Pause and link step
 
 The egress keeps a raw column counter. Once both the scheduler and the egress have left reset, the scheduler sends a link sync record holding ``rawcol(k) + 32`` for its current slot ``k``, and the egress loads its counter so that the column named arrives 32 columns after the record. The egress is in step from then on and starts every packet at exactly the column in its descriptor. The two counters then differ by a constant of at most two columns, fixed at each link sync, because the record crosses asynchronously.
 
+The egress counts as paused while it is not in step (after an egress or scheduler reset and during a link test pattern). The ``pause total`` grows over that time and the TAT sweep stops, as for ``bridge_pause``.
+
 Bounds
 ~~~~~~
 
@@ -458,7 +460,7 @@ The model then must produce exactly the increment and trim of every record, and 
 Commits
 -------
 
-The host writes flow and receiver entries into the shadow bank and then writes the commit time. The shadow bank holds the table that was active before the last commit, so the host writes every entry of the next table, and the register map's table writer does exactly that. The scheduler takes the commit at the first slot whose scheduling time is at or after that time. A commit whose new receiver table gives an enabled flow's receiver a tolerance below ``tau_min`` is refused, and a COMMIT record with the refusal still goes down the decision stream. At a taken commit the scheduler swaps banks before its search, and then:
+The host writes flow and receiver entries into the shadow bank and then writes the commit time. The shadow bank holds the table that was active before the last commit, so the host writes every entry of the next table, and the register map's table writer does exactly that. Both banks hold disabled entries after configuration, so no flow runs before the first commit. The scheduler takes the commit at the first slot whose scheduling time is at or after that time. A commit whose new receiver table gives an enabled flow's receiver a tolerance below ``tau_min`` is refused, and a COMMIT record with the refusal still goes down the decision stream. At a taken commit the scheduler swaps banks before its search, and then:
 
 - a flow that becomes enabled, or whose epoch changes, restarts at its first start and first frame, with sequence 0 and no ready tag,
 - a flow that becomes disabled stops at once,
@@ -488,7 +490,7 @@ The design does not check these rules in hardware. The register map's table writ
 Fragments and turns
 -------------------
 
-The unpacker tags every fragment with the line header's frame and line numbers and its fragment index, and sends a ready record when its last byte is in the store. This is at least two card columns after the byte arrives, because the receiver holds back the last two data columns (Card word). A fragment whose bytes are not all in DATA words, as after a line that is short or aborted, is never made ready, and its turn goes out as an empty slot. For a SEND the builder first drops every fragment of the flow whose tag is before the decision's tag, counting them as stale. If the head fragment then has the decision's tag, it is sent. Otherwise the slot is sent empty: the descriptor marks it and the egress sends idle columns for it, and the monitor counts a missing fragment. A late line therefore never shifts later packets, and a lost line costs exactly its own turns.
+The unpacker tags every fragment with the line header's frame and line numbers and its fragment index, and sends a ready record when its last byte is in the store. This is at least two card columns after the byte arrives, because the receiver holds back the last two data columns (Card word). A fragment whose bytes are not all in DATA words, as after a line that is short or aborted, is never made ready, and its turn goes out as an empty slot. A line whose CRC fails is sent as received and only counted. For a SEND the builder first drops every fragment of the flow whose tag is before the decision's tag, counting them as stale. If the head fragment then has the decision's tag, it is sent. Otherwise the slot is sent empty: the descriptor marks it and the egress sends idle columns for it, and the monitor counts a missing fragment. A late line therefore never shifts later packets, and a lost line costs exactly its own turns.
 
 Lateness histogram
 ------------------
@@ -533,7 +535,7 @@ Reset         Effect
 card c        Also on loss of card clock (seen from the core), PLL unlock, lane alignment or a change of CARD_PHASE (cards 1 and 3). Its FIFO is flushed, the partial line dropped, its partition emptied and its flows muted. Muted flows keep advancing with SKIP records. After the receiver is aligned again, each flow of the card stays muted until its schedule reaches a frame start, and the unpacker takes lines from the next first line on.
 core          Rings, descriptors, builder, monitors and the core's bank choice are cleared. The live histogram bank restarts from zero and the frozen bank is marked invalid. The scheduler treats every card as muted while the core is in reset and afterwards as for a card return. The core takes its bank from the scheduler after release.
 scheduler     The link restarts: the egress is held in reset with it and its items in flight count as lost, the core's builder, decision stream and rings are flushed, and the unpackers drop every line. After release the scheduler reloads time from the time base, takes its bank from the core, sets every TAT to link time and restarts each enabled flow at its next frame start (first start plus a whole number of periods), with sequence 0, and sends a RESTART record for it. The unpacker then takes that flow's lines from the first line of a frame at or after the record's frame.
-egress        The link retrains. Items in flight are lost and counted in EGRESS.LOST (see Egress counters). The scheduler treats the egress as paused until it is in step again after a new link sync.
+egress        All-zero code groups on every lane, so the bridge loses alignment. After the reset, idle columns until the egress is in step. Items in flight are lost and counted in EGRESS.LOST (see Egress counters). The scheduler treats the egress as paused until it is in step again after a new link sync.
 time          The time base restarts and reports holdover. The scheduler keeps its time and its steered increment, and no record is sent until the servo has measured the frequency again (see Time base and steering).
 host          Also on loss of the core PLL lock. The core decoder, the register bridges and the interrupt restart, and the access flags and CARD_PHASE are kept. A request is dropped when it is launched during the host reset, or launched before it and not yet answered when it begins. One launched in the first three core cycles (24 ns) after the reset ends can be dropped as well, while the core side refills its synchronizer. Once the reset has ended, the dropped requests are answered as refused and set ACCESS_STATUS.in_reset, whatever their number. A dropped read returns 0xFFFFFFFF and also sets read_timeout, because it is not answered by its turnaround byte. A dropped write has no effect.
 spi           The SPI front end is held in reset while CS_n is high. A request that has been launched survives it, because the request count, address and data are cleared only by the board reset.
