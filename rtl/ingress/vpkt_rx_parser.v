@@ -135,7 +135,7 @@ module vpkt_rx_parser (
     reg [31:0] crc_low;                  // effect of crc[11:0], a cycle behind crc
     reg [31:0] crc_high;                 // effect of crc[23:12]
     reg [2:0]  crc_match;                // crc is the residue for 0, 1 or 2 pad bytes, a cycle behind
-    reg [2:0]  end_status;               // aborted, length error, CRC good
+    reg [2:0]  end_status;               // aborted, length error, CRC good, from the hold
 
     // PAYLOAD SPLIT OF ONE COLUMN
     // payload_take is min(3, payload_left), kept in registers beside the count.
@@ -164,9 +164,13 @@ module vpkt_rx_parser (
         next_take  <= payload_short ? 2'd0 : left_upto5 ? payload_left[1:0] + 2'd1 : 2'd3;
     end
 
+    // A residue that checks only with another pad means a line one or two bytes
+    // short or long that still filled the expected columns.
     wire        residue_match = (pad == 2'd0) ? crc_match[0] :
                                 (pad == 2'd1) ? crc_match[1] : crc_match[2];
-    wire        length_ok = complete && !overrun;
+    wire        other_match   = (pad == 2'd0) ? crc_match[1] || crc_match[2] :
+                                (pad == 2'd1) ? crc_match[0] || crc_match[2] : crc_match[0] || crc_match[1];
+    wire        length_ok = complete && !overrun && (residue_match || !other_match);
     wire        crc_ok    = length_ok && residue_match;
 
     wire data_col   = seen_data && in_frame;
@@ -175,11 +179,102 @@ module vpkt_rx_parser (
     wire other_col  = seen_other && in_frame;
     wire frame_stop = term_col || other_col || (start_col && in_frame);
     wire pack_col   = data_col && head_done && !payload_none;
+    wire head_col   = data_col && !head_done;
+    wire any_col    = seen_data || seen_start || seen_term || seen_other;
+    wire good_end   = term_col && head_done && length_ok;
+
+    // COLUMN HOLD
+    // The CRC and the pad can take the last two data columns, and only the end
+    // column tells whether the line was short, so every column waits two columns
+    // here before it is packed. A frame that does not end well loses the payload
+    // of the two columns still held.
+    reg        hold_head   [0:2];        // header column, with its number
+    reg [1:0]  hold_number [0:2];
+    reg        hold_pack   [0:2];        // payload column, with its byte count
+    reg [1:0]  hold_take   [0:2];
+    reg        hold_end    [0:2];        // last payload column
+    reg        hold_stop   [0:2];
+    reg        hold_start  [0:2];
+    reg        hold_headed [0:2];        // the stopped frame had its header
+    reg [2:0]  hold_status [0:2];        // END bits of the stopped frame
+    reg [23:0] hold_bytes  [0:2];
+    reg        out_valid;
+
+    wire       drop_tail = frame_stop && !good_end;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            out_valid <= 1'b0;
+        else
+            out_valid <= live && any_col;
+    end
+
+    // Stage 0 takes the present column, and stage 2 is the one being packed.
+    always @(posedge clk) begin
+        if (!live) begin
+            hold_head[0]  <= 1'b0;
+            hold_pack[0]  <= 1'b0;
+            hold_stop[0]  <= 1'b0;
+            hold_start[0] <= 1'b0;
+            hold_head[1]  <= 1'b0;
+            hold_pack[1]  <= 1'b0;
+            hold_stop[1]  <= 1'b0;
+            hold_start[1] <= 1'b0;
+            hold_head[2]  <= 1'b0;
+            hold_pack[2]  <= 1'b0;
+            hold_stop[2]  <= 1'b0;
+            hold_start[2] <= 1'b0;
+        end else if (any_col) begin
+            hold_head[0]   <= head_col;
+            hold_number[0] <= header_col;
+            hold_pack[0]   <= pack_col;
+            hold_take[0]   <= payload_take;
+            hold_end[0]    <= payload_end;
+            hold_stop[0]   <= frame_stop;
+            hold_start[0]  <= start_col;
+            hold_headed[0] <= head_done;
+            hold_status[0] <= {!term_col, term_col && !length_ok, term_col && crc_ok};
+            hold_bytes[0]  <= bytes;
+
+            hold_head[1]   <= hold_head[0];
+            hold_number[1] <= hold_number[0];
+            hold_pack[1]   <= hold_pack[0] && !drop_tail;
+            hold_take[1]   <= hold_take[0];
+            hold_end[1]    <= hold_end[0];
+            hold_stop[1]   <= hold_stop[0];
+            hold_start[1]  <= hold_start[0];
+            hold_headed[1] <= hold_headed[0];
+            hold_status[1] <= hold_status[0];
+            hold_bytes[1]  <= hold_bytes[0];
+
+            hold_head[2]   <= hold_head[1];
+            hold_number[2] <= hold_number[1];
+            hold_pack[2]   <= hold_pack[1] && !drop_tail;
+            hold_take[2]   <= hold_take[1];
+            hold_end[2]    <= hold_end[1];
+            hold_stop[2]   <= hold_stop[1];
+            hold_start[2]  <= hold_start[1];
+            hold_headed[2] <= hold_headed[1];
+            hold_status[2] <= hold_status[1];
+            hold_bytes[2]  <= hold_bytes[1];
+        end
+    end
+
+    // The packing side sees each column one cycle after it leaves the hold.
+    wire        out_head   = out_valid && hold_head[2];
+    wire [1:0]  out_number = hold_number[2];
+    wire        out_pack   = out_valid && hold_pack[2];
+    wire [1:0]  out_take   = hold_take[2];
+    wire        out_end    = hold_end[2];
+    wire        out_stop   = out_valid && hold_stop[2];
+    wire        out_start  = out_valid && hold_start[2];
+    wire [23:0] out_bytes  = hold_bytes[2];
+    reg         pack_open;               // frame open on the packing side
 
     // WORD SEQUENCE
     // A column asks for at most two writes, taken in the next two cycles. Columns
-    // come at most every other cycle, and a second write is only ever a short DATA
-    // or an END, whose column is followed by no payload column.
+    // leave the hold at most every other cycle, and a second write is only ever a
+    // short DATA or an END, whose column is followed by no payload column.
     localparam [1:0] WRITE_NONE = 2'd0;
     localparam [1:0] WRITE_HEAD = 2'd1;
     localparam [1:0] WRITE_DATA = 2'd2;
@@ -199,9 +294,8 @@ module vpkt_rx_parser (
     reg  [3:0]  pack_count;              // 8 while a full word waits
     reg  [15:0] carry;
     reg  [1:0]  carry_count;
-    wire [3:0]  total = pack_count + {2'd0, payload_take};
+    wire [3:0]  total = pack_count + {2'd0, out_take};
     wire        pack_written = write_now == WRITE_DATA || write_now == WRITE_HEAD;
-    wire        head_col = data_col && !head_done;
 
     genvar g;
     generate
@@ -218,15 +312,15 @@ module vpkt_rx_parser (
             // A header byte comes from a fixed lane, so only payload bytes need the
             // offset select, and that select depends on flops alone.
             wire [3:0] offset       = POSITION - pack_count;
-            wire       take_head    = head_col && header_col == HEAD_COL;
-            wire       take_payload = pack_col && offset < {2'd0, payload_take};
-            wire [7:0] head_byte    = HEAD_MASK & ((HEAD_LANE == 2'd0) ? bytes[7:0] :
-                                                   (HEAD_LANE == 2'd1) ? bytes[15:8] : bytes[23:16]);
-            wire [7:0] payload_byte = (offset[1:0] == 2'd0) ? bytes[7:0] :
-                                      (offset[1:0] == 2'd1) ? bytes[15:8] : bytes[23:16];
+            wire       take_head    = out_head && out_number == HEAD_COL;
+            wire       take_payload = out_pack && offset < {2'd0, out_take};
+            wire [7:0] head_byte    = HEAD_MASK & ((HEAD_LANE == 2'd0) ? out_bytes[7:0] :
+                                                   (HEAD_LANE == 2'd1) ? out_bytes[15:8] : out_bytes[23:16]);
+            wire [7:0] payload_byte = (offset[1:0] == 2'd0) ? out_bytes[7:0] :
+                                      (offset[1:0] == 2'd1) ? out_bytes[15:8] : out_bytes[23:16];
 
             always @(posedge clk) begin
-                if (pack_written || !in_frame)
+                if (pack_written || !pack_open)
                     pack[g*8 +: 8] <= (g < 2 && pack_written && pack_count == 4'd8 &&
                                        {2'd0, carry_count} > POSITION) ? carry[(g % 2)*8 +: 8] : 8'd0;
                 else if (take_head)
@@ -239,26 +333,28 @@ module vpkt_rx_parser (
 
     // A full word spills byte 2 at pack_count 6, bytes 1 and 2 at pack_count 7.
     always @(posedge clk)
-        if (pack_col)
-            carry <= (pack_count == 4'd7) ? bytes[23:8] : {8'd0, bytes[23:16]};
+        if (out_pack)
+            carry <= (pack_count == 4'd7) ? out_bytes[23:8] : {8'd0, out_bytes[23:16]};
 
+    // A good line has written its last DATA word two columns before its END, so
+    // a word still open at the end is the cut-off payload of a bad one.
     always @(*) begin
         column_writes = 1'b0;
         column_first  = WRITE_NONE;
         column_second = WRITE_NONE;
-        if (frame_stop) begin
+        if (out_stop) begin
             column_writes = 1'b1;
-            if (head_done) begin
-                column_first  = (!payload_none && pack_count != 4'd0) ? WRITE_DATA : WRITE_END;
+            if (hold_headed[2]) begin
+                column_first  = (pack_count != 4'd0) ? WRITE_DATA : WRITE_END;
                 column_second = (column_first == WRITE_DATA) ? WRITE_END : WRITE_NONE;
             end
-        end else if (data_col && header_col == 2'd2) begin
+        end else if (out_head && out_number == 2'd2) begin
             column_writes = 1'b1;
             column_first  = WRITE_HEAD;
-        end else if (pack_col) begin
+        end else if (out_pack) begin
             column_writes = 1'b1;
-            column_first  = (total >= 4'd8 || payload_end) ? WRITE_DATA : WRITE_NONE;
-            column_second = (payload_end && total > 4'd8) ? WRITE_DATA : WRITE_NONE;
+            column_first  = (total >= 4'd8 || out_end) ? WRITE_DATA : WRITE_NONE;
+            column_second = (out_end && total > 4'd8) ? WRITE_DATA : WRITE_NONE;
         end
     end
 
@@ -276,6 +372,7 @@ module vpkt_rx_parser (
             overrun           <= 1'b0;
             pad               <= 2'd0;
             end_status        <= 3'd0;
+            pack_open         <= 1'b0;
             pack_count        <= 4'd0;
             carry_count       <= 2'd0;
             write_now         <= WRITE_NONE;
@@ -297,17 +394,24 @@ module vpkt_rx_parser (
             // Word count after a write, and after each payload column
             if (pack_written)
                 pack_count <= (pack_count == 4'd8) ? {2'd0, carry_count} : 4'd0;
-            else if (!in_frame)
+            else if (!pack_open)
                 pack_count <= 4'd0;
-            else if (pack_col) begin
+            else if (out_pack) begin
                 pack_count  <= (total >= 4'd8) ? 4'd8 : total;
                 carry_count <= (total >= 4'd8) ? total[1:0] : 2'd0;
             end
 
+            // The packing side follows the frame two columns behind
+            if (!live)
+                pack_open <= 1'b0;
+            else if (out_stop || out_start)
+                pack_open <= out_start;
+            if (out_stop)
+                end_status <= hold_status[2];
+
             if (!live) begin
                 in_frame <= 1'b0;
             end else if (frame_stop) begin
-                end_status        <= {!term_col, term_col && !length_ok, term_col && crc_ok};
                 stat_crc_error    <= term_col && head_done && length_ok && !crc_ok;
                 stat_length_error <= !(term_col && head_done && length_ok);
                 in_frame          <= start_col;
