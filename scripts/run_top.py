@@ -19,7 +19,7 @@ import vpkt_check  # noqa: E402
 
 BUILD = Path(os.environ.get("VPKT_VERIF_BUILD", ROOT / "build" / "verif"))
 CI_SET = ["basic", "all32", "burst", "pause", "drift", "wrap", "commit", "cardloss", "resets",
-          "spi_cs", "lateline", "errors", "refuse", "longpause", "farload", "cov_regs", "commit_lost", "commit_lost:1", "rx96",
+          "spi_cs", "lateline", "errors", "short_line", "refuse", "longpause", "farload", "cov_regs", "commit_lost", "commit_lost:1", "rx96",
           "all32:1", "hist_snap", "phase_step", "lane_map", "lane_errors", "link_test", "cosim_short"]
 # These would take the CI set past about 6 minutes on two jobs.
 OUTSIDE_CI = ["full", "phases", "phases:1", "phases:2", "phases:3", "idle", "idle:1", "phase_sweep",

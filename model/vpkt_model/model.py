@@ -5,9 +5,9 @@ from dataclasses import dataclass, field
 from fractions import Fraction
 
 from .arith import fixed, make_tag, ns_of, rawcol, serial_ge, tag_at_or_after
-from .cards import byte_done_ns, exact_ns, line_payload
-from .constants import (ALIGN_GUARD, ALIGN_PERIOD, BUILDER_WINDOW_SLOTS, CARDS, COMMIT, KIND_NAMES,
-                        LINE_HEADER_BYTES, MON_CRC_ERROR, MON_FRAME_WAIT, MON_LATE_SKIP,
+from .cards import byte_done_ns, data_columns, exact_ns, line_payload
+from .constants import (ALIGN_GUARD, ALIGN_PERIOD, BUILDER_WINDOW_SLOTS, CARD_LANES, CARDS, COMMIT,
+                        KIND_NAMES, LINE_HEADER_BYTES, MON_CRC_ERROR, MON_FRAME_WAIT, MON_LATE_SKIP,
                         MON_LENGTH_ERROR, MON_LINE, MON_MUTE_SKIP, MON_RING_FULL, READY_LATENCY_NS,
                         READY_UNCERTAINTY_NS, REASON_MUTED, RESET_GUARD_COLUMNS, RESTART,
                         RESTART_WINDOW_NS, SEND, SKIP, SLOT_INCREMENT, SLOT_NS, SYNC_AHEAD_COLUMNS)
@@ -50,6 +50,21 @@ class Line:
 
     def byte_time(self, index):
         return byte_done_ns(self.end_ns, len(self.payload), index)
+
+    def delivered(self):
+        """Payload bytes that reach DATA words.
+
+        The receiver holds back the last two data columns until the frame ends, and a
+        frame with a length error or an aborted one loses the payload bytes in them.
+        """
+        sent = len(self.payload)
+        if not self.aborted and sent == self.length:
+            return sent
+        if self.aborted:
+            columns = -(-(LINE_HEADER_BYTES + sent) // CARD_LANES)
+        else:
+            columns = data_columns(sent)
+        return max(0, min(sent, CARD_LANES * (columns - 2) - LINE_HEADER_BYTES))
 
 
 @dataclass
@@ -231,12 +246,13 @@ class Model:
             return
         line.status = "cut"
         offset = 0
+        delivered = line.delivered()
         for fragment in range(max(entry.fragments, 1)):
             size = entry.payload_bytes(fragment)
             first = LINE_HEADER_BYTES + offset
             last = first + size - 1
-            if offset + size > len(line.payload):
-                self.push(self.tick_at(line.byte_time(min(first, len(line.payload) + LINE_HEADER_BYTES))
+            if offset + size > delivered:
+                self.push(self.tick_at(line.byte_time(min(first, delivered + LINE_HEADER_BYTES))
                                        + READY_LATENCY_NS),
                           line.end_ns, 1, self._short, line)
                 break

@@ -51,6 +51,7 @@ module card_tx #(
   // PLAN
   real plan_time[$];
   int plan_slot[$], plan_flags[$], plan_frame[$], plan_line[$], plan_length[$], plan_err[$];
+  int plan_short[$];           // payload bytes missing against the length field
   int next_row;
 
   // FRAME UNDER WAY
@@ -86,8 +87,9 @@ module card_tx #(
   // module scope because vvp 13 crashes at start-up on size() of a queue in an automatic task.
   task automatic build_frame(input int row);
     logic [31:0] crc;
-    int length, sent;
+    int length, carried, sent;
     length = plan_length[row];
+    carried = length - plan_short[row];
     frame_bytes.delete();
     frame_bytes.push_back(8'(((plan_flags[row] & 1) << 7) | ((plan_flags[row] & 2) << 5) | (plan_slot[row] & 7)));
     frame_bytes.push_back(8'd0);
@@ -98,7 +100,7 @@ module card_tx #(
     frame_bytes.push_back(8'(length >> 8));
     frame_bytes.push_back(8'(length));
     frame_bytes.push_back(8'd0);
-    for (int i = 0; i < length; i++)
+    for (int i = 0; i < carried; i++)
       frame_bytes.push_back(pattern(i, plan_slot[row], plan_frame[row], plan_line[row]));
     crc = 32'hFFFFFFFF;
     foreach (frame_bytes[i]) crc = crc_step(crc, frame_bytes[i]);
@@ -111,7 +113,7 @@ module card_tx #(
     for (int l = 0; l < 3; l++) frame_cols.push_back(K27_7);
     sent = frame_bytes.size();
     // an aborted frame stops after half its payload, and the next frame's /A/ and /S/ follow
-    if (plan_err[row] == ERR_ABORT) sent = 3 * ((9 + length / 2) / 3);
+    if (plan_err[row] == ERR_ABORT) sent = 3 * ((9 + carried / 2) / 3);
     for (int i = 0; i < sent; i++) frame_cols.push_back({1'b0, frame_bytes[i]});
     if (plan_err[row] != ERR_ABORT)
       for (int l = 0; l < 3; l++) frame_cols.push_back(K29_7);
@@ -214,7 +216,7 @@ module card_tx #(
   endtask
 
   task automatic read_plan();
-    int fd, count, slot, flags, frame, line, length, err;
+    int fd, slot, flags, frame, line, length, err, short_bytes;
     int lane_number, lanes, number, gap;
     int first_skew[3];
     real t, width, shift, first_ppm;
@@ -263,21 +265,25 @@ module card_tx #(
     name = $sformatf("%s/card%0d.plan", run_dir, CARD);
     fd = $fopen(name, "r");
     if (fd == 0) $fatal(1, "card_tx: cannot open %s", name);
-    while (!$feof(fd)) begin
-      count = $fscanf(fd, "%f %d %d %d %d %d %d\n", t, slot, flags, frame, line, length, err);
-      if (count == 7) begin
-        plan_time.push_back(t);
-        plan_slot.push_back(slot);
-        plan_flags.push_back(flags);
-        plan_frame.push_back(frame);
-        plan_line.push_back(line);
-        plan_length.push_back(length);
-        plan_err.push_back(err);
-      end else if (count > 0) begin
+    // The eighth column, the payload bytes a line lacks against its length field, is
+    // optional. It is read in a second pass, because Verilator's $sscanf returns -1 and
+    // not the count so far when the text ends before the last conversion.
+    while ($fgets(text, fd) != 0) begin
+      if ($sscanf(text, "%s", word) != 1) continue;
+      if ($sscanf(text, "%f %d %d %d %d %d %d", t, slot, flags, frame, line, length, err) != 7)
         $fatal(1, "card_tx: bad row in %s", name);
-      end else begin
-        break;
-      end
+      if ($sscanf(text, "%f %d %d %d %d %d %d %d", t, slot, flags, frame, line, length, err, short_bytes) != 8)
+        short_bytes = 0;
+      if (short_bytes < 0 || short_bytes > length || (short_bytes != 0 && err != 0))
+        $fatal(1, "card_tx: bad short line row in %s", name);
+      plan_time.push_back(t);
+      plan_slot.push_back(slot);
+      plan_flags.push_back(flags);
+      plan_frame.push_back(frame);
+      plan_line.push_back(line);
+      plan_length.push_back(length);
+      plan_err.push_back(err);
+      plan_short.push_back(short_bytes);
     end
     $fclose(fd);
   endtask
@@ -392,9 +398,9 @@ module card_tx #(
 
       row = lane_end_row[slow_lane];
       if (row >= 0)
-        $fdisplay(log_fd, "line %0d %0d %0d %0d %0d %0d %0d %.3f %.3f", row, plan_slot[row],
+        $fdisplay(log_fd, "line %0d %0d %0d %0d %0d %0d %0d %.3f %.3f %0d", row, plan_slot[row],
                   plan_flags[row], plan_frame[row], plan_line[row], plan_length[row],
-                  plan_err[row], frame_start[row], t_bit);
+                  plan_err[row], frame_start[row], t_bit, plan_short[row]);
     end
   end
 

@@ -59,6 +59,11 @@ def has_mask_top():
     return "MASK_TOP" in vpkt_regs.TABLES["FLOW_TABLE"]["entry"]
 
 
+def short_bytes(row):
+    """Payload bytes that a planned line lacks against its length field."""
+    return row[8] if len(row) > 8 else 0
+
+
 def card_line_columns(length):
     """Columns one line takes on its card link: /A/, /S/, data, /T/."""
     return 3 + -(-(9 + length + 4) // 3)
@@ -250,23 +255,33 @@ class Scenario:
 
     # CARD LINES
     def line(self, flow, frame, line, send_tb, flags=None, err=0, length=None, slot=None,
-             deadline=None):
-        """Plans one line frame. A deadline (testbench ns) is the time its first packet is due."""
+             deadline=None, short=0):
+        """Plans one line frame. A deadline (testbench ns) is the time its first packet is due.
+
+        short is the number of payload bytes that the line lacks against its length field.
+        Its CRC covers the bytes it carries, and its pad fills the last column."""
         if flags is None:
             flags = (1 if line == 0 else 0) | (2 if line == flow.lines - 1 else 0)
-        self.cards[flow.card]["rows"].append(
-            [float(send_tb), flow.slot if slot is None else slot, flags, frame & 0xFFFF, line,
-             flow.L if length is None else length, err, deadline])
+        row = [float(send_tb), flow.slot if slot is None else slot, flags, frame & 0xFFFF, line,
+               flow.L if length is None else length, err, deadline]
+        if short:
+            if err or not 0 < short <= row[5]:
+                raise ValueError(f"{self.name}: a line {short} bytes short of {row[5]} with error {err}")
+            row.append(short)
+        self.cards[flow.card]["rows"].append(row)
 
-    def frame_lines(self, flow, frame, lead_ns, skip_lines=(), errors=None, late=()):
-        """Plans every line of one frame, each lead_ns ahead of its first packet."""
+    def frame_lines(self, flow, frame, lead_ns, skip_lines=(), errors=None, late=(), short=None):
+        """Plans every line of one frame, each lead_ns ahead of its first packet.
+
+        errors and short map a line number to its error code and to the payload bytes it lacks."""
         errors = errors or {}
+        short = short or {}
         for line in range(flow.lines):
             if line in skip_lines:
                 continue
             due = self.tb_time(flow.packet_time(frame, line * flow.K))
             self.line(flow, frame, line, due - lead_ns, err=errors.get(line, 0),
-                      deadline=None if line in late else due)
+                      deadline=None if line in late else due, short=short.get(line, 0))
 
     def card_timeline(self, card):
         """Estimated start and end of every planned row on one card link."""
@@ -280,7 +295,7 @@ class Scenario:
                 timeline.append((row, row[0], free))
                 continue
             start = max(free, row[0])
-            end = start + card_line_columns(row[5]) * column
+            end = start + card_line_columns(row[5] - short_bytes(row)) * column
             timeline.append((row, start, end))
             free = end
         return timeline
@@ -390,7 +405,8 @@ class Scenario:
             rows = sorted(info["rows"], key=lambda r: r[0])
             with open(run_dir / f"card{card}.plan", "w") as stream:
                 for r in rows:
-                    stream.write("%.1f %d %d %d %d %d %d\n" % tuple(r[:7]))
+                    stream.write("%.1f %d %d %d %d %d %d" % tuple(r[:7])
+                                 + (f" {short_bytes(r)}\n" if short_bytes(r) else "\n"))
             info["rows"] = rows
         with open(run_dir / "spi.plan", "w") as stream:
             for t, command, address, data, half, hold, _ in self.spi:

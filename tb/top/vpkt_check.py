@@ -389,14 +389,18 @@ def card_lines(logs, grid, card):
         if r[0] != "line":
             continue
         err, length = int(r[7]), int(r[6])
+        # a short line carries fewer payload bytes than its length field gives
+        carried = length - (int(r[10]) if len(r) > 10 else 0)
         item = {"end_ns": ns_text(grid.model_ns(float(r[9]))), "slot": int(r[2]),
                 "frame": int(r[4]), "line": int(r[5]), "first": bool(int(r[3]) & 1),
                 "last": bool(int(r[3]) & 2), "length": length}
+        if carried != length:
+            item["bytes"] = carried
         if err == 1:
             item["crc_error"] = True
         elif err == 2:
             item["aborted"] = True
-            item["bytes"] = max(0, 3 * ((9 + length // 2) // 3) - 9)
+            item["bytes"] = max(0, 3 * ((9 + carried // 2) // 3) - 9)
         lines.append(item)
     for r in logs["cards"][card]:
         if r[0] == "cut":
