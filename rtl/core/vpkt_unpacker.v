@@ -353,7 +353,7 @@ module vpkt_unpacker #(
     reg        note_length;
     reg        note_drop;
     wire       notes_left = note_received || note_crc || note_length || note_drop;
-    wire       end_crc    = in_is_end && !in_data[0] && !in_data[2];
+    wire       end_crc    = in_is_end && !in_data[0] && !in_data[1] && !in_data[2];
     wire       end_length = !in_is_end || in_data[1] || in_data[2];
     wire       line_ends  = in_is_end || in_is_head;
 

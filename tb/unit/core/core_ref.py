@@ -154,7 +154,7 @@ class Model:
             return
         crc_ok, length_error, aborted = end
         codes = set(codes) | {EV_RECEIVED}
-        if not crc_ok and not aborted:
+        if not crc_ok and not length_error and not aborted:
             codes.add(EV_CRC)
         if length_error or aborted:
             codes.add(EV_LENGTH)

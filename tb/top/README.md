@@ -43,6 +43,7 @@ scripts/run_top.py --check-only basic
 | cosim | outside CI (`make long`, about 20 minutes, 17 ms simulated): the host library's bring-up, the lane margin of every card, three flows, one removed and one added while running through the library's change at a frame start, two snapshots with the frozen bank read back, the full sweep of card 1 (choice 14), the coded link test with one error inserted on lane 5, and the counters |
 | cosim_sweep | outside CI (`make long`, about 15 minutes, 12.5 ms simulated): the library's full sweep of card 1 with `+pll_step_origin=7`, so the IDDRX2F model's bad steps are 31, 0, 15 and 16; the runs 1 to 14 and 17 to 30 are equal and the library must choose step 7, the middle of the one that starts lower (B1) |
 | errors | CRC errors, aborted lines, a line whose length disagrees with the table |
+| short_line | lines short of their header's length by 1, 3, 4 and 6 bytes (pads 0, 1 and 2, some filling the expected columns) for K = 1 and K = 3, and one line short by 155 bytes; each short fragment's turn is an empty slot, the earlier fragments of a K = 3 line are sent, and LENGTH_ERRORS, CRC_ERRORS, MISSING, PACKETS and LINES equal the model's |
 | refuse | a commit refused because receiver 1 of an enabled flow is one column below `TAU_MIN`, a shadow write refused while it is pending, the flags read as a host would, then the corrected commit taken (V4) |
 | commit_lost | table A taken a frame before a scheduler reset, which leaves IRQ_FLAGS.commit_lost clear; then a commit that removes flows 1 and 2, due in the frame after a second scheduler reset, lost to it: commit_lost set with commit_taken clear, STATUS showing the old bank and no commit_busy, the flag cleared and read clear, and the same commit repeated without a shadow write and taken a frame after the lost one was due, with the turns of flows 1 and 2 in that frame compared with the model; IRQ_ENABLE.commit_lost is written and read back, and `host_irq_n` is not observed |
 | commit_lost:1 | a commit outstanding through core resets (B10): table C written, then a core reset before its time, after which STATUS.commit_busy still reads 1 and a shadow write (a new destination for flow 0) is refused with the busy flag, then a scheduler reset before the time loses it with commit_lost set, commit_taken clear, the old bank and no commit_busy, and the repeat is taken; table D taken by the scheduler in the middle of a 15.6 us core reset (RESET_HOLD 390), read after the release as the new bank with commit_taken set and no busy or lost flag; table E taken by the scheduler and a scheduler reset on the oscillator edge 20 to 60 ns into the slot of its COMMIT record, before the core passes it, read as commit_taken and commit_lost both set with the old bank and table D's flows restarted, then repeated and taken |
@@ -69,7 +70,7 @@ Every plan is a text file with one row a line.
 | File | Row |
 |---|---|
 | `cardN.cfg` | ppm, lane skews in symbols, and optionally the start phase of the card clock in ns; then optional rows `eye LANE ZONE OFFSET FROM` (ps, ps, ns), `dead LANE` and `corrupt LANES FROM COUNT GAP` (lane mask, ns, errors, columns), described below |
-| `cardN.plan` | earliest send ns, slot, flags (1 first, 2 last line), frame, line, length, error (1 CRC bit, 2 abort, 3 clock stop, 4 lanes low; for 3 and 4 the length is the outage in ns) |
+| `cardN.plan` | earliest send ns, slot, flags (1 first, 2 last line), frame, line, length, error (1 CRC bit, 2 abort, 3 clock stop, 4 lanes low; for 3 and 4 the length is the outage in ns), and optionally the payload bytes that the line lacks against its length field (error 0 only; the CRC covers the bytes sent and the pad fills the last column) |
 | `spi.plan` | start ns, command, word address, data, SCLK half period ns, CS_n hold after the last rising edge ns |
 | `pause.plan`, `reset.plan` | ns, level |
 | `timing.cfg`, `timing.plan` | oscillator ppm, 1PPS period ns, 1PPS width ns, and optionally the oscillator start phase in ns; outages as ns, source (0 reference, 1 1PPS), level; source 2 moves every later 1PPS edge by the level in ns |
@@ -86,6 +87,7 @@ The card model logs these rows in `cardN.log` as it takes them:
 | `eye` | time of the column that takes the row, lane, zone ps, offset ps |
 | `dead` | lane |
 | `corrupt` | time of the column that carries the error, lane mask, errors planted so far |
+| `line` | plan row, slot, flags, frame, line, length, error, start and end time of the frame, payload bytes lacking |
 
 The PLL model of cards 1 and 3 keeps running through a clock stop and comes back at another phase, so a scenario that compares maps after a stop stops card 0 or 2.
 
