@@ -72,6 +72,8 @@ judge_fail() {
         echo "FAIL $name: the check did not run ($(head -1 $out/$name.log))"; status=1
     elif passed $name; then
         echo "FAIL $name: the check did not catch it"; status=1
+    elif ! grep -q -E 'ERROR|FAIL' $out/$name.log; then
+        echo "FAIL $name: the run stopped without a failure of its own ($(tail -1 $out/$name.log))"; status=1
     else
         echo "PASS $name: caught ($(grep -m1 -E 'ERROR|FAIL' $out/$name.log | sed 's/^[0-9]* //'))"
     fi
@@ -92,7 +94,7 @@ if grep -q '^PASS' $out/dec.log; then grep '^PASS' $out/dec.log; else tail -5 $o
 # SECOND SIMULATOR
 # Icarus is the slowest run and needs no Verilator build, so it starts first.
 rm -f $out/icarus.rc $out/icarus.log
-start icarus sh -c "iverilog -g2012 -I$tb -o $out/tb.vvp $tb/tb_card_rx.sv $rtl && vvp -n $out/tb.vvp +seed=13 +frames=25 +max_length=300"
+start icarus sh -c "iverilog -g2012 -I$tb -o $out/tb.vvp $tb/tb_card_rx.sv $rtl && vvp -n $out/tb.vvp +seed=13 +frames=25 +max_length=300 +directed=1"
 listed="$listed run:icarus"
 
 # RECEIVER
@@ -112,6 +114,7 @@ mutant() {
     fi
 }
 mutant crc_residue vpkt_rx_parser.v "s/RESIDUE_PAD1 = 32'h39DD08E2/RESIDUE_PAD1 = 32'h39DD08E3/"
+mutant pad_length vpkt_rx_parser.v "s/ \&\& (residue_match || !other_match);/;/"
 mutant deskew_limit_4 vpkt_rx_deskew.v "s/parameter SKEW_LIMIT = 5 /parameter SKEW_LIMIT = 4 /"
 mutant deskew_limit_6 vpkt_rx_deskew.v "s/parameter SKEW_LIMIT = 5 /parameter SKEW_LIMIT = 6 /"
 mutant deskew_no_undo vpkt_rx_deskew.v "s/locked    <= col_align == 3'b111;/locked    <= 1'b1;/"
@@ -162,11 +165,20 @@ else
     tail -20 $out/obj_lane_map.log; echo "FAIL lane map build"; status=1
 fi
 
+# Only the directed frames send lines one or two bytes off L in the columns that L gives,
+# so this copy runs them alone, in Icarus, to save a build. It takes as long as the two
+# long runs below and starts with them.
+rm -f $out/pad_length.rc
+start pad_length sh -c "iverilog -g2012 -I$tb -o $out/pad_length.vvp $tb/tb_card_rx.sv $out/mutant_pad_length/*.v rtl/cdc/*.v && vvp -n $out/pad_length.vvp +seed=13 +frames=0 +max_length=300 +directed=1"
+listed="$listed fail:pad_length"
+
 if [ $built -eq 0 ]; then
     # The two long runs start first, as they set the total time.
     run align8_skew30_searches +seed=61 +frames=1200 +max_length=200 +skew=30 +align_gap=8 +card_resets=149 +idle_training=1 +redraw=1 +min_searches=150
     run align8_skew33_searches +seed=60 +frames=1200 +max_length=200 +skew=33 +align_gap=8 +card_resets=149 +idle_training=1 +redraw=1 +min_searches=150
     expect_fail deskew_limit_6 $out/obj_deskew_limit_6/Vtb_card_rx +seed=61 +frames=1200 +max_length=200 +skew=30 +align_gap=8 +card_resets=149 +idle_training=1 +redraw=1 +min_searches=150
+    run directed      +seed=30 +frames=100 +directed=1
+    run directed_skew +seed=31 +frames=100 +directed=1 +skew=30 +ppm=-300 +align_gap=8
     run clean_1      +seed=1 +frames=400
     run clean_2      +seed=2 +frames=400 +ppm=300
     run clean_3      +seed=3 +frames=400 +ppm=-300 +max_length=4000

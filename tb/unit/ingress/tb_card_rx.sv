@@ -25,6 +25,7 @@ module tb_card_rx;
     integer min_searches = 0;      // deskew searches that must run, some dropping a held /A/
     integer redraw      = 0;       // new lane offsets and phases at every card reset
     integer false_lead  = 0;       // columns from the false /A/ to the real one, or 0 for 1 to 3 in turn
+    integer directed    = 0;       // send the directed frames once the link is first up
     integer rs;
 
     localparam integer UI_PS     = 1667;
@@ -142,9 +143,14 @@ module tb_card_rx;
     integer    frame_mask_word [0:MAX_FRAMES-1];
     integer    frame_mask_byte [0:MAX_FRAMES-1];
     integer    frame_epoch [0:MAX_FRAMES-1];
+    integer    frame_pulse [0:MAX_FRAMES-1];
+    integer    frame_directed [0:MAX_FRAMES-1];   // directed frame number, or -1
     reg        frame_up [0:MAX_FRAMES-1];
     integer    runts = 0;
     reg        bad_done = 1'b0;
+    reg [8*48-1:0] directed_label [0:255];
+    reg [2:0]  directed_fault [0:255];       // words, arrival, event pulses
+    integer    directed_total = 0;
     integer    frames_up = 0;
     integer    injected = 0;
 
@@ -208,18 +214,33 @@ module tb_card_rx;
         end
     endtask
 
-    task make_frame;
-        integer kind, length, field, total, data_cols, cut, i, n, avail, take, w;
-        integer inject_byte;
-        reg [1:0] inject_lane;
-        reg [31:0] crc;
-        reg [63:0] word;
-        reg        length_error, crc_good;
+    // Frame ends
+    localparam integer ENDING_TERM  = 0;
+    localparam integer ENDING_START = 1;     // the next frame's /S/ follows at once
+    localparam integer ENDING_IDLE  = 2;
+    localparam integer ENDING_MIXED = 3;
+
+    // Event pulse that a frame must give
+    localparam integer PULSE_NONE   = 0;
+    localparam integer PULSE_CRC    = 1;
+    localparam integer PULSE_LENGTH = 2;
+
+    // The CRC checks when the 4 bytes after the first count bytes are their CRC and
+    // every byte after those up to received is a zero pad byte.
+    function crc_checks(input integer count, input integer received);
+        integer i;
         begin
-            if (frame_total >= MAX_FRAMES - 1 || word_total >= MAX_WORDS - 10000) begin
-                fail("testbench records full");
-                $finish;
-            end
+            crc_checks = crc32(0, count) == {stream[count + 3], stream[count + 2],
+                                             stream[count + 1], stream[count]};
+            for (i = count + 4; i < received; i = i + 1)
+                if (stream[i] != 8'h00)
+                    crc_checks = 1'b0;
+        end
+    endfunction
+
+    task make_frame;
+        integer kind, length, field, n;
+        begin
             // 0 clean, 1 CRC, 2 length too long, 3 too short, 4 /S/ abort, 5 /I/ abort,
             // 6 mixed column abort, 7 cut in the header, 8 symbol error
             n = rnd(100);
@@ -237,6 +258,26 @@ module tb_card_rx;
                 field = length + 1 + rnd(20);
             if (kind == 3)
                 field = (length == 0) ? 5 : length - 1 - rnd((length < 20) ? length : 20);
+            build_frame(kind, length, field, -1, -1, -1);
+        end
+    endtask
+
+    // A frame of the given kind with length payload bytes and L = field. A cut or an
+    // ending of -1 is drawn as the kind draws it.
+    task build_frame(input integer kind, input integer length, input integer field,
+                     input integer cut_asked, input integer ending_asked, input integer directed_index);
+        integer total, data_cols, cut, ending, i, n, take, w;
+        integer field_cols, field_pad, pad;
+        integer inject_byte;
+        reg [1:0] inject_lane;
+        reg [31:0] crc;
+        reg [63:0] word;
+        reg        aborted, length_error, crc_good, other_pad;
+        begin
+            if (frame_total >= MAX_FRAMES - 1 || word_total >= MAX_WORDS - 10000) begin
+                fail("testbench records full");
+                $finish;
+            end
 
             // Header with random reserved bits, which HEAD must not carry
             stream[0] = rnd(256);
@@ -268,23 +309,49 @@ module tb_card_rx;
             data_cols = total / 3;
 
             cut = data_cols;
-            if (kind >= 4 && kind <= 6)
+            if (cut_asked >= 0)
+                cut = cut_asked;
+            else if (kind >= 4 && kind <= 6)
                 cut = 3 + rnd(data_cols - 2);
-            if (kind == 7)
+            else if (kind == 7)
                 cut = rnd(3);
+            ending = (ending_asked >= 0) ? ending_asked : (kind == 4) ? ENDING_START :
+                     (kind == 5) ? ENDING_IDLE : (kind == 6) ? ENDING_MIXED :
+                     (kind == 7) ? -1 : ENDING_TERM;
 
             // EXPECTED WORDS
+            // The last two data columns are held until the frame ends. A frame that ends
+            // in /T/ with its length right packs their payload bytes, and every other frame
+            // loses them. Its length is right when the column count is the one L gives and
+            // the CRC does not check with another pad length instead.
             frame_line[frame_total]      = frame_total % 65536;
             frame_start[frame_total]     = word_total;
             frame_mask_word[frame_total] = -1;
             frame_mask_byte[frame_total] = -1;
-            if (kind == 7) begin
+            frame_directed[frame_total]  = directed_index;
+            if (cut < 3) begin
                 runts = runts + 1;
+                frame_pulse[frame_total] = PULSE_LENGTH;
             end else begin
                 expect_push(2'd1, 4'd0, {stream[6], stream[7], stream[4], stream[5], stream[2],
                                          stream[3], 8'd0, stream[0][7:6], 3'd0, stream[0][2:0]});
-                avail = (cut - 3) * 3;
-                take  = (field < avail) ? field : avail;
+                field_cols   = (13 + field + 2) / 3;
+                field_pad    = 3 * field_cols - 13 - field;
+                aborted      = ending != ENDING_TERM;
+                length_error = !aborted && cut != field_cols;
+                crc_good     = 1'b0;
+                if (!aborted && cut == field_cols && kind != 8) begin
+                    crc_good  = crc_checks(9 + field, 3 * cut);
+                    other_pad = 1'b0;
+                    for (pad = 0; pad < 3; pad = pad + 1)
+                        if (pad != field_pad && crc_checks(3 * cut - 4 - pad, 3 * cut))
+                            other_pad = 1'b1;
+                    length_error = !crc_good && other_pad;
+                end
+
+                take = (aborted || length_error) ? 3 * (cut - 2) - 9 : field;
+                if (take > field)
+                    take = field;
                 for (w = 0; w < take; w = w + 8) begin
                     word = 64'd0;
                     n = (take - w < 8) ? take - w : 8;
@@ -296,25 +363,17 @@ module tb_card_rx;
                     end
                     expect_push(2'd0, n[3:0], word);
                 end
-                if (kind >= 4 && kind <= 6) begin
-                    expect_push(2'd2, 4'd0, 64'd4);
-                end else begin
-                    length_error = data_cols != (13 + field + 2) / 3;
-                    crc_good = !length_error && kind != 8 &&
-                               crc32(0, 9 + field) == {stream[12 + field], stream[11 + field],
-                                                       stream[10 + field], stream[9 + field]};
-                    for (i = 13 + field; i < total; i = i + 1)
-                        if (stream[i] != 8'h00)
-                            crc_good = 1'b0;
-                    expect_push(2'd2, 4'd0, {62'd0, length_error, crc_good});
-                end
+                expect_push(2'd2, 4'd0, {61'd0, aborted, length_error, crc_good});
+                frame_pulse[frame_total] = (aborted || length_error) ? PULSE_LENGTH :
+                                           crc_good ? PULSE_NONE : PULSE_CRC;
             end
             frame_words[frame_total] = word_total - frame_start[frame_total];
 
             // The deliberate fault corrupts one clean line after its expectation is fixed.
             if (card_up)
                 frames_up = frames_up + 1;
-            if (bad_input != 0 && !bad_done && frames_up >= 20 && kind == 0 && length > 0) begin
+            if (bad_input != 0 && !bad_done && frames_up >= 20 && kind == 0 && length > 0 &&
+                directed_index < 0) begin
                 stream[9] = stream[9] ^ 8'h01;
                 bad_done  = 1'b1;
             end
@@ -329,12 +388,15 @@ module tb_card_rx;
                 else
                     push_column({5'd0, 3'b000, stream[3*i + 2], stream[3*i + 1], stream[3*i]});
             end
-            case (kind)
-                4: start_next = 1'b1;
-                5: push_control(K_I);
-                6: push_column({5'd0, 3'b001, 8'h00, 8'h00, K_I});
-                7: if (rnd(2) == 0) push_control(K_T); else start_next = 1'b1;
-                default: push_control(K_T);
+            // A random frame cut in its header draws its end only here, which keeps each
+            // seed's sequence of frames.
+            if (ending < 0)
+                ending = (rnd(2) == 0) ? ENDING_TERM : ENDING_START;
+            case (ending)
+                ENDING_START: start_next = 1'b1;
+                ENDING_IDLE:  push_control(K_I);
+                ENDING_MIXED: push_column({5'd0, 3'b001, 8'h00, 8'h00, K_I});
+                default:      push_control(K_T);
             endcase
             if (kind == 8)
                 injected = injected + 1;
@@ -759,6 +821,14 @@ module tb_card_rx;
         required = frame_up[f] && frame_epoch[f] == epoch;
     endfunction
 
+    task note_directed(input integer f, input [2:0] fault);
+        if (f >= 0 && frame_directed[f] >= 0) begin
+            directed_fault[frame_directed[f]] = directed_fault[frame_directed[f]] | fault;
+            if (errors <= 20)
+                $display("    directed frame %0d: %0s", frame_directed[f], directed_label[frame_directed[f]]);
+        end
+    endtask
+
     always @(posedge core_clk) begin : reader
         reg [71:0] word;
         reg [71:0] want;
@@ -809,8 +879,10 @@ module tb_card_rx;
                     garbage = garbage + 1;
                 end else begin
                     while (next_frame < f) begin
-                        if (frame_words[next_frame] != 0 && required(next_frame))
+                        if (frame_words[next_frame] != 0 && required(next_frame)) begin
                             fail("line missing");
+                            note_directed(next_frame, 3'b010);
+                        end
                         if (frame_words[next_frame] != 0)
                             skipped = skipped + 1;
                         next_frame = next_frame + 1;
@@ -851,6 +923,7 @@ module tb_card_rx;
                     fail("card word differs");
                     if (errors <= 20)
                         $display("    line %0d word %0d: got %h want %h", current, position, word, want);
+                    note_directed(current, 3'b001);
                 end
                 position = position + 1;
                 if (word[71:70] == 2'd2 || (!line_broken && position >= frame_words[current])) begin
@@ -950,10 +1023,152 @@ module tb_card_rx;
         end
     endtask
 
+    // DIRECTED FRAMES
+    // Each frame goes alone, and its event pulses are counted once it has left the
+    // parser. A frame that ends in /S/ is closed by a short clean frame, whose pulses
+    // are counted with it. The list is built first and sent from one place, because
+    // each call of the frame builder is inlined, which tripled the build time.
+    localparam integer PARSE_CYCLES = 64;
+    integer directed_kind [0:255];
+    integer directed_length [0:255];
+    integer directed_field [0:255];
+    integer directed_cut [0:255];
+    integer directed_ending [0:255];
+
+    function [8*5-1:0] ending_name(input integer ending);
+        ending_name = (ending == ENDING_TERM) ? "/T/" : (ending == ENDING_START) ? "/S/" :
+                      (ending == ENDING_IDLE) ? "/I/" : "mixed";
+    endfunction
+
+    task plan(input integer kind, input integer length, input integer field,
+              input integer cut, input integer ending, input [8*48-1:0] label);
+        begin
+            directed_kind[directed_total]   = kind;
+            directed_length[directed_total] = length;
+            directed_field[directed_total]  = field;
+            directed_cut[directed_total]    = cut;
+            directed_ending[directed_total] = ending;
+            directed_label[directed_total]  = label;
+            directed_fault[directed_total]  = 3'b000;
+            directed_total = directed_total + 1;
+        end
+    endtask
+
+    // Payload lengths 32, 31 and 30 give pads of 0, 1 and 2 in 15 data columns.
+    task plan_directed;
+        integer shortfall, pad, cut, ending, n;
+        reg [8*48-1:0] label;
+        begin
+            // Right length
+            for (pad = 0; pad < 3; pad = pad + 1) begin
+                $sformat(label, "right length, pad %0d", pad);
+                plan(0, 32 - pad, 32 - pad, -1, ENDING_TERM, label);
+                $sformat(label, "right length, pad %0d, CRC error", pad);
+                plan(1, 32 - pad, 32 - pad, -1, ENDING_TERM, label);
+            end
+            plan(0, 0, 0, -1, ENDING_TERM, "no payload");
+
+            // Short of L, by the line's own pad and by more
+            for (shortfall = 1; shortfall <= 11; shortfall = shortfall + 1)
+                for (pad = 0; pad < 3; pad = pad + 1)
+                    if (shortfall <= 6 || pad == shortfall % 3) begin
+                        $sformat(label, "short by %0d, line pad %0d", shortfall, pad);
+                        plan(0, 32 - pad, 32 - pad + shortfall, -1, ENDING_TERM, label);
+                    end
+            plan(1, 31, 32, -1, ENDING_TERM, "short by 1, line pad 1, CRC error");
+            plan(1, 30, 31, -1, ENDING_TERM, "short by 1, line pad 2, CRC error");
+            plan(1, 30, 32, -1, ENDING_TERM, "short by 2, line pad 2, CRC error");
+            plan(0, 200, 1200, -1, ENDING_TERM, "short by 1000");
+            plan(0, 0, 1, -1, ENDING_TERM, "no payload, L 1");
+            plan(0, 0, 2, -1, ENDING_TERM, "no payload, L 2");
+            plan(0, 0, 3, -1, ENDING_TERM, "no payload, L 3");
+            plan(0, 0, 1500, -1, ENDING_TERM, "no payload, L 1500");
+
+            // Long for L
+            for (shortfall = 1; shortfall <= 2; shortfall = shortfall + 1)
+                for (pad = 0; pad < 3; pad = pad + 1) begin
+                    $sformat(label, "long by %0d, line pad %0d", shortfall, pad);
+                    plan(0, 32 - pad, 32 - pad - shortfall, -1, ENDING_TERM, label);
+                end
+            plan(1, 32, 31, -1, ENDING_TERM, "long by 1, line pad 0, CRC error");
+            plan(1, 31, 30, -1, ENDING_TERM, "long by 1, line pad 1, CRC error");
+            plan(1, 32, 30, -1, ENDING_TERM, "long by 2, line pad 0, CRC error");
+            plan(0, 1, 0, -1, ENDING_TERM, "long by 1, L 0");
+            plan(0, 2, 0, -1, ENDING_TERM, "long by 2, L 0");
+            plan(0, 40, 33, -1, ENDING_TERM, "long by 7");
+
+            // Aborted in the last four data columns, the last two of which hold the CRC
+            n = 0;
+            for (pad = 0; pad < 3; pad = pad + 1)
+                for (cut = 12; cut <= 15; cut = cut + 1) begin
+                    ending = ENDING_START + n % 3;
+                    $sformat(label, "%0s after %0d of 15 columns, pad %0d", ending_name(ending), cut, pad);
+                    plan(0, 32 - pad, 32 - pad, cut, ending, label);
+                    n = n + 1;
+                end
+
+            // Cut in the header or just after it
+            for (cut = 0; cut <= 5; cut = cut + 1)
+                for (ending = ENDING_TERM; ending <= ENDING_MIXED; ending = ending + 1)
+                    if (cut < 3 ? ending != ENDING_MIXED : ending != ENDING_IDLE) begin
+                        $sformat(label, "%0s after %0d of 15 columns", ending_name(ending), cut);
+                        plan(0, 32, 32, cut, ending, label);
+                    end
+        end
+    endtask
+
+    task send_directed;
+        integer index, part, first, last, f, crc_want, length_want, crc_before, length_before;
+        integer start_epoch;
+        begin
+            plan_directed;
+            start_epoch = epoch;
+            start_next  = 1'b0;
+            for (index = 0; index < directed_total; index = index + 1) begin
+                crc_before    = count_crc;
+                length_before = count_length;
+                first         = frame_total;
+                push_align;
+                for (part = 0; part < 2; part = part + 1)
+                    if (part == 0 || start_next) begin
+                        start_next = 1'b0;
+                        build_frame((part == 0) ? directed_kind[index] : 0,
+                                    (part == 0) ? directed_length[index] : 3,
+                                    (part == 0) ? directed_field[index] : 3,
+                                    (part == 0) ? directed_cut[index] : -1,
+                                    (part == 0) ? directed_ending[index] : ENDING_TERM, index);
+                    end
+
+                last = sent_total + columns.size();
+                while (sent_total < last)
+                    @(posedge sclk);
+                repeat (PARSE_CYCLES) @(posedge sclk);
+
+                crc_want    = 0;
+                length_want = 0;
+                for (f = first; f < frame_total; f = f + 1) begin
+                    crc_want    = crc_want + (frame_pulse[f] == PULSE_CRC);
+                    length_want = length_want + (frame_pulse[f] == PULSE_LENGTH);
+                end
+                if (count_crc - crc_before != crc_want || count_length - length_before != length_want) begin
+                    fail("event pulses differ for a directed frame");
+                    directed_fault[index] = directed_fault[index] | 3'b100;
+                    if (errors <= 20)
+                        $display("    directed frame %0d: %0s: stat_crc_error %0d want %0d, stat_length_error %0d want %0d",
+                                 index, directed_label[index], count_crc - crc_before, crc_want,
+                                 count_length - length_before, length_want);
+                end
+            end
+            if (epoch != start_epoch)
+                fail("link disturbed during the directed frames");
+        end
+    endtask
+
     integer snap_crc, snap_length, snap_symbol, snap_realign, snap_end_crc, snap_end_length;
     integer snap_runts, snap_injected, snap_epoch;
     integer event_index;
     integer events;
+    integer failed;
     integer slip_lane;
     integer slip_bits;
     integer realign_before;
@@ -980,6 +1195,7 @@ module tb_card_rx;
         if (!$value$plusargs("idle_training=%d", idle_training)) idle_training = 0;
         if (!$value$plusargs("min_searches=%d", min_searches)) min_searches = 0;
         if (!$value$plusargs("redraw=%d", redraw)) redraw = 0;
+        if (!$value$plusargs("directed=%d", directed)) directed = 0;
         rs = seed;
         sclk_half = 10.0 / 3.0 * (1.0 + ppm * 1.0e-6);
 
@@ -1005,6 +1221,8 @@ module tb_card_rx;
         snap_crc = count_crc; snap_length = count_length; snap_symbol = count_symbol;
         snap_realign = count_realign; snap_end_crc = end_crc_bad; snap_end_length = end_length_bad;
         snap_runts = runts; snap_injected = injected; snap_epoch = epoch;
+        if (directed != 0)
+            send_directed;
         traffic_on = 1'b1;
 
         events = card_resets + clock_stops + core_resets + slips;
@@ -1086,8 +1304,10 @@ module tb_card_rx;
 
         // Every line still owed must have been excused by an event
         while (next_frame < serial_frame) begin
-            if (frame_words[next_frame] != 0 && required(next_frame))
+            if (frame_words[next_frame] != 0 && required(next_frame)) begin
                 fail("line never arrived");
+                note_directed(next_frame, 3'b010);
+            end
             next_frame = next_frame + 1;
         end
 
@@ -1146,6 +1366,21 @@ module tb_card_rx;
                 fail("a lock on a false /A/ was not undone");
             if (flight_max > IN_FLIGHT)
                 fail("an /A/ took longer to reach the deskew than the injection allows for");
+        end
+        if (directed != 0) begin
+            failed = 0;
+            for (event_index = 0; event_index < directed_total; event_index = event_index + 1)
+                if (directed_fault[event_index] != 3'b000) begin
+                    failed = failed + 1;
+                    $display("ERROR directed frame %0d, %0s: words %0s, arrival %0s, event pulses %0s",
+                             event_index, directed_label[event_index],
+                             directed_fault[event_index][0] ? "bad" : "ok",
+                             directed_fault[event_index][1] ? "bad" : "ok",
+                             directed_fault[event_index][2] ? "bad" : "ok");
+                end
+            $display("directed frames %0d, failed %0d", directed_total, failed);
+            if (directed_total == 0)
+                fail("no directed frame was sent");
         end
         if (errors == 0 && received > 0)
             $display("PASS tb_card_rx seed %0d", seed);
