@@ -121,13 +121,15 @@ module bridge_rx (
   task automatic coded_column(input logic [15:0][8:0] col);
     bit all_i, all_a, any_k;
     logic [7:0] value;
+    logic [8:0] symbol;                // Icarus takes no bit select after a variable index
     all_i = 1;
     all_a = 1;
     any_k = 0;
     for (int l = 0; l < 16; l++) begin
       all_i &= col[l] == K28_5;
       all_a &= col[l] == K28_3;
-      any_k |= col[l][8];
+      symbol = col[l];
+      any_k |= symbol[8];
     end
 
     if (coded_since_a >= 0) coded_since_a++;
@@ -165,7 +167,8 @@ module bridge_rx (
       coded_data_columns++;
       for (int b = 0; b < 8; b++) begin
         for (int l = 0; l < 16; l++) begin
-          value = col[l][7:0];
+          symbol = col[l];
+          value = symbol[7:0];
           prbs_take(l, value[b], b, coded_known ? coded_data_bits + 1 : -1);
         end
         coded_data_bits++;
@@ -173,7 +176,8 @@ module bridge_rx (
     end
   endtask
 
-  task automatic window_close();
+  // A function, because Icarus calls no task from a final block
+  function automatic void window_close();
     if (test_mode == 0) return;
     for (int l = 0; l < 16; l++)
       $fdisplay(log_fd, "prbs %.3f %0d %0d %0d %.3f %0d %0d %0d %0d", $realtime, test_mode, l,
@@ -182,7 +186,7 @@ module bridge_rx (
     if (test_mode == 2)
       $fdisplay(log_fd, "prbs_coded %.3f %0d %0d %0d %0d %0d", $realtime, coded_opening, coded_relocks,
                 coded_faults, coded_a_columns, coded_data_columns);
-  endtask
+  endfunction
 
   task automatic window_open(input int mode);
     window_close();
