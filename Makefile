@@ -59,7 +59,7 @@ top-rules:
 	sh tb/top/rules.sh
 
 full:
-	python3 scripts/run_top.py --timeout 4000 full
+	python3 scripts/run_top.py --timeout 7000 full
 
 long:
 	python3 scripts/run_top.py --timeout 3000 cosim cosim_sweep phases phases:1 phases:2 phases:3 idle idle:1 servo_lock \

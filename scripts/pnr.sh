@@ -10,7 +10,7 @@ router=${ROUTER:-router1}
 
 # A seed is run again only when the content of its inputs changed.
 stamp=$( (cat $json constraints/vpkt.lpf ${PREPLACE:-constraints/dcc_place.py} constraints/sync_place.py scripts/pnr.sh \
-    scripts/placement_dump.py scripts/route_audit.py scripts/route_delays.py scripts/congestion_dump.py; nextpnr-ecp5 --version 2>&1;
+    constraints/card_ram_place.py scripts/placement_dump.py scripts/route_audit.py scripts/route_delays.py scripts/congestion_dump.py; nextpnr-ecp5 --version 2>&1;
     echo "$seed ${PLACER:-static} $router $PNR_EXTRA ${VPKT_CARD_PLACE:-0}"; cat constraints/card_place.py) | sha256sum)
 if [ -f $out/inputs.sha ] && [ "$(cat $out/inputs.sha)" = "$stamp" ] && [ -f $out/status ]; then
     cat $out/summary.txt
@@ -33,7 +33,8 @@ fi
 PLACEMENT_CSV=$out/placement.csv ROUTE_NETLIST=$json ROUTE_DELAYS=$out/route_delays.json \
 ROUTE_SNAPSHOT=$out/routed.json.gz CONGESTION_CSV=$out/congestion.csv nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json $json --lpf constraints/vpkt.lpf \
-    --pre-place ${PREPLACE:-constraints/dcc_place.py} --pre-place constraints/sync_place.py $card_place \
+    --pre-place ${PREPLACE:-constraints/dcc_place.py} --pre-place constraints/card_ram_place.py \
+    --pre-place constraints/sync_place.py $card_place \
     --no-promote-globals --placer ${PLACER:-static} --router $router --seed $seed \
     --post-route scripts/placement_dump.py --post-route scripts/route_delays.py \
     --post-route scripts/congestion_dump.py \
