@@ -32,9 +32,11 @@ for row in EBR_ROWS:
         raise SystemExit(f"card_ram_place: no block RAM site in row {row}")
     sites[row].sort()
 
-rams = {card: sorted(name for name, cell in ctx.cells  # noqa: F821
-                     if cell.type == "DP16KD" and RAM.match(name) and int(RAM.match(name).group(1)) == card)
-        for card in rows}
+rams = {card: [] for card in rows}
+for name, cell in ctx.cells:  # noqa: F821
+    match = RAM.match(name)
+    if cell.type == "DP16KD" and match is not None:
+        rams[int(match.group(1))].append(name)
 
 # Cards 0 and 2 share a row, so the cards take their sites in order of their lanes.
 taken = {row: 0 for row in EBR_ROWS}
@@ -42,7 +44,7 @@ for card, ys in sorted(rows.items(), key=lambda item: min(item[1])):
     if len(rams[card]) != 3:
         raise SystemExit(f"card_ram_place: card {card} has {len(rams[card])} block RAMs, not 3")
     row = min(EBR_ROWS, key=lambda r: abs(r - sum(ys) / len(ys)))
-    for name in rams[card]:
+    for name in sorted(rams[card]):
         x, bel = sites[row][taken[row]]
         taken[row] += 1
         ctx.cells[name].setAttr("BEL", str(bel))  # noqa: F821

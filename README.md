@@ -171,6 +171,8 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 - **Egress counter limits.** EGRESS.LOST moves the open items into LOST once the packet FIFO's link has been down for 8 core cycles, so a link loss shorter than that would leave its items open until the next one; every reset the register map can request lasts at least 80 core cycles. The transmitter counts a packet when the last bits of its /T/ column load the output register, a delay (`SENT_DELAY`, 7) that must follow any change of the encoder's latency; the egress unit test's reset sweep fails if it does not. The top-level check counts items and does not match them one by one, and allows PACKETS to differ by one from the packets seen at the bridge within 300 ns of a reset.
 - **The first access after a scheduler or time-domain reset lands when the register bridge's link is up, not on the domain's first edge.** The bridge refuses accesses until its link is up, 64 to 66 ns after the release, so `reset_first` places the read on the first core cycle of the link (edge 11 or 12 of the domain) and shows one a core cycle earlier refused. The core, card and egress resets are shown on their first cycle, and a write refused during a core reset is seen in the kept access flags (V9). `reset_first` runs in `make long`, not in CI, and its alignment constants assume no oscillator start phase and no PLL phase seed.
 - **The card training is not kept by its lanes.** Release 1.1's seed 3 missed card 3 on an eye-training register placed 30 columns from its lane, and the same netlist reproduces it (run 28: card 3 at 136.0 MHz on seed 3). `constraints/card_place.py` holds each card's training and lane map logic in a box from the left edge around the card's lane pads and its map block RAM at the left end of the nearest block RAM row, but with it the static placer's final legalisation ran on for over 20 minutes on all four seeds of run 29 and was stopped (a first version that put the block RAM inside the box, where cards 1 and 3 have no block RAM row, stalled earlier). The boxes are therefore applied only with `VPKT_CARD_PLACE=1`, and run 29 was placed without them. The fix that the cause asks for, by structure or by a constraint that legalises, is open. Regions on the store's block RAMs alone kept the static placer's refinement running for over an hour (`runs/pnr_03_explicit_buffers.rst`), and `VPKT_FLOORPLAN=1` still turns them on.
+- **A line one or two bytes short with a wrong CRC as well keeps its CRC bytes.** The receiver finds a line one or two bytes short of its L that still fills the expected data columns only by its CRC matching the residue of another pad count. If that CRC is also wrong, no residue matches, and the line is taken as a CRC error of a line of the right length, so its last fragment is sent with one or two CRC or pad bytes as payload. The specification states this (Card word). The testbench's card model plans no such line, and the ingress unit bench checks it with three directed frames.
+- **STALE after a SKIP differs between the model and the RTL.** The head stage (`rtl/core/vpkt_head.v`) counts FLOW.STALE for every fragment before a SKIP's tag that it drops, as for a SEND, and the register reference says so. The model's SKIP drops those fragments without counting them. The scenarios that read STALE (`commit`, `lateline`, `longpause`, `pause`, `refuse`) pass, so none of them reaches the case, and no scenario is written for it.
 - **Choices where the specification is silent**, kept in the unit notes: decisions made while the core is in reset are dropped, tau_min is read when a commit is due, RESTART records follow the time load after a scheduler reset by 33 to 48 slots, and the table writer takes D from every enabled flow, which makes tolerances generous.
 - **Bring-up function: what was not run or rests on assumptions.** The host library, the spidev platform and the tool have not run on hardware. The library's sweep waits and retry bounds are the specification's board figures. The co-simulations check the lane report against the words read over SPI and its own map, not against the eye model, and their run lengths are fixed by the plan, so a timing change stops them with a clear error. The link test's pattern start column is taken from the bridge, and only a line pattern started from traffic has run; a coded pattern started from traffic and a pattern started while the egress is out of step are untested. In the testbench the DELAYF model under Verilator loses edges once its delay exceeds the shortest bit, so taps from about 67 up are bad in every top-level run and only about one bit of taps carries an eye (the eye model follows it). The card FIFOs' 36-bit block RAM ports assume that bits 17:0 enter on DIA and leave on DOA and that the read clock enable holds the output latch, as Yosys maps them; neither is checked on a device. `make release`, `make netlist-smoke`, `make fourstate` and `make coverage` have not been run on the bring-up RTL, and `make long` only in part; `make full` passed.
 - **Link test after a reset, by crossing delays only.** After an egress or scheduler reset with a pattern still selected, the mode record reaches the transmitter ahead of the scheduler's first link sync only because its crossing is faster (about 100 ns against 120 ns or more). If the sync won, the scheduler would wait up to 256 slots (about 33 us) for its next sync, because it does not restart that wait when the link drops. Out of context the egress reached 216.6, 213.5 and 209.0 MHz on seeds 1 to 3 with the link test (193.8, 215.3 and 210.0 before).
