@@ -47,7 +47,7 @@ Outside CI:
 | Command | Does |
 |---|---|
 | `make release` | every full-size check from a clean checkout with an empty `build/`: synthesis and the pin freeze diff, then CI, `make seeds`, `make full`, `make long`, `make coverage`, `make netlist-smoke` and `make fourstate` side by side, then `make cdc-routed` and `make pll-phase`; writes `build/release/summary.txt` and fails if any check fails (2.5 hours in release 1.1) |
-| `make seeds` | places and routes the whole design on four seeds side by side, packs each bitstream, prints the resources of each unit and every seed's Fmax and hold, and fails unless the committed seed (`SEED`, 1) and one other meet every clock |
+| `make seeds` | places and routes the whole design on four seeds side by side, with each card's FIFO and lane map block RAMs locked at the left end of the block RAM row nearest its lanes, packs each bitstream, prints the resources of each unit and every seed's Fmax and hold, and fails unless the committed seed (`SEED`, 1) and one other meet every clock |
 | `make pnr SEED=n` | one seed; `PLACER`, `ROUTER`, `PNR_DIR` and `PNR_EXTRA` pass to `scripts/pnr.sh`, and `VPKT_FLOORPLAN=1` adds the store regions |
 | `make full` | the full-load top-level run (32 flows, 5.62 Gb/s in, one frame of the largest format, all 96 receivers with their burst limits), about 40 minutes |
 | `make long` | the top-level scenarios kept out of CI for their length: the co-simulations `cosim` (bring-up, flows added and removed while running, a snapshot, every lane's margin, a link test with an inserted error and the full sweep of card 1, all through the host library) and `cosim_sweep` (bad steps across the wrap), `phases` in four draws, `idle` and `idle:1` (receivers 64 to 95 idle for 9.2 ms), the nine servo scenarios with a shortened second, `reset_first`, `phase_sweep` (the CARD_PHASE sweep of cards 1 and 3), `hist_reset`, `hist_board`, `phase_board` and `phase_loss` (the histogram and the phase control through core resets, board resets and a lost card clock), `hist_saturate` and `lane_map:1` |
@@ -62,19 +62,22 @@ Outside CI:
 
 ## Bring-up function (release 1.2 work)
 
-The bring-up image adds the lane margin of every card lane (the 128-tap map of the last finished training sweep in two pages per lane, the chosen run, the tap loaded, a finished-sweep count and per-lane code error counts), the egress link test (line PRBS-7 and coded PRBS-7 on all 16 lanes with an inserted error, every item discarded into EGRESS.LOST while the link stays up), a phase sweep that also rejects a step on its lane eyes, the host library in `sw/`, and the fixes of review findings B1 to B10 (`doc/design_review.rst`, review of the bring-up change), B10 being a commit outstanding through a core reset. The card FIFOs moved into block RAM to make room. Release 1.2 itself, `make release` on the final RTL, has not been run; the figures below name their runs.
+The bring-up image adds the lane margin of every card lane (the 128-tap map of the last finished training sweep in two pages per lane, the chosen run, the tap loaded, a finished-sweep count and per-lane code error counts), the egress link test (line PRBS-7 and coded PRBS-7 on all 16 lanes with an inserted error, every item discarded into EGRESS.LOST while the link stays up), a phase sweep that also rejects a step on its lane eyes, the host library in `sw/`, and the fixes of review findings B1 to B10 (`doc/design_review.rst`, review of the bring-up change), B10 being a commit outstanding through a core reset. The card FIFOs moved into block RAM to make room. The card receiver holds the last two data columns of every frame until its end column, so a line shorter than its header's length loses its last fragment (an empty slot) instead of sending its CRC bytes as video (Specification, Card word). `make release` ran on afe3003, this RTL, and did not pass: the card clocks miss on both seeds routed, and the full-load run timed out (`runs/release_1_2.rst`). The figures below name their runs.
 
 | Target | Figure | Run |
 |---|---|---|
-| CI | pass, 26 top-level scenarios against the model, 20 planted faults caught (F26 to F28 from the bring-up function) and 7 proven equivalent, 1,614 crossing endpoints against 91 rows with no fault, library built and tested; 37.5 and 47.8 minutes on a machine loaded with place-and-route seeds and long runs | `.ci/run` on clean clones of 9b0c60c and 2dd1a3a with an empty HOME; later commits change documents and run records only |
+| CI | pass, 27 top-level scenarios against the model, 20 planted faults caught (F26 to F28 from the bring-up function) and 7 proven equivalent, 1,614 crossing endpoints against 91 rows with no fault, library built and tested; 49.3 minutes on a machine loaded with the release run | `.ci/run` on a clean clone of afe3003 with an empty HOME, and inside the release run; later commits change the bridge model's Icarus constructs, the place-and-route flow, documents and run records |
+| Short card lines | `short_line` (CI): lines short of L by 1, 3, 4 and 6 bytes with pads 0, 1 and 2, for K = 1 and K = 3, each short turn an empty slot and every counter equal to the model's; it fails on the parser that framed payload by L alone. The ingress unit bench sends 80 directed frames (every shortfall 1 to 6 with each pad, longer ones, long lines, aborts and cuts at each column) and checks each frame's card words and event pulses; 50 of them fail on the old parser | CI of afe3003 |
 | Lane margin | `lane_map` (CI) and `lane_map:1` (long): every map, run and SWEEPS read with the bracketed read equals the model's eyes, on a card that retrains continuously (reads that met a flip repeated, none torn) and across a clock stopped mid-sweep and a core reset; `lane_errors`: errors planted on named lanes counted on those lanes only | CI of 9b0c60c; `lane_map:1` by its author on the merged RTL |
 | Link test | `link_test` (CI): both patterns checked on all 16 lanes from their seeds, line to coded with lock regained, an inserted error counted as 3 bits on the named lane only in each pattern, a commit in the pattern taken at its slot, an egress reset in the pattern, and every decision, packet and counter after it, EGRESS.LOST included, equal to the model | CI of 9b0c60c |
 | Host library | table words, receiver words, TAU_MIN and ring layout equal to the model for all 105 formats and 7 mixed tables (17,149 checks), 38 scripted outcome cases (taken, refused, lost, busy, invalid, bad address, in reset, read timeout, retry limit, sweep choices), 56 broken library copies caught | `make sw-test` in CI; `make sw-broken` |
 | Co-simulation | `cosim_short` (CI, card 1 stepped through 13 and 14 by the library's sweep routine), `cosim` (bring-up, flows added and removed while running, snapshot, twelve lane reports, link test, the 32-step sweep of card 1, choice 14) and `cosim_sweep` (bad steps 31, 0, 15, 16, choice 7), each with the egress against the model; broken library copies (widest eye, later run on a tie) fail `cosim_sweep` | CI of 9b0c60c; `cosim_sweep` in `make long` on 014f0e3; `cosim` fails there on the bridge's link test window (Known issues) |
-| Full-length run | 32 flows, one frame of the largest format: 18,434 decisions and 18,432 packets match the model, worst lateness 1,224 ns, 110,592 burst checks over 96 receivers, every histogram update matches | `make full` on 014f0e3, 3,881 s |
-| `make long` | passed so far: `cosim_sweep`, `phases` in four draws, `idle`, `idle:1`, `servo_lock`, `servo_lock:1`, `servo_hold`, `servo_return`; `cosim` fails (Known issues); the rest had not run when these figures were taken | `make long` on 014f0e3, in progress |
-| Resources | 66,608 of 83,640 logic cells (79.6%), 199 of 208 block RAMs after `make pack` | run 29 netlist |
-| Closure | not measured: run 29 was still routing (about 100,000 to 140,000 arcs left on seeds 1, 2 and 4 after 1,400 s) when these figures were taken | `runs/pnr_19_bringup.rst` |
+| Full-length run | 32 flows, one frame of the largest format: 18,434 decisions and 18,432 packets match the model, worst lateness 1,224 ns, 110,592 burst checks over 96 receivers, every histogram update matches | `make full` on 1a9be36 (the RTL of afe3003), 3,062 s; in the release run it stopped at its former 4,000 s limit beside the seeds |
+| `make long` | 24 scenarios pass; `cosim` fails on the listed miss (Known issues) | release run of afe3003, 7,561 s |
+| Coverage | 97.64% of 6,095 lines, every file at 90% or more except `vpkt_reg_bridge.v` (82.6%); the coverage check fails because `cosim` fails inside it | release run of afe3003 |
+| Netlist smoke and four-state | `basic` on the netlist beside the RTL, every output port equal (2,915 s); four-state: 79 signals, no unknown value, 126 decisions and 102 packets match the model (811 s) | release run of afe3003; `make fourstate` on 99f4126, after the release's run stopped at the bridge model's Icarus constructs |
+| Resources | 66,694 of 83,640 logic cells (79.7%), 52,261 flip-flops, 199 of 208 block RAMs | run 32 (release run of afe3003) |
+| Closure | not met: run 32 (the release's seeds, no block RAM locks) misses cards 0, 1 and 3 on seeds 1 to 3 (79.9 to 142.0 MHz of 150), and the core on seeds 1 and 3 (123.2 and 114.0 of 125); seed 4 did not finish routing. Run 33 (card FIFO and lane map block RAMs locked by their lanes) meets card 1 at 167 to 173 MHz on seeds 2 to 4 but misses cards 0, 2 and 3 (104.8 to 149.3 MHz) and the core (103.2 to 115.8); seed 1 had not finished routing. No hold violation on any routed seed. The routed crossing check of run 32's seeds 1 and 2 has no Gray skew or held-data fault (decision FIFO read pointer 0.62 and 0.75 ns against 8 ns) and ten first-stage routes on card clocks over their 1.33 ns bound | `runs/release_1_2.rst`, runs 32 (afe3003) and 33 (a41a902) |
 
 ## Release 1.1
 
@@ -128,15 +131,15 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 | Host library | `sw/`: C99 on the generated header, no dynamic allocation, one platform interface; tested against the model and a scripted platform, and co-simulated as SPI host of the top-level testbench; not run on hardware |
 | Pinout | frozen after the clocking skeleton routed and packed on four seeds (`runs/pins_freeze.rst`) |
 | Reference model | the model's tests pass, the servo's, the link test's, the eyes' and the commit rules' through core resets included; the checker catches its planted faults |
-| RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with a 96-receiver limiter, lateness histogram, run-time SCLK phase of cards 1 and 3, 16-lane transmitter, control plane with exact card, commit and egress counters across resets, and a time base that steers itself to the 10 MHz reference and 1PPS, holds over, slews back and trims scheduling time once a second; the bring-up function: lane margin of every card lane, the egress link test patterns, LINK_TEST and LANE registers, and a commit held outstanding through a core reset |
+| RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with a 96-receiver limiter, lateness histogram, run-time SCLK phase of cards 1 and 3, 16-lane transmitter, control plane with exact card, commit and egress counters across resets, and a time base that steers itself to the 10 MHz reference and 1PPS, holds over, slews back and trims scheduling time once a second; the bring-up function: lane margin of every card lane, the egress link test patterns, LINK_TEST and LANE registers, and a commit held outstanding through a core reset, and a card receiver that holds the last two data columns of a frame, so no CRC or pad byte becomes payload |
 | Unit testbenches | pass in CI, each with planted faults caught; `tests/known_misses.txt` lists no unit test, and one top-level scenario outside CI (`cosim`) |
 | Resources | release 1.1, run 27 (1557ad8): 41,291 LUT4, 6,657 CCU2C, 1,225 DPR16X4 (66,533 of 83,640 logic cells, 79.5%), 49,678 flip-flops, 187 of 208 EBR, 1 multiplier, 4 of 4 PLLs; release 1.0 took 63,672 cells (76%) and 147 EBR |
-| Timing, run 27 | every clock met with hold on seeds 1, 2 and 4; seed 3 misses card 3 (136.0 MHz of 150); core 127.6 to 143.8 MHz of 125, scheduler 105.1 to 117.0 of 93.75 (`runs/release_1_1.rst`) |
+| Timing | release 1.1, run 27: every clock met with hold on seeds 1, 2 and 4; seed 3 misses card 3 (136.0 MHz of 150) (`runs/release_1_1.rst`). Bring-up image with the short-line fix, runs 32 and 33: not met (Known issues, `runs/release_1_2.rst`) |
 | Out of context | core on the final RTL 162.0 and 157.0 MHz on seeds 1 and 2 against the 165 aim, 165.2, 164.3, 159.8 and 160.4 before the table's encode split (`runs/ooc_core.rst`); histogram 170.9 and 173.7 at 165 (`runs/ooc_histogram.rst`); scheduler at 96 receivers 131.5 and 128.7 at 125 |
-| Room for growth | the grown image packs into 66,533 logic cells (79.5%) and 187 of 208 block RAMs with the limiter's mask copy in block RAM (review finding H2) and the card receivers' resets in logic (`doc/growth.rst`, run 27); the bring-up image packs into 66,608 (79.6%) and 199 block RAMs with the card FIFOs in block RAM (run 29 netlist) |
+| Room for growth | the grown image packs into 66,533 logic cells (79.5%) and 187 of 208 block RAMs with the limiter's mask copy in block RAM (review finding H2) and the card receivers' resets in logic (`doc/growth.rst`, run 27); the bring-up image packs into 66,694 (79.7%) and 199 block RAMs with the card FIFOs in block RAM (run 32) |
 
 ## Known issues
-- **Closure of the bring-up image is not measured, seed 3 of release 1.1 misses card 3, and routing is slow.** Run 29 (the bring-up netlist, 79.6%) was still routing on all seeds when these figures were taken (`runs/pnr_19_bringup.rst`). Release 1.1, for reference: Run 27 meets every clock on seeds 1, 2 and 4, but seed 3 misses card 3 (136.0 MHz of 150) on an eye-training register of lane 0 placed 30 columns from its lane, and seed 2 meets the egress by 0.4% on the packet FIFO's block RAM output into a count 34 columns away. Router1 took 30 to 34 minutes on seeds 2 to 4 and 103 minutes on seed 1; run 25's seed 2 was stopped still routing after 73 minutes. The worst core path of the committed seed is the control block's guard reset copy into the SPI bus request (`runs/release_1_1.rst`, `runs/pnr_18_split.rst`).
+- **The bring-up image does not close.** Two place-and-route attempts on the short-line RTL (afe3003) miss the card clocks and the core: run 32, the release's own seeds, misses cards 0, 1 and 3 on all three seeds that routed (card 0 at 79.9 to 117.4 MHz of 150) and the core on two (114.0 and 123.2 of 125), and its seed 4 was stopped in router1 after 8,000 s; run 33 locks each card's FIFO and lane map block RAMs at the left end of the nearest block RAM row (`constraints/card_ram_place.py`, now in the flow), which brings card 1 to 167 to 173 MHz on seeds 2 to 4, while cards 0, 2 and 3 (104.8 to 149.3 MHz) and the core (103.2 to 115.8) still miss, and seed 1 had not finished routing. Release 1.1 met every card at 168.8 MHz or more on three seeds. The worst paths are single registers with a clock enable or LUT-made reset of their own (receiver decoders, the lane map's handshake and run registers, the card FIFOs' reset synchronizers) legalised 40 to 100 columns from their logic, the SPI block's address decode into its bus request (11 LUT levels, 8.1 to 8.8 ns), and on card 1 of run 32 the parser's new length check into its column hold (8 LUTs). The fix is RTL and synthesis work: fewer single-register control sets in those units, a registered residue select in the parser, and a pipelined SPI decode. The routed crossing check fails on ten first-stage routes of card-clock synchronizers on run 32's seeds 1 and 2 (up to 5.97 ns against 1.33 ns), which `constraints/sync_place.py` leaves to the placer. No ECO or hand edit is used; `constraints/card_place.py` (`VPKT_CARD_PLACE=1`, the card boxes of run 29 on 9b0c60c) and `VPKT_FLOORPLAN=1` stay outside the default flow (`runs/release_1_2.rst`, `runs/pnr_19_bringup.rst`).
 - **The core's own logic misses its out-of-context aim.** Out of context the final core reached 162.0 and 157.0 MHz on seeds 1 and 2 against the 165 MHz aim (seed 1 on an unpacker's space test, seed 2 on the rings' flush into the grant), and seeds 3 and 4 were not run on it. Before the table's encode split the four seeds gave 165.2, 164.3, 159.8 and 160.4 (`runs/ooc_core.rst`). In the whole device the core meets on all four seeds of release 1.1 (127.6 to 143.8 MHz of 125).
 - **Retimed logic rests on rules that are asserted but not proved.** The egress transmitter's early tick terms need ticks never in consecutive cycles, each unpacker byte mux's late `offset` copy needs emits at least two cycles apart, and the monitors' card masks need the status scan at most every other cycle. The core's newer retiming rests on the seven rules in the table below, written at the logic. Every rule is checked in its unit testbench and by an `invariant` record of the top-level probes, and each check is seen to fail on a broken copy of the RTL. `tb/unit/core/run.sh` (in CI) builds each core copy of `tests/cases/core_rules/broken_copies.txt` with its sed script and requires its own `ERR` line, and `make top-rules` (outside CI) builds each copy into the whole design and requires its record in the named scenario (`runs/core_rules.rst`). No rule is proved, so a case that no scenario reaches can still break one.
 
@@ -162,7 +165,7 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 - **The I/O budgets rest on assumed figures.** The card eye terms, the host's SPI timing, the clock insertion and the emulated LVDS output delay are assumed (`doc/io_timing.rst`). On those figures a bridge that samples every lane at one fixed phase of the forwarded clock has -83 ps of margin, so the bridge must train each lane. nextpnr does not time the edge clock to PLL-made SCLK phase of cards 1 and 3, and no figure on this machine gives it, so that budget is open until a host sweep of CARD_PHASE on hardware has found each card's window (specification, Card SCLK phase).
 - **The netlist smoke test is a cut.** It synthesizes the netlist with the synth target's script and options, but sets the four card training lengths to the testbench's values first (production lengths would need about 80 minutes of netlist simulation), runs `basic` only, and simulates no timing. Every output port is compared with the RTL's from each domain's release, because the checker's probes need RTL signals.
 - **The four-state run is a cut.** It carries one flow on each card through six domain resets in 842 us of simulated time and checks control signals only, not data buses. Its resets are placed for the card training time of Icarus, and its planted fault (`--broken`) is an unreset register that shows at the scheduler's first release, so only the first 20 us of the plan are run on it.
-- **Coverage not measured on the bring-up RTL.** `make coverage` was last run in release 1.1 (97.50%, `vpkt_reg_bridge.v` at 82.6%). The register bridge now has a unit bench that reaches all 46 of its lines, measured by Verilator with the coverage script's counting, but the coverage script does not yet include unit benches, and its lines 124 to 131 (a far-domain reset during an access in flight) cannot be reached from the SPI port. The new files (lane map, lane port, link test) have not had their coverage measured.
+- **Coverage fails on the co-simulation, and the register bridge is below 90%.** In the release run of afe3003 the testbench reached 97.64% of 6,095 lines, but `make coverage` fails, because it requires every scenario to pass and `cosim` fails on its listed miss. `vpkt_reg_bridge.v` stays at 82.6%. Its unit bench reaches all 46 of its lines, measured by Verilator with the coverage script's counting, but the coverage script does not include unit benches, and its lines 124 to 131 (a far-domain reset during an access in flight) cannot be reached from the SPI port.
 - **Commit outcomes a host must plan for.** A commit now stays outstanding through a core reset (review finding B10), and the host follows the commit sequence of `doc/interface.rst`; the library does. A second commit written while the first is due closes the busy window at the first COMMIT record. An access refused because its far domain reset in flight may already have been performed, so a flow-table write can reach the scheduler's copy and not the core's. A TIME_CTRL.set while a set at the 1PPS is armed leaves the armed load in place. MISO is never tri-stated. `commit_lost:1` does not catch three broken copies (commit_lost suppressed once a taken event arrived, the core flush 16 cycles late, commit_lost gated on the scheduler still showing pending), because at its placement the record dies in the scheduler's own queue before those signals reach the control unit. That the core's bank change reaches it before a COMMIT record after a core reset rests on RTL latencies, not on a test.
 - **The commit-lost scenario cannot tell every fault.** A scheduler copy that keeps its commit armed across its reset passed `commit_lost`; the commit was dropped elsewhere and the cause was not found. The checker does not compare the model's commit-lost record, and `host_irq_n` is not logged by the probes.
 - **Resets taken directly.** The host reset still drives about 520 asynchronous resets in the control block without a registered copy, and the egress unit's core side (98 flip-flops), the core (29) and the scheduler (2) take the core reset directly.
@@ -178,4 +181,4 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 - **Link test after a reset, by crossing delays only.** After an egress or scheduler reset with a pattern still selected, the mode record reaches the transmitter ahead of the scheduler's first link sync only because its crossing is faster (about 100 ns against 120 ns or more). If the sync won, the scheduler would wait up to 256 slots (about 33 us) for its next sync, because it does not restart that wait when the link drops. Out of context the egress reached 216.6, 213.5 and 209.0 MHz on seeds 1 to 3 with the link test (193.8, 215.3 and 210.0 before).
 - **The full co-simulation fails its link test check.** In `make long` on 014f0e3, `cosim` fails with one error, that the pattern written at 16,470,020 ns never reached the bridge: the host program writes LINK_TEST, and the bridge model opens its pattern windows only from a `link_test.plan`, which a co-simulated run does not write. It is listed in `tests/known_misses.txt`. `cosim_sweep` passed in the same run, and `cosim` had passed by its author before the bridge checks were merged.
 - **Planted faults of the bring-up function.** F26 (lane map, a read flag set in reset) was missed by the first run of its check; the lane map bench then gained a check that no map answers without a read in flight, which the port's OR of the four cards needs, and now catches it. F27 (library sweep) and F28 (link test) were caught at their first run. The new rows were drawn with the value-changing operators only.
-- **The CI time is over its aim.** The clean-clone CI of 9b0c60c took 37.5 minutes beside four place-and-route seeds, and that of 2dd1a3a 47.8 minutes beside four seeds, `make long` and `make full`; release 1.1's took 22.5 on a quiet machine, and the bring-up adds five CI scenarios and the library's build and tests. It has not been brought back to about 20 minutes.
+- **The CI time is over its aim.** The clean-clone CI of afe3003 took 49.3 minutes beside the release run, that of 9b0c60c 37.5 minutes beside four place-and-route seeds, and the landing CI of 2c36188 35 minutes; release 1.1's took 22.5 on a quiet machine. The bring-up adds five CI scenarios and the library's build and tests, and the short-line change one scenario and 80 directed ingress frames. It has not been brought back to about 20 minutes.
