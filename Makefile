@@ -136,7 +136,7 @@ sw: $(BUILD)/sw/libvpkt.a $(BUILD)/sw/vpkt_tool
 # scratch stamp, because the release runs several at once on one netlist.
 $(BUILD)/synth/inputs.sha: FORCE
 	@mkdir -p $(BUILD)/synth
-	@(cat $(RTL_SYN) scripts/synth.sh; yosys -V) | sha256sum > $@.$$$$; \
+	@(cat $(RTL_SYN) scripts/synth.sh scripts/ctrl_sets.py; yosys -V) | sha256sum > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
