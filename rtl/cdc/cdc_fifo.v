@@ -29,8 +29,12 @@ module cdc_fifo #(
     wire wr_reset;
     wire rd_reset;
 
-    cdc_reset_sync wr_reset_sync (.clk(wr_clk), .arst_in(wr_rst | rd_rst), .rst_out(wr_reset));
-    cdc_reset_sync rd_reset_sync (.clk(rd_clk), .arst_in(wr_rst | rd_rst), .rst_out(rd_reset));
+    wire wr_reset_in;
+    wire rd_reset_in;
+    cdc_reset_join wr_reset_join (.a(wr_rst), .b(rd_rst), .y(wr_reset_in));
+    cdc_reset_join rd_reset_join (.a(wr_rst), .b(rd_rst), .y(rd_reset_in));
+    cdc_reset_sync wr_reset_sync (.clk(wr_clk), .arst_in(wr_reset_in), .rst_out(wr_reset));
+    cdc_reset_sync rd_reset_sync (.clk(rd_clk), .arst_in(rd_reset_in), .rst_out(rd_reset));
 
     wire wr_up;
     wire rd_up;

@@ -22,8 +22,12 @@ module cdc_handshake #(
     wire src_reset;
     wire dst_reset;
 
-    cdc_reset_sync src_reset_sync (.clk(src_clk), .arst_in(src_rst | dst_rst), .rst_out(src_reset));
-    cdc_reset_sync dst_reset_sync (.clk(dst_clk), .arst_in(src_rst | dst_rst), .rst_out(dst_reset));
+    wire src_reset_in;
+    wire dst_reset_in;
+    cdc_reset_join src_reset_join (.a(src_rst), .b(dst_rst), .y(src_reset_in));
+    cdc_reset_join dst_reset_join (.a(src_rst), .b(dst_rst), .y(dst_reset_in));
+    cdc_reset_sync src_reset_sync (.clk(src_clk), .arst_in(src_reset_in), .rst_out(src_reset));
+    cdc_reset_sync dst_reset_sync (.clk(dst_clk), .arst_in(dst_reset_in), .rst_out(dst_reset));
 
     wire dst_up;
     wire src_up;

@@ -22,3 +22,22 @@ module cdc_reset_sync #(
     assign rst_out = sync_stage[STAGES-1];
 
 endmodule
+
+// OR of two resets for one synchronizer, kept as a gate of its own.
+/* verilator lint_off DECLFILENAME */
+module cdc_reset_join (
+    input  wire a,
+    input  wire b,
+    output wire y
+);
+
+`ifdef SYNTHESIS
+    // Synthesis merges the two sides' ORs of the same pair of resets into one gate, which
+    // the placer then puts next to one synchronizer and far from the other.
+    (* keep *) LUT4 #(.INIT(16'hEEEE)) gate (.A(a), .B(b), .C(1'b0), .D(1'b0), .Z(y));
+`else
+    assign y = a | b;
+`endif
+
+endmodule
+/* verilator lint_on DECLFILENAME */

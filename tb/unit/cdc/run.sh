@@ -56,7 +56,7 @@ mutant() {
 }
 
 mutant fifo_read_side_not_coupled cdc_fifo.v \
-    'arst_in(wr_rst | rd_rst), .rst_out(rd_reset)' 'arst_in(rd_rst), .rst_out(rd_reset)' \
+    'rd_reset_join (.a(wr_rst), .b(rd_rst)' 'rd_reset_join (.a(1'"'"'b0), .b(rd_rst)' \
     -s tb_cdc_fifo tb/unit/cdc/tb_cdc_fifo.sv
 mutant fifo_full_off_by_one cdc_fifo.v \
     "{2'b11, {(ADDR_BITS-1)" "{2'b01, {(ADDR_BITS-1)" \
@@ -77,10 +77,10 @@ mutant fifo_wide_latch_free_running cdc_fifo.v \
     '                if (advance)$' '                if (1)' \
     -s tb_cdc_fifo -Ptb_cdc_fifo.WIDE_BLOCK=1 -Ptb_cdc_fifo.ADDR_BITS=6 tb/unit/cdc/tb_cdc_fifo.sv
 mutant handshake_source_not_coupled cdc_handshake.v \
-    'arst_in(src_rst | dst_rst), .rst_out(src_reset)' 'arst_in(src_rst), .rst_out(src_reset)' \
+    'src_reset_join (.a(src_rst), .b(dst_rst)' 'src_reset_join (.a(src_rst), .b(1'"'"'b0)' \
     -s tb_cdc_handshake tb/unit/cdc/tb_cdc_handshake.sv
 mutant handshake_destination_not_coupled cdc_handshake.v \
-    'arst_in(src_rst | dst_rst), .rst_out(dst_reset)' 'arst_in(dst_rst), .rst_out(dst_reset)' \
+    'dst_reset_join (.a(src_rst), .b(dst_rst)' 'dst_reset_join (.a(1'"'"'b0), .b(dst_rst)' \
     -s tb_cdc_handshake tb/unit/cdc/tb_cdc_handshake.sv
 
 # INSTANTIATED BLOCK RAM
