@@ -134,7 +134,8 @@ module vpkt_rx_parser (
     reg [1:0]  pad;
     reg [31:0] crc_low;                  // effect of crc[11:0], a cycle behind crc
     reg [31:0] crc_high;                 // effect of crc[23:12]
-    reg [2:0]  crc_match;                // crc is the residue for 0, 1 or 2 pad bytes, a cycle behind
+    reg        residue_match;            // crc is the residue for the pad, a cycle behind
+    reg        other_match;              // crc is the residue for another pad, a cycle behind
     reg [2:0]  end_status;               // aborted, length error, CRC good, from the hold
 
     // PAYLOAD SPLIT OF ONE COLUMN
@@ -166,10 +167,6 @@ module vpkt_rx_parser (
 
     // A residue that checks only with another pad means a line one or two bytes
     // short or long that still filled the expected columns.
-    wire        residue_match = (pad == 2'd0) ? crc_match[0] :
-                                (pad == 2'd1) ? crc_match[1] : crc_match[2];
-    wire        other_match   = (pad == 2'd0) ? crc_match[1] || crc_match[2] :
-                                (pad == 2'd1) ? crc_match[0] || crc_match[2] : crc_match[0] || crc_match[1];
     wire        length_ok = complete && !overrun && (residue_match || !other_match);
     wire        crc_ok    = length_ok && residue_match;
 
@@ -462,12 +459,17 @@ module vpkt_rx_parser (
     // CRC TERMS
     // Data columns come at least two cycles apart, and crc changes only on them, so
     // terms taken from it a cycle late are still current when the next one comes.
-    // All three residues are compared, and pad picks one at /T/, because pad is
-    // set by the same column as the last crc update.
+    // pad is set by the same column as the last crc update, so both matches are
+    // taken with it a cycle later, before the next column.
+    wire [2:0] residue_hit = {crc == RESIDUE_PAD2, crc == RESIDUE_PAD1, crc == RESIDUE_PAD0};
+
     always @(posedge clk) begin
-        crc_low   <= crc_spread_low;
-        crc_high  <= crc_spread_high;
-        crc_match <= {crc == RESIDUE_PAD2, crc == RESIDUE_PAD1, crc == RESIDUE_PAD0};
+        crc_low       <= crc_spread_low;
+        crc_high      <= crc_spread_high;
+        residue_match <= (pad == 2'd0) ? residue_hit[0] :
+                         (pad == 2'd1) ? residue_hit[1] : residue_hit[2];
+        other_match   <= (pad == 2'd0) ? residue_hit[1] || residue_hit[2] :
+                         (pad == 2'd1) ? residue_hit[0] || residue_hit[2] : residue_hit[0] || residue_hit[1];
     end
 
     // FIFO WRITE
