@@ -49,11 +49,10 @@ for name, cell in ctx.cells:
 
 # PAIRS
 # Both stages share a clock, reset and clock enable, so one slice can hold them.
-# Pairs on a card clock are left to the placer. Locked at the tile the trial gave
-# them, they pulled the card logic that they feed away from the card's pins (run 23:
-# card 1 missed on two seeds, and met on all four seeds of run 24 without the locks),
-# and their first-stage routes met the bound on every seed routed without the locks.
-# The routed check still covers them.
+# A pair on a card clock is locked next to the card logic that its second stage feeds
+# rather than where the trial put it. Locked at the trial's tile, such pairs pulled
+# that logic away from the card's pins (run 23), and left to the placer, ten of them
+# broke the first-stage bound on run 32 and twelve on run 33.
 CARD_CLOCK = re.compile(r"card\d_sclk$")
 card_pairs = 0
 pairs = []
@@ -69,14 +68,13 @@ for name, cell in list(ctx.cells):
     if lut is False:
         print(f"sync_place: {name} is fed from a carry or wide multiplexer and is left to the placer")
         continue
-    if CARD_CLOCK.match(net_of(second, "CLK") or ""):
-        card_pairs += 1
-        continue
     members = [name, second.name] + ([lut] if lut else [])
     if any(member in fixed_sites for member in members):
         print(f"sync_place: {name} keeps its fixed site")
         continue
-    pairs.append((name, second.name, lut))
+    on_card = bool(CARD_CLOCK.match(net_of(second, "CLK") or ""))
+    card_pairs += on_card
+    pairs.append((name, second.name, lut, on_card))
 
 # TRIAL PLACEMENT
 # The trial gives each pair its tile. Its placement is then thrown away and the
@@ -116,13 +114,34 @@ def nearby(tile, reach=6):
 taken = set()
 tile_control = {}
 assigned = []
-for first_name, second_name, lut in pairs:
+
+
+def users_median(cell):
+    # median tile of the cells that the second stage feeds, from the trial
+    places = []
+    for user in ctx.nets[net_of(cell, "Q")].users:
+        if user.cell.bel is not None:
+            place = ctx.getBelLocation(user.cell.bel)
+            places.append((place.x, place.y))
+    if not places:
+        place = ctx.getBelLocation(cell.bel)
+        return place.x, place.y
+    xs = sorted(x for x, _ in places)
+    ys = sorted(y for _, y in places)
+    return xs[len(xs) // 2], ys[len(ys) // 2]
+
+
+for first_name, second_name, lut, on_card in pairs:
     second = ctx.cells[second_name]
     control = (net_of(second, "CLK"), net_of(second, "LSR"), net_of(second, "CE"))
-    start = ctx.getBelLocation(second.bel)
+    if on_card:
+        start = users_median(second)
+    else:
+        place = ctx.getBelLocation(second.bel)
+        start = (place.x, place.y)
     home_slice = str(second.bel).rsplit(".", 1)[0]
     choice = None
-    for tile in nearby((start.x, start.y)):
+    for tile in nearby(start, 12 if on_card else 6):
         if tile_control.get(tile, control) != control:
             continue
         free = [sites for sites in slices_of(tile) if not taken & set(sites)]
@@ -157,4 +176,4 @@ for first_name, second_name, lut, (site0, site1) in assigned:
         ctx.cells[lut].setAttr("BEL", site0.replace(".FF0", ".K0"))
 print(f"sync_place: {len(assigned)} synchronizer pairs locked, each in one slice, "
       f"{sum(1 for entry in assigned if entry[2])} of them with the LUT that feeds the first stage, "
-      f"{card_pairs} on a card clock left to the placer")
+      f"{card_pairs} of them on a card clock next to the logic that they feed")

@@ -95,15 +95,15 @@ ROUTE_NETLIST=$work/INVERTED.json ROUTE_CLOCKS=$cases/clocks.csv ROUTE_DELAYS=$w
     --post-route scripts/route_delays.py -q -l $work/inverted.log > $work/inverted.txt 2>&1 \
     || { cat $work/inverted.txt; exit 1; }
 grep -q "1 of them with the LUT that feeds the first stage" $work/inverted.txt || { echo "test_cdc: sync_place.py left the inverter apart"; status=1; }
-# A pair on a card clock is left to the placer. The pair design has no card clock,
-# so a copy of sync_place.py takes its destination clock for one.
+# A pair on a card clock is locked next to the logic that it feeds. The pair design
+# has no card clock, so a copy of sync_place.py takes its destination clock for one.
 sed 's/CARD_CLOCK = re.compile(r"card\\d_sclk\$")/CARD_CLOCK = re.compile(r"clk_b")/' constraints/sync_place.py > $work/sync_place_card.py
 cmp -s constraints/sync_place.py $work/sync_place_card.py && { echo "test_cdc: the card-clock copy of sync_place.py is unchanged"; exit 1; }
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $work/CLEAN.json --lpf $cases/pair.lpf \
     --seed 1 --threads 1 --pre-place $work/sync_place_card.py --no-route -q -l $work/card.log > $work/card.txt 2>&1 \
     || { cat $work/card.txt; exit 1; }
-grep -q "sync_place: 0 synchronizer pairs locked.* 1 on a card clock left to the placer" $work/card.txt \
-    || { echo "test_cdc: sync_place.py locked a pair on a card clock"; status=1; }
+grep -q "sync_place: 1 synchronizer pairs locked.* 1 of them on a card clock next to the logic" $work/card.txt \
+    || { echo "test_cdc: sync_place.py did not lock the pair on a card clock"; status=1; }
 
 expect fail "stages placed apart" "seed 1: level .* first-to-second stage route .* over the bound .* leaves .* ns to resolve" $check --crossings $cases/crossings.csv --netlist $work/CLEAN.json --routed $work/seed1/scattered.json
 expect pass "stages apart, listed as a routed miss" "known miss: seed 1: level .* MTBF .* assumed" $routed_listed --crossings $cases/crossings.csv --netlist $work/CLEAN.json --routed $work/seed1/scattered.json
