@@ -26,7 +26,9 @@ The map is written once in regs/vpkt_regs.yaml, and ``python3 scripts/regmap.py`
 
 Each decoder takes ``req, we, addr, wdata`` and registers the request with its decoded address. The read word is selected into a register from the registered address hits, so a read is answered with ``ack, rdata, err`` three cycles after the request. The scheduler and time decoders answer a write two cycles after the request.
 
-The core decoder also registers, with the request, whether the address is known, whether it meets the core-reset guard and whether it is a table write that a commit refuses. It registers the outcome of every access that it answers itself (a refusal with its flag, a register write, a table access) and answers from that register a cycle later, so these accesses are also answered three cycles after the request. The refusal decode and the answer select are then a cycle apart. In release 1.0 the worst core path on three seeds started at ``we_q`` and ran through eight LUT levels of this decode. An access for a bridge or the monitors still leaves two cycles after the request.
+The core decoder decodes the address in two register stages. The first registers, with the request, one hit for every register, counter array, table and table write. The second registers a copy of the request and of the hits that the decoder uses, and ORs the others into the local hit, the address hit of each bus, whether the address is known, whether it meets the core-reset guard and whether it is a table write that a commit refuses. The rest of the decoder runs from the second stage, so it takes every access a cycle later than the other decoders do. We split the decode because the range compares and the wide ORs of one stage made a path of about ten LUT levels from the SPI port's ``bus_addr`` register, which was among the worst core paths of the whole device.
+
+The core decoder registers the outcome of every access that it answers itself (a refusal with its flag, a register write, a table access) and answers from that register a cycle later, so these accesses are answered four cycles after the request, as its reads are. The refusal decode and the answer select are then a cycle apart. In release 1.0 the worst core path on three seeds started at ``we_q`` and ran through eight LUT levels of this decode. An access for a bridge or the monitors leaves three cycles after the request.
 
 A register with ``reset_source`` takes its reset from the named decoder input in place of ``rst``, in a process of its own, and the register reference says so. The key needs a field that the decoder stores (rw or w1c). CARD_PHASE uses it to take the board reset alone (see Resets).
 
@@ -57,19 +59,19 @@ The core side synchronizes the count with ``cdc_bit_sync`` and takes the address
 
 A launch advances the request count only while it is less than three ahead of the synchronized answered count. Outside a host reset the core answers every request long before the next launch, so the limit is reached only when requests pile up behind an access that does not finish (a far clock that has stopped). The core then takes the newest address and data once the access ends, as it does for any request that arrives while it is busy.
 
-A read is launched on rising edge 24. The echo must reach the first synchronizer stage by rising edge 30, which leaves 6 SCLK periods (240 ns at 25 MHz) for the request crossing, the access and the answer. A simulation of the SPI port alone answers reads with up to 200 ns of bus latency and returns 0xFFFFFFFF from 208 ns. The testbench measured the longest access from request to answer in the core:
+A read is launched on rising edge 24. The echo must reach the first synchronizer stage by rising edge 30, which leaves 6 SCLK periods (240 ns at 25 MHz) for the request crossing, the access and the answer. A simulation of the SPI port alone answers reads with up to 200 ns of bus latency and returns 0xFFFFFFFF from 208 ns. The control testbench measured the longest access from request to answer in the core:
 
 ===============  ============
 Target           Latency (ns)
 ===============  ============
-core register    24
-counter RAM      64
-scheduler        152
-time base        144
-refusal          32
+core register    32
+counter RAM      72
+scheduler        160
+time base        152
+refusal          40
 ===============  ============
 
-A core register read takes three core cycles, so it leaves 176 ns of the 200 ns. The longest refusal is a bridge whose link is down, and the core decoder's own refusals take 24 ns. The control testbench fails if any answer, refusals included, takes 200 ns or more.
+A core register read takes four core cycles, so it leaves 168 ns of the 200 ns. The longest refusal is a bridge whose link is down, and the core decoder's own refusals take 32 ns. The control testbench fails if any answer, refusals included, takes 200 ns or more.
 
 A read that misses the budget returns 0xFFFFFFFF and sets the read-timeout flag. The flag crosses back as a second toggle.
 
@@ -270,10 +272,10 @@ Step                 Time
 reset start          stretcher rises 7 core and 3 to 4 oscillator cycles after the last SCLK edge of the RESET_CTRL write, as the oscillator phase falls (184 to 204 ns in the control testbench)
 reset length         RESET_HOLD oscillator cycles, from the stretcher rising to its fall
 release              third rising edge of the domain clock after the stretcher falls
-next access          launched on rising edge 24 (read) or 64 (write), taken by the core decoder in the cycle that starts on the fourth core edge after the launch edge
+next access          launched on rising edge 24 (read) or 64 (write), taken by the core decoder in the cycle that starts on the fifth core edge after the launch edge
 ===================  ==========================================================================
 
-The core, egress and time clocks run at whole multiples of the oscillator frequency from PLLs locked to it, so the time from the stretcher rising to the release is the same for every reset of those domains. The scheduler clock comes back to the same phase every 4 oscillator cycles, so its release time takes one of four values, and the card clocks are unrelated. A testbench measures the release time on one reset, with a probe on the stretcher and on the domain reset. On the next reset it launches the access 3.5 core cycles (28 ns) before the predicted release, so that the fourth core edge after the launch is the release edge. RESET_HOLD must be long enough for the transfer to start after the stretcher has risen (100 cycles, 4 us, is enough for a read). A host without a probe has SCLK unrelated to the oscillator and can place its access only within the 40 ns of the oscillator step.
+The core, egress and time clocks run at whole multiples of the oscillator frequency from PLLs locked to it, so the time from the stretcher rising to the release is the same for every reset of those domains. The scheduler clock comes back to the same phase every 4 oscillator cycles, so its release time takes one of four values, and the card clocks are unrelated. A testbench measures the release time on one reset, with a probe on the stretcher and on the domain reset. On the next reset it launches the access 4.5 core cycles (36 ns) before the predicted release, so that the fifth core edge after the launch is the release edge. RESET_HOLD must be long enough for the transfer to start after the stretcher has risen (100 cycles, 4 us, is enough for a read). A host without a probe has SCLK unrelated to the oscillator and can place its access only within the 40 ns of the oscillator step.
 
 This holds for the targets that the core decoder refuses itself (counters and the core flow table). Scheduler and time accesses go through a register bridge, which refuses them until its link is up, a few cycles of each clock after the far reset ends. The control unit testbench launches a counter read in the first cycle after a core reset and in the last cycle of it, and checks that only the second is refused.
 

@@ -237,12 +237,12 @@ Term                                                        ns        Mark
 request toggle to ``bus_req`` in the core, worst phase      -31       M
 answer toggle and synchronizer setup                        -9        M
 left for the access (``bus_req`` to ack)                    200       M
-longest access, scheduler register                          -152      M
+longest access, scheduler register                          -160      M
 request and answer toggles, routed (1.13 + 0.96)            -2.1      RP
-margin                                                      46        M
+margin                                                      38        M
 ==========================================================  ========  =====
 
-We ran ``vpkt_spi`` alone in Icarus with a core bus that answers a fixed time after ``bus_req``. Reads were answered for bus latencies up to 200 ns and returned 0xFFFFFFFF from 208 ns on, at four SCLK-to-core phases, so the port leaves the core 200 ns against the 152 ns that the control testbench measured for the scheduler (144 ns for the time base, 64 ns for the counter RAM). The simulation has no wire delays, so the two toggles' routed arrivals, clock to output included, come off this margin. A slower SCLK widens the window by six times the added period.
+We ran ``vpkt_spi`` alone in Icarus with a core bus that answers a fixed time after ``bus_req``. Reads were answered for bus latencies up to 200 ns and returned 0xFFFFFFFF from 208 ns on, at four SCLK-to-core phases, so the port leaves the core 200 ns against the 160 ns that the control testbench measured for the scheduler (152 ns for the time base, 72 ns for the counter RAM). The simulation has no wire delays, so the two toggles' routed arrivals, clock to output included, come off this margin. A slower SCLK widens the window by six times the added period.
 
 10 MHz reference and 1PPS
 -------------------------

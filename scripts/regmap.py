@@ -580,6 +580,150 @@ def _width(w):
     return f"[{w - 1}:0] " if w > 1 else ""
 
 
+def _emit_one_stage(emit, matches, kept_bits):
+    emit("    // REQUEST AND ADDRESS DECODE")
+    emit("    // The request and its decoded address are registered, and the access is")
+    emit("    // answered from the registered copy one cycle later.")
+    emit("    reg req_q;")
+    emit("    reg we_q;")
+    if kept_bits:
+        emit(f"    reg {_width(kept_bits)}addr_q;")
+    emit("    reg [31:0] wdata_q;")
+    for name, _ in matches:
+        emit(f"    reg {name};")
+    emit("")
+    emit("    always @(posedge clk or posedge rst) begin")
+    emit("        if (rst) begin")
+    emit("            req_q <= 1'b0;")
+    emit("            we_q <= 1'b0;")
+    if kept_bits:
+        emit(f"            addr_q <= {kept_bits}'d0;")
+    emit("            wdata_q <= 32'd0;")
+    for name, _ in matches:
+        emit(f"            {name} <= 1'b0;")
+    emit("        end else begin")
+    emit("            req_q <= req;")
+    emit("            we_q <= we;")
+    if kept_bits:
+        emit("            addr_q <= addr;" if kept_bits == 16 else f"            addr_q <= addr[{kept_bits - 1}:0];")
+    emit("            wdata_q <= wdata;")
+    for name, expr in matches:
+        emit(f"            {name} <= {expr};")
+    emit("        end")
+    emit("    end")
+    emit("")
+
+
+def _host_stages(rm, domain, match_of, far_exprs, local_hits, bus_members, known_terms, guards, busy_tables,
+                 mirrored):
+    """The host decoder's two stages. The first is (name, expression of addr and we) for a hit of
+    every register, array, table and table write, and the second is (name, first-stage hits
+    that it ORs) for a copy of each of those hits and for the decodes that combine them."""
+    regs, arrays, _ = items_of(rm, domain)
+    writes = [t for t in rm.tables if t in mirrored or f"hit_{t.name.lower()}" in busy_tables]
+    first = [(f"hit_{r.name.lower()}", match_of[f"hit_{r.name.lower()}"]) for r in regs]
+    first += [(f"hit_{r.name.lower()}", far_exprs[f"hit_{r.name.lower()}"])
+              for r in rm.registers if r.domain != domain.name]
+    first += [(f"hit_{a.name.lower()}", match_of[f"hit_{a.name.lower()}"]) for a in arrays]
+    first += [(f"hit_{t.name.lower()}", match_of[f"hit_{t.name.lower()}"]) for t in rm.tables]
+    first += [(f"hit_{t.name.lower()}_write", f"we && ({match_of[f'hit_{t.name.lower()}']})") for t in writes]
+
+    def hits_of(terms):
+        found = []
+        for term in terms:
+            written = re.fullmatch(r"\((hit_\w+) && we\)", term)
+            if term == "hit_local":
+                members = local_hits
+            elif term in bus_members:
+                members = bus_members[term]
+            elif written:
+                members = [f"{written.group(1)}_write"]
+            else:
+                members = [term]
+            found += [h for h in members if h not in found]
+        return found
+
+    second = [(name, [name]) for name, _ in first]
+    if local_hits:
+        second.append(("hit_local", local_hits))
+    second += [(name, members) for name, members in bus_members.items()]
+    if hits_of(known_terms):
+        second.append(("hit_known", hits_of(known_terms)))
+    for guard, members in guards.items():
+        second.append((f"hit_guard_{guard}", members))
+    if busy_tables:
+        second.append(("hit_busy_write", [f"{h}_write" for h in busy_tables]))
+    return first, second
+
+
+def _two_stage_decode(first, second, kept_bits, body):
+    """Lines of the host decoder's two decode stages, without the hits that the body does not
+    use, in either stage."""
+    second = [(name, hits) for name, hits in second if re.search(rf"\b{name}\b", body)]
+    used = {h for _, hits in second for h in hits}
+    first = [(name, expr) for name, expr in first if name in used]
+    request = [("req", 1), ("we", 1)] + ([("addr", kept_bits)] if kept_bits else []) + [("wdata", 32)]
+    addr_in = "addr" if kept_bits in (0, 16) else f"addr[{kept_bits - 1}:0]"
+
+    def source(name):
+        return addr_in if name == "addr" else name
+
+    lines = []
+    emit = lines.append
+    emit("    // REQUEST AND ADDRESS DECODE, FIRST STAGE")
+    emit("    // The decode takes two registered stages, and the access is taken from the")
+    emit("    // second copy of the request, two cycles after req.")
+    for name, width in request:
+        emit(f"    reg {_width(width)}s1_{name};")
+    for name, _ in first:
+        emit(f"    reg s1_{name};")
+    emit("")
+    emit("    always @(posedge clk or posedge rst) begin")
+    emit("        if (rst) begin")
+    for name, width in request:
+        emit(f"            s1_{name} <= {width}'{'b' if width == 1 else 'd'}0;")
+    for name, _ in first:
+        emit(f"            s1_{name} <= 1'b0;")
+    emit("        end else begin")
+    for name, _ in request:
+        emit(f"            s1_{name} <= {source(name)};")
+    for name, expr in first:
+        emit(f"            s1_{name} <= {expr};")
+    emit("        end")
+    emit("    end")
+    emit("")
+
+    emit("    // REQUEST AND ADDRESS DECODE, SECOND STAGE")
+    for name, width in request:
+        emit(f"    reg {_width(width)}{name}_q;")
+    for name, _ in second:
+        emit(f"    reg {name};")
+    emit("")
+    emit("    always @(posedge clk or posedge rst) begin")
+    emit("        if (rst) begin")
+    for name, width in request:
+        emit(f"            {name}_q <= {width}'{'b' if width == 1 else 'd'}0;")
+    for name, _ in second:
+        emit(f"            {name} <= 1'b0;")
+    emit("        end else begin")
+    for name, _ in request:
+        emit(f"            {name}_q <= s1_{name};")
+    for name, hits in second:
+        lead = f"            {name} <= "
+        rows = [[]]
+        for h in hits:
+            if rows[-1] and len(lead) + len(" || ".join(rows[-1] + [f"s1_{h}"])) > 108:
+                rows.append([])
+            rows[-1].append(f"s1_{h}")
+        emit(lead + " || ".join(rows[0]) + (";" if len(rows) == 1 else ""))
+        for i, row in enumerate(rows[1:]):
+            emit(" " * (len(lead) - 3) + "|| " + " || ".join(row) + (";" if i == len(rows) - 2 else ""))
+    emit("        end")
+    emit("    end")
+    emit("")
+    return lines
+
+
 def emit_verilog(rm, domain):
     regs, arrays, tables = items_of(rm, domain)
     host = domain.host
@@ -662,19 +806,24 @@ def emit_verilog(rm, domain):
     # So are the buses' address hits, which reach the forwarding and refusal logic
     # through several gates otherwise.
     bus_address = {}
+    bus_members = {}
     for d in fars:
         members = [h for h in far_hits[d.name] if h in match_of]
         if members:
             bus_address[d.name] = f"hit_{d.name}_bus_address"
+            bus_members[bus_address[d.name]] = members
             matches.append((bus_address[d.name], " || ".join(f"({match_of[h]})" for h in members)))
     for p in exts:
         members = [f"hit_{a.name.lower()}" for a in arrays if a.port == p]
         bus_address[p] = f"hit_{p}_bus_address"
+        bus_members[bus_address[p]] = members
         matches.append((bus_address[p], " || ".join(f"({match_of[h]})" for h in members)))
 
     # The host decoder also registers whether the address is known, which guard it meets
     # and whether it is a table write that a commit refuses, so that the refusal is not
-    # decoded again from the hits in the cycle of the access.
+    # decoded again from the hits in the cycle of the access. It registers these and the
+    # ORs above in a second stage, from one registered hit per register, array, table and
+    # table write, so neither stage holds both the address compare and a wide OR.
     mirrored = [t for t in tables if host and len(t.domains) > 1]
     bus_terms = {d.name: ([bus_address[d.name]] if d.name in bus_address else []) +
                  [h for h in far_hits[d.name] if h not in match_of] for d in fars}
@@ -688,56 +837,18 @@ def emit_verilog(rm, domain):
             guards.setdefault(item.guard, []).append(f"hit_{item.name.lower()}")
     busy_tables = [f"hit_{t.name.lower()}" for t in rm.tables if t.refuse_busy] if host and rm.busy_input else []
     if host:
-        decoded = dict(matches)
-        decoded.update(far_exprs)
+        first_stage, second_stage = _host_stages(rm, domain, match_of, far_exprs, local_hits, bus_members,
+                                                 known_terms, guards, busy_tables, mirrored)
 
-        def expand(term):
-            return re.sub(r"\bhit_\w+\b", lambda m: f"({decoded[m.group(0)]})" if m.group(0) in decoded
-                          else m.group(0), term)
-
-        if local_hits or buses or tables:
-            matches.append(("hit_known", " || ".join(expand(t) for t in known_terms)))
-        for guard, members in guards.items():
-            matches.append((f"hit_guard_{guard}", " || ".join(expand(h) for h in members)))
-        if busy_tables:
-            matches.append(("hit_busy_write", f"we && ({' || '.join(expand(h) for h in busy_tables)})"))
-
-    emit("    // REQUEST AND ADDRESS DECODE")
-    emit("    // The request and its decoded address are registered, and the access is")
-    emit("    // answered from the registered copy one cycle later.")
     # Only the address bits that are forwarded or passed to a table are kept
     if buses:
         kept_bits = 16
     else:
         kept_bits = max([t.addr_bits for t in tables if not (host and len(t.domains) > 1)], default=0)
-    emit("    reg req_q;")
-    emit("    reg we_q;")
-    if kept_bits:
-        emit(f"    reg {_width(kept_bits)}addr_q;")
-    emit("    reg [31:0] wdata_q;")
-    for name, _ in matches:
-        emit(f"    reg {name};")
-    emit("")
-    emit("    always @(posedge clk or posedge rst) begin")
-    emit("        if (rst) begin")
-    emit("            req_q <= 1'b0;")
-    emit("            we_q <= 1'b0;")
-    if kept_bits:
-        emit(f"            addr_q <= {kept_bits}'d0;")
-    emit("            wdata_q <= 32'd0;")
-    for name, _ in matches:
-        emit(f"            {name} <= 1'b0;")
-    emit("        end else begin")
-    emit("            req_q <= req;")
-    emit("            we_q <= we;")
-    if kept_bits:
-        emit("            addr_q <= addr;" if kept_bits == 16 else f"            addr_q <= addr[{kept_bits - 1}:0];")
-    emit("            wdata_q <= wdata;")
-    for name, expr in matches:
-        emit(f"            {name} <= {expr};")
-    emit("        end")
-    emit("    end")
-    emit("")
+
+    # The host decoder's two stages are written last, once the body shows which hits it uses
+    if not host:
+        _emit_one_stage(emit, matches, kept_bits)
     body_start = len(lines)
 
     if not local_hits:
@@ -749,7 +860,7 @@ def emit_verilog(rm, domain):
     local_tables = [t for t in tables if not (host and len(t.domains) > 1)]
     known = ["hit_local"] + [f"hit_{b}_bus" for b in buses] + [f"hit_{t.name.lower()}" for t in tables]
     if host:
-        emit(f"    wire known = {'hit_known' if 'hit_known' in dict(matches) else _any([])};")
+        emit(f"    wire known = {'hit_known' if 'hit_known' in dict(second_stage) else _any([])};")
         guard_terms = [f"(hit_guard_{guard} && {guard})" for guard in guards]
     else:
         emit(f"    wire known = {' || '.join(known)};")
@@ -1056,6 +1167,9 @@ def emit_verilog(rm, domain):
 
     # A hit that the registered decodes above have replaced everywhere is not kept
     text = "\n".join(body)
+    if host:
+        head = lines[:body_start] + _two_stage_decode(first_stage, second_stage, kept_bits, text)
+        return "\n".join(head + body) + "\n"
     unused = {name for name, _ in matches if not re.search(rf"\b{name}\b", text)}
     head = [line for line in lines[:body_start]
             if not (m := re.match(r"\s*(?:reg )?(\w+)(?: <= .*)?;$", line)) or m.group(1) not in unused]

@@ -115,9 +115,221 @@ module vpkt_regs_core (
     output reg          commit_time_lo_fail
 );
 
-    // REQUEST AND ADDRESS DECODE
-    // The request and its decoded address are registered, and the access is
-    // answered from the registered copy one cycle later.
+    // REQUEST AND ADDRESS DECODE, FIRST STAGE
+    // The decode takes two registered stages, and the access is taken from the
+    // second copy of the request, two cycles after req.
+    reg s1_req;
+    reg s1_we;
+    reg [15:0] s1_addr;
+    reg [31:0] s1_wdata;
+    reg s1_hit_id;
+    reg s1_hit_version;
+    reg s1_hit_status;
+    reg s1_hit_irq_flags;
+    reg s1_hit_irq_enable;
+    reg s1_hit_access_status;
+    reg s1_hit_reset_ctrl;
+    reg s1_hit_scratch;
+    reg s1_hit_mon_clear;
+    reg s1_hit_mon_status;
+    reg s1_hit_reset_hold;
+    reg s1_hit_card_phase;
+    reg s1_hit_card_phase_status;
+    reg s1_hit_hist_ctrl;
+    reg s1_hit_hist_status;
+    reg s1_hit_hist_flags;
+    reg s1_hit_link_test;
+    reg s1_hit_link_test_insert;
+    reg s1_hit_link_test_status;
+    reg s1_hit_training;
+    reg s1_hit_commit_time_hi;
+    reg s1_hit_commit_time_lo;
+    reg s1_hit_tau_min;
+    reg s1_hit_sched_time_hi;
+    reg s1_hit_sched_time_lo;
+    reg s1_hit_sched_time_frac;
+    reg s1_hit_slot_count;
+    reg s1_hit_decisions;
+    reg s1_hit_skips;
+    reg s1_hit_time_hi;
+    reg s1_hit_time_lo;
+    reg s1_hit_time_frac;
+    reg s1_hit_time_set_hi;
+    reg s1_hit_time_set_lo;
+    reg s1_hit_time_ctrl;
+    reg s1_hit_steer_inc_ns;
+    reg s1_hit_steer_inc_frac;
+    reg s1_hit_ref_status;
+    reg s1_hit_pps_time_hi;
+    reg s1_hit_pps_time_lo;
+    reg s1_hit_pps_time_frac;
+    reg s1_hit_pps_cycles;
+    reg s1_hit_servo_ctrl;
+    reg s1_hit_servo_gain;
+    reg s1_hit_servo_slew;
+    reg s1_hit_servo_lock;
+    reg s1_hit_pps_period;
+    reg s1_hit_servo_status;
+    reg s1_hit_phase_error;
+    reg s1_hit_freq_offset;
+    reg s1_hit_hold_offset;
+    reg s1_hit_sched_phase;
+    reg s1_hit_trim;
+    reg s1_hit_card;
+    reg s1_hit_egress;
+    reg s1_hit_lane_errors;
+    reg s1_hit_lane;
+    reg s1_hit_flow;
+    reg s1_hit_flow_err;
+    reg s1_hit_hist;
+    reg s1_hit_flow_table;
+    reg s1_hit_rx_table;
+    reg s1_hit_flow_table_write;
+    reg s1_hit_rx_table_write;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s1_req <= 1'b0;
+            s1_we <= 1'b0;
+            s1_addr <= 16'd0;
+            s1_wdata <= 32'd0;
+            s1_hit_id <= 1'b0;
+            s1_hit_version <= 1'b0;
+            s1_hit_status <= 1'b0;
+            s1_hit_irq_flags <= 1'b0;
+            s1_hit_irq_enable <= 1'b0;
+            s1_hit_access_status <= 1'b0;
+            s1_hit_reset_ctrl <= 1'b0;
+            s1_hit_scratch <= 1'b0;
+            s1_hit_mon_clear <= 1'b0;
+            s1_hit_mon_status <= 1'b0;
+            s1_hit_reset_hold <= 1'b0;
+            s1_hit_card_phase <= 1'b0;
+            s1_hit_card_phase_status <= 1'b0;
+            s1_hit_hist_ctrl <= 1'b0;
+            s1_hit_hist_status <= 1'b0;
+            s1_hit_hist_flags <= 1'b0;
+            s1_hit_link_test <= 1'b0;
+            s1_hit_link_test_insert <= 1'b0;
+            s1_hit_link_test_status <= 1'b0;
+            s1_hit_training <= 1'b0;
+            s1_hit_commit_time_hi <= 1'b0;
+            s1_hit_commit_time_lo <= 1'b0;
+            s1_hit_tau_min <= 1'b0;
+            s1_hit_sched_time_hi <= 1'b0;
+            s1_hit_sched_time_lo <= 1'b0;
+            s1_hit_sched_time_frac <= 1'b0;
+            s1_hit_slot_count <= 1'b0;
+            s1_hit_decisions <= 1'b0;
+            s1_hit_skips <= 1'b0;
+            s1_hit_time_hi <= 1'b0;
+            s1_hit_time_lo <= 1'b0;
+            s1_hit_time_frac <= 1'b0;
+            s1_hit_time_set_hi <= 1'b0;
+            s1_hit_time_set_lo <= 1'b0;
+            s1_hit_time_ctrl <= 1'b0;
+            s1_hit_steer_inc_ns <= 1'b0;
+            s1_hit_steer_inc_frac <= 1'b0;
+            s1_hit_ref_status <= 1'b0;
+            s1_hit_pps_time_hi <= 1'b0;
+            s1_hit_pps_time_lo <= 1'b0;
+            s1_hit_pps_time_frac <= 1'b0;
+            s1_hit_pps_cycles <= 1'b0;
+            s1_hit_servo_ctrl <= 1'b0;
+            s1_hit_servo_gain <= 1'b0;
+            s1_hit_servo_slew <= 1'b0;
+            s1_hit_servo_lock <= 1'b0;
+            s1_hit_pps_period <= 1'b0;
+            s1_hit_servo_status <= 1'b0;
+            s1_hit_phase_error <= 1'b0;
+            s1_hit_freq_offset <= 1'b0;
+            s1_hit_hold_offset <= 1'b0;
+            s1_hit_sched_phase <= 1'b0;
+            s1_hit_trim <= 1'b0;
+            s1_hit_card <= 1'b0;
+            s1_hit_egress <= 1'b0;
+            s1_hit_lane_errors <= 1'b0;
+            s1_hit_lane <= 1'b0;
+            s1_hit_flow <= 1'b0;
+            s1_hit_flow_err <= 1'b0;
+            s1_hit_hist <= 1'b0;
+            s1_hit_flow_table <= 1'b0;
+            s1_hit_rx_table <= 1'b0;
+            s1_hit_flow_table_write <= 1'b0;
+            s1_hit_rx_table_write <= 1'b0;
+        end else begin
+            s1_req <= req;
+            s1_we <= we;
+            s1_addr <= addr;
+            s1_wdata <= wdata;
+            s1_hit_id <= addr == 16'h0000;
+            s1_hit_version <= addr == 16'h0001;
+            s1_hit_status <= addr == 16'h0002;
+            s1_hit_irq_flags <= addr == 16'h0003;
+            s1_hit_irq_enable <= addr == 16'h0004;
+            s1_hit_access_status <= addr == 16'h0005;
+            s1_hit_reset_ctrl <= addr == 16'h0006;
+            s1_hit_scratch <= addr == 16'h0007;
+            s1_hit_mon_clear <= addr == 16'h0008;
+            s1_hit_mon_status <= addr == 16'h0009;
+            s1_hit_reset_hold <= addr == 16'h000A;
+            s1_hit_card_phase <= addr == 16'h000D;
+            s1_hit_card_phase_status <= addr == 16'h000E;
+            s1_hit_hist_ctrl <= addr == 16'h000B;
+            s1_hit_hist_status <= addr == 16'h000C;
+            s1_hit_hist_flags <= addr == 16'h000F;
+            s1_hit_link_test <= addr == 16'h0010;
+            s1_hit_link_test_insert <= addr == 16'h0011;
+            s1_hit_link_test_status <= addr == 16'h0012;
+            s1_hit_training <= addr == 16'h0013;
+            s1_hit_commit_time_hi <= addr == 16'h0100;
+            s1_hit_commit_time_lo <= addr == 16'h0101;
+            s1_hit_tau_min <= addr == 16'h0102;
+            s1_hit_sched_time_hi <= addr == 16'h0104;
+            s1_hit_sched_time_lo <= addr == 16'h0105;
+            s1_hit_sched_time_frac <= addr == 16'h0106;
+            s1_hit_slot_count <= addr == 16'h0107;
+            s1_hit_decisions <= addr == 16'h0108;
+            s1_hit_skips <= addr == 16'h0109;
+            s1_hit_time_hi <= addr == 16'h0200;
+            s1_hit_time_lo <= addr == 16'h0201;
+            s1_hit_time_frac <= addr == 16'h0202;
+            s1_hit_time_set_hi <= addr == 16'h0203;
+            s1_hit_time_set_lo <= addr == 16'h0204;
+            s1_hit_time_ctrl <= addr == 16'h0205;
+            s1_hit_steer_inc_ns <= addr == 16'h0206;
+            s1_hit_steer_inc_frac <= addr == 16'h0207;
+            s1_hit_ref_status <= addr == 16'h0208;
+            s1_hit_pps_time_hi <= addr == 16'h0209;
+            s1_hit_pps_time_lo <= addr == 16'h020A;
+            s1_hit_pps_time_frac <= addr == 16'h020B;
+            s1_hit_pps_cycles <= addr == 16'h020C;
+            s1_hit_servo_ctrl <= addr == 16'h020D;
+            s1_hit_servo_gain <= addr == 16'h020E;
+            s1_hit_servo_slew <= addr == 16'h020F;
+            s1_hit_servo_lock <= addr == 16'h0210;
+            s1_hit_pps_period <= addr == 16'h0211;
+            s1_hit_servo_status <= addr == 16'h0212;
+            s1_hit_phase_error <= addr == 16'h0213;
+            s1_hit_freq_offset <= addr == 16'h0214;
+            s1_hit_hold_offset <= addr == 16'h0215;
+            s1_hit_sched_phase <= addr == 16'h0216;
+            s1_hit_trim <= addr == 16'h0217;
+            s1_hit_card <= addr[15:3] >= 13'd128 && addr[15:3] <= 13'd131 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5);
+            s1_hit_egress <= addr[15:3] == 13'd132 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3);
+            s1_hit_lane_errors <= addr[15:2] >= 14'd266 && addr[15:2] <= 14'd269 && (addr[1:0] == 2'd0 || addr[1:0] == 2'd1 || addr[1:0] == 2'd2);
+            s1_hit_lane <= addr[15:3] >= 13'd136 && addr[15:3] <= 13'd147 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5);
+            s1_hit_flow <= addr[15:3] >= 13'd256 && addr[15:3] <= 13'd287 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5 || addr[2:0] == 3'd6 || addr[2:0] == 3'd7);
+            s1_hit_flow_err <= addr[15:3] >= 13'd288 && addr[15:3] <= 13'd319 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3);
+            s1_hit_hist <= addr[15:4] >= 12'd192 && addr[15:4] <= 12'd223 && (addr[3:0] == 4'd0 || addr[3:0] == 4'd1 || addr[3:0] == 4'd2 || addr[3:0] == 4'd3 || addr[3:0] == 4'd4 || addr[3:0] == 4'd5 || addr[3:0] == 4'd6 || addr[3:0] == 4'd7 || addr[3:0] == 4'd8 || addr[3:0] == 4'd9 || addr[3:0] == 4'd10 || addr[3:0] == 4'd11 || addr[3:0] == 4'd12 || addr[3:0] == 4'd13 || addr[3:0] == 4'd14 || addr[3:0] == 4'd15);
+            s1_hit_flow_table <= addr[15:9] == 7'd8;
+            s1_hit_rx_table <= addr[15:7] == 9'd40 && addr[6:0] < 7'd96;
+            s1_hit_flow_table_write <= we && (addr[15:9] == 7'd8);
+            s1_hit_rx_table_write <= we && (addr[15:7] == 9'd40 && addr[6:0] < 7'd96);
+        end
+    end
+
+    // REQUEST AND ADDRESS DECODE, SECOND STAGE
     reg req_q;
     reg we_q;
     reg [15:0] addr_q;
@@ -190,40 +402,75 @@ module vpkt_regs_core (
             hit_guard_core_in_reset <= 1'b0;
             hit_busy_write <= 1'b0;
         end else begin
-            req_q <= req;
-            we_q <= we;
-            addr_q <= addr;
-            wdata_q <= wdata;
-            hit_id <= addr == 16'h0000;
-            hit_version <= addr == 16'h0001;
-            hit_status <= addr == 16'h0002;
-            hit_irq_flags <= addr == 16'h0003;
-            hit_irq_enable <= addr == 16'h0004;
-            hit_access_status <= addr == 16'h0005;
-            hit_reset_ctrl <= addr == 16'h0006;
-            hit_scratch <= addr == 16'h0007;
-            hit_mon_clear <= addr == 16'h0008;
-            hit_mon_status <= addr == 16'h0009;
-            hit_reset_hold <= addr == 16'h000A;
-            hit_card_phase <= addr == 16'h000D;
-            hit_card_phase_status <= addr == 16'h000E;
-            hit_hist_ctrl <= addr == 16'h000B;
-            hit_hist_status <= addr == 16'h000C;
-            hit_hist_flags <= addr == 16'h000F;
-            hit_link_test <= addr == 16'h0010;
-            hit_link_test_insert <= addr == 16'h0011;
-            hit_link_test_status <= addr == 16'h0012;
-            hit_training <= addr == 16'h0013;
-            hit_commit_time_lo <= addr == 16'h0101;
-            hit_flow_table <= addr[15:9] == 7'd8;
-            hit_local <= (addr == 16'h0000) || (addr == 16'h0001) || (addr == 16'h0002) || (addr == 16'h0003) || (addr == 16'h0004) || (addr == 16'h0005) || (addr == 16'h0006) || (addr == 16'h0007) || (addr == 16'h0008) || (addr == 16'h0009) || (addr == 16'h000A) || (addr == 16'h000D) || (addr == 16'h000E) || (addr == 16'h000B) || (addr == 16'h000C) || (addr == 16'h000F) || (addr == 16'h0010) || (addr == 16'h0011) || (addr == 16'h0012) || (addr == 16'h0013);
-            hit_sched_bus_address <= (addr == 16'h0100) || (addr == 16'h0101) || (addr == 16'h0102) || (addr == 16'h0104) || (addr == 16'h0105) || (addr == 16'h0106) || (addr == 16'h0107) || (addr == 16'h0108) || (addr == 16'h0109) || (addr[15:7] == 9'd40 && addr[6:0] < 7'd96);
-            hit_time_bus_address <= (addr == 16'h0200) || (addr == 16'h0201) || (addr == 16'h0202) || (addr == 16'h0203) || (addr == 16'h0204) || (addr == 16'h0205) || (addr == 16'h0206) || (addr == 16'h0207) || (addr == 16'h0208) || (addr == 16'h0209) || (addr == 16'h020A) || (addr == 16'h020B) || (addr == 16'h020C) || (addr == 16'h020D) || (addr == 16'h020E) || (addr == 16'h020F) || (addr == 16'h0210) || (addr == 16'h0211) || (addr == 16'h0212) || (addr == 16'h0213) || (addr == 16'h0214) || (addr == 16'h0215) || (addr == 16'h0216) || (addr == 16'h0217);
-            hit_mon_bus_address <= (addr[15:3] >= 13'd128 && addr[15:3] <= 13'd131 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5)) || (addr[15:3] == 13'd132 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3)) || (addr[15:2] >= 14'd266 && addr[15:2] <= 14'd269 && (addr[1:0] == 2'd0 || addr[1:0] == 2'd1 || addr[1:0] == 2'd2)) || (addr[15:3] >= 13'd256 && addr[15:3] <= 13'd287 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5 || addr[2:0] == 3'd6 || addr[2:0] == 3'd7)) || (addr[15:3] >= 13'd288 && addr[15:3] <= 13'd319 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3)) || (addr[15:4] >= 12'd192 && addr[15:4] <= 12'd223 && (addr[3:0] == 4'd0 || addr[3:0] == 4'd1 || addr[3:0] == 4'd2 || addr[3:0] == 4'd3 || addr[3:0] == 4'd4 || addr[3:0] == 4'd5 || addr[3:0] == 4'd6 || addr[3:0] == 4'd7 || addr[3:0] == 4'd8 || addr[3:0] == 4'd9 || addr[3:0] == 4'd10 || addr[3:0] == 4'd11 || addr[3:0] == 4'd12 || addr[3:0] == 4'd13 || addr[3:0] == 4'd14 || addr[3:0] == 4'd15));
-            hit_lane_bus_address <= (addr[15:3] >= 13'd136 && addr[15:3] <= 13'd147 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5));
-            hit_known <= ((addr == 16'h0000) || (addr == 16'h0001) || (addr == 16'h0002) || (addr == 16'h0003) || (addr == 16'h0004) || (addr == 16'h0005) || (addr == 16'h0006) || (addr == 16'h0007) || (addr == 16'h0008) || (addr == 16'h0009) || (addr == 16'h000A) || (addr == 16'h000D) || (addr == 16'h000E) || (addr == 16'h000B) || (addr == 16'h000C) || (addr == 16'h000F) || (addr == 16'h0010) || (addr == 16'h0011) || (addr == 16'h0012) || (addr == 16'h0013)) || ((addr == 16'h0100) || (addr == 16'h0101) || (addr == 16'h0102) || (addr == 16'h0104) || (addr == 16'h0105) || (addr == 16'h0106) || (addr == 16'h0107) || (addr == 16'h0108) || (addr == 16'h0109) || (addr[15:7] == 9'd40 && addr[6:0] < 7'd96)) || ((addr[15:9] == 7'd8) && we) || ((addr == 16'h0200) || (addr == 16'h0201) || (addr == 16'h0202) || (addr == 16'h0203) || (addr == 16'h0204) || (addr == 16'h0205) || (addr == 16'h0206) || (addr == 16'h0207) || (addr == 16'h0208) || (addr == 16'h0209) || (addr == 16'h020A) || (addr == 16'h020B) || (addr == 16'h020C) || (addr == 16'h020D) || (addr == 16'h020E) || (addr == 16'h020F) || (addr == 16'h0210) || (addr == 16'h0211) || (addr == 16'h0212) || (addr == 16'h0213) || (addr == 16'h0214) || (addr == 16'h0215) || (addr == 16'h0216) || (addr == 16'h0217)) || ((addr[15:3] >= 13'd128 && addr[15:3] <= 13'd131 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5)) || (addr[15:3] == 13'd132 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3)) || (addr[15:2] >= 14'd266 && addr[15:2] <= 14'd269 && (addr[1:0] == 2'd0 || addr[1:0] == 2'd1 || addr[1:0] == 2'd2)) || (addr[15:3] >= 13'd256 && addr[15:3] <= 13'd287 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5 || addr[2:0] == 3'd6 || addr[2:0] == 3'd7)) || (addr[15:3] >= 13'd288 && addr[15:3] <= 13'd319 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3)) || (addr[15:4] >= 12'd192 && addr[15:4] <= 12'd223 && (addr[3:0] == 4'd0 || addr[3:0] == 4'd1 || addr[3:0] == 4'd2 || addr[3:0] == 4'd3 || addr[3:0] == 4'd4 || addr[3:0] == 4'd5 || addr[3:0] == 4'd6 || addr[3:0] == 4'd7 || addr[3:0] == 4'd8 || addr[3:0] == 4'd9 || addr[3:0] == 4'd10 || addr[3:0] == 4'd11 || addr[3:0] == 4'd12 || addr[3:0] == 4'd13 || addr[3:0] == 4'd14 || addr[3:0] == 4'd15))) || ((addr[15:3] >= 13'd136 && addr[15:3] <= 13'd147 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5))) || (addr[15:9] == 7'd8);
-            hit_guard_core_in_reset <= (addr == 16'h000B) || (addr == 16'h000C) || (addr == 16'h000F) || (addr[15:3] >= 13'd128 && addr[15:3] <= 13'd131 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5)) || (addr[15:3] == 13'd132 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3)) || (addr[15:2] >= 14'd266 && addr[15:2] <= 14'd269 && (addr[1:0] == 2'd0 || addr[1:0] == 2'd1 || addr[1:0] == 2'd2)) || (addr[15:3] >= 13'd136 && addr[15:3] <= 13'd147 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5)) || (addr[15:3] >= 13'd256 && addr[15:3] <= 13'd287 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3 || addr[2:0] == 3'd4 || addr[2:0] == 3'd5 || addr[2:0] == 3'd6 || addr[2:0] == 3'd7)) || (addr[15:3] >= 13'd288 && addr[15:3] <= 13'd319 && (addr[2:0] == 3'd0 || addr[2:0] == 3'd1 || addr[2:0] == 3'd2 || addr[2:0] == 3'd3)) || (addr[15:4] >= 12'd192 && addr[15:4] <= 12'd223 && (addr[3:0] == 4'd0 || addr[3:0] == 4'd1 || addr[3:0] == 4'd2 || addr[3:0] == 4'd3 || addr[3:0] == 4'd4 || addr[3:0] == 4'd5 || addr[3:0] == 4'd6 || addr[3:0] == 4'd7 || addr[3:0] == 4'd8 || addr[3:0] == 4'd9 || addr[3:0] == 4'd10 || addr[3:0] == 4'd11 || addr[3:0] == 4'd12 || addr[3:0] == 4'd13 || addr[3:0] == 4'd14 || addr[3:0] == 4'd15)) || (addr[15:9] == 7'd8);
-            hit_busy_write <= we && ((addr[15:9] == 7'd8) || (addr[15:7] == 9'd40 && addr[6:0] < 7'd96));
+            req_q <= s1_req;
+            we_q <= s1_we;
+            addr_q <= s1_addr;
+            wdata_q <= s1_wdata;
+            hit_id <= s1_hit_id;
+            hit_version <= s1_hit_version;
+            hit_status <= s1_hit_status;
+            hit_irq_flags <= s1_hit_irq_flags;
+            hit_irq_enable <= s1_hit_irq_enable;
+            hit_access_status <= s1_hit_access_status;
+            hit_reset_ctrl <= s1_hit_reset_ctrl;
+            hit_scratch <= s1_hit_scratch;
+            hit_mon_clear <= s1_hit_mon_clear;
+            hit_mon_status <= s1_hit_mon_status;
+            hit_reset_hold <= s1_hit_reset_hold;
+            hit_card_phase <= s1_hit_card_phase;
+            hit_card_phase_status <= s1_hit_card_phase_status;
+            hit_hist_ctrl <= s1_hit_hist_ctrl;
+            hit_hist_status <= s1_hit_hist_status;
+            hit_hist_flags <= s1_hit_hist_flags;
+            hit_link_test <= s1_hit_link_test;
+            hit_link_test_insert <= s1_hit_link_test_insert;
+            hit_link_test_status <= s1_hit_link_test_status;
+            hit_training <= s1_hit_training;
+            hit_commit_time_lo <= s1_hit_commit_time_lo;
+            hit_flow_table <= s1_hit_flow_table;
+            hit_local <= s1_hit_id || s1_hit_version || s1_hit_status || s1_hit_irq_flags
+                      || s1_hit_irq_enable || s1_hit_access_status || s1_hit_reset_ctrl || s1_hit_scratch
+                      || s1_hit_mon_clear || s1_hit_mon_status || s1_hit_reset_hold || s1_hit_card_phase
+                      || s1_hit_card_phase_status || s1_hit_hist_ctrl || s1_hit_hist_status
+                      || s1_hit_hist_flags || s1_hit_link_test || s1_hit_link_test_insert
+                      || s1_hit_link_test_status || s1_hit_training;
+            hit_sched_bus_address <= s1_hit_commit_time_hi || s1_hit_commit_time_lo || s1_hit_tau_min
+                                  || s1_hit_sched_time_hi || s1_hit_sched_time_lo || s1_hit_sched_time_frac
+                                  || s1_hit_slot_count || s1_hit_decisions || s1_hit_skips
+                                  || s1_hit_rx_table;
+            hit_time_bus_address <= s1_hit_time_hi || s1_hit_time_lo || s1_hit_time_frac
+                                 || s1_hit_time_set_hi || s1_hit_time_set_lo || s1_hit_time_ctrl
+                                 || s1_hit_steer_inc_ns || s1_hit_steer_inc_frac || s1_hit_ref_status
+                                 || s1_hit_pps_time_hi || s1_hit_pps_time_lo || s1_hit_pps_time_frac
+                                 || s1_hit_pps_cycles || s1_hit_servo_ctrl || s1_hit_servo_gain
+                                 || s1_hit_servo_slew || s1_hit_servo_lock || s1_hit_pps_period
+                                 || s1_hit_servo_status || s1_hit_phase_error || s1_hit_freq_offset
+                                 || s1_hit_hold_offset || s1_hit_sched_phase || s1_hit_trim;
+            hit_mon_bus_address <= s1_hit_card || s1_hit_egress || s1_hit_lane_errors || s1_hit_flow
+                                || s1_hit_flow_err || s1_hit_hist;
+            hit_lane_bus_address <= s1_hit_lane;
+            hit_known <= s1_hit_id || s1_hit_version || s1_hit_status || s1_hit_irq_flags
+                      || s1_hit_irq_enable || s1_hit_access_status || s1_hit_reset_ctrl || s1_hit_scratch
+                      || s1_hit_mon_clear || s1_hit_mon_status || s1_hit_reset_hold || s1_hit_card_phase
+                      || s1_hit_card_phase_status || s1_hit_hist_ctrl || s1_hit_hist_status
+                      || s1_hit_hist_flags || s1_hit_link_test || s1_hit_link_test_insert
+                      || s1_hit_link_test_status || s1_hit_training || s1_hit_commit_time_hi
+                      || s1_hit_commit_time_lo || s1_hit_tau_min || s1_hit_sched_time_hi
+                      || s1_hit_sched_time_lo || s1_hit_sched_time_frac || s1_hit_slot_count
+                      || s1_hit_decisions || s1_hit_skips || s1_hit_rx_table || s1_hit_flow_table_write
+                      || s1_hit_time_hi || s1_hit_time_lo || s1_hit_time_frac || s1_hit_time_set_hi
+                      || s1_hit_time_set_lo || s1_hit_time_ctrl || s1_hit_steer_inc_ns
+                      || s1_hit_steer_inc_frac || s1_hit_ref_status || s1_hit_pps_time_hi
+                      || s1_hit_pps_time_lo || s1_hit_pps_time_frac || s1_hit_pps_cycles
+                      || s1_hit_servo_ctrl || s1_hit_servo_gain || s1_hit_servo_slew || s1_hit_servo_lock
+                      || s1_hit_pps_period || s1_hit_servo_status || s1_hit_phase_error
+                      || s1_hit_freq_offset || s1_hit_hold_offset || s1_hit_sched_phase || s1_hit_trim
+                      || s1_hit_card || s1_hit_egress || s1_hit_lane_errors || s1_hit_flow
+                      || s1_hit_flow_err || s1_hit_hist || s1_hit_lane || s1_hit_flow_table;
+            hit_guard_core_in_reset <= s1_hit_hist_ctrl || s1_hit_hist_status || s1_hit_hist_flags
+                                    || s1_hit_card || s1_hit_egress || s1_hit_lane_errors || s1_hit_lane
+                                    || s1_hit_flow || s1_hit_flow_err || s1_hit_hist || s1_hit_flow_table;
+            hit_busy_write <= s1_hit_flow_table_write || s1_hit_rx_table_write;
         end
     end
 

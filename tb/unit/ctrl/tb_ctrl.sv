@@ -1228,7 +1228,7 @@ module tb_ctrl;
 
     // Access in the first cycle after a core reset. The release lies a fixed time after
     // the start of the stretch, measured on a first reset. A read launched on rising edge
-    // 24 reaches the decoder on the fourth core edge after it, so it is launched 28 ns
+    // 24 reaches the decoder on the fifth core edge after it, so it is launched 36 ns
     // before the release, and in a second run one core cycle earlier.
     write_reg(ADDR_RESET_HOLD, 100);
     write_reg(ADDR_RESET_CTRL, 32'h10);
@@ -1243,7 +1243,7 @@ module tb_ctrl;
       write_reg(ADDR_RESET_CTRL, 32'h10);
       wait (core_rst);
       #1;
-      launch_at = stretch_rise + release_delay - 28.0 - 8.0 * early;
+      launch_at = stretch_rise + release_delay - 36.0 - 8.0 * early;
       #(launch_at - 940.0 - $realtime);
       read_reg(BASE_FLOW + STRIDE_FLOW * 2 + OFFSET_FLOW_LINES, value);
       if (early == 0) begin
