@@ -269,7 +269,7 @@ A host access can be placed in the first cycle after a domain's reset ends. The 
 ===================  ==========================================================================
 Step                 Time
 ===================  ==========================================================================
-reset start          stretcher rises 7 core and 3 to 4 oscillator cycles after the last SCLK edge of the RESET_CTRL write, as the oscillator phase falls (184 to 204 ns in the control testbench)
+reset start          stretcher rises 8 core and 3 to 4 oscillator cycles after the last SCLK edge of the RESET_CTRL write, as the oscillator phase falls (192 to 224 ns in the control testbench)
 reset length         RESET_HOLD oscillator cycles, from the stretcher rising to its fall
 release              third rising edge of the domain clock after the stretcher falls
 next access          launched on rising edge 24 (read) or 64 (write), taken by the core decoder in the cycle that starts on the fifth core edge after the launch edge

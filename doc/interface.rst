@@ -85,7 +85,7 @@ after 32     falling edge 32 loads the read data, or 0xFFFFFFFF and the read-tim
 
 A read is performed once edge 24 has passed, even if CS_n rises before the data have been shifted out, so a cut-short read still latches whatever its register latches (the low words of a time, the high word of a byte count). A write takes effect whether or not CS_n rises at once after edge 64, and a transfer cut short before edge 64 writes nothing. Extra edges after 64 do nothing, and MISO shifts zeros.
 
-At 25 MHz the core has 200 ns from its bus request to its answer for a read (simulation of the port alone, no wire delays). The longest measured accesses take 152 ns (scheduler registers), 144 ns (time base), 64 ns (counter RAM) and 24 ns (core registers). A slower SCLK leaves more.
+At 25 MHz the core has 200 ns from its bus request to its answer for a read (simulation of the port alone, no wire delays). The longest measured accesses take 160 ns (scheduler registers), 152 ns (time base), 72 ns (counter RAM) and 32 ns (core registers). A slower SCLK leaves more.
 
 After power-up and after ``board_rst_n`` rises, accesses are dropped until the core PLL has locked, so the host reads ID until it returns 0x56504B54.
 

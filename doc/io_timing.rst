@@ -301,7 +301,7 @@ egress, one fixed phase             -83 ps                         assumed, so t
 SPI MOSI and CS_n                   13.7 ns setup, 16.5 ns hold,   assumed host timing and insertion
                                     17.8 ns after the last edge
 SPI MISO                            3.19 ns                        assumed insertion and host setup
-SPI read turnaround                 46 ns                          simulation and RP routes
+SPI read turnaround                 38 ns                          simulation and RP routes
 10 MHz and 1PPS                     35 ns on the level             asynchronous, no setup relation
 bridge_pause, board reset           asynchronous                   synchronizers
 ==================================  =============================  ======================================================

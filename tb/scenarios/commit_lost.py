@@ -155,8 +155,16 @@ GRID_SCHED_NS = 482720
 LATE_COMMIT_AT_NS = 30000
 LATE_COMMIT_LEAD_NS = 100
 LATE_RESET_NS = (20, 60)
-STRETCH_EDGES = 5                    # oscillator edge after the last SCLK edge to the stretcher
-STRETCH_RISE_NS = 200                # last SCLK edge to the stretcher, within 20 ns
+CORE_NS = 8
+OSC_NS = 40
+DECODE_STAGES = 2                    # registered address stages of the core decoder
+# A reset write ends WRITE_PHASE_NS after the time it is placed for, and its pulse toggles
+# the handshake into the oscillator domain on core edge DECODE_STAGES + 6 after that. For
+# a write placed on an oscillator edge the toggle then comes one core cycle before the
+# second oscillator edge after it, never on one, and the stretcher rises on the fifth.
+WRITE_PHASE_NS = 28 - DECODE_STAGES * CORE_NS
+STRETCH_EDGES = 5
+STRETCH_RISE_NS = (DECODE_STAGES + 5.5) * CORE_NS + 3.5 * OSC_NS    # last SCLK edge to the stretcher, within 24 ns
 BUSY = 0x01                          # ACCESS_STATUS busy, also the status byte of every transfer
 OUTCOME = TAKEN | REFUSED | LOST
 
@@ -178,7 +186,7 @@ def build_core_resets():
         return -(-(sched_ns - start - offset_ns) // PERIOD_NS)
 
     def reset(domain, landed):
-        at = landed - (SPI_TRANSFER_NS - SPI_GAP_NS - SPI_HOLD_NS) + 20
+        at = landed - (SPI_TRANSFER_NS - SPI_GAP_NS - SPI_HOLD_NS) + WRITE_PHASE_NS
         if scn.write_reg("RESET_CTRL", 1 << RESET_BITS[domain], at=at) > at + 1:
             raise ValueError(f"commit_lost:1: the {domain} reset at {landed:.0f} ns is written late")
         return landed
@@ -265,7 +273,7 @@ def build_core_resets():
     read("STATUS", BANK | COMMIT_BUSY, COMMIT_BUSY, "commit_busy while table D is pending")
     scn.write_reg("RESET_HOLD", LONG_HOLD)
     landed = reset("core", scn.tb_time(place(hold_frame, LONG_CORE_AT_NS)))
-    release = landed + STRETCH_RISE_NS + 40 * LONG_HOLD
+    release = landed + WRITE_PHASE_NS + STRETCH_RISE_NS + OSC_NS * LONG_HOLD
     read("STATUS", BANK | COMMIT_BUSY, BANK, "bank after a commit taken in a core reset", at=release + 1500)
     read("IRQ_FLAGS", OUTCOME, TAKEN, "commit taken flag after a commit taken in a core reset")
     read("ACCESS_STATUS", 0x0F, 0, "no access flag after the long core reset")

@@ -29,13 +29,19 @@ READS = {"core": ("FLOW.PACKETS", 0, 0), "sched": ("SLOT_COUNT", None, None),
 # same phase of each clock that the PLLs make. The run has no oscillator start phase and
 # no PLL phase seed, which the figures below assume.
 HOLD = 100                     # RESET_HOLD, oscillator cycles
-WRITE_PHASE_NS = 20.0
+CORE_NS = 8.0
+DECODE_STAGES = 2              # registered address stages of the core decoder
+
+# A write's pulse toggles the handshake into the oscillator domain on core edge
+# DECODE_STAGES + 6 after its last SCLK edge. The write is placed so that this core edge
+# comes one core cycle before oscillator edge n + 2, because a toggle on the oscillator
+# edge itself could be taken on either side of it.
+WRITE_PHASE_NS = 28.0 - DECODE_STAGES * CORE_NS
 STRETCH_EDGES = 5              # the stretcher rises on edge n + 5 and falls on n + 5 + HOLD
 RELEASE_NS = {"core": 24.0, "sched": 32.0, "time": 30.0}     # stretcher fall to the domain release
 LINK_UP_NS = {"sched": 96.0, "time": 96.0}                   # stretcher fall to the bridge link up
-CORE_NS = 8.0
 LAUNCH_EDGE = {0x02: 64, 0x03: 24}
-TAKE_LEAD_NS = 3.5 * CORE_NS   # the decoder takes a request on the fourth core edge after launch
+TAKE_LEAD_NS = (DECODE_STAGES + 2.5) * CORE_NS   # taken on core edge DECODE_STAGES + 3 after launch
 
 
 def osc_half():

@@ -200,14 +200,14 @@ The traffic parser keeps running in every window, except in the data run of the 
 
 ## First access after a reset
 
-`reset_first` writes every RESET_CTRL reset on a grid of the oscillator, so that the scenario knows each release to the clock edge before the run. The last SCLK edge of the write (rising edge 64) falls 20 ns after oscillator rising edge n, counted from the first at 20 ns, with n a multiple of 4. The stretcher then rises on oscillator edge n + 5 and falls on edge n + 105 (RESET_HOLD is 100, 4 us). The scheduler clock returns to the oscillator's phase every fourth edge, so every reset sees the same phase of every PLL clock. The run has no oscillator start phase and no PLL phase seed, because the figures below assume both are zero.
+`reset_first` writes every RESET_CTRL reset on a grid of the oscillator, so that the scenario knows each release to the clock edge before the run. The last SCLK edge of the write (rising edge 64) falls 12 ns after oscillator rising edge n, counted from the first at 20 ns, with n a multiple of 4. The write's pulse toggles the handshake into the oscillator domain on the eighth core edge after that SCLK edge, one core cycle before oscillator edge n + 2, and the stretcher then rises on oscillator edge n + 5 and falls on edge n + 105 (RESET_HOLD is 100, 4 us). A write placed 8 ns later would put the toggle on oscillator edge n + 2 itself, where the order of events in the simulator decides which edge takes it. The scheduler clock returns to the oscillator's phase every fourth edge, so every reset sees the same phase of every PLL clock. The run has no oscillator start phase and no PLL phase seed, because the figures below assume both are zero.
 
-A read is launched on SCLK rising edge 24, and the core decoder takes it in the cycle that starts on the fourth core edge after that, so a read launched 28 ns (3.5 core cycles) before a core edge is taken in the cycle that starts there.
+A read is launched on SCLK rising edge 24, and the core decoder takes it in the cycle that starts on the fifth core edge after that, so a read launched 36 ns (4.5 core cycles) before a core edge is taken in the cycle that starts there.
 
 | Domain | Release after the stretcher falls | Port and transfer | Placement |
 |---|---|---|---|
-| core | 24 ns, the third core edge | counter read (FLOW.PACKETS of flow 0) in the core decoder | launched 28 ns before the release, so it is taken in the first core cycle after it and reads 0; a second reset launches it 36 ns before, in the last cycle of the reset, and it must be refused |
-| scheduler | 32 ns, the third scheduler edge | SLOT_COUNT read through the register bridge, whose link comes up 64 ns (8 core cycles) after the release | launched 36 ns before the link comes up, so the bridge decides on the first core edge after it and forwards the read, which reaches the scheduler decoder on the 11th scheduler edge after the release; a second reset launches it 44 ns before, and the bridge must refuse it |
+| core | 24 ns, the third core edge | counter read (FLOW.PACKETS of flow 0) in the core decoder | launched 36 ns before the release, so it is taken in the first core cycle after it and reads 0; a second reset launches it 44 ns before, in the last cycle of the reset, and it must be refused |
+| scheduler | 32 ns, the third scheduler edge | SLOT_COUNT read through the register bridge, whose link comes up 64 ns (8 core cycles) after the release | launched 44 ns before the link comes up, so the bridge decides on the first core edge after it and forwards the read, which reaches the scheduler decoder on the 11th scheduler edge after the release; a second reset launches it 52 ns before, and the bridge must refuse it |
 | time | 30 ns, the third time-base edge | STEER_INC_NS read through the register bridge, link up 66 ns after the release | as for the scheduler; the read reaches the time decoder on the 12th time-base edge after the release and returns 128 |
 | card c | third card edge, then the receiver's own synchronizer and the watchdog hold the lanes 14 or 15 card cycles longer | the gearing word into the three lanes | no SPI placement, because the link carries a word every cycle: the lanes must hold their reset value on the edge that releases their reset copy and take the word on the next edge |
 | egress | 16.7 ns, the third egress edge | the link sync record | no SPI placement: both crossings into the egress must go down with the reset and come up 5 egress cycles after the release, the scheduler must send the record only after that, and the record is set on the third egress edge after it is sent (19 egress cycles after the release in this run) |
