@@ -102,14 +102,14 @@ Synchronizer placement
 
 The two stages of a synchronizer are placed in one slice. ``constraints/sync_place.py`` runs in nextpnr before placement (``--pre-place``, after ``dcc_place.py``) and works in four steps.
 
-- It finds every register named ``sync_stage0`` whose output drives a single register, which is its second stage. Both share the clock, the reset and the enable, so one slice can hold them. Pairs whose destination is a card clock (32 of 267) are left to the placer.
+- It finds every register named ``sync_stage0`` whose output drives a single register, which is its second stage. Both share the clock, the reset and the enable, so one slice can hold them.
 - It places the whole design once, as a trial.
-- It gives each pair the two registers of one slice in the tile where the trial put the second stage, or in the nearest tile with a free slice. A tile takes pairs of one clock and reset only.
+- It gives each pair the two registers of one slice in the tile where the trial put the second stage, or in the nearest tile with a free slice. A pair whose destination is a card clock starts its search from the median tile of the cells that its second stage feeds instead. A tile takes pairs of one clock and reset only.
 - It unbinds every cell of the trial, clears the placement attributes, and sets a ``BEL`` attribute on both stages. The placer then starts again from nothing, and binds the pairs at user strength before it places anything else.
 
 The packer ties a register whose D input comes from a LUT to that LUT (the slice's own F to DI path), and moves the pair as one cluster. Twenty-seven first stages take an inverted level (the FIFO and handshake alive bits, ``mute``), so their LUT is locked in the same slice half as the first stage. A first stage locked without its LUT stopped the placer's annealing on an assertion, and a first stage moved away from its LUT after placement has no route to its D input. A first stage fed from a carry or wide multiplexer would be left to the placer and reported, and no such stage exists today.
 
-The pairs on the card clocks are not locked because the locks pulled card logic away from the pins. In run 23 the locked second stage of a card FIFO's alive synchronizer sat at column 39 and the card 1 logic that it feeds followed it, and card 1 missed on two seeds. Run 24, the same netlist without locks, met card 1 on all four seeds. Before the locks, one pair on a card clock broke the first-stage bound on one seed (card 0's FIFO read pointer in run 18, 1.48 ns against 1.33 ns, leaving 4.8 ns to resolve), and the routed check lists any such miss with its MTBF as below.
+The card-clock pairs were first left to the placer, because locked at the trial's tile they pulled card logic away from the pins. In run 23 the locked second stage of a card FIFO's alive synchronizer sat at column 39 and the card 1 logic that it feeds followed it, and card 1 missed on two seeds. Left to the placer, they broke the first-stage bound ten times on run 32 and twelve times on run 33 (up to 5.19 ns against 1.33 ns, card 3's FIFO read pointer), so they are now locked next to the logic that they feed. On run 33's netlist the trial locks 341 pairs, 40 of them on card clocks.
 
 The slice fixes where the stages are, and the router still chooses the route between them, so the first-stage bound is checked on every routed seed as before. The trial costs one more placement, about 12 minutes a seed on one core.
 
