@@ -35,7 +35,7 @@ chparam=
 work=$(dirname $json)/ctrl_sets
 mkdir -p $work
 cat > $work/synth.ys <<EOF
-read_verilog -DSYNTHESIS $*
+read_verilog -DSYNTHESIS -DVPKT_KEEP_GATES $*
 $chparam
 synth_ecp5 -top $top -nowidelut -run begin:map_ffs
 select -set card_sync_reset t:\$_SDFF_* t:\$_SDFFE_* t:\$_SDFFCE_* %u %u a:src=*rtl/ingress/* %i

@@ -31,9 +31,9 @@ module cdc_reset_join (
     output wire y
 );
 
-`ifdef SYNTHESIS
-    // Synthesis merges the two sides' ORs of the same pair of resets into one gate, which
-    // the placer then puts next to one synchronizer and far from the other.
+`ifdef VPKT_KEEP_GATES
+    // scripts/synth.sh keeps the gate, because synthesis merges both sides' ORs into one
+    // gate next to one synchronizer. The equivalence checks read the plain OR.
     (* keep *) LUT4 #(.INIT(16'hEEEE)) gate (.A(a), .B(b), .C(1'b0), .D(1'b0), .Z(y));
 `else
     assign y = a | b;
