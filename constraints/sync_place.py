@@ -76,6 +76,29 @@ for name, cell in list(ctx.cells):
     card_pairs += on_card
     pairs.append((name, second.name, lut, on_card))
 
+# RESET SYNCHRONIZERS
+# A reset synchronizer is a chain of registers set together by one asynchronous input,
+# the first loading zero. Its registers form a control set of their own, which the
+# placer put up to 80 columns from the logic that it resets (run 34).
+def same_control(a, b):
+    return all(net_of(a, port) == net_of(b, port) for port in ("CLK", "LSR", "CE"))
+
+
+chains = []
+for name, cell in list(ctx.cells):
+    if cell.type != "TRELLIS_FF" or net_of(cell, "M") != "$PACKER_GND_NET" or net_of(cell, "LSR") is None:
+        continue
+    if name in fixed_sites:
+        continue
+    stages = [cell]
+    while len(stages) < 4:
+        following = second_stage(stages[-1])
+        if following is None or not same_control(following, cell) or following.name in fixed_sites:
+            break
+        stages.append(following)
+    if len(stages) >= 2:
+        chains.append([stage.name for stage in stages])
+
 # TRIAL PLACEMENT
 # The trial gives each pair its tile. Its placement is then thrown away and the
 # design is placed again from the start with every pair locked into one slice.
@@ -117,7 +140,7 @@ assigned = []
 
 
 def users_median(cell):
-    # median tile of the cells that the second stage feeds, from the trial
+    # median tile of the cells that a register feeds, from the trial
     places = []
     for user in ctx.nets[net_of(cell, "Q")].users:
         if user.cell.bel is not None:
@@ -156,6 +179,27 @@ for first_name, second_name, lut, on_card in pairs:
     tile_control[tile] = control
     assigned.append((first_name, second_name, lut, sites))
 
+locked_chains = []
+for names in chains:
+    last = ctx.cells[names[-1]]
+    control = (net_of(last, "CLK"), net_of(last, "LSR"), net_of(last, "CE"))
+    needed = (len(names) + 1) // 2
+    choice = None
+    for tile in nearby(users_median(last), 12):
+        if tile_control.get(tile, control) != control:
+            continue
+        free = [sites for sites in slices_of(tile) if not taken & set(sites)]
+        if len(free) >= needed:
+            choice = (tile, free[:needed])
+            break
+    if choice is None:
+        raise SystemExit(f"sync_place: no free slices near {names[-1]}")
+    tile, slices = choice
+    sites = [site for pair in slices for site in pair]
+    taken.update(sites)
+    tile_control[tile] = control
+    locked_chains.append(list(zip(names, sites)))
+
 # FRESH START
 for name, cell in ctx.cells:
     if cell.bel is not None and name not in bound:
@@ -174,6 +218,10 @@ for first_name, second_name, lut, (site0, site1) in assigned:
     ctx.cells[second_name].setAttr("BEL", site1)
     if lut:
         ctx.cells[lut].setAttr("BEL", site0.replace(".FF0", ".K0"))
+for chain in locked_chains:
+    for name, site in chain:
+        ctx.cells[name].setAttr("BEL", site)
+print(f"sync_place: {len(locked_chains)} reset synchronizers locked, each in one tile")
 print(f"sync_place: {len(assigned)} synchronizer pairs locked, each in one slice, "
       f"{sum(1 for entry in assigned if entry[2])} of them with the LUT that feeds the first stage, "
       f"{card_pairs} of them on a card clock next to the logic that they feed")
