@@ -76,11 +76,10 @@ for name, cell in list(ctx.cells):
     card_pairs += on_card
     pairs.append((name, second.name, lut, on_card))
 
-# RESET SYNCHRONIZERS AND COPIES
+# RESET SYNCHRONIZERS
 # A reset synchronizer is a chain of registers set together by one asynchronous input,
-# the first loading zero, and a reset copy is a chain of one. Their registers form
-# control sets of their own, which the placer put up to 80 columns from the logic that
-# they reset (runs 34 and 35).
+# the first loading zero. Its registers form a control set of their own, which the
+# placer put up to 80 columns from the logic that it resets (run 34).
 def same_control(a, b):
     return all(net_of(a, port) == net_of(b, port) for port in ("CLK", "LSR", "CE"))
 
@@ -97,7 +96,8 @@ for name, cell in list(ctx.cells):
         if following is None or not same_control(following, cell) or following.name in fixed_sites:
             break
         stages.append(following)
-    chains.append([stage.name for stage in stages])
+    if len(stages) >= 2:
+        chains.append([stage.name for stage in stages])
 
 # TRIAL PLACEMENT
 # The trial gives each pair its tile. Its placement is then thrown away and the
@@ -221,7 +221,7 @@ for first_name, second_name, lut, (site0, site1) in assigned:
 for chain in locked_chains:
     for name, site in chain:
         ctx.cells[name].setAttr("BEL", site)
-print(f"sync_place: {len(locked_chains)} reset synchronizers and copies locked, each in one tile")
+print(f"sync_place: {len(locked_chains)} reset synchronizers locked, each in one tile")
 print(f"sync_place: {len(assigned)} synchronizer pairs locked, each in one slice, "
       f"{sum(1 for entry in assigned if entry[2])} of them with the LUT that feeds the first stage, "
       f"{card_pairs} of them on a card clock next to the logic that they feed")

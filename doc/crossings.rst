@@ -100,11 +100,12 @@ Output pads are capture points of the crossing check only where the clock table 
 Synchronizer placement
 ----------------------
 
-The two stages of a synchronizer are placed in one slice. ``constraints/sync_place.py`` runs in nextpnr before placement (``--pre-place``, after ``dcc_place.py``) and works in four steps.
+The two stages of a synchronizer are placed in one slice. ``constraints/sync_place.py`` runs in nextpnr before placement (``--pre-place``, after ``dcc_place.py``) and works in five steps.
 
 - It finds every register named ``sync_stage0`` whose output drives a single register, which is its second stage. Both share the clock, the reset and the enable, so one slice can hold them.
 - It places the whole design once, as a trial.
 - It gives each pair the two registers of one slice in the tile where the trial put the second stage, or in the nearest tile with a free slice. A pair whose destination is a card clock starts its search from the median tile of the cells that its second stage feeds instead. A tile takes pairs of one clock and reset only.
+- It locks every reset synchronizer (a chain of two to four registers set together by one asynchronous input, the first loading zero) into free slices of one tile nearest the median tile of the cells that its last register feeds.
 - It unbinds every cell of the trial, clears the placement attributes, and sets a ``BEL`` attribute on both stages. The placer then starts again from nothing, and binds the pairs at user strength before it places anything else.
 
 The packer ties a register whose D input comes from a LUT to that LUT (the slice's own F to DI path), and moves the pair as one cluster. Twenty-seven first stages take an inverted level (the FIFO and handshake alive bits, ``mute``), so their LUT is locked in the same slice half as the first stage. A first stage locked without its LUT stopped the placer's annealing on an assertion, and a first stage moved away from its LUT after placement has no route to its D input. A first stage fed from a carry or wide multiplexer would be left to the placer and reported, and no such stage exists today.
