@@ -129,7 +129,7 @@ T0                 1 ns          assumed
 f_data             f_clk / 2     assumed, data toggling at half the destination rate
 =================  ============  ===========================================================
 
-No row is listed. With the pairs locked, every synchronizer met its first-stage bound on the seeds routed so far (the figures are in the run records). Before the pairs were locked, release 1.0 broke the bound on three synchronizers.
+No row is listed. With every pair locked, card-clock pairs included, every synchronizer met its first-stage bound on the four seeds of run 37 (card pairs at most 1.01 ns). Release 1.0 broke the bound on three synchronizers before the pairs were locked, and runs 32 to 34 on card-clock pairs while those were left to the placer.
 
 ===================================  ======  =======  ======  ==========  =============  =========
 Row                                  Period  Bound    Route   Resolution  Left by bound  MTBF (s)
