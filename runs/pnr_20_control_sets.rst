@@ -1,7 +1,7 @@
-Runs 34 to 38: small control sets, reset synchronizers and the two-stage decode
+Runs 34 to 39: small control sets, reset synchronizers and the two-stage decode
 ===============================================================================
 
-Runs 32 and 33 missed the card clocks and the core because single registers were legalised 40 to 100 columns from their logic, and because the SPI bus address reached the core decoder's hit registers through 11 LUT levels. These runs take the fixes one at a time. Every run used ``make seeds`` as it stands (static placer, router1, ``card_ram_place.py`` and ``sync_place.py``, no allow-fail or allow-unconstrained option), four seeds side by side on one machine.
+Runs 32 and 33 missed the card clocks and the core because single registers were legalised 40 to 100 columns from their logic, and because the SPI bus address reached the core decoder's hit registers through 11 LUT levels. These runs take the fixes one at a time. Every run used ``scripts/pnr.sh`` as ``make seeds`` calls it (router1, ``card_ram_place.py`` and ``sync_place.py``, no allow-fail or allow-unconstrained option), with the static placer except runs 36 and 39, seeds side by side on one machine. An asterisk marks a missed clock.
 
 Changes
 -------
@@ -15,7 +15,7 @@ Change                                 Effect measured
 ``cdc_reset_join``                     one reset OR per side of every FIFO and handshake, kept by synthesis
 parser residue registers               two LUT levels off the end column's length check
 two-stage core decoder                 out of context ``vpkt_ctrl`` 156.3 and 155.6 MHz (143.0 and 132.0 before)
-card-clock pairs locked                no first-stage fault on runs 35 seeds 3 and 4, against 28 on run 34's four
+card-clock pairs locked                no first-stage fault on run 35's seeds 3 and 4, against 28 on run 34's four
 reset synchronizers locked (run 37)    79 chains of two or three registers, each in one tile
 reset copies locked (run 38)           the single registers that load zero under an asynchronous set
 =====================================  ==========================================================================
