@@ -141,7 +141,32 @@ No seed meets, and the card clocks are worse than run 37's on three seeds. The c
 Run 39: the heap placer on the final constraints
 ------------------------------------------------
 
-e796af4 with ``PLACER=heap`` on seeds 1 to 4. The placement's own estimates were better for the cards than the static placer's (card 0 126 to 179 MHz against 98 on run 37 seed 1) and worse for the core (77 to 84 against 95). The seeds were still in router1 (about 3,000 s, 16,000 to 112,000 arcs overused) when this record was written.
+e796af4 (the reset copies still locked) with ``PLACER=heap`` on seeds 1 to 4. HeAP's legaliser keeps a control set's registers together. Placement took about 13 minutes for the trial and 8 for the second pass, and router1 3,489 s on seed 1 and 3,114 s on seed 2.
+
+===========  ======  ======  ======
+Clock        Target  Seed 1  Seed 2
+===========  ======  ======  ======
+card0_sclk   150     183.4   167.6 
+card1_sclk   150     194.3   186.8 
+card2_sclk   150     159.3   156.0 
+card3_sclk   150     195.3   183.0 
+clk_core     125     111.7*  114.8*
+clk_egress   150     140.2*  170.9 
+clk_sched    93.75   113.6   108.9 
+clk_time     100     133.2   149.7 
+clk_spi      25      103.7   116.2 
+clk_osc      25      153.7   144.4 
+===========  ======  ======  ======
+
+Every card meets on both seeds, at 156.0 to 195.3 MHz, with the receivers' pipeline next to its lanes, and no hold violation. The core misses on both, and the egress on seed 1. HeAP spreads the core and the control block further than the static placer:
+
+::
+
+    clk_core, seed 1: builder issue register [84, 76] -> LUT [54, 67] -> carry [95, 78]     1.96 + 2.79 ns of route
+    clk_core, seed 2: guard reset copy [58, 75] -> lane map read logic [51, 18] -> commit_passed   3.34 ns
+    clk_egress, seed 1: tick [124, 24] -> starting [122, 21] -> [123, 71] -> [124, 45]         2.57 + 1.64 ns
+
+Seeds 3 and 4 were still in router1 after 4,100 s when this record was written. The next step is the heap placer with the core and egress paths above shortened, or the static placer with the receivers' pipeline registers taken off the lane reset.
 
 Checks on the final RTL
 -----------------------

@@ -139,7 +139,7 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 | Room for growth | the grown image packs into 66,533 logic cells (79.5%) and 187 of 208 block RAMs with the limiter's mask copy in block RAM (review finding H2) and the card receivers' resets in logic (`doc/growth.rst`, run 27); the bring-up image packs into 66,694 (79.7%) and 199 block RAMs with the card FIFOs in block RAM (run 32) |
 
 ## Known issues
-- **The bring-up image does not close.** Run 37 (the flow of c2fc0d8 on the netlist of e2e9ea8) meets every clock with hold on the committed seed 1 and on none of seeds 2 to 4, so the rule of `make seeds` (the committed seed and one other) is not met. Seed 3 misses only card 3 (131.4 MHz of 150); seeds 2 and 4 miss cards 0, 1 or 3 (111.4 to 141.0) and the core (113.3 and 118.8 of 125). The card misses are the receivers' input pipeline registers (`bits_in`, `window`, on the M input with the lane reset), which the static placer's legaliser moves 40 to 70 columns from their lane; the core misses are the histogram's block RAM read without its output register and a card FIFO pointer synchronizer whose users moved in the second placement. Run 38, which also locked the reset copies, met no seed and was taken out again. Run 39 tries the heap placer (`runs/pnr_20_control_sets.rst`). Runs 32 and 33 on afe3003 are in `runs/release_1_2.rst`. No ECO or hand edit is used; `constraints/card_place.py` (`VPKT_CARD_PLACE=1`, the card boxes of run 29 on 9b0c60c) and `VPKT_FLOORPLAN=1` stay outside the default flow (`runs/pnr_19_bringup.rst`).
+- **The bring-up image does not close.** Run 37 (the flow of c2fc0d8 on the netlist of e2e9ea8) meets every clock with hold on the committed seed 1 and on none of seeds 2 to 4, so the rule of `make seeds` (the committed seed and one other) is not met. Seed 3 misses only card 3 (131.4 MHz of 150); seeds 2 and 4 miss cards 0, 1 or 3 (111.4 to 141.0) and the core (113.3 and 118.8 of 125). The card misses are the receivers' input pipeline registers (`bits_in`, `window`, on the M input with the lane reset), which the static placer's legaliser moves 40 to 70 columns from their lane; the core misses are the histogram's block RAM read without its output register and a card FIFO pointer synchronizer whose users moved in the second placement. Run 38, which also locked the reset copies, met no seed and was taken out again. Run 39, the heap placer on e796af4, meets every card on seeds 1 and 2 (156.0 to 195.3 MHz) but misses the core (111.7 and 114.8 MHz) and, on seed 1, the egress (140.2), so the placer stays static (`runs/pnr_20_control_sets.rst`). Runs 32 and 33 on afe3003 are in `runs/release_1_2.rst`. No ECO or hand edit is used; `constraints/card_place.py` (`VPKT_CARD_PLACE=1`, the card boxes of run 29 on 9b0c60c) and `VPKT_FLOORPLAN=1` stay outside the default flow (`runs/pnr_19_bringup.rst`).
 - **The core's own logic misses its out-of-context aim.** Out of context the final core reached 162.0 and 157.0 MHz on seeds 1 and 2 against the 165 MHz aim (seed 1 on an unpacker's space test, seed 2 on the rings' flush into the grant), and seeds 3 and 4 were not run on it. Before the table's encode split the four seeds gave 165.2, 164.3, 159.8 and 160.4 (`runs/ooc_core.rst`). In the whole device the core meets on all four seeds of release 1.1 (127.6 to 143.8 MHz of 125).
 - **Retimed logic rests on rules that are asserted but not proved.** The egress transmitter's early tick terms need ticks never in consecutive cycles, each unpacker byte mux's late `offset` copy needs emits at least two cycles apart, and the monitors' card masks need the status scan at most every other cycle. The core's newer retiming rests on the seven rules in the table below, written at the logic. Every rule is checked in its unit testbench and by an `invariant` record of the top-level probes, and each check is seen to fail on a broken copy of the RTL. `tb/unit/core/run.sh` (in CI) builds each core copy of `tests/cases/core_rules/broken_copies.txt` with its sed script and requires its own `ERR` line, and `make top-rules` (outside CI) builds each copy into the whole design and requires its record in the named scenario (`runs/core_rules.rst`). No rule is proved, so a case that no scenario reaches can still break one.
 
