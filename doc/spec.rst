@@ -67,7 +67,7 @@ kind   Name    Contents
 2      END     data[0] CRC good, data[1] length error (payload bytes differ from L), data[2] aborted (/S/ or loss before /T/)
 =====  ======  ========================================================
 
-The CRC bytes and the pad never appear in DATA words. They take the last four to six data bytes, and the receiver cannot tell them from payload until the frame has ended, so it holds the last two data columns of every frame back until the end column. A frame that ends in /T/ with its length right has its payload bytes from those two columns packed as usual. A frame with a length error, and an aborted frame, lose every payload byte of its last two data columns, so its DATA words stop short of them.
+The CRC bytes and the pad do not appear in DATA words, except for the line with two errors described below. They take the last four to six data bytes, and the receiver cannot tell them from payload until the frame has ended, so it holds the last two data columns of every frame back until the end column. A frame that ends in /T/ with its length right has its payload bytes from those two columns packed as usual. A frame with a length error, and an aborted frame, lose every payload byte of its last two data columns, so its DATA words stop short of them.
 
 A frame has a length error when it ends in /T/ after more or fewer data columns than L gives, or after as many but with a CRC that checks only with a pad of another length (a line one or two bytes short or long). A CRC that checks with no pad length is a CRC error of a frame whose length is right, so a line one or two bytes short whose CRC is also wrong is taken as a CRC error, and its CRC bytes reach the payload.
 
