@@ -49,10 +49,11 @@ for name, cell in ctx.cells:
 
 # PAIRS
 # Both stages share a clock, reset and clock enable, so one slice can hold them.
-# A pair on a card clock is locked next to the card logic that its second stage feeds
-# rather than where the trial put it. Locked at the trial's tile, such pairs pulled
-# that logic away from the card's pins (run 23), and left to the placer, ten of them
-# broke the first-stage bound on run 32 and twelve on run 33.
+# Every pair is locked next to the logic that its second stage feeds rather than where
+# the trial put it. Locked at the trial's tile, pairs on a card clock pulled that logic
+# away from the card's pins (run 23), and left to the placer, ten of them broke the
+# first-stage bound on run 32 and twelve on run 33. Core pairs locked at the trial's
+# tile were left 70 columns from the card FIFO logic that they feed (run 37, seed 2).
 CARD_CLOCK = re.compile(r"card\d_sclk$")
 card_pairs = 0
 pairs = []
@@ -157,14 +158,10 @@ def users_median(cell):
 for first_name, second_name, lut, on_card in pairs:
     second = ctx.cells[second_name]
     control = (net_of(second, "CLK"), net_of(second, "LSR"), net_of(second, "CE"))
-    if on_card:
-        start = users_median(second)
-    else:
-        place = ctx.getBelLocation(second.bel)
-        start = (place.x, place.y)
+    start = users_median(second)
     home_slice = str(second.bel).rsplit(".", 1)[0]
     choice = None
-    for tile in nearby(start, 12 if on_card else 6):
+    for tile in nearby(start, 12):
         if tile_control.get(tile, control) != control:
             continue
         free = [sites for sites in slices_of(tile) if not taken & set(sites)]

@@ -104,13 +104,13 @@ The two stages of a synchronizer are placed in one slice. ``constraints/sync_pla
 
 - It finds every register named ``sync_stage0`` whose output drives a single register, which is its second stage. Both share the clock, the reset and the enable, so one slice can hold them.
 - It places the whole design once, as a trial.
-- It gives each pair the two registers of one slice in the tile where the trial put the second stage, or in the nearest tile with a free slice. A pair whose destination is a card clock starts its search from the median tile of the cells that its second stage feeds instead. A tile takes pairs of one clock and reset only.
+- It gives each pair the two registers of one slice in the median tile of the cells that its second stage feeds in the trial, or in the nearest tile with a free slice. A tile takes pairs of one clock and reset only.
 - It locks every reset synchronizer (a chain of two to four registers set together by one asynchronous input, the first loading zero) into free slices of one tile nearest the median tile of the cells that its last register feeds.
 - It unbinds every cell of the trial, clears the placement attributes, and sets a ``BEL`` attribute on both stages. The placer then starts again from nothing, and binds the pairs at user strength before it places anything else.
 
 The packer ties a register whose D input comes from a LUT to that LUT (the slice's own F to DI path), and moves the pair as one cluster. Twenty-seven first stages take an inverted level (the FIFO and handshake alive bits, ``mute``), so their LUT is locked in the same slice half as the first stage. A first stage locked without its LUT stopped the placer's annealing on an assertion, and a first stage moved away from its LUT after placement has no route to its D input. A first stage fed from a carry or wide multiplexer would be left to the placer and reported, and no such stage exists today.
 
-The card-clock pairs were first left to the placer, because locked at the trial's tile they pulled card logic away from the pins. In run 23 the locked second stage of a card FIFO's alive synchronizer sat at column 39 and the card 1 logic that it feeds followed it, and card 1 missed on two seeds. Left to the placer, they broke the first-stage bound ten times on run 32 and twelve times on run 33 (up to 5.19 ns against 1.33 ns, card 3's FIFO read pointer), so they are now locked next to the logic that they feed. On run 33's netlist the trial locks 341 pairs, 40 of them on card clocks.
+The card-clock pairs were first left to the placer, because locked at the trial's tile they pulled card logic away from the pins. In run 23 the locked second stage of a card FIFO's alive synchronizer sat at column 39 and the card 1 logic that it feeds followed it, and card 1 missed on two seeds. Left to the placer, they broke the first-stage bound ten times on run 32 and twelve times on run 33 (up to 5.19 ns against 1.33 ns, card 3's FIFO read pointer), so they are now locked next to the logic that they feed. Core pairs were locked at the trial's tile of their second stage until run 40, and on run 37's seed 2 a card 0 FIFO write pointer pair sat 73 columns from the fetch logic that it feeds; they now start from the median too. On run 33's netlist the trial locks 341 pairs, 40 of them on card clocks.
 
 The slice fixes where the stages are, and the router still chooses the route between them, so the first-stage bound is checked on every routed seed as before. The trial costs one more placement, about 12 minutes a seed on one core.
 

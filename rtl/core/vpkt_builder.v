@@ -919,10 +919,13 @@ module vpkt_builder #(
     assign eg_valid = !queue_empty && !flush_all;
 
     // A word taken by the egress link frees its place a cycle late, which
-    // keeps the link's pop off the count
+    // keeps the link's pop off the count. Both sums are formed from registers,
+    // and the issue of this cycle only picks one, so the credit loop through
+    // issue is one multiplexer and not a carry chain.
     reg                     popped;
-    wire [OUT_DEPTH_BITS:0] outstanding_next = outstanding + {{OUT_DEPTH_BITS{1'b0}}, issue}
-                                               - {{OUT_DEPTH_BITS{1'b0}}, popped};
+    wire [OUT_DEPTH_BITS:0] outstanding_kept   = outstanding - {{OUT_DEPTH_BITS{1'b0}}, popped};
+    wire [OUT_DEPTH_BITS:0] outstanding_issued = outstanding + {{OUT_DEPTH_BITS{1'b0}}, !popped};
+    wire [OUT_DEPTH_BITS:0] outstanding_next   = issue ? outstanding_issued : outstanding_kept;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin

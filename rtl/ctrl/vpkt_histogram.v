@@ -221,9 +221,47 @@ module vpkt_histogram (
     end
 
     // RAM READ
-    // Both banks are read at the operation's word. The block RAM output goes straight into
-    // a register, because its clock-to-output leaves no room for logic in that cycle.
-    // No read ever meets a write of its word on one edge, so no collision logic is built.
+    // Both banks are read at the operation's word, and the word reaches the compute
+    // stage two cycles later. No read ever meets a write of its word on one edge, so
+    // no collision logic is built.
+    reg       p2_valid, p3_valid, p4_valid;
+    reg [1:0] p2_kind, p3_kind;
+    reg       p2_bank, p3_bank, p4_bank;
+    reg [3:0] p2_epoch, p3_epoch;
+    reg  [35:0] p4_word;
+    reg         p4_write;
+    wire        bank0_write = p4_valid && p4_write && !p4_bank;
+    wire        bank1_write = p4_valid && p4_write && p4_bank;
+
+`ifdef VPKT_KEEP_GATES
+    // scripts/synth.sh instantiates each bank as a block with its own output register,
+    // whose 0.7 ns clock-to-out leaves the compute stage its cycle. Inferred, the read
+    // came out of the block at 4.1 ns and missed the core clock on its route to the
+    // fabric register. The simulations and equivalence checks read the model below,
+    // which has the same two-cycle read.
+    wire [35:0] bank0_q;
+    wire [35:0] bank1_q;
+
+    vpkt_table_block bank0_block (
+        .clk     (clk),
+        .wr_en   (bank0_write),
+        .wr_addr (p4_index),
+        .wr_data (p4_word),
+        .rd_addr (p1_index),
+        .rd_data (bank0_q)
+    );
+
+    vpkt_table_block bank1_block (
+        .clk     (clk),
+        .wr_en   (bank1_write),
+        .wr_addr (p4_index),
+        .wr_data (p4_word),
+        .rd_addr (p1_index),
+        .rd_data (bank1_q)
+    );
+`else
+    // The block RAM output goes straight into a register, because its clock-to-output
+    // leaves no room for logic in that cycle.
     (* no_rw_check *) reg [35:0] bank0 [0:511];
     (* no_rw_check *) reg [35:0] bank1 [0:511];
     reg [35:0] bank0_out;
@@ -246,10 +284,13 @@ module vpkt_histogram (
         bank1_q   <= bank1_out;
     end
 
-    reg       p2_valid, p3_valid, p4_valid;
-    reg [1:0] p2_kind, p3_kind;
-    reg       p2_bank, p3_bank, p4_bank;
-    reg [3:0] p2_epoch, p3_epoch;
+    always @(posedge clk) begin
+        if (bank0_write)
+            bank0[p4_index] <= p4_word;
+        if (bank1_write)
+            bank1[p4_index] <= p4_word;
+    end
+`endif
 
     initial begin
         p2_valid  = 1'b0;
@@ -301,22 +342,11 @@ module vpkt_histogram (
         endcase
     end
 
-    reg [35:0] p4_word;
-    reg        p4_write;
-
     always @(posedge clk) begin
         p4_bank  <= p3_bank;
         p4_index <= p3_index;
         p4_write <= p3_kind != OP_READ && (p3_kind != OP_WALK || !fresh);
         p4_word  <= result;
-    end
-
-    // RAM WRITE
-    always @(posedge clk) begin
-        if (p4_valid && p4_write && !p4_bank)
-            bank0[p4_index] <= p4_word;
-        if (p4_valid && p4_write && p4_bank)
-            bank1[p4_index] <= p4_word;
     end
 
     // SATURATION

@@ -21,18 +21,23 @@ module vpkt_rx_lane (
     // GEARING REGISTERS
     // The bits are registered twice with no logic between, so the lane can be placed
     // away from the gearing. The copy of realign_en does the same for the training.
+    // The bits, like the window below, have no reset. They hold nothing but line bits,
+    // received before or during a reset, and the comma search after a reset takes them
+    // as it takes any others. With the lane reset on their pins they formed a control
+    // set of their own, which the static placer legalised 40 to 70 columns from the
+    // lane (run 37, seeds 3 and 4).
     reg  [3:0]  bits_gear;
     reg  [3:0]  bits_in;
     reg         realign_local;
 
+    always @(posedge clk)
+        bits_gear <= bits;
+
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            bits_gear     <= 4'd0;
+        if (rst)
             realign_local <= 1'b1;
-        end else begin
-            bits_gear     <= bits;
+        else
             realign_local <= realign_en;
-        end
     end
 
     // BIT WINDOW
@@ -51,15 +56,16 @@ module vpkt_rx_lane (
         for (i = 0; i < 4; i = i + 1)
             comma_next[i] = (window_next[i+1 +: 10] == COMMA_NEG) || (window_next[i+1 +: 10] == COMMA_POS);
 
+    always @(posedge clk) begin
+        bits_in <= bits_gear;
+        window  <= window_next;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            bits_in     <= 4'd0;
-            window      <= 14'd0;
             comma_any   <= 1'b0;
             comma_index <= 2'd0;
         end else begin
-            bits_in     <= bits_gear;
-            window      <= window_next;
             comma_any   <= comma_next != 4'd0;
             comma_index <= comma_next[0] ? 2'd0 : comma_next[1] ? 2'd1 :
                            comma_next[2] ? 2'd2 : 2'd3;
