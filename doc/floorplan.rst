@@ -1,9 +1,9 @@
 Floorplan
 =========
 
-The image is placed without regions. The pins fix the ends of the data path. The card receivers sit at the left edge beside their banks, the egress transmitter at the right edge beside banks 2 and 3, and the control block under the host and timing pins on the top edge. Between them nextpnr's static placer spreads the core and the scheduler, and the fragment store lands wherever the placer puts its 96 block RAMs. Before placement the PLLs and the clock buffers are fixed, ``constraints/card_ram_place.py`` locks each card's two FIFO block RAMs and its lane map block RAM at the left end of the block RAM row nearest its lanes (row 22 for card 1, row 46 for cards 0 and 2, row 82 for card 3), and ``constraints/sync_place.py`` locks each synchronizer pair that is not on a card clock into one slice after a trial placement.
+The image is placed without regions. The pins fix the ends of the data path. The card receivers sit at the left edge beside their banks, the egress transmitter at the right edge beside banks 2 and 3, and the control block under the host and timing pins on the top edge. Between them nextpnr's static placer spreads the core and the scheduler, and the fragment store lands wherever the placer puts its 96 block RAMs. Before placement the PLLs and the clock buffers are fixed, ``constraints/card_ram_place.py`` locks each card's two FIFO block RAMs and its lane map block RAM at the left end of the block RAM row nearest its lanes (row 22 for card 1, row 46 for cards 0 and 2, row 82 for card 3), and ``constraints/sync_place.py`` locks each synchronizer pair into one slice, and each reset synchronizer into one tile, next to the logic that it feeds in a trial placement.
 
-The bring-up image does not close with or without those locks (``runs/release_1_2.rst``), so no seed of it has been described here. Everything below is the grown image (limiter at 96 receivers, lateness histogram, run-time SCLK phase of cards 1 and 3) as placed and routed on seed 1, the committed seed, of run 27, the release 1.1 run on 1557ad8. That seed met every clock with no hold violation. ``scripts/floorplan_report.py`` prints every table here from the seed folder (``placement.csv``, ``routed.json.gz``, ``report.json`` and ``route_delays.json``), and ``runs/release_1_1_placement.png`` is the picture. Figures quoted for release 1.0 are those of run 18, seed 1, from which this note was first written.
+The bring-up image meets every clock on seeds 1 and 3 of run 40 on 8e5cc6b (``runs/pnr_21_closure.rst``, ``runs/pnr_21_placement.png``), but the tables below have not been printed again from that run. Everything below is the grown image (limiter at 96 receivers, lateness histogram, run-time SCLK phase of cards 1 and 3) as placed and routed on seed 1, the committed seed, of run 27, the release 1.1 run on 1557ad8. That seed met every clock with no hold violation. ``scripts/floorplan_report.py`` prints every table here from the seed folder (``placement.csv``, ``routed.json.gz``, ``report.json`` and ``route_delays.json``), and ``runs/release_1_1_placement.png`` is the picture. Figures quoted for release 1.0 are those of run 18, seed 1, from which this note was first written.
 
 The 85F grid runs from x 0 to 126 and y 0 to 95, with y 0 on the top edge, as in the picture. The four block RAM rows are at y 22, 46, 70 and 82, each with 52 blocks.
 

@@ -166,7 +166,7 @@ Every card meets on both seeds, at 156.0 to 195.3 MHz, with the receivers' pipel
     clk_core, seed 2: guard reset copy [58, 75] -> lane map read logic [51, 18] -> commit_passed   3.34 ns
     clk_egress, seed 1: tick [124, 24] -> starting [122, 21] -> [123, 71] -> [124, 45]         2.57 + 1.64 ns
 
-Seeds 3 and 4 were still in router1 after 4,100 s when this record was written. The next step is the heap placer with the core and egress paths above shortened, or the static placer with the receivers' pipeline registers taken off the lane reset.
+Seeds 3 and 4 were still in router1 after 4,100 s and were stopped there. Runs 40 and 41 shorten the core paths above and take the receivers' input registers off the lane reset (``runs/pnr_21_closure.rst``).
 
 Checks on the final RTL
 -----------------------
@@ -190,6 +190,6 @@ full-load run          pass, 18,434 decisions and 18,432 packets match the model
 Not done
 --------
 
-- Closure is not met: the committed seed meets, but none of the three others does.
+- Closure is not met in these runs: the committed seed meets, but none of the three others does. Run 40 meets it (``runs/pnr_21_closure.rst``).
 - ``make release`` was not run as one command; its checks ran one by one on the commits named above, and coverage did not run.
 - Seeds 1 and 2 of run 35 and both seeds of run 36 were stopped before the end of routing.

@@ -62,11 +62,11 @@ Outside CI:
 
 ## Bring-up function (release 1.2 work)
 
-The bring-up image adds the lane margin of every card lane (the 128-tap map of the last finished training sweep in two pages per lane, the chosen run, the tap loaded, a finished-sweep count and per-lane code error counts), the egress link test (line PRBS-7 and coded PRBS-7 on all 16 lanes with an inserted error, every item discarded into EGRESS.LOST while the link stays up), a phase sweep that also rejects a step on its lane eyes, the host library in `sw/`, and the fixes of review findings B1 to B10 (`doc/design_review.rst`, review of the bring-up change), B10 being a commit outstanding through a core reset. The card FIFOs moved into block RAM to make room. The card receiver holds the last two data columns of every frame until its end column, so a line shorter than its header's length loses its last fragment (an empty slot) instead of sending its CRC bytes as video (Specification, Card word). `make release` ran on afe3003 and did not pass: the card clocks miss on both seeds routed, and the full-load run timed out (`runs/release_1_2.rst`). Since then synthesis folds the enable and synchronous reset of registers in control sets of four or fewer into their logic, each FIFO and handshake has one reset OR per side, the parser registers its residue match, the core decoder decodes the address in two registered stages (an access is answered 8 ns later), and `constraints/sync_place.py` locks card-clock synchronizer pairs and every reset synchronizer next to the logic they feed (`runs/pnr_20_control_sets.rst`). The figures below name their runs; the RTL of the latest figures is that of e2e9ea8, and the flow that of c2fc0d8 (5252620 has the same `sync_place.py`).
+The bring-up image adds the lane margin of every card lane (the 128-tap map of the last finished training sweep in two pages per lane, the chosen run, the tap loaded, a finished-sweep count and per-lane code error counts), the egress link test (line PRBS-7 and coded PRBS-7 on all 16 lanes with an inserted error, every item discarded into EGRESS.LOST while the link stays up), a phase sweep that also rejects a step on its lane eyes, the host library in `sw/`, and the fixes of review findings B1 to B10 (`doc/design_review.rst`, review of the bring-up change), B10 being a commit outstanding through a core reset. The card FIFOs moved into block RAM to make room. The card receiver holds the last two data columns of every frame until its end column, so a line shorter than its header's length loses its last fragment (an empty slot) instead of sending its CRC bytes as video (Specification, Card word). `make release` ran on afe3003 and did not pass: the card clocks miss on both seeds routed, and the full-load run timed out (`runs/release_1_2.rst`). Since then synthesis folds the enable and synchronous reset of registers in control sets of four or fewer into their logic, each FIFO and handshake has one reset OR per side, the parser registers its residue match, the core decoder decodes the address in two registered stages (an access is answered 8 ns later), and `constraints/sync_place.py` locks every synchronizer pair and every reset synchronizer next to the logic they feed (`runs/pnr_20_control_sets.rst`). In 8e5cc6b the histogram's banks are synthesized as blocks with their own output register, the builder's credit count picks between sums formed from registers, and the receivers' input bits and window carry no reset; with these, run 40 meets every clock on the committed seed and on seed 3 (`runs/pnr_21_closure.rst`). The figures below name their runs; the RTL and flow of the latest figures are those of 8e5cc6b.
 
 | Target | Figure | Run |
 |---|---|---|
-| CI | pass, 27 top-level scenarios against the model, 20 planted faults caught (F26 to F28 from the bring-up function) and 7 proven equivalent, 1,614 crossing endpoints against 91 rows with no fault, library built and tested; 25.8 minutes beside four place-and-route seeds and `make long` | `.ci/run` on a clean clone of 5252620 with an empty HOME; later commits change documents and run records only |
+| CI | pass, 27 top-level scenarios against the model, 20 planted faults caught (F26 to F28 from the bring-up function) and 7 proven equivalent, 1,614 crossing endpoints against 91 rows with no fault, library built and tested; 35.9 minutes beside eight place-and-route seeds | `.ci/run` on a clean clone of 8e5cc6b with an empty HOME; later commits change documents and run records only |
 | Short card lines | `short_line` (CI): lines short of L by 1, 3, 4 and 6 bytes with pads 0, 1 and 2, for K = 1 and K = 3, each short turn an empty slot and every counter equal to the model's; it fails on the parser that framed payload by L alone. The ingress unit bench sends 80 directed frames (every shortfall 1 to 6 with each pad, longer ones, long lines, aborts and cuts at each column) and checks each frame's card words and event pulses; 50 of them fail on the old parser | CI of afe3003 |
 | Lane margin | `lane_map` (CI) and `lane_map:1` (long): every map, run and SWEEPS read with the bracketed read equals the model's eyes, on a card that retrains continuously (reads that met a flip repeated, none torn) and across a clock stopped mid-sweep and a core reset; `lane_errors`: errors planted on named lanes counted on those lanes only | CI of 9b0c60c; `lane_map:1` by its author on the merged RTL |
 | Link test | `link_test` (CI): both patterns checked on all 16 lanes from their seeds, line to coded with lock regained, an inserted error counted as 3 bits on the named lane only in each pattern, a commit in the pattern taken at its slot, an egress reset in the pattern, and every decision, packet and counter after it, EGRESS.LOST included, equal to the model | CI of 9b0c60c |
@@ -76,8 +76,8 @@ The bring-up image adds the lane margin of every card lane (the 128-tap map of t
 | `make long` | 24 scenarios pass; `cosim` fails on the listed miss (Known issues) | its scenario list on e796af4 (the RTL of e2e9ea8) at four simulations at once, 3,828 s |
 | Coverage | 97.64% of 6,095 lines, every file at 90% or more except `vpkt_reg_bridge.v` (82.6%); the coverage check fails because `cosim` fails inside it | release run of afe3003; not run on the present RTL |
 | Netlist smoke and four-state | `basic` on the netlist beside the RTL, every output port equal (1,790 s); four-state: 79 signals, no unknown value, 126 decisions and 102 packets match the model (536 s) | `make netlist-smoke` on e2e9ea8, `make fourstate` on e796af4 (the RTL of e2e9ea8) |
-| Resources | 44,831 LUT4, 6,839 CCU2C, 937 DPR16X4; 67,263 of 83,640 logic cells (80.4%), 52,371 flip-flops, 199 of 208 block RAMs | run 37 (netlist of e2e9ea8) |
-| Closure | not met: run 37 meets every clock with no hold violation on the committed seed 1 (cards 154.6 to 182.3 MHz of 150, core 132.7 of 125, egress 160.5, scheduler 111.4, time 138.0), and misses on seeds 2 to 4 (seed 3 on card 3 alone at 131.4; seeds 2 and 4 cards 0, 1 or 3 at 111.4 to 141.0 and the core at 113.3 and 118.8). The routed crossing check of all four seeds has no fault (card first stages at most 1.01 ns against 1.33 ns, decision FIFO read pointer 0.36 to 0.80 ns against 8 ns), and `make pll-phase` passes on seed 1. Runs 32 and 33 on afe3003 had missed the cards on every seed | `runs/pnr_20_control_sets.rst`, run 37 (c2fc0d8, netlist of e2e9ea8); `runs/release_1_2.rst` |
+| Resources | 43,170 LUT4, 6,848 CCU2C, 937 DPR16X4, 51,883 flip-flops in synthesis; 67,132 of 83,640 logic cells (80.3%), 52,299 flip-flops, 199 of 208 block RAMs after packing | run 40 seed 1 (8e5cc6b) |
+| Closure | met: `make seeds` passes, the committed seed 1 and seed 3 meeting every clock with no hold violation and packing (seed 1: cards 168.5 to 198.1 MHz of 150, core 130.7 of 125, egress 154.7, scheduler 108.6, time 130.3; seed 3: cards 174.9 to 194.6, core 129.6, egress 166.6); seeds 2 and 4 miss cards 0 and 3 (81.8 to 125.8) and the core (104.3 and 115.9). The routed crossing check of all four seeds has no fault (1,614 endpoints against 91 rows; card first stages at most 0.75 ns against 1.33 ns, decision FIFO read pointer skew 0.11 to 0.47 ns against 8 ns), and `make pll-phase` passes on seed 1 | run 40 (8e5cc6b), `runs/pnr_21_closure.rst`; runs 32 to 39 in `runs/release_1_2.rst` and `runs/pnr_20_control_sets.rst` |
 
 ## Release 1.1
 
@@ -134,12 +134,12 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 | RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with a 96-receiver limiter, lateness histogram, run-time SCLK phase of cards 1 and 3, 16-lane transmitter, control plane with exact card, commit and egress counters across resets, and a time base that steers itself to the 10 MHz reference and 1PPS, holds over, slews back and trims scheduling time once a second; the bring-up function: lane margin of every card lane, the egress link test patterns, LINK_TEST and LANE registers, and a commit held outstanding through a core reset, and a card receiver that holds the last two data columns of a frame, so no CRC or pad byte becomes payload |
 | Unit testbenches | pass in CI, each with planted faults caught; `tests/known_misses.txt` lists no unit test, and one top-level scenario outside CI (`cosim`) |
 | Resources | release 1.1, run 27 (1557ad8): 41,291 LUT4, 6,657 CCU2C, 1,225 DPR16X4 (66,533 of 83,640 logic cells, 79.5%), 49,678 flip-flops, 187 of 208 EBR, 1 multiplier, 4 of 4 PLLs; release 1.0 took 63,672 cells (76%) and 147 EBR |
-| Timing | release 1.1, run 27: every clock met with hold on seeds 1, 2 and 4; seed 3 misses card 3 (136.0 MHz of 150) (`runs/release_1_1.rst`). Bring-up image, run 37: committed seed met, seeds 2 to 4 not (Known issues, `runs/pnr_20_control_sets.rst`) |
+| Timing | release 1.1, run 27: every clock met with hold on seeds 1, 2 and 4; seed 3 misses card 3 (136.0 MHz of 150) (`runs/release_1_1.rst`). Bring-up image, run 40 (8e5cc6b): every clock met with hold on the committed seed 1 and on seed 3, seeds 2 and 4 not (`runs/pnr_21_closure.rst`) |
 | Out of context | core on the final RTL 162.0 and 157.0 MHz on seeds 1 and 2 against the 165 aim, 165.2, 164.3, 159.8 and 160.4 before the table's encode split (`runs/ooc_core.rst`); histogram 170.9 and 173.7 at 165 (`runs/ooc_histogram.rst`); scheduler at 96 receivers 131.5 and 128.7 at 125 |
 | Room for growth | the grown image packs into 66,533 logic cells (79.5%) and 187 of 208 block RAMs with the limiter's mask copy in block RAM (review finding H2) and the card receivers' resets in logic (`doc/growth.rst`, run 27); the bring-up image packs into 66,694 (79.7%) and 199 block RAMs with the card FIFOs in block RAM (run 32) |
 
 ## Known issues
-- **The bring-up image does not close.** Run 37 (the flow of c2fc0d8 on the netlist of e2e9ea8) meets every clock with hold on the committed seed 1 and on none of seeds 2 to 4, so the rule of `make seeds` (the committed seed and one other) is not met. Seed 3 misses only card 3 (131.4 MHz of 150); seeds 2 and 4 miss cards 0, 1 or 3 (111.4 to 141.0) and the core (113.3 and 118.8 of 125). The card misses are the receivers' input pipeline registers (`bits_in`, `window`, on the M input with the lane reset), which the static placer's legaliser moves 40 to 70 columns from their lane; the core misses are the histogram's block RAM read without its output register and a card FIFO pointer synchronizer whose users moved in the second placement. Run 38, which also locked the reset copies, met no seed and was taken out again. Run 39, the heap placer on e796af4, meets every card on seeds 1 and 2 (156.0 to 195.3 MHz) but misses the core (111.7 and 114.8 MHz) and, on seed 1, the egress (140.2), so the placer stays static (`runs/pnr_20_control_sets.rst`). Runs 32 and 33 on afe3003 are in `runs/release_1_2.rst`. No ECO or hand edit is used; `constraints/card_place.py` (`VPKT_CARD_PLACE=1`, the card boxes of run 29 on 9b0c60c) and `VPKT_FLOORPLAN=1` stay outside the default flow (`runs/pnr_19_bringup.rst`).
+- **Closure holds on two seeds of four, and the static placer still scatters single registers.** Run 40 (8e5cc6b) meets every clock with hold on the committed seed 1 and on seed 3, which is the rule of `make seeds`. Seeds 2 and 4 miss cards 0 and 3 (81.8 to 125.8 MHz of 150) and the core (104.3 and 115.9 of 125): the static placer's legaliser still takes single receiver registers across the die (a decoder `code_q` and `cofactor3` on seed 2, 66 columns from their LUT; a `window` register on seed 4, 62 columns from its lane, though it no longer has a reset), and the histogram's compute logic is placed away from its block RAM. The heap placer on the same netlist (run 41) misses the core on both seeds routed (114.2 and 124.1 MHz), so the placer stays static (`runs/pnr_21_closure.rst`). Runs 32 to 39 are in `runs/release_1_2.rst` and `runs/pnr_20_control_sets.rst`. No ECO or hand edit is used; `constraints/card_place.py` (`VPKT_CARD_PLACE=1`, the card boxes of run 29 on 9b0c60c) and `VPKT_FLOORPLAN=1` stay outside the default flow (`runs/pnr_19_bringup.rst`).
 - **The core's own logic misses its out-of-context aim.** Out of context the final core reached 162.0 and 157.0 MHz on seeds 1 and 2 against the 165 MHz aim (seed 1 on an unpacker's space test, seed 2 on the rings' flush into the grant), and seeds 3 and 4 were not run on it. Before the table's encode split the four seeds gave 165.2, 164.3, 159.8 and 160.4 (`runs/ooc_core.rst`). In the whole device the core meets on all four seeds of release 1.1 (127.6 to 143.8 MHz of 125).
 - **Retimed logic rests on rules that are asserted but not proved.** The egress transmitter's early tick terms need ticks never in consecutive cycles, each unpacker byte mux's late `offset` copy needs emits at least two cycles apart, and the monitors' card masks need the status scan at most every other cycle. The core's newer retiming rests on the seven rules in the table below, written at the logic. Every rule is checked in its unit testbench and by an `invariant` record of the top-level probes, and each check is seen to fail on a broken copy of the RTL. `tb/unit/core/run.sh` (in CI) builds each core copy of `tests/cases/core_rules/broken_copies.txt` with its sed script and requires its own `ERR` line, and `make top-rules` (outside CI) builds each copy into the whole design and requires its record in the named scenario (`runs/core_rules.rst`). No rule is proved, so a case that no scenario reaches can still break one.
 
@@ -154,13 +154,13 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
   | The flow and drop code hold until a line's notes have gone | `unpacker ... flow or drop code changed before its notes had gone`, `unpacker_notes` | `code_set_in_notes`: the waiting drop code set in `S_NOTES`, restarts and resets |
 
 - **Rules of the histogram and the phase control that rest on arguments.** The histogram's 4-bit epochs cannot alias while new epochs come at least 40 walk steps apart, which every RESET_CTRL reset and any reset of 42 core cycles or more gives; a shorter core reset (a core PLL unlock) relies on no turn being binned within 320 ns of the core's release, and the `histogram_epoch_alias` probe would flag a breach in simulation. The histogram state, the phase steppers and CARD_PHASE rely on the device loading their power-up values at configuration, not checked on a device. The PLL dynamic phase rules (PHASESTEP acting on its falling edge, PHASEDIR 0 delaying, the pulse widths) come from open-source ECP5 PLL wrappers, not from the vendor's guide, which is not on this machine. H16's test at the top level (`phase_loss`) rests on an assumed device behaviour: the testbench makes the PLL model slip one edge clock period while it relocks after a lost card clock (`+relock_slip`), because the project's PLL model keeps its phase through the loss and the IDDRX2F model already keeps the phase of its last start; with the slip, a copy without the gearing restart fails. H10 is shown by `hist_saturate`, which deposits a bin a few counts below 2^32 from the testbench before traffic crosses it.
-- **Block RAMs are simulated with the project's models.** The store, the builder's table block, the core table's entry memories and the limiter's threshold rows use inferred or instantiated DP16KD with their output registers and without collision logic. Yosys's simulation library has DP16KD only as a black box, so the testbenches and the netlist smoke test use the project's DP16KD and MULT18X18D models. That no threshold row or entry is read in the cycle it is written rests on the phase and bank arguments in `doc/scheduler.rst` and the table copy.
+- **Block RAMs are simulated with the project's models.** The store, the builder's table block, the core table's entry memories, the histogram's banks (in synthesis) and the limiter's threshold rows use inferred or instantiated DP16KD with their output registers and without collision logic. Yosys's simulation library has DP16KD only as a black box, so the testbenches and the netlist smoke test use the project's DP16KD and MULT18X18D models. That no threshold row or entry is read in the cycle it is written rests on the phase and bank arguments in `doc/scheduler.rst` and the table copy.
 - **Router2 does not route about half of the placements**, on the rings' nets around the lower-left block RAM row (`runs/pnr_10_router.rst`). The flow uses router1, which routed every seed of runs 15 to 21, in 8 to 13 minutes a seed in runs 20 and 21.
 - **The design is large for its estimates.** The bring-up netlist packs into 66,608 of 83,640 logic cells (79.6%) with 199 of 208 block RAMs (run 29), after the card FIFOs moved into block RAM; with the FIFOs in distributed RAM the lane margin and link test took it to 69,220 (82.8%). The lane margin cost about 1,800 logic cells against an estimate of about 900 (`doc/growth.rst`). The scheduler with its 96-receiver limiter takes about 23,100 LUT positions against the estimate of 11,500 (due set, two search trees, advance engine).
-- **Synthesis departs from stock synth_ecp5.** `scripts/synth.sh` runs dfflegalize without synchronous-reset cells on the registers of `rtl/ingress` before synth_ecp5's own, and then folds the enable and synchronous reset of every register in a control set of four or fewer (listed by `scripts/ctrl_sets.py`, registers on kept wires excepted) into its D logic: 1,318 registers, control sets 1,912 to 1,233, 485 LUT4 more on run 33's RTL. It also defines `VPKT_KEEP_GATES`, which keeps one reset OR per FIFO and handshake side as a LUT4 of its own; every other reader of the RTL sees a plain OR. The same script serves the whole device, the out-of-context runs and the netlist smoke test.
+- **Synthesis departs from stock synth_ecp5.** `scripts/synth.sh` runs dfflegalize without synchronous-reset cells on the registers of `rtl/ingress` before synth_ecp5's own, and then folds the enable and synchronous reset of every register in a control set of four or fewer (listed by `scripts/ctrl_sets.py`, registers on kept wires excepted) into its D logic: 1,318 registers, control sets 1,912 to 1,233, 485 LUT4 more on run 33's RTL. It also defines `VPKT_KEEP_GATES`, which keeps one reset OR per FIFO and handshake side as a LUT4 of its own and builds the histogram's two banks as `vpkt_table_block`s with their output register; every other reader of the RTL sees a plain OR and the histogram's behavioural banks, which have the same two-cycle read. The netlist smoke test runs the synthesized banks. The same script serves the whole device, the out-of-context runs and the netlist smoke test.
 - **The hand-off documents' margins were worked by hand** from the tables that `scripts/floorplan_report.py` prints for run 27 seed 1; no script checks them.
 - **The time base's record link is its closest path.** Run 20's seed 1 gave the time clock 103.6 MHz of 100, on the record link's acknowledge synchronizer through `record_launch` into a clock enable 27 columns away. The release seeds gave 149.8 to 158.0 MHz. Out of context the time base fell from 162.4 to 143.5 MHz with the servo's narrower arithmetic, on the same record crossing.
-- **The synchronizer locks rest on a trial placement.** `scripts/pnr.sh` places the design once as a trial, locks each synchronizer's two stages and the LUT tied to the first into one slice, and each reset synchronizer into one tile (`constraints/sync_place.py`), and places again, about 12 minutes more a seed. A pair on a card clock and a reset synchronizer go next to the median of the cells they feed in the trial, the other pairs to the tile the trial gave their second stage. Every first stage met its bound on the four seeds of run 37, but that rests on the routes, and a locked register can still sit far from logic that the second placement moved (run 37 seed 2: card 0's FIFO write pointer synchronizer 73 columns from the fetch logic).
+- **The synchronizer locks rest on a trial placement.** `scripts/pnr.sh` places the design once as a trial, locks each synchronizer's two stages and the LUT tied to the first into one slice, and each reset synchronizer into one tile (`constraints/sync_place.py`), and places again, about 12 minutes more a seed. Every pair and every reset synchronizer goes next to the median of the cells it feeds in the trial (until 8e5cc6b the pairs off the card clocks went to the tile the trial gave their second stage, and on run 37 seed 2 card 0's FIFO write pointer synchronizer sat 73 columns from the fetch logic). The first-stage bounds rest on the routes of each seed, and a locked register can still sit away from logic that the second placement moved.
 - **`spi_miso` shows clk_core bits.** During the command byte it carries ACCESS_STATUS straight from clk_core registers. The crossing is listed as `outside` with a bound of half an SCLK period, checked only on the crossing check's test design. The flags are sticky, so the host's capture register acts as the synchronizer.
 - **The I/O budgets rest on assumed figures.** The card eye terms, the host's SPI timing, the clock insertion and the emulated LVDS output delay are assumed (`doc/io_timing.rst`). On those figures a bridge that samples every lane at one fixed phase of the forwarded clock has -83 ps of margin, so the bridge must train each lane. nextpnr does not time the edge clock to PLL-made SCLK phase of cards 1 and 3, and no figure on this machine gives it, so that budget is open until a host sweep of CARD_PHASE on hardware has found each card's window (specification, Card SCLK phase).
 - **The netlist smoke test is a cut.** It synthesizes the netlist with the synth target's script and options, but sets the four card training lengths to the testbench's values first (production lengths would need about 80 minutes of netlist simulation), runs `basic` only, and simulates no timing. Every output port is compared with the RTL's from each domain's release, because the checker's probes need RTL signals.
