@@ -80,6 +80,28 @@ clk_osc      25      163.9   143.2
 
 The heap placer still misses the core on both seeds: the core register decoder's reset register reaches the SPI and decoder logic across the die (``ctrl.core_regs.rst`` [61, 52] -> [60, 91] -> [48, 14], 2.15 + 4.20 ns, seed 1), and the histogram's compute logic sits 12 columns and 11 rows from its block (seed 4). The default placer stays static.
 
+Run 42: ``bits_gear`` on the lane reset again
+---------------------------------------------
+
+The release of 8e5cc6b failed ``reset_first``, because the card lanes' gearing registers took the link's word in the last cycle of their reset (``runs/release_1_2_second.rst``). ``runs/pnr_21_run42_bits_gear_reset.patch``, applied to 3726a1c, gives ``bits_gear`` its reset again and nothing else; ``make seeds`` on that tree, with the static placer, beside the release's last 30 minutes. Router1 took 2,078, 1,778, 1,791 and 2,124 s.
+
+===========  ======  ======  ======  ======  ======
+Clock        Target  Seed 1  Seed 2  Seed 3  Seed 4
+===========  ======  ======  ======  ======  ======
+card0_sclk   150     169.1   158.0   144.9*  115.6*
+card1_sclk   150     194.4   182.1   186.5   177.4
+card2_sclk   150     190.8   164.1   198.4   168.7
+card3_sclk   150     109.2*  154.4   142.9*  99.2*
+clk_core     125     121.4*  129.2   119.0*  124.7*
+clk_egress   150     148.3*  184.1   171.9   164.8
+clk_sched    93.75   112.2   107.1   106.0   105.0
+clk_time     100     120.3   119.1   133.7   120.1
+clk_spi      25      100.2   111.9   102.0   98.6
+clk_osc      25      179.2   186.8   194.1   168.0
+===========  ======  ======  ======  ======  ======
+
+Only seed 2 meets every clock, so ``make seeds`` fails (``committed seed 1: not met; other seeds met: seed2``), and the patch is not applied. Seed 1 misses card 3 on a decoder register legalised 50 columns from its LUT (``code_q`` [63, 45] -> cofactor LUT [13, 85] -> ``cofactor3`` [63, 45], 4.27 + 3.80 ns), the core on the histogram's compute logic 37 rows from its block (3.36 ns of route after the block's 0.74 ns), and the egress at 148.3 MHz on the descriptor count.
+
 Checks on 8e5cc6b
 -----------------
 
@@ -94,4 +116,4 @@ netlist smoke          pass, ``basic`` on the netlist beside the RTL, every port
 unit benches           ctrl and ingress pass (also within CI)
 =====================  =========================================================================
 
-The release checks of 8e5cc6b, run as ``make release`` on a clean clone, are in ``runs/release_1_3.rst``.
+The release checks of 8e5cc6b, run as ``make release`` on a clean clone, are in ``runs/release_1_2_second.rst``.

@@ -62,7 +62,7 @@ Outside CI:
 
 ## Bring-up function (release 1.2 work)
 
-The bring-up image adds the lane margin of every card lane (the 128-tap map of the last finished training sweep in two pages per lane, the chosen run, the tap loaded, a finished-sweep count and per-lane code error counts), the egress link test (line PRBS-7 and coded PRBS-7 on all 16 lanes with an inserted error, every item discarded into EGRESS.LOST while the link stays up), a phase sweep that also rejects a step on its lane eyes, the host library in `sw/`, and the fixes of review findings B1 to B10 (`doc/design_review.rst`, review of the bring-up change), B10 being a commit outstanding through a core reset. The card FIFOs moved into block RAM to make room. The card receiver holds the last two data columns of every frame until its end column, so a line shorter than its header's length loses its last fragment (an empty slot) instead of sending its CRC bytes as video (Specification, Card word). `make release` ran on afe3003 and did not pass: the card clocks miss on both seeds routed, and the full-load run timed out (`runs/release_1_2.rst`). Since then synthesis folds the enable and synchronous reset of registers in control sets of four or fewer into their logic, each FIFO and handshake has one reset OR per side, the parser registers its residue match, the core decoder decodes the address in two registered stages (an access is answered 8 ns later), and `constraints/sync_place.py` locks every synchronizer pair and every reset synchronizer next to the logic they feed (`runs/pnr_20_control_sets.rst`). In 8e5cc6b the histogram's banks are synthesized as blocks with their own output register, the builder's credit count picks between sums formed from registers, and the receivers' input bits and window carry no reset; with these, run 40 meets every clock on the committed seed and on seed 3 (`runs/pnr_21_closure.rst`). The figures below name their runs; the RTL and flow of the latest figures are those of 8e5cc6b.
+The bring-up image adds the lane margin of every card lane (the 128-tap map of the last finished training sweep in two pages per lane, the chosen run, the tap loaded, a finished-sweep count and per-lane code error counts), the egress link test (line PRBS-7 and coded PRBS-7 on all 16 lanes with an inserted error, every item discarded into EGRESS.LOST while the link stays up), a phase sweep that also rejects a step on its lane eyes, the host library in `sw/`, and the fixes of review findings B1 to B10 (`doc/design_review.rst`, review of the bring-up change), B10 being a commit outstanding through a core reset. The card FIFOs moved into block RAM to make room. The card receiver holds the last two data columns of every frame until its end column, so a line shorter than its header's length loses its last fragment (an empty slot) instead of sending its CRC bytes as video (Specification, Card word). `make release` ran on afe3003 and did not pass: the card clocks miss on both seeds routed, and the full-load run timed out (`runs/release_1_2.rst`). Since then synthesis folds the enable and synchronous reset of registers in control sets of four or fewer into their logic, each FIFO and handshake has one reset OR per side, the parser registers its residue match, the core decoder decodes the address in two registered stages (an access is answered 8 ns later), and `constraints/sync_place.py` locks every synchronizer pair and every reset synchronizer next to the logic they feed (`runs/pnr_20_control_sets.rst`). In 8e5cc6b the histogram's banks are synthesized as blocks with their own output register, the builder's credit count picks between sums formed from registers, and the receivers' input bits and window carry no reset; with these, run 40 meets every clock on the committed seed and on seed 3 (`runs/pnr_21_closure.rst`). `make release` on 8e5cc6b passes every check but `make long` and coverage, which fail on `cosim` and on `reset_first`, whose card check the receivers' unreset input registers break (Known issues, `runs/release_1_2_second.rst`). The figures below name their runs; the RTL and flow of the latest figures are those of 8e5cc6b.
 
 | Target | Figure | Run |
 |---|---|---|
@@ -72,10 +72,10 @@ The bring-up image adds the lane margin of every card lane (the 128-tap map of t
 | Link test | `link_test` (CI): both patterns checked on all 16 lanes from their seeds, line to coded with lock regained, an inserted error counted as 3 bits on the named lane only in each pattern, a commit in the pattern taken at its slot, an egress reset in the pattern, and every decision, packet and counter after it, EGRESS.LOST included, equal to the model | CI of 9b0c60c |
 | Host library | table words, receiver words, TAU_MIN and ring layout equal to the model for all 105 formats and 7 mixed tables (17,149 checks), 38 scripted outcome cases (taken, refused, lost, busy, invalid, bad address, in reset, read timeout, retry limit, sweep choices), 56 broken library copies caught | `make sw-test` in CI; `make sw-broken` |
 | Co-simulation | `cosim_short` (CI, card 1 stepped through 13 and 14 by the library's sweep routine), `cosim` (bring-up, flows added and removed while running, snapshot, twelve lane reports, link test, the 32-step sweep of card 1, choice 14) and `cosim_sweep` (bad steps 31, 0, 15, 16, choice 7), each with the egress against the model; broken library copies (widest eye, later run on a tie) fail `cosim_sweep` | CI of 9b0c60c; `cosim_sweep` in `make long` on 014f0e3; `cosim` fails there on the bridge's link test window (Known issues) |
-| Full-length run | 32 flows, one frame of the largest format: 18,434 decisions and 18,432 packets match the model, worst lateness 1,224 ns, 110,592 burst checks over 96 receivers, every histogram update matches | `make full` on e796af4 (the RTL of e2e9ea8), 2,673 s |
-| `make long` | 24 scenarios pass; `cosim` fails on the listed miss (Known issues) | its scenario list on e796af4 (the RTL of e2e9ea8) at four simulations at once, 3,828 s |
-| Coverage | 97.64% of 6,095 lines, every file at 90% or more except `vpkt_reg_bridge.v` (82.6%); the coverage check fails because `cosim` fails inside it | release run of afe3003; not run on the present RTL |
-| Netlist smoke and four-state | `basic` on the netlist beside the RTL, every output port equal (1,790 s); four-state: 79 signals, no unknown value, 126 decisions and 102 packets match the model (536 s) | `make netlist-smoke` on e2e9ea8, `make fourstate` on e796af4 (the RTL of e2e9ea8) |
+| Full-length run | 32 flows, one frame of the largest format: 18,434 decisions and 18,432 packets match the model, worst lateness 1,224 ns, 110,592 burst checks over 96 receivers, every histogram update matches | `make release` on 8e5cc6b, 3,365 s beside the other checks |
+| `make long` | 23 of 25 scenarios pass; `cosim` and `reset_first` fail on their listed misses (Known issues) | `make release` on 8e5cc6b, 5,867 s |
+| Coverage | 97.68% of 6,238 lines, every file at 90% or more except `vpkt_reg_bridge.v` (82.6%); the coverage check fails because `cosim` and `reset_first` fail inside it | `make release` on 8e5cc6b |
+| Netlist smoke and four-state | `basic` on the netlist beside the RTL, every output port equal (1,981 s); four-state: 79 signals, no unknown value, 126 decisions and 102 packets match the model (843 s) | `make release` on 8e5cc6b |
 | Resources | 43,170 LUT4, 6,848 CCU2C, 937 DPR16X4, 51,883 flip-flops in synthesis; 67,132 of 83,640 logic cells (80.3%), 52,299 flip-flops, 199 of 208 block RAMs after packing | run 40 seed 1 (8e5cc6b) |
 | Closure | met: `make seeds` passes, the committed seed 1 and seed 3 meeting every clock with no hold violation and packing (seed 1: cards 168.5 to 198.1 MHz of 150, core 130.7 of 125, egress 154.7, scheduler 108.6, time 130.3; seed 3: cards 174.9 to 194.6, core 129.6, egress 166.6); seeds 2 and 4 miss cards 0 and 3 (81.8 to 125.8) and the core (104.3 and 115.9). The routed crossing check of all four seeds has no fault (1,614 endpoints against 91 rows; card first stages at most 0.75 ns against 1.33 ns, decision FIFO read pointer skew 0.11 to 0.47 ns against 8 ns), and `make pll-phase` passes on seed 1 | run 40 (8e5cc6b), `runs/pnr_21_closure.rst`; runs 32 to 39 in `runs/release_1_2.rst` and `runs/pnr_20_control_sets.rst` |
 
@@ -132,7 +132,7 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 | Pinout | frozen after the clocking skeleton routed and packed on four seeds (`runs/pins_freeze.rst`) |
 | Reference model | the model's tests pass, the servo's, the link test's, the eyes' and the commit rules' through core resets included; the checker catches its planted faults |
 | RTL | every unit built at full size: four receivers, four unpackers, 96-EBR store, 32-flow scheduler with a 96-receiver limiter, lateness histogram, run-time SCLK phase of cards 1 and 3, 16-lane transmitter, control plane with exact card, commit and egress counters across resets, and a time base that steers itself to the 10 MHz reference and 1PPS, holds over, slews back and trims scheduling time once a second; the bring-up function: lane margin of every card lane, the egress link test patterns, LINK_TEST and LANE registers, and a commit held outstanding through a core reset, and a card receiver that holds the last two data columns of a frame, so no CRC or pad byte becomes payload |
-| Unit testbenches | pass in CI, each with planted faults caught; `tests/known_misses.txt` lists no unit test, and one top-level scenario outside CI (`cosim`) |
+| Unit testbenches | pass in CI, each with planted faults caught; `tests/known_misses.txt` lists no unit test, and two top-level scenarios outside CI (`cosim`, `reset_first`) |
 | Resources | release 1.1, run 27 (1557ad8): 41,291 LUT4, 6,657 CCU2C, 1,225 DPR16X4 (66,533 of 83,640 logic cells, 79.5%), 49,678 flip-flops, 187 of 208 EBR, 1 multiplier, 4 of 4 PLLs; release 1.0 took 63,672 cells (76%) and 147 EBR |
 | Timing | release 1.1, run 27: every clock met with hold on seeds 1, 2 and 4; seed 3 misses card 3 (136.0 MHz of 150) (`runs/release_1_1.rst`). Bring-up image, run 40 (8e5cc6b): every clock met with hold on the committed seed 1 and on seed 3, seeds 2 and 4 not (`runs/pnr_21_closure.rst`) |
 | Out of context | core on the final RTL 162.0 and 157.0 MHz on seeds 1 and 2 against the 165 aim, 165.2, 164.3, 159.8 and 160.4 before the table's encode split (`runs/ooc_core.rst`); histogram 170.9 and 173.7 at 165 (`runs/ooc_histogram.rst`); scheduler at 96 receivers 131.5 and 128.7 at 125 |
@@ -140,6 +140,7 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 
 ## Known issues
 - **Closure holds on two seeds of four, and the static placer still scatters single registers.** Run 40 (8e5cc6b) meets every clock with hold on the committed seed 1 and on seed 3, which is the rule of `make seeds`. Seeds 2 and 4 miss cards 0 and 3 (81.8 to 125.8 MHz of 150) and the core (104.3 and 115.9 of 125): the static placer's legaliser still takes single receiver registers across the die (a decoder `code_q` and `cofactor3` on seed 2, 66 columns from their LUT; a `window` register on seed 4, 62 columns from its lane, though it no longer has a reset), and the histogram's compute logic is placed away from its block RAM. The heap placer on the same netlist (run 41) misses the core on both seeds routed (114.2 and 124.1 MHz), so the placer stays static (`runs/pnr_21_closure.rst`). Runs 32 to 39 are in `runs/release_1_2.rst` and `runs/pnr_20_control_sets.rst`. No ECO or hand edit is used; `constraints/card_place.py` (`VPKT_CARD_PLACE=1`, the card boxes of run 29 on 9b0c60c) and `VPKT_FLOORPLAN=1` stay outside the default flow (`runs/pnr_19_bringup.rst`).
+- **A card's lanes take the link's word in the last cycle of their reset.** The receivers' `bits_gear`, `bits_in` and window have no reset since 8e5cc6b, which let run 40 close, so on the edge that releases a lane reset the gearing register already holds the link's word, and `reset_first` fails on every card (`card 0: the lanes took word aa5 on the release edge, in reset`). The specification lets no port take a transfer while its logic is in reset (Faults and resets). The bits are line bits received just before the release, and the lane's framing and decoding, which keep their reset, only start from them at the release, so no symbol is formed in reset; the rule is still broken at the port, and the scenario is listed in `tests/known_misses.txt`. Giving `bits_gear` its reset back (`runs/pnr_21_run42_bits_gear_reset.patch` on 3726a1c) passes `reset_first`, `resets`, the ingress unit bench, `make fourstate` and a clean-clone CI, but its layout, run 42, meets every clock on seed 2 only (seed 1 misses card 3 at 109.2 MHz, the core at 121.4 and the egress at 148.3), so it is not applied.
 - **The core's own logic misses its out-of-context aim.** Out of context the final core reached 162.0 and 157.0 MHz on seeds 1 and 2 against the 165 MHz aim (seed 1 on an unpacker's space test, seed 2 on the rings' flush into the grant), and seeds 3 and 4 were not run on it. Before the table's encode split the four seeds gave 165.2, 164.3, 159.8 and 160.4 (`runs/ooc_core.rst`). In the whole device the core meets on all four seeds of release 1.1 (127.6 to 143.8 MHz of 125).
 - **Retimed logic rests on rules that are asserted but not proved.** The egress transmitter's early tick terms need ticks never in consecutive cycles, each unpacker byte mux's late `offset` copy needs emits at least two cycles apart, and the monitors' card masks need the status scan at most every other cycle. The core's newer retiming rests on the seven rules in the table below, written at the logic. Every rule is checked in its unit testbench and by an `invariant` record of the top-level probes, and each check is seen to fail on a broken copy of the RTL. `tb/unit/core/run.sh` (in CI) builds each core copy of `tests/cases/core_rules/broken_copies.txt` with its sed script and requires its own `ERR` line, and `make top-rules` (outside CI) builds each copy into the whole design and requires its record in the named scenario (`runs/core_rules.rst`). No rule is proved, so a case that no scenario reaches can still break one.
 
@@ -165,7 +166,7 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 - **The I/O budgets rest on assumed figures.** The card eye terms, the host's SPI timing, the clock insertion and the emulated LVDS output delay are assumed (`doc/io_timing.rst`). On those figures a bridge that samples every lane at one fixed phase of the forwarded clock has -83 ps of margin, so the bridge must train each lane. nextpnr does not time the edge clock to PLL-made SCLK phase of cards 1 and 3, and no figure on this machine gives it, so that budget is open until a host sweep of CARD_PHASE on hardware has found each card's window (specification, Card SCLK phase).
 - **The netlist smoke test is a cut.** It synthesizes the netlist with the synth target's script and options, but sets the four card training lengths to the testbench's values first (production lengths would need about 80 minutes of netlist simulation), runs `basic` only, and simulates no timing. Every output port is compared with the RTL's from each domain's release, because the checker's probes need RTL signals.
 - **The four-state run is a cut.** It carries one flow on each card through six domain resets in 842 us of simulated time and checks control signals only, not data buses. Its resets are placed for the card training time of Icarus, and its planted fault (`--broken`) is an unreset register that shows at the scheduler's first release, so only the first 20 us of the plan are run on it.
-- **Coverage fails on the co-simulation, and the register bridge is below 90%.** In the release run of afe3003 the testbench reached 97.64% of 6,095 lines, but `make coverage` fails, because it requires every scenario to pass and `cosim` fails on its listed miss. `vpkt_reg_bridge.v` stays at 82.6%. Its unit bench reaches all 46 of its lines, measured by Verilator with the coverage script's counting, but the coverage script does not include unit benches, and its lines 124 to 131 (a far-domain reset during an access in flight) cannot be reached from the SPI port.
+- **Coverage fails on the co-simulation, and the register bridge is below 90%.** In the release run of 8e5cc6b the testbench reached 97.68% of 6,238 lines, but `make coverage` fails, because it requires every scenario to pass and `cosim` fails on its listed miss and `reset_first` fails (both listed). `vpkt_reg_bridge.v` stays at 82.6%. Its unit bench reaches all 46 of its lines, measured by Verilator with the coverage script's counting, but the coverage script does not include unit benches, and its lines 124 to 131 (a far-domain reset during an access in flight) cannot be reached from the SPI port.
 - **Commit outcomes a host must plan for.** A commit now stays outstanding through a core reset (review finding B10), and the host follows the commit sequence of `doc/interface.rst`; the library does. A second commit written while the first is due closes the busy window at the first COMMIT record. An access refused because its far domain reset in flight may already have been performed, so a flow-table write can reach the scheduler's copy and not the core's. A TIME_CTRL.set while a set at the 1PPS is armed leaves the armed load in place. MISO is never tri-stated. `commit_lost:1` does not catch three broken copies (commit_lost suppressed once a taken event arrived, the core flush 16 cycles late, commit_lost gated on the scheduler still showing pending), because at its placement the record dies in the scheduler's own queue before those signals reach the control unit. That the core's bank change reaches it before a COMMIT record after a core reset rests on RTL latencies, not on a test.
 - **The commit-lost scenario cannot tell every fault.** A scheduler copy that keeps its commit armed across its reset passed `commit_lost`; the commit was dropped elsewhere and the cause was not found. The checker does not compare the model's commit-lost record, and `host_irq_n` is not logged by the probes.
 - **Resets taken directly.** The host reset still drives about 520 asynchronous resets in the control block without a registered copy, and the egress unit's core side (98 flip-flops), the core (29) and the scheduler (2) take the core reset directly.
@@ -177,8 +178,8 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 - **A line one or two bytes short with a wrong CRC as well keeps its CRC bytes.** The receiver finds a line one or two bytes short of its L that still fills the expected data columns only by its CRC matching the residue of another pad count. If that CRC is also wrong, no residue matches, and the line is taken as a CRC error of a line of the right length, so its last fragment is sent with one or two CRC or pad bytes as payload. The specification states this (Card word). The testbench's card model plans no such line, and the ingress unit bench checks it with three directed frames.
 - **STALE after a SKIP differs between the model and the RTL.** The head stage (`rtl/core/vpkt_head.v`) counts FLOW.STALE for every fragment before a SKIP's tag that it drops, as for a SEND, and the register reference says so. The model's SKIP drops those fragments without counting them. The scenarios that read STALE (`commit`, `lateline`, `longpause`, `pause`, `refuse`) pass, so none of them reaches the case, and no scenario is written for it.
 - **Choices where the specification is silent**, kept in the unit notes: decisions made while the core is in reset are dropped, tau_min is read when a commit is due, RESTART records follow the time load after a scheduler reset by 33 to 48 slots, and the table writer takes D from every enabled flow, which makes tolerances generous.
-- **Bring-up function: what was not run or rests on assumptions.** The host library, the spidev platform and the tool have not run on hardware. The library's sweep waits and retry bounds are the specification's board figures. The co-simulations check the lane report against the words read over SPI and its own map, not against the eye model, and their run lengths are fixed by the plan, so a timing change stops them with a clear error. The link test's pattern start column is taken from the bridge, and only a line pattern started from traffic has run; a coded pattern started from traffic and a pattern started while the egress is out of step are untested. In the testbench the DELAYF model under Verilator loses edges once its delay exceeds the shortest bit, so taps from about 67 up are bad in every top-level run and only about one bit of taps carries an eye (the eye model follows it). The card FIFOs' 36-bit block RAM ports assume that bits 17:0 enter on DIA and leave on DOA and that the read clock enable holds the output latch, as Yosys maps them; neither is checked on a device. `make release`, `make netlist-smoke`, `make fourstate` and `make coverage` have not been run on the bring-up RTL, and `make long` only in part; `make full` passed.
+- **Bring-up function: what was not run or rests on assumptions.** The host library, the spidev platform and the tool have not run on hardware. The library's sweep waits and retry bounds are the specification's board figures. The co-simulations check the lane report against the words read over SPI and its own map, not against the eye model, and their run lengths are fixed by the plan, so a timing change stops them with a clear error. The link test's pattern start column is taken from the bridge, and only a line pattern started from traffic has run; a coded pattern started from traffic and a pattern started while the egress is out of step are untested. In the testbench the DELAYF model under Verilator loses edges once its delay exceeds the shortest bit, so taps from about 67 up are bad in every top-level run and only about one bit of taps carries an eye (the eye model follows it). The card FIFOs' 36-bit block RAM ports assume that bits 17:0 enter on DIA and leave on DOA and that the read clock enable holds the output latch, as Yosys maps them; neither is checked on a device. `make release` ran on 8e5cc6b and failed only on `make long` and coverage, through `reset_first` and `cosim` (`runs/release_1_2_second.rst`).
 - **Link test after a reset, by crossing delays only.** After an egress or scheduler reset with a pattern still selected, the mode record reaches the transmitter ahead of the scheduler's first link sync only because its crossing is faster (about 100 ns against 120 ns or more). If the sync won, the scheduler would wait up to 256 slots (about 33 us) for its next sync, because it does not restart that wait when the link drops. Out of context the egress reached 216.6, 213.5 and 209.0 MHz on seeds 1 to 3 with the link test (193.8, 215.3 and 210.0 before).
 - **The full co-simulation fails its link test check.** In `make long` on 014f0e3, `cosim` fails with one error, that the pattern written at 16,470,020 ns never reached the bridge: the host program writes LINK_TEST, and the bridge model opens its pattern windows only from a `link_test.plan`, which a co-simulated run does not write. It is listed in `tests/known_misses.txt`. `cosim_sweep` passed in the same run, and `cosim` had passed by its author before the bridge checks were merged.
 - **Planted faults of the bring-up function.** F26 (lane map, a read flag set in reset) was missed by the first run of its check; the lane map bench then gained a check that no map answers without a read in flight, which the port's OR of the four cards needs, and now catches it. F27 (library sweep) and F28 (link test) were caught at their first run. The new rows were drawn with the value-changing operators only.
-- **The CI time is over its aim.** The clean-clone CI of 63b3024 took 28.0 minutes beside one place-and-route seed, that of afe3003 49.3 minutes beside the release run, that of 9b0c60c 37.5 minutes beside four place-and-route seeds, and the landing CI of 2c36188 35 minutes; release 1.1's took 22.5 on a quiet machine. The bring-up adds five CI scenarios and the library's build and tests, and the short-line change one scenario and 80 directed ingress frames. It has not been brought back to about 20 minutes.
+- **The CI time is over its aim.** The clean-clone CI of 63b3024 took 28.0 minutes beside one place-and-route seed, that of afe3003 49.3 minutes beside the release run, that of 9b0c60c 37.5 minutes beside four place-and-route seeds, the landing CI of 2c36188 35 minutes, that of 8e5cc6b 35.9 minutes beside eight place-and-route seeds and 73.6 minutes inside its release run; release 1.1's took 22.5 on a quiet machine. The bring-up adds five CI scenarios and the library's build and tests, and the short-line change one scenario and 80 directed ingress frames. It has not been brought back to about 20 minutes.
