@@ -66,7 +66,7 @@ The bring-up image adds the lane margin of every card lane (the 128-tap map of t
 
 | Target | Figure | Run |
 |---|---|---|
-| CI | pass, 27 top-level scenarios against the model, 20 planted faults caught (F26 to F28 from the bring-up function) and 7 proven equivalent, 1,614 crossing endpoints against 91 rows with no fault, library built and tested; 35.9 minutes beside eight place-and-route seeds | `.ci/run` on a clean clone of 8e5cc6b with an empty HOME; later commits change documents and run records only |
+| CI | pass, 27 top-level scenarios against the model, 20 planted faults caught (F26 to F28 from the bring-up function) and 7 proven equivalent, 1,614 crossing endpoints against 91 rows with no fault, library built and tested; 25.0 minutes with nothing else running (35.9 minutes on 8e5cc6b beside eight place-and-route seeds) | `.ci/run` on a clean clone of f21f5ae with an empty HOME; later commits change documents only |
 | Short card lines | `short_line` (CI): lines short of L by 1, 3, 4 and 6 bytes with pads 0, 1 and 2, for K = 1 and K = 3, each short turn an empty slot and every counter equal to the model's; it fails on the parser that framed payload by L alone. The ingress unit bench sends 80 directed frames (every shortfall 1 to 6 with each pad, longer ones, long lines, aborts and cuts at each column) and checks each frame's card words and event pulses; 50 of them fail on the old parser | CI of afe3003 |
 | Lane margin | `lane_map` (CI) and `lane_map:1` (long): every map, run and SWEEPS read with the bracketed read equals the model's eyes, on a card that retrains continuously (reads that met a flip repeated, none torn) and across a clock stopped mid-sweep and a core reset; `lane_errors`: errors planted on named lanes counted on those lanes only | CI of 9b0c60c; `lane_map:1` by its author on the merged RTL |
 | Link test | `link_test` (CI): both patterns checked on all 16 lanes from their seeds, line to coded with lock regained, an inserted error counted as 3 bits on the named lane only in each pattern, a commit in the pattern taken at its slot, an egress reset in the pattern, and every decision, packet and counter after it, EGRESS.LOST included, equal to the model | CI of 9b0c60c |
@@ -182,4 +182,4 @@ Release 1.0 is the 64-receiver image without the histogram and the phase control
 - **Link test after a reset, by crossing delays only.** After an egress or scheduler reset with a pattern still selected, the mode record reaches the transmitter ahead of the scheduler's first link sync only because its crossing is faster (about 100 ns against 120 ns or more). If the sync won, the scheduler would wait up to 256 slots (about 33 us) for its next sync, because it does not restart that wait when the link drops. Out of context the egress reached 216.6, 213.5 and 209.0 MHz on seeds 1 to 3 with the link test (193.8, 215.3 and 210.0 before).
 - **The full co-simulation fails its link test check.** In `make long` on 014f0e3, `cosim` fails with one error, that the pattern written at 16,470,020 ns never reached the bridge: the host program writes LINK_TEST, and the bridge model opens its pattern windows only from a `link_test.plan`, which a co-simulated run does not write. It is listed in `tests/known_misses.txt`. `cosim_sweep` passed in the same run, and `cosim` had passed by its author before the bridge checks were merged.
 - **Planted faults of the bring-up function.** F26 (lane map, a read flag set in reset) was missed by the first run of its check; the lane map bench then gained a check that no map answers without a read in flight, which the port's OR of the four cards needs, and now catches it. F27 (library sweep) and F28 (link test) were caught at their first run. The new rows were drawn with the value-changing operators only.
-- **The CI time is over its aim.** The clean-clone CI of 63b3024 took 28.0 minutes beside one place-and-route seed, that of afe3003 49.3 minutes beside the release run, that of 9b0c60c 37.5 minutes beside four place-and-route seeds, the landing CI of 2c36188 35 minutes, that of 8e5cc6b 35.9 minutes beside eight place-and-route seeds and 73.6 minutes inside its release run; release 1.1's took 22.5 on a quiet machine. The bring-up adds five CI scenarios and the library's build and tests, and the short-line change one scenario and 80 directed ingress frames. It has not been brought back to about 20 minutes.
+- **The CI time is over its aim.** The clean-clone CI of 63b3024 took 28.0 minutes beside one place-and-route seed, that of afe3003 49.3 minutes beside the release run, that of 9b0c60c 37.5 minutes beside four place-and-route seeds, the landing CI of 2c36188 35 minutes, that of 8e5cc6b 35.9 minutes beside eight place-and-route seeds and 73.6 minutes inside its release run, and that of f21f5ae 25.0 minutes with nothing else running; release 1.1's took 22.5 on a quiet machine. The bring-up adds five CI scenarios and the library's build and tests, and the short-line change one scenario and 80 directed ingress frames. It has not been brought back to about 20 minutes.
